@@ -1,0 +1,396 @@
+Becalm-OCE interface
+====================
+
+This document gives everything that you can see at the ports of ``oce_top``: the signals, the
+sector and LLR formats, the command and status packets, the one configuration register and the
+context state, and the outcome wherever two requests can meet on one address or resource. It is
+complete enough to verify the engine from. The arithmetic (GF(2^8), weights, the coefficient table)
+and the pipeline are in the plan.
+
+Conventions
+-----------
+
+Every interface except the crossing is valid/ready. A beat is transferred in a cycle in which both
+``valid`` and ``ready`` are high. Once an output raises ``valid``, it holds the beat, data and side
+signals unchanged, until the beat is taken. An input may drop ``valid`` between beats. Every output
+comes straight from a register, and every ``ready`` is registered.
+
+A sector is 128 beats of 256 bits. Sector bit ``b`` is bit ``b & 255`` of beat ``b >> 8``. Bytes are
+bits ``8i+7..8i`` of a beat, and bit ``t`` of a byte is the coefficient of ``x^t``. An LLR sector is
+256 beats of 512 bits, and the LLR of sector bit ``b`` is bits ``4n+3..4n`` of beat ``b >> 7`` with
+``n = b & 127``. An LLR is sign-magnitude: bit 3 set means that the bit is more likely 1, and bits 2..0
+are the magnitude.
+
+Ports
+-----
+
+======================  =====  =====  ======================================================
+Port                    Dir    Width  Function
+======================  =====  =====  ======================================================
+``clk``                 in     1      functional clock, 1.0 GHz
+``scan_clk``            in     1      scan shift clock, 100 MHz, used when ``test_mode`` is 1
+``rst_n``               in     1      reset, active low, asynchronous to ``clk``
+``test_mode``           in     1      0 in functional mode, 1 in scan shift
+``scan_en``             in     1      scan enable, 0 in functional mode
+``scan_in``             in     8      scan chain inputs
+``scan_out``            out    8      scan chain outputs
+``ldpc_llr_valid``      in     1      LLR beat valid
+``ldpc_llr_ready``      out    1      LLR beat taken
+``ldpc_llr_data``       in     512    128 LLRs
+``ldpc_llr_slot``       in     3      slot that the transfer fills
+``ldpc_llr_last``       in     1      last beat of the transfer (beat 255)
+``ldpc_req_valid``      in     1      extrinsic request valid
+``ldpc_req_ready``      out    1      request taken
+``ldpc_req_slot``       in     3      slot of the sector that the decoder retries next
+``ldpc_ext_valid``      out    1      extrinsic beat valid
+``ldpc_ext_ready``      in     1      extrinsic beat taken
+``ldpc_ext_data``       out    512    128 extrinsic LLRs
+``ldpc_ext_last``       out    1      last beat of the answer
+``ldpc_ext_error``      out    1      the request was refused (single beat, with last)
+``fmt_wr_valid``        in     1      write-path data beat valid
+``fmt_wr_ready``        out    1      beat taken
+``fmt_wr_data``         in     256    sector data
+``fmt_wr_tag``          in     14     sector tag
+``fmt_wr_last``         in     1      beat 127 of the sector
+``fmt_par_valid``       out    1      parity sector beat valid
+``fmt_par_ready``       in     1      beat taken
+``fmt_par_data``        out    256    parity sector data
+``fmt_par_tag``         out    14     parity sector tag
+``fmt_par_last``        out    1      beat 127 of the sector
+``bm_rcv_valid``        in     1      recovery data beat valid
+``bm_rcv_ready``        out    1      beat taken
+``bm_rcv_data``         in     256    sector data
+``bm_rcv_tag``          in     14     sector tag
+``bm_rcv_last``         in     1      beat 127 of the sector
+``bm_rbd_valid``        out    1      rebuilt data beat valid
+``bm_rbd_ready``        in     1      beat taken
+``bm_rbd_data``         out    256    rebuilt sector data
+``bm_rbd_tag``          out    14     rebuilt sector tag
+``bm_rbd_last``         out    1      beat 127 of the sector
+``cmd_valid``           in     1      command packet valid
+``cmd_ready``           out    1      packet taken
+``cmd_data``            in     64     command packet
+``sts_valid``           out    1      status packet valid
+``sts_ready``           in     1      packet taken
+``sts_data``            out    64     status packet
+``cross_in``            in     552    buffer-manager path to the host interface, entry
+``cross_out``           out    552    the same path, exit
+======================  =====  =====  ======================================================
+
+The crossing has no handshake, no reset and no enable: ``cross_out`` in cycle ``t`` equals
+``cross_in`` in cycle ``t - 2``, in every cycle, reset included.
+
+Sector tags
+-----------
+
+The same 14-bit tag is used on ``fmt_wr_``, ``fmt_par_``, ``bm_rcv_`` and ``bm_rbd_``. It is sampled
+with the first beat of a sector and ignored on the other beats.
+
+=======  ========  ============================================================
+Bits     Field     Values
+=======  ========  ============================================================
+9..0     position  sector position in the track, 0 to 1,023 (0 for P and Q)
+11..10   context   track context, 0 to 3
+13..12   kind      0 data sector, 1 P sector, 2 Q sector, 3 reserved
+=======  ========  ============================================================
+
+The engine counts beats itself and takes every sector as exactly 128 beats. A sector whose ``last``
+is not set on beat 127 alone is still taken as 128 beats, and a ``FRAMING`` status reports it. An LLR
+transfer is taken as exactly 256 beats in the same way.
+
+Command packets
+---------------
+
+=======  ========  ===================================================
+Bits     Field     Use
+=======  ========  ===================================================
+63..60   opcode    see below
+57..56   context   every opcode except ``CONFIG``
+53..52   kind      ``FAIL``: 0 data, 1 P, 2 Q
+49..40   position  ``FAIL`` of a data sector
+10..0    count     ``OPEN_RECOVER`` and ``CLOSE``: 0 to 1,024 sectors
+7..0     value     ``CONFIG``: new value of ``event_enable``
+=======  ========  ===================================================
+
+Other bits are ignored.
+
+======  ================  ==========  =================================================
+Code    Opcode            Legal in    Effect
+======  ================  ==========  =================================================
+0x1     ``OPEN_WRITE``    any mode    opens the context for write accumulation
+0x2     ``CLOSE``         WRITE       queues emission of the P and Q sectors
+0x3     ``OPEN_RECOVER``  any mode    opens the context for recovery of ``count`` data sectors
+0x4     ``FAIL``          LISTING     lists one failed sector (data, P or Q)
+0x5     ``LIST_END``      LISTING     ends the failure list and decides how to recover
+0x6     ``RELEASE``       any mode    abandons the context, frees its slots, mode IDLE
+0x7     ``QUERY``         any mode    answers with a ``STATE`` status (fields keep their last
+                                        values after a release or completion)
+0x8     ``CONFIG``        any         writes ``event_enable``
+======  ================  ==========  =================================================
+
+An opcode outside the table, or a command in a mode where it is not legal, is refused with a
+``CMD_REFUSED`` status and has no other effect. Both opens make every parity word and every status
+entry of the context fresh, so that the memories need no clearing, and free the context's slots.
+
+Context modes
+-------------
+
+=====  ==========  ============================================================================
+Code   Mode        Meaning
+=====  ==========  ============================================================================
+0      IDLE        closed; every sector for it is refused
+1      WRITE       ``fmt_wr_`` sectors are added into P and Q
+2      CLOSING     sectors are added until ``count`` are in, then P and Q are emitted
+3      LISTING     recovery is open: failures are listed, ``bm_rcv_`` sectors are removed
+4      RECOVER     the list has ended: removals continue until the syndromes are complete
+5      SOFT        syndromes complete, failures held in LLR slots, soft passes run
+6      SOLVE       rebuilt sectors are queued or streaming on ``bm_rbd_``
+7      LOST        more failures than free slots: not recoverable until reopened or released
+=====  ==========  ============================================================================
+
+Status packets
+--------------
+
+=======  ========  =============================================
+Bits     Field     Use
+=======  ========  =============================================
+63..56   code      see below
+55..54   context
+53..52   kind
+49..40   position
+34..32   slot
+15..0    value     reason code or count
+=======  ========  =============================================
+
+Fields that a code does not use are zero.
+
+=====  ======================  ======================================================  ==========
+Code   Name                    Sent when, and fields                                   Enable bit
+=====  ======================  ======================================================  ==========
+0x01   ``CLOSE_DONE``          the Q sector's last beat was taken on ``fmt_par_``      0
+0x02   ``SYNDROMES_COMPLETE``  the context's syndromes are complete (context), ahead   1
+                               of any rebuilt sector or ``RECOVERY_DONE``
+0x03   ``SLOT_ASSIGNED``       ``LIST_END`` gave a slot (context, kind, position,      2
+                               slot)
+0x04   ``SLOT_RETIRED``        a removal retired a slot (context, kind, position,      3
+                               slot)
+0x05   ``RECOVERY_DONE``       the last rebuilt sector was taken, or nothing needed    4
+                               rebuilding (context, value = sectors rebuilt)
+0x06   ``STATE``               answer to ``QUERY`` (context, value: see below)         always
+0x10   ``ADD_REFUSED``         a sector was refused (context, kind, position, value =  always
+                               reason)
+0x11   ``FRAMING``             a sector's ``last`` was misplaced (context, kind,       always
+                               position)
+0x12   ``LLR_REFUSED``         an LLR transfer's slot is not active (slot)             always
+0x13   ``LLR_FRAMING``         an LLR transfer's ``last`` was misplaced (slot)         always
+0x20   ``PASS_REFUSED``        a request was answered with an error beat (slot,        always
+                               value = reason)
+0x21   ``NOT_RECOVERABLE``     ``LIST_END`` found too few free slots (context,          always
+                               value = slots needed)
+0x30   ``CMD_REFUSED``         a command was refused (context, value = opcode in       always
+                               bits 11..8 and reason in bits 3..0)
+=====  ======================  ======================================================  ==========
+
+Reasons for ``ADD_REFUSED``: 1 the position (or the P or Q sector) was already added or removed;
+2 the context is not open for this stream; 3 a data position at or beyond the recovery count;
+4 a kind that the port does not take (``fmt_wr_`` takes data sectors only, kind 3 nowhere);
+5 the closing context already holds ``count`` sectors.
+
+Reasons for ``PASS_REFUSED``: 1 the syndromes are not complete; 2 the slot is not active; 3 the
+slot's context has moved to erasure solve.
+
+Reasons for ``CMD_REFUSED``: 1 unknown opcode; 2 not legal in the context's mode; 3 the failure list
+is full (more than ``FAILED_SLOTS`` data and P failures); 4 the failure is listed already; 5 the failed
+sector has already been removed; 6 a data position at or beyond the recovery count; 7 a field out of
+range (kind 3, or a count above 1,024).
+
+When several reasons apply, the lowest row of this order wins. For sectors: 4, 2, 3, 1, 5. For
+commands: 1, 2, 7, 6, 5, 4, 3.
+
+The ``STATE`` value is wider than 16 bits and fills bits 39..0:
+
+=======  ================================================================
+Bits     Field
+=======  ================================================================
+3..0     mode
+4        P sector added (or removed)
+5        Q sector added (or removed)
+6        syndromes complete
+11..8    failures still open (data and P, not Q)
+12       Q sector failed
+18..13   slots held by the context, one bit per slot
+29..19   sector count of the open or close command
+39..30   sectors added (write) or good sectors removed (recovery), low 10 bits
+=======  ================================================================
+
+Configuration register
+----------------------
+
+==================  =====  =====  ====================================================
+Register            Reset  Bits   Function
+==================  =====  =====  ====================================================
+``event_enable``    0x1F   4..0   bit ``n`` enables the informational status with
+                                  enable bit ``n`` (see the status table); bits 7..5
+                                  are read as zero
+==================  =====  =====  ====================================================
+
+Error and ``STATE`` statuses are always sent.
+
+Normal operation
+----------------
+
+Write accumulation
+~~~~~~~~~~~~~~~~~~
+
+You open a context with ``OPEN_WRITE`` and stream its data sectors on ``fmt_wr_`` in any order of
+positions. Each sector is added into P unweighted and into Q weighted by ``alpha^(position mod 255)``.
+A second sector with a position that the context already holds is refused (reason 1), because
+adding it again would cancel the first. A sector whose first beat is taken is taken whole, refused or
+not.
+
+``CLOSE`` with a count moves the context to CLOSING. Sectors keep being added while the context holds
+fewer than ``count``, so a sector still waiting at ``fmt_wr_`` when you close is not left out. A sector
+that would go beyond ``count`` is refused (reason 5). As soon as the context holds ``count`` sectors
+(at once if it already does), the P sector and then the Q sector stream out on ``fmt_par_``, tagged
+with kind 1 and 2, the context and position 0. A parity word that no sector has written since the
+context was opened reads as zero, so ``CLOSE`` with a count of 0 emits two zero sectors.
+``CLOSE_DONE`` follows the last beat, and the context returns to IDLE.
+
+Recovery
+~~~~~~~~
+
+You open a context with ``OPEN_RECOVER`` and the track's count of data sectors, list each failed
+sector with ``FAIL`` (data positions below the count, or the P or Q sector), and end the list with
+``LIST_END``. Sectors may be streamed back on ``bm_rcv_`` from the open onwards, but a failure must be
+listed before that position is streamed back. Each data sector returned is removed (added with its
+weight), the P sector into P alone, and the Q sector into Q alone with weight 1. A second return of a
+position, or of P or Q, is refused (reason 1).
+
+At ``LIST_END`` the engine decides with the failures listed:
+
+- If the failures fit the coefficient table (one data sector, data and P, data and Q, two data
+  sectors of distinct weights, or only P and Q), no slot is used.
+- Otherwise each failed data sector and a failed P sector take an LLR slot, the lowest free slot
+  numbers in the order in which the failures were listed, and a ``SLOT_ASSIGNED`` status names each.
+  A failed Q sector takes no slot. If fewer slots are free than needed, ``NOT_RECOVERABLE`` is sent,
+  no slot is taken, and the context moves to LOST.
+
+The syndromes are complete once the list has ended, every listed-good data position below the count
+has been removed, and the P and Q sectors have each been removed or listed as failed. Then, with
+failures that fit the table, the context sends ``SYNDROMES_COMPLETE`` and moves to SOLVE. With slots
+held it sends ``SYNDROMES_COMPLETE`` and moves to SOFT.
+
+Returning a listed failure on ``bm_rcv_``, in LISTING, RECOVER or SOFT, removes it like any other
+sector and takes it off the failure list. If it holds a slot, the slot retires. It does not count
+towards the good sectors of the completeness rule. A failed Q sector returned in SOFT can leave
+failures that fit the table, and the context then moves to SOLVE as below.
+
+Erasure solve
+~~~~~~~~~~~~~
+
+In SOLVE each failed data sector is rebuilt as ``a*Sp + b*Sq`` with the plan's coefficients and sent
+on ``bm_rbd_`` with kind 0, the context and its position, in the order in which the failures were
+listed. ``RECOVERY_DONE`` follows the last one, with the number of sectors rebuilt, and the context
+returns to IDLE. If nothing needs rebuilding (only P or Q failed, or none), ``RECOVERY_DONE`` with 0
+is sent when the syndromes complete.
+
+Soft passes
+~~~~~~~~~~~
+
+You send each slotted sector's LLRs on ``ldpc_llr_`` (256 beats, the slot on every beat), then ask
+for the extrinsic LLRs of the slot that you retry next on ``ldpc_req_``. The answer is 256 beats on
+``ldpc_ext_`` with ``last`` on beat 255. For each bit, the sign is the syndrome bit of Sp XOR the signs
+of the other active slots of the context, and the magnitude is the least of their magnitudes. A slot
+whose LLRs have not been stored since it was assigned counts as an LLR of zero, so every magnitude
+of the answer is then 0. When the retry returns new LLRs, send them to the same slot, which
+overwrites it.
+
+When a retry decodes, you stream the decoded sector back on ``bm_rcv_`` as a removal. The engine
+matches its position with the slot map, retires the slot (``SLOT_RETIRED``) and removes the sector
+from Sp and Sq. There is no separate free command. As soon as the remaining failures fit the table,
+the context's remaining slots are freed and the context moves to SOLVE.
+
+Latency
+~~~~~~~
+
+The first extrinsic beat is valid at ``ldpc_ext_`` at most 10 cycles after the first cycle of
+``ldpc_req_valid``, provided that ``ldpc_req_ready`` is high in that cycle. A refused request is
+answered in the same time by a single beat with ``last`` and ``error`` set and zero data, and
+``PASS_REFUSED`` gives the reason.
+
+Throughput
+~~~~~~~~~~
+
+With one stream alone, a sector is taken in 128 cycles and an emitted or rebuilt sector leaves in
+128 cycles, given ``ready`` and ``valid`` held high. A soft pass delivers its 256 beats in 256 cycles.
+While a pass runs it takes one parity-memory cycle in four, and the streams together get three
+quarters of their own rate, about 171 cycles a sector.
+
+Where requests meet
+-------------------
+
+Each case below gives the outcome, or says that the order is free.
+
+=====================================  =========================================================
+Case                                   Outcome
+=====================================  =========================================================
+Write and recovery streams on the      The streams take turns of one sector on the parity
+parity memories                        memories, alternating whenever both have work. An
+                                       emitted P or Q sector is a write-stream turn and a
+                                       rebuilt sector a recovery-stream turn. A stream alone
+                                       gets every turn. Which stream goes first is free.
+Emission and ``fmt_wr_`` sectors       Once a closing context holds ``count`` sectors, its
+                                       emission goes ahead of the next ``fmt_wr_`` sector.
+Close and sectors in flight            A sector is added only while the context holds fewer
+                                       than ``count``, so none waiting at ``fmt_wr_`` is lost.
+Duplicate add or removal               Refused with reason 1, including a second P or Q
+                                       sector. Only accepted sectors are counted.
+Removal of a slotted sector and a      Each extrinsic beat is computed from the syndrome word
+pass on the same context               as it was read for that beat, with the retiring slot
+                                       in if the read came before the removal's write of that
+                                       word and out if after. Every beat is therefore either
+                                       the value with the retiring slot or the value without
+                                       it, which one is free, and no pass waits for the
+                                       removal. A replay after back-pressure follows the same
+                                       rule.
+Removal of the pass's own target       The pass runs to its end. A target's own LLRs never
+                                       take part, but the removal changes Sp, so each beat is
+                                       the value computed from the syndrome before the
+                                       removal's write of its word or after it, which one is
+                                       free. The decoder has no use for either, since the
+                                       sector has decoded.
+LLR transfer and pass                  ``ldpc_llr_ready`` is low while a pass runs, and
+                                       ``ldpc_req_ready`` is low while a transfer is open and
+                                       until the previous answer's last beat is taken.
+LLR transfer to a slot that is not     The beats are taken and dropped, with
+active                                 ``LLR_REFUSED``.
+Request before the syndromes are       Error beat, reason 1.
+complete
+Request for a free or retired slot     Error beat, reason 2.
+Request for a slot freed by the move   Error beat, reason 3, until the slot is assigned again,
+to erasure solve                       also across a reopen or release of the context.
+Reopen or release of a context with    The command waits (``cmd_ready`` low) until no sector
+work in progress                       turn of that context is running. It then drops queued
+                                       emission or rebuilt sectors of the context and frees
+                                       its slots. A pass already running finishes.
+Parity word never written since the    Reads as zero for emission, solve and passes.
+open
+Status queue full                      Statuses are never dropped. Commands, sector starts
+                                       and requests that would report wait until there is
+                                       room, and statuses leave in the order of their events.
+Reset in mid-transfer                  Every transfer in progress is dropped. A sector whose
+                                       beats were partly taken leaves a partial sum in the
+                                       parity memories, which the next open of its context
+                                       makes fresh. An output beat not yet taken is lost.
+=====================================  =========================================================
+
+Reset
+-----
+
+``rst_n`` is synchronized inside the engine. It must stay low for at least 8 cycles of ``clk``. In
+the third cycle after ``rst_n`` falls at the latest, every ``ready`` and every ``valid`` output is low,
+and they stay low while the engine is in reset. After ``rst_n`` rises, the ports open (``ready`` high)
+within 8 cycles, and a beat offered in the first cycle in which ``ready`` is high is taken normally.
+After reset every context is IDLE, every slot is free, ``event_enable`` is 0x1F and no status is
+queued. The memories keep their contents, which the next open of a context makes fresh. The crossing
+is not reset.

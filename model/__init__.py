@@ -1,0 +1,1 @@
+# Becalm-OCE reference model

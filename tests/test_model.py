@@ -1,0 +1,635 @@
+# Reference model self-tests
+
+import filecmp
+import random
+import sys
+import tempfile
+import traceback
+from pathlib import Path
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+if str(REPOSITORY) not in sys.path:
+    sys.path.insert(0, str(REPOSITORY))
+
+from model import datagen
+from model import engine
+from model import extrinsic
+from model import gf
+from model import make_cases
+from model import sector
+from model import solve
+from model.parity import P_SECTOR, Q_SECTOR, ParityContext, Track
+
+CASES = REPOSITORY / "tests" / "cases"
+
+
+def small_track():
+    return Track(5, 1, range(12))
+
+
+def perfect_llrs(data):
+    return bytes((sector.bit(data, b) << 3) | 7 for b in range(sector.SECTOR_BITS))
+
+
+# GF(2^8)
+
+def test_gf_field_order():
+    assert gf.alpha_power(0) == 1
+    assert gf.alpha_power(8) == 0x1D
+    assert gf.alpha_power(255) == 1
+    assert len(set(gf.alpha_power(p) for p in range(255))) == 255
+
+
+def test_gf_multiply_against_shift_and_reduce():
+    for a in range(256):
+        for b in range(256):
+            assert gf.multiply(a, b) == gf.multiply_slow(a, b)
+
+
+def test_gf_inverse():
+    for value in range(1, 256):
+        assert gf.multiply_slow(value, gf.inverse(value)) == 1
+    try:
+        gf.inverse(0)
+    except ZeroDivisionError:
+        return
+    raise AssertionError("inverse of zero was accepted")
+
+
+def test_gf_weight_wraps_at_255():
+    assert gf.weight(258) == gf.weight(3) == 0x08
+    assert gf.weight(1023) == gf.alpha_power(1023 % 255)
+    assert gf.weight(255) == 1
+    assert gf.weight(254) == gf.inverse(0x02)
+
+
+# Test data generator
+
+def test_xorshift_known_value():
+    assert datagen.xorshift(1) == 0x40822041
+
+
+def test_data_sector_layout():
+    data = datagen.data_sector(7, 2, 300)
+    x = datagen.data_start(7, 2, 0, 300)
+    outputs = []
+    for _ in range(8):
+        x = datagen.xorshift(x)
+        outputs.append(x)
+    beats = sector.to_beats(data)
+    assert beats[0] == outputs[0] | outputs[1] << 64 | outputs[2] << 128 | outputs[3] << 192
+    assert beats[1] & ((1 << 64) - 1) == outputs[4]
+    assert datagen.data_sector(7, 2, 300, datagen.KIND_P) != data
+    assert datagen.data_start(0x01234567, 0, 0, 0x89ABCDEF) == 1
+
+
+def test_llr_sector_errors_only_when_weak():
+    data = datagen.data_sector(1, 0, 9)
+    llrs = datagen.llr_sector(1, 0, 9, 0, data)
+    weak = wrong = 0
+    magnitudes = set()
+    for b in range(sector.SECTOR_BITS):
+        magnitude = llrs[b] & 7
+        magnitudes.add(magnitude)
+        error = (llrs[b] >> 3) != sector.bit(data, b)
+        if magnitude >= 2:
+            assert not error, "strong LLR with a wrong sign at bit %d" % b
+        else:
+            weak += 1
+            wrong += error
+    assert magnitudes == set(range(8))
+    assert 0.35 < wrong / weak < 0.65
+    assert datagen.llr_sector(1, 0, 9, 1, data) != llrs
+
+
+def test_llr_beat_packing_round_trip():
+    data = datagen.data_sector(2, 1, 3)
+    llrs = datagen.llr_sector(2, 1, 3, 0, data)
+    beats = sector.llr_to_beats(llrs)
+    assert len(beats) == 256
+    assert (beats[1] >> (4 * 5)) & 0xF == llrs[128 + 5]
+    assert sector.llr_from_beats(beats) == llrs
+
+
+# Accumulation, emission and removal
+
+def test_emitted_parity_matches_definition():
+    track = small_track()
+    p = bytearray(sector.SECTOR_BYTES)
+    q = bytearray(sector.SECTOR_BYTES)
+    for position in track.positions:
+        weight = gf.weight(position)
+        for i, byte in enumerate(track.data[position]):
+            p[i] ^= byte
+            q[i] ^= gf.multiply_slow(weight, byte)
+    assert track.data[P_SECTOR] == bytes(p)
+    assert track.data[Q_SECTOR] == bytes(q)
+
+
+def test_removing_everything_leaves_zero():
+    track = small_track()
+    syndromes = track.syndromes([])
+    assert syndromes.p == sector.ZERO
+    assert syndromes.q == sector.ZERO
+
+
+def test_parity_sectors_go_into_their_own_memory():
+    track = small_track()
+    recovery = ParityContext()
+    recovery.add(P_SECTOR, track.data[P_SECTOR])
+    assert recovery.q == sector.ZERO
+    recovery.add(Q_SECTOR, track.data[Q_SECTOR])
+    assert recovery.p == track.data[P_SECTOR]
+    assert recovery.q == track.data[Q_SECTOR]
+
+
+def test_syndromes_of_failed_sectors():
+    track = small_track()
+    syndromes = track.syndromes([3, 9])
+    assert syndromes.p == sector.xor(track.data[3], track.data[9])
+    expected_q = sector.xor(sector.scale(track.data[3], gf.weight(3)),
+                            sector.scale(track.data[9], gf.weight(9)))
+    assert syndromes.q == expected_q
+
+
+# Erasure solve
+
+SOLVE_ROWS = [
+    [4],
+    [4, Q_SECTOR],
+    [P_SECTOR, 6],
+    [2, 11],
+    [P_SECTOR, Q_SECTOR],
+]
+
+
+def test_solve_every_row_rebuilds():
+    track = Track(8, 2, range(260))
+    for failed in SOLVE_ROWS + [[258, P_SECTOR], [256, 3], [0, 254]]:
+        syndromes = track.syndromes(failed)
+        rows = solve.coefficients(failed)
+        data = [name for name in failed if name not in (P_SECTOR, Q_SECTOR)]
+        assert [row[0] for row in rows] == data
+        for position, a, b in rows:
+            assert syndromes.output(a, b) == track.data[position], (failed, position)
+
+
+def test_solve_coefficients_follow_the_table():
+    assert solve.coefficients([9]) == [(9, 1, 0)]
+    assert solve.coefficients([9, Q_SECTOR]) == [(9, 1, 0)]
+    assert solve.coefficients([300, P_SECTOR]) == [(300, 0, gf.alpha_power(255 - 45))]
+    d = gf.inverse(gf.weight(3) ^ gf.weight(7))
+    assert solve.coefficients([3, 7]) == [(3, gf.multiply(gf.weight(7), d), d),
+                                          (7, 1 ^ gf.multiply(gf.weight(7), d), d)]
+    assert solve.coefficients([P_SECTOR, Q_SECTOR]) == []
+
+
+def test_solve_with_wrong_coefficient_fails():
+    track = small_track()
+    for failed in ([P_SECTOR, 6], [2, 11], [5]):
+        syndromes = track.syndromes(failed)
+        for position, a, b in solve.coefficients(failed):
+            for bad_a, bad_b in ((a ^ 1, b), (a, b ^ 1), (gf.multiply(a, 2), gf.multiply(b, 2))):
+                if (bad_a, bad_b) == (a, b):
+                    continue
+                assert syndromes.output(bad_a, bad_b) != track.data[position]
+
+
+def test_solve_refuses_what_the_table_lacks():
+    for failed in ([3, 258], [1, 2, 3], [1, P_SECTOR, Q_SECTOR], [1, 2, Q_SECTOR]):
+        try:
+            solve.coefficients(failed)
+        except solve.Unsolvable:
+            continue
+        raise AssertionError("%s was solved" % failed)
+
+
+def test_equal_weight_pair_count():
+    unsolvable, total = solve.equal_weight_pairs()
+    assert total == 523776
+    assert unsolvable == 1546
+    classes = [len(range(r, 1024, 255)) for r in range(255)]
+    assert unsolvable == sum(n * (n - 1) // 2 for n in classes)
+
+
+# Min-sum extrinsic and slots
+
+def reference_extrinsic(syndrome, contributing, erase):
+    syndrome_bits = int.from_bytes(syndrome, "little")
+    beats = [sector.llr_to_beats(llrs) for llrs in contributing]
+    result = []
+    for m in range(sector.LLR_BEATS):
+        beat = 0
+        for n in range(sector.LLR_BEAT_LANES):
+            b = 128 * m + n
+            sign = (syndrome_bits >> b) & 1
+            values = [(slot[m] >> (4 * n)) & 0xF for slot in beats]
+            for value in values:
+                sign ^= value >> 3
+            magnitude = 0 if erase or not values else min(value & 7 for value in values)
+            beat |= ((sign << 3) | magnitude) << (4 * n)
+        result.append(beat)
+    return result
+
+
+def loaded_recovery(track, failed, versions):
+    slotted = [name for name in failed if name != Q_SECTOR]
+    recovery = extrinsic.Recovery(track.syndromes(failed), slotted)
+    for slot, version in enumerate(versions):
+        if version is not None:
+            name = slotted[slot]
+            recovery.load(slot, datagen.llr_sector(track.seed, track.context, slot, version,
+                                                   track.data[name]))
+    return recovery
+
+
+def test_min_sum_against_lane_reference():
+    track = small_track()
+    recovery = loaded_recovery(track, [1, 4, 7, 10], [0, 1, 2, 0])
+    for target in (0, 3):
+        contributing, erase = recovery.pass_inputs(target)
+        assert len(contributing) == 3 and not erase
+        expected = reference_extrinsic(recovery.parity.p, contributing, erase)
+        assert sector.llr_to_beats(recovery.extrinsic(target)) == expected
+
+
+def test_extrinsic_is_exact_with_perfect_llrs():
+    track = small_track()
+    failed = [2, 5, 8]
+    recovery = extrinsic.Recovery(track.syndromes(failed), failed)
+    for slot, name in enumerate(failed):
+        recovery.load(slot, perfect_llrs(track.data[name]))
+    assert recovery.extrinsic(1) == perfect_llrs(track.data[5])
+
+
+def test_extrinsic_with_wrong_syndrome_is_wrong():
+    track = small_track()
+    failed = [2, 5, 8]
+    recovery = extrinsic.Recovery(track.syndromes(failed), failed)
+    for slot, name in enumerate(failed):
+        recovery.load(slot, perfect_llrs(track.data[name]))
+    recovery.parity.p = sector.xor(recovery.parity.p, track.data[11])
+    assert recovery.extrinsic(1) != perfect_llrs(track.data[5])
+
+
+def test_unloaded_slot_zeroes_every_magnitude():
+    track = small_track()
+    recovery = loaded_recovery(track, [1, 4, 7, 10], [0, None, 1, 0])
+    llrs = recovery.extrinsic(0)
+    assert all(value & 7 == 0 for value in llrs)
+    contributing, erase = recovery.pass_inputs(0)
+    assert erase and len(contributing) == 2
+    assert sector.llr_to_beats(llrs) == reference_extrinsic(recovery.parity.p, contributing, True)
+    assert any(value >> 3 for value in llrs)
+
+
+def test_retired_slot_leaves_the_pass():
+    track = small_track()
+    failed = [1, 4, 7, 10]
+    recovery = loaded_recovery(track, failed, [0, 1, 2, 0])
+    before = recovery.extrinsic(0)
+    recovery.remove(7, track.data[7])
+    assert recovery.active_slots() == [0, 1, 3]
+    after = recovery.extrinsic(0)
+    kept = [recovery.slots[1].llrs, recovery.slots[3].llrs]
+    assert sector.llr_to_beats(after) == reference_extrinsic(track.syndromes([1, 4, 10]).p, kept, False)
+    assert after != before
+    stale = extrinsic.min_sum(track.syndromes(failed).p, kept, False)
+    assert stale != after
+
+
+def test_pair_with_equal_weights():
+    track = Track(6, 3, range(258))
+    failed = [1, 256]
+    assert not solve.solvable(failed)
+    recovery = extrinsic.Recovery(track.syndromes(failed), failed)
+    recovery.load(0, datagen.llr_sector(6, 3, 1, 0, track.data[1]))
+    recovery.load(1, perfect_llrs(track.data[256]))
+    assert recovery.extrinsic(0) == perfect_llrs(track.data[1])
+    recovery.remove(256, track.data[256])
+    alone = recovery.extrinsic(0)
+    assert all(value & 7 == 0 for value in alone)
+    assert all(value >> 3 == sector.bit(track.data[1], b) for b, value in enumerate(alone))
+
+
+# Generated cases
+
+def test_cases_regenerate_identically():
+    with tempfile.TemporaryDirectory() as directory:
+        make_cases.main([directory])
+        fresh = sorted(path.name for path in Path(directory).iterdir())
+        committed = sorted(path.name for path in CASES.glob("*.hex"))
+        assert fresh == committed, "case file sets differ"
+        match, mismatch, errors = filecmp.cmpfiles(directory, CASES, fresh, shallow=False)
+        assert not mismatch and not errors, "differ: %s %s" % (mismatch, errors)
+
+
+def test_case_files_are_marked_small_and_listed():
+    readme = (CASES / "README.rst").read_text()
+    total = 0
+    for path in sorted(CASES.glob("*.hex")):
+        first = path.read_text().split("\n", 1)[0]
+        assert first.startswith("// Generated by model/make_cases.py"), path.name
+        total += path.stat().st_size
+        assert path.name in readme or pattern_listed(path.name, readme), path.name
+    assert total < 3_000_000
+
+
+def pattern_listed(name, readme):
+    stem = "".join("N" if c.isdigit() else c for c in name)
+    return stem in readme
+
+
+def read_hex(name):
+    lines = (CASES / name).read_text().splitlines()
+    return [int(line, 16) for line in lines if line and not line.startswith("//")]
+
+
+def test_case_files_agree_with_the_generator():
+    tracks = read_hex("tracks.hex")
+    for number in range(len(tracks) // 4):
+        seed, context, count = tracks[4 * number:4 * number + 3]
+        data = [datagen.data_sector(seed, context, p) for p in range(count)]
+        assert sector.from_beats(read_hex("track%d_p.hex" % number)) == sector.xor_all(data)
+
+    solves = read_hex("solves.hex")
+    for number in range(len(solves) // 16):
+        words = solves[16 * number:16 * number + 16]
+        seed, context = tracks[4 * words[0]], tracks[4 * words[0] + 1]
+        rebuilt = words[8]
+        if rebuilt == 0:
+            assert not (CASES / ("solve%d_rebuilt.hex" % number)).exists()
+            continue
+        beats = read_hex("solve%d_rebuilt.hex" % number)
+        assert len(beats) == 128 * rebuilt
+        for k in range(rebuilt):
+            position = words[9 + 2 * k] & 0x3FF
+            expected = datagen.data_sector(seed, context, position)
+            assert sector.from_beats(beats[128 * k:128 * (k + 1)]) == expected
+
+
+# Packet level
+
+def command(unit, opcode, context=0, **fields):
+    unit.command(engine.command_packet(opcode, context, **fields))
+
+
+def statuses(unit):
+    found = [engine.split_status(packet) for packet in unit.status]
+    unit.status = []
+    return found
+
+
+def codes(found):
+    return [status["code"] for status in found]
+
+
+def open_recovery(unit, track, failed):
+    command(unit, engine.OPEN_RECOVER, track.context, count=len(track.positions))
+    for name in failed:
+        command(unit, engine.FAIL, track.context, kind=engine.kind_of(name),
+                position=engine.position_of(name))
+    command(unit, engine.LIST_END, track.context)
+
+
+def return_good(unit, track, failed):
+    for name in track.sectors():
+        if name not in failed:
+            tag = engine.make_tag(track.context, engine.kind_of(name), engine.position_of(name))
+            unit.recovery_sector(tag, track.data[name])
+
+
+def test_engine_write_and_close():
+    unit = engine.Engine()
+    track = Track(3, 2, range(6))
+    command(unit, engine.OPEN_WRITE, 2)
+    for position in (5, 0, 3):
+        unit.write_sector(engine.make_tag(2, 0, position), track.data[position])
+    command(unit, engine.CLOSE, 2, count=6)
+    unit.write_sector(engine.make_tag(2, 0, 3), track.data[3])
+    assert statuses(unit)[0]["value"] == engine.ADD_DUPLICATE
+    for position in (1, 2, 4):
+        unit.write_sector(engine.make_tag(2, 0, position), track.data[position])
+    unit.write_sector(engine.make_tag(2, 0, 9), track.data[0])
+    found = statuses(unit)
+    assert codes(found) == [engine.ADD_REFUSED] and found[0]["value"] == engine.ADD_CLOSE_FULL
+    unit.deliver()
+    assert unit.parity_out == [(engine.make_tag(2, 1), track.data[P_SECTOR]),
+                               (engine.make_tag(2, 2), track.data[Q_SECTOR])]
+    assert codes(statuses(unit)) == [engine.CLOSE_DONE]
+    assert unit.contexts[2].mode == engine.IDLE
+
+
+def test_engine_framing_and_release():
+    unit = engine.Engine()
+    track = Track(3, 0, range(2))
+    command(unit, engine.OPEN_WRITE, 0)
+    unit.write_sector(engine.make_tag(0, 0, 0), track.data[0], framing=True)
+    unit.write_sector(engine.make_tag(0, 0, 1), track.data[1])
+    command(unit, engine.CLOSE, 0, count=2)
+    found = statuses(unit)
+    assert codes(found) == [engine.FRAMING] and found[0]["position"] == 0
+    command(unit, engine.RELEASE, 0)
+    unit.deliver()
+    assert unit.parity_out == [] and statuses(unit) == []
+    unit.llr_transfer(2, track.data[0], framing=True)
+    assert codes(statuses(unit)) == [engine.LLR_REFUSED, engine.LLR_FRAMING]
+
+
+def test_engine_close_of_empty_context_emits_zero():
+    unit = engine.Engine()
+    command(unit, engine.OPEN_WRITE, 1)
+    command(unit, engine.CLOSE, 1, count=0)
+    unit.deliver()
+    assert [data for _, data in unit.parity_out] == [sector.ZERO, sector.ZERO]
+
+
+def test_engine_solves_every_row():
+    track = Track(4, 1, range(12))
+    for failed in SOLVE_ROWS + [[Q_SECTOR], []]:
+        unit = engine.Engine()
+        open_recovery(unit, track, failed)
+        return_good(unit, track, failed)
+        unit.deliver()
+        data = [name for name in failed if name not in (P_SECTOR, Q_SECTOR)]
+        assert unit.rebuilt_out == [(engine.make_tag(1, 0, p), track.data[p]) for p in data]
+        found = statuses(unit)
+        assert codes(found) == [engine.RECOVERY_DONE] and found[0]["value"] == len(data), failed
+
+
+def test_engine_refuses_replayed_parity_sectors():
+    track = Track(4, 1, range(12))
+    unit = engine.Engine()
+    failed = [2, 9]
+    open_recovery(unit, track, failed)
+    q_tag = engine.make_tag(1, engine.KIND_Q)
+    unit.recovery_sector(q_tag, track.data[Q_SECTOR])
+    unit.recovery_sector(q_tag, track.data[Q_SECTOR])
+    found = statuses(unit)
+    assert codes(found) == [engine.ADD_REFUSED] and found[0]["value"] == engine.ADD_DUPLICATE
+    return_good(unit, track, failed + [Q_SECTOR])
+    unit.deliver()
+    assert [data for _, data in unit.rebuilt_out] == [track.data[2], track.data[9]]
+
+    replayed = track.syndromes(failed)
+    replayed.add(Q_SECTOR, track.data[Q_SECTOR])
+    position, a, b = solve.coefficients(failed)[0]
+    assert replayed.output(a, b) != track.data[2]
+
+
+def test_engine_refusals():
+    unit = engine.Engine()
+    track = Track(4, 0, range(4))
+    unit.write_sector(engine.make_tag(0, 0, 1), track.data[1])
+    unit.write_sector(engine.make_tag(0, 1, 0), track.data[1])
+    command(unit, engine.OPEN_RECOVER, 0, count=4)
+    unit.recovery_sector(engine.make_tag(0, 0, 4), track.data[1])
+    unit.recovery_sector(engine.make_tag(0, 3, 0), track.data[1])
+    found = statuses(unit)
+    assert [s["value"] for s in found] == [engine.ADD_NOT_OPEN, engine.ADD_WRONG_KIND,
+                                           engine.ADD_BEYOND_COUNT, engine.ADD_WRONG_KIND]
+
+    command(unit, 0x9, 0)
+    command(unit, engine.CLOSE, 0, count=4)
+    command(unit, engine.FAIL, 0, position=1)
+    command(unit, engine.FAIL, 0, position=1)
+    for position in (0, 2, 3):
+        command(unit, engine.FAIL, 0, position=position)
+    command(unit, engine.FAIL, 0, kind=engine.KIND_P)
+    command(unit, engine.FAIL, 0, kind=engine.KIND_Q)
+    found = statuses(unit)
+    assert codes(found) == [engine.CMD_REFUSED] * 4
+    assert [s["value"] for s in found] == [0x901, 0x202, 0x404, 0x403]
+    assert unit.contexts[0].failures == [1, 0, 2, 3, Q_SECTOR]
+
+
+def test_engine_soft_passes_then_solve():
+    track = Track(9, 3, range(10))
+    failed = [8, 1, 5]
+    unit = engine.Engine()
+    open_recovery(unit, track, failed)
+    found = statuses(unit)
+    assert codes(found) == [engine.SLOT_ASSIGNED] * 3
+    assert [(s["position"], s["slot"]) for s in found] == [(8, 0), (1, 1), (5, 2)]
+
+    unit.request(0)
+    assert unit.extrinsic_out[-1][0] == "error"
+    assert statuses(unit)[0]["value"] == engine.PASS_INCOMPLETE
+
+    return_good(unit, track, failed)
+    assert codes(statuses(unit)) == [engine.SYNDROMES_COMPLETE]
+    assert unit.contexts[3].mode == engine.SOFT
+
+    for slot, name in enumerate(failed):
+        unit.llr_transfer(slot, datagen.llr_sector(9, 3, name, 0, track.data[name]))
+    llrs = unit.request(1)
+    recovery = extrinsic.Recovery(track.syndromes(failed), failed)
+    for slot, name in enumerate(failed):
+        recovery.load(slot, datagen.llr_sector(9, 3, name, 0, track.data[name]))
+    assert llrs == recovery.extrinsic(1)
+
+    unit.request(3)
+    unit.llr_transfer(3, llrs)
+    found = statuses(unit)
+    assert [(s["code"], s["value"]) for s in found] == [
+        (engine.PASS_REFUSED, engine.PASS_SLOT_INACTIVE), (engine.LLR_REFUSED, 0)]
+
+    unit.recovery_sector(engine.make_tag(3, 0, 1), track.data[1])
+    found = statuses(unit)
+    assert codes(found) == [engine.SLOT_RETIRED] and found[0]["slot"] == 1
+    assert unit.contexts[3].mode == engine.SOLVE
+    unit.request(0)
+    unit.request(1)
+    found = statuses(unit)
+    assert [s["value"] for s in found] == [engine.PASS_CONTEXT_SOLVING, engine.PASS_SLOT_INACTIVE]
+    unit.deliver()
+    assert [data for _, data in unit.rebuilt_out] == [track.data[8], track.data[5]]
+
+
+def test_engine_pair_with_equal_weights():
+    track = Track(2, 0, range(257))
+    failed = [0, 255]
+    unit = engine.Engine()
+    open_recovery(unit, track, failed)
+    return_good(unit, track, failed)
+    assert unit.contexts[0].mode == engine.SOFT
+    unit.llr_transfer(0, datagen.llr_sector(2, 0, 0, 0, track.data[0]))
+    unit.llr_transfer(1, perfect_llrs(track.data[255]))
+    assert unit.request(0) == perfect_llrs(track.data[0])
+    unit.recovery_sector(engine.make_tag(0, 0, 255), track.data[255])
+    unit.deliver()
+    assert unit.rebuilt_out == [(engine.make_tag(0, 0, 0), track.data[0])]
+
+
+def test_engine_not_recoverable_and_event_enable():
+    track = Track(1, 0, range(6))
+    unit = engine.Engine()
+    open_recovery(unit, track, [0, 1, 2])
+    command(unit, engine.CONFIG, value=0)
+    other = Track(1, 1, range(6))
+    open_recovery(unit, other, [3, 4, 5])
+    found = statuses(unit)
+    assert codes(found) == [engine.SLOT_ASSIGNED] * 3 + [engine.NOT_RECOVERABLE]
+    assert found[-1]["value"] == 3 and unit.contexts[1].mode == engine.LOST
+    command(unit, engine.RELEASE, 0)
+    open_recovery(unit, other, [3, 4, P_SECTOR])
+    assert statuses(unit) == []
+    assert unit.held_slots(1) == [0, 1, 2]
+
+
+def test_engine_state_fields():
+    track = Track(1, 2, range(8))
+    unit = engine.Engine()
+    open_recovery(unit, track, [1, Q_SECTOR, 2, 3])
+    return_good(unit, track, [1, 2, 3, Q_SECTOR])
+    command(unit, engine.QUERY, 2)
+    state = statuses(unit)[-1]
+    assert state["code"] == engine.STATE and state["context"] == 2
+    value = state["state"]
+    assert value & 0xF == engine.SOFT
+    assert (value >> 4) & 3 == 0b01
+    assert (value >> 6) & 1 == 1
+    assert (value >> 8) & 0xF == 3
+    assert (value >> 12) & 1 == 1
+    assert (value >> 13) & 0x3F == 0b111
+    assert (value >> 19) & 0x7FF == 8
+    assert (value >> 30) & 0x3FF == 5
+
+
+def test_engine_pass_meeting_a_removal():
+    track = Track(7, 1, range(9))
+    failed = [0, 4, 8]
+    unit = engine.Engine()
+    open_recovery(unit, track, failed)
+    return_good(unit, track, failed)
+    for slot, name in enumerate(failed):
+        unit.llr_transfer(slot, datagen.llr_sector(7, 1, name, slot, track.data[name]))
+    before, after = engine.race(unit, 0, engine.make_tag(1, 0, 8), track.data[8])
+    assert unit.contexts[1].mode == engine.SOLVE
+    inside = extrinsic.min_sum(track.syndromes(failed).p,
+                               [unit.slots[1].llrs, unit.slots[2].llrs], False)
+    outside = extrinsic.min_sum(track.syndromes([0, 4]).p, [unit.slots[1].llrs], False)
+    assert before == inside and after == outside and before != after
+
+
+# Run without pytest
+
+def main():
+    tests = [(name, item) for name, item in globals().items() if name.startswith("test_")]
+    passed = failed = 0
+    for name, test in tests:
+        try:
+            test()
+        except Exception:
+            failed += 1
+            print("FAIL %s" % name)
+            traceback.print_exc()
+        else:
+            passed += 1
+            print("PASS %s" % name)
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
