@@ -204,7 +204,7 @@ is full (more than ``FAILED_SLOTS`` data and P failures); 4 the failure is liste
 sector has already been removed; 6 a data position at or beyond the recovery count; 7 a field out of
 range (kind 3, or a count above 1,024).
 
-When several reasons apply, the lowest row of this order wins. For sectors: 4, 2, 3, 1, 5. For
+When several reasons apply, the first of this order wins. For sectors: 4, 2, 3, 1, 5. For
 commands: 1, 2, 7, 6, 5, 4, 3.
 
 The ``STATE`` value is wider than 16 bits and fills bits 39..0:
@@ -251,7 +251,8 @@ not.
 ``CLOSE`` with a count moves the context to CLOSING. Sectors keep being added while the context holds
 fewer than ``count``, so a sector still waiting at ``fmt_wr_`` when you close is not left out. A sector
 that would go beyond ``count`` is refused (reason 5). As soon as the context holds ``count`` sectors
-(at once if it already does), the P sector and then the Q sector stream out on ``fmt_par_``, tagged
+(at once if it already holds that many or more, in which case the parity covers every sector held),
+the P sector and then the Q sector stream out on ``fmt_par_``, tagged
 with kind 1 and 2, the context and position 0. A parity word that no sector has written since the
 context was opened reads as zero, so ``CLOSE`` with a count of 0 emits two zero sectors.
 ``CLOSE_DONE`` follows the last beat, and the context returns to IDLE.

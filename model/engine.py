@@ -7,7 +7,7 @@ from model import solve
 from model.parity import P_SECTOR, Q_SECTOR, ParityContext
 
 CONTEXTS = 4
-RECOVERY_COUNT_LIMIT = 1024
+COUNT_LIMIT = 1024
 
 # Opcodes
 OPEN_WRITE = 0x1
@@ -69,11 +69,32 @@ CMD_UNKNOWN = 1
 CMD_WRONG_MODE = 2
 CMD_LIST_FULL = 3
 CMD_LISTED = 4
+CMD_REMOVED = 5
+CMD_BEYOND_COUNT = 6
+CMD_OUT_OF_RANGE = 7
+
+# Refusal order, the first reason that applies wins
+SECTOR_ORDER = (ADD_WRONG_KIND, ADD_NOT_OPEN, ADD_BEYOND_COUNT, ADD_DUPLICATE, ADD_CLOSE_FULL)
+COMMAND_ORDER = (CMD_UNKNOWN, CMD_WRONG_MODE, CMD_OUT_OF_RANGE, CMD_BEYOND_COUNT, CMD_REMOVED,
+                 CMD_LISTED, CMD_LIST_FULL)
+
+# Modes in which each opcode is legal, None for any
+LEGAL_MODES = {
+    OPEN_WRITE: None,
+    CLOSE: (WRITE,),
+    OPEN_RECOVER: None,
+    FAIL: (LISTING,),
+    LIST_END: (LISTING,),
+    RELEASE: None,
+    QUERY: None,
+    CONFIG: None,
+}
 
 # Sector kinds in tags and packets
 KIND_DATA = 0
 KIND_P = 1
 KIND_Q = 2
+KIND_RESERVED = 3
 
 # Slot states
 SLOT_FREE = "free"
@@ -114,6 +135,13 @@ def position_of(name):
     return 0 if name in (P_SECTOR, Q_SECTOR) else name
 
 
+def first_reason(order, reasons):
+    for reason in order:
+        if reason in reasons:
+            return reason
+    return None
+
+
 def command_packet(opcode, context=0, kind=0, position=0, count=0, value=0):
     return ((opcode << 60) | (context << 56) | (kind << 52) | (position << 40)
             | (count & 0x7FF) | (value & 0xFF))
@@ -145,7 +173,7 @@ class Context:
         self.p_added = False
         self.q_added = False
         self.failures = []
-        self.retired = []
+        self.returned = set()
         self.complete = False
         self.queued = []
 
@@ -154,11 +182,12 @@ class Context:
         self.mode = mode
         self.count = count
 
-    def open_failures(self):
-        return [name for name in self.failures if name not in self.retired]
+    def slotted_failures(self):
+        return [name for name in self.failures if name != Q_SECTOR]
 
-    def good_removed(self):
-        return len([p for p in self.added if p not in self.failures])
+    # Count sectors added, leaving out failures that were returned
+    def good_sectors(self):
+        return len(self.added - self.returned)
 
 
 class Slot:
@@ -171,6 +200,9 @@ class Slot:
 
 
 class Engine:
+
+    sector_order = SECTOR_ORDER
+    command_order = COMMAND_ORDER
 
     def __init__(self, failed_slots=4):
         self.failed_slots = failed_slots
@@ -205,27 +237,23 @@ class Engine:
         count = packet & 0x7FF
         context = self.contexts[number]
 
+        reasons = self.command_reasons(opcode, number, kind, position, count)
+        reason = first_reason(self.command_order, reasons)
+        if reason is not None:
+            self.report(CMD_REFUSED, context=number, value=(opcode << 8) | reason)
+            return
+
         if opcode == OPEN_WRITE:
             self.open_context(number, WRITE, 0)
         elif opcode == CLOSE:
-            if context.mode != WRITE:
-                return self.refuse_command(number, opcode, CMD_WRONG_MODE)
-            if count > RECOVERY_COUNT_LIMIT:
-                raise Unspecified("CLOSE with a count above 1,024")
             context.count = count
             context.mode = CLOSING
             self.check_close(number)
         elif opcode == OPEN_RECOVER:
-            if count > RECOVERY_COUNT_LIMIT:
-                raise Unspecified("OPEN_RECOVER with a count above 1,024")
             self.open_context(number, LISTING, count)
         elif opcode == FAIL:
-            if context.mode != LISTING:
-                return self.refuse_command(number, opcode, CMD_WRONG_MODE)
-            self.list_failure(number, kind, position)
+            context.failures.append(sector_name(kind, position))
         elif opcode == LIST_END:
-            if context.mode != LISTING:
-                return self.refuse_command(number, opcode, CMD_WRONG_MODE)
             self.end_list(number)
         elif opcode == RELEASE:
             self.free_slots(number, SLOT_FREE)
@@ -235,11 +263,36 @@ class Engine:
             self.status.append(status_packet(STATE, context=number) | self.state_value(number))
         elif opcode == CONFIG:
             self.event_enable = packet & 0x1F
-        else:
-            self.refuse_command(number, opcode, CMD_UNKNOWN)
 
-    def refuse_command(self, number, opcode, reason):
-        self.report(CMD_REFUSED, context=number, value=(opcode << 8) | reason)
+    # Collect every reason that refuses a command
+    def command_reasons(self, opcode, number, kind, position, count):
+        if opcode not in LEGAL_MODES:
+            return {CMD_UNKNOWN}
+        context = self.contexts[number]
+        reasons = set()
+        legal = LEGAL_MODES[opcode]
+        if legal is not None and context.mode not in legal:
+            reasons.add(CMD_WRONG_MODE)
+        if opcode in (CLOSE, OPEN_RECOVER) and count > COUNT_LIMIT:
+            reasons.add(CMD_OUT_OF_RANGE)
+        if opcode == FAIL:
+            reasons |= self.failure_reasons(context, kind, position)
+        return reasons
+
+    def failure_reasons(self, context, kind, position):
+        if kind == KIND_RESERVED:
+            return {CMD_OUT_OF_RANGE}
+        name = sector_name(kind, position)
+        reasons = set()
+        if kind == KIND_DATA and position >= context.count:
+            reasons.add(CMD_BEYOND_COUNT)
+        if self.was_removed(context, name):
+            reasons.add(CMD_REMOVED)
+        if name in context.failures:
+            reasons.add(CMD_LISTED)
+        if name != Q_SECTOR and len(context.slotted_failures()) >= self.failed_slots:
+            reasons.add(CMD_LIST_FULL)
+        return reasons
 
     def open_context(self, number, mode, count):
         self.free_slots(number, SLOT_FREE)
@@ -255,22 +308,6 @@ class Engine:
         return [index for index, slot in enumerate(self.slots)
                 if slot.state == SLOT_ACTIVE and slot.context == number]
 
-    def list_failure(self, number, kind, position):
-        context = self.contexts[number]
-        if kind == 3:
-            raise Unspecified("FAIL with kind 3")
-        name = sector_name(kind, position)
-        if kind == KIND_DATA and position >= context.count:
-            raise Unspecified("FAIL of a data position at or beyond the recovery count")
-        if name in context.failures:
-            return self.refuse_command(number, FAIL, CMD_LISTED)
-        slotted = [n for n in context.failures if n != Q_SECTOR]
-        if name != Q_SECTOR and len(slotted) >= self.failed_slots:
-            return self.refuse_command(number, FAIL, CMD_LIST_FULL)
-        if self.was_removed(context, name):
-            raise Unspecified("FAIL of a sector that was already removed")
-        context.failures.append(name)
-
     def was_removed(self, context, name):
         if name == P_SECTOR:
             return context.p_added
@@ -283,7 +320,7 @@ class Engine:
         context = self.contexts[number]
         context.mode = RECOVER
         if not solve.solvable(context.failures):
-            slotted = [name for name in context.failures if name != Q_SECTOR]
+            slotted = context.slotted_failures()
             free = [index for index, slot in enumerate(self.slots) if slot.state != SLOT_ACTIVE]
             if len(free) < len(slotted):
                 context.mode = LOST
@@ -303,15 +340,16 @@ class Engine:
     def write_sector(self, tag, data, framing=False):
         number, kind, position = split_tag(tag)
         context = self.contexts[number]
-        reason = None
+        reasons = set()
         if kind != KIND_DATA:
-            reason = ADD_WRONG_KIND
-        elif context.mode not in (WRITE, CLOSING):
-            reason = ADD_NOT_OPEN
-        elif position in context.added:
-            reason = ADD_DUPLICATE
-        elif context.mode == CLOSING and len(context.added) >= context.count:
-            reason = ADD_CLOSE_FULL
+            reasons.add(ADD_WRONG_KIND)
+        if context.mode not in (WRITE, CLOSING):
+            reasons.add(ADD_NOT_OPEN)
+        if position in context.added:
+            reasons.add(ADD_DUPLICATE)
+        if context.mode == CLOSING and len(context.added) >= context.count:
+            reasons.add(ADD_CLOSE_FULL)
+        reason = first_reason(self.sector_order, reasons)
 
         if reason is not None:
             self.report(ADD_REFUSED, context=number, kind=kind, position=position, value=reason)
@@ -337,15 +375,16 @@ class Engine:
         number, kind, position = split_tag(tag)
         context = self.contexts[number]
         name = sector_name(kind, position)
-        reason = None
-        if kind == 3:
-            reason = ADD_WRONG_KIND
-        elif context.mode not in (LISTING, RECOVER, SOFT):
-            reason = ADD_NOT_OPEN
-        elif kind == KIND_DATA and position >= context.count:
-            reason = ADD_BEYOND_COUNT
-        elif self.was_removed(context, name):
-            reason = ADD_DUPLICATE
+        reasons = set()
+        if kind == KIND_RESERVED:
+            reasons.add(ADD_WRONG_KIND)
+        if context.mode not in (LISTING, RECOVER, SOFT):
+            reasons.add(ADD_NOT_OPEN)
+        if kind == KIND_DATA and position >= context.count:
+            reasons.add(ADD_BEYOND_COUNT)
+        if kind != KIND_RESERVED and self.was_removed(context, name):
+            reasons.add(ADD_DUPLICATE)
+        reason = first_reason(self.sector_order, reasons)
 
         if reason is not None:
             self.report(ADD_REFUSED, context=number, kind=kind, position=position, value=reason)
@@ -356,17 +395,17 @@ class Engine:
         if reason is None:
             self.after_removal(number)
 
-    # Remove a sector and retire its slot in the same step
+    # Remove a sector, taking a returned failure off the list and retiring its slot
     def remove(self, number, name, data):
         context = self.contexts[number]
         if name in context.failures:
             index = self.slot_of(number, name)
-            if index is None:
-                raise Unspecified("removal of a listed failure that holds no slot")
-            self.slots[index].state = SLOT_RETIRED_STATE
-            self.slots[index].context = None
-            context.retired.append(name)
-            self.report_sector(SLOT_RETIRED, number, name, slot=index)
+            if index is not None:
+                self.slots[index].state = SLOT_RETIRED_STATE
+                self.slots[index].context = None
+                self.report_sector(SLOT_RETIRED, number, name, slot=index)
+            context.failures.remove(name)
+            context.returned.add(name)
         context.parity.add(name, data)
         if name == P_SECTOR:
             context.p_added = True
@@ -383,11 +422,9 @@ class Engine:
 
     def after_removal(self, number):
         context = self.contexts[number]
-        if context.retired and solve.solvable(context.open_failures()):
-            self.free_slots(number, SLOT_SOLVED)
         if context.mode == RECOVER:
             self.check_complete(number)
-        elif context.mode == SOFT and not self.held_slots(number):
+        elif context.mode == SOFT and solve.solvable(context.failures):
             self.start_solve(number)
 
     def check_complete(self, number):
@@ -399,16 +436,18 @@ class Engine:
         if not done:
             return
         context.complete = True
-        if self.held_slots(number):
-            context.mode = SOFT
-            self.report(SYNDROMES_COMPLETE, context=number)
-        else:
+        self.report(SYNDROMES_COMPLETE, context=number)
+        if solve.solvable(context.failures):
             self.start_solve(number)
+        else:
+            context.mode = SOFT
 
+    # Free the remaining slots and queue the rebuilt sectors
     def start_solve(self, number):
         context = self.contexts[number]
+        self.free_slots(number, SLOT_SOLVED)
         context.mode = SOLVE
-        rows = solve.coefficients(context.open_failures())
+        rows = solve.coefficients(context.failures)
         for position, a, b in rows:
             tag = make_tag(number, KIND_DATA, position)
             context.queued.append(("rebuilt", tag, context.parity.output(a, b)))
@@ -481,26 +520,24 @@ class Engine:
         held = 0
         for index in self.held_slots(number):
             held |= 1 << index
-        opened = [n for n in context.open_failures() if n != Q_SECTOR]
         return (context.mode
                 | context.p_added << 4
                 | context.q_added << 5
                 | context.complete << 6
-                | len(opened) << 8
+                | len(context.slotted_failures()) << 8
                 | (Q_SECTOR in context.failures) << 12
                 | held << 13
                 | context.count << 19
-                | (self.sectors_counted(number) & 0x3FF) << 30)
-
-    def sectors_counted(self, number):
-        context = self.contexts[number]
-        if context.mode in (WRITE, CLOSING):
-            return len(context.added)
-        return context.good_removed()
+                | (context.good_sectors() & 0x3FF) << 30)
 
 
 # Give both values that a pass's beat may take when the pass meets a removal
 def race(engine, index, tag, data):
+    reason = engine.pass_refusal(index)
+    if reason is not None:
+        raise ValueError("a request for slot %d is refused with reason %d" % (index, reason))
+
+    # The target's own removal changes only Sp, because its LLRs never take part
     number = engine.slots[index].context
     others = [i for i in engine.held_slots(number) if i != index]
     before = engine.combine(number, others)

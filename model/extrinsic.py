@@ -59,14 +59,15 @@ class Recovery:
         return [index for index, slot in enumerate(self.slots) if slot.active]
 
     # Select the other active slots that hold LLRs, and flag any that holds none
-    def pass_inputs(self, target):
-        if not self.slots[target].active:
+    def pass_inputs(self, target, running=False):
+        if not self.slots[target].active and not running:
             raise ValueError("slot %d is retired" % target)
         others = [slot for index, slot in enumerate(self.slots) if slot.active and index != target]
         contributing = [slot.llrs for slot in others if slot.llrs is not None]
         erase = any(slot.llrs is None for slot in others)
         return contributing, erase
 
-    def extrinsic(self, target):
-        contributing, erase = self.pass_inputs(target)
+    # Let a pass that was already running finish after its own target retires
+    def extrinsic(self, target, running=False):
+        contributing, erase = self.pass_inputs(target, running)
         return min_sum(self.parity.p, contributing, erase)

@@ -25,7 +25,7 @@ TRACKS = [
     (4, 3, 260),
 ]
 
-# Solves as (track, failures in listing order, decoded sector removed before the solve)
+# Solves as (track, failures in listing order, listed failure returned before the solve)
 SOLVES = [
     (1, [5], None),
     (1, [7, P_SECTOR], None),
@@ -35,6 +35,7 @@ SOLVES = [
     (3, [258, P_SECTOR], None),
     (3, [256, 3], None),
     (3, [2, 257], 257),
+    (1, [4, Q_SECTOR, 8], Q_SECTOR),
 ]
 
 # Passes as (track, failures in listing order, LLR version per slot, target slot, retired slot)
@@ -47,6 +48,7 @@ PASSES = [
     (1, [4, Q_SECTOR, 8], [0, 0], 1, None),
     (3, [2, 257], [0, 0], 0, None),
     (3, [2, 257], [0, 0], 0, 1),
+    (1, [1, 6, 11], [0, 1, 0], 0, 0),
 ]
 
 
@@ -151,7 +153,7 @@ def write_passes(directory, tracks):
         if retired is not None:
             name = slotted[retired]
             recovery.remove(name, track.data[name])
-        llrs = recovery.extrinsic(target)
+        llrs = recovery.extrinsic(target, running=retired == target)
 
         words = [track_number, len(failed)] + record([tag(track.context, n) for n in failed], 4)
         words += [len(slotted), target, NONE if retired is None else retired]

@@ -450,11 +450,16 @@ def test_engine_solves_every_row():
         unit = engine.Engine()
         open_recovery(unit, track, failed)
         return_good(unit, track, failed)
-        unit.deliver()
         data = [name for name in failed if name not in (P_SECTOR, Q_SECTOR)]
-        assert unit.rebuilt_out == [(engine.make_tag(1, 0, p), track.data[p]) for p in data]
+
+        # Expect the completion ahead of any rebuilt sector
         found = statuses(unit)
-        assert codes(found) == [engine.RECOVERY_DONE] and found[0]["value"] == len(data), failed
+        assert codes(found)[:1] == [engine.SYNDROMES_COMPLETE] and unit.rebuilt_out == [], failed
+        unit.deliver()
+        found += statuses(unit)
+        assert unit.rebuilt_out == [(engine.make_tag(1, 0, p), track.data[p]) for p in data]
+        assert codes(found) == [engine.SYNDROMES_COMPLETE, engine.RECOVERY_DONE], failed
+        assert found[1]["value"] == len(data) and found[0]["context"] == 1
 
 
 def test_engine_refuses_replayed_parity_sectors():
@@ -610,6 +615,508 @@ def test_engine_pass_meeting_a_removal():
                                [unit.slots[1].llrs, unit.slots[2].llrs], False)
     outside = extrinsic.min_sum(track.syndromes([0, 4]).p, [unit.slots[1].llrs], False)
     assert before == inside and after == outside and before != after
+
+
+def llr_of(track, name, version):
+    return datagen.llr_sector(track.seed, track.context, engine.position_of(name), version,
+                              track.data[name])
+
+
+def bring_to_soft(unit, track, failed, versions=None):
+    open_recovery(unit, track, failed)
+    return_good(unit, track, failed)
+    slotted = [name for name in failed if name != Q_SECTOR]
+    for slot, name in enumerate(slotted):
+        version = slot if versions is None else versions[slot]
+        if version is not None:
+            unit.llr_transfer(slot, llr_of(track, name, version))
+    statuses(unit)
+
+
+def query(unit, context):
+    command(unit, engine.QUERY, context)
+    found = statuses(unit)
+    assert codes(found)[-1] == engine.STATE
+    value = found[-1]["state"]
+    return {
+        "mode": value & 0xF,
+        "p": (value >> 4) & 1,
+        "q": (value >> 5) & 1,
+        "complete": (value >> 6) & 1,
+        "open": (value >> 8) & 0xF,
+        "q failed": (value >> 12) & 1,
+        "slots": (value >> 13) & 0x3F,
+        "count": (value >> 19) & 0x7FF,
+        "sectors": (value >> 30) & 0x3FF,
+    }
+
+
+def refusal_values(unit):
+    return [status["value"] for status in statuses(unit)]
+
+
+# Command refusals
+
+def check_field_out_of_range(unit_class):
+    unit = unit_class()
+    command(unit, engine.OPEN_RECOVER, 1, count=1025)
+    assert refusal_values(unit) == [(engine.OPEN_RECOVER << 8) | engine.CMD_OUT_OF_RANGE]
+    assert unit.contexts[1].mode == engine.IDLE
+    command(unit, engine.OPEN_RECOVER, 1, count=1024)
+    command(unit, engine.FAIL, 1, kind=engine.KIND_RESERVED, position=3)
+    assert refusal_values(unit) == [(engine.FAIL << 8) | engine.CMD_OUT_OF_RANGE]
+    assert unit.contexts[1].failures == [] and unit.contexts[1].count == 1024
+
+    # Expect CLOSE out of range to leave the context writing
+    command(unit, engine.OPEN_WRITE, 2, count=0x7FF)
+    command(unit, engine.CLOSE, 2, count=0x7FF)
+    assert refusal_values(unit) == [(engine.CLOSE << 8) | engine.CMD_OUT_OF_RANGE]
+    assert unit.contexts[2].mode == engine.WRITE
+    command(unit, engine.CLOSE, 2, count=1024)
+    assert statuses(unit) == [] and unit.contexts[2].mode == engine.CLOSING
+
+
+def test_engine_field_out_of_range():
+    check_field_out_of_range(engine.Engine)
+
+
+def check_command_precedence(unit_class):
+    unit = unit_class()
+    track = Track(4, 0, range(6))
+
+    # Expect unknown opcode, then mode, then field range
+    command(unit, 0xF, 0, count=2000)
+    command(unit, engine.CLOSE, 0, count=2000)
+    command(unit, engine.FAIL, 0, kind=engine.KIND_RESERVED)
+    assert refusal_values(unit) == [0xF01, 0x202, 0x402]
+
+    # Expect a removed sector beyond the list's other reasons
+    command(unit, engine.OPEN_RECOVER, 0, count=6)
+    unit.recovery_sector(engine.make_tag(0, engine.KIND_P), track.data[P_SECTOR])
+    unit.recovery_sector(engine.make_tag(0, 0, 5), track.data[5])
+    for position in (0, 1, 2, 3):
+        command(unit, engine.FAIL, 0, position=position)
+    assert statuses(unit) == []
+    command(unit, engine.FAIL, 0, kind=engine.KIND_RESERVED, position=9)
+    command(unit, engine.FAIL, 0, position=9)
+    command(unit, engine.FAIL, 0, kind=engine.KIND_P)
+    command(unit, engine.FAIL, 0, position=5)
+    command(unit, engine.FAIL, 0, position=2)
+    command(unit, engine.FAIL, 0, position=4)
+    assert refusal_values(unit) == [0x407, 0x406, 0x405, 0x405, 0x404, 0x403]
+    command(unit, engine.FAIL, 0, kind=engine.KIND_Q)
+    assert statuses(unit) == []
+    command(unit, engine.FAIL, 0, kind=engine.KIND_Q)
+    assert refusal_values(unit) == [0x404]
+    assert unit.contexts[0].failures == [0, 1, 2, 3, Q_SECTOR]
+
+
+def test_engine_command_precedence():
+    check_command_precedence(engine.Engine)
+
+
+def check_sector_precedence(unit_class):
+    unit = unit_class()
+    track = Track(4, 3, range(4))
+
+    # Write path: kind, then mode, then duplicate, then a full close
+    unit.write_sector(engine.make_tag(3, engine.KIND_RESERVED, 1), track.data[1])
+    unit.write_sector(engine.make_tag(3, 0, 1), track.data[1])
+    command(unit, engine.OPEN_WRITE, 3)
+    for position in (0, 1):
+        unit.write_sector(engine.make_tag(3, 0, position), track.data[position])
+    command(unit, engine.CLOSE, 3, count=2)
+    unit.write_sector(engine.make_tag(3, engine.KIND_P), track.data[P_SECTOR])
+    unit.write_sector(engine.make_tag(3, 0, 1), track.data[1])
+    unit.write_sector(engine.make_tag(3, 0, 2), track.data[2])
+    found = statuses(unit)
+    assert codes(found) == [engine.ADD_REFUSED] * 5
+    assert [s["value"] for s in found] == [4, 2, 4, 1, 5]
+
+    # Recovery path: kind, then mode, then count, then duplicate
+    unit.recovery_sector(engine.make_tag(3, 0, 1), track.data[1])
+    command(unit, engine.RELEASE, 3)
+    unit.recovery_sector(engine.make_tag(3, engine.KIND_RESERVED, 9), track.data[1])
+    unit.recovery_sector(engine.make_tag(3, 0, 9), track.data[1])
+    command(unit, engine.OPEN_RECOVER, 3, count=4)
+    unit.recovery_sector(engine.make_tag(3, 0, 1), track.data[1])
+    unit.recovery_sector(engine.make_tag(3, 0, 1), track.data[1])
+    unit.recovery_sector(engine.make_tag(3, 0, 4), track.data[1])
+    unit.recovery_sector(engine.make_tag(3, engine.KIND_RESERVED, 1), track.data[1])
+    found = statuses(unit)
+    assert [s["value"] for s in found] == [2, 4, 2, 1, 3, 4]
+    assert found[0]["kind"] == 0 and found[1]["kind"] == engine.KIND_RESERVED
+
+
+def test_engine_sector_precedence():
+    check_sector_precedence(engine.Engine)
+
+
+def test_engine_fail_of_a_removed_sector():
+    track = Track(6, 2, range(5))
+    unit = engine.Engine()
+    command(unit, engine.OPEN_RECOVER, 2, count=5)
+    for name in (3, P_SECTOR, Q_SECTOR):
+        tag = engine.make_tag(2, engine.kind_of(name), engine.position_of(name))
+        unit.recovery_sector(tag, track.data[name])
+    for name in (3, P_SECTOR, Q_SECTOR):
+        command(unit, engine.FAIL, 2, kind=engine.kind_of(name), position=engine.position_of(name))
+    command(unit, engine.FAIL, 2, position=5)
+    command(unit, engine.FAIL, 2, position=1023)
+    found = statuses(unit)
+    assert [s["value"] for s in found] == [0x405, 0x405, 0x405, 0x406, 0x406]
+    assert all(s["context"] == 2 for s in found)
+    command(unit, engine.FAIL, 2, position=4)
+    assert statuses(unit) == [] and unit.contexts[2].failures == [4]
+
+
+# Completion and returned failures
+
+def test_engine_completion_status_with_every_outcome():
+    track = Track(4, 1, range(12))
+
+    # Expect one completion on the way to SOFT and none at the later solve
+    unit = engine.Engine()
+    open_recovery(unit, track, [2, 6, 9])
+    return_good(unit, track, [2, 6, 9])
+    assert codes(statuses(unit)) == [engine.SLOT_ASSIGNED] * 3 + [engine.SYNDROMES_COMPLETE]
+    unit.recovery_sector(engine.make_tag(1, 0, 9), track.data[9])
+    unit.deliver()
+    assert codes(statuses(unit)) == [engine.SLOT_RETIRED, engine.RECOVERY_DONE]
+
+    # Expect completion at the list's end when every good sector is in
+    unit = engine.Engine()
+    command(unit, engine.OPEN_RECOVER, 1, count=12)
+    command(unit, engine.FAIL, 1, position=7)
+    return_good(unit, track, [7])
+    assert statuses(unit) == [] and unit.contexts[1].mode == engine.LISTING
+    command(unit, engine.LIST_END, 1)
+    assert codes(statuses(unit)) == [engine.SYNDROMES_COMPLETE]
+    assert unit.contexts[1].mode == engine.SOLVE
+
+    # Expect the disabled status to be left out and the rest to go on
+    unit = engine.Engine()
+    command(unit, engine.CONFIG, value=0xFD)
+    assert unit.event_enable == 0x1D
+    open_recovery(unit, track, [P_SECTOR])
+    return_good(unit, track, [P_SECTOR])
+    found = statuses(unit)
+    assert codes(found) == [engine.RECOVERY_DONE] and found[0]["value"] == 0
+
+
+def test_engine_failure_returned_while_listing():
+    track = Track(3, 0, range(8))
+    unit = engine.Engine()
+    command(unit, engine.OPEN_RECOVER, 0, count=8)
+    for position in (1, 2, 3):
+        command(unit, engine.FAIL, 0, position=position)
+    unit.recovery_sector(engine.make_tag(0, 0, 2), track.data[2])
+    assert statuses(unit) == [] and unit.contexts[0].failures == [1, 3]
+    command(unit, engine.FAIL, 0, position=2)
+    assert refusal_values(unit) == [0x405]
+
+    # Expect the shorter list to fit the table and take no slot
+    command(unit, engine.LIST_END, 0)
+    assert statuses(unit) == [] and unit.held_slots(0) == []
+    return_good(unit, track, [1, 2, 3])
+    unit.deliver()
+    assert codes(statuses(unit)) == [engine.SYNDROMES_COMPLETE, engine.RECOVERY_DONE]
+    assert unit.rebuilt_out == [(engine.make_tag(0, 0, 1), track.data[1]),
+                                (engine.make_tag(0, 0, 3), track.data[3])]
+    state = query(unit, 0)
+    assert state["sectors"] == 5 and state["open"] == 2 and state["mode"] == engine.IDLE
+
+
+def test_engine_failure_returned_before_completion():
+    track = Track(3, 0, range(8))
+    unit = engine.Engine()
+    open_recovery(unit, track, [1, 2, 3])
+    statuses(unit)
+    unit.recovery_sector(engine.make_tag(0, 0, 2), track.data[2])
+    found = statuses(unit)
+    assert codes(found) == [engine.SLOT_RETIRED] and (found[0]["position"], found[0]["slot"]) == (2, 1)
+    state = query(unit, 0)
+    assert (state["mode"], state["open"], state["slots"], state["sectors"]) == (engine.RECOVER, 2, 0b101, 0)
+
+    # Expect the other slots held until the move to erasure solve
+    unit.request(0)
+    unit.request(1)
+    assert refusal_values(unit) == [engine.PASS_INCOMPLETE, engine.PASS_SLOT_INACTIVE]
+    return_good(unit, track, [1, 2, 3])
+    assert codes(statuses(unit)) == [engine.SYNDROMES_COMPLETE]
+    assert unit.contexts[0].mode == engine.SOLVE and unit.held_slots(0) == []
+    for slot, reason in ((0, 3), (1, 2), (2, 3)):
+        unit.request(slot)
+        assert refusal_values(unit) == [reason], slot
+    state = query(unit, 0)
+    assert (state["open"], state["slots"], state["sectors"], state["complete"]) == (2, 0, 5, 1)
+    unit.deliver()
+    assert [data for _, data in unit.rebuilt_out] == [track.data[1], track.data[3]]
+
+
+def check_returned_q_moves_to_solve(unit_class):
+    track = Track(2, 1, range(12))
+    failed = [4, Q_SECTOR, 8]
+    unit = unit_class()
+    bring_to_soft(unit, track, failed)
+    assert unit.contexts[1].mode == engine.SOFT and unit.held_slots(1) == [0, 1]
+    assert query(unit, 1)["q failed"] == 1
+    unit.recovery_sector(engine.make_tag(1, engine.KIND_Q), track.data[Q_SECTOR])
+    assert statuses(unit) == []
+    assert unit.contexts[1].mode == engine.SOLVE
+    state = query(unit, 1)
+    assert (state["q"], state["q failed"], state["open"], state["sectors"]) == (1, 0, 2, 10)
+    unit.request(0)
+    assert refusal_values(unit) == [engine.PASS_CONTEXT_SOLVING]
+    unit.deliver()
+    assert [tag for tag, _ in unit.rebuilt_out] == [engine.make_tag(1, 0, 4), engine.make_tag(1, 0, 8)]
+    assert [data for _, data in unit.rebuilt_out] == [track.data[4], track.data[8]]
+    found = statuses(unit)
+    assert codes(found) == [engine.RECOVERY_DONE] and found[0]["value"] == 2
+
+
+def test_engine_returned_q_moves_to_solve():
+    check_returned_q_moves_to_solve(engine.Engine)
+    track = Track(2, 1, range(12))
+    stale = track.syndromes([4, Q_SECTOR, 8])
+    position, a, b = solve.coefficients([4, 8])[0]
+    assert stale.output(a, b) != track.data[4]
+
+
+def test_engine_returned_p_retires_its_slot():
+    track = Track(2, 1, range(12))
+    failed = [1, P_SECTOR, 2]
+    unit = engine.Engine()
+    bring_to_soft(unit, track, failed)
+    unit.recovery_sector(engine.make_tag(1, engine.KIND_P), track.data[P_SECTOR])
+    found = statuses(unit)
+    assert codes(found) == [engine.SLOT_RETIRED]
+    assert (found[0]["kind"], found[0]["position"], found[0]["slot"]) == (engine.KIND_P, 0, 1)
+    assert unit.contexts[1].mode == engine.SOLVE
+    assert query(unit, 1)["p"] == 1
+    unit.deliver()
+    assert [data for _, data in unit.rebuilt_out] == [track.data[1], track.data[2]]
+
+
+# Passes meeting removals
+
+def test_engine_pass_meeting_its_own_target_removal():
+    track = Track(7, 1, range(9))
+    failed = [0, 4, 8]
+    unit = engine.Engine()
+    bring_to_soft(unit, track, failed, [0, 1, 0])
+    before, after = engine.race(unit, 2, engine.make_tag(1, 0, 8), track.data[8])
+    assert codes(statuses(unit)) == [engine.SLOT_RETIRED]
+    assert unit.contexts[1].mode == engine.SOLVE
+
+    # Expect both values to use only the other slots, with Sp before and after
+    others = [llr_of(track, 0, 0), llr_of(track, 4, 1)]
+    assert before == extrinsic.min_sum(track.syndromes(failed).p, others, False)
+    assert after == extrinsic.min_sum(track.syndromes([0, 4]).p, others, False)
+    assert before != after
+    flipped = sum(1 for x, y in zip(before, after) if x >> 3 != y >> 3)
+    assert flipped > 0 and all((x & 7) == (y & 7) for x, y in zip(before, after))
+
+
+def test_race_needs_an_accepted_pass():
+    track = Track(7, 1, range(9))
+    unit = engine.Engine()
+    open_recovery(unit, track, [0, 4, 8])
+    try:
+        engine.race(unit, 0, engine.make_tag(1, 0, 1), track.data[1])
+    except ValueError:
+        return
+    raise AssertionError("a race was run on a refused request")
+
+
+# Slots and state across release
+
+def check_solved_slot_reason_persists(unit_class):
+    track = Track(5, 2, range(10))
+    unit = unit_class()
+    bring_to_soft(unit, track, [1, 2, 3])
+    unit.recovery_sector(engine.make_tag(2, 0, 3), track.data[3])
+    unit.deliver()
+    statuses(unit)
+
+    # Expect reason 3 to survive completion, release and both opens
+    for step in (None, engine.RELEASE, engine.OPEN_RECOVER, engine.OPEN_WRITE, engine.RELEASE):
+        if step is not None:
+            command(unit, step, 2, count=10)
+        unit.request(0)
+        unit.request(1)
+        unit.request(2)
+        assert refusal_values(unit) == [3, 3, 2], step
+
+    # Expect reassignment to end it and a release to free the slot
+    other = Track(5, 0, range(4))
+    open_recovery(unit, other, [0, 1, 2])
+    assert unit.held_slots(0) == [0, 1, 2]
+    unit.request(0)
+    unit.request(1)
+    unit.request(3)
+    command(unit, engine.RELEASE, 0)
+    unit.request(0)
+    unit.request(1)
+    found = statuses(unit)
+    assert codes(found)[:3] == [engine.SLOT_ASSIGNED] * 3
+    assert [s["value"] for s in found[3:]] == [1, 1, 2, 2, 2]
+
+
+def test_engine_solved_slot_reason_persists():
+    check_solved_slot_reason_persists(engine.Engine)
+
+
+def test_engine_state_after_release_and_completion():
+    track = Track(8, 3, range(7))
+    unit = engine.Engine()
+    bring_to_soft(unit, track, [1, Q_SECTOR, 2, 5])
+    soft = query(unit, 3)
+    assert (soft["mode"], soft["slots"], soft["open"], soft["sectors"]) == (engine.SOFT, 0b111, 3, 4)
+    command(unit, engine.RELEASE, 3)
+    released = query(unit, 3)
+    assert released["mode"] == engine.IDLE and released["slots"] == 0
+    for field in ("p", "q", "complete", "open", "q failed", "count", "sectors"):
+        assert released[field] == soft[field], field
+
+    # Expect a finished solve to keep its fields too
+    open_recovery(unit, track, [4, 6])
+    return_good(unit, track, [4, 6])
+    unit.deliver()
+    done = query(unit, 3)
+    assert done == {"mode": engine.IDLE, "p": 1, "q": 1, "complete": 1, "open": 2, "q failed": 0,
+                    "slots": 0, "count": 7, "sectors": 5}
+
+    # Expect a finished close to keep its count and sectors
+    command(unit, engine.OPEN_WRITE, 3)
+    for position in range(3):
+        unit.write_sector(engine.make_tag(3, 0, position), track.data[position])
+    command(unit, engine.CLOSE, 3, count=3)
+    unit.deliver()
+    closed = query(unit, 3)
+    assert (closed["mode"], closed["count"], closed["sectors"], closed["complete"]) == (engine.IDLE, 3, 3, 0)
+
+
+def test_engine_close_below_the_added_count_is_open():
+    track = Track(8, 0, range(3))
+    unit = engine.Engine()
+    command(unit, engine.OPEN_WRITE, 0)
+    for position in range(3):
+        unit.write_sector(engine.make_tag(0, 0, position), track.data[position])
+    try:
+        command(unit, engine.CLOSE, 0, count=2)
+    except engine.Unspecified:
+        return
+    raise AssertionError("a close below the added count was given an outcome")
+
+
+# Engine against the generated cases
+
+def name_of(tag):
+    return engine.sector_name((tag >> 12) & 3, tag & 0x3FF)
+
+
+def case_tracks():
+    tracks = read_hex("tracks.hex")
+    return [Track(tracks[4 * n], tracks[4 * n + 1], range(tracks[4 * n + 2]))
+            for n in range(len(tracks) // 4)]
+
+
+def test_engine_agrees_with_solve_cases():
+    tracks = case_tracks()
+    solves = read_hex("solves.hex")
+    for number in range(len(solves) // 16):
+        words = solves[16 * number:16 * number + 16]
+        track = tracks[words[0]]
+        failed = [name_of(tag) for tag in words[2:2 + words[1]]]
+        unit = engine.Engine()
+        open_recovery(unit, track, failed)
+        return_good(unit, track, failed)
+        if words[6]:
+            unit.recovery_sector(words[7], track.data[name_of(words[7])])
+        unit.deliver()
+        rebuilt = words[8]
+        assert [tag for tag, _ in unit.rebuilt_out] == [words[9 + 2 * k] for k in range(rebuilt)], number
+        expected = read_hex("solve%d_rebuilt.hex" % number) if rebuilt else []
+        assert [beat for _, data in unit.rebuilt_out for beat in sector.to_beats(data)] == expected
+        print("  solve case %d: %d sectors rebuilt" % (number, rebuilt))
+
+
+def test_engine_agrees_with_pass_cases():
+    tracks = case_tracks()
+    passes = read_hex("passes.hex")
+    records = [passes[16 * n:16 * n + 16] for n in range(len(passes) // 16)]
+    for number, words in enumerate(records):
+        track = tracks[words[0]]
+        failed = [name_of(tag) for tag in words[2:2 + words[1]]]
+        versions = [None if v == make_cases.NONE else v for v in words[9:9 + words[6]]]
+        target, retired = words[7], words[8]
+        unit = engine.Engine()
+        bring_to_soft(unit, track, failed, versions)
+        expected = read_hex("pass%d_extrinsic.hex" % number)
+        if retired == make_cases.NONE:
+            llrs = unit.request(target)
+            assert sector.llr_to_beats(llrs) == expected, number
+        else:
+            slotted = [name for name in failed if name != Q_SECTOR]
+            name = slotted[retired]
+            tag = engine.make_tag(track.context, engine.kind_of(name), engine.position_of(name))
+            before, after = engine.race(unit, target, tag, track.data[name])
+            assert sector.llr_to_beats(after) == expected, number
+            base = records.index(words[:8] + [make_cases.NONE] + words[9:])
+            assert sector.llr_to_beats(before) == read_hex("pass%d_extrinsic.hex" % base), number
+        print("  pass case %d: slot %d" % (number, target))
+
+
+# Checks seen to fail on a faulty engine
+
+class ReversedCommandOrder(engine.Engine):
+    command_order = tuple(reversed(engine.COMMAND_ORDER))
+
+
+class ReversedSectorOrder(engine.Engine):
+    sector_order = tuple(reversed(engine.SECTOR_ORDER))
+
+
+class NoRangeCheck(engine.Engine):
+    command_order = tuple(r for r in engine.COMMAND_ORDER if r != engine.CMD_OUT_OF_RANGE)
+
+
+class KeepsReturnedFailures(engine.Engine):
+
+    def remove(self, number, name, data):
+        listed = name in self.contexts[number].failures
+        super().remove(number, name, data)
+        if listed:
+            self.contexts[number].failures.append(name)
+
+
+class ForgetsSolvedSlots(engine.Engine):
+
+    def free_slots(self, number, state):
+        super().free_slots(number, state)
+        for slot in self.slots:
+            if state == engine.SLOT_FREE and slot.state == engine.SLOT_SOLVED:
+                slot.state = engine.SLOT_FREE
+
+
+FAULTY_ENGINES = [
+    (check_field_out_of_range, NoRangeCheck),
+    (check_command_precedence, ReversedCommandOrder),
+    (check_sector_precedence, ReversedSectorOrder),
+    (check_returned_q_moves_to_solve, KeepsReturnedFailures),
+    (check_solved_slot_reason_persists, ForgetsSolvedSlots),
+]
+
+
+def test_checks_fail_on_faulty_engines():
+    for check, faulty in FAULTY_ENGINES:
+        try:
+            check(faulty)
+        except AssertionError:
+            print("  %s fails on %s as it should" % (check.__name__, faulty.__name__))
+            continue
+        raise AssertionError("%s passed on %s" % (check.__name__, faulty.__name__))
 
 
 # Run without pytest
