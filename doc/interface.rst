@@ -324,8 +324,9 @@ Throughput
 
 With one stream alone, a sector is taken in 128 cycles and an emitted or rebuilt sector leaves in
 128 cycles, given ``ready`` and ``valid`` held high. A soft pass delivers its 256 beats in 256 cycles.
-While a pass runs it takes one parity-memory cycle in four, and the streams together get three
-quarters of their own rate, about 171 cycles a sector.
+While a pass runs it takes one parity-memory cycle in four. Accumulating streams then get three
+quarters of their own rate together, about 171 cycles a sector, while emission and solve, which
+read one word every second cycle, keep 128 cycles a sector.
 
 Where requests meet
 -------------------
@@ -389,8 +390,8 @@ Reset
 -----
 
 ``rst_n`` is synchronized inside the engine. It must stay low for at least 8 cycles of ``clk``. In
-the third cycle after ``rst_n`` falls at the latest, every ``ready`` and every ``valid`` output is low,
-and they stay low while the engine is in reset. After ``rst_n`` rises, the ports open (``ready`` high)
+the third cycle after the first rising edge of ``clk`` that samples ``rst_n`` low, every ``ready``
+and every ``valid`` output is low, and they stay low while the engine is in reset. After ``rst_n`` rises, the ports open (``ready`` high)
 within 8 cycles, and a beat offered in the first cycle in which ``ready`` is high is taken normally.
 After reset every context is IDLE, every slot is free, ``event_enable`` is 0x1F and no status is
 queued. The memories keep their contents, which the next open of a context makes fresh. The crossing

@@ -1,0 +1,838 @@
+Becalm-OCE plan
+===============
+
+Becalm-OCE is the track-level outer-code engine of an SMR hard-disk SoC. While a track is being
+written, it adds every sector into two running parities held in SRAM, a bitwise parity P and a
+Reed-Solomon-style parity Q over GF(2^8) weighted by sector position, and it emits both as parity
+sectors when the track is closed. When sectors fail on read, the good sectors and the two parity
+sectors are streamed back and removed, which leaves the syndromes of the failed sectors. Up to two
+failures are rebuilt directly by erasure solve. More failures, or a pair that the code cannot
+separate, are worked in soft passes in which the engine returns min-sum extrinsic LLRs to the LDPC
+decoder for the sector that it retries next.
+
+The engine is built in ASAP7 for 1.0 GHz at SS, 0.63 V and 100 C. The top level ``oce_top`` holds
+the packet decoder, the track-context table, the stream arbiter, the LLR hub and the 552-bit
+crossing, and drives four copies of one hardened bit slice, ``oce_slice``, in lockstep. Each slice
+holds a quarter of every beat together with its parity and LLR memories.
+
+What you can see at the ports of ``oce_top``, including the packets, the context modes and the
+outcome wherever two requests meet, is specified in *Becalm-OCE interface*. This document gives
+you the arithmetic, the split into slices, the units and their pipelines, the floorplans, the
+clocking and power, the ECO provisions and the verification plan.
+
+Function and arithmetic
+-----------------------
+
+A sector is 4,096 bytes, carried as 128 data beats of 256 bits or as 256 LLR beats of 128 LLRs.
+Four track contexts can be open at a time, each with up to 1,024 sector positions.
+
+GF(2^8) uses the primitive polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D), and alpha = 0x02. Sector
+``p`` of a context has the weight ``w(p) = alpha^(p mod 255)``. The bitwise parity P is the XOR of
+all data sectors. The weighted parity Q is the XOR over all data sectors of ``w(p)`` times sector
+``p``, byte by byte. A removal adds a sector again in the same way, so after every good sector has
+been removed, P and Q hold the syndromes Sp and Sq of the failed sectors. The P sector is added
+into P alone and the Q sector into Q alone, with weight 1.
+
+Equal-weight limit
+~~~~~~~~~~~~~~~~~~
+
+GF(2^8) has only 255 nonzero elements, so positions 255 apart share a weight, and two failed data
+sectors of equal weight cannot be separated by erasure solve. This is a limit of the code. If you
+list such a pair, the engine works it by soft passes until one failure remains, which the table
+below then solves. Of the
+1,024 positions, the residues 0 to 3 modulo 255 occur five times each and the other 251 residues
+four times each. The pairs of equal weight therefore number 4 x 10 + 251 x 6 = 1,546 of the
+1,024 x 1,023 / 2 = 523,776 pairs in a full context (0.3%).
+
+Coefficient table
+~~~~~~~~~~~~~~~~~
+
+Each rebuilt sector is ``e = a*Sp + b*Sq``, byte by byte. The top computes ``a`` and ``b`` once for
+each rebuilt sector, with ``d = (w(i) + w(j))^-1`` for a pair.
+
+======================================  ============================================
+Failures                                Coefficients
+======================================  ============================================
+one data sector                         a = 1, b = 0
+data sector i and the P sector          a = 0, b = w(i)^-1
+data sector i and the Q sector          a = 1, b = 0
+data sectors i and j, w(i) != w(j)      for i, a = w(j)*d and b = d
+                                        for j, a = 1 + w(j)*d and b = d
+only the P sector, the Q sector, both   nothing to rebuild
+======================================  ============================================
+
+Any other set of failures, three or more or an equal-weight pair, is worked by soft passes. A
+failed Q sector leaves Sq unusable, so a soft recovery with a failed Q sector uses Sp alone.
+
+Extrinsic LLRs
+~~~~~~~~~~~~~~
+
+LLRs are 4-bit sign-magnitude values. For the target slot and each sector bit, the extrinsic sign
+is the bit of Sp XOR the signs of the other slots that take part, and the magnitude is the least of
+their magnitudes. The magnitude is 0 when no other slot takes part, or when one of them holds no
+LLRs yet. *Becalm-OCE interface, section Soft passes* says which slots take part.
+
+Slices and memory maps
+----------------------
+
+Sector bit ``b`` belongs to slice ``s = (b >> 5) & 3``. With this split a bit's parity and its LLR
+live in the same slice, and every byte stays whole inside one slice.
+
+=================  ===============================================================================
+Bus                Share of slice ``s``
+=================  ===============================================================================
+256-bit data beat  bits ``32s+31..32s`` (lower lane) and ``32s+159..32s+128`` (upper lane), 64 bits
+                   with the upper lane in bits 63..32 of the share
+512-bit LLR beat   LLRs ``32s..32s+31``, bus bits ``128s+127..128s``
+=================  ===============================================================================
+
+Inside a slice, bit ``b`` has the local index ``l = ((b >> 7) << 5) | (b & 31)``, from 0 to 8,191.
+Data beat ``k`` of a sector fills half ``k & 1`` of parity word ``k >> 1``. LLR beat ``m`` is word
+``m`` of an LLR memory and quarter ``m & 3`` of parity word ``m >> 2``.
+
+Parity memories
+~~~~~~~~~~~~~~~
+
+Each slice has two single-port ``fakeram_256x128``, one for P and one for Q, behind the wrapper
+``oce_sram_256x128``.
+
+=======================  ========================================================================
+Field                    Layout
+=======================  ========================================================================
+address                  ``{context[1:0], word[5:0]}``, 64 words a context
+bits 63..0               the slice's share of data beat ``2*word``
+bits 127..64             the slice's share of data beat ``2*word + 1``
+bits ``32q+31..32q``     the syndrome bits of LLR beat ``4*word + q``, LLR ``i`` in bit ``32q + i``
+=======================  ========================================================================
+
+LLR memories
+~~~~~~~~~~~~
+
+Each slice has ``FAILED_SLOTS`` further ``fakeram_256x128``, one for each LLR slot. Word ``m`` holds
+the 32 LLRs of the slice's share of LLR beat ``m``, LLR ``i`` in bits ``4i+3..4i``. A soft pass
+reads every slot memory at the same word, and an LLR transfer writes one.
+
+Status memories
+~~~~~~~~~~~~~~~
+
+The top holds two ``fakeram7_128x64`` behind ``oce_sram_128x64``, with a 4-bit entry for each
+sector position of each context. Memory ``context[1]`` holds its two contexts at the address
+``{context[0], position[9:4]}``, and entry ``e = position[3:0]`` is bits ``4e+3..4e`` of the word.
+The P and Q sectors have no entry, and their added flags are held in the context table.
+
+=====  ==================================================================
+Bit    Meaning
+=====  ==================================================================
+0      the position was added (write) or removed (recovery)
+1      the position is listed as failed
+3..2   written as zero and not read
+=====  ==================================================================
+
+Fresh bits
+~~~~~~~~~~
+
+A context is opened without clearing its memories. Instead the top keeps a fresh bit for every word
+that the open would otherwise have to clear, and a read of a fresh word returns zero. Both
+``OPEN_WRITE`` and ``OPEN_RECOVER`` set every fresh bit of the context.
+
+==========================  =====  ==========================  ===================================
+Fresh bits                  Count  Cleared by                  Read with
+==========================  =====  ==========================  ===================================
+parity, per word, context   512    an accumulate write to      every accumulate read, pass read
+and memory (P, Q)                  that memory                 and output read (``slice_pp_fresh``)
+status, per word and        256    the first write-back to     every status look-up
+context                            the word
+==========================  =====  ==========================  ===================================
+
+Because the fresh bit goes with every parity read, emission, erasure solve and soft passes all read
+a never-written word as zero.
+
+Units
+-----
+
+The top drives the slices over registered buses, one set for each slice, and every slice port is
+registered inside the slice. The slices hold no protocol state. They read and write memory words
+and compute on them as the top tells them, at fixed latencies.
+
+=====================  ============================================================================
+Unit of ``oce_top``    Function
+=====================  ============================================================================
+port stage             a two-entry skid buffer behind a registered ready on each input, and a port
+                       register that holds its beat on each output
+packet decoder         decodes command packets, writes ``event_enable``, and sends status packets
+                       through a four-entry status queue
+track-context table    mode, counts, P and Q added flags and failure list of the four contexts, the
+                       two status memories with their fresh bits, and the arbiter of look-ups
+stream arbiter         chooses the next sector turn of the write or recovery stream
+parity-port scheduler  issues one parity operation a cycle to the slices, keeps the parity fresh
+                       bits, and gives a soft pass's syndrome reads priority
+LLR hub                slot map, LLR transfer control, request decode and refusal, pass sequencing,
+                       the per-beat slot set, and replay after back-pressure
+GF constant unit       position weights and solve coefficients
+crossing               the two register stages of the 552-bit path
+clock and reset        the clock multiplexer at the root, the reset synchronizer and distribution
+=====================  ============================================================================
+
+======================  ===========================================================================
+Unit of ``oce_slice``   Function
+======================  ===========================================================================
+command register        registers every input of the slice
+accumulate-and-remove   in-flight registers for P and Q, a GF(2^8) multiplier per byte for the Q
+                        weight, and the XOR into the words written back
+erasure solver          two multipliers per byte for ``a*Sp + b*Sq``, and the output halves
+LLR store               the ``FAILED_SLOTS`` LLR memories and their write path
+min-sum extrinsic       the syndrome register, and compare, select and output stages for 32 LLRs
+                        a cycle
+output stage            the extrinsic and the emission or rebuilt output registers
+======================  ===========================================================================
+
+The GF constant unit forms ``alpha^p`` as the product of two table entries, ``alpha^(p & 15)`` and
+``alpha^(16 * (p >> 4))`` (16 and 64 entries). Because alpha^255 is 1, this needs no reduction
+modulo 255. It computes an inverse as ``x^254`` by squaring and multiplying with one multiplier
+over several cycles, which is enough since coefficients are needed once per rebuilt sector.
+
+The hub's slot map holds, for each slot, its state (free, active, retired by a removal, or freed by
+the move to erasure solve), its context, the failed sector's kind and position, and whether LLRs
+have been stored since it was assigned.
+
+Pipelines
+---------
+
+Extrinsic latency
+~~~~~~~~~~~~~~~~~
+
+Cycle 0 is the first cycle of ``ldpc_req_valid``. Each row below is a register loaded at the end
+of the cycle named, so the first extrinsic beat is valid at ``ldpc_ext_`` in cycle 10, within the
+10 cycles that the LDPC retry loop allows. The count holds for every request, one that meets a
+removal included, because no pass waits (see `Removal and pass`_). A refused request is answered
+in cycle 10 as well, by an error beat that a delay line in the top carries alongside.
+
+=====  ============================  ===========================================================
+Cycle  Register                      Work in the cycle
+=====  ============================  ===========================================================
+0      port input register           the request is taken at the west edge
+1      hub decode register           slot check, refusal, slot set and erase flag, first
+                                     syndrome read reserved
+2      band register to the slices   the scheduler places beat 0 and its pass read
+3      slice command register        the command reaches the slice
+4      memory output                 LLR memories and P memory read at beat 0's word
+5      min-sum compare register      signs XORed, pairwise minima of the magnitudes
+6      min-sum select register       final minimum, zero for erase or an empty set
+7      slice output register         no logic in this stepping (kept for ECO 1)
+8      band register from slices     the four 128-bit shares join
+9      port register                 ``ldpc_ext_valid`` is high in cycle 10
+=====  ============================  ===========================================================
+
+Slice operations
+~~~~~~~~~~~~~~~~
+
+The top presents at most one parity operation a cycle on ``slice_pp_op``, and never an LLR write
+in the same cycle as a pass beat. Cycle ``c`` is the cycle in which the operation is at the slice's
+ports.
+
+============  ====================================================================================
+Operation     Fixed latencies
+============  ====================================================================================
+ACC_READ      P and Q sampled at the end of ``c+1``. At the end of ``c+2`` both words (zero where
+              fresh) are in in-flight register ``slice_pp_slot``.
+ACC_WRITE     At the end of ``c+1``, P gets in-flight P XOR data and Q gets in-flight Q XOR
+              ``coef_b * data``, each where its ``slice_pp_wen`` bit is set. It comes at least two
+              cycles after the read of the same in-flight register, and after that register's
+              previous write.
+PASS_READ     P sampled at the end of ``c+1``. The word (zero if fresh) is the syndrome of the pass
+              beat presented in ``c`` and is held for the next three beats, which use quarter
+              ``m & 3`` of it.
+pass beat     LLR memories sampled at the end of ``c+1``, compare at ``c+2``, select at ``c+3``,
+              output register at ``c+4``, ``slice_ext_valid`` high in ``c+5``.
+OUT_READ      P and Q sampled at the end of ``c+1``, registered at ``c+2``, ``a*Sp + b*Sq`` formed
+              in ``c+3``, ``slice_out_valid`` high in ``c+4`` (bits 63..0) and ``c+5`` (bits
+              127..64). Two output reads are at least two cycles apart.
+LLR write     slot memory ``slice_llr_slot`` written at word ``slice_llr_addr`` at the end of
+              ``c+1``.
+============  ====================================================================================
+
+Emission of P is an output read with a = 1 and b = 0, emission of Q one with a = 0 and b = 1, and a
+rebuilt sector uses its solve coefficients.
+
+Sector front end
+~~~~~~~~~~~~~~~~
+
+Each stream takes a sector's tag with its first beat and looks up the position's status entry by a
+read-modify-write of the status memory, which holds that memory for three cycles. Look-ups of the
+write stream, the recovery stream and ``FAIL`` commands are served in turn, so a look-up waits at
+most six cycles. The look-up and the weight from the GF constant unit are ready before the sector's
+first parity write is due, so a stream alone loses no cycle to them. A refused sector is taken
+whole during its turn at one beat a cycle, with no parity access.
+
+Parity-port schedule
+--------------------
+
+The P and Q memories of a slice are single-port, so each cycle gives one access, a read or a
+write, to the pair. Every accumulation is therefore a read-modify-write, in which the read and the
+write of word ``w`` alternate with other words' accesses. Reads run two words ahead of writes, so
+two words are in flight, in the in-flight registers selected by ``word & 1``.
+
+==============  ==================================================================
+Cycles          Operations of one sector's accumulation
+==============  ==================================================================
+0, 1            read word 0, read word 1
+2, 3, 4, 5      write 0, read 2, write 1, read 3
+2w, 2w+1        write ``w - 1``, read ``w + 1``, and so on to write 62, write 63
+==============  ==================================================================
+
+The pattern runs on across sectors and turns without a gap, so one stream alone takes 128 cycles a
+sector, one beat a cycle. Each write comes at least two cycles after its read, as the slice
+requires. The scheduler issues a stream's operations in order, so a cycle taken from the stream
+only moves its later operations and never breaks that rule.
+
+A soft pass needs one ``PASS_READ`` every fourth cycle, with the beats ``m`` for which ``m & 3`` is
+0 and with the first beat after any restart. These reads take priority, and the stream's operation
+due in that cycle moves to the next free one. Emission and erasure solve read both memories with an
+``OUT_READ`` every second cycle. Their reads fit between a pass's reads, so they lose at most one
+cycle each time a pass starts or restarts.
+
+Stream turns
+~~~~~~~~~~~~
+
+The write stream and the recovery stream share the parity memories one sector at a time. In this
+stepping the arbiter alternates the turns whenever both streams have work, and a stream alone gets
+every turn. An emitted P or Q sector is a write-stream turn, and it goes ahead of the next
+``fmt_wr_`` sector once its closing context holds its count. A rebuilt sector is a recovery-stream
+turn, and queued rebuilt sectors go ahead of the next ``bm_rcv_`` sector in the same way.
+
+======================================  ===========================================================
+Activity                                Cycles
+======================================  ===========================================================
+accumulation, one stream alone          128 a sector
+emission or solve                       128 a sector
+soft pass                               256 from the first beat to the last, the first beat 10
+                                        cycles after the request
+accumulation while a pass runs          128 / (3/4) = 170.7, about 171 a sector
+emission or solve while a pass runs     128 a sector, plus one cycle when the pass starts or
+                                        restarts
+both streams busy                       each stream gets every second turn
+======================================  ===========================================================
+
+The requirements set the throughput of a stream (256 bits a cycle) and of a pass (128 LLRs a cycle)
+each on its own. Together they would need 1.25 accesses a cycle from a single-port memory, so the
+figure of 128 cycles a sector is held with no pass running.
+
+Removal and pass
+~~~~~~~~~~~~~~~~
+
+A removal of a slotted sector retires the slot when its first beat is accepted. It then rewrites
+the context's P and Q words in order, while passes of the same context may be reading them. No pass
+waits for a removal. Instead each beat is computed from the syndrome word as it was read for that
+beat, with the slot set that matches it.
+
+- When the hub issues the ``PASS_READ`` of word ``w``, it notes whether the running removal's write
+  of word ``w`` has already been issued.
+- If it has not, the retiring slot stays in the set for the four beats that use the word. If it
+  has, the slot is out. The erase flag is formed over the same set.
+- A replay after back-pressure reads the word again and applies the same rule, so a replayed beat
+  can differ from the beat that was dropped.
+
+The slice applies operations in the order in which the top issues them, so the memory sees a pass
+read and a removal's write in the order that the hub noted. Every beat is then either the value with
+the retiring slot or the value without it, and both are valid extrinsic LLRs. A pass latches its
+context's slot set and erase flag when its request is decoded, and only this rule changes them
+afterwards. Slots that another removal retires, or that the move to erasure solve frees, keep their
+LLRs for the running pass, because no LLR transfer is accepted while a pass runs. *Becalm-OCE
+interface, section Where requests meet* gives the outcomes at the ports.
+
+Back-pressure
+-------------
+
+Each input (``ldpc_llr_``, ``ldpc_req_``, ``fmt_wr_``, ``bm_rcv_`` and ``cmd_``) has a two-entry
+skid buffer behind its registered ready. The slices have no stall. On ``ldpc_ext_``, ``fmt_par_``
+and ``bm_rbd_`` the port register holds its beat while ready is low, the beats behind it are
+dropped, and once the held beat is taken the hub restarts from the first beat not taken. A restarted
+pass begins with a ``PASS_READ``. A restarted emission or solve reads the word that holds the first
+beat not taken and drops the half before it. The first restarted beat reaches the port about nine
+cycles after the held beat is taken.
+
+Replay is safe for emission and solve because their source words cannot change. A closing context
+takes no more sectors once it holds its count, and a context in erasure solve takes no removal. A
+pass's source words can change, and the per-beat rule of `Removal and pass`_ covers its replay.
+Status packets leave ``sts_`` from the head of the status queue, which holds each until it is taken.
+
+Slice ports
+-----------
+
+Every slice port faces the top's spine. ``FAILED_SLOTS`` (default 4, legal 3 to 6) is a parameter of
+both ``oce_slice`` and ``oce_top``.
+
+====================  ===  ============  ===================================================
+Port                  Dir  Width         Function
+====================  ===  ============  ===================================================
+``clk``               in   1             the top's selected clock
+``rst_n``             in   1             synchronous reset, active low, synchronized by the top and
+                                         registered once more inside the slice before use
+``scan_en``           in   1             scan enable, also the clock gates' test enable
+``scan_in``           in   2             scan chain inputs, stitched in the flow
+``scan_out``          out  2             scan chain outputs, tied low in the RTL
+``slice_pp_op``       in   3             0 idle, 1 ACC_READ, 2 ACC_WRITE, 3 PASS_READ, 4 OUT_READ,
+                                         others idle
+``slice_pp_addr``     in   8             parity word address ``{context, word}``
+``slice_pp_slot``     in   1             in-flight register of an accumulate read or write (the top
+                                         uses ``word & 1``)
+``slice_pp_fresh``    in   2             bit 0 P, bit 1 Q: the word is fresh and every read of it
+                                         returns zero
+``slice_pp_wen``      in   2             ACC_WRITE: bit 0 writes P, bit 1 writes Q (a memory
+                                         with 0 is not accessed)
+``slice_pp_coef_a``   in   8             OUT_READ: coefficient a
+``slice_pp_coef_b``   in   8             OUT_READ: coefficient b. ACC_WRITE: the Q weight
+``slice_pp_data``     in   128           ACC_WRITE: the slice's share of two data beats
+``slice_llr_valid``   in   1             write one LLR word
+``slice_llr_slot``    in   3             slot memory to write
+``slice_llr_addr``    in   8             LLR word ``m``
+``slice_llr_data``    in   128           32 LLRs
+``slice_pass_valid``  in   1             one extrinsic beat of a soft pass
+``slice_pass_addr``   in   8             LLR word ``m`` of the beat, read from every slot memory
+``slice_pass_mask``   in   FAILED_SLOTS  slots whose LLRs take part in the beat (the per-beat set,
+                                         without the target)
+``slice_pass_erase``  in   1             a slot of the beat's set holds no LLRs yet, so every
+                                         magnitude is 0
+``slice_ext_valid``   out  1             extrinsic beat valid
+``slice_ext_data``    out  128           32 extrinsic LLRs
+``slice_out_valid``   out  1             emitted or rebuilt half-word valid
+``slice_out_data``    out  64            one beat's share of the emitted or rebuilt sector
+====================  ===  ============  ===================================================
+
+For each of the 32 lanes the extrinsic sign is the syndrome bit XOR the signs of the masked slots.
+The magnitude is 0 if ``slice_pass_erase`` is set or the mask is empty, and otherwise the least
+magnitude of the masked slots. While the slice's registered reset is active, every command is
+ignored and both output valids are low. The data registers need no reset.
+
+The slice's port budgets follow from the top floorplan, where a band register in the spine a few
+tens of microns from the pins launches or captures each slice port on the same balanced tree. An
+input arrives about 135 ps after the clock at SS (50 ps from the register, 35 ps of repeater, 20 ps
+of wire and 30 ps of skew), and an output needs about 116 ps. Both get a budget of 200 ps. At FF the
+fastest band register's output changes 20 ps after the clock, and the slice keeps 6 ps of hold
+margin at its input registers, because flat timing reads hold a few picoseconds worse than the
+block alone. An input is therefore credited 14 ps of minimum delay, and an output must stay stable
+for 4 ps.
+
+Clocks, reset and test
+----------------------
+
+==============  ======  =========  ===================================================
+Clock           Period  Mode       Use
+==============  ======  =========  ===================================================
+``clk``         1.0 ns  ``func``   every register, memory and slice
+``scan_clk``    10 ns   ``shift``  scan shift only
+==============  ======  =========  ===================================================
+
+Setup uncertainty is 30 ps and hold uncertainty 10 ps, and hold is met at FF as well as SS. Timing
+carries 5% of on-chip variation, and 10% on the memories, whose only view is typical.
+
+A clock multiplexer at the root of the top's tree, behind the wrapper ``oce_clock_mux``, selects
+``scan_clk`` when ``test_mode`` is 1. Each slice receives the selected clock on its ``clk`` port,
+and in the slice's own constraints the shift mode names that clock ``scan_clk``. The top's tree is
+balanced to the slices' insertion delay, as their timing views give it, so that the top's registers
+and the slices' registers are clocked together. The memories' clock pins hang on the register tree
+of their level.
+
+The constraints limit the transition on clock paths to 80 ps in both levels and modes. In this kit
+a transition at SS is about 1.45 times that at the typical corner (a BUFx12f driving 46 fF gives
+53.6 ps against 36.8 ps in the kit's Liberty). A tree built to meet 80 ps at SS therefore stays near
+55 ps at the typical corner, under sign-off's 60 ps at the registers' clock pins.
+
+==========  =============  ===========  ========================================
+Mode        ``test_mode``  ``scan_en``  Use
+==========  =============  ===========  ========================================
+``func``    0              0            normal operation on ``clk``
+``shift``   1              1            scan shift on ``scan_clk``
+==========  =============  ===========  ========================================
+
+The constraints hold ``test_mode`` and ``scan_en`` by case analysis in each mode. The only other
+timing exception is the path from ``rst_n`` into the synchronizer's first stage. Because ``rst_n``
+is asynchronous to ``clk``, that path is bounded by a maximum delay of one period and not checked
+for hold. There is no multicycle path.
+
+Reset
+~~~~~
+
+ASAP7 scan flip-flops have no asynchronous reset, so reset is synchronous everywhere. ``rst_n``
+passes a two-stage synchronizer of scan flip-flops (``oce_reset_sync``). The second stage closes the
+ports through their ready and valid registers. Distribution registers, loaded from the second stage
+at the same edge, drive the top's logic and each slice's ``rst_n``, and each slice registers its
+``rst_n`` once more. Every clock gate is held open while its level's reset is active, so that gated
+registers see the reset at the same edge as the others. The memories keep their contents, which the
+next open of a context makes fresh. The crossing is not reset.
+
+The sequence counts clock edges from edge 0, the first at which the synchronizer's first stage
+takes ``rst_n`` low. If ``rst_n`` falls too close to an edge, that edge can miss it, and the whole
+sequence moves one edge later.
+
+======  ========================================================================================
+Edge    Event
+======  ========================================================================================
+0       first synchronizer stage low
+1       second stage low
+2       every port's ready and valid registers load 0, so the ports are closed from cycle 3 when
+        ``rst_n`` fell in the cycle before edge 0, and the distribution registers go low
+3       the top's logic is reset, one cycle after its ports closed, and the slices' input stages
+        go low
+4       the slices' logic is reset
+4 to 7  a beat that a slice's command register took at edge 3, before the reset reached it, would
+        pass the slice's stages 4 to 7 (memory read, compare, select, output) by edge 7
+======  ========================================================================================
+
+The minimum length makes the reset complete before it is released. ``rst_n`` must still be low when
+every beat that was in flight as it fell would have left the slices. That is 2 edges for the
+synchronizer, 1 for the distribution, 1 for the slice's input stage and 4 for the slice's stages 4
+to 7, so you must hold ``rst_n`` low for at least **8 cycles of** ``clk``. The rule holds whether a
+stage clears its valid flag at the reset or lets it drain. A shorter reset is outside this
+specification.
+
+The release takes the same path. If edge R is the first at which the first stage takes ``rst_n``
+high, the top's logic runs from edge R+3 and the slices' from edge R+4. The ready registers load 1
+at edge R+4, so the ports open in the fifth cycle after ``rst_n`` rises (the sixth if edge R missed
+it), within the 8 cycles of *Becalm-OCE interface, section Reset*. No port takes a transfer before
+the slices have left reset.
+
+Scan
+~~~~
+
+All flip-flops are scan flip-flops, and every clock gate is an integrated gate (``ICGx1``) behind
+the wrapper ``oce_clock_gate``, with ``scan_en`` as its test enable. ASAP7's ``SDFHx1`` has only an
+inverted output, so the chains invert at each such flip-flop. The flow swaps the flip-flops for scan
+flip-flops after floorplan and stitches the chains by location after global placement.
+
+Each slice has two chains. The top has eight, and top chain ``k`` runs through a share of the top's
+own flip-flops and through chain ``k & 1`` of slice ``k >> 1``. The synchronizer's two stages sit
+next to each other in one chain, and no chain ends on the first stage. The scan shift simulation
+and the ECO scripts read the chain order and inversions from the database, so a flip-flop that an
+ECO adds can join an existing chain and clock leaf.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is 170.10 x 141.48 um (1.2:1, wide), with its core inset by 1.08 um (four rows) on every
+side, so the core is 167.94 x 139.32 um = 23,397 um^2. Utilization is standard-cell area plus
+memory area over core area, and the size follows from the target of 46%.
+
+- Six memories of 16.72 x 84 um take 6 x 1,404.5 = 8,427 um^2.
+- 20,000 cells at about 0.117 um^2 each (a scan flip-flop is 0.36 um^2, a two-input gate 0.06
+  um^2) take about 2,340 um^2.
+- (8,427 + 2,340) / 0.46 = 23,400 um^2, which at 1.2:1 is 167.6 x 139.7 um, snapped to the rows
+  and sites.
+
+The measured cell area of the first synthesis replaces the estimate of 0.117 um^2 a cell.
+
+The six memories stand in one row along the north edge of the core. Their bottoms lie on a 2.16 um
+grid, which puts every memory pin on an M4 track, as close to the core's edge as the grid allows
+(0.24 um below it). They form facing
+pairs (MY on the west, R0 on the east) that share a pin channel of 10.8 um, and the pairs' backs
+abut. The parity pair (P then Q) is at the east end, nearest the pins, and the LLR pairs lie to the
+west in slot order. The row is 6 x 16.72 + 3 x 10.8 = 132.7 um long. It leaves a port column of
+35 um to the east and a logic band of 55 um under the row.
+
+=============  ====================  ==============================================================
+Region (R0)    Extent (core, um)     Contents
+=============  ====================  ==============================================================
+memory row     x 1.3-134.0,          three pairs, each with its pin channel
+               y 56.2-140.2
+logic band     x 1.1-169.0,          accumulate and solver logic under the parity pair, min-sum
+               y 1.1-56.2            logic under the LLR pairs
+port column    x 134.0-169.0,        command and output registers beside the pins
+               y 1.1-140.4
+ECO 1 region   x 1.1-89.8,           the min-sum unit with its stage 6 and 7 registers, density
+               y 1.1-55.1            below 55%
+=============  ====================  ==============================================================
+
+The pin channel is sized for the memories' hold buffers and pin access. The kit's memory pins are
+all on one edge, on M4, and need about 50 ps of hold at every corner, which is about five buffers
+on each input. A pair has 2 x 138 inputs, so 1,380 ``HB1xp67`` buffers of 0.058 um^2 take 80 um^2,
+a tenth of the channel's 907 um^2. The channel offers 525 vertical tracks on M3 and M5 for the
+pair's 532 signal pins, and what it cannot take goes over the memories on M5, which they leave free
+because their obstructions end at M4. Soft blockages keep the placer out of the channels and still
+let timing repair put hold buffers there. Only the 32 syndrome bits a cycle of a pass cross from
+the accumulate logic under the parity pair to the min-sum logic under the LLR pairs.
+
+The signal pins are on the east edge in the slice's own frame, on M4, grouped in the order of the
+data flow from north to south. The parity port and the solver output come first, beside the parity
+memories, then ``clk``, ``rst_n`` and ``scan_en``, then the LLR writes, the pass beats and the
+extrinsic output, and the scan ports at the south end. The power pins are the slice's M6 straps.
+
+If you set ``FAILED_SLOTS`` to 3, the row loses one LLR memory, and the last one stands alone at the
+west end with its own channel. At 5 or 6 it gains one or two. The core is then resized to 46% and
+1.2:1, and the row still fits (see `Sizing`_).
+
+Top
+~~~
+
+The top is 499.55 x 332.37 um (1.5:1, wide), with M1 to M7 for signals and M8 and M9 for power. Its
+core is inset by 2.16 um (eight rows), and the four slices sit in the core's corners around a
+vertical spine and a horizontal band.
+
+=====  ===========  ===========
+Slice  Orientation  Placement
+=====  ===========  ===========
+0      R0           north-west
+1      MY           north-east
+2      MX           south-west
+3      R180         south-east
+=====  ===========  ===========
+
+Every slice's pin edge then faces the spine, and its logic band faces the band across the middle of
+the die. Over a slice the top routes only on M7, which runs north to south.
+
+The band is a logic region, sized from its wiring. Its west arm carries about 1,040 LDPC wires
+(518 for ``ldpc_llr_``, 5 for ``ldpc_req_``, 516 for ``ldpc_ext_``) from the west edge to the spine,
+and its east arm about 540 formatter wires. After the rails, the band's own cells and the via stacks
+under the M7 straps, M2, M4 and M6 give about 13, 17 and 12 tracks a micron, about 40 together.
+Filled to 60%, 1,040 wires need 1,040 / (0.6 x 40) = 43 um, so the band is 45.09 um (167 rows). The
+east arm needs half of that.
+
+The height is 2 x 141.48 + 45.09 + 2 x 2.16 = 332.37 um. A 1.5:1 outline is then 498.6 um wide,
+which leaves 498.6 - 2 x 170.10 - 2 x 2.16 = 154.0 um for the spine, rounded up to 155.03 um (2,871
+sites). The width is 2 x 170.10 + 155.03 + 2 x 2.16 = 499.55 um. The spine's busiest north-south
+cut, just south of the band, carries the crossing's 552 wires, the 678 wires of the buffer-manager,
+command and status ports and the feeds of the south slices, about 1,700 in all. On M3, M5 and M7 at
+60% of about 45 tracks a micron, they need about 64 um of the 155 um.
+
+The only plain channels are the 2.16 um margins between the slices and the die's edges, within the
+10 um allowed. The outline is fixed at RTL freeze from the measured slice and the band's routing.
+
+=====  =========  =========================================================================
+Edge   Span       Ports
+=====  =========  =========================================================================
+west   the band   ``ldpc_*``
+east   the band   ``fmt_*``
+south  the spine  ``bm_*``, ``cmd_*``, ``sts_*``, ``cross_out``
+north  the spine  ``cross_in``, ``clk``, ``scan_clk``, ``rst_n``, ``test_mode``, ``scan_en``,
+                  ``scan_in``, ``scan_out``
+=====  =========  =========================================================================
+
+The pins use M4 and M6 on the west and east edges and M5 and M7 on the north and south edges, at
+least one track apart. The 1,040 west pins take about two thirds of the 1,640 M4 and M6 tracks
+across the band's 45 um.
+
+The spine holds the hub, the context table and its status memories, the arbiter, the scheduler and
+the crossing. The hub and the scheduler sit where the band crosses the spine, beside the pins of
+all four slices. The status memories face each other across a pin channel of 32 sites, centred in
+the spine and halfway up the south slices.
+
+The crossing's first stage is placed in a region along the spine's north edge, next to
+``cross_in``, and its second stage in a region along the south edge, next to ``cross_out``. Each
+region is deep enough that its 552 registers fill 40% of it (about 3.5 um), and repeaters carry the
+325 um between the stages within the cycle.
+
+Power grid and IR drop
+----------------------
+
+The static drop limit of 3% of the supply is shared between the levels, because their drops add.
+The slice gets 1% and the top 2%. Sign-off reads the drop at the typical corner, 0.70 V, with
+3.0 mW for each ``fakeram_256x128`` and 1.2 mW for each ``fakeram7_128x64``.
+
+=========  ===================================================================================
+Level      Grid
+=========  ===================================================================================
+slice      M1 and M2 rails on the row boundaries, M5 straps 0.12 um wide and M6 straps 0.288 um
+           wide, both 5.4 um apart for each net, and M6 pins. M5 crosses the memories and joins
+           their M4 supply bars.
+top        M1 and M2 rails in the spine and band, tied up to M7 straps 0.544 um wide and 10.8 um
+           apart for each net, and M8 and M9 straps 1.6 um wide and 10.8 um apart for each net.
+           M5 and M6 straps over the status memories lift their M4 bars to M7.
+landing    over each slice, M7 straps 0.544 um wide and 20 um apart for each net, symmetric about
+           the slice's centre, nine VDD straps with one on the centre line and eight VSS straps
+           halfway between them
+bumps      on M9, VDD and VSS each on a 50 um grid, the two grids offset by 25 um both ways, each
+           bump given to sign-off as its 20 x 20 um pad area
+=========  ===================================================================================
+
+M6 and M8 both run east to west, so the top reaches the slices only through M7. The landing straps
+are symmetric about each slice's centre, so that every orientation lands alike, and the slice's own
+sign-off feeds it at the same landing points. The drop along its M6 between landings is therefore
+counted in its share. Every stack that ends on M7, and the M8 to M9 connections, are given a cut
+pitch, since the kit's default via arrays there break its spacing rules. The kit gives M8 and M9 no
+resistance, so the flow sets the extraction rules' values (8.4e-3 and 8.9e-3 kOhm/um at minimum
+width) before its own analysis.
+
+The planned drop is well inside both shares. The figures below rest on an estimate of 8 mW for a
+slice's logic and 6 mW for the top's, until the workload's power run gives the real ones.
+
+- A slice draws about 18 + 8 = 26 mW, 37 mA at 0.70 V. The memory row's 25.7 mA reaches each M6
+  strap over it as 12.4 uA/um. An M6 strap of 0.288 um at 0.38 ohm a square is 1.32 ohm/um, so
+  between landings 20 um apart it drops 12.4e-6 x 1.32 x 20^2 / 8 = 0.8 mV (0.12%). At the 50 um of
+  *Becalm-OCE design review*, DR-10, it would drop 5.1 mV (0.73%). With M5, the rails and the vias,
+  the slice is at about 0.3%.
+- The top draws about 4 x 26 + 2.4 + 6 = 112 mW, 160 mA on a die of 0.166 mm^2 (0.67 W/mm^2).
+  About 70 bumps for each net carry 2.3 mA each. Spreading from a 20 um pad over a 50 um cell of M8
+  and M9 (about 2.4 ohm a square for one net's straps) drops about 1.5 mV, and M7 and the stacks
+  add about 1 mV, about 0.4% in all.
+
+The IR sum script checks each level against its share and their sum against 3%.
+
+ECO provisions
+--------------
+
+Both ECOs belong to the B0 stepping, and A0 tapes out without them. The clock tree and the existing
+placement are frozen, at most 400 cells may be added or moved per ECO, and new flip-flops join
+existing clock leaves and scan chains.
+
+ECO 1, in the slice, is offset min-sum. Each of the 32 extrinsic magnitudes of a slice drops one
+step, floored at zero, before it leaves, which is a saturating decrement of about 140 cells in
+stage 7, ahead of the output register. Stage 7 carries no logic in this stepping and keeps at least
+60 ps of setup slack at SS. The ECO 1 region holds the min-sum unit with its stage 6 and 7
+registers, and a partial blockage keeps it below 55% placement density, so the new cells fit
+without moving others.
+
+ECO 2, at the top, changes the stream arbitration from alternating by sector to write first, with
+recovery served once it has waited eight sectors. It is about 60 gates and a 4-bit counter. The
+stream arbiter is placed as one group in a 12 x 12 um region beside the scheduler, kept below 50%
+density, so that about 70 um^2 of sites stay free beside it.
+
+The utilization script measures both regions' density on the final layout. Because the scan
+stitching and the scan shift simulation read the chain order from the database, you can add the
+new flip-flops of an ECO to a chain and a clock leaf without stitching again.
+
+Verification
+------------
+
+The specification and the reference model come before the RTL. The self-checking top-level
+testbench is written from this specification and *Becalm-OCE interface* by someone other than the
+RTL's author, and each slice is checked where it stands, inside the top.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model in ``model/`` is written in Python at the level of packets and sectors. It
+covers the arithmetic, the coefficient table and the equal-weight count, accumulation and removal,
+the commands, context modes, statuses and slot lifetimes, erasure solve and the extrinsic LLRs. For
+a pass that meets a removal it gives both values that a beat may take. Where the specification
+leaves an outcome open, the model stops with an error rather than guess. Its case generator checks
+the equal-weight count (1,546 of 523,776), checks every solve against the written data, and writes
+the expected P and Q sectors, rebuilt sectors and extrinsic LLRs of fixed tracks to
+``tests/cases/``, each file naming the generator that made it.
+
+Test data generator
+~~~~~~~~~~~~~~~~~~~
+
+The model and the testbench draw their data from one generator, defined here so that both follow it
+bit for bit. All arithmetic is on 64 bits with logical shifts. One step of xorshift64 is
+``x ^= x << 13``, then ``x ^= x >> 7``, then ``x ^= x << 17``, and the output of a step is the new
+``x``.
+
+A data sector of (seed, context, kind, position) starts from
+
+    ``x = 0x0123456789ABCDEF ^ (seed << 32) ^ (kind << 20) ^ (context << 16) ^ position``
+
+and uses 1 if that is zero. Beat ``k`` = 0, 1, ... 127 is ``{x4, x3, x2, x1}``, the next four step
+outputs in order, with ``x1`` in bits 63..0. Kind is 0 for a data sector, and 1 or 2 where a test
+needs a P or Q sector that is not the track's own. A track's own P and Q sectors are computed from
+its data sectors.
+
+The LLRs of a sector for (seed, context, position, version) start from
+
+    ``y = 0xFEDCBA9876543210 ^ (seed << 32) ^ (version << 24) ^ (context << 16) ^ position``
+
+and use 1 if that is zero. For LLR beat ``m`` = 0, 1, ... 255, the next eight step outputs ``y1`` to
+``y8`` form a 512-bit word with ``y1`` in bits 63..0, and lane ``n`` takes the nibble ``r`` in bits
+``4n+3..4n``. The LLR of sector bit ``b = 128m + n`` has the magnitude ``r[2:0]`` and the sign
+``d ^ (r[3] & (r[2:0] < 2))``, where ``d`` is bit ``b`` of the true sector. A weak LLR (magnitude 0
+or 1) is therefore wrong about half the time, and a strong one never. The LLRs of a P sector use
+position 0, its tag's position. Version 0 is the decoder's first transfer for a sector, and each
+retry that returns new LLRs uses the next version.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+You find the runs' names in the bench's own plan. Between them they cover the following, each
+checked against the model's outcomes, with every output compared beat by beat.
+
+=======================  ==========================================================================
+Run                      What it shows
+=======================  ==========================================================================
+sustained workload       Both streams, closes, solves and soft passes at full rate, and the
+                         activity for power. It prints ``FIGURE sector_cycles`` (mean cycles a
+                         sector over consecutive sectors of one stream alone, no pass running),
+                         ``FIGURE pass_cycles`` (mean cycles from a pass's first beat valid to its
+                         last beat taken, ready held high) and ``FIGURE ext_latency_cycles`` (the
+                         worst over every request of the run, from the first cycle of
+                         ``ldpc_req_valid``). The limits hold them to 128, 256 and 10.
+shared rate              a stream while passes run, reporting its cycles a sector (about 171)
+back-pressure            random ready stalls on every output and gaps on every input, with no beat
+                         lost or repeated
+removal and pass         requests in the first cycle after a removal's first parity write, between
+                         its read and write of word 0, and during the removal with stalls and
+                         replay, every beat equal to one of the model's two values
+refusals and duplicates  requests before the syndromes are complete, for a retired slot and for a
+                         slot freed by the move to erasure solve, an LLR transfer to an inactive
+                         slot, and replayed data, P and Q sectors followed by a correct rebuild
+code limit               failures ``p`` and ``p + 255`` worked by passes and finished by a solve
+close ordering           a close while the track's last sector is held off, emission during a
+                         recovery stream, and a close with a count of 0 after an earlier track in
+                         the same context (two zero sectors)
+slot lifetime            slots freed by erasure solve, reopen and ``RELEASE``, and
+                         ``NOT_RECOVERABLE`` when too few are free
+reset                    reset in mid-traffic on every interface, an access in the first cycle
+                         after reset, reset of 8 cycles from a random start state, and reset in
+                         each cycle of a sector and of an LLR transfer
+model cases              the fixed tracks, solves and passes of the model's case files
+=======================  ==========================================================================
+
+There is one functional clock, so no transfer between clocks exists, and the reset run covers each
+cycle of the transfers on the ports instead.
+
+Own scripts
+~~~~~~~~~~~
+
+The sign-off tool checks, for each level, the bench on RTL and netlists, coverage and mutants,
+equivalence, timing in both modes at both corners, the layout, the power grid, static IR drop, DRC
+and LVS. The project's own scripts cover the rest, and each is seen to fail once on a bad input.
+
+================  ===================================================  ===========================
+Script            What it checks                                       Limit
+================  ===================================================  ===========================
+scan shift        a pattern shifted through every chain of each        every chain intact, at
+                  level on the final netlist, with the order and       its length
+                  inversions read from the database
+four-state reset  Icarus on the netlist from an unknown start, with    no ready, valid, last or
+                  8 cycles of reset                                    error output unknown
+flat timing       both levels' final netlists with each copy's         no negative setup or hold
+                  parasitics, SS and FF, both modes                    slack between the levels
+utilization       the slice's cell and memory area over its core       46% (rounded), ECO 1
+                  area, and the density of the ECO regions             below 55%, ECO 2 below 50%
+Vt mix            share of SLVT cells in each level's final netlist    at most 28%
+outline           width over height of the slice and the top           1.2 and 1.5 (one decimal)
+channel widths    every plain channel of the top                       at most 10 um
+clock slew        transition at every pin of each clock tree           at most 80 ps
+                  (buffers, gates, multiplexer, clock pins) on the
+                  final layout, each corner and mode
+IR sum            each level's static drop as sign-off reads it, and   1% slice, 2% top, 3% sum
+                  their sum
+================  ===================================================  ===========================
+
+Sign-off runs per level with the modes ``func`` and ``shift``. When you run ``make signoff``, it
+rebuilds both levels and both ECOs from a clean checkout and runs sign-off and these scripts. The
+design is signed off when one such run passes at every level.
+
+Sizing
+------
+
+The largest lever on size is ``FAILED_SLOTS``, the number of failed sectors held for soft recovery.
+Each slot adds a ``fakeram_256x128`` to every slice, and soft recovery covers that many failures a
+track. It is planned at 4 and may be set from 3 to 6. It is set after the first synthesis to the
+value whose total comes nearest the planned 92,000 placed cells, which are about 20,000 in each
+slice and about 12,000 of the top's own (4 x 20,000 + 12,000). The outline is then fixed at RTL
+freeze.
+
+The planned slice cores below keep 46% and 1.2:1 with the planned 2,340 um^2 of cells. The measured
+counts are recorded in the run record of the first synthesis, and you fill the measured columns
+from it.
+
+=====  ========  ========  ================  =======  ======================  ===========  ========
+Slots  Memories  Memories  Planned slice     Row      Planned cells (slice,   Measured     Measured
+       a slice   in all    core (um)         (um)     top own, all)           slice, top   all
+=====  ========  ========  ================  =======  ======================  ===========  ========
+3      5         22        156.3 x 130.2     116.0
+4      6         26        167.6 x 139.7     132.7    20,000, 12,000, 92,000
+5      7         30        178.2 x 148.5     160.2
+6      8         34        188.2 x 156.8     177.0
+=====  ========  ========  ================  =======  ======================  ===========  ========
