@@ -26,3 +26,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout, and scan_out is tied low in the RTL"
+
+# Slice port budgets, derived from the top floorplan in the plan (Floorplan, slice ports)
+[[timing.port]]
+name = "*"
+input_ns = [0.014, 0.2]
+output_ns = [-0.004, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

@@ -1,0 +1,91 @@
+# oce_slice partition
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = oce_slice
+export DESIGN_NICKNAME = oce_slice
+
+SLICE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR    := $(abspath $(SLICE_FLOW_DIR)/../..)
+SLICE_RTL_DIR  ?= $(PROJECT_DIR)/rtl
+
+# Sources
+# The flow's view of oce_clock_gate replaces the RTL's, so every gate is the kit's ICG.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard $(SLICE_RTL_DIR)/slice/*.sv)) \
+                       $(SLICE_RTL_DIR)/common/oce_sram_256x128.sv \
+                       $(sort $(wildcard $(SLICE_RTL_DIR)/common/oce_gf_*.sv)) \
+                       $(PROJECT_DIR)/flow/scripts/oce_clock_gate_icg.v
+export SDC_FILE  = $(PROJECT_DIR)/constraints/oce_slice_func.sdc
+export SLICE_SDC = $(SDC_FILE)
+
+# Memory views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Synthesis
+# Map for speed: no stock adder map, no ABC pass inside synth, and all three flavors. The
+# first flavor (LVT) gives the flops and the clock buffers.
+export CORNER         = WC
+export ASAP7_USE_VT   = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 0
+
+# Corners
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# The core is sized for 46% utilization on the final layout. Synthesis gave 1,806 um2 of
+# standard cells (13,856 cells, 2,302 flops) beside six memories of 1,404.5 um2 each. Scan
+# flops add 0.073 um2 a flop (+168 um2), five BUFx2 hold buffers on each of the 828 memory
+# inputs add 302 um2, and the tree, repair and port buffers about 20% of the scan netlist
+# (+395 um2). So (2,671 + 8,427) / 0.46 = 24,126 um2, or 170.2 x 141.8 um at 1.2:1. The
+# height is taken as 524 rows (141.48 um), which also ends the memories' top edges on an M4
+# track against the core's top edge, and the width as 169.02 um: 23,913 um2, 46.4% final.
+export DIE_AREA  = 0 0 171.18 143.64
+export CORE_AREA = 1.08 1.08 170.10 142.56
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_replace.tcl
+
+# Memory row
+# A pin channel carries 276 memory inputs. Five BUFx2 hold buffers on each, stacked beside
+# the 37 um of write-data pins, fill about 2.7 um of every row there, and the 538 signals
+# of both memories turn from M4 to M3 and M5 in it. 10.8 um leaves rows 8.6 um wide inside
+# the 1.08 um halos.
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macro_place.tcl
+export SLICE_P_MEMORY      = memory_p
+export SLICE_Q_MEMORY      = memory_q
+export SLICE_LLR_MEMORY    = slot_memory
+export SLICE_PIN_CHANNEL   = 10.8
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+# Power grid
+export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/pin_place.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+export SLICE_PIN_PITCH      = 0.24
+export SLICE_PIN_CORNER     = 2.16
+export PLACE_PINS_ARGS      = -min_distance $(SLICE_PIN_PITCH) -exclude top:* -exclude bottom:* -exclude left:*
+
+# Placement
+# A target density of 0.50 keeps the output stage, where the offset change adds its
+# decrement, under 55%.
+export PLACE_DENSITY   = 0.50
+export PRE_RESIZE_TCL  = $(SLICE_FLOW_DIR)/pre_resize.tcl
+
+# Clock tree
+# The SDC is read again after the tree and repair runs there, against the built clocks.
+# Hold is repaired 5 ps past zero, because the flow times both corners in one session and
+# sign-off times each alone.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(SLICE_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 5
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

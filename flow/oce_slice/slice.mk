@@ -1,0 +1,72 @@
+# oce_slice flow targets
+
+# DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS, so the list goes on
+# make's command line. SLVT buffers and inverters are barred too: ABC otherwise buffers in
+# SLVT, which took SLVT to 28.2% of the cells against a limit of 28%.
+SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
+SLICE_BUILD    ?= $(CURDIR)/build/oce_slice
+SLICE_STAGE     = asap7/oce_slice/base
+SLICE_RESULTS   = $(SLICE_BUILD)/results/$(SLICE_STAGE)
+SLICE_REPORTS   = $(SLICE_BUILD)/reports/$(SLICE_STAGE)
+SLICE_OBJECTS   = $(SLICE_BUILD)/objects/$(SLICE_STAGE)
+
+SLICE_FLOW = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/oce_slice/config.mk \
+	WORK_HOME=$(SLICE_BUILD) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(SLICE_DONT_USE)" \
+	$(if $(SLICE_RTL_DIR),SLICE_RTL_DIR=$(SLICE_RTL_DIR))
+
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-check slice-clean
+
+slice-synth:
+	$(SLICE_FLOW) synth
+
+slice-floorplan: slice-synth
+	$(SLICE_FLOW) floorplan
+
+slice-place: slice-floorplan
+	$(SLICE_FLOW) place
+
+slice-cts: slice-place
+	$(SLICE_FLOW) cts
+
+slice-clean:
+	rm -rf $(SLICE_BUILD)
+
+# Checks on the placed slice
+SLICE_CHECK_ENV = SLICE_VARS=$(SLICE_OBJECTS)/vars.tcl \
+	SLICE_ODB=$(SLICE_RESULTS)/3_place.odb \
+	SLICE_SDC=$(CURDIR)/constraints/oce_slice_func.sdc
+
+.PHONY: slice-vars slice-timing slice-picture
+
+slice-vars:
+	$(SLICE_FLOW) vars
+
+slice-timing: slice-vars
+	$(SLICE_CHECK_ENV) openroad -no_init -exit -threads $(NUM_CORES) \
+		-log $(SLICE_REPORTS)/placed_timing.rpt flow/oce_slice/report_timing.tcl
+
+slice-check: slice-vars
+	$(SLICE_CHECK_ENV) openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+slice-picture:
+	SLICE_ODB=$(SLICE_RESULTS)/3_place.odb SLICE_BOXES=$(SLICE_OBJECTS)/placed_boxes.txt \
+		openroad -no_init -exit flow/oce_slice/layout_boxes.tcl
+	klayout -zz -r flow/oce_slice/layout_picture.py -rd boxes=$(SLICE_OBJECTS)/placed_boxes.txt \
+		-rd png=$(SLICE_BUILD)/oce_slice_placed.png -rd width=1200 -rd height=1000
+
+# Show the floorplan check failing on its two bad inputs
+SLICE_BAD_ODB = $(SLICE_BUILD)/cases/turned_memory.odb
+
+.PHONY: slice-check-cases
+slice-check-cases: slice-vars
+	mkdir -p $(SLICE_BUILD)/cases
+	SLICE_ODB=$(SLICE_RESULTS)/3_place.odb SLICE_BAD_ODB=$(SLICE_BAD_ODB) \
+		openroad -no_init -exit tests/cases/check_floorplan_turned_memory.tcl
+	! $(SLICE_CHECK_ENV) SLICE_ODB=$(SLICE_BAD_ODB) \
+		openroad -no_init -exit scripts/check_floorplan.tcl
+	! SLICE_VARS=tests/cases/check_floorplan_m7_settings.tcl SLICE_ODB=$(SLICE_RESULTS)/3_place.odb \
+		openroad -no_init -exit scripts/check_floorplan.tcl
+	@echo "The floorplan check failed on both bad inputs, as it must."

@@ -1,0 +1,10 @@
+# Bad settings for the floorplan check: signals may route up to M7, so "routing layers" must fail.
+set env(MAX_ROUTING_LAYER) "M7"
+set env(MIN_ROUTING_LAYER) "M2"
+set env(IO_PLACER_H) "M4"
+set env(MACRO_ROWS_HALO_X) "1.08"
+set env(MACRO_ROWS_HALO_Y) "1.08"
+set env(SLICE_PIN_CHANNEL) "10.8"
+set env(SLICE_P_MEMORY) "memory_p"
+set env(SLICE_Q_MEMORY) "memory_q"
+set env(SLICE_LLR_MEMORY) "slot_memory"
