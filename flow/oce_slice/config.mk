@@ -77,6 +77,7 @@ export PLACE_PINS_ARGS      = -min_distance $(SLICE_PIN_PITCH) -exclude top:* -e
 # decrement, under 55%.
 export PLACE_DENSITY   = 0.50
 export PRE_RESIZE_TCL  = $(SLICE_FLOW_DIR)/pre_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
 
 # Clock tree
 # The SDC is read again after the tree and repair runs there, against the built clocks.

@@ -1,0 +1,20 @@
+# Becalm-OCE build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+include flow/oce_slice/slice.mk
+include flow/oce_top/top.mk
+
+# Landing checks, as .ci/run calls them
+.PHONY: ci check-cases
+ci:
+	scripts/ci_steps.sh
+
+# Show each of the project's own checks failing on its bad input
+check-cases: slice-check-cases
+	mkdir -p build/cases
+	PLACED_ODB=$(SLICE_RESULTS)/3_place.odb BAD_ODB=build/cases/bad_placed.odb \
+		openroad -no_init -exit tests/cases/check_placed_bad.tcl
+	! PLACED_ODB=build/cases/bad_placed.odb openroad -no_init -exit scripts/check_placed.tcl
+	@echo "The placed gate failed on its bad input, as it must."

@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# Landing checks
+
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# Run one named step, keep its log and count the result
+step() {
+    local name="$1"
+    shift
+    local log="build/ci/$name.log"
+    local start=$SECONDS
+    echo "ci: $name: $*"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/    /'
+    fi
+}
+
+# Check a sign-off run's verdict line as well as its exit code
+signoff_step() {
+    local name="$1"
+    shift
+    step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
+}
+
+SLICE_PLACED=build/oce_slice/results/asap7/oce_slice/base/3_place.odb
+TOP_SYNTH=build/oce_top/results/asap7/oce_top/base/1_2_yosys.v
+
+# Reference model
+step model python3 tests/test_model.py
+
+# Bench and mutants on the RTL
+signoff_step top_function signoff/oce_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top
+signoff_step slice_function signoff/oce_slice.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_slice
+
+# Slice through placement, with its gates
+step slice_place make slice-place NUM_CORES=8
+step slice_placed_gate env PLACED_ODB=$SLICE_PLACED openroad -no_init -exit scripts/check_placed.tcl
+step slice_floorplan make slice-check
+step check_cases make check-cases
+signoff_step slice_early signoff/oce_slice.toml --early $SLICE_PLACED --out build/signoff/early_slice
+
+# Top synthesis and its early constraint check
+step top_synth make top-synth
+signoff_step top_early signoff/oce_top.toml --early $TOP_SYNTH --out build/signoff/early_top
+
+echo
+if [ ${#failures[@]} -gt 0 ]; then
+    echo "ci: failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
