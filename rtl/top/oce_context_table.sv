@@ -1,0 +1,869 @@
+// Track-context table
+
+module oce_context_table #(
+  parameter int FAILED_SLOTS = 4
+) (
+  input  logic                          clk,
+  input  logic                          reset,
+
+  input  logic                          cmd_valid,
+  input  logic [63:0]                   cmd_data,
+  output logic                          cmd_take,
+
+  output logic                          sector_status_request,
+  output logic [63:0]                   sector_status_packet,
+  input  logic                          sector_status_grant,
+  output logic                          command_status_request,
+  output logic [63:0]                   command_status_packet,
+  input  logic                          command_status_grant,
+
+  input  logic                          lookup_start,
+  input  logic                          lookup_stream,
+  input  logic [13:0]                   lookup_tag,
+  output logic                          verdict_valid,
+  output logic                          verdict_accept,
+  output logic                          verdict_retire,
+  output logic [2:0]                    verdict_retire_slot,
+  output logic                          status_port_busy,
+  input  logic                          fail_window,
+  input  logic                          end_valid,
+  input  logic [1:0]                    end_ctx,
+  input  logic [1:0]                    end_kind,
+  input  logic [9:0]                    end_position,
+  input  logic                          end_framing,
+  input  logic                          end_retire,
+  input  logic [2:0]                    end_retire_slot,
+  output logic                          end_ready,
+  input  logic [3:0]                    ctx_busy,
+
+  input  logic [7:0]                    fresh_addr,
+  output logic [1:0]                    fresh,
+  input  logic                          fresh_clear,
+  input  logic [7:0]                    fresh_clear_addr,
+  input  logic [1:0]                    fresh_clear_wen,
+
+  output logic                          assign_valid,
+  output logic [2:0]                    assign_slot,
+  output logic [1:0]                    assign_ctx,
+  output logic                          assign_is_p,
+  output logic [9:0]                    assign_position,
+  output logic                          free_valid,
+  output logic [1:0]                    free_ctx,
+  output logic                          free_solved,
+  output logic                          retire_valid,
+  output logic [2:0]                    retire_slot,
+  input  logic [FAILED_SLOTS-1:0][1:0]  slot_state,
+  input  logic [FAILED_SLOTS-1:0][1:0]  slot_ctx,
+  input  logic [FAILED_SLOTS-1:0]       slot_is_p,
+  input  logic [FAILED_SLOTS-1:0][9:0]  slot_position,
+  output logic [3:0][2:0]               modes,
+
+  input  logic                          emit_busy,
+  input  logic [1:0]                    emit_ctx,
+  input  logic                          emit_quiet,
+  input  logic                          emit_done,
+  output logic                          emit_start,
+  output logic [1:0]                    emit_start_ctx,
+  output logic                          emit_drop,
+  input  logic                          rebuild_busy,
+  input  logic [1:0]                    rebuild_ctx,
+  input  logic                          rebuild_quiet,
+  input  logic                          rebuild_done,
+  output logic                          rebuild_start,
+  output logic [1:0]                    rebuild_start_ctx,
+  output logic                          rebuild_two,
+  output logic [9:0]                    rebuild_position0,
+  output logic [9:0]                    rebuild_position1,
+  output logic                          rebuild_drop,
+
+  output logic                          solve_start,
+  output logic                          solve_two,
+  output logic                          solve_with_p,
+  output logic [9:0]                    solve_position_i,
+  output logic [9:0]                    solve_position_j,
+  input  logic                          solve_done
+);
+
+  localparam int ENTRY_BITS = $clog2(FAILED_SLOTS + 1);
+  localparam int INDEX_BITS = $clog2(FAILED_SLOTS);
+  localparam logic [2:0] MODE_IDLE = 3'd0;
+  localparam logic [2:0] MODE_WRITE = 3'd1;
+  localparam logic [2:0] MODE_CLOSING = 3'd2;
+  localparam logic [2:0] MODE_LISTING = 3'd3;
+  localparam logic [2:0] MODE_RECOVER = 3'd4;
+  localparam logic [2:0] MODE_SOFT = 3'd5;
+  localparam logic [2:0] MODE_SOLVE = 3'd6;
+  localparam logic [2:0] MODE_LOST = 3'd7;
+  localparam logic [1:0] SLOT_ACTIVE = 2'd1;
+  localparam logic [1:0] KIND_DATA = 2'd0;
+  localparam logic [1:0] KIND_P = 2'd1;
+  localparam logic [1:0] KIND_Q = 2'd2;
+  localparam logic [3:0] OP_OPEN_WRITE = 4'h1;
+  localparam logic [3:0] OP_CLOSE = 4'h2;
+  localparam logic [3:0] OP_OPEN_RECOVER = 4'h3;
+  localparam logic [3:0] OP_FAIL = 4'h4;
+  localparam logic [3:0] OP_LIST_END = 4'h5;
+  localparam logic [3:0] OP_RELEASE = 4'h6;
+  localparam logic [3:0] OP_QUERY = 4'h7;
+  localparam logic [7:0] CODE_CLOSE_DONE = 8'h01;
+  localparam logic [7:0] CODE_SYNDROMES_COMPLETE = 8'h02;
+  localparam logic [7:0] CODE_SLOT_ASSIGNED = 8'h03;
+  localparam logic [7:0] CODE_SLOT_RETIRED = 8'h04;
+  localparam logic [7:0] CODE_RECOVERY_DONE = 8'h05;
+  localparam logic [7:0] CODE_STATE = 8'h06;
+  localparam logic [7:0] CODE_ADD_REFUSED = 8'h10;
+  localparam logic [7:0] CODE_FRAMING = 8'h11;
+  localparam logic [7:0] CODE_NOT_RECOVERABLE = 8'h21;
+  localparam logic [7:0] CODE_CMD_REFUSED = 8'h30;
+
+  typedef enum logic [2:0] {
+    TR_NONE,
+    TR_CLOSE_DONE,
+    TR_RECOVERY_DONE,
+    TR_EMIT,
+    TR_LAUNCH,
+    TR_FREE,
+    TR_SYNDROMES,
+    TR_SOLVE
+  } transition_t;
+
+  typedef enum logic [2:0] {
+    CTRL_READY,
+    CTRL_FAIL_WAIT,
+    CTRL_FAIL_CHECK,
+    CTRL_LIST
+  } control_state_t;
+
+  // Context registers
+  logic [2:0]                   mode [4];
+  logic [10:0]                  count [4];
+  logic [10:0]                  added [4];
+  logic                         p_done [4];
+  logic                         q_done [4];
+  logic                         q_listed [4];
+  logic                         q_open [4];
+  logic [FAILED_SLOTS-1:0]      entry_used [4];
+  logic [FAILED_SLOTS-1:0]      entry_open [4];
+  logic [FAILED_SLOTS-1:0]      entry_is_p [4];
+  logic [9:0]                   entry_position [4][FAILED_SLOTS];
+  logic [ENTRY_BITS-1:0]        list_count [4];
+  logic                         emit_started [4];
+  logic                         syndromes_sent [4];
+  logic                         solve_pending [4];
+  logic [1:0]                   solve_count [4];
+  logic                         close_done_pending [4];
+  logic                         recovery_done_pending [4];
+  logic [4:0]                   event_enable;
+
+  // Derived per context
+  logic [ENTRY_BITS-1:0]        data_open [4];
+  logic                         p_open [4];
+  logic [9:0]                   first_position [4];
+  logic [9:0]                   second_position [4];
+  logic                         fits [4];
+  logic                         complete [4];
+  logic [5:0]                   held_mask [4];
+  logic                         held [4];
+  logic [3:0]                   open_failures [4];
+  logic                         quiet [4];
+
+  // Decoded command
+  logic [3:0]                   opcode;
+  logic [1:0]                   command_ctx;
+  logic [1:0]                   command_kind;
+  logic [9:0]                   command_position;
+  logic [10:0]                  command_count;
+  logic [4:0]                   command_enable;
+  logic [3:0]                   command_reason;
+
+  // Controller
+  control_state_t               control_state;
+  logic [1:0]                   focus;
+  logic                         hold;
+  logic                         command_ready;
+  logic                         command_act;
+  logic                         command_done;
+  logic                         command_candidate;
+  transition_t                  transition_kind;
+  logic                         proceed;
+  logic                         list_last;
+  logic                         list_grow;
+  logic                         command_apply;
+  logic                         list_step;
+  logic [3:0]                   fail_reason;
+  logic                         fail_access;
+  logic [1:0]                   fail_wait;
+  logic [INDEX_BITS-1:0]        list_index;
+  logic [INDEX_BITS-1:0]        append_index;
+  logic [2:0]                   free_slot;
+  logic [3:0]                   free_slot_count;
+  logic [ENTRY_BITS-1:0]        need;
+  logic                         transition_act;
+  logic                         launch_busy;
+  logic [1:0]                   launch_ctx;
+
+  // Lookup and verdict
+  logic                         lookup_active;
+  logic [1:0]                   lookup_step;
+  logic                         lookup_is_recovery;
+  logic [1:0]                   lookup_ctx;
+  logic [1:0]                   lookup_kind;
+  logic [9:0]                   lookup_position;
+  logic [3:0]                   precheck_reason;
+  logic [3:0]                   verdict_reason;
+  logic                         verdict_due;
+  logic                         status_added;
+  logic [63:0]                  status_word;
+  logic                         status_access;
+  logic [1:0]                   status_access_ctx;
+  logic [5:0]                   status_access_word;
+  logic [3:0]                   status_access_nibble;
+  logic                         status_listed;
+  logic                         status_write;
+  logic [63:0]                  status_write_data;
+  logic                         status_open;
+  logic [FAILED_SLOTS-1:0]      retire_match;
+  logic                         framing_sent;
+  logic                         framing_due;
+
+  // Opens and releases
+  logic                         open_now;
+
+  // Command fields
+  oce_packet_decoder decoder (
+    .packet        (cmd_data),
+    .modes         (modes),
+    .opcode        (opcode),
+    .ctx           (command_ctx),
+    .kind          (command_kind),
+    .position      (command_position),
+    .count         (command_count),
+    .enable_value  (command_enable),
+    .refuse_reason (command_reason)
+  );
+
+  for (genvar c = 0; c < 4; c++) begin : mode_out
+    assign modes[c] = mode[c];
+  end
+
+  // Derive the failure picture of each context
+  for (genvar c = 0; c < 4; c++) begin : derive
+    logic [FAILED_SLOTS-1:0] data_entry;
+    logic [8:0]              first_sum;
+    logic [8:0]              second_sum;
+    logic [8:0]              first_residue;
+    logic [8:0]              second_residue;
+
+    assign data_entry = entry_used[c] & entry_open[c] & ~entry_is_p[c];
+    assign p_open[c] = |(entry_used[c] & entry_open[c] & entry_is_p[c]);
+
+    always_comb begin
+      data_open[c] = '0;
+      first_position[c] = 10'd0;
+      second_position[c] = 10'd0;
+      for (int k = FAILED_SLOTS - 1; k >= 0; k--) begin
+        if (data_entry[k]) begin
+          second_position[c] = first_position[c];
+          first_position[c] = entry_position[c][k];
+        end
+      end
+      for (int k = 0; k < FAILED_SLOTS; k++) begin
+        data_open[c] = data_open[c] + ENTRY_BITS'(data_entry[k]);
+      end
+    end
+
+    // Compare weights through the positions modulo 255
+    assign first_sum = {1'b0, first_position[c][7:0]} + {7'd0, first_position[c][9:8]};
+    assign second_sum = {1'b0, second_position[c][7:0]} + {7'd0, second_position[c][9:8]};
+    assign first_residue = (first_sum >= 9'd255) ? first_sum - 9'd255 : first_sum;
+    assign second_residue = (second_sum >= 9'd255) ? second_sum - 9'd255 : second_sum;
+
+    always_comb begin
+      case (data_open[c])
+        ENTRY_BITS'(0): fits[c] = 1'b1;
+        ENTRY_BITS'(1): fits[c] = !(p_open[c] & q_open[c]);
+        ENTRY_BITS'(2): fits[c] = !p_open[c] & !q_open[c] & (first_residue != second_residue);
+        default: fits[c] = 1'b0;
+      endcase
+    end
+
+    assign complete[c] = ((added[c] + 11'(data_open[c])) == count[c]) & (p_done[c] | p_open[c]) & (q_done[c] | q_open[c]);
+
+    for (genvar j = 0; j < 6; j++) begin : held_bit
+      if (j < FAILED_SLOTS) begin : present
+        assign held_mask[c][j] = (slot_state[j] == SLOT_ACTIVE) & (slot_ctx[j] == c);
+      end else begin : absent
+        assign held_mask[c][j] = 1'b0;
+      end
+    end
+
+    assign held[c] = |held_mask[c];
+    assign open_failures[c] = 4'(data_open[c]) + 4'(p_open[c]);
+    assign quiet[c] = !ctx_busy[c] & !(emit_busy & (emit_ctx == c) & !emit_quiet) & !(rebuild_busy & (rebuild_ctx == c) & !rebuild_quiet) & !(launch_busy & (launch_ctx == c)) & !close_done_pending[c] & !recovery_done_pending[c];
+  end
+
+  // Hold the controller while a sector is looked up or finished
+  assign hold = lookup_active | end_valid;
+
+  // Register the lookup and prepare every check but the status bits
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_active <= 1'b0;
+      lookup_step <= 2'd0;
+    end else if (lookup_start) begin
+      lookup_active <= 1'b1;
+      lookup_step <= 2'd1;
+    end else if (verdict_valid) begin
+      lookup_active <= 1'b0;
+    end else if (lookup_active & (lookup_step != 2'd3)) begin
+      lookup_step <= lookup_step + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_start) begin
+      lookup_is_recovery <= lookup_stream;
+      lookup_ctx <= lookup_tag[11:10];
+      lookup_kind <= lookup_tag[13:12];
+      lookup_position <= lookup_tag[9:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!lookup_is_recovery) begin
+      if (lookup_kind != KIND_DATA) begin
+        precheck_reason <= 4'd4;
+      end else if ((mode[lookup_ctx] != MODE_WRITE) & (mode[lookup_ctx] != MODE_CLOSING)) begin
+        precheck_reason <= 4'd2;
+      end else if ((mode[lookup_ctx] == MODE_CLOSING) & (added[lookup_ctx] >= count[lookup_ctx])) begin
+        precheck_reason <= 4'd5;
+      end else begin
+        precheck_reason <= 4'd0;
+      end
+    end else begin
+      if (lookup_kind == 2'd3) begin
+        precheck_reason <= 4'd4;
+      end else if ((mode[lookup_ctx] != MODE_LISTING) & (mode[lookup_ctx] != MODE_RECOVER) & (mode[lookup_ctx] != MODE_SOFT)) begin
+        precheck_reason <= 4'd2;
+      end else if ((lookup_kind == KIND_DATA) & ({1'b0, lookup_position} >= count[lookup_ctx])) begin
+        precheck_reason <= 4'd3;
+      end else if (((lookup_kind == KIND_P) & p_done[lookup_ctx]) | ((lookup_kind == KIND_Q) & q_done[lookup_ctx])) begin
+        precheck_reason <= 4'd1;
+      end else begin
+        precheck_reason <= 4'd0;
+      end
+    end
+  end
+
+  // Decide the sector once its status word is in
+  assign verdict_reason = (precheck_reason != 4'd0) ? precheck_reason : (((lookup_kind == KIND_DATA) & status_added) ? 4'd1 : 4'd0);
+  assign verdict_due = lookup_active & (lookup_step == 2'd3) & !end_valid;
+  assign verdict_valid = verdict_due & ((verdict_reason == 4'd0) | sector_status_grant);
+  assign verdict_accept = verdict_reason == 4'd0;
+
+  for (genvar j = 0; j < FAILED_SLOTS; j++) begin : retire_check
+    assign retire_match[j] = (slot_state[j] == SLOT_ACTIVE) & (slot_ctx[j] == lookup_ctx) & (slot_is_p[j] == (lookup_kind == KIND_P)) & ((lookup_kind == KIND_P) | (slot_position[j] == lookup_position)) & (lookup_kind != KIND_Q);
+  end
+
+  always_comb begin
+    verdict_retire = 1'b0;
+    verdict_retire_slot = 3'd0;
+    for (int j = FAILED_SLOTS - 1; j >= 0; j--) begin
+      if (retire_match[j] & lookup_is_recovery & verdict_accept) begin
+        verdict_retire = 1'b1;
+        verdict_retire_slot = 3'(j);
+      end
+    end
+  end
+
+  // Finish a sector: report its framing, then retire its slot
+  assign framing_due = end_valid & end_framing & !framing_sent;
+  assign end_ready = end_valid & !framing_due & (!end_retire | !event_enable[3] | sector_status_grant);
+  assign retire_valid = end_ready & end_retire;
+  assign retire_slot = end_retire_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      framing_sent <= 1'b0;
+    end else if (end_ready) begin
+      framing_sent <= 1'b0;
+    end else if (framing_due & sector_status_grant) begin
+      framing_sent <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    sector_status_packet = 64'd0;
+    if (end_valid) begin
+      sector_status_request = framing_due | (end_retire & event_enable[3]);
+      sector_status_packet[63:56] = framing_due ? CODE_FRAMING : CODE_SLOT_RETIRED;
+      sector_status_packet[55:54] = end_ctx;
+      sector_status_packet[53:52] = end_kind;
+      sector_status_packet[49:40] = end_position;
+      sector_status_packet[34:32] = framing_due ? 3'd0 : end_retire_slot;
+    end else begin
+      sector_status_request = verdict_due & (verdict_reason != 4'd0);
+      sector_status_packet[63:56] = CODE_ADD_REFUSED;
+      sector_status_packet[55:54] = lookup_ctx;
+      sector_status_packet[53:52] = lookup_kind;
+      sector_status_packet[49:40] = lookup_position;
+      sector_status_packet[3:0] = verdict_reason;
+    end
+  end
+
+  // Status memories and fresh bits
+  assign status_access = lookup_start | fail_access;
+  assign status_access_ctx = lookup_start ? lookup_tag[11:10] : command_ctx;
+  assign status_access_word = lookup_start ? lookup_tag[9:4] : command_position[9:4];
+  assign status_access_nibble = lookup_start ? lookup_tag[3:0] : command_position[3:0];
+
+  always_comb begin
+    status_write_data = status_word;
+    if (control_state == CTRL_FAIL_CHECK) begin
+      status_write_data[{command_position[3:0], 2'b01}] = 1'b1;
+    end else begin
+      status_write_data[{lookup_position[3:0], 2'b00}] = 1'b1;
+    end
+  end
+
+  assign status_write = (verdict_valid & verdict_accept & (lookup_kind == KIND_DATA)) | ((control_state == CTRL_FAIL_CHECK) & (fail_reason == 4'd0));
+  assign status_open = open_now & (opcode != OP_RELEASE);
+
+  oce_status_store status_store (
+    .clk          (clk),
+    .reset        (reset),
+    .access_valid (status_access),
+    .access_ctx   (status_access_ctx),
+    .access_word  (status_access_word),
+    .access_nibble (status_access_nibble),
+    .word         (status_word),
+    .nibble_added (status_added),
+    .nibble_listed (status_listed),
+    .write_valid  (status_write),
+    .write_data   (status_write_data),
+    .open_valid   (status_open),
+    .open_ctx     (command_ctx)
+  );
+
+  oce_parity_fresh parity_fresh (
+    .clk         (clk),
+    .reset       (reset),
+    .lookup_addr (fresh_addr),
+    .fresh       (fresh),
+    .clear_valid (fresh_clear),
+    .clear_addr  (fresh_clear_addr),
+    .clear_wen   (fresh_clear_wen),
+    .open_valid  (status_open),
+    .open_ctx    (command_ctx)
+  );
+
+  assign status_port_busy = (control_state == CTRL_FAIL_WAIT) | (control_state == CTRL_FAIL_CHECK) | fail_access;
+
+  // Pick the lowest slot that is not active
+  always_comb begin
+    free_slot = 3'd0;
+    free_slot_count = 4'd0;
+    for (int j = FAILED_SLOTS - 1; j >= 0; j--) begin
+      if (slot_state[j] != SLOT_ACTIVE) begin
+        free_slot = 3'(j);
+        free_slot_count = free_slot_count + 4'd1;
+      end
+    end
+  end
+
+  assign need = data_open[command_ctx] + ENTRY_BITS'(p_open[command_ctx]);
+  assign append_index = INDEX_BITS'(list_count[command_ctx]);
+
+  // Check a listed failure against the flags and the status bits
+  always_comb begin
+    if (command_kind == KIND_P) begin
+      if (|(entry_used[command_ctx] & entry_is_p[command_ctx])) begin
+        fail_reason = 4'd4;
+      end else if (p_done[command_ctx]) begin
+        fail_reason = 4'd5;
+      end else if (list_count[command_ctx] == ENTRY_BITS'(FAILED_SLOTS)) begin
+        fail_reason = 4'd3;
+      end else begin
+        fail_reason = 4'd0;
+      end
+    end else if (command_kind == KIND_Q) begin
+      if (q_listed[command_ctx]) begin
+        fail_reason = 4'd4;
+      end else if (q_done[command_ctx]) begin
+        fail_reason = 4'd5;
+      end else begin
+        fail_reason = 4'd0;
+      end
+    end else begin
+      if ({1'b0, command_position} >= count[command_ctx]) begin
+        fail_reason = 4'd6;
+      end else if (control_state != CTRL_FAIL_CHECK) begin
+        fail_reason = 4'd0;
+      end else if (status_listed) begin
+        fail_reason = 4'd4;
+      end else if (status_added) begin
+        fail_reason = 4'd5;
+      end else if (list_count[command_ctx] == ENTRY_BITS'(FAILED_SLOTS)) begin
+        fail_reason = 4'd3;
+      end else begin
+        fail_reason = 4'd0;
+      end
+    end
+  end
+
+  // Decide whether the head command can act this cycle
+  always_comb begin
+    command_ready = 1'b0;
+    if (cmd_valid & !hold & (control_state == CTRL_READY)) begin
+      if (command_reason != 4'd0) begin
+        command_ready = 1'b1;
+      end else begin
+        case (opcode)
+          OP_OPEN_WRITE, OP_OPEN_RECOVER, OP_RELEASE: command_ready = quiet[command_ctx];
+          OP_FAIL: command_ready = (command_kind != KIND_DATA) | (fail_reason != 4'd0) | fail_window;
+          default: command_ready = 1'b1;
+        endcase
+      end
+    end
+  end
+
+  assign fail_access = command_ready & (command_reason == 4'd0) & (opcode == OP_FAIL) & (command_kind == KIND_DATA) & (fail_reason == 4'd0);
+  assign open_now = command_act & (command_reason == 4'd0) & ((opcode == OP_OPEN_WRITE) | (opcode == OP_OPEN_RECOVER) | (opcode == OP_RELEASE));
+
+  // Build the controller's status packet and its request
+  always_comb begin
+    command_status_request = 1'b0;
+    command_status_packet = 64'd0;
+    command_candidate = 1'b0;
+    transition_kind = TR_NONE;
+    if (control_state == CTRL_FAIL_CHECK) begin
+      command_status_request = fail_reason != 4'd0;
+      command_status_packet[63:56] = CODE_CMD_REFUSED;
+      command_status_packet[55:54] = command_ctx;
+      command_status_packet[11:8] = opcode;
+      command_status_packet[3:0] = fail_reason;
+    end else if (control_state == CTRL_LIST) begin
+      command_status_request = !hold & entry_used[command_ctx][list_index] & entry_open[command_ctx][list_index] & event_enable[2];
+      command_status_packet[63:56] = CODE_SLOT_ASSIGNED;
+      command_status_packet[55:54] = command_ctx;
+      command_status_packet[53:52] = entry_is_p[command_ctx][list_index] ? KIND_P : KIND_DATA;
+      command_status_packet[49:40] = entry_is_p[command_ctx][list_index] ? 10'd0 : entry_position[command_ctx][list_index];
+      command_status_packet[34:32] = free_slot;
+    end else if (command_ready) begin
+      command_status_packet[55:54] = command_ctx;
+      if (command_reason != 4'd0) begin
+        command_status_request = 1'b1;
+        command_status_packet[63:56] = CODE_CMD_REFUSED;
+        command_status_packet[11:8] = opcode;
+        command_status_packet[3:0] = command_reason;
+        command_candidate = 1'b1;
+      end else if ((opcode == OP_FAIL) & (fail_reason != 4'd0)) begin
+        command_status_request = 1'b1;
+        command_status_packet[63:56] = CODE_CMD_REFUSED;
+        command_status_packet[11:8] = opcode;
+        command_status_packet[3:0] = fail_reason;
+        command_candidate = 1'b1;
+      end else if ((opcode == OP_LIST_END) & !fits[command_ctx] & (free_slot_count < 4'(need))) begin
+        command_status_request = 1'b1;
+        command_status_packet[63:56] = CODE_NOT_RECOVERABLE;
+        command_status_packet[15:0] = 16'(need);
+        command_candidate = 1'b1;
+      end else if (opcode == OP_QUERY) begin
+        command_status_request = 1'b1;
+        command_status_packet[63:56] = CODE_STATE;
+        command_status_packet[3:0] = {1'b0, mode[command_ctx]};
+        command_status_packet[4] = p_done[command_ctx];
+        command_status_packet[5] = q_done[command_ctx];
+        command_status_packet[6] = complete[command_ctx] & ((mode[command_ctx] == MODE_RECOVER) | (mode[command_ctx] == MODE_SOFT) | (mode[command_ctx] == MODE_SOLVE));
+        command_status_packet[11:8] = open_failures[command_ctx];
+        command_status_packet[12] = q_open[command_ctx];
+        command_status_packet[18:13] = held_mask[command_ctx];
+        command_status_packet[29:19] = count[command_ctx];
+        command_status_packet[39:30] = added[command_ctx][9:0];
+        command_candidate = 1'b1;
+      end else begin
+        command_candidate = 1'b1;
+      end
+    end else if ((control_state == CTRL_READY) & !hold) begin
+      command_status_packet[55:54] = focus;
+      if (close_done_pending[focus]) begin
+        command_status_request = event_enable[0];
+        command_status_packet[63:56] = CODE_CLOSE_DONE;
+        transition_kind = TR_CLOSE_DONE;
+      end else if (recovery_done_pending[focus]) begin
+        command_status_request = event_enable[4];
+        command_status_packet[63:56] = CODE_RECOVERY_DONE;
+        command_status_packet[15:0] = {14'd0, solve_count[focus]};
+        transition_kind = TR_RECOVERY_DONE;
+      end else if ((mode[focus] == MODE_CLOSING) & (added[focus] >= count[focus]) & !emit_started[focus] & !emit_busy) begin
+        transition_kind = TR_EMIT;
+      end else if ((mode[focus] == MODE_SOLVE) & solve_pending[focus] & !launch_busy & !rebuild_busy) begin
+        transition_kind = TR_LAUNCH;
+      end else if (!ctx_busy[focus] & (mode[focus] == MODE_RECOVER) & held[focus] & fits[focus]) begin
+        transition_kind = TR_FREE;
+      end else if (!ctx_busy[focus] & (mode[focus] == MODE_RECOVER) & complete[focus] & !syndromes_sent[focus]) begin
+        command_status_request = event_enable[1];
+        command_status_packet[63:56] = CODE_SYNDROMES_COMPLETE;
+        transition_kind = TR_SYNDROMES;
+      end else if (!ctx_busy[focus] & fits[focus] & (((mode[focus] == MODE_RECOVER) & complete[focus] & !held[focus]) | (mode[focus] == MODE_SOFT))) begin
+        command_status_request = (data_open[focus] == '0) & event_enable[4];
+        command_status_packet[63:56] = CODE_RECOVERY_DONE;
+        transition_kind = TR_SOLVE;
+      end
+    end
+  end
+
+  // Act once the status, if any, is taken
+  assign proceed = !command_status_request | command_status_grant;
+  assign command_act = command_candidate & proceed;
+  assign transition_act = (transition_kind != TR_NONE) & proceed;
+  assign list_last = list_index == INDEX_BITS'(FAILED_SLOTS - 1);
+  assign list_grow = (opcode == OP_LIST_END) & (command_reason == 4'd0) & !fits[command_ctx] & (free_slot_count >= 4'(need));
+  assign command_done = ((control_state == CTRL_FAIL_CHECK) & proceed) | (list_step & list_last) | (command_act & !fail_access & !list_grow);
+
+  assign cmd_take = command_done;
+  assign command_apply = command_act & (command_reason == 4'd0) & !((opcode == OP_FAIL) & (fail_reason != 4'd0));
+
+  // Slot map commands
+  assign list_step = (control_state == CTRL_LIST) & !hold & (!command_status_request | command_status_grant);
+  assign assign_valid = list_step & entry_used[command_ctx][list_index] & entry_open[command_ctx][list_index];
+  assign assign_slot = free_slot;
+  assign assign_ctx = command_ctx;
+  assign assign_is_p = entry_is_p[command_ctx][list_index];
+  assign assign_position = entry_position[command_ctx][list_index];
+  assign free_valid = open_now | (transition_act & ((transition_kind == TR_FREE) | (transition_kind == TR_SOLVE)));
+  assign free_ctx = open_now ? command_ctx : focus;
+  assign free_solved = !open_now;
+
+  // Launch emission and rebuild jobs
+  assign emit_start = transition_act & (transition_kind == TR_EMIT);
+  assign emit_start_ctx = focus;
+  assign emit_drop = open_now & emit_busy & (emit_ctx == command_ctx);
+  assign rebuild_drop = open_now & rebuild_busy & (rebuild_ctx == command_ctx);
+
+  assign solve_start = transition_act & (transition_kind == TR_LAUNCH);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      launch_busy <= 1'b0;
+    end else if (solve_start) begin
+      launch_busy <= 1'b1;
+    end else if (solve_done) begin
+      launch_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (solve_start) begin
+      launch_ctx <= focus;
+      solve_two <= data_open[focus] == ENTRY_BITS'(2);
+      solve_with_p <= p_open[focus];
+      solve_position_i <= first_position[focus];
+      solve_position_j <= second_position[focus];
+    end
+  end
+
+  assign rebuild_start = launch_busy & solve_done;
+  assign rebuild_start_ctx = launch_ctx;
+  assign rebuild_two = solve_two;
+  assign rebuild_position0 = solve_position_i;
+  assign rebuild_position1 = solve_position_j;
+
+  // Step the controller
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      control_state <= CTRL_READY;
+      focus <= 2'd0;
+      fail_wait <= 2'd0;
+      list_index <= '0;
+    end else begin
+      case (control_state)
+        CTRL_READY: begin
+          if (fail_access) begin
+            control_state <= CTRL_FAIL_WAIT;
+            fail_wait <= 2'd0;
+          end else if (command_act & list_grow) begin
+            control_state <= CTRL_LIST;
+            list_index <= '0;
+          end
+          if (!command_ready & !hold & !(command_status_request & !command_status_grant)) begin
+            focus <= focus + 2'd1;
+          end
+        end
+        CTRL_FAIL_WAIT: begin
+          fail_wait <= fail_wait + 2'd1;
+          if (fail_wait == 2'd1) begin
+            control_state <= CTRL_FAIL_CHECK;
+          end
+        end
+        CTRL_FAIL_CHECK: begin
+          if (command_done) begin
+            control_state <= CTRL_READY;
+          end
+        end
+        default: begin
+          if (command_done) begin
+            control_state <= CTRL_READY;
+          end else if (list_step) begin
+            list_index <= list_index + 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Update the context registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_enable <= 5'h1F;
+      for (int c = 0; c < 4; c++) begin
+        mode[c] <= MODE_IDLE;
+        emit_started[c] <= 1'b0;
+        syndromes_sent[c] <= 1'b0;
+        solve_pending[c] <= 1'b0;
+        close_done_pending[c] <= 1'b0;
+        recovery_done_pending[c] <= 1'b0;
+      end
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+
+        // Apply a sector's verdict
+        if (verdict_valid & verdict_accept & (lookup_ctx == c)) begin
+          if (lookup_kind == KIND_DATA) begin
+            added[c] <= added[c] + 11'd1;
+            for (int k = 0; k < FAILED_SLOTS; k++) begin
+              if (lookup_is_recovery & entry_used[c][k] & !entry_is_p[c][k] & (entry_position[c][k] == lookup_position)) begin
+                entry_open[c][k] <= 1'b0;
+              end
+            end
+          end else if (lookup_kind == KIND_P) begin
+            p_done[c] <= 1'b1;
+            for (int k = 0; k < FAILED_SLOTS; k++) begin
+              if (entry_used[c][k] & entry_is_p[c][k]) begin
+                entry_open[c][k] <= 1'b0;
+              end
+            end
+          end else begin
+            q_done[c] <= 1'b1;
+            q_open[c] <= 1'b0;
+          end
+        end
+
+        // Record finished jobs for the controller to report
+        if (emit_done & (emit_ctx == c)) begin
+          close_done_pending[c] <= 1'b1;
+        end
+        if (rebuild_done & (rebuild_ctx == c)) begin
+          recovery_done_pending[c] <= 1'b1;
+        end
+
+        // Apply a command
+        if (command_apply & (command_ctx == c)) begin
+          case (opcode)
+            OP_OPEN_WRITE, OP_OPEN_RECOVER: begin
+              mode[c] <= (opcode == OP_OPEN_WRITE) ? MODE_WRITE : MODE_LISTING;
+              count[c] <= (opcode == OP_OPEN_WRITE) ? 11'd0 : command_count;
+              added[c] <= 11'd0;
+              p_done[c] <= 1'b0;
+              q_done[c] <= 1'b0;
+              q_listed[c] <= 1'b0;
+              q_open[c] <= 1'b0;
+              entry_used[c] <= '0;
+              entry_open[c] <= '0;
+              list_count[c] <= '0;
+              emit_started[c] <= 1'b0;
+              solve_pending[c] <= 1'b0;
+              syndromes_sent[c] <= 1'b0;
+            end
+            OP_RELEASE: begin
+              mode[c] <= MODE_IDLE;
+              emit_started[c] <= 1'b0;
+              solve_pending[c] <= 1'b0;
+            end
+            OP_CLOSE: begin
+              mode[c] <= MODE_CLOSING;
+              count[c] <= command_count;
+            end
+            OP_FAIL: begin
+              if (command_kind == KIND_Q) begin
+                q_listed[c] <= 1'b1;
+                q_open[c] <= 1'b1;
+              end else if (command_kind == KIND_P) begin
+                entry_used[c][append_index] <= 1'b1;
+                entry_open[c][append_index] <= 1'b1;
+                entry_is_p[c][append_index] <= 1'b1;
+                entry_position[c][append_index] <= 10'd0;
+                list_count[c] <= list_count[c] + 1'b1;
+              end
+            end
+            OP_LIST_END: begin
+              if (fits[c]) begin
+                mode[c] <= MODE_RECOVER;
+              end else if (free_slot_count < 4'(need)) begin
+                mode[c] <= MODE_LOST;
+              end
+            end
+            default: begin
+            end
+          endcase
+        end
+
+        // Append a checked data failure
+        if ((control_state == CTRL_FAIL_CHECK) & (fail_reason == 4'd0) & (command_ctx == c)) begin
+          entry_used[c][append_index] <= 1'b1;
+          entry_open[c][append_index] <= 1'b1;
+          entry_is_p[c][append_index] <= 1'b0;
+          entry_position[c][append_index] <= command_position;
+          list_count[c] <= list_count[c] + 1'b1;
+        end
+
+        // End the slot assignment
+        if ((control_state == CTRL_LIST) & command_done & (command_ctx == c)) begin
+          mode[c] <= MODE_RECOVER;
+        end
+
+        // Apply a transition of the focus context
+        if (transition_act & (focus == c)) begin
+          case (transition_kind)
+            TR_CLOSE_DONE: begin
+              close_done_pending[c] <= 1'b0;
+              mode[c] <= MODE_IDLE;
+            end
+            TR_RECOVERY_DONE: begin
+              recovery_done_pending[c] <= 1'b0;
+              mode[c] <= MODE_IDLE;
+            end
+            TR_EMIT: begin
+              emit_started[c] <= 1'b1;
+            end
+            TR_LAUNCH: begin
+              solve_pending[c] <= 1'b0;
+            end
+            TR_SYNDROMES: begin
+              syndromes_sent[c] <= 1'b1;
+              if (held[c]) begin
+                mode[c] <= MODE_SOFT;
+              end
+            end
+            TR_SOLVE: begin
+              if (data_open[c] == '0) begin
+                mode[c] <= MODE_IDLE;
+              end else begin
+                mode[c] <= MODE_SOLVE;
+                solve_pending[c] <= 1'b1;
+                solve_count[c] <= 2'(data_open[c]);
+              end
+            end
+            default: begin
+            end
+          endcase
+        end
+      end
+
+      if (command_apply & (opcode == 4'h8)) begin
+        event_enable <= command_enable;
+      end
+    end
+  end
+
+endmodule

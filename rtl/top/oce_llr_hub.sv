@@ -1,0 +1,349 @@
+// LLR hub
+
+module oce_llr_hub #(
+  parameter int FAILED_SLOTS = 4
+) (
+  input  logic                          clk,
+  input  logic                          reset,
+
+  input  logic                          llr_valid,
+  input  logic [511:0]                  llr_data,
+  input  logic [2:0]                    llr_slot,
+  input  logic                          llr_last,
+  output logic                          llr_take,
+  input  logic                          llr_port_accept,
+  output logic                          llr_open,
+  input  logic                          req_valid,
+  input  logic [2:0]                    req_slot,
+  output logic                          req_take,
+  output logic                          req_open,
+
+  input  logic [3:0][2:0]               modes,
+
+  input  logic                          assign_valid,
+  input  logic [2:0]                    assign_slot,
+  input  logic [1:0]                    assign_ctx,
+  input  logic                          assign_is_p,
+  input  logic [9:0]                    assign_position,
+  input  logic                          free_valid,
+  input  logic [1:0]                    free_ctx,
+  input  logic                          free_solved,
+  input  logic                          retire_valid,
+  input  logic [2:0]                    retire_slot,
+  output logic [FAILED_SLOTS-1:0][1:0]  slot_state,
+  output logic [FAILED_SLOTS-1:0][1:0]  slot_ctx,
+  output logic [FAILED_SLOTS-1:0]       slot_is_p,
+  output logic [FAILED_SLOTS-1:0][9:0]  slot_position,
+
+  input  logic [FAILED_SLOTS-1:0]       retiring,
+  input  logic [FAILED_SLOTS-1:0][6:0]  retire_written,
+
+  output logic                          pass_read,
+  output logic [7:0]                    pass_read_addr,
+  output logic                          band_pass_valid,
+  output logic [7:0]                    band_pass_addr,
+  output logic [FAILED_SLOTS-1:0]       band_pass_mask,
+  output logic                          band_pass_erase,
+  output logic                          band_llr_valid,
+  output logic [2:0]                    band_llr_slot,
+  output logic [7:0]                    band_llr_addr,
+  output logic [511:0]                  band_llr_data,
+  output logic                          band_ext_valid,
+  output logic [7:0]                    band_ext_index,
+  output logic                          band_ext_error,
+  output logic                          band_ext_final,
+
+  input  logic                          replay_valid,
+  input  logic [7:0]                    replay_index,
+  input  logic                          answer_taken,
+
+  output logic                          status_request,
+  output logic [63:0]                   status_packet,
+  input  logic                          status_grant
+);
+
+  localparam logic [1:0] SLOT_FREE = 2'd0;
+  localparam logic [1:0] SLOT_ACTIVE = 2'd1;
+  localparam logic [1:0] SLOT_SOLVED = 2'd2;
+  localparam logic [2:0] MODE_SOFT = 3'd5;
+  localparam logic [7:0] CODE_LLR_REFUSED = 8'h12;
+  localparam logic [7:0] CODE_LLR_FRAMING = 8'h13;
+  localparam logic [7:0] CODE_PASS_REFUSED = 8'h20;
+
+  typedef enum logic [1:0] {
+    PASS_IDLE,
+    PASS_RUN,
+    PASS_WAIT
+  } pass_state_t;
+
+  logic [FAILED_SLOTS-1:0]  slot_loaded;
+  pass_state_t              pass_state;
+  pass_state_t              pass_state_next;
+  logic [1:0]               pass_ctx;
+  logic                     pass_error;
+  logic [FAILED_SLOTS-1:0]  pass_part;
+  logic [FAILED_SLOTS-1:0]  pass_loaded;
+  logic [FAILED_SLOTS-1:0]  pass_retired;
+  logic [7:0]               pass_index;
+  logic [7:0]               pass_last;
+  logic                     stage_valid;
+  logic [7:0]               stage_index;
+  logic                     stage_read;
+  logic                     stage_error;
+  logic [FAILED_SLOTS-1:0]  word_excluded;
+  logic [FAILED_SLOTS-1:0]  excluded;
+  logic [FAILED_SLOTS-1:0]  excluded_now;
+  logic [FAILED_SLOTS-1:0]  request_part;
+  logic                     request_in_range;
+  logic [1:0]               request_state;
+  logic [1:0]               request_ctx;
+  logic [3:0]               refuse_reason;
+  logic                     decode;
+  logic                     issue;
+
+  logic [7:0]               hub_count;
+  logic [7:0]               hub_count_next;
+  logic [7:0]               port_count;
+  logic [7:0]               port_count_next;
+  logic                     transfer_slot_ok;
+  logic                     transfer_accept;
+  logic [2:0]               transfer_slot;
+  logic                     transfer_framing;
+  logic                     transfer_intact;
+  logic                     beat_first;
+  logic                     beat_final;
+  logic                     framing_now;
+  logic                     beat_accept;
+  logic [2:0]               beat_slot;
+  logic                     llr_allowed;
+  logic                     llr_needs_status;
+
+  // Slot map
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int j = 0; j < FAILED_SLOTS; j++) begin
+        slot_state[j] <= SLOT_FREE;
+        slot_loaded[j] <= 1'b0;
+      end
+    end else begin
+      for (int j = 0; j < FAILED_SLOTS; j++) begin
+        if (assign_valid & (assign_slot == j)) begin
+          slot_state[j] <= SLOT_ACTIVE;
+          slot_loaded[j] <= 1'b0;
+        end else if (free_valid & (slot_state[j] == SLOT_ACTIVE) & (slot_ctx[j] == free_ctx)) begin
+          slot_state[j] <= free_solved ? SLOT_SOLVED : SLOT_FREE;
+          slot_loaded[j] <= 1'b0;
+        end else if (retire_valid & (retire_slot == j)) begin
+          slot_state[j] <= SLOT_FREE;
+          slot_loaded[j] <= 1'b0;
+        end else if (llr_take & beat_final & transfer_accept & transfer_intact & (transfer_slot == j)) begin
+          slot_loaded[j] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < FAILED_SLOTS; j++) begin
+      if (assign_valid & (assign_slot == j)) begin
+        slot_ctx[j] <= assign_ctx;
+        slot_is_p[j] <= assign_is_p;
+        slot_position[j] <= assign_position;
+      end
+    end
+  end
+
+  // Check a request against the slot map and its context's mode
+  assign request_in_range = req_slot < FAILED_SLOTS;
+  assign request_state = request_in_range ? slot_state[req_slot[$clog2(FAILED_SLOTS)-1:0]] : SLOT_FREE;
+  assign request_ctx = slot_ctx[req_slot[$clog2(FAILED_SLOTS)-1:0]];
+
+  always_comb begin
+    if (request_state == SLOT_SOLVED) begin
+      refuse_reason = 4'd3;
+    end else if (request_state != SLOT_ACTIVE) begin
+      refuse_reason = 4'd2;
+    end else if (modes[request_ctx] != MODE_SOFT) begin
+      refuse_reason = 4'd1;
+    end else begin
+      refuse_reason = 4'd0;
+    end
+  end
+
+  for (genvar j = 0; j < FAILED_SLOTS; j++) begin : request_slot_part
+    assign request_part[j] = (slot_state[j] == SLOT_ACTIVE) & (slot_ctx[j] == request_ctx) & (req_slot != j);
+  end
+
+  // Decode a request when no LLR transfer is under way
+  assign decode = req_valid & (pass_state == PASS_IDLE) & (hub_count == 8'd0) & ((refuse_reason == 4'd0) | status_grant);
+  assign req_take = decode;
+
+  // Issue the answer's beats, replaying from the first beat not taken
+  assign pass_last = pass_error ? 8'd0 : 8'd255;
+  assign issue = (pass_state == PASS_RUN) | replay_valid;
+
+  always_comb begin
+    pass_state_next = pass_state;
+    if (decode & (refuse_reason != 4'd0)) begin
+      pass_state_next = PASS_WAIT;
+    end else if (decode) begin
+      pass_state_next = PASS_RUN;
+    end else if (pass_state != PASS_IDLE) begin
+      if (answer_taken) begin
+        pass_state_next = PASS_IDLE;
+      end else if (replay_valid & (replay_index == pass_last)) begin
+        pass_state_next = PASS_WAIT;
+      end else if (replay_valid) begin
+        pass_state_next = PASS_RUN;
+      end else if ((pass_state == PASS_RUN) & (pass_index == pass_last)) begin
+        pass_state_next = PASS_WAIT;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass_state <= PASS_IDLE;
+      stage_valid <= 1'b0;
+    end else begin
+      pass_state <= pass_state_next;
+      stage_valid <= decode | ((pass_state != PASS_IDLE) & !answer_taken & issue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decode) begin
+      pass_ctx <= request_ctx;
+      pass_error <= refuse_reason != 4'd0;
+      pass_part <= request_part;
+      pass_loaded <= slot_loaded;
+      pass_index <= 8'd1;
+      stage_index <= 8'd0;
+      stage_read <= 1'b1;
+      stage_error <= refuse_reason != 4'd0;
+    end else if (replay_valid) begin
+      pass_index <= replay_index + 8'd1;
+      stage_index <= replay_index;
+      stage_read <= 1'b1;
+      stage_error <= pass_error;
+    end else if (pass_state == PASS_RUN) begin
+      pass_index <= pass_index + 8'd1;
+      stage_index <= pass_index;
+      stage_read <= pass_index[1:0] == 2'd0;
+      stage_error <= pass_error;
+    end
+  end
+
+  // Note slots retired by a removal while the pass runs
+  always_ff @(posedge clk) begin
+    if (decode) begin
+      pass_retired <= '0;
+    end else begin
+      for (int j = 0; j < FAILED_SLOTS; j++) begin
+        if (retire_valid & (retire_slot == j)) begin
+          pass_retired[j] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Leave a retiring slot out of a word once the removal has written that word
+  for (genvar j = 0; j < FAILED_SLOTS; j++) begin : retire_rule
+    assign excluded[j] = pass_retired[j] | (retiring[j] & (retire_written[j] > {1'b0, stage_index[7:2]}));
+  end
+
+  assign excluded_now = stage_read ? excluded : word_excluded;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid & stage_read) begin
+      word_excluded <= excluded;
+    end
+  end
+
+  assign pass_read = stage_valid & stage_read & !stage_error;
+  assign pass_read_addr = {pass_ctx, stage_index[7:2]};
+  assign band_pass_valid = stage_valid & !stage_error;
+  assign band_pass_addr = stage_index;
+  assign band_pass_mask = pass_part & pass_loaded & ~excluded_now;
+  assign band_pass_erase = |(pass_part & ~pass_loaded & ~excluded_now);
+  assign band_ext_valid = stage_valid;
+  assign band_ext_index = stage_error ? 8'd0 : stage_index;
+  assign band_ext_error = stage_error;
+  assign band_ext_final = stage_error | (stage_index == 8'd255);
+
+  // Take LLR beats only while no pass runs
+  assign beat_first = hub_count == 8'd0;
+  assign beat_final = hub_count == 8'd255;
+  assign transfer_slot_ok = (llr_slot < FAILED_SLOTS) & (slot_state[llr_slot[$clog2(FAILED_SLOTS)-1:0]] == SLOT_ACTIVE);
+  assign framing_now = llr_last != beat_final;
+  assign beat_accept = beat_first ? transfer_slot_ok : transfer_accept;
+  assign beat_slot = beat_first ? llr_slot : transfer_slot;
+  assign llr_allowed = llr_valid & (pass_state == PASS_IDLE) & !(req_valid & beat_first);
+  assign llr_needs_status = (beat_first & !transfer_slot_ok) | (beat_final & (transfer_framing | framing_now));
+  assign llr_take = llr_allowed & (!llr_needs_status | status_grant);
+
+  assign band_llr_valid = llr_take & beat_accept;
+  assign band_llr_slot = beat_slot;
+  assign band_llr_addr = hub_count;
+  assign band_llr_data = llr_data;
+
+  assign hub_count_next = hub_count + {7'd0, llr_take};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hub_count <= 8'd0;
+    end else begin
+      hub_count <= hub_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (llr_take & beat_first) begin
+      transfer_accept <= transfer_slot_ok;
+      transfer_slot <= llr_slot;
+      transfer_framing <= framing_now;
+    end else if (llr_take & framing_now) begin
+      transfer_framing <= 1'b1;
+    end
+  end
+
+  // Forget the transfer's slot if the slot map moves under it
+  always_ff @(posedge clk) begin
+    if (llr_take & beat_first) begin
+      transfer_intact <= 1'b1;
+    end else if ((assign_valid & (assign_slot == transfer_slot)) | (retire_valid & (retire_slot == transfer_slot)) | (free_valid & (slot_ctx[transfer_slot[$clog2(FAILED_SLOTS)-1:0]] == free_ctx))) begin
+      transfer_intact <= 1'b0;
+    end
+  end
+
+  // Keep LLR transfers and passes apart
+  assign port_count_next = port_count + {7'd0, llr_port_accept};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_count <= 8'd0;
+    end else begin
+      port_count <= port_count_next;
+    end
+  end
+
+  // Open for a request once the transfer's last beat is in, since a decode waits for the hub to finish it
+  assign llr_open = pass_state_next == PASS_IDLE;
+  assign req_open = (pass_state_next == PASS_IDLE) & (port_count_next == 8'd0);
+
+  // Report refusals and misframed transfers
+  always_comb begin
+    status_packet = 64'd0;
+    if (req_valid & (pass_state == PASS_IDLE) & (hub_count == 8'd0)) begin
+      status_request = refuse_reason != 4'd0;
+      status_packet[63:56] = CODE_PASS_REFUSED;
+      status_packet[34:32] = req_slot;
+      status_packet[3:0] = refuse_reason;
+    end else begin
+      status_request = llr_valid & (pass_state == PASS_IDLE) & llr_needs_status;
+      status_packet[63:56] = beat_first ? CODE_LLR_REFUSED : CODE_LLR_FRAMING;
+      status_packet[34:32] = beat_slot;
+    end
+  end
+
+endmodule
