@@ -1,0 +1,176 @@
+Becalm-OCE testbench
+====================
+
+The testbench ``oce_tb`` drives ``oce_top`` at its ports and checks every output against a
+scoreboard of its own, written from *Becalm-OCE interface* and from the arithmetic and operation in
+*Becalm-OCE plan*. The scoreboard keeps the context table, the failure lists, the slot map and the P
+and Q memories of each context as the engine should hold them, and from these it predicts every
+parity sector, rebuilt sector, extrinsic answer and status packet. Each output beat is compared with
+its prediction as it is taken. The data and LLRs come from the test data generator of *Becalm-OCE
+plan*, section *Verification*, so the bench also knows the true sectors and checks that each rebuilt
+sector equals the one that was written.
+
+The bench instantiates ``oce_top`` as ``dut`` with its default parameters (``FAILED_SLOTS`` = 4),
+drives ``clk`` at the period that ``+period_ns`` gives, and holds ``scan_clk``, ``test_mode``,
+``scan_en`` and ``scan_in`` at 0. It reads no signal inside ``dut`` and writes no file.
+
+========================  ====================================================================
+File                      Contents
+========================  ====================================================================
+``tb/oce_tb_pkg.sv``      GF(2^8), the data and LLR generators, min-sum, the job and
+                          expectation classes
+``tb/oce_tb.sv``          the module: ports, ``dut``, clock, run settings
+``tb/*.svh``              scoreboard, port drivers and monitors, and the runs, included by
+                          ``tb/oce_tb.sv``
+========================  ====================================================================
+
+Checks
+------
+
+Every check that fails prints a line that starts with ``BENCH FAIL``, the cycle and what differed.
+The last line of a run is ``BENCH PASS`` only if no check failed and every expected output arrived.
+
+==========================  ================================================================
+Port or rule                What is checked
+==========================  ================================================================
+``fmt_par_``, ``bm_rbd_``   Each sector is taken whole and in order within its context: tag on
+                            the first beat, data of every beat, ``last`` on beat 127 alone.
+                            Emission begins only after the last sector of the count was taken.
+                            A sector leaves in at most 128 cycles when ``ready`` is held high
+                            and no pass runs.
+``ldpc_ext_``               Answers in request order: 256 beats with ``last`` on beat 255 and
+                            ``error`` low, or one beat with ``last`` and ``error`` set and zero
+                            data. The first beat is valid at most 10 cycles after the first
+                            cycle of ``ldpc_req_valid`` when ``ldpc_req_ready`` was high in that
+                            cycle, and a pass takes at most 256 cycles with ``ready`` held high.
+``sts_``                    Each packet equals a pending expectation. Statuses from commands,
+                            from each sector port and from the west interface arrive in the
+                            order of their events. ``STATE`` is compared field by field.
+Every output                A beat is held unchanged until it is taken, and ``valid`` never
+                            rises with nothing pending.
+West interface              No LLR beat is taken while a pass runs, and no request while an LLR
+                            transfer is open or before the previous answer's last beat.
+Removal meets a pass        Each beat equals the value with the retiring slot or the value
+                            without it. When the removed sector is the pass's own target, each
+                            beat uses the syndrome from before or after the removal.
+Reset                       From the third cycle after ``rst_n`` falls until it rises, every
+                            ``ready`` and ``valid`` is low. Every ``ready`` is high within 8
+                            cycles after ``rst_n`` rises.
+Crossing                    ``cross_out`` equals ``cross_in`` of two cycles earlier in every
+                            cycle, reset included, with ``cross_in`` random in every cycle.
+==========================  ================================================================
+
+Each run has a watchdog, a cycle limit after which it fails. A wait also fails after 3,000 cycles
+in which no port has a handshake.
+
+Runs
+----
+
+========================  ==============================================================  ============
+Run                       What it covers                                                  Review case
+========================  ==============================================================  ============
+``+test=workload``        18 sectors back to back into one context, close and emission,   DR-2
+                          the recovery of that track with four failures, LLR transfers,
+                          passes beside a write stream, a request 5 cycles into a
+                          decoded sector's removal, and the solve of the last two. It
+                          prints ``FIGURE sector_cycles``, ``FIGURE pass_cycles`` and
+                          ``FIGURE ext_latency_cycles``, and its activity gives power.
+``+test=solve``           Every row of the coefficient table, two data sectors at higher
+                          positions, no failure, and data with P and Q going to slots,
+                          over contexts that hold stale parity.
+``+test=soft``            Passes with three failures and with four including the P        DR-5
+                          sector, each worked down to erasure solve, a decoded sector
+                          returned before the syndromes are complete, and the pair at
+                          positions 0 and 255 worked by passes and finished by a solve.
+``+test=review``          Refusals of each reason, requests from 6 cycles before to 60    DR-1, DR-2,
+                          cycles after a slotted removal's first beat, the removal of a   DR-4, DR-7,
+                          pass's own target, a close before and during the wait of the    DR-8, DR-11
+                          last sector, emission alternating with a recovery stream,
+                          replayed P, Q and data sectors, the write stream while passes
+                          run (``FIGURE shared_sector_cycles``), and LLR transfers
+                          against passes.
+``+test=stalls +seed=N``  Random ready stalls on all four outputs and gaps on every       DR-3
+                          input, through emission, solve and passes, a removal under a
+                          stalled pass in both orders, and the status queue held full.
+``+test=reset +seed=N``   Reset of 8 cycles in mid-traffic on every interface at a        DR-6
+                          random cycle, an access on every input in the first cycle its
+                          ``ready`` is high, reset in each cycle of a write sector and
+                          of an LLR transfer, and a recovery afterwards.
+``+test=commands``        Every ``CMD_REFUSED`` and ``ADD_REFUSED`` reason, ``FRAMING``   DR-8
+                          and ``LLR_FRAMING``, ``LLR_REFUSED``,
+                          ``NOT_RECOVERABLE`` and LOST, ``STATE`` in each mode but
+                          SOLVE, ``event_enable``, and ``RELEASE`` and ``OPEN_WRITE``
+                          that wait for a running turn and drop the queued sector.
+``+test=second``          Slots freed by erasure solve, reopen and ``RELEASE`` serving
+                          the next track, a recovery in which only the Q sector streams
+                          back and the decoded P sector later retires its slot,
+                          ``CLOSE`` with a count of 0, and a replay under stalls during
+                          a pass that a removal overlaps.
+``+test=model_cases``     The model's GF tables and generator outputs against the         DR-1, DR-5
+                          bench's own, then its tracks, solves and passes through the
+                          engine. The scoreboard's predictions and the engine's outputs
+                          are both compared with the files in ``tests/cases``.
+========================  ==============================================================  ============
+
+Figures from the run ``+test=workload``: ``sector_cycles`` 128, ``pass_cycles`` 256,
+``ext_latency_cycles`` 10. From ``+test=review``: ``shared_sector_cycles`` 168.44, where the
+interface gives about 171. The bench fails a shared rate above 176.
+
+Running the bench
+-----------------
+
+Sign-off builds and runs every entry::
+
+    signoff run signoff/oce_top.toml --only design,bench
+
+To run one entry by hand, build with Verilator, giving the package first, then the RTL files that
+``design.json`` lists, the two memory models and ``tb/oce_tb.sv``. Start the binary from the project
+root, because the model cases are read from ``tests/cases``::
+
+    verilator --binary --timing -Wno-fatal --top-module oce_tb -Itb -o oce_tb tb/oce_tb_pkg.sv \
+        RTL_FILES fakeram_256x128.v rtl/macros/fakeram7_128x64.sv tb/oce_tb.sv
+    obj_dir/oce_tb +test=review +period_ns=1.0
+
+The kit's ``fakeram_256x128`` model ORs a write into the stored word. Sign-off corrects this, and
+a run by hand needs a copy whose write replaces the word. ``+trace`` prints every cycle in which an
+output, a command or a request is valid.
+
+Choices where the specification leaves room
+-------------------------------------------
+
+*Becalm-OCE interface* leaves these points open, and the bench takes the side given here.
+
+- A sector or request on another port that depends on a command is sent 8 cycles after the command
+  was taken.
+- A request accepted within 16 cycles after the last beat of a slotted removal on its context has
+  no specified outcome, so no run places one there.
+- A sector beyond the count of a closing context whose emission is under way may be refused with
+  reason 5 or, once the emission has returned the context to IDLE, reason 2.
+- ``SYNDROMES_COMPLETE`` is expected whenever the syndromes complete, with slots held or not, as
+  the status table states.
+- When the removed sector is the pass's own target, the pass runs to its end with its slots
+  unchanged, and each beat may use the syndrome word from before or after the removal, as for any
+  other removal.
+- A decoded sector returned before the syndromes are complete retires its slot, and if the other
+  failures then fit the coefficient table their slots are freed.
+- A queued rebuilt or Q sector that ``RELEASE`` or a reopen drops is followed by no
+  ``RECOVERY_DONE`` or ``CLOSE_DONE``. The runs give the other stream work, so that its turn comes
+  between the running sector and the queued one.
+- A listed failed Q sector that is streamed back closes its failure and is removed from Sq, as in
+  the model's solve case 8.
+- A request for a slot freed by the move to erasure solve is refused with reason 3 until the slot
+  is assigned again, also after its context is idle or reopened.
+- ``STATE`` is not compared in its count field for a context opened by ``OPEN_WRITE``, in its
+  sector count once a parity or decoded sector has been removed, nor beyond its mode and slots for
+  an idle context.
+
+Known weaknesses
+----------------
+
+- The data generator is linear over GF(2), so the P sector of positions 0 to n-1 is zero whenever n
+  is a multiple of 4. Every track of the model's cases is such a track, so ``+test=model_cases``
+  compares an all-zero P sector. The bench's own tracks use other counts or failure sets.
+- The rule for a pass that meets a removal accepts each beat on its own, so an answer that
+  switches between the two values more than once is not caught.
+- Equal-weight pairs and the weights past ``alpha^254`` need tracks of over 255 sectors, which only
+  ``+test=soft`` and ``+test=model_cases`` stream.

@@ -1,0 +1,772 @@
+// Scoreboard of the engine's context table, slots and parities
+
+  localparam int SLOT_FREE = 0;
+  localparam int SLOT_ACTIVE = 1;
+  localparam int SLOT_RETIRED = 2;
+  localparam int SLOT_SOLVED = 3;
+
+  localparam int GROUP_FREE = 0;
+  localparam int GROUP_COMMAND = 1;
+  localparam int GROUP_WRITE = 2;
+  localparam int GROUP_RECOVERY = 3;
+  localparam int GROUP_WEST = 4;
+
+  // Cycles after a removal's last beat in which a pass may still see either syndrome word
+  localparam int RACE_MARGIN = 16;
+
+  // STATE fields
+  localparam logic [63:0] STATE_MODE = 64'hF;
+  localparam logic [63:0] STATE_COUNT = 64'h3FF_8000_0;
+  localparam logic [63:0] STATE_SECTORS = 64'hFF_C000_0000;
+
+  // Context table
+  int ctx_mode [4];
+  int ctx_count [4];
+  bit ctx_added [4][1024];
+  int ctx_sectors [4];
+  int ctx_decoded [4];
+  bit ctx_p_in [4];
+  bit ctx_q_in [4];
+  bit ctx_list_ended [4];
+  bit ctx_complete [4];
+  int ctx_fail_count [4];
+  int ctx_fail_name [4][8];
+  bit ctx_fail_open [4][8];
+  int ctx_fail_slot [4][8];
+  sector_c ctx_p [4];
+  sector_c ctx_q [4];
+  sector_job ctx_last_job [4];
+  int ctx_rebuild_left [4];
+  int ctx_rebuild_total [4];
+  track_c ctx_truth [4];
+
+  // Slots
+  int slot_state [8];
+  int slot_ctx [8];
+  bit slot_loaded [8];
+  llr_c slot_llr [8];
+
+  int event_enable = 5'h1F;
+
+  // Removal of a slotted sector in flight
+  bit race_on [4];
+  int race_slot [4];
+  int race_before [4];
+  sector_c race_p_before [4];
+  sector_job race_job [4];
+
+  // Expected outputs
+  exp_sector expect_par [$];
+  exp_sector expect_rbd [$];
+  exp_answer expect_ext [$];
+  exp_status expect_sts [$];
+  exp_sector parity_log [$];
+
+  // Sectors from the model's files, taken in order by the next emission or solve of a context
+  sector_c model_parity [4][$];
+  sector_c model_rebuilt [4][$];
+
+  // Events seen, for the tests to wait on
+  int status_seen [256][4];
+  bit pass_running = 1'b0;
+  bit llr_open = 1'b0;
+  bit answer_open = 1'b0;
+
+  function automatic void sb_reset();
+    for (int c = 0; c < 4; c++) begin
+      ctx_mode[c] = MODE_IDLE;
+      ctx_count[c] = 0;
+      ctx_sectors[c] = 0;
+      ctx_decoded[c] = 0;
+      ctx_p_in[c] = 0;
+      ctx_q_in[c] = 0;
+      ctx_list_ended[c] = 0;
+      ctx_complete[c] = 0;
+      ctx_fail_count[c] = 0;
+      ctx_rebuild_left[c] = 0;
+      ctx_rebuild_total[c] = 0;
+      ctx_last_job[c] = null;
+      race_on[c] = 0;
+      for (int p = 0; p < 1024; p++)
+        ctx_added[c][p] = 0;
+      if (absent(ctx_p[c])) begin
+        ctx_p[c] = new();
+        ctx_q[c] = new();
+      end
+      ctx_p[c].clear();
+      ctx_q[c].clear();
+    end
+    for (int s = 0; s < 8; s++) begin
+      slot_state[s] = SLOT_FREE;
+      slot_ctx[s] = 0;
+      slot_loaded[s] = 0;
+    end
+    event_enable = 5'h1F;
+    expect_par.delete();
+    expect_rbd.delete();
+    expect_ext.delete();
+    expect_sts.delete();
+    pass_running = 0;
+    llr_open = 0;
+    answer_open = 0;
+  endfunction
+
+  // Status expectations
+  function automatic void expect_status(logic [63:0] value, int group, string what,
+                                        bit optional = 0, logic [63:0] mask = '1,
+                                        bit has_alternate = 0, logic [63:0] alternate = '0);
+    exp_status entry = new();
+    entry.value = value;
+    entry.has_alternate = has_alternate;
+    entry.alternate = alternate;
+    entry.mask = mask;
+    entry.group = group;
+    entry.optional = optional;
+    entry.what = what;
+    entry.pushed_cycle = cyc;
+    expect_sts.push_back(entry);
+  endfunction
+
+  function automatic bit enabled(int bit_index);
+    return event_enable[bit_index];
+  endfunction
+
+  function automatic void refuse_command(logic [63:0] word, int reason);
+    expect_status(status_word(ST_CMD_REFUSED, int'(word[57:56]), 0, 0, 0,
+                              (int'(word[63:60]) << 8) | reason),
+                  GROUP_COMMAND, $sformatf("CMD_REFUSED of %h reason %0d", word, reason));
+  endfunction
+
+  function automatic int data_failures(int c);
+    int total = 0;
+    for (int f = 0; f < ctx_fail_count[c]; f++)
+      if (ctx_fail_name[c][f] >= 0)
+        total++;
+    return total;
+  endfunction
+
+  function automatic int find_failure(int c, int name);
+    for (int f = 0; f < ctx_fail_count[c]; f++)
+      if (ctx_fail_name[c][f] == name)
+        return f;
+    return -1;
+  endfunction
+
+  function automatic int open_failures(int c, bit count_q = 0);
+    int total = 0;
+    for (int f = 0; f < ctx_fail_count[c]; f++)
+      if (ctx_fail_open[c][f] && (count_q || ctx_fail_name[c][f] != NAME_Q))
+        total++;
+    return total;
+  endfunction
+
+  function automatic int slot_mask(int c);
+    int mask = 0;
+    for (int s = 0; s < FAILED_SLOTS; s++)
+      if (slot_state[s] == SLOT_ACTIVE && slot_ctx[s] == c)
+        mask |= 1 << s;
+    return mask;
+  endfunction
+
+  // Decide whether the open failures fit the coefficient table
+  function automatic bit fits_table(int c);
+    int data [$];
+    bit p_open = 0;
+    bit q_open = 0;
+    for (int f = 0; f < ctx_fail_count[c]; f++) begin
+      if (!ctx_fail_open[c][f])
+        continue;
+      if (ctx_fail_name[c][f] == NAME_P)
+        p_open = 1;
+      else if (ctx_fail_name[c][f] == NAME_Q)
+        q_open = 1;
+      else
+        data.push_back(ctx_fail_name[c][f]);
+    end
+    if (data.size() == 0)
+      return 1;
+    if (data.size() == 1)
+      return !(p_open && q_open);
+    if (data.size() == 2)
+      return !p_open && !q_open && weight(data[0]) != weight(data[1]);
+    return 0;
+  endfunction
+
+  // Make a context fresh and free its slots
+  function automatic void open_context(int c, int mode, int count);
+    for (int s = 0; s < 8; s++)
+      if (slot_ctx[s] == c && (slot_state[s] == SLOT_ACTIVE || slot_state[s] == SLOT_RETIRED))
+        slot_state[s] = SLOT_FREE;
+    ctx_mode[c] = mode;
+    ctx_count[c] = count;
+    ctx_sectors[c] = 0;
+    ctx_decoded[c] = 0;
+    ctx_p_in[c] = 0;
+    ctx_q_in[c] = 0;
+    ctx_list_ended[c] = 0;
+    ctx_complete[c] = 0;
+    ctx_fail_count[c] = 0;
+    ctx_rebuild_left[c] = 0;
+    ctx_rebuild_total[c] = 0;
+    ctx_last_job[c] = null;
+    race_on[c] = 0;
+    for (int p = 0; p < 1024; p++)
+      ctx_added[c][p] = 0;
+    ctx_p[c].clear();
+    ctx_q[c].clear();
+    drop_queued(c);
+  endfunction
+
+  // Drop queued emission and rebuilt sectors of a context that have not begun
+  function automatic void drop_queued(int c);
+    for (int i = expect_par.size() - 1; i >= 0; i--)
+      if (!expect_par[i].started && int'(expect_par[i].tag[11:10]) == c)
+        expect_par.delete(i);
+    for (int i = expect_rbd.size() - 1; i >= 0; i--)
+      if (!expect_rbd[i].started && int'(expect_rbd[i].tag[11:10]) == c)
+        expect_rbd.delete(i);
+  endfunction
+
+  function automatic void schedule_emission(int c);
+    exp_sector p_sector = new();
+    exp_sector q_sector = new();
+    p_sector.tag = make_tag(KIND_P, c, 0);
+    p_sector.data = ctx_p[c].copy();
+    p_sector.what = $sformatf("P sector of context %0d", c);
+    p_sector.after = ctx_last_job[c];
+    q_sector.tag = make_tag(KIND_Q, c, 0);
+    q_sector.data = ctx_q[c].copy();
+    q_sector.what = $sformatf("Q sector of context %0d", c);
+    q_sector.after = ctx_last_job[c];
+    q_sector.closes = 1;
+    if (model_parity[c].size() >= 2) begin
+      p_sector.model = model_parity[c].pop_front();
+      q_sector.model = model_parity[c].pop_front();
+    end
+    expect_par.push_back(p_sector);
+    expect_par.push_back(q_sector);
+    parity_log.push_back(p_sector);
+    parity_log.push_back(q_sector);
+  endfunction
+
+  // Coefficients of rebuilt sector i of the remaining data failures
+  function automatic void solve_coefficients(int data [$], bit p_open, int i, output logic [7:0] a,
+                                             output logic [7:0] b);
+    logic [7:0] d;
+    if (data.size() == 1 && p_open) begin
+      a = 8'h00;
+      b = gf_inverse(weight(data[0]));
+    end else if (data.size() == 1) begin
+      a = 8'h01;
+      b = 8'h00;
+    end else begin
+      d = gf_inverse(weight(data[0]) ^ weight(data[1]));
+      b = d;
+      a = gf_multiply(weight(data[1]), d);
+      if (i == 1)
+        a = a ^ 8'h01;
+    end
+  endfunction
+
+  // Queue the rebuilt sectors of the open data failures
+  function automatic void enter_solve(int c);
+    int data [$];
+    bit p_open = 0;
+    ctx_mode[c] = MODE_SOLVE;
+    for (int s = 0; s < FAILED_SLOTS; s++)
+      if (slot_state[s] == SLOT_ACTIVE && slot_ctx[s] == c)
+        slot_state[s] = SLOT_SOLVED;
+    for (int f = 0; f < ctx_fail_count[c]; f++) begin
+      if (!ctx_fail_open[c][f])
+        continue;
+      if (ctx_fail_name[c][f] == NAME_P)
+        p_open = 1;
+      else if (ctx_fail_name[c][f] >= 0)
+        data.push_back(ctx_fail_name[c][f]);
+    end
+    ctx_rebuild_total[c] = data.size();
+    ctx_rebuild_left[c] = data.size();
+    if (data.size() == 0) begin
+      if (enabled(4))
+        expect_status(status_word(ST_RECOVERY_DONE, c, 0, 0, 0, 0), GROUP_FREE,
+                      $sformatf("RECOVERY_DONE of context %0d with nothing rebuilt", c));
+      ctx_mode[c] = MODE_IDLE;
+      return;
+    end
+    foreach (data[i]) begin
+      logic [7:0] a;
+      logic [7:0] b;
+      exp_sector sector = new();
+      solve_coefficients(data, p_open, i, a, b);
+      sector.tag = make_tag(KIND_DATA, c, data[i]);
+      sector.data = combine(a, ctx_p[c], b, ctx_q[c]);
+      sector.rebuilt = 1;
+      sector.what = $sformatf("rebuilt sector %0d of context %0d (a %h, b %h)", data[i], c, a, b);
+      if (present(ctx_truth[c]) && ctx_truth[c].data.exists(data[i])) begin
+        sector.truth = ctx_truth[c].data[data[i]];
+        if (!sector.data.equals(sector.truth))
+          fail($sformatf("scoreboard: %s does not equal the written data", sector.what));
+      end
+      if (model_rebuilt[c].size() > 0)
+        sector.model = model_rebuilt[c].pop_front();
+      expect_rbd.push_back(sector);
+    end
+  endfunction
+
+  // Move on once the syndromes are complete
+  function automatic void check_complete(int c);
+    int good;
+    bit slotted;
+    if (ctx_mode[c] != MODE_RECOVER || !ctx_list_ended[c])
+      return;
+    good = ctx_count[c] - data_failures(c);
+    if (ctx_sectors[c] < good)
+      return;
+    if (!ctx_p_in[c] && find_failure(c, NAME_P) < 0)
+      return;
+    if (!ctx_q_in[c] && find_failure(c, NAME_Q) < 0)
+      return;
+    ctx_complete[c] = 1;
+    slotted = slot_mask(c) != 0;
+    if (slotted) begin
+      if (enabled(1))
+        expect_status(status_word(ST_SYNDROMES_COMPLETE, c), GROUP_FREE,
+                      $sformatf("SYNDROMES_COMPLETE of context %0d", c));
+      ctx_mode[c] = MODE_SOFT;
+      if (fits_table(c))
+        enter_solve(c);
+    end else begin
+      if (enabled(1))
+        expect_status(status_word(ST_SYNDROMES_COMPLETE, c), GROUP_FREE,
+                      $sformatf("SYNDROMES_COMPLETE of context %0d before a solve", c));
+      enter_solve(c);
+    end
+  endfunction
+
+  // Answer a QUERY
+  function automatic void expect_state(int c, logic [63:0] extra_mask);
+    logic [39:0] state;
+    logic [63:0] mask;
+    int slots;
+    state = '0;
+    state[3:0] = 4'(ctx_mode[c]);
+    state[4] = ctx_p_in[c];
+    state[5] = ctx_q_in[c];
+    state[6] = ctx_complete[c];
+    state[11:8] = 4'(open_failures(c));
+    state[12] = find_failure(c, NAME_Q) >= 0;
+    slots = slot_mask(c);
+    state[18:13] = 6'(slots);
+    state[29:19] = 11'(ctx_count[c]);
+    state[39:30] = 10'(ctx_sectors[c]);
+    mask = ~extra_mask;
+    // The count of OPEN_WRITE and the fields of an idle context are not given
+    if (ctx_mode[c] == MODE_WRITE)
+      mask = mask & ~STATE_COUNT;
+    if (ctx_mode[c] == MODE_IDLE)
+      mask = STATE_MODE | (64'h3F << 13) | 64'hFF << 56 | 64'h3 << 54;
+    // Whether parity sectors and decoded sectors count as good removals is not given
+    if (ctx_mode[c] >= MODE_LISTING && (ctx_p_in[c] || ctx_q_in[c] || ctx_decoded[c] > 0))
+      mask = mask & ~STATE_SECTORS;
+    expect_status({8'(ST_STATE), 2'(c), 14'b0, state}, GROUP_COMMAND,
+                  $sformatf("STATE of context %0d (mode %0d)", c, ctx_mode[c]), 0, mask);
+  endfunction
+
+  logic [63:0] query_mask = '0;
+
+  // Commands
+  function automatic void sb_command(logic [63:0] word);
+    int opcode;
+    int c;
+    int kind;
+    int position;
+    int count;
+    opcode = int'(word[63:60]);
+    c = int'(word[57:56]);
+    kind = int'(word[53:52]);
+    position = int'(word[49:40]);
+    count = int'(word[10:0]);
+    case (opcode)
+      OP_OPEN_WRITE:
+        open_context(c, MODE_WRITE, 0);
+      OP_CLOSE: begin
+        if (ctx_mode[c] != MODE_WRITE) begin
+          refuse_command(word, 2);
+        end else begin
+          ctx_mode[c] = MODE_CLOSING;
+          ctx_count[c] = count;
+          if (ctx_sectors[c] == count)
+            schedule_emission(c);
+          else if (ctx_sectors[c] > count)
+            fail($sformatf("bench: CLOSE of context %0d with count %0d below the %0d sectors added",
+                           c, count, ctx_sectors[c]));
+        end
+      end
+      OP_OPEN_RECOVER:
+        open_context(c, MODE_LISTING, count);
+      OP_FAIL: begin
+        int name;
+        name = (kind == KIND_P) ? NAME_P : (kind == KIND_Q) ? NAME_Q : position;
+        if (ctx_mode[c] != MODE_LISTING)
+          refuse_command(word, 2);
+        else if (kind == 3)
+          fail("bench: FAIL with kind 3 has no specified outcome");
+        else if (kind == KIND_DATA && position >= ctx_count[c])
+          refuse_command(word, 6);
+        else if (find_failure(c, name) >= 0)
+          refuse_command(word, 4);
+        else if ((kind == KIND_DATA && ctx_added[c][position]) || (kind == KIND_P && ctx_p_in[c])
+                 || (kind == KIND_Q && ctx_q_in[c]))
+          refuse_command(word, 5);
+        else if (name != NAME_Q && open_failures(c) >= FAILED_SLOTS)
+          refuse_command(word, 3);
+        else begin
+          int f;
+          f = ctx_fail_count[c];
+          ctx_fail_name[c][f] = name;
+          ctx_fail_open[c][f] = 1;
+          ctx_fail_slot[c][f] = -1;
+          ctx_fail_count[c] = f + 1;
+        end
+      end
+      OP_LIST_END: begin
+        if (ctx_mode[c] != MODE_LISTING) begin
+          refuse_command(word, 2);
+        end else begin
+          ctx_list_ended[c] = 1;
+          ctx_mode[c] = MODE_RECOVER;
+          if (!fits_table(c)) begin
+            int needed;
+            int free_slots [$];
+            needed = open_failures(c);
+            for (int s = 0; s < FAILED_SLOTS; s++)
+              if (slot_state[s] != SLOT_ACTIVE)
+                free_slots.push_back(s);
+            if (free_slots.size() < needed) begin
+              expect_status(status_word(ST_NOT_RECOVERABLE, c, 0, 0, 0, needed), GROUP_COMMAND,
+                            $sformatf("NOT_RECOVERABLE of context %0d", c));
+              ctx_mode[c] = MODE_LOST;
+            end else begin
+              int next = 0;
+              for (int f = 0; f < ctx_fail_count[c]; f++) begin
+                int name;
+                int s;
+                name = ctx_fail_name[c][f];
+                if (name == NAME_Q)
+                  continue;
+                s = free_slots[next];
+                next++;
+                ctx_fail_slot[c][f] = s;
+                slot_state[s] = SLOT_ACTIVE;
+                slot_ctx[s] = c;
+                slot_loaded[s] = 0;
+                if (enabled(2))
+                  expect_status(status_word(ST_SLOT_ASSIGNED, c, name_kind(name),
+                                            name_position(name), s),
+                                GROUP_COMMAND,
+                                $sformatf("SLOT_ASSIGNED of %s in context %0d to slot %0d",
+                                          name_text(name), c, s));
+              end
+            end
+          end
+          check_complete(c);
+        end
+      end
+      OP_RELEASE: begin
+        for (int s = 0; s < 8; s++)
+          if (slot_ctx[s] == c && (slot_state[s] == SLOT_ACTIVE || slot_state[s] == SLOT_RETIRED))
+            slot_state[s] = SLOT_FREE;
+        ctx_mode[c] = MODE_IDLE;
+        race_on[c] = 0;
+        drop_queued(c);
+      end
+      OP_QUERY:
+        expect_state(c, query_mask);
+      OP_CONFIG:
+        event_enable = int'(word[4:0]);
+      default:
+        refuse_command(word, 1);
+    endcase
+  endfunction
+
+  // A write-path sector's first beat
+  function automatic void sb_write_sector(sector_job job);
+    int kind;
+    int c;
+    int position;
+    int reason;
+    kind = int'(job.tag[13:12]);
+    c = int'(job.tag[11:10]);
+    position = int'(job.tag[9:0]);
+    reason = 0;
+    if (kind != KIND_DATA)
+      reason = 4;
+    else if (ctx_mode[c] != MODE_WRITE && ctx_mode[c] != MODE_CLOSING)
+      reason = 2;
+    else if (ctx_added[c][position])
+      reason = 1;
+    else if (ctx_mode[c] == MODE_CLOSING && ctx_sectors[c] >= ctx_count[c])
+      reason = 5;
+    if (job.framing != 0)
+      expect_status(status_word(ST_FRAMING, c, kind, position), GROUP_WRITE,
+                    $sformatf("FRAMING of write sector %0d context %0d", position, c));
+    if (reason != 0) begin
+      // A sector beyond the count may be judged before or after the emission ends
+      expect_status(status_word(ST_ADD_REFUSED, c, kind, position, 0, reason), GROUP_WRITE,
+                    $sformatf("ADD_REFUSED of write sector kind %0d position %0d context %0d reason %0d",
+                              kind, position, c, reason), 0, '1, reason == 5,
+                    status_word(ST_ADD_REFUSED, c, kind, position, 0, 2));
+      return;
+    end
+    ctx_added[c][position] = 1;
+    ctx_sectors[c]++;
+    ctx_last_job[c] = job;
+    for (int k = 0; k < SECTOR_BEATS; k++) begin
+      ctx_p[c].b[k] = ctx_p[c].b[k] ^ job.data.b[k];
+      ctx_q[c].b[k] = ctx_q[c].b[k] ^ scale_beat(job.data.b[k], weight(position));
+    end
+    if (ctx_mode[c] == MODE_CLOSING && ctx_sectors[c] == ctx_count[c])
+      schedule_emission(c);
+  endfunction
+
+  // A recovery sector's first beat
+  function automatic void sb_recovery_sector(sector_job job);
+    int kind;
+    int c;
+    int position;
+    int reason;
+    int name;
+    int f;
+    bit q_returned;
+    kind = int'(job.tag[13:12]);
+    c = int'(job.tag[11:10]);
+    position = int'(job.tag[9:0]);
+    name = (kind == KIND_P) ? NAME_P : (kind == KIND_Q) ? NAME_Q : position;
+    reason = 0;
+    if (kind == 3)
+      reason = 4;
+    else if (ctx_mode[c] != MODE_LISTING && ctx_mode[c] != MODE_RECOVER && ctx_mode[c] != MODE_SOFT)
+      reason = 2;
+    else if (kind == KIND_DATA && position >= ctx_count[c])
+      reason = 3;
+    else if ((kind == KIND_DATA && ctx_added[c][position]) || (kind == KIND_P && ctx_p_in[c])
+             || (kind == KIND_Q && ctx_q_in[c]))
+      reason = 1;
+    if (job.framing != 0)
+      expect_status(status_word(ST_FRAMING, c, kind, position), GROUP_RECOVERY,
+                    $sformatf("FRAMING of recovery sector %s context %0d", name_text(name), c));
+    if (reason != 0) begin
+      expect_status(status_word(ST_ADD_REFUSED, c, kind, position, 0, reason), GROUP_RECOVERY,
+                    $sformatf("ADD_REFUSED of recovery sector %s context %0d reason %0d",
+                              name_text(name), c, reason));
+      return;
+    end
+
+    f = find_failure(c, name);
+    q_returned = 0;
+    if (f >= 0 && name == NAME_Q && ctx_fail_open[c][f] && ctx_list_ended[c]) begin
+      // A failed Q sector that comes back closes its failure without a slot
+      ctx_fail_open[c][f] = 0;
+      q_returned = 1;
+      f = -1;
+    end else if (f >= 0 && (!ctx_fail_open[c][f] || ctx_fail_slot[c][f] < 0
+                            || slot_state[ctx_fail_slot[c][f]] != SLOT_ACTIVE)) begin
+      fail($sformatf("bench: removal of failed sector %s in context %0d without an active slot",
+                     name_text(name), c));
+      return;
+    end
+
+    if (f >= 0)
+      begin_retirement(c, f, job);
+
+    if (kind == KIND_DATA) begin
+      ctx_added[c][position] = 1;
+      for (int k = 0; k < SECTOR_BEATS; k++) begin
+        ctx_p[c].b[k] = ctx_p[c].b[k] ^ job.data.b[k];
+        ctx_q[c].b[k] = ctx_q[c].b[k] ^ scale_beat(job.data.b[k], weight(position));
+      end
+    end else if (kind == KIND_P) begin
+      ctx_p_in[c] = 1;
+      for (int k = 0; k < SECTOR_BEATS; k++)
+        ctx_p[c].b[k] = ctx_p[c].b[k] ^ job.data.b[k];
+    end else begin
+      ctx_q_in[c] = 1;
+      for (int k = 0; k < SECTOR_BEATS; k++)
+        ctx_q[c].b[k] = ctx_q[c].b[k] ^ job.data.b[k];
+    end
+
+    if (f >= 0) begin
+      ctx_decoded[c]++;
+      finish_retirement(c, f);
+    end else if (q_returned) begin
+      ctx_decoded[c]++;
+      if (ctx_mode[c] == MODE_SOFT && fits_table(c))
+        enter_solve(c);
+    end else if (kind == KIND_DATA) begin
+      ctx_sectors[c]++;
+    end
+    check_complete(c);
+  endfunction
+
+  // Retire a slot and note the removal that a pass may race
+  function automatic void begin_retirement(int c, int f, sector_job job);
+    int s;
+    s = ctx_fail_slot[c][f];
+    if (race_on[c] && !(race_job[c].done && cyc > race_job[c].last_cycle + RACE_MARGIN))
+      fail($sformatf("bench: two slotted removals of context %0d overlap", c));
+    race_on[c] = 1;
+    race_slot[c] = s;
+    race_before[c] = slot_mask(c);
+    race_p_before[c] = ctx_p[c].copy();
+    race_job[c] = job;
+    ctx_fail_open[c][f] = 0;
+    slot_state[s] = SLOT_RETIRED;
+    if (enabled(3))
+      expect_status(status_word(ST_SLOT_RETIRED, c, name_kind(ctx_fail_name[c][f]),
+                                name_position(ctx_fail_name[c][f]), s),
+                    GROUP_RECOVERY,
+                    $sformatf("SLOT_RETIRED of %s in context %0d slot %0d",
+                              name_text(ctx_fail_name[c][f]), c, s));
+  endfunction
+
+  function automatic void finish_retirement(int c, int f);
+    int s;
+    s = ctx_fail_slot[c][f];
+    // A pass already running on the context may now see either value
+    foreach (expect_ext[i]) begin
+      exp_answer answer = expect_ext[i];
+      if (answer.error || answer.context_id != c || answer.done)
+        continue;
+      if (answer.either) begin
+        fail($sformatf("bench: a second slotted removal of context %0d overlaps one pass", c));
+        continue;
+      end
+      // The target's own removal changes only the syndrome the pass reads
+      answer.without_slot = compute_answer(ctx_p[c], answer.others & ~(1 << s));
+      answer.either = 1;
+    end
+    if (ctx_mode[c] == MODE_SOFT && fits_table(c))
+      enter_solve(c);
+    else if (ctx_mode[c] == MODE_RECOVER && fits_table(c))
+      for (int k = 0; k < FAILED_SLOTS; k++)
+        if (slot_state[k] == SLOT_ACTIVE && slot_ctx[k] == c)
+          slot_state[k] = SLOT_SOLVED;
+  endfunction
+
+  // Build an answer from a syndrome and a set of slots
+  function automatic llr_c compute_answer(sector_c syndrome, int others);
+    llr_c result = new();
+    llr_beat_t inputs [$];
+    bit erase;
+    erase = 0;
+    for (int s = 0; s < FAILED_SLOTS; s++)
+      if (others[s] && !slot_loaded[s])
+        erase = 1;
+    for (int m = 0; m < LLR_BEATS; m++) begin
+      inputs.delete();
+      for (int s = 0; s < FAILED_SLOTS; s++)
+        if (others[s] && slot_loaded[s])
+          inputs.push_back(slot_llr[s].b[m]);
+      result.b[m] = min_sum_beat(syndrome.b[m >> 1], m & 1, inputs, erase);
+    end
+    return result;
+  endfunction
+
+  // LLR transfer's first beat
+  function automatic void sb_llr(llr_job job);
+    if (job.framing != 0)
+      expect_status(status_word(ST_LLR_FRAMING, 0, 0, 0, job.slot), GROUP_WEST,
+                    $sformatf("LLR_FRAMING of slot %0d", job.slot));
+    if (job.slot < FAILED_SLOTS && slot_state[job.slot] == SLOT_ACTIVE) begin
+      slot_llr[job.slot] = job.data;
+      slot_loaded[job.slot] = 1;
+    end else begin
+      expect_status(status_word(ST_LLR_REFUSED, 0, 0, 0, job.slot), GROUP_WEST,
+                    $sformatf("LLR_REFUSED of slot %0d", job.slot));
+    end
+  endfunction
+
+  function automatic exp_answer refuse_request(req_job job, int reason);
+    exp_answer answer = new();
+    answer.error = 1;
+    answer.reason = reason;
+    answer.slot = job.slot;
+    answer.context_id = -1;
+    answer.request = job;
+    expect_status(status_word(ST_PASS_REFUSED, 0, 0, 0, job.slot, reason), GROUP_WEST,
+                  $sformatf("PASS_REFUSED of slot %0d reason %0d", job.slot, reason));
+    return answer;
+  endfunction
+
+  // Request taken
+  function automatic void sb_request(req_job job);
+    exp_answer answer;
+    int s;
+    int c;
+    s = job.slot;
+    c = -1;
+    for (int k = 0; k < 4; k++) begin
+      if (!race_on[k])
+        continue;
+      if (race_job[k].done && cyc > race_job[k].last_cycle + RACE_MARGIN) begin
+        race_on[k] = 0;
+        continue;
+      end
+      if (s < FAILED_SLOTS && race_before[k][s])
+        c = k;
+    end
+
+    if (c >= 0) begin
+      if (s == race_slot[c] || (race_job[c].done && cyc > race_job[c].last_cycle))
+        fail($sformatf("bench: request for slot %0d placed where its outcome is not specified", s));
+      answer = new();
+      answer.slot = s;
+      answer.context_id = c;
+      answer.others = race_before[c] & ~(1 << s);
+      answer.with_slot = compute_answer(race_p_before[c], answer.others);
+      answer.without_slot = compute_answer(ctx_p[c], answer.others & ~(1 << race_slot[c]));
+      answer.either = 1;
+    end else if (s >= FAILED_SLOTS || slot_state[s] == SLOT_FREE || slot_state[s] == SLOT_RETIRED) begin
+      answer = refuse_request(job, 2);
+    end else if (slot_state[s] == SLOT_SOLVED) begin
+      answer = refuse_request(job, 3);
+    end else if (ctx_mode[slot_ctx[s]] != MODE_SOFT) begin
+      answer = refuse_request(job, 1);
+    end else begin
+      c = slot_ctx[s];
+      answer = new();
+      answer.slot = s;
+      answer.context_id = c;
+      answer.others = slot_mask(c) & ~(1 << s);
+      answer.with_slot = compute_answer(ctx_p[c], answer.others);
+    end
+    answer.request = job;
+    answer.model = job.model;
+    answer.model_alternate = job.model_alternate;
+    job.answer = answer;
+    expect_ext.push_back(answer);
+  endfunction
+
+  // Output events that change the context table
+  function automatic void sb_parity_done(exp_sector sector);
+    int c;
+    c = int'(sector.tag[11:10]);
+    if (!sector.closes)
+      return;
+    if (enabled(0))
+      expect_status(status_word(ST_CLOSE_DONE, c), GROUP_FREE,
+                    $sformatf("CLOSE_DONE of context %0d", c));
+    ctx_mode[c] = MODE_IDLE;
+  endfunction
+
+  function automatic void sb_rebuilt_done(exp_sector sector);
+    int c;
+    c = int'(sector.tag[11:10]);
+    ctx_rebuild_left[c]--;
+    if (ctx_rebuild_left[c] == 0) begin
+      if (enabled(4))
+        expect_status(status_word(ST_RECOVERY_DONE, c, 0, 0, 0, ctx_rebuild_total[c]), GROUP_FREE,
+                      $sformatf("RECOVERY_DONE of context %0d", c));
+      ctx_mode[c] = MODE_IDLE;
+    end
+  endfunction
