@@ -1,6 +1,7 @@
 {
   "top": "oce_slice",
   "files": [
+    "rtl/common/oce_config_pkg.sv",
     "rtl/common/oce_clock_gate.sv",
     "rtl/common/oce_clock_mux.sv",
     "rtl/common/oce_gf_mul.sv",
@@ -64,7 +65,9 @@
       "+test=soft",
       "+test=review",
       "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=reset +seed=3",
+      "+test=reset +seed=4",
       "+test=commands",
       "+test=second",
       "+test=model_cases"

@@ -200,7 +200,8 @@ Reasons for ``PASS_REFUSED``: 1 the syndromes are not complete; 2 the slot is no
 slot's context has moved to erasure solve.
 
 Reasons for ``CMD_REFUSED``: 1 unknown opcode; 2 not legal in the context's mode; 3 the failure list
-is full (more than ``FAILED_SLOTS`` data and P failures); 4 the failure is listed already; 5 the failed
+is full (it holds ``FAILED_SLOTS`` data and P entries for each open, and an entry stays used after its
+sector is returned); 4 the failure is listed already; 5 the failed
 sector has already been removed; 6 a data position at or beyond the recovery count; 7 a field out of
 range (kind 3, or a count above 1,024).
 

@@ -420,9 +420,12 @@ class Engine:
                 return index
         return None
 
+    # Free the slots as soon as the failures left fit the table, complete or not
     def after_removal(self, number):
         context = self.contexts[number]
         if context.mode == RECOVER:
+            if self.held_slots(number) and solve.solvable(context.failures):
+                self.free_slots(number, SLOT_SOLVED)
             self.check_complete(number)
         elif context.mode == SOFT and solve.solvable(context.failures):
             self.start_solve(number)

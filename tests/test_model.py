@@ -462,6 +462,24 @@ def test_engine_solves_every_row():
         assert found[1]["value"] == len(data) and found[0]["context"] == 1
 
 
+def check_rebuilt_in_listing_order(unit_class):
+    track = Track(4, 1, range(12))
+    for failed, returned, order in (([10, 3], None, [10, 3]), ([9, Q_SECTOR, 2], Q_SECTOR, [9, 2]),
+                                    ([8, 1, 5], 1, [8, 5])):
+        unit = unit_class()
+        open_recovery(unit, track, failed)
+        return_good(unit, track, failed)
+        if returned is not None:
+            tag = engine.make_tag(1, engine.kind_of(returned), engine.position_of(returned))
+            unit.recovery_sector(tag, track.data[returned])
+        unit.deliver()
+        assert unit.rebuilt_out == [(engine.make_tag(1, 0, p), track.data[p]) for p in order], failed
+
+
+def test_engine_rebuilt_in_listing_order():
+    check_rebuilt_in_listing_order(engine.Engine)
+
+
 def test_engine_refuses_replayed_parity_sectors():
     track = Track(4, 1, range(12))
     unit = engine.Engine()
@@ -827,21 +845,22 @@ def test_engine_failure_returned_while_listing():
     assert state["sectors"] == 5 and state["open"] == 2 and state["mode"] == engine.IDLE
 
 
-def test_engine_failure_returned_before_completion():
+def check_failure_returned_before_completion(unit_class):
     track = Track(3, 0, range(8))
-    unit = engine.Engine()
+    unit = unit_class()
     open_recovery(unit, track, [1, 2, 3])
     statuses(unit)
     unit.recovery_sector(engine.make_tag(0, 0, 2), track.data[2])
     found = statuses(unit)
     assert codes(found) == [engine.SLOT_RETIRED] and (found[0]["position"], found[0]["slot"]) == (2, 1)
-    state = query(unit, 0)
-    assert (state["mode"], state["open"], state["slots"], state["sectors"]) == (engine.RECOVER, 2, 0b101, 0)
 
-    # Expect the other slots held until the move to erasure solve
-    unit.request(0)
-    unit.request(1)
-    assert refusal_values(unit) == [engine.PASS_INCOMPLETE, engine.PASS_SLOT_INACTIVE]
+    # Expect the other slots freed at once, though the syndromes are not complete
+    state = query(unit, 0)
+    assert (state["mode"], state["open"], state["slots"], state["sectors"]) == (engine.RECOVER, 2, 0, 0)
+    assert state["complete"] == 0 and unit.held_slots(0) == []
+    for slot, reason in ((0, 3), (1, 2), (2, 3)):
+        unit.request(slot)
+        assert refusal_values(unit) == [reason], slot
     return_good(unit, track, [1, 2, 3])
     assert codes(statuses(unit)) == [engine.SYNDROMES_COMPLETE]
     assert unit.contexts[0].mode == engine.SOLVE and unit.held_slots(0) == []
@@ -852,6 +871,10 @@ def test_engine_failure_returned_before_completion():
     assert (state["open"], state["slots"], state["sectors"], state["complete"]) == (2, 0, 5, 1)
     unit.deliver()
     assert [data for _, data in unit.rebuilt_out] == [track.data[1], track.data[3]]
+
+
+def test_engine_failure_returned_before_completion():
+    check_failure_returned_before_completion(engine.Engine)
 
 
 def check_returned_q_moves_to_solve(unit_class):
@@ -1100,11 +1123,32 @@ class ForgetsSolvedSlots(engine.Engine):
                 slot.state = engine.SLOT_FREE
 
 
+class HoldsSlotsUntilComplete(engine.Engine):
+
+    def after_removal(self, number):
+        if self.contexts[number].mode == engine.RECOVER:
+            self.check_complete(number)
+        else:
+            super().after_removal(number)
+
+
+class SortsRebuiltSectors(engine.Engine):
+
+    def start_solve(self, number):
+        context = self.contexts[number]
+        data = sorted(name for name in context.failures if name not in (P_SECTOR, Q_SECTOR))
+        parity = [name for name in context.failures if name in (P_SECTOR, Q_SECTOR)]
+        context.failures = data + parity
+        super().start_solve(number)
+
+
 FAULTY_ENGINES = [
     (check_field_out_of_range, NoRangeCheck),
     (check_command_precedence, ReversedCommandOrder),
     (check_sector_precedence, ReversedSectorOrder),
     (check_returned_q_moves_to_solve, KeepsReturnedFailures),
+    (check_failure_returned_before_completion, HoldsSlotsUntilComplete),
+    (check_rebuilt_in_listing_order, SortsRebuiltSectors),
     (check_solved_slot_reason_persists, ForgetsSolvedSlots),
 ]
 

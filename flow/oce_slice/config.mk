@@ -11,7 +11,8 @@ SLICE_RTL_DIR  ?= $(PROJECT_DIR)/rtl
 # Sources
 # The flow's view of oce_clock_gate replaces the RTL's, so every gate is the kit's ICG.
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(sort $(wildcard $(SLICE_RTL_DIR)/slice/*.sv)) \
+export VERILOG_FILES = $(SLICE_RTL_DIR)/common/oce_config_pkg.sv \
+                       $(sort $(wildcard $(SLICE_RTL_DIR)/slice/*.sv)) \
                        $(SLICE_RTL_DIR)/common/oce_sram_256x128.sv \
                        $(sort $(wildcard $(SLICE_RTL_DIR)/common/oce_gf_*.sv)) \
                        $(PROJECT_DIR)/flow/scripts/oce_clock_gate_icg.v

@@ -1,7 +1,7 @@
 // Outer-code bit slice
 
 module oce_slice #(
-  parameter int FAILED_SLOTS = 4
+  parameter int FAILED_SLOTS = oce_config_pkg::FAILED_SLOTS
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

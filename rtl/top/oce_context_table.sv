@@ -210,6 +210,7 @@ module oce_context_table #(
   logic [1:0]                   lookup_kind;
   logic [9:0]                   lookup_position;
   logic [3:0]                   precheck_reason;
+  logic                         precheck_full;
   logic [3:0]                   verdict_reason;
   logic                         verdict_due;
   logic                         status_added;
@@ -335,8 +336,6 @@ module oce_context_table #(
         precheck_reason <= 4'd4;
       end else if ((mode[lookup_ctx] != MODE_WRITE) & (mode[lookup_ctx] != MODE_CLOSING)) begin
         precheck_reason <= 4'd2;
-      end else if ((mode[lookup_ctx] == MODE_CLOSING) & (added[lookup_ctx] >= count[lookup_ctx])) begin
-        precheck_reason <= 4'd5;
       end else begin
         precheck_reason <= 4'd0;
       end
@@ -355,8 +354,24 @@ module oce_context_table #(
     end
   end
 
+  // Rank a full close below a duplicate, whose status bit arrives later
+  always_ff @(posedge clk) begin
+    precheck_full <= !lookup_is_recovery & (mode[lookup_ctx] == MODE_CLOSING) & (added[lookup_ctx] >= count[lookup_ctx]);
+  end
+
   // Decide the sector once its status word is in
-  assign verdict_reason = (precheck_reason != 4'd0) ? precheck_reason : (((lookup_kind == KIND_DATA) & status_added) ? 4'd1 : 4'd0);
+  always_comb begin
+    if (precheck_reason != 4'd0) begin
+      verdict_reason = precheck_reason;
+    end else if ((lookup_kind == KIND_DATA) & status_added) begin
+      verdict_reason = 4'd1;
+    end else if (precheck_full) begin
+      verdict_reason = 4'd5;
+    end else begin
+      verdict_reason = 4'd0;
+    end
+  end
+
   assign verdict_due = lookup_active & (lookup_step == 2'd3) & !end_valid;
   assign verdict_valid = verdict_due & ((verdict_reason == 4'd0) | sector_status_grant);
   assign verdict_accept = verdict_reason == 4'd0;
@@ -477,20 +492,20 @@ module oce_context_table #(
   // Check a listed failure against the flags and the status bits
   always_comb begin
     if (command_kind == KIND_P) begin
-      if (|(entry_used[command_ctx] & entry_is_p[command_ctx])) begin
-        fail_reason = 4'd4;
-      end else if (p_done[command_ctx]) begin
+      if (p_done[command_ctx]) begin
         fail_reason = 4'd5;
+      end else if (|(entry_used[command_ctx] & entry_is_p[command_ctx])) begin
+        fail_reason = 4'd4;
       end else if (list_count[command_ctx] == ENTRY_BITS'(FAILED_SLOTS)) begin
         fail_reason = 4'd3;
       end else begin
         fail_reason = 4'd0;
       end
     end else if (command_kind == KIND_Q) begin
-      if (q_listed[command_ctx]) begin
-        fail_reason = 4'd4;
-      end else if (q_done[command_ctx]) begin
+      if (q_done[command_ctx]) begin
         fail_reason = 4'd5;
+      end else if (q_listed[command_ctx]) begin
+        fail_reason = 4'd4;
       end else begin
         fail_reason = 4'd0;
       end
@@ -499,10 +514,10 @@ module oce_context_table #(
         fail_reason = 4'd6;
       end else if (control_state != CTRL_FAIL_CHECK) begin
         fail_reason = 4'd0;
-      end else if (status_listed) begin
-        fail_reason = 4'd4;
       end else if (status_added) begin
         fail_reason = 4'd5;
+      end else if (status_listed) begin
+        fail_reason = 4'd4;
       end else if (list_count[command_ctx] == ENTRY_BITS'(FAILED_SLOTS)) begin
         fail_reason = 4'd3;
       end else begin

@@ -14,15 +14,18 @@ module oce_packet_decoder (
 
   localparam logic [3:0] OPEN_WRITE = 4'h1;
   localparam logic [3:0] CLOSE = 4'h2;
+  localparam logic [3:0] OPEN_RECOVER = 4'h3;
   localparam logic [3:0] FAIL = 4'h4;
   localparam logic [3:0] LIST_END = 4'h5;
   localparam logic [3:0] CONFIG = 4'h8;
   localparam logic [2:0] MODE_WRITE = 3'd1;
   localparam logic [2:0] MODE_LISTING = 3'd3;
+  localparam logic [10:0] COUNT_LIMIT = 11'd1024;
 
   logic [2:0] mode;
   logic       known;
   logic       legal;
+  logic       in_range;
 
   // Split the fields
   assign opcode = packet[63:60];
@@ -44,14 +47,23 @@ module oce_packet_decoder (
     endcase
   end
 
-  // A FAIL of the reserved kind is refused as an unknown command
+  // Check the fields that have a range
+  always_comb begin
+    case (opcode)
+      CLOSE, OPEN_RECOVER: in_range = count <= COUNT_LIMIT;
+      FAIL: in_range = kind != 2'd3;
+      default: in_range = 1'b1;
+    endcase
+  end
+
+  // Rank the reasons found in the packet alone
   always_comb begin
     if (!known) begin
       refuse_reason = 4'd1;
     end else if (!legal) begin
       refuse_reason = 4'd2;
-    end else if ((opcode == FAIL) & (kind == 2'd3)) begin
-      refuse_reason = 4'd1;
+    end else if (!in_range) begin
+      refuse_reason = 4'd7;
     end else begin
       refuse_reason = 4'd0;
     end

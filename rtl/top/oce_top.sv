@@ -1,7 +1,7 @@
 // Becalm outer-code engine
 
 module oce_top #(
-  parameter int FAILED_SLOTS = 4
+  parameter int FAILED_SLOTS = oce_config_pkg::FAILED_SLOTS
 ) (
   input  logic         clk,
   input  logic         scan_clk,
@@ -745,9 +745,7 @@ module oce_top #(
     .out_data         (return_out[0])
   );
 
-  oce_slice #(
-    .FAILED_SLOTS (FAILED_SLOTS)
-  ) u_slice0 (
+  oce_slice u_slice0 (
     .clk              (clk_root),
     .rst_n            (slice_rst_n[0]),
     .scan_en          (scan_en),
@@ -822,9 +820,7 @@ module oce_top #(
     .out_data         (return_out[1])
   );
 
-  oce_slice #(
-    .FAILED_SLOTS (FAILED_SLOTS)
-  ) u_slice1 (
+  oce_slice u_slice1 (
     .clk              (clk_root),
     .rst_n            (slice_rst_n[1]),
     .scan_en          (scan_en),
@@ -899,9 +895,7 @@ module oce_top #(
     .out_data         (return_out[2])
   );
 
-  oce_slice #(
-    .FAILED_SLOTS (FAILED_SLOTS)
-  ) u_slice2 (
+  oce_slice u_slice2 (
     .clk              (clk_root),
     .rst_n            (slice_rst_n[2]),
     .scan_en          (scan_en),
@@ -976,9 +970,7 @@ module oce_top #(
     .out_data         (return_out[3])
   );
 
-  oce_slice #(
-    .FAILED_SLOTS (FAILED_SLOTS)
-  ) u_slice3 (
+  oce_slice u_slice3 (
     .clk              (clk_root),
     .rst_n            (slice_rst_n[3]),
     .scan_en          (scan_en),
@@ -1119,6 +1111,14 @@ module oce_top #(
     .final_accepted (),
     .final_taken    (rbd_final_taken)
   );
+
+  // Check the slot count against the slices
+  // The slices take the package's count because a hardened partition cannot be given an override,
+  // so the top must be built with that same count.
+  initial begin
+    slots_match_slices: assert (FAILED_SLOTS == oce_config_pkg::FAILED_SLOTS);
+    slots_in_range: assert ((FAILED_SLOTS >= 3) && (FAILED_SLOTS <= 6));
+  end
 
   // Keep the slices in lockstep with the beat tracker
   always @(posedge clk_root) begin
