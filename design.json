@@ -81,7 +81,8 @@
   "model": "model/engine.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "oce_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -45,7 +45,10 @@ Port or rule                What is checked
                             cycle, and a pass takes at most 256 cycles with ``ready`` held high.
 ``sts_``                    Each packet equals a pending expectation. Statuses from commands,
                             from each sector port and from the west interface arrive in the
-                            order of their events. ``STATE`` is compared field by field.
+                            order of their events. ``STATE`` is compared field by field. A
+                            sector refused while its closing context emits carries reason 1 or
+                            5 if it leaves ahead of that context's ``CLOSE_DONE``, and reason 2
+                            if it leaves after it.
 Every output                A beat is held unchanged until it is taken, and ``valid`` never
                             rises with nothing pending.
 West interface              No LLR beat is taken while a pass runs, and no request while an LLR
@@ -101,6 +104,16 @@ Run                       What it covers                                        
                           ``NOT_RECOVERABLE`` and LOST, ``STATE`` in each mode but
                           SOLVE, ``event_enable``, and ``RELEASE`` and ``OPEN_WRITE``
                           that wait for a running turn and drop the queued sector.
+                          Then the ranges and the order of the command reasons:
+                          ``FAIL`` of kind 3, ``CLOSE`` and ``OPEN_RECOVER`` with
+                          counts of 1,025 and 2,047 refused with no effect on the
+                          writing context, a count of 1,024 taken, reason 2 ahead of
+                          7 and 7 ahead of 6, data, P and Q failures returned while
+                          listing and then refused with 5 ahead of 4, the full list
+                          after a return (reason 3, with 4, 5, 6 and 7 ahead of it),
+                          and the solve that follows. Last, a duplicate and a further
+                          sector sent into a full close while the Q sector's last
+                          beat is held, which must give reasons 1 and 5.
 ``+test=second``          Slots freed by erasure solve, reopen and ``RELEASE`` serving
                           the next track, a recovery in which only the Q sector streams
                           back and the decoded P sector later retires its slot,
@@ -144,8 +157,13 @@ Choices where the specification leaves room
   was taken.
 - A request accepted within 16 cycles after the last beat of a slotted removal on its context has
   no specified outcome, so no run places one there.
-- A sector beyond the count of a closing context whose emission is under way may be refused with
-  reason 5 or, once the emission has returned the context to IDLE, reason 2.
+- A sector sent into a closing context that holds its count is judged either while the emission
+  runs or once it has returned the context to IDLE. The bench takes reason 1 or 5 if the status
+  leaves ahead of the context's ``CLOSE_DONE`` and reason 2 if it leaves after it, because
+  statuses leave in the order of their events. With ``CLOSE_DONE`` disabled it accepts either.
+- To see reasons 1 and 5 in a full close, the bench holds ``fmt_par_ready`` low on the last beat
+  of the Q sector, so that the context stays CLOSING, and fails if the two refusals have not
+  arrived within 1,500 cycles.
 - ``SYNDROMES_COMPLETE`` is expected whenever the syndromes complete, with slots held or not, as
   the status table states.
 - When the removed sector is the pass's own target, the pass runs to its end with its slots
@@ -157,7 +175,8 @@ Choices where the specification leaves room
   ``RECOVERY_DONE`` or ``CLOSE_DONE``. The runs give the other stream work, so that its turn comes
   between the running sector and the queued one.
 - A listed failed Q sector that is streamed back closes its failure and is removed from Sq, as in
-  the model's solve case 8.
+  the model's solve case 8. ``STATE`` then reports the Q sector as no longer failed, since the
+  return takes it off the failure list.
 - A request for a slot freed by the move to erasure solve is refused with reason 3 until the slot
   is assigned again, also after its context is idle or reopened.
 - ``STATE`` is not compared in its count field for a context opened by ``OPEN_WRITE``, in its
@@ -167,9 +186,13 @@ Choices where the specification leaves room
 Known weaknesses
 ----------------
 
-- The data generator is linear over GF(2), so the P sector of positions 0 to n-1 is zero whenever n
-  is a multiple of 4. Every track of the model's cases is such a track, so ``+test=model_cases``
-  compares an all-zero P sector. The bench's own tracks use other counts or failure sets.
+- The data generator is linear over GF(2), so the P sector of positions 0 to n-1 depends only on
+  n mod 4. It is zero for a multiple of 4, a copy of the last data sector for a remainder of 1,
+  and one sector shared by every track for a remainder of 2. The model's tracks hold 7, 15, 11
+  and 263 sectors, whose P sectors equal none of their own, and ``+test=model_cases`` fails on an
+  all-zero P file. Of the bench's own emitted tracks, the solve run's tracks of 3 sectors and the
+  7-sector tracks of the stalls and commands runs have such a P sector, while the workload's 18
+  sectors and the review run's tracks of 4 and 6 sectors do not.
 - The rule for a pass that meets a removal accepts each beat on its own, so an answer that
   switches between the two values more than once is not caught.
 - Equal-weight pairs and the weights past ``alpha^254`` need tracks of over 255 sectors, which only

@@ -173,6 +173,7 @@ class Context:
         self.p_added = False
         self.q_added = False
         self.failures = []
+        self.entries = 0
         self.returned = set()
         self.complete = False
         self.queued = []
@@ -252,7 +253,10 @@ class Engine:
         elif opcode == OPEN_RECOVER:
             self.open_context(number, LISTING, count)
         elif opcode == FAIL:
-            context.failures.append(sector_name(kind, position))
+            name = sector_name(kind, position)
+            context.failures.append(name)
+            if name != Q_SECTOR:
+                context.entries += 1
         elif opcode == LIST_END:
             self.end_list(number)
         elif opcode == RELEASE:
@@ -290,9 +294,13 @@ class Engine:
             reasons.add(CMD_REMOVED)
         if name in context.failures:
             reasons.add(CMD_LISTED)
-        if name != Q_SECTOR and len(context.slotted_failures()) >= self.failed_slots:
+        if name != Q_SECTOR and self.list_used(context) >= self.failed_slots:
             reasons.add(CMD_LIST_FULL)
         return reasons
+
+    # Count the list's data and P entries, which stay used after their sectors return
+    def list_used(self, context):
+        return context.entries
 
     def open_context(self, number, mode, count):
         self.free_slots(number, SLOT_FREE)

@@ -164,6 +164,9 @@ module oce_tb;
   localparam int PORT_RBD = 2;
   localparam int PORT_STS = 3;
   int gap_percent = 0;
+
+  // Hold the last beat of a closing Q sector, which keeps its context CLOSING
+  bit hold_close_done = 1'b0;
   bit scramble_tags = 1'b1;
 
   `include "oce_tb_scoreboard.svh"

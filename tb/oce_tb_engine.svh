@@ -530,8 +530,16 @@
       return;
     index = -1;
     foreach (expect_sts[i]) begin
-      if ((sts_data & expect_sts[i].mask) === (expect_sts[i].value & expect_sts[i].mask)
-          || (expect_sts[i].has_alternate && sts_data === expect_sts[i].alternate)) begin
+      bit ahead;
+      bit ordered;
+
+      // Take an ordered pair's first form ahead of its marker status and the other after it
+      ordered = expect_sts[i].after_code >= 0;
+      ahead = !ordered || status_seen[expect_sts[i].after_code][expect_sts[i].after_context]
+                           <= expect_sts[i].after_count;
+      if (((sts_data & expect_sts[i].mask) === (expect_sts[i].value & expect_sts[i].mask) && ahead)
+          || (expect_sts[i].has_alternate && sts_data === expect_sts[i].alternate
+              && (!ordered || !ahead))) begin
         index = i;
         break;
       end
@@ -681,6 +689,9 @@
 
   function automatic logic ready_choice(int port);
     if (force_low[port])
+      return 1'b0;
+    if (port == PORT_PAR && hold_close_done && present(par_current) && par_current.closes
+        && par_beat == SECTOR_BEATS - 1)
       return 1'b0;
     if (stall_percent[port] == 0)
       return 1'b1;

@@ -167,7 +167,7 @@
       if (!track.q.equals(q))
         fail($sformatf("scoreboard Q of model track %0d differs from track%0d_q.hex", t, t));
       if (p.is_zero())
-        note($sformatf("model track %0d has an all-zero P sector", t));
+        fail($sformatf("track%0d_p.hex is all zero, so its emission checks no P accumulation", t));
       model_parity[c].push_back(p);
       model_parity[c].push_back(q);
       open_write(c);

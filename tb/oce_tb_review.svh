@@ -413,6 +413,10 @@
     configure(8'h1F);
     query(3);
     review_work_in_progress();
+    drain("work in progress");
+    review_field_ranges();
+    review_returned_failures();
+    review_full_close();
   endtask
 
   // Reopen and release wait for the running turn and drop the queued sectors
@@ -443,4 +447,106 @@
     command(command_word(OP_OPEN_WRITE, 1));
     drain("reopen with the Q sector queued");
     query(1);
+  endtask
+
+  // Counts above 1,024, with reason 2 ahead of 7, and commands refused without effect
+  task automatic review_field_ranges();
+    track_c written;
+    phase("reason 2 ahead of 7 in an idle context");
+    command(command_word(OP_FAIL, 2, 3, 0));
+    command(command_word(OP_CLOSE, 2, 0, 0, 2047));
+
+    phase("CLOSE and OPEN_RECOVER with counts of 1,025 and 2,047 in a writing context");
+    written = new(76, 2, 7);
+    open_write(2);
+    wait_sector(write_track(2, written, 0, 2), "three sectors of context 2");
+    command(command_word(OP_CLOSE, 2, 0, 0, 1025));
+    command(command_word(OP_CLOSE, 2, 0, 0, 2047));
+    command(command_word(OP_OPEN_RECOVER, 2, 0, 0, 1025));
+    command(command_word(OP_OPEN_RECOVER, 2, 0, 0, 2047));
+    command(command_word(OP_FAIL, 2, 3, 1));
+    query(2);
+
+    // Expect the emission to cover the sectors written before the refused opens
+    void'(write_track(2, written, 3, 6));
+    close_track(2, 7);
+    drain("emission after the refused commands");
+
+    phase("OPEN_RECOVER with a count of 1,024, and reason 7 ahead of 6");
+    command(command_word(OP_OPEN_RECOVER, 3, 0, 0, 1024));
+    query(3);
+    command(command_word(OP_OPEN_RECOVER, 3, 0, 0, 6));
+    command(command_word(OP_FAIL, 3, 3, 0));
+    command(command_word(OP_FAIL, 3, 3, 9));
+    query(3);
+  endtask
+
+  // A returned failure counts as removed and keeps its entry in the failure list
+  task automatic review_returned_failures();
+    track_c recovered;
+    phase("failures returned while listing: reason 5 ahead of 4 for data, P and Q");
+    recovered = new(77, 3, 6);
+    ctx_truth[3] = recovered;
+    command(command_word(OP_OPEN_RECOVER, 3, 0, 0, recovered.count));
+    command(fail_command(3, 1));
+    command(fail_command(3, NAME_P));
+    command(fail_command(3, NAME_Q));
+    command(fail_command(3, 4));
+    tick(SETTLE);
+    void'(recovery_sector(3, 1, recovered.data[1]));
+    void'(recovery_sector(3, NAME_P, recovered.p));
+    void'(recovery_sector(3, NAME_Q, recovered.q));
+    drain("returns of three listed failures");
+    command(fail_command(3, 1));
+    command(fail_command(3, NAME_P));
+    command(fail_command(3, NAME_Q));
+    query(3);
+
+    phase("failure list full with one entry returned");
+    command(fail_command(3, 0));
+    command(fail_command(3, 2));
+    command(fail_command(3, NAME_P));
+    command(fail_command(3, 0));
+    command(fail_command(3, 1));
+    command(command_word(OP_FAIL, 3, 3, 2));
+    command(fail_command(3, 8));
+    query(3);
+
+    // Expect 4 and 0 rebuilt from syndromes that the returns completed
+    command(command_word(OP_LIST_END, 3));
+    tick(SETTLE);
+    void'(stream_good(3, recovered, '{0, 1, 4}, 0));
+    drain("solve of 4 and 0 after the returns");
+    query(3);
+  endtask
+
+  // A duplicate and a further sector into a closing context that holds its count
+  task automatic review_full_close();
+    track_c written;
+    int previous;
+    int waited;
+    phase("duplicate into a full close while the Q sector's last beat is held");
+    written = new(78, 2, 4);
+    open_write(2);
+    wait_sector(write_track(2, written, 0, 1), "two sectors of context 2");
+    hold_close_done = 1'b1;
+    close_track(2, 3);
+    tick(SETTLE);
+    previous = status_seen[ST_ADD_REFUSED][2];
+    void'(write_sector(2, 2, written.data[2]));
+    void'(write_sector(2, 2, written.data[2]));
+    void'(write_sector(2, 3, written.data[3]));
+
+    // Take both verdicts while CLOSE_DONE is held back, or reasons 1 and 5 go unchecked
+    waited = 0;
+    while (status_seen[ST_ADD_REFUSED][2] < previous + 2 && waited < 1500) begin
+      tick();
+      waited++;
+    end
+    if (status_seen[ST_ADD_REFUSED][2] < previous + 2)
+      fail($sformatf("bench: %0d of 2 refusals arrived while the context was held CLOSING",
+                     status_seen[ST_ADD_REFUSED][2] - previous));
+    query(2);
+    hold_close_done = 1'b0;
+    drain("emission of the full close");
   endtask

@@ -14,6 +14,9 @@
   // Cycles after a removal's last beat in which a pass may still see either syndrome word
   localparam int RACE_MARGIN = 16;
 
+  // Largest count of OPEN_RECOVER and CLOSE
+  localparam int COUNT_LIMIT = 1024;
+
   // STATE fields
   localparam logic [63:0] STATE_MODE = 64'hF;
   localparam logic [63:0] STATE_COUNT = 64'h3FF_8000_0;
@@ -145,11 +148,36 @@
     return total;
   endfunction
 
+  // Count the list's data and P entries, returned ones included
+  function automatic int list_entries(int c);
+    int total = 0;
+    for (int f = 0; f < ctx_fail_count[c]; f++)
+      if (ctx_fail_name[c][f] != NAME_Q)
+        total++;
+    return total;
+  endfunction
+
+  function automatic bit was_removed(int c, int name);
+    if (name == NAME_P)
+      return ctx_p_in[c];
+    if (name == NAME_Q)
+      return ctx_q_in[c];
+    return ctx_added[c][name];
+  endfunction
+
   function automatic int find_failure(int c, int name);
     for (int f = 0; f < ctx_fail_count[c]; f++)
       if (ctx_fail_name[c][f] == name)
         return f;
     return -1;
+  endfunction
+
+  function automatic bit failure_open(int c, int name);
+    int f;
+    f = find_failure(c, name);
+    if (f < 0)
+      return 0;
+    return ctx_fail_open[c][f];
   endfunction
 
   function automatic int open_failures(int c, bit count_q = 0);
@@ -354,7 +382,7 @@
     state[5] = ctx_q_in[c];
     state[6] = ctx_complete[c];
     state[11:8] = 4'(open_failures(c));
-    state[12] = find_failure(c, NAME_Q) >= 0;
+    state[12] = failure_open(c, NAME_Q);
     slots = slot_mask(c);
     state[18:13] = 6'(slots);
     state[29:19] = 11'(ctx_count[c]);
@@ -392,6 +420,8 @@
       OP_CLOSE: begin
         if (ctx_mode[c] != MODE_WRITE) begin
           refuse_command(word, 2);
+        end else if (count > COUNT_LIMIT) begin
+          refuse_command(word, 7);
         end else begin
           ctx_mode[c] = MODE_CLOSING;
           ctx_count[c] = count;
@@ -403,22 +433,26 @@
         end
       end
       OP_OPEN_RECOVER:
-        open_context(c, MODE_LISTING, count);
+        if (count > COUNT_LIMIT)
+          refuse_command(word, 7);
+        else
+          open_context(c, MODE_LISTING, count);
+
+      // Judge a failure in the order 2, 7, 6, 5, 4, 3, counting a returned failure as removed
       OP_FAIL: begin
         int name;
         name = (kind == KIND_P) ? NAME_P : (kind == KIND_Q) ? NAME_Q : position;
         if (ctx_mode[c] != MODE_LISTING)
           refuse_command(word, 2);
         else if (kind == 3)
-          fail("bench: FAIL with kind 3 has no specified outcome");
+          refuse_command(word, 7);
         else if (kind == KIND_DATA && position >= ctx_count[c])
           refuse_command(word, 6);
+        else if (was_removed(c, name))
+          refuse_command(word, 5);
         else if (find_failure(c, name) >= 0)
           refuse_command(word, 4);
-        else if ((kind == KIND_DATA && ctx_added[c][position]) || (kind == KIND_P && ctx_p_in[c])
-                 || (kind == KIND_Q && ctx_q_in[c]))
-          refuse_command(word, 5);
-        else if (name != NAME_Q && open_failures(c) >= FAILED_SLOTS)
+        else if (name != NAME_Q && list_entries(c) >= FAILED_SLOTS)
           refuse_command(word, 3);
         else begin
           int f;
@@ -495,6 +529,7 @@
     int c;
     int position;
     int reason;
+    bit late;
     kind = int'(job.tag[13:12]);
     c = int'(job.tag[11:10]);
     position = int'(job.tag[9:0]);
@@ -511,11 +546,19 @@
       expect_status(status_word(ST_FRAMING, c, kind, position), GROUP_WRITE,
                     $sformatf("FRAMING of write sector %0d context %0d", position, c));
     if (reason != 0) begin
-      // A sector beyond the count may be judged before or after the emission ends
+      late = ctx_mode[c] == MODE_CLOSING && ctx_sectors[c] >= ctx_count[c]
+             && (reason == 1 || reason == 5);
       expect_status(status_word(ST_ADD_REFUSED, c, kind, position, 0, reason), GROUP_WRITE,
                     $sformatf("ADD_REFUSED of write sector kind %0d position %0d context %0d reason %0d",
-                              kind, position, c, reason), 0, '1, reason == 5,
+                              kind, position, c, reason), 0, '1, late,
                     status_word(ST_ADD_REFUSED, c, kind, position, 0, 2));
+
+      // Expect reason 2 only once CLOSE_DONE has returned the context to IDLE, and the other before
+      if (late && enabled(0)) begin
+        expect_sts[$].after_code = ST_CLOSE_DONE;
+        expect_sts[$].after_context = c;
+        expect_sts[$].after_count = status_seen[ST_CLOSE_DONE][c];
+      end
       return;
     end
     ctx_added[c][position] = 1;
@@ -537,7 +580,7 @@
     int reason;
     int name;
     int f;
-    bit q_returned;
+    bit plain_return;
     kind = int'(job.tag[13:12]);
     c = int'(job.tag[11:10]);
     position = int'(job.tag[9:0]);
@@ -562,18 +605,18 @@
       return;
     end
 
+    // Close a returned failure that holds no active slot without a retirement
     f = find_failure(c, name);
-    q_returned = 0;
-    if (f >= 0 && name == NAME_Q && ctx_fail_open[c][f] && ctx_list_ended[c]) begin
-      // A failed Q sector that comes back closes its failure without a slot
-      ctx_fail_open[c][f] = 0;
-      q_returned = 1;
-      f = -1;
-    end else if (f >= 0 && (!ctx_fail_open[c][f] || ctx_fail_slot[c][f] < 0
-                            || slot_state[ctx_fail_slot[c][f]] != SLOT_ACTIVE)) begin
-      fail($sformatf("bench: removal of failed sector %s in context %0d without an active slot",
-                     name_text(name), c));
+    plain_return = 0;
+    if (f >= 0 && !ctx_fail_open[c][f]) begin
+      fail($sformatf("bench: failed sector %s of context %0d returned twice", name_text(name), c));
       return;
+    end
+    if (f >= 0 && (ctx_fail_slot[c][f] < 0 || slot_state[ctx_fail_slot[c][f]] != SLOT_ACTIVE
+                   || slot_ctx[ctx_fail_slot[c][f]] != c)) begin
+      ctx_fail_open[c][f] = 0;
+      plain_return = 1;
+      f = -1;
     end
 
     if (f >= 0)
@@ -598,10 +641,12 @@
     if (f >= 0) begin
       ctx_decoded[c]++;
       finish_retirement(c, f);
-    end else if (q_returned) begin
+    end else if (plain_return) begin
       ctx_decoded[c]++;
       if (ctx_mode[c] == MODE_SOFT && fits_table(c))
         enter_solve(c);
+      else if (ctx_mode[c] == MODE_RECOVER && fits_table(c))
+        free_for_solve(c);
     end else if (kind == KIND_DATA) begin
       ctx_sectors[c]++;
     end
@@ -648,9 +693,14 @@
     if (ctx_mode[c] == MODE_SOFT && fits_table(c))
       enter_solve(c);
     else if (ctx_mode[c] == MODE_RECOVER && fits_table(c))
-      for (int k = 0; k < FAILED_SLOTS; k++)
-        if (slot_state[k] == SLOT_ACTIVE && slot_ctx[k] == c)
-          slot_state[k] = SLOT_SOLVED;
+      free_for_solve(c);
+  endfunction
+
+  // Free a context's slots once its failures fit the table, complete or not
+  function automatic void free_for_solve(int c);
+    for (int k = 0; k < FAILED_SLOTS; k++)
+      if (slot_state[k] == SLOT_ACTIVE && slot_ctx[k] == c)
+        slot_state[k] = SLOT_SOLVED;
   endfunction
 
   // Build an answer from a syndrome and a set of slots

@@ -345,6 +345,22 @@ def read_hex(name):
     return [int(line, 16) for line in lines if line and not line.startswith("//")]
 
 
+def test_case_tracks_have_a_telling_p_sector():
+    for count, telling in ((4, False), (5, False), (6, True), (7, True)):
+        try:
+            make_cases.check_parity_telling(Track(1, 0, range(count)))
+        except AssertionError:
+            assert not telling, count
+        else:
+            assert telling, count
+    tracks = read_hex("tracks.hex")
+    for number in range(len(tracks) // 4):
+        p = sector.from_beats(read_hex("track%d_p.hex" % number))
+        seed, context, count = tracks[4 * number:4 * number + 3]
+        assert any(p), number
+        assert all(p != datagen.data_sector(seed, context, q) for q in range(count)), number
+
+
 def test_case_files_agree_with_the_generator():
     tracks = read_hex("tracks.hex")
     for number in range(len(tracks) // 4):
@@ -788,6 +804,36 @@ def test_engine_fail_of_a_removed_sector():
     assert statuses(unit) == [] and unit.contexts[2].failures == [4]
 
 
+def check_list_full_after_return(unit_class):
+    track = Track(7, 1, range(8))
+    unit = unit_class()
+    command(unit, engine.OPEN_RECOVER, 1, count=8)
+    for position in (0, 1, 2, 3):
+        command(unit, engine.FAIL, 1, position=position)
+    unit.recovery_sector(engine.make_tag(1, 0, 1), track.data[1])
+    assert statuses(unit) == [] and unit.contexts[1].failures == [0, 2, 3]
+
+    # Expect the returned sector's entry to stay used, and a Q failure to need none
+    command(unit, engine.FAIL, 1, position=4)
+    command(unit, engine.FAIL, 1, kind=engine.KIND_P)
+    command(unit, engine.FAIL, 1, position=1)
+    command(unit, engine.FAIL, 1, position=0)
+    assert refusal_values(unit) == [0x403, 0x403, 0x405, 0x404]
+    command(unit, engine.FAIL, 1, kind=engine.KIND_Q)
+    assert statuses(unit) == [] and unit.contexts[1].failures == [0, 2, 3, Q_SECTOR]
+    assert query(unit, 1)["open"] == 3
+
+    # Expect a reopen to give the list its entries back
+    command(unit, engine.OPEN_RECOVER, 1, count=8)
+    for position in (4, 5, 6, 7):
+        command(unit, engine.FAIL, 1, position=position)
+    assert statuses(unit) == [] and unit.contexts[1].failures == [4, 5, 6, 7]
+
+
+def test_engine_list_full_after_return():
+    check_list_full_after_return(engine.Engine)
+
+
 # Completion and returned failures
 
 def test_engine_completion_status_with_every_outcome():
@@ -1123,6 +1169,12 @@ class ForgetsSolvedSlots(engine.Engine):
                 slot.state = engine.SLOT_FREE
 
 
+class FreesEntriesOnReturn(engine.Engine):
+
+    def list_used(self, context):
+        return len(context.slotted_failures())
+
+
 class HoldsSlotsUntilComplete(engine.Engine):
 
     def after_removal(self, number):
@@ -1147,6 +1199,7 @@ FAULTY_ENGINES = [
     (check_command_precedence, ReversedCommandOrder),
     (check_sector_precedence, ReversedSectorOrder),
     (check_returned_q_moves_to_solve, KeepsReturnedFailures),
+    (check_list_full_after_return, FreesEntriesOnReturn),
     (check_failure_returned_before_completion, HoldsSlotsUntilComplete),
     (check_rebuilt_in_listing_order, SortsRebuiltSectors),
     (check_solved_slot_reason_persists, ForgetsSolvedSlots),
