@@ -44,13 +44,14 @@ signoff_step top_function signoff/oce_top.toml --only lock,design,bench,mutants 
 signoff_step slice_function signoff/oce_slice.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_slice
 
 # Slice through placement, with its gates
-step slice_place make slice-place NUM_CORES=8
+step slice_place make slice-place NUM_CORES=4
 step slice_placed_gate env PLACED_ODB=$SLICE_PLACED openroad -no_init -exit scripts/check_placed.tcl
 step slice_floorplan make slice-check
 step check_cases make check-cases
 signoff_step slice_early signoff/oce_slice.toml --early $SLICE_PLACED --out build/signoff/early_slice
 
-# Top synthesis and its early constraint check
+# Top synthesis on the placed slice's views, and its early constraint check
+step slice_abstract make slice-abstract NUM_CORES=4
 step top_synth make top-synth
 signoff_step top_early signoff/oce_top.toml --early $TOP_SYNTH --out build/signoff/early_top
 

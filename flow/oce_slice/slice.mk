@@ -70,3 +70,11 @@ slice-check-cases: slice-vars
 	! SLICE_VARS=tests/cases/check_floorplan_m7_settings.tcl SLICE_ODB=$(SLICE_RESULTS)/3_place.odb \
 		openroad -no_init -exit scripts/check_floorplan.tcl
 	@echo "The floorplan check failed on both bad inputs, as it must."
+
+# Abstract views of the placed slice for the top
+# Each corner is written in a session of its own: with both loaded, the fast view gets the slow
+# clock-to-output and hides hold misses at the top.
+.PHONY: slice-abstract
+slice-abstract: slice-place
+	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast

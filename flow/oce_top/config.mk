@@ -1,0 +1,110 @@
+# oce_top, the top level with four hardened slices
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = oce_top
+export DESIGN_NICKNAME = oce_top
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR  := $(abspath $(TOP_FLOW_DIR)/../..)
+TOP_RTL_DIR  ?= $(PROJECT_DIR)/rtl
+
+# Sources
+# The slice's RTL stays out: its Liberty view is read first and makes it a black box, which is
+# why the top instantiates it with no parameter override. The flow's view of oce_clock_gate
+# replaces the RTL's, so every gate is the kit's ICG.
+TOP_VERILOG_FILES ?= $(sort $(wildcard $(TOP_RTL_DIR)/top/*.sv)) \
+                     $(filter-out %/oce_clock_gate.sv,$(sort $(wildcard $(TOP_RTL_DIR)/common/*.sv))) \
+                     $(PROJECT_DIR)/flow/scripts/oce_clock_gate_icg.v
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES      = $(TOP_RTL_DIR)/common/oce_config_pkg.sv \
+                            $(filter-out %/oce_config_pkg.sv,$(TOP_VERILOG_FILES))
+export SDC_FILE           = $(PROJECT_DIR)/constraints/oce_top_func.sdc
+export TOP_SDC            = $(SDC_FILE)
+
+# Slice abstract
+# The slice's flow writes one Liberty view a corner, each in a session of its own, to its
+# results folder or to ORFS's own layout below it.
+SLICE_RESULTS  ?= $(firstword $(dir $(wildcard $(PROJECT_DIR)/build/oce_slice/results/oce_slice.lef \
+                    $(PROJECT_DIR)/build/oce_slice/results/asap7/oce_slice/base/oce_slice.lef)) \
+                    $(PROJECT_DIR)/build/oce_slice/results/)
+SLICE_LEF      ?= $(SLICE_RESULTS)oce_slice.lef
+SLICE_SLOW_LIB ?= $(SLICE_RESULTS)oce_slice_slow.lib
+SLICE_FAST_LIB ?= $(SLICE_RESULTS)oce_slice_fast.lib
+
+# The constraints derate the slice by 10% unless it has a view for each corner.
+export SLICE_VIEWS ?= corners
+
+# Macro views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(SLICE_SLOW_LIB)
+
+# Synthesis
+# The same settings as the slice: no adder map and no ABC pass inside synth, three flavors with
+# LVT first for the flops and the clock tree.
+export CORNER         = WC
+export ASAP7_USE_VT   = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 0
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW_DIR)/synth_keep.tcl
+
+# Corners
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(SLICE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(SLICE_FAST_LIB)
+
+# Outline
+# Two slices and the spine side by side, two slices and the band one above the other, and a
+# margin for the pins all round. The spine holds the hub, the context table and its memories,
+# the arbiter and the crossing.
+# The band carries the LDPC buses from the west edge to the spine, about 1,040 wires on M2, M4
+# and M6. M2 offers 25.9 tracks a micron, of which the rails and the band's own cells take half.
+# M4 offers 20.8, less one track in 5.6 under each M7 strap for the rail vias, and M6 offers 15.6,
+# less one in 4.2. That makes about 40 tracks a micron. Filled to 60%, the west arm needs 43 um,
+# so the band is 45.09 um (167 rows). The east arm's 540 formatter wires need about half of it.
+TOP_SPINE_WIDTH = 155.034
+TOP_BAND_HEIGHT = 45.09
+TOP_MARGIN      = 2.16
+SLICE_SIZE     := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(SLICE_LEF) 2>/dev/null)
+ifeq ($(SLICE_SIZE),)
+  $(error No slice abstract at $(SLICE_LEF): build the slice and its abstract views first)
+endif
+TOP_OUTLINE    := $(shell echo $(SLICE_SIZE) | awk '{ \
+                    printf "%.3f %.3f", 2 * $$1 + $(TOP_SPINE_WIDTH) + 2 * $(TOP_MARGIN), \
+                                        2 * $$2 + $(TOP_BAND_HEIGHT) + 2 * $(TOP_MARGIN) }')
+export DIE_AREA  = 0 0 $(TOP_OUTLINE)
+export CORE_AREA = $(TOP_MARGIN) $(TOP_MARGIN) \
+                   $(shell echo $(TOP_OUTLINE) | awk '{ printf "%.3f %.3f", $$1 - $(TOP_MARGIN), $$2 - $(TOP_MARGIN) }')
+
+# Floorplan
+export TOP_CROSSING_INSTANCE = crossing
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scripts/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export IO_PLACER_H          = M4 M6
+export IO_PLACER_V          = M5 M7
+export PLACE_PINS_ARGS      = -min_distance 1 -min_distance_in_tracks
+
+# Placement
+export PLACE_DENSITY         = 0.55
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/port_buffers.tcl
+export PRE_RESIZE_TCL        = $(TOP_FLOW_DIR)/pre_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
+
+# Routing
+export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# Port budgets follow the built tree, so the SDC is read again before timing repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 15
+
+# Power analysis
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

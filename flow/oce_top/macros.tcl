@@ -1,0 +1,64 @@
+# Slice and memory placement
+
+# Find the slices and the status memories
+set block [ord::get_db_block]
+set slices {}
+set memories {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "oce_slice"} {
+    lappend slices $inst
+  } elseif {$master eq "fakeram7_128x64"} {
+    lappend memories $inst
+  }
+}
+if {[llength $slices] != 4 || [llength $memories] != 2} {
+  utl::error FLW 801 "Expected 4 slices and 2 status memories, found [llength $slices] and [llength $memories]."
+}
+set slices [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices]
+set memories [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $memories]
+
+# Read the core and the macro sizes
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set slice_master [[lindex $slices 0] getMaster]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+
+# Place the slices in the core's corners
+# Each orientation turns the slice's pin edge (east in its own frame) to the spine and its logic
+# band (south) to the band across the middle.
+set corners [list \
+  [list $core_left [expr {$core_top - $slice_height}] R0] \
+  [list [expr {$core_right - $slice_width}] [expr {$core_top - $slice_height}] MY] \
+  [list $core_left $core_bottom MX] \
+  [list [expr {$core_right - $slice_width}] $core_bottom R180]]
+foreach inst $slices corner $corners {
+  lassign $corner x y orientation
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus LOCKED
+  puts "Slice [$inst getName]: $orientation at ([format %.3f $x], [format %.3f $y])"
+}
+
+# Place the status memories in the lower spine
+# They face each other across a pin channel of 32 sites, centred in the spine and halfway up the
+# south slices, clear of the band above and the south pins below.
+set memory_master [[lindex $memories 0] getMaster]
+set memory_width [expr {[$memory_master getWidth] / double($dbu)}]
+set memory_height [expr {[$memory_master getHeight] / double($dbu)}]
+set site_width 0.054
+set row_height 0.27
+set pin_channel [expr {32 * $site_width}]
+set spine_centre [expr {($core_left + $core_right) / 2.0}]
+set memory_y [expr {$core_bottom + round(($slice_height - $memory_height) / 2.0 / $row_height) * $row_height}]
+set west_x [expr {$core_left + round(($spine_centre - $pin_channel / 2.0 - $memory_width - $core_left) / $site_width) * $site_width}]
+set east_x [expr {$west_x + $memory_width + $pin_channel}]
+foreach inst $memories x [list $west_x $east_x] orientation {MY R0} {
+  place_macro -macro_name [$inst getName] -location [list $x $memory_y] -orientation $orientation -exact
+  $inst setPlacementStatus LOCKED
+  puts "Memory [$inst getName]: $orientation at ([format %.3f $x], [format %.3f $memory_y])"
+}

@@ -1,0 +1,58 @@
+# oce_top power grid
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# The top's own cells draw from M1 and M2 rails, tied straight up to M7 straps. M8 and M9 carry
+# the supply from the bumps, whose pins are the M9 straps.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+
+# Space the cuts of every stack that ends on M7: pdngen's own via arrays there break the kit's
+# V6 spacing rule (45 nm), and its M8 to M9 arrays break the wire rules.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Slice grids
+# The slices bring VDD and VSS up on M6, which runs east to west like M8, so M7 straps join them.
+# Each net's straps stand every 20 um, symmetric about the slice's centre, VDD on the centre line
+# and VSS halfway between: every orientation then lands alike, on the points that the slice's
+# own analysis feeds.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set half_width [expr {[[[ord::get_db] findMaster oce_slice] getWidth] / double($dbu) / 2.0}]
+set strap_width 0.544
+set strap_pitch 20.0
+set edge_clearance 2.0
+set reach [expr {$half_width - $edge_clearance - $strap_width / 2.0}]
+set power_count [expr {2 * int(floor($reach / $strap_pitch)) + 1}]
+set ground_count [expr {2 * int(floor(($reach - $strap_pitch / 2.0) / $strap_pitch)) + 2}]
+set power_offset [expr {$half_width - ($power_count - 1) / 2.0 * $strap_pitch}]
+set ground_offset [expr {$half_width - ($ground_count - 1) / 2.0 * $strap_pitch}]
+
+define_pdn_grid -macro -cells oce_slice -name slice -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_stripe -grid slice -layer M7 -nets VDD -width $strap_width -pitch $strap_pitch \
+  -offset $power_offset -number_of_straps $power_count
+add_pdn_stripe -grid slice -layer M7 -nets VSS -width $strap_width -pitch $strap_pitch \
+  -offset $ground_offset -number_of_straps $ground_count
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M7 M8}
+
+# Memory grid
+# The status memories bring their supplies out on M4: M5 and M6 straps over each one lift them
+# to the core's M7 straps.
+define_pdn_grid -macro -cells fakeram7_128x64 -name memory -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.2 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid memory -layer M6 -width 0.288 -spacing 0.2 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid memory -layers {M4 M5}
+add_pdn_connect -grid memory -layers {M5 M6}
+add_pdn_connect -grid memory -layers {M6 M7} -cut_pitch 0.078
