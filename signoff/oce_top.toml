@@ -40,4 +40,4 @@ reason = "scan chains are stitched in the layout, and scan_out is tied low in th
 name = "oce_slice"
 lef = "build/oce_slice/results/asap7/oce_slice/base/oce_slice.lef"
 gds = "build/oce_slice/results/asap7/oce_slice/base/6_final.gds"
-lib = { slow = "build/oce_slice/results/asap7/oce_slice/base/oce_slice_slow.lib", fast = "build/oce_slice/results/asap7/oce_slice/base/oce_slice_fast.lib" }
+lib = { slow = "build/oce_slice/results/asap7/oce_slice/base/oce_slice_slow.lib", fast = "build/oce_slice/results/asap7/oce_slice/base/oce_slice_fast.lib", typical = "build/oce_slice/results/asap7/oce_slice/base/oce_slice_typical.lib" }

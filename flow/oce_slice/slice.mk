@@ -78,3 +78,4 @@ slice-check-cases: slice-vars
 slice-abstract: slice-place
 	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
 	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical
