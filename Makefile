@@ -18,3 +18,10 @@ check-cases: slice-check-cases
 		openroad -no_init -exit tests/cases/check_placed_bad.tcl
 	! PLACED_ODB=build/cases/bad_placed.odb openroad -no_init -exit scripts/check_placed.tcl
 	@echo "The placed gate failed on its bad input, as it must."
+
+# Layout pictures for the documents, scaled down from the flow's own
+.PHONY: pictures
+pictures: slice-picture top-picture
+	mkdir -p doc/images
+	cp build/oce_slice/oce_slice_placed.png doc/images/oce_slice_placed.png
+	convert build/oce_top/oce_top_placed.png -resize 900x -colors 64 doc/images/oce_top_placed.png

@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run that decided something. WNS and TNS are setup at SS in ``func`` and hold is the
+worst hold slack at FF, all with the constraints' uncertainty and derates. A dash means that the
+stage was not reached. The records beside this table give the reports' lines and what each run
+changed.
+
+=====  ==========  =====================  =========  ===========  ========  ========  =====  =======================
+Run    Level       Stage reached          WNS (ps)   TNS (ps)     Hold      Overflow  DRC    Area
+=====  ==========  =====================  =========  ===========  ========  ========  =====  =======================
+R1     oce_slice   detailed placement     +252.0     0            +3.7      -         -      23,913 um^2 core, 45.1%
+R2a    oce_top     detailed placement     -324.1     -452,133     -         -         -      501.7 x 336.7 um die
+R2b    oce_top     global route (trial)   -169.4     -1,470       -         0         -      501.7 x 336.7 um die
+R3     both        synthesis (counts)     -          -            -         -         -      see record
+R4     oce_top     detailed placement     see record
+=====  ==========  =====================  =========  ===========  ========  ========  =====  =======================
+
+The records are *R1: slice trial synthesis and placement*, *R2: top trial placement*, *R3: cell
+counts at the first synthesis* and *R4: top timing in the RTL*.
