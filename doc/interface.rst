@@ -367,6 +367,10 @@ LLR transfer and pass                  ``ldpc_llr_ready`` is low while a pass ru
                                        until the previous answer's last beat is taken.
 LLR transfer to a slot that is not     The beats are taken and dropped, with
 active                                 ``LLR_REFUSED``.
+``LIST_END`` and the return of a       The order is free: the return is taken either before
+listed failure                         the list ends (the failure is off the list when slots
+                                       are given) or after it (its slot is given and then
+                                       retired). Each status follows the order taken.
 Request before the syndromes are       Error beat, reason 1.
 complete
 Request for a free or retired slot     Error beat, reason 2.

@@ -401,8 +401,12 @@ Port                  Dir  Width         Function
 
 For each of the 32 lanes the extrinsic sign is the syndrome bit XOR the signs of the masked slots.
 The magnitude is 0 if ``slice_pass_erase`` is set or the mask is empty, and otherwise the least
-magnitude of the masked slots. While the slice's registered reset is active, every command is
-ignored and both output valids are low. The data registers need no reset.
+magnitude of the masked slots.
+
+The slice registers ``rst_n`` once before use. While that registered reset is active, the command
+register drops every command. Both output valids are low from the cycle after the first cycle in
+which the registered reset is active. In that first cycle an output that is already in its register
+can still show valid. The data registers need no reset.
 
 The slice's port budgets follow from the top floorplan, where a band register in the spine a few
 tens of microns from the pins launches or captures each slice port on the same balanced tree. An
@@ -818,21 +822,37 @@ Sizing
 
 The largest lever on size is ``FAILED_SLOTS``, the number of failed sectors held for soft recovery.
 Each slot adds a ``fakeram_256x128`` to every slice, and soft recovery covers that many failures a
-track. It is planned at 4 and may be set from 3 to 6. It is set after the first synthesis to the
-value whose total comes nearest the planned 92,000 placed cells, which are about 20,000 in each
-slice and about 12,000 of the top's own (4 x 20,000 + 12,000). The outline is then fixed at RTL
-freeze.
+track. It is planned at 4 and may be set from 3 to 6. It is to be set to the value whose total comes
+nearest the planned 92,000 placed cells, which are about 20,000 in each slice and about 12,000 of
+the top's own (4 x 20,000 + 12,000). The outline is then fixed at RTL freeze.
 
 The planned slice cores below keep 46% and 1.2:1 with the planned 2,340 um^2 of cells. The measured
-counts are recorded in the run record of the first synthesis, and you fill the measured columns
-from it.
+columns give placed cells from the run record *R3: cell counts at the first synthesis*, which takes
+the slice from *R1: slice trial synthesis and placement* and the top from the second placement of
+*R2: top trial placement*. Only 4 slots have been through the flow.
 
-=====  ========  ========  ================  =======  ======================  ===========  ========
-Slots  Memories  Memories  Planned slice     Row      Planned cells (slice,   Measured     Measured
-       a slice   in all    core (um)         (um)     top own, all)           slice, top   all
-=====  ========  ========  ================  =======  ======================  ===========  ========
-3      5         22        156.3 x 130.2     116.0
-4      6         26        167.6 x 139.7     132.7    20,000, 12,000, 92,000
-5      7         30        178.2 x 148.5     160.2
-6      8         34        188.2 x 156.8     177.0
-=====  ========  ========  ================  =======  ======================  ===========  ========
+=====  ========  ========  ================  =======  ======================  ================  ==========
+Slots  Memories  Memories  Planned slice     Row      Planned cells (slice,   Measured cells    Measured
+       a slice   in all    core (um)         (um)     top own, all)           (slice, top own)  cells, all
+=====  ========  ========  ================  =======  ======================  ================  ==========
+3      5         22        156.3 x 130.2     116.0                            not run           not run
+4      6         26        167.6 x 139.7     132.7    20,000, 12,000, 92,000  14,458, 43,329    101,161
+5      7         30        178.2 x 148.5     160.2                            not run           not run
+6      8         34        188.2 x 156.8     177.0                            not run           not run
+=====  ========  ========  ================  =======  ======================  ================  ==========
+
+At 4 slots the slice has 13,862 cells after synthesis and 14,458 after placement, about 28% under
+its plan. The top has 33,121 of its own after synthesis and 43,329 after placement, 3.6 times its
+plan. Most of the top's excess is registers that this plan calls for (the crossing, the input skid
+buffers, the registered bands to the slices, the output ports and the fresh bits), and the rest is
+port and repair buffers. No count includes the clock tree or hold buffers yet.
+
+A yosys mapping of the slice alone gave 11,701 cells at 3 slots, 12,543 at 4 and 14,846 at 6, so
+one slot costs about 1,050 cells in each slice, or about 4,200 in all. From that cost the totals
+after placement are estimated at about 97,000 at 3 slots, 105,000 at 5 and 109,000 at 6.
+
+By these counts, 3 slots would come nearer the planned 92,000 cells than 4. The top's own count is
+still moving, because its context table and skid buffers are being restructured for timing, and the
+choice between 3 and 4 turns on it. ``FAILED_SLOTS`` therefore stays at 4 in this revision, and the
+choice is listed as open in ``signoff/pending``. It is made on the top's count after that
+restructuring, and the sizes in this plan are corrected then.
