@@ -83,22 +83,27 @@ Run                       What it covers                                        
                           over contexts that hold stale parity.
 ``+test=soft``            Passes with three failures and with four including the P        DR-5
                           sector, each worked down to erasure solve, a decoded sector
-                          returned before the syndromes are complete, and the pair at
-                          positions 0 and 255 worked by passes and finished by a solve.
+                          returned before the syndromes are complete in each of the
+                          four contexts, and the pair at positions 0 and 255 worked by
+                          passes and finished by a solve.
 ``+test=review``          Refusals of each reason, requests from 6 cycles before to 60    DR-1, DR-2,
                           cycles after a slotted removal's first beat, the removal of a   DR-4, DR-7,
                           pass's own target, a close before and during the wait of the    DR-8, DR-11
                           last sector, emission alternating with a recovery stream,
                           replayed P, Q and data sectors, the write stream while passes
-                          run (``FIGURE shared_sector_cycles``), and LLR transfers
-                          against passes.
+                          run (``FIGURE shared_sector_cycles``), LLR transfers against
+                          passes, and the return of a listed failure presented from 6
+                          cycles before to 10 cycles after ``LIST_END``.
 ``+test=stalls +seed=N``  Random ready stalls on all four outputs and gaps on every       DR-3
-                          input, through emission, solve and passes, a removal under a
-                          stalled pass in both orders, and the status queue held full.
+                          input, through emission, solve and passes, refusals between
+                          stalled passes, a removal under a stalled pass in both
+                          orders, and the status queue held full.
 ``+test=reset +seed=N``   Reset of 8 cycles in mid-traffic on every interface at a        DR-6
                           random cycle, an access on every input in the first cycle its
                           ``ready`` is high, reset in each cycle of a write sector and
-                          of an LLR transfer, and a recovery afterwards.
+                          of an LLR transfer, reset in each of the first 14 cycles of a
+                          pass with a request in the first cycle ``ldpc_req_ready`` is
+                          high and ``STATE`` after it, and a recovery afterwards.
 ``+test=commands``        Every ``CMD_REFUSED`` and ``ADD_REFUSED`` reason, ``FRAMING``   DR-8
                           and ``LLR_FRAMING``, ``LLR_REFUSED``,
                           ``NOT_RECOVERABLE`` and LOST, ``STATE`` in each mode but
@@ -111,9 +116,11 @@ Run                       What it covers                                        
                           7 and 7 ahead of 6, data, P and Q failures returned while
                           listing and then refused with 5 ahead of 4, the full list
                           after a return (reason 3, with 4, 5, 6 and 7 ahead of it),
-                          and the solve that follows. Last, a duplicate and a further
+                          and the solve that follows. Then a duplicate and a further
                           sector sent into a full close while the Q sector's last
-                          beat is held, which must give reasons 1 and 5.
+                          beat is held, which must give reasons 1 and 5. Last, a data
+                          failure listed twice in each of the 64 status words of
+                          every context, which must give reason 4 each time.
 ``+test=second``          Slots freed by erasure solve, reopen and ``RELEASE`` serving
                           the next track, a recovery in which only the Q sector streams
                           back and the decoded P sector later retires its slot,
@@ -126,7 +133,7 @@ Run                       What it covers                                        
 ========================  ==============================================================  ============
 
 Figures from the run ``+test=workload``: ``sector_cycles`` 128, ``pass_cycles`` 256,
-``ext_latency_cycles`` 10. From ``+test=review``: ``shared_sector_cycles`` 168.44, where the
+``ext_latency_cycles`` 10. From ``+test=review``: ``shared_sector_cycles`` 168.22, where the
 interface gives about 171. The bench fails a shared rate above 176.
 
 Running the bench
@@ -171,6 +178,11 @@ Choices where the specification leaves room
   other removal.
 - A decoded sector returned before the syndromes are complete retires its slot, and if the other
   failures then fit the coefficient table their slots are freed.
+- ``LIST_END`` and the return of a listed failure that meet take effect wholly in one order or
+  the other, and the bench accepts either. With ``LIST_END`` first, every listed failure gets a
+  slot with ``SLOT_ASSIGNED``, the return retires its own slot with ``SLOT_RETIRED``, and the
+  slots of the rest are freed if they then fit the coefficient table. With the return first,
+  ``LIST_END`` decides without it. Any other mix of these statuses fails.
 - A queued rebuilt or Q sector that ``RELEASE`` or a reopen drops is followed by no
   ``RECOVERY_DONE`` or ``CLOSE_DONE``. The runs give the other stream work, so that its turn comes
   between the running sector and the queued one.
@@ -197,3 +209,11 @@ Known weaknesses
   switches between the two values more than once is not caught.
 - Equal-weight pairs and the weights past ``alpha^254`` need tracks of over 255 sectors, which only
   ``+test=soft`` and ``+test=model_cases`` stream.
+- Three mutants of the top survive the sign-off mutant check, because no check written from
+  *Becalm-OCE interface* can see them. The line that follows each extrinsic beat through the slices
+  is seven stages long, so the 8-cycle minimum reset flushes it even where a stage misses its reset.
+  Its error flag, taken four stages early, still matches the beat, because a request is decoded only
+  after the last beat of the previous answer is taken, and every beat in flight then belongs to one
+  answer. A failure list changed by a command that acts in the first cycle of reset shows only in
+  the ``STATE`` of an idle context, whose fields the interface does not give after a reset, and the
+  next open clears the list.

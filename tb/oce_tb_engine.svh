@@ -528,6 +528,7 @@
     exp_status entry;
     if (!(sts_valid === 1'b1 && sts_ready === 1'b1))
       return;
+    status_arrived[int'(sts_data[63:56])][int'(sts_data[55:54])]++;
     index = -1;
     foreach (expect_sts[i]) begin
       bit ahead;

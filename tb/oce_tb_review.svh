@@ -261,6 +261,89 @@
     review_shared_rate();
     shared = ctx_truth[2];
     review_llr_and_pass(shared);
+    review_list_end_race();
+  endtask
+
+  // LIST_END against the return of a listed failure, whose removal leaves a pair the table solves
+  task automatic review_list_end_race();
+    track_c track;
+    for (int offset = -6; offset <= 10; offset++) begin
+      cmd_job list_end;
+      sector_job returned;
+      exp_status ahead [$];
+      int free_slots [$];
+      int assigned_before;
+      int retired_before;
+      int assigned;
+      int retired;
+      longint base;
+      ahead.delete();
+      free_slots.delete();
+      phase($sformatf("LIST_END and the return of listed failure 1, the return %0d cycles later", offset));
+      track = new(67, 1, 6);
+      ctx_truth[1] = track;
+      command(command_word(OP_OPEN_RECOVER, 1, 0, 0, track.count));
+      for (int position = 1; position <= 3; position++)
+        command(fail_command(1, position));
+      tick(SETTLE);
+
+      // Expect the statuses of LIST_END going first as optional, since the return first gives none
+      for (int s = 0; s < FAILED_SLOTS; s++)
+        if (slot_state[s] != SLOT_ACTIVE)
+          free_slots.push_back(s);
+      for (int position = 1; position <= 3; position++) begin
+        expect_status(status_word(ST_SLOT_ASSIGNED, 1, KIND_DATA, position, free_slots[position - 1]),
+                      GROUP_COMMAND, $sformatf("SLOT_ASSIGNED of %0d ahead of the return", position), 1);
+        ahead.push_back(expect_sts[$]);
+      end
+      expect_status(status_word(ST_SLOT_RETIRED, 1, KIND_DATA, 1, free_slots[0]), GROUP_RECOVERY,
+                    "SLOT_RETIRED of 1 behind LIST_END", 1);
+      ahead.push_back(expect_sts[$]);
+      assigned_before = status_arrived[ST_SLOT_ASSIGNED][1];
+      retired_before = status_arrived[ST_SLOT_RETIRED][1];
+
+      // Present both from a common base cycle
+      list_race_ctx = 1;
+      base = cyc + 4;
+      list_end = queue_command(command_word(OP_LIST_END, 1));
+      list_end.hold_until = base + ((offset < 0) ? -offset : 0);
+      returned = make_sector(KIND_DATA, 1, 1, track.data[1]);
+      returned.hold_until = base + ((offset > 0) ? offset : 0);
+      recovery_queue.push_back(returned);
+      drain("LIST_END and the return");
+      tick(40);
+      list_race_ctx = -1;
+
+      // Take all of one order's statuses or none
+      assigned = status_arrived[ST_SLOT_ASSIGNED][1] - assigned_before;
+      retired = status_arrived[ST_SLOT_RETIRED][1] - retired_before;
+      if (assigned == 3 && retired == 1) begin
+        note("LIST_END went ahead of the return");
+        slot_state[free_slots[0]] = SLOT_FREE;
+        for (int k = 1; k < 3; k++) begin
+          slot_state[free_slots[k]] = SLOT_SOLVED;
+          slot_ctx[free_slots[k]] = 1;
+        end
+      end else if (assigned == 0 && retired == 0) begin
+        note("the return went ahead of LIST_END");
+      end else begin
+        fail($sformatf("LIST_END against a return: %0d SLOT_ASSIGNED and %0d SLOT_RETIRED, not 3 and 1 or none",
+                       assigned, retired));
+
+        // Follow the slots that the statuses named, so that one fault is reported once
+        for (int k = 0; k < assigned && k < 3; k++) begin
+          slot_state[free_slots[k]] = SLOT_SOLVED;
+          slot_ctx[free_slots[k]] = 1;
+        end
+      end
+      foreach (ahead[i])
+        for (int k = expect_sts.size() - 1; k >= 0; k--)
+          if (expect_sts[k] == ahead[i])
+            expect_sts.delete(k);
+      query(1);
+      request(free_slots[1]);
+      command(command_word(OP_RELEASE, 1));
+    end
   endtask
 
   // Every refusal reason and the configuration register
@@ -417,6 +500,7 @@
     review_field_ranges();
     review_returned_failures();
     review_full_close();
+    review_status_words();
   endtask
 
   // Reopen and release wait for the running turn and drop the queued sectors
@@ -549,4 +633,27 @@
     query(2);
     hold_close_done = 1'b0;
     drain("emission of the full close");
+  endtask
+
+  // A failure listed twice in every status word, which the first listing has written
+  task automatic review_status_words();
+    cmd_job last;
+    phase("a data failure listed twice in each of the 64 status words of every context");
+    for (int c = 0; c < 4; c++) begin
+      for (int group = 0; group < 16; group++) begin
+        void'(queue_command(command_word(OP_OPEN_RECOVER, c, 0, 0, COUNT_LIMIT)));
+        for (int i = 0; i < 4; i++) begin
+          int word;
+          int position;
+          word = 4 * group + i;
+          position = 16 * word + (7 * word + c) % 16;
+          void'(queue_command(fail_command(c, position)));
+          last = queue_command(fail_command(c, position));
+        end
+      end
+      `WAIT_FOR(last.done, $sformatf("the failures of context %0d", c), 20000)
+      query(c);
+      command(command_word(OP_RELEASE, c));
+    end
+    drain("the listed failures");
   endtask

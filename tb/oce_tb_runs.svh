@@ -6,8 +6,10 @@
     for (int i = 0; i < 3; i++)
       cross_history[i] = '0;
     for (int code = 0; code < 256; code++)
-      for (int c = 0; c < 4; c++)
+      for (int c = 0; c < 4; c++) begin
         status_seen[code][c] = 0;
+        status_arrived[code][c] = 0;
+      end
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
     if (!$value$plusargs("seed=%d", seed))
@@ -214,6 +216,18 @@
     tick(RACE_MARGIN + 2);
     void'(stream_good(3, early, '{1, 3, 6}));
     drain("solve of context 3");
+
+    // Free the slots early in every other context too, ahead of SYNDROMES_COMPLETE
+    for (int c = 0; c < 3; c++) begin
+      phase($sformatf("decoded sector returned before the syndromes are complete in context %0d", c));
+      early = new(45 + c, c, 5);
+      begin_recovery(c, early, '{0, 2, 4});
+      wait_sector(recovery_sector(c, 2, early.data[2]), "the decoded sector");
+      tick(RACE_MARGIN + 2);
+      query(c);
+      void'(stream_good(c, early, '{0, 2, 4}));
+      drain($sformatf("solve of context %0d", c));
+    end
 
     phase("equal-weight pair 0 and 255 in context 2");
     pair = new(43, 2, 257);

@@ -51,6 +51,9 @@
 
   int event_enable = 5'h1F;
 
+  // Context whose LIST_END races the return of a listed failure, or -1
+  int list_race_ctx = -1;
+
   // Removal of a slotted sector in flight
   bit race_on [4];
   int race_slot [4];
@@ -71,6 +74,7 @@
 
   // Events seen, for the tests to wait on
   int status_seen [256][4];
+  int status_arrived [256][4];
   bit pass_running = 1'b0;
   bit llr_open = 1'b0;
   bit answer_open = 1'b0;
@@ -469,7 +473,9 @@
         end else begin
           ctx_list_ended[c] = 1;
           ctx_mode[c] = MODE_RECOVER;
-          if (!fits_table(c)) begin
+
+          // Leave a racing LIST_END's slots to its test, which takes either order
+          if (!fits_table(c) && c != list_race_ctx) begin
             int needed;
             int free_slots [$];
             needed = open_failures(c);

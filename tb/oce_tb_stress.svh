@@ -42,6 +42,12 @@
     request(1);
     request(2);
 
+    phase("refusals between stalled passes");
+    request(3);
+    request(1);
+    request(6);
+    request(0);
+
     phase("replayed beats of a pass that a removal overlaps");
     decode(3, slotted, 3, 0, 4);
     request(2);
@@ -160,6 +166,39 @@
     drain("emission after the sweep");
   endtask
 
+  // Reset in each of the first cycles of a pass, then a request in the first cycle it can be taken
+  task automatic reset_pass_sweep();
+    track_c track;
+    req_job pass;
+    req_job probe;
+    int previous;
+    track = new(370 + seed, 0, 3);
+    for (int k = 0; k < 14; k++) begin
+      phase($sformatf("reset %0d cycles after a request is taken", k));
+      previous = status_seen[ST_SYNDROMES_COMPLETE][0];
+      begin_recovery(0, track, '{0, 1, 2});
+      void'(recovery_sector(0, NAME_P, track.p));
+      void'(recovery_sector(0, NAME_Q, track.q));
+      wait_status(ST_SYNDROMES_COMPLETE, 0, previous, "syndromes of context 0");
+      pass = queue_request(k % 3);
+      `WAIT_FOR(pass.accepted, "the pass", 2000)
+      tick(k);
+      rst_n = 1'b0;
+      repeat (3) @(negedge clk);
+
+      // Expect a refusal, since the reset frees every slot
+      probe = queue_request(k % 3);
+      repeat (5) @(negedge clk);
+      rst_n = 1'b1;
+      wait_request(probe);
+      if (probe.accept_cycle != port_open_cycle[4])
+        fail($sformatf("request after reset taken in cycle %0d, ldpc_req_ready rose in %0d",
+                       probe.accept_cycle, port_open_cycle[4]));
+      query(0);
+      drain($sformatf("the refusal after reset %0d", k));
+    end
+  endtask
+
   // Reset alone in mid-traffic on every interface
   task automatic run_reset();
     track_c track;
@@ -226,6 +265,7 @@
     end
 
     reset_sweep();
+    reset_pass_sweep();
 
     phase("recovery after the resets");
     track = new(390 + seed, 1, 6);

@@ -189,17 +189,22 @@
            && absent(ext_current) && required_statuses() == 0;
   endfunction
 
+  // Name what a drain still waits for
+  function automatic string pending_text(string what);
+    string inputs;
+    string outputs;
+    inputs = $sformatf("%0d commands, %0d write, %0d recovery, %0d LLR, %0d requests", cmd_queue.size(),
+                       write_queue.size(), recovery_queue.size(), llr_queue.size(), req_queue.size());
+    outputs = $sformatf("%0d parity, %0d rebuilt, %0d answers, %0d statuses", expect_par.size(),
+                        expect_rbd.size(), expect_ext.size(), required_statuses());
+    return $sformatf("%s to finish (%s, %s pending)", what, inputs, outputs);
+  endfunction
+
   // Wait until every queued transfer and expected output has been seen
   task automatic drain(string what, int limit = 200000);
     int failures_before;
     failures_before = fail_count;
-    `WAIT_FOR(quiet(),
-              $sformatf({"%s to finish (%0d commands, %0d write, %0d recovery, %0d LLR, %0d requests,",
-                         " %0d parity, %0d rebuilt, %0d answers, %0d statuses pending)"},
-                        what, cmd_queue.size(), write_queue.size(), recovery_queue.size(),
-                        llr_queue.size(), req_queue.size(), expect_par.size(), expect_rbd.size(),
-                        expect_ext.size(), required_statuses()),
-              limit)
+    `WAIT_FOR(quiet(), pending_text(what), limit)
     if (fail_count > failures_before)
       foreach (expect_sts[i])
         if (!expect_sts[i].optional)

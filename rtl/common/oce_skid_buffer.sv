@@ -15,67 +15,66 @@ module oce_skid_buffer #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic             head_valid;
-  logic             spare_valid;
-  logic [WIDTH-1:0] head_data;
-  logic [WIDTH-1:0] spare_data;
+  logic [WIDTH-1:0] first_data;
+  logic [WIDTH-1:0] second_data;
+  logic             first_clk;
+  logic             second_clk;
+  logic [1:0]       count;
+  logic [1:0]       count_kept;
+  logic [1:0]       count_pushed;
+  logic             write_pointer;
+  logic             read_pointer;
   logic             push;
   logic             pop;
-  logic             head_from_input;
-  logic             head_from_spare;
-  logic             spare_load;
-  logic             head_valid_next;
-  logic             spare_valid_next;
-  logic             head_clk;
-  logic             spare_clk;
 
   assign push = in_valid & in_ready;
-  assign pop = head_valid & out_ready;
+  assign pop = out_valid & out_ready;
 
-  // Steer the incoming beat
-  assign head_from_input = push & (!head_valid | (pop & !spare_valid));
-  assign head_from_spare = pop & spare_valid;
-  assign spare_load = push & head_valid & !pop;
-  assign head_valid_next = head_from_input | head_from_spare | (head_valid & !pop);
-  assign spare_valid_next = spare_load | (spare_valid & !pop);
+  // Prepare the occupancy with and without the port's beat, which then only selects
+  assign count_kept = count - {1'b0, pop};
+  assign count_pushed = count_kept + 2'd1;
 
-  // Track occupancy and ready
+  // Track occupancy, the pointers and ready
   always_ff @(posedge clk) begin
     if (reset) begin
-      head_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      count <= 2'd0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      head_valid <= head_valid_next;
-      spare_valid <= spare_valid_next;
-      in_ready <= open & !spare_valid_next;
+      count <= push ? count_pushed : count_kept;
+      write_pointer <= write_pointer ^ push;
+      read_pointer <= read_pointer ^ pop;
+      in_ready <= open & (push ? (count_pushed != 2'd2) : (count_kept != 2'd2));
     end
   end
 
-  // Gate the data registers on their loads
-  oce_clock_gate head_gate (
+  // Write each entry behind its own gate, from the input side alone
+  // The entries load only on a push and the reader selects by a register, so the consumer's take
+  // never reaches the wide data registers.
+  oce_clock_gate first_gate (
     .clk         (clk),
-    .enable      (head_from_input | head_from_spare | reset),
+    .enable      ((push & !write_pointer) | reset),
     .test_enable (scan_en),
-    .gated_clk   (head_clk)
+    .gated_clk   (first_clk)
   );
 
-  oce_clock_gate spare_gate (
+  oce_clock_gate second_gate (
     .clk         (clk),
-    .enable      (spare_load | reset),
+    .enable      ((push & write_pointer) | reset),
     .test_enable (scan_en),
-    .gated_clk   (spare_clk)
+    .gated_clk   (second_clk)
   );
 
-  always_ff @(posedge head_clk) begin
-    head_data <= head_from_spare ? spare_data : in_data;
+  always_ff @(posedge first_clk) begin
+    first_data <= in_data;
   end
 
-  always_ff @(posedge spare_clk) begin
-    spare_data <= in_data;
+  always_ff @(posedge second_clk) begin
+    second_data <= in_data;
   end
 
-  assign out_valid = head_valid;
-  assign out_data = head_data;
+  assign out_valid = count != 2'd0;
+  assign out_data = read_pointer ? second_data : first_data;
 
 endmodule

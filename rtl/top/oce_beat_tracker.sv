@@ -14,6 +14,7 @@ module oce_beat_tracker (
   output logic [7:0] ext_beat_index,
   output logic       ext_beat_error,
   output logic       ext_beat_final,
+  output logic       ext_clear,
   output logic       out_beat_valid,
   output logic       out_beat_engine,
   output logic [7:0] out_beat_index
@@ -66,6 +67,11 @@ module oce_beat_tracker (
   assign ext_beat_index = ext_line_index[DEPTH-1];
   assign ext_beat_error = ext_line_error[DEPTH-1];
   assign ext_beat_final = ext_line_final[DEPTH-1];
+
+  // Announce an error beat to the bands two cycles before it leaves
+  // An error beat reaches no slice, so its slot in the band's answer register is free, and each
+  // band zeroes that register from a copy of this flag registered on its own side.
+  assign ext_clear = ext_line_valid[DEPTH-3] & ext_line_error[DEPTH-3];
 
   // An output read returns its two halves five and six cycles after its band register
   assign out_beat_valid = out_line_valid[DEPTH-2] | out_line_valid[DEPTH-1];

@@ -61,6 +61,7 @@ module oce_context_table #(
   input  logic                          emit_busy,
   input  logic [1:0]                    emit_ctx,
   input  logic                          emit_quiet,
+  input  logic                          emit_reading,
   input  logic                          emit_done,
   output logic                          emit_start,
   output logic [1:0]                    emit_start_ctx,
@@ -68,6 +69,7 @@ module oce_context_table #(
   input  logic                          rebuild_busy,
   input  logic [1:0]                    rebuild_ctx,
   input  logic                          rebuild_quiet,
+  input  logic                          rebuild_reading,
   input  logic                          rebuild_done,
   output logic                          rebuild_start,
   output logic [1:0]                    rebuild_start_ctx,
@@ -83,6 +85,7 @@ module oce_context_table #(
   output logic [9:0]                    solve_position_j,
   input  logic                          solve_done
 );
+
 
   localparam int ENTRY_BITS = $clog2(FAILED_SLOTS + 1);
   localparam int INDEX_BITS = $clog2(FAILED_SLOTS);
@@ -129,78 +132,121 @@ module oce_context_table #(
 
   typedef enum logic [2:0] {
     CTRL_READY,
+    CTRL_ACT,
     CTRL_FAIL_WAIT,
     CTRL_FAIL_CHECK,
     CTRL_LIST
   } control_state_t;
 
-  // Context registers
-  logic [2:0]                   mode [4];
-  logic [10:0]                  count [4];
-  logic [10:0]                  added [4];
-  logic                         p_done [4];
-  logic                         q_done [4];
-  logic                         q_listed [4];
-  logic                         q_open [4];
-  logic [FAILED_SLOTS-1:0]      entry_used [4];
-  logic [FAILED_SLOTS-1:0]      entry_open [4];
-  logic [FAILED_SLOTS-1:0]      entry_is_p [4];
-  logic [9:0]                   entry_position [4][FAILED_SLOTS];
-  logic [ENTRY_BITS-1:0]        list_count [4];
-  logic                         emit_started [4];
-  logic                         syndromes_sent [4];
-  logic                         solve_pending [4];
-  logic [1:0]                   solve_count [4];
-  logic                         close_done_pending [4];
-  logic                         recovery_done_pending [4];
-  logic [4:0]                   event_enable;
+  typedef struct packed {
+    logic [ENTRY_BITS-1:0] data_open;
+    logic                  p_open;
+    logic                  fits;
+  } picture_t;
 
-  // Derived per context
-  logic [ENTRY_BITS-1:0]        data_open [4];
-  logic                         p_open [4];
-  logic [9:0]                   first_position [4];
-  logic [9:0]                   second_position [4];
-  logic                         fits [4];
-  logic                         complete [4];
-  logic [5:0]                   held_mask [4];
-  logic                         held [4];
-  logic [3:0]                   open_failures [4];
-  logic                         quiet [4];
+  // Context registers
+  logic [2:0]                     mode [4];
+  logic [10:0]                    count [4];
+  logic [10:0]                    added [4];
+  logic                           p_done [4];
+  logic                           q_done [4];
+  logic                           q_listed [4];
+  logic                           q_open [4];
+  logic [FAILED_SLOTS-1:0]        entry_used [4];
+  logic [FAILED_SLOTS-1:0]        entry_open [4];
+  logic [FAILED_SLOTS-1:0]        entry_is_p [4];
+  logic [FAILED_SLOTS-1:0][9:0]   entry_position [4];
+  logic [FAILED_SLOTS-1:0][7:0]   entry_exponent [4];
+  logic [ENTRY_BITS-1:0]          list_count [4];
+  logic                           emit_started [4];
+  logic                           syndromes_sent [4];
+  logic                           solve_pending [4];
+  logic [1:0]                     solve_count [4];
+  logic                           close_done_pending [4];
+  logic                           close_done_report [4];
+  logic                           recovery_done_pending [4];
+  logic                           recovery_done_report [4];
+  logic [4:0]                     event_enable;
+
+  // Failure picture of each context, registered for the transitions
+  logic [ENTRY_BITS-1:0]          data_open [4];
+  logic                           p_open [4];
+  logic                           fits [4];
+  logic [9:0]                     first_position [4];
+  logic [9:0]                     second_position [4];
+  logic                           complete [4];
+  logic                           holds_count [4];
+  logic [5:0]                     held_mask [4];
+  logic                           held [4];
+  logic                           quiet [4];
+  logic                           reading [4];
+
+  // Failure picture of the head command's context, live
+  picture_t                       command_picture;
+  logic                           command_complete;
+  logic [5:0]                     command_held;
+  logic [ENTRY_BITS-1:0]          need;
 
   // Decoded command
-  logic [3:0]                   opcode;
-  logic [1:0]                   command_ctx;
-  logic [1:0]                   command_kind;
-  logic [9:0]                   command_position;
-  logic [10:0]                  command_count;
-  logic [4:0]                   command_enable;
-  logic [3:0]                   command_reason;
+  logic [3:0]                     opcode;
+  logic [1:0]                     command_ctx;
+  logic [1:0]                     command_kind;
+  logic [9:0]                     command_position;
+  logic [10:0]                    command_count;
+  logic [4:0]                     command_enable;
+  logic [3:0]                     command_reason;
+  logic                           command_opens;
 
   // Controller
-  control_state_t               control_state;
-  logic [1:0]                   focus;
-  logic                         hold;
-  logic                         command_ready;
-  logic                         command_act;
-  logic                         command_done;
-  logic                         command_candidate;
-  transition_t                  transition_kind;
-  logic                         proceed;
-  logic                         list_last;
-  logic                         list_grow;
-  logic                         command_apply;
-  logic                         list_step;
-  logic [3:0]                   fail_reason;
-  logic                         fail_access;
-  logic [1:0]                   fail_wait;
-  logic [INDEX_BITS-1:0]        list_index;
-  logic [INDEX_BITS-1:0]        append_index;
-  logic [2:0]                   free_slot;
-  logic [3:0]                   free_slot_count;
-  logic [ENTRY_BITS-1:0]        need;
-  logic                         transition_act;
-  logic                         launch_busy;
-  logic [1:0]                   launch_ctx;
+  control_state_t                 control_state;
+  logic [1:0]                     focus;
+  logic                           hold;
+  logic                           settle;
+  logic                           evaluate;
+  logic                           command_ready;
+  logic                           command_status;
+  logic [63:0]                    command_outcome;
+  logic                           command_refused;
+  logic                           command_grows;
+  transition_t                    focus_transition;
+  logic                           focus_status;
+  logic [63:0]                    focus_packet;
+  logic [3:0]                     fail_reason;
+  logic [1:0]                     fail_wait;
+  logic [INDEX_BITS-1:0]          list_index;
+  logic [INDEX_BITS-1:0]          append_index;
+  logic                           list_last;
+  logic                           list_entry_open;
+  logic [2:0]                     free_slot;
+  logic [3:0]                     free_slot_count;
+  logic                           launch_busy;
+  logic [1:0]                     launch_ctx;
+
+  // Registered decision
+  logic                           decision_command;
+  transition_t                    decision_transition;
+  logic [1:0]                     decision_ctx;
+  logic                           decision_status;
+  logic [63:0]                    decision_packet;
+  logic                           decision_refused;
+  logic                           decision_grows;
+  logic                           decision_fits;
+  logic [3:0]                     decision_opcode;
+  logic [1:0]                     decision_kind;
+  logic                           decision_opens;
+  logic [3:0]                     check_reason;
+
+  // Acting on the decision
+  logic                           act_enable;
+  logic                           proceed;
+  logic                           command_act;
+  logic                           command_apply;
+  logic                           command_done;
+  logic                           transition_act;
+  logic                           fail_access;
+  logic                           fail_append;
+  logic                           list_step;
+  logic                           open_now;
 
   // Lookup and verdict
   logic                         lookup_active;
@@ -227,8 +273,77 @@ module oce_context_table #(
   logic                         framing_sent;
   logic                         framing_due;
 
-  // Opens and releases
-  logic                         open_now;
+  // Reduce a position to its weight's exponent, the position modulo 255
+  function automatic logic [7:0] exponent_of(input logic [9:0] position);
+    logic [8:0] sum;
+    sum = {1'b0, position[7:0]} + {7'd0, position[9:8]};
+    return (sum >= 9'd255) ? 8'(sum - 9'd255) : sum[7:0];
+  endfunction
+
+  // Find the open failures of a context and check them against the coefficient table
+  function automatic picture_t picture_of(input logic [FAILED_SLOTS-1:0] used,
+                                          input logic [FAILED_SLOTS-1:0] open,
+                                          input logic [FAILED_SLOTS-1:0] is_p,
+                                          input logic [FAILED_SLOTS-1:0][7:0] exponent,
+                                          input logic q_failed);
+    picture_t                result;
+    logic [FAILED_SLOTS-1:0] data_entry;
+    logic [7:0]              first_exponent;
+    logic [7:0]              second_exponent;
+
+    data_entry = used & open & ~is_p;
+    result.p_open = |(used & open & is_p);
+    result.data_open = '0;
+    first_exponent = 8'd0;
+    second_exponent = 8'd0;
+
+    // Compare the weights of the first two open data failures by their exponents
+    for (int k = FAILED_SLOTS - 1; k >= 0; k--) begin
+      if (data_entry[k]) begin
+        second_exponent = first_exponent;
+        first_exponent = exponent[k];
+      end
+    end
+    for (int k = 0; k < FAILED_SLOTS; k++) begin
+      result.data_open = result.data_open + ENTRY_BITS'(data_entry[k]);
+    end
+
+    case (result.data_open)
+      ENTRY_BITS'(0): result.fits = 1'b1;
+      ENTRY_BITS'(1): result.fits = !(result.p_open & q_failed);
+      ENTRY_BITS'(2): result.fits = !result.p_open & !q_failed & (first_exponent != second_exponent);
+      default: result.fits = 1'b0;
+    endcase
+    return result;
+  endfunction
+
+  // Take the positions of the first two open data failures in listing order
+  function automatic logic [19:0] positions_of(input logic [FAILED_SLOTS-1:0] data_entry,
+                                               input logic [FAILED_SLOTS-1:0][9:0] position);
+    logic [9:0] first;
+    logic [9:0] second;
+    first = 10'd0;
+    second = 10'd0;
+    for (int k = FAILED_SLOTS - 1; k >= 0; k--) begin
+      if (data_entry[k]) begin
+        second = first;
+        first = position[k];
+      end
+    end
+    return {second, first};
+  endfunction
+
+  // List the active slots that a context holds
+  function automatic logic [5:0] held_by(input logic [FAILED_SLOTS-1:0][1:0] state,
+                                         input logic [FAILED_SLOTS-1:0][1:0] owner,
+                                         input logic [1:0] ctx);
+    logic [5:0] mask;
+    mask = '0;
+    for (int j = 0; j < FAILED_SLOTS; j++) begin
+      mask[j] = (state[j] == SLOT_ACTIVE) & (owner[j] == ctx);
+    end
+    return mask;
+  endfunction
 
   // Command fields
   oce_packet_decoder decoder (
@@ -243,65 +358,38 @@ module oce_context_table #(
     .refuse_reason (command_reason)
   );
 
+  assign command_opens = (opcode == OP_OPEN_WRITE) | (opcode == OP_OPEN_RECOVER) | (opcode == OP_RELEASE);
+
   for (genvar c = 0; c < 4; c++) begin : mode_out
     assign modes[c] = mode[c];
   end
 
-  // Derive the failure picture of each context
-  for (genvar c = 0; c < 4; c++) begin : derive
-    logic [FAILED_SLOTS-1:0] data_entry;
-    logic [8:0]              first_sum;
-    logic [8:0]              second_sum;
-    logic [8:0]              first_residue;
-    logic [8:0]              second_residue;
+  // Register the failure picture of each context
+  for (genvar c = 0; c < 4; c++) begin : context_picture
+    picture_t picture_now;
 
-    assign data_entry = entry_used[c] & entry_open[c] & ~entry_is_p[c];
-    assign p_open[c] = |(entry_used[c] & entry_open[c] & entry_is_p[c]);
+    assign picture_now = picture_of(entry_used[c], entry_open[c], entry_is_p[c], entry_exponent[c], q_open[c]);
 
-    always_comb begin
-      data_open[c] = '0;
-      first_position[c] = 10'd0;
-      second_position[c] = 10'd0;
-      for (int k = FAILED_SLOTS - 1; k >= 0; k--) begin
-        if (data_entry[k]) begin
-          second_position[c] = first_position[c];
-          first_position[c] = entry_position[c][k];
-        end
-      end
-      for (int k = 0; k < FAILED_SLOTS; k++) begin
-        data_open[c] = data_open[c] + ENTRY_BITS'(data_entry[k]);
-      end
-    end
-
-    // Compare weights through the positions modulo 255
-    assign first_sum = {1'b0, first_position[c][7:0]} + {7'd0, first_position[c][9:8]};
-    assign second_sum = {1'b0, second_position[c][7:0]} + {7'd0, second_position[c][9:8]};
-    assign first_residue = (first_sum >= 9'd255) ? first_sum - 9'd255 : first_sum;
-    assign second_residue = (second_sum >= 9'd255) ? second_sum - 9'd255 : second_sum;
-
-    always_comb begin
-      case (data_open[c])
-        ENTRY_BITS'(0): fits[c] = 1'b1;
-        ENTRY_BITS'(1): fits[c] = !(p_open[c] & q_open[c]);
-        ENTRY_BITS'(2): fits[c] = !p_open[c] & !q_open[c] & (first_residue != second_residue);
-        default: fits[c] = 1'b0;
-      endcase
-    end
-
-    assign complete[c] = ((added[c] + 11'(data_open[c])) == count[c]) & (p_done[c] | p_open[c]) & (q_done[c] | q_open[c]);
-
-    for (genvar j = 0; j < 6; j++) begin : held_bit
-      if (j < FAILED_SLOTS) begin : present
-        assign held_mask[c][j] = (slot_state[j] == SLOT_ACTIVE) & (slot_ctx[j] == c);
-      end else begin : absent
-        assign held_mask[c][j] = 1'b0;
-      end
+    always_ff @(posedge clk) begin
+      data_open[c] <= picture_now.data_open;
+      p_open[c] <= picture_now.p_open;
+      fits[c] <= picture_now.fits;
+      {second_position[c], first_position[c]} <= positions_of(entry_used[c] & entry_open[c] & ~entry_is_p[c], entry_position[c]);
+      complete[c] <= ((added[c] + 11'(picture_now.data_open)) == count[c]) & (p_done[c] | picture_now.p_open) & (q_done[c] | q_open[c]);
+      holds_count[c] <= added[c] >= count[c];
+      held_mask[c] <= held_by(slot_state, slot_ctx, 2'(c));
     end
 
     assign held[c] = |held_mask[c];
-    assign open_failures[c] = 4'(data_open[c]) + 4'(p_open[c]);
-    assign quiet[c] = !ctx_busy[c] & !(emit_busy & (emit_ctx == c) & !emit_quiet) & !(rebuild_busy & (rebuild_ctx == c) & !rebuild_quiet) & !(launch_busy & (launch_ctx == c)) & !close_done_pending[c] & !recovery_done_pending[c];
+    assign reading[c] = (emit_busy & (emit_ctx == c) & emit_reading) | (rebuild_busy & (rebuild_ctx == c) & rebuild_reading);
+    assign quiet[c] = !ctx_busy[c] & !(emit_busy & (emit_ctx == c) & !emit_quiet) & !(rebuild_busy & (rebuild_ctx == c) & !rebuild_quiet) & !(launch_busy & (launch_ctx == c)) & !close_done_pending[c] & !recovery_done_pending[c] & !(emit_done & (emit_ctx == c)) & !(rebuild_done & (rebuild_ctx == c));
   end
+
+  // Work out the head command's context from the context registers directly
+  assign command_picture = picture_of(entry_used[command_ctx], entry_open[command_ctx], entry_is_p[command_ctx], entry_exponent[command_ctx], q_open[command_ctx]);
+  assign command_complete = ((added[command_ctx] + 11'(command_picture.data_open)) == count[command_ctx]) & (p_done[command_ctx] | command_picture.p_open) & (q_done[command_ctx] | q_open[command_ctx]);
+  assign command_held = held_by(slot_state, slot_ctx, command_ctx);
+  assign need = command_picture.data_open + ENTRY_BITS'(command_picture.p_open);
 
   // Hold the controller while a sector is looked up or finished
   assign hold = lookup_active | end_valid;
@@ -441,23 +529,23 @@ module oce_context_table #(
     end
   end
 
-  assign status_write = (verdict_valid & verdict_accept & (lookup_kind == KIND_DATA)) | ((control_state == CTRL_FAIL_CHECK) & (fail_reason == 4'd0));
-  assign status_open = open_now & (opcode != OP_RELEASE);
+  assign status_write = (verdict_valid & verdict_accept & (lookup_kind == KIND_DATA)) | fail_append;
+  assign status_open = open_now & (decision_opcode != OP_RELEASE);
 
   oce_status_store status_store (
-    .clk          (clk),
-    .reset        (reset),
-    .access_valid (status_access),
-    .access_ctx   (status_access_ctx),
-    .access_word  (status_access_word),
+    .clk           (clk),
+    .reset         (reset),
+    .access_valid  (status_access),
+    .access_ctx    (status_access_ctx),
+    .access_word   (status_access_word),
     .access_nibble (status_access_nibble),
-    .word         (status_word),
-    .nibble_added (status_added),
+    .word          (status_word),
+    .nibble_added  (status_added),
     .nibble_listed (status_listed),
-    .write_valid  (status_write),
-    .write_data   (status_write_data),
-    .open_valid   (status_open),
-    .open_ctx     (command_ctx)
+    .write_valid   (status_write),
+    .write_data    (status_write_data),
+    .open_valid    (status_open),
+    .open_ctx      (decision_ctx)
   );
 
   oce_parity_fresh parity_fresh (
@@ -469,10 +557,14 @@ module oce_context_table #(
     .clear_addr  (fresh_clear_addr),
     .clear_wen   (fresh_clear_wen),
     .open_valid  (status_open),
-    .open_ctx    (command_ctx)
+    .open_ctx    (decision_ctx)
   );
 
-  assign status_port_busy = (control_state == CTRL_FAIL_WAIT) | (control_state == CTRL_FAIL_CHECK) | fail_access;
+  // Keep sector lookups off from a FAIL's access to its write-back, and through a slot assignment
+  // Both start only inside the scheduler's FAIL window, which excludes a sector start in the
+  // deciding cycle. Holding lookups off while the slots are assigned makes LIST_END and a
+  // returned failure take effect wholly in one order or the other.
+  assign status_port_busy = (control_state == CTRL_FAIL_WAIT) | (control_state == CTRL_FAIL_CHECK) | ((control_state == CTRL_ACT) & decision_grows) | (control_state == CTRL_LIST);
 
   // Pick the lowest slot that is not active
   always_comb begin
@@ -486,8 +578,7 @@ module oce_context_table #(
     end
   end
 
-  assign need = data_open[command_ctx] + ENTRY_BITS'(p_open[command_ctx]);
-  assign append_index = INDEX_BITS'(list_count[command_ctx]);
+  assign append_index = INDEX_BITS'(list_count[decision_ctx]);
 
   // Check a listed failure against the flags and the status bits
   always_comb begin
@@ -509,154 +600,191 @@ module oce_context_table #(
       end else begin
         fail_reason = 4'd0;
       end
+    end else if ({1'b0, command_position} >= count[command_ctx]) begin
+      fail_reason = 4'd6;
     end else begin
-      if ({1'b0, command_position} >= count[command_ctx]) begin
-        fail_reason = 4'd6;
-      end else if (control_state != CTRL_FAIL_CHECK) begin
-        fail_reason = 4'd0;
-      end else if (status_added) begin
-        fail_reason = 4'd5;
-      end else if (status_listed) begin
-        fail_reason = 4'd4;
-      end else if (list_count[command_ctx] == ENTRY_BITS'(FAILED_SLOTS)) begin
-        fail_reason = 4'd3;
-      end else begin
-        fail_reason = 4'd0;
-      end
+      fail_reason = 4'd0;
     end
   end
 
-  // Decide whether the head command can act this cycle
+  // Check a listed data failure against its status bits once they are read
+  always_comb begin
+    if (status_added) begin
+      check_reason = 4'd5;
+    end else if (status_listed) begin
+      check_reason = 4'd4;
+    end else if (list_count[decision_ctx] == ENTRY_BITS'(FAILED_SLOTS)) begin
+      check_reason = 4'd3;
+    end else begin
+      check_reason = 4'd0;
+    end
+  end
+
+  // Decide whether the head command can act
   always_comb begin
     command_ready = 1'b0;
-    if (cmd_valid & !hold & (control_state == CTRL_READY)) begin
+    if (cmd_valid) begin
       if (command_reason != 4'd0) begin
         command_ready = 1'b1;
       end else begin
         case (opcode)
           OP_OPEN_WRITE, OP_OPEN_RECOVER, OP_RELEASE: command_ready = quiet[command_ctx];
           OP_FAIL: command_ready = (command_kind != KIND_DATA) | (fail_reason != 4'd0) | fail_window;
+          OP_LIST_END: command_ready = fail_window;
           default: command_ready = 1'b1;
         endcase
       end
     end
   end
 
-  assign fail_access = command_ready & (command_reason == 4'd0) & (opcode == OP_FAIL) & (command_kind == KIND_DATA) & (fail_reason == 4'd0);
-  assign open_now = command_act & (command_reason == 4'd0) & ((opcode == OP_OPEN_WRITE) | (opcode == OP_OPEN_RECOVER) | (opcode == OP_RELEASE));
+  assign command_refused = (command_reason != 4'd0) | ((opcode == OP_FAIL) & (fail_reason != 4'd0));
+  assign command_grows = !command_refused & (opcode == OP_LIST_END) & !command_picture.fits & (free_slot_count >= 4'(need));
 
-  // Build the controller's status packet and its request
+  // Build the head command's status
   always_comb begin
-    command_status_request = 1'b0;
-    command_status_packet = 64'd0;
-    command_candidate = 1'b0;
-    transition_kind = TR_NONE;
-    if (control_state == CTRL_FAIL_CHECK) begin
-      command_status_request = fail_reason != 4'd0;
-      command_status_packet[63:56] = CODE_CMD_REFUSED;
-      command_status_packet[55:54] = command_ctx;
-      command_status_packet[11:8] = opcode;
-      command_status_packet[3:0] = fail_reason;
-    end else if (control_state == CTRL_LIST) begin
-      command_status_request = !hold & entry_used[command_ctx][list_index] & entry_open[command_ctx][list_index] & event_enable[2];
-      command_status_packet[63:56] = CODE_SLOT_ASSIGNED;
-      command_status_packet[55:54] = command_ctx;
-      command_status_packet[53:52] = entry_is_p[command_ctx][list_index] ? KIND_P : KIND_DATA;
-      command_status_packet[49:40] = entry_is_p[command_ctx][list_index] ? 10'd0 : entry_position[command_ctx][list_index];
-      command_status_packet[34:32] = free_slot;
-    end else if (command_ready) begin
-      command_status_packet[55:54] = command_ctx;
-      if (command_reason != 4'd0) begin
-        command_status_request = 1'b1;
-        command_status_packet[63:56] = CODE_CMD_REFUSED;
-        command_status_packet[11:8] = opcode;
-        command_status_packet[3:0] = command_reason;
-        command_candidate = 1'b1;
-      end else if ((opcode == OP_FAIL) & (fail_reason != 4'd0)) begin
-        command_status_request = 1'b1;
-        command_status_packet[63:56] = CODE_CMD_REFUSED;
-        command_status_packet[11:8] = opcode;
-        command_status_packet[3:0] = fail_reason;
-        command_candidate = 1'b1;
-      end else if ((opcode == OP_LIST_END) & !fits[command_ctx] & (free_slot_count < 4'(need))) begin
-        command_status_request = 1'b1;
-        command_status_packet[63:56] = CODE_NOT_RECOVERABLE;
-        command_status_packet[15:0] = 16'(need);
-        command_candidate = 1'b1;
-      end else if (opcode == OP_QUERY) begin
-        command_status_request = 1'b1;
-        command_status_packet[63:56] = CODE_STATE;
-        command_status_packet[3:0] = {1'b0, mode[command_ctx]};
-        command_status_packet[4] = p_done[command_ctx];
-        command_status_packet[5] = q_done[command_ctx];
-        command_status_packet[6] = complete[command_ctx] & ((mode[command_ctx] == MODE_RECOVER) | (mode[command_ctx] == MODE_SOFT) | (mode[command_ctx] == MODE_SOLVE));
-        command_status_packet[11:8] = open_failures[command_ctx];
-        command_status_packet[12] = q_open[command_ctx];
-        command_status_packet[18:13] = held_mask[command_ctx];
-        command_status_packet[29:19] = count[command_ctx];
-        command_status_packet[39:30] = added[command_ctx][9:0];
-        command_candidate = 1'b1;
-      end else begin
-        command_candidate = 1'b1;
-      end
-    end else if ((control_state == CTRL_READY) & !hold) begin
-      command_status_packet[55:54] = focus;
-      if (close_done_pending[focus]) begin
-        command_status_request = event_enable[0];
-        command_status_packet[63:56] = CODE_CLOSE_DONE;
-        transition_kind = TR_CLOSE_DONE;
-      end else if (recovery_done_pending[focus]) begin
-        command_status_request = event_enable[4];
-        command_status_packet[63:56] = CODE_RECOVERY_DONE;
-        command_status_packet[15:0] = {14'd0, solve_count[focus]};
-        transition_kind = TR_RECOVERY_DONE;
-      end else if ((mode[focus] == MODE_CLOSING) & (added[focus] >= count[focus]) & !emit_started[focus] & !emit_busy) begin
-        transition_kind = TR_EMIT;
-      end else if ((mode[focus] == MODE_SOLVE) & solve_pending[focus] & !launch_busy & !rebuild_busy) begin
-        transition_kind = TR_LAUNCH;
-      end else if (!ctx_busy[focus] & (mode[focus] == MODE_RECOVER) & held[focus] & fits[focus]) begin
-        transition_kind = TR_FREE;
-      end else if (!ctx_busy[focus] & (mode[focus] == MODE_RECOVER) & complete[focus] & !syndromes_sent[focus]) begin
-        command_status_request = event_enable[1];
-        command_status_packet[63:56] = CODE_SYNDROMES_COMPLETE;
-        transition_kind = TR_SYNDROMES;
-      end else if (!ctx_busy[focus] & fits[focus] & (((mode[focus] == MODE_RECOVER) & complete[focus] & !held[focus]) | (mode[focus] == MODE_SOFT))) begin
-        command_status_request = (data_open[focus] == '0) & event_enable[4];
-        command_status_packet[63:56] = CODE_RECOVERY_DONE;
-        transition_kind = TR_SOLVE;
-      end
+    command_status = 1'b0;
+    command_outcome = 64'd0;
+    command_outcome[55:54] = command_ctx;
+    if (command_reason != 4'd0) begin
+      command_status = 1'b1;
+      command_outcome[63:56] = CODE_CMD_REFUSED;
+      command_outcome[11:8] = opcode;
+      command_outcome[3:0] = command_reason;
+    end else if ((opcode == OP_FAIL) & (fail_reason != 4'd0)) begin
+      command_status = 1'b1;
+      command_outcome[63:56] = CODE_CMD_REFUSED;
+      command_outcome[11:8] = opcode;
+      command_outcome[3:0] = fail_reason;
+    end else if ((opcode == OP_LIST_END) & !command_picture.fits & (free_slot_count < 4'(need))) begin
+      command_status = 1'b1;
+      command_outcome[63:56] = CODE_NOT_RECOVERABLE;
+      command_outcome[15:0] = 16'(need);
+    end else if (opcode == OP_QUERY) begin
+      command_status = 1'b1;
+      command_outcome[63:56] = CODE_STATE;
+      command_outcome[3:0] = {1'b0, mode[command_ctx]};
+      command_outcome[4] = p_done[command_ctx];
+      command_outcome[5] = q_done[command_ctx];
+      command_outcome[6] = command_complete & ((mode[command_ctx] == MODE_RECOVER) | (mode[command_ctx] == MODE_SOFT) | (mode[command_ctx] == MODE_SOLVE));
+      command_outcome[11:8] = 4'(command_picture.data_open) + 4'(command_picture.p_open);
+      command_outcome[12] = q_open[command_ctx];
+      command_outcome[18:13] = command_held;
+      command_outcome[29:19] = count[command_ctx];
+      command_outcome[39:30] = added[command_ctx][9:0];
     end
   end
 
-  // Act once the status, if any, is taken
-  assign proceed = !command_status_request | command_status_grant;
-  assign command_act = command_candidate & proceed;
-  assign transition_act = (transition_kind != TR_NONE) & proceed;
-  assign list_last = list_index == INDEX_BITS'(FAILED_SLOTS - 1);
-  assign list_grow = (opcode == OP_LIST_END) & (command_reason == 4'd0) & !fits[command_ctx] & (free_slot_count >= 4'(need));
-  assign command_done = ((control_state == CTRL_FAIL_CHECK) & proceed) | (list_step & list_last) | (command_act & !fail_access & !list_grow);
+  // Find the focus context's next transition and its status
+  always_comb begin
+    focus_transition = TR_NONE;
+    focus_status = 1'b0;
+    focus_packet = 64'd0;
+    focus_packet[55:54] = focus;
+    if (close_done_pending[focus]) begin
+      focus_status = close_done_report[focus];
+      focus_packet[63:56] = CODE_CLOSE_DONE;
+      focus_transition = TR_CLOSE_DONE;
+    end else if (recovery_done_pending[focus]) begin
+      focus_status = recovery_done_report[focus];
+      focus_packet[63:56] = CODE_RECOVERY_DONE;
+      focus_packet[15:0] = {14'd0, solve_count[focus]};
+      focus_transition = TR_RECOVERY_DONE;
+    end else if ((mode[focus] == MODE_CLOSING) & holds_count[focus] & !emit_started[focus] & !emit_busy) begin
+      focus_transition = TR_EMIT;
+    end else if ((mode[focus] == MODE_SOLVE) & solve_pending[focus] & !launch_busy & !rebuild_busy) begin
+      focus_transition = TR_LAUNCH;
+    end else if (!ctx_busy[focus] & (mode[focus] == MODE_RECOVER) & held[focus] & fits[focus]) begin
+      focus_transition = TR_FREE;
+    end else if (!ctx_busy[focus] & (mode[focus] == MODE_RECOVER) & complete[focus] & !syndromes_sent[focus]) begin
+      focus_status = event_enable[1];
+      focus_packet[63:56] = CODE_SYNDROMES_COMPLETE;
+      focus_transition = TR_SYNDROMES;
+    end else if (!ctx_busy[focus] & fits[focus] & (((mode[focus] == MODE_RECOVER) & complete[focus] & !held[focus]) | (mode[focus] == MODE_SOFT))) begin
+      focus_status = (data_open[focus] == '0) & event_enable[4];
+      focus_packet[63:56] = CODE_RECOVERY_DONE;
+      focus_transition = TR_SOLVE;
+    end
+  end
 
+  // Decide one cycle ahead of the action
+  // A command is decided from the context registers directly. A transition is decided from the
+  // registered picture, and not in the cycle after a lookup or an action, while that picture still
+  // lags. The next cycle acts on the registered decision alone, and nothing else changes the
+  // context registers in between, since lookups and finished sectors hold the controller.
+  assign evaluate = (control_state == CTRL_READY) & !hold;
+
+  always_ff @(posedge clk) begin
+    if (evaluate) begin
+      decision_command <= command_ready;
+      decision_ctx <= command_ready ? command_ctx : focus;
+      decision_status <= command_ready ? command_status : focus_status;
+      decision_packet <= command_ready ? command_outcome : focus_packet;
+      decision_transition <= focus_transition;
+      decision_refused <= command_refused;
+      decision_grows <= command_ready & command_grows;
+      decision_fits <= command_picture.fits;
+      decision_opcode <= opcode;
+      decision_kind <= command_kind;
+      decision_opens <= command_ready & !command_refused & command_opens;
+    end
+  end
+
+  // Read the status word for a listed data failure straight away, inside the FAIL window
+  assign fail_access = evaluate & command_ready & !command_refused & (opcode == OP_FAIL) & (command_kind == KIND_DATA);
+
+  // Act once the status, if any, is taken
+  // An open checks again that no turn of its context began since the decision.
+  assign act_enable = (control_state == CTRL_ACT) & !hold & !(decision_opens & reading[decision_ctx]);
+  assign list_entry_open = entry_used[decision_ctx][list_index] & entry_open[decision_ctx][list_index];
+
+  always_comb begin
+    command_status_packet = decision_packet;
+    case (control_state)
+      CTRL_ACT: begin
+        command_status_request = act_enable & decision_status;
+      end
+      CTRL_FAIL_CHECK: begin
+        command_status_request = check_reason != 4'd0;
+        command_status_packet = {CODE_CMD_REFUSED, decision_ctx, 42'd0, OP_FAIL, 4'd0, check_reason};
+      end
+      CTRL_LIST: begin
+        command_status_request = !hold & list_entry_open & event_enable[2];
+        command_status_packet = {CODE_SLOT_ASSIGNED, decision_ctx, entry_is_p[decision_ctx][list_index] ? KIND_P : KIND_DATA, 2'd0, entry_is_p[decision_ctx][list_index] ? 10'd0 : entry_position[decision_ctx][list_index], 5'd0, free_slot, 32'd0};
+      end
+      default: begin
+        command_status_request = 1'b0;
+      end
+    endcase
+  end
+
+  assign proceed = !command_status_request | command_status_grant;
+  assign command_act = act_enable & proceed & decision_command;
+  assign transition_act = act_enable & proceed & !decision_command;
+  assign fail_append = (control_state == CTRL_FAIL_CHECK) & (check_reason == 4'd0);
+  assign list_step = (control_state == CTRL_LIST) & !hold & proceed;
+  assign list_last = list_index == INDEX_BITS'(FAILED_SLOTS - 1);
+  assign command_done = (command_act & !decision_grows) | ((control_state == CTRL_FAIL_CHECK) & proceed) | (list_step & list_last);
+  assign command_apply = command_act & !decision_refused;
+  assign open_now = command_apply & decision_opens;
   assign cmd_take = command_done;
-  assign command_apply = command_act & (command_reason == 4'd0) & !((opcode == OP_FAIL) & (fail_reason != 4'd0));
 
   // Slot map commands
-  assign list_step = (control_state == CTRL_LIST) & !hold & (!command_status_request | command_status_grant);
-  assign assign_valid = list_step & entry_used[command_ctx][list_index] & entry_open[command_ctx][list_index];
+  assign assign_valid = list_step & list_entry_open;
   assign assign_slot = free_slot;
-  assign assign_ctx = command_ctx;
-  assign assign_is_p = entry_is_p[command_ctx][list_index];
-  assign assign_position = entry_position[command_ctx][list_index];
-  assign free_valid = open_now | (transition_act & ((transition_kind == TR_FREE) | (transition_kind == TR_SOLVE)));
-  assign free_ctx = open_now ? command_ctx : focus;
+  assign assign_ctx = decision_ctx;
+  assign assign_is_p = entry_is_p[decision_ctx][list_index];
+  assign assign_position = entry_position[decision_ctx][list_index];
+  assign free_valid = open_now | (transition_act & ((decision_transition == TR_FREE) | (decision_transition == TR_SOLVE)));
+  assign free_ctx = decision_ctx;
   assign free_solved = !open_now;
 
   // Launch emission and rebuild jobs
-  assign emit_start = transition_act & (transition_kind == TR_EMIT);
-  assign emit_start_ctx = focus;
-  assign emit_drop = open_now & emit_busy & (emit_ctx == command_ctx);
-  assign rebuild_drop = open_now & rebuild_busy & (rebuild_ctx == command_ctx);
+  assign emit_start = transition_act & (decision_transition == TR_EMIT);
+  assign emit_start_ctx = decision_ctx;
+  assign emit_drop = open_now & emit_busy & (emit_ctx == decision_ctx);
+  assign rebuild_drop = open_now & rebuild_busy & (rebuild_ctx == decision_ctx);
 
-  assign solve_start = transition_act & (transition_kind == TR_LAUNCH);
+  assign solve_start = transition_act & (decision_transition == TR_LAUNCH);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -670,11 +798,11 @@ module oce_context_table #(
 
   always_ff @(posedge clk) begin
     if (solve_start) begin
-      launch_ctx <= focus;
-      solve_two <= data_open[focus] == ENTRY_BITS'(2);
-      solve_with_p <= p_open[focus];
-      solve_position_i <= first_position[focus];
-      solve_position_j <= second_position[focus];
+      launch_ctx <= decision_ctx;
+      solve_two <= data_open[decision_ctx] == ENTRY_BITS'(2);
+      solve_with_p <= p_open[decision_ctx];
+      solve_position_i <= first_position[decision_ctx];
+      solve_position_j <= second_position[decision_ctx];
     end
   end
 
@@ -688,21 +816,30 @@ module oce_context_table #(
   always_ff @(posedge clk) begin
     if (reset) begin
       control_state <= CTRL_READY;
+      settle <= 1'b1;
       focus <= 2'd0;
       fail_wait <= 2'd0;
       list_index <= '0;
     end else begin
+      settle <= hold | (control_state != CTRL_READY);
       case (control_state)
         CTRL_READY: begin
           if (fail_access) begin
             control_state <= CTRL_FAIL_WAIT;
             fail_wait <= 2'd0;
-          end else if (command_act & list_grow) begin
+          end else if (evaluate & (command_ready | (!settle & (focus_transition != TR_NONE)))) begin
+            control_state <= CTRL_ACT;
+          end
+          if (evaluate & !command_ready & !settle) begin
+            focus <= focus + 2'd1;
+          end
+        end
+        CTRL_ACT: begin
+          if (command_act & decision_grows) begin
             control_state <= CTRL_LIST;
             list_index <= '0;
-          end
-          if (!command_ready & !hold & !(command_status_request & !command_status_grant)) begin
-            focus <= focus + 2'd1;
+          end else begin
+            control_state <= CTRL_READY;
           end
         end
         CTRL_FAIL_WAIT: begin
@@ -712,12 +849,12 @@ module oce_context_table #(
           end
         end
         CTRL_FAIL_CHECK: begin
-          if (command_done) begin
+          if (proceed) begin
             control_state <= CTRL_READY;
           end
         end
         default: begin
-          if (command_done) begin
+          if (list_step & list_last) begin
             control_state <= CTRL_READY;
           end else if (list_step) begin
             list_index <= list_index + 1'b1;
@@ -764,20 +901,22 @@ module oce_context_table #(
           end
         end
 
-        // Record finished jobs for the controller to report
+        // Record finished jobs for the controller to report, with the enables of that moment
         if (emit_done & (emit_ctx == c)) begin
           close_done_pending[c] <= 1'b1;
+          close_done_report[c] <= event_enable[0];
         end
         if (rebuild_done & (rebuild_ctx == c)) begin
           recovery_done_pending[c] <= 1'b1;
+          recovery_done_report[c] <= event_enable[4];
         end
 
         // Apply a command
-        if (command_apply & (command_ctx == c)) begin
-          case (opcode)
+        if (command_apply & (decision_ctx == c)) begin
+          case (decision_opcode)
             OP_OPEN_WRITE, OP_OPEN_RECOVER: begin
-              mode[c] <= (opcode == OP_OPEN_WRITE) ? MODE_WRITE : MODE_LISTING;
-              count[c] <= (opcode == OP_OPEN_WRITE) ? 11'd0 : command_count;
+              mode[c] <= (decision_opcode == OP_OPEN_WRITE) ? MODE_WRITE : MODE_LISTING;
+              count[c] <= (decision_opcode == OP_OPEN_WRITE) ? 11'd0 : command_count;
               added[c] <= 11'd0;
               p_done[c] <= 1'b0;
               q_done[c] <= 1'b0;
@@ -800,21 +939,22 @@ module oce_context_table #(
               count[c] <= command_count;
             end
             OP_FAIL: begin
-              if (command_kind == KIND_Q) begin
+              if (decision_kind == KIND_Q) begin
                 q_listed[c] <= 1'b1;
                 q_open[c] <= 1'b1;
-              end else if (command_kind == KIND_P) begin
+              end else if (decision_kind == KIND_P) begin
                 entry_used[c][append_index] <= 1'b1;
                 entry_open[c][append_index] <= 1'b1;
                 entry_is_p[c][append_index] <= 1'b1;
                 entry_position[c][append_index] <= 10'd0;
+                entry_exponent[c][append_index] <= 8'd0;
                 list_count[c] <= list_count[c] + 1'b1;
               end
             end
             OP_LIST_END: begin
-              if (fits[c]) begin
+              if (decision_fits) begin
                 mode[c] <= MODE_RECOVER;
-              end else if (free_slot_count < 4'(need)) begin
+              end else if (!decision_grows) begin
                 mode[c] <= MODE_LOST;
               end
             end
@@ -824,22 +964,23 @@ module oce_context_table #(
         end
 
         // Append a checked data failure
-        if ((control_state == CTRL_FAIL_CHECK) & (fail_reason == 4'd0) & (command_ctx == c)) begin
+        if (fail_append & (decision_ctx == c)) begin
           entry_used[c][append_index] <= 1'b1;
           entry_open[c][append_index] <= 1'b1;
           entry_is_p[c][append_index] <= 1'b0;
           entry_position[c][append_index] <= command_position;
+          entry_exponent[c][append_index] <= exponent_of(command_position);
           list_count[c] <= list_count[c] + 1'b1;
         end
 
         // End the slot assignment
-        if ((control_state == CTRL_LIST) & command_done & (command_ctx == c)) begin
+        if (list_step & list_last & (decision_ctx == c)) begin
           mode[c] <= MODE_RECOVER;
         end
 
-        // Apply a transition of the focus context
-        if (transition_act & (focus == c)) begin
-          case (transition_kind)
+        // Apply a transition of the decided context
+        if (transition_act & (decision_ctx == c)) begin
+          case (decision_transition)
             TR_CLOSE_DONE: begin
               close_done_pending[c] <= 1'b0;
               mode[c] <= MODE_IDLE;
@@ -875,7 +1016,7 @@ module oce_context_table #(
         end
       end
 
-      if (command_apply & (opcode == 4'h8)) begin
+      if (command_apply & (decision_opcode == 4'h8)) begin
         event_enable <= command_enable;
       end
     end

@@ -104,7 +104,7 @@ module oce_llr_hub #(
   logic [7:0]               hub_count;
   logic [7:0]               hub_count_next;
   logic [7:0]               port_count;
-  logic [7:0]               port_count_next;
+  logic                     port_closed_next;
   logic                     transfer_slot_ok;
   logic                     transfer_accept;
   logic [2:0]               transfer_slot;
@@ -317,19 +317,22 @@ module oce_llr_hub #(
   end
 
   // Keep LLR transfers and passes apart
-  assign port_count_next = port_count + {7'd0, llr_port_accept};
-
   always_ff @(posedge clk) begin
     if (reset) begin
       port_count <= 8'd0;
-    end else begin
-      port_count <= port_count_next;
+    end else if (llr_port_accept) begin
+      port_count <= port_count + 8'd1;
     end
   end
 
-  // Open for a request once the transfer's last beat is in, since a decode waits for the hub to finish it
-  assign llr_open = pass_state_next == PASS_IDLE;
-  assign req_open = (pass_state_next == PASS_IDLE) & (port_count_next == 8'd0);
+  // Find the transfer closed after this cycle's beat from the count alone, keeping the port off the adder
+  assign port_closed_next = llr_port_accept ? (port_count == 8'd255) : (port_count == 8'd0);
+
+  // Close both inputs while a request waits or its answer runs
+  // Ready then depends on registers and the port's own beat, not on this cycle's decode. A request
+  // opens once the transfer's last beat is in, since a decode waits for the hub to finish it.
+  assign llr_open = (pass_state == PASS_IDLE) & !req_valid;
+  assign req_open = (pass_state == PASS_IDLE) & !req_valid & port_closed_next;
 
   // Report refusals and misframed transfers
   always_comb begin

@@ -15,6 +15,7 @@ module oce_out_engine (
   output logic [1:0] ctx,
   output logic       two,
   output logic       quiet,
+  output logic       reading,
   output logic       turn_request,
   input  logic       turn_grant,
   output logic       turn_done,
@@ -40,16 +41,49 @@ module oce_out_engine (
   logic [7:0] total;
   logic       turn_active;
   logic [7:0] pointer_next;
+  logic [7:0] pointer_new;
+  logic [7:0] high_new;
+  logic [7:0] turn_end_new;
+  logic [7:0] total_new;
+  logic       below_high;
+  logic       below_end;
+  logic       more_to_read;
+  logic       last_of_turn;
 
   assign total = two ? 8'd128 : 8'd64;
   assign pointer_next = pointer + 8'd1;
 
+  // Move the read pointer, back to the first beat not taken on a replay
+  always_comb begin
+    if (job_start) begin
+      pointer_new = 8'd0;
+    end else if (replay_valid) begin
+      pointer_new = {1'b0, replay_index[7:1]};
+    end else if (op_grant) begin
+      pointer_new = pointer_next;
+    end else begin
+      pointer_new = pointer;
+    end
+  end
+
+  assign high_new = job_start ? 8'd0 : ((op_grant & (pointer_next > high)) ? pointer_next : high);
+  assign turn_end_new = turn_grant ? high + 8'd64 : turn_end;
+  assign total_new = job_start ? (job_two ? 8'd128 : 8'd64) : total;
+
+  // Compare the pointers a cycle ahead, so that both requests come from registers
+  always_ff @(posedge clk) begin
+    below_high <= pointer_new < high_new;
+    below_end <= pointer_new < turn_end_new;
+    more_to_read <= high_new < total_new;
+    last_of_turn <= ((pointer_new + 8'd1) == turn_end_new) & ((pointer_new + 8'd1) > high_new);
+  end
+
   // Ask for a turn while a sector has not been read once
-  assign turn_request = busy & !turn_active & (high < total);
+  assign turn_request = busy & !turn_active & more_to_read;
 
   // Read words below the high-water mark again at any time, new ones only in a turn
-  assign op_request = busy & ((pointer < high) | (turn_active & (pointer < turn_end)));
-  assign turn_done = op_grant & turn_active & (pointer_next == turn_end) & (pointer_next > high);
+  assign op_request = busy & (below_high | (turn_active & below_end));
+  assign turn_done = op_grant & turn_active & last_of_turn;
 
   assign op_addr = {ctx, pointer[5:0]};
   assign op_coef_a = coef_a[pointer[6]];
@@ -87,33 +121,23 @@ module oce_out_engine (
     end
   end
 
-  // Move the read pointer, back to the first beat not taken on a replay
   always_ff @(posedge clk) begin
-    if (job_start) begin
-      pointer <= 8'd0;
-    end else if (replay_valid) begin
-      pointer <= {1'b0, replay_index[7:1]};
-    end else if (op_grant) begin
-      pointer <= pointer_next;
+    pointer <= pointer_new;
+    high <= high_new;
+    turn_end <= turn_end_new;
+  end
+
+  // Report the job done in the cycle after its final beat is taken
+  // The strobe is registered to keep the port's ready out of the context table's paths.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      done <= 1'b0;
+    end else begin
+      done <= busy & final_taken;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (job_start) begin
-      high <= 8'd0;
-    end else if (op_grant & (pointer_next > high)) begin
-      high <= pointer_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (turn_grant) begin
-      turn_end <= high + 8'd64;
-    end
-  end
-
-  // Report the job done as its final beat is taken
-  assign done = busy & final_taken;
+  assign reading = turn_active;
 
   // Quiet once every beat read so far has left the port
   assign quiet = !busy | (!turn_active & (pointer == high) & (port_expected == {high[6:0], 1'b0}) & !port_valid);

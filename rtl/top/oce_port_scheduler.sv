@@ -21,6 +21,7 @@ module oce_port_scheduler #(
   input  logic                          hub_pass_read,
   input  logic [7:0]                    hub_pass_addr,
 
+  input  logic                          emit_busy,
   input  logic                          emit_turn_request,
   output logic                          emit_turn_grant,
   input  logic                          emit_turn_done,
@@ -30,6 +31,7 @@ module oce_port_scheduler #(
   input  logic [7:0]                    emit_coef_a,
   input  logic [7:0]                    emit_coef_b,
   input  logic [6:0]                    emit_op_word,
+  input  logic                          rebuild_busy,
   input  logic                          rebuild_turn_request,
   output logic                          rebuild_turn_grant,
   input  logic                          rebuild_turn_done,
@@ -201,7 +203,8 @@ module oce_port_scheduler #(
   assign lookup_tag = head_tag;
   assign weight_position = head_tag[9:0];
 
-  assign turn_finished = turn_active & (turn_acc ? (take & (beat_count == 7'd127)) : (emit_turn_done | rebuild_turn_done));
+  // End an engine's turn also when a reopen drops its job, which can coincide with the grant
+  assign turn_finished = turn_active & (turn_acc ? (take & (beat_count == 7'd127)) : (emit_turn_done | rebuild_turn_done | (turn_stream ? !rebuild_busy : !emit_busy)));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -256,8 +259,9 @@ module oce_port_scheduler #(
     );
   end
 
+  // Choose the first entry's source by the queue's fill alone, since its gate already knows the take
   always_ff @(posedge queue_clk[0]) begin
-    queue_first <= (take & (queue_base == 2'd0)) ? head_data : queue_third;
+    queue_first <= (queue_base == 2'd0) ? head_data : queue_third;
   end
 
   always_ff @(posedge queue_clk[1]) begin

@@ -44,12 +44,14 @@ module oce_slice_band #(
 
   input  logic                    slice_ext_valid,
   input  logic [127:0]            slice_ext_data,
+  input  logic                    ext_clear,
   input  logic                    slice_out_valid,
   input  logic [63:0]             slice_out_data,
   output logic [127:0]            ext_data,
   output logic [63:0]             out_data
 );
 
+  logic ext_clear_held;
   logic pp_data_clk;
   logic llr_data_clk;
   logic ext_data_clk;
@@ -97,9 +99,18 @@ module oce_slice_band #(
     .gated_clk   (llr_data_clk)
   );
 
+  // Hold the error flag one cycle, beside this band's answer register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ext_clear_held <= 1'b0;
+    end else begin
+      ext_clear_held <= ext_clear;
+    end
+  end
+
   oce_clock_gate ext_data_gate (
     .clk         (clk),
-    .enable      (slice_ext_valid | reset),
+    .enable      (slice_ext_valid | ext_clear_held | reset),
     .test_enable (scan_en),
     .gated_clk   (ext_data_clk)
   );
@@ -119,9 +130,9 @@ module oce_slice_band #(
     slice_llr_data <= llr_data;
   end
 
-  // Register the answers coming back
+  // Register the answers coming back, and zero for an error beat in the slot that it takes
   always_ff @(posedge ext_data_clk) begin
-    ext_data <= slice_ext_data;
+    ext_data <= ext_clear_held ? 128'd0 : slice_ext_data;
   end
 
   always_ff @(posedge out_data_clk) begin

@@ -21,6 +21,7 @@ module oce_status_queue #(
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int SOURCES = 3;
 
   logic [63:0]             entry [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
@@ -30,21 +31,58 @@ module oce_status_queue #(
   logic                    push;
   logic                    pop;
   logic [63:0]             push_packet;
+  logic [SOURCES-1:0]      request;
+  logic [SOURCES-1:0]      grant;
+  logic [SOURCES-1:0]      held_valid;
+  logic [63:0]             held_packet [SOURCES];
+  logic [SOURCES-1:0]      drain;
+  logic [SOURCES-1:0]      free;
+  logic [63:0]             packet [SOURCES];
 
-  // Grant one requester a cycle, the hub first
+  assign request = {command_request, sector_request, hub_request};
+  assign packet[0] = hub_packet;
+  assign packet[1] = sector_packet;
+  assign packet[2] = command_packet;
+  assign hub_grant = grant[0];
+  assign sector_grant = grant[1];
+  assign command_grant = grant[2];
+
+  // Move one held packet a cycle into the queue, the hub first
+  // Each source owns one holding register, so a grant depends only on registers and the source's
+  // own request, never on what the other sources ask in the same cycle.
   assign room = count < DEPTH;
-  assign hub_grant = room & hub_request;
-  assign sector_grant = room & sector_request & !hub_request;
-  assign command_grant = room & command_request & !hub_request & !sector_request;
-  assign push = hub_grant | sector_grant | command_grant;
+  assign drain[0] = room & held_valid[0];
+  assign drain[1] = room & held_valid[1] & !held_valid[0];
+  assign drain[2] = room & held_valid[2] & !held_valid[0] & !held_valid[1];
+  assign push = |held_valid & room;
 
   always_comb begin
-    if (hub_request) begin
-      push_packet = hub_packet;
-    end else if (sector_request) begin
-      push_packet = sector_packet;
+    if (held_valid[0]) begin
+      push_packet = held_packet[0];
+    end else if (held_valid[1]) begin
+      push_packet = held_packet[1];
     end else begin
-      push_packet = command_packet;
+      push_packet = held_packet[2];
+    end
+  end
+
+  // Take a source's packet whenever its holding register is free or leaving
+  for (genvar k = 0; k < SOURCES; k++) begin : source
+    assign free[k] = !held_valid[k] | drain[k];
+    assign grant[k] = request[k] & free[k];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        held_valid[k] <= 1'b0;
+      end else begin
+        held_valid[k] <= grant[k] | (held_valid[k] & !drain[k]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (grant[k]) begin
+        held_packet[k] <= packet[k];
+      end
     end
   end
 

@@ -19,19 +19,21 @@ module oce_status_store (
   logic [255:0]     fresh;
   logic [1:0]       address_ctx;
   logic [5:0]       address_word;
-  logic [3:0]       address_nibble;
+  logic [15:0]      address_select;
   logic [63:0]      word_next;
   logic             reading;
   logic             fresh_held;
   logic [63:0]      read_data [2];
   logic             enable [2];
+  logic [1:0]       memory_added;
+  logic [1:0]       memory_listed;
 
   // Hold the address for the read and the write that follows it
   always_ff @(posedge clk) begin
     if (access_valid) begin
       address_ctx <= access_ctx;
       address_word <= access_word;
-      address_nibble <= access_nibble;
+      address_select <= 16'd1 << access_nibble;
     end
   end
 
@@ -45,6 +47,9 @@ module oce_status_store (
 
   // Two contexts in each memory
   for (genvar m = 0; m < 2; m++) begin : memory
+    logic [15:0] added_bits;
+    logic [15:0] listed_bits;
+
     assign enable[m] = (reading | write_valid) & (address_ctx[1] == m);
 
     oce_sram_128x64 sram (
@@ -55,6 +60,15 @@ module oce_status_store (
       .write_data   (write_data),
       .read_data    (read_data[m])
     );
+
+    // Pick out the sector's two status bits from each memory through a one-hot select
+    for (genvar k = 0; k < 16; k++) begin : nibble
+      assign added_bits[k] = read_data[m][4*k];
+      assign listed_bits[k] = read_data[m][4*k + 1];
+    end
+
+    assign memory_added[m] = |(address_select & added_bits);
+    assign memory_listed[m] = |(address_select & listed_bits);
   end
 
   // Read a fresh word as zero
@@ -64,13 +78,13 @@ module oce_status_store (
     end
   end
 
-  // Pick out the sector's two status bits as the word is registered
+  // Register the word and the sector's two status bits
   assign word_next = fresh_held ? 64'd0 : read_data[address_ctx[1]];
 
   always_ff @(posedge clk) begin
     word <= word_next;
-    nibble_added <= word_next[{address_nibble, 2'b00}];
-    nibble_listed <= word_next[{address_nibble, 2'b01}];
+    nibble_added <= !fresh_held & memory_added[address_ctx[1]];
+    nibble_listed <= !fresh_held & memory_listed[address_ctx[1]];
   end
 
   // Make a context fresh on open, and a word stale once written

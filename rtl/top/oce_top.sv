@@ -150,6 +150,7 @@ module oce_top #(
   logic       emit_busy;
   logic [1:0] emit_ctx;
   logic       emit_quiet;
+  logic       emit_reading;
   logic       emit_done;
   logic       emit_turn_request;
   logic       emit_turn_grant;
@@ -170,6 +171,7 @@ module oce_top #(
   logic [1:0] rebuild_ctx;
   logic       rebuild_two;
   logic       rebuild_quiet;
+  logic       rebuild_reading;
   logic       rebuild_done;
   logic       rebuild_turn_request;
   logic       rebuild_turn_grant;
@@ -230,6 +232,7 @@ module oce_top #(
   logic [7:0]              ext_beat_index;
   logic                    ext_beat_error;
   logic                    ext_beat_final;
+  logic                    ext_clear;
   logic                    out_beat_valid;
   logic                    out_beat_engine;
   logic [7:0]              out_beat_index;
@@ -438,6 +441,7 @@ module oce_top #(
     .emit_busy              (emit_busy),
     .emit_ctx               (emit_ctx),
     .emit_quiet             (emit_quiet),
+    .emit_reading           (emit_reading),
     .emit_done              (emit_done),
     .emit_start             (emit_start),
     .emit_start_ctx         (emit_start_ctx),
@@ -445,6 +449,7 @@ module oce_top #(
     .rebuild_busy           (rebuild_busy),
     .rebuild_ctx            (rebuild_ctx),
     .rebuild_quiet          (rebuild_quiet),
+    .rebuild_reading        (rebuild_reading),
     .rebuild_done           (rebuild_done),
     .rebuild_start          (rebuild_start),
     .rebuild_start_ctx      (rebuild_start_ctx),
@@ -494,6 +499,7 @@ module oce_top #(
     .ctx           (emit_ctx),
     .two           (),
     .quiet         (emit_quiet),
+    .reading       (emit_reading),
     .turn_request  (emit_turn_request),
     .turn_grant    (emit_turn_grant),
     .turn_done     (emit_turn_done),
@@ -527,6 +533,7 @@ module oce_top #(
     .ctx           (rebuild_ctx),
     .two           (rebuild_two),
     .quiet         (rebuild_quiet),
+    .reading       (rebuild_reading),
     .turn_request  (rebuild_turn_request),
     .turn_grant    (rebuild_turn_grant),
     .turn_done     (rebuild_turn_done),
@@ -563,6 +570,7 @@ module oce_top #(
     .rcv_take             (rcv_take),
     .hub_pass_read        (hub_pass_read),
     .hub_pass_addr        (hub_pass_addr),
+    .emit_busy            (emit_busy),
     .emit_turn_request    (emit_turn_request),
     .emit_turn_grant      (emit_turn_grant),
     .emit_turn_done       (emit_turn_done),
@@ -572,6 +580,7 @@ module oce_top #(
     .emit_coef_a          (emit_coef_a),
     .emit_coef_b          (emit_coef_b),
     .emit_op_word         (emit_op_word),
+    .rebuild_busy         (rebuild_busy),
     .rebuild_turn_request (rebuild_turn_request),
     .rebuild_turn_grant   (rebuild_turn_grant),
     .rebuild_turn_done    (rebuild_turn_done),
@@ -739,6 +748,7 @@ module oce_top #(
     .slice_pass_erase (slice_pass_erase[0]),
     .slice_ext_valid  (slice_ext_valid[0]),
     .slice_ext_data   (slice_ext_data[0]),
+    .ext_clear        (ext_clear),
     .slice_out_valid  (slice_out_valid[0]),
     .slice_out_data   (slice_out_data[0]),
     .ext_data         (return_ext[0]),
@@ -814,6 +824,7 @@ module oce_top #(
     .slice_pass_erase (slice_pass_erase[1]),
     .slice_ext_valid  (slice_ext_valid[1]),
     .slice_ext_data   (slice_ext_data[1]),
+    .ext_clear        (ext_clear),
     .slice_out_valid  (slice_out_valid[1]),
     .slice_out_data   (slice_out_data[1]),
     .ext_data         (return_ext[1]),
@@ -889,6 +900,7 @@ module oce_top #(
     .slice_pass_erase (slice_pass_erase[2]),
     .slice_ext_valid  (slice_ext_valid[2]),
     .slice_ext_data   (slice_ext_data[2]),
+    .ext_clear        (ext_clear),
     .slice_out_valid  (slice_out_valid[2]),
     .slice_out_data   (slice_out_data[2]),
     .ext_data         (return_ext[2]),
@@ -964,6 +976,7 @@ module oce_top #(
     .slice_pass_erase (slice_pass_erase[3]),
     .slice_ext_valid  (slice_ext_valid[3]),
     .slice_ext_data   (slice_ext_data[3]),
+    .ext_clear        (ext_clear),
     .slice_out_valid  (slice_out_valid[3]),
     .slice_out_data   (slice_out_data[3]),
     .ext_data         (return_ext[3]),
@@ -1023,12 +1036,13 @@ module oce_top #(
     .ext_beat_index  (ext_beat_index),
     .ext_beat_error  (ext_beat_error),
     .ext_beat_final  (ext_beat_final),
+    .ext_clear       (ext_clear),
     .out_beat_valid  (out_beat_valid),
     .out_beat_engine (out_beat_engine),
     .out_beat_index  (out_beat_index)
   );
 
-  // Extrinsic port, with zero data on an error beat
+  // Extrinsic port, whose error beats come zeroed from the bands
   oce_out_port #(
     .DATA_WIDTH (512),
     .SIDE_WIDTH (2)
@@ -1041,7 +1055,7 @@ module oce_top #(
     .in_valid       (ext_beat_valid),
     .in_index       (ext_beat_index),
     .in_final       (ext_beat_final),
-    .in_data        (ext_beat_error ? 512'd0 : ext_beat_data),
+    .in_data        (ext_beat_data),
     .in_side        ({ext_beat_error, ext_beat_final}),
     .out_valid      (ldpc_ext_valid),
     .out_ready      (ldpc_ext_ready),
