@@ -1,0 +1,39 @@
+R4: top timing in the RTL
+=========================
+
+R2a showed that the top's misses came from logic depth in the RTL, not from placement. This run
+restructures the top's RTL at the cause and places it again with the flow of R2 (4 threads), in a
+build folder of its own.
+
+Changes
+-------
+
+- The track-context table computes the decisions that read wide state (the failure list's
+  solvability and coefficients, the completeness rule, list searches) one cycle ahead into
+  registers, so the cycle that acts on them reads a register.
+- The stream skid buffers' ready registers depend only on their own state and a registered hold,
+  not on the command decoder's output in the same cycle.
+- The beat tracker, the slice bands and the status queue are split so that no control register
+  fans out across the die in one cycle.
+
+Each step kept the bench passing (``signoff run --only lock,design,bench``: 15 of 15 runs, with
+``sector_cycles`` 128, ``pass_cycles`` 256, ``ext_latency_cycles`` 10 and a shared rate of 168.22).
+
+Result
+------
+
+The placement of the working tree of 04:29 (the second step, before the last edits that this
+commit holds) gave WNS -170.5 ps and TNS -456 ps at SS with ideal clocks, against -324.1 ps and
+-452,133 ps in R2a. The failing endpoints fell from 2,672 to 14::
+
+    tracker.ext_line_error[5] -> u_band0/ext_data[51]     -170.5 ps
+    tracker.ext_line_error[5] -> u_band0/ext_data[104]
+    ldpc_req_valid -> req_skid.count[0]
+
+The other misses are -95.7, -90.3, -82.3, -9.2 and -8.2 ps.
+
+The worst path is the error flag of an answer, which clears the 512 data bits of the extrinsic
+band across the die in one cycle. It needs the flag applied at the port register instead, one
+stage later, which the next step of this work does. The RTL of this commit has not been placed as
+a whole, so the figures above are of the step before it, and the top remains about 120 ps short of
+the -50 ps goal.

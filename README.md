@@ -26,7 +26,7 @@ commit that this README lands with.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock `clk`, func | 1.0 ns | slice WNS +252.0 ps at placement | R1 |
-| | | top WNS -169.4 ps at placement, ideal slice clocks (estimate) | R2b |
+| | | top WNS -170.5 ps at placement, ideal slice clocks (estimate) | R4 |
 | Hold at FF | 0 ps, 10 ps uncertainty | slice +3.7 ps at placement, no tree | R1 |
 | Sector throughput, one stream | 128 cycles a sector | 128 | bench, `+test=workload` |
 | Soft pass | 256 cycles a pass | 256 | bench, `+test=workload` |
@@ -69,8 +69,8 @@ The documents are in `doc/`:
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- The top misses setup at placement (R2b: -169 ps, 26 of 35 endpoints in the LLR skid buffer's
-  select fan-out); the RTL is being restructured at the cause.
+- The top misses setup at placement (R4: -170.5 ps, 14 endpoints; the worst is the answer's error
+  flag clearing the 512-bit extrinsic band in one cycle), against the goal of -50 ps.
 - `FAILED_SLOTS` stays at 4 until the top's own count settles; by the counts of R3, 3 would come
   nearer the planned 92,000 cells.
 - No clock tree, scan stitching, routing, GDS, IR drop, DRC or LVS yet, so neither level has had a
