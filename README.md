@@ -31,7 +31,7 @@ commit that this README lands with.
 | Sector throughput, one stream | 128 cycles a sector | 128 | bench, `+test=workload` |
 | Soft pass | 256 cycles a pass | 256 | bench, `+test=workload` |
 | Extrinsic latency | 10 cycles | 10 (worst over every request) | bench, `+test=workload` |
-| Shared rate, stream beside a pass | stated, about 171 | 168.44 cycles a sector | bench, `+test=review` |
+| Shared rate, stream beside a pass | stated, about 171 | 168.22 cycles a sector | bench, `+test=review` |
 | SLVT share | at most 28% of cells | slice 22.9%, top 8.1% after placement | R1, R2b |
 | Slice utilization | 46% | 45.1% after placement | R1 |
 | Slice outline | about 1.2:1 | 169.02 x 141.48 um core (1.195:1) | R1 |
