@@ -32,6 +32,10 @@ commit holds) gave WNS -170.5 ps and TNS -456 ps at SS with ideal clocks, agains
 
 The other misses are -95.7, -90.3, -82.3, -9.2 and -8.2 ps.
 
+A third step, on a tree that differs from this commit only in the context table, gave WNS
+-163.4 ps and TNS -1,337 ps, so the context-table work of that step moved the worst slack by 7 ps
+and spread the misses.
+
 The worst path is the error flag of an answer, which clears the 512 data bits of the extrinsic
 band across the die in one cycle. It needs the flag applied at the port register instead, one
 stage later, which the next step of this work does. The RTL of this commit has not been placed as
