@@ -11,8 +11,8 @@ Changes
 - The track-context table computes the decisions that read wide state (the failure list's
   solvability and coefficients, the completeness rule, list searches) one cycle ahead into
   registers, so the cycle that acts on them reads a register.
-- The stream skid buffers' ready registers depend only on their own state and a registered hold,
-  not on the command decoder's output in the same cycle.
+- The stream skid buffers' take is built from registers, and their wide data no longer depends on
+  it; the ready still follows the consumer's take.
 - The beat tracker, the slice bands and the status queue are split so that no control register
   fans out across the die in one cycle.
 
@@ -37,7 +37,17 @@ A third step, on a tree that differs from this commit only in the context table,
 and spread the misses.
 
 The worst path is the error flag of an answer, which clears the 512 data bits of the extrinsic
-band across the die in one cycle. It needs the flag applied at the port register instead, one
-stage later, which the next step of this work does. The RTL of this commit has not been placed as
+band across the die in one cycle. A later step moves the zeroing into each band's answer register, driven by a band-local registered
+copy of the flag. The RTL of this commit has not been placed as
 a whole, so the figures above are of the step before it, and the top remains about 120 ps short of
 the -50 ps goal.
+
+Later steps
+-----------
+
+Further steps, not committed in this revision, moved the error zeroing into the bands, split the
+LLR input into four buffers and registered the hub's readies and the status address load. On a
+frozen copy of that RTL the placed top reached WNS -95.7 ps and TNS -128.6 ps with 2 endpoints
+(``ldpc_llr_valid -> req_skid/in_ready`` and ``par_port -> fmt_par_data[220]``), and every
+register-to-register path passed, the worst at +57.4 ps. Those edits have not yet been through
+the landing checks.
