@@ -14,7 +14,7 @@ R2a    oce_top     detailed placement     -324.1     -452,133     -         -   
 R2b    oce_top     global route (trial)   -169.4     -1,470       -         0         -      501.7 x 336.7 um die
 R3     both        synthesis (counts)     -          -            -         -         -      see record
 R4     oce_top     detailed placement     -65.6      -65.6        -         -         -      501.7 x 336.7 um die
-R5     oce_slice   GDS, sign-off          +146.9     0            +8.5      0         0      23,913 um^2 core, 46.6%
+R5     oce_slice   GDS, sign-off PASS     +146.9     0            +8.5      0         0      23,913 um^2 core, 46.6%
 R6     oce_top     global route           -126.8     -4,725       +15 (SS)  0         -      501.7 x 336.7 um die
 =====  ==========  =====================  =========  ===========  ========  ========  =====  =======================
 

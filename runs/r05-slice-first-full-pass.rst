@@ -81,11 +81,24 @@ The verdict::
 
     SIGNOFF FAIL oce_slice (not signed off): 27 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
+Recorded run and verdict
+------------------------
+
+The same database was then run once with ``--record``, which wrote the slice's rows of
+``runs/signoff.csv`` and failed only because the pending row for ``record`` still stood::
+
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row oce_slice:record: remove the row
+
+With the row removed, a whole run without ``--out`` (so that the top's ``levels`` check reads it from
+``build/signoff/oce_slice``) gave::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS oce_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Open and unchecked
 ------------------
 
-- ``record`` fails because ``runs/signoff.csv`` has no row for the slice yet. A run with
-  ``--record`` writes it.
 - Hold buffers are a fifth of the cells. Most sit on scan inputs, where the chains join
   neighbouring flops of different clock leaves.
 - The memories' timing views are typical only, so paths through them are estimates.

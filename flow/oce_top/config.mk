@@ -28,7 +28,7 @@ SLICE_RESULTS  ?= $(firstword $(dir $(wildcard $(PROJECT_DIR)/build/oce_slice/re
                     $(PROJECT_DIR)/build/oce_slice/results/asap7/oce_slice/base/oce_slice.lef)) \
                     $(PROJECT_DIR)/build/oce_slice/results/)
 SLICE_LEF      ?= $(SLICE_RESULTS)oce_slice.lef
-SLICE_SLOW_LIB ?= $(SLICE_RESULTS)oce_slice_slow.lib
+export SLICE_SLOW_LIB ?= $(SLICE_RESULTS)oce_slice_slow.lib
 SLICE_FAST_LIB ?= $(SLICE_RESULTS)oce_slice_fast.lib
 
 # The constraints derate the slice by 10% unless it has a view for each corner.
