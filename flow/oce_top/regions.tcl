@@ -86,3 +86,73 @@ foreach {name stage y_low y_high} [list \
   puts [format "Region %s: %.2f to %.2f um, %.2f um deep, %d registers" $name \
     [expr {$y_low / double($dbu)}] [expr {$y_high / double($dbu)}] [expr {$depth / double($dbu)}] [llength $stage]]
 }
+
+# Edge interface regions
+# The extrinsic and parity ports' registers hold their beat while ready is low, so the ready input
+# reaches every clock gate of the port's data register within the cycle. Left to the placer, those
+# registers spread between the slices' pins at the spine and the port's pins at the edge, and the
+# ready input then crossed about 150 um before the gates (R6). Each edge's interface logic, the
+# output port and the input skid buffers together, is kept at its pins at the band's end. The
+# placer keeps other cells out of a region, so a region that held the output port alone pushed the
+# skid buffers east and the LDPC nets out over the slices, where no horizontal track is free.
+set band_bottom [$core yMin]
+set band_top [$core yMax]
+set die_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "oce_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] < $die_middle} {
+    set band_bottom [expr {max($band_bottom, [$box yMax])}]
+  } else {
+    set band_top [expr {min($band_top, [$box yMin])}]
+  }
+}
+set band_height [expr {$band_top - $band_bottom}]
+
+foreach {name pattern edge} {
+    ldpc_edge {^(ext_port\.|llr_skid/|req_skid/|llr_share.*\.skid/)} west
+    formatter_edge {^(par_port\.|fmt_skid/)} east} {
+  set cells {}
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend cells $inst
+      set master [$inst getMaster]
+      set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+    }
+  }
+  if {[llength $cells] == 0} {
+    utl::error FLW 812 "No cells of the $edge edge's interface."
+  }
+
+  # Size the region so that its cells fill 40% of it, on whole rows and sites
+  set depth [expr {int(ceil($cell_area / 0.4 / $band_height))}]
+  if {$edge eq "west"} {
+    set x_low [$core xMin]
+    set x_high [expr {[$core xMin] + $depth}]
+  } else {
+    set x_low [expr {[$core xMax] - $depth}]
+    set x_high [$core xMax]
+  }
+  set row [lindex [$block getRows] 0]
+  set row_y [lindex [$row getOrigin] 1]
+  set row_x [lindex [$row getOrigin] 0]
+  set site_width [[$row getSite] getWidth]
+  set y_low [expr {$row_y + int(ceil(($band_bottom - $row_y) / double($row_height))) * $row_height}]
+  set y_high [expr {$row_y + int(floor(($band_top - $row_y) / double($row_height))) * $row_height}]
+  set x_low [expr {$row_x + int(floor(($x_low - $row_x) / double($site_width))) * $site_width}]
+  set x_high [expr {$row_x + int(ceil(($x_high - $row_x) / double($site_width))) * $site_width}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x_low $y_low $x_high $y_high
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  puts [format "Region %s: x %.2f to %.2f um, y %.2f to %.2f um, %d cells, %.0f um^2" $name \
+    [expr {$x_low / double($dbu)}] [expr {$x_high / double($dbu)}] \
+    [expr {$y_low / double($dbu)}] [expr {$y_high / double($dbu)}] [llength $cells] \
+    [expr {$cell_area / double($dbu) / $dbu}]]
+}
