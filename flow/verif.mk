@@ -2,8 +2,12 @@
 
 FOUR_STATE_DIR ?= build/four_state
 FOUR_STATE_CASE_DIR ?= build/four_state_case
+FOUR_STATE_NETLIST_DIR ?= build/four_state_netlist
+FOUR_STATE_NETLIST_CASE_DIR ?= build/four_state_netlist_case
+FOUR_STATE_NETLISTS = FOUR_STATE_TOP_NETLIST=$(TOP_RESULTS)/1_2_yosys.v \
+	FOUR_STATE_SLICE_NETLIST=$(SLICE_RESULTS)/1_2_yosys.v
 
-.PHONY: four-state four-state-cases coverage
+.PHONY: four-state four-state-cases four-state-netlist four-state-netlist-cases coverage
 
 # Simulate reset in four states and check that no control output is unknown
 four-state:
@@ -15,6 +19,20 @@ four-state-cases:
 		--swap rtl/common/oce_skid_buffer.sv tests/cases/oce_skid_buffer_count_unreset.sv
 	grep -Eq "^FOUR-STATE FAIL cycle [0-9]+: [a-z_]+ is [01]*[xz]" $(FOUR_STATE_CASE_DIR)/run.log
 	@echo "The four-state run failed on its bad input, as it must."
+
+# Run the same bench on the synthesized netlists of the top and the slice
+four-state-netlist:
+	FOUR_STATE_DIR=$(FOUR_STATE_NETLIST_DIR) $(FOUR_STATE_NETLISTS) scripts/four_state.sh --netlist
+
+# Show the netlist run failing with the reset synchronizer's first stage tied inactive
+four-state-netlist-cases:
+	mkdir -p $(FOUR_STATE_NETLIST_CASE_DIR)
+	sed 's/\.D(rst_n)/.D(1'"'"'h1)/' $(TOP_RESULTS)/1_2_yosys.v > $(FOUR_STATE_NETLIST_CASE_DIR)/reset_tied.v
+	test "$$(grep -c "\.D(1'h1)" $(FOUR_STATE_NETLIST_CASE_DIR)/reset_tied.v)" -eq 1
+	! FOUR_STATE_DIR=$(FOUR_STATE_NETLIST_CASE_DIR) $(FOUR_STATE_NETLISTS) scripts/four_state.sh --netlist \
+		--swap $(TOP_RESULTS)/1_2_yosys.v $(FOUR_STATE_NETLIST_CASE_DIR)/reset_tied.v
+	grep -Eq "^\[[0-9]+\] idle done, [1-9][0-9]* control misses" $(FOUR_STATE_NETLIST_CASE_DIR)/run.log
+	@echo "The netlist four-state run failed on its bad input, as it must."
 
 # Line and branch coverage of the RTL at both levels
 coverage:

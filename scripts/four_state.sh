@@ -4,8 +4,19 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# Take --swap RTL_FILE CASE_FILE, which builds a bad input, and pass the rest to the simulation
-out=${FOUR_STATE_DIR:-build/four_state}
+# Take --netlist, which runs the synthesized netlists of both levels in place of the RTL
+netlist=0
+if [ "${1:-}" = "--netlist" ]; then
+    netlist=1
+    shift
+fi
+
+# Take --swap DESIGN_FILE CASE_FILE, which builds a bad input, and pass the rest to the simulation
+if [ "$netlist" -eq 1 ]; then
+    out=${FOUR_STATE_DIR:-build/four_state_netlist}
+else
+    out=${FOUR_STATE_DIR:-build/four_state}
+fi
 swap_file=""
 swap_case=""
 if [ "${1:-}" = "--swap" ]; then
@@ -20,7 +31,8 @@ echo "four-state: building in $out"
 # Take the kit's SRAM model with a replacing write and without its specify block
 # The kit's model ORs a write into the stored word, so a word that starts unknown would stay
 # unknown, and Icarus refuses the model's edge-sensitive path declaration.
-kit_model=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/fakeram_256x128.v
+kit_verilog=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
+kit_model=$kit_verilog/fakeram_256x128.v
 sed -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' -e '/^ *specify/,/^ *endspecify/d' "$kit_model" \
     > "$out/fakeram_256x128.v"
 if ! grep -q 'mem\[addr_in\] <= wd_in;' "$out/fakeram_256x128.v"; then
@@ -28,11 +40,19 @@ if ! grep -q 'mem\[addr_in\] <= wd_in;' "$out/fakeram_256x128.v"; then
     exit 1
 fi
 
-# List the top's RTL from design.json, with the bad input swapped in if asked
-mapfile -t rtl_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+# List the top's RTL from design.json, or the netlists of both levels
+if [ "$netlist" -eq 1 ]; then
+    top_netlist=${FOUR_STATE_TOP_NETLIST:-build/oce_top/results/asap7/oce_top/base/1_2_yosys.v}
+    slice_netlist=${FOUR_STATE_SLICE_NETLIST:-build/oce_slice/results/asap7/oce_slice/base/1_2_yosys.v}
+    design_files=("$top_netlist" "$slice_netlist")
+else
+    mapfile -t design_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+fi
+
+# Swap in the bad input if asked
 files=()
 swapped=0
-for file in "${rtl_files[@]}"; do
+for file in "${design_files[@]}"; do
     if [ "$file" = "$swap_file" ]; then
         files+=("$swap_case")
         swapped=1
@@ -42,13 +62,47 @@ for file in "${rtl_files[@]}"; do
     fi
 done
 if [ -n "$swap_file" ] && [ "$swapped" -ne 1 ]; then
-    echo "four-state: FAIL, $swap_file is not in design.json"
+    echo "four-state: FAIL, $swap_file is not among the design files"
     exit 1
 fi
 
+# Stop on a missing design file
+for file in "${files[@]}"; do
+    if [ ! -f "$file" ]; then
+        echo "four-state: FAIL, $file is missing"
+        exit 1
+    fi
+done
+
+# Build the kit's cell models for each Vt flavor the netlists use
+# The kit ships RVT models only, and the LVT and SLVT cells have the same functions. The specify
+# blocks are dropped, and plain assigns drive the delayed inputs that the timing checks would.
+cells=()
+if [ "$netlist" -eq 1 ]; then
+    kit_cells=("$kit_verilog"/stdcell/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v
+               "$kit_verilog"/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v)
+    for file in "${kit_cells[@]}"; do
+        if [ ! -f "$file" ]; then
+            echo "four-state: FAIL, the cell model $file is missing"
+            exit 1
+        fi
+    done
+    for flavor in R L SL; do
+        FLAVOR=$flavor perl -ne '
+            next if /^\s*specify\b/ .. /^\s*endspecify\b/;
+            s/_ASAP7_75t_R\b/_ASAP7_75t_$ENV{FLAVOR}/g;
+            print;
+            if (/^\s*wire (delayed_\w+(?:, delayed_\w+)*);/ && !/__bar/) {
+                print "\tassign $_ = ", s/^delayed_//r, ";\n" for split /, /, $1;
+            }' "${kit_cells[@]}" > "$out/cells_$flavor.v"
+        cells+=("$out/cells_$flavor.v")
+    done
+    echo "four-state: cell models for R, L and SL built from ${#kit_cells[@]} kit files"
+fi
+
 # Compile and run
-echo "four-state: compiling ${#files[@]} RTL files with iverilog -g2012"
-if ! iverilog -g2012 -o "$out/oce_reset_x_tb.vvp" -s oce_reset_x_tb "${files[@]}" \
+echo "four-state: compiling ${#files[@]} design files with iverilog -g2012"
+if ! iverilog -g2012 -o "$out/oce_reset_x_tb.vvp" -s oce_reset_x_tb "${cells[@]}" "${files[@]}" \
         rtl/macros/fakeram7_128x64.sv "$out/fakeram_256x128.v" tb/oce_reset_x_tb.sv \
         > "$out/compile.log" 2>&1; then
     grep -v "sorry: constant selects" "$out/compile.log" || true
