@@ -570,7 +570,7 @@ west end with its own channel. At 5 or 6 it gains one or two. The core is then r
 Top
 ~~~
 
-The top is 499.55 x 332.37 um (1.5:1, wide), with M1 to M7 for signals and M8 and M9 for power. Its
+The top is 501.714 x 336.690 um (1.49:1, wide), with M1 to M7 for signals and M8 and M9 for power. Its
 core is inset by 2.16 um (eight rows), and the four slices sit in the core's corners around a
 vertical spine and a horizontal band.
 
@@ -593,15 +593,16 @@ under the M7 straps, M2, M4 and M6 give about 13, 17 and 12 tracks a micron, abo
 Filled to 60%, 1,040 wires need 1,040 / (0.6 x 40) = 43 um, so the band is 45.09 um (167 rows). The
 east arm needs half of that.
 
-The height is 2 x 141.48 + 45.09 + 2 x 2.16 = 332.37 um. A 1.5:1 outline is then 498.6 um wide,
-which leaves 498.6 - 2 x 170.10 - 2 x 2.16 = 154.0 um for the spine, rounded up to 155.03 um (2,871
-sites). The width is 2 x 170.10 + 155.03 + 2 x 2.16 = 499.55 um. The spine's busiest north-south
+The slice's abstract measures 171.18 x 143.64 um. The height is 2 x 143.64 + 45.09 + 2 x 2.16 =
+336.69 um. A 1.5:1 outline would then be 505.0 um wide, but the spine needs no more than the
+155.03 um (2,871 sites) that an earlier slice estimate gave, so the width is 2 x 171.18 + 155.03 +
+2 x 2.16 = 501.71 um and the ratio 1.49:1. The spine's busiest north-south
 cut, just south of the band, carries the crossing's 552 wires, the 678 wires of the buffer-manager,
 command and status ports and the feeds of the south slices, about 1,700 in all. On M3, M5 and M7 at
 60% of about 45 tracks a micron, they need about 64 um of the 155 um.
 
 The only plain channels are the 2.16 um margins between the slices and the die's edges, within the
-10 um allowed. The outline is fixed at RTL freeze from the measured slice and the band's routing.
+10 um allowed. The outline was fixed at RTL freeze (see `RTL freeze`_).
 
 =====  =========  =========================================================================
 Edge   Span       Ports
@@ -619,8 +620,9 @@ across the band's 45 um.
 
 The spine holds the hub, the context table and its status memories, the arbiter, the scheduler and
 the crossing. The hub and the scheduler sit where the band crosses the spine, beside the pins of
-all four slices. The status memories face each other across a pin channel of 32 sites, centred in
-the spine and halfway up the south slices.
+all four slices. The status memories face each other across a pin channel of 222 sites (12 um),
+centred in the spine and halfway up the south slices. The channel carries about 200 nets on the
+vertical layers, the shared inputs and both memories' outputs, with room for hold buffers.
 
 The crossing's first stage is placed in a region along the spine's north edge, next to
 ``cross_in``, and its second stage in a region along the south edge, next to ``cross_out``. Each
@@ -868,4 +870,24 @@ top's own                          44,000       44,038 (R4)
 all levels                         102,000      4 x 14,458 + 44,038 = 101,870
 =================================  ===========  ==========================================
 
-These counts hold no clock tree or hold buffers yet. The outline is fixed at RTL freeze.
+These counts hold no clock tree or hold buffers yet.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the first full pass (*R5: slice first full pass* and *R7: top first full
+pass*). From then on, an RTL change needs a reason from a report, a review finding or a failing
+test, and its commit names that reason. The outlines are fixed with it.
+
+=====  ==========================  ==========================  =============  =======
+Level  Die (um)                    Core (um)                   Die area       Ratio
+=====  ==========================  ==========================  =============  =======
+slice  171.18 x 143.64             169.02 x 141.48             24,588 um^2    1.19:1
+top    501.714 x 336.690           497.394 x 332.370           168,922 um^2   1.49:1
+=====  ==========================  ==========================  =============  =======
+
+The slice core was sized for 46% utilization and holds its six memories and 18,376 cells at 46.6%
+(R5), the difference being hold buffers added by the scan joins. The top's die is the sum of
+two slice outlines, the 155.03 um spine and the 45.09 um band, with the 2.16 um margins, so its
+size follows from the slice and the band's wiring (see `Top`_) and not from a utilization target.
+The slice's ratio, 1.195:1 at the core, rounds to the planned 1.2:1, and the top's to 1.5:1.

@@ -113,13 +113,9 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/wire_rc.tcl
 
 # Routing
 # Global routing leaves about 185 overflowing gcells at the west pin edge, where 1,040 LDPC pins
-# meet their interface registers (R7). The router is allowed to go on with them, and detailed
-# routing settles the few extra wires there. Twenty more rounds of rerouting left them as they were.
+# meet their interface registers (R7), so the top's own stage (global_route.tcl) replaces the
+# stock one.
 export MAX_ROUTING_LAYER = M7
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The incremental route after repair refuses that overflow (GRT-0232), so no repair runs at global
-# route. The repair after the clock tree has already met setup.
-export SKIP_INCREMENTAL_REPAIR = 1
 
 # Clock tree
 # The slices and status memories leave the root net before the tree is built and are hung back

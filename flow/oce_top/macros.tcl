@@ -60,14 +60,16 @@ foreach inst $slices corner $corners {
 }
 
 # Place the status memories in the lower spine
-# They face each other across a pin channel of 32 sites, centred in the spine and halfway up the
-# south slices, clear of the band above and the south pins below.
+# They face each other across a pin channel of 222 sites (about 12 um), centred in the spine and
+# halfway up the south slices, clear of the band above and the south pins below. The channel takes
+# about 200 nets on the vertical layers, the shared inputs and both memories' outputs, with room
+# for hold buffers. At 32 sites detailed routing found no path for them (DRT-0255, R7).
 set memory_master [[lindex $memories 0] getMaster]
 set memory_width [expr {[$memory_master getWidth] / double($dbu)}]
 set memory_height [expr {[$memory_master getHeight] / double($dbu)}]
 set site_width 0.054
 set row_height 0.27
-set pin_channel [expr {32 * $site_width}]
+set pin_channel [expr {222 * $site_width}]
 set spine_centre [expr {($core_left + $core_right) / 2.0}]
 set memory_y [expr {$core_bottom + round(($slice_height - $memory_height) / 2.0 / $row_height) * $row_height}]
 set west_x [expr {$core_left + round(($spine_centre - $pin_channel / 2.0 - $memory_width - $core_left) / $site_width) * $site_width}]

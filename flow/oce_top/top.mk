@@ -15,7 +15,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-timing top-signoff \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-timing top-signoff \
 	top-check top-check-cases top-picture top-routed-picture top-congestion top-bumps top-clean
 
 top-synth:
@@ -31,7 +31,14 @@ top-place: top-floorplan
 top-cts: top-place
 	$(TOP_FLOW) cts
 
-top-route: top-cts
+# Global route by the top's own stage, then the stock detailed route
+top-grt: top-cts
+	$(TOP_FLOW) vars
+	mkdir -p $(TOP_BUILD)/logs/asap7/oce_top/base
+	TOP_VARS=$(TOP_OBJECTS)/vars.tcl openroad -no_init -exit -threads $(TOP_CORES) \
+		-log $(TOP_BUILD)/logs/asap7/oce_top/base/5_1_grt.log flow/oce_top/global_route.tcl
+
+top-route: top-grt
 	$(TOP_FLOW) route
 
 # Fill, extract, write the final views and stream the GDS with the slice's layout merged
