@@ -1,12 +1,15 @@
 # Crossing regions
 
-# Find the spine between the slices
+# Find the spine and the band between the slices
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die_centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set die_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set spine_left [$core xMin]
 set spine_right [$core xMax]
+set band_bottom [$core yMin]
+set band_top [$core yMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "oce_slice"} {
     continue
@@ -16,6 +19,11 @@ foreach inst [$block getInsts] {
     set spine_left [expr {max($spine_left, [$box xMax])}]
   } else {
     set spine_right [expr {min($spine_right, [$box xMin])}]
+  }
+  if {[$box yMax] < $die_middle} {
+    set band_bottom [expr {max($band_bottom, [$box yMax])}]
+  } else {
+    set band_top [expr {min($band_top, [$box yMin])}]
   }
 }
 
@@ -95,20 +103,6 @@ foreach {name stage y_low y_high} [list \
 # output port and the input skid buffers together, is kept at its pins at the band's end. The
 # placer keeps other cells out of a region, so a region that held the output port alone pushed the
 # skid buffers east and the LDPC nets out over the slices, where no horizontal track is free.
-set band_bottom [$core yMin]
-set band_top [$core yMax]
-set die_middle [expr {([$core yMin] + [$core yMax]) / 2}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "oce_slice"} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box yMax] < $die_middle} {
-    set band_bottom [expr {max($band_bottom, [$box yMax])}]
-  } else {
-    set band_top [expr {min($band_top, [$box yMin])}]
-  }
-}
 set band_height [expr {$band_top - $band_bottom}]
 
 foreach {name pattern edge} {
