@@ -63,7 +63,7 @@ foreach inst $slices corner $corners {
 # They face each other across a pin channel of 222 sites (about 12 um), centred in the spine and
 # halfway up the south slices, clear of the band above and the south pins below. The channel takes
 # about 200 nets on the vertical layers, the shared inputs and both memories' outputs, with room
-# for hold buffers. At 32 sites detailed routing found no path for them (DRT-0255, R7).
+# for hold buffers.
 set memory_master [[lindex $memories 0] getMaster]
 set memory_width [expr {[$memory_master getWidth] / double($dbu)}]
 set memory_height [expr {[$memory_master getHeight] / double($dbu)}]
@@ -71,7 +71,15 @@ set site_width 0.054
 set row_height 0.27
 set pin_channel [expr {222 * $site_width}]
 set spine_centre [expr {($core_left + $core_right) / 2.0}]
-set memory_y [expr {$core_bottom + round(($slice_height - $memory_height) / 2.0 / $row_height) * $row_height}]
+
+# Keep the memories' M4 pins on the M4 tracks
+# The pins are 24 nm squares whose centres lie 12 nm above a multiple of 48 nm from the memory's
+# origin, as do the M4 tracks from the die's. A memory origin on a multiple of 48 nm therefore puts
+# every pin on a track. With the rows that means a step of eight rows (2.16 um) from the core's
+# bottom edge, which is itself at 2.16 um. At 63.18 um the pins lay 12 nm off their tracks, and
+# detailed routing found no access to them (DRT-0255, R7).
+set memory_step [expr {8 * $row_height}]
+set memory_y [expr {$core_bottom + round(($slice_height - $memory_height) / 2.0 / $memory_step) * $memory_step}]
 set west_x [expr {$core_left + round(($spine_centre - $pin_channel / 2.0 - $memory_width - $core_left) / $site_width) * $site_width}]
 set east_x [expr {$west_x + $memory_width + $pin_channel}]
 foreach inst $memories x [list $west_x $east_x] orientation {MY R0} {
