@@ -16,8 +16,10 @@ R3     both        synthesis (counts)     -          -            -         -   
 R4     oce_top     detailed placement     -65.6      -65.6        -         -         -      501.7 x 336.7 um die
 R5     oce_slice   GDS, sign-off PASS     +146.9     0            +8.5      0         0      23,913 um^2 core, 46.6%
 R6     oce_top     global route           -126.8     -4,725       +15 (SS)  0         -      501.7 x 336.7 um die
+R7     oce_top     global route (e)       +0.35      0            -12.0     190       -      501.7 x 336.7 um die
 =====  ==========  =====================  =========  ===========  ========  ========  =====  =======================
 
 The records are *R1: slice trial synthesis and placement*, *R2: top trial placement*, *R3: cell
-counts at the first synthesis*, *R4: top timing in the RTL*, *R5: slice first full pass* and *R6: top clock tree and
-global route*.
+counts at the first synthesis*, *R4: top timing in the RTL*, *R5: slice first full pass*, *R6: top clock tree and
+global route* and *R7: top first full pass*. R7's figures are the flow's after the clock tree's repair, since
+its global route repairs nothing, and its detailed route stopped at the status memories' pins.
