@@ -1,10 +1,10 @@
 R7: top first full pass
 =======================
 
-The first run of ``oce_top`` from synthesis to GDS on the routed slice's views of R5, followed by
-a whole sign-off run (``signoff run signoff/oce_top.toml``). The RTL is that of R4, unchanged.
-Every build ran as ``make top-final`` at 7 threads from a clean top build folder. Four placements
-were tried before the one that was routed, and they are described first.
+The first pass of ``oce_top`` toward GDS on the routed slice's views of R5, meant to end in a whole
+sign-off run. The RTL is that of R4, unchanged.
+Every build ran as ``make top-final`` from a clean top build folder, a to d at 7 threads and e and
+f at 8. Six builds were made, and none reached GDS.
 
 The ready inputs at the edge
 ----------------------------
@@ -56,6 +56,8 @@ d      as c, with the regions released before     clock tree and global route, b
 e      as d, with a 12 um pin channel between     clock tree and global route; detailed
        the status memories                        route failed at the memory pins, which lay
                                                   off their tracks
+f      as e, with the memories on the M4 tracks   stopped in detailed route at the session's
+                                                  end; its tree lost 826 register sinks
 =====  =========================================  ===============================================
 
 In c and d the west region is 40.6 x 44.8 um at the band's end and holds 3,449 cells (731 um^2),
@@ -142,8 +144,21 @@ So the channel was not the cause. The memory's pins are 24 nm squares on M4 whos
 above a multiple of 48 nm from its origin, as the M4 tracks do from the die's. The memories stood at
 y = 63.18 um, which is not a multiple of 48 nm, so every pin lay 12 nm off its track, as the slices'
 pins did before R6 snapped them. ``flow/oce_top/macros.tcl`` now places the memories at a multiple
-of eight rows (62.64 um), which puts every pin on a track. This has not been run yet. The wider
+of eight rows (62.64 um), which puts every pin on a track (build f, below). The wider
 channel is kept, since it also leaves room for the memories' hold buffers.
+
+Build f
+-------
+
+Build f had the memories on their tracks (y = 62.64 um) and was stopped in detailed routing when
+the session ended, so it tells nothing about the pins yet. Its clock tree step needs explaining
+before it is trusted: the balance found 8,965 register sinks under the root, against 9,791 in
+build e, and 568 local clock gates against 739, and the repair after the tree ended with
+setup -1,200.5 ps at a clock-gate enable and hold -1,390.5 ps at ``fmt_skid``. Global route then
+left 337 overflowing gcells. The cause was not found::
+
+    Clock balance after pass 2 (421 delay buffers): 8967 register sinks from 637.8 to 702.9 ps, mean 682.1, 2% to 98% 659.5 to 698.8
+    final |      18 |     888 |       23 |      0 |    19 |    +0.0% | -1200.462 |  -816692.6 | -1386457.1 |   1470 | scheduler.queue_entry\[0\].gate.u_icg_local9/ENA
 
 Congestion
 ----------
@@ -159,4 +174,4 @@ Not done
 
 No detailed route, GDS, extraction or sign-off run of the top has been made, so there is no flat
 timing, scan shift simulation of the top's final netlist, IR drop, DRC or LVS of the top yet. The
-next build starts from the floorplan with the memories on their tracks.
+next step is to find why build f's tree lost registers, then route it.

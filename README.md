@@ -18,7 +18,8 @@ The picture is the routed slice of run R5, which passes sign-off. The top after 
 (R5). The top `oce_top`, on the routed slice's views, has reached global route (R7): setup meets
 after its clock tree, hold is 12 ps short at the crossing's inputs, and 190 gcells overflow at the
 west pin edge. Its detailed route stopped at the status memories' pins, which lay off the M4
-tracks, and the fix is committed but not yet run. The top has no GDS or sign-off run yet.
+tracks. The build with the memories on their tracks lost 826 registers from its clock tree for a
+reason not yet found, and was stopped. The top has no GDS or sign-off run yet.
 
 RTL is frozen, and the outlines are fixed with it (see the plan, section RTL freeze). From here on
 an RTL change needs a reason from a report, a review finding or a failing test, named in its
@@ -87,8 +88,9 @@ The documents are in `doc/`:
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- The top has no detailed route, GDS or sign-off run. Its next build starts from the floorplan with
-  the status memories on the M4 tracks, which stopped detailed routing in R7.
+- The top has no detailed route, GDS or sign-off run. Detailed routing stopped in R7 at the status
+  memories' pins, which lay off the M4 tracks. The build with the memories on their tracks (R7,
+  build f) lost 826 registers from its clock tree for a reason not yet found.
 - 190 gcells overflow at global route at the west pin edge, where the 1,040 LDPC pins meet the
   interface registers. The band's west arm runs at 80% or more of its capacity along its length, so
   the band's sizing in the plan (60% fill) is not met there.
