@@ -1,15 +1,15 @@
 # Global route of the top
 
-# The stock stage routes again after each repair and stops there on the overflow that the west pin
-# edge keeps (GRT-0116 and GRT-0232), even when the first route may finish with it. This stage
-# routes once, allows that overflow and repairs nothing, since setup already meets after the tree.
+# The stock stage routes again after each repair and stops on any overflow there (GRT-0116 and
+# GRT-0232), so this stage routes once and repairs nothing. Setup already meets after the tree,
+# and the last hold misses are mended on the routed database.
 source $::env(TOP_VARS)
 read_db $::env(RESULTS_DIR)/4_cts.odb
-source $::env(FASTROUTE_TCL)
+source [file join [file dirname [file normalize [info script]]] route_reserve.tcl]
 
-# Route, allowing the overflow at the pin edge
+# Route, and stop on any overflow
 pin_access
-global_route -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose \
+global_route -congestion_iterations 30 -congestion_report_iter_step 10 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 
 # Save the guides and the database for detailed routing

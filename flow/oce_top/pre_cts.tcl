@@ -113,4 +113,29 @@ foreach gate $gates {
   puts "Clock gate [$gate getName]: [llength $sinks] registers in [llength $groups] local gates"
 }
 puts "Clock gates: [llength $gates] gates, $copies local copies added"
+
+# Place the clock root at the centre of its sinks and fix it there
+# The tree builder clones any non-buffer cell that drives a clock net with long Steiner edges, and
+# it takes the clock multiplexer for such a gate. Its clone then drives every register beyond
+# the long edge without a tree (826 registers in one run, 1.2 ns late). A fixed driver is not
+# cloned, so the multiplexer is put where the tree builder would move it and held there.
+set root_net [$block findNet clk_root]
+set root_driver [[$root_net getFirstOutput] getInst]
+set xs {}
+set ys {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+}
+set xs [lsort -integer $xs]
+set ys [lsort -integer $ys]
+set root_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2 - [[$root_driver getMaster] getWidth] / 2}]
+set root_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2 - [[$root_driver getMaster] getHeight] / 2}]
+$root_driver setLocation $root_x $root_y
+$root_driver setPlacementStatus PLACED
 detailed_placement
+$root_driver setPlacementStatus FIRM
+puts "Clock root [$root_driver getName] fixed at [$root_driver getLocation]"
