@@ -112,10 +112,14 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_detail_place.tcl
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/wire_rc.tcl
 
 # Routing
-# Global routing leaves about 185 overflowing gcells at the west pin edge, where 1,040 LDPC pins
-# meet their interface registers (R7), so the top's own stage (global_route.tcl) replaces the
-# stock one.
+# The top's own global-route stage (global_route.tcl) replaces the stock one, which repairs after
+# routing and routes again.
 export MAX_ROUTING_LAYER = M7
+
+# Repair on the routed database
+# The last hold misses are mended on the extracted wires, with a margin for the difference
+# between this extraction and sign-off's.
+export TOP_ROUTED_HOLD_MARGIN = 5
 
 # Clock tree
 # The slices and status memories leave the root net before the tree is built and are hung back

@@ -22,13 +22,14 @@ foreach corner $::env(CORNERS) {
 # Report setup and hold at each corner
 puts "Mode $::env(TOP_MODE)"
 foreach corner $::env(CORNERS) {
-  puts "Corner $corner"
-  report_worst_slack -max -corner $corner -digits 1
-  report_tns -max -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
-  report_tns -min -corner $corner -digits 1
-  report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
-  report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+  set scene [sta::find_scene $corner]
+  foreach {check name} {max setup min hold} {
+    puts [format "%s %s: %s worst slack %.1f ps, total negative slack %.1f ps" $::env(TOP_MODE) $corner $name \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene $check]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $check]]]
+  }
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 }
 report_clock_skew -digits 1
 report_clock_latency -include_internal_latency -digits 1

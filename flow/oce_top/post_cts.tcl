@@ -11,6 +11,12 @@ source [file join [file dirname [file normalize [info script]]] clock_balance.tc
 report_clock_skew -digits 1
 report_clock_latency -include_internal_latency -digits 1
 
+# Free the kit's hold buffers
+# The platform bars every *xp* cell, the HB delay cells among them. Hold at the ports, which may
+# change at the clock's mean arrival, then took 17,319 plain buffers, two thirds of the cells
+# within 10 um of the west pin edge, and detailed routing could not clear that edge (R8).
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design_helper

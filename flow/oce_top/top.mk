@@ -15,7 +15,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-timing top-signoff \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-route-repair top-final top-timing top-signoff \
 	top-check top-check-cases top-picture top-routed-picture top-congestion top-bumps top-clean
 
 top-synth:
@@ -40,6 +40,14 @@ top-grt: top-cts
 
 top-route: top-grt
 	$(TOP_FLOW) route
+
+# Mend the last timing misses on the extracted wires of the routed top, in place of 5_route.odb
+# This stage is not yet part of top-final: it has not run on a routed database (R8).
+top-route-repair:
+	$(TOP_FLOW) vars
+	TOP_VARS=$(TOP_OBJECTS)/vars.tcl openroad -no_init -exit -threads $(TOP_CORES) \
+		-log $(TOP_BUILD)/logs/asap7/oce_top/base/5_4_repair.log flow/oce_top/route_repair.tcl
+	cp $(TOP_RESULTS)/5_4_repair.odb $(TOP_RESULTS)/5_route.odb
 
 # Fill, extract, write the final views and stream the GDS with the slice's layout merged
 top-final: top-route
