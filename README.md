@@ -10,16 +10,17 @@ which hold the parity and LLR memories (26 SRAM macros in all).
 
 ![Routed slice: six memories along the north edge, logic below, pins on the east edge](doc/images/oce_slice_routed.png)
 
-The picture is the routed slice of run R5, which passes sign-off. The top after placement is in
-`doc/images/oce_top_placed.png` (R2b) and its global-route congestion map in
-`doc/images/oce_top_congestion.png` (R7).
+The picture is the routed slice of run R5, which passes sign-off. The routed top of run R8 is in
+`doc/images/oce_top_routed.png` and its global-route congestion map in
+`doc/images/oce_top_congestion.png` (R8, build g, the same placement).
 
 **Status: not signed off.** The slice `oce_slice` has been routed to GDS and gives SIGNOFF PASS
-(R5). The top `oce_top`, on the routed slice's views, has reached global route (R7): setup meets
-after its clock tree, hold is 12 ps short at the crossing's inputs, and 190 gcells overflow at the
-west pin edge. Its detailed route stopped at the status memories' pins, which lay off the M4
-tracks. The build with the memories on their tracks lost 826 registers from its clock tree for a
-reason not yet found, and was stopped. The top has no GDS or sign-off run yet.
+(R5). The top `oce_top`, on the routed slice's views, has been routed to GDS once (R8, build i) and
+its first whole sign-off run ends SIGNOFF FAIL. Its detailed route was stopped after five passes
+with 448 violations, setup misses by 79.5 ps at SS on inputs whose hold repair put too much delay,
+hold misses by 10.1 ps at FF, and the run's own checks of structure, crossings, LVS, slew, port
+skew, gate-level simulation and IR drop fail as listed in `signoff/pending`. Global route now has
+no overflow.
 
 RTL is frozen, and the outlines are fixed with it (see the plan, section RTL freeze). From here on
 an RTL change needs a reason from a report, a review finding or a failing test, named in its
@@ -32,28 +33,30 @@ commit.
 
 ## Targets and measured results
 
-Figures name the run that made them (records in `runs/`, index in *Runs*). R5 and R7 were made on
-this commit's RTL. R7's top figures are the flow's own after the clock tree, not sign-off's. The
+Figures name the run that made them (records in `runs/`, index in *Runs*). R5 and R8 were made on
+this commit's RTL. The
 bench figures are from `signoff run --only lock,design,bench` on this commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock `clk`, func | 1.0 ns | slice WNS +146.9 ps at SS, +456.9 ps at FF, routed, sign-off | R5 |
-| | | top WNS +0.35 ps after the clock tree (flow), no routed figure yet | R7 |
-| Hold | 0 ps, 10 ps uncertainty, SS and FF | slice +14.4 ps SS, +8.5 ps FF, sign-off; top -12.0 ps after the clock tree (flow) | R5, R7 |
+| | | top WNS -79.5 ps at SS (62 endpoints, fmt_wr_ inputs), routed with 448 route violations, sign-off | R8 |
+| Hold | 0 ps, 10 ps uncertainty, SS and FF | slice +14.4 ps SS, +8.5 ps FF, sign-off; top -10.1 ps FF (29 endpoints), sign-off | R5, R8 |
 | Sector throughput, one stream | 128 cycles a sector | 128 | bench, `+test=workload` |
 | Soft pass | 256 cycles a pass | 256 | bench, `+test=workload` |
 | Extrinsic latency | 10 cycles | 10 (worst over every request) | bench, `+test=workload` |
 | Shared rate, stream beside a pass | stated, about 171 | 168.22 cycles a sector | bench, `+test=review` |
 | Coverage | 90% lines and branches | top 100% / 99.61%, slice 100% / 96.88% | CI |
-| SLVT share | at most 28% of cells | slice 18.1% routed, top 8.1% after placement | R5, R2b |
+| SLVT share | at most 28% of cells | slice 18.1%, top 7.6% (4,220 of 55,846), routed | R5, R8 |
 | Slice utilization | 46% | 46.6% routed (rounds to 47%) | R5 |
 | Slice outline | about 1.2:1 | 169.02 x 141.48 um core (1.195:1) | R5 |
-| Top outline | about 1.5:1, channels at most 10 um | 501.714 x 336.690 um die (1.49:1), 2.16 um margins | R7 |
-| Cells, all levels | about 102,000 placed (corrected plan) | 4 x 14,458 + 44,038 = 101,870 at placement; routed slice 18,376 | R4, R5 |
-| Clock balance to the slices (DR-12) | slices' registers with the top's | slices' registers at 727 to 731 ps against the top's mean 723.5 ps, SS, slice views | R7 |
-| Static IR drop | 1% slice, 2% top | slice 0.46%; top not run | R5 |
-| DRC, LVS | clean | slice clean; top not run | R5 |
+| Top outline | about 1.5:1, channels at most 10 um | 501.714 x 336.690 um die (1.49:1), channels 1.08 to 2.20 um | R8 |
+| Cells, all levels | about 102,000 placed (corrected plan) | 4 x 14,458 + 44,038 = 101,870 at placement; routed slice 18,376, routed top 55,846 (the layout figures' count) | R4, R5, R8 |
+| Clock balance to the slices (DR-12) | slices' registers with the top's | slices' registers at 717 to 741 ps against the top's mean 727.3 ps, SS, flow's estimate | R8 |
+| Global route | no overflow | 0 overflowing gcells | R8 |
+| Static IR drop | 1% slice, 2% top | slice 0.46%; top 2.07% VDD, 3.18% VSS, sign-off | R5, R8 |
+| DRC, LVS | clean | slice clean; top 448 route violations, LVS fails | R5, R8 |
+| Scan shift | every chain | slice chains pass; top 8 chains flushed through both levels' final netlists | R5, R8 |
 
 ## Using the repository
 
@@ -67,6 +70,7 @@ Verilator, Icarus Verilog and Python 3.
 | `make slice-final`, `make slice-abstract`, `make top-place`, `make top-cts`, `make top-grt`, `make top-final` | the flow stages of each level, in `build/` (the top's global route is its own stage) |
 | `make slice-signoff`, `make signoff` | a whole sign-off run of the slice; every level rebuilt from a clean checkout to GDS, then sign-off and the own scripts |
 | `make slice-timing`, `make slice-check`, `make top-check` | placed timing and the floorplan checks |
+| `make top-route-repair` | setup and hold repair on the routed top's extracted wires (not yet run on a routed top, so not part of `top-final`) |
 | `make top-congestion` | the top's global-route congestion map |
 | `make four-state`, `make four-state-netlist`, `make scan-sim-slice`, `make scan-sim-top` | the four-state reset run on the RTL and on both netlists, the scan shift simulations |
 | `make four-state-cases`, `make four-state-netlist-cases`, `make scan-sim-cases`, `make signoff-check-cases` | each own check failing on its bad input (listed in `tests/cases/README.rst`) |
@@ -88,17 +92,17 @@ The documents are in `doc/`:
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- The top has no detailed route, GDS or sign-off run. Detailed routing stopped in R7 at the status
-  memories' pins, which lay off the M4 tracks. The build with the memories on their tracks (R7,
-  build f) lost 826 registers from its clock tree for a reason not yet found.
-- 190 gcells overflow at global route at the west pin edge, where the 1,040 LDPC pins meet the
-  interface registers. The band's west arm runs at 80% or more of its capacity along its length, so
-  the band's sizing in the plan (60% fill) is not met there.
-- Hold at the top is 12 ps short after the clock tree at the crossing's first stage, and the top's
-  global route repairs nothing, so the last hold and setup repair is still to be made on the routed
-  database.
-- Flat timing across both levels, the top's scan shift simulation, its IR drop and the IR sum need a
-  routed top.
+- The top's detailed route was stopped after five passes with 448 violations at the pin edges,
+  so the top's GDS is not clean. The count was still halving each pass.
+- Setup at the top misses by 79.5 ps on inputs from the formatter, whose hold repair added too much
+  delay: their skid buffer's clock is early at SS and late at FF, through a balance delay buffer at
+  the end of a long wire. Hold misses by 10.1 ps at FF between slice 2 and its band registers.
+  The routed repair stage (`make top-route-repair`) has not yet run on a routed database.
+- The top's sign-off run also fails on slew at the local clock gates' scan enables, port skew at
+  41 port registers, IR drop (2.07% VDD, 3.18% VSS against 2%), LVS of the merged slice,
+  gate-level simulation (a slice assertion in the reset phase), an unlisted reset crossing and
+  unlisted constant outputs and unread inputs.
+- Flat timing across both levels and the IR sum have not been run on the routed top.
 - The four-state run passes on the RTL but fails on the netlists at cycle 761, on a register with no
   reset that the cell models keep unknown (`four_state_netlist`).
 - Four top and six slice mutants survive, each with its reason in `signoff/pending`.
