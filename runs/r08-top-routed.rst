@@ -181,7 +181,10 @@ delay, and that delay costs setup at SS. Delay buffers placed at their driver, o
 also reads the fast corner, are the next step.
 
 ``signoff run signoff/oce_top.toml -j 8`` (no ``--only``) on this database, with the slice's run
-of R5 beside it:
+of R5 beside it, took 53 minutes and ends::
+
+    SIGNOFF FAIL oce_top (not signed off): 19 passed; failed: gatesim, structure, crossings, routing, ir, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
 
 ==============  =======  ==============================================================
 Check           Result   Figures
@@ -194,10 +197,17 @@ electrical      FAIL     slew 1.72 ns (limit 0.32) at local clock gates' SE pins
                          at SS; scan_out[0] and [1] with no port buffer
 routing         FAIL     the detailed route's leftovers: cut, end-of-line and spacing
                          rules at the west, east and bm_rcv_ pins
-lvs             FAIL     oce_slice is not drawn in the GDS as in its library
+lvs             FAIL     oce_slice is not drawn in the GDS as in its library, so the
+                         connections were not traced
+drc             FAIL     the same cell mismatch; M4.W.3 (9,422 markers, M4 vertical
+                         width an even multiple of the minimum), M4.S.1 (698), M4.AUX.3
+                         (198), M4.S.2 (10) and a few V4, V5, M5 and M6 spacings, at the
+                         west pins and the east slices' pin edges; 347 of 1,734 windows
+record          ERROR    runs/signoff.csv has no row for oce_top (no --record run yet)
 ir              FAIL     2.07% VDD, 3.18% VSS (limit 2%), bumps at 50 um
 gatesim         FAIL     every test, at 2 ns in reset, on the slice's write_during_pass
-crossings       FAIL     rst_n into reset_sync.stage_first has no [[crossing]] entry
+crossings       FAIL     rst_n into reset_sync.stage_first has no [[crossing]] entry;
+                         listed since, and ``--only crossings`` then passes
 structure       FAIL     21 constant outputs and 35 unread inputs not under [[allow]]
 lock, design,   PASS
 size, equiv,
@@ -209,10 +219,13 @@ macros,
 corners, power,
 exceptions,
 constrained,
-sdc, mutants
-frozen,         N/A      nothing frozen, no rebuilt view, no antenna rules in the kit
-rebuilt,
-antenna
+sdc, mutants,
+rtl, levels,
+goals
+frozen,         N/A      nothing frozen, no rebuilt view, no antenna rules in the kit,
+rebuilt,                 no fault listed
+antenna,
+faults
 ==============  =======  ==============================================================
 
 The electrical check's worst pins are the scan enables of the local clock gates. ``pre_cts.tcl``
@@ -230,4 +243,31 @@ channel between a slice and its neighbour 1.08 to 2.20 um. The scan shift simula
     CHAIN 7 PASS: scan_in[7] to scan_out[7], 2374 stages, 258 bits checked
     SCAN SHIFT PASS: 8 chains
 
+Flat timing (``make flat-timing``) read the top's and the slices' sign-off netlists and SPEF. The
+paths between the levels meet setup everywhere and hold at SS, and miss hold at FF by 3.1 ps on
+4 slice-to-top endpoints::
+
+    flat timing: whole design setup WNS -92.0 ps TNS -2171.1 ps, hold WNS 6.0 ps TNS 0.0 ps
+    flat timing: top to slice setup WNS 57.1 ps TNS 0.0 ps over 1268 endpoints, 0 negative: ok
+    flat timing func SS: setup WNS -92.0 ps, hold WNS 6.0 ps, propagated clocks: FAIL
+    flat timing: top to slice hold WNS 5.3 ps TNS 0.0 ps over 1268 endpoints, 0 negative: ok
+    flat timing: slice to top hold WNS -3.1 ps TNS -5.1 ps over 913 endpoints, 4 negative: FAIL
+    flat timing func FF: setup WNS 145.5 ps, hold WNS -5.4 ps, propagated clocks: FAIL
+    flat timing shift SS: setup WNS 106.6 ps, hold WNS 6.0 ps, propagated clocks: PASS
+    flat timing shift FF: setup WNS 447.5 ps, hold WNS -5.4 ps, propagated clocks: FAIL
+
+The IR sum (``make ir-sum``) adds the slice's drop to the top's::
+
+    ir sum: VDD: oce_slice 0.4147 % + oce_top 2.073 % = 2.488 %, at most 3 %: ok
+    ir sum: VSS: oce_slice 0.4634 % + oce_top 3.176 % = 3.639 %, at most 3 %: FAIL
+
 The routed layout is ``doc/images/oce_top_routed.png``.
+
+Not done
+--------
+
+The routed repair stage has not run, so the hold and setup misses above stand as routed. The
+detailed route was not run to convergence. The structure check's full lists of constant outputs
+and unread inputs were not read, and no reason has been written for them. The gate-level failure's
+cause is a reading of the assertion and the reset path, not a traced waveform. No ``--record`` run
+of the top has been made.

@@ -36,6 +36,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout, and scan_out is tied low in the RTL"
 
+# rst_n is asynchronous to clk and passes the two-stage reset synchronizer before it is
+# distributed to the top's logic and the slices.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["reset_sync.stage_first"]
+modes = ["func"]
+reason = "asynchronous reset input into the two-stage synchronizer reset_sync"
+
 [[macro]]
 name = "oce_slice"
 lef = "build/oce_slice/results/asap7/oce_slice/base/oce_slice.lef"

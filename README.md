@@ -18,7 +18,7 @@ The picture is the routed slice of run R5, which passes sign-off. The routed top
 (R5). The top `oce_top`, on the routed slice's views, has been routed to GDS once (R8, build i) and
 its first whole sign-off run ends SIGNOFF FAIL. Its detailed route was stopped after five passes
 with 448 violations, setup misses by 79.5 ps at SS on inputs whose hold repair put too much delay,
-hold misses by 10.1 ps at FF, and the run's own checks of structure, crossings, LVS, slew, port
+hold misses by 10.1 ps at FF, and the run's checks of structure, crossings, DRC, LVS, slew, port
 skew, gate-level simulation and IR drop fail as listed in `signoff/pending`. Global route now has
 no overflow.
 
@@ -54,8 +54,9 @@ bench figures are from `signoff run --only lock,design,bench` on this commit.
 | Cells, all levels | about 102,000 placed (corrected plan) | 4 x 14,458 + 44,038 = 101,870 at placement; routed slice 18,376, routed top 55,846 (the layout figures' count) | R4, R5, R8 |
 | Clock balance to the slices (DR-12) | slices' registers with the top's | slices' registers at 717 to 741 ps against the top's mean 727.3 ps, SS, flow's estimate | R8 |
 | Global route | no overflow | 0 overflowing gcells | R8 |
-| Static IR drop | 1% slice, 2% top | slice 0.46%; top 2.07% VDD, 3.18% VSS, sign-off | R5, R8 |
-| DRC, LVS | clean | slice clean; top 448 route violations, LVS fails | R5, R8 |
+| Static IR drop | 1% slice, 2% top, 3% together | slice 0.46%; top 2.07% VDD, 3.18% VSS, sign-off; sum 2.49% VDD, 3.64% VSS | R5, R8 |
+| Flat timing between the levels (DR-12) | no miss at SS or FF | setup met; hold -3.1 ps on 4 slice-to-top paths at FF | R8 |
+| DRC, LVS | clean | slice clean; top fails both (merged slice cell differs, M4 width and spacing at the pin edges, 448 route violations) | R5, R8 |
 | Scan shift | every chain | slice chains pass; top 8 chains flushed through both levels' final netlists | R5, R8 |
 
 ## Using the repository
@@ -100,9 +101,10 @@ Every miss stands in `signoff/pending`. The main ones:
   The routed repair stage (`make top-route-repair`) has not yet run on a routed database.
 - The top's sign-off run also fails on slew at the local clock gates' scan enables, port skew at
   41 port registers, IR drop (2.07% VDD, 3.18% VSS against 2%), LVS of the merged slice,
-  gate-level simulation (a slice assertion in the reset phase), an unlisted reset crossing and
-  unlisted constant outputs and unread inputs.
-- Flat timing across both levels and the IR sum have not been run on the routed top.
+  gate-level simulation (a slice assertion in the reset phase) and unlisted constant outputs and
+  unread inputs. The reset crossing it found unlisted is now listed, and that check passes alone.
+- Flat timing misses hold by 3.1 ps on 4 slice-to-top paths at FF, and the IR sum over both
+  levels is 3.64% on VSS against 3%.
 - The four-state run passes on the RTL but fails on the netlists at cycle 761, on a register with no
   reset that the cell models keep unknown (`four_state_netlist`).
 - Four top and six slice mutants survive, each with its reason in `signoff/pending`.
