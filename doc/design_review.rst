@@ -105,10 +105,11 @@ record that covers it so far, or says that the run has not been made.
      - high
      - Slice pins face the spine, and the band is a logic region sized from its wiring
        (45.09 um), which gives a die of about 500 x 330 um.
-     - Run record *R2: top trial placement*: the trial global route of its second placement
-       (R2b), without a clock tree, had 0 overflow, and the top's floorplan check passed its 24
-       checks on that placement. The record gives layer usage but no congestion map, and the top
-       has not been routed in full yet. CI runs the slice's floorplan check but not yet the
+     - Run record *R8: top route and first sign-off run*: the full top's global route has no
+       overflow with the reserve on M4 to M7 lowered to 0.10 (185 to 322 overflowing gcells at
+       the west pin edge with the kit's 0.25), and its congestion map shows the band's west arm
+       at 60 to 80%. The detailed route still leaves violations at the west and east pin edges
+       (448 when stopped after five passes). CI runs the slice's floorplan check but not yet the
        top's.
    * - DR-10
      - M6 and M8 both run east to west, so no via stack joins them. With M7 landings 50 um apart,

@@ -18,8 +18,9 @@ The picture is the routed slice of run R5, which passes sign-off. The routed top
 (R5). The top `oce_top`, on the routed slice's views, has been routed to GDS once (R8, build i) and
 its first whole sign-off run ends SIGNOFF FAIL. Its detailed route was stopped after five passes
 with 448 violations, setup misses by 79.5 ps at SS on inputs whose hold repair put too much delay,
-hold misses by 10.1 ps at FF, and the run's checks of structure, crossings, DRC, LVS, slew, port
-skew, gate-level simulation and IR drop fail as listed in `signoff/pending`. Global route now has
+hold misses by 10.1 ps at FF, and the run's checks of structure, DRC, LVS, slew, port skew,
+gate-level simulation and IR drop fail as listed in `signoff/pending`. Its crossings check failed
+on the reset input, which is now listed and passes that check alone. Global route now has
 no overflow.
 
 RTL is frozen, and the outlines are fixed with it (see the plan, section RTL freeze). From here on
@@ -34,8 +35,8 @@ commit.
 ## Targets and measured results
 
 Figures name the run that made them (records in `runs/`, index in *Runs*). R5 and R8 were made on
-this commit's RTL. The
-bench figures are from `signoff run --only lock,design,bench` on this commit.
+this commit's RTL. R8's top figures come from build i, made with the flow of commit 778efc8, its
+detailed route limited by hand to five passes. The bench figures are from `signoff run --only lock,design,bench` on this commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
