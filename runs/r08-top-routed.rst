@@ -20,7 +20,7 @@ were::
 
 ``_36225_`` is the clock multiplexer, mapped to an AO21 cell. Its clone stood at the east edge
 (487.7, 167.9 um) and drove 84 local clock gates and 23 registers of ``fmt_skid`` and the parity
-port directly, with no tree, so those registers were clocked up to 1.97 ns after the root. In
+port directly, with no tree, and those registers saw up to 1.97 ns of clock latency. In
 the placed database the multiplexer drove all 9,791, and the pre-tree script (gate splitting and
 ``repair_clock_inverters``) left it so. The clone is made inside ``clock_tree_synthesis``: the tree
 builder clones any cell that is neither a buffer nor an inverter and drives a clock net whose
@@ -44,17 +44,17 @@ crossing's first stage::
     final |       0 |      17 |            0 |    +1.2% |  -9.215 | -766.896 | crossing.stage_north[359]$_DFF_P_/SI
 
 The tree database holds 17,319 hold buffers and 1,199 balance delay buffers among 71,545
-instances. Hold repair started from -101.9 ps on 8,866 endpoints, most of them between the two
-entries of the LDPC input's skid buffers, whose local clock gates the balance leaves up to 57 ps
-apart.
+instances. Hold repair started from -101.9 ps on 8,866 endpoints, the worst of them in the LDPC
+input's skid buffers (``llr_skid``, ``llr_share``). The balance leaves the registers' clock
+arrivals spread over 57 ps at SS.
 
 Global route reserve
 --------------------
 
 With the kit's reserve of a quarter on every layer, global route of build g overflowed in 322
 gcells (M2 120, M4 115, M6 78), all but 27 of them within 10 um of the west edge, between y = 140
-and 190 um, where the 1,040 LDPC pins enter on M4 and M6. Those pins alone take about 85% of the
-band's M4 and M6 tracks there after the reserve, so the interface registers' own wiring spills
+and 190 um, where the 1,040 LDPC pins enter on M4 and M6. By a count of tracks, those pins alone
+take about 85% of the band's M4 and M6 tracks there after the reserve, so the interface registers' own wiring spills
 onto M2.
 
 The reserve is meant for reaching cell pins, which lie on M1 to M3. The global route of build g's
