@@ -108,8 +108,8 @@ showed what filled those places::
     east: other 994 input 238 hold 1959, cell area 323.7 um2 in 660 um2
 
 Two thirds of the cells within 10 um of the west pins were hold buffers. The input budgets let an
-input change at the clock's mean arrival, and with the 5% derate on a clock path of about 730 ps
-every input register needs hold delay at the fast corner. The platform bars every ``*xp*`` cell,
+input change at the clock's mean arrival, so with the 5% derate on clock paths of about 730 ps
+the input registers need hold delay at the fast corner. The platform bars every ``*xp*`` cell,
 which takes the HB delay cells out as well, so the repair built that delay from chains of BUFx2.
 
 Build i: the kit's hold cells
