@@ -94,6 +94,15 @@ Bits     Field     Values
 13..12   kind      0 data sector, 1 P sector, 2 Q sector, 3 reserved
 =======  ========  ============================================================
 
+Two output ports hold part of the tag fixed:
+
+=============  ======  ========  =====================================================
+Port           Bits    Field     Value
+=============  ======  ========  =====================================================
+``fmt_par_``   9..0    position  always 0, since only P and Q sectors are emitted
+``bm_rbd_``    13..12  kind      always 0, since only data sectors are rebuilt
+=============  ======  ========  =====================================================
+
 The engine counts beats itself and takes every sector as exactly 128 beats. A sector whose ``last``
 is not set on beat 127 alone is still taken as 128 beats, and a ``FRAMING`` status reports it. An LLR
 transfer is taken as exactly 256 beats in the same way.
@@ -105,14 +114,18 @@ Command packets
 Bits     Field     Use
 =======  ========  ===================================================
 63..60   opcode    see below
+59..58   reserved  ignored
 57..56   context   every opcode except ``CONFIG``
+55..54   reserved  ignored
 53..52   kind      ``FAIL``: 0 data, 1 P, 2 Q
+51..50   reserved  ignored
 49..40   position  ``FAIL`` of a data sector
+39..11   reserved  ignored
 10..0    count     ``OPEN_RECOVER`` and ``CLOSE``: 0 to 1,024 sectors
 7..0     value     ``CONFIG``: new value of ``event_enable``
 =======  ========  ===================================================
 
-Other bits are ignored.
+A field that an opcode does not use is ignored as well.
 
 ======  ================  ==========  =================================================
 Code    Opcode            Legal in    Effect
@@ -151,16 +164,17 @@ Code   Mode        Meaning
 Status packets
 --------------
 
-=======  ========  =============================================
+=======  ========  ==============================================================
 Bits     Field     Use
-=======  ========  =============================================
-63..56   code      see below
+=======  ========  ==============================================================
+63..56   code      see below (no code sets bit 63, 62 or 59)
 55..54   context
 53..52   kind
+51..50   reserved  always 0
 49..40   position
 34..32   slot
-15..0    value     reason code or count
-=======  ========  =============================================
+15..0    value     reason code or count, in which bits 7 and 3 are always 0
+=======  ========  ==============================================================
 
 Fields that a code does not use are zero.
 
@@ -213,13 +227,15 @@ The ``STATE`` value is wider than 16 bits and fills bits 39..0:
 =======  ================================================================
 Bits     Field
 =======  ================================================================
-3..0     mode
+3..0     mode, 0 to 7 (bit 3 is always 0)
 4        P sector added (or removed)
 5        Q sector added (or removed)
 6        syndromes complete
+7        reserved, always 0
 11..8    failures still open (data and P, not Q)
 12       Q sector failed
-18..13   slots held by the context, one bit per slot
+18..13   slots held by the context, bit 13 + ``n`` for slot ``n`` (the bits of slots at
+         ``FAILED_SLOTS`` and above are always 0)
 29..19   sector count of the open or close command
 39..30   sectors added (write) or good sectors removed (recovery), low 10 bits
 =======  ================================================================

@@ -45,6 +45,49 @@ to = ["reset_sync.stage_first"]
 modes = ["func"]
 reason = "asynchronous reset input into the two-stage synchronizer reset_sync"
 
+# Fixed and reserved port fields
+[[allow]]
+what = "constant_output"
+names = ["fmt_par_tag[0]", "fmt_par_tag[1]", "fmt_par_tag[2]", "fmt_par_tag[3]", "fmt_par_tag[4]",
+  "fmt_par_tag[5]", "fmt_par_tag[6]", "fmt_par_tag[7]", "fmt_par_tag[8]", "fmt_par_tag[9]"]
+reason = "emitted P and Q sectors carry position 0 in their tag (Becalm-OCE interface, section Sector tags)"
+
+[[allow]]
+what = "constant_output"
+names = ["bm_rbd_tag[12]", "bm_rbd_tag[13]"]
+reason = "only data sectors are rebuilt, so the kind in the bm_rbd_ tag is always 0 (Becalm-OCE interface, section Sector tags)"
+
+[[allow]]
+what = "constant_output"
+names = ["sts_data[59]", "sts_data[62]", "sts_data[63]"]
+reason = "no status code sets bits 7, 6 or 3 of the code field (Becalm-OCE interface, section Status packets)"
+
+[[allow]]
+what = "constant_output"
+names = ["sts_data[50]", "sts_data[51]"]
+reason = "bits 51..50 of a status packet are reserved and always 0 (Becalm-OCE interface, section Status packets)"
+
+[[allow]]
+what = "constant_output"
+names = ["sts_data[3]", "sts_data[7]"]
+reason = "value bits 7 and 3 are 0 in every status: reasons and counts are below 8, and STATE has a reserved bit 7 and a mode of 0 to 7 (Becalm-OCE interface, section Status packets)"
+
+[[allow]]
+what = "constant_output"
+names = ["sts_data[17]", "sts_data[18]"]
+reason = "the STATE bits of slots 4 and 5 are 0 with FAILED_SLOTS at 4 (Becalm-OCE interface, section Status packets)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "cmd_data[11]", "cmd_data[12]", "cmd_data[13]", "cmd_data[14]", "cmd_data[15]", "cmd_data[16]", "cmd_data[17]", "cmd_data[18]",
+  "cmd_data[19]", "cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]",
+  "cmd_data[27]", "cmd_data[28]", "cmd_data[29]", "cmd_data[30]", "cmd_data[31]", "cmd_data[32]", "cmd_data[33]", "cmd_data[34]",
+  "cmd_data[35]", "cmd_data[36]", "cmd_data[37]", "cmd_data[38]", "cmd_data[39]",
+  "cmd_data[50]", "cmd_data[51]", "cmd_data[54]", "cmd_data[55]", "cmd_data[58]", "cmd_data[59]",
+]
+reason = "reserved bits of the command packet, which the engine ignores (Becalm-OCE interface, section Command packets)"
+
 [[macro]]
 name = "oce_slice"
 lef = "build/oce_slice/results/asap7/oce_slice/base/oce_slice.lef"
