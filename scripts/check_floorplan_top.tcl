@@ -2,11 +2,13 @@
 
 # Load the layout: a database, or a DEF with its LEFs
 if {[info exists ::env(CHECK_ODB)]} {
+  puts "Reading $::env(CHECK_ODB)"
   read_db $::env(CHECK_ODB)
 } elseif {[info exists ::env(CHECK_DEF)]} {
   foreach lef $::env(CHECK_LEFS) {
     read_lef $lef
   }
+  puts "Reading $::env(CHECK_DEF)"
   read_def $::env(CHECK_DEF)
 } else {
   puts "Set CHECK_ODB, or CHECK_DEF and CHECK_LEFS."

@@ -16,7 +16,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-route-repair top-final top-timing top-signoff \
-	top-check top-check-cases top-picture top-routed-picture top-congestion top-bumps top-clean
+	top-check top-check-early top-check-cases top-picture top-routed-picture top-congestion top-bumps top-clean
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -67,11 +67,20 @@ top-timing:
 top-signoff: top-final
 	signoff run signoff/oce_top.toml
 
+TOP_MAX_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/oce_top/config.mk)
+
 # Check the database that top-place left
 top-check:
-	CHECK_ODB=$(TOP_BUILD)/oce_top_placed.odb \
-	CHECK_FLOW_MAX_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/oce_top/config.mk) \
-	openroad -no_init -exit -threads 4 scripts/check_floorplan_top.tcl
+	CHECK_ODB=$(TOP_BUILD)/oce_top_placed.odb CHECK_FLOW_MAX_LAYER=$(TOP_MAX_LAYER) \
+	openroad -no_init -exit -threads $(TOP_CORES) scripts/check_floorplan_top.tcl
+
+# Check the first database that holds the slices, the grid and the pins
+# The pins are placed at 3_2_place_iop, after a global placement without them, and nothing moves
+# the pins, slices or straps after that stage. The Vt share there is the netlist's before repair.
+top-check-early:
+	$(TOP_FLOW) 3_2_place_iop
+	CHECK_ODB=$(TOP_RESULTS)/3_2_place_iop.odb CHECK_FLOW_MAX_LAYER=$(TOP_MAX_LAYER) \
+	openroad -no_init -exit -threads $(TOP_CORES) scripts/check_floorplan_top.tcl
 
 # Show the floorplan check failing on its bad input
 TOP_CASE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
