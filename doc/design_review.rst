@@ -109,8 +109,8 @@ record that covers it so far, or says that the run has not been made.
        overflow with the reserve on M4 to M7 lowered to 0.10 (185 to 322 overflowing gcells at
        the west pin edge with the kit's 0.25), and its congestion map shows the band's west arm
        at 60 to 80%. The detailed route still leaves violations at the west and east pin edges
-       (448 when stopped after five passes). CI runs the slice's floorplan check but not yet the
-       top's.
+       (448 when stopped after five passes). CI runs the floorplan checks of both levels, the
+       top's on its database after pin placement (``make top-check-early``).
    * - DR-10
      - M6 and M8 both run east to west, so no via stack joins them. With M7 landings 50 um apart,
        the slice's M6 between landings drops about 1% of the supply, which neither level's run

@@ -68,10 +68,10 @@ Verilator, Icarus Verilog and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model self-tests, bench, mutants and coverage at both levels, the four-state reset run, the slice through placement with its gates, the early constraint checks of both levels |
+| `make ci` | the landing checks: model self-tests, bench, mutants and coverage at both levels, the four-state reset run, the slice through placement with its gates, the top's floorplan and pin check at pin placement, the early constraint checks of both levels |
 | `make slice-final`, `make slice-abstract`, `make top-place`, `make top-cts`, `make top-grt`, `make top-final` | the flow stages of each level, in `build/` (the top's global route is its own stage) |
 | `make slice-signoff`, `make signoff` | a whole sign-off run of the slice; every level rebuilt from a clean checkout to GDS, then sign-off and the own scripts |
-| `make slice-timing`, `make slice-check`, `make top-check` | placed timing and the floorplan checks |
+| `make slice-timing`, `make slice-check`, `make top-check`, `make top-check-early` | placed timing and the floorplan checks (the last on the top at pin placement, as CI runs it) |
 | `make top-route-repair` | setup and hold repair on the routed top's extracted wires (not yet run on a routed top, so not part of `top-final`) |
 | `make top-congestion` | the top's global-route congestion map |
 | `make four-state`, `make four-state-netlist`, `make scan-sim-slice`, `make scan-sim-top` | the four-state reset run on the RTL and on both netlists, the scan shift simulations |
@@ -102,8 +102,9 @@ Every miss stands in `signoff/pending`. The main ones:
   The routed repair stage (`make top-route-repair`) has not yet run on a routed database.
 - The top's sign-off run also fails on slew at the local clock gates' scan enables, port skew at
   41 port registers, IR drop (2.07% VDD, 3.18% VSS against 2%), LVS of the merged slice,
-  gate-level simulation (a slice assertion in the reset phase) and unlisted constant outputs and
-  unread inputs. The reset crossing it found unlisted is now listed, and that check passes alone.
+  gate-level simulation (a slice assertion in the reset phase) and structure. The reset crossing
+  it found unlisted, and the constant outputs and unread inputs of structure, are now listed, and
+  those checks pass alone.
 - Flat timing misses hold by 3.1 ps on 4 slice-to-top paths at FF, and the IR sum over both
   levels is 3.64% on VSS against 3%.
 - The four-state run passes on the RTL but fails on the netlists at cycle 761, on a register with no
