@@ -186,6 +186,7 @@
       pulse_reset();
       `WAIT_FOR(port_opened == 5'b11111, "the ports to open", 200)
     end
+    reset_state("a reset during an LLR transfer");
     phase("a track written after the sweep");
     open_write(2);
     void'(write_track(2, track, 0, 2));
@@ -226,12 +227,26 @@
     end
   endtask
 
+  // Check the engine state that reset leaves: contexts idle, slots free, no status queued
+  task automatic reset_state(string what);
+    track_c probe;
+    probe = new(360 + seed, 0, 1);
+    phase($sformatf("engine state after %s", what));
+    for (int c = 0; c < 4; c++)
+      query(c);
+    for (int s = 0; s < 8; s++)
+      request(s);
+    load_llr(seed % FAILED_SLOTS, probe, 0, 0);
+    drain($sformatf("the state checks after %s", what));
+  endtask
+
   // Reset alone in mid-traffic on every interface
   task automatic run_reset();
     track_c track;
     int wait_cycles;
     req_job job;
     start(8, 100000);
+    reset_state("the first reset");
     for (int k = 0; k < 8; k++) begin
       track = new(300 + 10 * k + seed, k % 4, 5);
       case (k)
