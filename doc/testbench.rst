@@ -59,7 +59,11 @@ Removal meets a pass        Each beat equals the value with the retiring slot or
                             beat uses the syndrome from before or after the removal.
 Reset                       From the third cycle after ``rst_n`` falls until it rises, every
                             ``ready`` and ``valid`` is low. Every ``ready`` is high within 8
-                            cycles after ``rst_n`` rises.
+                            cycles after ``rst_n`` rises. Where a run checks the state that
+                            reset leaves, ``STATE`` of every context gives mode IDLE and no
+                            slot, a request for each slot number 0 to 7 is refused with
+                            reason 2, an LLR transfer gets ``LLR_REFUSED``, and no other
+                            status arrives.
 Crossing                    ``cross_out`` equals ``cross_in`` of two cycles earlier in every
                             cycle, reset included, with ``cross_in`` random in every cycle.
 ==========================  ================================================================
@@ -105,10 +109,13 @@ Run                       What it covers                                        
                           orders, and the status queue held full. With the queue full,
                           a failure listed twice waits for room for its refusal, and
                           a ``LIST_END`` waits for room for each ``SLOT_ASSIGNED``.
-``+test=reset +seed=N``   Reset of 8 cycles in mid-traffic on every interface at a        DR-6
-                          random cycle, an access on every input in the first cycle its
-                          ``ready`` is high, reset in each cycle of a write sector and
-                          of an LLR transfer, reset in each of the first 14 cycles of a
+``+test=reset +seed=N``   Starts from random register and memory contents (Verilator      DR-6
+                          seed N) with a reset of 8 cycles and checks the state it
+                          leaves. Then reset of 8 cycles in mid-traffic on every
+                          interface at a random cycle, an access on every input in the
+                          first cycle its ``ready`` is high, reset in each cycle of a
+                          write sector and of an LLR transfer with the state check
+                          after the last, reset in each of the first 14 cycles of a
                           pass with a request in the first cycle ``ldpc_req_ready`` is
                           high and ``STATE`` after it, and a recovery afterwards.
 ``+test=commands``        Every ``CMD_REFUSED`` and ``ADD_REFUSED`` reason, ``FRAMING``   DR-8
@@ -138,6 +145,13 @@ Run                       What it covers                                        
                           engine. The scoreboard's predictions and the engine's outputs
                           are both compared with the files in ``tests/cases``.
 ========================  ==============================================================  ============
+
+The reset runs add ``+verilator+rand+reset+2 +verilator+seed+N`` to their arguments, which gives
+every register, memory word and unset variable a random value at the start, drawn from seed N (3
+and 4). The other runs start from zeros, and sign-off's gate-level check repeats every run from
+three random starts and from all ones. The engine has one reset input and one functional clock, so
+the reset runs apply ``rst_n`` alone, and no transfer crosses between clocks. The slices' resets
+come from the top's distribution registers and are tested with it.
 
 Figures from the run ``+test=workload``: ``sector_cycles`` 128, ``pass_cycles`` 256,
 ``ext_latency_cycles`` 10. From ``+test=review``: ``shared_sector_cycles`` 168.22, where the
@@ -171,10 +185,11 @@ coverage`` runs both::
     signoff run signoff/oce_top.toml --only coverage
     signoff run signoff/oce_slice.toml --only coverage
 
-In that check the eleven runs reach every line at both levels, 99.6% of the top's branches (512
-of 514) and 96.9% of the slice's (31 of 32), against 90% for each. The slice's figure counts the common modules that
-its design lists, the clock multiplexer among them. No exclusion is used. Two branches are not
-reached:
+In that check the eleven runs reach every line at both levels, 99.6% of the top's branches (517
+of 519) and 96.9% of the slice's (31 of 32), against 90% for each (``--only coverage`` on this
+commit, with the reset runs starting from random contents). The slice's figure counts the common
+modules that its design lists, the clock multiplexer among them. No exclusion is used. Two
+branches are not reached:
 
 =============================================  ===============================================
 Branch                                         Why no run reaches it
@@ -192,11 +207,11 @@ is neither P nor Q applied as a command        refused is checked against its st
 Four-state reset simulation
 ---------------------------
 
-Verilator gives every register a known value, so it cannot show a register that reset leaves
-unknown. ``make four-state`` runs ``tb/oce_reset_x_tb.sv`` on the top's RTL in Icarus Verilog, in
-which every flip-flop, latch and memory word starts unknown. The bench holds ``rst_n`` unknown for
-three cycles and then low for exactly 8 cycles, the minimum of *Becalm-OCE interface*, section
-*Reset*. From the third cycle of reset to the end, it checks in every cycle that no ``ready`` or
+Verilator gives every register a known value, zero or random, so it cannot show a register that
+reset leaves unknown. ``make four-state`` runs ``tb/oce_reset_x_tb.sv`` on the top's RTL in Icarus
+Verilog, in which every flip-flop, latch and memory word starts unknown. The bench holds ``rst_n``
+unknown for three cycles and then low for exactly 8 cycles, the minimum of *Becalm-OCE
+interface*, section *Reset*. From the third cycle of reset to the end, it checks in every cycle that no ``ready`` or
 ``valid`` output and no ``last`` or ``error`` of a valid beat is unknown. It then idles for 300
 cycles with random data on every input whose ``valid`` is low, writes one sector at position 0,
 closes the track and checks that P and Q equal that sector, recovers the sector from P and Q on
@@ -283,12 +298,32 @@ Known weaknesses
   switches between the two values more than once is not caught.
 - Equal-weight pairs and the weights past ``alpha^254`` need tracks of over 255 sectors, which only
   ``+test=soft`` and ``+test=model_cases`` stream.
-- Four mutants of the top survive the sign-off mutant check, because no check written from
-  *Becalm-OCE interface* can see them. The line that follows each extrinsic beat through the slices
-  is seven stages long, so the 8-cycle minimum reset flushes it even where a stage misses its reset.
-  Its error flag, taken four stages early, still matches the beat, because a request is decoded only
-  after the last beat of the previous answer is taken, and every beat in flight then belongs to one
-  answer. A failure list changed by a command that acts in the first cycle of reset shows only in
-  the ``STATE`` of an idle context, whose fields the interface does not give after a reset, and the
-  next open clears the list. The flag that records a sent ``SYNDROMES_COMPLETE`` is read only in
-  RECOVER, and the ``OPEN_RECOVER`` that leads there clears it, so its reset value cannot be seen.
+- The reset runs pass from the random starts of seeds 3 and 4, the seeds these runs already used.
+  From many other seeds a run stops at the first clock edge (2 ns) on one of the slice's own
+  assertions (``write_during_pass``, ``read_without_beat``, ``write_behind_read`` or
+  ``read_spacing``): 14 of the seeds 1 to 24 in ``+test=workload``, and seeds 2, 5 and 6 in
+  ``+test=reset +seed=3``. Those assertions are armed whenever the slice's registered reset is low,
+  and that register, the slice's ``rst_n`` and its command registers hold their start values until
+  the reset has passed the synchronizer and the distribution, at the third edge. The gate-level
+  runs of the top, in which the slices are simulated as RTL, stop at the same point.
+- Four mutants of the top survive the sign-off mutant check, also with the reset runs starting from
+  random contents, because no check written from *Becalm-OCE interface* can see them. The line that
+  follows each extrinsic beat through the slices is seven stages long, and its first stage is
+  cleared at the reset, so the 8-cycle minimum reset flushes it even where the other stages miss
+  their reset. Its error flag, taken four stages early, still matches the beat, because a request is
+  decoded only after the last beat of the previous answer is taken, and every beat in flight then
+  belongs to one answer. A failure list changed by a command that acts in the first cycle of reset
+  shows only in the ``STATE`` of an idle context, whose fields the interface does not give after a
+  reset, and the next open clears the list. The flag that records a sent ``SYNDROMES_COMPLETE`` is
+  read only in RECOVER, and the ``OPEN_RECOVER`` that leads there clears it, so its reset value
+  cannot be seen.
+- Six mutants of the slice survive in the same way: a pass valid bit set by reset, the slice's own
+  reset never asserted, the fill flag of the accumulate stage set by reset, and the output valids
+  of the min-sum and solver stages stuck high. The top clears every slice command in its band
+  registers one cycle after its ports close, so the slice's pipeline drains within the 8-cycle reset
+  whether or not its own reset acts. A beat that a valid bit set by reset lets out reaches only a
+  band answer register, which the next answer overwrites, or zeroes for a refusal, before the port
+  takes it, and the fill flag loads only the in-flight register, which every write reads after its
+  own read has filled it. The top times every slice result by its own beat tracker and uses the
+  slices' valid outputs only to clock its band registers, and a slice holds its output data between
+  results, so a valid stuck high reloads the same word.
