@@ -6,6 +6,7 @@ import re
 import sys
 
 LIMIT_PCT = 3.0
+SHARE_PCT = {"slice": 1.0, "top": 2.0}
 
 
 class CannotRun(Exception):
@@ -44,11 +45,18 @@ def main(arguments):
         for net, (drop, limit, status) in sorted(found.items()):
             print(f"ir sum:   {net}: {drop:.4g} % (its own limit {limit:g} %, {status})")
 
-    # Add the drops rail by rail
+    # Hold each level to its share
     (slice_name, slice_drops), (top_name, top_drops) = levels
     if set(slice_drops) != set(top_drops):
         raise CannotRun(f"the levels name different supply nets: {sorted(slice_drops)} and {sorted(top_drops)}")
     failed = False
+    for level, name, found in (("slice", slice_name, slice_drops), ("top", top_name, top_drops)):
+        for net, (drop, _limit, _status) in sorted(found.items()):
+            verdict = "ok" if drop <= SHARE_PCT[level] else "FAIL"
+            failed |= drop > SHARE_PCT[level]
+            print(f"ir sum: {net}: {name} {drop:.4g} %, share at most {SHARE_PCT[level]:g} %: {verdict}")
+
+    # Add the drops rail by rail
     for net in sorted(slice_drops):
         total = slice_drops[net][0] + top_drops[net][0]
         verdict = "ok" if total <= LIMIT_PCT else "FAIL"
