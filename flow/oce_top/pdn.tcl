@@ -27,7 +27,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The slices bring VDD and VSS up on M6, which runs east to west like M8, so M7 straps join them.
 # Each net's straps stand every 20 um, symmetric about the slice's centre, VDD on the centre line
 # and VSS halfway between: every orientation then lands alike, on the points that the slice's
-# own analysis feeds.
+# own analysis feeds. Two more VSS straps stand beside the centre VDD strap.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set half_width [expr {[[[ord::get_db] findMaster oce_slice] getWidth] / double($dbu) / 2.0}]
 set strap_width 0.544
@@ -44,6 +44,13 @@ add_pdn_stripe -grid slice -layer M7 -nets VDD -width $strap_width -pitch $strap
   -offset $power_offset -number_of_straps $power_count
 add_pdn_stripe -grid slice -layer M7 -nets VSS -width $strap_width -pitch $strap_pitch \
   -offset $ground_offset -number_of_straps $ground_count
+
+# Flank the centre VDD strap with VSS
+# The top's analysis draws the current of each M6 pin at the pin's middle, on the slice's centre
+# line. Without a VSS landing there, that current ran 10 um along M6 each way.
+set flank_pitch [expr {2 * ($strap_width + 0.8)}]
+add_pdn_stripe -grid slice -layer M7 -nets VSS -width $strap_width -pitch $flank_pitch \
+  -offset [expr {$half_width - $flank_pitch / 2.0}] -number_of_straps 2
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slice -layers {M7 M8}
 
