@@ -6,13 +6,50 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Find the spine between the slices' pin edges
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set die [$block getDieArea]
+set die_middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set spine_left $core_left
+set spine_right [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "oce_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {([$box xMin] + [$box xMax]) / 2.0 / $dbu < $die_middle} {
+    set spine_left [expr {max($spine_left, [$box xMax] / double($dbu))}]
+  } else {
+    set spine_right [expr {min($spine_right, [$box xMin] / double($dbu))}]
+  }
+}
+
+# Centre the core's M7 pairs in the spine
+# Rails in the rows beside a slice are fed from one side only, and the crossing's stages load them
+# heavily at the north and south edges, so the outer pairs stand 2 um from the pin edges, which
+# keeps their stacks (M3 to M6) out of the pin access. An odd count puts one pair on the spine's
+# centre line, in the status memories' pin channel, whose rails have no other feed.
+set rail_strap_width 0.544
+set rail_strap_spacing 0.8
+set rail_strap_limit 10.8
+set pin_clearance 2.0
+set pair_width [expr {2 * $rail_strap_width + $rail_strap_spacing}]
+set spine_span [expr {$spine_right - $spine_left - $pair_width - 2 * $pin_clearance}]
+set pair_gaps [expr {2 * int(ceil($spine_span / $rail_strap_limit / 2.0))}]
+set rail_strap_pitch [expr {$spine_span / $pair_gaps}]
+set first_strap [expr {$spine_left + $pin_clearance + $rail_strap_width / 2.0}]
+set rail_strap_offset [expr {fmod($first_strap - $core_left, $rail_strap_pitch)}]
+
 # Core grid
 # The top's own cells draw from M1 and M2 rails, tied straight up to M7 straps. M8 and M9 carry
 # the supply from the bumps, whose pins are the M9 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $rail_strap_width -spacing $rail_strap_spacing \
+  -pitch $rail_strap_pitch -offset $rail_strap_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -28,7 +65,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Each net's straps stand every 20 um, symmetric about the slice's centre, VDD on the centre line
 # and VSS halfway between: every orientation then lands alike, on the points that the slice's
 # own analysis feeds. Two more VSS straps stand beside the centre VDD strap.
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set half_width [expr {[[[ord::get_db] findMaster oce_slice] getWidth] / double($dbu) / 2.0}]
 set strap_width 0.544
 set strap_pitch 20.0
