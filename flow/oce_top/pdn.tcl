@@ -50,8 +50,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width $rail_strap_width -spacing $rail_strap_spacing \
   -pitch $rail_strap_pitch -offset $rail_strap_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0
+
+# Spread the slices' current on M8 and M9
+# Sign-off draws each slice's current along its centre line, which lies up to 25 um from the
+# nearest bump of a net, so the pairs stand as close as their 2 um spacing allows. Neither layer
+# carries signals.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 7.2 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 7.2 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 
 # Space the cuts of every stack that ends on M7: pdngen's own via arrays there break the kit's
