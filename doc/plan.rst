@@ -642,36 +642,64 @@ Level      Grid
 slice      M1 and M2 rails on the row boundaries, M5 straps 0.12 um wide and M6 straps 0.288 um
            wide, both 5.4 um apart for each net, and M6 pins. M5 crosses the memories and joins
            their M4 supply bars.
-top        M1 and M2 rails in the spine and band, tied up to M7 straps 0.544 um wide and 10.8 um
-           apart for each net, and M8 and M9 straps 1.6 um wide and 10.8 um apart for each net.
-           M5 and M6 straps over the status memories lift their M4 bars to M7.
+top        M1 and M2 rails in the spine and band, tied up to pairs of M7 straps 0.544 um wide,
+           15 pairs across the spine about 10.65 um apart, the outer ones 2 um from the slices'
+           pin edges and the middle one in the status memories' pin channel. M8 and M9 straps
+           1.6 um wide and 7.2 um apart for each net. M5 and M6 straps over the status memories
+           lift their M4 bars to M7.
 landing    over each slice, M7 straps 0.544 um wide and 20 um apart for each net, symmetric about
            the slice's centre, nine VDD straps with one on the centre line and eight VSS straps
-           halfway between them
+           halfway between them, and two more VSS straps 1.344 um either side of the centre line
 bumps      on M9, VDD and VSS each on a 50 um grid, the two grids offset by 25 um both ways, each
            bump given to sign-off as its 20 x 20 um pad area
 =========  ===================================================================================
 
 M6 and M8 both run east to west, so the top reaches the slices only through M7. The landing straps
 are symmetric about each slice's centre, so that every orientation lands alike, and the slice's own
-sign-off feeds it at the same landing points. The drop along its M6 between landings is therefore
-counted in its share. Every stack that ends on M7, and the M8 to M9 connections, are given a cut
-pitch, since the kit's default via arrays there break its spacing rules. The kit gives M8 and M9 no
-resistance, so the flow sets the extraction rules' values (8.4e-3 and 8.9e-3 kOhm/um at minimum
-width) before its own analysis.
+sign-off feeds it at the VDD straps and the halfway VSS straps. The drop along its M6 between
+landings is therefore counted in its share. It leaves out the two VSS straps beside the centre
+line, so it reads the slice's VSS drop a little high. Every stack that ends on M7, and the M8 to M9
+connections, are given a cut pitch, since the kit's default via arrays there break its spacing
+rules. The kit gives M8 and M9 no resistance, so the flow sets the extraction rules' values (8.4e-3
+and 8.9e-3 kOhm/um at minimum width) before its own analysis.
 
-The planned drop is well inside both shares. The figures below rest on an estimate of 8 mW for a
-slice's logic and 6 mW for the top's, until the workload's power run gives the real ones.
+At the top, sign-off treats a slice as the current of each of its M6 pins, drawn at the pin's
+middle. All of them lie on the slice's centre line, so the centre line is where both nets must
+land. The grid is sized from the power of run R8 (199.8 mW at the typical corner on the workload,
+285 mA on 0.169 mm^2): each slice draws 40.0 mW, 57 mA at 0.70 V, or 2.0 mA on each of the 28 M6
+pins of a net, and the top's own cells 39.7 mW.
 
-- A slice draws about 18 + 8 = 26 mW, 37 mA at 0.70 V. The memory row's 25.7 mA reaches each M6
-  strap over it as 12.4 uA/um. An M6 strap of 0.288 um at 0.38 ohm a square is 1.32 ohm/um, so
-  between landings 20 um apart it drops 12.4e-6 x 1.32 x 20^2 / 8 = 0.8 mV (0.12%). At the 50 um of
-  *Becalm-OCE design review*, DR-10, it would drop 5.1 mV (0.73%). With M5, the rails and the vias,
-  the slice is at about 0.3%.
-- The top draws about 4 x 26 + 2.4 + 6 = 112 mW, 160 mA on a die of 0.166 mm^2 (0.67 W/mm^2).
-  About 70 bumps for each net carry 2.3 mA each. Spreading from a 20 um pad over a 50 um cell of M8
-  and M9 (about 2.4 ohm a square for one net's straps) drops about 1.5 mV, and M7 and the stacks
-  add about 1 mV, about 0.4% in all.
+- Centre landing. With the nearest VSS landing 10 um from the centre line, 1.0 mA ran each way
+  through 10 um of M6 (1.32 ohm/um at 0.38 ohm a square), about 13 mV. The straps 1.344 um either
+  side leave about 1.8 mV.
+- Bumps. The slices' centre lines are 326.2 um apart, six and a half bump pitches, so each line
+  runs over a column of one net's bumps and 25 um from the other net's. From there the current
+  spreads through M8 and M9 at 0.40 ohm a square. One net's straps 1.6 um wide form a mesh of
+  2.7 ohm a square at 10.8 um apart and 1.8 ohm a square at 7.2 um, the closest that their 2 um
+  spacing allows. Neither layer carries signals.
+- Rails. The M1 and M2 rails together are about 28 ohm/um, fed by a stack under each M7 strap. In
+  the rows of the crossing's stages, a rail end that ran 9.4 um to a slice's pin edge dropped 8 mV
+  more than the rest of its row. The outer pairs therefore stand 2 um from the pin edges, which
+  keeps their stacks out of the pin access.
+
+The landing adds two straps over each slice, about 20 of its 2,674 M7 tracks, near its centre and
+away from its pin edge. The spine holds 15 pairs where a 10.8 um pitch gave 14, about 20 more of
+its 2,422 M7 tracks. The table gives sign-off's figures on run R8's routed database, first with
+its own grid and then with this grid rebuilt in it (run R9), with the bumps unchanged.
+
+======================================  ===========  ===========  ==================================
+Grid                                    VDD          VSS          worst point
+======================================  ===========  ===========  ==================================
+R8, VSS landings 10 um off centre       2.07%        3.18%        VSS at slice 3, VDD at a rail end
+R9, VSS beside the centre, spine pairs  1.53%        1.81%        slice 0 (VDD), slice 3 (VSS)
+centred, M8 and M9 at 10.8 um
+R9, M8 and M9 at 7.2 um                 1.13%        1.37%        slice 0 (VDD), rows above a status
+                                                                  memory (VSS)
+======================================  ===========  ===========  ==================================
+
+With the slice's 0.41% on VDD and 0.46% on VSS (R5), the sum is 1.54% on VDD and 1.83% on VSS.
+These figures are on R8's routing and power. The next full run of the top gives the figure that
+counts.
 
 The IR sum script checks each level against its share and their sum against 3%.
 
