@@ -93,6 +93,11 @@ more than before, about 20 more of its 2,422 tracks, and its outer stacks now st
 pin edges where R8's stood 3.4 um (west) and 9.4 um (east), so the clear width beside the pins
 shrinks by 1.4 um at the west slices and 7.4 um at the east ones. M8 and M9 carry no signals.
 
+Sign-off's grid and macros checks pass on the rebuilt database (``--only grid,macros``)::
+
+    PASS  grid         7 of 7 items passed, 125 s
+    PASS  macros       11 of 11 items passed, 131 s
+
 Not done
 --------
 
