@@ -115,3 +115,6 @@ ir-sum-cases:
 	! python3 scripts/ir_sum.py tests/cases/ir_sum_slice_report.json tests/cases/ir_sum_no_ir_report.json \
 		> $(CASES_BUILD)/ir_sum_no_ir.log 2>&1
 	grep -E "^ir sum: cannot run: .* has no ir check" $(CASES_BUILD)/ir_sum_no_ir.log
+	! python3 scripts/ir_sum.py tests/cases/ir_sum_slice_report.json tests/cases/ir_sum_top_share_report.json \
+		> $(CASES_BUILD)/ir_sum_share.log 2>&1
+	grep -E "^ir sum: VDD: oce_top .*share at most 2 %: FAIL" $(CASES_BUILD)/ir_sum_share.log
