@@ -399,5 +399,6 @@ the third cycle after the first rising edge of ``clk`` that samples ``rst_n`` lo
 and every ``valid`` output is low, and they stay low while the engine is in reset. After ``rst_n`` rises, the ports open (``ready`` high)
 within 8 cycles, and a beat offered in the first cycle in which ``ready`` is high is taken normally.
 After reset every context is IDLE, every slot is free, ``event_enable`` is 0x1F and no status is
-queued. The memories keep their contents, which the next open of a context makes fresh. The crossing
-is not reset.
+queued. A ``QUERY`` of a context that has not been opened since reset answers with a ``STATE``
+value of zero. The memories keep their contents, which the next open of a context makes fresh. The
+crossing is not reset.

@@ -463,7 +463,10 @@ ports through their ready and valid registers. Distribution registers, loaded fr
 at the same edge, drive the top's logic and each slice's ``rst_n``, and each slice registers its
 ``rst_n`` once more. Every clock gate is held open while its level's reset is active, so that gated
 registers see the reset at the same edge as the others. The memories keep their contents, which the
-next open of a context makes fresh. The crossing is not reset.
+next open of a context makes fresh. The crossing is not reset. Every register of the context table
+that a command, a transition or a ``QUERY`` can read before an open writes it is reset, which
+includes the counts, the P and Q flags and the failure list, so that a context reads as empty after
+reset.
 
 The sequence counts clock edges from edge 0, the first at which the synchronizer's first stage
 takes ``rst_n`` low. If ``rst_n`` falls too close to an edge, that edge can miss it, and the whole

@@ -871,6 +871,19 @@ module oce_context_table #(
       event_enable <= 5'h1F;
       for (int c = 0; c < 4; c++) begin
         mode[c] <= MODE_IDLE;
+
+        // Clear what an open clears as well
+        // A QUERY after reset then reads zero, and no unknown start value can pass through the
+        // open's write in the netlist, whose next-state logic reads the old value.
+        count[c] <= 11'd0;
+        added[c] <= 11'd0;
+        p_done[c] <= 1'b0;
+        q_done[c] <= 1'b0;
+        q_listed[c] <= 1'b0;
+        q_open[c] <= 1'b0;
+        entry_used[c] <= '0;
+        entry_open[c] <= '0;
+        list_count[c] <= '0;
         emit_started[c] <= 1'b0;
         syndromes_sent[c] <= 1'b0;
         solve_pending[c] <= 1'b0;
