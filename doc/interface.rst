@@ -402,3 +402,12 @@ After reset every context is IDLE, every slot is free, ``event_enable`` is 0x1F 
 queued. A ``QUERY`` of a context that has not been opened since reset answers with a ``STATE``
 value of zero. The memories keep their contents, which the next open of a context makes fresh. The
 crossing is not reset.
+
+Until the reset has reached them, the engine's registers hold whatever value they started with.
+From power-up to the third cycle after the first rising edge of ``clk`` that samples ``rst_n`` low,
+``ready`` and ``valid`` outputs can therefore be high, and a beat offered then may be taken and
+lost. In that time the slices can also act on the arbitrary commands that their input registers
+hold and write any memory word. Nothing of it is left once the reset has ended: no status is queued,
+no beat is sent, every parity word and status entry becomes fresh at the next open, and no LLR
+counts until it is stored in an assigned slot. Judge no port and no internal check of the engine
+before the reset has acted.

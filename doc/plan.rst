@@ -499,6 +499,17 @@ at edge R+4, so the ports open in the fifth cycle after ``rst_n`` rises (the six
 it), within the 8 cycles of *Becalm-OCE interface, section Reset*. No port takes a transfer before
 the slices have left reset.
 
+At power-up every register, the synchronizer and the distribution included, holds an arbitrary
+value until the reset reaches it, and the sequence above holds from any such start. Until edge 4 a
+slice acts on whatever its command register holds, so it can read and write its parity and LLR
+memories and show valid on its outputs. None of this reaches a port, because the top takes a
+slice's outputs only at fixed latencies after its own commands, and its own logic is reset from
+edge 3. What such a command writes into a memory is harmless as well: the next open makes the
+parity words and status entries fresh, and every slot is free after reset, with its LLRs counted
+only once they are stored after the slot is assigned. Start values alone can hold a level's
+registered reset active for at most three cycles in a row before the real reset arrives, so the
+design's own checks of the command rules are judged only after four such cycles.
+
 Scan
 ~~~~
 

@@ -169,12 +169,26 @@ module oce_slice #(
   // Leave the scan chains to the flow
   assign scan_out = 2'b00;
 
-  // Check the command rules
+`ifndef SYNTHESIS
+  // Check the command rules once the reset has acted
+  // Every register, the reset chain's included, may start at any value, and start values alone
+  // can hold the registered reset active for at most three cycles in a row. The rules are
+  // judged only after four such cycles, so never on commands from before the reset.
+  logic [2:0] reset_cycles = 3'd0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      if (reset_cycles != 3'd4) begin
+        reset_cycles <= reset_cycles + 3'd1;
+      end
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= 3'd0;
+    end
+    if ((reset_cycles == 3'd4) & !reset) begin
       write_during_pass: assert (!(llr_write && pass_valid));
       read_without_beat: assert (!pass_read || pass_valid);
     end
   end
+`endif
 
 endmodule

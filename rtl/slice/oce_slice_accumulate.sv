@@ -123,11 +123,22 @@ module oce_slice_accumulate (
     assign inflight_q[s] = held_q;
   end
 
-  // Check that a write follows its slot's read by two cycles
+`ifndef SYNTHESIS
+  // Check that a write follows its slot's read by two cycles, after four cycles of reset
+  logic [2:0] reset_cycles = 3'd0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      if (reset_cycles != 3'd4) begin
+        reset_cycles <= reset_cycles + 3'd1;
+      end
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= 3'd0;
+    end
+    if ((reset_cycles == 3'd4) & !reset) begin
       write_behind_read: assert (!(accumulate_write && fill_stage4 && (slot == slot_stage4)));
     end
   end
+`endif
 
 endmodule

@@ -122,11 +122,22 @@ module oce_slice_solver (
     end
   end
 
-  // Check the spacing of output reads
+`ifndef SYNTHESIS
+  // Check the spacing of output reads after four cycles of reset
+  logic [2:0] reset_cycles = 3'd0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      if (reset_cycles != 3'd4) begin
+        reset_cycles <= reset_cycles + 3'd1;
+      end
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= 3'd0;
+    end
+    if ((reset_cycles == 3'd4) & !reset) begin
       read_spacing: assert (!(out_read && read_stage4));
     end
   end
+`endif
 
 endmodule

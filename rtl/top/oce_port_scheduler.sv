@@ -502,12 +502,23 @@ module oce_port_scheduler #(
     assign pp_data[128*s + 96 +: 32] = queue_second[32*s + 128 +: 32];
   end
 
-  // Keep to one operation a cycle on the parity port
+`ifndef SYNTHESIS
+  // Keep to one operation a cycle on the parity port, after four cycles of reset
+  logic [2:0] reset_cycles = 3'd0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      if (reset_cycles != 3'd4) begin
+        reset_cycles <= reset_cycles + 3'd1;
+      end
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= 3'd0;
+    end
+    if ((reset_cycles == 3'd4) & !reset) begin
       one_parity_op: assert ((3'(hub_pass_read) + 3'(write_issue) + 3'(read_issue) + 3'(emit_op_grant) + 3'(rebuild_op_grant)) <= 3'd1);
       write_after_read: assert (!write_issue || (outstanding != 2'd0));
     end
   end
+`endif
 
 endmodule
