@@ -463,7 +463,10 @@ ports through their ready and valid registers. Distribution registers, loaded fr
 at the same edge, drive the top's logic and each slice's ``rst_n``, and each slice registers its
 ``rst_n`` once more. Every clock gate is held open while its level's reset is active, so that gated
 registers see the reset at the same edge as the others. The memories keep their contents, which the
-next open of a context makes fresh. The crossing is not reset.
+next open of a context makes fresh. The crossing is not reset. Every register of the context table
+that a command, a transition or a ``QUERY`` can read before an open writes it is reset, which
+includes the counts, the P and Q flags and the failure list, so that a context reads as empty after
+reset.
 
 The sequence counts clock edges from edge 0, the first at which the synchronizer's first stage
 takes ``rst_n`` low. If ``rst_n`` falls too close to an edge, that edge can miss it, and the whole
@@ -495,6 +498,17 @@ high, the top's logic runs from edge R+3 and the slices' from edge R+4. The read
 at edge R+4, so the ports open in the fifth cycle after ``rst_n`` rises (the sixth if edge R missed
 it), within the 8 cycles of *Becalm-OCE interface, section Reset*. No port takes a transfer before
 the slices have left reset.
+
+At power-up every register, the synchronizer and the distribution included, holds an arbitrary
+value until the reset reaches it, and the sequence above holds from any such start. Until edge 4 a
+slice acts on whatever its command register holds, so it can read and write its parity and LLR
+memories and show valid on its outputs. None of this reaches a port, because the top takes a
+slice's outputs only at fixed latencies after its own commands, and its own logic is reset from
+edge 3. What such a command writes into a memory is harmless as well: the next open makes the
+parity words and status entries fresh, and every slot is free after reset, with its LLRs counted
+only once they are stored after the slot is assigned. Start values alone can hold a level's
+registered reset active for at most three cycles in a row before the real reset arrives, so the
+design's own checks of the command rules are judged only after four such cycles.
 
 Scan
 ~~~~
