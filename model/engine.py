@@ -205,8 +205,10 @@ class Engine:
     sector_order = SECTOR_ORDER
     command_order = COMMAND_ORDER
 
-    def __init__(self, failed_slots=4):
+    def __init__(self, failed_slots=4, stepping="A0"):
+        extrinsic.check_stepping(stepping)
         self.failed_slots = failed_slots
+        self.stepping = stepping
         self.reset()
 
     def reset(self):
@@ -524,7 +526,7 @@ class Engine:
     def combine(self, number, others):
         contributing = [self.slots[i].llrs for i in others if self.slots[i].llrs is not None]
         erase = any(self.slots[i].llrs is None for i in others)
-        return extrinsic.min_sum(self.contexts[number].parity.p, contributing, erase)
+        return extrinsic.min_sum(self.contexts[number].parity.p, contributing, erase, self.stepping)
 
     def state_value(self, number):
         context = self.contexts[number]

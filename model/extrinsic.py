@@ -4,9 +4,26 @@ from model import sector
 
 MAGNITUDE = 0x7
 
+# Steppings of the design, A0 first
+STEPPINGS = ("A0", "B0")
+
+
+def check_stepping(stepping):
+    if stepping not in STEPPINGS:
+        raise ValueError("unknown stepping %r" % (stepping,))
+
+
+# Lower a magnitude one step, floored at zero, in the offset min-sum of B0
+def offset(magnitude, stepping="A0"):
+    check_stepping(stepping)
+    if stepping == "B0":
+        return max(magnitude - 1, 0)
+    return magnitude
+
 
 # Combine the syndrome with every contributing slot, bit by bit
-def min_sum(syndrome, contributing, erase):
+def min_sum(syndrome, contributing, erase, stepping="A0"):
+    check_stepping(stepping)
     llrs = bytearray(sector.SECTOR_BITS)
     for b in range(sector.SECTOR_BITS):
         sign = sector.bit(syndrome, b)
@@ -17,7 +34,7 @@ def min_sum(syndrome, contributing, erase):
             magnitude = min(magnitude, value & MAGNITUDE)
         if erase or not contributing:
             magnitude = 0
-        llrs[b] = (sign << 3) | magnitude
+        llrs[b] = (sign << 3) | offset(magnitude, stepping)
     return bytes(llrs)
 
 
@@ -31,9 +48,11 @@ class Slot:
 
 class Recovery:
 
-    def __init__(self, parity, slotted, slot_count=4):
+    def __init__(self, parity, slotted, slot_count=4, stepping="A0"):
         if len(slotted) > slot_count:
             raise ValueError("%d failures need slots, %d slots" % (len(slotted), slot_count))
+        check_stepping(stepping)
+        self.stepping = stepping
         self.parity = parity
         self.slots = [Slot(name) for name in slotted]
 
@@ -70,4 +89,4 @@ class Recovery:
     # Let a pass that was already running finish after its own target retires
     def extrinsic(self, target, running=False):
         contributing, erase = self.pass_inputs(target, running)
-        return min_sum(self.parity.p, contributing, erase)
+        return min_sum(self.parity.p, contributing, erase, self.stepping)

@@ -153,12 +153,12 @@ def write_solves(directory, tracks):
     write_hex(directory, "solves.hex", 8, index, "solve records of 16 words")
 
 
-def write_passes(directory, tracks):
+def write_passes(directory, tracks, stepping="A0"):
     index = []
     for number, (track_number, failed, versions, target, retired) in enumerate(PASSES):
         track = tracks[track_number]
         slotted = [name for name in failed if name != Q_SECTOR]
-        recovery = extrinsic.Recovery(track.syndromes(failed), slotted)
+        recovery = extrinsic.Recovery(track.syndromes(failed), slotted, stepping=stepping)
         for slot, version in enumerate(versions):
             if version is not None:
                 name = slotted[slot]
@@ -176,13 +176,33 @@ def write_passes(directory, tracks):
         index += record(words)
 
         write_hex(directory, "pass%d_extrinsic.hex" % number, 128, sector.llr_to_beats(llrs),
-                  "extrinsic LLRs of pass %d for slot %d" % (number, target))
-    write_hex(directory, "passes.hex", 8, index, "pass records of 16 words")
+                  "extrinsic LLRs of pass %d for slot %d%s" % (number, target, STEPPING_NOTE[stepping]))
+    if stepping == "A0":
+        write_hex(directory, "passes.hex", 8, index, "pass records of 16 words")
+
+
+# B0 changes only the extrinsic LLRs, so its cases are the pass files alone
+STEPPING_NOTE = {"A0": "", "B0": ", B0 stepping (offset min-sum)"}
+STEPPING_DIRECTORY = {"A0": "", "B0": "b0"}
 
 
 def main(arguments):
-    directory = Path(arguments[0]) if arguments else REPOSITORY / "tests" / "cases"
+    arguments = list(arguments)
+    stepping = "A0"
+    if "--stepping" in arguments:
+        at = arguments.index("--stepping")
+        stepping = arguments[at + 1]
+        del arguments[at:at + 2]
+    extrinsic.check_stepping(stepping)
+    directory = Path(arguments[0]) if arguments else REPOSITORY / "tests" / "cases" / STEPPING_DIRECTORY[stepping]
     directory.mkdir(parents=True, exist_ok=True)
+    tracks = [Track(seed, context, range(count)) for seed, context, count in TRACKS]
+
+    if stepping == "B0":
+        print("writing B0 pass cases to %s" % directory)
+        write_passes(directory, tracks, stepping)
+        print("done")
+        return
 
     # Check the equal-weight limit by counting
     unsolvable, total = solve.equal_weight_pairs()
@@ -193,7 +213,6 @@ def main(arguments):
     print("writing cases to %s" % directory)
     write_gf(directory)
     write_datagen(directory)
-    tracks = [Track(seed, context, range(count)) for seed, context, count in TRACKS]
     write_tracks(directory, tracks)
     write_solves(directory, tracks)
     write_passes(directory, tracks)
