@@ -8,6 +8,7 @@ include flow/oce_top/top.mk
 include flow/verif.mk
 include flow/scan.mk
 include flow/signoff.mk
+include flow/eco.mk
 
 # Landing checks, as .ci/run calls them
 .PHONY: ci check-cases
