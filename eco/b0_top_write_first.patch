@@ -35,7 +35,7 @@ diff -ruN a/rtl/top/oce_stream_arbiter.sv b/rtl/top/oce_stream_arbiter.sv
 diff -ruN a/tb/oce_tb_arbitration.svh b/tb/oce_tb_arbitration.svh
 --- a/tb/oce_tb_arbitration.svh
 +++ b/tb/oce_tb_arbitration.svh
-@@ -0,0 +1,183 @@
+@@ -0,0 +1,189 @@
 +// Write-first stream turns of the B0 stepping
 +
 +  localparam int MARK_WRITE = 0;
@@ -99,6 +99,7 @@ diff -ruN a/tb/oce_tb_arbitration.svh b/tb/oce_tb_arbitration.svh
 +    int last_write;
 +    longint wait_cycles;
 +    longint worst_wait;
++    string order;
 +    phase("arbitration: write stream of contexts 1 and 3 with a close, recovery of context 2");
 +    closing = new(72, 1, 20);
 +    written = new(73, 3, 45);
@@ -123,6 +124,11 @@ diff -ruN a/tb/oce_tb_arbitration.svh b/tb/oce_tb_arbitration.svh
 +    drain("emission of context 3");
 +
 +    // Write turns before each recovery turn
++    order = "";
++    foreach (mark_kind[i])
++      order = {order, (mark_kind[i] == MARK_WRITE) ? "W" : (mark_kind[i] == MARK_EMISSION) ? "E"
++                      : (mark_kind[i] == MARK_REMOVAL) ? "R" : "B"};
++    note($sformatf("arbitration: turns in order (W write, E emission, R removal, B rebuilt): %s", order));
 +    writes = 0;
 +    streak = 0;
 +    worst_streak = 0;
