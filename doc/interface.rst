@@ -307,6 +307,10 @@ whose LLRs have not been stored since it was assigned counts as an LLR of zero, 
 of the answer is then 0. When the retry returns new LLRs, send them to the same slot, which
 overwrites it.
 
+In the B0 stepping every magnitude of the answer is then lowered by one step, and a magnitude of 0
+stays 0. The sign is not changed, also where the magnitude becomes 0. *Becalm-OCE plan, section B0
+stepping* gives the rule at each magnitude.
+
 When a retry decodes, you stream the decoded sector back on ``bm_rcv_`` as a removal. The engine
 matches its position with the slot map, retires the slot (``SLOT_RETIRED``) and removes the sector
 from Sp and Sq. There is no separate free command. As soon as the remaining failures fit the table,
@@ -329,6 +333,9 @@ While a pass runs it takes one parity-memory cycle in four. Accumulating streams
 quarters of their own rate together, about 171 cycles a sector, while emission and solve, which
 read one word every second cycle, keep 128 cycles a sector.
 
+With both streams busy, A0 gives each stream every second turn, 256 cycles a sector each. B0 gives
+the write stream eight turns in nine, 144 cycles a write sector and 1,152 cycles a recovery sector.
+
 Where requests meet
 -------------------
 
@@ -342,6 +349,13 @@ parity memories                        memories, alternating whenever both have 
                                        emitted P or Q sector is a write-stream turn and a
                                        rebuilt sector a recovery-stream turn. A stream alone
                                        gets every turn. Which stream goes first is free.
+Write and recovery streams, B0         The write stream gets every turn while fewer than eight
+                                       write turns have started with recovery work waiting
+                                       since the last recovery turn. The next turn then goes
+                                       to the recovery stream. A recovery sector waits for the
+                                       turn in progress and eight more at most, and a write
+                                       sector for one recovery turn at most. After reset the
+                                       write stream goes first.
 Emission and ``fmt_wr_`` sectors       Once a closing context holds ``count`` sectors, its
                                        emission goes ahead of the next ``fmt_wr_`` sector.
 Close and sectors in flight            A sector is added only while the context holds fewer
@@ -380,6 +394,13 @@ Reopen or release of a context with    The command waits (``cmd_ready`` low) unt
 work in progress                       turn of that context is running. It then drops queued
                                        emission or rebuilt sectors of the context and frees
                                        its slots. A pass already running finishes.
+Reopen or release during a P sector,   The Q sector's turn follows the P sector's directly
+B0                                     unless eight write turns have started with recovery
+                                       work waiting, so the command waits for the Q sector
+                                       too. The Q sector leaves and ``CLOSE_DONE`` is sent,
+                                       and the reopen then takes effect. With the count at
+                                       eight, a recovery turn comes between and the Q sector
+                                       is dropped as in A0.
 Parity word never written since the    Reads as zero for emission, solve and passes.
 open
 Status queue full                      Statuses are never dropped. Commands, sector starts

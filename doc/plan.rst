@@ -218,7 +218,7 @@ Cycle  Register                      Work in the cycle
 4      memory output                 LLR memories and P memory read at beat 0's word
 5      min-sum compare register      signs XORed, pairwise minima of the magnitudes
 6      min-sum select register       final minimum, zero for erase or an empty set
-7      slice output register         no logic in this stepping (kept for ECO 1)
+7      slice output register         no logic in A0, the offset of ECO 1 in B0
 8      band register from slices     the four 128-bit shares join
 9      port register                 ``ldpc_ext_valid`` is high in cycle 10
 =====  ============================  ===========================================================
@@ -294,9 +294,9 @@ cycle each time a pass starts or restarts.
 Stream turns
 ~~~~~~~~~~~~
 
-The write stream and the recovery stream share the parity memories one sector at a time. In this
-stepping the arbiter alternates the turns whenever both streams have work, and a stream alone gets
-every turn. An emitted P or Q sector is a write-stream turn, and it goes ahead of the next
+The write stream and the recovery stream share the parity memories one sector at a time. In A0
+the arbiter alternates the turns whenever both streams have work, and a stream alone gets every
+turn. B0 serves the write stream first (see `B0 stepping`_). An emitted P or Q sector is a write-stream turn, and it goes ahead of the next
 ``fmt_wr_`` sector once its closing context holds its count. A rebuilt sector is a recovery-stream
 turn, and queued rebuilt sectors go ahead of the next ``bm_rcv_`` sector in the same way.
 
@@ -310,7 +310,8 @@ soft pass                               256 from the first beat to the last, the
 accumulation while a pass runs          128 / (3/4) = 170.7, about 171 a sector
 emission or solve while a pass runs     128 a sector, plus one cycle when the pass starts or
                                         restarts
-both streams busy                       each stream gets every second turn
+both streams busy                       each stream gets every second turn (write-first in B0, see
+                                        `B0 stepping`_)
 ======================================  ===========================================================
 
 The requirements set the throughput of a stream (256 bits a cycle) and of a pass (128 LLRs a cycle)
@@ -698,6 +699,83 @@ The utilization script measures both regions' density on the final layout. Becau
 stitching and the scan shift simulation read the chain order from the database, you can add the
 new flip-flops of an ECO to a chain and a clock leaf without stitching again.
 
+B0 stepping
+~~~~~~~~~~~
+
+In B0 the min-sum unit lowers each extrinsic magnitude by one step in stage 7, after the least
+magnitude and the erase rule of A0 have been applied, and never below zero. The sign bit passes
+unchanged, also where the magnitude becomes 0. A0 already sends a zero magnitude with either sign
+for an erased answer, and the decoder reads a zero magnitude as no information.
+
+=========================================================  ==============  ==============
+Magnitude from the min-sum                                 A0 at the port  B0 at the port
+=========================================================  ==============  ==============
+0 (erase flag, no other slot, or a least magnitude of 0)   0               0
+1                                                          1               0
+m from 2 to 6                                              m               m - 1
+7                                                          7               6
+=========================================================  ==============  ==============
+
+The stage adds no cycle, so the first extrinsic beat still leaves in cycle 10 and a pass still
+takes 256 cycles.
+
+In B0 the stream arbiter serves the write stream first. A turn is one sector on the parity
+memories: an accumulated or removed sector (a refused one too), an emitted P or Q sector, which is
+a write-stream turn, or a rebuilt sector, which is a recovery-stream turn. The recovery stream has
+work while the first beat of a ``bm_rcv_`` sector waits at its skid buffer or a rebuilt sector is
+queued, and the write stream while an ``fmt_wr_`` sector waits or an emission is queued. The
+arbiter counts the write turns that it grants while the recovery stream has work, in a 4-bit
+counter.
+
+- When a turn ends and only one stream has work, that stream gets the turn.
+- When both have work, the write stream gets the turn while the count is below 8, and the recovery
+  stream gets it when the count is 8.
+- A recovery turn clears the count. Nothing else clears it but reset, so the count stays at most 8.
+
+A recovery sector therefore waits for the turn in progress when it arrives, which is not counted,
+and for eight more write turns. With turns of 128 cycles that is less than 9 x 128 = 1,152 cycles,
+and up to about 9 x 171 = 1,540 cycles while a pass slows accumulation. A write sector waits for
+one recovery turn at most, the one in progress or the one that the count grants. Queued emission
+still goes ahead of the next ``fmt_wr_`` sector and queued rebuilt sectors ahead of the next
+``bm_rcv_`` sector. The P and Q sectors of a close count towards the recovery stream's eight like
+any write turn, and the Q sector follows the P sector directly unless the count reaches 8 at the
+end of the P sector's turn. A rebuilt sector waits as any recovery sector does, and its turn clears
+the count.
+
+======================================  ==================  ==================================
+Both streams busy                       A0                  B0
+======================================  ==================  ==================================
+share of the turns                      one in two each     eight in nine to the write stream
+cycles a write sector                   256                 9 x 128 / 8 = 144
+cycles a recovery sector                256                 9 x 128 = 1,152
+======================================  ==================  ==================================
+
+Together the streams still get one sector every 128 cycles. The testbench's ``arbitration`` run on
+B0 keeps the write stream busy over 67 write turns, including a close's emission, and measures the
+recovery stream served after exactly eight write turns every time (after the turn in progress and
+eight more for the first removal and the rebuilt sector), never two recovery turns in a row while
+writes wait, 144 and 1,152 cycles a sector with both busy, and a worst wait of 1,091 cycles beyond
+a removal's own 128 from its first beat offered to its last beat taken.
+
+Building B0
+~~~~~~~~~~~
+
+The RTL, bench and scripts of A0 stay frozen, so that ``make`` still rebuilds A0. Each ECO's RTL and
+bench changes are a patch in ``eco/`` against the frozen files: ``b0_slice_offset.patch`` for ECO 1
+and ``b0_top_write_first.patch`` for ECO 2. ``make b0-rtl`` copies ``rtl/`` and ``tb/`` to
+``build/b0`` and applies both patches with ``patch -p1 --fuzz=0``, and it stops if a hunk does not
+apply exactly. ``designs/oce_top_b0.json`` and ``designs/oce_slice_b0.json`` describe that copy, and
+their bench runs are A0's with the ``arbitration`` run added. The offset check at every magnitude
+is part of the ``soft`` run, and the ``model_cases`` run reads the B0 pass answers from
+``tests/cases/b0``, which ``make b0-cases`` writes from the reference model with the stepping
+argument B0.
+
+``signoff/oce_top_b0.toml`` and ``signoff/oce_slice_b0.toml`` include the same locked limits as A0.
+They hold the function part for now, and the top's adds the target of at most eight write turns
+before a recovery turn. The ``[frozen]`` tables and layout files come with the ECO scripts. ``make
+b0-function`` runs the bench and mutants on B0 at both levels, and ``make b0-coverage`` the
+coverage.
+
 Verification
 ------------
 
@@ -781,6 +859,12 @@ reset                    reset in mid-traffic on every interface, an access in t
                          after reset, reset of 8 cycles from a random start state, and reset in
                          each cycle of a sector and of an LLR transfer
 model cases              the fixed tracks, solves and passes of the model's case files
+B0 offset                in the ``soft`` run on B0, crafted LLRs that make every magnitude from 0
+                         to 7 the least one, and an erased answer, each lane checked against the
+                         lowered magnitude and the unchanged sign
+B0 arbitration           a busy write stream with a close beside a recovery with a rebuilt sector,
+                         checking that recovery is served after exactly eight write turns and that
+                         no two recovery turns meet while writes wait
 =======================  ==========================================================================
 
 There is one functional clock, so no transfer between clocks exists, and the reset run covers each
