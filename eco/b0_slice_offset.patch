@@ -36,7 +36,15 @@ diff -ruN a/rtl/slice/oce_slice_min_sum.sv b/rtl/slice/oce_slice_min_sum.sv
 diff -ruN a/tb/oce_tb_model.svh b/tb/oce_tb_model.svh
 --- a/tb/oce_tb_model.svh
 +++ b/tb/oce_tb_model.svh
-@@ -285,7 +285,7 @@
+@@ -1,5 +1,7 @@
+ // Cases from the reference model
+ 
++  `include "oce_tb_offset.svh"
++
+   localparam logic [31:0] NONE = 32'hFFFF_FFFF;
+ 
+   string case_directory = "tests/cases";
+@@ -285,7 +287,7 @@
        c = track.generator_context;
        phase($sformatf("model pass %0d: track %0d, %0d failures, target slot %0d, retired slot %0d",
                        r, track_number, failures.size(), target, retired));
@@ -45,7 +53,7 @@ diff -ruN a/tb/oce_tb_model.svh b/tb/oce_tb_model.svh
          continue;
        expected = file_llr();
  
-@@ -347,7 +347,7 @@
+@@ -347,7 +349,7 @@
              if (case_passes[16 * k + 8] === NONE && int'(case_passes[16 * k]) == track_number
                  && int'(case_passes[16 * k + 7]) == target && same_list(earlier, failures)
                  && same_versions) begin
@@ -206,11 +214,3 @@ diff -ruN a/tb/oce_tb_runs.svh b/tb/oce_tb_runs.svh
    endtask
  
    `include "oce_tb_review.svh"
-diff -ruN a/tb/oce_tb_tests.svh b/tb/oce_tb_tests.svh
---- a/tb/oce_tb_tests.svh
-+++ b/tb/oce_tb_tests.svh
-@@ -281,3 +281,4 @@
- 
-   `include "oce_tb_runs.svh"
-   `include "oce_tb_stress.svh"
-+  `include "oce_tb_offset.svh"

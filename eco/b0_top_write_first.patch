@@ -35,7 +35,7 @@ diff -ruN a/rtl/top/oce_stream_arbiter.sv b/rtl/top/oce_stream_arbiter.sv
 diff -ruN a/tb/oce_tb_arbitration.svh b/tb/oce_tb_arbitration.svh
 --- a/tb/oce_tb_arbitration.svh
 +++ b/tb/oce_tb_arbitration.svh
-@@ -0,0 +1,189 @@
+@@ -0,0 +1,228 @@
 +// Write-first stream turns of the B0 stepping
 +
 +  localparam int MARK_WRITE = 0;
@@ -83,6 +83,16 @@ diff -ruN a/tb/oce_tb_arbitration.svh b/tb/oce_tb_arbitration.svh
 +    return mark_kind[index] == MARK_WRITE || mark_kind[index] == MARK_EMISSION;
 +  endfunction
 +
++  // Name the turns seen: W write, E emission, R removal, B rebuilt
++  function automatic string turn_order();
++    string order;
++    order = "";
++    foreach (mark_kind[i])
++      order = {order, (mark_kind[i] == MARK_WRITE) ? "W" : (mark_kind[i] == MARK_EMISSION) ? "E"
++                      : (mark_kind[i] == MARK_REMOVAL) ? "R" : "B"};
++    return order;
++  endfunction
++
 +  // Write-first turns with recovery served after eight write turns
 +  task automatic arbitration_write_first();
 +    track_c closing;
@@ -99,7 +109,6 @@ diff -ruN a/tb/oce_tb_arbitration.svh b/tb/oce_tb_arbitration.svh
 +    int last_write;
 +    longint wait_cycles;
 +    longint worst_wait;
-+    string order;
 +    phase("arbitration: write stream of contexts 1 and 3 with a close, recovery of context 2");
 +    closing = new(72, 1, 20);
 +    written = new(73, 3, 45);
@@ -124,11 +133,7 @@ diff -ruN a/tb/oce_tb_arbitration.svh b/tb/oce_tb_arbitration.svh
 +    drain("emission of context 3");
 +
 +    // Write turns before each recovery turn
-+    order = "";
-+    foreach (mark_kind[i])
-+      order = {order, (mark_kind[i] == MARK_WRITE) ? "W" : (mark_kind[i] == MARK_EMISSION) ? "E"
-+                      : (mark_kind[i] == MARK_REMOVAL) ? "R" : "B"};
-+    note($sformatf("arbitration: turns in order (W write, E emission, R removal, B rebuilt): %s", order));
++    note($sformatf("arbitration: turns in order (W write, E emission, R removal, B rebuilt): %s", turn_order()));
 +    writes = 0;
 +    streak = 0;
 +    worst_streak = 0;
@@ -221,14 +226,56 @@ diff -ruN a/tb/oce_tb_arbitration.svh b/tb/oce_tb_arbitration.svh
 +      fail($sformatf("arbitration: %0d recovery turns in a row while writes waited", worst_streak));
 +  endtask
 +
++  // A reopen during a P sector whose turn makes recovery due drops the queued Q sector
++  task automatic arbitration_reopen_drops_q();
++    track_c written;
++    track_c recovered;
++    sector_job first;
++    phase("arbitration: reopen of context 1 during its P sector, the eighth write turn");
++    written = new(75, 1, 7);
++    recovered = new(76, 2, 4);
++    begin_recovery(2, recovered, '{1});
++    open_write(1);
++    mark_kind.delete();
++    mark_cycle.delete();
++    offer_cycle.delete();
++    turn_watch = 1;
++    first = recovery_sector(2, 0, recovered.data[0]);
++    void'(stream_good(2, recovered, '{0, 1}));
++    `WAIT_FOR(first.started, "the first removal", 2000)
++    void'(write_track(1, written, 0, 6));
++    close_track(1, 7);
++    `WAIT_FOR(present(par_current) && par_current.tag == make_tag(KIND_P, 1, 0), "the P sector", 4000)
++    tick(20);
++    command(command_word(OP_OPEN_WRITE, 1));
++    drain("reopen with the Q sector queued");
++    turn_watch = 0;
++    note($sformatf("arbitration: turns in order: %s", turn_order()));
++    if (turn_order().substr(0, 8) != "RWWWWWWWE")
++      fail($sformatf("arbitration: turns %s, expected a removal, seven writes and the P sector first",
++                     turn_order()));
++    if (turn_order().substr(9, 9) != "R")
++      fail("arbitration: the turn after the P sector was not the due recovery turn");
++    query(1);
++  endtask
++
 +  task automatic run_arbitration();
 +    start(10, 40000);
 +    arbitration_write_first();
++    arbitration_reopen_drops_q();
 +  endtask
 diff -ruN a/tb/oce_tb_review.svh b/tb/oce_tb_review.svh
 --- a/tb/oce_tb_review.svh
 +++ b/tb/oce_tb_review.svh
-@@ -123,8 +123,8 @@
+@@ -1,5 +1,7 @@
+ // Cases from the design review, the command set, stalls and resets
+ 
++  `include "oce_tb_arbitration.svh"
++
+   // Bring a context to SOFT and load every slot with version 0
+   task automatic soft_setup(int c, track_c track, int failures [$], int slots [$]);
+     int previous;
+@@ -123,8 +125,8 @@
        between = parity_log[first_entry + 1].recovery_beats_at_first
                  - parity_log[first_entry].recovery_beats_at_first;
        note($sformatf("recovery beats taken between the P and Q sectors: %0d", between));
@@ -239,7 +286,7 @@ diff -ruN a/tb/oce_tb_review.svh b/tb/oce_tb_review.svh
                         between));
      end
    endtask
-@@ -507,6 +507,7 @@
+@@ -507,6 +509,7 @@
    task automatic review_work_in_progress();
      track_c recovered;
      track_c written;
@@ -247,7 +294,7 @@ diff -ruN a/tb/oce_tb_review.svh b/tb/oce_tb_review.svh
      int failures [$];
      phase("RELEASE while a rebuilt sector streams and the write stream has work");
      recovered = new(73, 0, 6);
-@@ -528,8 +529,14 @@
+@@ -528,8 +531,14 @@
      `WAIT_FOR(present(par_current), "the P sector", 4000)
      void'(stream_good(3, recovered, '{2}));
      tick(20);
@@ -266,16 +313,11 @@ diff -ruN a/tb/oce_tb_review.svh b/tb/oce_tb_review.svh
 diff -ruN a/tb/oce_tb_runs.svh b/tb/oce_tb_runs.svh
 --- a/tb/oce_tb_runs.svh
 +++ b/tb/oce_tb_runs.svh
-@@ -28,6 +28,7 @@
-       "commands": run_commands();
-       "second": run_second();
-       "model_cases": run_model_cases();
-+      "arbitration": run_arbitration();
-       default: fail($sformatf("unknown test '%s'", test_name));
-     endcase
-     drain("the end of the run");
-@@ -266,3 +267,4 @@
+@@ -19,6 +19,7 @@
+     $display("[0] run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
  
-   `include "oce_tb_review.svh"
-   `include "oce_tb_model.svh"
-+  `include "oce_tb_arbitration.svh"
+     case (test_name)
++      "arbitration": run_arbitration();
+       "workload": run_workload();
+       "solve": run_solve();
+       "soft": run_soft();
