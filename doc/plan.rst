@@ -704,8 +704,8 @@ B0 stepping
 
 In B0 the min-sum unit lowers each extrinsic magnitude by one step in stage 7, after the least
 magnitude and the erase rule of A0 have been applied, and never below zero. The sign bit passes
-unchanged, also where the magnitude becomes 0. A0 already sends a zero magnitude with either sign
-for an erased answer, and the decoder reads a zero magnitude as no information.
+unchanged, also where the magnitude becomes 0. A magnitude of 0 carries no information whatever its
+sign, and A0 already sends 0 with either sign in an erased answer.
 
 =========================================================  ==============  ==============
 Magnitude from the min-sum                                 A0 at the port  B0 at the port
@@ -755,7 +755,9 @@ B0 keeps the write stream busy over 67 write turns, including a close's emission
 recovery stream served after exactly eight write turns every time (after the turn in progress and
 eight more for the first removal and the rebuilt sector), never two recovery turns in a row while
 writes wait, 144 and 1,152 cycles a sector with both busy, and a worst wait of 1,091 cycles beyond
-a removal's own 128 from its first beat offered to its last beat taken.
+a removal's own 128 from its first beat offered to its last beat taken. In the same run a reopen
+during a P sector that is the eighth write turn is followed by the due recovery turn, and the
+reopen drops the queued Q sector.
 
 Building B0
 ~~~~~~~~~~~
@@ -864,7 +866,8 @@ B0 offset                in the ``soft`` run on B0, crafted LLRs that make every
                          lowered magnitude and the unchanged sign
 B0 arbitration           a busy write stream with a close beside a recovery with a rebuilt sector,
                          checking that recovery is served after exactly eight write turns and that
-                         no two recovery turns meet while writes wait
+                         no two recovery turns meet while writes wait, and a reopen during a P
+                         sector that makes recovery due, which drops the Q sector
 =======================  ==========================================================================
 
 There is one functional clock, so no transfer between clocks exists, and the reset run covers each
