@@ -398,9 +398,9 @@ Reopen or release during a P sector,   The Q sector's turn follows the P sector'
 B0                                     unless eight write turns have started with recovery
                                        work waiting, so the command waits for the Q sector
                                        too. The Q sector leaves and ``CLOSE_DONE`` is sent,
-                                       and the reopen then takes effect. With the count at
-                                       eight, a recovery turn comes between and the Q sector
-                                       is dropped as in A0.
+                                       and the reopen then takes effect. After eight such
+                                       write turns, a recovery turn comes between and the Q
+                                       sector is dropped as in A0.
 Parity word never written since the    Reads as zero for emission, solve and passes.
 open
 Status queue full                      Statuses are never dropped. Commands, sector starts
