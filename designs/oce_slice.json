@@ -66,8 +66,8 @@
       "+test=review",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=commands",
       "+test=second",
       "+test=model_cases"
