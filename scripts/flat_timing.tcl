@@ -131,12 +131,45 @@ if {[llength $loaded] > 0} {
   cannot_run "[llength $loaded] loaded nets without parasitics: [lrange $loaded 0 19]"
 }
 
+# Keep the clock out of the slices while the constraints are read
+# The port budgets count from the mean clock arrival at the top's own registers, as in the top's
+# sign-off, where each slice is a block that the mean leaves out. Linked flat, the slices' registers
+# would join that mean and move every port budget later (12.5 ps at SS on build i of R8). The
+# top's two status memories stay in the mean, which they move by less than 0.01 ps.
+set slice_clock_cells {}
+foreach slice $slices {
+  set loads [get_pins -quiet -of_objects [get_nets -quiet $slice/clk] -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    cannot_run "no clock load inside $slice"
+  }
+  lappend slice_clock_cells {*}[get_cells -of_objects $loads]
+}
+set_disable_timing $slice_clock_cells
+
 # Read the top's constraints for the mode
 # The slices are linked as netlists, so the derate that the top gives a slice's timing view does not apply.
 set ::env(SLICE_VIEWS) corners
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
 foreach sdc $sdc_files {
   source $sdc
+}
+unset_disable_timing $slice_clock_cells
+
+# Propagate the clocks again, which OpenSTA needs before it clocks the slices' registers again
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+# Check that the port budgets count from a register of the top
+foreach key [array names ::clock_arrival::chosen] {
+  set reference [lindex [split $key ,] 1]
+  if {[lsearch -exact $slices [lindex [split $reference /] 0]] >= 0} {
+    cannot_run "port budgets count from $reference, inside a slice"
+  }
+  puts "flat timing: port budgets of [lindex [split $key ,] 0] count from $reference"
+}
+if {$clocks eq "propagated" && [array size ::clock_arrival::chosen] == 0} {
+  cannot_run "the constraints chose no reference register for the port budgets"
 }
 
 # Derate the slices' memories as the slice's constraints do
