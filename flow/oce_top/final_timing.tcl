@@ -1,35 +1,62 @@
 # Final timing by mode and corner
 
-# Load the routed top with both corners' libraries
+# Load the routed top with one corner's libraries
+# With several corners in one session, the port budgets would count from the register nearest the
+# mean arrival at all of them. Sign-off times one corner a session, and so does this script.
 source $::env(TOP_VARS)
+set ::env(CORNERS) $::env(TOP_CORNER)
 set ::env(SCRIPTS_DIR) [file join $::env(FLOW_HOME) scripts]
 source $::env(SCRIPTS_DIR)/util.tcl
+
+# Copy the sequential libraries without the clock gates' condition
+# OpenSTA passes no clock through an ICG arc whose 'when' condition is decided by case analysis,
+# which leaves the registers behind such a gate untimed. Sign-off reads copies without it.
+set corner_libraries [string toupper $::env(TOP_CORNER)]_LIB_FILES
+set libraries {}
+foreach library $::env($corner_libraries) {
+  if {[string match *_SEQ_* [file tail $library]]} {
+    set stream [open $library]
+    set text [read $stream]
+    close $stream
+    if {[regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text] == 0} {
+      error "No clock gate condition found in $library"
+    }
+    set library $::env(OBJECTS_DIR)/[file tail $library]
+    set stream [open $library w]
+    puts -nonewline $stream $text
+    close $stream
+  }
+  lappend libraries $library
+}
+set ::env($corner_libraries) $libraries
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TOP_ODB)
+
+# Annotate the corner with the extracted parasitics
+# The constraints measure the registers' mean clock arrival as they are read, so the parasitics
+# come first, as in sign-off.
+set corner $::env(TOP_CORNER)
+read_spef -corner $corner $::env(TOP_SPEF)
 
 # Read the mode's constraints as sign-off reads them, with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(TOP_MODE_SDC)
 set_propagated_clock [all_clocks]
 
-# Annotate each corner with the extracted parasitics
-# The stock final report reads the SPEF once, which leaves the fast corner's hold a few
-# picoseconds off sign-off's.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(TOP_SPEF)
+# Report setup and hold, and the register that the port budgets count from
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "Port budgets of [lindex [split $key ,] 0] count from [lindex [split $key ,] 1]"
 }
-
-# Report setup and hold at each corner
-puts "Mode $::env(TOP_MODE)"
-foreach corner $::env(CORNERS) {
-  set scene [sta::find_scene $corner]
-  foreach {check name} {max setup min hold} {
-    puts [format "%s %s: %s worst slack %.1f ps, total negative slack %.1f ps" $::env(TOP_MODE) $corner $name \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene $check]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $check]]]
-  }
-  report_checks -path_delay max -scenes $corner -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
-  report_checks -path_delay min -scenes $corner -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+puts "Mode $::env(TOP_MODE), corner $corner"
+set scene [sta::find_scene $corner]
+foreach {check name} {max setup min hold} {
+  puts [format "%s %s: %s worst slack %.1f ps, total negative slack %.1f ps" $::env(TOP_MODE) $corner $name \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene $check]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $check]]]
 }
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_checks -path_delay min -format full_clock_expanded -digits 1
 report_clock_skew -digits 1
 report_clock_latency -include_internal_latency -digits 1

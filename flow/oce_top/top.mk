@@ -54,14 +54,20 @@ top-final: top-route
 	$(TOP_FLOW) finish
 	$(MAKE) top-timing
 
-# Time each mode at each corner on the extracted parasitics
+# Time each mode at each corner on the extracted parasitics, one session each
+TOP_TIMED      ?= 6
+TOP_TIMED_ODB  ?= $(TOP_RESULTS)/6_final.odb
+TOP_TIMED_SPEF ?= $(TOP_RESULTS)/6_final.spef
+
 top-timing:
 	$(TOP_FLOW) vars
 	for mode in func shift; do \
-		TOP_VARS=$(TOP_OBJECTS)/vars.tcl TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
-		TOP_MODE=$$mode TOP_MODE_SDC=$(CURDIR)/constraints/oce_top_$$mode.sdc \
-		openroad -no_init -exit -threads $(TOP_CORES) -log $(TOP_REPORTS)/6_timing_$$mode.rpt \
-			flow/oce_top/final_timing.tcl || exit 1; \
+		for corner in slow fast; do \
+			TOP_VARS=$(TOP_OBJECTS)/vars.tcl TOP_ODB=$(TOP_TIMED_ODB) TOP_SPEF=$(TOP_TIMED_SPEF) TOP_CORNER=$$corner \
+			TOP_MODE=$$mode TOP_MODE_SDC=$(CURDIR)/constraints/oce_top_$$mode.sdc \
+			openroad -no_init -exit -threads $(TOP_CORES) -log $(TOP_REPORTS)/$(TOP_TIMED)_timing_$${mode}_$$corner.rpt \
+				flow/oce_top/final_timing.tcl || exit 1; \
+		done; \
 	done
 
 top-signoff: top-final
