@@ -1,11 +1,18 @@
 # Timing repair on the routed top
 
-# Load the routed top with both corners' libraries
+# Load the routed and filled top with both corners' libraries
 source $::env(TOP_VARS)
 set ::env(SCRIPTS_DIR) [file join $::env(FLOW_HOME) scripts]
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+
+# Annotate each corner with the routed wires' extraction
+# The constraints measure the registers' mean clock arrival as they are read, so the parasitics
+# come first, as in sign-off.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_before_repair.spef
+}
 
 # Read the constraints as the tree's repair did
 # The scan enable stays free, so that shift paths are repaired as well.
@@ -14,46 +21,40 @@ set ::flow_scan_enable_free 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
+source [file join [file dirname [file normalize [info script]]] route_reserve.tcl]
 
-# Extract the routed wires and annotate each corner
-proc top_extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-define_process_corner -ext_model_index 0 X
-top_extract $::env(RESULTS_DIR)/5_4_before_repair.spef
-proc top_report_slack {label} {
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    foreach {check name} {max setup min hold} {
-      puts [format "%s, %s corner: %s worst slack %.1f ps, total negative slack %.1f ps" $label $corner $name \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene $check]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $check]]]
-    }
-  }
-}
-top_report_slack "Routed"
-
-# Record every cell, so that only new ones are placed and their nets rerouted
+# Record every cell's master, place and nets
+remove_fillers
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets [$net getName]
+    }
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
 
 # Repair on the extracted wires
-# Only new cells may move: every placed cell is locked while the new ones are legalized.
-remove_fillers
+# Changed nets are estimated from their incremental global route until they are extracted again.
 global_route -start_incremental
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) \
-  -skip_pin_swap -skip_gate_cloning -verbose
+# Pin swaps would change pins without changing a cell, so they stay out. Buffer removal stays
+# out as well: its slew estimate crashed on this database (signal 11 in stitchTrees). Setup is
+# repaired 5 ps past zero: the port budgets count from the register nearest the mean arrival,
+# and which one that is moves the inputs' budgets by up to 4 ps between sessions.
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) -verbose
+
+# Legalize the new and resized cells around the locked unchanged ones
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -63,16 +64,21 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Destroy the wires of every net on a new or resized cell, then route them again
+# Collect the nets of every new, resized or moved cell
 set added 0
+set added_masters {}
 set resized 0
+set moved 0
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     incr added
-  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+    dict incr added_masters [[$inst getMaster] getName]
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     incr resized
+  } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    incr moved
   } else {
     continue
   }
@@ -83,23 +89,21 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Stop on a removed cell, whose joined nets this stage would not route again
+set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
+if {$removed != 0} {
+  error "Route repair: $removed cells were removed"
+}
+puts "Route repair: cells added by master: $added_masters"
+puts "Route repair: $added cells added, $resized resized, $moved moved, [dict size $touched] nets to route again"
+
+# Destroy their wires, so that the detailed route takes them up again
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "Route repair: $added cells added, $resized resized, [dict size $touched] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -bottom_routing_layer M2 \
-  -top_routing_layer M7 -verbose 1
-
-# Fill the rows again and join the new cells to the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# Extract again and report the result
-top_extract $::env(RESULTS_DIR)/5_4_after_repair.spef
-top_report_slack "Repaired"
-write_db $::env(RESULTS_DIR)/5_4_repair.odb
+write_db $::env(RESULTS_DIR)/5_4_repair_placed.odb

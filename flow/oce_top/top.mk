@@ -41,16 +41,38 @@ top-grt: top-cts
 top-route: top-grt
 	$(TOP_FLOW) route
 
-# Mend the last timing misses on the extracted wires of the routed top, in place of 5_route.odb
-# This stage is not yet part of top-final: it has not run on a routed database (R8).
+# Mend the last timing misses on the extracted wires of the routed top
+# Extraction, repair and the detailed route each take a session of their own, so that the route
+# does not also hold the timer's parasitics. Its first pass still covers the whole top and passed
+# 15.5 GB at 2 and 4 threads (R9). The stage reads the routed and filled 5_3_fillcell.odb, so a
+# second run starts from the route again, and its result replaces 5_route.odb, which the finish
+# stage reads. Each mode is timed before and after on the extracted wires.
+TOP_REPAIR_ROUTE_PASSES ?= 16
+TOP_LOGS = $(TOP_BUILD)/logs/asap7/oce_top/base
+
 top-route-repair:
 	$(TOP_FLOW) vars
+	mkdir -p $(TOP_LOGS)
+	TOP_VARS=$(TOP_OBJECTS)/vars.tcl TOP_ODB=$(TOP_RESULTS)/5_3_fillcell.odb TOP_SPEF=$(TOP_RESULTS)/5_4_before_repair.spef \
+		openroad -no_init -exit -threads $(TOP_CORES) -log $(TOP_LOGS)/5_4_extract_before.log \
+		flow/oce_top/route_repair_extract.tcl
+	$(MAKE) top-timing TOP_TIMED=5_4_before TOP_TIMED_ODB=$(TOP_RESULTS)/5_3_fillcell.odb \
+		TOP_TIMED_SPEF=$(TOP_RESULTS)/5_4_before_repair.spef
 	TOP_VARS=$(TOP_OBJECTS)/vars.tcl openroad -no_init -exit -threads $(TOP_CORES) \
-		-log $(TOP_BUILD)/logs/asap7/oce_top/base/5_4_repair.log flow/oce_top/route_repair.tcl
+		-log $(TOP_LOGS)/5_4_repair.log flow/oce_top/route_repair.tcl
+	TOP_VARS=$(TOP_OBJECTS)/vars.tcl TOP_REPAIR_ROUTE_PASSES=$(TOP_REPAIR_ROUTE_PASSES) \
+		openroad -no_init -exit -threads $(TOP_CORES) -log $(TOP_LOGS)/5_4_repair_route.log \
+		flow/oce_top/route_repair_route.tcl
+	TOP_VARS=$(TOP_OBJECTS)/vars.tcl TOP_ODB=$(TOP_RESULTS)/5_4_repair.odb TOP_SPEF=$(TOP_RESULTS)/5_4_after_repair.spef \
+		openroad -no_init -exit -threads $(TOP_CORES) -log $(TOP_LOGS)/5_4_extract_after.log \
+		flow/oce_top/route_repair_extract.tcl
+	$(MAKE) top-timing TOP_TIMED=5_4_after TOP_TIMED_ODB=$(TOP_RESULTS)/5_4_repair.odb \
+		TOP_TIMED_SPEF=$(TOP_RESULTS)/5_4_after_repair.spef
 	cp $(TOP_RESULTS)/5_4_repair.odb $(TOP_RESULTS)/5_route.odb
 
-# Fill, extract, write the final views and stream the GDS with the slice's layout merged
+# Repair, fill, extract, write the final views and stream the GDS with the slice's layout merged
 top-final: top-route
+	$(MAKE) top-route-repair
 	$(TOP_FLOW) finish
 	$(MAKE) top-timing
 
