@@ -23,19 +23,12 @@ set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [file normalize [info script]]] route_reserve.tcl]
 
-# Record every cell's master, place and nets
+# Record every cell's master and place
 remove_fillers
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend nets [$net getName]
-    }
-  }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # Repair on the extracted wires
