@@ -150,3 +150,73 @@ foreach {name pattern edge} {
     [expr {$y_low / double($dbu)}] [expr {$y_high / double($dbu)}] [llength $cells] \
     [expr {$cell_area / double($dbu) / $dbu}]]
 }
+
+# Stream arbiter region
+# The arbiter keeps one state flop after synthesis, and its other gates are merged into the
+# scheduler's logic without names. Its group is that flop and the gates that feed the flop alone.
+set arbiter_cells {}
+foreach inst [$block getInsts] {
+  if {[string match "scheduler.arbiter.*" [$inst getName]]} {
+    lappend arbiter_cells $inst
+  }
+}
+if {[llength $arbiter_cells] == 0} {
+  utl::error FLW 814 "No instance of the stream arbiter under scheduler.arbiter."
+}
+proc top_exclusive_driver {net members} {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[lsearch -exact $members [$iterm getInst]] < 0} {
+      return NULL
+    }
+  }
+  if {$driver eq "NULL" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
+    return NULL
+  }
+  return $driver
+}
+set open $arbiter_cells
+while {[llength $open] > 0} {
+  set open [lassign $open inst]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [top_exclusive_driver [$iterm getNet] $arbiter_cells]
+    if {$driver ne "NULL" && [lsearch -exact $arbiter_cells $driver] < 0} {
+      lappend arbiter_cells $driver
+      lappend open $driver
+    }
+  }
+}
+
+# Place it where the band crosses the spine, among the scheduler's cells
+set arbiter_side [expr {12 * $dbu}]
+set row [lindex [$block getRows] 0]
+lassign [$row getOrigin] row_x row_y
+set site_width [[$row getSite] getWidth]
+set centre_x [expr {($spine_left + $spine_right) / 2}]
+set centre_y [expr {($band_bottom + $band_top) / 2}]
+set x_low [expr {$row_x + int(round(($centre_x - $arbiter_side / 2 - $row_x) / double($site_width))) * $site_width}]
+set y_low [expr {$row_y + int(round(($centre_y - $arbiter_side / 2 - $row_y) / double($row_height))) * $row_height}]
+set x_high [expr {$x_low + int(ceil($arbiter_side / double($site_width))) * $site_width}]
+set y_high [expr {$y_low + int(ceil($arbiter_side / double($row_height))) * $row_height}]
+set region [odb::dbRegion_create $block stream_arbiter]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $x_low $y_low $x_high $y_high
+set group [odb::dbGroup_create $region stream_arbiter]
+foreach inst $arbiter_cells {
+  $group addInst $inst
+}
+
+# Cap its density for the write-first ECO
+# The cap is set under the plan's 50% because repair and legalization add and move cells after
+# global placement, which reads it.
+set arbiter_blockage [odb::dbBlockage_create $block $x_low $y_low $x_high $y_high]
+$arbiter_blockage setMaxDensity 45.0
+puts [format "Region stream_arbiter: x %.2f to %.2f um, y %.2f to %.2f um, %d cells, density cap %.0f%%" \
+  [expr {$x_low / double($dbu)}] [expr {$x_high / double($dbu)}] \
+  [expr {$y_low / double($dbu)}] [expr {$y_high / double($dbu)}] [llength $arbiter_cells] \
+  [$arbiter_blockage getMaxDensity]]
