@@ -21,3 +21,19 @@ foreach name {ldpc_edge formatter_edge} {
   }
   puts "Region $name released: [llength $members] cells"
 }
+
+# Remove the stream arbiter's partial blockage
+# Global placement has kept the region's density under its cap. Detailed improvement takes any
+# blockage as full and then finds no site for the region's own cells (DPL-0400), so the cap goes
+# before legalization and the region stays.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] < 100.0 && [$blockage getInstance] eq "NULL"} {
+    set box [$blockage getBBox]
+    set region [$block findRegion stream_arbiter]
+    set region_box [lindex [$region getBoundaries] 0]
+    if {[$box xMin] == [$region_box xMin] && [$box yMin] == [$region_box yMin]} {
+      odb::dbBlockage_destroy $blockage
+      puts "Partial blockage of stream_arbiter removed"
+    }
+  }
+}
