@@ -1,25 +1,36 @@
 # Clock balance to the slices' insertion delay
 
-# Every register sink should see the clock at one target time, and each slice's clock pin that
-# time less the slice's own insertion delay, so that the slices' registers are clocked with the
-# top's. The tree builder balances the free-running tree and each gated tree on its own, which
-# leaves gated port registers well apart from the rest. Delay buffers are therefore added
-# top-down in front of each branch that arrives early, by the least lateness of the sinks below
-# it, and the pass is repeated on the new arrivals.
+# Every register sink should see the clock at one target time at both corners, and each slice's
+# clock pin that time less the slice's own insertion delay. The tree builder balances the
+# free-running tree and each gated tree on its own, which leaves gated port registers well apart
+# from the rest. Delay buffers are therefore added top-down in front of each branch that arrives
+# early, and the pass is repeated on the new arrivals.
+# A branch that is balanced at the slow corner alone can be late at the fast one, because wire
+# delay scales far less between the corners than cell delay (R8: fmt_skid 90 ps early at SS and
+# 65 ps late at FF). Each branch therefore gets only the delay that keeps it on time at both.
 set ::delay_cell BUFx4_ASAP7_75t_L
-set ::delay_step 28.0
 set ::hang_margin 30.0
+set ::late_tolerance {10.0 25.0}
 set ::register_tolerance 40.0
+set ::port_tolerance 15.0
+set ::port_skew_limit 50.0
+
+# Delay of one buffer of a chain, slow and fast, with the constraints' derates
+# Measured on the delay buffers of build i's tree (R8), which drive short wires.
+set ::delay_step {28.0 14.5}
 
 proc top_sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# Read a pin's clock arrival at each corner
+# The late arrival is the slow corner's and the early one the fast corner's.
 proc top_arrival {iterm} {
   global top_arrivals
   set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   if {![dict exists $top_arrivals $key]} {
-    dict set top_arrivals $key [get_property [top_sta_pin $iterm] arrival_max_rise]
+    set pin [top_sta_pin $iterm]
+    dict set top_arrivals $key [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
   }
   return [dict get $top_arrivals $key]
 }
@@ -33,7 +44,7 @@ proc top_output_net {inst} {
   return "NULL"
 }
 
-# Read the slice's insertion delay from its slow view
+# Read the slice's insertion delay from one of its views
 # The view gives the shortest and longest clock path inside the slice, and the slice's tree
 # balances them, so the mean of the two rise values stands for its registers.
 proc top_slice_latency {lib_file} {
@@ -54,14 +65,72 @@ proc top_slice_latency {lib_file} {
   }
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
-set ::slice_latency [top_slice_latency $::env(SLICE_SLOW_LIB)]
-puts [format "Slice insertion delay from its slow view: %.1f ps" $::slice_latency]
+set slice_fast_lib [lsearch -inline -glob $::env(FAST_LIB_FILES) *oce_slice*]
+if {$slice_fast_lib eq ""} {
+  utl::error FLW 832 "No fast view of the slice among FAST_LIB_FILES."
+}
+set ::slice_latency [list [top_slice_latency $::env(SLICE_SLOW_LIB)] [top_slice_latency $slice_fast_lib]]
+puts [format "Slice insertion delay from its views: %.1f ps slow, %.1f ps fast" {*}$::slice_latency]
+
+# Find the port registers
+# These are the registers that an input reaches, or that reach an output, through logic alone.
+# The clock, reset and test inputs are left out.
+proc top_port_registers {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  set seen [dict create]
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {clk scan_clk rst_n scan_en test_mode}} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward $net
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      lappend backward $net
+    }
+  }
+  foreach {direction open} [list forward $forward backward $backward] {
+    while {[llength $open] > 0} {
+      set open [lassign $open net]
+      if {[dict exists $seen $direction,[$net getId]]} {
+        continue
+      }
+      dict set seen $direction,[$net getId] 1
+      foreach iterm [$net getITerms] {
+        if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+          dict set registers [$inst getName] 1
+          continue
+        }
+        if {[$master isBlock]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set next [$other getNet]
+          if {$next ne "NULL" && [$next getSigType] eq "SIGNAL" &&
+              ($direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal])} {
+            lappend open $next
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+set ::port_registers [top_port_registers]
+puts "Port registers: [dict size $::port_registers]"
 
 # Collect the sinks below a clock net, with the time at which each should see the clock
-# Each entry is {iterm arrival target}: flops and memories at the target, slices earlier by
+# Each entry is {iterm arrivals offsets}: flops and memories at the target, slices earlier by
 # their insertion delay.
 proc top_sinks_below {net} {
-  global slice_latency
   set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -74,22 +143,38 @@ proc top_sinks_below {net} {
       if {$below ne "NULL"} {
         lappend sinks {*}[top_sinks_below $below]
       }
-    } elseif {$master eq "oce_slice"} {
-      lappend sinks [list $iterm [top_arrival $iterm] [expr {-$slice_latency}]]
-    } elseif {[string match {SDFH*} $master] || [string match {fakeram*} $master]} {
-      lappend sinks [list $iterm [top_arrival $iterm] 0.0]
+    } else {
+      lappend sinks {*}[top_sinks_below_pin $iterm]
     }
   }
   return $sinks
 }
 
-# Add delay in front of one load pin
+proc top_sinks_below_pin {iterm} {
+  global slice_latency
+  set master [[[$iterm getInst] getMaster] getName]
+  if {$master eq "oce_slice"} {
+    return [list [list $iterm [top_arrival $iterm] [lmap latency $slice_latency {expr {-$latency}}]]]
+  } elseif {[string match {SDFH*} $master] || [string match {fakeram*} $master]} {
+    return [list [list $iterm [top_arrival $iterm] {0.0 0.0}]]
+  }
+  return {}
+}
+
+# Add delay in front of one load pin, next to the pin's driver
+# The buffer then drives the wire to the load with a sharp edge, so the wire adds about as little
+# at one corner as at the other. At the load, it hung on the wire's slow edge (R8).
 set ::top_delay_count 0
 proc top_add_delay {iterm count} {
   global delay_cell top_delay_count
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   for {set i 0} {$i < $count} {incr i} {
-    lassign [$iterm getAvgXY] found x y
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      lassign [$iterm getAvgXY] found x y
+    } else {
+      lassign [$driver getAvgXY] found x y
+    }
     incr top_delay_count
     insert_buffer -buffer_cell $delay_cell -load_pins [list [top_sta_pin $iterm]] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -98,11 +183,36 @@ proc top_add_delay {iterm count} {
   }
 }
 
+# Choose the delay count for one register pin
+# It is the count that brings the pin nearest the target at the worse of the two corners, if that
+# gains more than the tolerance.
+proc top_register_count {needs tolerance} {
+  global delay_step
+  set best_count 0
+  set best_error [tcl::mathfunc::max {*}[lmap need $needs {expr {abs($need)}}]]
+  set start_error $best_error
+  for {set count 1} {$count <= 8} {incr count} {
+    set error 0.0
+    foreach need $needs step $delay_step {
+      set error [expr {max($error, abs($need - $count * $step))}]
+    }
+    if {$error < $best_error} {
+      set best_count $count
+      set best_error $error
+    }
+  }
+  if {$start_error <= $tolerance || $start_error - $best_error < $tolerance / 2} {
+    return 0
+  }
+  return $best_count
+}
+
 # Give each branch the delay that its earliest-needing sink allows
-# A branch is a buffer, gate or sink pin on the net. Its slack is the least lateness of the
-# sinks below it against the target, less what was already added above.
+# A branch is a buffer, gate or sink pin on the net. Its need at each corner is the least
+# lateness of the sinks below it against the target, less what was already added above. A shared
+# branch gets no more than the need at either corner allows, within a small tolerance.
 proc top_balance_net {net target above} {
-  global delay_step register_tolerance
+  global delay_step late_tolerance register_tolerance port_tolerance port_registers
   set added 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -110,7 +220,6 @@ proc top_balance_net {net target above} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    set branch {}
     set below "NULL"
     if {[string match {BUF*} $master] || [string match {ICG*} $master]} {
       set below [top_output_net $inst]
@@ -124,68 +233,84 @@ proc top_balance_net {net target above} {
     if {[llength $branch] == 0} {
       continue
     }
-    set need 1e9
+    set needs {1e9 1e9}
     foreach sink $branch {
-      lassign $sink sink_pin arrival offset
-      set need [expr {min($need, $target + $offset - $arrival)}]
+      lassign $sink sink_pin arrivals offsets
+      foreach corner {0 1} {
+        lset needs $corner [expr {min([lindex $needs $corner], \
+          [lindex $target $corner] + [lindex $offsets $corner] - [lindex $arrivals $corner])}]
+      }
     }
-    set need [expr {$need - $above}]
-    set count 0
+    set needs [lmap need $needs done $above {expr {$need - $done}}]
     if {$below ne "NULL" || $master eq "oce_slice" || [string match {fakeram*} $master]} {
-      set count [expr {int(floor($need / $delay_step + 0.5))}]
-    } elseif {$need > $register_tolerance} {
-      set count [expr {int(floor($need / $delay_step))}]
+      set count 1000
+      foreach need $needs step $delay_step tolerance $late_tolerance {
+        set count [expr {min($count, int(floor(($need + $tolerance) / $step)))}]
+      }
+      set count [expr {max($count, 0)}]
+    } else {
+      set tolerance [expr {[dict exists $port_registers [$inst getName]] ? $port_tolerance : $register_tolerance}]
+      set count [top_register_count $needs $tolerance]
     }
     if {$count > 0} {
       top_add_delay $iterm $count
       incr added $count
     }
     if {$below ne "NULL"} {
-      incr added [top_balance_net $below $target [expr {$above + $count * $delay_step}]]
+      set done [lmap value $above step $delay_step {expr {$value + $count * $step}}]
+      incr added [top_balance_net $below $target $done]
     }
   }
   return $added
 }
 
-proc top_sinks_below_pin {iterm} {
-  global slice_latency
-  set master [[[$iterm getInst] getMaster] getName]
-  if {$master eq "oce_slice"} {
-    return [list [list $iterm [top_arrival $iterm] [expr {-$slice_latency}]]]
-  } elseif {[string match {SDFH*} $master] || [string match {fakeram*} $master]} {
-    return [list [list $iterm [top_arrival $iterm] 0.0]]
-  }
-  return {}
-}
-
-# Report the arrivals of the register sinks and the slices' clock pins
+# Report the arrivals of the register sinks and the slices' clock pins at each corner
+# The port registers' spread from the mean of all registers is what the port budgets see.
 proc top_report_balance {root_net label} {
-  global slice_latency
-  set flops {}
-  set slices {}
-  foreach sink [top_sinks_below $root_net] {
-    lassign $sink iterm arrival offset
-    if {[[[$iterm getInst] getMaster] getName] eq "oce_slice"} {
-      lappend slices [list [[$iterm getInst] getName] $arrival]
-    } else {
-      lappend flops $arrival
+  global slice_latency port_registers port_skew_limit
+  foreach corner {0 1} name {slow fast} {
+    set flops {}
+    set ports {}
+    set slices {}
+    foreach sink [top_sinks_below $root_net] {
+      lassign $sink iterm arrivals offsets
+      set inst [$iterm getInst]
+      set arrival [lindex $arrivals $corner]
+      if {[[$inst getMaster] getName] eq "oce_slice"} {
+        lappend slices [list [$inst getName] $arrival]
+      } elseif {[string match {SDFH*} [[$inst getMaster] getName]]} {
+        lappend flops $arrival
+        if {[dict exists $port_registers [$inst getName]]} {
+          lappend ports [list [$inst getName] $arrival]
+        }
+      }
+    }
+    set flops [lsort -real $flops]
+    set count [llength $flops]
+    set mean [expr {[tcl::mathop::+ {*}$flops] / $count}]
+    puts [format "Clock balance %s, %s: %d register sinks from %.1f to %.1f ps, mean %.1f, 2%% to 98%% %.1f to %.1f" \
+      $label $name $count [lindex $flops 0] [lindex $flops end] $mean \
+      [lindex $flops [expr {int(0.02 * $count)}]] [lindex $flops [expr {int(0.98 * $count)}]]]
+    set worst {"" 0.0}
+    set over 0
+    foreach port $ports {
+      lassign $port port_name arrival
+      set off [expr {$arrival - $mean}]
+      if {abs($off) > abs([lindex $worst 1])} {
+        set worst [list $port_name $off]
+      }
+      if {abs($off) > $port_skew_limit} {
+        incr over
+      }
+    }
+    puts [format "Clock balance %s, %s: %d port registers, %d more than %.0f ps from the mean, worst %s at %+.1f ps" \
+      $label $name [llength $ports] $over $port_skew_limit {*}$worst]
+    foreach slice [lsort -index 0 $slices] {
+      lassign $slice slice_name arrival
+      puts [format "Clock balance %s, %s: %s clock pin at %.1f ps, its registers at %.1f ps" \
+        $label $name $slice_name $arrival [expr {$arrival + [lindex $slice_latency $corner]}]]
     }
   }
-  set flops [lsort -real $flops]
-  set sum 0.0
-  foreach arrival $flops {
-    set sum [expr {$sum + $arrival}]
-  }
-  set count [llength $flops]
-  puts [format "Clock balance %s: %d register sinks from %.1f to %.1f ps, mean %.1f, 2%% to 98%% %.1f to %.1f" \
-    $label $count [lindex $flops 0] [lindex $flops end] [expr {$sum / $count}] \
-    [lindex $flops [expr {int(0.02 * $count)}]] [lindex $flops [expr {int(0.98 * $count)}]]]
-  foreach slice [lsort -index 0 $slices] {
-    lassign $slice name arrival
-    puts [format "Clock balance %s: %s clock pin at %.1f ps, its registers at %.1f ps" \
-      $label $name $arrival [expr {$arrival + $slice_latency}]]
-  }
-  return [lindex $flops [expr {int(0.98 * $count)}]]
 }
 
 # Find the tree's buffers that lead back to the root net without passing a clock gate
@@ -242,10 +367,46 @@ proc top_hang_macro {inst wanted candidates root_net} {
     [$best_net getName] [expr {max($best_distance, 0) / double($dbu)}] $wanted]
 }
 
+# Set the target at each corner
+# The slow target is the registers' 98th percentile, or later where a port register is later
+# still, since no delay can bring that one back. The fast target is the arrival that a delay
+# chain bringing each register to the slow target would give it at the fast corner, taken at
+# its median, so that one count of delay buffers suits both corners.
+proc top_targets {root_net} {
+  global port_registers delay_step
+  set slow {}
+  set port_latest 0.0
+  foreach sink [top_sinks_below $root_net] {
+    lassign $sink iterm arrivals offsets
+    set inst [$iterm getInst]
+    if {[string match {SDFH*} [[$inst getMaster] getName]]} {
+      lappend slow [lindex $arrivals 0]
+      if {[dict exists $port_registers [$inst getName]]} {
+        set port_latest [expr {max($port_latest, [lindex $arrivals 0])}]
+      }
+    }
+  }
+  set slow [lsort -real $slow]
+  set slow_target [expr {max([lindex $slow [expr {int(0.98 * [llength $slow])}]], $port_latest - 30.0)}]
+  set ratio [expr {[lindex $delay_step 1] / [lindex $delay_step 0]}]
+  set fast {}
+  foreach sink [top_sinks_below $root_net] {
+    lassign $sink iterm arrivals offsets
+    if {[string match {SDFH*} [[[$iterm getInst] getMaster] getName]]} {
+      lappend fast [expr {[lindex $arrivals 1] + $ratio * ($slow_target - [lindex $arrivals 0])}]
+    }
+  }
+  set fast [lsort -real $fast]
+  set fast_target [lindex $fast [expr {[llength $fast] / 2}]]
+  puts [format "Clock balance target: %.1f ps slow, %.1f ps fast" $slow_target $fast_target]
+  return [list $slow_target $fast_target]
+}
+
 set ::root_net [[ord::get_db_block] findNet [lindex $::top_macro_clocks 0 1]]
 estimate_parasitics -placement
 set ::top_arrivals [dict create]
-set ::target [top_report_balance $::root_net "after the tree"]
+top_report_balance $::root_net "after the tree"
+set ::target [top_targets $::root_net]
 set candidates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match {BUF*} [[$inst getMaster] getName]] || ![top_buffer_is_free $inst $::root_net]} {
@@ -258,23 +419,23 @@ foreach inst [[ord::get_db_block] getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       lassign [$iterm getAvgXY] found x y
-      lappend candidates [list $output_net [top_arrival $iterm] $x $y]
+      lappend candidates [list $output_net [lindex [top_arrival $iterm] 0] $x $y]
     }
   }
 }
 puts "Clock tree: [llength $candidates] free buffer nets to hang the macros on"
 foreach macro_clock $::top_macro_clocks {
   set inst [[ord::get_db_block] findInst [lindex $macro_clock 0]]
-  set offset [expr {[[$inst getMaster] getName] eq "oce_slice" ? $::slice_latency : 0.0}]
-  top_hang_macro $inst [expr {$::target - $offset - $::hang_margin}] $candidates $::root_net
+  set offset [expr {[[$inst getMaster] getName] eq "oce_slice" ? [lindex $::slice_latency 0] : 0.0}]
+  top_hang_macro $inst [expr {[lindex $::target 0] - $offset - $::hang_margin}] $candidates $::root_net
 }
 
-# Balance in two passes on fresh arrivals
+# Balance in three passes on fresh arrivals
 estimate_parasitics -placement
 set ::top_arrivals [dict create]
 top_report_balance $::root_net "with the macros hung"
-foreach pass {1 2} {
-  set ::added [top_balance_net $::root_net $::target 0.0]
+foreach pass {1 2 3} {
+  set ::added [top_balance_net $::root_net $::target {0.0 0.0}]
   estimate_parasitics -placement
   set ::top_arrivals [dict create]
   top_report_balance $::root_net "after pass $pass ($::added delay buffers)"
