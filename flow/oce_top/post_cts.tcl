@@ -5,6 +5,10 @@
 set ::clock_tree_built 1
 set ::flow_scan_enable_free 1
 read_sdc $::env(TOP_SDC)
+# Release scan_en, which the placement's constraints still hold at 0, since read_sdc only adds to
+# them. Held, its nets are constants, and repair left the local gates' scan enables on the nets
+# of their originals (R8: 70 loads on one buffer, 1.72 ns).
+unset_case_analysis [get_ports scan_en]
 
 # Hang the macros on the tree and balance it against the slices
 source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
