@@ -15,7 +15,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-route-repair top-final top-timing top-signoff \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-route-repair top-final top-gds top-timing top-signoff \
 	top-check top-check-cases top-picture top-routed-picture top-congestion top-bumps top-clean
 
 top-synth:
@@ -52,7 +52,14 @@ top-route-repair:
 # Fill, extract, write the final views and stream the GDS with the slice's layout merged
 top-final: top-route
 	$(TOP_FLOW) finish
+	$(MAKE) top-gds
 	$(MAKE) top-timing
+
+# Draw the slice's own layout into the empty slice cell of the stock stream
+top-gds:
+	klayout -b -rd design_name=oce_top -rd in_gds=$(TOP_RESULTS)/6_1_merged.gds \
+		-rd block_files=$(SLICE_RESULTS)/6_final.gds -rd out_gds=$(TOP_RESULTS)/6_final.gds \
+		-r flow/oce_top/gds_merge.py
 
 # Time each mode at each corner on the extracted parasitics
 top-timing:
