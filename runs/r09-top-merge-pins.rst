@@ -116,9 +116,38 @@ slice, east edge       M4 0.084 x 0.024 (515)     0.240               W.1, W.3, 
 Every pin is centred on a routing track. Neither pin script was changed, since no marker of R8
 comes from a pin shape.
 
+The drc check of the new GDS
+----------------------------
+
+``signoff run signoff/oce_top.toml --only drc -j 2`` on the new GDS took 4,872 s on the same 347
+of 1,734 windows as R8::
+
+    FAIL  drc          3 of 9 items passed, 4872 s
+            fail rule/M4.S.1: 2 of 'Min. vertical spacing between M4 : 24nm' at (4.42, 183.59) in oce_top, (4.42, 183.58) in oce_top; stock blocks have none
+            fail rule/M4.S.2: 10 of 'Min. horizontal spacing between M4 : 40nm' at (4.82, 182.99) in oce_top, (4.84, 182.99) in oce_top, (4.55, 181.93) in oce_top and 7 more; stock blocks have none
+            fail rule/V4.S.1-2-3: 3 of 'Min. spacing between V4 : 33nm' at (4.52, 181.96) in oce_top, (4.55, 181.93) in oce_top, (490.45, 150.92) in oce_top; stock blocks have none
+            note: 297896 markers lie in 17 rules that stock blocks break too, and are not judged
+
+==================  ==========  ==========
+drc item            R8          R9
+==================  ==========  ==========
+gds/wires           pass        pass
+gds/cells           fail        pass
+M4.W.3              9,422       0
+M4.AUX.3            198         0
+M4.S.1              698         2
+M4.S.2              10          10
+V4.S.1-2-3          3           3
+M5.S.2              2           2
+M6.S.2              2           2
+V5.S.1-2-3          1           1
+drc_violations      10,336      20
+==================  ==========  ==========
+
+The 20 left are the markers that the table above placed at the detailed route's leftovers.
+
 Not done
 --------
 
-The drc check of the new GDS was started at 2 threads and had not finished when this record was
-written. Whether the 20 markers by the pins clear can only be seen after a detailed route run to
-the end, which was not run here.
+Whether the markers by the pins clear can only be seen after a detailed route run to the end,
+which was not run here. No pin script was changed. The other 1,387 windows were not checked.
