@@ -34,14 +34,9 @@ SLICE_FAST_LIB ?= $(SLICE_RESULTS)oce_slice_fast.lib
 # The constraints derate the slice by 10% unless it has a view for each corner.
 export SLICE_VIEWS ?= corners
 
-# The slice's layout is merged into the top's GDS. Estimated views have no layout beside them,
-# and the slice then stays an empty cell.
-SLICE_GDS ?= $(dir $(SLICE_LEF))6_final.gds
-ifneq ($(wildcard $(SLICE_GDS)),)
-  export ADDITIONAL_GDS = $(SLICE_GDS)
-else
-  export GDS_ALLOW_EMPTY = fakeram.* oce_slice
-endif
+# The stock stream leaves the slice an empty cell, and make top-gds draws the slice's own GDS
+# into it. GDS_ALLOW_EMPTY is a regular expression.
+export GDS_ALLOW_EMPTY = fakeram.*|oce_slice
 
 # Macro views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(SLICE_LEF)

@@ -15,6 +15,9 @@ source [file join [file dirname [file normalize [info script]]] clock_balance.tc
 report_clock_skew -digits 1
 report_clock_latency -include_internal_latency -digits 1
 
+# Order the scan chains by clock leaf
+source [file join [file dirname [file normalize [info script]]] .. scripts scan_leaf_stitch.tcl]
+
 # Free the kit's hold buffers
 # The platform bars every *xp* cell, the HB delay cells among them. Hold at the ports, which may
 # change at the clock's mean arrival, then took 17,319 plain buffers, two thirds of the cells

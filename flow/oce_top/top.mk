@@ -38,8 +38,13 @@ top-grt: top-cts
 	TOP_VARS=$(TOP_OBJECTS)/vars.tcl openroad -no_init -exit -threads $(TOP_CORES) \
 		-log $(TOP_BUILD)/logs/asap7/oce_top/base/5_1_grt.log flow/oce_top/global_route.tcl
 
+# The detailed route runs to the router's own end, at a pinned thread count, since its result
+# repeats exactly only at one count. It needs about 30 GB.
+TOP_ROUTE_CORES ?= 10
+
 top-route: top-grt
-	$(TOP_FLOW) route
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/oce_top/config.mk WORK_HOME=$(TOP_BUILD) \
+		NUM_CORES=$(TOP_ROUTE_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)" route
 
 # Mend the last timing misses on the extracted wires of the routed top
 # Extraction, repair and the detailed route each take a session of their own, so that the route
@@ -61,7 +66,7 @@ top-route-repair:
 	TOP_VARS=$(TOP_OBJECTS)/vars.tcl openroad -no_init -exit -threads $(TOP_CORES) \
 		-log $(TOP_LOGS)/5_4_repair.log flow/oce_top/route_repair.tcl
 	TOP_VARS=$(TOP_OBJECTS)/vars.tcl TOP_REPAIR_ROUTE_PASSES=$(TOP_REPAIR_ROUTE_PASSES) \
-		openroad -no_init -exit -threads $(TOP_CORES) -log $(TOP_LOGS)/5_4_repair_route.log \
+		openroad -no_init -exit -threads $(TOP_ROUTE_CORES) -log $(TOP_LOGS)/5_4_repair_route.log \
 		flow/oce_top/route_repair_route.tcl
 	TOP_VARS=$(TOP_OBJECTS)/vars.tcl TOP_ODB=$(TOP_RESULTS)/5_4_repair.odb TOP_SPEF=$(TOP_RESULTS)/5_4_after_repair.spef \
 		openroad -no_init -exit -threads $(TOP_CORES) -log $(TOP_LOGS)/5_4_extract_after.log \
