@@ -147,8 +147,8 @@ Run                       What it covers                                        
 ========================  ==============================================================  ============
 
 The reset runs add ``+verilator+rand+reset+2 +verilator+seed+N`` to their arguments, which gives
-every register, memory word and unset variable a random value at the start, drawn from seed N (3
-and 4). The other runs start from zeros, and sign-off's gate-level check repeats every run from
+every register, memory word and unset variable a random value at the start, drawn from seed N (2
+and 5). The other runs start from zeros, and sign-off's gate-level check repeats every run from
 three random starts and from all ones. The engine has one reset input and one functional clock, so
 the reset runs apply ``rst_n`` alone, and no transfer crosses between clocks. The slices' resets
 come from the top's distribution registers and are tested with it.
@@ -298,14 +298,14 @@ Known weaknesses
   switches between the two values more than once is not caught.
 - Equal-weight pairs and the weights past ``alpha^254`` need tracks of over 255 sectors, which only
   ``+test=soft`` and ``+test=model_cases`` stream.
-- The reset runs pass from the random starts of seeds 3 and 4, the seeds these runs already used.
-  From many other seeds a run stops at the first clock edge (2 ns) on one of the slice's own
-  assertions (``write_during_pass``, ``read_without_beat``, ``write_behind_read`` or
-  ``read_spacing``): 14 of the seeds 1 to 24 in ``+test=workload``, and seeds 2, 5 and 6 in
-  ``+test=reset +seed=3``. Those assertions are armed whenever the slice's registered reset is low,
-  and that register, the slice's ``rst_n`` and its command registers hold their start values until
-  the reset has passed the synchronizer and the distribution, at the third edge. The gate-level
-  runs of the top, in which the slices are simulated as RTL, stop at the same point.
+- The reset runs start from seeds 2 and 5. With the slice's reset-phase assertions armed whenever
+  its registered reset was low, these two seeds, seed 6 and 14 of the seeds 1 to 24 in
+  ``+test=workload`` stopped at the first clock edge (2 ns) on one of them (``write_during_pass``,
+  ``read_without_beat``, ``write_behind_read`` or ``read_spacing``), because that register, the
+  slice's ``rst_n`` and its command registers hold their start values until the reset has passed
+  the synchronizer and the distribution. The checks now wait for four cycles of reset, and both
+  runs pass at both levels. Only the reset runs start from random contents, and no seed beyond
+  these two has been run since the change.
 - Four mutants of the top survive the sign-off mutant check, also with the reset runs starting from
   random contents, because no check written from *Becalm-OCE interface* can see them. The line that
   follows each extrinsic beat through the slices is seven stages long, and its first stage is
