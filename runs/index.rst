@@ -19,10 +19,19 @@ R6     oce_top     global route           -126.8     -4,725       +15 (SS)  0   
 R7     oce_top     global route (e)       +0.35      0            -12.0     190       -      501.7 x 336.7 um die
 R8g    oce_top     detailed route (stop)  +0.36      0            -9.2      0         4,747  501.7 x 336.7 um die
 R8i    oce_top     GDS, sign-off FAIL     -79.5      -1,302       -10.1     0         448    501.7 x 336.7 um die
+R9     oce_top     grid on R8's route     -          -            -         -         -      IR 1.13% VDD, 1.37% VSS
+R10    oce_top     GDS streamed again     -          -            -         -         20     501.7 x 336.7 um die
+R11    oce_top     global route (trials)  -103.1     -9,422       -13.0     -         -      501.7 x 336.7 um die
+R12    oce_top     routed repair (stop)   +6.4 est.  0            +4.8 est. -         -      501.7 x 336.7 um die
 =====  ==========  =====================  =========  ===========  ========  ========  =====  =======================
 
 The records are *R1: slice trial synthesis and placement*, *R2: top trial placement*, *R3: cell
 counts at the first synthesis*, *R4: top timing in the RTL*, *R5: slice first full pass*, *R6: top clock tree and
-global route*, *R7: top first full pass* and *R8: top route and first sign-off run*. R7's figures and R8g's are the flow's after the clock tree's repair, since
+global route*, *R7: top first full pass*, *R8: top route and first sign-off run*, *R9: top power grid and IR
+drop*, *R10: the top's GDS merge and the M4 markers at the pin edges*, *R11: top clock balance at
+both corners* and *R12: routed repair of the top*. R7's figures and R8g's are the flow's after the clock tree's repair, since
 the top's global route repairs nothing. R8g's DRC figure is the detailed route's count when it was
-stopped, and R8i's timing is sign-off's on the routed top.
+stopped, and R8i's timing is sign-off's on the routed top. R9 and R10 rebuilt only the grid or the stream of
+build i, R11's figures come from the trials' own timing at global route (build n), which reads
+build i differently from sign-off, and R12's are the resizer's estimates before its route was
+stopped.

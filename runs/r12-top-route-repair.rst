@@ -1,5 +1,5 @@
-R9: routed repair of the top
-============================
+R12: routed repair of the top
+=============================
 
 The routed repair stage of ``oce_top`` run for the first time, on build i of R8, with the top's
 timing report and the flat timing across both levels brought in line with sign-off. The RTL,

@@ -1,5 +1,5 @@
-R9: the top's GDS merge and the M4 markers at the pin edges
-===========================================================
+R10: the top's GDS merge and the M4 markers at the pin edges
+============================================================
 
 Build i of ``oce_top`` (R8) was streamed again with the slice's layout merged by the new stage
 ``make top-gds``, and the new GDS was given sign-off's lvs and drc checks. No stage before the
@@ -49,7 +49,7 @@ make's command line, since the configuration still names the slice's GDS::
             note: traced to their pins, and not checked inside: oce_slice
 
 ================  ==================================  ==================================
-lvs item          R8                                  R9
+lvs item          R8                                  R10
 ================  ==================================  ==================================
 gds/wires         pass                                pass
 gds/cells         fail, oce_slice differs             pass, 0 cells differ
@@ -129,7 +129,7 @@ of 1,734 windows as R8::
             note: 297896 markers lie in 17 rules that stock blocks break too, and are not judged
 
 ==================  ==========  ==========
-drc item            R8          R9
+drc item            R8          R10
 ==================  ==========  ==========
 gds/wires           pass        pass
 gds/cells           fail        pass

@@ -1,5 +1,5 @@
-R9: top clock balance at both corners
-=====================================
+R11: top clock balance at both corners
+======================================
 
 Builds j to n of ``oce_top`` repeat the clock tree stage of build i (R8) with a new balance,
 scan-enable repair and hold placement, and run the top's global route. Builds j, k, m and n start
