@@ -22,18 +22,29 @@ foreach name {ldpc_edge formatter_edge} {
   puts "Region $name released: [llength $members] cells"
 }
 
-# Remove the stream arbiter's partial blockage
-# Global placement has kept the region's density under its cap. Detailed improvement takes any
-# blockage as full and then finds no site for the region's own cells (DPL-0400), so the cap goes
-# before legalization and the region stays.
+# Give the stream arbiter's group its region and remove the partial blockage
+# Detailed improvement takes any blockage as full and then finds no site for the region's own
+# cells (DPL-0400), so the cap goes before legalization. Global placement has kept the region's
+# density under it.
+set group [$block findGroup stream_arbiter]
+if {$group eq "NULL"} {
+  utl::error FLW 815 "The group stream_arbiter is missing."
+}
+lassign [[odb::dbStringProperty_find $group region_box] getValue] x_low y_low x_high y_high
+set region [odb::dbRegion_create $block stream_arbiter]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $x_low $y_low $x_high $y_high
+$region addGroup $group
+set removed 0
 foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] < 100.0 && [$blockage getInstance] eq "NULL"} {
-    set box [$blockage getBBox]
-    set region [$block findRegion stream_arbiter]
-    set region_box [lindex [$region getBoundaries] 0]
-    if {[$box xMin] == [$region_box xMin] && [$box yMin] == [$region_box yMin]} {
-      odb::dbBlockage_destroy $blockage
-      puts "Partial blockage of stream_arbiter removed"
-    }
+  set box [$blockage getBBox]
+  if {[$blockage getMaxDensity] < 100.0 && [$blockage getInstance] eq "NULL"
+      && [$box xMin] == $x_low && [$box yMin] == $y_low} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
   }
 }
+if {$removed != 1} {
+  utl::error FLW 816 "Found $removed partial blockages on the stream arbiter's region."
+}
+puts "Region stream_arbiter: [llength [$group getInsts]] cells, partial blockage removed"

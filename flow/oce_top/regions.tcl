@@ -203,13 +203,15 @@ set x_low [expr {$row_x + int(round(($centre_x - $arbiter_side / 2 - $row_x) / d
 set y_low [expr {$row_y + int(round(($centre_y - $arbiter_side / 2 - $row_y) / double($row_height))) * $row_height}]
 set x_high [expr {$x_low + int(ceil($arbiter_side / double($site_width))) * $site_width}]
 set y_high [expr {$y_low + int(ceil($arbiter_side / double($row_height))) * $row_height}]
-set region [odb::dbRegion_create $block stream_arbiter]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region $x_low $y_low $x_high $y_high
-set group [odb::dbGroup_create $region stream_arbiter]
+# Keep the group apart from its region until legalization. With a region of four cells, global
+# placement took its routability snapshot at the first iteration, reverted to it in every
+# routability round and stopped on divergence (GPL-0307). The partial blockage below keeps the
+# other cells' density down meanwhile, and pre_detail_place.tcl gives the group its region.
+set group [odb::dbGroup_create $block stream_arbiter]
 foreach inst $arbiter_cells {
   $group addInst $inst
 }
+odb::dbStringProperty_create $group region_box "$x_low $y_low $x_high $y_high"
 
 # Cap its density for the write-first ECO
 # The cap is set under the plan's 50% because repair and legalization add and move cells after
