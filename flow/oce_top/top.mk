@@ -49,7 +49,7 @@ top-route: top-grt
 # Mend the last timing misses on the extracted wires of the routed top
 # Extraction, repair and the detailed route each take a session of their own, so that the route
 # does not also hold the timer's parasitics. Its first pass still covers the whole top and passed
-# 15.5 GB at 2 and 4 threads (R9). The stage reads the routed and filled 5_3_fillcell.odb, so a
+# 15.5 GB at 2 and 4 threads (R12). The stage reads the routed and filled 5_3_fillcell.odb, so a
 # second run starts from the route again, and its result replaces 5_route.odb, which the finish
 # stage reads. Each mode is timed before and after on the extracted wires.
 TOP_REPAIR_ROUTE_PASSES ?= 16
