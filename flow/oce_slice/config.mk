@@ -82,9 +82,22 @@ export PLACE_PINS_ARGS      = -min_distance $(SLICE_PIN_PITCH) -exclude top:* -e
 # average clock wire.
 export LAYER_PARASITICS_FILE = $(SLICE_FLOW_DIR)/set_rc.tcl
 
+# ECO 1 region
+# The region holds the min-sum unit's stage 6 and 7 registers and their clock gates, from the
+# parity pair's west edge to 3.24 um short of the extrinsic pins (see the plan, section
+# Floorplan). Global placement fills it to at most 50%, below the 55% that the offset change
+# needs, and the region is built on what it placed.
+export PRE_GLOBAL_PLACE_TCL      = $(SLICE_FLOW_DIR)/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL     = $(SLICE_FLOW_DIR)/post_global_place.tcl
+export SLICE_MIN_SUM_INSTANCE    = min_sum
+export SLICE_ECO1_REGION         = eco1
+export SLICE_ECO1_REGISTERS      = selected_stage6|ext_data|valid_stage6|ext_valid|select_gate|output_gate
+export SLICE_MIN_SUM_SELECT      = selected_stage6
+export SLICE_ECO1_PINS           = slice_ext_*
+export SLICE_ECO1_PIN_MARGIN     = 3.24
+export SLICE_ECO1_PLACE_DENSITY  = 50
+
 # Placement
-# A target density of 0.50 keeps the output stage, where the offset change adds its
-# decrement, under 55%.
 export PLACE_DENSITY   = 0.50
 
 # Slew and capacitance repair
