@@ -135,11 +135,21 @@ foreach group $groups {
 }
 global_connect
 
+# Order the scan chains by clock leaf
+source [file join [file dirname [info script]] .. scripts scan_leaf_stitch.tcl]
+
 # Read the SDC again now that the tree is built, so that every port budget counts from the
 # registers' mean clock arrival, then repair against it.
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 estimate_parasitics -placement
+
+# Repair with the kit's hold delay cells free
+# The platform's list bars every xp cell, and with it HB1xp67 to HB4xp67, so hold was
+# repaired with chains of BUFx2. The SLVT delay cells stay barred for the Vt mix.
+set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
 repair_timing_helper
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
