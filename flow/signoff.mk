@@ -63,7 +63,8 @@ flat-timing:
 	done; \
 	exit $$failed
 
-# Measure utilization, Vt mix, outline and channels on each level's final database
+# Measure utilization, Vt mix, outline, ECO region density and channels on each level's final
+# database
 layout-figures:
 	mkdir -p $(CHECKS_BUILD)
 	@failed=0; \
@@ -101,6 +102,11 @@ layout-figures-cases:
 	! LAYOUT_ODB=$(CASES_BUILD)/slice_slvt.odb LAYOUT_FIGURES=$(CASES_BUILD)/slice_slvt_figures.json \
 		openroad -no_init -exit scripts/layout_figures.tcl > $(CASES_BUILD)/slice_slvt.log 2>&1
 	grep -E "^layout figures: vt_mix: .*: FAIL" $(CASES_BUILD)/slice_slvt.log
+	CASE_ODB=$(LAYOUT_CASE_SLICE_ODB) CASE_BAD_ODB=$(CASES_BUILD)/slice_dense_region.odb \
+		openroad -no_init -exit tests/cases/layout_figures_dense_region.tcl
+	! LAYOUT_ODB=$(CASES_BUILD)/slice_dense_region.odb LAYOUT_FIGURES=$(CASES_BUILD)/slice_dense_region_figures.json \
+		openroad -no_init -exit scripts/layout_figures.tcl > $(CASES_BUILD)/slice_dense_region.log 2>&1
+	grep -E "^layout figures: region eco1: .*: FAIL" $(CASES_BUILD)/slice_dense_region.log
 	CASE_ODB=$(LAYOUT_CASE_TOP_ODB) CASE_BAD_ODB=$(CASES_BUILD)/top_wide_channel.odb \
 		openroad -no_init -exit tests/cases/layout_figures_wide_channel.tcl
 	! LAYOUT_ODB=$(CASES_BUILD)/top_wide_channel.odb LAYOUT_FIGURES=$(CASES_BUILD)/top_wide_channel_figures.json \

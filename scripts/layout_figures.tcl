@@ -22,8 +22,8 @@ if {$block eq "NULL"} {
 set design [$block getName]
 set dbu [$block getDbUnitsPerMicron]
 set limits {
-  oce_slice {ratio 1.2 utilization 46}
-  oce_top {ratio 1.5}
+  oce_slice {ratio 1.2 utilization 46 regions {eco1 55}}
+  oce_top {ratio 1.5 regions {stream_arbiter 50}}
 }
 if {![dict exists $limits $design]} {
   cannot_run "design $design is neither oce_slice nor oce_top"
@@ -127,6 +127,49 @@ dict set figures slvt_pct [format %.2f $slvt_share]
 judge vt_mix [expr {$slvt_share <= 28.0}] [format "%d of %d cells are SLVT, %.2f %%, at most 28 %%" \
   $slvt [llength $logic_cells] $slvt_share]
 
+# Measure the density of each ECO region
+# Cells count by the part of their outline inside the region, taps included, fill and decap
+# not, against the region's area less any macro in it.
+set region_rows {}
+dict for {name wanted} [dict get $level_limits regions] {
+  set region [$block findRegion $name]
+  if {$region eq "NULL" || [llength [$region getBoundaries]] == 0} {
+    judge "region $name" 0 "no region named $name in the database, wanted below $wanted %"
+    lappend region_rows [list $name null $wanted]
+    continue
+  }
+  set free 0.0
+  set used 0.0
+  foreach box [$region getBoundaries] {
+    set free [expr {$free + double([$box getDX]) * [$box getDY]}]
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      set dx [expr {min([$cell xMax], [$box xMax]) - max([$cell xMin], [$box xMin])}]
+      set dy [expr {min([$cell yMax], [$box yMax]) - max([$cell yMin], [$box yMin])}]
+      if {$dx <= 0 || $dy <= 0} {
+        continue
+      }
+      set master [$inst getMaster]
+      set master_name [$master getName]
+      if {[$master isBlock]} {
+        set free [expr {$free - double($dx) * $dy}]
+      } elseif {![$master isFiller] && ![string match FILLER* $master_name]
+          && ![string match DECAP* $master_name]} {
+        set used [expr {$used + double($dx) * $dy}]
+      }
+    }
+  }
+  if {$free <= 0} {
+    judge "region $name" 0 "region $name has no free area"
+    lappend region_rows [list $name null $wanted]
+    continue
+  }
+  set density [expr {100.0 * $used / $free}]
+  lappend region_rows [list $name [format %.2f $density] $wanted]
+  judge "region $name" [expr {$density < $wanted}] \
+    [format "%.2f %% of %.1f um2 taken by cells, wanted below %s %%" $density [um [um $free]] $wanted]
+}
+
 # Measure the plain channels around each slice
 # A strip between a slice and the die edge or another slice is a plain channel up to the first
 # standard cell in it, so a logic region (the spine or the band) ends the channel where its cells begin.
@@ -222,6 +265,11 @@ set rows [lmap channel $channels {
   format {{"slice": "%s", "side": "%s", "facing": "%s", "width_um": %s}} $slice $side $facing $width
 }]
 puts $stream "  \"channels\": \[[join $rows {, }]\],"
+set rows [lmap row $region_rows {
+  lassign $row name density wanted
+  format {{"region": "%s", "density_pct": %s, "below_pct": %s}} $name $density $wanted
+}]
+puts $stream "  \"regions\": \[[join $rows {, }]\],"
 puts $stream "  \"verdict\": \"[expr {$failed ? "FAIL" : "PASS"}]\""
 puts $stream "\}"
 close $stream
