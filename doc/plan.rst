@@ -504,6 +504,14 @@ the wrapper ``oce_clock_gate``, with ``scan_en`` as its test enable. ASAP7's ``S
 inverted output, so the chains invert at each such flip-flop. The flow swaps the flip-flops for scan
 flip-flops after floorplan and stitches the chains by location after global placement.
 
+Once the clock tree is built, the flow orders every chain again by clock leaf, before timing
+repair. Two flip-flops on different leaves see the leaves' skew on the scan path, which has no
+logic, so each such join needs hold delay. The leaves are taken in a serpentine of their centres,
+the flip-flops of each leaf in a nearest-first walk, and a chain changes leaf only where a leaf is
+used up or where one chain ends and the next begins. Each chain keeps its ports, its hardened block
+and its length. Hold repair uses the kit's delay cells (``HB1xp67`` to ``HB4xp67`` in LVT and
+RVT), which the platform's list of barred cells otherwise excludes.
+
 Each slice has two chains. The top has eight, and top chain ``k`` runs through a share of the top's
 own flip-flops and through chain ``k & 1`` of slice ``k >> 1``. The synchronizer's two stages sit
 next to each other in one chain, and no chain ends on the first stage. The scan shift simulation
@@ -533,21 +541,47 @@ grid, which puts every memory pin on an M4 track, as close to the core's edge as
 (0.24 um below it). They form facing
 pairs (MY on the west, R0 on the east) that share a pin channel of 10.8 um, and the pairs' backs
 abut. The parity pair (P then Q) is at the east end, nearest the pins, and the LLR pairs lie to the
-west in slot order. The row is 6 x 16.72 + 3 x 10.8 = 132.7 um long. It leaves a port column of
-35 um to the east and a logic band of 55 um under the row.
+west in slot order. The row is 6 x 16.72 + 3 x 10.8 = 132.7 um long. On the core as built
+(169.02 x 141.48 um) it leaves a port column of 36.1 um to the east and a logic band of 57.5 um
+under the row.
+
+The regions follow the min-sum unit's data flow. Its LLRs leave the two LLR pairs' pin channels
+at the top of the band, its syndrome leaves the parity pair's channel, and its extrinsic output
+goes to the pins at the south end of the east edge (y 5.8 to 36.2 um). The compare and select
+stages therefore sit under the LLR pairs, and the output stage, stage 6 and stage 7, on the way
+from there to the extrinsic pins. That way is the ECO 1 region. It runs from the parity pair's
+west edge to 3.24 um short of the core's east edge, which stays free for the port buffers at the
+pins, and from the core's bottom edge to one row above the extrinsic pins. Stage 6 is placed at
+its west end beside the select logic, stage 7 at its east end beside the pins, and the offset
+decrement of ECO 1 goes between them on free sites.
+
+The coordinates below are in the slice's own frame (R0), in um from the die's lower-left corner.
 
 =============  ====================  ==============================================================
-Region (R0)    Extent (core, um)     Contents
+Region (R0)    Extent (um)           Contents
 =============  ====================  ==============================================================
-memory row     x 1.3-134.0,          three pairs, each with its pin channel
-               y 56.2-140.2
-logic band     x 1.1-169.0,          accumulate and solver logic under the parity pair, min-sum
-               y 1.1-56.2            logic under the LLR pairs
-port column    x 134.0-169.0,        command and output registers beside the pins
-               y 1.1-140.4
-ECO 1 region   x 1.1-89.8,           the min-sum unit with its stage 6 and 7 registers, density
-               y 1.1-55.1            below 55%
+memory row     x 1.3-134.0,          three pairs, each with its pin channel (x 18.0-28.8,
+               y 58.6-142.6          62.3-73.1 and 106.5-117.3)
+logic band     x 1.1-134.0,          min-sum compare and select logic under the LLR pairs
+               y 1.1-58.6            (x 1.1-89.8), accumulate and solver logic under the parity
+                                     pair
+port column    x 134.0-170.1,        command, LLR write and output registers beside their pins
+               y 37.0-142.6
+ECO 1 region   x 89.8-166.9,         the min-sum unit's stage 6 and 7 registers, their clock
+               y 1.1-37.0            gates and the gates that feed only stage 7, density below 55%
 =============  ====================  ==============================================================
+
+The flow builds the ECO 1 region as a region named ``eco1`` with a group of the same name. Global
+placement first places the region's area like any other, under a partial blockage that fills at
+most 50% of its sites. The flow then takes the group's members from the register names under
+``min_sum`` and from the gates that feed only stage 7, pulls any member that lies outside into the
+region at the nearest point, and moves every other cell found inside to the region's nearest edge.
+From then on the detailed placer keeps every cell outside the group out of the region, so the
+region's density changes only when a cell joins the group, and an ECO adds its cells to ``eco1``.
+The region is not a placement group during global placement, because the placer counts the pin
+channels' soft blockages against each group's own area and then finds no room in a region of this
+size. The other rows of the table are not regions in the database: the placer puts each unit there
+from its connections (R5 and R9).
 
 The pin channel is sized for the memories' hold buffers and pin access. The kit's memory pins are
 all on one edge, on M4, and need about 50 ps of hold at every corner, which is about five buffers
@@ -685,16 +719,19 @@ existing clock leaves and scan chains.
 ECO 1, in the slice, is offset min-sum. Each of the 32 extrinsic magnitudes of a slice drops one
 step, floored at zero, before it leaves, which is a saturating decrement of about 140 cells in
 stage 7, ahead of the output register. Stage 7 carries no logic in this stepping and keeps at least
-60 ps of setup slack at SS. The ECO 1 region holds the min-sum unit with its stage 6 and 7
-registers, and a partial blockage keeps it below 55% placement density, so the new cells fit
-without moving others.
+60 ps of setup slack at SS. The ECO 1 region ``eco1`` holds the stage 6 and 7 registers, global
+placement fills it to at most 50% under a partial blockage, and its group keeps every other cell
+out afterwards, so the new cells fit without moving others. The ECO adds them to the group
+``eco1``, or the detailed placer moves them out of the region.
 
 ECO 2, at the top, changes the stream arbitration from alternating by sector to write first, with
 recovery served once it has waited eight sectors. It is about 60 gates and a 4-bit counter. The
-stream arbiter is placed as one group in a 12 x 12 um region beside the scheduler, kept below 50%
+stream arbiter is placed as one group in a 12 x 12 um region ``stream_arbiter`` beside the
+scheduler, kept below 50%
 density, so that about 70 um^2 of sites stay free beside it.
 
-The utilization script measures both regions' density on the final layout. Because the scan
+The layout figures find both regions by name, ``eco1`` in the slice and ``stream_arbiter`` at the
+top, and measure their density on the final layout. A region that is missing fails. Because the scan
 stitching and the scan shift simulation read the chain order from the database, you can add the
 new flip-flops of an ECO to a chain and a clock leaf without stitching again.
 

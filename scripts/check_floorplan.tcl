@@ -302,70 +302,35 @@ foreach inst $cells {
 set share [expr {$counted ? 100.0 * $slvt / $counted : 100.0}]
 report [expr {$share <= 28.0}] "Vt mix" [format "SLVT %.1f%% of %d cells (at most 28%%)" $share $counted]
 
-# Check the density in front of the output stage, where the offset change adds its cells
-proc register_behind {net} {
-  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[regexp {^SDF|^DFF} $master]} {
-      return $driver
-    }
-    set inputs {}
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
-      }
-    }
-    if {[llength $inputs] != 1} {
-      return ""
-    }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return ""
-}
-
-set stage7 {}
-foreach bterm [$block getBTerms] {
-  if {[string match slice_ext_data* [$bterm getName]]} {
-    set register [register_behind [$bterm getNet]]
-    if {$register ne ""} {
-      lappend stage7 $register
-    }
-  }
-}
-if {[llength $stage7] == 0} {
-  report 0 "output stage density" "no register found behind slice_ext_data"
+# Check the ECO 1 region, where the offset change adds its cells
+set region_name [setting SLICE_ECO1_REGION]
+set region [expr {$region_name eq "" ? "NULL" : [$block findRegion $region_name]}]
+if {$region eq "NULL"} {
+  report 0 "ECO 1 region" "no region named '$region_name' in the database"
 } else {
-  set region {1e9 1e9 -1e9 -1e9}
-  foreach register $stage7 {
-    lassign [corners [$register getBBox]] x1 y1 x2 y2
-    set region [list [expr {min([lindex $region 0], $x1 - 2)}] [expr {min([lindex $region 1], $y1 - 2)}] \
-      [expr {max([lindex $region 2], $x2 + 2)}] [expr {max([lindex $region 3], $y2 + 2)}]]
-  }
-  set region [list [expr {max([lindex $region 0], [lindex $core_box 0])}] \
-    [expr {max([lindex $region 1], [lindex $core_box 1])}] \
-    [expr {min([lindex $region 2], [lindex $core_box 2])}] \
-    [expr {min([lindex $region 3], [lindex $core_box 3])}]]
-  set free [overlap $region $region]
+  set box [lindex [$region getBoundaries] 0]
+  set area [corners $box]
+  set free [overlap $area $area]
   foreach inst $memories {
-    set free [expr {$free - [overlap $region [corners [$inst getBBox]]]}]
+    set free [expr {$free - [overlap $area [corners [$inst getBBox]]]}]
   }
   set used 0.0
   foreach inst $cells {
-    set used [expr {$used + [overlap $region [corners [$inst getBBox]]]}]
+    set used [expr {$used + [overlap $area [corners [$inst getBBox]]]}]
+  }
+  set stage 0
+  set group [$region getGroups]
+  if {[llength $group] == 1} {
+    foreach inst [[lindex $group 0] getInsts] {
+      if {[[$inst getMaster] isSequential]} {
+        incr stage
+      }
+    }
   }
   set density [expr {100.0 * $used / $free}]
-  report [expr {$density < 55.0}] "output stage density" \
-    [format "%.1f%% over x %.1f-%.1f, y %.1f-%.1f um around %d stage 7 registers (below 55%%)" \
-      $density {*}[lrange $region 0 0] [lindex $region 2] [lindex $region 1] [lindex $region 3] [llength $stage7]]
+  report [expr {$density < 55.0 && $stage > 0}] "ECO 1 region" \
+    [format "%.1f%% over x %.1f-%.1f, y %.1f-%.1f um, %d registers in its group (below 55%%)" \
+      $density {*}[lmap index {0 2 1 3} {lindex $area $index}] $stage]
 }
 
 # Summarize

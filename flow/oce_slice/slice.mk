@@ -115,7 +115,7 @@ slice-abstract-placed: slice-place
 
 # Checks on the routed slice
 # The floorplan check reads the routed database before filler cells, which would otherwise
-# count as logic in the utilization and in the density in front of the output stage.
+# count as logic in the utilization and in the ECO 1 region's density.
 .PHONY: slice-check-routed slice-picture-routed slice-signoff
 slice-check-routed: slice-vars
 	$(SLICE_CHECK_ENV) SLICE_ODB=$(SLICE_RESULTS)/5_2_route.odb \
