@@ -86,9 +86,12 @@ export LAYER_PARASITICS_FILE = $(SLICE_FLOW_DIR)/set_rc.tcl
 # The region holds the min-sum unit's stage 6 and 7 registers and their clock gates, from the
 # parity pair's west edge to 3.24 um short of the extrinsic pins (see the plan, section
 # Floorplan). Global placement fills it to at most 50%, below the 55% that the offset change
-# needs, and the region is built on what it placed.
+# needs, and the region is built on what it placed. Its group is left out during global routing,
+# whose repair the detailed placer could not always move out of the region.
 export PRE_GLOBAL_PLACE_TCL      = $(SLICE_FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL     = $(SLICE_FLOW_DIR)/post_global_place.tcl
+export PRE_GLOBAL_ROUTE_TCL      = $(SLICE_FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL     = $(SLICE_FLOW_DIR)/post_global_route.tcl
 export SLICE_MIN_SUM_INSTANCE    = min_sum
 export SLICE_ECO1_REGION         = eco1
 export SLICE_ECO1_REGISTERS      = selected_stage6|ext_data|valid_stage6|ext_valid|select_gate|output_gate
