@@ -578,6 +578,9 @@ most 50% of its sites. The flow then takes the group's members from the register
 region at the nearest point, and moves every other cell found inside to the region's nearest edge.
 From then on the detailed placer keeps every cell outside the group out of the region, so the
 region's density changes only when a cell joins the group, and an ECO adds its cells to ``eco1``.
+The group is left out while global routing repairs timing, because the detailed placer could not
+move a repair buffer that landed in the region back out (R9), and it is built again afterwards
+from every cell in the region. The final layout of R9 holds the region at 3.9%.
 The region is not a placement group during global placement, because the placer counts the pin
 channels' soft blockages against each group's own area and then finds no room in a region of this
 size. The other rows of the table are not regions in the database: the placer puts each unit there

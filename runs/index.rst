@@ -19,10 +19,13 @@ R6     oce_top     global route           -126.8     -4,725       +15 (SS)  0   
 R7     oce_top     global route (e)       +0.35      0            -12.0     190       -      501.7 x 336.7 um die
 R8g    oce_top     detailed route (stop)  +0.36      0            -9.2      0         4,747  501.7 x 336.7 um die
 R8i    oce_top     GDS, sign-off FAIL     -79.5      -1,302       -10.1     0         448    501.7 x 336.7 um die
+R9     oce_slice   GDS, sign-off FAIL     +21.9      0            +13.2     0         0      23,913 um^2 core, 46.2%
 =====  ==========  =====================  =========  ===========  ========  ========  =====  =======================
 
 The records are *R1: slice trial synthesis and placement*, *R2: top trial placement*, *R3: cell
 counts at the first synthesis*, *R4: top timing in the RTL*, *R5: slice first full pass*, *R6: top clock tree and
-global route*, *R7: top first full pass* and *R8: top route and first sign-off run*. R7's figures and R8g's are the flow's after the clock tree's repair, since
+global route*, *R7: top first full pass*, *R8: top route and first sign-off run* and *R9: slice regions
+and scan order by clock leaf*. R9's sign-off fails only on the record of R5's figures. R7's
+figures and R8g's are the flow's after the clock tree's repair, since
 the top's global route repairs nothing. R8g's DRC figure is the detailed route's count when it was
 stopped, and R8i's timing is sign-off's on the routed top.
