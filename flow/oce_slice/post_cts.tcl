@@ -144,12 +144,16 @@ set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 estimate_parasitics -placement
 
-# Repair with the kit's hold delay cells free
+# Repair hold with the kit's delay cells where setup has room
 # The platform's list bars every xp cell, and with it HB1xp67 to HB4xp67, so hold was
-# repaired with chains of BUFx2. The SLVT delay cells stay barred for the Vt mix.
+# repaired with chains of BUFx2. With the delay cells free everywhere, one HB4xp67 took 157 ps at
+# SS on the P memory's write data and left it 22 ps of setup (R9, first build), so they go only
+# where 200 ps of setup remain, as on the scan joins. The SLVT delay cells stay barred for the Vt
+# mix.
 set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
-repair_timing_helper
+repair_timing -hold -setup_margin 200 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_dont_use $delay_cells
+repair_timing_helper
 detailed_placement
 check_placement -verbose
