@@ -509,8 +509,10 @@ repair. Two flip-flops on different leaves see the leaves' skew on the scan path
 logic, so each such join needs hold delay. The leaves are taken in a serpentine of their centres,
 the flip-flops of each leaf in a nearest-first walk, and a chain changes leaf only where a leaf is
 used up or where one chain ends and the next begins. Each chain keeps its ports, its hardened block
-and its length. Hold repair uses the kit's delay cells (``HB1xp67`` to ``HB4xp67`` in LVT and
-RVT), which the platform's list of barred cells otherwise excludes.
+and its length. Hold repair then uses the kit's delay cells (``HB1xp67`` to ``HB4xp67`` in LVT
+and RVT, which the platform's list of barred cells otherwise excludes) where at least 200 ps of
+setup remain, as on the scan joins, and ``BUFx2`` elsewhere. A delay cell on a path with little
+setup to spare costs too much of it at SS (R9).
 
 Each slice has two chains. The top has eight, and top chain ``k`` runs through a share of the top's
 own flip-flops and through chain ``k & 1`` of slice ``k >> 1``. The synchronizer's two stages sit
