@@ -19,7 +19,8 @@ R6     oce_top     global route           -126.8     -4,725       +15 (SS)  0   
 R7     oce_top     global route (e)       +0.35      0            -12.0     190       -      501.7 x 336.7 um die
 R8g    oce_top     detailed route (stop)  +0.36      0            -9.2      0         4,747  501.7 x 336.7 um die
 R8i    oce_top     GDS, sign-off FAIL     -79.5      -1,302       -10.1     0         448    501.7 x 336.7 um die
-R9     oce_slice   GDS, sign-off FAIL     +21.9      0            +13.2     0         0      23,913 um^2 core, 46.2%
+R9a    oce_slice   GDS, sign-off FAIL     +21.9      0            +13.2     0         0      23,913 um^2 core, 46.2%
+R9b    oce_slice   GDS, sign-off FAIL     +74.6      0            +8.8      0         0      23,913 um^2 core, 46.2%
 =====  ==========  =====================  =========  ===========  ========  ========  =====  =======================
 
 The records are *R1: slice trial synthesis and placement*, *R2: top trial placement*, *R3: cell

@@ -5,6 +5,8 @@ A run of ``oce_slice`` from synthesis to GDS with the ECO 1 region built as the 
 (section Floorplan, slice) and the scan chains ordered by clock leaf after the tree, followed by
 ``make slice-abstract``, the scan shift simulation, the layout figures and a whole sign-off run
 (``signoff run signoff/oce_slice.toml``). The flow ran at 4 threads. The slice RTL is that of R5.
+Two builds were made, R9a and R9b. R9b differs only in the hold repair after the tree, and every
+figure below is R9b's unless it is marked R9a.
 
 What was wrong in R5
 --------------------
@@ -62,19 +64,39 @@ cells::
 R5's tree stage found 1,824 endpoints and inserted 3,473 buffers. Global routing then added 128
 (R5: 153).
 
+R9a freed the delay cells for every hold repair after the tree. Its sign-off passed every timing
+check, but setup at SS fell from R5's +146.9 ps to +21.9 ps, on a path that the repair had given a
+delay cell::
+
+    Startpoint: command_slot$_DFF_P_
+    Endpoint: accumulate.memory_p.memory
+     156.8 1055.1 v hold3836/Y (HB4xp67_ASAP7_75t_R)
+       5.5 1136.6 ^ accumulate.memory_p.memory/wd_in[13] (fakeram_256x128)
+             21.9   slack (MET)
+
+R9b repairs hold first with the delay cells only where at least 200 ps of setup remain, then with
+``BUFx2`` and the usual margins. It was built from R9a's placement, since the stages before the
+tree are the same::
+
+    [INFO RSZ-0046] Found 1455 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1547 hold buffers.
+    repair_timing -setup_margin 0 -hold_margin 15 -repair_tns 100 -verbose
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0033] No hold violations found.
+
 Results
 -------
 
-The flow's final report, with the SPEF read for each corner::
+R9b's final report, with the SPEF read for each corner::
 
-    slow setup worst slack     21.9 ps, total negative slack        0.0 ps
-    fast hold  worst slack     13.2 ps, total negative slack        0.0 ps
-    stage 7 setup at SS, 128 output registers: worst slack 692.5 ps at min_sum.ext_data[32]$_DFF_P_/D
+    slow setup worst slack     74.6 ps, total negative slack        0.0 ps
+    fast hold  worst slack      8.8 ps, total negative slack        0.0 ps
+    stage 7 setup at SS, 128 output registers: worst slack 676.2 ps at min_sum.ext_data[37]$_DFF_P_/D
 
 The layout figures (``scripts/layout_figures.tcl``) on ``6_final.odb``::
 
-    layout figures: 16483 standard cells (2512.9 um2), taps 108.9 um2, 6 macros (8426.9 um2)
-    layout figures: utilization: 46.20 % of the core, wanted 46 % rounded: ok
+    layout figures: 16421 standard cells (2506.9 um2), taps 108.9 um2, 6 macros (8426.9 um2)
+    layout figures: utilization: 46.18 % of the core, wanted 46 % rounded: ok
     layout figures: region eco1: 3.86 % of 2769.1 um2 taken by cells, wanted below 55 %: ok
 
 The scan shift simulation (``make scan-sim-slice``) on the final netlist and database::
@@ -82,64 +104,61 @@ The scan shift simulation (``make scan-sim-slice``) on the final netlist and dat
     CHAIN 0 PASS: scan_in[0] to scan_out[0], 1151 stages, 257 bits checked
     CHAIN 1 PASS: scan_in[1] to scan_out[1], 1151 stages, 257 bits checked
 
-=================================  ======================  ======================
-Item                               R5                      R9
-=================================  ======================  ======================
-Placed cells (no taps or fill)     18,376                  16,483
-Hold buffers                       3,626 ``BUFx2``         1,726 (1,598
-                                                           ``HB4xp67``, 128
-                                                           ``BUFx2``)
-Scan joins across clock leaves     1,099                   165
-Cell area (sign-off)               2,603.2 um^2            2,512.9 um^2
-Utilization (layout figures)       46.58%                  46.20%
-ECO 1 region density               none in the database    3.86% (``eco1``)
-Stage 7 setup at SS (flow)         +735.6 ps               +692.5 ps
-Detailed route                     0 violations            0 violations
-DRC (sign-off)                     0 judged                0 judged, 14,366
-                                                           stock markers
-IR drop (sign-off)                 0.46%                   0.47% (3.28 mV)
-Clock (sign-off)                   skew 51 ps, port        skew 64 ps, port
-                                   skew 34 ps              skew 36 ps
-=================================  ======================  ======================
+=================================  ===================  ===================  ===================
+Item                               R5                   R9a                  R9b
+=================================  ===================  ===================  ===================
+Placed cells (no taps or fill)     18,376               16,483               16,421
+Hold buffers                       3,626 ``BUFx2``      1,598 ``HB4xp67``,   1,547 ``HB4xp67``,
+                                                        128 ``BUFx2``        117 ``BUFx2``
+Scan joins across clock leaves     1,099                165                  165
+Cell area (sign-off)               2,603.2 um^2         2,512.9 um^2         2,506.9 um^2
+Utilization (layout figures)       46.58%               46.20%               46.18%
+ECO 1 region density               no region            3.86%                3.86%
+Stage 7 setup at SS (flow)         +735.6 ps            +692.5 ps            +676.2 ps
+Detailed route                     0 violations         0 violations         0 violations
+DRC (sign-off)                     0 judged             0 judged             0 judged
+IR drop (sign-off)                 0.46%                0.47%                0.47% (3.28 mV)
+Clock skew, port skew (sign-off)   51 ps, 34 ps         64 ps, 36 ps         66 ps, 36 ps
+=================================  ===================  ===================  ===================
 
 Sign-off figures, in ps:
 
-=====  ======  ==============  ==============  =========  =========
-Mode   Corner  Setup R5        Setup R9        Hold R5    Hold R9
-=====  ======  ==============  ==============  =========  =========
-func   SS      +146.9          +21.9           +14.4      +33.3
-func   FF      +456.9          +425.2          +8.5       +13.2
-shift  SS      +9,146.9        +9,021.9        +14.4      +33.3
-shift  FF      +9,456.9        +9,425.2        +8.5       +13.2
-=====  ======  ==============  ==============  =========  =========
+=====  ======  ========  ========  ========  =======  =======  =======
+Mode   Corner  Setup R5  Setup R9a Setup R9b Hold R5  Hold R9a Hold R9b
+=====  ======  ========  ========  ========  =======  =======  =======
+func   SS      +146.9    +21.9     +74.6     +14.4    +33.3    +31.8
+func   FF      +456.9    +425.2    +439.2    +8.5     +13.2    +8.8
+shift  SS      +9,146.9  +9,021.9  +9,074.6  +14.4    +33.3    +31.8
+shift  FF      +9,456.9  +9,425.2  +9,439.2  +8.5     +13.2    +8.8
+=====  ======  ========  ========  ========  =======  =======  =======
 
-No endpoint has negative slack, so the total negative slack is 0 in every mode and corner. The
-verdict::
+No endpoint has negative slack, so the total negative slack is 0 in every mode and corner. R9b's
+worst setup path is still the P memory's write data, now ``wd_in[4]`` at +74.6 ps, and its worst
+hold at FF is a memory input, ``wd_in[6]`` at +8.8 ps. The verdict::
 
     FAIL  record       16 of 18 items passed, 0 s
-            fail cell_area_um2: 2512.9, recorded as 2603.2 (within 52.1)
-            fail setup_slack_ns: 0.021933, recorded as 0.1469 (within 0.02)
+            fail cell_area_um2: 2506.9, recorded as 2603.2 (within 52.1)
+            fail setup_slack_ns: 0.074568, recorded as 0.1469 (within 0.02)
     SIGNOFF FAIL oce_slice (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Every other check passed. ``record`` compares the run with R5's rows in ``runs/signoff.csv``, and
-this run was not recorded.
+neither build was recorded. R9a's sign-off failed in the same way, on the same two figures.
 
 Open and unchecked
 ------------------
 
-- Setup at SS fell from +146.9 to +21.9 ps. The worst path, from ``command_slot`` to the P
-  memory's ``wd_in[13]``, passes one ``HB4xp67`` that the tree stage's hold repair put ahead of the
-  last gate, 156.8 ps of its delay at SS in the final report. R5 repaired hold with ``BUFx2`` only.
-  A remedy not yet tried is to keep the delay cells for the scan inputs, whose shift paths have
-  10 ns, and to leave functional hold to ``BUFx2``.
-- 936 scan joins inside one leaf still take one delay cell each. The join has no logic, and the
-  scan flop's clock to output at FF does not cover the 10 ps of uncertainty and the 15 ps margin.
+- Setup at SS is +74.6 ps against R5's +146.9 ps. The worst path, from ``command_slot`` to the P
+  memory's write data, was +37.0 ps at R9a's global routing and +85.1 ps with R9b's hold repair
+  there. Whether the rest of the drop comes from the delay cells or from the changed placement
+  was not separated.
+- 936 scan joins inside one leaf still took one delay cell each in R9a. The join has no logic, and
+  hold repair aims 15 ps past the 10 ps uncertainty. R9b's split was not counted.
 - The south-west quarter of the core still holds no cells. No unit's connections lead there, and
   the core is sized for 46% with the memories.
-- Global routing onwards was run a second time after the fix above. Synthesis to the clock tree
-  ran once, from scratch, with the scripts of this commit.
+- The stages up to the clock tree ran once, from scratch, for R9a. R9a's global routing ran a
+  second time after the fix above, and R9b went on from R9a's placement.
 - The top's stream-arbiter region is not yet in the top's database, so the layout figures fail on
   the top (``no region named stream_arbiter``). The top was not run.
-- The ECO 1 density case (``tests/cases/layout_figures_dense_region.tcl``) was run on this build's
-  placed database and failed as it must; the rest of ``make signoff-check-cases`` needs the top's
-  build and was not run.
+- The ECO 1 density case (``tests/cases/layout_figures_dense_region.tcl``) was run on R9a's placed
+  database and failed as it must. The rest of ``make signoff-check-cases`` needs the top's build
+  and was not run.
