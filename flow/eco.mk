@@ -89,5 +89,8 @@ b0-top-scan:
 		--block oce_slice=$(B0_SLICE_RESULTS)6_final.odb:$(B0_SLICE_RESULTS)6_final.v \
 		--out $(SCAN_BUILD)/b0_top_$(B0_SCAN_STAGE)
 
+# Only SIGNOFF PASS passes here, as in signoff-top
 b0-top-signoff:
-	signoff run signoff/oce_top_b0.toml --out build/signoff/oce_top_b0
+	mkdir -p $(CHECKS_BUILD)
+	signoff run signoff/oce_top_b0.toml --out build/signoff/oce_top_b0 | tee $(CHECKS_BUILD)/signoff_oce_top_b0.log
+	tail -n 1 $(CHECKS_BUILD)/signoff_oce_top_b0.log | grep -qx "SIGNOFF PASS"

@@ -74,7 +74,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 eco_slack "base at global route"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
-set base_worst [get_property [lindex [find_timing_paths -path_delay max] 0] endpoint]
+set base_worst [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] endpoint]
 report_checks -path_delay max -to $base_worst -digits 1 -fields {fanout cap}
 
 # Open the resynthesized B0 netlist
