@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
 }
 eco_say "[dict size $before] cells in the base after fill removal"
 
-# Route the base globally and time it
+# Time the base on the global route that its database holds
 global_route -start_incremental
 estimate_parasitics -global_routing
 eco_slack "base at global route"
@@ -329,6 +329,110 @@ lassign [eco_density $block $window] density used area
 eco_say [format "density before: %.1f%% (%.2f of %.2f um^2)" \
   [expr {100 * $density}] [expr {$used / $dbu / $dbu}] [expr {$area / $dbu / $dbu}]]
 
+# Reuse the base's gates that compute a cone gate from the same nets
+# A base gate with the same Liberty function on the same nets, pin for pin, stands for the cone's
+# gate, so the patch reads the base's own signal wherever the base has one. A buffer of the cone
+# is dropped and its loads read its input, whose nearest buffered copy is chosen later.
+proc eco_gate_function {master} {
+  set outputs {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+      lappend outputs [$mterm getName]
+    }
+  }
+  if {[llength $outputs] != 1 || [catch {lindex [get_lib_pins [$master getName]/[lindex $outputs 0]] 0} port]
+      || $port eq ""} {
+    return ""
+  }
+  return [list [lindex $outputs 0] [$port function]]
+}
+set reused 0
+set dropped 0
+set changed 1
+while {$changed} {
+  set changed 0
+  dict for {synth_inst -} $cone {
+    set output NULL
+    set inputs {}
+    set mapped 1
+    foreach iterm [$synth_inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set output $net
+      } elseif {[dict exists $net_map $net]} {
+        dict set inputs [[$iterm getMTerm] getName] [dict get $net_map $net]
+      } else {
+        set mapped 0
+      }
+    }
+    if {!$mapped || $output eq "NULL" || [dict exists $net_map $output] || [dict size $inputs] == 0} {
+      continue
+    }
+    set function [eco_gate_function [$synth_inst getMaster]]
+    if {$function eq ""} {
+      continue
+    }
+    if {[lindex $function 1] eq [lindex [dict keys $inputs] 0] && [dict size $inputs] == 1} {
+      dict set net_map $output [lindex [dict values $inputs] 0]
+      incr dropped
+      set changed 1
+      continue
+    }
+    foreach load [[lindex [dict values $inputs] 0] getITerms] {
+      set candidate [$load getInst]
+      set master [$candidate getMaster]
+      if {[$load isOutputSignal] || [$master isSequential] || [$master isBlock]
+          || [eco_gate_function $master] ne $function} {
+        continue
+      }
+      set same 1
+      dict for {pin base_net} $inputs {
+        set pin_iterm [$candidate findITerm $pin]
+        if {$pin_iterm eq "NULL" || [$pin_iterm getNet] ne $base_net} {
+          set same 0
+        }
+      }
+      set found [[$candidate findITerm [lindex $function 0]] getNet]
+      if {!$same || $found eq "NULL"} {
+        continue
+      }
+      dict set net_map $output $found
+      incr reused
+      set changed 1
+      eco_say "B0 gate [$synth_inst getName] ([[$synth_inst getMaster] getName]) is the base's [$candidate getName] ([$master getName])"
+      break
+    }
+  }
+}
+
+# Keep the gates that are still to be copied
+set needed {}
+set open [lmap inst $added_registers {[$inst findITerm D] getNet}]
+lappend open $due_net
+set seen {}
+while {[llength $open] > 0} {
+  set open [lassign $open net]
+  if {[dict exists $seen $net] || [dict exists $net_map $net]} {
+    continue
+  }
+  dict set seen $net 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [dict exists $cone $inst]} {
+      dict set needed $inst 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend open [$input getNet]
+        }
+      }
+    }
+  }
+}
+eco_say "$reused cone gates found in the base, $dropped buffers dropped, [dict size $needed] to copy"
+
 # Create the new nets and cells
 set created {}
 set tap_cells {}
@@ -360,7 +464,7 @@ foreach synth_flop $added_registers {
 }
 
 # Copy the gates
-dict for {synth_inst -} $cone {
+dict for {synth_inst -} $needed {
   set master [$db findMaster [[$synth_inst getMaster] getName]]
   if {$master eq "NULL"} {
     utl::error FLW 908 "The base has no master [[$synth_inst getMaster] getName]."
@@ -373,58 +477,6 @@ dict for {synth_inst -} $cone {
     }
   }
   lappend created $inst
-}
-
-# Buffer each far boundary net beside its driver
-# The cones read registers as far away as the formatter's skid buffer. Hung directly on their
-# outputs, the wire to the arbiter slowed every existing path from those registers (fmt_skid count
-# to the scheduler's queue, -222 ps at SS with placement estimates), so each such net gets a
-# buffer at its driver that carries the new wire alone.
-set tap_distance [expr {$::env(ECO_TAP_DISTANCE_UM) * $dbu}]
-set taps 0
-dict for {synth_net base_net} $net_map {
-  set source ""
-  foreach iterm [$base_net getITerms] {
-    if {[$iterm isOutputSignal] && [lsearch -exact $created [$iterm getInst]] < 0} {
-      set source [[$iterm getInst] getLocation]
-    }
-  }
-  foreach bterm [$base_net getBTerms] {
-    set box [$bterm getBBox]
-    set source [list [$box xMin] [$box yMin]]
-  }
-  if {$source eq ""} {
-    continue
-  }
-  set distance [expr {abs([lindex $source 0] - [lindex $target 0]) + abs([lindex $source 1] - [lindex $target 1])}]
-  if {$distance <= $tap_distance} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$base_net getITerms] {
-    if {![$iterm isOutputSignal] && [lsearch -exact $created [$iterm getInst]] >= 0} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] == 0} {
-    continue
-  }
-  set tap [odb::dbInst_create $block [$db findMaster $::env(ECO_TAP_CELL)] "eco2_tap_[incr serial]"]
-  set tap_net [odb::dbNet_create $block "eco2_net_[incr serial]"]
-  [$tap findITerm A] connect $base_net
-  [$tap findITerm Y] connect $tap_net
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $tap_net
-  }
-  $tap setLocation {*}$source
-  $tap setPlacementStatus PLACED
-  lappend created $tap
-  lappend tap_cells $tap
-  lappend touched [$base_net getName]
-  incr taps
-  eco_say [format "buffer %s on %s, %.1f um from the arbiter, for %d loads" [$tap getName] [$base_net getName] \
-    [expr {$distance / double($dbu)}] [llength $loads]]
 }
 
 # Hand the old flop's functional loads to recovery_due
@@ -481,6 +533,130 @@ while {[llength $open] > 0} {
   odb::dbNet_destroy $net
 }
 eco_say "removed [llength $removed] cells: $removed"
+
+# List the base nets that the new cells read, with the new cells' pins on each
+proc eco_read_nets {block created} {
+  set read {}
+  foreach inst $created {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver ""
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {[llength [$net getBTerms]] > 0 || ($driver ne "" && [lsearch -exact $created $driver] < 0)} {
+        dict lappend read $net $iterm
+      }
+    }
+  }
+  return $read
+}
+
+proc eco_source {net created} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [lsearch -exact $created [$iterm getInst]] < 0} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  return ""
+}
+
+proc eco_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Read each base signal where its buffer tree comes nearest the arbiter
+# The tree is searched from its root, above any buffer or delay cell, and down through buffers
+# alone, since a hold delay cell's output comes late.
+proc eco_identity {inst} {
+  set function [eco_gate_function [$inst getMaster]]
+  return [expr {[llength $function] == 2 && [lindex $function 1] eq "A" && [$inst findITerm A] ne "NULL"}]
+}
+dict for {net loads} [eco_read_nets $block $created] {
+  set root $net
+  while {1} {
+    set driver ""
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [lsearch -exact $created $driver] >= 0 || ![eco_identity $driver]
+        || [[$driver findITerm A] getNet] eq "NULL"} {
+      break
+    }
+    set root [[$driver findITerm A] getNet]
+  }
+  set best $root
+  set best_distance [eco_distance [eco_source $root $created] $target]
+  set open [list $root]
+  while {[llength $open] > 0} {
+    set open [lassign $open current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [lsearch -exact $created $inst] >= 0
+          || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set next [[$inst findITerm Y] getNet]
+      if {$next eq "NULL" || [$next getSigType] ne "SIGNAL"} {
+        continue
+      }
+      lappend open $next
+      set distance [eco_distance [$inst getLocation] $target]
+      if {$distance < $best_distance} {
+        set best $next
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best ne $net} {
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $best
+    }
+    lappend touched [$net getName] [$best getName]
+    eco_say [format "%s read on its buffered copy %s, %.1f um from the arbiter" [$net getName] [$best getName] \
+      [expr {$best_distance / double($dbu)}]]
+  }
+}
+
+# Buffer each far base net beside its driver
+# Hung directly on a far register's output, the wire to the arbiter slowed every existing path from
+# that register (fmt_skid count to the scheduler's queue, -222 ps at SS with placement estimates),
+# so each such net gets a buffer at its driver that carries the new wire alone.
+set tap_distance [expr {$::env(ECO_TAP_DISTANCE_UM) * $dbu}]
+dict for {base_net loads} [eco_read_nets $block $created] {
+  set source [eco_source $base_net $created]
+  set distance [eco_distance $source $target]
+  if {$distance <= $tap_distance} {
+    continue
+  }
+  set tap [odb::dbInst_create $block [$db findMaster $::env(ECO_TAP_CELL)] "eco2_tap_[incr serial]"]
+  set tap_net [odb::dbNet_create $block "eco2_net_[incr serial]"]
+  [$tap findITerm A] connect $base_net
+  [$tap findITerm Y] connect $tap_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  $tap setLocation {*}$source
+  $tap setPlacementStatus PLACED
+  lappend created $tap
+  lappend tap_cells $tap
+  lappend touched [$base_net getName]
+  eco_say [format "buffer %s on %s, %.1f um from the arbiter, for %d loads" [$tap getName] [$base_net getName] \
+    [expr {$distance / double($dbu)}] [llength $loads]]
+}
 
 # Legalize the new cells around the locked unchanged ones
 foreach inst $created {
