@@ -70,14 +70,14 @@ b0-top-route:
 	$(B0_TOP_ENV) TOP_REPAIR_ROUTE_PASSES=$(TOP_REPAIR_ROUTE_PASSES) \
 		openroad -no_init -exit -threads $(TOP_ROUTE_CORES) -log $(B0_TOP_LOGS)/5_2_eco2_route.log \
 		flow/eco/eco2_route.tcl
-	$(MAKE) top-route-repair TOP_FLOW="$(B0_TOP_FLOW)" TOP_RESULTS=$(B0_TOP_RESULTS) \
+	$(MAKE) top-route-repair TOP_FLOW='$(B0_TOP_FLOW)' TOP_RESULTS=$(B0_TOP_RESULTS) \
 		TOP_REPORTS=$(B0_TOP_REPORTS) TOP_OBJECTS=$(B0_TOP_OBJECTS) TOP_LOGS=$(B0_TOP_LOGS)
 
 # Write the final database, netlist, parasitics and GDS of B0, with the B0 slice drawn in
 b0-top-final:
 	$(B0_TOP_FLOW) do-finish do-gds
 	$(MAKE) top-gds TOP_RESULTS=$(B0_TOP_RESULTS) SLICE_RESULTS=$(B0_SLICE_RESULTS)
-	$(MAKE) top-timing TOP_FLOW="$(B0_TOP_FLOW)" TOP_RESULTS=$(B0_TOP_RESULTS) \
+	$(MAKE) top-timing TOP_FLOW='$(B0_TOP_FLOW)' TOP_RESULTS=$(B0_TOP_RESULTS) \
 		TOP_REPORTS=$(B0_TOP_REPORTS) TOP_OBJECTS=$(B0_TOP_OBJECTS)
 
 # Flush every chain of B0, through the new flops

@@ -31,13 +31,17 @@ while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco2_drc.rpt \
 # Repair antennas on the rerouted nets and route their diodes
 # Rerouted long nets can break the antenna rule again, so the check and route repeat up to three times.
 for {set round 1} {$round <= 3} {incr round} {
-  if {[check_antennas] == 0} {
+  check_antennas
+  if {[ant::antenna_violation_count] == 0} {
     break
   }
   repair_antennas -iterations 5 -ratio_margin 30
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco2_drc.rpt \
     -droute_end_iter $::env(TOP_REPAIR_ROUTE_PASSES) -verbose 1
 }
+
+check_antennas
+puts "ECO 2: [ant::antenna_violation_count] antenna violations left"
 
 # Count the violations that the route left
 set violations 0
