@@ -52,14 +52,15 @@ b0-top-synth: b0-rtl
 	$(B0_TOP_FLOW) vars
 
 # Insert the patch into the base's routed top, place it and route it globally
-# A register read by the patch from farther than ECO2_TAP_DISTANCE_UM gets a buffer of its own
-# beside it for the wire to the arbiter.
+# A base signal that the patch reads, with no buffered copy within ECO2_TAP_DISTANCE_UM of the
+# arbiter, gets a buffer beside its driver that carries the wire to the arbiter alone.
 ECO2_TAP_DISTANCE_UM ?= 20
 ECO2_TAP_CELL        ?= BUFx4_ASAP7_75t_L
 
 b0-top-eco: b0-top-synth
 	mkdir -p $(B0_TOP_LOGS)
-	$(B0_TOP_ENV) ECO_TAP_DISTANCE_UM=$(ECO2_TAP_DISTANCE_UM) ECO_TAP_CELL=$(ECO2_TAP_CELL) ECO_BASE_ODB=$(TOP_RESULTS)/5_route.odb ECO_BASE_SDC=$(TOP_RESULTS)/5_route.sdc \
+	$(B0_TOP_ENV) ECO_TAP_DISTANCE_UM=$(ECO2_TAP_DISTANCE_UM) ECO_TAP_CELL=$(ECO2_TAP_CELL) \
+		ECO_BASE_ODB=$(TOP_RESULTS)/5_route.odb ECO_BASE_SDC=$(TOP_RESULTS)/5_route.sdc \
 		ECO_SYNTH_ODB=$(B0_TOP_RESULTS)/1_synth.odb ECO_OUT_ODB=$(B0_TOP_RESULTS)/5_1_grt.odb \
 		openroad -no_init -exit -threads $(TOP_CORES) -log $(B0_TOP_LOGS)/5_1_eco2.log flow/eco/eco2_insert.tcl
 

@@ -118,7 +118,9 @@ exception for fill matched no change, and without it::
             note: placement: frozen.except allows 4 changes
 
 Its figures agree with the script's: ``cells_added`` 36, ``cells_removed`` 4, ``cells_resized``
-0, ``cells_moved`` 0 (and ``nets_rerouted`` 30).
+0, ``cells_moved`` 0 (and ``nets_rerouted`` 30). With ``goals`` added, the B0 goal of at most 400
+cells added or moved passed (``eco_cells_changed=36``), while the other goals failed for want of
+the bench's and layout's figures, which that run did not make.
 
 ``make b0-top-scan B0_SCAN_STAGE=5_1_grt`` flushed every chain through the netlist that the ECO
 step writes from the placed database (``5_1_grt.v``), since no final netlist exists::

@@ -18,6 +18,7 @@ set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 source [file join $::env(ECO_TOP_FLOW_DIR) route_reserve.tcl]
 
+# Progress and slack lines
 proc eco_say {message} {
   puts "ECO 2: $message"
 }
@@ -34,10 +35,6 @@ proc eco_slack {label} {
   }
 }
 
-proc eco_is_fill {inst} {
-  return [string match CORE_SPACER [[$inst getMaster] getType]]
-}
-
 # Sum the cell area inside a box, fill left out
 proc eco_density {block window} {
   lassign $window x_low y_low x_high y_high
@@ -47,7 +44,7 @@ proc eco_density {block window} {
     if {[$master getType] ne "CORE" && ![string match CORE_* [$master getType]]} {
       continue
     }
-    if {[eco_is_fill $inst] || ![$inst isPlaced]} {
+    if {[$master getType] eq "CORE_SPACER" || ![$inst isPlaced]} {
       continue
     }
     set cell [$inst getBBox]
@@ -274,6 +271,35 @@ dict for {net entry} $boundary {
 }
 
 # Split the old flop's QN loads into the scan path and the function
+# A load on the scan path may be a buffer or hold delay cell ahead of the next scan input.
+proc eco_scan_sink {iterm} {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  return [expr {($pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]])
+                || ([$inst isBlock] && [string match scan_in* $pin])}]
+}
+proc eco_load_kind {iterm} {
+  if {[eco_scan_sink $iterm]} {
+    return scan
+  }
+  set inst [$iterm getInst]
+  set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+  set outputs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
+  if {[[$inst getMaster] isSequential] || [$inst isBlock] || [llength $inputs] != 1 || [llength $outputs] != 1
+      || [[lindex $outputs 0] getNet] eq "NULL"} {
+    return function
+  }
+  set kinds {}
+  foreach load [[[lindex $outputs 0] getNet] getITerms] {
+    if {![$load isOutputSignal]} {
+      dict set kinds [eco_load_kind $load] 1
+    }
+  }
+  if {[dict size $kinds] != 1} {
+    return mixed
+  }
+  return [lindex [dict keys $kinds] 0]
+}
 set old_clock [[$old_flop findITerm CLK] getNet]
 set old_enable [[$old_flop findITerm SE] getNet]
 set old_scan_in [[$old_flop findITerm SI] getNet]
@@ -286,13 +312,12 @@ foreach iterm [$old_output getITerms] {
   if {[$iterm isOutputSignal]} {
     continue
   }
-  set load [$iterm getInst]
-  set pin [[$iterm getMTerm] getName]
-  if {($pin eq "SI" && [string match SDFH* [[$load getMaster] getName]])
-      || ([$load isBlock] && [string match scan_in* $pin])} {
-    lappend scan_loads $iterm
-  } else {
-    lappend function_loads $iterm
+  switch [eco_load_kind $iterm] {
+    scan { lappend scan_loads $iterm }
+    function { lappend function_loads $iterm }
+    default {
+      utl::error FLW 911 "[[$iterm getInst] getName] carries both the scan path and the function of [$old_flop getName]."
+    }
   }
 }
 if {[llength [$old_output getBTerms]] > 0 || [llength $scan_loads] != 1} {
