@@ -82,9 +82,10 @@ clock net of ``last_recovery``, driven by the balance delay buffer ``clkdelay_11
 clock cell is added, removed or left without a load. They took the old flop's place in chain 6,
 between ``u_band3/slice_llr_data[126]`` and ``u_band3/slice_llr_data[121]``::
 
-    ECO 2: scheduler.arbiter.recovery_wait\[0\]$_SDFFE_PP0P_: clock net clkdelay_net_11025344 from
-      clkdelay_11025345 (BUFx4_ASAP7_75t_L), 5 pins; scan in from u_band3/slice_llr_data\[126\]$_DFF_P_,
-      scan out to {scheduler.arbiter.recovery_wait\[1\]$_SDFFE_PP0P_}
+    ECO 2: scheduler.arbiter.recovery_wait\[0\]$_SDFFE_PP0P_: clock net clkdelay_net_11025344 (5 pins)
+      from clkdelay_11025345 (BUFx4_ASAP7_75t_L), fed by clkbuf_leaf_229_clk_root on clknet_leaf_229_clk_root
+    ECO 2: scheduler.arbiter.recovery_wait\[0\]$_SDFFE_PP0P_: scan chain from scan_in[6], scan input
+      from u_band3/slice_llr_data\[126\]$_DFF_P_, scan output to {scheduler.arbiter.recovery_wait\[1\]$_SDFFE_PP0P_}
 
 The wires of the 62 nets whose pins changed were destroyed, and the incremental global route gave
 each of them new guides.
@@ -113,7 +114,7 @@ between neighbouring new flops +19.4 ps at FF.
 the placed database against build i's ``6_final.odb``. Its first run failed only because the
 exception for fill matched no change, and without it::
 
-    PASS  frozen       7 of 7 items passed, 104 s
+    PASS  frozen       7 of 7 items passed, 84 s
             note: clock_tree: frozen.except allows 5 changes
             note: placement: frozen.except allows 4 changes
 

@@ -742,31 +742,69 @@ eco_say [format "new cells placed in x %.2f to %.2f um, y %.2f to %.2f um" \
   [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$xs] / double($dbu)}] \
   [expr {[tcl::mathfunc::min {*}$ys] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$ys] / double($dbu)}]]
 
-# Report each new flop's clock leaf and chain neighbours
+# Report each new flop's clock leaf and scan chain
+# A chain is followed back from the flop's scan input, through flops, buffers, inverters and the
+# slice's own chains, to its scan_in port.
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc eco_chain_of {flop} {
+  set net [[$flop findITerm SI] getNet]
+  set previous ""
+  set steps 0
+  while {[incr steps] < 100000} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [list [[lindex $bterms 0] getName] $previous $steps]
+    }
+    set driver [eco_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {$previous eq ""} {
+      set previous [$inst getName]
+    }
+    if {[string match SDFH* [$master getName]]} {
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[$master isBlock]} {
+      regsub {^scan_out} [[$driver getMTerm] getName] scan_in pin
+      set net [[$inst findITerm $pin] getNet]
+    } else {
+      set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+    if {$net eq "NULL"} {
+      break
+    }
+  }
+  utl::error FLW 912 "The scan chain of [$flop getName] leads to no scan input port."
+}
 foreach name $new_flop_names {
   set flop [$block findInst $name]
   set clock [[$flop findITerm CLK] getNet]
-  set leaf NULL
-  foreach iterm [$clock getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf [$iterm getInst]
-    }
-  }
-  set previous NULL
-  foreach iterm [[[$flop findITerm SI] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set previous [$iterm getInst]
-    }
-  }
+  set buffer [[eco_driver $clock] getInst]
+  set feed [[$buffer findITerm A] getNet]
+  set leaf [[eco_driver $feed] getInst]
+  lassign [eco_chain_of $flop] port previous steps
   set next {}
   foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SI" || [string match scan_in* $pin]} {
+    if {![$iterm isOutputSignal] && [eco_load_kind $iterm] eq "scan"} {
       lappend next [[$iterm getInst] getName]
     }
   }
-  eco_say "$name: clock net [$clock getName] from [$leaf getName] ([[$leaf getMaster] getName]),\
-    [llength [$clock getITerms]] pins; scan in from [$previous getName], scan out to $next"
+  eco_say "$name: clock net [$clock getName] ([llength [$clock getITerms]] pins) from [$buffer getName]\
+    ([[$buffer getMaster] getName]), fed by [$leaf getName] on [$feed getName]"
+  eco_say "$name: scan chain from $port, scan input from $previous, scan output to [lsort $next]"
 }
 
 # Join the new cells to the supplies
