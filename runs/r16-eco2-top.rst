@@ -131,15 +131,28 @@ step writes from the placed database (``5_1_grt.v``), since no final netlist exi
 
 Chain 6 grew from 2,375 to 2,378 stages and no longer inverts.
 
+``signoff run ... --only equiv`` with the same variables compared the placed database with the B0
+netlist. It fails, as it must on build i (see below), but every point that it does not prove lies
+in ``context_table`` (with its status store and memory enables), ``hub``, ``status_queue`` and
+``cmd_skid``. None is in the scheduler or the arbiter, so the four counter flops and every
+register that reads the grants were proved::
+
+    FAIL  equiv        4 of 6 items passed, 66 s
+            fail registers: 928 of 9739 registers' next states differ from the synthesised netlist:
+              context_table.added[0][0], context_table.added[0][10], ... and 923 more
+            fail macros: 4 of 1432 macro inputs differ from the synthesised netlist:
+              context_table.status_store.memory[1].sram.memory/ce_in, ...
+
+Why the registers outside the context table differ was not traced.
+
 What was not run or is open
 ---------------------------
 
 - The detailed route, antenna repair, fill, routed repair, finish stage and GDS of B0 were not
   run: the top's route needs about 30 GB, and a full route was running on this machine. No
   B0 timing on extracted wires, DRC, LVS, IR drop or sign-off run exists.
-- Equivalence was not run. On build i it cannot pass, because build i predates the context
-  table's reset change (commit 0a5fa08) that the B0 netlist carries. The ECO must run on a base
-  built from the frozen RTL.
+- Equivalence cannot pass on build i, which predates the context table's reset change (commit
+  0a5fa08) that the B0 netlist carries. The ECO must run on a base built from the frozen RTL.
 - The ``[frozen]`` exceptions name the gates ``_36468_``, ``_36469_`` and ``_36470_`` of build
   i's netlist, which the next base will name differently. The ECO step prints the names to use.
 - The ``stream_arbiter`` region and its density are not exercised, since build i has no region.
