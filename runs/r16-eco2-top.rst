@@ -20,8 +20,8 @@ the ORFS variant ``b0``. The script compares the registers of that netlist with 
 routed base by name, without the suffix of the inferred cell type. Under ``scheduler.arbiter``
 the patch adds ``recovery_wait[0]`` to ``recovery_wait[3]`` and removes ``last_recovery``.
 Elsewhere 70 registers of the B0 netlist are missing from the base (the ``cmd_skid`` data bits of
-the reserved command fields, which the base's floorplan stage removed as dead logic) and 11
-registers with generated names differ in number only. The ECO leaves those alone.
+the reserved command fields, which the base's floorplan stage removed as dead logic), and 11
+registers have generated names that are numbered differently in the two netlists. The ECO leaves those alone.
 
 In B0 the grants read ``recovery_due`` where A0 read the inverse of ``last_recovery``, so the
 old flop's 11 functional loads are moved to ``recovery_due`` and the A0 grant logic, which drives
@@ -56,8 +56,8 @@ same nets, and each base signal is read where its buffer tree comes nearest the 
 is searched from its root and down through buffers alone. A hold delay cell's output comes late,
 so it is never read. In one try, which matched cone buffers to base buffers and hold delay cells
 and searched only below the matched net, the reset was read at a repair buffer 327 um away and
-SS fell to -166.2 ps on the path into ``recovery_wait[0]``. Only ``rcv_head_valid`` is read from farther than 20 um, and it got one
-buffer::
+SS fell to -166.2 ps on the path into ``recovery_wait[0]``. Only ``rcv_head_valid`` is read from
+farther than 20 um, and it got one buffer::
 
     ECO 2: _05457_ read on its buffered copy net22791, 14.0 um from the arbiter
     ECO 2: fmt_head_valid read on its buffered copy net21903, 1.8 um from the arbiter
@@ -134,8 +134,8 @@ Chain 6 grew from 2,375 to 2,378 stages and no longer inverts.
 ``signoff run ... --only equiv`` with the same variables compared the placed database with the B0
 netlist. It fails, as it must on build i (see below), but every point that it does not prove lies
 in ``context_table`` (with its status store and memory enables), ``hub``, ``status_queue`` and
-``cmd_skid``. None is in the scheduler or the arbiter, so the four counter flops and every
-register that reads the grants were proved::
+``cmd_skid``. None is in the scheduler or the arbiter: the four counter flops and the scheduler's
+registers, which read the grants, were proved::
 
     FAIL  equiv        4 of 6 items passed, 66 s
             fail registers: 928 of 9739 registers' next states differ from the synthesised netlist:
