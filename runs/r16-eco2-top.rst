@@ -155,4 +155,10 @@ What was not run or is open
   0a5fa08) that the B0 netlist carries. The ECO must run on a base built from the frozen RTL.
 - The ``[frozen]`` exceptions name the gates ``_36468_``, ``_36469_`` and ``_36470_`` of build
   i's netlist, which the next base will name differently. The ECO step prints the names to use.
-- The ``stream_arbiter`` region and its density are not exercised, since build i has no region.
+- Build i has no ``stream_arbiter`` region. To try the script's region branch, a copy of build i's
+  database was given a 12 x 12 um region of that name on whole rows and sites around the old
+  flop, with the flop and its three feeding gates as its group (the form of ``regions.tcl``, but
+  with build i's other cells still inside). The script placed its 35 gates and flops in the
+  group, all inside the region, and read 28.2% before and 30.6% after, with the same 36 cells
+  added, none moved and SS setup at -96.2 ps. The real region holds only its group's cells, so
+  its density after the ECO remains to be measured on the next base.
