@@ -162,3 +162,17 @@ Open and unchecked
 - The ECO 1 density case (``tests/cases/layout_figures_dense_region.tcl``) was run on R13a's placed
   database and failed as it must. The rest of ``make signoff-check-cases`` needs the top's build
   and was not run.
+
+Record run
+----------
+
+R13b's build was then given a whole sign-off run with ``--record`` on the merged flow and RTL of
+commit 8affbbb (the slice's RTL differs from R13b's only in its reset-phase checks, which are
+simulation code). It ends::
+
+    figures: ... cell_area_um2=2506.9 ... power_mw=39.857 period_ns=1 setup_slack_ns=0.074568 hold_slack_ns=0.008814 ...
+    SIGNOFF PASS oce_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The run was made from a second checkout of that commit, in which ``lock`` has no locked folder to
+compare with, so it reads not applicable there. ``runs/signoff.csv`` holds its figures in place of
+R5's.
