@@ -775,8 +775,12 @@ out afterwards, so the new cells fit without moving others. The ECO adds them to
 ECO 2, at the top, changes the stream arbitration from alternating by sector to write first, with
 recovery served once it has waited eight sectors. It is about 60 gates and a 4-bit counter. The
 stream arbiter is placed as one group in a 12 x 12 um region ``stream_arbiter`` beside the
-scheduler, kept below 50%
-density, so that about 70 um^2 of sites stay free beside it.
+scheduler, kept below 50% density, so that about 70 um^2 of sites stay free beside it. The region
+and its group are made only before legalization. With a region this small, or a partial blockage
+over it, in place during global placement, the placer took its routability snapshot at once and
+diverged, or placed with twice the inflation and 500 ps less setup slack (R14). The spine is
+sparse where the band crosses it (27.6% in that square on build i, R16), so the region needs no
+blockage to stay under its cap, and the layout figures check it on the final layout.
 
 The layout figures find both regions by name, ``eco1`` in the slice and ``stream_arbiter`` at the
 top, and measure their density on the final layout. A region that is missing fails. Because the scan

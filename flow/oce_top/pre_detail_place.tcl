@@ -22,29 +22,58 @@ foreach name {ldpc_edge formatter_edge} {
   puts "Region $name released: [llength $members] cells"
 }
 
-# Give the stream arbiter's group its region and remove the partial blockage
-# Detailed improvement takes any blockage as full and then finds no site for the region's own
-# cells (DPL-0400), so the cap goes before legalization. Global placement has kept the region's
-# density under it.
-set group [$block findGroup stream_arbiter]
-if {$group eq "NULL"} {
-  utl::error FLW 815 "The group stream_arbiter is missing."
+# Stream arbiter group
+# The arbiter keeps one state flop after synthesis, and its other gates are merged into the
+# scheduler's logic without names. Its group is that flop and the gates that feed the flop alone.
+set arbiter_cells {}
+foreach inst [$block getInsts] {
+  if {[string match "scheduler.arbiter.*" [$inst getName]]} {
+    lappend arbiter_cells $inst
+  }
 }
-lassign [[odb::dbStringProperty_find $group region_box] getValue] x_low y_low x_high y_high
+if {[llength $arbiter_cells] == 0} {
+  utl::error FLW 814 "No instance of the stream arbiter under scheduler.arbiter."
+}
+proc top_exclusive_driver {net members} {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[lsearch -exact $members [$iterm getInst]] < 0} {
+      return NULL
+    }
+  }
+  if {$driver eq "NULL" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
+    return NULL
+  }
+  return $driver
+}
+set open $arbiter_cells
+while {[llength $open] > 0} {
+  set open [lassign $open inst]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [top_exclusive_driver [$iterm getNet] $arbiter_cells]
+    if {$driver ne "NULL" && [lsearch -exact $arbiter_cells $driver] < 0} {
+      lappend arbiter_cells $driver
+      lappend open $driver
+    }
+  }
+}
+
+# Give the group its region
+set box [odb::dbStringProperty_find $block stream_arbiter_box]
+if {$box eq "NULL"} {
+  utl::error FLW 815 "The floorplan left no box for the stream arbiter."
+}
+lassign [$box getValue] x_low y_low x_high y_high
 set region [odb::dbRegion_create $block stream_arbiter]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region $x_low $y_low $x_high $y_high
-$region addGroup $group
-set removed 0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$blockage getMaxDensity] < 100.0 && [$blockage getInstance] eq "NULL"
-      && [$box xMin] == $x_low && [$box yMin] == $y_low} {
-    odb::dbBlockage_destroy $blockage
-    incr removed
-  }
+set group [odb::dbGroup_create $region stream_arbiter]
+foreach inst $arbiter_cells {
+  $group addInst $inst
 }
-if {$removed != 1} {
-  utl::error FLW 816 "Found $removed partial blockages on the stream arbiter's region."
-}
-puts "Region stream_arbiter: [llength [$group getInsts]] cells, partial blockage removed"
+puts "Region stream_arbiter: [llength $arbiter_cells] cells"

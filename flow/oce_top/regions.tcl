@@ -151,47 +151,6 @@ foreach {name pattern edge} {
     [expr {$cell_area / double($dbu) / $dbu}]]
 }
 
-# Stream arbiter region
-# The arbiter keeps one state flop after synthesis, and its other gates are merged into the
-# scheduler's logic without names. Its group is that flop and the gates that feed the flop alone.
-set arbiter_cells {}
-foreach inst [$block getInsts] {
-  if {[string match "scheduler.arbiter.*" [$inst getName]]} {
-    lappend arbiter_cells $inst
-  }
-}
-if {[llength $arbiter_cells] == 0} {
-  utl::error FLW 814 "No instance of the stream arbiter under scheduler.arbiter."
-}
-proc top_exclusive_driver {net members} {
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[lsearch -exact $members [$iterm getInst]] < 0} {
-      return NULL
-    }
-  }
-  if {$driver eq "NULL" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
-    return NULL
-  }
-  return $driver
-}
-set open $arbiter_cells
-while {[llength $open] > 0} {
-  set open [lassign $open inst]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set driver [top_exclusive_driver [$iterm getNet] $arbiter_cells]
-    if {$driver ne "NULL" && [lsearch -exact $arbiter_cells $driver] < 0} {
-      lappend arbiter_cells $driver
-      lappend open $driver
-    }
-  }
-}
-
 # Place it where the band crosses the spine, among the scheduler's cells
 set arbiter_side [expr {12 * $dbu}]
 set row [lindex [$block getRows] 0]
@@ -203,22 +162,13 @@ set x_low [expr {$row_x + int(round(($centre_x - $arbiter_side / 2 - $row_x) / d
 set y_low [expr {$row_y + int(round(($centre_y - $arbiter_side / 2 - $row_y) / double($row_height))) * $row_height}]
 set x_high [expr {$x_low + int(ceil($arbiter_side / double($site_width))) * $site_width}]
 set y_high [expr {$y_low + int(ceil($arbiter_side / double($row_height))) * $row_height}]
-# Keep the group apart from its region until legalization. With a region of four cells, global
-# placement took its routability snapshot at the first iteration, reverted to it in every
-# routability round and stopped on divergence (GPL-0307). The partial blockage below keeps the
-# other cells' density down meanwhile, and pre_detail_place.tcl gives the group its region.
-set group [odb::dbGroup_create $block stream_arbiter]
-foreach inst $arbiter_cells {
-  $group addInst $inst
-}
-odb::dbStringProperty_create $group region_box "$x_low $y_low $x_high $y_high"
 
-# Cap its density for the write-first ECO
-# The cap is set under the plan's 50% because repair and legalization add and move cells after
-# global placement, which reads it.
-set arbiter_blockage [odb::dbBlockage_create $block $x_low $y_low $x_high $y_high]
-$arbiter_blockage setMaxDensity 45.0
-puts [format "Region stream_arbiter: x %.2f to %.2f um, y %.2f to %.2f um, %d cells, density cap %.0f%%" \
+# Keep the box for legalization
+# Global placement takes its routability snapshot at once and reverts to it in every round when a
+# region this small, or a partial blockage over it, is in place (GPL-0307, or twice the inflation
+# and 500 ps of setup, R14). So the region is made, and its group filled, only before
+# legalization (pre_detail_place.tcl).
+odb::dbStringProperty_create $block stream_arbiter_box "$x_low $y_low $x_high $y_high"
+puts [format "Stream arbiter box: x %.2f to %.2f um, y %.2f to %.2f um" \
   [expr {$x_low / double($dbu)}] [expr {$x_high / double($dbu)}] \
-  [expr {$y_low / double($dbu)}] [expr {$y_high / double($dbu)}] [llength $arbiter_cells] \
-  [$arbiter_blockage getMaxDensity]]
+  [expr {$y_low / double($dbu)}] [expr {$y_high / double($dbu)}]]
