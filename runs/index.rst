@@ -22,7 +22,7 @@ R8i    oce_top     GDS, sign-off FAIL     -79.5      -1,302       -10.1     0   
 R9     oce_top     grid on R8's route     -          -            -         -         -      IR 1.13% VDD, 1.37% VSS
 R10    oce_top     GDS streamed again     -          -            -         -         20     501.7 x 336.7 um die
 R11    oce_top     global route (trials)  -103.1     -9,422       -13.0     -         -      501.7 x 336.7 um die
-R12    oce_top     routed repair (stop)   +6.4 est.  0            +4.8 est. -         -      501.7 x 336.7 um die
+R12    oce_top     routed repair (stop)   +6.4 est.  0            +4.8 (e)  -         -      501.7 x 336.7 um die
 R13a   oce_slice   GDS, sign-off FAIL     +21.9      0            +13.2     0         0      23,913 um^2 core, 46.2%
 R13b   oce_slice   GDS, sign-off FAIL     +74.6      0            +8.8      0         0      23,913 um^2 core, 46.2%
 R16    oce_top     ECO 2, global route    -96.2      -13,399      -4.7      -         -      501.7 x 336.7 um die
@@ -40,4 +40,4 @@ the top's global route repairs nothing. R8g's DRC figure is the detailed route's
 stopped, and R8i's timing is sign-off's on the routed top. R9 and R10 rebuilt only the grid or the stream of
 build i, R11's figures come from the trials' own timing at global route (build n), which reads
 build i differently from sign-off, and R12's are the resizer's estimates before its route was
-stopped.
+stopped (marked est. and (e)).

@@ -216,7 +216,8 @@ bench, grid,
 coverage,
 parasitics,
 macros,
-corners, power,
+corners,
+power,
 exceptions,
 constrained,
 sdc, mutants,

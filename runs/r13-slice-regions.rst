@@ -123,14 +123,14 @@ Clock skew, port skew (sign-off)   51 ps, 34 ps         64 ps, 36 ps         66 
 
 Sign-off figures, in ps:
 
-=====  ======  ========  ========  ========  =======  =======  =======
-Mode   Corner  Setup R5  Setup R13a Setup R13b Hold R5  Hold R13a Hold R13b
-=====  ======  ========  ========  ========  =======  =======  =======
-func   SS      +146.9    +21.9     +74.6     +14.4    +33.3    +31.8
-func   FF      +456.9    +425.2    +439.2    +8.5     +13.2    +8.8
-shift  SS      +9,146.9  +9,021.9  +9,074.6  +14.4    +33.3    +31.8
-shift  FF      +9,456.9  +9,425.2  +9,439.2  +8.5     +13.2    +8.8
-=====  ======  ========  ========  ========  =======  =======  =======
+=====  ======  ========  ==========  ==========  =======  =========  =========
+Mode   Corner  Setup R5  Setup R13a  Setup R13b  Hold R5  Hold R13a  Hold R13b
+=====  ======  ========  ==========  ==========  =======  =========  =========
+func   SS      +146.9    +21.9       +74.6       +14.4    +33.3      +31.8
+func   FF      +456.9    +425.2      +439.2      +8.5     +13.2      +8.8
+shift  SS      +9,146.9  +9,021.9    +9,074.6    +14.4    +33.3      +31.8
+shift  FF      +9,456.9  +9,425.2    +9,439.2    +8.5     +13.2      +8.8
+=====  ======  ========  ==========  ==========  =======  =========  =========
 
 No endpoint has negative slack, so the total negative slack is 0 in every mode and corner. R13b's
 worst setup path is still the P memory's write data, now ``wd_in[4]`` at +74.6 ps, and its worst

@@ -74,22 +74,51 @@ drivers.
 What the placement owes to which change
 ---------------------------------------
 
-Three placements were then made from the same floorplan stage at 4 threads, each with one change
-taken out (records of their later stages are in R15):
+Placements were then made from build p's floorplan stage at 4 threads, with the arbiter's region or
+R9's grid taken out, and two of them were taken on through the tree and global route:
 
-=======================================  ==========================  ===========  =================
-Floorplan                                Snapshot, rounds            Inflation    WNS / TNS placed
-=======================================  ==========================  ===========  =================
-R9's grid, arbiter group and blockage    iteration 20, 31            +123.8%      -507.0 / -48,569
-R9's grid, no arbiter region             iteration 90, over 21       (running)    (running)
-R8's grid, arbiter group and blockage    iteration 20, 16 (stopped)  -            -
-R8's grid, no arbiter region             iteration 90, 5             +15.0%       -130.8 / -12,094
-=======================================  ==========================  ===========  =================
+============  ========================  ============  ===========  ================  ==========  ========
+Build         Floorplan                 Snapshot,     Inflation    WNS / TNS placed  WNS after   Overflow
+                                        rounds                     (ps)              tree (ps)
+============  ========================  ============  ===========  ================  ==========  ========
+p (8 thr.)    R9's grid, arbiter group  20, 31        +123.8%      -507.0 / -48,569  -263.5      0
+              and blockage
+q             R9's grid, no arbiter     90, 21        +67.7%       -304.5 / -1,855   +0.94       0
+r             R8's grid, no arbiter     90, 5         +15.0%       -130.8 / -12,094  -19.4       396
+s             R8's grid, arbiter group  20, 16        stopped      -                 -           -
+              and blockage
+t             R8's grid, arbiter        11, 7         stopped      -                 -           -
+              blockage alone
+============  ========================  ============  ===========  ================  ==========  ========
 
-The arbiter's region brings the early snapshot, and R9's grid lengthens the routability rounds.
+Builds s and t were stopped during global placement to free the cores, once their snapshot showed
+the effect. The arbiter's partial blockage alone brings the early snapshot (t), and with it the
+inflation and the slow placement of p. ``regions.tcl`` therefore now only keeps the region's box,
+and ``pre_detail_place.tcl`` makes the region and its group from the arbiter's cells before
+legalization, with no blockage. That version has not yet been run through placement.
 
-Not run
--------
+Build r, on R8's grid, placed the tightest and met hold with 75 buffers after the tree, but its
+global route overflowed in 396 gcells (M2 152, M4 118, M6 60, M5 44, M3 22), and the stage
+stopped::
 
-The detailed route, the routed repair, the finish stage and sign-off did not run on build p, so
-nothing here is measured on routed wires.
+    Total         11568320       2152206           18.60%             9 /  4 / 396
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Build q, on R9's grid, met setup after the tree and routed globally with no overflow::
+
+    final |  25 |  264 |  36 |  0 |  19 | +0.0% |  0.944 | -42416.9 |  0.0 |  0 | u_band0/ext_data_gate.u_icg_local23/ENA
+    final |   0 |   33 |   0 | +0.7% |  6.581 |  0.000 | fmt_skid/second_data[67]$_DFF_P_/D
+    Total         11527114       2007138           17.41%             0 /  0 /  0
+
+=================================  ===============  ===============  ===============
+After the tree                     Build i (R8)     Build p          Build q
+=================================  ===============  ===============  ===============
+Setup WNS (flow, SS)               +0.33 ps         -263.5 ps        +0.94 ps
+Hold WNS (flow, 15 ps margin)      -4.1 ps          +15.0 ps         +6.6 ps
+Hold buffers                       9,109            6,903            6,865
+Balance delay buffers              1,199            2,699            1,865
+Instances                          63,329           64,955           61,907
+=================================  ===============  ===============  ===============
+
+Hold buffers are the instances named ``hold*`` in the tree's database, counted as in R8, and delay
+buffers those named ``clkdelay*``. In build q the chains ordered 9,791 flops on 1,666 clock leaves.
