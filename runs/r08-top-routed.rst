@@ -189,7 +189,7 @@ of R5 beside it, took 53 minutes and ends::
 ==============  =======  ==============================================================
 Check           Result   Figures
 ==============  =======  ==============================================================
-slack           FAIL     setup -79.5 ps at SS (62 endpoints, fmt_wr_ inputs); output
+slack           FAIL     setup -79.5 ps at SS (62 endpoints, formatter inputs); output
                          setup -24.4 ps at bm_rbd_data[166]; hold -10.1 ps at FF (29
                          endpoints in func, 44 in shift), u_slice2 outputs into u_band2
 clocks          FAIL     port skew 66.4 ps (limit 50), 41 of 4,477 port registers
