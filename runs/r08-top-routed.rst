@@ -196,7 +196,7 @@ clocks          FAIL     port skew 66.4 ps (limit 50), 41 of 4,477 port register
 electrical      FAIL     slew 1.72 ns (limit 0.32) at local clock gates' SE pins, 445 pins
                          at SS; scan_out[0] and [1] with no port buffer
 routing         FAIL     the detailed route's leftovers: cut, end-of-line and spacing
-                         rules at the west, east and bm_rcv_ pins
+                         rules at the west, east and recovery-input pins
 lvs             FAIL     oce_slice is not drawn in the GDS as in its library, so the
                          connections were not traced
 drc             FAIL     the same cell mismatch; M4.W.3 (9,422 markers, M4 vertical
