@@ -122,3 +122,20 @@ Instances                          63,329           64,955           61,907
 
 Hold buffers are the instances named ``hold*`` in the tree's database, counted as in R8, and delay
 buffers those named ``clkdelay*``. In build q the chains ordered 9,791 flops on 1,666 clock leaves.
+
+Checks run again on build i
+---------------------------
+
+Some of R8's failed checks were run again alone on build i's databases with this work's
+configuration and RTL, since build p has no routed database:
+
+- ``signoff run signoff/oce_top.toml --only structure``: passes, 7 of 7 items, with the 21 constant
+  outputs and 35 unread inputs listed under ``[[allow]]`` with the interface's reasons.
+- ``--only gatesim`` on build i's netlists, with the slice's reset-phase checks waiting for four
+  cycles of reset: passes, 22 of 22 items. A trace of the first failure showed the slice's own
+  registered reset, ``llr_write`` and ``pass_valid`` starting at values that break the checks, which
+  judged them at the first clock edge, before any reset had acted. The design met its reset
+  sequence from those start states.
+- ``make four-state-netlist`` on build p's synthesis, which carries the context table's resets:
+  passes, 1,584 cycles, no control output unknown. Build i's synthesis fails at cycle 761.
+- ``--only lock,design,bench,mutants`` on this RTL: passes, with three top survivors (19, 32, 106).
