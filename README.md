@@ -10,18 +10,19 @@ which hold the parity and LLR memories (26 SRAM macros in all).
 
 ![Routed slice: six memories along the north edge, logic below, pins on the east edge](doc/images/oce_slice_routed.png)
 
-The picture is the routed slice of run R5, which passes sign-off. The routed top of run R8 is in
+The picture is the routed slice of run R13b, which passes sign-off. The routed top of run R8 is in
 `doc/images/oce_top_routed.png` and its global-route congestion map in
 `doc/images/oce_top_congestion.png` (R8, build g, the same placement).
 
-**Status: not signed off.** The slice `oce_slice` has been routed to GDS and gives SIGNOFF PASS
-(R5). The top `oce_top`, on the routed slice's views, has been routed to GDS once (R8, build i) and
-its first whole sign-off run ends SIGNOFF FAIL. Its detailed route was stopped after five passes
-with 448 violations, setup misses by 79.5 ps at SS on inputs whose hold repair put too much delay,
-hold misses by 10.1 ps at FF, and the run's checks of structure, DRC, LVS, slew, port skew,
-gate-level simulation and IR drop fail as listed in `signoff/pending`. Its crossings check failed
-on the reset input, which is now listed and passes that check alone. Global route now has
-no overflow.
+**Status: not signed off.** The slice `oce_slice` gives SIGNOFF PASS with its ECO 1 region and its
+scan chains ordered by clock leaf (R13b, recorded in `runs/signoff.csv`). The top `oce_top` has one
+whole sign-off run, R8 on build i, which ends SIGNOFF FAIL. Since then its power grid, its GDS
+merge, its clock balance, the scan enables of its local clock gates, the context table's resets and
+the slice's reset-phase checks have been fixed and each measured alone on build i (R9 to R12, R14),
+and its structure, gate-level and four-state netlist checks pass there. The first top run with all
+of them together (R14) placed badly because of the stream arbiter's partial blockage, and a rerun
+without that region met setup after the tree and routed globally with no overflow (build q). No
+top with these fixes has yet been routed in detail or signed off.
 
 RTL is frozen, and the outlines are fixed with it (see the plan, section RTL freeze). From here on
 an RTL change needs a reason from a report, a review finding or a failing test, named in its
@@ -34,31 +35,37 @@ commit.
 
 ## Targets and measured results
 
-Figures name the run that made them (records in `runs/`, index in *Runs*). R5 and R8 were made on
-this commit's RTL. R8's top figures come from build i, made with the flow of commit 778efc8, its
-detailed route limited by hand to five passes. The bench figures are from `signoff run --only lock,design,bench` on this commit.
+Figures name the run that made them (records in `runs/`, index in *Runs*). R13b was made with the
+slice flow and RTL of this commit (the slice's reset-phase checks aside, which are simulation
+code). R8's top figures come from build i, made with the flow of commit 778efc8 and the RTL before
+the context table's resets. The bench figures are from `signoff run --only lock,design,bench` on
+this commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk`, func | 1.0 ns | slice WNS +146.9 ps at SS, +456.9 ps at FF, routed, sign-off | R5 |
-| | | top WNS -79.5 ps at SS (62 endpoints, fmt_wr_ inputs), routed with 448 route violations, sign-off | R8 |
-| Hold | 0 ps, 10 ps uncertainty, SS and FF | slice +14.4 ps SS, +8.5 ps FF, sign-off; top -10.1 ps FF (29 endpoints), sign-off | R5, R8 |
+| Clock `clk`, func | 1.0 ns | slice WNS +74.6 ps at SS, +439.2 ps at FF, routed, sign-off | R13b |
+| | | top WNS -79.5 ps at SS (62 endpoints, formatter inputs), routed with 448 route violations, sign-off | R8 |
+| | | top build q after the tree +0.94 ps at SS (flow's estimate) | R14 |
+| Hold | 0 ps, 10 ps uncertainty, SS and FF | slice +31.8 ps SS, +8.8 ps FF, sign-off; top -10.1 ps FF (29 endpoints), sign-off | R13b, R8 |
 | Sector throughput, one stream | 128 cycles a sector | 128 | bench, `+test=workload` |
 | Soft pass | 256 cycles a pass | 256 | bench, `+test=workload` |
 | Extrinsic latency | 10 cycles | 10 (worst over every request) | bench, `+test=workload` |
 | Shared rate, stream beside a pass | stated, about 171 | 168.22 cycles a sector | bench, `+test=review` |
 | Coverage | 90% lines and branches | top 100% / 99.61%, slice 100% / 96.88% | CI |
-| SLVT share | at most 28% of cells | slice 18.1%, top 7.6% (4,220 of 55,846), routed | R5, R8 |
-| Slice utilization | 46% | 46.6% routed (rounds to 47%) | R5 |
-| Slice outline | about 1.2:1 | 169.02 x 141.48 um core (1.195:1) | R5 |
+| SLVT share | at most 28% of cells | slice 16.8% (3,309 of 19,719), top 7.6% (4,220 of 55,846), routed | R13b, R8 |
+| Slice utilization | 46% | 46.18% routed | R13b |
+| Die area | slice 24,590 um^2, top 168,925 um^2 at most | 24,588 um^2, 168,922 um^2 | R13b, R8 |
+| Slice outline | about 1.2:1 | 169.02 x 141.48 um core (1.195:1) | R13b |
 | Top outline | about 1.5:1, channels at most 10 um | 501.714 x 336.690 um die (1.49:1), channels 1.08 to 2.20 um | R8 |
-| Cells, all levels | about 102,000 placed (corrected plan) | 4 x 14,458 + 44,038 = 101,870 at placement; routed slice 18,376, routed top 55,846 (the layout figures' count) | R4, R5, R8 |
+| Cells, all levels | about 102,000 placed (corrected plan) | 4 x 14,458 + 44,038 = 101,870 at placement; routed slice 16,421, routed top 55,846 (the layout figures' count) | R4, R13b, R8 |
+| Hold buffers | as few as the clocks allow | slice 1,664 (3,626 in R5); top 6,865 after the tree in build q (9,109 in build i) | R13b, R14 |
+| ECO regions | ECO 1 below 55%, ECO 2 below 50% | slice `eco1` 3.86%; top `stream_arbiter` not yet on a finished layout | R13b |
 | Clock balance to the slices (DR-12) | slices' registers with the top's | slices' registers at 717 to 741 ps against the top's mean 727.3 ps, SS, flow's estimate | R8 |
-| Global route | no overflow | 0 overflowing gcells | R8 |
-| Static IR drop | 1% slice, 2% top, 3% together | slice 0.46%; top 2.07% VDD, 3.18% VSS, sign-off; sum 2.49% VDD, 3.64% VSS | R5, R8 |
-| Flat timing between the levels (DR-12) | no miss at SS or FF | setup met; hold -3.1 ps on 4 slice-to-top paths at FF | R8 |
-| DRC, LVS | clean | slice clean; top fails both (merged slice cell differs, M4 width and spacing at the pin edges, 448 route violations) | R5, R8 |
-| Scan shift | every chain | slice chains pass; top 8 chains flushed through both levels' final netlists | R5, R8 |
+| Global route | no overflow | 0 overflowing gcells (build q) | R14 |
+| Static IR drop | 1% slice, 2% top, 3% together | slice 0.47%, sign-off; top 1.13% VDD, 1.37% VSS, sign-off on R8's route with the new grid rebuilt in it; sum 1.54% VDD, 1.83% VSS | R13b, R9 |
+| Flat timing between the levels (DR-12) | no miss at SS or FF | setup met; hold -3.1 ps on 4 slice-to-top paths at FF | R8, R12 |
+| DRC, LVS | clean | slice clean; top 20 DRC markers and 33 LVS shorts, all at the detailed route's leftovers, with the slice drawn into the top's GDS as in its library | R13b, R10 |
+| Scan shift | every chain | slice chains pass; top 8 chains flushed through both levels' final netlists | R13b, R8 |
 
 ## Using the repository
 
@@ -72,7 +79,9 @@ Verilator, Icarus Verilog and Python 3.
 | `make slice-final`, `make slice-abstract`, `make top-place`, `make top-cts`, `make top-grt`, `make top-final` | the flow stages of each level, in `build/` (the top's global route is its own stage) |
 | `make slice-signoff`, `make signoff` | a whole sign-off run of the slice; every level rebuilt from a clean checkout to GDS, then sign-off and the own scripts |
 | `make slice-timing`, `make slice-check`, `make top-check`, `make top-check-early` | placed timing and the floorplan checks (the last on the top at pin placement, as CI runs it) |
-| `make top-route-repair` | setup and hold repair on the routed top's extracted wires (not yet run on a routed top, so not part of `top-final`) |
+| `make top-route-repair`, `make top-gds` | setup and hold repair on the routed top's extracted wires, and the top's GDS with the slice's own layout drawn in; both are stages of `top-final` (the repair's detailed route has not yet completed, R12) |
+| `make b0-rtl`, `make b0-function`, `make b0-coverage` | the B0 stepping's RTL and bench (the patches in `eco/` applied to a copy in `build/b0`), its bench, mutants and coverage |
+| `make b0-top`, `make b0-top-scan`, `make b0-top-signoff` | ECO 2 on the top's routed database as the B0 variant (B0 synthesis, the ECO script, its route and finish), the scan shift simulation of B0 and its sign-off run |
 | `make top-congestion` | the top's global-route congestion map |
 | `make four-state`, `make four-state-netlist`, `make scan-sim-slice`, `make scan-sim-top` | the four-state reset run on the RTL and on both netlists, the scan shift simulations |
 | `make four-state-cases`, `make four-state-netlist-cases`, `make scan-sim-cases`, `make signoff-check-cases` | each own check failing on its bad input (listed in `tests/cases/README.rst`) |
@@ -94,19 +103,16 @@ The documents are in `doc/`:
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- The top's detailed route was stopped after five passes with 448 violations at the pin edges,
-  so the top's GDS is not clean. The count was still halving each pass.
-- Setup at the top misses by 79.5 ps on inputs from the formatter, whose hold repair added too much
-  delay: their skid buffer's clock is early at SS and late at FF, through a balance delay buffer at
-  the end of a long wire. Hold misses by 10.1 ps at FF between slice 2 and its band registers.
-  The routed repair stage (`make top-route-repair`) has not yet run on a routed database.
-- The top's sign-off run also fails on slew at the local clock gates' scan enables, port skew at
-  41 port registers, IR drop (2.07% VDD, 3.18% VSS against 2%), LVS of the merged slice,
-  gate-level simulation (a slice assertion in the reset phase) and structure. The reset crossing
-  it found unlisted, and the constant outputs and unread inputs of structure, are now listed, and
-  those checks pass alone.
-- Flat timing misses hold by 3.1 ps on 4 slice-to-top paths at FF, and the IR sum over both
-  levels is 3.64% on VSS against 3%.
-- The four-state run passes on the RTL but fails on the netlists at cycle 761, on a register with no
-  reset that the cell models keep unknown (`four_state_netlist`).
-- Four top and six slice mutants survive, each with its reason in `signoff/pending`.
+- The top with this work's fixes has not been routed in detail or signed off. R8's sign-off misses
+  (setup -79.5 ps at SS, hold -10.1 ps at FF, port skew, scan-enable slew, DRC, LVS, IR drop and
+  the record) stand until that run.
+- The stream arbiter's region, made now only before legalization, has not yet been run through
+  placement, so the top's layout figures fail on it.
+- The routed repair stage is part of `top-final`, but its detailed route has not yet completed on
+  a routed top (R12).
+- Flat timing misses hold at FF on build i (R12), and the IR sum has been measured only with the
+  new grid rebuilt in R8's route (R9).
+- Three top and six slice mutants survive, each with its reason in `signoff/pending`.
+- B0: the functional part (specification, model, patches, bench) passes at both levels. ECO 2 has
+  been placed and globally routed on the top's build i (R16), and ECO 1 has run on the R5 slice
+  (R15). Neither B0 level has a routed database that has been signed off.
