@@ -79,7 +79,11 @@ record that covers it so far, or says that the run has not been made.
        on every input in the first cycle its ready is high, and reset in each cycle of a sector,
        of an LLR transfer and of the start of a pass. ``make four-state``: the RTL in four
        states from an unknown start, reset of 8 cycles, no ready, valid, last or error unknown
-       in 1,584 cycles of idle and traffic. The four-state run on the netlist has not been made.
+       in 1,584 cycles of idle and traffic. The reset runs start from random register and memory
+       contents (seeds 2 and 5). ``make four-state-netlist`` on the top's synthesis with the
+       context table's resets passes the same 1,584 cycles, and sign-off's gate-level runs pass on
+       build i's netlists from every start (R14). Covered on the RTL and the netlists; the
+       gate-level runs on a top routed with these fixes are still to come.
    * - DR-7
      - The decoder asks before the syndromes are complete, or for a slot that a removal has just
        retired. Holding ready low blocks every other context, and accepting without an answer
