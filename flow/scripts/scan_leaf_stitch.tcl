@@ -5,37 +5,10 @@
 # the tree and before timing repair. It keeps each chain's ports, hardened block and length, and
 # orders the flops so that a chain leaves a leaf only once that leaf is used up.
 
-# Recognize the buffers and inverters that a scan path may pass through
-proc ::leaf_stitch_pass_through {inst} {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} {
-    return 0
-  }
-  set inputs 0
-  set outputs 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} {
-      continue
-    }
-    switch [$mterm getIoType] {
-      INPUT { incr inputs }
-      OUTPUT { incr outputs }
-    }
-  }
-  return [expr {$inputs == 1 && $outputs == 1}]
-}
+source [file join [file dirname [file normalize [info script]]] scan_procs.tcl]
 
 proc ::leaf_stitch_is_flop {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
-}
-
-proc ::leaf_stitch_point {object} {
-  set box [$object getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc ::leaf_stitch_distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
 # Find the scan input that a net feeds, directly or through buffers and inverters
@@ -55,7 +28,7 @@ proc ::leaf_stitch_next_input {net} {
       if {[$inst isBlock] && [string match scan_in* $pin]} {
         return [list $iterm $current]
       }
-      if {[::leaf_stitch_pass_through $inst]} {
+      if {[::scan_stitch_pass_through $inst]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend open [$out getNet]
@@ -96,7 +69,7 @@ foreach k [lsort -integer [dict keys $scan_inputs]] {
   }
   set flops {}
   set source $net
-  set start [::leaf_stitch_point [dict get $scan_inputs $k]]
+  set start [::scan_stitch_point [dict get $scan_inputs $k]]
   while {1} {
     set found [::leaf_stitch_next_input $net]
     if {$found eq ""} {
@@ -115,7 +88,7 @@ foreach k [lsort -integer [dict keys $scan_inputs]] {
       }
       set net [$exit getNet]
       set source $net
-      set start [::leaf_stitch_point $exit]
+      set start [::scan_stitch_point $exit]
       continue
     }
     if {[llength $flops] == 0} {
@@ -145,7 +118,7 @@ foreach k [lsort -integer [dict keys $scan_inputs]] {
         set driver [$candidate getInst]
       }
     }
-    if {$driver eq "NULL" || ![::leaf_stitch_pass_through $driver]} {
+    if {$driver eq "NULL" || ![::scan_stitch_pass_through $driver]} {
       break
     }
     foreach input [$driver getITerms] {
@@ -158,7 +131,7 @@ foreach k [lsort -integer [dict keys $scan_inputs]] {
   if {$back ne $net} {
     utl::error FLW 776 "Chain $k does not reach [$port getName] from [[lindex $flops end] getName]."
   }
-  dict set chains $k [list $source $start $terminal [::leaf_stitch_point $port] $flops]
+  dict set chains $k [list $source $start $terminal [::scan_stitch_point $port] $flops]
 }
 
 # Group the flops by clock leaf, the net at their clock pins
@@ -179,7 +152,7 @@ dict for {leaf flops} $leaves {
   set x 0.0
   set y 0.0
   foreach flop $flops {
-    lassign [::leaf_stitch_point $flop] fx fy
+    lassign [::scan_stitch_point $flop] fx fy
     set x [expr {$x + $fx}]
     set y [expr {$y + $fy}]
   }
@@ -213,7 +186,7 @@ foreach leaf $leaf_order {
     set best 0
     set best_distance ""
     for {set i 0} {$i < [llength $left]} {incr i} {
-      set distance [::leaf_stitch_distance $point [::leaf_stitch_point [lindex $left $i]]]
+      set distance [::scan_stitch_distance $point [::scan_stitch_point [lindex $left $i]]]
       if {$best_distance eq "" || $distance < $best_distance} {
         set best $i
         set best_distance $distance
@@ -222,7 +195,7 @@ foreach leaf $leaf_order {
     set flop [lindex $left $best]
     set left [lreplace $left $best $best]
     lappend serpentine $flop
-    set point [::leaf_stitch_point $flop]
+    set point [::scan_stitch_point $flop]
   }
 }
 
@@ -243,10 +216,10 @@ dict for {k chain} $chains {
     if {[llength $run] != [llength $flops]} {
       continue
     }
-    set first [::leaf_stitch_point [lindex $run 0]]
-    set last [::leaf_stitch_point [lindex $run end]]
-    set forward [expr {[::leaf_stitch_distance $from $first] + [::leaf_stitch_distance $last $to]}]
-    set backward [expr {[::leaf_stitch_distance $from $last] + [::leaf_stitch_distance $first $to]}]
+    set first [::scan_stitch_point [lindex $run 0]]
+    set last [::scan_stitch_point [lindex $run end]]
+    set forward [expr {[::scan_stitch_distance $from $first] + [::scan_stitch_distance $last $to]}]
+    set backward [expr {[::scan_stitch_distance $from $last] + [::scan_stitch_distance $first $to]}]
     lappend pairs [list [expr {min($forward, $backward)}] $k $r [expr {$backward < $forward}]]
   }
 }
@@ -309,8 +282,8 @@ dict for {k order} $orders {
     if {$last ne "NULL" && [[$last findITerm CLK] getNet] ne [[$flop findITerm CLK] getNet]} {
       incr crossings
     }
-    set wire [expr {$wire + [::leaf_stitch_distance $point [::leaf_stitch_point $flop]]}]
-    set point [::leaf_stitch_point $flop]
+    set wire [expr {$wire + [::scan_stitch_distance $point [::scan_stitch_point $flop]]}]
+    set point [::scan_stitch_point $flop]
     set last $flop
     set net [[$flop findITerm QN] getNet]
   }
@@ -320,7 +293,7 @@ dict for {k order} $orders {
   if {[string match *stage_first* [$last getName]]} {
     utl::error FLW 780 "Chain $k ends on the synchronizer stage [$last getName]."
   }
-  set wire [expr {($wire + [::leaf_stitch_distance $point $to]) / double($dbu)}]
+  set wire [expr {($wire + [::scan_stitch_distance $point $to]) / double($dbu)}]
   utl::info FLW 781 [format "Scan chain %d: %d flops on %d leaf changes, wire estimate %.0f um." \
     $k [llength $order] $crossings $wire]
   incr stitched [llength $order]
