@@ -30,3 +30,66 @@ b0-function: b0-rtl
 b0-coverage: b0-rtl
 	signoff run signoff/oce_top_b0.toml --only coverage -j $(B0_JOBS) --out build/signoff/b0_coverage_top
 	signoff run signoff/oce_slice_b0.toml --only coverage -j $(B0_JOBS) --out build/signoff/b0_coverage_slice
+
+# ECO 1 on the routed slice
+# The B0 slice is the flow variant b0 of the slice's build. Its synthesis reads the patched RTL
+# with the slice's own settings, and the ECO script starts from the base's final database.
+B0_SLICE_VARIANT = b0
+B0_SLICE_STAGE   = asap7/oce_slice/$(B0_SLICE_VARIANT)
+B0_SLICE_RESULTS = $(SLICE_BUILD)/results/$(B0_SLICE_STAGE)
+B0_SLICE_REPORTS = $(SLICE_BUILD)/reports/$(B0_SLICE_STAGE)
+B0_SLICE_LOGS    = $(SLICE_BUILD)/logs/$(B0_SLICE_STAGE)
+B0_SLICE_WORK    = $(SLICE_BUILD)/objects/$(B0_SLICE_STAGE)/eco1
+B0_SLICE_FLOW    = $(SLICE_FLOW) FLOW_VARIANT=$(B0_SLICE_VARIANT) SLICE_RTL_DIR=$(CURDIR)/$(B0_DIR)/rtl
+
+# The plan's ECO 1 box in um, used only when the start database has no region of that name
+ECO1_REGION     = eco1
+ECO1_REGION_BOX = 1.08 1.08 89.8 55.1
+
+.PHONY: b0-slice-synth b0-slice-eco b0-slice-final b0-slice-abstract b0-slice-signoff b0-slice-checks
+
+b0-slice-synth: b0-rtl
+	$(B0_SLICE_FLOW) do-yosys-canonicalize do-yosys
+
+# Run the ECO 1 script on the base's final database
+b0-slice-eco: b0-slice-synth
+	test -f $(SLICE_RESULTS)/6_final.odb
+	$(B0_SLICE_FLOW) vars
+	mkdir -p $(B0_SLICE_LOGS) $(B0_SLICE_WORK)
+	ECO_VARS=$(SLICE_BUILD)/objects/$(B0_SLICE_STAGE)/vars.tcl ECO_START=$(SLICE_RESULTS) \
+		ECO_BASE_SYNTH=$(SLICE_RESULTS)/1_2_yosys.v ECO_SYNTH=$(B0_SLICE_RESULTS)/1_2_yosys.v \
+		ECO_RESULTS=$(B0_SLICE_RESULTS) ECO_WORK=$(B0_SLICE_WORK) \
+		ECO_REGION=$(ECO1_REGION) ECO_REGION_BOX="$(ECO1_REGION_BOX)" \
+		openroad -no_init -exit -threads $(NUM_CORES) -log $(B0_SLICE_LOGS)/eco1.log flow/eco/eco1_slice.tcl
+
+# Final report with extraction, then the GDS, as the flow makes them
+b0-slice-final: b0-slice-eco
+	$(B0_SLICE_FLOW) do-6_report
+	cp $(B0_SLICE_RESULTS)/5_route.sdc $(B0_SLICE_RESULTS)/6_final.sdc
+	$(B0_SLICE_FLOW) do-gds
+
+# Abstract views of the B0 slice for the B0 top, one session a corner as slice-abstract writes them
+B0_SLICE_VIEWS = $(SLICE_BUILD)/results/asap7/oce_slice/$(B0_SLICE_VARIANT)_views
+
+b0-slice-abstract: b0-slice-final
+	mkdir -p $(B0_SLICE_VIEWS)
+	ln -sf $(B0_SLICE_RESULTS)/6_final.odb $(B0_SLICE_VIEWS)/6_final.odb
+	ln -sf $(B0_SLICE_RESULTS)/6_final.spef $(B0_SLICE_VIEWS)/6_final.spef
+	grep -v '^set_driving_cell' $(B0_SLICE_RESULTS)/6_final.sdc > $(B0_SLICE_VIEWS)/6_final.sdc
+	! grep -q set_driving_cell $(B0_SLICE_VIEWS)/6_final.sdc
+	$(SLICE_FLOW) FLOW_VARIANT=$(B0_SLICE_VARIANT)_views do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=slow
+	$(SLICE_FLOW) FLOW_VARIANT=$(B0_SLICE_VARIANT)_views do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=fast
+	$(SLICE_FLOW) FLOW_VARIANT=$(B0_SLICE_VARIANT)_views do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=typical
+	cp $(B0_SLICE_VIEWS)/oce_slice.lef $(B0_SLICE_VIEWS)/oce_slice_slow.lib $(B0_SLICE_VIEWS)/oce_slice_fast.lib \
+		$(B0_SLICE_VIEWS)/oce_slice_typical.lib $(B0_SLICE_RESULTS)/
+
+# Whole sign-off run of the B0 slice
+b0-slice-signoff: b0-slice-abstract
+	signoff run signoff/oce_slice_b0.toml --out build/signoff/oce_slice_b0
+
+# Scan shift simulation and layout figures of the B0 slice
+b0-slice-checks:
+	$(SCAN_SIM) --odb $(B0_SLICE_RESULTS)/6_final.odb --netlist $(B0_SLICE_RESULTS)/6_final.v --out $(SCAN_BUILD)/slice_b0
+	mkdir -p $(CHECKS_BUILD)
+	LAYOUT_ODB=$(B0_SLICE_RESULTS)/6_final.odb LAYOUT_FIGURES=$(CHECKS_BUILD)/oce_slice_b0_figures.json \
+		openroad -no_init -exit scripts/layout_figures.tcl
