@@ -134,6 +134,8 @@ check_placement
 
 # Report the change against the start
 report_change $block $start_place $removed $::env(ECO_WORK)/change.txt
+write_frozen_except $removed $::env(ECO_WORK)/frozen_except.toml flow/eco/eco1_slice.tcl \
+  "ECO 1 reconnects the 96 magnitude inputs of the stage 7 output registers to the offset logic, and these cells drove nothing else"
 report_region_density $block $region_boxes "ECO 1 region"
 report_region_density $block [list [cells_box [concat $new_cells [new_instances $block $start_place {}]]]] \
   "new cells' bounding box"

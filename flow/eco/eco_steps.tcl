@@ -332,3 +332,19 @@ proc cells_box {cells} {
   }
   return $box
 }
+
+# The [frozen] exceptions for the removed cells, as signoff/NAME_frozen.toml holds them
+proc write_frozen_except {removed file_name script reason} {
+  set stream [open $file_name w]
+  puts $stream "# Cells removed from the base by $script, written by that script"
+  puts $stream ""
+  puts $stream "\[frozen\]"
+  puts $stream "except = \["
+  foreach name [lsort [lmap item $removed {lindex $item 0}]] {
+    puts $stream "  \"[string map {\\ \\\\ \" \\\"} $name]\","
+  }
+  puts $stream "\]"
+  puts $stream "reason = \"$reason\""
+  close $stream
+  utl::info FLW 922 "Wrote the [llength $removed] removed cells as \[frozen\] exceptions to $file_name."
+}
