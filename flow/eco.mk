@@ -83,9 +83,12 @@ b0-slice-abstract: b0-slice-final
 	cp $(B0_SLICE_VIEWS)/oce_slice.lef $(B0_SLICE_VIEWS)/oce_slice_slow.lib $(B0_SLICE_VIEWS)/oce_slice_fast.lib \
 		$(B0_SLICE_VIEWS)/oce_slice_typical.lib $(B0_SLICE_RESULTS)/
 
-# Whole sign-off run of the B0 slice
+# Whole sign-off run of the B0 slice, into build/signoff/oce_slice_b0 where the B0 top reads it
+# Only SIGNOFF PASS passes here, as in signoff-slice.
 b0-slice-signoff: b0-slice-abstract
-	signoff run signoff/oce_slice_b0.toml --out build/signoff/oce_slice_b0
+	mkdir -p $(CHECKS_BUILD)
+	signoff run signoff/oce_slice_b0.toml --out build/signoff/oce_slice_b0 | tee $(CHECKS_BUILD)/signoff_oce_slice_b0.log
+	tail -n 1 $(CHECKS_BUILD)/signoff_oce_slice_b0.log | grep -qx "SIGNOFF PASS"
 
 # Scan shift simulation and layout figures of the B0 slice
 b0-slice-checks:

@@ -115,7 +115,7 @@ if {[llength $repair_cells] > 0} {
 global_route -end_incremental
 utl::info FLW 907 "Repair added [llength $repair_cells] cells."
 
-# Detailed route and antennas
+# Route in detail and repair antennas
 set route_args [list -output_drc $::env(ECO_WORK)/route_drc.rpt -output_maze $::env(ECO_WORK)/maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Functional patch from two synthesized netlists, as cells to add to a routed database."""
+"""Cone copy for an ECO"""
 
 import argparse
 import gzip
