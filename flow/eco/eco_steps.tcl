@@ -315,9 +315,13 @@ proc report_region_density {block boxes label} {
       }
     }
   }
-  set first [lindex $boxes 0]
-  utl::info FLW 920 [format "%s: first box x %.2f to %.2f um, y %.2f to %.2f um, %d boxes, %.1f um2, cells %.1f um2, %.1f%% dense." \
-    $label {*}[lmap index {0 2 1 3} {expr {[lindex $first $index] / double($dbu)}}] [llength $boxes] \
+  set extent [lindex $boxes 0]
+  foreach box $boxes {
+    set extent [list [expr {min([lindex $extent 0], [lindex $box 0])}] [expr {min([lindex $extent 1], [lindex $box 1])}] \
+      [expr {max([lindex $extent 2], [lindex $box 2])}] [expr {max([lindex $extent 3], [lindex $box 3])}]]
+  }
+  utl::info FLW 920 [format "%s: x %.2f to %.2f um, y %.2f to %.2f um in %d boxes, %.1f um2, cells %.1f um2, %.1f%% dense." \
+    $label {*}[lmap index {0 2 1 3} {expr {[lindex $extent $index] / double($dbu)}}] [llength $boxes] \
     [expr {$box_area / $dbu / $dbu}] [expr {$cell_area / $dbu / $dbu}] [expr {100.0 * $cell_area / max($box_area, 1.0)}]]
 }
 
