@@ -96,3 +96,24 @@ b0-slice-checks:
 	mkdir -p $(CHECKS_BUILD)
 	LAYOUT_ODB=$(B0_SLICE_RESULTS)/6_final.odb LAYOUT_FIGURES=$(CHECKS_BUILD)/oce_slice_b0_figures.json \
 		openroad -no_init -exit scripts/layout_figures.tcl
+
+# Show the cone copy failing on two bad inputs: netlists that do not differ, and a changed
+# netlist whose registers no longer match the base's by name
+B0_CASES = $(B0_SLICE_WORK)/cases
+B0_CONES = python3 flow/eco/netlist_cones.py --start $(B0_CASES)/start.txt --prefix case \
+	--liberty $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2*.lib*)
+
+.PHONY: b0-eco-cases
+b0-eco-cases:
+	mkdir -p $(B0_CASES)
+	printf 'read_db %s\nsource flow/eco/dump_netlist.tcl\ndump_netlist [ord::get_db_block] %s\n' \
+		$(SLICE_RESULTS)/6_final.odb $(B0_CASES)/start.txt > $(B0_CASES)/dump.tcl
+	openroad -no_init -exit $(B0_CASES)/dump.tcl > $(B0_CASES)/dump.log
+	! $(B0_CONES) --base $(SLICE_RESULTS)/1_2_yosys.v --changed $(SLICE_RESULTS)/1_2_yosys.v \
+		--patch $(B0_CASES)/same.patch > $(B0_CASES)/same.log 2>&1
+	grep -q "cannot run: the netlists do not differ" $(B0_CASES)/same.log
+	sed 's/min_sum\.ext_data\[/min_sum.ext_word[/g' $(B0_SLICE_RESULTS)/1_2_yosys.v > $(B0_CASES)/renamed.v
+	! $(B0_CONES) --base $(SLICE_RESULTS)/1_2_yosys.v --changed $(B0_CASES)/renamed.v \
+		--patch $(B0_CASES)/renamed.patch > $(B0_CASES)/renamed.log 2>&1
+	grep -q "cannot run: .* endpoints are gone" $(B0_CASES)/renamed.log
+	@echo "The cone copy failed on both bad inputs, as it must."

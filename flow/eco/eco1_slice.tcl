@@ -31,9 +31,9 @@ set dbu [$block getDbUnitsPerMicron]
 file mkdir $::env(ECO_WORK) $::env(ECO_RESULTS)
 
 # Measure stage 7 before the change
-set stage7_before [stage7_setup]
-set hold_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-utl::info FLW 901 [format "Stage 7 setup at SS before the change: %.1f ps (extracted)." $stage7_before]
+utl::info FLW 901 [format "Before the change: stage 7 setup %.1f ps at SS, setup %.1f ps at SS, hold %.1f ps at FF (extracted)." \
+  [stage7_setup] [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
 
 # Record the start placement
 set start_place [record_placement $block]
@@ -135,7 +135,7 @@ check_placement
 # Report the change against the start
 report_change $block $start_place $removed $::env(ECO_WORK)/change.txt
 write_frozen_except $removed $::env(ECO_WORK)/frozen_except.toml flow/eco/eco1_slice.tcl \
-  "ECO 1 reconnects the 96 magnitude inputs of the stage 7 output registers to the offset logic, and these cells drove nothing else"
+  "ECO 1 reconnects the [llength $old_nets] magnitude inputs of the stage 7 output registers to the offset logic, and these cells drove nothing else"
 report_region_density $block $region_boxes "ECO 1 region"
 report_region_density $block [list [cells_box [concat $new_cells [new_instances $block $start_place {}]]]] \
   "new cells' bounding box"
@@ -144,4 +144,4 @@ report_region_density $block [list [cells_box [concat $new_cells [new_instances 
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
 file copy -force $start/6_final.sdc $::env(ECO_RESULTS)/6_1_fill.sdc
 file copy -force $start/6_final.sdc $::env(ECO_RESULTS)/5_route.sdc
-utl::info FLW 908 "Wrote $::env(ECO_RESULTS)/6_1_fill.odb; hold at FF was [format %.1f $hold_before] ps before."
+utl::info FLW 908 "Wrote $::env(ECO_RESULTS)/6_1_fill.odb."
