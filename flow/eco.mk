@@ -37,7 +37,6 @@ b0-coverage: b0-rtl
 B0_SLICE_VARIANT = b0
 B0_SLICE_STAGE   = asap7/oce_slice/$(B0_SLICE_VARIANT)
 B0_SLICE_RESULTS = $(SLICE_BUILD)/results/$(B0_SLICE_STAGE)
-B0_SLICE_REPORTS = $(SLICE_BUILD)/reports/$(B0_SLICE_STAGE)
 B0_SLICE_LOGS    = $(SLICE_BUILD)/logs/$(B0_SLICE_STAGE)
 B0_SLICE_WORK    = $(SLICE_BUILD)/objects/$(B0_SLICE_STAGE)/eco1
 B0_SLICE_FLOW    = $(SLICE_FLOW) FLOW_VARIANT=$(B0_SLICE_VARIANT) SLICE_RTL_DIR=$(CURDIR)/$(B0_DIR)/rtl
@@ -104,7 +103,7 @@ B0_CONES = python3 flow/eco/netlist_cones.py --start $(B0_CASES)/start.txt --pre
 	--liberty $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2*.lib*)
 
 .PHONY: b0-eco-cases
-b0-eco-cases:
+b0-eco-cases: b0-slice-synth
 	mkdir -p $(B0_CASES)
 	printf 'read_db %s\nsource flow/eco/dump_netlist.tcl\ndump_netlist [ord::get_db_block] %s\n' \
 		$(SLICE_RESULTS)/6_final.odb $(B0_CASES)/start.txt > $(B0_CASES)/dump.tcl

@@ -9,8 +9,8 @@ odb = "build/oce_slice/results/asap7/oce_slice/b0/6_final.odb"
 gds = "build/oce_slice/results/asap7/oce_slice/b0/6_final.gds"
 
 # The clock tree, placement, pins and outline of the base stay. The cells that the change
-# removed are listed in signoff/oce_slice_b0_frozen.toml, which the ECO script writes, and
-# rebuilt checks that list against the one written by this build.
+# removed are listed in signoff/oce_slice_b0_frozen.toml, a copy of the list that the ECO script
+# writes, and rebuilt checks the copy against this build's list.
 [frozen]
 start = "build/oce_slice/results/asap7/oce_slice/base/6_final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
