@@ -51,10 +51,6 @@ exec python3 [file join $eco_dir netlist_cones.py] \
 
 # Apply it and sweep the gates that drive nothing
 lassign [apply_patch $block $::env(ECO_WORK)/patch.txt] new_cells old_nets
-set new_flops [lmap inst $new_cells {expr {[[$inst getMaster] isSequential] ? $inst : [continue]}}]
-if {[llength $new_flops] > 0} {
-  utl::error FLW 902 "ECO 1 adds no flip-flop, but the patch has [llength $new_flops]."
-}
 set removed [sweep_dead_logic $block $old_nets]
 utl::info FLW 903 "Added [llength $new_cells] cells, removed [llength $removed] that drove nothing."
 

@@ -369,7 +369,6 @@ def main():
     parser.add_argument("--patch", required=True, help="patch file to write")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files with the cells' functions")
     parser.add_argument("--patterns", type=int, default=512, help="random patterns for the comparison")
-    parser.add_argument("--allow-new-registers", action="store_true")
     arguments = parser.parse_args()
 
     start = read_dump(arguments.start)
@@ -391,8 +390,8 @@ def main():
     gone_points = sorted(set(base_points) - set(changed_points))
     if gone_points:
         fail(f"{len(gone_points)} endpoints of the base are gone, first {gone_points[0]}")
-    if new_points and not arguments.allow_new_registers:
-        fail(f"{len(new_points)} endpoints are new, first {new_points[0]}; this change adds no register")
+    if new_points:
+        fail(f"{len(new_points)} endpoints are new, first {new_points[0]}; only cones of existing registers are copied")
     structural = sum(1 for point in base_points
                      if base_signature.get(base_points[point]) != changed_signature.get(changed_points[point]))
     functions = read_functions(arguments.liberty)
