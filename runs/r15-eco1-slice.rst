@@ -3,8 +3,8 @@ R15: ECO 1 on the routed slice
 
 The first run of the ECO 1 script (offset min-sum) on a routed slice, followed by a whole sign-off
 run of the B0 slice. The start database is the routed slice of R5 (``6_final.odb``, SIGNOFF
-PASS), which has no ``eco1`` region yet. The B0 RTL is ``make b0-rtl``'s patched copy. Every
-session ran at 4 threads, and the sign-off run at 3.
+PASS), which has no ``eco1`` region yet. The B0 RTL is ``make b0-rtl``'s patched copy. The ECO ran at
+4 threads, and the three sign-off runs at 3, 4 and 2.
 
 The steps were those of ``make b0-slice-eco``, ``b0-slice-final`` and ``b0-slice-abstract``:
 synthesis of the B0 RTL as the flow variant ``b0`` with the slice's own settings,
@@ -114,7 +114,17 @@ The B0 run also read 0 DRC violations (14,612 markers of stock classes, R5 14,74
 drop, 40.0 mW, clock skew 50.9 ps and port skew 33.6 ps, coverage of 100% of lines and 98.0% of
 branches, and 96.7% and 75% of the mutants.
 
-RECORD_RUN
+The same database was then run once with ``--record``, which wrote the B0 slice's rows of
+``runs/signoff.csv``::
+
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS oce_slice_b0: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+A whole run without ``--record`` on the same database then passed, with every figure within 2% of
+the recorded ones::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS oce_slice_b0: 30 passed; not applicable: lock, antenna, levels, faults
 
 The scan shift simulation (``scripts/scan_shift_sim.py`` on the B0 database and netlist) passed::
 
@@ -127,6 +137,10 @@ The layout figures of the B0 slice: 18,471 cells (R5 18,376), utilization 46.63%
 The B0 views (``oce_slice.lef`` and the slow, fast and typical Liberty) were written from the B0
 database. The LEF equals R5's, and the fast view's clock-to-output at ``slice_ext_data[5]``
 starts at 242 ps against 423 ps in the slow view, so each view holds its own corner.
+
+The whole chain was then run again from the make target (``make b0-slice-abstract`` into a
+separate build folder, at 2 threads). It wrote the same patch, the same list of added and removed
+cells, the same ``[frozen]`` exceptions and the same stage 7 slack of +626.2 ps.
 
 Open and unchecked
 ------------------
