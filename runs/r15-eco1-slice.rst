@@ -140,7 +140,13 @@ starts at 242 ps against 423 ps in the slow view, so each view holds its own cor
 
 The whole chain was then run again from the make target (``make b0-slice-abstract`` into a
 separate build folder, at 2 threads). It wrote the same patch, the same list of added and removed
-cells, the same ``[frozen]`` exceptions and the same stage 7 slack of +626.2 ps.
+cells, the same ``[frozen]`` exceptions, a final netlist and DEF equal byte for byte, and the same
+stage 7 slack of +626.2 ps.
+
+``make b0-eco-cases`` showed the cone copy failing on its two bad inputs::
+
+    netlist cones: cannot run: the netlists do not differ
+    netlist cones: cannot run: 256 endpoints of the base are gone, first ('min_sum.ext_data[0]', 'CLK')
 
 Open and unchecked
 ------------------
