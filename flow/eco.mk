@@ -114,5 +114,5 @@ b0-eco-cases: b0-slice-synth
 	sed 's/min_sum\.ext_data\[/min_sum.ext_word[/g' $(B0_SLICE_RESULTS)/1_2_yosys.v > $(B0_CASES)/renamed.v
 	! $(B0_CONES) --base $(SLICE_RESULTS)/1_2_yosys.v --changed $(B0_CASES)/renamed.v \
 		--patch $(B0_CASES)/renamed.patch > $(B0_CASES)/renamed.log 2>&1
-	grep -q "cannot run: .* endpoints are gone" $(B0_CASES)/renamed.log
+	grep -q "cannot run: [0-9]* endpoints of the base are gone" $(B0_CASES)/renamed.log
 	@echo "The cone copy failed on both bad inputs, as it must."
