@@ -31,15 +31,100 @@ b0-coverage: b0-rtl
 	signoff run signoff/oce_top_b0.toml --only coverage -j $(B0_JOBS) --out build/signoff/b0_coverage_top
 	signoff run signoff/oce_slice_b0.toml --only coverage -j $(B0_JOBS) --out build/signoff/b0_coverage_slice
 
+# ECO 1 on the routed slice
+# The B0 slice is the flow variant b0 of the slice's build. Its synthesis reads the patched RTL
+# with the slice's own settings, and the ECO script starts from the base's final database.
+B0_SLICE_VARIANT = b0
+B0_SLICE_STAGE   = asap7/oce_slice/$(B0_SLICE_VARIANT)
+B0_SLICE_RESULTS = $(SLICE_BUILD)/results/$(B0_SLICE_STAGE)
+B0_SLICE_LOGS    = $(SLICE_BUILD)/logs/$(B0_SLICE_STAGE)
+B0_SLICE_WORK    = $(SLICE_BUILD)/objects/$(B0_SLICE_STAGE)/eco1
+B0_SLICE_FLOW    = $(SLICE_FLOW) FLOW_VARIANT=$(B0_SLICE_VARIANT) SLICE_RTL_DIR=$(CURDIR)/$(B0_DIR)/rtl
+
+# The plan's ECO 1 box in um, used only when the start database has no region of that name
+ECO1_REGION     = eco1
+ECO1_REGION_BOX = 1.08 1.08 89.8 55.1
+
+.PHONY: b0-slice-synth b0-slice-eco b0-slice-final b0-slice-abstract b0-slice-signoff b0-slice-checks
+
+b0-slice-synth: b0-rtl
+	$(B0_SLICE_FLOW) do-yosys-canonicalize do-yosys
+
+# Run the ECO 1 script on the base's final database
+b0-slice-eco: b0-slice-synth
+	test -f $(SLICE_RESULTS)/6_final.odb
+	$(B0_SLICE_FLOW) vars
+	mkdir -p $(B0_SLICE_LOGS) $(B0_SLICE_WORK)
+	ECO_VARS=$(SLICE_BUILD)/objects/$(B0_SLICE_STAGE)/vars.tcl ECO_START=$(SLICE_RESULTS) \
+		ECO_BASE_SYNTH=$(SLICE_RESULTS)/1_2_yosys.v ECO_SYNTH=$(B0_SLICE_RESULTS)/1_2_yosys.v \
+		ECO_RESULTS=$(B0_SLICE_RESULTS) ECO_WORK=$(B0_SLICE_WORK) \
+		ECO_REGION=$(ECO1_REGION) ECO_REGION_BOX="$(ECO1_REGION_BOX)" \
+		openroad -no_init -exit -threads $(NUM_CORES) -log $(B0_SLICE_LOGS)/eco1.log flow/eco/eco1_slice.tcl
+
+# Final report with extraction, then the GDS, as the flow makes them
+b0-slice-final: b0-slice-eco
+	$(B0_SLICE_FLOW) do-6_report
+	cp $(B0_SLICE_RESULTS)/5_route.sdc $(B0_SLICE_RESULTS)/6_final.sdc
+	$(B0_SLICE_FLOW) do-gds
+
+# Abstract views of the B0 slice for the B0 top, one session a corner as slice-abstract writes them
+B0_SLICE_VIEWS = $(SLICE_BUILD)/results/asap7/oce_slice/$(B0_SLICE_VARIANT)_views
+
+b0-slice-abstract: b0-slice-final
+	mkdir -p $(B0_SLICE_VIEWS)
+	ln -sf $(B0_SLICE_RESULTS)/6_final.odb $(B0_SLICE_VIEWS)/6_final.odb
+	ln -sf $(B0_SLICE_RESULTS)/6_final.spef $(B0_SLICE_VIEWS)/6_final.spef
+	grep -v '^set_driving_cell' $(B0_SLICE_RESULTS)/6_final.sdc > $(B0_SLICE_VIEWS)/6_final.sdc
+	! grep -q set_driving_cell $(B0_SLICE_VIEWS)/6_final.sdc
+	$(SLICE_FLOW) FLOW_VARIANT=$(B0_SLICE_VARIANT)_views do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=slow
+	$(SLICE_FLOW) FLOW_VARIANT=$(B0_SLICE_VARIANT)_views do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=fast
+	$(SLICE_FLOW) FLOW_VARIANT=$(B0_SLICE_VARIANT)_views do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=typical
+	cp $(B0_SLICE_VIEWS)/oce_slice.lef $(B0_SLICE_VIEWS)/oce_slice_slow.lib $(B0_SLICE_VIEWS)/oce_slice_fast.lib \
+		$(B0_SLICE_VIEWS)/oce_slice_typical.lib $(B0_SLICE_RESULTS)/
+
+# Whole sign-off run of the B0 slice, into build/signoff/oce_slice_b0 where the B0 top reads it
+# Only SIGNOFF PASS passes here, as in signoff-slice.
+b0-slice-signoff: b0-slice-abstract
+	mkdir -p $(CHECKS_BUILD)
+	signoff run signoff/oce_slice_b0.toml --out build/signoff/oce_slice_b0 | tee $(CHECKS_BUILD)/signoff_oce_slice_b0.log
+	tail -n 1 $(CHECKS_BUILD)/signoff_oce_slice_b0.log | grep -qx "SIGNOFF PASS"
+
+# Scan shift simulation and layout figures of the B0 slice
+b0-slice-checks:
+	$(SCAN_SIM) --odb $(B0_SLICE_RESULTS)/6_final.odb --netlist $(B0_SLICE_RESULTS)/6_final.v --out $(SCAN_BUILD)/slice_b0
+	mkdir -p $(CHECKS_BUILD)
+	LAYOUT_ODB=$(B0_SLICE_RESULTS)/6_final.odb LAYOUT_FIGURES=$(CHECKS_BUILD)/oce_slice_b0_figures.json \
+		openroad -no_init -exit scripts/layout_figures.tcl
+
+# Show the cone copy failing on two bad inputs: netlists that do not differ, and a changed
+# netlist whose registers no longer match the base's by name
+B0_CASES = $(B0_SLICE_WORK)/cases
+B0_CONES = python3 flow/eco/netlist_cones.py --start $(B0_CASES)/start.txt --prefix case \
+	--liberty $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2*.lib*)
+
+.PHONY: b0-eco-cases
+b0-eco-cases: b0-slice-synth
+	mkdir -p $(B0_CASES)
+	printf 'read_db %s\nsource flow/eco/dump_netlist.tcl\ndump_netlist [ord::get_db_block] %s\n' \
+		$(SLICE_RESULTS)/6_final.odb $(B0_CASES)/start.txt > $(B0_CASES)/dump.tcl
+	openroad -no_init -exit $(B0_CASES)/dump.tcl > $(B0_CASES)/dump.log
+	! $(B0_CONES) --base $(SLICE_RESULTS)/1_2_yosys.v --changed $(SLICE_RESULTS)/1_2_yosys.v \
+		--patch $(B0_CASES)/same.patch > $(B0_CASES)/same.log 2>&1
+	grep -q "cannot run: the netlists do not differ" $(B0_CASES)/same.log
+	sed 's/min_sum\.ext_data\[/min_sum.ext_word[/g' $(B0_SLICE_RESULTS)/1_2_yosys.v > $(B0_CASES)/renamed.v
+	! $(B0_CONES) --base $(SLICE_RESULTS)/1_2_yosys.v --changed $(B0_CASES)/renamed.v \
+		--patch $(B0_CASES)/renamed.patch > $(B0_CASES)/renamed.log 2>&1
+	grep -q "cannot run: [0-9]* endpoints of the base are gone" $(B0_CASES)/renamed.log
+	@echo "The cone copy failed on both bad inputs, as it must."
+
 # ECO 2: write-first stream arbitration, as a script on the top's routed database
 # The B0 top is the ORFS variant b0 beside the base, built from the B0 RTL and the B0 slice's views.
 # Only the B0 variant's folders are written, so the base's results stay as they are.
-B0_SLICE_RESULTS ?= $(CURDIR)/build/oce_slice/results/asap7/oce_slice/b0/
 B0_TOP_RESULTS    = $(TOP_BUILD)/results/asap7/oce_top/b0
 B0_TOP_REPORTS    = $(TOP_BUILD)/reports/asap7/oce_top/b0
 B0_TOP_OBJECTS    = $(TOP_BUILD)/objects/asap7/oce_top/b0
 B0_TOP_LOGS       = $(TOP_BUILD)/logs/asap7/oce_top/b0
-B0_TOP_FLOW       = $(TOP_FLOW) FLOW_VARIANT=b0 TOP_RTL_DIR=$(CURDIR)/$(B0_DIR)/rtl SLICE_RESULTS=$(B0_SLICE_RESULTS)
+B0_TOP_FLOW       = $(TOP_FLOW) FLOW_VARIANT=b0 TOP_RTL_DIR=$(CURDIR)/$(B0_DIR)/rtl SLICE_RESULTS=$(B0_SLICE_RESULTS)/
 B0_TOP_ENV        = TOP_VARS=$(B0_TOP_OBJECTS)/vars.tcl ECO_TOP_FLOW_DIR=$(CURDIR)/flow/oce_top
 
 .PHONY: b0-top b0-top-synth b0-top-eco b0-top-route b0-top-final b0-top-scan b0-top-signoff
@@ -77,7 +162,7 @@ b0-top-route:
 # Write the final database, netlist, parasitics and GDS of B0, with the B0 slice drawn in
 b0-top-final:
 	$(B0_TOP_FLOW) do-finish do-gds
-	$(MAKE) top-gds TOP_RESULTS=$(B0_TOP_RESULTS) SLICE_RESULTS=$(B0_SLICE_RESULTS)
+	$(MAKE) top-gds TOP_RESULTS=$(B0_TOP_RESULTS) SLICE_RESULTS=$(B0_SLICE_RESULTS)/
 	$(MAKE) top-timing TOP_FLOW='$(B0_TOP_FLOW)' TOP_RESULTS=$(B0_TOP_RESULTS) \
 		TOP_REPORTS=$(B0_TOP_REPORTS) TOP_OBJECTS=$(B0_TOP_OBJECTS)
 
@@ -87,7 +172,7 @@ B0_SCAN_STAGE ?= 6_final
 
 b0-top-scan:
 	$(SCAN_SIM) --odb $(B0_TOP_RESULTS)/$(B0_SCAN_STAGE).odb --netlist $(B0_TOP_RESULTS)/$(B0_SCAN_STAGE).v \
-		--block oce_slice=$(B0_SLICE_RESULTS)6_final.odb:$(B0_SLICE_RESULTS)6_final.v \
+		--block oce_slice=$(B0_SLICE_RESULTS)/6_final.odb:$(B0_SLICE_RESULTS)/6_final.v \
 		--out $(SCAN_BUILD)/b0_top_$(B0_SCAN_STAGE)
 
 # Only SIGNOFF PASS passes here, as in signoff-top
