@@ -860,9 +860,11 @@ is part of the ``soft`` run, and the ``model_cases`` run reads the B0 pass answe
 ``tests/cases/b0``, which ``make b0-cases`` writes from the reference model with the stepping
 argument B0.
 
-``signoff/oce_top_b0.toml`` and ``signoff/oce_slice_b0.toml`` include the same locked limits as A0.
-They hold the function part for now, and the top's adds the target of at most eight write turns
-before a recovery turn. The ``[frozen]`` tables and layout files come with the ECO scripts. ``make
+``signoff/oce_top_b0.toml`` and ``signoff/oce_slice_b0.toml`` include the same locked limits as A0,
+and the top's adds the target of at most eight write turns before a recovery turn. Each holds its
+B0 level's layout part and a ``[frozen]`` table against the base's routed database, with the cells
+that the ECO 1 script removed in ``signoff/oce_slice_b0_frozen.toml``, a copy of the list that the
+script writes, and a goal of at most 400 cells added or moved. ``make
 b0-function`` runs the bench and mutants on B0 at both levels, and ``make b0-coverage`` the
 coverage.
 

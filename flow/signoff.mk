@@ -8,7 +8,7 @@ FLAT_CORNERS   = SS FF
 
 # Every step runs even when an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_STEPS = signoff-build signoff-slice signoff-top flat-timing layout-figures ir-sum \
-	scan-sim-slice scan-sim-top
+	scan-sim-slice scan-sim-top b0-build b0-slice-signoff b0-slice-checks b0-top-signoff b0-top-scan
 
 .PHONY: signoff signoff-build signoff-slice signoff-top flat-timing layout-figures ir-sum
 signoff:
@@ -33,6 +33,12 @@ signoff-build:
 	$(MAKE) slice-gds
 	$(MAKE) slice-abstract
 	$(MAKE) top-final
+
+# B0 from the base's routed databases: ECO 1 on the slice and its views, then ECO 2 on the top
+.PHONY: b0-build
+b0-build:
+	$(MAKE) b0-slice-abstract
+	$(MAKE) b0-top
 
 # Run the sign-off tool on each level
 # The top's run reads the slice's, so the slice goes first. Only SIGNOFF PASS passes here:

@@ -24,7 +24,8 @@ R10    oce_top     GDS streamed again     -          -            -         -   
 R11    oce_top     global route (trials)  -103.1     -9,422       -13.0     -         -      501.7 x 336.7 um die
 R12    oce_top     routed repair (stop)   +6.4 est.  0            +4.8 (e)  -         -      501.7 x 336.7 um die
 R13a   oce_slice   GDS, sign-off FAIL     +21.9      0            +13.2     0         0      23,913 um^2 core, 46.2%
-R13b   oce_slice   GDS, sign-off FAIL     +74.6      0            +8.8      0         0      23,913 um^2 core, 46.2%
+R13b   oce_slice   GDS, sign-off PASS     +74.6      0            +8.8      0         0      23,913 um^2 core, 46.2%
+R15    oce_slice   ECO 1, sign-off PASS   +146.4     0            +8.2      -         0      23,913 um^2 core, 46.6%
 R16    oce_top     ECO 2, global route    -96.2      -13,399      -4.7      -         -      501.7 x 336.7 um die
 =====  ==========  =====================  =========  ===========  ========  ========  =====  =======================
 
@@ -33,8 +34,8 @@ counts at the first synthesis*, *R4: top timing in the RTL*, *R5: slice first fu
 global route*, *R7: top first full pass*, *R8: top route and first sign-off run*, *R9: top power grid and IR
 drop*, *R10: the top's GDS merge and the M4 markers at the pin edges*, *R11: top clock balance at
 both corners*, *R12: routed repair of the top*, *R13: slice regions and scan order by clock
-leaf* and *R16: ECO 2 on the top's routed database*. R13's sign-off fails only on the record of
-R5's figures. R16's figures are the flow's estimates at global route, with both corners in one
+leaf*, *R15: ECO 1 on the routed slice* and *R16: ECO 2 on the top's routed database*. R13a's sign-off failed only on the record of
+R5's figures, and R13b's whole run with ``--record`` passes. R16's figures are the flow's estimates at global route, with both corners in one
 session. R7's figures and R8g's are the flow's after the clock tree's repair, since
 the top's global route repairs nothing. R8g's DRC figure is the detailed route's count when it was
 stopped, and R8i's timing is sign-off's on the routed top. R9 and R10 rebuilt only the grid or the stream of

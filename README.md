@@ -65,6 +65,9 @@ this commit.
 | Static IR drop | 1% slice, 2% top, 3% together | slice 0.47%, sign-off; top 1.13% VDD, 1.37% VSS, sign-off on R8's route with the new grid rebuilt in it; sum 1.54% VDD, 1.83% VSS | R13b, R9 |
 | Flat timing between the levels (DR-12) | no miss at SS or FF | setup met; hold -3.1 ps on 4 slice-to-top paths at FF | R8, R12 |
 | DRC, LVS | clean | slice clean; top 20 DRC markers and 33 LVS shorts, all at the detailed route's leftovers, with the slice drawn into the top's GDS as in its library | R13b, R10 |
+| ECO 1 (B0 slice) | at most 400 cells added or moved; stage 7 at least 60 ps setup at SS | 128 added, 0 moved, 33 removed on R5; stage 7 +626.2 ps at SS (+735.6 before, flow, extracted); B0 slice SIGNOFF PASS | R15 |
+| ECO 2 (B0 top) | at most 400 cells added or moved | 36 added, 4 removed, 0 moved on build i, through global route only | R16 |
+| B0 bench | recovery served after at most 8 write turns; 128, 256 and 10 cycles still held | worst wait 8 turns (1,091 cycles); 144 and 1,152 cycles a sector with both streams busy; 128, 256, 10 | `make b0-function` |
 | Scan shift | every chain | slice chains pass; top 8 chains flushed through both levels' final netlists | R13b, R8 |
 
 ## Using the repository
@@ -81,6 +84,7 @@ Verilator, Icarus Verilog and Python 3.
 | `make slice-timing`, `make slice-check`, `make top-check`, `make top-check-early` | placed timing and the floorplan checks (the last on the top at pin placement, as CI runs it) |
 | `make top-route-repair`, `make top-gds` | setup and hold repair on the routed top's extracted wires, and the top's GDS with the slice's own layout drawn in; both are stages of `top-final` (the repair's detailed route has not yet completed, R12) |
 | `make b0-rtl`, `make b0-function`, `make b0-coverage` | the B0 stepping's RTL and bench (the patches in `eco/` applied to a copy in `build/b0`), its bench, mutants and coverage |
+| `make b0-slice-signoff`, `make b0-slice-checks`, `make b0-eco-cases` | ECO 1 on the routed slice to the B0 slice's GDS and views, and its sign-off run; its scan shift simulation and layout figures; the cone copy failing on its bad inputs |
 | `make b0-top`, `make b0-top-scan`, `make b0-top-signoff` | ECO 2 on the top's routed database as the B0 variant (B0 synthesis, the ECO script, its route and finish), the scan shift simulation of B0 and its sign-off run |
 | `make top-congestion` | the top's global-route congestion map |
 | `make four-state`, `make four-state-netlist`, `make scan-sim-slice`, `make scan-sim-top` | the four-state reset run on the RTL and on both netlists, the scan shift simulations |
