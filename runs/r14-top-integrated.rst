@@ -139,3 +139,22 @@ configuration and RTL, since build p has no routed database:
 - ``make four-state-netlist`` on build p's synthesis, which carries the context table's resets:
   passes, 1,584 cycles, no control output unknown. Build i's synthesis fails at cycle 761.
 - ``--only lock,design,bench,mutants`` on this RTL: passes, with three top survivors (19, 32, 106).
+
+Detailed route of build q
+-------------------------
+
+Build q was then routed in detail at 8 threads (a first start at 10 threads was killed by the
+kernel for memory while other runs shared the machine). The router's own pass limit was left in
+place. It was stopped by hand after 18 passes, once the count had stayed near 80 for six passes::
+
+    18543  4861  4351  1190  823  603  466  381  300  278  162  96  81  80  80  79  79  130
+
+Pass 1 used 34.2 GB at its peak. The report after pass 15 (``5_route_drc.rpt-15.rpt``) holds 79
+violations, 68 shorts and 11 spacings, all but one on M3, and 78 of them between a signal and VDD
+or VSS. They lie at the west pins (x 0 to 10 um, 31), at the east slices' pin edge beside the spine
+(x 310 to 330 um, 30) and at the east pins (x 480 to 500 um, 13). R9's grid brought the spine's
+outer strap pairs to 2 um from the slices' pin edges, and their via stacks down to the rails are
+the likely partners of these shorts; that has not yet been checked shape by shape. The R8 route
+of build i stopped at 448 after five passes, against 823 here after five.
+
+The routed repair, finish and sign-off were not run on build q, for time.

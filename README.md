@@ -21,8 +21,10 @@ merge, its clock balance, the scan enables of its local clock gates, the context
 the slice's reset-phase checks have been fixed and each measured alone on build i (R9 to R12, R14),
 and its structure, gate-level and four-state netlist checks pass there. The first top run with all
 of them together (R14) placed badly because of the stream arbiter's partial blockage, and a rerun
-without that region met setup after the tree and routed globally with no overflow (build q). No
-top with these fixes has yet been routed in detail or signed off.
+without that region met setup after the tree and routed globally with no overflow (build q). Its
+detailed route fell from 18,543 to 79 violations in 18 passes and then stalled, with the rest on
+M3 between signals and the power grid at the pin edges, and it was stopped there. No top with these
+fixes has been finished or signed off.
 
 RTL is frozen, and the outlines are fixed with it (see the plan, section RTL freeze). From here on
 an RTL change needs a reason from a report, a review finding or a failing test, named in its
@@ -38,7 +40,8 @@ commit.
 Figures name the run that made them (records in `runs/`, index in *Runs*). R13b was made with the
 slice flow and RTL of this commit (the slice's reset-phase checks aside, which are simulation
 code). R8's top figures come from build i, made with the flow of commit 778efc8 and the RTL before
-the context table's resets. The bench figures are from `signoff run --only lock,design,bench` on
+the context table's resets. Build q of R14 ran this commit's top flow without the stream arbiter's
+region, which is now made only before legalization. The bench figures are from `signoff run --only lock,design,bench` on
 this commit.
 
 | Target | Limit | Measured | Run |
@@ -62,6 +65,7 @@ this commit.
 | ECO regions | ECO 1 below 55%, ECO 2 below 50% | slice `eco1` 3.86%; top `stream_arbiter` not yet on a finished layout | R13b |
 | Clock balance to the slices (DR-12) | slices' registers with the top's | slices' registers at 717 to 741 ps against the top's mean 727.3 ps, SS, flow's estimate | R8 |
 | Global route | no overflow | 0 overflowing gcells (build q) | R14 |
+| Detailed route | no violation | top build q: 79 after 18 passes, stopped (78 against the power grid at the pin edges) | R14 |
 | Static IR drop | 1% slice, 2% top, 3% together | slice 0.47%, sign-off; top 1.13% VDD, 1.37% VSS, sign-off on R8's route with the new grid rebuilt in it; sum 1.54% VDD, 1.83% VSS | R13b, R9 |
 | Flat timing between the levels (DR-12) | no miss at SS or FF | setup met; hold -3.1 ps on 4 slice-to-top paths at FF | R8, R12 |
 | DRC, LVS | clean | slice clean; top 20 DRC markers and 33 LVS shorts, all at the detailed route's leftovers, with the slice drawn into the top's GDS as in its library | R13b, R10 |
@@ -107,7 +111,8 @@ The documents are in `doc/`:
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- The top with this work's fixes has not been routed in detail or signed off. R8's sign-off misses
+- The top with this work's fixes has not been finished or signed off: build q's detailed route
+  stalled at 79 violations against the power grid at the pin edges (R14). R8's sign-off misses
   (setup -79.5 ps at SS, hold -10.1 ps at FF, port skew, scan-enable slew, DRC, LVS, IR drop and
   the record) stand until that run.
 - The stream arbiter's region, made now only before legalization, has not yet been run through
