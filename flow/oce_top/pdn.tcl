@@ -61,7 +61,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 
 # Space the cuts of every stack that ends on M7: pdngen's own via arrays there break the kit's
 # V6 spacing rule (45 nm), and its M8 to M9 arrays break the wire rules.
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+# Keep the rail stacks two cuts wide. As wide as the strap, their M3 pads closed about 14 M3
+# tracks under each strap every 0.54 um, and the router's last shorts sat on them wherever the pin
+# access was dense (R14). The stack's M5 to M6 cut is single in any case, so its resistance
+# hardly changes.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

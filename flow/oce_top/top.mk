@@ -39,8 +39,9 @@ top-grt: top-cts
 		-log $(TOP_BUILD)/logs/asap7/oce_top/base/5_1_grt.log flow/oce_top/global_route.tcl
 
 # The detailed route runs to the router's own end, at a pinned thread count, since its result
-# repeats exactly only at one count. It needs about 30 GB.
-TOP_ROUTE_CORES ?= 10
+# repeats exactly only at one count. It needs about 34 GB at 8 threads, and 10 threads ran out of
+# memory (R14).
+TOP_ROUTE_CORES ?= 8
 
 top-route: top-grt
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/oce_top/config.mk WORK_HOME=$(TOP_BUILD) \
