@@ -9,6 +9,7 @@ include flow/verif.mk
 include flow/scan.mk
 include flow/signoff.mk
 include flow/eco.mk
+include flow/handoff.mk
 
 # Landing checks, as .ci/run calls them
 .PHONY: ci check-cases
