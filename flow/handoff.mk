@@ -53,7 +53,9 @@ handoff-a0 handoff-b0:
 		exit 1; \
 	fi
 
-# Copy the layouts, the slice's abstract and timing views, and the netlists
+# Copy the databases, the layouts, the slice's abstract and timing views, and the netlists
+	cp $(HANDOFF_SLICE_RESULTS)/6_final.odb $(HANDOFF_DIR)/oce_slice.odb
+	cp $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_DIR)/oce_top.odb
 	cp $(HANDOFF_SLICE_RESULTS)/6_final.gds $(HANDOFF_DIR)/oce_slice.gds
 	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/oce_top.gds
 	cp $(HANDOFF_SLICE_RESULTS)/oce_slice.lef $(HANDOFF_DIR)/oce_slice.lef

@@ -1,0 +1,329 @@
+Becalm-OCE integration guide
+============================
+
+Becalm-OCE is delivered as one hard macro, ``oce_top``, 501.714 x 336.690 um in ASAP7, built for
+1.0 GHz at SS, 0.63 V and 100 C. It holds four copies of the hardened bit slice ``oce_slice``
+(171.18 x 143.64 um) around a vertical spine, together with its own logic and two status memories.
+What the ports do is specified in *Becalm-OCE interface*, and the design in *Becalm-OCE plan*.
+
+Two revisions are delivered. A0 is the base. B0 adds ECO 1 in the slice and ECO 2 at the top, and
+both databases are handed over.
+
+Status
+------
+
+The design is not signed off. The slice passes sign-off, but no top built with the current flow has
+been finished, so every figure of the top in this guide comes from an earlier build than the one you
+will receive. Each figure names the run that made it. The run records are in ``runs/``, listed in
+*Runs*, and every open item stands in ``signoff/pending``.
+
+========  =============  ===================================================================  ======
+Revision  Level          State                                                                Run
+========  =============  ===================================================================  ======
+A0        ``oce_slice``  routed, SIGNOFF PASS                                                 R13b
+A0        ``oce_top``    SIGNOFF FAIL in the last whole run (build i), and the latest build   R8,
+                         stopped in detailed route with 79 violations                         R14
+B0        ``oce_slice``  ECO 1 on R5's routed slice, SIGNOFF PASS, not yet run on R13b        R15
+B0        ``oce_top``    ECO 2 on build i, placed and routed globally only                    R16
+========  =============  ===================================================================  ======
+
+Ports and budgets
+-----------------
+
+Every output of ``oce_top`` comes straight from a register (*Becalm-OCE interface, section
+Conventions*). Each budget below is the time that the constraints leave outside the macro, for
+inputs and outputs alike, counted from the mean clock arrival at the top's registers (see `Clock
+and insertion delay`_). Every minimum delay is 0, each input is driven by a ``BUFx2_ASAP7_75t_R``,
+and each output drives 5 fF.
+
+==================  =======================  =========================================  ============
+Interface           Edge, pin layers         Ports                                      Budget
+==================  =======================  =========================================  ============
+LDPC decoder        west, M4 and M6          ``ldpc_llr_*``, ``ldpc_req_*``,            400 ps
+                                             ``ldpc_ext_*``
+formatter           east, M4 and M6          ``fmt_wr_*``, ``fmt_par_*``                450 ps
+buffer manager      south, M5 and M7         ``bm_rcv_*``, ``bm_rbd_*``                 500 ps
+command, status     south, M5 and M7         ``cmd_*``, ``sts_*``                       550 ps
+crossing            north and south, M5      ``cross_in``, ``cross_out``                450 ps
+                    and M7
+scan                north, M5 and M7         ``scan_in``, ``scan_out``                  500 ps in
+                                                                                        ``func``,
+                                                                                        2,000 ps in
+                                                                                        ``shift``
+==================  =======================  =========================================  ============
+
+The crossing has exactly two register stages from ``cross_in`` to ``cross_out``, with no handshake,
+reset or enable. Its first stage is placed near the north edge and its second near the south edge.
+
+``clk``, ``scan_clk``, ``rst_n``, ``test_mode`` and ``scan_en`` enter at the north end of the
+spine. ``test_mode`` and ``scan_en`` are held by case analysis in each mode and are not timed.
+``rst_n`` is asynchronous to ``clk`` and reaches only the first stage of the reset synchronizer. Its
+wire is bounded to one period (1,000 ps, clock latency ignored) and has no hold check. You must
+hold ``rst_n`` low for at least 8 cycles of ``clk``, and the ports open within 8 cycles after it
+rises (*Becalm-OCE interface, section Reset*).
+
+Slice ports
+~~~~~~~~~~~
+
+You see the slice only inside the top's views. If you read the slice's own views, for flat timing
+or checks of your own, its 515 signal pins are on M4 along its east edge in its own frame, which
+faces the spine in every orientation, and its power pins are its M6 straps. The slice's budgets
+follow from the top floorplan (*Becalm-OCE plan, section Slice ports*), with the same clock
+reference, driver and load as the top's.
+
+=========  ==========  ==========
+Direction  Max delay   Min delay
+=========  ==========  ==========
+inputs     200 ps      14 ps
+outputs    200 ps      -4 ps
+=========  ==========  ==========
+
+Clock and insertion delay
+-------------------------
+
+==============  =======  ===========  ==============  ============
+Clock           Period   Mode         ``test_mode``   ``scan_en``
+==============  =======  ===========  ==============  ============
+``clk``         1.0 ns   ``func``     0               0
+``scan_clk``    10 ns    ``shift``    1               1
+==============  =======  ===========  ==============  ============
+
+Setup uncertainty is 30 ps and hold uncertainty 10 ps in both modes. Timing carries 5% of on-chip
+variation on cells and nets, and 10% on the memories, whose only view is typical. Hold is checked
+at FF as well as at SS.
+
+A clock multiplexer at the root of the top's tree selects ``scan_clk`` when ``test_mode`` is 1.
+Each slice receives the selected clock on its ``clk`` pin. The top's tree is balanced to the slices'
+insertion delay. Each slice's ``clk`` pin is clocked earlier than the top's registers by that delay,
+so that the slices' registers and the top's are clocked together. The top reads the delay from the
+slice's timing views, as the mean of the shortest and the longest clock path inside the slice
+(rising edge). R13b's views give:
+
+=========  ===============  ==============  =========
+Corner     Shortest path    Longest path    Mean
+=========  ===============  ==============  =========
+slow       181.1 ps         255.3 ps        218.2 ps
+typical    140.1 ps         199.6 ps        169.8 ps
+fast       116.6 ps         168.4 ps        142.5 ps
+=========  ===============  ==============  =========
+
+In its own sign-off run (R13b), with a ``BUFx2`` driving its ``clk`` pin, the slice's registers see
+the clock at a mean of 271.0 ps at SS and 160.1 ps at FF, with 66 ps of skew.
+
+At the top, the last sign-off run (R8) read the mean clock arrival at the top's registers in
+``func`` as 628.2 ps at SS and 391.6 ps at FF from the ``clk`` pin, with 112 ps of skew. These
+figures are estimates, since the slices enter by their views and the status memories have only a
+typical view. In the same build the flow's own estimate put the slices' registers at 717 to 741 ps
+at SS, against the top's mean of 727.3 ps. The balance has been reworked since (R11), and no
+finished top has measured it.
+
+Power
+-----
+
+The slice has M1 and M2 rails and M5 and M6 straps, and its power pins are its M6 straps. M6 and M8
+both run east to west, so the top reaches each slice only through M7 straps that land on the
+slice's M6. The landing straps are 0.544 um wide and symmetric about the slice's centre, so every
+orientation lands alike. In the slice's own frame (R0), with its centre line at x 85.59 um:
+
+======  =========================================================================================
+Net     M7 landing straps over each slice
+======  =========================================================================================
+VDD     nine, at x = 5.59 + 20k um (k = 0 to 8), one of them on the centre line
+VSS     eight, at x = 15.59 + 20k um (k = 0 to 7), halfway between the VDD straps, and two more
+        1.344 um either side of the centre line
+======  =========================================================================================
+
+Above the slices, the top has M8 and M9 straps 1.6 um wide and 7.2 um apart for each net. It is fed
+by bumps on M9, VDD and VSS each on a 50 um grid, the two grids offset by 25 um both ways, and each
+bump is a 20 x 20 um pad. ``make top-bumps`` prints the bumps' positions from the routed database.
+
+The static drop limit of 3% of the supply is shared between the levels, since their drops add. The
+slice gets 1% and the top 2%. Sign-off reads the drop at the typical corner (0.70 V), with 3.0
+mW for each ``fakeram_256x128`` and 1.2 mW for each ``fakeram7_128x64``. The slice's own sign-off
+feeds it at the landing points, so the drop along its M6 between landings counts in its share. At
+the top, sign-off draws each slice's current at its M6 pins, so the top's figures are estimates.
+
+=========  ======  =================================  ===================================
+Level      Share   Static drop                        Run
+=========  ======  =================================  ===================================
+slice      1%      0.47% (3.28 mV)                    R13b
+top        2%      1.13% on VDD, 1.37% on VSS         R9 (this grid rebuilt in R8's route)
+together   3%      1.54% on VDD, 1.83% on VSS         R9, with R5's slice
+=========  ======  =================================  ===================================
+
+The slice draws 39.9 mW at the typical corner in its sign-off run (R13b), and the top with its four
+slices drew 199.8 mW in R8's.
+
+Views
+-----
+
+``make handoff`` writes each revision's views to ``build/handoff/a0`` and ``build/handoff/b0``, with
+a manifest. None of them is kept in the repository.
+
+==============================  ===============================================  ======================
+File                            Contents                                         Made by
+==============================  ===============================================  ======================
+``oce_slice.odb``,              the final databases                              the flow's final
+``oce_top.odb``                                                                  report
+``oce_top.gds``                 the top's layout, with the slice's own layout    the flow's stream,
+                                drawn into each slice cell                       then ``make top-gds``
+``oce_slice.gds``               the slice's layout                               the flow's stream
+``oce_slice.lef``               the slice's abstract: outline, 515 signal pins   the flow's abstract
+                                on M4, VDD and VSS on M6, obstructions           step
+``oce_slice_CORNER.lib``        timing models at SS (0.63 V, 100 C), FF (0.77    the flow's abstract
+                                V, 0 C) and TT (0.70 V, 25 C), for ``slow``,     step, one session a
+                                ``fast`` and ``typical``                         corner
+``oce_slice.v``, ``oce_top.v``  final netlists without physical-only cells, the  the flow's final
+                                top's with four ``oce_slice`` instances          report
+``LEVEL_CORNER.spef``           extracted parasitics of each level, for          the flow's final
+                                ``slow`` and ``fast``                            report (OpenRCX)
+``LEVEL_MODE.sdc``              each level's constraints in ``func`` and         ``make handoff``
+                                ``shift``, with every port delay resolved
+``manifest.txt``                the commit, the results folders, and each        ``make handoff``
+                                file's sha256 and size in bytes
+==============================  ===============================================  ======================
+
+``LEVEL`` is ``oce_slice`` or ``oce_top``.
+
+To check a copy against its manifest, run this in the revision's folder::
+
+    grep -v '^#' manifest.txt | awk '{ print $1 "  " $3 }' | sha256sum -c
+
+Layout
+~~~~~~
+
+The memories are empty cells in both streams, ``fakeram_256x128`` in the slice and
+``fakeram7_128x64`` at the top, because the kit's memories have no layout. Your memory layouts go
+into those cells. The flow's stream of the top leaves each slice cell empty as well, and ``make
+top-gds`` draws the slice's own GDS into it. A cell that both levels generate under one name with
+different shapes is renamed at the top (``VIA_VIA45_1_2_58_58``, R10), so the slice cell in the
+top's GDS is drawn exactly as in ``oce_slice.gds``. ``make handoff`` refuses a top GDS that ``make
+top-gds`` has not written.
+
+Timing views
+~~~~~~~~~~~~
+
+Each corner's Liberty view of the slice is written from the routed slice and its parasitics in a
+session of its own. With several corners loaded, the fast view got the slow corner's
+clock-to-output, which hides hold misses at the top. The views are written from a copy of the
+slice's constraints without ``set_driving_cell``, because the model otherwise counts the clock
+pin's driving cell into every arc, and the top would then read hold about 25 ps too good. In B0's
+views (R15) the clock-to-output at ``slice_ext_data[5]`` starts at 242 ps in the fast view and 423
+ps in the slow view, so each view holds its own corner. The views carry timing only, with no power
+data.
+
+The memories have only a typical timing view, which is derated by 10% at every corner. Every path
+into or out of a memory rests on that model, so such figures are estimates. The slice's worst
+setup path in R13b, into the P memory's write data, is one of them. At the top, the slices enter
+by their views and the status memories by their typical view, so every timing figure of the top is
+an estimate.
+
+Parasitics
+~~~~~~~~~~
+
+The flow extracts each level once, with OpenRCX and the kit's rules. The kit has one set of rules,
+so one extraction serves both corners, and the slow and fast files of a level are equal. Sign-off
+extracts each corner afresh with the same rules and via resistances. On R13b's slice and on R8's
+top, its extraction equals the flow's file line for line, apart from the date.
+
+Constraints
+~~~~~~~~~~~
+
+The committed constraints in ``constraints/`` count the port budgets from the mean clock arrival
+through a procedure of the sign-off tool, so they can be read only where that tool is installed.
+``make handoff`` reads each mode's constraints on the final layout, with the tree built and both
+corners' parasitics, as sign-off reads them, and writes them out again
+(``flow/handoff/mode_sdc.tcl``). Each port delay then names a reference register with
+``-reference_pin``, the one nearest the mean arrival at both corners. Sign-off picks that register
+at each corner alone. On R13b it picked another register at FF, and the worst port slacks with the
+two registers differ by at most 0.2 ps. Times are in ps and capacitances in fF, the units of the
+kit's Liberty, so set your tool's units to match.
+
+The top's constraints leave out the 10% derate that stands in for a typical-only view of the slice,
+so link the slice by its slow and fast views when you time the top.
+
+Note that the kit's sequential Liberty gives the clock gate ``ICGx1`` a condition on its enable and
+test enable. OpenSTA passes no clock through the gate once case analysis decides that condition, as
+``scan_en`` = 1 does in ``shift``, and every register behind a gate then goes untimed. Sign-off
+reads copies of those libraries without the condition, and so does ``make handoff``. Do the same.
+Timed in OpenSTA from R13b's hand-off files alone, one corner a session, they gave these hold
+slacks, against sign-off's on the same database:
+
+==============================  =============  =============
+Libraries and mode              Hold at SS     Hold at FF
+==============================  =============  =============
+kit's, ``func``                 +31.8 ps       +8.8 ps
+kit's, ``shift``                +40.7 ps       +14.4 ps
+without the condition, shift    +31.8 ps       +8.8 ps
+sign-off (R13b), both modes     +31.8 ps       +8.8 ps
+==============================  =============  =============
+
+Setup read +74.6 ps at SS and +439.2 ps at FF in ``func``, as in sign-off.
+
+Rebuilding a revision
+---------------------
+
+Both revisions build from a checkout of this repository and the installed tools. A0 comes first,
+because each ECO starts from A0's routed database.
+
+==========================  ====================================  ====================================
+Step                        A0                                    B0
+==========================  ====================================  ====================================
+slice to GDS and its views  ``make slice-final``, then ``make     ``make b0-slice-abstract`` (ECO 1 on
+                            slice-abstract``                      A0's routed slice)
+top to GDS                  ``make top-final`` (routed repair,    ``make b0-top`` (ECO 2 on A0's
+                            finish, ``top-gds`` and timing)       routed top)
+views                       ``make handoff-a0``                   ``make handoff-b0``
+sign-off                    ``make signoff-slice``, ``make        ``make b0-slice-signoff``, ``make
+                            signoff-top``                         b0-top-signoff``
+==========================  ====================================  ====================================
+
+``make handoff`` builds the views of both revisions. It copies what the other targets left and
+writes only the constraints, which took about two and a half minutes for A0 at 2 threads (R13b's
+slice and R8's top). When a
+view is missing, it names every missing file and the target that makes it, and it fails. It never
+skips a view. To take the views from other build folders, give ``SLICE_BUILD`` and ``TOP_BUILD`` on
+make's command line. ``make signoff`` rebuilds every level of both revisions from a clean checkout
+and runs sign-off and the project's own checks. The top's detailed route took 34 GB at 8 threads in
+R14.
+
+ECOs
+----
+
+Both ECOs belong to B0, and A0 tapes out without them. A0's RTL and scripts stay frozen, so that
+``make`` still rebuilds A0. Each ECO is a script on A0's routed database, and its RTL and bench
+change is a patch in ``eco/`` that ``make b0-rtl`` applies to a copy. The clock tree and the
+placement are frozen, at most 400 cells may be added or moved per ECO, and new flip-flops join
+existing clock leaves and scan chains.
+
+========  =============  ===========================================  =====================  ======
+ECO       Level          Change at the ports                          Cells                  Run
+========  =============  ===========================================  =====================  ======
+ECO 1     ``oce_slice``  each extrinsic magnitude on ``ldpc_ext_``    128 added, 33          R15
+                         is one step lower, floored at 0, with its    removed, 0 moved, no
+                         sign unchanged                               flip-flop
+ECO 2     ``oce_top``    the write stream goes first, and recovery    36 added, 4 removed,   R16
+                         is served once it has waited eight write     0 moved
+                         turns
+========  =============  ===========================================  =====================  ======
+
+ECO 1 (offset min-sum) puts a saturating decrement on each of the slice's 32 extrinsic magnitudes in
+stage 7, ahead of the output register. It adds no cycle, so the first extrinsic beat still leaves
+10 cycles after the request and a pass still takes 256 cycles. Its cells are 64 ``AOI21x1``, 32
+``OAI21x1`` and 32 ``OR3x1``, and stage 7 keeps +626.2 ps of setup at SS (R15, the flow's figure
+on extracted wires, against at least 60 ps). The B0 slice's abstract equalled that of the A0 slice
+that it was made from (R15), so the B0 top links it in the same place. ECO 1 awaits the
+read-channel team's approval after media qualification. It ran on R5's slice, and that B0 slice
+reads 46.63% utilization, which rounds to 47% against the plan's 46%. It has not yet run on R13b,
+the slice that A0 delivers.
+
+ECO 2 replaces the stream arbiter's policy and adds a 4-bit counter, in 4 flip-flops, 31 gates and
+one buffer. The new flip-flops joined the clock leaf of the flip-flop that they replace, and scan
+chain 6 grew from 2,375 to 2,378 stages. With both streams busy, a write sector takes 144 cycles and
+a recovery sector 1,152, and the recovery stream waited at most eight write turns (1,091 cycles) in
+B0's bench (``make b0-function``). At global route the top read -96.2 ps of setup at SS, as A0's
+build i did (R16, the flow's estimate). ECO 2 awaits firmware's write-stall budget. It has not been
+routed in detail, finished or signed off, and its equivalence check can pass only on an A0 top built
+from the frozen RTL, which build i predates.
+
+The B0 top therefore also waits for A0's top to be finished.
