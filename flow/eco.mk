@@ -124,7 +124,12 @@ B0_TOP_RESULTS    = $(TOP_BUILD)/results/asap7/oce_top/b0
 B0_TOP_REPORTS    = $(TOP_BUILD)/reports/asap7/oce_top/b0
 B0_TOP_OBJECTS    = $(TOP_BUILD)/objects/asap7/oce_top/b0
 B0_TOP_LOGS       = $(TOP_BUILD)/logs/asap7/oce_top/b0
-B0_TOP_FLOW       = $(TOP_FLOW) FLOW_VARIANT=b0 TOP_RTL_DIR=$(CURDIR)/$(B0_DIR)/rtl SLICE_RESULTS=$(B0_SLICE_RESULTS)/
+# The base's stages run on B0 with these settings. A make command passed as a variable would reach
+# the flow's vars.tcl with its quotes and break it, so only plain values are passed on.
+B0_TOP_VARIANT    = TOP_VARIANT=b0 TOP_RTL_DIR=$(CURDIR)/$(B0_DIR)/rtl SLICE_RESULTS=$(B0_SLICE_RESULTS)/
+B0_TOP_FLOW       = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/oce_top/config.mk WORK_HOME=$(TOP_BUILD) \
+                    FLOW_VARIANT=b0 NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+                    TOP_RTL_DIR=$(CURDIR)/$(B0_DIR)/rtl SLICE_RESULTS=$(B0_SLICE_RESULTS)/
 B0_TOP_ENV        = TOP_VARS=$(B0_TOP_OBJECTS)/vars.tcl ECO_TOP_FLOW_DIR=$(CURDIR)/flow/oce_top
 
 .PHONY: b0-top b0-top-synth b0-top-eco b0-top-route b0-top-final b0-top-scan b0-top-signoff
@@ -156,15 +161,13 @@ b0-top-route:
 	$(B0_TOP_ENV) TOP_REPAIR_ROUTE_PASSES=$(TOP_REPAIR_ROUTE_PASSES) \
 		openroad -no_init -exit -threads $(TOP_ROUTE_CORES) -log $(B0_TOP_LOGS)/5_2_eco2_route.log \
 		flow/eco/eco2_route.tcl
-	$(MAKE) top-route-repair TOP_FLOW='$(B0_TOP_FLOW)' TOP_RESULTS=$(B0_TOP_RESULTS) \
-		TOP_REPORTS=$(B0_TOP_REPORTS) TOP_OBJECTS=$(B0_TOP_OBJECTS) TOP_LOGS=$(B0_TOP_LOGS)
+	$(MAKE) top-route-repair $(B0_TOP_VARIANT)
 
 # Write the final database, netlist, parasitics and GDS of B0, with the B0 slice drawn in
 b0-top-final:
 	$(B0_TOP_FLOW) do-finish do-gds
-	$(MAKE) top-gds TOP_RESULTS=$(B0_TOP_RESULTS) SLICE_RESULTS=$(B0_SLICE_RESULTS)/
-	$(MAKE) top-timing TOP_FLOW='$(B0_TOP_FLOW)' TOP_RESULTS=$(B0_TOP_RESULTS) \
-		TOP_REPORTS=$(B0_TOP_REPORTS) TOP_OBJECTS=$(B0_TOP_OBJECTS)
+	$(MAKE) top-gds $(B0_TOP_VARIANT)
+	$(MAKE) top-timing $(B0_TOP_VARIANT)
 
 # Flush every chain of B0, through the new flops
 # B0_SCAN_STAGE = 5_1_grt flushes the placed ECO database and the netlist that the ECO step writes.

@@ -34,12 +34,16 @@ foreach inst [$block getInsts] {
 # Repair on the extracted wires
 # Changed nets are estimated from their incremental global route until they are extracted again.
 global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 # Pin swaps would change pins without changing a cell, so they stay out. Buffer removal stays
-# out as well: its slew estimate crashed on this database (signal 11 in stitchTrees). Setup is
+# out as well: its slew estimate crashed on this database (signal 11 in stitchTrees), and so does
+# rebuffering: it builds its tree from the net's global route and stopped on a net whose three
+# pins share a gcell (RSZ-0074, build s), also after a full global route. Setup is therefore
+# mended here by sizing and Vt swaps, and long wires are buffered at global route. Setup is
 # repaired 5 ps past zero: the port budgets count from the register nearest the mean arrival,
 # and which one that is moves the inputs' budgets by up to 4 ps between sessions.
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
 repair_timing -hold -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) -verbose
 
 # Legalize the new and resized cells around the locked unchanged ones

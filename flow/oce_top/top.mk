@@ -5,13 +5,15 @@
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_BUILD   ?= $(CURDIR)/build/oce_top
 TOP_CORES   ?= 4
-TOP_RESULTS  = $(TOP_BUILD)/results/asap7/oce_top/base
-TOP_REPORTS  = $(TOP_BUILD)/reports/asap7/oce_top/base
-TOP_OBJECTS  = $(TOP_BUILD)/objects/asap7/oce_top/base
+TOP_VARIANT ?= base
+TOP_RESULTS  = $(TOP_BUILD)/results/asap7/oce_top/$(TOP_VARIANT)
+TOP_REPORTS  = $(TOP_BUILD)/reports/asap7/oce_top/$(TOP_VARIANT)
+TOP_OBJECTS  = $(TOP_BUILD)/objects/asap7/oce_top/$(TOP_VARIANT)
 
 TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/oce_top/config.mk \
 	WORK_HOME=$(TOP_BUILD) \
+	FLOW_VARIANT=$(TOP_VARIANT) \
 	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
@@ -54,7 +56,7 @@ top-route: top-grt
 # second run starts from the route again, and its result replaces 5_route.odb, which the finish
 # stage reads. Each mode is timed before and after on the extracted wires.
 TOP_REPAIR_ROUTE_PASSES ?= 16
-TOP_LOGS = $(TOP_BUILD)/logs/asap7/oce_top/base
+TOP_LOGS = $(TOP_BUILD)/logs/asap7/oce_top/$(TOP_VARIANT)
 
 top-route-repair:
 	$(TOP_FLOW) vars
