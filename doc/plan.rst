@@ -769,8 +769,9 @@ step, floored at zero, before it leaves, which is a saturating decrement of abou
 stage 7, ahead of the output register. Stage 7 carries no logic in this stepping and keeps at least
 60 ps of setup slack at SS. The ECO 1 region ``eco1`` holds the stage 6 and 7 registers, global
 placement fills it to at most 50% under a partial blockage, and its group keeps every other cell
-out afterwards, so the new cells fit without moving others. The ECO adds them to the group
-``eco1``, or the detailed placer moves them out of the region.
+out afterwards, so the new cells fit without moving others. The ECO script adds them to the group
+``eco1``, or the detailed placer would move them out of the region, and it stops if the start
+database has no such region or a new cell lands outside it.
 
 ECO 2, at the top, changes the stream arbitration from alternating by sector to write first, with
 recovery served once it has waited eight sectors. It is about 60 gates and a 4-bit counter. The

@@ -41,9 +41,8 @@ B0_SLICE_LOGS    = $(SLICE_BUILD)/logs/$(B0_SLICE_STAGE)
 B0_SLICE_WORK    = $(SLICE_BUILD)/objects/$(B0_SLICE_STAGE)/eco1
 B0_SLICE_FLOW    = $(SLICE_FLOW) FLOW_VARIANT=$(B0_SLICE_VARIANT) SLICE_RTL_DIR=$(CURDIR)/$(B0_DIR)/rtl
 
-# The plan's ECO 1 box in um, used only when the start database has no region of that name
-ECO1_REGION     = eco1
-ECO1_REGION_BOX = 1.08 1.08 89.8 55.1
+# The start database's ECO 1 region, which the new cells join
+ECO1_REGION = eco1
 
 .PHONY: b0-slice-synth b0-slice-eco b0-slice-final b0-slice-abstract b0-slice-signoff b0-slice-checks
 
@@ -58,7 +57,7 @@ b0-slice-eco: b0-slice-synth
 	ECO_VARS=$(SLICE_BUILD)/objects/$(B0_SLICE_STAGE)/vars.tcl ECO_START=$(SLICE_RESULTS) \
 		ECO_BASE_SYNTH=$(SLICE_RESULTS)/1_2_yosys.v ECO_SYNTH=$(B0_SLICE_RESULTS)/1_2_yosys.v \
 		ECO_RESULTS=$(B0_SLICE_RESULTS) ECO_WORK=$(B0_SLICE_WORK) \
-		ECO_REGION=$(ECO1_REGION) ECO_REGION_BOX="$(ECO1_REGION_BOX)" \
+		ECO_REGION=$(ECO1_REGION) \
 		openroad -no_init -exit -threads $(NUM_CORES) -log $(B0_SLICE_LOGS)/eco1.log flow/eco/eco1_slice.tcl
 
 # Final report with extraction, then the GDS, as the flow makes them
@@ -96,8 +95,9 @@ b0-slice-checks:
 	LAYOUT_ODB=$(B0_SLICE_RESULTS)/6_final.odb LAYOUT_FIGURES=$(CHECKS_BUILD)/oce_slice_b0_figures.json \
 		openroad -no_init -exit scripts/layout_figures.tcl
 
-# Show the cone copy failing on two bad inputs: netlists that do not differ, and a changed
-# netlist whose registers no longer match the base's by name
+# Show the cone copy failing on two bad inputs, netlists that do not differ and a changed
+# netlist whose registers no longer match the base's by name, and the region check on a B0
+# slice with one new cell moved out of eco1
 B0_CASES = $(B0_SLICE_WORK)/cases
 B0_CONES = python3 flow/eco/netlist_cones.py --start $(B0_CASES)/start.txt --prefix case \
 	--liberty $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2*.lib*)
@@ -116,6 +116,10 @@ b0-eco-cases: b0-slice-synth
 		--patch $(B0_CASES)/renamed.patch > $(B0_CASES)/renamed.log 2>&1
 	grep -q "cannot run: [0-9]* endpoints of the base are gone" $(B0_CASES)/renamed.log
 	@echo "The cone copy failed on both bad inputs, as it must."
+	! CASE_ODB=$(B0_SLICE_RESULTS)/6_final.odb openroad -no_init -exit tests/cases/eco_region_outside.tcl \
+		> $(B0_CASES)/outside.log 2>&1
+	grep -q "FLW-0923" $(B0_CASES)/outside.log
+	@echo "The region check failed on a new cell outside eco1, as it must."
 
 # ECO 2: write-first stream arbitration, as a script on the top's routed database
 # The B0 top is the ORFS variant b0 beside the base, built from the B0 RTL and the B0 slice's views.

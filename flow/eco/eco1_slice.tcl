@@ -5,7 +5,7 @@ source [file join $eco_dir dump_netlist.tcl]
 source [file join $eco_dir eco_steps.tcl]
 
 # Load the flow's settings, both corners and the start database
-foreach name {ECO_VARS ECO_START ECO_BASE_SYNTH ECO_SYNTH ECO_RESULTS ECO_WORK ECO_REGION ECO_REGION_BOX} {
+foreach name {ECO_VARS ECO_START ECO_BASE_SYNTH ECO_SYNTH ECO_RESULTS ECO_WORK ECO_REGION} {
   if {![info exists ::env($name)]} {
     utl::error FLW 900 "Set $name."
   }
@@ -35,6 +35,18 @@ utl::info FLW 901 [format "Before the change: stage 7 setup %.1f ps at SS, setup
   [stage7_setup] [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
 
+# Find the ECO 1 region and measure it
+set region [$block findRegion $::env(ECO_REGION)]
+if {$region eq "NULL"} {
+  utl::error FLW 906 "No region named $::env(ECO_REGION) in the start database."
+}
+set group [$block findGroup $::env(ECO_REGION)]
+if {$group eq "NULL"} {
+  utl::error FLW 904 "Region $::env(ECO_REGION) has no group of its name."
+}
+set region_boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+report_region_density $block $region_boxes "ECO 1 region before the change"
+
 # Record the start placement
 set start_place [record_placement $block]
 
@@ -54,27 +66,16 @@ lassign [apply_patch $block $::env(ECO_WORK)/patch.txt] new_cells old_nets
 set removed [sweep_dead_logic $block $old_nets]
 utl::info FLW 903 "Added [llength $new_cells] cells, removed [llength $removed] that drove nothing."
 
-# Find the ECO 1 region
-set region [$block findRegion $::env(ECO_REGION)]
-if {$region ne "NULL"} {
-  set group [$block findGroup $::env(ECO_REGION)]
-  if {$group eq "NULL"} {
-    utl::error FLW 904 "Region $::env(ECO_REGION) has no group of its name."
-  }
-  set region_boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
-  foreach inst $new_cells {
-    $group addInst $inst
-  }
-  utl::info FLW 905 "Region $::env(ECO_REGION) found with [llength $region_boxes] boxes; the new cells join its group."
-} else {
-  set region_boxes [list [lmap value $::env(ECO_REGION_BOX) {expr {int(round($value * $dbu))}}]]
-  utl::warn FLW 906 "No region named $::env(ECO_REGION) in the start database; density is measured in the plan's box\
-    ($::env(ECO_REGION_BOX) um)."
+# Put the new cells in the region's group
+foreach inst $new_cells {
+  $group addInst $inst
 }
+utl::info FLW 905 "The [llength $new_cells] new cells join the group of region $::env(ECO_REGION)."
 
 # Place the new cells with every start cell locked
 seed_placement $block $new_cells
 place_locked $block $new_cells
+check_inside $new_cells $region_boxes $::env(ECO_REGION)
 
 # Route the changed nets
 set changed_nets [touched_nets $new_cells $old_nets]
@@ -105,20 +106,39 @@ if {$hold_slack < 0} {
 }
 unset_dont_touch [get_cells *]
 set repair_cells [new_instances $block $start_place $new_cells]
+
+# Put repair cells that overlap the region into its group
+# The detailed placer keeps every cell outside the group out of the region (DPL-0036).
+foreach inst $repair_cells {
+  if {[overlaps_boxes $inst $region_boxes]} {
+    $group addInst $inst
+  }
+}
 if {[llength $repair_cells] > 0} {
   place_locked $block [concat $new_cells $repair_cells]
+  check_inside $new_cells $region_boxes $::env(ECO_REGION)
 }
 global_route -end_incremental
 utl::info FLW 907 "Repair added [llength $repair_cells] cells."
 
+# Take the wires off every signal net and keep the guides
+# Routed again over the base's wires, the clock nets' wide-spaced wires ended with 85 spacing
+# markers against the supply rails that 64 passes did not clear. From the guides alone the
+# router reaches zero as in the base's own route.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 # Route in detail and repair antennas
 set route_args [list -output_drc $::env(ECO_WORK)/route_drc.rpt -output_maze $::env(ECO_WORK)/maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_args
+route_detail $route_args
 set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
-  detailed_route {*}$route_args
+  route_detail $route_args
   incr rounds
 }
 check_antennas -report_file $::env(ECO_WORK)/antennas.log
@@ -132,7 +152,7 @@ check_placement
 report_change $block $start_place $removed $::env(ECO_WORK)/change.txt
 write_frozen_except $removed $::env(ECO_WORK)/frozen_except.toml flow/eco/eco1_slice.tcl \
   "ECO 1 reconnects the [llength $old_nets] magnitude inputs of the stage 7 output registers to the offset logic, and these cells drove nothing else"
-report_region_density $block $region_boxes "ECO 1 region"
+report_region_density $block $region_boxes "ECO 1 region after the change"
 report_region_density $block [list [cells_box [concat $new_cells [new_instances $block $start_place {}]]]] \
   "new cells' bounding box"
 

@@ -352,3 +352,71 @@ proc write_frozen_except {removed file_name script reason} {
   close $stream
   utl::info FLW 922 "Wrote the [llength $removed] removed cells as \[frozen\] exceptions to $file_name."
 }
+
+# Whether a cell's outline overlaps any of the boxes (dbu)
+proc overlaps_boxes {inst boxes} {
+  set cell [$inst getBBox]
+  foreach box $boxes {
+    lassign $box x_low y_low x_high y_high
+    if {[$cell xMax] > $x_low && [$cell xMin] < $x_high && [$cell yMax] > $y_low && [$cell yMin] < $y_high} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Stop unless every given cell lies wholly inside one of the region's boxes
+proc check_inside {cells boxes name} {
+  set outside {}
+  foreach inst $cells {
+    set cell [$inst getBBox]
+    set inside 0
+    foreach box $boxes {
+      lassign $box x_low y_low x_high y_high
+      if {[$cell xMin] >= $x_low && [$cell xMax] <= $x_high && [$cell yMin] >= $y_low && [$cell yMax] <= $y_high} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend outside [$inst getName]
+    }
+  }
+  if {[llength $outside] > 0} {
+    utl::error FLW 923 "[llength $outside] of [llength $cells] new cells lie outside region $name, first [lindex $outside 0]."
+  }
+  utl::info FLW 924 "All [llength $cells] new cells lie inside region $name."
+}
+
+# Route in detail, again after each stop on DRT-1231
+# The router can stop on a pin, often of a net that the change did not touch, when every access
+# point of the pin lies outside the worker that rips the net up. The wires of that instance's
+# nets are destroyed and the route starts again, up to three times.
+proc route_detail {route_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$attempt == 4 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
+      error $message
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 925 "Instance $inst_name of DRT-1231 is not in the database."
+    }
+    set cleared {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend cleared [$net getName]
+      }
+    }
+    utl::warn FLW 926 "Detailed route stopped at $inst_name/$pin_name (DRT-1231); the wires of [llength $cleared]\
+      nets ([join $cleared {, }]) are destroyed and the route starts again."
+  }
+}
