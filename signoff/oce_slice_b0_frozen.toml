@@ -34,6 +34,7 @@ except = [
   "_12527_",
   "_12530_",
   "_23809_",
-  "hold4989",
+  "place2273",
+  "place2274",
 ]
 reason = "ECO 1 reconnects the 96 magnitude inputs of the stage 7 output registers to the offset logic, and these cells drove nothing else"
