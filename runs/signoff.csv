@@ -24,16 +24,16 @@ oce_slice_b0,bench_recovery_wait_turns,8
 oce_slice_b0,bench_sector_cycles,128
 oce_slice_b0,bench_shared_sector_cycles,168.22
 oce_slice_b0,bench_write_wait_turns,1
-oce_slice_b0,cell_area_um2,2615.68
+oce_slice_b0,cell_area_um2,2519.37
 oce_slice_b0,core_area_um2,23912.9
 oce_slice_b0,die_area_um2,24588.3
 oce_slice_b0,eco_cells_added_or_moved,128
 oce_slice_b0,excepted_endpoints,0
 oce_slice_b0,exceptions,2
-oce_slice_b0,hold_slack_ns,0.008192
+oce_slice_b0,hold_slack_ns,0.008513
 oce_slice_b0,period_ns,1
-oce_slice_b0,power_mw,40.0045
-oce_slice_b0,setup_slack_ns,0.146351
+oce_slice_b0,power_mw,39.8472
+oce_slice_b0,setup_slack_ns,0.069675
 oce_slice_b0,synth_cells,13951
 oce_slice_b0,timed_endpoints,11276
-oce_slice_b0,wire_length_um,178173
+oce_slice_b0,wire_length_um,179299
