@@ -62,14 +62,14 @@ this commit.
 | Top outline | about 1.5:1, channels at most 10 um | 501.714 x 336.690 um die (1.49:1), channels 1.08 to 2.20 um | R8 |
 | Cells, all levels | about 102,000 placed (corrected plan) | 4 x 14,458 + 44,038 = 101,870 at placement; routed slice 16,421, routed top 55,846 (the layout figures' count) | R4, R13b, R8 |
 | Hold buffers | as few as the clocks allow | slice 1,664 (3,626 in R5); top 6,865 after the tree in build q (9,109 in build i) | R13b, R14 |
-| ECO regions | ECO 1 below 55%, ECO 2 below 50% | slice `eco1` 3.86%; top `stream_arbiter` not yet on a finished layout | R13b |
+| ECO regions | ECO 1 below 55%, ECO 2 below 50% | slice `eco1` 3.86%, 4.31% after ECO 1; top `stream_arbiter` not yet on a finished layout | R13b, R17 |
 | Clock balance to the slices (DR-12) | slices' registers with the top's | slices' registers at 717 to 741 ps against the top's mean 727.3 ps, SS, flow's estimate | R8 |
 | Global route | no overflow | 0 overflowing gcells (build q) | R14 |
 | Detailed route | no violation | top build q: 79 after 18 passes, stopped (78 against the power grid at the pin edges) | R14 |
 | Static IR drop | 1% slice, 2% top, 3% together | slice 0.47%, sign-off; top 1.13% VDD, 1.37% VSS, sign-off on R8's route with the new grid rebuilt in it; sum 1.54% VDD, 1.83% VSS | R13b, R9 |
 | Flat timing between the levels (DR-12) | no miss at SS or FF | setup met; hold -3.1 ps on 4 slice-to-top paths at FF | R8, R12 |
 | DRC, LVS | clean | slice clean; top 20 DRC markers and 33 LVS shorts, all at the detailed route's leftovers, with the slice drawn into the top's GDS as in its library | R13b, R10 |
-| ECO 1 (B0 slice) | at most 400 cells added or moved; stage 7 at least 60 ps setup at SS | 128 added, 0 moved, 33 removed on R5; stage 7 +626.2 ps at SS (+735.6 before, flow, extracted); B0 slice SIGNOFF PASS | R15 |
+| ECO 1 (B0 slice) | at most 400 cells added or moved; stage 7 at least 60 ps setup at SS | 128 added, 0 moved, 34 removed on R13b, all inside `eco1`; stage 7 +588.8 ps at SS (+676.2 before, flow, extracted); B0 slice utilization 46.23%; B0 slice SIGNOFF PASS | R17 |
 | ECO 2 (B0 top) | at most 400 cells added or moved | 36 added, 4 removed, 0 moved on build i, through global route only | R16 |
 | B0 bench | recovery served after at most 8 write turns; 128, 256 and 10 cycles still held | worst wait 8 turns (1,091 cycles); 144 and 1,152 cycles a sector with both streams busy; 128, 256, 10 | `make b0-function` |
 | Scan shift | every chain | slice chains pass; top 8 chains flushed through both levels' final netlists | R13b, R8 |
@@ -123,5 +123,5 @@ Every miss stands in `signoff/pending`. The main ones:
   new grid rebuilt in R8's route (R9).
 - Three top and six slice mutants survive, each with its reason in `signoff/pending`.
 - B0: the functional part (specification, model, patches, bench) passes at both levels. ECO 2 has
-  been placed and globally routed on the top's build i (R16), and ECO 1 has run on the R5 slice
-  (R15). Neither B0 level has a routed database that has been signed off.
+  been placed and globally routed on the top's build i (R16). ECO 1 on the R13b slice gives the
+  B0 slice SIGNOFF PASS (R17), and the B0 top has no routed database yet.
