@@ -112,10 +112,11 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/wire_rc.tcl
 export MAX_ROUTING_LAYER = M7
 
 # Repair on the routed database
-# The last hold misses are mended on the extracted wires. The stage times func alone, and on
-# build t the input registers' hold read 20 ps worse in shift than in func (the budgets count
-# from each mode's own mean arrival), so the margin covers that difference as well.
-export TOP_ROUTED_HOLD_MARGIN = 25
+# The last hold misses are mended on the extracted wires, with a margin for the difference
+# between this extraction and sign-off's. The stage times func alone. A margin of 25 ps, meant to
+# cover shift's input registers as well, put hold buffers on 5,975 endpoints of build t, and the
+# global route of their nets overflowed (GRT-0116).
+export TOP_ROUTED_HOLD_MARGIN = 5
 
 # Clock tree
 # The slices and status memories leave the root net before the tree is built and are hung back

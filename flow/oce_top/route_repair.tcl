@@ -36,6 +36,49 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# Buffer the scan clock's way to the root multiplexer
+# In func, test_mode holds the multiplexer's scan input at 0, so no repair sees that net, and it
+# ran unbuffered for about 195 um from the north pins to the root: 185 to 207 ps in shift, whose
+# derate spread cost the input registers 20 ps of hold there (build t). A buffer every 60 um
+# takes it apart, from the multiplexer back to the gate at the pin.
+set scan_port_net [[$block findBTerm scan_clk] getNet]
+set scan_gate [[lindex [$scan_port_net getITerms] 0] getInst]
+set branch_net NULL
+foreach iterm [$scan_gate getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set branch_net [$iterm getNet]
+  }
+}
+set branch_loads {}
+foreach iterm [$branch_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend branch_loads $iterm
+  }
+}
+if {[llength $branch_loads] != 1} {
+  error "The scan clock's branch [$branch_net getName] has [llength $branch_loads] loads, not the multiplexer alone."
+}
+set load_iterm [lindex $branch_loads 0]
+set dbu [$block getDbUnitsPerMicron]
+lassign [$scan_gate getLocation] start_x start_y
+lassign [[$load_iterm getInst] getLocation] end_x end_y
+set length [expr {(abs($end_x - $start_x) + abs($end_y - $start_y)) / double($dbu)}]
+set stages [expr {int($length / 60.0)}]
+for {set stage $stages} {$stage >= 1} {incr stage -1} {
+  set x [expr {($start_x + ($end_x - $start_x) * $stage / ($stages + 1.0)) / $dbu}]
+  set y [expr {($start_y + ($end_y - $start_y) * $stage / ($stages + 1.0)) / $dbu}]
+  set load_pin "[[$load_iterm getInst] getName]/[[$load_iterm getMTerm] getName]"
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $load_pin] -location [list $x $y] \
+    -buffer_name scan_clock_branch
+  foreach iterm [[$load_iterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set load_iterm [[$iterm getInst] findITerm A]
+    }
+  }
+}
+puts [format "Scan clock branch %s: %.1f um, %d buffers" [$branch_net getName] $length $stages]
+
 # Pin swaps would change pins without changing a cell, so they stay out. Buffer removal stays
 # out as well: its slew estimate crashed on this database (signal 11 in stitchTrees), and so does
 # rebuffering: it builds its tree from the net's global route and stopped on a net whose three
