@@ -26,7 +26,9 @@ check-cases: slice-check-cases
 
 # Layout pictures for the documents, scaled down from the flow's own
 .PHONY: pictures
-pictures: slice-picture top-picture
+pictures: slice-picture top-picture top-routed-picture top-congestion
 	mkdir -p doc/images
 	cp build/oce_slice/oce_slice_placed.png doc/images/oce_slice_placed.png
-	convert build/oce_top/oce_top_placed.png -resize 900x -colors 64 doc/images/oce_top_placed.png
+	for picture in oce_top_placed oce_top_routed oce_top_congestion; do \
+		convert build/oce_top/$$picture.png -resize 900x -colors 64 doc/images/$$picture.png || exit 1; \
+	done

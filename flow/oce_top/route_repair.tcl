@@ -5,13 +5,13 @@ source $::env(TOP_VARS)
 set ::env(SCRIPTS_DIR) [file join $::env(FLOW_HOME) scripts]
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+read_db $::env(TOP_ODB)
 
 # Annotate each corner with the routed wires' extraction
 # The constraints measure the registers' mean clock arrival as they are read, so the parasitics
 # come first, as in sign-off.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_before_repair.spef
+  read_spef -corner $corner $::env(TOP_SPEF)
 }
 
 # Read the constraints as the tree's repair did
@@ -86,6 +86,9 @@ puts [format "Scan clock branch %s: %.1f um, %d buffers" [$branch_net getName] $
 # mended here by sizing and Vt swaps, and long wires are buffered at global route. Setup is
 # repaired 5 ps past zero: the port budgets count from the register nearest the mean arrival,
 # and which one that is moves the inputs' budgets by up to 4 ps between sessions.
+# Slews and loads come first: the extracted wires put 175 pins over the 320 ps limit at SS on
+# build t, which repair after the tree and at global route had met on their estimates.
+repair_design -verbose
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
 repair_timing -hold -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) -verbose
 

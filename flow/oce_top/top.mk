@@ -52,31 +52,41 @@ top-route: top-grt
 # Mend the last timing misses on the extracted wires of the routed top
 # Extraction, repair and the detailed route each take a session of their own, so that the route
 # does not also hold the timer's parasitics. Its first pass still covers the whole top and passed
-# 15.5 GB at 2 and 4 threads (R12). The stage reads the routed and filled 5_3_fillcell.odb, so a
-# second run starts from the route again, and its result replaces 5_route.odb, which the finish
-# stage reads. Each mode is timed before and after on the extracted wires.
+# 15.5 GB at 2 and 4 threads (R12). Each round starts from the last one's route and extraction,
+# from the routed and filled 5_3_fillcell.odb on, and the last round's route replaces
+# 5_route.odb, which the finish stage reads. A second round takes the misses that the first
+# round's own route made (R18). Each mode is timed before and after every round.
 TOP_REPAIR_ROUTE_PASSES ?= 16
+TOP_REPAIR_ROUNDS ?= 2
 TOP_LOGS = $(TOP_BUILD)/logs/asap7/oce_top/$(TOP_VARIANT)
+TOP_ENV  = TOP_VARS=$(TOP_OBJECTS)/vars.tcl
 
 top-route-repair:
 	$(TOP_FLOW) vars
 	mkdir -p $(TOP_LOGS)
-	TOP_VARS=$(TOP_OBJECTS)/vars.tcl TOP_ODB=$(TOP_RESULTS)/5_3_fillcell.odb TOP_SPEF=$(TOP_RESULTS)/5_4_before_repair.spef \
-		openroad -no_init -exit -threads $(TOP_CORES) -log $(TOP_LOGS)/5_4_extract_before.log \
+	cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_4_round0.odb
+	for round in $$(seq 1 $(TOP_REPAIR_ROUNDS)); do \
+		start=5_4_round$$((round - 1)); \
+		echo "Routed repair round $$round from $$start"; \
+		$(TOP_ENV) TOP_ODB=$(TOP_RESULTS)/$$start.odb TOP_SPEF=$(TOP_RESULTS)/$$start.spef \
+			openroad -no_init -exit -threads $(TOP_CORES) -log $(TOP_LOGS)/$${start}_extract.log \
+			flow/oce_top/route_repair_extract.tcl || exit 1; \
+		$(MAKE) top-timing TOP_TIMED=$$start TOP_TIMED_ODB=$(TOP_RESULTS)/$$start.odb \
+			TOP_TIMED_SPEF=$(TOP_RESULTS)/$$start.spef || exit 1; \
+		$(TOP_ENV) TOP_ODB=$(TOP_RESULTS)/$$start.odb TOP_SPEF=$(TOP_RESULTS)/$$start.spef \
+			openroad -no_init -exit -threads $(TOP_CORES) -log $(TOP_LOGS)/5_4_round$${round}_repair.log \
+			flow/oce_top/route_repair.tcl || exit 1; \
+		$(TOP_ENV) TOP_REPAIR_ROUTE_PASSES=$(TOP_REPAIR_ROUTE_PASSES) \
+			openroad -no_init -exit -threads $(TOP_ROUTE_CORES) -log $(TOP_LOGS)/5_4_round$${round}_route.log \
+			flow/oce_top/route_repair_route.tcl || exit 1; \
+		mv $(TOP_RESULTS)/5_4_repair.odb $(TOP_RESULTS)/5_4_round$$round.odb; \
+	done
+	$(TOP_ENV) TOP_ODB=$(TOP_RESULTS)/5_4_round$(TOP_REPAIR_ROUNDS).odb TOP_SPEF=$(TOP_RESULTS)/5_4_round$(TOP_REPAIR_ROUNDS).spef \
+		openroad -no_init -exit -threads $(TOP_CORES) -log $(TOP_LOGS)/5_4_round$(TOP_REPAIR_ROUNDS)_extract.log \
 		flow/oce_top/route_repair_extract.tcl
-	$(MAKE) top-timing TOP_TIMED=5_4_before TOP_TIMED_ODB=$(TOP_RESULTS)/5_3_fillcell.odb \
-		TOP_TIMED_SPEF=$(TOP_RESULTS)/5_4_before_repair.spef
-	TOP_VARS=$(TOP_OBJECTS)/vars.tcl openroad -no_init -exit -threads $(TOP_CORES) \
-		-log $(TOP_LOGS)/5_4_repair.log flow/oce_top/route_repair.tcl
-	TOP_VARS=$(TOP_OBJECTS)/vars.tcl TOP_REPAIR_ROUTE_PASSES=$(TOP_REPAIR_ROUTE_PASSES) \
-		openroad -no_init -exit -threads $(TOP_ROUTE_CORES) -log $(TOP_LOGS)/5_4_repair_route.log \
-		flow/oce_top/route_repair_route.tcl
-	TOP_VARS=$(TOP_OBJECTS)/vars.tcl TOP_ODB=$(TOP_RESULTS)/5_4_repair.odb TOP_SPEF=$(TOP_RESULTS)/5_4_after_repair.spef \
-		openroad -no_init -exit -threads $(TOP_CORES) -log $(TOP_LOGS)/5_4_extract_after.log \
-		flow/oce_top/route_repair_extract.tcl
-	$(MAKE) top-timing TOP_TIMED=5_4_after TOP_TIMED_ODB=$(TOP_RESULTS)/5_4_repair.odb \
-		TOP_TIMED_SPEF=$(TOP_RESULTS)/5_4_after_repair.spef
-	cp $(TOP_RESULTS)/5_4_repair.odb $(TOP_RESULTS)/5_route.odb
+	$(MAKE) top-timing TOP_TIMED=5_4_round$(TOP_REPAIR_ROUNDS) TOP_TIMED_ODB=$(TOP_RESULTS)/5_4_round$(TOP_REPAIR_ROUNDS).odb \
+		TOP_TIMED_SPEF=$(TOP_RESULTS)/5_4_round$(TOP_REPAIR_ROUNDS).spef
+	cp $(TOP_RESULTS)/5_4_round$(TOP_REPAIR_ROUNDS).odb $(TOP_RESULTS)/5_route.odb
 
 # Repair, fill, extract, write the final views and stream the GDS with the slice's layout merged
 top-final: top-route
