@@ -82,8 +82,7 @@ record that covers it so far, or says that the run has not been made.
        in 1,584 cycles of idle and traffic. The reset runs start from random register and memory
        contents (seeds 2 and 5). ``make four-state-netlist`` on the top's synthesis with the
        context table's resets passes the same 1,584 cycles, and sign-off's gate-level runs pass on
-       build i's netlists from every start (R14). Covered on the RTL and the netlists; the
-       gate-level runs on a top routed with these fixes are still to come.
+       the routed top of build t from every start (22 of 22, R18). Covered.
    * - DR-7
      - The decoder asks before the syndromes are complete, or for a slot that a removal has just
        retired. Holding ready low blocks every other context, and accepting without an answer
@@ -109,12 +108,11 @@ record that covers it so far, or says that the run has not been made.
      - high
      - Slice pins face the spine, and the band is a logic region sized from its wiring
        (45.09 um), which gives a die of about 500 x 330 um.
-     - Run record *R8: top route and first sign-off run*: the full top's global route has no
-       overflow with the reserve on M4 to M7 lowered to 0.10 (185 to 322 overflowing gcells at
-       the west pin edge with the kit's 0.25), and its congestion map shows the band's west arm
-       at 60 to 80%. The detailed route still leaves violations at the west and east pin edges
-       (448 when stopped after five passes). CI runs the floorplan checks of both levels, the
-       top's on its database after pin placement (``make top-check-early``).
+     - Run record *R18: top detailed route to zero, and repair on the routed estimate*: build
+       t's global route has no overflow (16.7% of the resources), its congestion map shows the
+       band at 60 to 100% and the spine below 60%, and its detailed route reaches zero violations
+       in seven passes, with the rail stacks two cuts wide. CI runs the floorplan checks of both
+       levels, the top's on its database after pin placement (``make top-check-early``). Covered.
    * - DR-10
      - M6 and M8 both run east to west, so no via stack joins them. With M7 landings 50 um apart,
        the slice's M6 between landings drops about 1% of the supply, which neither level's run
@@ -122,9 +120,9 @@ record that covers it so far, or says that the run has not been made.
      - high
      - M7 landing straps 20 um apart or less, symmetric about each slice's centre, with the
        slice's sign-off fed at the landings. Bumps 50 um apart or less, given as pad areas.
-     - Not covered yet. Neither level's IR drop has been run (R1 and R2 stop at placement and a
-       trial global route), and the IR sum script that holds the drops to 1%, 2% and 3% has not
-       been run either.
+     - ``signoff ir``: the slice drops 0.41% on VDD and 0.47% on VSS fed at the landings
+       (R13b), and the top 1.43% on VDD and 1.34% on VSS on build t (R18). ``make ir-sum`` adds
+       them to 1.84% and 1.81%, each level within its share. Covered.
    * - DR-11
      - A stream needs one parity access a cycle and a pass one in four, 1.25 in all, so a sector
        takes about 171 cycles while a pass runs.
@@ -141,8 +139,9 @@ record that covers it so far, or says that the run has not been made.
      - medium
      - The top's tree is balanced to the slices' insertion delay, and the slice keeps 6 ps of
        hold margin at its input registers.
-     - Not covered yet. The flat-timing script has not been run. R1 timed the slice alone and R2
-       the top with ideal clocks in the slices, so neither shows hold between the levels.
+     - ``make flat-timing`` on build t's and R13b's sign-off runs (R18): hold between the levels
+       at SS +29.6 ps slice to top and +65.2 ps top to slice, and at FF +18.5 ps slice to top and
+       -1.4 ps top to slice on one endpoint. Not yet covered at FF.
    * - SR-1
      - A pass stalled on ``ldpc_ext_ready`` replays from the first beat not taken. Meanwhile a
        removal of a slotted sector that trails the pass has rewritten the syndrome words that the

@@ -12,19 +12,20 @@ both databases are handed over.
 Status
 ------
 
-The design is not signed off. The slice passes sign-off, but no top built with the current flow has
-been finished, so every figure of the top in this guide comes from an earlier build than the one you
-will receive. Each figure names the run that made it. The run records are in ``runs/``, listed in
-*Runs*, and every open item stands in ``signoff/pending``.
+The design is not signed off. The slice and the B0 slice pass sign-off. The top of the current
+flow routes clean and passes DRC and LVS, but its sign-off run ends SIGNOFF FAIL on timing, slew,
+port skew and the slice abstract that its synthesis database carries. Each figure names the run
+that made it. The run records are in ``runs/``, listed in *Runs*, and every open item stands in
+``signoff/pending``.
 
 ========  =============  ===================================================================  ======
 Revision  Level          State                                                                Run
 ========  =============  ===================================================================  ======
 A0        ``oce_slice``  routed, SIGNOFF PASS                                                 R13b
-A0        ``oce_top``    SIGNOFF FAIL in the last whole run (build i), and the latest build   R8,
-                         stopped in detailed route with 79 violations                         R14
-B0        ``oce_slice``  ECO 1 on R5's routed slice, SIGNOFF PASS, not yet run on R13b        R15
-B0        ``oce_top``    ECO 2 on build i, placed and routed globally only                    R16
+A0        ``oce_top``    routed with zero violations, DRC and LVS clean, SIGNOFF FAIL         R18
+                         (setup -31.8 ps at SS, shift hold -2.3 ps at FF, slew, port skew)
+B0        ``oce_slice``  ECO 1 on R13b, SIGNOFF PASS                                          R17
+B0        ``oce_top``    ECO 2 on build t, placed and routed globally only                    R18
 ========  =============  ===================================================================  ======
 
 Ports and budgets
@@ -110,12 +111,12 @@ fast       116.6 ps         168.4 ps        142.5 ps
 In its own sign-off run (R13b), with a ``BUFx2`` driving its ``clk`` pin, the slice's registers see
 the clock at a mean of 271.0 ps at SS and 160.1 ps at FF, with 66 ps of skew.
 
-At the top, the last sign-off run (R8) read the mean clock arrival at the top's registers in
-``func`` as 628.2 ps at SS and 391.6 ps at FF from the ``clk`` pin, with 112 ps of skew. These
-figures are estimates, since the slices enter by their views and the status memories have only a
-typical view. In the same build the flow's own estimate put the slices' registers at 717 to 741 ps
-at SS, against the top's mean of 727.3 ps. The balance has been reworked since (R11), and no
-finished top has measured it.
+At the top, the sign-off run of build t (R18) read the mean clock arrival at the top's registers
+in ``func`` as 559.5 ps at SS, 426.5 ps at TT and 350.9 ps at FF from the ``clk`` pin, with 107 ps
+of skew, and in ``shift`` as 641.3 ps at SS from ``scan_clk``. These figures are estimates, since
+the slices enter by their views and the status memories have only a typical view. Flat timing of
+build t with R13b's netlist and parasitics gives hold between the levels of +29.6 ps (slice to
+top) and +65.2 ps (top to slice) at SS, and +18.5 ps and -1.4 ps (one endpoint) at FF.
 
 Power
 -----
@@ -147,12 +148,12 @@ the top, sign-off draws each slice's current at its M6 pins, so the top's figure
 Level      Share   Static drop                        Run
 =========  ======  =================================  ===================================
 slice      1%      0.47% (3.28 mV)                    R13b
-top        2%      1.13% on VDD, 1.37% on VSS         R9 (this grid rebuilt in R8's route)
-together   3%      1.54% on VDD, 1.83% on VSS         R9, with R5's slice
+top        2%      1.43% on VDD, 1.34% on VSS         R18 (build t)
+together   3%      1.84% on VDD, 1.81% on VSS         R18, with R13b's slice
 =========  ======  =================================  ===================================
 
-The slice draws 39.9 mW at the typical corner in its sign-off run (R13b), and the top with its four
-slices drew 199.8 mW in R8's.
+The slice draws 39.9 mW at the typical corner in its sign-off run (R13b). The top's own cells and
+status memories draw 40.7 mW in build t's run (R18), with each slice counted by its own run.
 
 Views
 -----
@@ -299,10 +300,10 @@ existing clock leaves and scan chains.
 ========  =============  ===========================================  =====================  ======
 ECO       Level          Change at the ports                          Cells                  Run
 ========  =============  ===========================================  =====================  ======
-ECO 1     ``oce_slice``  each extrinsic magnitude on ``ldpc_ext_``    128 added, 33          R15
+ECO 1     ``oce_slice``  each extrinsic magnitude on ``ldpc_ext_``    128 added, 34          R17
                          is one step lower, floored at 0, with its    removed, 0 moved, no
                          sign unchanged                               flip-flop
-ECO 2     ``oce_top``    the write stream goes first, and recovery    36 added, 4 removed,   R16
+ECO 2     ``oce_top``    the write stream goes first, and recovery    47 added, 6 removed,   R18
                          is served once it has waited eight write     0 moved
                          turns
 ========  =============  ===========================================  =====================  ======
@@ -310,20 +311,19 @@ ECO 2     ``oce_top``    the write stream goes first, and recovery    36 added, 
 ECO 1 (offset min-sum) puts a saturating decrement on each of the slice's 32 extrinsic magnitudes in
 stage 7, ahead of the output register. It adds no cycle, so the first extrinsic beat still leaves
 10 cycles after the request and a pass still takes 256 cycles. Its cells are 64 ``AOI21x1``, 32
-``OAI21x1`` and 32 ``OR3x1``, and stage 7 keeps +626.2 ps of setup at SS (R15, the flow's figure
-on extracted wires, against at least 60 ps). The B0 slice's abstract equalled that of the A0 slice
-that it was made from (R15), so the B0 top links it in the same place. ECO 1 awaits the
-read-channel team's approval after media qualification. It ran on R5's slice, and that B0 slice
-reads 46.63% utilization, which rounds to 47% against the plan's 46%. It has not yet run on R13b,
-the slice that A0 delivers.
+``OAI21x1`` and 32 ``OR3x1``, all inside the slice's ECO 1 region, whose density goes from 3.86%
+to 4.31%. Stage 7 keeps +588.8 ps of setup at SS (R17, the flow's figure on extracted wires,
+against at least 60 ps), the B0 slice reads 46.23% utilization, and it gives SIGNOFF PASS with
+setup +69.7 ps at SS and hold +8.5 ps at FF. ECO 1 awaits the read-channel team's approval after
+media qualification.
 
-ECO 2 replaces the stream arbiter's policy and adds a 4-bit counter, in 4 flip-flops, 31 gates and
-one buffer. The new flip-flops joined the clock leaf of the flip-flop that they replace, and scan
-chain 6 grew from 2,375 to 2,378 stages. With both streams busy, a write sector takes 144 cycles and
-a recovery sector 1,152, and the recovery stream waited at most eight write turns (1,091 cycles) in
-B0's bench (``make b0-function``). At global route the top read -96.2 ps of setup at SS, as A0's
-build i did (R16, the flow's estimate). ECO 2 awaits firmware's write-stall budget. It has not been
-routed in detail, finished or signed off, and its equivalence check can pass only on an A0 top built
-from the frozen RTL, which build i predates.
-
-The B0 top therefore also waits for A0's top to be finished.
+ECO 2 replaces the stream arbiter's policy and adds a 4-bit counter. On build t's route it added 47
+cells (4 flip-flops, the gates of the new policy, and buffers that carry the signals it reads from
+their drivers to the arbiter), removed 6 and moved none, and the stream arbiter's region went from
+0.91% to 3.3% dense. The new flip-flops joined the clock leaf of the flip-flop that they replace,
+and its scan chain (chain 7). With both streams busy, a write sector takes 144 cycles and a recovery
+sector 1,152, and the recovery stream waited at most eight write turns (1,091 cycles) in B0's bench
+(``make b0-function``). At global route the B0 top reads -80.5 ps of setup at SS, as the base does
+at the same stage (R18, the flow's estimate). ECO 2 awaits firmware's write-stall budget. Its
+detailed route was stopped by the machine's memory limit, so the B0 top has not been routed in
+detail, finished or signed off.

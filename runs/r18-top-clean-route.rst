@@ -161,3 +161,117 @@ on the input (``hold32744``, 159.6 ps at SS), and the ``par_port.expected`` regi
 The repair judged that buffer's setup cost on the incremental global route of its net, before
 the net was routed. The top holds 6,234 hold buffers on the final layout (6,153 of them HB
 delay cells) in 52,902 cells without fill and taps, against 9,109 in build i.
+
+Sign-off of build t
+-------------------
+
+``signoff run signoff/oce_top.toml --record`` on build t's final layout (after the first routed
+repair round, finish and ``make top-gds``) took 26 minutes and ended::
+
+    SIGNOFF FAIL oce_top (not signed off): 22 passed; failed: macros, grid, ir, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+DRC (``drc``, 3 of 3), LVS (``lvs``, 7 of 7), routing, gate-level simulation (22 of 22), bench,
+equivalence, crossings, structure, placement, power and the constraints checks passed. The
+misses::
+
+    fail setup/func/SS: -0.031765 ns (at least 0), fmt_par_ready to par_port.data_gate.u_icg/ENA; 23 of 21625 endpoints miss, by 0.3776 ns in all
+    fail hold/shift/FF: -0.002319 ns (at least 0), fmt_wr_tag[5] to fmt_skid/first_data[261]$_DFF_P_/D; 89 of 21624 endpoints miss, by 0.09644 ns in all
+    fail slew/func/SS: 175 pins over; worst _36162_/A2 0.5052 ns (at most 0.32), u_band0/_0872_/Y 0.442 ns (at most 0.32)
+    fail port_skew/func/SS/clk: 0.056132 ns (at most 0.05), par_port.out_data[102]$_DFF_P_/CLK at 0.6157, mean 0.5595; 32 of 4479 port registers over
+    fail lef/oce_slice: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+    error connected/VSS: openroad exited with -9: no output
+    fail oce_slice: no run of its own has judged this GDS
+
+- The slew misses were never seen by a repair on the extracted wires. The worst pin is the root
+  multiplexer's input that ``test_mode`` holds, a net that func's repair treats as a constant.
+- The slice's LEF differs because build t reused build p's synthesis database (made before R13b
+  at 04:41), which carries the older abstract; its obstructions end 30 nm higher. The slice's
+  pins and size agree. That reuse skipped a stage whose input had changed, and a run from
+  synthesis does not have the fault.
+- The VSS grid run was killed by the kernel's out-of-memory handler while the B0 top's detailed
+  route (30 GB) ran beside the sign-off run (see ECO 2 below). The VSS drop depends on it. VDD reads 1.43% of the
+  supply at the top, within its 2% share.
+- ``levels`` read ``build/signoff/oce_slice``, which then held an older slice run. R13b's own
+  passing run of the same GDS was put there, and ``levels``, ``grid``, ``ir`` and ``macros`` were
+  run again alone (below).
+- ``--record`` wrote the run's 17 figures to ``runs/signoff.csv``, among them setup -0.031765 ns
+  and hold -0.002319 ns, so later runs are compared with a failing run's figures.
+
+The layout figures pass on build t: outline 1.4901, 52,896 cells, SLVT 9.17%, the stream
+arbiter's region 0.91% dense (146.3 um^2), every channel between 1.08 and 2.20 um.
+
+Flat timing of build t with R13b's netlist and parasitics (``make flat-timing``):
+
+=============  ================  ===============  =====================  =====================
+Mode, corner   Setup, design     Hold, design     Hold, slice to top     Hold, top to slice
+=============  ================  ===============  =====================  =====================
+func SS        -32.9 ps          +9.3 ps          +29.6 ps               +65.2 ps
+func FF        +151.5 ps         -1.4 ps          +18.5 ps               -1.4 ps (1 endpoint)
+shift SS       +225.8 ps         -0.4 ps          +59.0 ps               +81.9 ps
+shift FF       +525.0 ps         -2.7 ps          +18.5 ps               -1.4 ps (1 endpoint)
+=============  ================  ===============  =====================  =====================
+
+Setup between the levels misses on one top-to-slice endpoint at SS (-6.3 ps), and the rest of the
+whole-design figures are the top's own misses above.
+
+ECO 2 on build t
+----------------
+
+``make b0-top-eco`` ran ECO 2 on build t's repaired route (the first round's)::
+
+    ECO 2: 47 cells added, 6 removed, 0 resized, 0 moved
+    ECO 2: cells added or moved: 47, limit 400
+    ECO 2: density after: 3.3% (4.87 of 146.31 um^2)
+    ECO 2: scheduler.arbiter.recovery_wait\[0\]$_SDFFE_PP0P_: clock net clkdelay_net_63825445 (5 pins) from clkdelay_63825446 (BUFx4_ASAP7_75t_L), fed by clkdelay_63725445 on clkdelay_net_63725444
+    ECO 2: scheduler.arbiter.recovery_wait\[0\]$_SDFFE_PP0P_: scan chain from scan_in[7], scan input from rbd_port.out_data\[131\]$_DFF_P_, scan output to {scheduler.arbiter.recovery_wait\[1\]$_SDFFE_PP0P_}
+    ECO 2: B0 at global route, slow: setup worst slack -80.5 ps, TNS -2171.4 ps; hold worst slack 2.9 ps, TNS 0.0 ps
+
+Eleven of the added cells are buffers that carry signals from drivers up to 240 um away to the
+arbiter. Its detailed route (30 GB) ran beside the base's sign-off run. When memory ran out, the
+kernel stopped first the sign-off's VSS grid run (2.7 GB) and then this route: a watcher script
+meant to keep the base's routes alive had given every other OpenROAD process the highest OOM
+score, sign-off's included, and was corrected only after that::
+
+    Killed
+    make: *** [flow/eco.mk:165: b0-top-route] Error 137
+
+The B0 top therefore has no routed database yet.
+
+Checks run again alone
+----------------------
+
+With R13b's passing run put under ``build/signoff/oce_slice``, ``signoff run
+signoff/oce_top.toml --only levels,grid,ir,macros --out build/signoff/top_recheck`` on the same
+build t gave::
+
+    PASS  grid         7 of 7 items passed, 106 s
+    FAIL  macros       10 of 11 items passed, 112 s
+            fail lef/oce_slice: 12 differences from the LEF that the layout was made with: ...
+    PASS  ir           2 of 2 items passed, 551 s
+    PASS  levels       1 of 1 items passed, 0 s
+
+The static drop at the top is 1.43% on VDD and 1.34% on VSS, and ``scripts/ir_sum.py`` on this run
+and R13b's reads::
+
+    ir sum: VDD: oce_slice 0.4146 % + oce_top 1.425 % = 1.84 %, at most 3 %: ok
+    ir sum: VSS: oce_slice 0.4687 % + oce_top 1.337 % = 1.805 %, at most 3 %: ok
+
+``make scan-sim-top`` flushed all 8 chains through build t's and R13b's final netlists, and
+``make layout-figures`` passes on both levels.
+
+Second round of routed repair
+-----------------------------
+
+The routed repair now runs two rounds, each from the last one's route and extraction, and
+repairs slews first. Build t's second round was run by hand with the same scripts, in a folder of
+its own, from the first round's route and extraction. Its repair, on the estimate::
+
+    [INFO RSZ-0034] Found 105 slew violations.
+    [INFO RSZ-0038] Inserted 85 buffers in 81 nets.
+    final |  0 |  7 |  0 |  0 |  0 | +0.0% |  5.406 | ... | scheduler.queue_first\[76\]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 58 hold buffers.
+    Route repair: 143 cells added, 32 resized, 0 moved, 334 nets to route again
+
+The slew repair took 83 of its 85 buffers from the HB1 delay cells, which the stage frees for
+hold repair before it repairs slews. Its first route was stopped by the memory limit beside the
+sign-off run, and the second was started again alone.

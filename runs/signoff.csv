@@ -37,3 +37,20 @@ oce_slice_b0,setup_slack_ns,0.069675
 oce_slice_b0,synth_cells,13951
 oce_slice_b0,timed_endpoints,11276
 oce_slice_b0,wire_length_um,179299
+oce_top,bench_ext_latency_cycles,10
+oce_top,bench_pass_cycles,256
+oce_top,bench_sector_cycles,128
+oce_top,bench_shared_sector_cycles,168.22
+oce_top,cell_area_um2,7930.94
+oce_top,core_area_um2,165319
+oce_top,die_area_um2,168922
+oce_top,excepted_endpoints,4
+oce_top,exceptions,10
+oce_top,hold_slack_ns,-0.002319
+oce_top,max_delays_ns,1
+oce_top,period_ns,1
+oce_top,power_mw,40.7192
+oce_top,setup_slack_ns,-0.031765
+oce_top,synth_cells,34726
+oce_top,timed_endpoints,46586
+oce_top,wire_length_um,1.14771e+06
