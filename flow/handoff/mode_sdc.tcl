@@ -6,28 +6,10 @@ set ::env(SCRIPTS_DIR) [file join $::env(FLOW_HOME) scripts]
 source $::env(SCRIPTS_DIR)/util.tcl
 
 # Copy the sequential libraries without the clock gates' condition
-# OpenSTA passes no clock through an ICG arc whose 'when' condition is decided by case analysis,
-# as it is in shift mode, and the port budgets would then count from the ungated registers alone.
-# Sign-off reads copies without it.
+# In shift mode the port budgets would otherwise count from the ungated registers alone.
+source [file join [file dirname [file normalize [info script]]] .. scripts gate_condition.tcl]
 foreach corner $::env(CORNERS) {
-  set key [string toupper $corner]_LIB_FILES
-  set libraries {}
-  foreach library $::env($key) {
-    if {[string match *_SEQ_* [file tail $library]]} {
-      set stream [open $library]
-      set text [read $stream]
-      close $stream
-      if {[regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text] == 0} {
-        error "No clock gate condition found in $library"
-      }
-      set library $::env(HANDOFF_WORK)/[file tail $library]
-      set stream [open $library w]
-      puts -nonewline $stream $text
-      close $stream
-    }
-    lappend libraries $library
-  }
-  set ::env($key) $libraries
+  drop_gate_condition [string toupper $corner]_LIB_FILES $::env(HANDOFF_WORK)
 }
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HANDOFF_ODB)

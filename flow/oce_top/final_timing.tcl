@@ -9,26 +9,8 @@ set ::env(SCRIPTS_DIR) [file join $::env(FLOW_HOME) scripts]
 source $::env(SCRIPTS_DIR)/util.tcl
 
 # Copy the sequential libraries without the clock gates' condition
-# OpenSTA passes no clock through an ICG arc whose 'when' condition is decided by case analysis,
-# which leaves the registers behind such a gate untimed. Sign-off reads copies without it.
-set corner_libraries [string toupper $::env(TOP_CORNER)]_LIB_FILES
-set libraries {}
-foreach library $::env($corner_libraries) {
-  if {[string match *_SEQ_* [file tail $library]]} {
-    set stream [open $library]
-    set text [read $stream]
-    close $stream
-    if {[regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text] == 0} {
-      error "No clock gate condition found in $library"
-    }
-    set library $::env(OBJECTS_DIR)/[file tail $library]
-    set stream [open $library w]
-    puts -nonewline $stream $text
-    close $stream
-  }
-  lappend libraries $library
-}
-set ::env($corner_libraries) $libraries
+source [file join [file dirname [file normalize [info script]]] .. scripts gate_condition.tcl]
+drop_gate_condition [string toupper $::env(TOP_CORNER)]_LIB_FILES $::env(OBJECTS_DIR)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TOP_ODB)
 
