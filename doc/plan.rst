@@ -733,8 +733,11 @@ pins of a net, and the top's own cells 39.7 mW.
   spacing allows. Neither layer carries signals.
 - Rails. The M1 and M2 rails together are about 28 ohm/um, fed by a stack under each M7 strap. In
   the rows of the crossing's stages, a rail end that ran 9.4 um to a slice's pin edge dropped 8 mV
-  more than the rest of its row. The outer pairs therefore stand 2 um from the pin edges, which
-  keeps their stacks out of the pin access.
+  more than the rest of its row. The outer pairs therefore stand 2 um from the pin edges. Each
+  stack is two cuts wide, so its M3 pad closes about 3 M3 tracks under the strap. As wide as the
+  strap, the pads closed about 14, and the detailed route stalled on shorts against them wherever
+  the pin access was dense (R14, R18). The stack's single M5 to M6 cut sets its resistance in
+  either case.
 
 The landing adds two straps over each slice, about 20 of its 2,674 M7 tracks, near its centre and
 away from its pin edge. The spine holds 15 pairs where a 10.8 um pitch gave 14, about 20 more of
@@ -780,8 +783,9 @@ scheduler, kept below 50% density, so that about 70 um^2 of sites stay free besi
 and its group are made only before legalization. With a region this small, or a partial blockage
 over it, in place during global placement, the placer took its routability snapshot at once and
 diverged, or placed with twice the inflation and 500 ps less setup slack (R14). The spine is
-sparse where the band crosses it (27.6% in that square on build i, R16), so the region needs no
-blockage to stay under its cap, and the layout figures check it on the final layout.
+sparse where the band crosses it, so the region needs no blockage to stay under its cap: on build
+t's final layout it is 0.91% dense, and ECO 2's cells take it to 3.3% (R18). The layout figures
+check it on the final layout.
 
 The layout figures find both regions by name, ``eco1`` in the slice and ``stream_arbiter`` at the
 top, and measure their density on the final layout. A region that is missing fails. Because the scan
