@@ -274,4 +274,12 @@ its own, from the first round's route and extraction. Its repair, on the estimat
 
 The slew repair took 83 of its 85 buffers from the HB1 delay cells, which the stage frees for
 hold repair before it repairs slews. Its first route was stopped by the memory limit beside the
-sign-off run, and the second was started again alone.
+sign-off run. The second went 2,633 to 156 violations in two passes and then stopped::
+
+    [ERROR DRT-1231] Pin rcv_skid/second_data\[45\]$_DFF_P_/SE does not have access point
+    Error: route_repair_route.tcl, 29 Route repair: detailed route failed: DRT-1231
+
+The stage was meant to destroy that net's wire and route again, but it looked for the pin in the
+error's message, which carries only the code, so the retry never ran. The routed repair and
+ECO 2's route now use the ECO scripts' ``route_detail``, which reads the pin from the router's
+output and destroys the wires of that cell's nets, and the third route was started with it.

@@ -9,24 +9,8 @@ set block [ord::get_db_block]
 # Route the changed nets
 # As in the base's routed repair, a DRT-1231 on an unchanged net's pin destroys that net's wire
 # too and the route is repeated.
-set attempt 1
-while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco2_drc.rpt \
-    -droute_end_iter $::env(TOP_REPAIR_ROUTE_PASSES) -verbose 1} message]} {
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    error "ECO 2: detailed route failed: $message"
-  }
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "ECO 2: detailed route failed on $pin_name, which has no net: $message"
-  }
-  set net [$iterm getNet]
-  puts "ECO 2: DRT-1231 at $pin_name, routing [$net getName] again"
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr attempt
-}
+source [file join $::env(ECO_TOP_FLOW_DIR) .. eco eco_steps.tcl]
+route_detail [list -output_drc $::env(REPORTS_DIR)/5_2_eco2_drc.rpt -droute_end_iter $::env(TOP_REPAIR_ROUTE_PASSES) -verbose 1]
 
 # Repair antennas on the rerouted nets and route their diodes
 # Rerouted long nets can break the antenna rule again, so the check and route repeat up to three times.

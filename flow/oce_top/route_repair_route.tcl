@@ -8,25 +8,11 @@ set block [ord::get_db_block]
 
 # Route the changed nets
 # The router can stop with DRT-1231 on a pin of an unchanged net whose access a new neighbour
-# blocks. That net's wire is then destroyed too and the route repeated.
-set attempt 1
-while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt \
-    -droute_end_iter $::env(TOP_REPAIR_ROUTE_PASSES) -verbose 1} message]} {
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    error "Route repair: detailed route failed: $message"
-  }
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "Route repair: detailed route failed on $pin_name, which has no net: $message"
-  }
-  set net [$iterm getNet]
-  puts "Route repair: DRT-1231 at $pin_name, routing [$net getName] again"
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr attempt
-}
+# blocks. route_detail then destroys the wires of that cell's nets and routes again. The error's
+# own message carries only its code, so the pin is read from the router's output (build t's
+# second round stopped on rcv_skid/second_data[45]/SE).
+source [file join [file dirname [file normalize [info script]]] .. eco eco_steps.tcl]
+route_detail [list -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -droute_end_iter $::env(TOP_REPAIR_ROUTE_PASSES) -verbose 1]
 
 # Count the violations that the route left
 set violations 0
