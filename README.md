@@ -38,8 +38,8 @@ commit.
 
 Figures name the run that made them (records in `runs/`, index in *Runs*). R13b and R17 were made
 with the slice flow and RTL of this commit. Build t of R18 was made with this commit's top flow,
-with one round of routed repair (the flow now runs two) and with build p's synthesis, whose slice
-abstract predates R13b's. The bench figures are from `signoff run --only lock,design,bench` on
+except that its routed repair ran one round and without the slew repair (the flow now runs two
+rounds, slews first), and with build p's synthesis, whose slice abstract predates R13b's. The bench figures are from `signoff run --only lock,design,bench` on
 this commit.
 
 | Target | Limit | Measured | Run |
