@@ -282,4 +282,10 @@ sign-off run. The second went 2,633 to 156 violations in two passes and then sto
 The stage was meant to destroy that net's wire and route again, but it looked for the pin in the
 error's message, which carries only the code, so the retry never ran. The routed repair and
 ECO 2's route now use the ECO scripts' ``route_detail``, which reads the pin from the router's
-output and destroys the wires of that cell's nets, and the third route was started with it.
+output and destroys the wires of that cell's nets, and the third route was started with it. It
+reached the same stop after the same two passes (2,633, then 156), and the retry then ran::
+
+    [WARNING FLW-0926] Detailed route stopped at rcv_skid/second_data\[45\]$_DFF_P_/SE (DRT-1231); the wires of 5 nets (rcv_skid/second_clk_local31, rcv_skid/_0220_, net23402, net24666, rcv_skid/_0088_) are destroyed and the route starts again.
+
+That route had not ended when this record was written, so the second round's extracted timing
+and a sign-off run of it are still to come.
