@@ -102,6 +102,13 @@ export PRE_RESIZE_TCL        = $(TOP_FLOW_DIR)/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_detail_place.tcl
 
+# Slew and capacitance repair
+# Repair aims 20% inside the Liberty limits, as in the slice. Repaired to the limits on estimated
+# wires, 175 pins of build t came out of the detailed route over the 320 ps limit at SS, up to
+# 505 ps (R18): long input nets that the router laid on M2 and M3.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # Parasitics
 # Every stage estimates with the kit's layer values and clock wires on M5.
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/wire_rc.tcl

@@ -23,7 +23,6 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # Time the routed estimate
 proc top_report_slack {stage} {
@@ -42,7 +41,10 @@ top_report_slack "before repair"
 # between this estimate and the extracted wires. Pin swaps, cloning and buffer removal stay out,
 # as in the routed repair.
 global_route -start_incremental
+# The HB delay cells are freed for hold alone, after the slew repair, which would otherwise
+# buffer long wires with them.
 repair_design_helper
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement

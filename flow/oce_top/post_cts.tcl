@@ -18,15 +18,19 @@ report_clock_latency -include_internal_latency -digits 1
 # Order the scan chains by clock leaf
 source [file join [file dirname [file normalize [info script]]] .. scripts scan_leaf_stitch.tcl]
 
-# Free the kit's hold buffers
-# The platform bars every *xp* cell, the HB delay cells among them. Hold at the ports, which may
-# change at the clock's mean arrival, then took 17,319 plain buffers, two thirds of the cells
-# within 10 um of the west pin edge, and detailed routing could not clear that edge (R8).
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-
-# Repair and legalize
+# Repair slews and loads
 estimate_parasitics -placement
 repair_design_helper
+
+# Free the kit's hold buffers for timing repair
+# The platform bars every *xp* cell, the HB delay cells among them. Hold at the ports, which may
+# change at the clock's mean arrival, then took 17,319 plain buffers, two thirds of the cells
+# within 10 um of the west pin edge, and detailed routing could not clear that edge (R8). They
+# are freed after the slew repair, which would otherwise buffer long wires with them (83 of 85
+# buffers in build t's second routed repair round).
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# Repair timing and legalize
 repair_timing_helper
 detailed_placement
 check_placement -verbose

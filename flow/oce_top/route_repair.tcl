@@ -14,12 +14,26 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(TOP_SPEF)
 }
 
-# Read the constraints as the tree's repair did
-# The scan enable stays free, so that shift paths are repaired as well.
+# Read one mode's constraints
+# func is read as the tree's repair read it, with the scan enable free, so that the scan inputs'
+# paths are repaired as well. That times them on clk, though. In shift the clock reaches the
+# root through the scan clock's branch, about 110 ps at FF, and the derates' spread on that
+# common part costs the input registers about 4 ps of hold more than in func: shift missed hold
+# by 2.3 ps at FF on 89 of them in build t, where func held +1.8 ps (R18). A second session in
+# shift, as sign-off reads it, mends hold there alone.
+set mode [expr {[info exists ::env(TOP_REPAIR_MODE)] ? $::env(TOP_REPAIR_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  error "Route repair: unknown mode $mode"
+}
 set ::clock_tree_built 1
-set ::flow_scan_enable_free 1
-read_sdc $::env(TOP_SDC)
+if {$mode eq "func"} {
+  set ::flow_scan_enable_free 1
+  read_sdc $::env(TOP_SDC)
+} else {
+  read_sdc [file join [file dirname $::env(TOP_SDC)] oce_top_shift.sdc]
+}
 set_propagated_clock [all_clocks]
+puts "Route repair: mode $mode"
 source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [file normalize [info script]]] route_reserve.tcl]
 
@@ -35,13 +49,13 @@ foreach inst [$block getInsts] {
 # Changed nets are estimated from their incremental global route until they are extracted again.
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # Buffer the scan clock's way to the root multiplexer
 # In func, test_mode holds the multiplexer's scan input at 0, so no repair sees that net, and it
 # ran unbuffered for about 195 um from the north pins to the root: 185 to 207 ps in shift, whose
 # derate spread cost the input registers 20 ps of hold there (build t). A buffer every 60 um
 # takes it apart, from the multiplexer back to the gate at the pin.
+if {$mode eq "func"} {
 set scan_port_net [[$block findBTerm scan_clk] getNet]
 set scan_gate [[lindex [$scan_port_net getITerms] 0] getInst]
 set branch_net NULL
@@ -78,6 +92,15 @@ for {set stage $stages} {$stage >= 1} {incr stage -1} {
   }
 }
 puts [format "Scan clock branch %s: %.1f um, %d buffers" [$branch_net getName] $length $stages]
+}
+
+# Take delay back from port registers that the routed tree clocks late
+set trim_count 0
+set trim_nets {}
+if {$mode eq "func"} {
+  source [file join [file dirname [file normalize [info script]]] clock_trim.tcl]
+  lassign [top_clock_trim] trim_count trim_nets
+}
 
 # Pin swaps would change pins without changing a cell, so they stay out. Buffer removal stays
 # out as well: its slew estimate crashed on this database (signal 11 in stitchTrees), and so does
@@ -88,8 +111,13 @@ puts [format "Scan clock branch %s: %.1f um, %d buffers" [$branch_net getName] $
 # and which one that is moves the inputs' budgets by up to 4 ps between sessions.
 # Slews and loads come first: the extracted wires put 175 pins over the 320 ps limit at SS on
 # build t, which repair after the tree and at global route had met on their estimates.
-repair_design -verbose
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
+# Slews are repaired with the flow's margins and before the HB delay cells are freed: freed
+# first, they made 83 of the 85 buffers that repair_design put in on build t's second round.
+if {$mode eq "func"} {
+  repair_design_helper
+  repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
+}
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) -verbose
 
 # Legalize the new and resized cells around the locked unchanged ones
@@ -134,14 +162,19 @@ foreach inst [$block getInsts] {
 }
 
 # Stop on a removed cell, whose joined nets this stage would not route again
-set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
+set removed [expr {[dict size $before] + $added - [llength [$block getInsts]] - $trim_count}]
 if {$removed != 0} {
   error "Route repair: $removed cells were removed"
 }
 puts "Route repair: cells added by master: $added_masters"
-puts "Route repair: $added cells added, $resized resized, $moved moved, [dict size $touched] nets to route again"
+puts "Route repair: $added cells added, $resized resized, $moved moved, $trim_count clock delay buffers taken out"
 
-# Destroy their wires, so that the detailed route takes them up again
+# Destroy their wires and those of the nets that the clock trim joined, so that the detailed
+# route takes them up again
+dict for {name net} $trim_nets {
+  dict set touched $name $net
+}
+puts "Route repair: [dict size $touched] nets to route again"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -4,7 +4,7 @@
 # make's command line.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_BUILD   ?= $(CURDIR)/build/oce_top
-TOP_CORES   ?= 4
+TOP_CORES   ?= 8
 TOP_VARIANT ?= base
 TOP_RESULTS  = $(TOP_BUILD)/results/asap7/oce_top/$(TOP_VARIANT)
 TOP_REPORTS  = $(TOP_BUILD)/reports/asap7/oce_top/$(TOP_VARIANT)
@@ -55,7 +55,9 @@ top-route: top-grt
 # 15.5 GB at 2 and 4 threads (R12). Each round starts from the last one's route and extraction,
 # from the routed and filled 5_3_fillcell.odb on, and the last round's route replaces
 # 5_route.odb, which the finish stage reads. A second round takes the misses that the first
-# round's own route made (R18). Each mode is timed before and after every round.
+# round's own route made (R18). Each mode is timed before and after every round. In each round,
+# func is repaired first, then shift's hold in a session of its own, then the changed nets are
+# routed.
 TOP_REPAIR_ROUTE_PASSES ?= 16
 TOP_REPAIR_ROUNDS ?= 2
 TOP_LOGS = $(TOP_BUILD)/logs/asap7/oce_top/$(TOP_VARIANT)
@@ -75,6 +77,10 @@ top-route-repair:
 			TOP_TIMED_SPEF=$(TOP_RESULTS)/$$start.spef || exit 1; \
 		$(TOP_ENV) TOP_ODB=$(TOP_RESULTS)/$$start.odb TOP_SPEF=$(TOP_RESULTS)/$$start.spef \
 			openroad -no_init -exit -threads $(TOP_CORES) -log $(TOP_LOGS)/5_4_round$${round}_repair.log \
+			flow/oce_top/route_repair.tcl || exit 1; \
+		mv $(TOP_RESULTS)/5_4_repair_placed.odb $(TOP_RESULTS)/5_4_round$${round}_func.odb; \
+		$(TOP_ENV) TOP_REPAIR_MODE=shift TOP_ODB=$(TOP_RESULTS)/5_4_round$${round}_func.odb TOP_SPEF=$(TOP_RESULTS)/$$start.spef \
+			openroad -no_init -exit -threads $(TOP_CORES) -log $(TOP_LOGS)/5_4_round$${round}_repair_shift.log \
 			flow/oce_top/route_repair.tcl || exit 1; \
 		$(TOP_ENV) TOP_REPAIR_ROUTE_PASSES=$(TOP_REPAIR_ROUTE_PASSES) \
 			openroad -no_init -exit -threads $(TOP_ROUTE_CORES) -log $(TOP_LOGS)/5_4_round$${round}_route.log \
