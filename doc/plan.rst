@@ -438,6 +438,15 @@ balanced to the slices' insertion delay, as their timing views give it, so that 
 and the slices' registers are clocked together. The memories' clock pins hang on the register tree
 of their level.
 
+The balance is judged on estimated wires, and the routed tree does not keep it evenly: on build
+t's extracted wires the tree's mean arrival came about 78 ps earlier than on the global route's
+estimate, but branches whose lateness is mostly delay buffers came only about 47 ps earlier, and
+four gate copies of the parity port then clocked their registers up to 56 ps after the mean (R18).
+The routed repair therefore reads the extracted arrivals and takes out the delay buffer that
+drives a branch alone where that branch holds a port register more than 35 ps after the mean at
+SS, and where none of its registers then comes more than 30 ps before the mean at SS or FF. The
+setup and hold repair that follow in the same stage see the new arrivals.
+
 The constraints limit the transition on clock paths to 80 ps in both levels and modes. In this kit
 a transition at SS is about 1.45 times that at the typical corner (a BUFx12f driving 46 fF gives
 53.6 ps against 36.8 ps in the kit's Liberty). A tree built to meet 80 ps at SS therefore stays near
@@ -454,6 +463,13 @@ The constraints hold ``test_mode`` and ``scan_en`` by case analysis in each mode
 timing exception is the path from ``rst_n`` into the synchronizer's first stage. Because ``rst_n``
 is asynchronous to ``clk``, that path is bounded by a maximum delay of one period and not checked
 for hold. There is no multicycle path.
+
+The flow's repair before the route reads func with ``scan_en`` left free, so that the scan paths
+are timed and repaired as well, but on ``clk``. In shift the clock reaches the root through the
+scan clock's own branch, and the derates' spread on that longer common part costs the input
+registers a few picoseconds of hold that func does not (2.3 ps short at FF in R18). The routed
+repair therefore mends hold once more in a session of its own with the shift constraints, as
+sign-off reads them.
 
 Reset
 ~~~~~

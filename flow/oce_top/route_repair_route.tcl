@@ -14,14 +14,70 @@ set block [ord::get_db_block]
 source [file join [file dirname [file normalize [info script]]] .. eco eco_steps.tcl]
 route_detail [list -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -droute_end_iter $::env(TOP_REPAIR_ROUTE_PASSES) -verbose 1]
 
-# Count the violations that the route left
-set violations 0
-if {[file exists $::env(REPORTS_DIR)/5_4_repair_drc.rpt]} {
-  set report [open $::env(REPORTS_DIR)/5_4_repair_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
+# Count the violations that the route left, and the signal nets and cells that they name
+proc top_route_violations {report_file} {
+  set violations 0
+  set nets {}
+  set insts {}
+  if {[file exists $report_file]} {
+    set report [open $report_file]
+    set text [read $report]
+    close $report
+    set violations [regexp -all -line {^\s*violation type:} $text]
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+      foreach source [split [string trim $sources]] {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+          lappend nets $name
+        } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+          lappend insts $name
+        }
+      }
+    }
+  }
+  return [list $violations [lsort -unique $nets] [lsort -unique $insts]]
 }
+lassign [top_route_violations $::env(REPORTS_DIR)/5_4_repair_drc.rpt] violations nets insts
 puts "Route repair: detailed route left $violations violations"
+
+# Route the nets at the violations again from their guides
+# After build u's first round, whose route had to start again after DRT-1231, the router stopped
+# making progress at 198 violations, from its sixth pass to its sixteenth, half of them spacing
+# and shorts against the rails and cell pins near new cells. The wires of every signal net that a
+# violation names, and of every net of a cell that one names, are destroyed, and those nets are
+# routed again, at most twice.
+for {set retry 1} {$violations > 0 && $retry <= 2} {incr retry} {
+  set cleared {}
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend cleared $name
+    }
+  }
+  foreach name $insts {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend cleared [$net getName]
+      }
+    }
+  }
+  if {[llength $cleared] == 0} {
+    error "Route repair: $violations violations left, and they name no routed signal net"
+  }
+  puts "Route repair: route $retry again, the wires of [llength $cleared] nets at the violations destroyed"
+  route_detail [list -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -droute_end_iter $::env(TOP_REPAIR_ROUTE_PASSES) -verbose 1]
+  lassign [top_route_violations $::env(REPORTS_DIR)/5_4_repair_drc.rpt] violations nets insts
+  puts "Route repair: route $retry again left $violations violations"
+}
+if {$violations > 0} {
+  error "Route repair: the detailed route left $violations violations"
+}
 
 # Fill the rows again and join the new cells to the supplies
 filler_placement $::env(FILL_CELLS)
