@@ -50,48 +50,69 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Buffer a long net to one load, a buffer every 60 um on the line from its driver to the load
+proc top_buffer_to_load {driver_inst load_iterm name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$driver_inst getLocation] start_x start_y
+  lassign [[$load_iterm getInst] getLocation] end_x end_y
+  set length [expr {(abs($end_x - $start_x) + abs($end_y - $start_y)) / double($dbu)}]
+  set stages [expr {int($length / 60.0)}]
+  for {set stage $stages} {$stage >= 1} {incr stage -1} {
+    set x [expr {($start_x + ($end_x - $start_x) * $stage / ($stages + 1.0)) / $dbu}]
+    set y [expr {($start_y + ($end_y - $start_y) * $stage / ($stages + 1.0)) / $dbu}]
+    set load_pin "[[$load_iterm getInst] getName]/[[$load_iterm getMTerm] getName]"
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $load_pin] -location [list $x $y] \
+      -buffer_name $name
+    foreach iterm [[$load_iterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set load_iterm [[$iterm getInst] findITerm A]
+      }
+    }
+  }
+  return [list $length $stages]
+}
+
 # Buffer the scan clock's way to the root multiplexer
 # In func, test_mode holds the multiplexer's scan input at 0, so no repair sees that net, and it
 # ran unbuffered for about 195 um from the north pins to the root: 185 to 207 ps in shift, whose
 # derate spread cost the input registers 20 ps of hold there (build t). A buffer every 60 um
 # takes it apart, from the multiplexer back to the gate at the pin.
 if {$mode eq "func"} {
-set scan_port_net [[$block findBTerm scan_clk] getNet]
-set scan_gate [[lindex [$scan_port_net getITerms] 0] getInst]
-set branch_net NULL
-foreach iterm [$scan_gate getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set branch_net [$iterm getNet]
-  }
-}
-set branch_loads {}
-foreach iterm [$branch_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend branch_loads $iterm
-  }
-}
-if {[llength $branch_loads] != 1} {
-  error "The scan clock's branch [$branch_net getName] has [llength $branch_loads] loads, not the multiplexer alone."
-}
-set load_iterm [lindex $branch_loads 0]
-set dbu [$block getDbUnitsPerMicron]
-lassign [$scan_gate getLocation] start_x start_y
-lassign [[$load_iterm getInst] getLocation] end_x end_y
-set length [expr {(abs($end_x - $start_x) + abs($end_y - $start_y)) / double($dbu)}]
-set stages [expr {int($length / 60.0)}]
-for {set stage $stages} {$stage >= 1} {incr stage -1} {
-  set x [expr {($start_x + ($end_x - $start_x) * $stage / ($stages + 1.0)) / $dbu}]
-  set y [expr {($start_y + ($end_y - $start_y) * $stage / ($stages + 1.0)) / $dbu}]
-  set load_pin "[[$load_iterm getInst] getName]/[[$load_iterm getMTerm] getName]"
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $load_pin] -location [list $x $y] \
-    -buffer_name scan_clock_branch
-  foreach iterm [[$load_iterm getNet] getITerms] {
+  set scan_port_net [[$block findBTerm scan_clk] getNet]
+  set scan_gate [[lindex [$scan_port_net getITerms] 0] getInst]
+  set branch_net NULL
+  foreach iterm [$scan_gate getITerms] {
     if {[$iterm isOutputSignal]} {
-      set load_iterm [[$iterm getInst] findITerm A]
+      set branch_net [$iterm getNet]
     }
   }
-}
-puts [format "Scan clock branch %s: %.1f um, %d buffers" [$branch_net getName] $length $stages]
+  set branch_loads {}
+  foreach iterm [$branch_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend branch_loads $iterm
+    }
+  }
+  if {[llength $branch_loads] != 1} {
+    error "The scan clock's branch [$branch_net getName] has [llength $branch_loads] loads, not the multiplexer alone."
+  }
+  lassign [top_buffer_to_load $scan_gate [lindex $branch_loads 0] scan_clock_branch] length stages
+  puts [format "Scan clock branch %s: %.1f um, %d buffers" [$branch_net getName] $length $stages]
+
+  # Buffer the root multiplexer's other long inputs
+  # Its select comes from test_mode through an INVx1 at the pin, which drove the multiplexer about
+  # 200 um away: 528 ps of slew at SS on build u (R19). test_mode is constant in both modes, so no
+  # repair sees that net either.
+  set root_inst [[[$block findNet clk_root] getFirstOutput] getInst]
+  foreach iterm [$root_inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    lassign [top_buffer_to_load $driver $iterm root_input_buffer] length stages
+    puts [format "Root multiplexer input %s: %.1f um from %s, %d buffers" [[$iterm getMTerm] getName] $length \
+      [$driver getName] $stages]
+  }
 }
 
 # Take delay back from port registers that the routed tree clocks late
@@ -113,12 +134,19 @@ if {$mode eq "func"} {
 # build t, which repair after the tree and at global route had met on their estimates.
 # Slews are repaired with the flow's margins and before the HB delay cells are freed: freed
 # first, they made 83 of the 85 buffers that repair_design put in on build t's second round.
+# Hold buffers on paths that miss setup are then taken out where hold allows (hold_trim.tcl), and
+# the hold repair puts delay back only where setup keeps 10 ps, for the new nets' wires, which
+# this stage cannot estimate (EST-0027: the unchanged nets keep their extraction).
+set hold_trim_count 0
+set hold_trim_nets {}
 if {$mode eq "func"} {
   repair_design_helper
+  source [file join [file dirname [file normalize [info script]]] hold_trim.tcl]
+  lassign [top_hold_trim] hold_trim_count hold_trim_nets
   repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
 }
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) -setup_margin 10 -verbose
 
 # Legalize the new and resized cells around the locked unchanged ones
 set locked {}
@@ -162,16 +190,16 @@ foreach inst [$block getInsts] {
 }
 
 # Stop on a removed cell, whose joined nets this stage would not route again
-set removed [expr {[dict size $before] + $added - [llength [$block getInsts]] - $trim_count}]
+set removed [expr {[dict size $before] + $added - [llength [$block getInsts]] - $trim_count - $hold_trim_count}]
 if {$removed != 0} {
   error "Route repair: $removed cells were removed"
 }
 puts "Route repair: cells added by master: $added_masters"
-puts "Route repair: $added cells added, $resized resized, $moved moved, $trim_count clock delay buffers taken out"
+puts "Route repair: $added cells added, $resized resized, $moved moved, $trim_count clock delay buffers and $hold_trim_count hold buffers taken out"
 
 # Destroy their wires and those of the nets that the clock trim joined, so that the detailed
 # route takes them up again
-dict for {name net} $trim_nets {
+dict for {name net} [dict merge $trim_nets $hold_trim_nets] {
   dict set touched $name $net
 }
 puts "Route repair: [dict size $touched] nets to route again"
