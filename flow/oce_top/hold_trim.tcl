@@ -22,7 +22,7 @@ proc top_hold_trim {} {
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} {
+      if {$pin eq "NULL" || $pin eq "" || [get_property $pin direction] ne "output"} {
         continue
       }
       set cell [get_cells -quiet -of_objects $pin]

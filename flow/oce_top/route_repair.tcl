@@ -145,8 +145,59 @@ if {$mode eq "func"} {
   lassign [top_hold_trim] hold_trim_count hold_trim_nets
   repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
 }
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) -setup_margin 10 -verbose
+
+# Shift's hold repair times shift alone, whose 10 ns period shows every path with setup to spare.
+# On build u it put an HB4 (105 ps at SS) on sts_ready in two rounds, for a shift hold miss of a
+# few picoseconds, and func setup then missed by 95.3 and 90.1 ps on the inputs' 60 loads (R19).
+# The func session therefore lists the nets of every path within 50 ps of missing setup at SS,
+# and the shift session may not buffer them. It also keeps the HB cells barred, so that a shift
+# hold miss, a few picoseconds from the derates on the scan clock's branch, takes a plain buffer.
+set guard_file $::env(RESULTS_DIR)/5_4_func_setup_guard.txt
+if {$mode eq "func"} {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) -setup_margin 10 -verbose
+  set guarded [dict create]
+  set unread 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 50] {
+    if {[catch {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          set net [get_nets -quiet -of_objects $pin]
+          if {$net ne ""} {
+            dict set guarded [get_full_name $net] 1
+          }
+        }
+      }
+    }]} {
+      incr unread
+    }
+  }
+  if {$unread > 0} {
+    utl::warn FLW 927 "$unread setup paths within 50 ps could not be read to their end, and their nets are not all guarded from shift's hold repair."
+  }
+  set stream [open $guard_file w]
+  puts $stream [join [dict keys $guarded] \n]
+  close $stream
+  puts "Route repair: [dict size $guarded] nets within 50 ps of missing func setup at SS, kept from shift's hold repair"
+} else {
+  if {![file exists $guard_file]} {
+    error "Route repair: no list of func's setup-critical nets ($guard_file); run the func session first"
+  }
+  set stream [open $guard_file]
+  set guarded [split [string trim [read $stream]] \n]
+  close $stream
+  set kept 0
+  foreach name $guarded {
+    set net [get_nets -quiet $name]
+    if {$net ne ""} {
+      set_dont_touch $net
+      incr kept
+    }
+  }
+  puts "Route repair: $kept nets kept from shift's hold repair"
+  repair_timing -hold -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) -verbose
+}
 
 # Legalize the new and resized cells around the locked unchanged ones
 set locked {}
