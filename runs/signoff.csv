@@ -41,16 +41,16 @@ oce_top,bench_ext_latency_cycles,10
 oce_top,bench_pass_cycles,256
 oce_top,bench_sector_cycles,128
 oce_top,bench_shared_sector_cycles,168.22
-oce_top,cell_area_um2,7930.94
+oce_top,cell_area_um2,8063.08
 oce_top,core_area_um2,165319
 oce_top,die_area_um2,168922
 oce_top,excepted_endpoints,4
 oce_top,exceptions,10
-oce_top,hold_slack_ns,-0.002319
+oce_top,hold_slack_ns,-0.000662
 oce_top,max_delays_ns,1
 oce_top,period_ns,1
-oce_top,power_mw,40.7192
-oce_top,setup_slack_ns,-0.031765
+oce_top,power_mw,200.649
+oce_top,setup_slack_ns,-0.095265
 oce_top,synth_cells,34726
-oce_top,timed_endpoints,46586
-oce_top,wire_length_um,1.14771e+06
+oce_top,timed_endpoints,46584
+oce_top,wire_length_um,1.15409e+06

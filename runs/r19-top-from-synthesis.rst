@@ -1,0 +1,246 @@
+R19: top from synthesis, with the routed repair in both modes
+=============================================================
+
+Build u of ``oce_top`` ran the committed top flow from synthesis, on R13b's slice views, to fix
+R18's stale slice abstract and to try the fixes for R18's other sign-off misses. The flow ran with
+``make top-final`` at 8 threads (``TOP_CORES``, now the default) and the detailed routes at 8
+(``TOP_ROUTE_CORES``).
+
+What changed against build t
+----------------------------
+
+Each change answers one class of R18's sign-off misses on build t.
+
+- **Stale slice abstract** (``macros``, ``lef/oce_slice``). Build t had reused build p's
+  synthesis database. Build u starts from synthesis, so every stage reads R13b's LEF and Liberty
+  views.
+- **Slew** (175 pins over at SS). Repair after placement, after the tree, at global route and
+  after the route now aims 20% inside the Liberty limits (``SLEW_MARGIN`` and ``CAP_MARGIN``,
+  as the slice has had since R13). The worst pins of build t were data inputs 155 um from their
+  input buffer (``rcv_skid/second_data[18]``: one ``BUFx12f`` at y 10 um driving 35 fF up to
+  y 165 um), which the repair had met on the estimate. The HB delay cells are now freed only
+  after the slew repair: freed before it, they made 83 of the 85 buffers of build t's second
+  routed round (``HB1xp67``), and the same order held after the tree and at global route.
+- **Port skew** (32 of 4,479 port registers over 50 ps, worst 56.1 ps). Reading build t's
+  arrivals at SS showed the cause. On the global route's estimate the parity port's registers were
+  at most 28.2 ps after the mean of all 9,791 registers; on the extracted wires, at most 59.5 ps.
+  The mean came 78 ps earlier on the extracted wires, but the parity port's gate copies
+  ``u_icg_local12``, ``13``, ``14`` and ``19`` are each clocked through one delay buffer that
+  the balance after the tree added, whose cell delay the wires do not change, so they came only
+  about 47 ps earlier. The balance cannot see this, since it reads the estimate. The routed
+  repair now reads the extracted arrivals and takes out the delay buffer that drives such a
+  branch alone (``flow/oce_top/clock_trim.tcl``): where the branch holds a port register more
+  than 35 ps after the mean at SS, and none of its registers then comes more than 30 ps before
+  the mean at SS or FF.
+- **Shift hold** (-2.3 ps at FF on 89 ``fmt_skid`` input registers). The routed repair read func
+  alone. In shift the clock reaches the root through the scan clock's branch (about 110 ps at
+  FF), and the early and late derates on that common part are not given back on a path from an
+  input, whose budget counts from a register's clock. Each round of the routed repair now runs a
+  second session in shift, with the constraints as sign-off reads them, which repairs hold only.
+- **Setup** (-31.8 ps at SS through a hold buffer on ``fmt_par_ready``). The routed repair now
+  runs two rounds; build t's second round, on its estimate, had repaired it (+5.4 ps).
+
+Both new pieces were tried first on build t's first-round database and extraction (from R18's
+second round), in a folder of their own. The clock trim took 24 delay buffers out, among them
+those of ``par_port.data_gate.u_icg_local2``, ``7``, ``12``, ``13``, ``14`` and ``19``, whose
+latest port registers stood 39.2 to 59.5 ps after the mean. With the 20% margin the slew repair
+found 469 pins (105 at the limit itself) and put in 562 buffers, and the shift session found 62
+hold endpoints below its 5 ps margin and put in 30 hold buffers.
+
+Placement, tree and global route
+--------------------------------
+
+=================================  ========================  ========================
+Figure (flow)                      Build t (R18)             Build u
+=================================  ========================  ========================
+Slews after placement              247 pins, 1,385 buffers   621 pins, 2,206 buffers
+                                   in 234 nets               in 554 nets (20% margin)
+Design area after placement        105,970 um^2 (64%)        106,012 um^2 (64%)
+Balance delay buffers (passes)     898, 332, 97              865, 426, 140
+Port registers over 50 ps after    0 at SS and FF            0 at SS and FF
+the balance, on the estimate       (worst -30.9 ps SS)       (worst +30.3 ps SS)
+Global route overflow              0 (16.7%)                 0 (16.76%)
+Setup at global route, before      -91.4 ps                  -85.2 ps
+and after its repair, SS           -8.2 ps                   -11.5 ps
+Hold at global route after repair  +9.3 ps                   -2.3 ps
+Detailed route                     0 after 7 passes,         0 after 10 passes,
+                                   46 min 12 s               44 min 27 s, peak 34.6 GB
+=================================  ========================  ========================
+
+The detailed route went 18,523, 2,625, 1,681, 100, 63, 26, 3, 2, 2 and 0 violations by pass.
+
+Routed repair, round by round
+-----------------------------
+
+Each column is the flow's own timing on the extracted wires at the start of a round (``make
+top-timing``, one corner a session), the last one after the second round's route:
+
+=====================  ==============  ==============  ==============
+Build u, extracted     Before round 1  After round 1   After round 2
+=====================  ==============  ==============  ==============
+Setup WNS, func SS     -52.2 ps        -152.7 ps       -95.3 ps
+Setup TNS, func SS     -479.8 ps       -4,154.5 ps     -3,726.7 ps
+Hold WNS, func FF      -11.3 ps        -2.9 ps         +3.5 ps
+Hold WNS, shift FF     -11.3 ps        -2.9 ps         -0.7 ps
+Hold WNS, func SS      +7.1 ps         +12.3 ps        +12.3 ps
+Setup WNS, func FF     +165.1 ps       +141.9 ps       +141.2 ps
+=====================  ==============  ==============  ==============
+
+Round 1 (func, then shift)::
+
+    Scan clock branch _18159_: 196.2 um, 3 buffers
+    Clock trim: 9791 registers, mean arrival 609.6 ps at SS and 331.4 ps at FF
+    Clock trim: clkdelay_130126932 taken out before par_port.data_gate.u_icg_local10, whose latest port register was 58.3 ps after the mean at SS (34.1 ps SS, 17.3 ps FF)
+    Clock trim: 9 delay buffers taken out
+    [INFO RSZ-0034] Found 221 slew violations.
+    [INFO RSZ-0038] Inserted 204 buffers in 190 nets.
+    [INFO RSZ-0094] Found 80 endpoints with setup violations.
+    [INFO RSZ-0046] Found 29 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 25 hold buffers.
+    Route repair: 232 cells added, 74 resized, 0 moved, 9 clock delay buffers taken out
+    Route repair: mode shift
+    [INFO RSZ-0046] Found 1 endpoints with hold violations.
+
+The clock trim took out the delay buffers of the parity port's gate copies 7, 10, 11, 12 and 14
+(latest port registers 52.2 to 58.3 ps after the mean), of two ``fmt_skid`` gate copies and of
+two ``fmt_skid`` control registers; it kept none for the early bound. The setup repair ended at
++5.1 ps on its estimate.
+
+Round 1's route stopped on DRT-1231 after two passes (6,127, then 225 violations), at
+``u_band3/slice_pp_data[32]/D``. The retry destroyed that cell's five nets and started again,
+and the router then stood at 198 violations from its sixth pass to the sixteenth, each pass
+taking no time. The stage went on to round 2 as if routed. Half of the 198 were spacings and
+shorts against the rails, and 32 were M1 spacings between wires and cell pins near new cells,
+among them at the root multiplexer ``_36162_``. The routed repair now destroys the wires of every
+signal net and cell that a leftover violation names, routes them again at most twice, and fails
+if any violation is left (``route_repair_route.tcl``).
+
+Round 1's extracted setup came out 157.8 ps worse than its estimate. On the worst path,
+``bm_rcv_data[150]`` into ``rcv_skid/first_data[150]``, two HB4 hold buffers from the repair after
+the tree (154 and 158 ps) were followed by a ``BUFx2`` that this round's slew repair put on the
+long net (69.6 ps) and a second ``BUFx2`` (89.8 ps). The slew repair chooses its buffers without
+regard to setup, and the setup repair that follows judges each new net with no wire, since the
+stage keeps the extraction for the unchanged nets and has no estimate for the changed ones
+(``EST-0027``).
+
+Round 2::
+
+    Clock trim: 9791 registers, mean arrival 609.8 ps at SS and 331.7 ps at FF
+    Clock trim: 0 delay buffers taken out
+    [INFO RSZ-0034] Found 36 slew violations.
+    [INFO RSZ-0094] Found 106 endpoints with setup violations.
+    0* |  0 |  0 | ... | -155.691 | ... | rcv_skid/first_data\[150\]$_DFF_P_/D
+    final |  0 | 20 | ... |  4.029 | ... | u_band1/llr_data_gate.u_icg_local32/ENA
+    [INFO RSZ-0046] Found 3 endpoints with hold violations.
+    Route repair: 18 cells added, 20 resized, 0 moved, 0 clock delay buffers taken out
+
+Its route was started by the stage with the script from before the leftover-violation retry,
+stopped, and run again by hand with the committed script on the same repaired database. That
+route reached zero in six passes (692, 73, 54, 10, 10, 0; 24 min 36 s, peak 34.9 GB), so the
+retry did not run. The rest of the stage (extraction, timing, finish, ``make top-gds``, ``make
+top-timing``) was then run by hand as ``top.mk`` gives it.
+
+Round 2's sizing took setup from -155.7 to +4.0 ps on its estimate, and the extracted wires read
+-95.3 ps. The worst path now runs from ``sts_ready`` into ``status_queue.sts_data[56]`` through
+two HB4 hold buffers (105.1 and 106.9 ps), one at the input and one at the register.
+
+Sign-off after the second round
+-------------------------------
+
+``signoff run signoff/oce_top.toml --record`` on build u's final layout after the second round
+took about 23 minutes and ended::
+
+    SIGNOFF FAIL oce_top (not signed off): 25 passed; failed: macros, clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+``macros`` and ``clocks`` failed only because their ``signoff/pending`` rows no longer named a
+miss (``nothing fails under the pending row ... remove the row``): the slice's LEF now agrees, and
+port skew passes. DRC (3 of 3), LVS (7 of 7), routing, gate-level simulation (22 of 22), bench,
+equivalence, grid, IR, levels and mutants passed. The figures against build t's run (R18):
+
+=====================================  ===========================  ===========================
+Sign-off figure                        Build t (R18)                Build u, two rounds
+=====================================  ===========================  ===========================
+Setup WNS func SS                      -31.8 ps (23 endpoints)      -95.3 ps (70 endpoints)
+Setup WNS func TT, FF                  not recorded, +151.7 ps      +61.5 ps, +141.2 ps
+Hold WNS func SS, FF                   +11.6 ps, +1.8 ps            +12.3 ps, +3.5 ps
+Hold WNS shift SS, FF                  +0.7 ps, -2.3 ps (89)        +12.3 ps, -0.7 ps (1)
+Slew, pins over 320 ps at SS           175, worst 505.2 ps          2, worst 527.9 ps
+Port skew at SS (limit 50 ps)          56.1 ps, 32 registers over   45.2 ps, none over
+Port skew at FF                        passed                       42.7 ps
+Static IR drop VDD, VSS                1.43%, 1.34% (run alone)     1.55%, 1.53%
+``lef/oce_slice``                      12 differences               agrees
+=====================================  ===========================  ===========================
+
+- The two slew pins are the root multiplexer's select: the ``INVx1`` at the ``test_mode`` pin
+  (``_36160_/Y``, 435.1 ps) drives the multiplexer's ``A2`` 199 um away (527.9 ps). ``test_mode``
+  is constant in both modes, so no repair sees the net.
+- All 70 setup misses end at input registers (60 from ``sts_ready`` into the status queue, 10 from
+  ``bm_rcv_data`` into ``rcv_skid``), and every one of their paths holds an HB cell (74 in all).
+- The one shift hold miss is ``fmt_wr_data[114]`` into ``fmt_skid/second_data[114]`` (-0.7 ps at
+  FF), which the second round's shift session had repaired to its 5 ps margin on the estimate.
+- The record wrote the run's 17 figures to ``runs/signoff.csv``.
+
+Third round
+-----------
+
+The routed repair then gained the hold trim (``flow/oce_top/hold_trim.tcl``): it takes out each
+HB cell on a path that misses setup at SS where every hold check through it keeps 5 ps at FF
+without it, and the hold repair after it keeps 10 ps of setup. The root multiplexer's inputs are
+buffered every 60 um like the scan clock's branch. A third round, with these scripts, ran by hand
+from the second round's route and extraction, as ``top.mk`` runs a round::
+
+    Root multiplexer input A1: 81.8 um from wire25627, 1 buffers
+    Root multiplexer input A2: 199.2 um from _36160_, 3 buffers
+    Hold trim: 70 endpoints miss setup, with 9 HB cells on their paths
+    Hold trim: hold34617 taken out, hold 45.4 ps through it less its 34.6 ps
+    Hold trim: hold34326 kept, hold 38.6 ps through it, 35.6 ps of it its own
+    Hold trim: 7 HB cells taken out
+    [INFO RSZ-0094] Found 3 endpoints with setup violations.
+    Route repair: 6 cells added, 1 resized, 0 moved, 0 clock delay buffers and 7 hold buffers taken out
+    Route repair: mode shift
+    Route repair: 1 cells added, 0 resized, 0 moved, 0 clock delay buffers and 0 hold buffers taken out
+
+Its route reached zero in seven passes (99, 31, 27, 5, 4, 4, 0; 23 min 40 s, peak 32.5 GB). The
+extracted wires then read setup -90.1 ps at SS (TNS -3,446.1 ps), hold +5.4 ps at FF in func and
++1.1 ps in shift. Sign-off's timing checks alone on that final layout (``signoff run
+signoff/oce_top.toml --only electrical,slack,clocks``, stopped during ``clocks``) passed
+``electrical`` (no pin over the slew limit) and all of ``slack`` but setup at SS::
+
+    fail setup/func/SS: -0.090052 ns (at least 0), sts_ready to status_queue.count[1]$_SDFF_PP0_/D; 59 of 21624 endpoints miss, by 3.446 ns in all
+
+The worst path again ran through an HB4 at the ``sts_ready`` input, ``hold34624``, which was not
+there after the func session. Reading the databases of each step showed where both came from::
+
+    5_4_round2_func.odb ['hold34598']
+    5_4_round2.odb ['hold34617', 'hold34598']
+    5_4_round3_func.odb ['hold34598']
+    5_4_round3.odb ['hold34624', 'hold34598']
+
+The shift session added each of them. It times shift alone, whose 10 ns period leaves every path
+setup to spare, so it put 105 ps on an input that func needs for setup, to mend a shift hold miss
+of a few picoseconds. The func session now lists the nets of every path within 50 ps of missing
+func setup at SS (``5_4_func_setup_guard.txt``), the shift session may not buffer them
+(``set_dont_touch``), and it keeps the HB cells barred, so that a shift hold miss takes a plain
+buffer.
+
+Fourth round
+------------
+
+A fourth round with the guard ran by hand from the third round's route and extraction, first in
+a folder of its own (its databases and logs were then copied into build u's folders and its
+route run there)::
+
+    Hold trim: 59 endpoints miss setup, with 2 HB cells on their paths
+    Hold trim: hold34624 taken out, hold 44.1 ps through it less its 34.6 ps
+    Hold trim: hold34326 kept, hold 37.2 ps through it, 35.6 ps of it its own
+    final |  0 |  0 |  0 |  0 |  0 | +0.0% |  1.417 | ... | u_band1/llr_data_gate.u_icg_local32/ENA
+    [WARNING FLW-0927] 10 setup paths within 50 ps could not be read, and their nets are not guarded from shift's hold repair.
+    Route repair: 2702 nets within 50 ps of missing func setup at SS, kept from shift's hold repair
+    Route repair: mode shift
+    Route repair: 2702 nets kept from shift's hold repair
+    [INFO RSZ-0046] Found 3 endpoints with hold violations.
+    Route repair: cells added by master: BUFx2_ASAP7_75t_R 1
+
+Ten of the paths could not be read to their end (``get_property`` met a null point), so their
+nets may be only partly guarded; the warning now says so. The guard's first version stopped on
+the same null point, and the session was run again.

@@ -16,14 +16,15 @@ signal wires drawn. The routed slice is in `doc/images/oce_slice_routed.png` (R1
 global-route congestion map in `doc/images/oce_top_congestion.png` (build t).
 
 **Status: not signed off.** The slice `oce_slice` gives SIGNOFF PASS (R13b, recorded in
-`runs/signoff.csv`), and so does the B0 slice with ECO 1 (R17). The top `oce_top` now routes to
-zero violations (builds s and t of R18), but its whole sign-off run on build t ends SIGNOFF FAIL:
-setup misses by 31.8 ps at SS on 23 endpoints, hold in shift by 2.3 ps at FF, 175 pins exceed the
-slew limit at SS, 32 of 4,479 port registers are more than 50 ps from the mean, and the slice's
-abstract in that build is an older one. The VSS grid and drop checks, which the machine's memory
-limit stopped in that run, pass when run again alone (details in R18 and `signoff/pending`). DRC and LVS of the top pass. ECO 2
-has run on build t's route (47 cells added, 6 removed, 0 moved, R18), but the B0 top's detailed
-route was stopped by the memory limit, so B0 has no routed top.
+`runs/signoff.csv`), and so does the B0 slice with ECO 1 (R17). The top `oce_top` was built again
+from synthesis (build u, R19). Its whole sign-off run after two routed repair rounds passed DRC,
+LVS, routing, gate-level simulation, equivalence, grid, IR, levels, the slice's LEF and port skew
+(45.2 ps against 50), and missed setup by 95.3 ps at SS on 70 input registers, shift hold by
+0.7 ps at FF on one, and slew on two pins of the root multiplexer's select. A third round took
+the slew misses away (sign-off's timing checks alone), but setup still missed by 90.1 ps: the
+routed repair's shift session had put a 105 ps hold buffer on `sts_ready`, timing shift alone.
+The flow now keeps func's setup-critical nets from that session; a fourth round with that fix is
+described in R19. ECO 2 has run only on build t (R18), so B0 has no routed top.
 
 RTL is frozen, and the outlines are fixed with it (see the plan, section RTL freeze). From here on
 an RTL change needs a reason from a report, a review finding or a failing test, named in its
@@ -37,16 +38,18 @@ commit.
 ## Targets and measured results
 
 Figures name the run that made them (records in `runs/`, index in *Runs*). R13b and R17 were made
-with the slice flow and RTL of this commit. Build t of R18 was made with this commit's top flow,
-except that its routed repair ran one round and without the slew repair (the flow now runs two
-rounds, slews first), and with build p's synthesis, whose slice abstract predates R13b's. The bench figures are from `signoff run --only lock,design,bench` on
-this commit.
+with the slice flow and RTL of this commit. Build u of R19 was made from synthesis with this
+commit's top flow up to the routed repair; its first two repair rounds ran without the hold trim,
+the root multiplexer's buffers and the guard of func's setup-critical nets from the shift
+session, and its later rounds ran by hand with the scripts of their time, as R19 gives them. Build
+t of R18 holds the figures that build u has not measured again. The bench figures are from
+`signoff run --only lock,design,bench` on this commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock `clk`, func | 1.0 ns | slice WNS +74.6 ps at SS, +439.2 ps at FF, sign-off | R13b |
-| | | top WNS -31.8 ps at SS (23 endpoints, `fmt_par_ready` into the parity port's clock gates), +151.7 ps at FF, sign-off | R18 (build t) |
-| Hold | 0 ps, 10 ps uncertainty, SS and FF | slice +31.8 ps SS, +8.8 ps FF, sign-off; top func +11.6 ps SS, +1.8 ps FF, shift -2.3 ps FF (89 endpoints, `fmt_skid` inputs), sign-off | R13b, R18 |
+| | | top WNS -90.1 ps at SS (59 endpoints, `sts_ready` into the status queue through a hold buffer), +61.5 ps at TT and +141.2 ps at FF after two rounds, sign-off | R19 (build u, third and second round) |
+| Hold | 0 ps, 10 ps uncertainty, SS and FF | slice +31.8 ps SS, +8.8 ps FF, sign-off; top func +12.3 ps SS, +3.5 ps FF, shift +12.3 ps SS, -0.7 ps FF (1 endpoint) after two rounds, sign-off; after three rounds every hold check passes (sign-off's timing checks alone) | R13b, R19 |
 | Sector throughput, one stream | 128 cycles a sector | 128 | bench, `+test=workload` |
 | Soft pass | 256 cycles a pass | 256 | bench, `+test=workload` |
 | Extrinsic latency | 10 cycles | 10 (worst over every request) | bench, `+test=workload` |
@@ -60,13 +63,13 @@ this commit.
 | Cells, all levels | about 102,000 placed (corrected plan) | 4 x 14,458 + 44,038 = 101,870 at placement; routed slice 16,421, routed top 52,896 (the layout figures' count) | R4, R13b, R18 |
 | Hold buffers | as few as the clocks allow | slice 1,664 (3,626 in R5); top 6,234 on the routed layout (9,109 in build i) | R13b, R18 |
 | ECO regions | ECO 1 below 55%, ECO 2 below 50% | slice `eco1` 3.86%, 4.31% after ECO 1; top `stream_arbiter` 0.91% (base) | R13b, R17, R18 |
-| Port skew | port registers within 50 ps of the mean | 32 of 4,479 over at SS, worst `par_port.out_data[102]` 56.1 ps, sign-off | R18 |
-| Global route | no overflow | 0 overflowing gcells (build t, 16.7% of the resources used) | R18 |
-| Detailed route | no violation | 0 after 7 passes (build t), and 0 after the routed repair's route | R18 |
-| Static IR drop | 1% slice, 2% top, 3% together | slice 0.41% VDD, 0.47% VSS; top 1.43% VDD, 1.34% VSS; sum 1.84% VDD, 1.81% VSS (`make ir-sum`), sign-off | R13b, R18 |
+| Port skew | port registers within 50 ps of the mean | 45.2 ps at SS, 42.7 ps at FF, none over, sign-off (56.1 ps in R18) | R19 (two rounds) |
+| Global route | no overflow | 0 overflowing gcells (build u, 16.76% of the resources used) | R19 |
+| Detailed route | no violation | 0 after 10 passes (build u), and 0 after each routed repair round's route once routed in a session of its own | R19 |
+| Static IR drop | 1% slice, 2% top, 3% together | slice 0.41% VDD, 0.47% VSS; top 1.55% VDD, 1.53% VSS, sign-off (sum by hand 1.97% and 2.00%; `make ir-sum` not run on build u) | R13b, R19 |
 | Flat timing between the levels (DR-12) | no miss at SS or FF | hold between the levels +18.5 ps or more, but -1.4 ps on one top-to-slice endpoint at FF; setup -6.3 ps on one top-to-slice endpoint at SS; whole design as the top's own misses | R18 |
-| DRC, LVS | clean | slice clean; top clean, sign-off | R13b, R18 |
-| Slew | 320 ps at most | slice met; top 175 pins over at SS, worst 505.2 ps at the root multiplexer's held input, sign-off | R13b, R18 |
+| DRC, LVS | clean | slice clean; top clean after two rounds, sign-off | R13b, R19 |
+| Slew | 320 ps at most | slice met; top 2 pins over after two rounds (root multiplexer's select, 527.9 ps), none after three, sign-off (175 in R18) | R13b, R19 |
 | ECO 1 (B0 slice) | at most 400 cells added or moved; stage 7 at least 60 ps setup at SS | 128 added, 0 moved, 34 removed on R13b, all inside `eco1`; stage 7 +588.8 ps at SS (+676.2 before, flow, extracted); B0 slice SIGNOFF PASS | R17 |
 | ECO 2 (B0 top) | at most 400 cells added or moved | 47 added (4 flops on the old flop's clock leaf, in its scan chain), 6 removed, 0 moved on build t, through global route only; `stream_arbiter` 3.3% after | R18 |
 | B0 bench | recovery served after at most 8 write turns; 128, 256 and 10 cycles still held | worst wait 8 turns (1,091 cycles); 144 and 1,152 cycles a sector with both streams busy; 128, 256, 10 | `make b0-function` |
@@ -112,22 +115,22 @@ The documents are in `doc/`:
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- The top's sign-off on build t: setup -31.8 ps at SS on 23 endpoints, through a hold buffer that
-  the first routed repair put on `fmt_par_ready`; hold -2.3 ps at FF in shift on 89 input
-  registers; 175 pins over the slew limit at SS, which no repair on the extracted wires had
-  looked at; port skew 56.1 ps on 32 of 4,479 port registers. The routed repair now repairs slews
-  first and runs two rounds. Its second round on build t repaired 105 slews, 26 setup and 98 hold
-  endpoints on its estimate, but its route had not finished when this commit was made (R18).
-- Build t's synthesis database carries the slice abstract from before R13b, whose obstructions
-  end 30 nm higher, so sign-off's `macros` check fails on the slice's LEF. A run from synthesis
-  (`make signoff` from a clean checkout) does not have this fault.
-- The VSS grid and drop checks of that sign-off run were stopped by the machine's memory limit
-  while the B0 top's route ran beside them. Run again alone they pass (VSS 1.34%), and so does
-  the IR sum, but the whole run's record holds them as failed.
-- The top's `--record` run failed, so `runs/signoff.csv` holds rows of a failing run for
-  `oce_top` (R18).
+- Top setup at SS: build u's third round still missed by 90.1 ps on 59 input registers, through a
+  hold buffer that the routed repair's shift session put on `sts_ready` (R19). The shift session
+  may no longer buffer nets within 50 ps of func setup; a fourth round with that fix is in R19.
+  No whole sign-off run has yet passed on the top.
+- The routed repair's slew and setup repair judge every new net with no wire (`EST-0027`), so a
+  round's result on the extracted wires can be far from its estimate (round 1 of build u: +5.1 ps
+  estimated, -152.7 ps extracted). More rounds mend it; an estimate for the changed nets does not
+  exist in the stage yet.
+- A routed repair route that restarted after DRT-1231 stood at 198 violations in build u's first
+  round; the stage now routes the nets at leftover violations again and fails if any remain, but
+  that retry has not yet run.
+- Flat timing (DR-12), the layout figures, `make ir-sum` and the top's scan shift simulation have
+  not been run on build u; their last figures are build t's (R18).
+- `runs/signoff.csv` holds the rows of build u's failing second-round run for `oce_top`.
 - Three top and six slice mutants survive, each with its reason in `signoff/pending`.
 - B0: the functional part (specification, model, patches, bench) passes at both levels, and the
-  B0 slice gives SIGNOFF PASS (R17). ECO 2 has run on build t through its incremental global
-  route (R18), but its detailed route, finish and sign-off have not completed.
+  B0 slice gives SIGNOFF PASS (R17). ECO 2 has run only on build t through its incremental global
+  route (R18); the B0 top's route, finish and sign-off have not run.
 - Release 1.0 has not been made: no `make signoff` from a clean checkout has run to the end.
