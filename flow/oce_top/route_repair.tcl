@@ -150,6 +150,8 @@ if {$mode eq "func"} {
 # On build u it put an HB4 (105 ps at SS) on sts_ready in two rounds, for a shift hold miss of a
 # few picoseconds, and func setup then missed by 95.3 and 90.1 ps on the inputs' 60 loads (R19).
 # The func session therefore lists the nets of every path within 50 ps of missing setup at SS,
+# the input port's net included (the fourth round, which listed only nets that a cell drives, put
+# a BUFx2 on sts_ready's port net),
 # and the shift session may not buffer them. It also keeps the HB cells barred, so that a shift
 # hold miss, a few picoseconds from the derates on the scan clock's branch, takes a plain buffer.
 set guard_file $::env(RESULTS_DIR)/5_4_func_setup_guard.txt
@@ -161,12 +163,9 @@ if {$mode eq "func"} {
   foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 50] {
     if {[catch {
       foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "output"} {
-          set net [get_nets -quiet -of_objects $pin]
-          if {$net ne ""} {
-            dict set guarded [get_full_name $net] 1
-          }
+        set net [get_nets -quiet -of_objects [get_property $point pin]]
+        if {$net ne ""} {
+          dict set guarded [get_full_name $net] 1
         }
       }
     }]} {
