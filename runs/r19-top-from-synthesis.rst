@@ -244,3 +244,30 @@ route run there)::
 Ten of the paths could not be read to their end (``get_property`` met a null point), so their
 nets may be only partly guarded; the warning now says so. The guard's first version stopped on
 the same null point, and the session was run again.
+
+The fourth round's route reached zero in six passes (36, 36, 36, 11, 11, 0; 24 min 31 s, peak
+32.3 GB), and the extracted wires read:
+
+=====================  ==============  ==============  ==============
+Build u, extracted     After round 2   After round 3   After round 4
+=====================  ==============  ==============  ==============
+Setup WNS, func SS     -95.3 ps        -90.1 ps        -7.7 ps
+Setup TNS, func SS     -3,726.7 ps     -3,446.1 ps     -8.1 ps
+Hold WNS, func FF      +3.5 ps         +5.4 ps         +5.0 ps
+Hold WNS, shift FF     -0.7 ps         +1.1 ps         -0.5 ps
+Setup WNS, func FF     +141.2 ps       +141.5 ps       +163.9 ps
+=====================  ==============  ==============  ==============
+
+Two endpoints still miss setup, ``status_queue.count[1]`` (-7.7 ps) and
+``status_queue.sts_data[24]`` (-0.4 ps), both from ``sts_ready``::
+
+    550.0 1172.8 v input external delay
+     29.7 1207.2 v hold34625/Y (BUFx2_ASAP7_75t_R)
+    106.2 1427.1 v hold34326/Y (HB4xp67_ASAP7_75t_R)
+     -7.7   slack (VIOLATED)
+
+``hold34326`` is the HB4 that the hold trim kept, since hold through it would keep only 1.6 ps
+without it. ``hold34625`` is the plain buffer that the fourth round's shift session put on the
+``sts_ready`` port net: the guard listed the nets that a cell drives on each path, and so missed
+the input port's own net. It now lists every net of the path. Shift hold misses by 0.5 ps at FF on
+``fmt_skid/second_data[114]`` from ``fmt_wr_data[114]``.

@@ -23,8 +23,9 @@ LVS, routing, gate-level simulation, equivalence, grid, IR, levels, the slice's 
 0.7 ps at FF on one, and slew on two pins of the root multiplexer's select. A third round took
 the slew misses away (sign-off's timing checks alone), but setup still missed by 90.1 ps: the
 routed repair's shift session had put a 105 ps hold buffer on `sts_ready`, timing shift alone.
-The flow now keeps func's setup-critical nets from that session; a fourth round with that fix is
-described in R19. ECO 2 has run only on build t (R18), so B0 has no routed top.
+With func's setup-critical nets kept from that session, a fourth round reached -7.7 ps setup at
+SS on two endpoints and -0.5 ps shift hold at FF on one, on the flow's extracted timing (R19).
+ECO 2 has run only on build t (R18), so B0 has no routed top.
 
 RTL is frozen, and the outlines are fixed with it (see the plan, section RTL freeze). From here on
 an RTL change needs a reason from a report, a review finding or a failing test, named in its
@@ -48,7 +49,7 @@ t of R18 holds the figures that build u has not measured again. The bench figure
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock `clk`, func | 1.0 ns | slice WNS +74.6 ps at SS, +439.2 ps at FF, sign-off | R13b |
-| | | top WNS -90.1 ps at SS (59 endpoints, `sts_ready` into the status queue through a hold buffer), +61.5 ps at TT and +141.2 ps at FF after two rounds, sign-off | R19 (build u, third and second round) |
+| | | top WNS -90.1 ps at SS after three rounds (59 endpoints, `sts_ready` into the status queue through a hold buffer), sign-off's timing checks; -7.7 ps at SS (2 endpoints) and +163.9 ps at FF after four rounds, the flow's extracted timing | R19 (build u) |
 | Hold | 0 ps, 10 ps uncertainty, SS and FF | slice +31.8 ps SS, +8.8 ps FF, sign-off; top func +12.3 ps SS, +3.5 ps FF, shift +12.3 ps SS, -0.7 ps FF (1 endpoint) after two rounds, sign-off; after three rounds every hold check passes (sign-off's timing checks alone) | R13b, R19 |
 | Sector throughput, one stream | 128 cycles a sector | 128 | bench, `+test=workload` |
 | Soft pass | 256 cycles a pass | 256 | bench, `+test=workload` |
@@ -115,10 +116,10 @@ The documents are in `doc/`:
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- Top setup at SS: build u's third round still missed by 90.1 ps on 59 input registers, through a
-  hold buffer that the routed repair's shift session put on `sts_ready` (R19). The shift session
-  may no longer buffer nets within 50 ps of func setup; a fourth round with that fix is in R19.
-  No whole sign-off run has yet passed on the top.
+- Top setup at SS: after build u's fourth round, -7.7 ps on two `sts_ready` loads, through an HB4
+  that the hold trim kept (hold through it keeps 1.6 ps without it) and a buffer that the shift
+  session put on the port net, which the guard now lists too; shift hold -0.5 ps at FF on one
+  `fmt_skid` input (R19). No whole sign-off run has yet passed on the top.
 - The routed repair's slew and setup repair judge every new net with no wire (`EST-0027`), so a
   round's result on the extracted wires can be far from its estimate (round 1 of build u: +5.1 ps
   estimated, -152.7 ps extracted). More rounds mend it; an estimate for the changed nets does not
