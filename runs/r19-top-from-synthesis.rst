@@ -271,3 +271,19 @@ without it. ``hold34625`` is the plain buffer that the fourth round's shift sess
 ``sts_ready`` port net: the guard listed the nets that a cell drives on each path, and so missed
 the input port's own net. It now lists every net of the path. Shift hold misses by 0.5 ps at FF on
 ``fmt_skid/second_data[114]`` from ``fmt_wr_data[114]``.
+
+Sign-off after the fourth round
+-------------------------------
+
+``signoff run signoff/oce_top.toml --record`` on build u's final layout after the fourth round
+took about 25 minutes and ended::
+
+    SIGNOFF OPEN oce_top (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+    fail setup/func/SS: -0.007688 ns (at least 0), sts_ready to status_queue.count[1]$_SDFF_PP0_/D; 2 of 21624 endpoints miss, by 0.008097 ns in all
+    fail hold/shift/FF: -0.00046 ns (at least 0), fmt_wr_data[114] to fmt_skid/second_data[114]$_DFF_P_/D; 1 of 21623 endpoints miss, by 0.00046 ns in all
+
+Every other check passed, among them DRC, LVS, routing, gate-level simulation, equivalence,
+electrical, clocks (port skew 44.5 ps), grid, IR (1.55% VDD, 1.53% VSS), macros and levels.
+Setup is +118.3 ps at TT and +163.9 ps at FF, hold in func +5.0 ps at FF. The run wrote its
+figures to ``runs/signoff.csv``. The guard of the port net and a fresh round have not been run
+since.

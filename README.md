@@ -23,8 +23,9 @@ LVS, routing, gate-level simulation, equivalence, grid, IR, levels, the slice's 
 0.7 ps at FF on one, and slew on two pins of the root multiplexer's select. A third round took
 the slew misses away (sign-off's timing checks alone), but setup still missed by 90.1 ps: the
 routed repair's shift session had put a 105 ps hold buffer on `sts_ready`, timing shift alone.
-With func's setup-critical nets kept from that session, a fourth round reached -7.7 ps setup at
-SS on two endpoints and -0.5 ps shift hold at FF on one, on the flow's extracted timing (R19).
+With func's setup-critical nets kept from that session, a fourth round's whole sign-off run
+ended SIGNOFF OPEN with 28 checks passed: setup misses by 7.7 ps at SS on two `sts_ready` loads
+and shift hold by 0.5 ps at FF on one `fmt_skid` input, and nothing else fails (R19).
 ECO 2 has run only on build t (R18), so B0 has no routed top.
 
 RTL is frozen, and the outlines are fixed with it (see the plan, section RTL freeze). From here on
@@ -49,8 +50,8 @@ t of R18 holds the figures that build u has not measured again. The bench figure
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock `clk`, func | 1.0 ns | slice WNS +74.6 ps at SS, +439.2 ps at FF, sign-off | R13b |
-| | | top WNS -90.1 ps at SS after three rounds (59 endpoints, `sts_ready` into the status queue through a hold buffer), sign-off's timing checks; -7.7 ps at SS (2 endpoints) and +163.9 ps at FF after four rounds, the flow's extracted timing | R19 (build u) |
-| Hold | 0 ps, 10 ps uncertainty, SS and FF | slice +31.8 ps SS, +8.8 ps FF, sign-off; top func +12.3 ps SS, +3.5 ps FF, shift +12.3 ps SS, -0.7 ps FF (1 endpoint) after two rounds, sign-off; after three rounds every hold check passes (sign-off's timing checks alone) | R13b, R19 |
+| | | top WNS -90.1 ps at SS after three rounds (59 endpoints, `sts_ready` into the status queue through a hold buffer), sign-off's timing checks; -7.7 ps at SS (2 endpoints), +118.3 ps at TT, +163.9 ps at FF after four rounds, sign-off | R19 (build u) |
+| Hold | 0 ps, 10 ps uncertainty, SS and FF | slice +31.8 ps SS, +8.8 ps FF, sign-off; top after four rounds func +12.3 ps SS, +5.0 ps FF, shift -0.5 ps FF (1 endpoint), sign-off | R13b, R19 |
 | Sector throughput, one stream | 128 cycles a sector | 128 | bench, `+test=workload` |
 | Soft pass | 256 cycles a pass | 256 | bench, `+test=workload` |
 | Extrinsic latency | 10 cycles | 10 (worst over every request) | bench, `+test=workload` |
@@ -64,13 +65,13 @@ t of R18 holds the figures that build u has not measured again. The bench figure
 | Cells, all levels | about 102,000 placed (corrected plan) | 4 x 14,458 + 44,038 = 101,870 at placement; routed slice 16,421, routed top 52,896 (the layout figures' count) | R4, R13b, R18 |
 | Hold buffers | as few as the clocks allow | slice 1,664 (3,626 in R5); top 6,234 on the routed layout (9,109 in build i) | R13b, R18 |
 | ECO regions | ECO 1 below 55%, ECO 2 below 50% | slice `eco1` 3.86%, 4.31% after ECO 1; top `stream_arbiter` 0.91% (base) | R13b, R17, R18 |
-| Port skew | port registers within 50 ps of the mean | 45.2 ps at SS, 42.7 ps at FF, none over, sign-off (56.1 ps in R18) | R19 (two rounds) |
+| Port skew | port registers within 50 ps of the mean | 44.5 ps, none over, sign-off after four rounds (56.1 ps in R18) | R19 |
 | Global route | no overflow | 0 overflowing gcells (build u, 16.76% of the resources used) | R19 |
 | Detailed route | no violation | 0 after 10 passes (build u), and 0 after each routed repair round's route once routed in a session of its own | R19 |
-| Static IR drop | 1% slice, 2% top, 3% together | slice 0.41% VDD, 0.47% VSS; top 1.55% VDD, 1.53% VSS, sign-off (sum by hand 1.97% and 2.00%; `make ir-sum` not run on build u) | R13b, R19 |
+| Static IR drop | 1% slice, 2% top, 3% together | slice 0.41% VDD, 0.47% VSS; top 1.55% VDD, 1.53% VSS, sign-off after four rounds (sum by hand 1.97% and 2.00%; `make ir-sum` not run on build u) | R13b, R19 |
 | Flat timing between the levels (DR-12) | no miss at SS or FF | hold between the levels +18.5 ps or more, but -1.4 ps on one top-to-slice endpoint at FF; setup -6.3 ps on one top-to-slice endpoint at SS; whole design as the top's own misses | R18 |
-| DRC, LVS | clean | slice clean; top clean after two rounds, sign-off | R13b, R19 |
-| Slew | 320 ps at most | slice met; top 2 pins over after two rounds (root multiplexer's select, 527.9 ps), none after three, sign-off (175 in R18) | R13b, R19 |
+| DRC, LVS | clean | slice clean; top clean after four rounds, sign-off | R13b, R19 |
+| Slew | 320 ps at most | slice met; top none over after four rounds, sign-off (2 after two rounds, 175 in R18) | R13b, R19 |
 | ECO 1 (B0 slice) | at most 400 cells added or moved; stage 7 at least 60 ps setup at SS | 128 added, 0 moved, 34 removed on R13b, all inside `eco1`; stage 7 +588.8 ps at SS (+676.2 before, flow, extracted); B0 slice SIGNOFF PASS | R17 |
 | ECO 2 (B0 top) | at most 400 cells added or moved | 47 added (4 flops on the old flop's clock leaf, in its scan chain), 6 removed, 0 moved on build t, through global route only; `stream_arbiter` 3.3% after | R18 |
 | B0 bench | recovery served after at most 8 write turns; 128, 256 and 10 cycles still held | worst wait 8 turns (1,091 cycles); 144 and 1,152 cycles a sector with both streams busy; 128, 256, 10 | `make b0-function` |
@@ -129,7 +130,8 @@ Every miss stands in `signoff/pending`. The main ones:
   that retry has not yet run.
 - Flat timing (DR-12), the layout figures, `make ir-sum` and the top's scan shift simulation have
   not been run on build u; their last figures are build t's (R18).
-- `runs/signoff.csv` holds the rows of build u's failing second-round run for `oce_top`.
+- `runs/signoff.csv` holds the rows of build u's fourth-round run for `oce_top`, which is OPEN on
+  its two timing misses.
 - Three top and six slice mutants survive, each with its reason in `signoff/pending`.
 - B0: the functional part (specification, model, patches, bench) passes at both levels, and the
   B0 slice gives SIGNOFF PASS (R17). ECO 2 has run only on build t through its incremental global
