@@ -120,10 +120,16 @@ export MAX_ROUTING_LAYER = M7
 
 # Repair on the routed database
 # The last hold misses are mended on the extracted wires, with a margin for the difference
-# between this extraction and sign-off's. The stage times func alone. A margin of 25 ps, meant to
-# cover shift's input registers as well, put hold buffers on 5,975 endpoints of build t, and the
-# global route of their nets overflowed (GRT-0116).
+# between this extraction and sign-off's. The func session times func alone. A margin of 25 ps,
+# meant to cover shift's input registers as well, put hold buffers on 5,975 endpoints of build t,
+# and the global route of their nets overflowed (GRT-0116).
 export TOP_ROUTED_HOLD_MARGIN = 5
+# The shift session times shift alone and keeps 10 ps: the input budgets count from the register
+# nearest the mean arrival, which moved by up to 4 ps between sessions, and build u's fourth
+# round's own route took 1.6 ps off an input's hold. fmt_wr_data[114] held 1.1 ps at FF before
+# that round, was not repaired at 5 ps in the session's own timing, and missed by 0.5 ps after
+# it (R19).
+export TOP_ROUTED_SHIFT_HOLD_MARGIN = 10
 
 # Clock tree
 # The slices and status memories leave the root net before the tree is built and are hung back

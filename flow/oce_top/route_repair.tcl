@@ -37,6 +37,25 @@ puts "Route repair: mode $mode"
 source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [file normalize [info script]]] route_reserve.tcl]
 
+# The guard list of func's setup-critical nets, written by the func session for the shift session
+set guard_file $::env(RESULTS_DIR)/5_4_func_setup_guard.txt
+if {$mode eq "func" && [file exists $guard_file]} {
+  # The flag is kept in the database. The shift session now clears it before writing, but build
+  # u's fourth round left it on its 2,702 nets, and the hold trim could not swap a cell on one
+  # of them (ODB-0372, R19): the last round's list is cleared here as well
+  set stream [open $guard_file]
+  set cleared 0
+  foreach name [split [string trim [read $stream]] \n] {
+    set net [get_nets -quiet $name]
+    if {$net ne ""} {
+      unset_dont_touch $net
+      incr cleared
+    }
+  }
+  close $stream
+  puts "Route repair: $cleared nets of the last round's guard list made free again"
+}
+
 # Record every cell's master and place
 remove_fillers
 set block [ord::get_db_block]
@@ -154,7 +173,7 @@ if {$mode eq "func"} {
 # a BUFx2 on sts_ready's port net),
 # and the shift session may not buffer them. It also keeps the HB cells barred, so that a shift
 # hold miss, a few picoseconds from the derates on the scan clock's branch, takes a plain buffer.
-set guard_file $::env(RESULTS_DIR)/5_4_func_setup_guard.txt
+# The nets are made free again before the database is written.
 if {$mode eq "func"} {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) -setup_margin 10 -verbose
@@ -163,9 +182,16 @@ if {$mode eq "func"} {
   foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 50] {
     if {[catch {
       foreach point [get_property $path points] {
-        set net [get_nets -quiet -of_objects [get_property $point pin]]
-        if {$net ne ""} {
+        set pin [get_property $point pin]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && $net ne "NULL"} {
           dict set guarded [get_full_name $net] 1
+        } elseif {[set bterm [$block findBTerm [get_full_name $pin]]] ne "NULL" && [$bterm getNet] ne "NULL"} {
+          # A port's pin gives no net here (NULL, and 910 paths of build u's fifth round went
+          # unread): its net is taken from the port
+          dict set guarded [[$bterm getNet] getName] 1
+        } else {
+          error "no net at [get_full_name $pin]"
         }
       }
     }]} {
@@ -173,7 +199,7 @@ if {$mode eq "func"} {
     }
   }
   if {$unread > 0} {
-    utl::warn FLW 927 "$unread setup paths within 50 ps could not be read to their end, and their nets are not all guarded from shift's hold repair."
+    utl::error FLW 927 "$unread setup paths within 50 ps could not be read to their end, so their nets cannot all be guarded from shift's hold repair."
   }
   set stream [open $guard_file w]
   puts $stream [join [dict keys $guarded] \n]
@@ -195,7 +221,13 @@ if {$mode eq "func"} {
     }
   }
   puts "Route repair: $kept nets kept from shift's hold repair"
-  repair_timing -hold -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(TOP_ROUTED_SHIFT_HOLD_MARGIN) -verbose
+  foreach name $guarded {
+    set net [get_nets -quiet $name]
+    if {$net ne ""} {
+      unset_dont_touch $net
+    }
+  }
 }
 
 # Legalize the new and resized cells around the locked unchanged ones
