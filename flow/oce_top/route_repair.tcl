@@ -4,6 +4,22 @@
 source $::env(TOP_VARS)
 set ::env(SCRIPTS_DIR) [file join $::env(FLOW_HOME) scripts]
 source $::env(SCRIPTS_DIR)/util.tcl
+set mode [expr {[info exists ::env(TOP_REPAIR_MODE)] ? $::env(TOP_REPAIR_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  error "Route repair: unknown mode $mode"
+}
+# The shift session mends hold alone, so it loads the fast corner alone, as sign-off times shift
+# hold: with both corners loaded the port budgets count from the register nearest the mean
+# arrival at SS, whose FF arrival differs from the FF reference's. It also reads the sequential
+# libraries without the clock gates' condition, as sign-off does: with scan_en held high the
+# condition is decided, OpenSTA passes no clock through the gate, and the registers behind it go
+# untimed. Build u's fifth round's shift session saw 3.6 ps at worst, and missed
+# fmt_skid/second_data[114] (behind a local gate) that final timing put at +0.1 ps (R19).
+if {$mode eq "shift"} {
+  set ::env(CORNERS) fast
+  source [file join [file dirname [file normalize [info script]]] .. scripts gate_condition.tcl]
+  drop_gate_condition FAST_LIB_FILES $::env(OBJECTS_DIR)
+}
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TOP_ODB)
 
@@ -21,10 +37,6 @@ foreach corner $::env(CORNERS) {
 # common part costs the input registers about 4 ps of hold more than in func: shift missed hold
 # by 2.3 ps at FF on 89 of them in build t, where func held +1.8 ps (R18). A second session in
 # shift, as sign-off reads it, mends hold there alone.
-set mode [expr {[info exists ::env(TOP_REPAIR_MODE)] ? $::env(TOP_REPAIR_MODE) : "func"}]
-if {$mode ni {func shift}} {
-  error "Route repair: unknown mode $mode"
-}
 set ::clock_tree_built 1
 if {$mode eq "func"} {
   set ::flow_scan_enable_free 1
