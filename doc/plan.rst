@@ -469,10 +469,13 @@ are timed and repaired as well, but on ``clk``. In shift the clock reaches the r
 scan clock's own branch, and the derates' spread on that longer common part costs the input
 registers a few picoseconds of hold that func does not (2.3 ps short at FF in R18). The routed
 repair therefore mends hold once more in a session of its own with the shift constraints, as
-sign-off reads them. That session sees shift's 10 ns period alone, so it may not buffer the nets
-of any path within 50 ps of missing func setup at SS, and it uses plain buffers, not the HB delay
-cells (R19). Before its setup repair, the routed repair's func session takes out each HB cell on
-a path that misses setup where every hold check through the cell keeps 5 ps at FF without it.
+sign-off reads them: at the fast corner alone, with the clock gates' condition taken out of the
+sequential libraries, and with a 10 ps margin. That session sees shift's 10 ns period alone, so
+it may not buffer the nets of any path within 50 ps of missing func setup at SS (input and output
+port nets included), and it uses plain buffers, not the HB delay cells (R19). Before its setup
+repair, the routed repair's func session takes out each HB cell on a path that misses setup where
+every hold check through the cell keeps 5 ps at FF without it, and swaps the others for the
+smallest HB cell that keeps those 5 ps.
 
 Reset
 ~~~~~

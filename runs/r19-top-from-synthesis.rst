@@ -243,7 +243,8 @@ route run there)::
 
 Ten of the paths could not be read to their end (``get_property`` met a null point), so their
 nets may be only partly guarded; the warning now says so. The guard's first version stopped on
-the same null point, and the session was run again.
+the same null point, and the session was run again. (The fifth round found the cause: a port's
+pin gives a NULL net.)
 
 The fourth round's route reached zero in six passes (36, 36, 36, 11, 11, 0; 24 min 31 s, peak
 32.3 GB), and the extracted wires read:
@@ -287,3 +288,128 @@ electrical, clocks (port skew 44.5 ps), grid, IR (1.55% VDD, 1.53% VSS), macros 
 Setup is +118.3 ps at TT and +163.9 ps at FF, hold in func +5.0 ps at FF. The run wrote its
 figures to ``runs/signoff.csv``. The guard of the port net and a fresh round have not been run
 since.
+
+Fifth round
+-----------
+
+A fifth round ran by hand from the fourth round's route and extraction, with the guard listing
+every net of each path (commit 159fd8e), in a folder of its own; its databases and logs were
+copied into build u's folders and its route, extraction, timing, finish and GDS ran there at 8
+threads (``round5.sh``-style, as the fourth round). Its first two tries stopped and showed three
+more faults of the routed repair, each now fixed in ``flow/oce_top``:
+
+- The hold trim could not edit a cell on a net that the fourth round's shift session had marked
+  ``set_dont_touch``: the flag stays in the database (``[ERROR ODB-0372] Attempt to disconnect
+  iterm _26494_/C of dont_touch net net34325``). The shift session now clears the flags before
+  it writes, and the func session clears the last round's list first.
+- With that fixed, the guard read 910 of the paths within 50 ps as unreadable
+  (``[WARNING FLW-0927] 910 setup paths within 50 ps could not be read to their end``) and
+  listed 666 nets. A probe on the same database found the cause: the pin of a port, where every
+  input path starts, gives a NULL net, and its name then failed. The guard now takes the port's
+  net from the port, and an unread path stops the stage (``FLW-0927`` is an error). On the same
+  database it then listed 3,216 nets with none unread.
+- The hold trim now swaps a cell that it cannot take out for the smallest HB cell that keeps
+  its 5 ps margin. The fifth round did not need it (``hold34326`` now kept 14.0 ps without
+  itself and was taken out); a probe with the margin raised to 20 ps swapped it::
+
+      Hold trim: hold34326 swapped from HB4xp67_ASAP7_75t_R to HB1xp67_ASAP7_75t_R, hold 25.1 ps through it, was 49.6 ps
+
+The shift session's margin was raised to 10 ps (``TOP_ROUTED_SHIFT_HOLD_MARGIN``). The round
+that ran::
+
+    Route repair: 2702 nets of the last round's guard list made free again
+    Hold trim: 3 endpoints miss setup, with 1 HB cells on their paths
+    Hold trim: hold34326 taken out, hold 49.6 ps through it less its 35.6 ps
+    Route repair: 3216 nets within 50 ps of missing func setup at SS, kept from shift's hold repair
+    Route repair: 0 cells added, 2 resized, 0 moved, 0 clock delay buffers and 1 hold buffers taken out
+    Route repair: mode shift
+    Route repair: 3216 nets kept from shift's hold repair
+    [INFO RSZ-0046] Found 8 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% |   3.594 |   0.000 | status_queue.count[1]$_SDFF_PP0_/D
+    Route repair: 8 cells added, 0 resized, 0 moved, 0 clock delay buffers and 0 hold buffers taken out
+
+Its route reached zero in six passes (50, 21, 21, 2, 2, 0; 23 min 35 s, peak 31.6 GB). The
+extracted wires (``make top-timing``, one corner a session) read:
+
+=====================  ==============  ==============
+Build u, extracted     After round 4   After round 5
+=====================  ==============  ==============
+Setup WNS, func SS     -7.7 ps         +2.5 ps
+Setup TNS, func SS     -8.1 ps         0
+Hold WNS, func FF      +5.0 ps         +5.6 ps
+Hold WNS, func SS      +12.3 ps        +12.3 ps
+Hold WNS, shift FF     -0.5 ps         +0.1 ps
+Setup WNS, func FF     +163.9 ps       +164.5 ps
+=====================  ==============  ==============
+
+The worst setup endpoint is now ``u_band1/llr_data_gate.u_icg_local32/ENA`` (+2.5 ps at SS).
+Shift hold at FF kept the fourth round's order (``fmt_skid/second_data[114]`` +0.1 ps, then
++2.3 ps and +2.5 ps on other ``fmt_skid`` inputs): the shift session had not seen them. It had
+loaded both corners, so the port budgets counted from the SS reference register, and it had read
+the sequential libraries with the clock gates' condition, which with ``scan_en`` held high is
+decided by case analysis, so OpenSTA passed no clock through the local gates and the registers
+behind them were not timed. Sign-off and ``final_timing.tcl`` time one corner a session with the
+condition stripped. The shift session now does the same (fast corner alone,
+``drop_gate_condition``). Run on the fifth round's route (func and shift sessions only, not
+routed), it saw what final timing sees::
+
+    [INFO RSZ-0046] Found 55 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% |   0.105 |   0.000 | fmt_skid/second_data[114]$_DFF_P_/D
+        final |       0 |      20 |            0 |    +0.0% |  10.046 |   0.000 | fmt_skid/second_data[233]$_DFF_P_/D
+    Route repair: 36 cells added, 0 resized, 0 moved, 0 clock delay buffers and 0 hold buffers taken out
+
+That session's result was not routed; build u's final layout is the fifth round's.
+
+Sign-off after the fifth round
+------------------------------
+
+``signoff run signoff/oce_top.toml --record`` on build u's final layout after the fifth round.
+Its first try failed on the pending row of the fourth round's misses alone (``fail pending/*:
+nothing fails under the pending row oce_top:slack: remove the row``, every timing check passed);
+the row was removed, that run stopped, and the run made again ended (about 28 minutes)::
+
+    PASS  slack        36 of 36 items passed, 194 s
+    PASS  ir           2 of 2 items passed, 700 s
+    PASS  clocks       10 of 10 items passed, 1082 s
+    PASS  drc          3 of 3 items passed, 1164 s
+    SIGNOFF PASS oce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================  ==============  ==============  ==============
+Sign-off, build u      SS              TT              FF
+=====================  ==============  ==============  ==============
+Setup, func            +2.5 ps         +115.9 ps       +164.5 ps
+Hold, func             +12.3 ps        +11.7 ps        +5.6 ps
+Setup, shift           +216.6 ps       +407.6 ps       +514.1 ps
+Hold, shift            +12.3 ps        +11.7 ps        +0.1 ps
+=====================  ==============  ==============  ==============
+
+The worst setup path is ``llr_skid/read_pointer`` to ``u_band1/llr_data_gate.u_icg_local32/ENA``
+at SS, the worst hold ``fmt_wr_data[114]`` to ``fmt_skid/second_data[114]`` at FF in shift.
+Port skew is 43.7 ps (at most 50), clock skew 91.1 ps, IR drop 1.552% on VDD (10.9 mV at
+``clkbuf_5_18_0_clk_root``) and 1.529% on VSS, power 200.66 mW. The record wrote the run's 17
+figures to ``runs/signoff.csv``. The margins are thin (0.1 ps of shift hold at FF): the fifth
+round's shift session had not timed the registers behind local gates, which the session now
+does; a round with that session has not been routed.
+
+The project's own checks on the same final layout and sign-off runs:
+
+- ``make layout-figures``: PASS; 54,649 standard cells, 4,724 SLVT (8.64%), ``stream_arbiter``
+  0.91% taken, outline 501.714 x 336.690 um (1.49:1), channels 1.19 to 2.16 um.
+- ``make ir-sum``: PASS; VDD 0.4146% + 1.552% = 1.967%, VSS 0.4687% + 1.529% = 1.997% (at most 3%).
+- ``make scan-sim-top``: ``PASS: 8 chains of oce_top flushed`` through the final netlist, each
+  slice through R13b's.
+- ``make flat-timing`` (R13b's and this run's netlists and parasitics): fails on two classes::
+
+      flat timing: top to slice setup WNS -8.0 ps TNS -8.0 ps over 1268 endpoints, 1 negative: FAIL
+      flat timing: top to slice hold WNS -0.9 ps TNS -0.9 ps over 1268 endpoints, 2 negative: FAIL
+
+  The setup miss is func at SS from ``scan_in[3]`` to ``u_slice1/min_sum.magnitude_stage5[56]``'s
+  scan input: an HB4 at the input (108.9 ps), the port's ``BUFx2`` driving 20.4 fF to the slice
+  pin (103 ps of slew), then the slice's own ``BUFx2`` input buffer at that slew (122.0 ps) and
+  two repeaters. The top's sign-off times the same path to the slice pin on the slice's Liberty
+  view and passes it. The hold miss is at FF in both modes, from ``u_band1/slice_pp_data[18]``
+  to ``u_slice1/command_data[18]`` (-0.9 ps; the slice's 6 ps margin at its input registers did
+  not cover it). Slice to top holds +23.6 ps at FF and +56.0 ps at SS, and setup everywhere else
+  has at least +165 ps. Not fixed in this build.
+- HB delay cells on the final layout: 6,650 of 54,655 cells (a count of the masters named
+  ``HB*`` on ``6_final.odb``, fill and taps left out).

@@ -41,16 +41,16 @@ oce_top,bench_ext_latency_cycles,10
 oce_top,bench_pass_cycles,256
 oce_top,bench_sector_cycles,128
 oce_top,bench_shared_sector_cycles,168.22
-oce_top,cell_area_um2,8063.69
+oce_top,cell_area_um2,8064.17
 oce_top,core_area_um2,165319
 oce_top,die_area_um2,168922
 oce_top,excepted_endpoints,4
 oce_top,exceptions,10
-oce_top,hold_slack_ns,-0.00046
+oce_top,hold_slack_ns,0.000105
 oce_top,max_delays_ns,1
 oce_top,period_ns,1
-oce_top,power_mw,200.656
-oce_top,setup_slack_ns,-0.007688
+oce_top,power_mw,200.657
+oce_top,setup_slack_ns,0.002496
 oce_top,synth_cells,34726
 oce_top,timed_endpoints,46584
-oce_top,wire_length_um,1.15401e+06
+oce_top,wire_length_um,1.15403e+06

@@ -57,9 +57,10 @@ top-route: top-grt
 # 5_route.odb, which the finish stage reads. A second round takes the misses that the first
 # round's own route made (R18). Each mode is timed before and after every round. In each round,
 # func is repaired first, then shift's hold in a session of its own, then the changed nets are
-# routed. Build u ran four rounds, the later ones with the fixes that its earlier rounds showed
-# to be needed (hold trim, root multiplexer buffers, the shift session's guard), and ended 7.7 ps
-# short of setup (R19). Three rounds with every fix in place have not been run yet.
+# routed. Build u ran five rounds, the later ones with the fixes that its earlier rounds showed
+# to be needed (hold trim, root multiplexer buffers, the shift session's guard), and met setup
+# and hold after the fifth (R19). The shift session's fast-corner timing came after the fifth
+# round. Three rounds with every fix in place have not been run yet.
 TOP_REPAIR_ROUTE_PASSES ?= 16
 TOP_REPAIR_ROUNDS ?= 3
 TOP_LOGS = $(TOP_BUILD)/logs/asap7/oce_top/$(TOP_VARIANT)

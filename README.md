@@ -10,23 +10,21 @@ which hold the parity and LLR memories (26 SRAM macros in all).
 
 ![Routed top: four slices around the spine, the band across the middle, M7 shown](doc/images/oce_top_routed.png)
 
-The picture is the routed top of build t (run R18): the four slices in their mirrored
+The picture is the final top of build u (run R19u5, `make top-routed-picture`): the four slices in their mirrored
 orientations, the spine between them and the band across the middle, with the M7 straps and
 signal wires drawn. The routed slice is in `doc/images/oce_slice_routed.png` (R13b) and the top's
-global-route congestion map in `doc/images/oce_top_congestion.png` (build t).
+global-route congestion map of build u in `doc/images/oce_top_congestion.png` (R19, `make top-congestion`): the band at 60 to 100%, the spine mostly below 60%, the slices drawn full as blockages.
 
-**Status: not signed off.** The slice `oce_slice` gives SIGNOFF PASS (R13b, recorded in
-`runs/signoff.csv`), and so does the B0 slice with ECO 1 (R17). The top `oce_top` was built again
-from synthesis (build u, R19). Its whole sign-off run after two routed repair rounds passed DRC,
-LVS, routing, gate-level simulation, equivalence, grid, IR, levels, the slice's LEF and port skew
-(45.2 ps against 50), and missed setup by 95.3 ps at SS on 70 input registers, shift hold by
-0.7 ps at FF on one, and slew on two pins of the root multiplexer's select. A third round took
-the slew misses away (sign-off's timing checks alone), but setup still missed by 90.1 ps: the
-routed repair's shift session had put a 105 ps hold buffer on `sts_ready`, timing shift alone.
-With func's setup-critical nets kept from that session, a fourth round's whole sign-off run
-ended SIGNOFF OPEN with 28 checks passed: setup misses by 7.7 ps at SS on two `sts_ready` loads
-and shift hold by 0.5 ps at FF on one `fmt_skid` input, and nothing else fails (R19).
-ECO 2 has run only on build t (R18), so B0 has no routed top.
+**Status: not signed off as a whole.** Both levels of the base design give SIGNOFF PASS: the
+slice `oce_slice` (R13b) and the top `oce_top`, built again from synthesis as build u and closed
+by five routed repair rounds (R19, run R19u5: setup +2.5 ps at SS, hold +0.1 ps at FF in shift,
+port skew 43.7 ps, IR 1.55% VDD and 1.53% VSS, DRC and LVS clean; both recorded in
+`runs/signoff.csv`). The B0 slice with ECO 1 gives SIGNOFF PASS too (R17). Still open: flat
+timing across the levels misses by 8.0 ps of setup on one top-to-slice scan input at SS and
+0.9 ps of hold on two top-to-slice endpoints at FF (DR-12); the B0 top; and release 1.0, since
+no `make signoff` from a clean checkout has run to its end. The fifth round and the fourth ran by
+hand with the scripts of their time, and three rounds with every fix now in the flow have not
+run as one `make` (see R19).
 
 RTL is frozen, and the outlines are fixed with it (see the plan, section RTL freeze). From here on
 an RTL change needs a reason from a report, a review finding or a failing test, named in its
@@ -43,39 +41,40 @@ Figures name the run that made them (records in `runs/`, index in *Runs*). R13b 
 with the slice flow and RTL of this commit. Build u of R19 was made from synthesis with this
 commit's top flow up to the routed repair; its first two repair rounds ran without the hold trim,
 the root multiplexer's buffers and the guard of func's setup-critical nets from the shift
-session, and its later rounds ran by hand with the scripts of their time, as R19 gives them. Build
-t of R18 holds the figures that build u has not measured again. The bench figures are from
+session, and its later rounds ran by hand with the scripts of their time, as R19 gives them (the
+fifth round's shift session timed both corners with the clock gates' condition in place; this
+commit's session times the fast corner alone without it). The bench figures are from
 `signoff run --only lock,design,bench` on this commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock `clk`, func | 1.0 ns | slice WNS +74.6 ps at SS, +439.2 ps at FF, sign-off | R13b |
-| | | top WNS -90.1 ps at SS after three rounds (59 endpoints, `sts_ready` into the status queue through a hold buffer), sign-off's timing checks; -7.7 ps at SS (2 endpoints), +118.3 ps at TT, +163.9 ps at FF after four rounds, sign-off | R19 (build u) |
-| Hold | 0 ps, 10 ps uncertainty, SS and FF | slice +31.8 ps SS, +8.8 ps FF, sign-off; top after four rounds func +12.3 ps SS, +5.0 ps FF, shift -0.5 ps FF (1 endpoint), sign-off | R13b, R19 |
+| | | top WNS +2.5 ps at SS, +115.9 ps at TT, +164.5 ps at FF after five rounds, sign-off (-7.7 ps after four, -90.1 ps after three, -95.3 ps after two) | R19u5 (build u) |
+| Hold | 0 ps, 10 ps uncertainty, SS and FF | slice +31.8 ps SS, +8.8 ps FF, sign-off; top after five rounds func +12.3 ps SS, +5.6 ps FF, shift +12.3 ps SS, +0.1 ps FF, sign-off | R13b, R19u5 |
 | Sector throughput, one stream | 128 cycles a sector | 128 | bench, `+test=workload` |
 | Soft pass | 256 cycles a pass | 256 | bench, `+test=workload` |
 | Extrinsic latency | 10 cycles | 10 (worst over every request) | bench, `+test=workload` |
 | Shared rate, stream beside a pass | stated, about 171 | 168.22 cycles a sector | bench, `+test=review` |
 | Coverage | 90% lines and branches | top 100% / 99.61%, slice 100% / 96.88% | CI |
-| SLVT share | at most 28% of cells | slice 20.22% (3,321 of 16,421), top 9.17% (4,849 of 52,896), layout figures | R13b, R18 |
+| SLVT share | at most 28% of cells | slice 20.22% (3,321 of 16,421), top 8.64% (4,724 of 54,649), layout figures | R13b, R19u5 |
 | Slice utilization | 46% | 46.18% routed; B0 slice 46.23% | R13b, R17 |
-| Die area | slice 24,590 um^2, top 168,925 um^2 at most | 24,588 um^2, 168,922 um^2 | R13b, R18 |
+| Die area | slice 24,590 um^2, top 168,925 um^2 at most | 24,588 um^2, 168,922 um^2 | R13b, R19u5 |
 | Slice outline | about 1.2:1 | 169.02 x 141.48 um core (1.195:1) | R13b |
-| Top outline | about 1.5:1, channels at most 10 um | 501.714 x 336.690 um die (1.49:1), channels 1.08 to 2.20 um | R18 |
-| Cells, all levels | about 102,000 placed (corrected plan) | 4 x 14,458 + 44,038 = 101,870 at placement; routed slice 16,421, routed top 52,896 (the layout figures' count) | R4, R13b, R18 |
-| Hold buffers | as few as the clocks allow | slice 1,664 (3,626 in R5); top 6,234 on the routed layout (9,109 in build i) | R13b, R18 |
-| ECO regions | ECO 1 below 55%, ECO 2 below 50% | slice `eco1` 3.86%, 4.31% after ECO 1; top `stream_arbiter` 0.91% (base) | R13b, R17, R18 |
-| Port skew | port registers within 50 ps of the mean | 44.5 ps, none over, sign-off after four rounds (56.1 ps in R18) | R19 |
+| Top outline | about 1.5:1, channels at most 10 um | 501.714 x 336.690 um die (1.49:1), channels 1.19 to 2.16 um | R19u5 |
+| Cells, all levels | about 102,000 placed (corrected plan) | 4 x 14,458 + 44,038 = 101,870 at placement; routed slice 16,421, routed top 54,649 (the layout figures' count) | R4, R13b, R19u5 |
+| Hold buffers | as few as the clocks allow | slice 1,664 (3,626 in R5); top 6,650 HB cells of 54,655 on the final layout (9,109 in build i; build t's 6,234 was counted on its routed layout) | R13b, R19u5 |
+| ECO regions | ECO 1 below 55%, ECO 2 below 50% | slice `eco1` 3.86%, 4.31% after ECO 1; top `stream_arbiter` 0.91% (base), 3.3% after ECO 2 at placement | R13b, R17, R19u5 |
+| Port skew | port registers within 50 ps of the mean | 43.7 ps, none over, sign-off after five rounds (56.1 ps in R18) | R19u5 |
 | Global route | no overflow | 0 overflowing gcells (build u, 16.76% of the resources used) | R19 |
 | Detailed route | no violation | 0 after 10 passes (build u), and 0 after each routed repair round's route once routed in a session of its own | R19 |
-| Static IR drop | 1% slice, 2% top, 3% together | slice 0.41% VDD, 0.47% VSS; top 1.55% VDD, 1.53% VSS, sign-off after four rounds (sum by hand 1.97% and 2.00%; `make ir-sum` not run on build u) | R13b, R19 |
-| Flat timing between the levels (DR-12) | no miss at SS or FF | hold between the levels +18.5 ps or more, but -1.4 ps on one top-to-slice endpoint at FF; setup -6.3 ps on one top-to-slice endpoint at SS; whole design as the top's own misses | R18 |
-| DRC, LVS | clean | slice clean; top clean after four rounds, sign-off | R13b, R19 |
-| Slew | 320 ps at most | slice met; top none over after four rounds, sign-off (2 after two rounds, 175 in R18) | R13b, R19 |
+| Static IR drop | 1% slice, 2% top, 3% together | slice 0.41% VDD, 0.47% VSS; top 1.55% VDD, 1.53% VSS, sign-off; `make ir-sum` 1.967% VDD, 1.997% VSS | R13b, R19u5 |
+| Flat timing between the levels (DR-12) | no miss at SS or FF | setup -8.0 ps at SS on one top-to-slice endpoint (`scan_in[3]` to a slice scan input, in func); hold -0.9 ps at FF on two top-to-slice endpoints in both modes; slice to top +23.6 ps hold at FF or more; `make flat-timing` | R19u5 |
+| DRC, LVS | clean | slice clean; top clean, sign-off | R13b, R19u5 |
+| Slew | 320 ps at most | slice met; top none over, sign-off (2 after two rounds, 175 in R18) | R13b, R19u5 |
 | ECO 1 (B0 slice) | at most 400 cells added or moved; stage 7 at least 60 ps setup at SS | 128 added, 0 moved, 34 removed on R13b, all inside `eco1`; stage 7 +588.8 ps at SS (+676.2 before, flow, extracted); B0 slice SIGNOFF PASS | R17 |
-| ECO 2 (B0 top) | at most 400 cells added or moved | 47 added (4 flops on the old flop's clock leaf, in its scan chain), 6 removed, 0 moved on build t, through global route only; `stream_arbiter` 3.3% after | R18 |
+| ECO 2 (B0 top) | at most 400 cells added or moved | 47 added (4 flops on the old flop's clock leaf, in its scan chain), 8 removed, 0 moved on build u's fifth round, at global route; `stream_arbiter` 3.3% after | R19 (B0) |
 | B0 bench | recovery served after at most 8 write turns; 128, 256 and 10 cycles still held | worst wait 8 turns (1,091 cycles); 144 and 1,152 cycles a sector with both streams busy; 128, 256, 10 | `make b0-function` |
-| Scan shift | every chain | slice chains pass; B0 slice chains pass; top 8 chains flushed through build t's and R13b's final netlists | R13b, R17, R18 |
+| Scan shift | every chain | slice chains pass; B0 slice chains pass; top 8 chains flushed through build u's and R13b's final netlists | R13b, R17, R19u5 |
 
 ## Using the repository
 
@@ -89,7 +88,7 @@ Verilator, Icarus Verilog and Python 3.
 | `make slice-final`, `make slice-abstract`, `make top-place`, `make top-cts`, `make top-grt`, `make top-final` | the flow stages of each level, in `build/` (the top's global route is its own stage) |
 | `make slice-signoff`, `make signoff` | a whole sign-off run of the slice; every level rebuilt from a clean checkout to GDS, then sign-off and the own scripts |
 | `make slice-timing`, `make slice-check`, `make top-check`, `make top-check-early` | placed timing and the floorplan checks (the last on the top at pin placement, as CI runs it) |
-| `make top-route-repair`, `make top-gds` | slew, setup and hold repair on the routed top's extracted wires in two rounds, and the top's GDS with the slice's own layout drawn in; both are stages of `top-final` |
+| `make top-route-repair`, `make top-gds` | slew, setup and hold repair on the routed top's extracted wires, in rounds of a func and a shift session and a route (three by default, `TOP_REPAIR_ROUNDS`), and the top's GDS with the slice's own layout drawn in; both are stages of `top-final` |
 | `make b0-rtl`, `make b0-function`, `make b0-coverage` | the B0 stepping's RTL and bench (the patches in `eco/` applied to a copy in `build/b0`), its bench, mutants and coverage |
 | `make b0-slice-signoff`, `make b0-slice-checks`, `make b0-eco-cases` | ECO 1 on the routed slice to the B0 slice's GDS and views, and its sign-off run; its scan shift simulation and layout figures; the cone copy failing on its bad inputs |
 | `make b0-top`, `make b0-top-scan`, `make b0-top-signoff` | ECO 2 on the top's routed database as the B0 variant (B0 synthesis, the ECO script, its route and finish), the scan shift simulation of B0 and its sign-off run |
@@ -117,10 +116,11 @@ The documents are in `doc/`:
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- Top setup at SS: after build u's fourth round, -7.7 ps on two `sts_ready` loads, through an HB4
-  that the hold trim kept (hold through it keeps 1.6 ps without it) and a buffer that the shift
-  session put on the port net, which the guard now lists too; shift hold -0.5 ps at FF on one
-  `fmt_skid` input (R19). No whole sign-off run has yet passed on the top.
+- Top timing margins are thin: +2.5 ps of setup at SS and +0.1 ps of shift hold at FF (R19u5).
+  The fifth round's shift session did not time the registers behind local clock gates; the
+  session now does, and on the fifth round's route it found 55 endpoints under its 10 ps margin,
+  but a round with it has not been routed. Three rounds with every fix in place have not run as
+  one `make`.
 - The routed repair's slew and setup repair judge every new net with no wire (`EST-0027`), so a
   round's result on the extracted wires can be far from its estimate (round 1 of build u: +5.1 ps
   estimated, -152.7 ps extracted). More rounds mend it; an estimate for the changed nets does not
@@ -128,10 +128,9 @@ Every miss stands in `signoff/pending`. The main ones:
 - A routed repair route that restarted after DRT-1231 stood at 198 violations in build u's first
   round; the stage now routes the nets at leftover violations again and fails if any remain, but
   that retry has not yet run.
-- Flat timing (DR-12), the layout figures, `make ir-sum` and the top's scan shift simulation have
-  not been run on build u; their last figures are build t's (R18).
-- `runs/signoff.csv` holds the rows of build u's fourth-round run for `oce_top`, which is OPEN on
-  its two timing misses.
+- Flat timing (DR-12) misses by 8.0 ps of setup at SS on one top-to-slice scan input (func) and
+  by 0.9 ps of hold at FF on two top-to-slice endpoints; the top's sign-off, which reads the
+  slice's Liberty view, passes both (R19u5, `signoff/pending`).
 - Three top and six slice mutants survive, each with its reason in `signoff/pending`.
 - B0: the functional part (specification, model, patches, bench) passes at both levels, and the
   B0 slice gives SIGNOFF PASS (R17). ECO 2 has run only on build t through its incremental global
