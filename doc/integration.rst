@@ -12,18 +12,17 @@ both databases are handed over.
 Status
 ------
 
-The design is not signed off. The slice and the B0 slice pass sign-off. The top of the current
-flow routes clean and passes DRC and LVS, but its sign-off run ends SIGNOFF FAIL on timing, slew,
-port skew and the slice abstract that its synthesis database carries. Each figure names the run
-that made it. The run records are in ``runs/``, listed in *Runs*, and every open item stands in
+The design is not signed off as a whole. The slice, the top (build u) and the B0 slice each give
+SIGNOFF PASS; flat timing across the levels still misses on three top-to-slice endpoints, and the
+B0 top and the release run are open. Each figure names the run that made it. The run records are in ``runs/``, listed in *Runs*, and every open item stands in
 ``signoff/pending``.
 
 ========  =============  ===================================================================  ======
 Revision  Level          State                                                                Run
 ========  =============  ===================================================================  ======
 A0        ``oce_slice``  routed, SIGNOFF PASS                                                 R13b
-A0        ``oce_top``    routed with zero violations, DRC and LVS clean, SIGNOFF FAIL         R18
-                         (setup -31.8 ps at SS, shift hold -2.3 ps at FF, slew, port skew)
+A0        ``oce_top``    build u, five routed repair rounds, SIGNOFF PASS (setup +2.5 ps at   R19u5
+                         SS, hold +0.1 ps at FF in shift)
 B0        ``oce_slice``  ECO 1 on R13b, SIGNOFF PASS                                          R17
 B0        ``oce_top``    ECO 2 on build t, placed and routed globally only                    R18
 ========  =============  ===================================================================  ======
@@ -111,12 +110,14 @@ fast       116.6 ps         168.4 ps        142.5 ps
 In its own sign-off run (R13b), with a ``BUFx2`` driving its ``clk`` pin, the slice's registers see
 the clock at a mean of 271.0 ps at SS and 160.1 ps at FF, with 66 ps of skew.
 
-At the top, the sign-off run of build t (R18) read the mean clock arrival at the top's registers
-in ``func`` as 559.5 ps at SS, 426.5 ps at TT and 350.9 ps at FF from the ``clk`` pin, with 107 ps
-of skew, and in ``shift`` as 641.3 ps at SS from ``scan_clk``. These figures are estimates, since
-the slices enter by their views and the status memories have only a typical view. Flat timing of
-build t with R13b's netlist and parasitics gives hold between the levels of +29.6 ps (slice to
-top) and +65.2 ps (top to slice) at SS, and +18.5 ps and -1.4 ps (one endpoint) at FF.
+At the top, the sign-off run of build u (R19u5) read the mean clock arrival at the top's port
+registers in ``func`` as 580.6 ps at SS, 443.5 ps at TT and 365.7 ps at FF from the ``clk`` pin,
+with 91.1 ps of clock skew and every port register within 43.7 ps of the mean, and in ``shift``
+as 646.7 ps at SS from ``scan_clk``. These figures are estimates, since the slices enter by their
+views and the status memories have only a typical view. Flat timing of build u with R13b's
+netlist and parasitics gives hold between the levels of +56.0 ps (slice to top) and +58.7 ps
+(top to slice) at SS, and +23.6 ps and -0.9 ps (two endpoints) at FF, and setup top to slice
+-8.0 ps at SS on one scan input in ``func`` (``make flat-timing``).
 
 Power
 -----
@@ -148,12 +149,13 @@ the top, sign-off draws each slice's current at its M6 pins, so the top's figure
 Level      Share   Static drop                        Run
 =========  ======  =================================  ===================================
 slice      1%      0.47% (3.28 mV)                    R13b
-top        2%      1.43% on VDD, 1.34% on VSS         R18 (build t)
-together   3%      1.84% on VDD, 1.81% on VSS         R18, with R13b's slice
+top        2%      1.55% on VDD, 1.53% on VSS         R19u5 (build u)
+together   3%      1.97% on VDD, 2.00% on VSS         R19u5, with R13b's slice (``make ir-sum``)
 =========  ======  =================================  ===================================
 
-The slice draws 39.9 mW at the typical corner in its sign-off run (R13b). The top's own cells and
-status memories draw 40.7 mW in build t's run (R18), with each slice counted by its own run.
+The slice draws 39.9 mW at the typical corner in its sign-off run (R13b). Build u's run (R19u5)
+gives 200.7 mW in all, each slice counted at 39.86 mW by its own run, so the top's own cells and
+status memories draw about 41.3 mW.
 
 Views
 -----
