@@ -150,10 +150,13 @@ b0-top-synth: b0-rtl
 # arbiter, gets a buffer beside its driver that carries the wire to the arbiter alone.
 ECO2_TAP_DISTANCE_UM ?= 20
 ECO2_TAP_CELL        ?= BUFx4_ASAP7_75t_L
+ECO2_TAP_REPEAT_UM   ?= 60
 
 b0-top-eco: b0-top-synth
 	mkdir -p $(B0_TOP_LOGS)
 	$(B0_TOP_ENV) ECO_TAP_DISTANCE_UM=$(ECO2_TAP_DISTANCE_UM) ECO_TAP_CELL=$(ECO2_TAP_CELL) \
+		ECO_TAP_REPEAT_UM=$(ECO2_TAP_REPEAT_UM) ECO_SLICE_LEF=$(B0_SLICE_RESULTS)/oce_slice.lef \
+		ECO_WORK=$(B0_TOP_RESULTS)/eco2_work \
 		ECO_BASE_ODB=$(TOP_RESULTS)/5_route.odb ECO_BASE_SDC=$(TOP_RESULTS)/5_route.sdc \
 		ECO_SYNTH_ODB=$(B0_TOP_RESULTS)/1_synth.odb ECO_OUT_ODB=$(B0_TOP_RESULTS)/5_1_grt.odb \
 		openroad -no_init -exit -threads $(TOP_CORES) -log $(B0_TOP_LOGS)/5_1_eco2.log flow/eco/eco2_insert.tcl
@@ -185,6 +188,17 @@ b0-top-scan:
 	$(SCAN_SIM) --odb $(B0_TOP_RESULTS)/$(B0_SCAN_STAGE).odb --netlist $(B0_TOP_RESULTS)/$(B0_SCAN_STAGE).v \
 		--block oce_slice=$(B0_SLICE_RESULTS)/6_final.odb:$(B0_SLICE_RESULTS)/6_final.v \
 		--out $(SCAN_BUILD)/b0_top_$(B0_SCAN_STAGE)
+
+# Layout figures of the B0 top, and the IR sum and flat timing of B0 from the two B0 sign-off runs
+B0_SIGNOFF_TOP   = build/signoff/oce_top_b0
+B0_SIGNOFF_SLICE = build/signoff/oce_slice_b0
+.PHONY: b0-top-checks
+b0-top-checks:
+	mkdir -p $(CHECKS_BUILD)/b0
+	LAYOUT_ODB=$(B0_TOP_RESULTS)/6_final.odb LAYOUT_FIGURES=$(CHECKS_BUILD)/b0/oce_top_b0_figures.json \
+		openroad -no_init -exit scripts/layout_figures.tcl
+	python3 scripts/ir_sum.py $(B0_SIGNOFF_SLICE)/report.json $(B0_SIGNOFF_TOP)/report.json
+	$(MAKE) flat-timing CHECKS_BUILD=$(CHECKS_BUILD)/b0 SIGNOFF_TOP=$(B0_SIGNOFF_TOP) SIGNOFF_SLICE=$(B0_SIGNOFF_SLICE)
 
 # Only SIGNOFF PASS passes here, as in signoff-top
 b0-top-signoff:

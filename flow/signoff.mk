@@ -8,7 +8,7 @@ FLAT_CORNERS   = SS FF
 
 # Every step runs even when an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_STEPS = signoff-build signoff-slice signoff-top flat-timing layout-figures ir-sum \
-	scan-sim-slice scan-sim-top b0-build b0-slice-signoff b0-slice-checks b0-top-signoff b0-top-scan
+	scan-sim-slice scan-sim-top b0-build b0-slice-signoff b0-slice-checks b0-top-signoff b0-top-scan b0-top-checks
 
 .PHONY: signoff signoff-build signoff-slice signoff-top flat-timing layout-figures ir-sum
 signoff:

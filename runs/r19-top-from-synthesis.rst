@@ -413,3 +413,29 @@ The project's own checks on the same final layout and sign-off runs:
   has at least +165 ps. Not fixed in this build.
 - HB delay cells on the final layout: 6,650 of 54,655 cells (a count of the masters named
   ``HB*`` on ``6_final.odb``, fill and taps left out).
+
+ECO 2 on build u (B0 top)
+-------------------------
+
+``make b0-top-synth`` and ``make b0-top-eco`` ran ECO 2 on build u's fifth-round route (its
+``5_route.odb``, the database that the finish stage read), with R17's B0 slice views::
+
+    ECO 2: registers removed: {scheduler.arbiter.last_recovery$_SDFFE_PP0P_}
+    ECO 2: removed 8 cells: {scheduler.arbiter.last_recovery$_SDFFE_PP0P_} _38349_ wire27270 _38347_ _38348_ wire27182 wire27188 wire27183
+    ECO 2: density after: 3.3% (4.87 of 146.31 um^2)
+    ECO 2: 47 cells added, 8 removed, 0 resized, 0 moved
+    ECO 2: cells added or moved: 47, limit 400
+    ECO 2: scheduler.arbiter.recovery_wait\[0\]$_SDFFE_PP0P_: clock net clkdelay_net_52726157 (5 pins) from clkdelay_52726158 (BUFx4_ASAP7_75t_L), fed by clkdelay_52626157 on clkdelay_net_52626156
+    ECO 2: scheduler.arbiter.recovery_wait\[0\]$_SDFFE_PP0P_: scan chain from scan_in[7], scan input from rbd_port.out_data\[131\]$_DFF_P_, scan output to {scheduler.arbiter.recovery_wait\[1\]$_SDFFE_PP0P_}
+    ECO 2: 71 nets to route again
+
+The four new flip-flops joined the old flip-flop's clock net and took its place in chain 7. The
+global route's estimate reads -14.6 ps of setup at SS on the base and on B0 alike (the base's
+extracted wires meet it). ``make b0-top-route``'s detailed route of the changed nets reached
+zero in six passes (550, 59, 54, 8, 8, 0; 24 min 41 s, peak 33.4 GB, 8 threads). Its extracted
+wires, timed before any repair round, read setup +2.2 ps at SS and +166.6 ps at FF, hold +12.2 ps
+at SS and +6.2 ps at FF in func and +1.0 ps at FF in shift. The first repair round had started
+(its func session) when this was read; it was stopped, and the B0 top now runs no repair round
+unless ``B0_TOP_REPAIR_ROUNDS`` asks for one, since a round reworks the frozen top. The repair
+stage with no round (extraction and timing) and ``make b0-top-final`` then wrote the final
+database, netlist, parasitics and GDS; its final timing reads the same figures.

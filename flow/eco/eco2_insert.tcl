@@ -10,6 +10,42 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# Carry the B0 slice's abstract in place of the base slice's
+# The base's database holds the base slice's LEF. ECO 1 moved the B0 slice's obstructions 0.1 um
+# further north (143.507 to 143.609 um), so sign-off of a B0 top that kept the base's abstract
+# found 12 differences from the B0 slice's LEF (R19). The B0 LEF is read as a library of its own,
+# the four slices take its master (the pins are the same), and the base's master and library are
+# deleted, so that the database names one oce_slice.
+proc eco_swap_slice_lef {db block lef work} {
+  set copy [file join $work oce_slice_b0.lef]
+  file mkdir $work
+  file copy -force $lef $copy
+  set old_lib [$db findLib oce_slice]
+  if {$old_lib eq "NULL"} {
+    error "ECO 2: the base's database has no oce_slice library"
+  }
+  read_lef -library $copy
+  set new_lib [$db findLib oce_slice_b0]
+  set new_master [$new_lib findMaster oce_slice]
+  set old_master [$old_lib findMaster oce_slice]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $old_master} {
+      if {![$inst swapMaster $new_master]} {
+        error "ECO 2: [$inst getName] cannot take the B0 slice's master"
+      }
+      incr swapped
+    }
+  }
+  if {$swapped != 4} {
+    error "ECO 2: $swapped slices took the B0 slice's master, not 4"
+  }
+  odb::dbMaster_destroy $old_master
+  odb::dbLib_destroy $old_lib
+  puts "ECO 2: the 4 slices now take their LEF from $lef"
+}
+eco_swap_slice_lef $db $block $::env(ECO_SLICE_LEF) $::env(ECO_WORK)
+
 # Read the constraints as the routed repair does
 set ::clock_tree_built 1
 set ::flow_scan_enable_free 1
@@ -670,17 +706,34 @@ dict for {base_net loads} [eco_read_nets $block $created] {
   set tap_net [odb::dbNet_create $block "eco2_net_[incr serial]"]
   [$tap findITerm A] connect $base_net
   [$tap findITerm Y] connect $tap_net
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $tap_net
-  }
   $tap setLocation {*}$source
   $tap setPlacementStatus PLACED
   lappend created $tap
   lappend tap_cells $tap
   lappend touched [$base_net getName]
-  eco_say [format "buffer %s on %s, %.1f um from the arbiter, for %d loads" [$tap getName] [$base_net getName] \
-    [expr {$distance / double($dbu)}] [llength $loads]]
+  # Repeat the wire every ECO_TAP_REPEAT_UM on the line to the arbiter: one BUFx4 over 221 um put
+  # 366 ps of slew on eco2_58/A at SS, over the 320 ps limit, on build u (R19)
+  set stages [expr {int($distance / ($::env(ECO_TAP_REPEAT_UM) * double($dbu)))}]
+  lassign $source source_x source_y
+  lassign $target target_x target_y
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set repeater [odb::dbInst_create $block [$db findMaster $::env(ECO_TAP_CELL)] "eco2_tap_[incr serial]"]
+    set repeater_net [odb::dbNet_create $block "eco2_net_[incr serial]"]
+    [$repeater findITerm A] connect $tap_net
+    [$repeater findITerm Y] connect $repeater_net
+    $repeater setLocation [expr {int($source_x + ($target_x - $source_x) * $stage / ($stages + 1.0))}] \
+      [expr {int($source_y + ($target_y - $source_y) * $stage / ($stages + 1.0))}]
+    $repeater setPlacementStatus PLACED
+    lappend created $repeater
+    lappend tap_cells $repeater
+    set tap_net $repeater_net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  eco_say [format "buffer %s on %s, %.1f um from the arbiter, for %d loads, %d repeaters" [$tap getName] \
+    [$base_net getName] [expr {$distance / double($dbu)}] [llength $loads] $stages]
 }
 
 # Legalize the new cells around the locked unchanged ones
