@@ -12,9 +12,9 @@ both databases are handed over.
 Status
 ------
 
-The design is not signed off as a whole. The slice, the top (build u) and the B0 slice each give
-SIGNOFF PASS; flat timing across the levels still misses on three top-to-slice endpoints, and the
-B0 top and the release run are open. Each figure names the run that made it. The run records are in ``runs/``, listed in *Runs*, and every open item stands in
+The design is not signed off as a whole. The slice, the top (build u), the B0 slice and the B0
+top each give SIGNOFF PASS; flat timing across the levels still misses on three top-to-slice
+endpoints, and the release run is open. Each figure names the run that made it. The run records are in ``runs/``, listed in *Runs*, and every open item stands in
 ``signoff/pending``.
 
 ========  =============  ===================================================================  ======
@@ -24,7 +24,8 @@ A0        ``oce_slice``  routed, SIGNOFF PASS                                   
 A0        ``oce_top``    build u, five routed repair rounds, SIGNOFF PASS (setup +2.5 ps at   R19u5
                          SS, hold +0.1 ps at FF in shift)
 B0        ``oce_slice``  ECO 1 on R13b, SIGNOFF PASS                                          R17
-B0        ``oce_top``    ECO 2 on build t, placed and routed globally only                    R18
+B0        ``oce_top``    ECO 2 on build u, one shift-hold round, SIGNOFF PASS (setup +1.2 ps  R19b0
+                         at SS, hold +7.2 ps at FF)
 ========  =============  ===================================================================  ======
 
 Ports and budgets
@@ -305,7 +306,7 @@ ECO       Level          Change at the ports                          Cells     
 ECO 1     ``oce_slice``  each extrinsic magnitude on ``ldpc_ext_``    128 added, 34          R17
                          is one step lower, floored at 0, with its    removed, 0 moved, no
                          sign unchanged                               flip-flop
-ECO 2     ``oce_top``    the write stream goes first, and recovery    47 added, 6 removed,   R18
+ECO 2     ``oce_top``    the write stream goes first, and recovery    106 added, 8 removed,  R19b0
                          is served once it has waited eight write     0 moved
                          turns
 ========  =============  ===========================================  =====================  ======
@@ -319,13 +320,15 @@ against at least 60 ps), the B0 slice reads 46.23% utilization, and it gives SIG
 setup +69.7 ps at SS and hold +8.5 ps at FF. ECO 1 awaits the read-channel team's approval after
 media qualification.
 
-ECO 2 replaces the stream arbiter's policy and adds a 4-bit counter. On build t's route it added 47
-cells (4 flip-flops, the gates of the new policy, and buffers that carry the signals it reads from
-their drivers to the arbiter), removed 6 and moved none, and the stream arbiter's region went from
-0.91% to 3.3% dense. The new flip-flops joined the clock leaf of the flip-flop that they replace,
-and its scan chain (chain 7). With both streams busy, a write sector takes 144 cycles and a recovery
-sector 1,152, and the recovery stream waited at most eight write turns (1,091 cycles) in B0's bench
-(``make b0-function``). At global route the B0 top reads -80.5 ps of setup at SS, as the base does
-at the same stage (R18, the flow's estimate). ECO 2 awaits firmware's write-stall budget. Its
-detailed route was stopped by the machine's memory limit, so the B0 top has not been routed in
-detail, finished or signed off.
+ECO 2 replaces the stream arbiter's policy and adds a 4-bit counter. On build u's final route
+(R19) the ECO script added 69 cells (4 flip-flops, the gates of the new policy, and 10 buffers
+with 22 repeaters that carry the signals it reads from their drivers to the arbiter), removed 8
+(the old flip-flop and the gates and repeaters that fed it alone) and moved none, and the stream
+arbiter's region went from 0.91% to 3.3% dense. The new flip-flops joined the clock leaf of the
+flip-flop that they replace, and its scan chain (chain 7). The script also gives the four slices
+the B0 slice's LEF. One repair round of shift's hold alone then added 37 buffers, so sign-off
+counts 106 cells added and none moved against build u. With both streams busy, a write sector
+takes 144 cycles and a recovery sector 1,152, and the recovery stream waited at most eight write
+turns (1,091 cycles) in B0's bench (``make b0-function``, and the B0 top's sign-off run). The B0
+top gives SIGNOFF PASS with setup +1.2 ps at SS and hold +7.2 ps at FF (R19b0). ECO 2 awaits
+firmware's write-stall budget.

@@ -161,18 +161,19 @@ b0-top-eco: b0-top-synth
 		ECO_SYNTH_ODB=$(B0_TOP_RESULTS)/1_synth.odb ECO_OUT_ODB=$(B0_TOP_RESULTS)/5_1_grt.odb \
 		openroad -no_init -exit -threads $(TOP_CORES) -log $(B0_TOP_LOGS)/5_1_eco2.log flow/eco/eco2_insert.tcl
 
-# Route the changed nets, fill, then extract and time them with the base's repair stage
-# The repair stage reads 5_3_fillcell.odb and leaves its result in 5_route.odb. It runs no repair
-# round on B0 unless B0_TOP_REPAIR_ROUNDS asks for one: a round reworks the whole frozen top (hold
-# trim, resizing, the shift session's buffers), and ECO 2's route on build u already met setup
-# (+2.2 ps at SS) and hold (+1.0 ps at FF in shift) on its extracted wires before any round (R19).
-B0_TOP_REPAIR_ROUNDS ?= 0
+# Route the changed nets, fill, then repair shift's hold alone with the base's repair stage
+# The repair stage reads 5_3_fillcell.odb and leaves its result in 5_route.odb. A full round
+# would rework the frozen top (hold trim, resizing, slew buffers), so B0's round mends shift's
+# hold alone (TOP_REPAIR_HOLD_ONLY), with func's setup-critical nets guarded: ECO 2's route on
+# build u met setup (+2.3 ps at SS) and func hold, but missed shift hold at FF by 0.1 ps on
+# fmt_skid/second_data[114], which the base holds by 0.1 ps (R19).
+B0_TOP_REPAIR_ROUNDS ?= 1
 b0-top-route:
 	mkdir -p $(B0_TOP_LOGS) $(B0_TOP_REPORTS)
 	$(B0_TOP_ENV) TOP_REPAIR_ROUTE_PASSES=$(TOP_REPAIR_ROUTE_PASSES) \
 		openroad -no_init -exit -threads $(TOP_ROUTE_CORES) -log $(B0_TOP_LOGS)/5_2_eco2_route.log \
 		flow/eco/eco2_route.tcl
-	$(MAKE) top-route-repair $(B0_TOP_VARIANT) TOP_REPAIR_ROUNDS=$(B0_TOP_REPAIR_ROUNDS)
+	$(MAKE) top-route-repair $(B0_TOP_VARIANT) TOP_REPAIR_ROUNDS=$(B0_TOP_REPAIR_ROUNDS) TOP_REPAIR_HOLD_ONLY=1
 
 # Write the final database, netlist, parasitics and GDS of B0, with the B0 slice drawn in
 b0-top-final:

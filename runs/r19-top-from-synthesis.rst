@@ -439,3 +439,89 @@ at SS and +6.2 ps at FF in func and +1.0 ps at FF in shift. The first repair rou
 unless ``B0_TOP_REPAIR_ROUNDS`` asks for one, since a round reworks the frozen top. The repair
 stage with no round (extraction and timing) and ``make b0-top-final`` then wrote the final
 database, netlist, parasitics and GDS; its final timing reads the same figures.
+
+``signoff run signoff/oce_top_b0.toml --record`` on that B0 top (20 minutes) ended::
+
+    PASS  frozen       7 of 7 items passed, 150 s
+    FAIL  macros       10 of 11 items passed, 161 s
+            fail lef/oce_slice: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, the obstructions on RVTN, the obstructions on RVTP, the obstructions on SLVTN and 7 more
+    FAIL  electrical   7 of 13 items passed, 165 s
+            fail slew/func/SS: 1 pins over; worst eco2_58/A 0.3657 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 166 s
+    PASS  gatesim      24 of 24 items passed, 385 s
+    PASS  drc          3 of 3 items passed, 1189 s
+    SIGNOFF FAIL oce_top_b0 (not signed off): 28 passed; failed: macros, electrical; not applicable: antenna, rebuilt, faults, record
+
+Both misses came from the ECO script, and both are fixed there:
+
+- The B0 top's database carried the base slice's LEF, since the ECO starts from the base's
+  database; the B0 slice's abstract has every obstruction 0.102 um taller (to y 143.609 um
+  against 143.507 um in the slice's frame). Reading the B0 LEF as a second library and swapping
+  the four slices to it was not enough (the check still found the base's master by name); with
+  the base's master and library deleted after the swap, ``signoff run ... -D b0_stage=swaptest
+  --only macros`` on a database changed that way passed (``PASS  macros  11 of 11``). The ECO
+  script now does this before anything else, so the ECO route sees the B0 obstructions.
+- ``eco2_58/A`` is fed by ``eco2_tap_76``, a ``BUFx4`` beside its driver at x 472 um, over
+  221 um to the arbiter (366 ps of slew at SS). Each tap now gets a repeater every 60 um on the
+  line to the arbiter: 22 repeaters on 10 taps, 69 cells added in all, 8 removed, 0 moved.
+
+The ECO ran again with both changes on the same base database::
+
+    ECO 2: the 4 slices now take their LEF from /work/main/build/oce_slice/results/asap7/oce_slice/b0/oce_slice.lef
+    ECO 2: buffer eco2_tap_88 on net22693, 225.0 um from the arbiter, for 1 loads, 3 repeaters
+    ECO 2: 69 cells added, 8 removed, 0 resized, 0 moved
+    ECO 2: cells added or moved: 69, limit 400
+    ECO 2: 93 nets to route again
+
+Its route (``make b0-top-route``) reached zero in six passes (544, 61, 53, 8, 8, 0; 24 min 51 s,
+peak 33.9 GB). Timed before any repair round, its extracted wires met setup (+2.3 ps at SS) and
+func hold (+5.2 ps at FF), but shift hold at FF missed by 0.1 ps on
+``fmt_skid/second_data[114]``, the endpoint that the base holds by 0.1 ps. The B0 finish that had
+started on it was stopped. A full repair round would rework the frozen top (its func session
+trims clock and hold buffers, repairs slews and resizes), so the routed repair gained
+``TOP_REPAIR_HOLD_ONLY``: the func session then only writes the guard list of func's
+setup-critical nets, and the round mends shift's hold alone. The B0 top now runs one such round
+(``B0_TOP_REPAIR_ROUNDS`` 1)::
+
+    Route repair: 3351 nets within 50 ps of missing func setup at SS, kept from shift's hold repair
+    Route repair: 0 cells added, 0 resized, 0 moved, 0 clock delay buffers and 0 hold buffers taken out
+    Route repair: mode shift
+    [INFO RSZ-0046] Found 56 endpoints with hold violations.
+    Route repair: 37 cells added, 0 resized, 0 moved, 0 clock delay buffers and 0 hold buffers taken out
+
+Its route reached zero in six passes (169, 31, 30, 2, 2, 0; 23 min 41 s, peak 33.1 GB). After
+``make b0-top-final`` the B0 top's final timing (one corner a session) reads:
+
+=====================  ==============  ==============
+B0 top, final          SS              FF
+=====================  ==============  ==============
+Setup, func            +1.2 ps         +165.6 ps
+Hold, func             +12.2 ps        +7.2 ps
+Setup, shift           +217.5 ps       +514.8 ps
+Hold, shift            +12.2 ps        +7.2 ps
+=====================  ==============  ==============
+
+``signoff run signoff/oce_top_b0.toml --record`` on that B0 top (about 22 minutes) ended::
+
+    PASS  macros       11 of 11 items passed, 163 s
+    PASS  frozen       7 of 7 items passed, 174 s
+            note: clock_tree: frozen.except allows 5 changes
+            note: placement: frozen.except allows 8 changes
+    PASS  electrical   13 of 13 items passed, 186 s
+    PASS  slack        36 of 36 items passed, 188 s
+    PASS  gatesim      24 of 24 items passed, 416 s
+    SIGNOFF PASS oce_top_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its figures: 106 cells added, 8 removed, 0 moved and 0 resized against build u (at most 400
+added or moved); setup +1.2 ps at SS (``llr_skid/read_pointer`` to
+``u_band1/llr_data_gate.u_icg_local32/ENA``, as the base), +116.7 ps at TT and +165.6 ps at FF;
+hold +12.2 ps at SS and +7.2 ps at FF in both modes; port skew 45.0 ps; IR 1.552% VDD and 1.528%
+VSS; power 200.41 mW; the bench's recovery wait 8 write turns (1,091 cycles). The record wrote
+its 23 figures to ``runs/signoff.csv``. On the same B0 layouts and sign-off runs:
+
+- ``make b0-top-scan``: ``PASS: 8 chains of oce_top flushed``, through the B0 netlist, each
+  slice through the B0 slice's.
+- ``make b0-top-checks``: layout figures PASS (54,747 cells, 4,731 SLVT, 8.64%;
+  ``stream_arbiter`` 3.33% taken); IR sum PASS (1.967% VDD, 1.997% VSS); flat timing fails as
+  the base's does, on the same two classes: top to slice setup -5.3 ps at SS in func on one
+  endpoint (whole design TNS -5.8 ps), and hold -1.0 ps at FF on two top-to-slice endpoints.

@@ -15,6 +15,10 @@ if {$mode ni {func shift}} {
 # condition is decided, OpenSTA passes no clock through the gate, and the registers behind it go
 # untimed. Build u's fifth round's shift session saw 3.6 ps at worst, and missed
 # fmt_skid/second_data[114] (behind a local gate) that final timing put at +0.1 ps (R19).
+# TOP_REPAIR_HOLD_ONLY keeps the func session to its guard list, with no repair of its own, so that
+# a round mends only shift's hold: for an ECO on a frozen top, where the func session's trims,
+# resizing and buffers would rework cells that the ECO keeps (B0 on build u, R19).
+set func_repair [expr {$mode eq "func" && !([info exists ::env(TOP_REPAIR_HOLD_ONLY)] && $::env(TOP_REPAIR_HOLD_ONLY))}]
 if {$mode eq "shift"} {
   set ::env(CORNERS) fast
   source [file join [file dirname [file normalize [info script]]] .. scripts gate_condition.tcl]
@@ -109,7 +113,7 @@ proc top_buffer_to_load {driver_inst load_iterm name} {
 # ran unbuffered for about 195 um from the north pins to the root: 185 to 207 ps in shift, whose
 # derate spread cost the input registers 20 ps of hold there (build t). A buffer every 60 um
 # takes it apart, from the multiplexer back to the gate at the pin.
-if {$mode eq "func"} {
+if {$func_repair} {
   set scan_port_net [[$block findBTerm scan_clk] getNet]
   set scan_gate [[lindex [$scan_port_net getITerms] 0] getInst]
   set branch_net NULL
@@ -149,7 +153,7 @@ if {$mode eq "func"} {
 # Take delay back from port registers that the routed tree clocks late
 set trim_count 0
 set trim_nets {}
-if {$mode eq "func"} {
+if {$func_repair} {
   source [file join [file dirname [file normalize [info script]]] clock_trim.tcl]
   lassign [top_clock_trim] trim_count trim_nets
 }
@@ -170,7 +174,7 @@ if {$mode eq "func"} {
 # this stage cannot estimate (EST-0027: the unchanged nets keep their extraction).
 set hold_trim_count 0
 set hold_trim_nets {}
-if {$mode eq "func"} {
+if {$func_repair} {
   repair_design_helper
   source [file join [file dirname [file normalize [info script]]] hold_trim.tcl]
   lassign [top_hold_trim] hold_trim_count hold_trim_nets
@@ -187,8 +191,10 @@ if {$mode eq "func"} {
 # hold miss, a few picoseconds from the derates on the scan clock's branch, takes a plain buffer.
 # The nets are made free again before the database is written.
 if {$mode eq "func"} {
-  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) -setup_margin 10 -verbose
+  if {$func_repair} {
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) -setup_margin 10 -verbose
+  }
   set guarded [dict create]
   set unread 0
   foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 50] {

@@ -63,6 +63,8 @@ top-route: top-grt
 # round. Three rounds with every fix in place have not been run yet.
 TOP_REPAIR_ROUTE_PASSES ?= 16
 TOP_REPAIR_ROUNDS ?= 3
+# 1 keeps each round to shift's hold (route_repair.tcl), as the B0 top's rounds are
+TOP_REPAIR_HOLD_ONLY ?= 0
 TOP_LOGS = $(TOP_BUILD)/logs/asap7/oce_top/$(TOP_VARIANT)
 TOP_ENV  = TOP_VARS=$(TOP_OBJECTS)/vars.tcl
 
@@ -78,7 +80,7 @@ top-route-repair:
 			flow/oce_top/route_repair_extract.tcl || exit 1; \
 		$(MAKE) top-timing TOP_TIMED=$$start TOP_TIMED_ODB=$(TOP_RESULTS)/$$start.odb \
 			TOP_TIMED_SPEF=$(TOP_RESULTS)/$$start.spef || exit 1; \
-		$(TOP_ENV) TOP_ODB=$(TOP_RESULTS)/$$start.odb TOP_SPEF=$(TOP_RESULTS)/$$start.spef \
+		$(TOP_ENV) TOP_REPAIR_HOLD_ONLY=$(TOP_REPAIR_HOLD_ONLY) TOP_ODB=$(TOP_RESULTS)/$$start.odb TOP_SPEF=$(TOP_RESULTS)/$$start.spef \
 			openroad -no_init -exit -threads $(TOP_CORES) -log $(TOP_LOGS)/5_4_round$${round}_repair.log \
 			flow/oce_top/route_repair.tcl || exit 1; \
 		mv $(TOP_RESULTS)/5_4_repair_placed.odb $(TOP_RESULTS)/5_4_round$${round}_func.odb; \

@@ -15,16 +15,17 @@ orientations, the spine between them and the band across the middle, with the M7
 signal wires drawn. The routed slice is in `doc/images/oce_slice_routed.png` (R13b) and the top's
 global-route congestion map of build u in `doc/images/oce_top_congestion.png` (R19, `make top-congestion`): the band at 60 to 100%, the spine mostly below 60%, the slices drawn full as blockages.
 
-**Status: not signed off as a whole.** Both levels of the base design give SIGNOFF PASS: the
-slice `oce_slice` (R13b) and the top `oce_top`, built again from synthesis as build u and closed
-by five routed repair rounds (R19, run R19u5: setup +2.5 ps at SS, hold +0.1 ps at FF in shift,
-port skew 43.7 ps, IR 1.55% VDD and 1.53% VSS, DRC and LVS clean; both recorded in
-`runs/signoff.csv`). The B0 slice with ECO 1 gives SIGNOFF PASS too (R17). Still open: flat
-timing across the levels misses by 8.0 ps of setup on one top-to-slice scan input at SS and
-0.9 ps of hold on two top-to-slice endpoints at FF (DR-12); the B0 top; and release 1.0, since
-no `make signoff` from a clean checkout has run to its end. The fifth round and the fourth ran by
-hand with the scripts of their time, and three rounds with every fix now in the flow have not
-run as one `make` (see R19).
+**Status: not signed off as a whole.** Each of the four configurations gives SIGNOFF PASS: the
+slice `oce_slice` (R13b); the top `oce_top`, built again from synthesis as build u and closed by
+five routed repair rounds (R19u5: setup +2.5 ps at SS, hold +0.1 ps at FF in shift, port skew
+43.7 ps, IR 1.55% VDD and 1.53% VSS, DRC and LVS clean); the B0 slice with ECO 1 (R17); and the
+B0 top with ECO 2 on build u (R19b0: 106 cells added, 8 removed, 0 moved; setup +1.2 ps at SS,
+hold +7.2 ps at FF). All four are recorded in `runs/signoff.csv`. Still open: flat timing across
+the levels misses by 8.0 ps of setup on one top-to-slice scan input at SS and 0.9 ps of hold on
+two top-to-slice endpoints at FF (DR-12); and release 1.0, since no `make signoff` from a clean
+checkout has run to its end. The fourth and fifth rounds of the base ran by hand with the scripts
+of their time, and three rounds with every fix now in the flow have not run as one `make` (see
+R19).
 
 RTL is frozen, and the outlines are fixed with it (see the plan, section RTL freeze). From here on
 an RTL change needs a reason from a report, a review finding or a failing test, named in its
@@ -68,11 +69,11 @@ commit's session times the fast corner alone without it). The bench figures are 
 | Global route | no overflow | 0 overflowing gcells (build u, 16.76% of the resources used) | R19 |
 | Detailed route | no violation | 0 after 10 passes (build u), and 0 after each routed repair round's route once routed in a session of its own | R19 |
 | Static IR drop | 1% slice, 2% top, 3% together | slice 0.41% VDD, 0.47% VSS; top 1.55% VDD, 1.53% VSS, sign-off; `make ir-sum` 1.967% VDD, 1.997% VSS | R13b, R19u5 |
-| Flat timing between the levels (DR-12) | no miss at SS or FF | setup -8.0 ps at SS on one top-to-slice endpoint (`scan_in[3]` to a slice scan input, in func); hold -0.9 ps at FF on two top-to-slice endpoints in both modes; slice to top +23.6 ps hold at FF or more; `make flat-timing` | R19u5 |
+| Flat timing between the levels (DR-12) | no miss at SS or FF | setup -8.0 ps at SS on one top-to-slice endpoint (`scan_in[3]` to a slice scan input, in func); hold -0.9 ps at FF on two top-to-slice endpoints in both modes; slice to top +23.6 ps hold at FF or more; `make flat-timing`; B0 the same classes, -5.3 ps and -1.0 ps (`make b0-top-checks`) | R19u5, R19b0 |
 | DRC, LVS | clean | slice clean; top clean, sign-off | R13b, R19u5 |
 | Slew | 320 ps at most | slice met; top none over, sign-off (2 after two rounds, 175 in R18) | R13b, R19u5 |
 | ECO 1 (B0 slice) | at most 400 cells added or moved; stage 7 at least 60 ps setup at SS | 128 added, 0 moved, 34 removed on R13b, all inside `eco1`; stage 7 +588.8 ps at SS (+676.2 before, flow, extracted); B0 slice SIGNOFF PASS | R17 |
-| ECO 2 (B0 top) | at most 400 cells added or moved | 47 added (4 flops on the old flop's clock leaf, in its scan chain), 8 removed, 0 moved on build u's fifth round, at global route; `stream_arbiter` 3.3% after | R19 (B0) |
+| ECO 2 (B0 top) | at most 400 cells added or moved | 106 added (69 by the ECO script: 4 flops on the old flop's clock leaf, in its scan chain, the new gates, 10 taps and 22 repeaters; 37 by the shift-hold round), 8 removed, 0 moved, sign-off's count against build u; `stream_arbiter` 3.3% after; B0 top SIGNOFF PASS, setup +1.2 ps at SS, hold +7.2 ps at FF | R19b0 |
 | B0 bench | recovery served after at most 8 write turns; 128, 256 and 10 cycles still held | worst wait 8 turns (1,091 cycles); 144 and 1,152 cycles a sector with both streams busy; 128, 256, 10 | `make b0-function` |
 | Scan shift | every chain | slice chains pass; B0 slice chains pass; top 8 chains flushed through build u's and R13b's final netlists | R13b, R17, R19u5 |
 
@@ -118,9 +119,9 @@ Every miss stands in `signoff/pending`. The main ones:
 
 - Top timing margins are thin: +2.5 ps of setup at SS and +0.1 ps of shift hold at FF (R19u5).
   The fifth round's shift session did not time the registers behind local clock gates; the
-  session now does, and on the fifth round's route it found 55 endpoints under its 10 ps margin,
-  but a round with it has not been routed. Three rounds with every fix in place have not run as
-  one `make`.
+  session now does, and B0's shift-hold round with it, routed, took B0's shift hold at FF from
+  -0.1 ps to +7.2 ps (R19b0); the base has not had such a round. Three rounds with every fix in
+  place have not run as one `make`.
 - The routed repair's slew and setup repair judge every new net with no wire (`EST-0027`), so a
   round's result on the extracted wires can be far from its estimate (round 1 of build u: +5.1 ps
   estimated, -152.7 ps extracted). More rounds mend it; an estimate for the changed nets does not
@@ -132,7 +133,6 @@ Every miss stands in `signoff/pending`. The main ones:
   by 0.9 ps of hold at FF on two top-to-slice endpoints; the top's sign-off, which reads the
   slice's Liberty view, passes both (R19u5, `signoff/pending`).
 - Three top and six slice mutants survive, each with its reason in `signoff/pending`.
-- B0: the functional part (specification, model, patches, bench) passes at both levels, and the
-  B0 slice gives SIGNOFF PASS (R17). ECO 2 has run only on build t through its incremental global
-  route (R18); the B0 top's route, finish and sign-off have not run.
+- B0: both levels give SIGNOFF PASS (R17, R19b0). The B0 top rests on build u's hand-run fifth
+  round; `make b0-top` from a clean checkout has not run to the end.
 - Release 1.0 has not been made: no `make signoff` from a clean checkout has run to the end.
