@@ -1006,7 +1006,8 @@ scan shift        a pattern shifted through every chain of each        every cha
 four-state reset  Icarus on the netlist from an unknown start, with    no ready, valid, last or
                   8 cycles of reset                                    error output unknown
 flat timing       both levels' final netlists with each copy's         no negative setup or hold
-                  parasitics, SS and FF, both modes                    slack between the levels
+                  parasitics, SS and FF, both modes, and the slew      slack between the levels,
+                  limits of every pin                                  no pin over its slew limit
 utilization       the slice's cell and memory area over its core       46% (rounded), ECO 1
                   area, and the density of the ECO regions             below 55%, ECO 2 below 50%
 Vt mix            share of SLVT cells in each level's final netlist    at most 28%

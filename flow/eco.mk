@@ -166,7 +166,9 @@ b0-top-eco: b0-top-synth
 # would rework the frozen top (hold trim, resizing, slew buffers), so B0's round mends shift's
 # hold alone (TOP_REPAIR_HOLD_ONLY), with func's setup-critical nets guarded: ECO 2's route on
 # build u met setup (+2.3 ps at SS) and func hold, but missed shift hold at FF by 0.1 ps on
-# fmt_skid/second_data[114], which the base holds by 0.1 ps (R19).
+# fmt_skid/second_data[114], which the base holds by 0.1 ps (R19). The round's func session also
+# mends the slice inputs that flat timing lists, and the Vt swap for flat setup follows the round,
+# as on the base (R20).
 B0_TOP_REPAIR_ROUNDS ?= 1
 b0-top-route:
 	mkdir -p $(B0_TOP_LOGS) $(B0_TOP_REPORTS)

@@ -64,7 +64,7 @@ flat-timing:
 			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CLOCKS=propagated FLAT_TOP_RUN=$(SIGNOFF_TOP) FLAT_SLICE_RUN=$(SIGNOFF_SLICE) \
 				FLAT_WORK=$(CHECKS_BUILD)/flat_timing/$${mode}_$$corner \
 				sta -no_init -exit scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
-			grep -E "^flat timing(: (whole|top to|slice to|cannot)| $$mode)" $$log || failed=1; \
+			grep -E "^flat timing(: (whole|top to|slice to|max slew|cannot)| $$mode)" $$log || failed=1; \
 		done; \
 	done; \
 	exit $$failed
@@ -100,6 +100,10 @@ flat-timing-case:
 		FLAT_TOP_RUN=$(SIGNOFF_TOP) FLAT_SLICE_RUN=$(SIGNOFF_SLICE) FLAT_WORK=$(CASES_BUILD)/flat_timing \
 		sta -no_init -exit scripts/flat_timing.tcl > $(CASES_BUILD)/flat_timing_hold_skew.log 2>&1
 	grep -E "^flat timing: top to slice hold WNS -[0-9.]+ ps .*: FAIL" $(CASES_BUILD)/flat_timing_hold_skew.log
+	! FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=tests/cases/flat_timing_slew_limit.sdc \
+		FLAT_TOP_RUN=$(SIGNOFF_TOP) FLAT_SLICE_RUN=$(SIGNOFF_SLICE) FLAT_WORK=$(CASES_BUILD)/flat_timing_slew \
+		sta -no_init -exit scripts/flat_timing.tcl > $(CASES_BUILD)/flat_timing_slew_limit.log 2>&1
+	grep -E "^flat timing: max slew [1-9][0-9]* pins over their limit: FAIL" $(CASES_BUILD)/flat_timing_slew_limit.log
 
 layout-figures-cases:
 	mkdir -p $(CASES_BUILD)

@@ -234,6 +234,114 @@ foreach {direction pins} [list "top to slice" $inputs "slice to top" $outputs] {
   }
 }
 
+# Check the slew limits across the levels
+# Each level's sign-off checks the slews of its own cells on its own wires. A pin inside a slice
+# that a top wire drives is seen with both only here: build u put 352.6 ps on an input buffer of
+# u_slice0 at SS, against its 320 ps limit (R19).
+if {[catch {sta::max_slew_violation_count} slew_violations] || ![string is integer -strict $slew_violations]} {
+  cannot_run "no count of slew violations ($slew_violations)"
+}
+puts "flat timing: max slew $slew_violations pins over their limit: [expr {$slew_violations > 0 ? "FAIL" : "ok"}]"
+if {$slew_violations > 0} {
+  report_check_types -max_slew -violators -digits 1
+}
+
+# The slice input that a path or a pin inside a slice is reached through
+# Inside the slice's netlist an input port is the net of its own name, so the net of the first pin
+# inside a slice names the port.
+proc slice_input_of {pin_name} {
+  if {![regexp {^(u_slice[0-3])/} $pin_name -> slice]} {
+    return ""
+  }
+  set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+  if {$net eq ""} {
+    return ""
+  }
+  set port_pin [get_pins -quiet [get_full_name $net]]
+  if {$port_pin eq "" || [get_property $port_pin direction] ne "input"} {
+    return ""
+  }
+  return [get_full_name $port_pin]
+}
+
+# List the slice inputs whose paths come within a margin of missing, for the top's routed repair
+# Each line gives the check, the slice input and its worst slack in ps: setup and hold of a path
+# from the top into a slice, and slew of a pin inside a slice that a slice input's net drives. With
+# FLAT_BOUNDARY_PINS, the worst setup and hold slack through each listed slice input follows.
+set boundary_list [setting FLAT_BOUNDARY_LIST ""]
+if {$boundary_list ne ""} {
+  set boundary_slack [setting FLAT_BOUNDARY_SLACK 15]
+  set listed [dict create]
+  foreach {check side} {setup max hold min} {
+    foreach end [find_timing_paths -through $inputs -path_delay $side -group_path_count 1000000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack -slack_max $boundary_slack] {
+      # The path enters a slice where a point lies in another slice than the one before it; a
+      # path that starts in one slice and ends in another enters the last one through the port
+      set port ""
+      set previous ""
+      foreach point [get_property $end points] {
+        set name [get_full_name [get_property $point pin]]
+        set inside [expr {[regexp {^(u_slice[0-3])/} $name -> slice] ? $slice : ""}]
+        if {$inside ne "" && $inside ne $previous} {
+          set port [slice_input_of $name]
+        }
+        set previous $inside
+      }
+      if {$port eq ""} {
+        cannot_run "no slice input found on the $check path to [get_full_name [get_property $end endpoint]]"
+      }
+      set slack [get_property $end slack]
+      if {![dict exists $listed $check,$port] || $slack < [dict get $listed $check,$port]} {
+        dict set listed $check,$port $slack
+      }
+    }
+  }
+  if {$slew_violations > 0} {
+    with_output_to_variable slew_report { report_check_types -max_slew -violators -digits 3 }
+    set read_lines 0
+    foreach line [split $slew_report \n] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin slack]} {
+        incr read_lines
+        set port [slice_input_of $pin]
+        if {$port ne ""} {
+          dict set listed slew,$port $slack
+        }
+      }
+    }
+    if {$read_lines != $slew_violations} {
+      cannot_run "read $read_lines of $slew_violations slew violations from the report"
+    }
+  }
+  set through [setting FLAT_BOUNDARY_PINS ""]
+  if {$through ne ""} {
+    set stream [open $through]
+    set names [split [string trim [read $stream]] \n]
+    close $stream
+    foreach name $names {
+      if {$name eq ""} {
+        continue
+      }
+      if {[get_pins -quiet $name] eq ""} {
+        cannot_run "no slice input $name"
+      }
+      foreach {check side} {setup max hold min} {
+        set ends [find_timing_paths -through [get_pins $name] -path_delay $side -group_path_count 1 -sort_by_slack]
+        if {[llength $ends] == 0} {
+          cannot_run "no $check path through $name"
+        }
+        dict set listed through_$check,$name [get_property [lindex $ends 0] slack]
+      }
+    }
+  }
+  set stream [open $boundary_list w]
+  dict for {key slack} $listed {
+    lassign [split $key ,] check port
+    puts $stream "$check $port [ps $slack]"
+  }
+  close $stream
+  puts "flat timing: [dict size $listed] lines in the boundary list [file normalize $boundary_list]"
+}
+
 # Report the worst paths between the levels
 foreach {direction pins} [list "top to slice" $inputs "slice to top" $outputs] {
   foreach {check side} {setup max hold min} {
@@ -249,7 +357,7 @@ puts "\nflat timing: worst hold path"
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1
 
 # Judge the slack
-set failed [expr {$setup_wns < 0 || $hold_wns < 0 || $crossing_failed}]
+set failed [expr {$setup_wns < 0 || $hold_wns < 0 || $crossing_failed || $slew_violations > 0}]
 puts [format "flat timing %s %s: setup WNS %s ps, hold WNS %s ps, %s clocks: %s" $mode $corner [ps $setup_wns] \
   [ps $hold_wns] $clocks [expr {$failed ? "FAIL" : "PASS"}]]
 exit $failed

@@ -130,6 +130,10 @@ export TOP_ROUTED_HOLD_MARGIN = 5
 # that round, was not repaired at 5 ps in the session's own timing, and missed by 0.5 ps after
 # it (R19).
 export TOP_ROUTED_SHIFT_HOLD_MARGIN = 10
+# Margins of the slice inputs that flat timing lists for the routed repair's func session
+# (flat_boundary.tcl), in ps: hold at FF, setup at SS
+export TOP_FLAT_HOLD_MARGIN = 5
+export TOP_FLAT_SETUP_MARGIN = 10
 
 # Clock tree
 # The slices and status memories leave the root net before the tree is built and are hung back

@@ -195,6 +195,13 @@ if {$mode eq "func"} {
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
     repair_timing -hold -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) -setup_margin 10 -verbose
   }
+  # The slice inputs that flat timing of the round's start finds within its margins, which the
+  # timing above cannot see on the slice's view (flat_boundary.tcl). They are mended last, so that
+  # no trim or repair of this session takes the cells out again.
+  if {[info exists ::env(TOP_FLAT_LIST)] && $::env(TOP_FLAT_LIST) ne ""} {
+    source [file join [file dirname [file normalize [info script]]] flat_boundary.tcl]
+    top_flat_boundary $::env(TOP_FLAT_LIST) $::env(TOP_FLAT_HOLD_MARGIN) $::env(TOP_FLAT_SETUP_MARGIN)
+  }
   set guarded [dict create]
   set unread 0
   foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 50] {

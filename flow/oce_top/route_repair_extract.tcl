@@ -14,3 +14,6 @@ source $::env(LAYER_PARASITICS_FILE)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(TOP_SPEF)
+
+# The netlist of the same database, for the round's flat timing across the levels
+write_verilog [file rootname $::env(TOP_SPEF)].v

@@ -57,16 +57,25 @@ top-route: top-grt
 # 5_route.odb, which the finish stage reads. A second round takes the misses that the first
 # round's own route made (R18). Each mode is timed before and after every round. In each round,
 # func is repaired first, then shift's hold in a session of its own, then the changed nets are
-# routed. Build u ran five rounds, the later ones with the fixes that its earlier rounds showed
+# routed. Build u ran six rounds, the later ones with the fixes that its earlier rounds showed
 # to be needed (hold trim, root multiplexer buffers, the shift session's guard), and met setup
-# and hold after the fifth (R19). The shift session's fast-corner timing came after the fifth
-# round. Three rounds with every fix in place have not been run yet.
+# and hold after the fifth (R19). The sixth round added the flat timing lists and the shift
+# session's fast-corner timing, and flat timing across the levels met after it and the Vt swap
+# (R20). Three rounds with every fix in place have not been run as one make yet.
 TOP_REPAIR_ROUTE_PASSES ?= 16
 TOP_REPAIR_ROUNDS ?= 3
 # 1 keeps each round to shift's hold (route_repair.tcl), as the B0 top's rounds are
 TOP_REPAIR_HOLD_ONLY ?= 0
 TOP_LOGS = $(TOP_BUILD)/logs/asap7/oce_top/$(TOP_VARIANT)
 TOP_ENV  = TOP_VARS=$(TOP_OBJECTS)/vars.tcl
+
+# Each round's func session also mends the slice inputs that flat timing of the round's start
+# finds within TOP_FLAT_HOLD_MARGIN of missing hold at FF or TOP_FLAT_SETUP_MARGIN of missing setup
+# at SS, or over a slew limit inside a slice (flat_boundary.tcl), since the top's own timing reads
+# the slices' scalar views, which miss what the top's slews at the pins do inside (R20). After the
+# last round, flat timing of its extraction decides Vt swaps, which need no new route, on the
+# cells that drive a slice input still short of setup (flat_swap.tcl), and the result is 5_route.odb.
+TOP_FLAT_REPAIR ?= 1
 
 top-route-repair:
 	$(TOP_FLOW) vars
@@ -80,7 +89,13 @@ top-route-repair:
 			flow/oce_top/route_repair_extract.tcl || exit 1; \
 		$(MAKE) top-timing TOP_TIMED=$$start TOP_TIMED_ODB=$(TOP_RESULTS)/$$start.odb \
 			TOP_TIMED_SPEF=$(TOP_RESULTS)/$$start.spef || exit 1; \
-		$(TOP_ENV) TOP_REPAIR_HOLD_ONLY=$(TOP_REPAIR_HOLD_ONLY) TOP_ODB=$(TOP_RESULTS)/$$start.odb TOP_SPEF=$(TOP_RESULTS)/$$start.spef \
+		flat_list=; \
+		if [ "$(TOP_FLAT_REPAIR)" = 1 ]; then \
+			$(MAKE) top-flat-list TOP_FLAT_START=$$start || exit 1; \
+			flat_list=$(TOP_RESULTS)/$${start}_flat.txt; \
+		fi; \
+		$(TOP_ENV) TOP_FLAT_LIST=$$flat_list \
+		TOP_REPAIR_HOLD_ONLY=$(TOP_REPAIR_HOLD_ONLY) TOP_ODB=$(TOP_RESULTS)/$$start.odb TOP_SPEF=$(TOP_RESULTS)/$$start.spef \
 			openroad -no_init -exit -threads $(TOP_CORES) -log $(TOP_LOGS)/5_4_round$${round}_repair.log \
 			flow/oce_top/route_repair.tcl || exit 1; \
 		mv $(TOP_RESULTS)/5_4_repair_placed.odb $(TOP_RESULTS)/5_4_round$${round}_func.odb; \
@@ -97,7 +112,54 @@ top-route-repair:
 		flow/oce_top/route_repair_extract.tcl
 	$(MAKE) top-timing TOP_TIMED=5_4_round$(TOP_REPAIR_ROUNDS) TOP_TIMED_ODB=$(TOP_RESULTS)/5_4_round$(TOP_REPAIR_ROUNDS).odb \
 		TOP_TIMED_SPEF=$(TOP_RESULTS)/5_4_round$(TOP_REPAIR_ROUNDS).spef
-	cp $(TOP_RESULTS)/5_4_round$(TOP_REPAIR_ROUNDS).odb $(TOP_RESULTS)/5_route.odb
+	if [ "$(TOP_FLAT_REPAIR)" = 1 ]; then \
+		$(MAKE) top-flat-list TOP_FLAT_START=5_4_round$(TOP_REPAIR_ROUNDS) || exit 1; \
+		TOP_ODB=$(TOP_RESULTS)/5_4_round$(TOP_REPAIR_ROUNDS).odb TOP_OUT_ODB=$(TOP_RESULTS)/5_route.odb \
+			TOP_FLAT_LIST=$(TOP_RESULTS)/5_4_round$(TOP_REPAIR_ROUNDS)_flat.txt \
+			TOP_FLAT_HOLD_MARGIN=$(TOP_FLAT_HOLD_MARGIN) TOP_FLAT_SETUP_MARGIN=$(TOP_FLAT_SETUP_MARGIN) \
+			openroad -no_init -exit -threads $(TOP_CORES) -log $(TOP_LOGS)/5_4_flat_swap.log \
+			flow/oce_top/flat_swap.tcl || exit 1; \
+	else \
+		cp $(TOP_RESULTS)/5_4_round$(TOP_REPAIR_ROUNDS).odb $(TOP_RESULTS)/5_route.odb; \
+	fi
+
+# Flat timing of a round's start for its repair: the round's extraction and netlist of the top,
+# the routed slice's netlist and parasitics. Setup and slews come from func at SS, hold from each
+# mode at FF, and each list gives the other check's slack through the pins that the first lists.
+# A flat run that finds misses exits 1, which is what this step is for; one that cannot run exits
+# 2 and stops the round.
+TOP_FLAT_START ?= 5_4_round0
+TOP_FLAT_DIR    = $(TOP_RESULTS)/$(TOP_FLAT_START)_flat
+TOP_FLAT_ENV    = FLAT_TOP_NETLIST=$(TOP_RESULTS)/$(TOP_FLAT_START).v FLAT_TOP_SPEF=$(TOP_RESULTS)/$(TOP_FLAT_START).spef \
+	FLAT_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v FLAT_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef
+TOP_FLAT_RUN    = sta -no_init -exit scripts/flat_timing.tcl
+TOP_FLAT_HOLD_MARGIN  = $(shell sed -n 's/^export TOP_FLAT_HOLD_MARGIN *= *//p' flow/oce_top/config.mk)
+TOP_FLAT_SETUP_MARGIN = $(shell sed -n 's/^export TOP_FLAT_SETUP_MARGIN *= *//p' flow/oce_top/config.mk)
+
+.PHONY: top-flat-list
+top-flat-list:
+	rm -rf $(TOP_FLAT_DIR)
+	mkdir -p $(TOP_FLAT_DIR)
+	$(TOP_FLAT_ENV) FLAT_MODE=func FLAT_CORNER=SS FLAT_WORK=$(TOP_FLAT_DIR)/func_SS FLAT_BOUNDARY_SLACK=$(TOP_FLAT_SETUP_MARGIN) \
+		FLAT_BOUNDARY_LIST=$(TOP_FLAT_DIR)/func_SS.txt $(TOP_FLAT_RUN) > $(TOP_FLAT_DIR)/func_SS.log 2>&1; test $$? -le 1
+	cut -d' ' -f2 $(TOP_FLAT_DIR)/func_SS.txt | sort -u > $(TOP_FLAT_DIR)/setup_pins.txt
+	pids=; for mode in func shift; do \
+		$(TOP_FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=FF FLAT_WORK=$(TOP_FLAT_DIR)/$${mode}_FF \
+			FLAT_BOUNDARY_SLACK=$(TOP_FLAT_HOLD_MARGIN) FLAT_BOUNDARY_PINS=$(TOP_FLAT_DIR)/setup_pins.txt \
+			FLAT_BOUNDARY_LIST=$(TOP_FLAT_DIR)/$${mode}_FF.txt $(TOP_FLAT_RUN) > $(TOP_FLAT_DIR)/$${mode}_FF.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid; test $$? -le 1 || failed=1; done; test $$failed = 0
+	cat $(TOP_FLAT_DIR)/func_FF.txt $(TOP_FLAT_DIR)/shift_FF.txt | grep '^hold ' | cut -d' ' -f2 | sort -u \
+		> $(TOP_FLAT_DIR)/hold_pins.txt || true
+	$(TOP_FLAT_ENV) FLAT_MODE=func FLAT_CORNER=SS FLAT_WORK=$(TOP_FLAT_DIR)/func_SS_through FLAT_BOUNDARY_SLACK=$(TOP_FLAT_SETUP_MARGIN) \
+		FLAT_BOUNDARY_PINS=$(TOP_FLAT_DIR)/hold_pins.txt FLAT_BOUNDARY_LIST=$(TOP_FLAT_DIR)/func_SS_through.txt \
+		$(TOP_FLAT_RUN) > $(TOP_FLAT_DIR)/func_SS_through.log 2>&1; test $$? -le 1
+	grep -h '^\(hold\|through_hold\) ' $(TOP_FLAT_DIR)/func_FF.txt $(TOP_FLAT_DIR)/shift_FF.txt > $(TOP_FLAT_DIR)/list.txt || true
+	grep -h '^\(setup\|slew\|through_setup\) ' $(TOP_FLAT_DIR)/func_SS_through.txt >> $(TOP_FLAT_DIR)/list.txt || true
+	mv $(TOP_FLAT_DIR)/list.txt $(TOP_RESULTS)/$(TOP_FLAT_START)_flat.txt
+	grep -h "^flat timing [a-z]* [SF]*:" $(TOP_FLAT_DIR)/*.log
+	@echo "Flat list of $(TOP_FLAT_START): $$(wc -l < $(TOP_RESULTS)/$(TOP_FLAT_START)_flat.txt) lines"
 
 # Repair, fill, extract, write the final views and stream the GDS with the slice's layout merged
 top-final: top-route

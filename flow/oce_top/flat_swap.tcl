@@ -1,0 +1,120 @@
+# Vt swaps on the routed top for the slice inputs that flat timing finds short of setup
+#
+# The last routed repair round mends hold and slews at the slice inputs with new cells
+# (flat_boundary.tcl), but a stronger driver did little for a setup miss behind a long wire: on
+# build u's sixth round the BUFx6f that replaced input1684's BUFx2 took scan_in[3]'s flat setup
+# into u_slice1 only from -8.0 to -1.1 ps at SS, since the wire's own resistance holds the slew at
+# the slice's input buffer (R20). This stage reads the flat timing list of the last round's
+# extraction, and for each slice input within TOP_FLAT_SETUP_MARGIN of missing setup at SS it swaps
+# the chain of buffers and delay cells that drives the pin from the top's side (each cell driving
+# the next alone) to the SLVT cell of the same size. An RVT or LVT cell and its SLVT twin have the
+# same outline and pin shapes, which this stage checks, so the routed wires stay as they are. A
+# slice input is left alone where flat hold at FF through it has less than twice the hold margin.
+
+source [file join [file dirname [file normalize [info script]]] flat_boundary.tcl]
+
+set hold_margin $::env(TOP_FLAT_HOLD_MARGIN)
+set setup_margin $::env(TOP_FLAT_SETUP_MARGIN)
+read_db $::env(TOP_ODB)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set entries [top_flat_read_list $::env(TOP_FLAT_LIST)]
+
+# The SLVT twin of a cell, with the outline and pin shapes checked
+proc slvt_twin {master} {
+  set name [$master getName]
+  if {![regexp {^(BUF|HB)\S*_ASAP7_75t_(R|L)$} $name]} {
+    return NULL
+  }
+  set twin [$::db findMaster [regsub {_(R|L)$} $name _SL]]
+  if {$twin eq "NULL"} {
+    return NULL
+  }
+  if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    utl::error FLW 940 "[$twin getName] differs in outline from $name."
+  }
+  foreach mterm [$master getMTerms] {
+    set other [$twin findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      utl::error FLW 941 "[$twin getName] has no pin [$mterm getName]."
+    }
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set other_shapes {}
+    foreach mpin [$other getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend other_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[lsort $shapes] ne [lsort $other_shapes]} {
+      utl::error FLW 942 "[$twin getName] differs from $name in the shapes of pin [$mterm getName]."
+    }
+  }
+  return $twin
+}
+
+set swapped 0
+set listed 0
+dict for {key slack} $entries {
+  lassign [split $key ,] check port
+  if {$check ne "setup" || $slack >= $setup_margin} {
+    continue
+  }
+  incr listed
+  if {![dict exists $entries through_hold,$port]} {
+    utl::error FLW 943 "Flat timing lists setup on $port but no hold slack through it."
+  }
+  set through_hold [dict get $entries through_hold,$port]
+  if {$through_hold < 2 * $hold_margin} {
+    utl::warn FLW 944 [format "Flat swap: %s setup %.1f ps not mended, hold %.1f ps through it" $port $slack $through_hold]
+    continue
+  }
+  lassign [split $port /] inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 945 "Flat timing lists $port, which the top does not have."
+  }
+  # Walk back from the pin along cells that drive the next one alone
+  set net [$iterm getNet]
+  set chain {}
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set loads 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1 || [slvt_twin [$cell getMaster]] eq "NULL"} {
+      break
+    }
+    lappend chain $cell
+    set input [$cell findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  if {[llength $chain] == 0} {
+    utl::warn FLW 946 [format "Flat swap: %s setup %.1f ps not mended, no buffer or delay cell drives it alone" $port $slack]
+    continue
+  }
+  foreach cell $chain {
+    set from [[$cell getMaster] getName]
+    set twin [slvt_twin [$cell getMaster]]
+    $cell swapMaster $twin
+    puts [format "Flat swap: %s setup %.1f ps, hold %.1f ps through it: %s from %s to %s" $port $slack \
+      $through_hold [$cell getName] $from [$twin getName]]
+    incr swapped
+  }
+}
+puts "Flat swap: $listed slice inputs short of setup, $swapped cells swapped to SLVT"
+write_db $::env(TOP_OUT_ODB)
