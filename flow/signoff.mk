@@ -10,8 +10,12 @@ FLAT_CORNERS   = SS FF
 SIGNOFF_STEPS = signoff-build signoff-slice signoff-top flat-timing layout-figures ir-sum \
 	scan-sim-slice scan-sim-top b0-build b0-slice-signoff b0-slice-checks b0-top-signoff b0-top-scan b0-top-checks
 
-.PHONY: signoff signoff-build signoff-slice signoff-top flat-timing layout-figures ir-sum
+# The build folder's stages are kept by their inputs' content first (scripts/stages.py), so that
+# a run that stopped goes on where it stopped in a new checkout; outputs with no key kept, or
+# whose inputs changed, are removed.
+.PHONY: signoff signoff-build signoff-slice signoff-top flat-timing layout-figures ir-sum stages-case
 signoff:
+	python3 scripts/stages.py sync
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: running $$step"; \
@@ -83,6 +87,10 @@ layout-figures:
 # Add the levels' static drops rail by rail
 ir-sum:
 	python3 scripts/ir_sum.py $(SIGNOFF_SLICE)/report.json $(SIGNOFF_TOP)/report.json
+
+# The stage keeping on a tree of its own
+stages-case:
+	tests/cases/stages_case.sh
 
 # Show each of these checks failing on its bad input
 # The layout cases start from the placed databases unless told otherwise.

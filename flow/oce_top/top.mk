@@ -17,7 +17,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-route-repair top-final top-gds top-timing top-signoff \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-route-repair top-route-repair-rounds top-final top-gds top-timing top-signoff \
 	top-check top-check-early top-check-cases top-picture top-routed-picture top-congestion top-bumps top-clean
 
 top-synth:
@@ -77,12 +77,28 @@ TOP_ENV  = TOP_VARS=$(TOP_OBJECTS)/vars.tcl
 # cells that drive a slice input still short of setup (flat_swap.tcl), and the result is 5_route.odb.
 TOP_FLAT_REPAIR ?= 1
 
+# A build that stopped goes on where it stopped (see scripts/stages.py): the rounds are kept
+# whole while 5_4_repaired.txt is newer than the route's 5_3_fillcell.odb, and each round whose
+# database is newer than its start's.
 top-route-repair:
+	@if [ -f $(TOP_RESULTS)/5_4_repaired.txt ] && [ $(TOP_RESULTS)/5_4_repaired.txt -nt $(TOP_RESULTS)/5_3_fillcell.odb ]; then \
+		echo "Routed repair: kept, 5_4_repaired.txt is newer than 5_3_fillcell.odb"; \
+	else \
+		rm -f $(TOP_RESULTS)/5_4_repaired.txt; \
+		$(MAKE) top-route-repair-rounds && date > $(TOP_RESULTS)/5_4_repaired.txt; \
+	fi
+
+top-route-repair-rounds:
 	$(TOP_FLOW) vars
 	mkdir -p $(TOP_LOGS)
-	cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_4_round0.odb
+	[ -f $(TOP_RESULTS)/5_4_round0.odb ] && [ $(TOP_RESULTS)/5_4_round0.odb -nt $(TOP_RESULTS)/5_3_fillcell.odb ] || \
+		cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_4_round0.odb
 	for round in $$(seq 1 $(TOP_REPAIR_ROUNDS)); do \
 		start=5_4_round$$((round - 1)); \
+		if [ -f $(TOP_RESULTS)/5_4_round$$round.odb ] && [ $(TOP_RESULTS)/5_4_round$$round.odb -nt $(TOP_RESULTS)/$$start.odb ]; then \
+			echo "Routed repair round $$round: kept, 5_4_round$$round.odb is newer than $$start.odb"; \
+			continue; \
+		fi; \
 		echo "Routed repair round $$round from $$start"; \
 		$(TOP_ENV) TOP_ODB=$(TOP_RESULTS)/$$start.odb TOP_SPEF=$(TOP_RESULTS)/$$start.spef \
 			openroad -no_init -exit -threads $(TOP_CORES) -log $(TOP_LOGS)/$${start}_extract.log \

@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+"""Keep the build's stages by the content of their inputs, not by their dates.
+
+A checkout is laid anew for each session, so every source file gets a new date and make would
+rebuild each level from synthesis, although the build folder still holds stages that were made
+from the same content. 'sync' keeps a key for each stage in build/stamps: a SHA-256 over the
+names and contents of the stage's input files and the keys of the stages it builds on. Where a
+stage's key differs from the one kept (or none is kept), the stage's outputs are deleted, so that
+make builds them again. Then every input file's date is set to one fixed date in the past, so
+that make and the flow judge the kept outputs by their own dates alone and go on where they
+stopped. A stage is coarse: a change to any input file rebuilds the whole stage and every stage
+after it.
+
+    python3 scripts/stages.py sync [--root DIR] [--dry-run]
+    python3 scripts/stages.py keys [--root DIR]
+"""
+
+import argparse
+import hashlib
+import os
+import shutil
+import sys
+
+# Each stage: its input paths (files or folders, from the project's root), the stages it builds
+# on, and its outputs (files or folders under build/). The sign-off runs are not kept: every
+# sign-off target runs the tool again.
+STAGES = [
+    {
+        "name": "slice",
+        "inputs": ["rtl/common", "rtl/slice", "rtl/macros", "constraints/oce_slice_func.sdc",
+                   "constraints/oce_slice_shift.sdc", "flow/oce_slice", "flow/scripts"],
+        "after": [],
+        "outputs": ["build/oce_slice"],
+    },
+    {
+        "name": "top",
+        "inputs": ["rtl/common", "rtl/top", "rtl/macros", "constraints/oce_top_func.sdc",
+                   "constraints/oce_top_shift.sdc", "flow/oce_top", "flow/scripts",
+                   "scripts/flat_timing.tcl"],
+        "after": ["slice"],
+        "outputs": ["build/oce_top"],
+    },
+    {
+        "name": "b0",
+        "inputs": ["eco", "flow/eco", "flow/eco.mk", "tb"],
+        "after": ["slice", "top"],
+        "outputs": ["build/b0", "build/oce_slice/results/asap7/oce_slice/b0",
+                    "build/oce_slice/results/asap7/oce_slice/b0_views",
+                    "build/oce_slice/logs/asap7/oce_slice/b0", "build/oce_slice/objects/asap7/oce_slice/b0",
+                    "build/oce_slice/reports/asap7/oce_slice/b0",
+                    "build/oce_top/results/asap7/oce_top/b0", "build/oce_top/logs/asap7/oce_top/b0",
+                    "build/oce_top/objects/asap7/oce_top/b0", "build/oce_top/reports/asap7/oce_top/b0"],
+    },
+]
+
+# 2000-01-01 00:00:00 UTC
+FIXED_DATE = 946684800
+
+
+def input_files(root, paths):
+    """Every file under the input paths, sorted by its path from the root."""
+    files = []
+    for path in paths:
+        full = os.path.join(root, path)
+        if os.path.isfile(full):
+            files.append(path)
+        elif os.path.isdir(full):
+            for folder, dirs, names in os.walk(full):
+                dirs.sort()
+                for name in names:
+                    files.append(os.path.relpath(os.path.join(folder, name), root))
+        else:
+            raise SystemExit(f"stages: cannot run: no input {path}")
+    return sorted(set(files))
+
+
+def keys(root):
+    """The key of each stage, in the order of STAGES."""
+    found = {}
+    for stage in STAGES:
+        digest = hashlib.sha256()
+        digest.update(stage["name"].encode())
+        for before in stage["after"]:
+            if before not in found:
+                raise SystemExit(f"stages: cannot run: {stage['name']} builds on {before}, which comes later")
+            digest.update(f"after {before} {found[before]}\n".encode())
+        for path in input_files(root, stage["inputs"]):
+            with open(os.path.join(root, path), "rb") as stream:
+                content = stream.read()
+            digest.update(f"file {path} {len(content)}\n".encode())
+            digest.update(content)
+        found[stage["name"]] = digest.hexdigest()
+    return found
+
+
+def remove(root, path, dry_run):
+    full = os.path.join(root, path)
+    if os.path.islink(full) or os.path.isfile(full):
+        print(f"stages: remove {path}")
+        if not dry_run:
+            os.remove(full)
+    elif os.path.isdir(full):
+        print(f"stages: remove {path}/")
+        if not dry_run:
+            shutil.rmtree(full)
+
+
+def sync(root, dry_run):
+    stamps = os.path.join(root, "build", "stamps")
+    current = keys(root)
+    for stage in STAGES:
+        name = stage["name"]
+        stamp = os.path.join(stamps, name)
+        kept = None
+        if os.path.isfile(stamp):
+            with open(stamp) as stream:
+                kept = stream.read().strip()
+        if kept == current[name]:
+            print(f"stages: {name}: inputs unchanged ({current[name][:12]}), outputs kept")
+            continue
+        print(f"stages: {name}: {'no key kept' if kept is None else 'inputs changed'}, outputs removed")
+        for path in stage["outputs"]:
+            remove(root, path, dry_run)
+    if not dry_run:
+        os.makedirs(stamps, exist_ok=True)
+        for name, key in current.items():
+            with open(os.path.join(stamps, name), "w") as stream:
+                stream.write(key + "\n")
+    # Date every input file alike, so that only the outputs' own dates order the build
+    dated = 0
+    for stage in STAGES:
+        for path in input_files(root, stage["inputs"]):
+            if not dry_run:
+                os.utime(os.path.join(root, path), (FIXED_DATE, FIXED_DATE), follow_symlinks=False)
+            dated += 1
+    print(f"stages: {len(STAGES)} stages, {dated} input files dated 2000-01-01{' (dry run)' if dry_run else ''}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("command", choices=["sync", "keys"])
+    parser.add_argument("--root", default=".")
+    parser.add_argument("--dry-run", action="store_true")
+    args = parser.parse_args()
+    if args.command == "keys":
+        for name, key in keys(args.root).items():
+            print(name, key)
+    else:
+        sync(args.root, args.dry_run)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Test of scripts/stages.py on a small tree of its own: outputs are kept while their inputs keep
+# their content, whatever their dates, and removed with every later stage once an input's content
+# changes.
+set -eu
+cd "$(dirname "$0")/../.."
+root=build/cases/stages
+rm -rf "$root"
+for path in rtl/common rtl/slice rtl/macros rtl/top flow/oce_slice flow/oce_top flow/scripts eco flow/eco tb; do
+    mkdir -p "$root/$path"
+    echo "$path" > "$root/$path/file.txt"
+done
+mkdir -p "$root/constraints" "$root/scripts"
+for path in constraints/oce_slice_func.sdc constraints/oce_slice_shift.sdc constraints/oce_top_func.sdc \
+        constraints/oce_top_shift.sdc scripts/flat_timing.tcl flow/eco.mk; do
+    echo "$path" > "$root/$path"
+done
+outputs() {
+    mkdir -p "$root/build/oce_slice/results/asap7/oce_slice/base" "$root/build/oce_top/results/asap7/oce_top/base" \
+        "$root/build/oce_top/results/asap7/oce_top/b0" "$root/build/b0"
+}
+fail() { echo "stages case: FAIL: $*"; exit 1; }
+
+# No key kept: every output goes
+outputs
+python3 scripts/stages.py sync --root "$root" > "$root.log"
+[ ! -e "$root/build/oce_slice" ] && [ ! -e "$root/build/oce_top" ] && [ ! -e "$root/build/b0" ] \
+    || fail "outputs kept with no key"
+# Same content, new dates: every output stays
+outputs
+touch "$root/rtl/slice/file.txt" "$root/flow/oce_top/file.txt"
+python3 scripts/stages.py sync --root "$root" >> "$root.log"
+[ -d "$root/build/oce_slice" ] && [ -d "$root/build/oce_top/results/asap7/oce_top/base" ] && [ -d "$root/build/b0" ] \
+    || fail "outputs removed although no input changed"
+[ "$(stat -c %Y "$root/rtl/slice/file.txt")" = 946684800 ] || fail "an input file was not dated"
+# A changed top input: the top and B0 go, the slice stays
+echo changed >> "$root/flow/oce_top/file.txt"
+python3 scripts/stages.py sync --root "$root" >> "$root.log"
+[ -d "$root/build/oce_slice" ] || fail "the slice was removed for a change of the top"
+[ ! -e "$root/build/oce_top" ] && [ ! -e "$root/build/b0" ] || fail "the top or B0 was kept after a change of the top"
+# A changed slice input: the slice goes too
+outputs
+echo changed >> "$root/rtl/slice/file.txt"
+python3 scripts/stages.py sync --root "$root" >> "$root.log"
+[ ! -e "$root/build/oce_slice" ] && [ ! -e "$root/build/oce_top" ] || fail "outputs kept after a change of the slice"
+# A missing input cannot be hashed
+rm -r "$root/eco"
+if python3 scripts/stages.py sync --root "$root" >> "$root.log" 2>&1; then
+    fail "sync ran without an input folder"
+fi
+grep -q "stages: cannot run: no input eco" "$root.log" || fail "no message for the missing input"
+echo "stages case: kept on dates, removed on content, stopped on a missing input: PASS"
