@@ -82,7 +82,7 @@ record that covers it so far, or says that the run has not been made.
        in 1,584 cycles of idle and traffic. The reset runs start from random register and memory
        contents (seeds 2 and 5). ``make four-state-netlist`` on the top's synthesis with the
        context table's resets passes the same 1,584 cycles, and sign-off's gate-level runs pass on
-       the final top of build u from every start (22 of 22, R19u5). Covered.
+       the final top of build u from every start (22 of 22, R19u5 and R20u6). Covered.
    * - DR-7
      - The decoder asks before the syndromes are complete, or for a slot that a removal has just
        retired. Holding ready low blocks every other context, and accepting without an answer
@@ -121,7 +121,7 @@ record that covers it so far, or says that the run has not been made.
      - M7 landing straps 20 um apart or less, symmetric about each slice's centre, with the
        slice's sign-off fed at the landings. Bumps 50 um apart or less, given as pad areas.
      - ``signoff ir``: the slice drops 0.41% on VDD and 0.47% on VSS fed at the landings
-       (R13b), and the top 1.55% on VDD and 1.53% on VSS on build u's final layout (R19u5).
+       (R13b), and the top 1.55% on VDD and 1.53% on VSS on build u's final layout (R19u5, R20u6).
        ``make ir-sum`` adds them to 1.967% and 1.997% (at most 3%), each level within its
        share. Covered.
    * - DR-11
@@ -139,12 +139,16 @@ record that covers it so far, or says that the run has not been made.
        3,600 buffers.
      - medium
      - The top's tree is balanced to the slices' insertion delay, and the slice keeps 6 ps of
-       hold margin at its input registers.
-     - ``make flat-timing`` on build u's and R13b's sign-off runs (R19u5): hold between the
-       levels at SS +56.0 ps slice to top and +58.7 ps top to slice, and at FF +23.6 ps slice to
-       top and -0.9 ps top to slice on two endpoints (``u_slice1/command_data[18]``), in both
-       modes. Setup top to slice misses by 8.0 ps at SS on one scan input in func. Not yet
-       covered.
+       hold margin at its input registers. The top's routed repair mends the slice inputs that
+       flat timing finds within its margins.
+     - ``make flat-timing`` on build u's and R13b's sign-off runs after the sixth routed repair
+       round and the Vt swap (R20u6): PASS in both modes at SS and FF, hold between the levels at
+       SS +55.8 ps slice to top and +58.8 ps top to slice, at FF +23.6 ps and +7.5 ps; setup top
+       to slice +21.3 ps at SS; no pin over its slew limit. B0 (R20b0, ``make b0-top-checks``):
+       PASS, top to slice +20.9 ps setup at SS and +7.4 ps hold at FF. After five rounds (R19u5)
+       top-to-slice hold had missed by 0.9 ps at FF and setup by 8.0 ps at SS, which the top's
+       timing on the slice's views did not show; the routed repair now mends the slice inputs
+       that flat timing lists (R20). Covered.
    * - SR-1
      - A pass stalled on ``ldpc_ext_ready`` replays from the first beat not taken. Meanwhile a
        removal of a slotted sector that trails the pass has rewritten the syndrome words that the

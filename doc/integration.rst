@@ -13,19 +13,19 @@ Status
 ------
 
 The design is not signed off as a whole. The slice, the top (build u), the B0 slice and the B0
-top each give SIGNOFF PASS; flat timing across the levels still misses on three top-to-slice
-endpoints, and the release run is open. Each figure names the run that made it. The run records are in ``runs/``, listed in *Runs*, and every open item stands in
+top each give SIGNOFF PASS, and flat timing across the levels passes on both revisions; the
+release run from a clean checkout is open. Each figure names the run that made it. The run records are in ``runs/``, listed in *Runs*, and every open item stands in
 ``signoff/pending``.
 
 ========  =============  ===================================================================  ======
 Revision  Level          State                                                                Run
 ========  =============  ===================================================================  ======
 A0        ``oce_slice``  routed, SIGNOFF PASS                                                 R13b
-A0        ``oce_top``    build u, five routed repair rounds, SIGNOFF PASS (setup +2.5 ps at   R19u5
-                         SS, hold +0.1 ps at FF in shift)
+A0        ``oce_top``    build u, six routed repair rounds and a Vt swap, SIGNOFF PASS        R20u6
+                         (setup +2.4 ps at SS, hold +10.0 ps at FF)
 B0        ``oce_slice``  ECO 1 on R13b, SIGNOFF PASS                                          R17
-B0        ``oce_top``    ECO 2 on build u, one shift-hold round, SIGNOFF PASS (setup +1.2 ps  R19b0
-                         at SS, hold +7.2 ps at FF)
+B0        ``oce_top``    ECO 2 on build u, one shift-hold round, SIGNOFF PASS (setup +1.6 ps  R20b0
+                         at SS, hold +9.1 ps at FF)
 ========  =============  ===================================================================  ======
 
 Ports and budgets
@@ -111,14 +111,15 @@ fast       116.6 ps         168.4 ps        142.5 ps
 In its own sign-off run (R13b), with a ``BUFx2`` driving its ``clk`` pin, the slice's registers see
 the clock at a mean of 271.0 ps at SS and 160.1 ps at FF, with 66 ps of skew.
 
-At the top, the sign-off run of build u (R19u5) read the mean clock arrival at the top's port
-registers in ``func`` as 580.6 ps at SS, 443.5 ps at TT and 365.7 ps at FF from the ``clk`` pin,
-with 91.1 ps of clock skew and every port register within 43.7 ps of the mean, and in ``shift``
-as 646.7 ps at SS from ``scan_clk``. These figures are estimates, since the slices enter by their
-views and the status memories have only a typical view. Flat timing of build u with R13b's
-netlist and parasitics gives hold between the levels of +56.0 ps (slice to top) and +58.7 ps
-(top to slice) at SS, and +23.6 ps and -0.9 ps (two endpoints) at FF, and setup top to slice
--8.0 ps at SS on one scan input in ``func`` (``make flat-timing``).
+At the top, the sign-off run of build u after its sixth round (R20u6) read the mean clock arrival
+at the top's port registers in ``func`` as 580.6 ps at SS, 443.5 ps at TT and 365.7 ps at FF from
+the ``clk`` pin, with 91.1 ps of clock skew and every port register within 44.0 ps of the mean,
+and in ``shift`` as 646.7 ps at SS from ``scan_clk``. These figures are estimates, since the slices
+enter by their views and the status memories have only a typical view (see Timing views for what
+the slices' views miss). Flat timing of the same build with R13b's netlist and parasitics (``make
+flat-timing``) gives hold between the levels of +55.8 ps (slice to top) and +58.8 ps (top to
+slice) at SS, and +23.6 ps and +7.5 ps at FF, and setup of +461.6 ps (slice to top) and +21.3 ps
+(top to slice) at SS, in both modes, with no pin over its slew limit.
 
 Power
 -----
@@ -150,11 +151,11 @@ the top, sign-off draws each slice's current at its M6 pins, so the top's figure
 Level      Share   Static drop                        Run
 =========  ======  =================================  ===================================
 slice      1%      0.47% (3.28 mV)                    R13b
-top        2%      1.55% on VDD, 1.53% on VSS         R19u5 (build u)
-together   3%      1.97% on VDD, 2.00% on VSS         R19u5, with R13b's slice (``make ir-sum``)
+top        2%      1.55% on VDD, 1.53% on VSS         R20u6 (build u)
+together   3%      1.97% on VDD, 2.00% on VSS         R20u6, with R13b's slice (``make ir-sum``)
 =========  ======  =================================  ===================================
 
-The slice draws 39.9 mW at the typical corner in its sign-off run (R13b). Build u's run (R19u5)
+The slice draws 39.9 mW at the typical corner in its sign-off run (R13b). Build u's run (R20u6)
 gives 200.7 mW in all, each slice counted at 39.86 mW by its own run, so the top's own cells and
 status memories draw about 41.3 mW.
 
@@ -215,6 +216,21 @@ pin's driving cell into every arc, and the top would then read hold about 25 ps 
 views (R15) the clock-to-output at ``slice_ext_data[5]`` starts at 242 ps in the fast view and 423
 ps in the slow view, so each view holds its own corner. The views carry timing only, with no power
 data.
+
+Each check and each clock-tree delay in the views is a single value, with no table on the slew at
+the pin, taken with ideal slews at the slice's ports. Where the top drives a pin slowly, the view
+therefore misjudges the paths behind it. Build u's top delivers the clock to the slices' ``clk``
+pins with 44 to 94 ps of slew at FF, and 163 ps to ``u_slice1``, and a twentieth of the slices'
+data inputs with more than 150 ps at SS (up to 352 ps). On build u after five rounds (R19), the
+top's own timing on the views read the hold of ``u_slice1/slice_pp_data[18]`` at FF as +26.6 ps
+where flat timing reads -0.9 ps, and the setup of ``scan_in[3]`` into ``u_slice1/scan_in[1]`` at
+SS as +32.9 ps where flat timing reads -8.0 ps. Every slice input within 5 ps of missing hold at
+FF was on ``u_slice1``. Each routed repair round of the top therefore runs flat timing on its own
+starting database and mends, on the top's side of the pin, the slice inputs within 5 ps of
+missing hold at FF, within 10 ps of missing setup at SS, or over a slew limit inside a slice
+(``flow/oce_top/flat_boundary.tcl``). Flat timing, not the top's sign-off on the views, decides
+the paths between the levels. A top built around the slice elsewhere needs the same: flat timing
+with the slice's netlist and parasitics, or a clock and inputs delivered with little slew.
 
 The memories have only a typical timing view, which is derated by 10% at every corner. Every path
 into or out of a memory rests on that model, so such figures are estimates. The slice's worst
@@ -306,7 +322,7 @@ ECO       Level          Change at the ports                          Cells     
 ECO 1     ``oce_slice``  each extrinsic magnitude on ``ldpc_ext_``    128 added, 34          R17
                          is one step lower, floored at 0, with its    removed, 0 moved, no
                          sign unchanged                               flip-flop
-ECO 2     ``oce_top``    the write stream goes first, and recovery    106 added, 8 removed,  R19b0
+ECO 2     ``oce_top``    the write stream goes first, and recovery    70 added, 8 removed,   R20b0
                          is served once it has waited eight write     0 moved
                          turns
 ========  =============  ===========================================  =====================  ======
@@ -321,14 +337,15 @@ setup +69.7 ps at SS and hold +8.5 ps at FF. ECO 1 awaits the read-channel team'
 media qualification.
 
 ECO 2 replaces the stream arbiter's policy and adds a 4-bit counter. On build u's final route
-(R19) the ECO script added 69 cells (4 flip-flops, the gates of the new policy, and 10 buffers
-with 22 repeaters that carry the signals it reads from their drivers to the arbiter), removed 8
-(the old flip-flop and the gates and repeaters that fed it alone) and moved none, and the stream
-arbiter's region went from 0.91% to 3.3% dense. The new flip-flops joined the clock leaf of the
-flip-flop that they replace, and its scan chain (chain 7). The script also gives the four slices
-the B0 slice's LEF. One repair round of shift's hold alone then added 37 buffers, so sign-off
-counts 106 cells added and none moved against build u. With both streams busy, a write sector
-takes 144 cycles and a recovery sector 1,152, and the recovery stream waited at most eight write
-turns (1,091 cycles) in B0's bench (``make b0-function``, and the B0 top's sign-off run). The B0
-top gives SIGNOFF PASS with setup +1.2 ps at SS and hold +7.2 ps at FF (R19b0). ECO 2 awaits
+after its sixth round (R20) the ECO script added 69 cells (4 flip-flops, the gates of the new
+policy, and 10 buffers with 22 repeaters that carry the signals it reads from their drivers to the
+arbiter), removed 8 (the old flip-flop and the gates and repeaters that fed it alone) and moved
+none, and the stream arbiter's region went from 0.91% to 3.33% dense. The new flip-flops joined
+the clock leaf of the flip-flop that they replace, and its scan chain (chain 7). The script also
+gives the four slices the B0 slice's LEF. One repair round of shift's hold alone then added one
+buffer, so sign-off counts 70 cells added and none moved against build u (106 on the fifth
+round's route, R19b0). With both streams busy, a write sector takes 144 cycles and a recovery
+sector 1,152, and the recovery stream waited at most eight write turns (1,091 cycles) in B0's
+bench (``make b0-function``, and the B0 top's sign-off run). The B0 top gives SIGNOFF PASS with
+setup +1.6 ps at SS and hold +9.1 ps at FF (R20b0), and flat timing of B0 passes. ECO 2 awaits
 firmware's write-stall budget.

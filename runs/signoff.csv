@@ -41,19 +41,19 @@ oce_top,bench_ext_latency_cycles,10
 oce_top,bench_pass_cycles,256
 oce_top,bench_sector_cycles,128
 oce_top,bench_shared_sector_cycles,168.22
-oce_top,cell_area_um2,8064.17
+oce_top,cell_area_um2,8067.86
 oce_top,core_area_um2,165319
 oce_top,die_area_um2,168922
 oce_top,excepted_endpoints,4
 oce_top,exceptions,10
-oce_top,hold_slack_ns,0.000105
+oce_top,hold_slack_ns,0.01
 oce_top,max_delays_ns,1
 oce_top,period_ns,1
-oce_top,power_mw,200.657
-oce_top,setup_slack_ns,0.002496
+oce_top,power_mw,200.663
+oce_top,setup_slack_ns,0.002375
 oce_top,synth_cells,34726
 oce_top,timed_endpoints,46584
-oce_top,wire_length_um,1.15403e+06
+oce_top,wire_length_um,1.15428e+06
 oce_top_b0,bench_both_busy_recovery_sector_cycles,1152
 oce_top_b0,bench_both_busy_write_sector_cycles,144
 oce_top_b0,bench_ext_latency_cycles,10
@@ -63,17 +63,17 @@ oce_top_b0,bench_recovery_wait_turns,8
 oce_top_b0,bench_sector_cycles,128
 oce_top_b0,bench_shared_sector_cycles,168.22
 oce_top_b0,bench_write_wait_turns,1
-oce_top_b0,cell_area_um2,8073.19
+oce_top_b0,cell_area_um2,8074.26
 oce_top_b0,core_area_um2,165319
 oce_top_b0,die_area_um2,168922
-oce_top_b0,eco_cells_changed,106
+oce_top_b0,eco_cells_changed,70
 oce_top_b0,excepted_endpoints,4
 oce_top_b0,exceptions,10
-oce_top_b0,hold_slack_ns,0.007157
+oce_top_b0,hold_slack_ns,0.009111
 oce_top_b0,max_delays_ns,1
 oce_top_b0,period_ns,1
 oce_top_b0,power_mw,200.414
-oce_top_b0,setup_slack_ns,0.001185
+oce_top_b0,setup_slack_ns,0.001599
 oce_top_b0,synth_cells,34656
 oce_top_b0,timed_endpoints,46596
-oce_top_b0,wire_length_um,1.15505e+06
+oce_top_b0,wire_length_um,1.15506e+06

@@ -10,22 +10,23 @@ which hold the parity and LLR memories (26 SRAM macros in all).
 
 ![Routed top: four slices around the spine, the band across the middle, M7 shown](doc/images/oce_top_routed.png)
 
-The picture is the final top of build u (run R19u5, `make top-routed-picture`): the four slices in their mirrored
+The picture is the final top of build u after its sixth round (run R20u6, `make top-routed-picture`): the four slices in their mirrored
 orientations, the spine between them and the band across the middle, with the M7 straps and
 signal wires drawn. The routed slice is in `doc/images/oce_slice_routed.png` (R13b) and the top's
 global-route congestion map of build u in `doc/images/oce_top_congestion.png` (R19, `make top-congestion`): the band at 60 to 100%, the spine mostly below 60%, the slices drawn full as blockages.
 
-**Status: not signed off as a whole.** Each of the four configurations gives SIGNOFF PASS: the
-slice `oce_slice` (R13b); the top `oce_top`, built again from synthesis as build u and closed by
-five routed repair rounds (R19u5: setup +2.5 ps at SS, hold +0.1 ps at FF in shift, port skew
-43.7 ps, IR 1.55% VDD and 1.53% VSS, DRC and LVS clean); the B0 slice with ECO 1 (R17); and the
-B0 top with ECO 2 on build u (R19b0: 106 cells added, 8 removed, 0 moved; setup +1.2 ps at SS,
-hold +7.2 ps at FF). All four are recorded in `runs/signoff.csv`. Still open: flat timing across
-the levels misses by 8.0 ps of setup on one top-to-slice scan input at SS and 0.9 ps of hold on
-two top-to-slice endpoints at FF (DR-12); and release 1.0, since no `make signoff` from a clean
-checkout has run to its end. The fourth and fifth rounds of the base ran by hand with the scripts
-of their time, and three rounds with every fix now in the flow have not run as one `make` (see
-R19).
+**Status: not signed off as a whole.** Each of the four configurations gives SIGNOFF PASS, and the
+project's own checks pass on each: the slice `oce_slice` (R13b); the top `oce_top`, built again
+from synthesis as build u and closed by six routed repair rounds and a Vt swap that flat timing
+decided (R20u6: setup +2.4 ps at SS, hold +10.0 ps at FF in both modes, port skew 44.0 ps, IR
+1.55% VDD and 1.53% VSS, DRC and LVS clean); the B0 slice with ECO 1 (R17); and the B0 top with
+ECO 2 on that top (R20b0: 70 cells added, 8 removed, 0 moved; setup +1.6 ps at SS, hold +9.1 ps
+at FF). Flat timing across the levels (DR-12) passes on both revisions, in both modes at SS and
+FF. All four sign-off runs are recorded in `runs/signoff.csv`. Still open: release 1.0, since no
+`make signoff` from a clean checkout has run to its end (it takes longer than one session; the
+build now keeps its stages by content, so that a later session can go on from them, but that
+has not yet carried a build); and the base's fourth to sixth rounds ran by hand, so three rounds
+with every fix in the flow have not run as one `make` (see R19 and R20).
 
 RTL is frozen, and the outlines are fixed with it (see the plan, section RTL freeze). From here on
 an RTL change needs a reason from a report, a review finding or a failing test, named in its
@@ -42,7 +43,8 @@ Figures name the run that made them (records in `runs/`, index in *Runs*). R13b 
 with the slice flow and RTL of this commit. Build u of R19 was made from synthesis with this
 commit's top flow up to the routed repair; its first two repair rounds ran without the hold trim,
 the root multiplexer's buffers and the guard of func's setup-critical nets from the shift
-session, and its later rounds ran by hand with the scripts of their time, as R19 gives them (the
+session, and its later rounds ran by hand with the scripts of their time, as R19 and R20 give
+them; the sixth round, the swap and B0 (R20) ran with this commit's scripts (the
 fifth round's shift session timed both corners with the clock gates' condition in place; this
 commit's session times the fast corner alone without it). The bench figures are from
 `signoff run --only lock,design,bench` on this commit.
@@ -50,32 +52,32 @@ commit's session times the fast corner alone without it). The bench figures are 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock `clk`, func | 1.0 ns | slice WNS +74.6 ps at SS, +439.2 ps at FF, sign-off | R13b |
-| | | top WNS +2.5 ps at SS, +115.9 ps at TT, +164.5 ps at FF after five rounds, sign-off (-7.7 ps after four, -90.1 ps after three, -95.3 ps after two) | R19u5 (build u) |
-| Hold | 0 ps, 10 ps uncertainty, SS and FF | slice +31.8 ps SS, +8.8 ps FF, sign-off; top after five rounds func +12.3 ps SS, +5.6 ps FF, shift +12.3 ps SS, +0.1 ps FF, sign-off | R13b, R19u5 |
+| | | top WNS +2.4 ps at SS, +116.6 ps at TT, +165.7 ps at FF after six rounds, sign-off (+2.5 ps after five, -7.7 ps after four, -90.1 ps after three, -95.3 ps after two) | R20u6 (build u) |
+| Hold | 0 ps, 10 ps uncertainty, SS and FF | slice +31.8 ps SS, +8.8 ps FF, sign-off; top after six rounds +12.3 ps SS, +10.0 ps FF in both modes, sign-off (shift +0.1 ps FF after five) | R13b, R20u6 |
 | Sector throughput, one stream | 128 cycles a sector | 128 | bench, `+test=workload` |
 | Soft pass | 256 cycles a pass | 256 | bench, `+test=workload` |
 | Extrinsic latency | 10 cycles | 10 (worst over every request) | bench, `+test=workload` |
 | Shared rate, stream beside a pass | stated, about 171 | 168.22 cycles a sector | bench, `+test=review` |
 | Coverage | 90% lines and branches | top 100% / 99.61%, slice 100% / 96.88% | CI |
-| SLVT share | at most 28% of cells | slice 20.22% (3,321 of 16,421), top 8.64% (4,724 of 54,649), layout figures | R13b, R19u5 |
+| SLVT share | at most 28% of cells | slice 20.22% (3,321 of 16,421), top 8.64% (4,726 of 54,699), layout figures | R13b, R20u6 |
 | Slice utilization | 46% | 46.18% routed; B0 slice 46.23% | R13b, R17 |
-| Die area | slice 24,590 um^2, top 168,925 um^2 at most | 24,588 um^2, 168,922 um^2 | R13b, R19u5 |
+| Die area | slice 24,590 um^2, top 168,925 um^2 at most | 24,588 um^2, 168,922 um^2 | R13b, R20u6 |
 | Slice outline | about 1.2:1 | 169.02 x 141.48 um core (1.195:1) | R13b |
-| Top outline | about 1.5:1, channels at most 10 um | 501.714 x 336.690 um die (1.49:1), channels 1.19 to 2.16 um | R19u5 |
-| Cells, all levels | about 102,000 placed (corrected plan) | 4 x 14,458 + 44,038 = 101,870 at placement; routed slice 16,421, routed top 54,649 (the layout figures' count) | R4, R13b, R19u5 |
-| Hold buffers | as few as the clocks allow | slice 1,664 (3,626 in R5); top 6,650 HB cells of 54,655 on the final layout (9,109 in build i; build t's 6,234 was counted on its routed layout) | R13b, R19u5 |
-| ECO regions | ECO 1 below 55%, ECO 2 below 50% | slice `eco1` 3.86%, 4.31% after ECO 1; top `stream_arbiter` 0.91% (base), 3.3% after ECO 2 at placement | R13b, R17, R19u5 |
-| Port skew | port registers within 50 ps of the mean | 43.7 ps, none over, sign-off after five rounds (56.1 ps in R18) | R19u5 |
+| Top outline | about 1.5:1, channels at most 10 um | 501.714 x 336.690 um die (1.49:1), channels 1.08 to 2.20 um | R20u6 |
+| Cells, all levels | about 102,000 placed (corrected plan) | 4 x 14,458 + 44,038 = 101,870 at placement; routed slice 16,421, routed top 54,699 (the layout figures' count) | R4, R13b, R20u6 |
+| Hold buffers | as few as the clocks allow | slice 1,664 (3,626 in R5); top 6,657 HB cells in the final netlist after six rounds (6,650 after five; 9,109 in build i; build t's 6,234 was counted on its routed layout) | R13b, R20u6 |
+| ECO regions | ECO 1 below 55%, ECO 2 below 50% | slice `eco1` 3.86%, 4.31% after ECO 1; top `stream_arbiter` 0.91% (base), 3.3% after ECO 2 at placement | R13b, R17, R20u6 |
+| Port skew | port registers within 50 ps of the mean | 44.0 ps, none over, sign-off after six rounds (43.7 ps after five, 56.1 ps in R18) | R20u6 |
 | Global route | no overflow | 0 overflowing gcells (build u, 16.76% of the resources used) | R19 |
-| Detailed route | no violation | 0 after 10 passes (build u), and 0 after each routed repair round's route once routed in a session of its own | R19 |
-| Static IR drop | 1% slice, 2% top, 3% together | slice 0.41% VDD, 0.47% VSS; top 1.55% VDD, 1.53% VSS, sign-off; `make ir-sum` 1.967% VDD, 1.997% VSS | R13b, R19u5 |
-| Flat timing between the levels (DR-12) | no miss at SS or FF | setup -8.0 ps at SS on one top-to-slice endpoint (`scan_in[3]` to a slice scan input, in func); hold -0.9 ps at FF on two top-to-slice endpoints in both modes; slice to top +23.6 ps hold at FF or more; `make flat-timing`; B0 the same classes, -5.3 ps and -1.0 ps (`make b0-top-checks`) | R19u5, R19b0 |
-| DRC, LVS | clean | slice clean; top clean, sign-off | R13b, R19u5 |
-| Slew | 320 ps at most | slice met; top none over, sign-off (2 after two rounds, 175 in R18) | R13b, R19u5 |
+| Detailed route | no violation | 0 after 10 passes (build u), and 0 after each routed repair round's route once routed in a session of its own (round 6: six passes) | R19, R20 |
+| Static IR drop | 1% slice, 2% top, 3% together | slice 0.41% VDD, 0.47% VSS; top 1.55% VDD, 1.53% VSS, sign-off; `make ir-sum` 1.967% VDD, 1.997% VSS | R13b, R20u6 |
+| Flat timing between the levels (DR-12) | no miss at SS or FF | PASS in both modes at SS and FF: top to slice setup +21.3 ps at SS, hold +7.5 ps at FF; slice to top setup +461.6 ps, hold +23.6 ps at FF; whole design setup +0.8 ps at SS; no pin over its slew limit (`make flat-timing`; -8.0 ps and -0.9 ps after five rounds). B0 PASS: top to slice +20.9 ps and +7.4 ps, whole design setup +0.03 ps at SS (`make b0-top-checks`, which prints 0.0) | R20u6, R20b0 |
+| DRC, LVS | clean | slice clean; top clean, sign-off | R13b, R20u6 |
+| Slew | 320 ps at most | slice met; top none over, sign-off (2 after two rounds, 175 in R18); across the levels none over, `make flat-timing` (one at 352.6 ps after five rounds) | R13b, R20u6 |
 | ECO 1 (B0 slice) | at most 400 cells added or moved; stage 7 at least 60 ps setup at SS | 128 added, 0 moved, 34 removed on R13b, all inside `eco1`; stage 7 +588.8 ps at SS (+676.2 before, flow, extracted); B0 slice SIGNOFF PASS | R17 |
-| ECO 2 (B0 top) | at most 400 cells added or moved | 106 added (69 by the ECO script: 4 flops on the old flop's clock leaf, in its scan chain, the new gates, 10 taps and 22 repeaters; 37 by the shift-hold round), 8 removed, 0 moved, sign-off's count against build u; `stream_arbiter` 3.3% after; B0 top SIGNOFF PASS, setup +1.2 ps at SS, hold +7.2 ps at FF | R19b0 |
-| B0 bench | recovery served after at most 8 write turns; 128, 256 and 10 cycles still held | worst wait 8 turns (1,091 cycles); 144 and 1,152 cycles a sector with both streams busy; 128, 256, 10 | `make b0-function` |
-| Scan shift | every chain | slice chains pass; B0 slice chains pass; top 8 chains flushed through build u's and R13b's final netlists | R13b, R17, R19u5 |
+| ECO 2 (B0 top) | at most 400 cells added or moved | 70 added (69 by the ECO script: 4 flops on the old flop's clock leaf, in its scan chain, the new gates, 10 taps and 22 repeaters; 1 by the shift-hold round), 8 removed, 0 moved, sign-off's count against the sixth round's base; `stream_arbiter` 3.33% after; B0 top SIGNOFF PASS, setup +1.6 ps at SS, hold +9.1 ps at FF | R20b0 |
+| B0 bench | recovery served after at most 8 write turns; 128, 256 and 10 cycles still held | worst wait 8 turns (1,091 cycles); 144 and 1,152 cycles a sector with both streams busy; 128, 256, 10 | `make b0-function`, R20b0 |
+| Scan shift | every chain | slice chains pass; B0 slice chains pass; top 8 chains flushed through build u's and R13b's final netlists, B0 top 8 chains through the B0 netlists | R13b, R17, R20u6, R20b0 |
 
 ## Using the repository
 
@@ -87,9 +89,9 @@ Verilator, Icarus Verilog and Python 3.
 |---|---|
 | `make ci` | the landing checks: model self-tests, bench, mutants and coverage at both levels, the four-state reset run, the slice through placement with its gates, the top's floorplan and pin check at pin placement, the early constraint checks of both levels |
 | `make slice-final`, `make slice-abstract`, `make top-place`, `make top-cts`, `make top-grt`, `make top-final` | the flow stages of each level, in `build/` (the top's global route is its own stage) |
-| `make slice-signoff`, `make signoff` | a whole sign-off run of the slice; every level rebuilt from a clean checkout to GDS, then sign-off and the own scripts |
+| `make slice-signoff`, `make signoff` | a whole sign-off run of the slice; every level rebuilt from a clean checkout to GDS, then sign-off and the own scripts (it first keeps or removes the build's stages by their inputs' content, `scripts/stages.py`: a build folder with no keys is emptied) |
 | `make slice-timing`, `make slice-check`, `make top-check`, `make top-check-early` | placed timing and the floorplan checks (the last on the top at pin placement, as CI runs it) |
-| `make top-route-repair`, `make top-gds` | slew, setup and hold repair on the routed top's extracted wires, in rounds of a func and a shift session and a route (three by default, `TOP_REPAIR_ROUNDS`), and the top's GDS with the slice's own layout drawn in; both are stages of `top-final` |
+| `make top-route-repair`, `make top-flat-list`, `make top-gds` | slew, setup and hold repair on the routed top's extracted wires, in rounds of a func and a shift session and a route (three by default, `TOP_REPAIR_ROUNDS`), each func session also mending the slice inputs that flat timing of the round's start lists, then the Vt swaps that flat timing of the last round decides; the flat list of one round's start; and the top's GDS with the slice's own layout drawn in; all are stages of `top-final` |
 | `make b0-rtl`, `make b0-function`, `make b0-coverage` | the B0 stepping's RTL and bench (the patches in `eco/` applied to a copy in `build/b0`), its bench, mutants and coverage |
 | `make b0-slice-signoff`, `make b0-slice-checks`, `make b0-eco-cases` | ECO 1 on the routed slice to the B0 slice's GDS and views, and its sign-off run; its scan shift simulation and layout figures; the cone copy failing on its bad inputs |
 | `make b0-top`, `make b0-top-scan`, `make b0-top-signoff`, `make b0-top-checks` | ECO 2 on the top's routed database as the B0 variant (B0 synthesis, the ECO script, its route, extraction and finish, with no repair round unless `B0_TOP_REPAIR_ROUNDS` asks), the scan shift simulation of B0, its sign-off run, and B0's layout figures, IR sum and flat timing from the two B0 sign-off runs |
@@ -117,11 +119,20 @@ The documents are in `doc/`:
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- Top timing margins are thin: +2.5 ps of setup at SS and +0.1 ps of shift hold at FF (R19u5).
-  The fifth round's shift session did not time the registers behind local clock gates; the
-  session now does, and B0's shift-hold round with it, routed, took B0's shift hold at FF from
-  -0.1 ps to +7.2 ps (R19b0); the base has not had such a round. Three rounds with every fix in
-  place have not run as one `make`.
+- Release 1.0 has not been made: no `make signoff` from a clean checkout has run to its end. It
+  takes longer than one session (estimated at about ten hours at 8 threads, from the stage times
+  of R19 and R20). `make signoff` now keeps the build's stages by the content of their inputs
+  (`scripts/stages.py`), so that a run that stopped goes on from its kept stages in a new
+  checkout; that has been tested on its own case only.
+- The base's fourth to sixth routed repair rounds ran by hand with the committed scripts, so three
+  rounds with every fix in place have not run as one `make`. B0 (R20b0) ran through `make`.
+- Top timing margins are thin: +2.4 ps of setup at SS on the base and +1.6 ps on B0, where flat
+  timing reads the same path 1.6 ps worse (+0.8 ps and +0.03 ps): its capture clock shares a net with
+  `u_slice1/clk`, which the top times as the view's lumped pin load.
+- The slice's timing views hold scalar checks taken with ideal port slews, and the top drives
+  some slice pins slowly, so the top's own timing misjudges the paths across the levels by up to
+  41 ps. Flat timing decides them, in the flow's repair rounds and at sign-off (see the
+  integration guide, Timing views).
 - The routed repair's slew and setup repair judge every new net with no wire (`EST-0027`), so a
   round's result on the extracted wires can be far from its estimate (round 1 of build u: +5.1 ps
   estimated, -152.7 ps extracted). More rounds mend it; an estimate for the changed nets does not
@@ -129,10 +140,4 @@ Every miss stands in `signoff/pending`. The main ones:
 - A routed repair route that restarted after DRT-1231 stood at 198 violations in build u's first
   round; the stage now routes the nets at leftover violations again and fails if any remain, but
   that retry has not yet run.
-- Flat timing (DR-12) misses by 8.0 ps of setup at SS on one top-to-slice scan input (func) and
-  by 0.9 ps of hold at FF on two top-to-slice endpoints; the top's sign-off, which reads the
-  slice's Liberty view, passes both (R19u5, `signoff/pending`).
 - Three top and six slice mutants survive, each with its reason in `signoff/pending`.
-- B0: both levels give SIGNOFF PASS (R17, R19b0). The B0 top rests on build u's hand-run fifth
-  round; `make b0-top` from a clean checkout has not run to the end.
-- Release 1.0 has not been made: no `make signoff` from a clean checkout has run to the end.
