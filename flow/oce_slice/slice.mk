@@ -94,8 +94,18 @@ slice-check-cases: slice-vars
 # would then read about 25 ps too good.
 SLICE_VIEWS = $(SLICE_BUILD)/results/asap7/oce_slice/views
 
-.PHONY: slice-abstract slice-abstract-placed
+# A build that stopped keeps the views while the last one copied is newer than 6_final.odb (see
+# scripts/stages.py): views written again would be newer than the top's synthesis, which reads
+# them, and the whole top would run again.
+.PHONY: slice-abstract slice-abstract-views slice-abstract-placed
 slice-abstract: slice-final
+	@if [ -f $(SLICE_RESULTS)/oce_slice_typical.lib ] && [ $(SLICE_RESULTS)/oce_slice_typical.lib -nt $(SLICE_RESULTS)/6_final.odb ]; then \
+		echo "Slice views: kept, oce_slice_typical.lib is newer than 6_final.odb"; \
+	else \
+		$(MAKE) slice-abstract-views; \
+	fi
+
+slice-abstract-views:
 	mkdir -p $(SLICE_VIEWS)
 	ln -sf $(SLICE_RESULTS)/6_final.odb $(SLICE_VIEWS)/6_final.odb
 	ln -sf $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS)/6_final.spef

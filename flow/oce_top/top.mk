@@ -17,7 +17,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-route-repair top-route-repair-rounds top-final top-gds top-timing top-signoff \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-grt-run top-route top-route-repair top-route-repair-rounds top-final top-gds top-timing top-signoff \
 	top-check top-check-early top-check-cases top-picture top-routed-picture top-congestion top-bumps top-clean
 
 top-synth:
@@ -34,7 +34,17 @@ top-cts: top-place
 	$(TOP_FLOW) cts
 
 # Global route by the top's own stage, then the stock detailed route
+# A build that stopped keeps its global route while 5_1_grt.odb is newer than the tree's
+# 4_cts.odb (see scripts/stages.py), since a new one would make the route and every later stage
+# run again.
 top-grt: top-cts
+	@if [ -f $(TOP_RESULTS)/5_1_grt.odb ] && [ $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_RESULTS)/4_cts.odb ]; then \
+		echo "Global route: kept, 5_1_grt.odb is newer than 4_cts.odb"; \
+	else \
+		$(MAKE) top-grt-run; \
+	fi
+
+top-grt-run:
 	$(TOP_FLOW) vars
 	mkdir -p $(TOP_BUILD)/logs/asap7/oce_top/base
 	TOP_VARS=$(TOP_OBJECTS)/vars.tcl openroad -no_init -exit -threads $(TOP_CORES) \
