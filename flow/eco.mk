@@ -85,7 +85,7 @@ b0-slice-abstract: b0-slice-final
 # Only SIGNOFF PASS passes here, as in signoff-slice.
 b0-slice-signoff: b0-slice-abstract
 	mkdir -p $(CHECKS_BUILD)
-	signoff run signoff/oce_slice_b0.toml --out build/signoff/oce_slice_b0 | tee $(CHECKS_BUILD)/signoff_oce_slice_b0.log
+	signoff run signoff/oce_slice_b0.toml --out build/signoff/oce_slice_b0 $(SIGNOFF_RECORD) | tee $(CHECKS_BUILD)/signoff_oce_slice_b0.log
 	tail -n 1 $(CHECKS_BUILD)/signoff_oce_slice_b0.log | grep -qx "SIGNOFF PASS"
 
 # Scan shift simulation and layout figures of the B0 slice
@@ -206,5 +206,5 @@ b0-top-checks:
 # Only SIGNOFF PASS passes here, as in signoff-top
 b0-top-signoff:
 	mkdir -p $(CHECKS_BUILD)
-	signoff run signoff/oce_top_b0.toml --out build/signoff/oce_top_b0 | tee $(CHECKS_BUILD)/signoff_oce_top_b0.log
+	signoff run signoff/oce_top_b0.toml --out build/signoff/oce_top_b0 $(SIGNOFF_RECORD) | tee $(CHECKS_BUILD)/signoff_oce_top_b0.log
 	tail -n 1 $(CHECKS_BUILD)/signoff_oce_top_b0.log | grep -qx "SIGNOFF PASS"

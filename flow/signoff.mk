@@ -45,16 +45,21 @@ b0-build:
 	$(MAKE) b0-top
 
 # Run the sign-off tool on each level
+# A release run gives SIGNOFF_RECORD=--record, so that each whole run writes its figures to
+# runs/signoff.csv; without it, the record check compares the run with the figures recorded there,
+# which a build that differs from the recorded one fails (a clean build's slice read +107.3 ps of
+# setup at SS against R13b's +74.6 ps).
+SIGNOFF_RECORD ?=
 # The top's run reads the slice's, so the slice goes first. Only SIGNOFF PASS passes here:
 # OPEN exits 0 but leaves failures on the pending list.
 signoff-slice:
 	mkdir -p $(CHECKS_BUILD)
-	signoff run signoff/oce_slice.toml | tee $(CHECKS_BUILD)/signoff_oce_slice.log
+	signoff run signoff/oce_slice.toml $(SIGNOFF_RECORD) | tee $(CHECKS_BUILD)/signoff_oce_slice.log
 	tail -n 1 $(CHECKS_BUILD)/signoff_oce_slice.log | grep -qx "SIGNOFF PASS"
 
 signoff-top:
 	mkdir -p $(CHECKS_BUILD)
-	signoff run signoff/oce_top.toml | tee $(CHECKS_BUILD)/signoff_oce_top.log
+	signoff run signoff/oce_top.toml $(SIGNOFF_RECORD) | tee $(CHECKS_BUILD)/signoff_oce_top.log
 	tail -n 1 $(CHECKS_BUILD)/signoff_oce_top.log | grep -qx "SIGNOFF PASS"
 
 # Time both levels flat, in each mode at each corner, from the sign-off runs' netlists and parasitics

@@ -77,3 +77,57 @@ foreach inst $arbiter_cells {
   $group addInst $inst
 }
 puts "Region stream_arbiter: [llength $arbiter_cells] cells"
+
+# Cells that repair left over a macro
+# Repair buffers a long net along its way, and a net that crosses a slice gets buffers over the
+# slice, where no row is free. The legalizer looks about 27 um around a cell (500 sites, 100
+# rows). A build from a clean checkout left wire23877 24.6 um inside u_slice3 and 28.2 um below
+# its north edge, beside a full spine, and legalization failed (DPL-0036). Each cell whose centre
+# lies over a macro therefore moves to just outside the nearest edge of that macro that faces the
+# core, and the legalizer places it from there.
+set core [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set moved_off 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isCore] || [$inst getPlacementStatus] ni {PLACED SUGGESTED}} {
+    continue
+  }
+  set bbox [$inst getBBox]
+  set cx [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+  set cy [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+  foreach box $macro_boxes {
+    if {$cx <= [$box xMin] || $cx >= [$box xMax] || $cy <= [$box yMin] || $cy >= [$box yMax]} {
+      continue
+    }
+    set width [$master getWidth]
+    set height [$master getHeight]
+    # Each edge with room for the cell between it and the core's edge, by its distance
+    set choices {}
+    if {[$box xMin] - $width >= [$core xMin]} {
+      lappend choices [list [expr {$cx - [$box xMin]}] [expr {[$box xMin] - $width}] [$bbox yMin]]
+    }
+    if {[$box xMax] + $width <= [$core xMax]} {
+      lappend choices [list [expr {[$box xMax] - $cx}] [$box xMax] [$bbox yMin]]
+    }
+    if {[$box yMin] - $height >= [$core yMin]} {
+      lappend choices [list [expr {$cy - [$box yMin]}] [$bbox xMin] [expr {[$box yMin] - $height}]]
+    }
+    if {[$box yMax] + $height <= [$core yMax]} {
+      lappend choices [list [expr {[$box yMax] - $cy}] [$bbox xMin] [$box yMax]]
+    }
+    if {[llength $choices] == 0} {
+      utl::error FLW 816 "[$inst getName] lies over a macro with no core beside it."
+    }
+    lassign [lindex [lsort -integer -index 0 $choices] 0] distance x y
+    $inst setLocation $x $y
+    incr moved_off
+    break
+  }
+}
+puts "Cells over macros moved beside them: $moved_off"

@@ -89,7 +89,7 @@ Verilator, Icarus Verilog and Python 3.
 |---|---|
 | `make ci` | the landing checks: model self-tests, bench, mutants and coverage at both levels, the four-state reset run, the slice through placement with its gates, the top's floorplan and pin check at pin placement, the early constraint checks of both levels |
 | `make slice-final`, `make slice-abstract`, `make top-place`, `make top-cts`, `make top-grt`, `make top-final` | the flow stages of each level, in `build/` (the top's global route is its own stage) |
-| `make slice-signoff`, `make signoff` | a whole sign-off run of the slice; every level rebuilt from a clean checkout to GDS, then sign-off and the own scripts (it first keeps or removes the build's stages by their inputs' content, `scripts/stages.py`: a build folder with no keys is emptied) |
+| `make slice-signoff`, `make signoff` | a whole sign-off run of the slice; every level rebuilt from a clean checkout to GDS, then sign-off and the own scripts (it first keeps or removes the build's stages by their inputs' content, `scripts/stages.py`: a build folder with no keys is emptied); a release run is `make signoff SIGNOFF_RECORD=--record`, which writes each sign-off run's figures to `runs/signoff.csv` |
 | `make slice-timing`, `make slice-check`, `make top-check`, `make top-check-early` | placed timing and the floorplan checks (the last on the top at pin placement, as CI runs it) |
 | `make top-route-repair`, `make top-flat-list`, `make top-gds` | slew, setup and hold repair on the routed top's extracted wires, in rounds of a func and a shift session and a route (three by default, `TOP_REPAIR_ROUNDS`), each func session also mending the slice inputs that flat timing of the round's start lists, then the Vt swaps that flat timing of the last round decides; the flat list of one round's start; and the top's GDS with the slice's own layout drawn in; all are stages of `top-final` |
 | `make b0-rtl`, `make b0-function`, `make b0-coverage` | the B0 stepping's RTL and bench (the patches in `eco/` applied to a copy in `build/b0`), its bench, mutants and coverage |
@@ -123,7 +123,13 @@ Every miss stands in `signoff/pending`. The main ones:
   takes longer than one session (estimated at about ten hours at 8 threads, from the stage times
   of R19 and R20). `make signoff` now keeps the build's stages by the content of their inputs
   (`scripts/stages.py`), so that a run that stopped goes on from its kept stages in a new
-  checkout; that has been tested on its own case only.
+  checkout; that has been tested on its own case only. A first `make signoff` from a clean
+  checkout of an earlier commit (2658e1b) built the slice to GDS, but the top's detailed
+  placement failed (DPL-0036: a repair buffer left 24.6 um inside `u_slice3`, out of the
+  legalizer's reach; cells over a macro are now moved beside it first, which legalized all 330
+  of them on that database), and the slice's sign-off failed only its record check: the clean
+  build's slice reads +107.3 ps of setup at SS against R13b's recorded +74.6 ps (R13b went on
+  from R13a's placement), so a release run records its own figures.
 - The base's fourth to sixth routed repair rounds ran by hand with the committed scripts, so three
   rounds with every fix in place have not run as one `make`. B0 (R20b0) ran through `make`.
 - Top timing margins are thin: +2.4 ps of setup at SS on the base and +1.6 ps on B0, where flat
