@@ -129,7 +129,8 @@ Every miss stands in `signoff/pending`. The main ones:
   legalizer's reach; cells over a macro are now moved beside it first, which legalized all 330
   of them on that database), and the slice's sign-off failed only its record check: the clean
   build's slice reads +107.3 ps of setup at SS against R13b's recorded +74.6 ps (R13b went on
-  from R13a's placement), so a release run records its own figures.
+  from R13a's placement), so a release run records its own figures (R21). A second try from the
+  kept slice passed the top's detailed placement; it has not reached its end.
 - The base's fourth to sixth routed repair rounds ran by hand with the committed scripts, so three
   rounds with every fix in place have not run as one `make`. B0 (R20b0) ran through `make`.
 - Top timing margins are thin: +2.4 ps of setup at SS on the base and +1.6 ps on B0, where flat
