@@ -6,8 +6,15 @@ B0_JOBS ?= 3
 
 .PHONY: b0-rtl b0-cases b0-function b0-coverage
 
+# B0's build steps are files, so that a build that stopped goes on from the last step that ended
+# (see scripts/stages.py). Each step's target is the last file that the step writes.
+B0_PATCHED = $(B0_DIR)/patches_applied.txt
+B0_SOURCES = $(B0_PATCHES) $(shell find rtl tb -type f)
+
+b0-rtl: $(B0_PATCHED)
+
 # Copy rtl/ and tb/ and apply each patch, failing on any hunk that does not apply exactly
-b0-rtl:
+$(B0_PATCHED): $(B0_SOURCES)
 	rm -rf $(B0_DIR)
 	mkdir -p $(B0_DIR)
 	cp -r rtl tb $(B0_DIR)/
@@ -16,6 +23,7 @@ b0-rtl:
 		patch -d $(B0_DIR) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	test -z "$$(find $(B0_DIR) -name '*.rej' -o -name '*.orig')"
+	printf '%s\n' $(B0_PATCHES) > $@
 
 # Write the model's B0 pass cases to tests/cases/b0
 b0-cases:
@@ -46,11 +54,18 @@ ECO1_REGION = eco1
 
 .PHONY: b0-slice-synth b0-slice-eco b0-slice-final b0-slice-abstract b0-slice-signoff b0-slice-checks
 
-b0-slice-synth: b0-rtl
+b0-slice-synth: $(B0_SLICE_RESULTS)/1_2_yosys.v
+b0-slice-eco: $(B0_SLICE_RESULTS)/6_1_fill.odb
+b0-slice-final: $(B0_SLICE_RESULTS)/6_final.gds
+b0-slice-abstract: $(B0_SLICE_RESULTS)/oce_slice_typical.lib
+
+$(B0_SLICE_RESULTS)/1_2_yosys.v: $(B0_PATCHED)
 	$(B0_SLICE_FLOW) do-yosys-canonicalize do-yosys
 
 # Run the ECO 1 script on the base's final database
-b0-slice-eco: b0-slice-synth
+B0_SLICE_ECO_SCRIPTS = flow/eco/eco1_slice.tcl flow/eco/eco_steps.tcl flow/eco/dump_netlist.tcl flow/eco/netlist_cones.py
+
+$(B0_SLICE_RESULTS)/6_1_fill.odb: $(B0_SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/6_final.odb $(B0_SLICE_ECO_SCRIPTS)
 	test -f $(SLICE_RESULTS)/6_final.odb
 	$(B0_SLICE_FLOW) vars
 	mkdir -p $(B0_SLICE_LOGS) $(B0_SLICE_WORK)
@@ -61,7 +76,7 @@ b0-slice-eco: b0-slice-synth
 		openroad -no_init -exit -threads $(NUM_CORES) -log $(B0_SLICE_LOGS)/eco1.log flow/eco/eco1_slice.tcl
 
 # Final report with extraction, then the GDS, as the flow makes them
-b0-slice-final: b0-slice-eco
+$(B0_SLICE_RESULTS)/6_final.gds: $(B0_SLICE_RESULTS)/6_1_fill.odb
 	$(B0_SLICE_FLOW) do-6_report
 	cp $(B0_SLICE_RESULTS)/5_route.sdc $(B0_SLICE_RESULTS)/6_final.sdc
 	$(B0_SLICE_FLOW) do-gds
@@ -69,7 +84,7 @@ b0-slice-final: b0-slice-eco
 # Abstract views of the B0 slice for the B0 top, one session a corner as slice-abstract writes them
 B0_SLICE_VIEWS = $(SLICE_BUILD)/results/asap7/oce_slice/$(B0_SLICE_VARIANT)_views
 
-b0-slice-abstract: b0-slice-final
+$(B0_SLICE_RESULTS)/oce_slice_typical.lib: $(B0_SLICE_RESULTS)/6_final.gds
 	mkdir -p $(B0_SLICE_VIEWS)
 	ln -sf $(B0_SLICE_RESULTS)/6_final.odb $(B0_SLICE_VIEWS)/6_final.odb
 	ln -sf $(B0_SLICE_RESULTS)/6_final.spef $(B0_SLICE_VIEWS)/6_final.spef
@@ -138,12 +153,20 @@ B0_TOP_ENV        = TOP_VARS=$(B0_TOP_OBJECTS)/vars.tcl ECO_TOP_FLOW_DIR=$(CURDI
 
 .PHONY: b0-top b0-top-synth b0-top-eco b0-top-route b0-top-final b0-top-scan b0-top-signoff
 
-b0-top: b0-top-eco b0-top-route b0-top-final
+b0-top: b0-top-final
+
+b0-top-synth: $(B0_TOP_RESULTS)/1_synth.odb
+b0-top-eco: $(B0_TOP_RESULTS)/5_1_grt.odb
+b0-top-route: $(B0_TOP_RESULTS)/5_4_repaired.txt
+b0-top-final: $(B0_TOP_RESULTS)/6_final.txt
 
 # Resynthesize the B0 RTL with the top's own settings, for the patch's cones and for equivalence
-b0-top-synth: b0-rtl
+# The flow's synth finds nothing to do when only the B0 slice's views changed, so the target is
+# touched to show the step as done.
+$(B0_TOP_RESULTS)/1_synth.odb: $(B0_PATCHED) $(B0_SLICE_RESULTS)/oce_slice_typical.lib
 	$(B0_TOP_FLOW) synth
 	$(B0_TOP_FLOW) vars
+	touch $@
 
 # Insert the patch into the base's routed top, place it and route it globally
 # A base signal that the patch reads, with no buffered copy within ECO2_TAP_DISTANCE_UM of the
@@ -152,7 +175,10 @@ ECO2_TAP_DISTANCE_UM ?= 20
 ECO2_TAP_CELL        ?= BUFx4_ASAP7_75t_L
 ECO2_TAP_REPEAT_UM   ?= 60
 
-b0-top-eco: b0-top-synth
+B0_TOP_ECO_SCRIPTS = flow/eco/eco2_insert.tcl flow/eco/eco_steps.tcl flow/eco/dump_netlist.tcl flow/eco/netlist_cones.py
+
+$(B0_TOP_RESULTS)/5_1_grt.odb: $(B0_TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/5_route.odb $(B0_TOP_ECO_SCRIPTS)
+	$(B0_TOP_FLOW) vars
 	mkdir -p $(B0_TOP_LOGS)
 	$(B0_TOP_ENV) ECO_TAP_DISTANCE_UM=$(ECO2_TAP_DISTANCE_UM) ECO_TAP_CELL=$(ECO2_TAP_CELL) \
 		ECO_TAP_REPEAT_UM=$(ECO2_TAP_REPEAT_UM) ECO_SLICE_LEF=$(B0_SLICE_RESULTS)/oce_slice.lef \
@@ -170,18 +196,26 @@ b0-top-eco: b0-top-synth
 # mends the slice inputs that flat timing lists, and the Vt swap for flat setup follows the round,
 # as on the base (R20).
 B0_TOP_REPAIR_ROUNDS ?= 1
-b0-top-route:
+# The route of the changed nets is kept while its 5_3_fillcell.odb is newer than 5_1_grt.odb, and
+# the repair round is kept as the base's rounds are.
+$(B0_TOP_RESULTS)/5_4_repaired.txt: $(B0_TOP_RESULTS)/5_1_grt.odb flow/eco/eco2_route.tcl
 	mkdir -p $(B0_TOP_LOGS) $(B0_TOP_REPORTS)
-	$(B0_TOP_ENV) TOP_REPAIR_ROUTE_PASSES=$(TOP_REPAIR_ROUTE_PASSES) \
-		openroad -no_init -exit -threads $(TOP_ROUTE_CORES) -log $(B0_TOP_LOGS)/5_2_eco2_route.log \
-		flow/eco/eco2_route.tcl
+	@if [ -f $(B0_TOP_RESULTS)/5_3_fillcell.odb ] && [ $(B0_TOP_RESULTS)/5_3_fillcell.odb -nt $(B0_TOP_RESULTS)/5_1_grt.odb ]; then \
+		echo "ECO 2 route: kept, 5_3_fillcell.odb is newer than 5_1_grt.odb"; \
+	else \
+		$(B0_TOP_ENV) TOP_REPAIR_ROUTE_PASSES=$(TOP_REPAIR_ROUTE_PASSES) \
+			openroad -no_init -exit -threads $(TOP_ROUTE_CORES) -log $(B0_TOP_LOGS)/5_2_eco2_route.log \
+			flow/eco/eco2_route.tcl; \
+	fi
 	$(MAKE) top-route-repair $(B0_TOP_VARIANT) TOP_REPAIR_ROUNDS=$(B0_TOP_REPAIR_ROUNDS) TOP_REPAIR_HOLD_ONLY=1
+	test -f $@
 
 # Write the final database, netlist, parasitics and GDS of B0, with the B0 slice drawn in
-b0-top-final:
+$(B0_TOP_RESULTS)/6_final.txt: $(B0_TOP_RESULTS)/5_4_repaired.txt
 	$(B0_TOP_FLOW) do-finish do-gds
 	$(MAKE) top-gds $(B0_TOP_VARIANT)
 	$(MAKE) top-timing $(B0_TOP_VARIANT)
+	date > $@
 
 # Flush every chain of B0, through the new flops
 # B0_SCAN_STAGE = 5_1_grt flushes the placed ECO database and the netlist that the ECO step writes.
