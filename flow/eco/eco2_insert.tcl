@@ -53,6 +53,7 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 source [file join $::env(ECO_TOP_FLOW_DIR) route_reserve.tcl]
+source [file join $::env(ECO_TOP_FLOW_DIR) .. eco eco_steps.tcl]
 
 # Progress and slack lines
 proc eco_say {message} {
@@ -898,6 +899,16 @@ report_checks -path_delay max -through [get_nets [$due getName]] -group_path_cou
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay max -digits 1 -fields {fanout cap}
 report_checks -path_delay max -to $base_worst -digits 1 -fields {fanout cap}
+
+# Write the [frozen] exceptions for sign-off
+# The flops go by their register's name, since the cell names carry escapes and the mapped type.
+set frozen_except [lsort -unique [lmap name [concat [lrange $removed 0 0] $new_flop_names] {
+  regsub {(\\\[|\$).*$} $name {} register
+  string cat $register *
+}]]
+lappend frozen_except {*}[lrange $removed 1 end]
+write_frozen_except $frozen_except $::env(ECO_WORK)/frozen_except.toml flow/eco/eco2_insert.tcl \
+  "ECO 2 replaces the arbiter's flop last_recovery by the 4-bit counter recovery_wait on last_recovery's clock net and in its place in the scan chain, and removes the gates and repeaters that fed last_recovery alone"
 
 # Write the B0 database and its netlist
 write_db $::env(ECO_OUT_ODB)

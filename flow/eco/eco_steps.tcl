@@ -340,7 +340,7 @@ proc cells_box {cells} {
 # The [frozen] exceptions for the removed cells, as signoff/NAME_frozen.toml holds them
 proc write_frozen_except {removed file_name script reason} {
   set stream [open $file_name w]
-  puts $stream "# Cells removed from the base by $script, written by that script"
+  puts $stream "# Cells of the base that $script removed or replaced, written by that script"
   puts $stream ""
   puts $stream "\[frozen\]"
   puts $stream "except = \["
@@ -350,7 +350,7 @@ proc write_frozen_except {removed file_name script reason} {
   puts $stream "\]"
   puts $stream "reason = \"$reason\""
   close $stream
-  utl::info FLW 922 "Wrote the [llength $removed] removed cells as \[frozen\] exceptions to $file_name."
+  utl::info FLW 922 "Wrote [llength $removed] \[frozen\] exceptions to $file_name."
 }
 
 # Whether a cell's outline overlaps any of the boxes (dbu)
