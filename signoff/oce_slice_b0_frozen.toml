@@ -1,40 +1,38 @@
-# Cells removed from the base by flow/eco/eco1_slice.tcl, written by that script
+# Cells of the base that flow/eco/eco1_slice.tcl removed or replaced, written by that script
 
 [frozen]
 except = [
-  "_12440_",
-  "_12443_",
-  "_12446_",
-  "_12449_",
-  "_12452_",
-  "_12455_",
-  "_12458_",
-  "_12461_",
-  "_12464_",
-  "_12467_",
-  "_12470_",
-  "_12473_",
-  "_12476_",
-  "_12479_",
-  "_12482_",
-  "_12485_",
-  "_12488_",
-  "_12491_",
-  "_12494_",
-  "_12497_",
-  "_12500_",
-  "_12503_",
-  "_12506_",
-  "_12509_",
-  "_12512_",
-  "_12515_",
-  "_12518_",
-  "_12521_",
-  "_12524_",
-  "_12527_",
-  "_12530_",
-  "_23809_",
-  "place2273",
-  "place2274",
+  "_12457_",
+  "_12460_",
+  "_12463_",
+  "_12466_",
+  "_12469_",
+  "_12472_",
+  "_12475_",
+  "_12478_",
+  "_12481_",
+  "_12484_",
+  "_12487_",
+  "_12490_",
+  "_12493_",
+  "_12496_",
+  "_12499_",
+  "_12502_",
+  "_12505_",
+  "_12508_",
+  "_12511_",
+  "_12514_",
+  "_12517_",
+  "_12520_",
+  "_12523_",
+  "_12526_",
+  "_12529_",
+  "_12532_",
+  "_12535_",
+  "_12538_",
+  "_12541_",
+  "_12544_",
+  "_12547_",
+  "_23844_",
 ]
 reason = "ECO 1 reconnects the 96 magnitude inputs of the stage 7 output registers to the offset logic, and these cells drove nothing else"
