@@ -16,14 +16,26 @@ after it.
 """
 
 import argparse
+import glob
 import hashlib
 import os
 import shutil
 import sys
 
-# Each stage: its input paths (files or folders, from the project's root), the stages it builds
-# on, and its outputs (files or folders under build/). The sign-off runs are not kept: every
-# sign-off target runs the tool again.
+# Each stage: its input paths (files or folders, from the project's root), any files of those
+# folders that belong to a later stage instead, the stages it builds on, and its outputs (files,
+# folders or patterns under build/). The sign-off runs are not kept: every sign-off target runs
+# the tool again.
+# The top's routed repair is a stage of its own, since its scripts change most often and the top
+# takes over an hour to its first detailed route. Its outputs are the rounds' files and the final
+# views; 5_route.odb stays, since the flow would otherwise route the top again, and the rounds
+# write it anew from 5_3_fillcell.odb.
+TOP_REPAIR_SCRIPTS = ["flow/oce_top/route_repair.tcl", "flow/oce_top/route_repair_extract.tcl",
+                      "flow/oce_top/route_repair_route.tcl", "flow/oce_top/hold_trim.tcl",
+                      "flow/oce_top/clock_trim.tcl", "flow/oce_top/flat_boundary.tcl",
+                      "flow/oce_top/flat_swap.tcl", "scripts/flat_timing.tcl", "flow/eco/eco_steps.tcl"]
+TOP_BASE = "build/oce_top/%s/asap7/oce_top/base"
+
 STAGES = [
     {
         "name": "slice",
@@ -35,15 +47,22 @@ STAGES = [
     {
         "name": "top",
         "inputs": ["rtl/common", "rtl/top", "rtl/macros", "constraints/oce_top_func.sdc",
-                   "constraints/oce_top_shift.sdc", "flow/oce_top", "flow/scripts",
-                   "scripts/flat_timing.tcl"],
+                   "constraints/oce_top_shift.sdc", "flow/oce_top", "flow/scripts"],
+        "exclude": [path for path in TOP_REPAIR_SCRIPTS if path.startswith("flow/oce_top/")],
         "after": ["slice"],
         "outputs": ["build/oce_top"],
     },
     {
+        "name": "top_repair",
+        "inputs": TOP_REPAIR_SCRIPTS,
+        "after": ["slice", "top"],
+        "outputs": [TOP_BASE % folder + "/" + pattern
+                    for folder in ["results", "logs", "reports"] for pattern in ["5_4_*", "6_*"]],
+    },
+    {
         "name": "b0",
         "inputs": ["eco", "flow/eco", "flow/eco.mk", "tb"],
-        "after": ["slice", "top"],
+        "after": ["slice", "top", "top_repair"],
         "outputs": ["build/b0", "build/oce_slice/results/asap7/oce_slice/b0",
                     "build/oce_slice/results/asap7/oce_slice/b0_views",
                     "build/oce_slice/logs/asap7/oce_slice/b0", "build/oce_slice/objects/asap7/oce_slice/b0",
@@ -57,8 +76,8 @@ STAGES = [
 FIXED_DATE = 946684800
 
 
-def input_files(root, paths):
-    """Every file under the input paths, sorted by its path from the root."""
+def input_files(root, paths, exclude=()):
+    """Every file under the input paths but the excluded ones, sorted by its path from the root."""
     files = []
     for path in paths:
         full = os.path.join(root, path)
@@ -71,7 +90,10 @@ def input_files(root, paths):
                     files.append(os.path.relpath(os.path.join(folder, name), root))
         else:
             raise SystemExit(f"stages: cannot run: no input {path}")
-    return sorted(set(files))
+    for path in exclude:
+        if path not in files:
+            raise SystemExit(f"stages: cannot run: excluded input {path} is not among the stage's files")
+    return sorted(set(files) - set(exclude))
 
 
 def keys(root):
@@ -84,7 +106,7 @@ def keys(root):
             if before not in found:
                 raise SystemExit(f"stages: cannot run: {stage['name']} builds on {before}, which comes later")
             digest.update(f"after {before} {found[before]}\n".encode())
-        for path in input_files(root, stage["inputs"]):
+        for path in input_files(root, stage["inputs"], stage.get("exclude", ())):
             with open(os.path.join(root, path), "rb") as stream:
                 content = stream.read()
             digest.update(f"file {path} {len(content)}\n".encode())
@@ -93,16 +115,17 @@ def keys(root):
     return found
 
 
-def remove(root, path, dry_run):
-    full = os.path.join(root, path)
-    if os.path.islink(full) or os.path.isfile(full):
-        print(f"stages: remove {path}")
-        if not dry_run:
-            os.remove(full)
-    elif os.path.isdir(full):
-        print(f"stages: remove {path}/")
-        if not dry_run:
-            shutil.rmtree(full)
+def remove(root, pattern, dry_run):
+    for full in sorted(glob.glob(os.path.join(root, pattern))):
+        path = os.path.relpath(full, root)
+        if os.path.islink(full) or os.path.isfile(full):
+            print(f"stages: remove {path}")
+            if not dry_run:
+                os.remove(full)
+        elif os.path.isdir(full):
+            print(f"stages: remove {path}/")
+            if not dry_run:
+                shutil.rmtree(full)
 
 
 def sync(root, dry_run):

@@ -12,68 +12,49 @@ set block [ord::get_db_block]
 # own message carries only its code, so the pin is read from the router's output (build t's
 # second round stopped on rcv_skid/second_data[45]/SE).
 source [file join [file dirname [file normalize [info script]]] .. eco eco_steps.tcl]
+file delete $::env(REPORTS_DIR)/5_4_repair_drc.rpt
 route_detail [list -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -droute_end_iter $::env(TOP_REPAIR_ROUTE_PASSES) -verbose 1]
 
-# Count the violations that the route left, and the signal nets and cells that they name
+# Count the violations that the route left
+# The router writes its report whenever it routes, an empty one for none, so a missing report
+# stops the stage.
 proc top_route_violations {report_file} {
-  set violations 0
-  set nets {}
-  set insts {}
-  if {[file exists $report_file]} {
-    set report [open $report_file]
-    set text [read $report]
-    close $report
-    set violations [regexp -all -line {^\s*violation type:} $text]
-    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-      foreach source [split [string trim $sources]] {
-        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
-          lappend nets $name
-        } elseif {[regexp {^inst:(.+)$} $source -> name]} {
-          lappend insts $name
-        }
-      }
-    }
+  if {![file exists $report_file]} {
+    error "Route repair: no route report $report_file"
   }
-  return [list $violations [lsort -unique $nets] [lsort -unique $insts]]
+  set report [open $report_file]
+  set text [read $report]
+  close $report
+  return [regexp -all -line {^\s*violation type:} $text]
 }
-lassign [top_route_violations $::env(REPORTS_DIR)/5_4_repair_drc.rpt] violations nets insts
+set violations [top_route_violations $::env(REPORTS_DIR)/5_4_repair_drc.rpt]
 puts "Route repair: detailed route left $violations violations"
 
-# Route the nets at the violations again from their guides
-# After build u's first round, whose route had to start again after DRT-1231, the router stopped
-# making progress at 198 violations, from its sixth pass to its sixteenth, half of them spacing
-# and shorts against the rails and cell pins near new cells. The wires of every signal net that a
-# violation names, and of every net of a cell that one names, are destroyed, and those nets are
-# routed again, at most twice.
-for {set retry 1} {$violations > 0 && $retry <= 2} {incr retry} {
-  set cleared {}
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend cleared $name
-    }
-  }
-  foreach name $insts {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
+# Route the whole top again from its guides where the changed nets' route stalls
+# Build u's first round stalled at 198 violations, and the release build's first round (325 cells
+# added, 694 nets routed again) at 311 from its fourth pass to its sixteenth. Destroying the wires
+# of the 215 nets at those violations and routing them again gave the same 311, twice, since the
+# unchanged wires around them stayed where they were: spacing and shorts against the rails and
+# against old nets near the new cells, most of them at the west pin edge. With every signal
+# wire destroyed, the guides kept, the router works the whole top as its first route did, which
+# converged to none (R22).
+if {$violations > 0} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend cleared [$net getName]
-      }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
     }
   }
-  if {[llength $cleared] == 0} {
-    error "Route repair: $violations violations left, and they name no routed signal net"
-  }
-  puts "Route repair: route $retry again, the wires of [llength $cleared] nets at the violations destroyed"
-  route_detail [list -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -droute_end_iter $::env(TOP_REPAIR_ROUTE_PASSES) -verbose 1]
-  lassign [top_route_violations $::env(REPORTS_DIR)/5_4_repair_drc.rpt] violations nets insts
-  puts "Route repair: route $retry again left $violations violations"
+  puts "Route repair: $violations violations left, the wires of all $cleared signal nets destroyed, the top routed again from its guides"
+  file delete $::env(REPORTS_DIR)/5_4_repair_drc.rpt
+  route_detail [list -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  set violations [top_route_violations $::env(REPORTS_DIR)/5_4_repair_drc.rpt]
+  puts "Route repair: the whole route left $violations violations"
 }
 if {$violations > 0} {
   error "Route repair: the detailed route left $violations violations"

@@ -12,12 +12,17 @@ for path in rtl/common rtl/slice rtl/macros rtl/top flow/oce_slice flow/oce_top 
 done
 mkdir -p "$root/constraints" "$root/scripts"
 for path in constraints/oce_slice_func.sdc constraints/oce_slice_shift.sdc constraints/oce_top_func.sdc \
-        constraints/oce_top_shift.sdc scripts/flat_timing.tcl flow/eco.mk; do
+        constraints/oce_top_shift.sdc scripts/flat_timing.tcl flow/eco.mk flow/eco/eco_steps.tcl \
+        flow/oce_top/route_repair.tcl flow/oce_top/route_repair_extract.tcl flow/oce_top/route_repair_route.tcl \
+        flow/oce_top/hold_trim.tcl flow/oce_top/clock_trim.tcl flow/oce_top/flat_boundary.tcl \
+        flow/oce_top/flat_swap.tcl; do
     echo "$path" > "$root/$path"
 done
+top_base="$root/build/oce_top/results/asap7/oce_top/base"
 outputs() {
-    mkdir -p "$root/build/oce_slice/results/asap7/oce_slice/base" "$root/build/oce_top/results/asap7/oce_top/base" \
+    mkdir -p "$root/build/oce_slice/results/asap7/oce_slice/base" "$top_base" \
         "$root/build/oce_top/results/asap7/oce_top/b0" "$root/build/b0"
+    touch "$top_base/3_place.odb" "$top_base/5_route.odb" "$top_base/5_4_round1.odb" "$top_base/6_final.odb"
 }
 fail() { echo "stages case: FAIL: $*"; exit 1; }
 
@@ -33,6 +38,14 @@ python3 scripts/stages.py sync --root "$root" >> "$root.log"
 [ -d "$root/build/oce_slice" ] && [ -d "$root/build/oce_top/results/asap7/oce_top/base" ] && [ -d "$root/build/b0" ] \
     || fail "outputs removed although no input changed"
 [ "$(stat -c %Y "$root/rtl/slice/file.txt")" = 946684800 ] || fail "an input file was not dated"
+# A changed repair script: the rounds, the final views and B0 go, the top's earlier stages stay
+echo changed >> "$root/flow/oce_top/route_repair_route.tcl"
+python3 scripts/stages.py sync --root "$root" >> "$root.log"
+[ -f "$top_base/3_place.odb" ] && [ -f "$top_base/5_route.odb" ] || fail "the top's earlier stages went for a change of its repair"
+[ ! -e "$top_base/5_4_round1.odb" ] && [ ! -e "$top_base/6_final.odb" ] && [ ! -e "$root/build/b0" ] \
+    || fail "a round, the final views or B0 were kept after a change of the repair"
+[ -d "$root/build/oce_slice" ] || fail "the slice was removed for a change of the top's repair"
+outputs
 # A changed top input: the top and B0 go, the slice stays
 echo changed >> "$root/flow/oce_top/file.txt"
 python3 scripts/stages.py sync --root "$root" >> "$root.log"
@@ -49,4 +62,4 @@ if python3 scripts/stages.py sync --root "$root" >> "$root.log" 2>&1; then
     fail "sync ran without an input folder"
 fi
 grep -q "stages: cannot run: no input eco" "$root.log" || fail "no message for the missing input"
-echo "stages case: kept on dates, removed on content, stopped on a missing input: PASS"
+echo "stages case: kept on dates, removed on content, the repair alone on its scripts, stopped on a missing input: PASS"
