@@ -101,7 +101,7 @@ $(B0_SLICE_RESULTS)/oce_slice_typical.lib: $(B0_SLICE_RESULTS)/6_final.gds
 b0-slice-signoff: b0-slice-abstract
 	mkdir -p $(CHECKS_BUILD)
 	signoff run signoff/oce_slice_b0.toml --out build/signoff/oce_slice_b0 $(SIGNOFF_RECORD) | tee $(CHECKS_BUILD)/signoff_oce_slice_b0.log
-	tail -n 1 $(CHECKS_BUILD)/signoff_oce_slice_b0.log | grep -qx "SIGNOFF PASS"
+	tail -n 1 $(CHECKS_BUILD)/signoff_oce_slice_b0.log | grep -Eq '^SIGNOFF PASS( |$$)'
 
 # Scan shift simulation and layout figures of the B0 slice
 b0-slice-checks:
@@ -241,4 +241,4 @@ b0-top-checks:
 b0-top-signoff:
 	mkdir -p $(CHECKS_BUILD)
 	signoff run signoff/oce_top_b0.toml --out build/signoff/oce_top_b0 $(SIGNOFF_RECORD) | tee $(CHECKS_BUILD)/signoff_oce_top_b0.log
-	tail -n 1 $(CHECKS_BUILD)/signoff_oce_top_b0.log | grep -qx "SIGNOFF PASS"
+	tail -n 1 $(CHECKS_BUILD)/signoff_oce_top_b0.log | grep -Eq '^SIGNOFF PASS( |$$)'

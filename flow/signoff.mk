@@ -55,12 +55,12 @@ SIGNOFF_RECORD ?=
 signoff-slice:
 	mkdir -p $(CHECKS_BUILD)
 	signoff run signoff/oce_slice.toml $(SIGNOFF_RECORD) | tee $(CHECKS_BUILD)/signoff_oce_slice.log
-	tail -n 1 $(CHECKS_BUILD)/signoff_oce_slice.log | grep -qx "SIGNOFF PASS"
+	tail -n 1 $(CHECKS_BUILD)/signoff_oce_slice.log | grep -Eq '^SIGNOFF PASS( |$$)'
 
 signoff-top:
 	mkdir -p $(CHECKS_BUILD)
 	signoff run signoff/oce_top.toml $(SIGNOFF_RECORD) | tee $(CHECKS_BUILD)/signoff_oce_top.log
-	tail -n 1 $(CHECKS_BUILD)/signoff_oce_top.log | grep -qx "SIGNOFF PASS"
+	tail -n 1 $(CHECKS_BUILD)/signoff_oce_top.log | grep -Eq '^SIGNOFF PASS( |$$)'
 
 # Time both levels flat, in each mode at each corner, from the sign-off runs' netlists and parasitics
 flat-timing:

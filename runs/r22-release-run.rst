@@ -69,12 +69,76 @@ guides, and routed the whole top again at 8 threads, in a session of its own::
 It converged as the first route had (18,159, 2,593, 1,511, 102, 7, 6, 6, 0), with an empty
 violation report. Its timing was not read: the flow's round times its own route.
 
-``route_repair_route.tcl`` now routes the whole top again from its guides, once, when the
-changed nets' route leaves violations, in place of the two retries on the nets at the
-violations, and fails if any remain. ``scripts/stages.py`` makes the routed repair a stage of its
+``route_repair_route.tcl`` was changed to route the whole top again from its guides, once, when
+the changed nets' route leaves violations, in place of the two retries on the nets at the
+violations, and to fail if any remain (commit adab4d7). ``scripts/stages.py`` makes the routed repair a stage of its
 own (``top_repair``: the repair, route, hold trim, clock trim, flat boundary and swap scripts,
 flat timing and the ECO steps that hold the route procedure), whose outputs are the rounds' and
 the final views' files, so that a change of a repair script reruns the rounds and not the top's
 first hour. The release folder's key for the top was written by hand for this split, whose
 inputs other than the repair scripts were unchanged since the top was built (the full key
 ``ad6f7f032a73`` had matched at each sync).
+
+The run again, with the fix
+---------------------------
+
+The release folder was brought to commit adab4d7, its key for the top written by hand as above,
+and ``make signoff SIGNOFF_RECORD=--record`` started again. ``stages.py sync`` kept the slice and
+the top and removed the repair's files and B0::
+
+    stages: top: inputs unchanged (51406f34f605), outputs kept
+    stages: top_repair: no key kept, outputs removed
+    stages: b0: inputs changed, outputs removed
+
+Round 1 ran from the kept route and repeated the first try exactly (the same 317 and 8 cells, the
+same DRT-1231 and the same 311 violations from the fourth pass on), and the stage then routed the
+whole top again::
+
+    Route repair: detailed route left 311 violations
+    Route repair: 311 violations left, the wires of all 56860 signal nets destroyed, the top routed again from its guides
+
+The B0 slice was built once more beside it (the B0 stage's key had changed) and wrote the same
+32 exceptions as the committed list.
+
+That whole route, in the same session as the two routes before it, did not converge::
+
+    0th 18,808   1st 2,809   2nd 1,778   3rd 377   4th 314   5th to 64th 312
+    Route repair: the whole route left 312 violations
+    Error: route_repair_route.tcl, 61 Route repair: the detailed route left 312 violations
+
+Its first pass already differed from the experiment's (18,808 against 18,497 violations), so the
+session's earlier routes had left state behind that the experiment, which read the placed
+database in a fresh session, did not have. The round failed, and with it the top's build.
+
+Second fix (not yet run)
+------------------------
+
+``route_repair_route.tcl`` is now a driver that loads no design and runs each route in an
+``openroad`` process of its own: first the changed nets' route from ``5_4_repair_placed.odb``,
+and, where that leaves violations, the whole route from the same placed database with every
+signal wire destroyed, as the experiment did. Each process writes its own log
+(``5_4_repair_route_changed.log``, ``5_4_repair_route_whole.log``). The driver has been checked
+for syntax only; no round has run with it. It changes only the ``top_repair`` stage's key, so the
+release folder goes on from the top's first route.
+
+The slice's sign-off in the release build
+-----------------------------------------
+
+``make signoff`` went on to its next step, the slice's whole sign-off run with ``--record``::
+
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS oce_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+(setup +107.3 ps at SS, hold +9.6 ps, 39.93 mW, 12,895 cells against the size check). The target
+``signoff-slice`` still reported a failure: it took only a last line of exactly ``SIGNOFF PASS``,
+and the tool's line carries the design's name and counts. The four sign-off targets now take a
+last line that begins ``SIGNOFF PASS``. The run was stopped there, before B0's top would have
+started from the unrepaired base's ``5_route.odb``. ``runs/signoff.csv`` holds these slice figures.
+
+Not run or unchecked
+--------------------
+
+- The top's routed repair rounds 1 to 3, its final views, sign-off and every check after it, and
+  B0's top: not reached.
+- The ``top_repair`` stage's removal of the rounds' files ran once, in the release folder, as
+  listed above; the top's key was written by hand once for the split.

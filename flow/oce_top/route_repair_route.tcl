@@ -1,44 +1,46 @@
 # Detailed route of the repaired top
 
-# Read the repaired and legalized database, whose changed nets have new guides and no wires
 source $::env(TOP_VARS)
-read_db $::env(RESULTS_DIR)/5_4_repair_placed.odb
-source [file join [file dirname [file normalize [info script]]] route_reserve.tcl]
-set block [ord::get_db_block]
+set script [file normalize [info script]]
+set flow_dir [file dirname $script]
+set placed $::env(RESULTS_DIR)/5_4_repair_placed.odb
+set repaired $::env(RESULTS_DIR)/5_4_repair.odb
+set stalled $::env(RESULTS_DIR)/5_4_repair_stalled.txt
+set drc_report $::env(REPORTS_DIR)/5_4_repair_drc.rpt
 
-# Route the changed nets
-# The router can stop with DRT-1231 on a pin of an unchanged net whose access a new neighbour
-# blocks. route_detail then destroys the wires of that cell's nets and routes again. The error's
-# own message carries only its code, so the pin is read from the router's output (build t's
-# second round stopped on rcv_skid/second_data[45]/SE).
-source [file join [file dirname [file normalize [info script]]] .. eco eco_steps.tcl]
-file delete $::env(REPORTS_DIR)/5_4_repair_drc.rpt
-route_detail [list -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -droute_end_iter $::env(TOP_REPAIR_ROUTE_PASSES) -verbose 1]
-
-# Count the violations that the route left
-# The router writes its report whenever it routes, an empty one for none, so a missing report
-# stops the stage.
-proc top_route_violations {report_file} {
-  if {![file exists $report_file]} {
-    error "Route repair: no route report $report_file"
-  }
-  set report [open $report_file]
-  set text [read $report]
-  close $report
-  return [regexp -all -line {^\s*violation type:} $text]
-}
-set violations [top_route_violations $::env(REPORTS_DIR)/5_4_repair_drc.rpt]
-puts "Route repair: detailed route left $violations violations"
-
-# Route the whole top again from its guides where the changed nets' route stalls
+# Run each route in a process of its own
+# Where the changed nets' route stalls, the whole top is routed again from the placed database.
 # Build u's first round stalled at 198 violations, and the release build's first round (325 cells
 # added, 694 nets routed again) at 311 from its fourth pass to its sixteenth. Destroying the wires
-# of the 215 nets at those violations and routing them again gave the same 311, twice, since the
-# unchanged wires around them stayed where they were: spacing and shorts against the rails and
-# against old nets near the new cells, most of them at the west pin edge. With every signal
-# wire destroyed, the guides kept, the router works the whole top as its first route did, which
-# converged to none (R22).
-if {$violations > 0} {
+# of the 215 nets at those violations and routing them again gave 311 each time, and so did every
+# signal wire destroyed in the same session (312, 64 passes). The same placed database, every
+# signal wire destroyed in a session of its own, routed to none in seven passes (R22). This
+# driver loads no design, so the route's process has the memory to itself.
+if {![info exists ::env(TOP_REPAIR_ROUTE_STEP)]} {
+  file delete $repaired $stalled
+  foreach step {changed whole} {
+    set ::env(TOP_REPAIR_ROUTE_STEP) $step
+    set log $::env(LOG_DIR)/5_4_repair_route_$step.log
+    puts "Route repair: route of the $step nets, log $log"
+    exec openroad -no_init -exit -threads [ord::thread_count] -log $log $script >@ stdout 2>@ stderr
+    if {[file exists $repaired] || ![file exists $stalled]} {
+      break
+    }
+  }
+  if {![file exists $repaired]} {
+    error "Route repair: no routed database $repaired"
+  }
+  exit
+}
+
+# Read the repaired and legalized database, whose changed nets have new guides and no wires
+set step $::env(TOP_REPAIR_ROUTE_STEP)
+read_db $placed
+source [file join $flow_dir route_reserve.tcl]
+set block [ord::get_db_block]
+
+# Destroy every signal wire for the whole route, keeping the guides
+if {$step eq "whole"} {
   set cleared 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -50,11 +52,36 @@ if {$violations > 0} {
       incr cleared
     }
   }
-  puts "Route repair: $violations violations left, the wires of all $cleared signal nets destroyed, the top routed again from its guides"
-  file delete $::env(REPORTS_DIR)/5_4_repair_drc.rpt
-  route_detail [list -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  set violations [top_route_violations $::env(REPORTS_DIR)/5_4_repair_drc.rpt]
-  puts "Route repair: the whole route left $violations violations"
+  puts "Route repair: the wires of all $cleared routed signal nets destroyed, the top routed again from its guides"
+  set passes $::env(DETAILED_ROUTE_END_ITERATION)
+} else {
+  set passes $::env(TOP_REPAIR_ROUTE_PASSES)
+}
+
+# Route
+# The router can stop with DRT-1231 on a pin of an unchanged net whose access a new neighbour
+# blocks. route_detail then destroys the wires of that cell's nets and routes again. The error's
+# own message carries only its code, so the pin is read from the router's output (build t's
+# second round stopped on rcv_skid/second_data[45]/SE).
+source [file join $flow_dir .. eco eco_steps.tcl]
+file delete $drc_report
+route_detail [list -output_drc $drc_report -droute_end_iter $passes -verbose 1]
+
+# Count the violations that the route left
+# The router writes its report whenever it routes, an empty one for none, so a missing report
+# stops the stage.
+if {![file exists $drc_report]} {
+  error "Route repair: no route report $drc_report"
+}
+set report [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "Route repair: the route of the $step nets left $violations violations"
+if {$violations > 0 && $step eq "changed"} {
+  set stream [open $stalled w]
+  puts $stream "$violations violations after the route of the changed nets"
+  close $stream
+  exit
 }
 if {$violations > 0} {
   error "Route repair: the detailed route left $violations violations"
@@ -63,5 +90,5 @@ if {$violations > 0} {
 # Fill the rows again and join the new cells to the supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
-write_db $::env(RESULTS_DIR)/5_4_repair.odb
+write_db $repaired
 check_placement

@@ -24,9 +24,10 @@ ECO 2 on that top (R20b0: 70 cells added, 8 removed, 0 moved; setup +1.6 ps at S
 at FF). Flat timing across the levels (DR-12) passes on both revisions, in both modes at SS and
 FF. All four sign-off runs are recorded in `runs/signoff.csv`. Still open: release 1.0, since no
 `make signoff` from a clean checkout has run to its end (it takes longer than one session; the
-build now keeps its stages by content, so that a later session can go on from them, but that
-has not yet carried a build); and the base's fourth to sixth rounds ran by hand, so three rounds
-with every fix in the flow have not run as one `make` (see R19 and R20).
+build keeps its stages by content, and the release run has gone on from them across two
+sessions, up to the top's first routed repair round, R22); and the base's fourth to sixth rounds
+ran by hand, so three rounds with every fix in the flow have not run as one `make` (see R19,
+R20 and R22).
 
 RTL is frozen, and the outlines are fixed with it (see the plan, section RTL freeze). From here on
 an RTL change needs a reason from a report, a review finding or a failing test, named in its
@@ -39,7 +40,9 @@ commit.
 
 ## Targets and measured results
 
-Figures name the run that made them (records in `runs/`, index in *Runs*). R13b and R17 were made
+Figures name the run that made them (records in `runs/`, index in *Runs*). `runs/signoff.csv` holds
+the release build's slice (R22: SIGNOFF PASS, setup +107.3 ps at SS, hold +9.6 ps, 39.93 mW), so a
+sign-off run of R13b's slice now fails its record check; the slice figures below are R13b's. R13b and R17 were made
 with the slice flow and RTL of this commit. Build u of R19 was made from synthesis with this
 commit's top flow up to the routed repair; its first two repair rounds ran without the hold trim,
 the root multiplexer's buffers and the guard of func's setup-critical nets from the shift
@@ -120,17 +123,18 @@ The documents are in `doc/`:
 Every miss stands in `signoff/pending`. The main ones:
 
 - Release 1.0 has not been made: no `make signoff` from a clean checkout has run to its end. It
-  takes longer than one session (estimated at about ten hours at 8 threads, from the stage times
-  of R19 and R20). `make signoff` now keeps the build's stages by the content of their inputs
-  (`scripts/stages.py`), so that a run that stopped goes on from its kept stages in a new
-  checkout; that has been tested on its own case only. A first `make signoff` from a clean
-  checkout of an earlier commit (2658e1b) built the slice to GDS, but the top's detailed
-  placement failed (DPL-0036: a repair buffer left 24.6 um inside `u_slice3`, out of the
-  legalizer's reach; cells over a macro are now moved beside it first, which legalized all 330
-  of them on that database), and the slice's sign-off failed only its record check: the clean
-  build's slice reads +107.3 ps of setup at SS against R13b's recorded +74.6 ps (R13b went on
-  from R13a's placement), so a release run records its own figures (R21). A second try from the
-  kept slice passed the top's detailed placement; it has not reached its end.
+  takes longer than one session, so `make signoff` keeps the build's stages by the content of
+  their inputs (`scripts/stages.py`) and goes on from them in a new checkout. The release run
+  started from a clean clone of commit 2658e1b (R21), whose first try stopped at the top's
+  detailed placement (DPL-0036, fixed) and whose slice sign-off failed only its record check
+  against R13b (so a release run records its own figures). It has since gone on across two
+  sessions from its kept stages (R22): the slice and its views, the top to its first detailed
+  route (0 violations in nine passes), and the B0 slice. The first routed repair round's route
+  stalled at 311 violations, and the stage now routes the whole top again from its guides when
+  that happens, but in the same session that whole route also stalled (312), so each route now
+  runs in a process of its own, as the experiment that converged did; no round has run with that
+  yet. The release build's slice gave SIGNOFF PASS with `--record` (setup +107.3 ps at SS, hold
+  +9.6 ps), which `runs/signoff.csv` now holds in place of R13b's figures.
 - The base's fourth to sixth routed repair rounds ran by hand with the committed scripts, so three
   rounds with every fix in place have not run as one `make`. B0 (R20b0) ran through `make`.
 - Top timing margins are thin: +2.4 ps of setup at SS on the base and +1.6 ps on B0, where flat
@@ -144,7 +148,9 @@ Every miss stands in `signoff/pending`. The main ones:
   round's result on the extracted wires can be far from its estimate (round 1 of build u: +5.1 ps
   estimated, -152.7 ps extracted). More rounds mend it; an estimate for the changed nets does not
   exist in the stage yet.
-- A routed repair route that restarted after DRT-1231 stood at 198 violations in build u's first
-  round; the stage now routes the nets at leftover violations again and fails if any remain, but
-  that retry has not yet run.
+- A routed repair round whose route stalls now routes the whole top again from its guides, in a
+  process of its own. The release build's first round stalled at 311 violations, and local
+  retries came back to 311 each time; the whole route of the same placed database in a fresh
+  session converged to none in seven passes, while in the round's own session it stalled at 312
+  (R22). The driver that runs each route in its own process has not run yet.
 - Three top and six slice mutants survive, each with its reason in `signoff/pending`.
