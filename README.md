@@ -22,7 +22,7 @@ decided (R20u6: setup +2.4 ps at SS, hold +10.0 ps at FF in both modes, port ske
 1.55% VDD and 1.53% VSS, DRC and LVS clean); the B0 slice with ECO 1 (R17); and the B0 top with
 ECO 2 on that top (R20b0: 70 cells added, 8 removed, 0 moved; setup +1.6 ps at SS, hold +9.1 ps
 at FF). Flat timing across the levels (DR-12) passes on both revisions, in both modes at SS and
-FF. All four sign-off runs are recorded in `runs/signoff.csv`. Still open: release 1.0, since no
+FF. All four sign-off runs were recorded in `runs/signoff.csv`, whose slice rows now hold the release build's slice (R22, SIGNOFF PASS). Still open: release 1.0, since no
 `make signoff` from a clean checkout has run to its end (it takes longer than one session; the
 build keeps its stages by content, and the release run has gone on from them across two
 sessions, up to the top's first routed repair round, R22); and the base's fourth to sixth rounds
@@ -47,14 +47,14 @@ with the slice flow and RTL of this commit. Build u of R19 was made from synthes
 commit's top flow up to the routed repair; its first two repair rounds ran without the hold trim,
 the root multiplexer's buffers and the guard of func's setup-critical nets from the shift
 session, and its later rounds ran by hand with the scripts of their time, as R19 and R20 give
-them; the sixth round, the swap and B0 (R20) ran with this commit's scripts (the
+them; the sixth round, the swap and B0 (R20) ran with the scripts of commit 2658e1b, before the round's route became a driver of its own processes with a whole route where the changed nets' route stalls (R22) (the
 fifth round's shift session timed both corners with the clock gates' condition in place; this
 commit's session times the fast corner alone without it). The bench figures are from
 `signoff run --only lock,design,bench` on this commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk`, func | 1.0 ns | slice WNS +74.6 ps at SS, +439.2 ps at FF, sign-off | R13b |
+| Clock `clk`, func | 1.0 ns | slice WNS +74.6 ps at SS, +439.2 ps at FF, sign-off; release build's slice +107.3 ps at SS, hold +9.6 ps, sign-off with `--record` | R13b, R22s |
 | | | top WNS +2.4 ps at SS, +116.6 ps at TT, +165.7 ps at FF after six rounds, sign-off (+2.5 ps after five, -7.7 ps after four, -90.1 ps after three, -95.3 ps after two) | R20u6 (build u) |
 | Hold | 0 ps, 10 ps uncertainty, SS and FF | slice +31.8 ps SS, +8.8 ps FF, sign-off; top after six rounds +12.3 ps SS, +10.0 ps FF in both modes, sign-off (shift +0.1 ps FF after five) | R13b, R20u6 |
 | Sector throughput, one stream | 128 cycles a sector | 128 | bench, `+test=workload` |
