@@ -117,8 +117,11 @@ Second fix (not yet run)
 ``openroad`` process of its own: first the changed nets' route from ``5_4_repair_placed.odb``,
 and, where that leaves violations, the whole route from the same placed database with every
 signal wire destroyed, as the experiment did. Each process writes its own log
-(``5_4_repair_route_changed.log``, ``5_4_repair_route_whole.log``). The driver has been checked
-for syntax only; no round has run with it. It changes only the ``top_repair`` stage's key, so the
+(``5_4_repair_route_changed.log``, ``5_4_repair_route_whole.log``). The driver has run twice:
+with no placed database, where its child stopped on ORD-0007 and the driver failed with it, and
+in the release folder at the end of the session, where it started the changed nets' route in a
+child process (the driver 83 MB, the child 16.5 GB a minute in) before the session's stop ended
+it. No round has finished with it, and its whole route has not run inside a round. It changes only the ``top_repair`` stage's key, so the
 release folder goes on from the top's first route.
 
 The slice's sign-off in the release build

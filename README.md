@@ -152,5 +152,6 @@ Every miss stands in `signoff/pending`. The main ones:
   process of its own. The release build's first round stalled at 311 violations, and local
   retries came back to 311 each time; the whole route of the same placed database in a fresh
   session converged to none in seven passes, while in the round's own session it stalled at 312
-  (R22). The driver that runs each route in its own process has not run yet.
+  (R22). The driver that runs each route in its own process has started a round's route but
+  not finished one.
 - Three top and six slice mutants survive, each with its reason in `signoff/pending`.
