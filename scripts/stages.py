@@ -30,6 +30,8 @@ import sys
 # takes over an hour to its first detailed route. Its outputs are the rounds' files and the final
 # views; 5_route.odb stays, since the flow would otherwise route the top again, and the rounds
 # write it anew from 5_3_fillcell.odb.
+# B0 is two stages: the B0 slice builds on the routed slice alone, so a change of the top or its
+# repair rebuilds the B0 top and keeps the B0 slice.
 TOP_REPAIR_SCRIPTS = ["flow/oce_top/route_repair.tcl", "flow/oce_top/route_repair_extract.tcl",
                       "flow/oce_top/route_repair_route.tcl", "flow/oce_top/hold_trim.tcl",
                       "flow/oce_top/clock_trim.tcl", "flow/oce_top/flat_boundary.tcl",
@@ -60,14 +62,19 @@ STAGES = [
                     for folder in ["results", "logs", "reports"] for pattern in ["5_4_*", "6_*"]],
     },
     {
-        "name": "b0",
+        "name": "b0_slice",
         "inputs": ["eco", "flow/eco", "flow/eco.mk", "tb"],
-        "after": ["slice", "top", "top_repair"],
+        "after": ["slice"],
         "outputs": ["build/b0", "build/oce_slice/results/asap7/oce_slice/b0",
                     "build/oce_slice/results/asap7/oce_slice/b0_views",
                     "build/oce_slice/logs/asap7/oce_slice/b0", "build/oce_slice/objects/asap7/oce_slice/b0",
-                    "build/oce_slice/reports/asap7/oce_slice/b0",
-                    "build/oce_top/results/asap7/oce_top/b0", "build/oce_top/logs/asap7/oce_top/b0",
+                    "build/oce_slice/reports/asap7/oce_slice/b0"],
+    },
+    {
+        "name": "b0_top",
+        "inputs": ["eco", "flow/eco", "flow/eco.mk", "tb"],
+        "after": ["slice", "top", "top_repair", "b0_slice"],
+        "outputs": ["build/oce_top/results/asap7/oce_top/b0", "build/oce_top/logs/asap7/oce_top/b0",
                     "build/oce_top/objects/asap7/oce_top/b0", "build/oce_top/reports/asap7/oce_top/b0"],
     },
 ]

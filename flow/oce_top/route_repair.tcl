@@ -150,12 +150,16 @@ if {$func_repair} {
   }
 }
 
-# Take delay back from port registers that the routed tree clocks late
+# Take delay back from port registers that the routed tree clocks late, and from registers that
+# launch setup misses
 set trim_count 0
 set trim_nets {}
 if {$func_repair} {
   source [file join [file dirname [file normalize [info script]]] clock_trim.tcl]
   lassign [top_clock_trim] trim_count trim_nets
+  lassign [top_launch_trim] launch_count launch_nets
+  incr trim_count $launch_count
+  set trim_nets [dict merge $trim_nets $launch_nets]
 }
 
 # Pin swaps would change pins without changing a cell, so they stay out. Buffer removal stays

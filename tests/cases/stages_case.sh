@@ -21,7 +21,7 @@ done
 top_base="$root/build/oce_top/results/asap7/oce_top/base"
 outputs() {
     mkdir -p "$root/build/oce_slice/results/asap7/oce_slice/base" "$top_base" \
-        "$root/build/oce_top/results/asap7/oce_top/b0" "$root/build/b0"
+        "$root/build/oce_slice/results/asap7/oce_slice/b0" "$root/build/oce_top/results/asap7/oce_top/b0" "$root/build/b0"
     touch "$top_base/3_place.odb" "$top_base/5_route.odb" "$top_base/5_4_round1.odb" "$top_base/6_final.odb"
 }
 fail() { echo "stages case: FAIL: $*"; exit 1; }
@@ -38,28 +38,34 @@ python3 scripts/stages.py sync --root "$root" >> "$root.log"
 [ -d "$root/build/oce_slice" ] && [ -d "$root/build/oce_top/results/asap7/oce_top/base" ] && [ -d "$root/build/b0" ] \
     || fail "outputs removed although no input changed"
 [ "$(stat -c %Y "$root/rtl/slice/file.txt")" = 946684800 ] || fail "an input file was not dated"
-# A changed repair script: the rounds, the final views and B0 go, the top's earlier stages stay
+# A changed repair script: the rounds, the final views and the B0 top go, the top's earlier stages
+# and the B0 slice stay
 echo changed >> "$root/flow/oce_top/route_repair_route.tcl"
 python3 scripts/stages.py sync --root "$root" >> "$root.log"
 [ -f "$top_base/3_place.odb" ] && [ -f "$top_base/5_route.odb" ] || fail "the top's earlier stages went for a change of its repair"
-[ ! -e "$top_base/5_4_round1.odb" ] && [ ! -e "$top_base/6_final.odb" ] && [ ! -e "$root/build/b0" ] \
-    || fail "a round, the final views or B0 were kept after a change of the repair"
-[ -d "$root/build/oce_slice" ] || fail "the slice was removed for a change of the top's repair"
+[ ! -e "$top_base/5_4_round1.odb" ] && [ ! -e "$top_base/6_final.odb" ] && [ ! -e "$root/build/oce_top/results/asap7/oce_top/b0" ] \
+    || fail "a round, the final views or the B0 top were kept after a change of the repair"
+[ -d "$root/build/oce_slice/results/asap7/oce_slice/base" ] || fail "the slice was removed for a change of the top's repair"
+[ -d "$root/build/oce_slice/results/asap7/oce_slice/b0" ] && [ -d "$root/build/b0" ] \
+    || fail "the B0 slice was removed for a change of the top's repair"
 outputs
-# A changed top input: the top and B0 go, the slice stays
+# A changed top input: the top and the B0 top go, the slice and the B0 slice stay
 echo changed >> "$root/flow/oce_top/file.txt"
 python3 scripts/stages.py sync --root "$root" >> "$root.log"
-[ -d "$root/build/oce_slice" ] || fail "the slice was removed for a change of the top"
-[ ! -e "$root/build/oce_top" ] && [ ! -e "$root/build/b0" ] || fail "the top or B0 was kept after a change of the top"
-# A changed slice input: the slice goes too
+[ -d "$root/build/oce_slice/results/asap7/oce_slice/base" ] || fail "the slice was removed for a change of the top"
+[ ! -e "$root/build/oce_top" ] || fail "the top or the B0 top was kept after a change of the top"
+[ -d "$root/build/oce_slice/results/asap7/oce_slice/b0" ] && [ -d "$root/build/b0" ] \
+    || fail "the B0 slice was removed for a change of the top"
+# A changed slice input: the slice and both B0 stages go too
 outputs
 echo changed >> "$root/rtl/slice/file.txt"
 python3 scripts/stages.py sync --root "$root" >> "$root.log"
-[ ! -e "$root/build/oce_slice" ] && [ ! -e "$root/build/oce_top" ] || fail "outputs kept after a change of the slice"
+[ ! -e "$root/build/oce_slice" ] && [ ! -e "$root/build/oce_top" ] && [ ! -e "$root/build/b0" ] \
+    || fail "outputs kept after a change of the slice"
 # A missing input cannot be hashed
 rm -r "$root/eco"
 if python3 scripts/stages.py sync --root "$root" >> "$root.log" 2>&1; then
     fail "sync ran without an input folder"
 fi
 grep -q "stages: cannot run: no input eco" "$root.log" || fail "no message for the missing input"
-echo "stages case: kept on dates, removed on content, the repair alone on its scripts, stopped on a missing input: PASS"
+echo "stages case: kept on dates, removed on content, the repair alone on its scripts, the B0 slice kept for the top, stopped on a missing input: PASS"
