@@ -33,6 +33,12 @@ proc top_trim_arrival {iterm} {
   return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
 
+# A balance delay buffer: the balance names them clkdelay_N, and a buffer put in front of a pin
+# inside a module takes the module's name in front (req_skid/clkdelay_112527049)
+proc top_trim_is_delay {inst} {
+  return [string match {clkdelay_*} [lindex [split [$inst getName] /] end]]
+}
+
 proc top_trim_clock_pin {inst} {
   return [$inst findITerm CLK]
 }
@@ -75,7 +81,7 @@ proc top_clock_trim {} {
   set trimmed {}
   set nets {}
   foreach buffer [$block getInsts] {
-    if {![string match {clkdelay_*} [$buffer getName]]} {
+    if {![top_trim_is_delay $buffer]} {
       continue
     }
     set input [$buffer findITerm A]
@@ -178,7 +184,10 @@ proc top_clock_trim {} {
 # can put the delay back at each short check's endpoint with setup to spare
 # (top_trim_hold_mendable). The checks are judged on the arrivals before the change, one branch
 # at a time, and the misses are found again after each pass that took a buffer out, so that the
-# next launch into the same endpoint is seen. The input nets that the branches join are
+# next launch into the same endpoint is seen. Where setup into a branch holds it back, the register
+# that launches that path is trimmed in the next pass as if it missed by what the branch's first
+# buffer needs: on the second round, req_skid/read_pointer kept both of its buffers for setup
+# from req_skid/second_data[0] (26.2 ps), and req_skid/in_ready missed by 33.2 ps from it. The input nets that the branches join are
 # returned, so that they are routed again.
 
 set top_launch_trim_margin 5.0
@@ -240,16 +249,17 @@ proc top_trim_hold_mendable {cells loss} {
 }
 
 proc top_launch_trim {} {
-  global top_launch_trim_passes
+  global top_launch_trim_passes top_launch_trim_feeders
   set port_registers [top_port_registers]
   set trimmed 0
   set nets [dict create]
+  set top_launch_trim_feeders [dict create]
   for {set pass 1} {$pass <= $top_launch_trim_passes} {incr pass} {
     lassign [top_trim_registers] registers means
     lassign [top_launch_trim_pass $port_registers $registers $means] count pass_nets
     incr trimmed $count
     set nets [dict merge $nets $pass_nets]
-    if {$count == 0} {
+    if {$count == 0 && [dict size $top_launch_trim_feeders] == 0} {
       break
     }
   }
@@ -258,7 +268,7 @@ proc top_launch_trim {} {
 }
 
 proc top_launch_trim_pass {port_registers registers means} {
-  global top_trim_early top_launch_trim_margin top_launch_trim_target
+  global top_trim_early top_launch_trim_margin top_launch_trim_target top_launch_trim_feeders
   set block [ord::get_db_block]
 
   # The registers that launch setup misses, with the worst miss of each
@@ -276,6 +286,14 @@ proc top_launch_trim_pass {port_registers registers means} {
     }
   }
   puts "Launch trim: [dict size $launches] registers launch setup misses at SS"
+
+  # A register whose launch into a branch held that branch back counts as a launch of its own
+  dict for {name slack} $top_launch_trim_feeders {
+    if {![dict exists $launches $name] || $slack < [dict get $launches $name]} {
+      dict set launches $name $slack
+    }
+  }
+  set top_launch_trim_feeders [dict create]
 
   # The branch of each: the register, or the local gate that clocks it, with the worst miss
   set branches [dict create]
@@ -309,7 +327,7 @@ proc top_launch_trim_pass {port_registers registers means} {
         break
       }
       set buffer [$driver getInst]
-      if {![string match {clkdelay_*} [$buffer getName]] || [llength [top_trim_loads [$load getNet]]] != 1} {
+      if {![top_trim_is_delay $buffer] || [llength [top_trim_loads [$load getNet]]] != 1} {
         break
       }
       lappend chain $buffer
@@ -353,13 +371,21 @@ proc top_launch_trim_pass {port_registers registers means} {
     # Take out the fewest buffers that meet the need, or as many as the checks allow
     set count 0
     set gain {0.0 0.0}
+    set reason ""
     for {set length 1} {$length <= [llength $chain]} {incr length} {
       set step [lmap after $arrival before [top_trim_arrival [[lindex $chain [expr {$length - 1}]] findITerm A]] {
         expr {$after - $before}}]
-      if {($hold ne "" && $hold - [lindex $step 1] < $top_launch_trim_margin &&
-           ![top_trim_hold_mendable $cells [expr {[lindex $step 1] + $top_launch_trim_margin}]]) ||
-          ($setup ne "" && $setup - [lindex $step 0] < $top_launch_trim_margin) ||
-          [lindex $early 0] - [lindex $step 0] < -$top_trim_early || [lindex $early 1] - [lindex $step 1] < -$top_trim_early} {
+      if {$hold ne "" && $hold - [lindex $step 1] < $top_launch_trim_margin &&
+          ![top_trim_hold_mendable $cells [expr {[lindex $step 1] + $top_launch_trim_margin}]]} {
+        set reason "hold from them"
+        break
+      }
+      if {$setup ne "" && $setup - [lindex $step 0] < $top_launch_trim_margin} {
+        set reason "setup into them"
+        break
+      }
+      if {[lindex $early 0] - [lindex $step 0] < -$top_trim_early || [lindex $early 1] - [lindex $step 1] < -$top_trim_early} {
+        set reason "a port register's offset from the mean"
         break
       }
       set count $length
@@ -369,8 +395,31 @@ proc top_launch_trim_pass {port_registers registers means} {
       }
     }
     if {$count == 0} {
-      puts [format "Launch trim: %s kept, %d delay buffers of its own, %d registers, hold %s ps from them, setup %s ps into them" \
-        $key [llength $chain] [llength $sinks] $hold $setup]
+      puts [format "Launch trim: %s kept for %s, %d delay buffers of its own, %d registers, hold %s ps from them, setup %s ps into them" \
+        $key $reason [llength $chain] [llength $sinks] $hold $setup]
+
+      # Where setup into the branch held it back, the register that launches that path is asked
+      # to come earlier by as much as the branch's first buffer needs
+      set first [lmap after $arrival before [top_trim_arrival [[lindex $chain 0] findITerm A]] {expr {$after - $before}}]
+      if {$setup ne "" && $setup - [lindex $first 0] < $top_launch_trim_margin} {
+        set pins {}
+        foreach pin [get_pins -of_objects $cells] {
+          if {[get_property $pin lib_pin_name] in {D SI SE}} {
+            lappend pins $pin
+          }
+        }
+        set path [lindex [find_timing_paths -path_delay max -to $pins -group_path_count 1 -endpoint_path_count 1] 0]
+        set start [get_cells -quiet -of_objects [get_property $path startpoint]]
+        if {$start ne ""} {
+          set feeder [[sta::sta_to_db_inst $start] getName]
+          set wanted [expr {$setup - [lindex $first 0] - $top_launch_trim_margin}]
+          if {[dict exists $registers $feeder] && [lsearch -exact [lmap inst $sinks {$inst getName}] $feeder] < 0 &&
+              (![dict exists $top_launch_trim_feeders $feeder] || $wanted < [dict get $top_launch_trim_feeders $feeder])} {
+            dict set top_launch_trim_feeders $feeder $wanted
+            puts [format "Launch trim: %s asked to launch %.1f ps earlier for %s" $feeder [expr {-$wanted}] $key]
+          }
+        }
+      }
       continue
     }
 

@@ -150,16 +150,12 @@ if {$func_repair} {
   }
 }
 
-# Take delay back from port registers that the routed tree clocks late, and from registers that
-# launch setup misses
+# Take delay back from port registers that the routed tree clocks late
 set trim_count 0
 set trim_nets {}
 if {$func_repair} {
   source [file join [file dirname [file normalize [info script]]] clock_trim.tcl]
   lassign [top_clock_trim] trim_count trim_nets
-  lassign [top_launch_trim] launch_count launch_nets
-  incr trim_count $launch_count
-  set trim_nets [dict merge $trim_nets $launch_nets]
 }
 
 # Pin swaps would change pins without changing a cell, so they stay out. Buffer removal stays
@@ -182,6 +178,11 @@ if {$func_repair} {
   repair_design_helper
   source [file join [file dirname [file normalize [info script]]] hold_trim.tcl]
   lassign [top_hold_trim] hold_trim_count hold_trim_nets
+
+  # Take balance delay back from the launches of the misses that the hold trim left, before sizing
+  lassign [top_launch_trim] launch_count launch_nets
+  incr trim_count $launch_count
+  set trim_nets [dict merge $trim_nets $launch_nets]
   repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
 }
 
