@@ -103,10 +103,15 @@ foreach {name stage y_low y_high} [list \
 # output port and the input skid buffers together, is kept at its pins at the band's end. The
 # placer keeps other cells out of a region, so a region that held the output port alone pushed the
 # skid buffers east and the LDPC nets out over the slices, where no horizontal track is free.
+# The request skid stays out: its ready loop runs to the hub's request logic in the spine and back
+# within the cycle, and held at the west pins it missed setup by 60 ps at SS after the tree and by
+# 33 ps after two routed repair rounds in the release build. Placed freely, it moved next to the
+# hub and the top's worst setup after the tree went from -108.3 to -31.2 ps (R23). It carries a
+# slot number, not LLRs, so its nets to the pins are few.
 set band_height [expr {$band_top - $band_bottom}]
 
 foreach {name pattern edge} {
-    ldpc_edge {^(ext_port\.|llr_skid/|req_skid/|llr_share.*\.skid/)} west
+    ldpc_edge {^(ext_port\.|llr_skid/|llr_share.*\.skid/)} west
     formatter_edge {^(par_port\.|fmt_skid/)} east} {
   set cells {}
   set cell_area 0.0
