@@ -447,6 +447,17 @@ drives a branch alone where that branch holds a port register more than 35 ps af
 SS, and where none of its registers then comes more than 30 ps before the mean at SS or FF. The
 setup and hold repair that follow in the same stage see the new arrivals.
 
+The balance also gives an early branch delay buffers of its own where its launch is what limits
+setup. A local clock gate is clocked ahead of the registers that it gates, so a path into its
+enable has less than a period, and balance delay on the launching register takes more. On the
+release build's first routed round, 52 of the 60 setup misses at SS ran from
+``llr_skid/read_pointer``, behind three delay buffers of its own, into the enables of the bands'
+LLR data gates (R23). The routed repair therefore also takes delay buffers out of the chain that
+clocks a launching branch alone (a register, or the local gate that clocks it), as far as the
+worst miss needs and no further than hold from the branch at FF, setup into it at SS and the 30 ps
+limit on port registers allow. Hold may fall short where the hold repair that follows can put the
+delay back at the check's endpoint with setup to spare.
+
 The constraints limit the transition on clock paths to 80 ps in both levels and modes. In this kit
 a transition at SS is about 1.45 times that at the typical corner (a BUFx12f driving 46 fF gives
 53.6 ps against 36.8 ps in the kit's Liberty). A tree built to meet 80 ps at SS therefore stays near
@@ -699,6 +710,15 @@ the crossing. The hub and the scheduler sit where the band crosses the spine, be
 all four slices. The status memories face each other across a pin channel of 222 sites (12 um),
 centred in the spine and halfway up the south slices. The channel carries about 200 nets on the
 vertical layers, the shared inputs and both memories' outputs, with room for hold buffers.
+
+Each edge's interface logic, the output port register and the input skid buffers, is held at its
+pins at the band's end by a region (``ldpc_edge`` at the west, ``formatter_edge`` at the east),
+so that a port's ready input reaches its data register's clock gates within the cycle. The
+request skid of ``ldpc_req_`` is left out of ``ldpc_edge``. Its registered ready depends on the
+hub's decision within the same cycle, so the loop runs from the skid to the hub's request logic
+and back, and held at the west pins it missed setup by 60 ps at SS after the tree. Placed freely,
+it sits beside the hub, and its few nets reach the pins with the input and output budgets to
+spare (R23).
 
 The crossing's first stage is placed in a region along the spine's north edge, next to
 ``cross_in``, and its second stage in a region along the south edge, next to ``cross_out``. Each

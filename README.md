@@ -24,10 +24,13 @@ ECO 2 on that top (R20b0: 70 cells added, 8 removed, 0 moved; setup +1.6 ps at S
 at FF). Flat timing across the levels (DR-12) passes on both revisions, in both modes at SS and
 FF. All four sign-off runs were recorded in `runs/signoff.csv`, whose slice rows now hold the release build's slice (R22, SIGNOFF PASS). Still open: release 1.0, since no
 `make signoff` from a clean checkout has run to its end (it takes longer than one session; the
-build keeps its stages by content, and the release run has gone on from them across two
-sessions, up to the top's first routed repair round, R22); and the base's fourth to sixth rounds
-ran by hand, so three rounds with every fix in the flow have not run as one `make` (see R19,
-R20 and R22).
+build keeps its stages by content, and the release run has gone on from them across three
+sessions, R21 to R23); and the release build's top, whose placement differs from build u's,
+missed setup after two routed repair rounds (-50.2 ps at SS, R23) on a loop from the request
+skid at the west edge to the hub and back, which clock trims and sizing could not close. The
+request skid is now placed freely beside the hub, which a trial to global route showed to take
+the top's worst setup from -112.7 to -34.8 ps there (R23), so the release build's top starts
+again from synthesis.
 
 RTL is frozen, and the outlines are fixed with it (see the plan, section RTL freeze). From here on
 an RTL change needs a reason from a report, a review finding or a failing test, named in its
@@ -125,33 +128,32 @@ Every miss stands in `signoff/pending`. The main ones:
 - Release 1.0 has not been made: no `make signoff` from a clean checkout has run to its end. It
   takes longer than one session, so `make signoff` keeps the build's stages by the content of
   their inputs (`scripts/stages.py`) and goes on from them in a new checkout. The release run
-  started from a clean clone of commit 2658e1b (R21), whose first try stopped at the top's
-  detailed placement (DPL-0036, fixed) and whose slice sign-off failed only its record check
-  against R13b (so a release run records its own figures). It has since gone on across two
-  sessions from its kept stages (R22): the slice and its views, the top to its first detailed
-  route (0 violations in nine passes), and the B0 slice. The first routed repair round's route
-  stalled at 311 violations, and the stage now routes the whole top again from its guides when
-  that happens, but in the same session that whole route also stalled (312), so each route now
-  runs in a process of its own, as the experiment that converged did; no round has run with that
-  yet. The release build's slice gave SIGNOFF PASS with `--record` (setup +107.3 ps at SS, hold
-  +9.6 ps), which `runs/signoff.csv` now holds in place of R13b's figures.
-- The base's fourth to sixth routed repair rounds ran by hand with the committed scripts, so three
-  rounds with every fix in place have not run as one `make`. B0 (R20b0) ran through `make`.
-- Top timing margins are thin: +2.4 ps of setup at SS on the base and +1.6 ps on B0, where flat
-  timing reads the same path 1.6 ps worse (+0.8 ps and +0.03 ps): its capture clock shares a net with
-  `u_slice1/clk`, which the top times as the view's lumped pin load.
-- The slice's timing views hold scalar checks taken with ideal port slews, and the top drives
-  some slice pins slowly, so the top's own timing misjudges the paths across the levels by up to
-  41 ps. Flat timing decides them, in the flow's repair rounds and at sign-off (see the
-  integration guide, Timing views).
-- The routed repair's slew and setup repair judge every new net with no wire (`EST-0027`), so a
-  round's result on the extracted wires can be far from its estimate (round 1 of build u: +5.1 ps
-  estimated, -152.7 ps extracted). More rounds mend it; an estimate for the changed nets does not
-  exist in the stage yet.
-- A routed repair round whose route stalls now routes the whole top again from its guides, in a
-  process of its own. The release build's first round stalled at 311 violations, and local
-  retries came back to 311 each time; the whole route of the same placed database in a fresh
-  session converged to none in seven passes, while in the round's own session it stalled at 312
-  (R22). The driver that runs each route in its own process has started a round's route but
-  not finished one.
+  started from a clean clone of commit 2658e1b (R21) and has gone on across three sessions from
+  its kept stages (R22, R23): the slice (SIGNOFF PASS with `--record`, setup +107.3 ps at SS,
+  hold +9.6 ps, which `runs/signoff.csv` holds), the B0 slice, and the top through two routed
+  repair rounds. Its rounds' routes ran as the flow now runs them: the changed nets' route
+  stalled (307 and 545 violations) and the whole route in a process of its own converged to
+  none in seven and eight passes. With the change of the top's regions below, the top starts again from
+  synthesis.
+- The release build's top missed setup after two rounds on `status_queue.count[2]` (-50.2 ps at
+  SS, through an HB4 that each round's hold trim takes out of `sts_ready` and its hold repair
+  puts back) and on `req_skid/in_ready` (-25.6 ps). The second is a ready loop from the request
+  skid, then held at the west pins with the LLR skids, to the hub's request logic in the spine
+  and back within the cycle. Three attempts in the routed repair did not close it: sizing and
+  Vt swaps (R22, stopped at -86.2 ps on the LLR gate enables), the launch trim that takes balance
+  delay back from the branches that launch the misses (R23: -86.7 ps to -11.6 ps on round 1's
+  estimate, -41.2 ps extracted), and its second version, which follows the launch that holds a
+  branch back (R23, stopped by the port input's setup). The request skid is now out of the
+  `ldpc_edge` region. In a trial to global route (4 threads, not the release's 8) it moved
+  beside the hub, the worst setup after the tree went from -108.3 to -31.2 ps and after the
+  global route's repair from -112.7 to -34.8 ps, but hold after that repair read -11.9 ps
+  against the release build's +2.5 ps (the repair could not meet its margin on the bus inputs'
+  registers). Neither has been routed.
+- The `sts_ready` HB4 comes back in each round: the hold trim takes it out, since hold through
+  it keeps 9 ps without it at FF, and the func session's hold repair puts it back at the input,
+  where it delays all 60 loads. It has not been fixed.
+- A routed repair round whose changed nets' route stalls routes the whole top again from its
+  guides, in a process of its own. The release build's first and second rounds both stalled
+  there (from DRT-1231 and the west pin edge), and their whole routes converged (R23), which
+  costs about 45 minutes a round on top of the stalled route's 29.
 - Three top and six slice mutants survive, each with its reason in `signoff/pending`.
