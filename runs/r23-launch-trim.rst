@@ -235,10 +235,17 @@ The hold repair stopped short of its margin (``RSZ-0064``), and its hold buffers
 release build's top starts again from synthesis with it. Its hold at global route, the cause of
 the 839 input endpoints, and the route and rounds that follow have not been seen.
 
+The release folder was brought to commit 828a1ce, and ``stages.py sync`` kept the slice and the
+B0 slice and removed the top, its repair and the B0 top. Its top, placed at 8 threads, put the
+request skid where the trial did (x 201.4 um, y 116.9 um for ``req_skid/in_ready``) and read
+the trial's figures after the tree exactly (-31.2 ps, TNS -161.0 ps, with 6,885 HB cells). The
+session ended during its global route.
+
 Not run or unchecked
 --------------------
 
 - Round 3 of the release build with the first launch trim, the second launch trim in a routed
   round, and the top's sign-off, flat timing and every check after them: not reached.
-- The trial's placement ran at 4 threads; the release build runs at 8.
+- The trial's placement ran at 4 threads and the release build's at 8; their figures after the
+  tree agree, and only the trial has reached global route.
 - The B0 slice's key was written by hand for the stage split, as the top's was in R22.

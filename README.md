@@ -97,7 +97,7 @@ Verilator, Icarus Verilog and Python 3.
 | `make slice-final`, `make slice-abstract`, `make top-place`, `make top-cts`, `make top-grt`, `make top-final` | the flow stages of each level, in `build/` (the top's global route is its own stage) |
 | `make slice-signoff`, `make signoff` | a whole sign-off run of the slice; every level rebuilt from a clean checkout to GDS, then sign-off and the own scripts (it first keeps or removes the build's stages by their inputs' content, `scripts/stages.py`: a build folder with no keys is emptied); a release run is `make signoff SIGNOFF_RECORD=--record`, which writes each sign-off run's figures to `runs/signoff.csv` |
 | `make slice-timing`, `make slice-check`, `make top-check`, `make top-check-early` | placed timing and the floorplan checks (the last on the top at pin placement, as CI runs it) |
-| `make top-route-repair`, `make top-flat-list`, `make top-gds` | slew, setup and hold repair on the routed top's extracted wires, in rounds of a func and a shift session and a route (three by default, `TOP_REPAIR_ROUNDS`), each func session also mending the slice inputs that flat timing of the round's start lists, then the Vt swaps that flat timing of the last round decides; the flat list of one round's start; and the top's GDS with the slice's own layout drawn in; all are stages of `top-final` |
+| `make top-route-repair`, `make top-flat-list`, `make top-gds` | slew, setup and hold repair on the routed top's extracted wires, in rounds of a func and a shift session and a route (three by default, `TOP_REPAIR_ROUNDS`), each func session taking balance delay back from late port registers and from the branches that launch setup misses, and also mending the slice inputs that flat timing of the round's start lists, then the Vt swaps that flat timing of the last round decides; the flat list of one round's start; and the top's GDS with the slice's own layout drawn in; all are stages of `top-final` |
 | `make b0-rtl`, `make b0-function`, `make b0-coverage` | the B0 stepping's RTL and bench (the patches in `eco/` applied to a copy in `build/b0`), its bench, mutants and coverage |
 | `make b0-slice-signoff`, `make b0-slice-checks`, `make b0-eco-cases` | ECO 1 on the routed slice to the B0 slice's GDS and views, and its sign-off run; its scan shift simulation and layout figures; the cone copy failing on its bad inputs |
 | `make b0-top`, `make b0-top-scan`, `make b0-top-signoff`, `make b0-top-checks` | ECO 2 on the top's routed database as the B0 variant (B0 synthesis, the ECO script, its route, one shift-hold repair round (`B0_TOP_REPAIR_ROUNDS`), extraction and finish), the scan shift simulation of B0, its sign-off run, and B0's layout figures, IR sum and flat timing from the two B0 sign-off runs. Each B0 build step is a file target, so a build that stopped goes on from its last finished step |
