@@ -38,6 +38,7 @@ proc top_hold_trim {} {
 
   set removed 0
   set swaps 0
+  set put_back 0
   set nets [dict create]
   foreach name [dict keys $candidates] {
     set inst [$block findInst $name]
@@ -94,7 +95,11 @@ proc top_hold_trim {} {
     if {[llength [$output_net getBTerms]] > 0} {
       continue
     }
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    set load_pins {}
     foreach iterm $loads {
+      lappend load_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       $iterm disconnect
     }
     odb::dbInst_destroy $inst
@@ -103,9 +108,78 @@ proc top_hold_trim {} {
       $iterm connect $input_net
     }
     dict set nets [$input_net getName] $input_net
+
+    # The slack less the cell's delay is an estimate: the joined net's load and wire move the
+    # arrivals too. Round 2 of the release build's first placement took out an HB cell at 9.1 ps
+    # by that estimate, hold at status_queue.sts_valid then read 0.8 ps, and the hold repair put
+    # an HB4 at the input sts_ready, ahead of all 60 of its loads, which the next round's setup
+    # missed through (R24). Hold at the former loads is therefore read again after the cell is
+    # out, and where it is short of the margin the smallest HB cell that restores it goes back at
+    # those loads alone, where the cell stood.
+    set back_slack [top_hold_trim_worst $load_pins]
+    if {$back_slack ne "" && $back_slack < $top_hold_trim_margin} {
+      set back ""
+      if {[regexp {^HB([0-9])(xp67_ASAP7_75t_.*)$} $master -> size suffix]} {
+        set dbu [$block getDbUnitsPerMicron]
+        for {set smaller 1} {$smaller <= $size} {incr smaller} {
+          set cell HB${smaller}${suffix}
+          if {$back eq ""} {
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pins] \
+              -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name hold_trim_back
+            # The new cell is the one that now drives the first load
+            set driver [[[top_hold_trim_iterm [lindex $load_pins 0]] getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+              utl::error FLW 948 "Hold trim: no cell drives [lindex $load_pins 0] after $name was put back."
+            }
+            set back [[$driver getInst] getName]
+          } else {
+            replace_cell [get_cells $back] [lindex [get_lib_cells $cell] 0]
+          }
+          set new_slack [top_hold_trim_worst $load_pins]
+          if {$new_slack ne "" && $new_slack >= $top_hold_trim_margin} {
+            break
+          }
+        }
+      }
+      if {$back eq ""} {
+        utl::error FLW 947 "Hold trim: $name ($master) taken out left hold at [format %.1f $back_slack] ps and cannot be put back."
+      }
+      set back_name $back
+      set back_master [[[$block findInst $back] getMaster] getName]
+      # Counted as taken out, since the route repair counts the cell put back as an added one
+      incr removed
+      incr put_back
+      puts [format "Hold trim: %s taken out left hold at %.1f ps, %s (%s) put back at its %d loads, hold %.1f ps" \
+        $name $back_slack $back_name $back_master [llength $load_pins] [top_hold_trim_worst $load_pins]]
+      continue
+    }
     incr removed
-    puts [format "Hold trim: %s taken out, hold %.1f ps through it less its %.1f ps" $name $slack $delay]
+    puts [format "Hold trim: %s taken out, hold %.1f ps through it less its %.1f ps, %s ps at its loads after" \
+      $name $slack $delay [expr {$back_slack eq "" ? "no check" : [format %.1f $back_slack]}]]
   }
-  puts "Hold trim: $removed HB cells taken out, $swaps swapped for smaller ones"
+  puts "Hold trim: $removed HB cells taken out ($put_back of them put back at their own loads), $swaps swapped for smaller ones"
   return [list $removed $nets]
+}
+
+# A load pin's odb terminal from its name
+proc top_hold_trim_iterm {pin_name} {
+  set block [ord::get_db_block]
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 949 "Hold trim: no instance for $pin_name."
+  }
+  return [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+}
+
+# The worst hold slack at FF over a list of pins, or "" where none of them has a hold check
+proc top_hold_trim_worst {pin_names} {
+  set worst ""
+  foreach pin [get_pins $pin_names] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
 }

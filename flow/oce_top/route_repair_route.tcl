@@ -16,9 +16,22 @@ set drc_report $::env(REPORTS_DIR)/5_4_repair_drc.rpt
 # signal wire destroyed in the same session (312, 64 passes). The same placed database, every
 # signal wire destroyed in a session of its own, routed to none in seven passes (R22). This
 # driver loads no design, so the route's process has the memory to itself.
+# The changed nets' route costs as much as the whole route's first passes, since the router's
+# pin access and first two passes visit the whole top whatever the number of changed nets (11.5
+# and 11.4 minutes at 8 threads in the release build's second round), and it stalled in each of
+# the release build's four rounds so far (311, 307 and 545 violations, each from its fourth pass
+# on), each time followed by the whole route, which converged (R22, R23). The rounds of the base
+# therefore route the whole top at once. TOP_REPAIR_ROUTE_STEPS = "changed whole" tries the
+# changed nets first, as the B0 top's round does, whose ECO keeps the base's wires where it can.
+set route_steps [expr {[info exists ::env(TOP_REPAIR_ROUTE_STEPS)] ? $::env(TOP_REPAIR_ROUTE_STEPS) : "whole"}]
+foreach step $route_steps {
+  if {$step ni {changed whole}} {
+    error "Route repair: unknown route step $step in TOP_REPAIR_ROUTE_STEPS"
+  }
+}
 if {![info exists ::env(TOP_REPAIR_ROUTE_STEP)]} {
   file delete $repaired $stalled
-  foreach step {changed whole} {
+  foreach step $route_steps {
     set ::env(TOP_REPAIR_ROUTE_STEP) $step
     set log $::env(LOG_DIR)/5_4_repair_route_$step.log
     puts "Route repair: route of the $step nets, log $log"
