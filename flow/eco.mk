@@ -194,8 +194,7 @@ $(B0_TOP_RESULTS)/5_1_grt.odb: $(B0_TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/5_ro
 # build u met setup (+2.3 ps at SS) and func hold, but missed shift hold at FF by 0.1 ps on
 # fmt_skid/second_data[114], which the base holds by 0.1 ps (R19). The round's func session also
 # mends the slice inputs that flat timing lists, and the Vt swap for flat setup follows the round,
-# as on the base (R20). Its route tries the changed nets first, which keeps the base's wires where
-# they converge, and the whole top's route follows only where they stall.
+# as on the base (R20).
 B0_TOP_REPAIR_ROUNDS ?= 1
 # The route of the changed nets is kept while its 5_3_fillcell.odb is newer than 5_1_grt.odb, and
 # the repair round is kept as the base's rounds are.
@@ -208,7 +207,7 @@ $(B0_TOP_RESULTS)/5_4_repaired.txt: $(B0_TOP_RESULTS)/5_1_grt.odb flow/eco/eco2_
 			openroad -no_init -exit -threads $(TOP_ROUTE_CORES) -log $(B0_TOP_LOGS)/5_2_eco2_route.log \
 			flow/eco/eco2_route.tcl; \
 	fi
-	TOP_REPAIR_ROUTE_STEPS="changed whole" $(MAKE) top-route-repair $(B0_TOP_VARIANT) TOP_REPAIR_ROUNDS=$(B0_TOP_REPAIR_ROUNDS) TOP_REPAIR_HOLD_ONLY=1
+	$(MAKE) top-route-repair $(B0_TOP_VARIANT) TOP_REPAIR_ROUNDS=$(B0_TOP_REPAIR_ROUNDS) TOP_REPAIR_HOLD_ONLY=1
 	test -f $@
 
 # Write the final database, netlist, parasitics and GDS of B0, with the B0 slice drawn in

@@ -21,9 +21,16 @@ set drc_report $::env(REPORTS_DIR)/5_4_repair_drc.rpt
 # and 11.4 minutes at 8 threads in the release build's second round), and it stalled in each of
 # the release build's four rounds so far (311, 307 and 545 violations, each from its fourth pass
 # on), each time followed by the whole route, which converged (R22, R23). The rounds of the base
-# therefore route the whole top at once. TOP_REPAIR_ROUTE_STEPS = "changed whole" tries the
-# changed nets first, as the B0 top's round does, whose ECO keeps the base's wires where it can.
-set route_steps [expr {[info exists ::env(TOP_REPAIR_ROUTE_STEPS)] ? $::env(TOP_REPAIR_ROUTE_STEPS) : "whole"}]
+# therefore route the whole top at once. A round that mends shift's hold alone
+# (TOP_REPAIR_HOLD_ONLY, the B0 top's) tries the changed nets first, since its ECO keeps the
+# base's wires where it can. TOP_REPAIR_ROUTE_STEPS, where set, names the steps.
+if {[info exists ::env(TOP_REPAIR_ROUTE_STEPS)]} {
+  set route_steps $::env(TOP_REPAIR_ROUTE_STEPS)
+} elseif {[info exists ::env(TOP_REPAIR_HOLD_ONLY)] && $::env(TOP_REPAIR_HOLD_ONLY) eq "1"} {
+  set route_steps {changed whole}
+} else {
+  set route_steps {whole}
+}
 foreach step $route_steps {
   if {$step ni {changed whole}} {
     error "Route repair: unknown route step $step in TOP_REPAIR_ROUTE_STEPS"
