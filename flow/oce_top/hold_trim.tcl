@@ -183,3 +183,163 @@ proc top_hold_trim_worst {pin_names} {
   }
   return $worst
 }
+
+# Hold misses that the hold repair leaves, mended beside the register
+# repair_timing -hold puts its delay at the driver's output, ahead of the whole net, and leaves an
+# endpoint where that would break a slew or setup limit elsewhere on the net (RSZ-0064). Round 2
+# of the release build's second placement left rcv_skid/first_data[188] at -12.2 ps of hold at SS
+# that way, with 249.6 ps of setup to spare: a BUFx12f drives the 55 ps wire from the pin
+# bm_rcv_data[188] to both skid entries, and an HB cell at its output would drive that wire (R24).
+# Each endpoint still short of the hold margin gets the smallest HB cell that meets it, placed at
+# the endpoint's pin and driving that pin alone, where its setup keeps setup_margin; nets kept from
+# the repair (dont_touch, the shift session's guard list) are left alone. The cells' names start
+# with hold_mend.
+# Every endpoint's slacks are read before the first cell goes in. An edited net loses its
+# extracted wire in this session (EST-0027), so a slack read after the edit omits the wire ahead of
+# the new cell: on that endpoint an HB4 read as 9.7 ps of hold. Each cell is judged instead by its
+# own delay, the least of its edges at either corner for hold and the most for setup, added to the
+# slacks read before. Path ends are not kept across edits either, since asking one for a property
+# after the netlist changed stopped the session (signal 6 in sta::Properties::getProperty).
+proc top_hold_mend {hold_margin setup_margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set endpoints {}
+  set seen [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {![dict exists $seen $name]} {
+      dict set seen $name 1
+      lappend endpoints [list $pin $name]
+    }
+  }
+  set checks {}
+  foreach entry $endpoints {
+    lassign $entry pin name
+    lappend checks [list $pin $name [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
+  set mended 0
+  set unmended {}
+  foreach check $checks {
+    lassign $check pin name hold setup
+    if {$hold eq "" || $hold >= $hold_margin} {
+      continue
+    }
+    if {[string last / $name] < 0} {
+      lappend unmended "$name: an output port"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      lappend unmended "$name: not a pin of an instance"
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      lappend unmended "$name: no net"
+      continue
+    }
+    if {[$net isDoNotTouch]} {
+      lappend unmended [format "%s: hold %.1f ps, its net %s is kept from repair" $name $hold [$net getName]]
+      continue
+    }
+    if {$setup eq ""} {
+      set setup 1e9
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set cell ""
+    set kept ""
+    set kept_hold $hold
+    set kept_setup $setup
+    for {set size 1} {$size <= 4} {incr size} {
+      set master HB${size}xp67_ASAP7_75t_R
+      if {$cell eq ""} {
+        insert_buffer -buffer_cell $master -load_pins $pin \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name hold_mend
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+          utl::error FLW 950 "Hold mend: no cell drives $name after a delay cell was put there."
+        }
+        set cell [[$driver getInst] getName]
+      } else {
+        replace_cell [get_cells $cell] [lindex [get_lib_cells $master] 0]
+      }
+      lassign [top_hold_mend_delay $cell] least most
+      set new_hold [expr {$hold + $least}]
+      set new_setup [expr {$setup - $most}]
+      if {$new_setup < $setup_margin} {
+        # Too much: go back to the last size that kept setup, or take the cell out
+        if {$kept ne ""} {
+          replace_cell [get_cells $cell] [lindex [get_lib_cells $kept] 0]
+        } else {
+          top_hold_mend_remove $cell
+          set cell ""
+        }
+        break
+      }
+      set kept $master
+      set kept_hold $new_hold
+      set kept_setup $new_setup
+      if {$new_hold >= $hold_margin} {
+        break
+      }
+    }
+    if {$cell eq ""} {
+      lappend unmended [format "%s: hold %.1f ps, setup %.1f ps, an HB1 would take setup below %.1f ps" \
+        $name $hold $setup $setup_margin]
+      continue
+    }
+    incr mended
+    puts [format "Hold mend: %s hold %.1f -> %.1f ps, setup %.1f -> %.1f ps by the cell's delay, %s (%s) at the pin" \
+      $name $hold $kept_hold $setup $kept_setup $cell $kept]
+  }
+  foreach line $unmended {
+    puts "Hold mend: not mended, $line"
+  }
+  puts "Hold mend: [llength $checks] endpoints within $hold_margin ps of hold, $mended mended at the pin, [llength $unmended] not"
+  return $mended
+}
+
+# A delay cell's own delay from A to Y: the least of its edges at either corner and the most
+proc top_hold_mend_delay {cell} {
+  set a [get_pins $cell/A]
+  set y [get_pins $cell/Y]
+  set least ""
+  set most ""
+  foreach edge {rise fall} {
+    set fast [expr {[get_property $y arrival_min_$edge] - [get_property $a arrival_min_$edge]}]
+    set slow [expr {[get_property $y arrival_max_$edge] - [get_property $a arrival_max_$edge]}]
+    if {$least eq "" || $fast < $least} {
+      set least $fast
+    }
+    if {$most eq "" || $slow > $most} {
+      set most $slow
+    }
+  }
+  return [list $least $most]
+}
+
+# Take a delay cell that top_hold_mend put in out again, joining its load back to its input net
+proc top_hold_mend_remove {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  foreach iterm $loads {
+    $iterm connect $input_net
+  }
+}

@@ -163,8 +163,12 @@ if {$func_repair} {
 # rebuffering: it builds its tree from the net's global route and stopped on a net whose three
 # pins share a gcell (RSZ-0074, build s), also after a full global route. Setup is therefore
 # mended here by sizing and Vt swaps, and long wires are buffered at global route. Setup is
-# repaired 5 ps past zero: the port budgets count from the register nearest the mean arrival,
-# and which one that is moves the inputs' budgets by up to 4 ps between sessions.
+# repaired 15 ps past zero. The port budgets count from the register nearest the mean arrival,
+# and which one that is moves the inputs' budgets by up to 4 ps between sessions; and the round's
+# whole route moves the rest: the release build's second placement's first round repaired setup
+# to +5.2 ps on its estimate, and its route's extraction read -6.5 ps at rcv_skid/second_data[190]
+# (R24). The nets that this session edits have no extracted wire here (EST-0027, and the kit's
+# libraries have no wire load model), so they are timed with their pins' load alone.
 # Slews and loads come first: the extracted wires put 175 pins over the 320 ps limit at SS on
 # build t, which repair after the tree and at global route had met on their estimates.
 # Slews are repaired with the flow's margins and before the HB delay cells are freed: freed
@@ -183,7 +187,7 @@ if {$func_repair} {
   lassign [top_launch_trim] launch_count launch_nets
   incr trim_count $launch_count
   set trim_nets [dict merge $trim_nets $launch_nets]
-  repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
+  repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
 }
 
 # Shift's hold repair times shift alone, whose 10 ns period shows every path with setup to spare.
@@ -199,6 +203,7 @@ if {$mode eq "func"} {
   if {$func_repair} {
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
     repair_timing -hold -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) -setup_margin 10 -verbose
+    top_hold_mend $::env(TOP_ROUTED_HOLD_MARGIN) 10
   }
   # The slice inputs that flat timing of the round's start finds within its margins, which the
   # timing above cannot see on the slice's view (flat_boundary.tcl). They are mended last, so that
@@ -252,6 +257,9 @@ if {$mode eq "func"} {
   }
   puts "Route repair: $kept nets kept from shift's hold repair"
   repair_timing -hold -hold_margin $::env(TOP_ROUTED_SHIFT_HOLD_MARGIN) -verbose
+  # What the repair left, beside the register; the guarded nets are still kept from it here
+  source [file join [file dirname [file normalize [info script]]] hold_trim.tcl]
+  top_hold_mend $::env(TOP_ROUTED_SHIFT_HOLD_MARGIN) 10
   foreach name $guarded {
     set net [get_nets -quiet $name]
     if {$net ne ""} {
