@@ -35,7 +35,8 @@ import sys
 TOP_REPAIR_SCRIPTS = ["flow/oce_top/route_repair.tcl", "flow/oce_top/route_repair_extract.tcl",
                       "flow/oce_top/route_repair_route.tcl", "flow/oce_top/hold_trim.tcl",
                       "flow/oce_top/clock_trim.tcl", "flow/oce_top/flat_boundary.tcl",
-                      "flow/oce_top/flat_swap.tcl", "scripts/flat_timing.tcl", "flow/eco/eco_steps.tcl"]
+                      "flow/oce_top/flat_swap.tcl", "flow/oce_top/top_vt_swap.tcl", "scripts/flat_timing.tcl",
+                      "flow/eco/eco_steps.tcl"]
 TOP_BASE = "build/oce_top/%s/asap7/oce_top/base"
 
 STAGES = [

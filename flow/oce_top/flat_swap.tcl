@@ -10,6 +10,10 @@
 # the next alone) to the SLVT cell of the same size. An RVT or LVT cell and its SLVT twin have the
 # same outline and pin shapes, which this stage checks, so the routed wires stay as they are. A
 # slice input is left alone where flat hold at FF through it has less than twice the hold margin.
+#
+# A second step (top_vt_swap.tcl, in a process of its own with the libraries and the last round's
+# extraction loaded) then mends the top's own last setup and hold misses in func by Vt swaps alone,
+# which need no new route either.
 
 source [file join [file dirname [file normalize [info script]]] flat_boundary.tcl]
 
@@ -118,3 +122,22 @@ dict for {key slack} $entries {
 }
 puts "Flat swap: $listed slice inputs short of setup, $swapped cells swapped to SLVT"
 write_db $::env(TOP_OUT_ODB)
+
+# The top's own last misses, timed on the last round's extraction, in a process of its own
+# The rounds' files lie beside TOP_ODB, and the flow's variables in the objects folder beside it.
+set results [file dirname [file normalize $::env(TOP_ODB)]]
+set vars [regsub {/results/} $results /objects/]/vars.tcl
+set spef [file rootname [file normalize $::env(TOP_ODB)]].spef
+foreach needed [list $vars $spef] {
+  if {![file exists $needed]} {
+    utl::error FLW 951 "Vt swap: no $needed"
+  }
+}
+set ::env(TOP_VARS) $vars
+set ::env(TOP_SPEF) $spef
+set ::env(TOP_SWAP_ODB) $::env(TOP_OUT_ODB)
+set log [regsub {/results/} $results /logs/]/5_4_vt_swap.log
+file mkdir [file dirname $log]
+puts "Flat swap: the top's own misses next, log $log"
+exec openroad -no_init -exit -threads [ord::thread_count] -log $log \
+  [file join [file dirname [file normalize [info script]]] top_vt_swap.tcl] >@ stdout 2>@ stderr

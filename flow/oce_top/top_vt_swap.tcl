@@ -1,0 +1,210 @@
+# Vt swaps for the top's last setup and hold misses in func, on the last round's extraction
+#
+# Each routed repair round ends with a whole route, which moves every slack a little: the release
+# build's second placement's first round repaired setup to +5.2 ps on its estimate, and its
+# route's extraction read -6.5 ps (R24). Nothing mends what the last round's route leaves, and a
+# new round would route again. A cell and its twin of another Vt have the same outline and pin
+# shapes, which this step checks, so a swap keeps every wire and the extraction stays exact.
+#
+# Loaded: both corners, func with the tree built, the last round's extraction. For each endpoint
+# short of setup by TOP_SWAP_SETUP_MARGIN at SS, the cells of its worst path are swapped one at a
+# time to the next faster Vt (RVT, then LVT, then SLVT), and a swap is kept where the endpoint gains
+# and hold through the cell keeps TOP_SWAP_HOLD_MARGIN. For each endpoint short of hold, the cells
+# of its worst hold path are swapped to the next slower Vt where the endpoint gains and setup
+# through the cell keeps the setup margin. Clock network cells (clock gates, and cells that drive a
+# clock net) are left alone, and so is anything that would take the SLVT share over 27% of the
+# cells (the specification allows 28%). shift is not timed here: its hold is the rounds' shift
+# session's, and func's cells that this step slows are checked in func alone.
+
+source $::env(TOP_VARS)
+set ::env(SCRIPTS_DIR) [file join $::env(FLOW_HOME) scripts]
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(TOP_SWAP_ODB)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(TOP_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+set setup_margin [expr {[info exists ::env(TOP_SWAP_SETUP_MARGIN)] ? $::env(TOP_SWAP_SETUP_MARGIN) : 5.0}]
+set hold_margin [expr {[info exists ::env(TOP_SWAP_HOLD_MARGIN)] ? $::env(TOP_SWAP_HOLD_MARGIN) : 5.0}]
+set slvt_limit 0.27
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# The twin of a master at another Vt, with the outline and pin shapes checked, or NULL
+proc vt_twin {master vt} {
+  set name [$master getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem]} {
+    return NULL
+  }
+  set twin [$::db findMaster $stem$vt]
+  if {$twin eq "NULL" || $twin eq $master} {
+    return NULL
+  }
+  if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    utl::error FLW 952 "[$twin getName] differs in outline from $name."
+  }
+  foreach mterm [$master getMTerms] {
+    set other [$twin findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      utl::error FLW 953 "[$twin getName] has no pin [$mterm getName]."
+    }
+    foreach pair [list [list $mterm shapes] [list $other other_shapes]] {
+      lassign $pair term var
+      set $var {}
+      foreach mpin [$term getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend $var [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    if {[lsort $shapes] ne [lsort $other_shapes]} {
+      utl::error FLW 954 "[$twin getName] differs from $name in the shapes of pin [$mterm getName]."
+    }
+  }
+  return $twin
+}
+
+proc vt_of {master_name} {
+  regexp {_ASAP7_75t_(R|L|SL)$} $master_name -> vt
+  return $vt
+}
+
+# A cell that may be swapped: a standard cell that is no clock gate and drives no clock net
+proc vt_swappable {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} $master] || [string match ICG* $master]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Worst slack of a check through a cell's outputs
+proc vt_cell_slack {inst check} {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_$check]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The endpoints within a margin of a check, each with the cells of its worst path, read before
+# any swap (a path end is not asked for anything after the netlist changes)
+proc vt_endpoints {check margin} {
+  set paths [find_timing_paths -path_delay [expr {$check eq "max" ? "max" : "min"}] \
+    -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin]
+  set result {}
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {$pin eq "NULL" || $pin eq "" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && $iterm ne ""} {
+        lappend cells [[$iterm getInst] getName]
+      }
+    }
+    lappend result [list $endpoint [get_full_name $endpoint] $cells]
+  }
+  return $result
+}
+
+# The share counts cells as the layout figures do: without the blocks, taps, fill and decap
+set total 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  incr total
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts [format "Vt swap: SLVT %d of %d logic cells (%.2f%%) before the swaps" $slvt $total [expr {100.0 * $slvt / $total}]]
+
+set faster {R L L SL}
+set slower {SL L L R}
+set swaps 0
+set results {}
+foreach {check margin other other_margin steps label} [list max $setup_margin min $hold_margin $faster setup \
+                                                         min $hold_margin max $setup_margin $slower hold] {
+  set endpoints [vt_endpoints $check $margin]
+  set mended 0
+  set short {}
+  foreach entry $endpoints {
+    lassign $entry pin name cells
+    set slack [get_property $pin slack_$check]
+    set start $slack
+    foreach cell_name $cells {
+      if {$slack >= $margin} {
+        break
+      }
+      set inst [$block findInst $cell_name]
+      if {$inst eq "NULL" || ![vt_swappable $inst]} {
+        continue
+      }
+      set master [$inst getMaster]
+      set vt [vt_of [$master getName]]
+      if {![dict exists $steps $vt]} {
+        continue
+      }
+      set to [dict get $steps $vt]
+      if {$to eq "SL" && ($slvt + 1) > $slvt_limit * $total} {
+        continue
+      }
+      set twin [vt_twin $master $to]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      replace_cell [get_cells $cell_name] [lindex [get_lib_cells [$twin getName]] 0]
+      set new_slack [get_property $pin slack_$check]
+      set through [vt_cell_slack $inst $other]
+      if {$new_slack eq "" || $new_slack <= $slack || ($through ne "" && $through < $other_margin)} {
+        replace_cell [get_cells $cell_name] [lindex [get_lib_cells [$master getName]] 0]
+        continue
+      }
+      if {$to eq "SL"} {
+        incr slvt
+      } elseif {$vt eq "SL"} {
+        incr slvt -1
+      }
+      puts [format "Vt swap: %s %s %.1f -> %.1f ps, %s from %s to %s" $name $label $slack $new_slack $cell_name \
+        [$master getName] [$twin getName]]
+      set slack $new_slack
+      incr swaps
+    }
+    if {$slack >= $margin} {
+      incr mended
+    } else {
+      lappend short [format "%s %s %.1f ps (%.1f ps before)" $name $label $slack $start]
+    }
+  }
+  foreach line $short {
+    puts "Vt swap: still short, $line"
+  }
+  puts "Vt swap: [llength $endpoints] endpoints within $margin ps of $label, $mended mended, [llength $short] still short"
+}
+puts "Vt swap: worst func slack after the swaps, setup and hold:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+puts [format "Vt swap: %d cells swapped, SLVT %d of %d logic cells (%.2f%%)" $swaps $slvt $total [expr {100.0 * $slvt / $total}]]
+write_db $::env(TOP_SWAP_ODB)
