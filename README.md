@@ -24,13 +24,14 @@ ECO 2 on that top (R20b0: 70 cells added, 8 removed, 0 moved; setup +1.6 ps at S
 at FF). Flat timing across the levels (DR-12) passes on both revisions, in both modes at SS and
 FF. All four sign-off runs were recorded in `runs/signoff.csv`, whose slice rows now hold the release build's slice (R22, SIGNOFF PASS). Still open: release 1.0, since no
 `make signoff` from a clean checkout has run to its end (it takes longer than one session; the
-build keeps its stages by content, and the release run has gone on from them across three
-sessions, R21 to R23); and the release build's top, whose placement differs from build u's,
-missed setup after two routed repair rounds (-50.2 ps at SS, R23) on a loop from the request
-skid at the west edge to the hub and back, which clock trims and sizing could not close. The
-request skid is now placed freely beside the hub, which a trial to global route showed to take
-the top's worst setup from -112.7 to -34.8 ps there (R23), so the release build's top starts
-again from synthesis.
+build keeps its stages by content, and the release run has gone on from them across four
+sessions, R21 to R24); and the release build's top. Its second placement, with the request skid
+placed freely beside the hub, routed with no global-route overflow and to zero violations, and
+read -43.3 ps of setup at SS after the route and -6.5 ps after one repair round, with hold
+misses of -10.3 ps at SS and -11.5 ps at FF (R24). The rounds' scripts were changed for those
+misses (a delay cell at the register's pin for hold that the hold repair leaves, a 15 ps setup
+margin, and Vt swaps on the last round's extraction, R24), so the top's routed repair runs again
+from its first route; it has not reached sign-off.
 
 RTL is frozen, and the outlines are fixed with it (see the plan, section RTL freeze). From here on
 an RTL change needs a reason from a report, a review finding or a failing test, named in its
@@ -97,7 +98,7 @@ Verilator, Icarus Verilog and Python 3.
 | `make slice-final`, `make slice-abstract`, `make top-place`, `make top-cts`, `make top-grt`, `make top-final` | the flow stages of each level, in `build/` (the top's global route is its own stage) |
 | `make slice-signoff`, `make signoff` | a whole sign-off run of the slice; every level rebuilt from a clean checkout to GDS, then sign-off and the own scripts (it first keeps or removes the build's stages by their inputs' content, `scripts/stages.py`: a build folder with no keys is emptied); a release run is `make signoff SIGNOFF_RECORD=--record`, which writes each sign-off run's figures to `runs/signoff.csv` |
 | `make slice-timing`, `make slice-check`, `make top-check`, `make top-check-early` | placed timing and the floorplan checks (the last on the top at pin placement, as CI runs it) |
-| `make top-route-repair`, `make top-flat-list`, `make top-gds` | slew, setup and hold repair on the routed top's extracted wires, in rounds of a func and a shift session and a route (three by default, `TOP_REPAIR_ROUNDS`), each func session taking balance delay back from late port registers and from the branches that launch setup misses, and also mending the slice inputs that flat timing of the round's start lists, then the Vt swaps that flat timing of the last round decides; the flat list of one round's start; and the top's GDS with the slice's own layout drawn in; all are stages of `top-final` |
+| `make top-route-repair`, `make top-flat-list`, `make top-gds` | slew, setup and hold repair on the routed top's extracted wires, in rounds of a func and a shift session and a route (three by default, `TOP_REPAIR_ROUNDS`), each func session taking balance delay back from late port registers and from the branches that launch setup misses, putting a delay cell at a register's pin where the hold repair leaves a miss, and also mending the slice inputs that flat timing of the round's start lists, each round ending with a whole route; then the Vt swaps that flat timing of the last round decides and those for the top's own last setup and hold misses in func; the flat list of one round's start; and the top's GDS with the slice's own layout drawn in; all are stages of `top-final` |
 | `make b0-rtl`, `make b0-function`, `make b0-coverage` | the B0 stepping's RTL and bench (the patches in `eco/` applied to a copy in `build/b0`), its bench, mutants and coverage |
 | `make b0-slice-signoff`, `make b0-slice-checks`, `make b0-eco-cases` | ECO 1 on the routed slice to the B0 slice's GDS and views, and its sign-off run; its scan shift simulation and layout figures; the cone copy failing on its bad inputs |
 | `make b0-top`, `make b0-top-scan`, `make b0-top-signoff`, `make b0-top-checks` | ECO 2 on the top's routed database as the B0 variant (B0 synthesis, the ECO script, its route, one shift-hold repair round (`B0_TOP_REPAIR_ROUNDS`), extraction and finish), the scan shift simulation of B0, its sign-off run, and B0's layout figures, IR sum and flat timing from the two B0 sign-off runs. Each B0 build step is a file target, so a build that stopped goes on from its last finished step |
@@ -128,32 +129,25 @@ Every miss stands in `signoff/pending`. The main ones:
 - Release 1.0 has not been made: no `make signoff` from a clean checkout has run to its end. It
   takes longer than one session, so `make signoff` keeps the build's stages by the content of
   their inputs (`scripts/stages.py`) and goes on from them in a new checkout. The release run
-  started from a clean clone of commit 2658e1b (R21) and has gone on across three sessions from
-  its kept stages (R22, R23): the slice (SIGNOFF PASS with `--record`, setup +107.3 ps at SS,
-  hold +9.6 ps, which `runs/signoff.csv` holds), the B0 slice, and the top through two routed
-  repair rounds. Its rounds' routes ran as the flow now runs them: the changed nets' route
-  stalled (307 and 545 violations) and the whole route in a process of its own converged to
-  none in seven and eight passes. With the change of the top's regions below, the top starts again from
-  synthesis.
-- The release build's top missed setup after two rounds on `status_queue.count[2]` (-50.2 ps at
-  SS, through an HB4 that each round's hold trim takes out of `sts_ready` and its hold repair
-  puts back) and on `req_skid/in_ready` (-25.6 ps). The second is a ready loop from the request
-  skid, then held at the west pins with the LLR skids, to the hub's request logic in the spine
-  and back within the cycle. Three attempts in the routed repair did not close it: sizing and
-  Vt swaps (R22, stopped at -86.2 ps on the LLR gate enables), the launch trim that takes balance
-  delay back from the branches that launch the misses (R23: -86.7 ps to -11.6 ps on round 1's
-  estimate, -41.2 ps extracted), and its second version, which follows the launch that holds a
-  branch back (R23, stopped by the port input's setup). The request skid is now out of the
-  `ldpc_edge` region. In a trial to global route (4 threads, not the release's 8) it moved
-  beside the hub, the worst setup after the tree went from -108.3 to -31.2 ps and after the
-  global route's repair from -112.7 to -34.8 ps, but hold after that repair read -11.9 ps
-  against the release build's +2.5 ps (the repair could not meet its margin on the bus inputs'
-  registers). Neither has been routed.
-- The `sts_ready` HB4 comes back in each round: the hold trim takes it out, since hold through
-  it keeps 9 ps without it at FF, and the func session's hold repair puts it back at the input,
-  where it delays all 60 loads. It has not been fixed.
-- A routed repair round whose changed nets' route stalls routes the whole top again from its
-  guides, in a process of its own. The release build's first and second rounds both stalled
-  there (from DRT-1231 and the west pin edge), and their whole routes converged (R23), which
-  costs about 45 minutes a round on top of the stalled route's 29.
+  started from a clean clone of commit 2658e1b (R21) and has gone on across four sessions from
+  its kept stages (R22 to R24): the slice (SIGNOFF PASS with `--record`, setup +107.3 ps at SS,
+  hold +9.6 ps, which `runs/signoff.csv` holds), the B0 slice (a sign-off run without `--record`
+  on it passed every check but the record, whose row is R17's: setup +109.7 ps against +69.7 ps),
+  and the top from synthesis through its first detailed route (R24).
+- The release build's top has not closed. After its first route it missed setup by 43.3 ps at SS
+  on the format skid's inputs (TNS -1,226.8 ps) and hold by 5.1 ps at FF; after one repair round
+  with the scripts of commit 87d3b2a, by 6.5 ps (TNS -23.8 ps), with hold at -10.3 ps at SS on
+  `rcv_skid/first_data[188]` (left by the hold repair, RSZ-0064) and -11.5 ps at FF on a scan join
+  that a slew buffer sped up (R24). The repair's setup margin, a hold mend at the register's pin
+  and the final Vt swaps were tried on that round's extraction and committed; the rounds run again
+  with them. Each round routes the whole top again, which moves slacks by 10 to 30 ps, and only
+  the final Vt swaps mend what the last route leaves without a new route.
+- The rounds no longer try the changed nets' route first: it stalled in each of the release build's
+  four rounds where it ran (311, 307 and 545 violations from the fourth pass on) and cost the whole
+  route's first two passes each time; the whole route in a process of its own converged each time,
+  in about an hour at 8 threads (R22 to R24). The B0 top's hold-only round still tries it first.
+- The `sts_ready` HB4 of the first placement's rounds: the hold trim now reads hold at the loads
+  once a cell is out, and puts the smallest cell that restores the margin back at those loads
+  alone; on that placement's round 1 database it put an HB1 back where the HB4 had been put at the
+  input before (R24). The second placement's rounds have not shown the loop.
 - Three top and six slice mutants survive, each with its reason in `signoff/pending`.
