@@ -35,8 +35,11 @@ import sys
 TOP_REPAIR_SCRIPTS = ["flow/oce_top/route_repair.tcl", "flow/oce_top/route_repair_extract.tcl",
                       "flow/oce_top/route_repair_route.tcl", "flow/oce_top/hold_trim.tcl",
                       "flow/oce_top/clock_trim.tcl", "flow/oce_top/flat_boundary.tcl",
-                      "flow/oce_top/flat_swap.tcl", "flow/oce_top/top_vt_swap.tcl", "scripts/flat_timing.tcl",
-                      "flow/eco/eco_steps.tcl"]
+                      "scripts/flat_timing.tcl", "flow/eco/eco_steps.tcl"]
+# The Vt swaps after the last round are a stage of their own, so that a change of them keeps the
+# rounds (about an hour each): make then goes on from the last round's database, whose date is
+# newer than its start's, and times, swaps and finishes again.
+TOP_SWAP_SCRIPTS = ["flow/oce_top/flat_swap.tcl", "flow/oce_top/top_vt_swap.tcl"]
 TOP_BASE = "build/oce_top/%s/asap7/oce_top/base"
 
 STAGES = [
@@ -51,7 +54,7 @@ STAGES = [
         "name": "top",
         "inputs": ["rtl/common", "rtl/top", "rtl/macros", "constraints/oce_top_func.sdc",
                    "constraints/oce_top_shift.sdc", "flow/oce_top", "flow/scripts"],
-        "exclude": [path for path in TOP_REPAIR_SCRIPTS if path.startswith("flow/oce_top/")],
+        "exclude": [path for path in TOP_REPAIR_SCRIPTS + TOP_SWAP_SCRIPTS if path.startswith("flow/oce_top/")],
         "after": ["slice"],
         "outputs": ["build/oce_top"],
     },
@@ -61,6 +64,14 @@ STAGES = [
         "after": ["slice", "top"],
         "outputs": [TOP_BASE % folder + "/" + pattern
                     for folder in ["results", "logs", "reports"] for pattern in ["5_4_*", "6_*"]],
+    },
+    {
+        "name": "top_swap",
+        "inputs": TOP_SWAP_SCRIPTS,
+        "after": ["slice", "top", "top_repair"],
+        "outputs": [TOP_BASE % folder + "/" + pattern
+                    for folder in ["results", "logs", "reports"]
+                    for pattern in ["5_4_repaired.txt", "5_4_flat_swap.log", "5_4_vt_swap.log", "6_*"]],
     },
     {
         "name": "b0_slice",
@@ -74,7 +85,7 @@ STAGES = [
     {
         "name": "b0_top",
         "inputs": ["eco", "flow/eco", "flow/eco.mk", "tb"],
-        "after": ["slice", "top", "top_repair", "b0_slice"],
+        "after": ["slice", "top", "top_repair", "top_swap", "b0_slice"],
         "outputs": ["build/oce_top/results/asap7/oce_top/b0", "build/oce_top/logs/asap7/oce_top/b0",
                     "build/oce_top/objects/asap7/oce_top/b0", "build/oce_top/reports/asap7/oce_top/b0"],
     },

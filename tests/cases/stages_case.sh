@@ -22,7 +22,8 @@ top_base="$root/build/oce_top/results/asap7/oce_top/base"
 outputs() {
     mkdir -p "$root/build/oce_slice/results/asap7/oce_slice/base" "$top_base" \
         "$root/build/oce_slice/results/asap7/oce_slice/b0" "$root/build/oce_top/results/asap7/oce_top/b0" "$root/build/b0"
-    touch "$top_base/3_place.odb" "$top_base/5_route.odb" "$top_base/5_4_round1.odb" "$top_base/6_final.odb"
+    touch "$top_base/3_place.odb" "$top_base/5_route.odb" "$top_base/5_4_round1.odb" "$top_base/5_4_repaired.txt" \
+        "$top_base/6_final.odb"
 }
 fail() { echo "stages case: FAIL: $*"; exit 1; }
 
@@ -38,6 +39,14 @@ python3 scripts/stages.py sync --root "$root" >> "$root.log"
 [ -d "$root/build/oce_slice" ] && [ -d "$root/build/oce_top/results/asap7/oce_top/base" ] && [ -d "$root/build/b0" ] \
     || fail "outputs removed although no input changed"
 [ "$(stat -c %Y "$root/rtl/slice/file.txt")" = 946684800 ] || fail "an input file was not dated"
+# A changed final swap script: the rounds stay, the swaps' end mark, the final views and the B0 top go
+echo changed >> "$root/flow/oce_top/top_vt_swap.tcl"
+python3 scripts/stages.py sync --root "$root" >> "$root.log"
+[ -f "$top_base/5_4_round1.odb" ] && [ -f "$top_base/5_route.odb" ] || fail "a round went for a change of the final swaps"
+[ ! -e "$top_base/5_4_repaired.txt" ] && [ ! -e "$top_base/6_final.odb" ] && [ ! -e "$root/build/oce_top/results/asap7/oce_top/b0" ] \
+    || fail "the final views or the B0 top were kept after a change of the final swaps"
+[ -d "$root/build/oce_slice/results/asap7/oce_slice/b0" ] || fail "the B0 slice was removed for a change of the final swaps"
+outputs
 # A changed repair script: the rounds, the final views and the B0 top go, the top's earlier stages
 # and the B0 slice stay
 echo changed >> "$root/flow/oce_top/route_repair_route.tcl"
@@ -68,4 +77,4 @@ if python3 scripts/stages.py sync --root "$root" >> "$root.log" 2>&1; then
     fail "sync ran without an input folder"
 fi
 grep -q "stages: cannot run: no input eco" "$root.log" || fail "no message for the missing input"
-echo "stages case: kept on dates, removed on content, the repair alone on its scripts, the B0 slice kept for the top, stopped on a missing input: PASS"
+echo "stages case: kept on dates, removed on content, the repair alone on its scripts, the rounds kept for the final swaps, the B0 slice kept for the top, stopped on a missing input: PASS"
