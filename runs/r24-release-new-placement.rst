@@ -179,13 +179,32 @@ Each was run in a scratch folder on the release folder's ``5_4_round1.odb`` and 
   The hold misses left there need delay cells (``rcv_skid/*[188]``, which the rounds' hold mend
   now puts in) or a slower launch than RVT; the swap does not time shift.
 
+The run again, and the final swaps as a stage of their own
+----------------------------------------------------------
+
+The run started again at commit 6ee4922 (``stages: top_repair: inputs changed, outputs removed``;
+the first route kept). Its first round's func session took out the same 13 balance delay buffers
+and 43 HB cells (one put back), repaired setup to +15.2 ps on its estimate by resizing 48 cells,
+and left no hold endpoint for the mend; the shift session added 26 buffers and left none either.
+
+The final Vt swaps were committed after that start (8277a39), and then made a stage of their own
+(``top_swap``, commit a6f6602), so that a change of them keeps the rounds: make goes on from the
+last round's database and times, swaps and finishes again. The stages case checks it, and fails on
+the previous stage list (``stages case: FAIL: a round went for a change of the final swaps``).
+The release folder took a6f6602 while its first round's route ran. The rounds' own scripts are
+byte for byte those of 6ee4922 (``git diff --stat 6ee4922 a6f6602`` over them is empty), which
+made the rounds now running; only the stage's list of inputs changed, so its key was written
+again from the new list (``stages: top_repair: inputs unchanged (dafbd79b9aff), outputs kept``),
+and ``top_swap`` had no key and nothing to remove.
+
 What is still open
 ------------------
 
-The run started again at commit 6ee4922 and its first round's func session repaired setup to
-+15.2 ps on its estimate (48 cells resized) and found no hold endpoint left for the mend; its
-route was running at the end of the session. The final Vt swap (commit 8277a39) was committed
-after that start, so the release folder must take it and run the rounds again. A round's whole
-route still moves slacks by 10 to 30 ps, and the SI joins that a slew buffer speeds up are not
-foreseen by the session's timing; nothing here has reached the top's sign-off.
+The twin check that both swap steps share (``vt_twin.tcl``: outline and pin shapes of a cell and
+its twin) has not been seen to fail on a bad input; every twin it met matched.
 
+The rounds with these scripts had not finished when this record was written; the top has not
+reached its sign-off, and the B0 top, the B0 sign-off runs and the release record wait for it. A
+round's whole route still moves slacks by 10 to 30 ps, and an SI join that a round's slew buffer
+speeds up is not foreseen by the round's own timing, so the last round's misses rest on the final
+Vt swaps, which cannot add delay cells.

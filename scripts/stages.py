@@ -39,7 +39,7 @@ TOP_REPAIR_SCRIPTS = ["flow/oce_top/route_repair.tcl", "flow/oce_top/route_repai
 # The Vt swaps after the last round are a stage of their own, so that a change of them keeps the
 # rounds (about an hour each): make then goes on from the last round's database, whose date is
 # newer than its start's, and times, swaps and finishes again.
-TOP_SWAP_SCRIPTS = ["flow/oce_top/flat_swap.tcl", "flow/oce_top/top_vt_swap.tcl"]
+TOP_SWAP_SCRIPTS = ["flow/oce_top/flat_swap.tcl", "flow/oce_top/top_vt_swap.tcl", "flow/oce_top/vt_twin.tcl"]
 TOP_BASE = "build/oce_top/%s/asap7/oce_top/base"
 
 STAGES = [

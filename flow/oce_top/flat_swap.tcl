@@ -24,41 +24,13 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set entries [top_flat_read_list $::env(TOP_FLAT_LIST)]
 
-# The SLVT twin of a cell, with the outline and pin shapes checked
+# The SLVT twin of a buffer or delay cell (vt_twin.tcl checks its outline and pin shapes)
+source [file join [file dirname [file normalize [info script]]] vt_twin.tcl]
 proc slvt_twin {master} {
-  set name [$master getName]
-  if {![regexp {^(BUF|HB)\S*_ASAP7_75t_(R|L)$} $name]} {
+  if {![regexp {^(BUF|HB)\S*_ASAP7_75t_(R|L)$} [$master getName]]} {
     return NULL
   }
-  set twin [$::db findMaster [regsub {_(R|L)$} $name _SL]]
-  if {$twin eq "NULL"} {
-    return NULL
-  }
-  if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
-    utl::error FLW 940 "[$twin getName] differs in outline from $name."
-  }
-  foreach mterm [$master getMTerms] {
-    set other [$twin findMTerm [$mterm getName]]
-    if {$other eq "NULL"} {
-      utl::error FLW 941 "[$twin getName] has no pin [$mterm getName]."
-    }
-    set shapes {}
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    set other_shapes {}
-    foreach mpin [$other getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend other_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    if {[lsort $shapes] ne [lsort $other_shapes]} {
-      utl::error FLW 942 "[$twin getName] differs from $name in the shapes of pin [$mterm getName]."
-    }
-  }
-  return $twin
+  return [vt_twin $master SL]
 }
 
 set swapped 0

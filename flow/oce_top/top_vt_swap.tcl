@@ -35,38 +35,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # The twin of a master at another Vt, with the outline and pin shapes checked, or NULL
-proc vt_twin {master vt} {
-  set name [$master getName]
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem]} {
-    return NULL
-  }
-  set twin [$::db findMaster $stem$vt]
-  if {$twin eq "NULL" || $twin eq $master} {
-    return NULL
-  }
-  if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
-    utl::error FLW 952 "[$twin getName] differs in outline from $name."
-  }
-  foreach mterm [$master getMTerms] {
-    set other [$twin findMTerm [$mterm getName]]
-    if {$other eq "NULL"} {
-      utl::error FLW 953 "[$twin getName] has no pin [$mterm getName]."
-    }
-    foreach pair [list [list $mterm shapes] [list $other other_shapes]] {
-      lassign $pair term var
-      set $var {}
-      foreach mpin [$term getMPins] {
-        foreach box [$mpin getGeometry] {
-          lappend $var [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
-    if {[lsort $shapes] ne [lsort $other_shapes]} {
-      utl::error FLW 954 "[$twin getName] differs from $name in the shapes of pin [$mterm getName]."
-    }
-  }
-  return $twin
-}
+source [file join [file dirname [file normalize [info script]]] vt_twin.tcl]
 
 proc vt_of {master_name} {
   regexp {_ASAP7_75t_(R|L|SL)$} $master_name -> vt
