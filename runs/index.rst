@@ -45,6 +45,7 @@ R22t   oce_top     routed repair round 1  -106.3     -4,055       -1.8      0   
 R23t   oce_top     routed repair round 1  -41.2      -296.7       +4.4      0         0      501.7 x 336.7 um die
 R24r   oce_top     detailed route         -43.3      -1,226.8     -5.1      0         0      501.7 x 336.7 um die
 R24t   oce_top     routed repair round 1  -6.5       -23.8        -11.5     0         0      501.7 x 336.7 um die
+R24u   oce_top     routed repair round 1  -15.0      -28.4        -11.5     0         0      501.7 x 336.7 um die
 =====  ==========  =====================  =========  ===========  ========  ========  =====  =======================
 
 The records are *R1: slice trial synthesis and placement*, *R2: top trial placement*, *R3: cell
@@ -60,4 +61,4 @@ the top's global route repairs nothing. R8g's DRC figure is the detailed route's
 stopped, and R8i's timing is sign-off's on the routed top. R9 and R10 rebuilt only the grid or the stream of
 build i, R11's figures come from the trials' own timing at global route (build n), which reads
 build i differently from sign-off, and R12's are the resizer's estimates before its route was
-stopped (marked est. and (e)). R22s is the release build's slice sign-off with ``--record``. R22t's figures are the flow's final timing of the release build's first route, the start of its first repair round (hold is shift's at FF; func's is +3.5 ps), and its DRC figure is that route's. R23t's are the flow's timing of the release build's extracted wires after its first repair round, with the launch trim (hold is shift's at FF; func's is +6.1 ps), and its DRC figure is the round's whole route's. R24r's and R24t's are the flow's timing of the release build's second placement (the request skid placed freely) after its first detailed route and after its first repair round with the scripts of commit 87d3b2a (hold is the worse of func and shift at FF; R24t's hold at SS is -10.3 ps in func and -17.9 ps in shift), and their DRC figures are the routes' own.
+stopped (marked est. and (e)). R22s is the release build's slice sign-off with ``--record``. R22t's figures are the flow's final timing of the release build's first route, the start of its first repair round (hold is shift's at FF; func's is +3.5 ps), and its DRC figure is that route's. R23t's are the flow's timing of the release build's extracted wires after its first repair round, with the launch trim (hold is shift's at FF; func's is +6.1 ps), and its DRC figure is the round's whole route's. R24r's and R24t's are the flow's timing of the release build's second placement (the request skid placed freely) after its first detailed route and after its first repair round with the scripts of commit 87d3b2a (hold is the worse of func and shift at FF; R24t's hold at SS is -10.3 ps in func and -17.9 ps in shift), and their DRC figures are the routes' own. R24u is the same first round again with the scripts of commit 6ee4922 (hold mend, 15 ps setup margin); its hold at SS is -12.8 ps in func and -20.5 ps in shift.

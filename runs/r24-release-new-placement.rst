@@ -197,6 +197,36 @@ made the rounds now running; only the stage's list of inputs changed, so its key
 again from the new list (``stages: top_repair: inputs unchanged (dafbd79b9aff), outputs kept``),
 and ``top_swap`` had no key and nothing to remove.
 
+Round 1 again, with the scripts of 6ee4922
+------------------------------------------
+
+The run's first round with the hold mend and the 15 ps margin repaired setup to +15.2 ps on its
+estimate, and its route (14 passes) and extraction then read:
+
+=====================  ==============  ==============
+Release build          Round 1 start   After round 1
+=====================  ==============  ==============
+Setup WNS, func SS     -43.3 ps        -15.0 ps
+Setup TNS, func SS     -1,226.8 ps     -28.4 ps
+Hold WNS, func SS      +5.0 ps         -12.8 ps
+Hold WNS, func FF      -5.1 ps         -11.5 ps
+Hold WNS, shift SS     +5.0 ps         -20.5 ps
+Hold WNS, shift FF     -5.1 ps         -11.5 ps
+=====================  ==============  ==============
+
+at the same endpoints as before (``rcv_skid/*_data[190]`` setup, ``rcv_skid/*_data[188]`` hold,
+``u_band0/slice_llr_data[61]/SI``). The round's func session had not seen them: its hold mend
+found nothing, since ``rcv_skid/*[188]`` only falls short once routed, and a session of the same
+kind on the round's extraction read ``rcv_skid/second_data[190]`` at -17.4 ps on load, while
+round 2's setup repair, after that session's ``repair_design`` had buffered nets for slew, started
+from +4.8 ps with no endpoint of the receive skid in its list. Round 2's func session then mended
+both ``[188]`` entries at the pin (HB3 and HB2). The edited nets have no estimate in the session
+(EST-0027), so a slew buffer on a long input wire hides the wire's delay until the next route.
+A placement estimate of every net before the extraction is read, so that the edited nets would be
+estimated from their placement, stopped the session with ``[ERROR EST-0104] inconsistent
+parasitics state`` at the first ``repair_design`` and was not kept. Setup misses that the last
+round's route leaves in this way are what the final Vt swaps take.
+
 What is still open
 ------------------
 

@@ -138,7 +138,10 @@ Every miss stands in `signoff/pending`. The main ones:
   on the format skid's inputs (TNS -1,226.8 ps) and hold by 5.1 ps at FF; after one repair round
   with the scripts of commit 87d3b2a, by 6.5 ps (TNS -23.8 ps), with hold at -10.3 ps at SS on
   `rcv_skid/first_data[188]` (left by the hold repair, RSZ-0064) and -11.5 ps at FF on a scan join
-  that a slew buffer sped up (R24). The repair's setup margin, a hold mend at the register's pin
+  that a slew buffer sped up (R24). The same round with the hold mend and the 15 ps margin read
+  -15.0 ps of setup and the same hold misses, which the round's own timing had not seen: the nets
+  that a session edits have no estimate there (EST-0027), so a slew buffer on a long input wire
+  hides its delay until the next route (R24). The repair's setup margin, a hold mend at the register's pin
   and the final Vt swaps were tried on that round's extraction and committed; the rounds run again
   with them. Each round routes the whole top again, which moves slacks by 10 to 30 ps, and only
   the final Vt swaps mend what the last route leaves without a new route.
