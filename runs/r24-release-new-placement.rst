@@ -227,6 +227,14 @@ estimated from their placement, stopped the session with ``[ERROR EST-0104] inco
 parasitics state`` at the first ``repair_design`` and was not kept. Setup misses that the last
 round's route leaves in this way are what the final Vt swaps take.
 
+Round 2's route converged in 22 passes, and its extraction read hold met in both modes (+27.9 ps
+at SS, +8.8 ps at FF in func and shift) but setup at -32.6 ps at SS (TNS -448.5 ps), on
+``rcv_skid/*_data[190]`` (-32.6, -31.7 ps), ``par_port.expected[1]`` (-30.4 ps),
+``rcv_skid/second_data[188]`` (-26.3 ps, where the round's hold mend had put an HB2 and the
+extraction of round 1 gave 250 ps of setup) and the parity data gate's enable (-22.7 ps). Why
+``[188]`` lost that much setup has not been read yet. Round 3 was starting when this record was
+written.
+
 What is still open
 ------------------
 

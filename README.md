@@ -141,7 +141,9 @@ Every miss stands in `signoff/pending`. The main ones:
   that a slew buffer sped up (R24). The same round with the hold mend and the 15 ps margin read
   -15.0 ps of setup and the same hold misses, which the round's own timing had not seen: the nets
   that a session edits have no estimate there (EST-0027), so a slew buffer on a long input wire
-  hides its delay until the next route (R24). The repair's setup margin, a hold mend at the register's pin
+  hides its delay until the next route (R24). After round 2, hold met in both modes at both corners
+  (+8.8 ps at FF) and setup missed by 32.6 ps (TNS -448.5 ps) on the receive skid's inputs and the
+  parity port (R24). The repair's setup margin, a hold mend at the register's pin
   and the final Vt swaps were tried on that round's extraction and committed; the rounds run again
   with them. Each round routes the whole top again, which moves slacks by 10 to 30 ps, and only
   the final Vt swaps mend what the last route leaves without a new route.
