@@ -13,7 +13,7 @@ SIGNOFF_STEPS = signoff-build signoff-slice signoff-top flat-timing layout-figur
 # The build folder's stages are kept by their inputs' content first (scripts/stages.py), so that
 # a run that stopped goes on where it stopped in a new checkout; outputs with no key kept, or
 # whose inputs changed, are removed.
-.PHONY: signoff signoff-build signoff-slice signoff-top flat-timing layout-figures ir-sum stages-case
+.PHONY: signoff signoff-build signoff-slice signoff-top flat-timing layout-figures ir-sum stages-case vt-twin-case
 signoff:
 	python3 scripts/stages.py sync
 	@failed=""; \
@@ -96,6 +96,21 @@ ir-sum:
 # The stage keeping on a tree of its own
 stages-case:
 	tests/cases/stages_case.sh
+
+# The Vt twin check of the swap stage, on twins that differ in outline and in a pin's shapes
+vt-twin-case:
+	mkdir -p $(CHECKS_BUILD)/cases
+	for case in outline:FLW-0940 pin:FLW-0942; do \
+		log=$(CHECKS_BUILD)/cases/vt_twin_$${case%%:*}.log; \
+		VT_TWIN_CASE=$${case%%:*} openroad -no_init -exit tests/cases/vt_twin_mismatch.tcl > $$log 2>&1; \
+		status=$$?; \
+		grep "^vt twin case" $$log; \
+		if [ $$status -ne 1 ] || ! grep -q "ERROR $${case#*:}" $$log; then \
+			echo "vt twin case $${case%%:*}: expected $${case#*:} and exit status 1, got status $$status"; \
+			exit 1; \
+		fi; \
+		echo "vt twin case $${case%%:*}: stopped on $${case#*:}, as it must"; \
+	done
 
 # Show each of these checks failing on its bad input
 # The layout cases start from the placed databases unless told otherwise.

@@ -38,6 +38,7 @@ TOP_SYNTH=build/oce_top/results/asap7/oce_top/base/1_2_yosys.v
 rtl_lane() {
     step model python3 tests/test_model.py
     step stages_case make stages-case
+    step vt_twin_case make vt-twin-case
     signoff_step top_function signoff/oce_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top
     signoff_step slice_function signoff/oce_slice.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_slice
     signoff_step top_coverage signoff/oce_top.toml --only coverage -j 8 --out build/signoff/ci_coverage_top
