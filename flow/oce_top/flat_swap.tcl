@@ -13,7 +13,7 @@
 #
 # A second step (top_vt_swap.tcl, in a process of its own with the libraries and the last round's
 # extraction loaded) then mends the top's own last setup and hold misses in func by Vt swaps alone,
-# which need no new route either.
+# which need no new route either, and a third (top_vt_shift.tcl) times shift hold at FF after them.
 
 source [file join [file dirname [file normalize [info script]]] flat_boundary.tcl]
 
@@ -113,3 +113,9 @@ file mkdir [file dirname $log]
 puts "Flat swap: the top's own misses next, log $log"
 exec openroad -no_init -exit -threads [ord::thread_count] -log $log \
   [file join [file dirname [file normalize [info script]]] top_vt_swap.tcl] >@ stdout 2>@ stderr
+
+# Shift hold after those swaps, in a process of its own with the fast corner and shift loaded
+set log [regsub {/results/} $results /logs/]/5_4_vt_shift.log
+puts "Flat swap: shift hold after the swaps next, log $log"
+exec openroad -no_init -exit -threads [ord::thread_count] -log $log \
+  [file join [file dirname [file normalize [info script]]] top_vt_shift.tcl] >@ stdout 2>@ stderr

@@ -13,8 +13,8 @@
 # of its worst hold path are swapped to the next slower Vt where the endpoint gains and setup
 # through the cell keeps the setup margin. Clock network cells (clock gates, and cells that drive a
 # clock net) are left alone, and so is anything that would take the SLVT share over 27% of the
-# cells (the specification allows 28%). shift is not timed here: its hold is the rounds' shift
-# session's, and func's cells that this step slows are checked in func alone.
+# cells (the specification allows 28%). shift is not timed here: the swaps are listed for
+# top_vt_shift.tcl, which times shift hold at FF after them.
 
 source $::env(TOP_VARS)
 set ::env(SCRIPTS_DIR) [file join $::env(FLOW_HOME) scripts]
@@ -113,7 +113,7 @@ puts [format "Vt swap: SLVT %d of %d logic cells (%.2f%%) before the swaps" $slv
 set faster {R L L SL}
 set slower {SL L L R}
 set swaps 0
-set results {}
+set swap_list {}
 foreach {check margin other other_margin steps label} [list max $setup_margin min $hold_margin $faster setup \
                                                          min $hold_margin max $setup_margin $slower hold] {
   set endpoints [vt_endpoints $check $margin]
@@ -158,6 +158,7 @@ foreach {check margin other other_margin steps label} [list max $setup_margin mi
       }
       puts [format "Vt swap: %s %s %.1f -> %.1f ps, %s from %s to %s" $name $label $slack $new_slack $cell_name \
         [$master getName] [$twin getName]]
+      lappend swap_list [list $cell_name [$master getName] [$twin getName] $label $name]
       set slack $new_slack
       incr swaps
     }
@@ -177,3 +178,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts [format "Vt swap: %d cells swapped, SLVT %d of %d logic cells (%.2f%%)" $swaps $slvt $total [expr {100.0 * $slvt / $total}]]
 write_db $::env(TOP_SWAP_ODB)
+
+# List the swaps for the shift check, one Tcl list a line: cell, master before and after, check, endpoint
+set stream [open [file rootname $::env(TOP_SWAP_ODB)]_vt_swaps.txt w]
+foreach entry $swap_list {
+  puts $stream $entry
+}
+close $stream
