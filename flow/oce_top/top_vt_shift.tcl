@@ -7,8 +7,9 @@
 # cells back to speed would take shift hold below zero again. This step loads shift as the rounds'
 # shift session does (the fast corner alone, the clock gates' condition dropped, the shift
 # constraints), and takes back each swap to a faster Vt whose cell then carries a shift hold path
-# within TOP_SWAP_HOLD_MARGIN, where taking it back gains hold. The func setup that such a swap had
-# mended is then short again, and the final timing shows it.
+# within TOP_SWAP_HOLD_MARGIN, or, for a clock cell, whose registers then launch one, where taking
+# it back gains hold. The func setup or port skew that such a swap had mended is then short again,
+# and the final timing and sign-off show it.
 
 source $::env(TOP_VARS)
 set ::env(SCRIPTS_DIR) [file join $::env(FLOW_HOME) scripts]
@@ -63,13 +64,35 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 
-# Take back the setup swaps that shift hold cannot afford
+# Worst hold from the registers that a clock cell drives
+proc shift_hold_from_sinks {inst} {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal] || [[$load getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      set slack [shift_hold_through [$load getInst]]
+      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Take back the setup and clock swaps that shift hold cannot afford
+# A clock cell swapped faster clocks its registers earlier, so the hold of the paths that they
+# launch is read at their outputs.
 set checked 0
 set taken_back 0
 set kept_short {}
 foreach entry $entries {
   lassign $entry cell_name from to check endpoint
-  if {$check ne "setup"} {
+  if {$check ni {setup clock}} {
     continue
   }
   incr checked
@@ -77,25 +100,26 @@ foreach entry $entries {
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $to} {
     utl::error FLW 957 "Vt shift check: $cell_name is not the $to that the swap list names."
   }
-  set hold [shift_hold_through $inst]
+  set hold_proc [expr {$check eq "clock" ? "shift_hold_from_sinks" : "shift_hold_through"}]
+  set hold [$hold_proc $inst]
   if {$hold eq "" || $hold >= $hold_margin} {
     continue
   }
   replace_cell [get_cells $cell_name] [lindex [get_lib_cells $from] 0]
-  set back [shift_hold_through $inst]
+  set back [$hold_proc $inst]
   if {$back eq "" || $back <= $hold} {
     replace_cell [get_cells $cell_name] [lindex [get_lib_cells $to] 0]
     lappend kept_short [format "%s (%s) shift hold %.1f ps through it, no gain from %s" $cell_name $to $hold $from]
     continue
   }
-  puts [format "Vt shift check: %s back from %s to %s, shift hold through it %.1f -> %.1f ps (func setup swap for %s)" \
-    $cell_name $to $from $hold $back $endpoint]
+  puts [format "Vt shift check: %s back from %s to %s, shift hold %.1f -> %.1f ps (func %s swap for %s)" \
+    $cell_name $to $from $hold $back $check $endpoint]
   incr taken_back
 }
 foreach line $kept_short {
   puts "Vt shift check: kept, $line"
 }
-puts "Vt shift check: $checked setup swaps checked, $taken_back taken back, [llength $kept_short] kept below the margin"
+puts "Vt shift check: $checked setup and clock swaps checked, $taken_back taken back, [llength $kept_short] kept below the margin"
 puts "Vt shift check: worst shift hold at FF after the check:"
 report_worst_slack -min -digits 1
 if {$taken_back > 0} {

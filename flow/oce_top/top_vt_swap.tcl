@@ -114,6 +114,157 @@ set faster {R L L SL}
 set slower {SL L L R}
 set swaps 0
 set swap_list {}
+
+# Port registers that the last route clocks late
+# The rounds take balance delay out of late port branches (clock_trim.tcl), but each round's
+# route moves the arrivals again: the release build's third round left 20 receive registers of
+# llr_share[1].skid 50 to 51 ps after the port registers' mean at SS, behind their skid's two
+# local gates, against sign-off's port skew limit of 50 ps (R25). The gate or buffer that clocks
+# such registers is swapped to the next faster Vt, and kept where the late registers gain, none of
+# its registers comes TOP_SWAP_SKEW_EARLY before the mean, and setup into them and hold from them
+# keep the margins. The arrivals are the latest at SS with both corners loaded, which sign-off's
+# port skew (one corner a run) reads within about a picosecond.
+source [file join [file dirname [file normalize [info script]]] port_registers.tcl]
+set skew_late [expr {[info exists ::env(TOP_SWAP_SKEW_LATE)] ? $::env(TOP_SWAP_SKEW_LATE) : 46.0}]
+set skew_early [expr {[info exists ::env(TOP_SWAP_SKEW_EARLY)] ? $::env(TOP_SWAP_SKEW_EARLY) : 40.0}]
+
+proc skew_arrival {inst} {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    return ""
+  }
+  return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+}
+
+proc skew_mean {registers} {
+  set sum 0.0
+  set count 0
+  foreach name $registers {
+    set arrival [skew_arrival [[ord::get_db_block] findInst $name]]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 952 "Vt swap: no port register has a clock arrival."
+  }
+  return [expr {$sum / $count}]
+}
+
+# The registers that a clock cell drives, and their worst setup in and hold out
+proc skew_sinks {inst} {
+  set sinks {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK" && [[[$load getInst] getMaster] isSequential]} {
+        lappend sinks [$load getInst]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc skew_sink_slacks {sinks} {
+  set setup ""
+  set hold ""
+  foreach sink $sinks {
+    foreach iterm [$sink getITerms] {
+      set pin [get_pins -quiet "[$sink getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        continue
+      }
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && ($setup eq "" || $slack < $setup)} {
+          set setup $slack
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && ($hold eq "" || $slack < $hold)} {
+          set hold $slack
+        }
+      }
+    }
+  }
+  return [list $setup $hold]
+}
+
+set port_names [dict keys [top_port_registers]]
+set mean [skew_mean $port_names]
+set late_drivers [dict create]
+set late_count 0
+set worst_late 0.0
+foreach name $port_names {
+  set inst [$block findInst $name]
+  set arrival [skew_arrival $inst]
+  if {$arrival eq ""} {
+    continue
+  }
+  set late [expr {$arrival - $mean}]
+  set worst_late [expr {max($worst_late, $late)}]
+  if {$late <= $skew_late} {
+    continue
+  }
+  incr late_count
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    dict lappend late_drivers [[$driver getInst] getName] $name
+  }
+}
+puts [format "Vt swap: %d port registers, mean clock arrival %.1f ps at SS, latest %.1f ps after it, %d more than %.1f ps after" \
+  [llength $port_names] $mean $worst_late $late_count $skew_late]
+dict for {driver_name late_names} $late_drivers {
+  set inst [$block findInst $driver_name]
+  set master [$inst getMaster]
+  set vt [vt_of [$master getName]]
+  if {![regexp {^(ICG|BUF)} [$master getName]] || ![dict exists $faster $vt]} {
+    puts "Vt swap: clock cell $driver_name ([$master getName]) of [llength $late_names] late port registers not swapped"
+    continue
+  }
+  set to [dict get $faster $vt]
+  set twin [vt_twin $master $to]
+  if {$twin eq "NULL" || ($to eq "SL" && ($slvt + 1) > $slvt_limit * $total)} {
+    puts "Vt swap: clock cell $driver_name ([$master getName]) of [llength $late_names] late port registers not swapped"
+    continue
+  }
+  set sinks [skew_sinks $inst]
+  set before [lmap name $late_names {skew_arrival [$block findInst $name]}]
+  replace_cell [get_cells $driver_name] [lindex [get_lib_cells [$twin getName]] 0]
+  set after [lmap name $late_names {skew_arrival [$block findInst $name]}]
+  set earliest [tcl::mathfunc::min {*}[lmap sink $sinks {skew_arrival $sink}]]
+  lassign [skew_sink_slacks $sinks] setup hold
+  set gain [expr {[tcl::mathfunc::max {*}$before] - [tcl::mathfunc::max {*}$after]}]
+  if {$gain <= 0 || $mean - $earliest > $skew_early || ($setup ne "" && $setup < $setup_margin)
+      || ($hold ne "" && $hold < $hold_margin)} {
+    replace_cell [get_cells $driver_name] [lindex [get_lib_cells [$master getName]] 0]
+    puts [format "Vt swap: clock cell %s not swapped, gain %.1f ps, earliest register %.1f ps before the mean, setup %s, hold %s" \
+      $driver_name $gain [expr {$mean - $earliest}] $setup $hold]
+    continue
+  }
+  if {$to eq "SL"} {
+    incr slvt
+  } elseif {$vt eq "SL"} {
+    incr slvt -1
+  }
+  puts [format "Vt swap: clock cell %s from %s to %s, its %d late port registers %.1f ps earlier (latest %.1f ps after the mean), setup into its registers %.1f ps, hold from them %.1f ps" \
+    $driver_name [$master getName] [$twin getName] [llength $late_names] $gain \
+    [expr {[tcl::mathfunc::max {*}$after] - $mean}] $setup $hold]
+  lappend swap_list [list $driver_name [$master getName] [$twin getName] clock [lindex $late_names 0]]
+  incr swaps
+}
+set mean [skew_mean $port_names]
+set worst_late 0.0
+foreach name $port_names {
+  set arrival [skew_arrival [$block findInst $name]]
+  if {$arrival ne ""} {
+    set worst_late [expr {max($worst_late, $arrival - $mean)}]
+  }
+}
+puts [format "Vt swap: port registers' latest clock arrival %.1f ps after their mean at SS after the clock swaps" $worst_late]
 foreach {check margin other other_margin steps label} [list max $setup_margin min $hold_margin $faster setup \
                                                          min $hold_margin max $setup_margin $slower hold] {
   set endpoints [vt_endpoints $check $margin]
