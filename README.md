@@ -10,28 +10,27 @@ which hold the parity and LLR memories (26 SRAM macros in all).
 
 ![Routed top: four slices around the spine, the band across the middle, M7 shown](doc/images/oce_top_routed.png)
 
-The picture is the final top of build u after its sixth round (run R20u6, `make top-routed-picture`): the four slices in their mirrored
-orientations, the spine between them and the band across the middle, with the M7 straps and
-signal wires drawn. The routed slice is in `doc/images/oce_slice_routed.png` (R13b) and the top's
-global-route congestion map of build u in `doc/images/oce_top_congestion.png` (R19, `make top-congestion`): the band at 60 to 100%, the spine mostly below 60%, the slices drawn full as blockages.
+The picture is the final top of the release build after its third routed repair round and the
+final swaps (run R25b, `make top-routed-picture`): the four slices in their mirrored orientations,
+the spine between them and the band across the middle, with the M7 straps and signal wires drawn.
+The routed slice is in `doc/images/oce_slice_routed.png` (R13b) and the release top's global-route
+congestion map in `doc/images/oce_top_congestion.png` (R25, `make top-congestion`): the band's west
+arm at 60 to 100%, the spine mostly below 60%, the slices drawn full as blockages.
 
-**Status: not signed off as a whole.** Each of the four configurations gives SIGNOFF PASS, and the
-project's own checks pass on each: the slice `oce_slice` (R13b); the top `oce_top`, built again
-from synthesis as build u and closed by six routed repair rounds and a Vt swap that flat timing
-decided (R20u6: setup +2.4 ps at SS, hold +10.0 ps at FF in both modes, port skew 44.0 ps, IR
-1.55% VDD and 1.53% VSS, DRC and LVS clean); the B0 slice with ECO 1 (R17); and the B0 top with
-ECO 2 on that top (R20b0: 70 cells added, 8 removed, 0 moved; setup +1.6 ps at SS, hold +9.1 ps
-at FF). Flat timing across the levels (DR-12) passes on both revisions, in both modes at SS and
-FF. All four sign-off runs were recorded in `runs/signoff.csv`, whose slice rows now hold the release build's slice (R22, SIGNOFF PASS). Still open: release 1.0, since no
-`make signoff` from a clean checkout has run to its end (it takes longer than one session; the
-build keeps its stages by content, and the release run has gone on from them across four
-sessions, R21 to R24); and the release build's top. Its second placement, with the request skid
-placed freely beside the hub, routed with no global-route overflow and to zero violations, and
-read -43.3 ps of setup at SS after the route and -6.5 ps after one repair round, with hold
-misses of -10.3 ps at SS and -11.5 ps at FF (R24). The rounds' scripts were changed for those
-misses (a delay cell at the register's pin for hold that the hold repair leaves, a 15 ps setup
-margin, and Vt swaps on the last round's extraction, R24), so the top's routed repair runs again
-from its first route; it has not reached sign-off.
+**Status: not signed off as a whole.** The release build, a clean clone of commit 2658e1b that
+`make signoff SIGNOFF_RECORD=--record` has carried forward across sessions from its kept stages
+(R21 to R25), gives SIGNOFF PASS for the slice (R22s: setup +107.3 ps at SS, hold +9.6 ps) and
+for the top after three routed repair rounds and the final Vt swaps (R25b: setup +11.5 ps at SS,
+hold +10.4 ps at FF in both modes, port skew 46.2 ps, IR 1.365% VDD and 1.304% VSS, DRC and LVS
+clean), both recorded in `runs/signoff.csv`. The layout figures, the IR sum (1.78% VDD, 1.756%
+VSS) and the scan shift simulations pass on it. Flat timing across the levels (DR-12) fails on
+three pins over the slew limit at the ends of long top wires across the boundary (up to 511.7 ps
+against 320 ps); its setup, hold and boundary figures meet. B0 has not yet been built on the
+release top: the B0 slice with ECO 1 is built (R17's design, sign-off passes but for the record),
+and the B0 top with ECO 2 was last signed off on build u (R20b0). Build u, built before the
+release build with the scripts of its time, gave SIGNOFF PASS for all four configurations and
+passed flat timing (R20u6, R20b0). Release 1.0 has therefore not been made. Each open item stands
+in `signoff/pending`.
 
 RTL is frozen, and the outlines are fixed with it (see the plan, section RTL freeze). From here on
 an RTL change needs a reason from a report, a review finding or a failing test, named in its
@@ -53,34 +52,37 @@ the root multiplexer's buffers and the guard of func's setup-critical nets from 
 session, and its later rounds ran by hand with the scripts of their time, as R19 and R20 give
 them; the sixth round, the swap and B0 (R20) ran with the scripts of commit 2658e1b, before the round's route became a driver of its own processes with a whole route where the changed nets' route stalls (R22) (the
 fifth round's shift session timed both corners with the clock gates' condition in place; this
-commit's session times the fast corner alone without it). The bench figures are from
+commit's session times the fast corner alone without it). The release build's figures (R22s, R24, R25) come from the release folder, a clean clone of
+commit 2658e1b brought forward by `git pull` to the commit that each record names; R25b's top was
+made with the scripts of commit 6634da0. The bench figures are from
 `signoff run --only lock,design,bench` on this commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock `clk`, func | 1.0 ns | slice WNS +74.6 ps at SS, +439.2 ps at FF, sign-off; release build's slice +107.3 ps at SS, hold +9.6 ps, sign-off with `--record` | R13b, R22s |
+| | | release build's top +11.5 ps at SS, +179.9 ps at FF after three rounds and the final swaps, sign-off with `--record` (-22.2 ps after round 3's route, -32.6 ps after round 2's) | R25b |
 | | | top WNS +2.4 ps at SS, +116.6 ps at TT, +165.7 ps at FF after six rounds, sign-off (+2.5 ps after five, -7.7 ps after four, -90.1 ps after three, -95.3 ps after two) | R20u6 (build u) |
-| Hold | 0 ps, 10 ps uncertainty, SS and FF | slice +31.8 ps SS, +8.8 ps FF, sign-off; top after six rounds +12.3 ps SS, +10.0 ps FF in both modes, sign-off (shift +0.1 ps FF after five) | R13b, R20u6 |
+| Hold | 0 ps, 10 ps uncertainty, SS and FF | slice +31.8 ps SS, +8.8 ps FF, sign-off; top after six rounds +12.3 ps SS, +10.0 ps FF in both modes, sign-off (shift +0.1 ps FF after five); release build's top +26.7 ps SS in func, +19.0 ps in shift, +10.4 ps FF in both modes, sign-off | R13b, R20u6, R25b |
 | Sector throughput, one stream | 128 cycles a sector | 128 | bench, `+test=workload` |
 | Soft pass | 256 cycles a pass | 256 | bench, `+test=workload` |
 | Extrinsic latency | 10 cycles | 10 (worst over every request) | bench, `+test=workload` |
 | Shared rate, stream beside a pass | stated, about 171 | 168.22 cycles a sector | bench, `+test=review` |
 | Coverage | 90% lines and branches | top 100% / 99.61%, slice 100% / 96.88% | CI |
-| SLVT share | at most 28% of cells | slice 20.22% (3,321 of 16,421), top 8.64% (4,726 of 54,699), layout figures | R13b, R20u6 |
-| Slice utilization | 46% | 46.18% routed; B0 slice 46.23% | R13b, R17 |
+| SLVT share | at most 28% of cells | slice 20.22% (3,321 of 16,421), top 8.64% (4,726 of 54,699), layout figures; release build's slice 20.38% (3,337 of 16,376), top 8.21% (4,620 of 56,296) | R13b, R20u6, R25b |
+| Slice utilization | 46% | 46.18% routed; B0 slice 46.23%; release build's slice 46.19% | R13b, R17, R25b |
 | Die area | slice 24,590 um^2, top 168,925 um^2 at most | 24,588 um^2, 168,922 um^2 | R13b, R20u6 |
 | Slice outline | about 1.2:1 | 169.02 x 141.48 um core (1.195:1) | R13b |
 | Top outline | about 1.5:1, channels at most 10 um | 501.714 x 336.690 um die (1.49:1), channels 1.08 to 2.20 um | R20u6 |
-| Cells, all levels | about 102,000 placed (corrected plan) | 4 x 14,458 + 44,038 = 101,870 at placement; routed slice 16,421, routed top 54,699 (the layout figures' count) | R4, R13b, R20u6 |
-| Hold buffers | as few as the clocks allow | slice 1,664 (3,626 in R5); top 6,657 HB cells in the final netlist after six rounds (6,650 after five; 9,109 in build i; build t's 6,234 was counted on its routed layout) | R13b, R20u6 |
-| ECO regions | ECO 1 below 55%, ECO 2 below 50% | slice `eco1` 3.86%, 4.31% after ECO 1; top `stream_arbiter` 0.91% (base), 3.3% after ECO 2 at placement | R13b, R17, R20u6 |
-| Port skew | port registers within 50 ps of the mean | 44.0 ps, none over, sign-off after six rounds (43.7 ps after five, 56.1 ps in R18) | R20u6 |
-| Global route | no overflow | 0 overflowing gcells (build u, 16.76% of the resources used) | R19 |
-| Detailed route | no violation | 0 after 10 passes (build u), and 0 after each routed repair round's route once routed in a session of its own (round 6: six passes) | R19, R20 |
-| Static IR drop | 1% slice, 2% top, 3% together | slice 0.41% VDD, 0.47% VSS; top 1.55% VDD, 1.53% VSS, sign-off; `make ir-sum` 1.967% VDD, 1.997% VSS | R13b, R20u6 |
-| Flat timing between the levels (DR-12) | no miss at SS or FF | PASS in both modes at SS and FF: top to slice setup +21.3 ps at SS, hold +7.5 ps at FF; slice to top setup +461.6 ps, hold +23.6 ps at FF; whole design setup +0.8 ps at SS; no pin over its slew limit (`make flat-timing`; -8.0 ps and -0.9 ps after five rounds). B0 PASS: top to slice +20.9 ps and +7.4 ps, whole design setup +0.03 ps at SS (`make b0-top-checks`, which prints 0.0) | R20u6, R20b0 |
-| DRC, LVS | clean | slice clean; top clean, sign-off | R13b, R20u6 |
-| Slew | 320 ps at most | slice met; top none over, sign-off (2 after two rounds, 175 in R18); across the levels none over, `make flat-timing` (one at 352.6 ps after five rounds) | R13b, R20u6 |
+| Cells, all levels | about 102,000 placed (corrected plan) | 4 x 14,458 + 44,038 = 101,870 at placement; routed slice 16,421, routed top 54,699 (the layout figures' count); release build's slice 16,376, top 56,296 | R4, R13b, R20u6, R25b |
+| Hold buffers | as few as the clocks allow | slice 1,664 (3,626 in R5); top 6,657 HB cells in the final netlist after six rounds (6,650 after five; 9,109 in build i; build t's 6,234 was counted on its routed layout); release build's slice 1,473, top 7,411 HB cells in the final netlists | R13b, R20u6, R25b |
+| ECO regions | ECO 1 below 55%, ECO 2 below 50% | slice `eco1` 3.86%, 4.31% after ECO 1; top `stream_arbiter` 0.91% (base), 3.3% after ECO 2 at placement; release build `eco1` 3.88%, `stream_arbiter` 0.91% | R13b, R17, R20u6, R25b |
+| Port skew | port registers within 50 ps of the mean | 44.0 ps, none over, sign-off after six rounds (43.7 ps after five, 56.1 ps in R18); release build 46.2 ps after the final swaps took two local gates to SLVT (51.1 ps, 14 over, before) | R20u6, R25a, R25b |
+| Global route | no overflow | 0 overflowing gcells (build u, 16.76% of the resources used; release build 16.39%) | R19, R24 |
+| Detailed route | no violation | 0 after 10 passes (build u), and 0 after each routed repair round's route once routed in a session of its own (round 6: six passes); release build 0 after its first route and after each round's whole route (round 3: 17 passes, 1 h 04 min at 8 threads) | R19, R20, R24, R25 |
+| Static IR drop | 1% slice, 2% top, 3% together | slice 0.41% VDD, 0.47% VSS; top 1.55% VDD, 1.53% VSS, sign-off; `make ir-sum` 1.967% VDD, 1.997% VSS; release build slice 0.41% VDD, 0.45% VSS, top 1.365% VDD, 1.304% VSS, sum 1.78% and 1.756% | R13b, R20u6, R25b |
+| Flat timing between the levels (DR-12) | no miss at SS or FF | PASS in both modes at SS and FF: top to slice setup +21.3 ps at SS, hold +7.5 ps at FF; slice to top setup +461.6 ps, hold +23.6 ps at FF; whole design setup +0.8 ps at SS; no pin over its slew limit (`make flat-timing`; -8.0 ps and -0.9 ps after five rounds). B0 PASS: top to slice +20.9 ps and +7.4 ps, whole design setup +0.03 ps at SS (`make b0-top-checks`, which prints 0.0). Release build FAIL: three pins over the slew limit (511.7, 450.0 and 424.8 ps at SS), with setup +10.4 ps at SS, hold +5.4 ps at FF, top to slice hold +5.7 ps | R20u6, R20b0, R25b |
+| DRC, LVS | clean | slice clean; top clean, sign-off; release build's slice and top clean | R13b, R20u6, R22s, R25b |
+| Slew | 320 ps at most | slice met; top none over, sign-off (2 after two rounds, 175 in R18); across the levels none over, `make flat-timing` (one at 352.6 ps after five rounds); release build: top none over in sign-off, three over across the levels | R13b, R20u6, R25b |
 | ECO 1 (B0 slice) | at most 400 cells added or moved; stage 7 at least 60 ps setup at SS | 128 added, 0 moved, 34 removed on R13b, all inside `eco1`; stage 7 +588.8 ps at SS (+676.2 before, flow, extracted); B0 slice SIGNOFF PASS | R17 |
 | ECO 2 (B0 top) | at most 400 cells added or moved | 70 added (69 by the ECO script: 4 flops on the old flop's clock leaf, in its scan chain, the new gates, 10 taps and 22 repeaters; 1 by the shift-hold round), 8 removed, 0 moved, sign-off's count against the sixth round's base; `stream_arbiter` 3.33% after; B0 top SIGNOFF PASS, setup +1.6 ps at SS, hold +9.1 ps at FF | R20b0 |
 | B0 bench | recovery served after at most 8 write turns; 128, 256 and 10 cycles still held | worst wait 8 turns (1,091 cycles); 144 and 1,152 cycles a sector with both streams busy; 128, 256, 10 | `make b0-function`, R20b0 |
@@ -129,30 +131,25 @@ Every miss stands in `signoff/pending`. The main ones:
 - Release 1.0 has not been made: no `make signoff` from a clean checkout has run to its end. It
   takes longer than one session, so `make signoff` keeps the build's stages by the content of
   their inputs (`scripts/stages.py`) and goes on from them in a new checkout. The release run
-  started from a clean clone of commit 2658e1b (R21) and has gone on across four sessions from
-  its kept stages (R22 to R24): the slice (SIGNOFF PASS with `--record`, setup +107.3 ps at SS,
-  hold +9.6 ps, which `runs/signoff.csv` holds), the B0 slice (a sign-off run without `--record`
-  on it passed every check but the record, whose row is R17's: setup +109.7 ps against +69.7 ps),
-  and the top from synthesis through its first detailed route (R24).
-- The release build's top has not closed. After its first route it missed setup by 43.3 ps at SS
-  on the format skid's inputs (TNS -1,226.8 ps) and hold by 5.1 ps at FF; after one repair round
-  with the scripts of commit 87d3b2a, by 6.5 ps (TNS -23.8 ps), with hold at -10.3 ps at SS on
-  `rcv_skid/first_data[188]` (left by the hold repair, RSZ-0064) and -11.5 ps at FF on a scan join
-  that a slew buffer sped up (R24). The same round with the hold mend and the 15 ps margin read
-  -15.0 ps of setup and the same hold misses, which the round's own timing had not seen: the nets
-  that a session edits have no estimate there (EST-0027), so a slew buffer on a long input wire
-  hides its delay until the next route (R24). After round 2, hold met in both modes at both corners
-  (+8.8 ps at FF) and setup missed by 32.6 ps (TNS -448.5 ps) on the receive skid's inputs and the
-  parity port (R24). The repair's setup margin, a hold mend at the register's pin
-  and the final Vt swaps were tried on that round's extraction and committed; the rounds run again
-  with them. Each round routes the whole top again, which moves slacks by 10 to 30 ps, and only
-  the final Vt swaps mend what the last route leaves without a new route.
-- The rounds no longer try the changed nets' route first: it stalled in each of the release build's
-  four rounds where it ran (311, 307 and 545 violations from the fourth pass on) and cost the whole
-  route's first two passes each time; the whole route in a process of its own converged each time,
-  in about an hour at 8 threads (R22 to R24). The B0 top's hold-only round still tries it first.
-- The `sts_ready` HB4 of the first placement's rounds: the hold trim now reads hold at the loads
-  once a cell is out, and puts the smallest cell that restores the margin back at those loads
-  alone; on that placement's round 1 database it put an HB1 back where the HB4 had been put at the
-  input before (R24). The second placement's rounds have not shown the loop.
+  started from a clean clone of commit 2658e1b (R21) and has gone on across five sessions from its
+  kept stages (R22 to R25): the slice and the top give SIGNOFF PASS with `--record` (R22s, R25b),
+  the B0 slice is built (a sign-off run without `--record` on it passed every check but the
+  record, whose row is R17's: setup +109.7 ps against +69.7 ps), and ECO 2, the B0 top and the
+  B0 sign-off runs have not yet run on the release top.
+- Flat timing fails on the release build on three slews across the boundary (R25): the scan joins
+  from `u_slice1`'s `scan_out[0]` and `scan_out[1]` to the receive skid at the south of the spine
+  (511.7 and 424.8 ps at SS, where the top's own timing, with the slice's Liberty view as the
+  driver, reads 226.0 and 240.6 ps on the same wires; the difference is not yet explained), and the
+  slice input `slice_llr_data[80]` of `u_slice0` (450.0 ps flat, 440.9 ps in the top's own timing)
+  behind a 33.5 fF wire that three BUFx6f beside its driver, one from each round, could not
+  speed up. Each needs a repeater along the wire, so a new cell and a route.
+- The final Vt swaps mend what the last round's route leaves without a new route: on the release
+  build, 30 setup endpoints from -22.2 ps with three swaps, and the port skew from 51.1 to 46.2 ps
+  by taking the receive skid's two local gates to SLVT (R25). They cannot add a cell. A shift
+  session after them (`top_vt_shift.tcl`) takes back a swap that shift hold cannot afford; it took
+  none back on the release build, and has been seen to act only with a raised margin.
+- Each round routes the whole top again, which moves slacks by 10 to 30 ps: round 2's shift
+  session put four BUFx2 on a long input wire for a shift hold miss, and func setup there went
+  from +253 to -26.3 ps once routed, since the nets that a session edits have no wire estimate
+  (EST-0027, R25).
 - Three top and six slice mutants survive, each with its reason in `signoff/pending`.
