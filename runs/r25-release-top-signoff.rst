@@ -157,8 +157,13 @@ Each lies at the end of a long top wire across the boundary:
   extraction. The top's own timing, with the slice's Liberty view as the driver, reads 226.0 and
   240.6 ps there (sign-off's electrical check passed, with its worst slew 285.4 ps elsewhere),
   while flat timing, with the slice's BUFx16f (``wire4676``) as the driver and both extractions
-  read, reads 507.1 ps and a wire delay of 168.4 ps against the top's 73.8 ps. The two readings
-  were not reconciled in this session, and the flat check stays failed.
+  read, reads 507.1 ps and a wire delay of 168.4 ps against the top's 73.8 ps. The slice's SS
+  extraction explains the difference: its net ``scan_out[0]`` runs from ``wire4676`` through about
+  3.2 kOhm of the slice's own wire (resistors of 1,400.7, 774.4, 429.7 and 325.1 Ohm among them) to
+  the pin, and the top's wire adds 3.74 kOhm and 32.7 fF (22.8 fF of it coupling, grounded), an
+  Elmore delay of about 220 ps from the buffer. The slice's Liberty view gives the pin a 36.6 ps
+  slew with 45.3 fF on it, so the top's own timing, and sign-off with it, do not see the slice's
+  wire. Flat timing reads the real driver, and its figure stands.
 - ``u_slice0/hold3460/A`` is the slice's own hold cell at its input ``slice_llr_data[80]``. The
   top drives that input through three BUFx6f put in by the flat list of rounds 1 to 3
   (``flat_drive36369``, ``flat_drive36469``, ``flat_drive36529``), and the last one's 33.5 fF
@@ -230,9 +235,9 @@ by sign-off; the design is not, since flat timing is one of the project's own si
 What was not done
 -----------------
 
-- The three flat slews are not mended. Each needs a repeater along a long top wire, which means a
-  new cell and a route, and the two readings of the scan joins (226 ps in the top's own timing,
-  507 ps flat) were not reconciled.
+- The three flat slews are not mended. Each needs a repeater along a long wire, which means a new
+  cell and a route: at the top, or, for the scan joins, a slice whose ``scan_out`` buffers stand
+  at their pins, which rebuilds every level.
 - The shift check and the clock swap were seen to act only on the release build's data: with a
   60 ps margin the shift check took three swaps back; no case in ``tests/cases`` runs them.
 - The hold trim's log prints ``no check ps`` where a removed cell's loads have no hold check; the

@@ -138,9 +138,10 @@ Every miss stands in `signoff/pending`. The main ones:
   B0 sign-off runs have not yet run on the release top.
 - Flat timing fails on the release build on three slews across the boundary (R25): the scan joins
   from `u_slice1`'s `scan_out[0]` and `scan_out[1]` to the receive skid at the south of the spine
-  (511.7 and 424.8 ps at SS, where the top's own timing, with the slice's Liberty view as the
-  driver, reads 226.0 and 240.6 ps on the same wires; the difference is not yet explained), and the
-  slice input `slice_llr_data[80]` of `u_slice0` (450.0 ps flat, 440.9 ps in the top's own timing)
+  (511.7 and 424.8 ps at SS). Inside the slice, `scan_out[0]` runs from its BUFx16f through about
+  3.2 kOhm of the slice's own wire to the pin, which the slice's Liberty view hides (36.6 ps at the
+  pin), so the top's own timing reads 226.0 and 240.6 ps on the same wires and sign-off passes. The
+  third is the slice input `slice_llr_data[80]` of `u_slice0` (450.0 ps flat, 440.9 ps in the top's own timing)
   behind a 33.5 fF wire that three BUFx6f beside its driver, one from each round, could not
   speed up. Each needs a repeater along the wire, so a new cell and a route.
 - The final Vt swaps mend what the last round's route leaves without a new route: on the release
