@@ -160,7 +160,8 @@ Each lies at the end of a long top wire across the boundary:
   read, reads 507.1 ps and a wire delay of 168.4 ps against the top's 73.8 ps. The slice's SS
   extraction explains the difference: its net ``scan_out[0]`` runs from ``wire4676`` through about
   3.2 kOhm of the slice's own wire (resistors of 1,400.7, 774.4, 429.7 and 325.1 Ohm among them) to
-  the pin, and the top's wire adds 3.74 kOhm and 32.7 fF (22.8 fF of it coupling, grounded), an
+  the pin (``wire4676`` stands beside the chain's last register, ``min_sum.mask_stage5[1]``, at
+  x 84.7, y 49.4 um, and the pin at x 171.1, y 2.6 um), and the top's wire adds 3.74 kOhm and 32.7 fF (22.8 fF of it coupling, grounded), an
   Elmore delay of about 220 ps from the buffer. The slice's Liberty view gives the pin a 36.6 ps
   slew with 45.3 fF on it, so the top's own timing, and sign-off with it, do not see the slice's
   wire. Flat timing reads the real driver, and its figure stands.
