@@ -148,7 +148,9 @@ record that covers it so far, or says that the run has not been made.
        PASS, top to slice +20.9 ps setup at SS and +7.4 ps hold at FF. After five rounds (R19u5)
        top-to-slice hold had missed by 0.9 ps at FF and setup by 8.0 ps at SS, which the top's
        timing on the slice's views did not show; the routed repair now mends the slice inputs
-       that flat timing lists (R20). Covered.
+       that flat timing lists (R20). Covered on build u. On the release build (R25b) setup and
+       hold between the levels meet (top to slice hold +5.7 ps at FF), but three pins at the ends
+       of long wires across the boundary are over the slew limit, so that part is open there.
    * - SR-1
      - A pass stalled on ``ldpc_ext_ready`` replays from the first beat not taken. Meanwhile a
        removal of a slotted sector that trails the pass has rewritten the syndrome words that the
