@@ -233,6 +233,50 @@ slews (511.7, 450.0 and 424.8 ps at SS); setup, hold and every boundary figure m
 setup +10.4 ps at SS, hold +5.4 ps at FF; top to slice hold +5.7 ps at FF). The top is signed off
 by sign-off; the design is not, since flat timing is one of the project's own sign-off scripts.
 
+Repeaters on the three wires, tried in a scratch folder
+-------------------------------------------------------
+
+The flat timing of round 3's extraction (``5_4_round3_flat/func_SS.log``, which the swap stage
+reads) already listed the same three pins. The rounds' flat list names slice inputs alone, and
+mends a slew there by a stronger driver beside the driver, which the wire's resistance defeats;
+the scan joins, whose slew is at a top pin behind a slice output, are not listed at all.
+
+A prototype (OpenROAD, not part of the flow) was run on the release folder's ``5_route.odb``, the
+database after the final swaps: fill removed, a BUFx12f (LVT) at each of ``u_slice1``'s
+``scan_out[0]`` and ``scan_out[1]`` pins on the top's side, driving the top's wire, and three
+BUFx12f along the 229.6 um from ``flat_drive36529`` to ``u_slice0``'s ``slice_llr_data[80]``,
+about 57 um apart, each placed with ``insert_buffer -location`` and legalized around the locked
+others (none moved); the wires of the 8 nets touched were destroyed and routed again with
+``route_repair_route.tcl`` (the changed nets first, 8 threads)::
+
+    Route repair: route of the changed nets
+    [INFO DRT-0199]   Number of violations = 215.
+    [INFO DRT-0199]   Number of violations = 47.
+    [INFO DRT-0199]   Number of violations = 52.
+    [INFO DRT-0199]   Number of violations = 0.
+    Route repair: the route of the changed nets left 0 violations
+
+about 40 minutes in all, most of it the router's pin access and first pass over the whole top.
+The flow's extraction (``route_repair_extract.tcl``) and ``scripts/flat_timing.tcl`` with the
+release slice's netlist and extraction then read:
+
+=====================  ==============  ==============
+Flat timing            Release final   With repeaters
+=====================  ==============  ==============
+Pins over slew limit   3               0, in both modes at SS and FF
+Whole design setup SS  +10.4 ps        +10.2 ps
+Whole design hold FF   +5.4 ps         +5.1 ps
+Top to slice hold FF   +5.7 ps         +5.1 ps
+Shift hold SS          +19.4 ps        +19.2 ps
+=====================  ==============  ==============
+
+The first column is sign-off's extraction and the second the flow's, so the small differences
+are not all the repeaters'. The top's own sign-off was not run on the prototype. Making it a
+stage of the flow (the list of long boundary wires taken from the flat timing of the last round,
+repeaters, the changed nets' route, then the swaps on the new extraction) is the next step; the
+B0 run that had started on the release top was stopped to give the route the memory, since ECO 2
+must start from the base that carries the repeaters.
+
 What was not done
 -----------------
 
@@ -243,4 +287,6 @@ What was not done
   60 ps margin the shift check took three swaps back; no case in ``tests/cases`` runs them.
 - The hold trim's log prints ``no check ps`` where a removed cell's loads have no hold check; the
   text is cosmetic, and the rounds' scripts were left as they ran.
-- ``make signoff`` went on to B0 after these figures; B0's results are not part of this record.
+- ``make signoff`` went on to B0 after these figures: the B0 RTL was synthesized and ECO 2 placed
+  on the release top (its list of frozen exceptions is now ``signoff/oce_top_b0_frozen.toml``),
+  and the run was stopped in ECO 2's route for the prototype above.

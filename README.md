@@ -134,8 +134,8 @@ Every miss stands in `signoff/pending`. The main ones:
   started from a clean clone of commit 2658e1b (R21) and has gone on across five sessions from its
   kept stages (R22 to R25): the slice and the top give SIGNOFF PASS with `--record` (R22s, R25b),
   the B0 slice is built (a sign-off run without `--record` on it passed every check but the
-  record, whose row is R17's: setup +109.7 ps against +69.7 ps), and ECO 2, the B0 top and the
-  B0 sign-off runs have not yet run on the release top.
+  record, whose row is R17's: setup +109.7 ps against +69.7 ps), and ECO 2 was placed on the
+  release top but stopped in its route, so the B0 top and the B0 sign-off runs have not run on it.
 - Flat timing fails on the release build on three slews across the boundary (R25): the scan joins
   from `u_slice1`'s `scan_out[0]` and `scan_out[1]` to the receive skid at the south of the spine
   (511.7 and 424.8 ps at SS). Inside the slice, `scan_out[0]` runs from its BUFx16f through about
@@ -143,7 +143,9 @@ Every miss stands in `signoff/pending`. The main ones:
   pin), so the top's own timing reads 226.0 and 240.6 ps on the same wires and sign-off passes. The
   third is the slice input `slice_llr_data[80]` of `u_slice0` (450.0 ps flat, 440.9 ps in the top's own timing)
   behind a 33.5 fF wire that three BUFx6f beside its driver, one from each round, could not
-  speed up. Each needs a repeater along the wire, so a new cell and a route.
+  speed up. Each needs a repeater along the wire, so a new cell and a route. A prototype in a
+  scratch folder (five BUFx12f, the changed nets routed to no violation) read no pin over the limit
+  in both modes at SS and FF (R25); it is not yet a stage of the flow.
 - The final Vt swaps mend what the last round's route leaves without a new route: on the release
   build, 30 setup endpoints from -22.2 ps with three swaps, and the port skew from 51.1 to 46.2 ps
   by taking the receive skid's two local gates to SLVT (R25). They cannot add a cell. A shift
