@@ -39,8 +39,8 @@ TOP_REPAIR_SCRIPTS = ["flow/oce_top/route_repair.tcl", "flow/oce_top/route_repai
 # The Vt swaps after the last round are a stage of their own, so that a change of them keeps the
 # rounds (about an hour each): make then goes on from the last round's database, whose date is
 # newer than its start's, and times, swaps and finishes again.
-TOP_SWAP_SCRIPTS = ["flow/oce_top/flat_swap.tcl", "flow/oce_top/top_vt_swap.tcl", "flow/oce_top/top_vt_shift.tcl",
-                    "flow/oce_top/vt_twin.tcl"]
+TOP_SWAP_SCRIPTS = ["flow/oce_top/flat_swap.tcl", "flow/oce_top/boundary_repeat.tcl", "flow/oce_top/top_vt_swap.tcl",
+                    "flow/oce_top/top_vt_shift.tcl", "flow/oce_top/vt_twin.tcl"]
 TOP_BASE = "build/oce_top/%s/asap7/oce_top/base"
 
 STAGES = [
@@ -73,7 +73,7 @@ STAGES = [
         "outputs": [TOP_BASE % folder + "/" + pattern
                     for folder in ["results", "logs", "reports"]
                     for pattern in ["5_4_repaired.txt", "5_4_flat_swap.log", "5_4_vt_swap.log", "5_4_vt_shift.log",
-                                    "5_route_vt_swaps.txt", "6_*"]],
+                                    "5_4_boundary*", "5_route_vt_swaps.txt", "6_*"]],
     },
     {
         "name": "b0_slice",

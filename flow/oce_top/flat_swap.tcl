@@ -11,11 +11,56 @@
 # same outline and pin shapes, which this stage checks, so the routed wires stay as they are. A
 # slice input is left alone where flat hold at FF through it has less than twice the hold margin.
 #
-# A second step (top_vt_swap.tcl, in a process of its own with the libraries and the last round's
-# extraction loaded) then mends the top's own last setup and hold misses in func by Vt swaps alone,
-# which need no new route either, and a third (top_vt_shift.tcl) times shift hold at FF after them.
+# First, though, boundary_repeat.tcl puts repeaters on the long wires across the boundary that
+# the last round's flat timing finds over their slew limit, and their nets are routed and the top
+# extracted again (R25). A second step (top_vt_swap.tcl, in a process of its own with the
+# libraries and the last extraction loaded) then mends the top's own last setup and hold misses
+# in func by Vt swaps alone, which need no new route either, and a third (top_vt_shift.tcl) times
+# shift hold at FF after them.
 
 source [file join [file dirname [file normalize [info script]]] flat_boundary.tcl]
+set flow_dir [file dirname [file normalize [info script]]]
+
+# The rounds' files lie beside TOP_ODB, and the flow's variables in the objects folder beside it
+set results [file dirname [file normalize $::env(TOP_ODB)]]
+set vars [regsub {/results/} $results /objects/]/vars.tcl
+set logs [regsub {/results/} $results /logs/]
+if {![file exists $vars]} {
+  utl::error FLW 951 "Vt swap: no $vars"
+}
+set ::env(TOP_VARS) $vars
+
+# Put repeaters on the long boundary wires first (boundary_repeat.tcl), route their nets and
+# extract the top again, so that the swaps below time the new wires
+# Each step runs in a process of its own. The route is the rounds' (the changed nets, and the
+# whole top where they stall).
+# A routed and extracted result newer than TOP_ODB is kept, since its route takes about 40 minutes.
+set placed $results/5_4_repair_placed.odb
+set boundary $results/5_4_boundary.odb
+if {[file exists $boundary] && [file exists [file rootname $boundary].spef]
+    && [file mtime $boundary] > [file mtime $::env(TOP_ODB)]} {
+  puts "Flat swap: boundary repeaters kept, $boundary is newer than $::env(TOP_ODB)"
+  set ::env(TOP_ODB) $boundary
+} else {
+  file delete $placed $boundary [file rootname $boundary].spef
+  exec openroad -no_init -exit -threads [ord::thread_count] -log $logs/5_4_boundary.log \
+    [file join $flow_dir boundary_repeat.tcl] >@ stdout 2>@ stderr
+}
+if {[file exists $placed] && ![file exists $boundary]} {
+  if {![info exists ::env(TOP_REPAIR_ROUTE_PASSES)]} {
+    set ::env(TOP_REPAIR_ROUTE_PASSES) 16
+  }
+  set ::env(TOP_REPAIR_ROUTE_STEPS) {changed whole}
+  exec openroad -no_init -exit -threads [ord::thread_count] -log $logs/5_4_boundary_route.log \
+    [file join $flow_dir route_repair_route.tcl] >@ stdout 2>@ stderr
+  set ::env(TOP_ODB) $results/5_4_repair.odb
+  set ::env(TOP_SPEF) [file rootname $boundary].spef
+  exec openroad -no_init -exit -threads [ord::thread_count] -log $logs/5_4_boundary_extract.log \
+    [file join $flow_dir route_repair_extract.tcl] >@ stdout 2>@ stderr
+  file rename -force $results/5_4_repair.odb $boundary
+  set ::env(TOP_ODB) $boundary
+  puts "Flat swap: boundary repeaters routed and extracted, the swaps start from $::env(TOP_ODB)"
+}
 
 set hold_margin $::env(TOP_FLAT_HOLD_MARGIN)
 set setup_margin $::env(TOP_FLAT_SETUP_MARGIN)
@@ -95,17 +140,11 @@ dict for {key slack} $entries {
 puts "Flat swap: $listed slice inputs short of setup, $swapped cells swapped to SLVT"
 write_db $::env(TOP_OUT_ODB)
 
-# The top's own last misses, timed on the last round's extraction, in a process of its own
-# The rounds' files lie beside TOP_ODB, and the flow's variables in the objects folder beside it.
-set results [file dirname [file normalize $::env(TOP_ODB)]]
-set vars [regsub {/results/} $results /objects/]/vars.tcl
+# The top's own last misses, timed on the last extraction, in a process of its own
 set spef [file rootname [file normalize $::env(TOP_ODB)]].spef
-foreach needed [list $vars $spef] {
-  if {![file exists $needed]} {
-    utl::error FLW 951 "Vt swap: no $needed"
-  }
+if {![file exists $spef]} {
+  utl::error FLW 951 "Vt swap: no $spef"
 }
-set ::env(TOP_VARS) $vars
 set ::env(TOP_SPEF) $spef
 set ::env(TOP_SWAP_ODB) $::env(TOP_OUT_ODB)
 set log [regsub {/results/} $results /logs/]/5_4_vt_swap.log

@@ -15,7 +15,8 @@ for path in constraints/oce_slice_func.sdc constraints/oce_slice_shift.sdc const
         constraints/oce_top_shift.sdc scripts/flat_timing.tcl flow/eco.mk flow/eco/eco_steps.tcl \
         flow/oce_top/route_repair.tcl flow/oce_top/route_repair_extract.tcl flow/oce_top/route_repair_route.tcl \
         flow/oce_top/hold_trim.tcl flow/oce_top/clock_trim.tcl flow/oce_top/flat_boundary.tcl \
-        flow/oce_top/flat_swap.tcl flow/oce_top/top_vt_swap.tcl flow/oce_top/top_vt_shift.tcl flow/oce_top/vt_twin.tcl; do
+        flow/oce_top/flat_swap.tcl flow/oce_top/boundary_repeat.tcl flow/oce_top/top_vt_swap.tcl \
+        flow/oce_top/top_vt_shift.tcl flow/oce_top/vt_twin.tcl; do
     echo "$path" > "$root/$path"
 done
 top_base="$root/build/oce_top/results/asap7/oce_top/base"
