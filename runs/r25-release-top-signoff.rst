@@ -271,11 +271,27 @@ Shift hold SS          +19.4 ps        +19.2 ps
 =====================  ==============  ==============
 
 The first column is sign-off's extraction and the second the flow's, so the small differences
-are not all the repeaters'. The top's own sign-off was not run on the prototype. Making it a
-stage of the flow (the list of long boundary wires taken from the flat timing of the last round,
-repeaters, the changed nets' route, then the swaps on the new extraction) is the next step; the
-B0 run that had started on the release top was stopped to give the route the memory, since ECO 2
-must start from the base that carries the repeaters.
+are not all the repeaters'. The top's own sign-off was not run on the prototype. The B0 run that
+had started on the release top was stopped to give the route the memory, since ECO 2 must start
+from the base that carries the repeaters.
+
+The step is now the first of the swap stage (``boundary_repeat.tcl``, called from
+``flat_swap.tcl``, commit b1512f4): it reads the max slew tables of the last round's flat timing
+logs and the slice inputs of its flat list, puts a BUFx12f at each slice output's pin whose top
+wire ends over the limit and one every 60 um along each listed slice input's wire, and the swap
+stage routes their nets with the rounds' route (the changed nets, the whole top where they stall)
+and extracts the top again before the swaps; a routed result newer than the last round's database
+is kept. On round 3's database in a scratch folder it put the prototype's five cells::
+
+    Boundary repeaters: 3 pins over their slew limit, 2 slice output nets, 1 slice inputs
+    Boundary repeaters: u_slice1/scan_out[0], a repeater at its pin (328.4, 193.5)
+    Boundary repeaters: u_slice1/scan_out[1], a repeater at its pin (328.4, 193.7)
+    Boundary repeaters: u_slice0/slice_llr_data[80], 229.6 um from flat_drive36529, 3 repeaters
+    Boundary repeaters: 5 cells added, 8 nets to route again
+
+The release folder was brought to that commit (``stages: top_swap: inputs changed, outputs
+removed``, which took the signed-off final top of R25b and the B0 outputs with it; the rounds
+kept), and ``make signoff`` started again from round 3. Its result is not part of this record.
 
 What was not done
 -----------------

@@ -145,7 +145,9 @@ Every miss stands in `signoff/pending`. The main ones:
   behind a 33.5 fF wire that three BUFx6f beside its driver, one from each round, could not
   speed up. Each needs a repeater along the wire, so a new cell and a route. A prototype in a
   scratch folder (five BUFx12f, the changed nets routed to no violation) read no pin over the limit
-  in both modes at SS and FF (R25); it is not yet a stage of the flow.
+  in both modes at SS and FF (R25). The step is now the first of the swap stage
+  (`boundary_repeat.tcl`), and the release build's run with it has not finished: the figures
+  above are those of the final top without it (R25b).
 - The final Vt swaps mend what the last round's route leaves without a new route: on the release
   build, 30 setup endpoints from -22.2 ps with three swaps, and the port skew from 51.1 to 46.2 ps
   by taking the receive skid's two local gates to SLVT (R25). They cannot add a cell. A shift
