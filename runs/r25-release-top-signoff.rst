@@ -291,7 +291,18 @@ is kept. On round 3's database in a scratch folder it put the prototype's five c
 
 The release folder was brought to that commit (``stages: top_swap: inputs changed, outputs
 removed``, which took the signed-off final top of R25b and the B0 outputs with it; the rounds
-kept), and ``make signoff`` started again from round 3. Its result is not part of this record.
+kept), and ``make signoff`` started again from round 3. The swap stage ran through in the
+release folder: the same five repeaters, the changed nets' route to no violation in four passes
+(215, 47, 52, 0; 36 min 08 s at 8 threads, peak 33.8 GB), the extraction, and the swaps on it::
+
+    Flat swap: boundary repeaters routed and extracted, the swaps start from .../5_4_boundary.odb
+    Vt swap: port registers' latest clock arrival 44.9 ps after their mean at SS after the clock swaps
+    Vt swap: 31 endpoints within 5.0 ps of setup, 31 mended, 0 still short
+    Vt swap: 5 cells swapped, SLVT 4620 of 56301 logic cells (8.21%)
+    Vt shift check: 5 setup and clock swaps checked, 0 taken back, 0 kept below the margin
+
+The run was in the top's GDS merge when the session ended; the final top's sign-off and flat
+timing with the repeaters have not been run.
 
 What was not done
 -----------------
