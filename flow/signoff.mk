@@ -8,7 +8,9 @@ FLAT_CORNERS   = SS FF
 
 # Every step runs even when an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_STEPS = signoff-build signoff-slice signoff-top flat-timing layout-figures ir-sum \
-	scan-sim-slice scan-sim-top b0-build b0-slice-signoff b0-slice-checks b0-top-signoff b0-top-scan b0-top-checks
+	scan-sim-slice scan-sim-top four-state four-state-netlist \
+	b0-build b0-slice-signoff b0-slice-checks b0-top-signoff b0-top-scan b0-top-checks \
+	b0-four-state b0-four-state-netlist
 
 # The build folder's stages are kept by their inputs' content first (scripts/stages.py), so that
 # a run that stopped goes on where it stopped in a new checkout; outputs with no key kept, or

@@ -8,6 +8,7 @@ FOUR_STATE_NETLISTS = FOUR_STATE_TOP_NETLIST=$(TOP_RESULTS)/1_2_yosys.v \
 	FOUR_STATE_SLICE_NETLIST=$(SLICE_RESULTS)/1_2_yosys.v
 
 .PHONY: four-state four-state-cases four-state-netlist four-state-netlist-cases coverage
+.PHONY: b0-four-state b0-four-state-netlist
 
 # Simulate reset in four states and check that no control output is unknown
 four-state:
@@ -23,6 +24,17 @@ four-state-cases:
 # Run the same bench on the synthesized netlists of the top and the slice
 four-state-netlist:
 	FOUR_STATE_DIR=$(FOUR_STATE_NETLIST_DIR) $(FOUR_STATE_NETLISTS) scripts/four_state.sh --netlist
+
+# Run both on B0: its patched RTL and bench, and its synthesized netlists
+B0_FOUR_STATE = FOUR_STATE_DESIGN=designs/oce_top_b0.json FOUR_STATE_SOURCE=$(B0_DIR)
+
+b0-four-state: b0-rtl
+	FOUR_STATE_DIR=build/b0_four_state $(B0_FOUR_STATE) scripts/four_state.sh
+
+b0-four-state-netlist: b0-rtl
+	FOUR_STATE_DIR=build/b0_four_state_netlist $(B0_FOUR_STATE) \
+		FOUR_STATE_TOP_NETLIST=$(B0_TOP_RESULTS)/1_2_yosys.v FOUR_STATE_SLICE_NETLIST=$(B0_SLICE_RESULTS)/1_2_yosys.v \
+		scripts/four_state.sh --netlist
 
 # Show the netlist run failing with the reset synchronizer's first stage tied inactive
 four-state-netlist-cases:

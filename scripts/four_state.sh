@@ -40,13 +40,24 @@ if ! grep -q 'mem\[addr_in\] <= wd_in;' "$out/fakeram_256x128.v"; then
     exit 1
 fi
 
-# List the top's RTL from design.json, or the netlists of both levels
+# List the top's RTL from its design description, or the netlists of both levels
+# FOUR_STATE_DESIGN and FOUR_STATE_SOURCE name another revision's description and its copy of
+# rtl/ and tb/ (B0's patched copy).
+design=${FOUR_STATE_DESIGN:-design.json}
+source_dir=${FOUR_STATE_SOURCE:-.}
+for file in "$design" "$source_dir/tb/oce_reset_x_tb.sv" "$source_dir/rtl/macros/fakeram7_128x64.sv"; do
+    if [ ! -f "$file" ]; then
+        echo "four-state: FAIL, $file is missing"
+        exit 1
+    fi
+done
+echo "four-state: design $design, bench and memory model from $source_dir"
 if [ "$netlist" -eq 1 ]; then
     top_netlist=${FOUR_STATE_TOP_NETLIST:-build/oce_top/results/asap7/oce_top/base/1_2_yosys.v}
     slice_netlist=${FOUR_STATE_SLICE_NETLIST:-build/oce_slice/results/asap7/oce_slice/base/1_2_yosys.v}
     design_files=("$top_netlist" "$slice_netlist")
 else
-    mapfile -t design_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+    mapfile -t design_files < <(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["files"]))')
 fi
 
 # Swap in the bad input if asked
@@ -103,7 +114,7 @@ fi
 # Compile and run
 echo "four-state: compiling ${#files[@]} design files with iverilog -g2012"
 if ! iverilog -g2012 -o "$out/oce_reset_x_tb.vvp" -s oce_reset_x_tb "${cells[@]}" "${files[@]}" \
-        rtl/macros/fakeram7_128x64.sv "$out/fakeram_256x128.v" tb/oce_reset_x_tb.sv \
+        "$source_dir/rtl/macros/fakeram7_128x64.sv" "$out/fakeram_256x128.v" "$source_dir/tb/oce_reset_x_tb.sv" \
         > "$out/compile.log" 2>&1; then
     grep -v "sorry: constant selects" "$out/compile.log" || true
     echo "four-state: FAIL, Icarus did not compile the design; see $out/compile.log"
