@@ -82,7 +82,10 @@ record that covers it so far, or says that the run has not been made.
        in 1,584 cycles of idle and traffic. The reset runs start from random register and memory
        contents (seeds 2 and 5). ``make four-state-netlist`` on the top's synthesis with the
        context table's resets passes the same 1,584 cycles, and sign-off's gate-level runs pass on
-       the final top of build u from every start (22 of 22, R19u5 and R20u6). Covered.
+       the final top of build u from every start (22 of 22, R19u5 and R20u6). The release run
+       (R26) passes the RTL and netlist runs of the base and sign-off's gate-level runs at both
+       levels. Covered for the base. ``make b0-four-state-netlist`` fails on the B0 top's
+       netlist, where the simulator cannot resolve a reconvergent reset term (listed open).
    * - DR-7
      - The decoder asks before the syndromes are complete, or for a slot that a removal has just
        retired. Holding ready low blocks every other context, and accepting without an answer
@@ -123,7 +126,8 @@ record that covers it so far, or says that the run has not been made.
      - ``signoff ir``: the slice drops 0.41% on VDD and 0.47% on VSS fed at the landings
        (R13b), and the top 1.55% on VDD and 1.53% on VSS on build u's final layout (R19u5, R20u6).
        ``make ir-sum`` adds them to 1.967% and 1.997% (at most 3%), each level within its
-       share. Covered.
+       share. The release run (R26): slice 0.41% and 0.45%, top 1.365% and 1.304%, sums 1.78%
+       and 1.756%. Covered.
    * - DR-11
      - A stream needs one parity access a cycle and a pass one in four, 1.25 in all, so a sector
        takes about 171 cycles while a pass runs.
@@ -148,9 +152,12 @@ record that covers it so far, or says that the run has not been made.
        PASS, top to slice +20.9 ps setup at SS and +7.4 ps hold at FF. After five rounds (R19u5)
        top-to-slice hold had missed by 0.9 ps at FF and setup by 8.0 ps at SS, which the top's
        timing on the slice's views did not show; the routed repair now mends the slice inputs
-       that flat timing lists (R20). Covered on build u. On the release build (R25b) setup and
-       hold between the levels meet (top to slice hold +5.7 ps at FF), but three pins at the ends
-       of long wires across the boundary are over the slew limit, so that part is open there.
+       that flat timing lists (R20). On the release build (R25b) three pins at the ends of long
+       wires across the boundary were over the slew limit, and the swap stage now puts repeaters
+       on such wires (R25). ``make flat-timing`` on the release run's sign-off runs (R26): PASS in
+       both modes at SS and FF, top to slice setup +19.2 ps at SS and hold +5.1 ps at FF, slice to
+       top hold +22.0 ps at FF, whole design setup +10.2 ps at SS, no pin over its slew limit.
+       Covered.
    * - SR-1
      - A pass stalled on ``ldpc_ext_ready`` replays from the first beat not taken. Meanwhile a
        removal of a slotted sector that trails the pass has rewritten the syndrome words that the

@@ -24,36 +24,36 @@ oce_slice_b0,bench_recovery_wait_turns,8
 oce_slice_b0,bench_sector_cycles,128
 oce_slice_b0,bench_shared_sector_cycles,168.22
 oce_slice_b0,bench_write_wait_turns,1
-oce_slice_b0,cell_area_um2,2519.37
+oce_slice_b0,cell_area_um2,2521.26
 oce_slice_b0,core_area_um2,23912.9
 oce_slice_b0,die_area_um2,24588.3
 oce_slice_b0,eco_cells_added_or_moved,128
 oce_slice_b0,excepted_endpoints,0
 oce_slice_b0,exceptions,2
-oce_slice_b0,hold_slack_ns,0.008513
+oce_slice_b0,hold_slack_ns,0.010224
 oce_slice_b0,period_ns,1
-oce_slice_b0,power_mw,39.8472
-oce_slice_b0,setup_slack_ns,0.069675
+oce_slice_b0,power_mw,39.9142
+oce_slice_b0,setup_slack_ns,0.109663
 oce_slice_b0,synth_cells,13951
 oce_slice_b0,timed_endpoints,11276
-oce_slice_b0,wire_length_um,179299
+oce_slice_b0,wire_length_um,180899
 oce_top,bench_ext_latency_cycles,10
 oce_top,bench_pass_cycles,256
 oce_top,bench_sector_cycles,128
 oce_top,bench_shared_sector_cycles,168.22
-oce_top,cell_area_um2,8292.08
+oce_top,cell_area_um2,8293.4
 oce_top,core_area_um2,165319
 oce_top,die_area_um2,168922
 oce_top,excepted_endpoints,4
 oce_top,exceptions,10
-oce_top,hold_slack_ns,0.010448
+oce_top,hold_slack_ns,0.00982
 oce_top,max_delays_ns,1
 oce_top,period_ns,1
-oce_top,power_mw,201.688
-oce_top,setup_slack_ns,0.011456
+oce_top,power_mw,201.689
+oce_top,setup_slack_ns,0.011198
 oce_top,synth_cells,34726
 oce_top,timed_endpoints,46796
-oce_top,wire_length_um,1.12629e+06
+oce_top,wire_length_um,1.12653e+06
 oce_top_b0,bench_both_busy_recovery_sector_cycles,1152
 oce_top_b0,bench_both_busy_write_sector_cycles,144
 oce_top_b0,bench_ext_latency_cycles,10
@@ -63,17 +63,17 @@ oce_top_b0,bench_recovery_wait_turns,8
 oce_top_b0,bench_sector_cycles,128
 oce_top_b0,bench_shared_sector_cycles,168.22
 oce_top_b0,bench_write_wait_turns,1
-oce_top_b0,cell_area_um2,8074.26
+oce_top_b0,cell_area_um2,8300.04
 oce_top_b0,core_area_um2,165319
 oce_top_b0,die_area_um2,168922
-oce_top_b0,eco_cells_changed,70
+oce_top_b0,eco_cells_changed,68
 oce_top_b0,excepted_endpoints,4
 oce_top_b0,exceptions,10
-oce_top_b0,hold_slack_ns,0.009111
+oce_top_b0,hold_slack_ns,0.009952
 oce_top_b0,max_delays_ns,1
 oce_top_b0,period_ns,1
-oce_top_b0,power_mw,200.414
-oce_top_b0,setup_slack_ns,0.001599
+oce_top_b0,power_mw,201.414
+oce_top_b0,setup_slack_ns,0.011075
 oce_top_b0,synth_cells,34656
-oce_top_b0,timed_endpoints,46596
-oce_top_b0,wire_length_um,1.15506e+06
+oce_top_b0,timed_endpoints,46808
+oce_top_b0,wire_length_um,1.12733e+06
