@@ -133,7 +133,8 @@ and no figure or file of the release folder was lost; the ``--record`` run had w
 ``SIGNOFF_STEPS="b0-top-signoff b0-top-scan b0-top-checks four-state four-state-netlist
 b0-four-state b0-four-state-netlist"``. A second ``--release`` run, started beside it, was killed
 by the kernel for memory (the sign-off tool's own process, 10.8 GB, first in line), since two
-sign-off runs of the top do not fit beside each other in 47 GB; it ran again alone afterwards.
+sign-off runs of the top do not fit beside each other in 47 GB; it ran again afterwards with no
+other sign-off run beside it.
 
 B0 at both levels
 -----------------
@@ -218,6 +219,19 @@ term on a reconvergent fanout of the register's own output, and Icarus evaluates
 so the register keeps its unknown start. The hardware resets. The run is kept as it is and listed
 in ``signoff/pending`` (``b0_four_state_netlist``); no check on the netlist proves these resets
 yet.
+
+Release runs of B0
+------------------
+
+Each B0 configuration then ran with ``--release`` and its own ``--out``, the top's with no other
+sign-off run beside it after the kill above; each record check compared the run with the rows that the ``--record`` run had
+written::
+
+    SIGNOFF PASS oce_slice_b0: 31 passed; not applicable: antenna, levels, faults
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS oce_top_b0: 32 passed; not applicable: antenna, faults
+
+All four reports of the ``--release`` runs hold ``"release": true`` and nothing in ``not_run``.
 
 What was not done
 -----------------
