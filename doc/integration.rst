@@ -12,20 +12,22 @@ both databases are handed over.
 Status
 ------
 
-The design is not signed off as a whole. The slice, the top (build u), the B0 slice and the B0
-top each give SIGNOFF PASS, and flat timing across the levels passes on both revisions; the
-release run from a clean checkout is open. Each figure names the run that made it. The run records are in ``runs/``, listed in *Runs*, and every open item stands in
-``signoff/pending``.
+Each revision gives SIGNOFF PASS at both levels in the release run (R26), with ``--record`` and
+with ``--release``, and passes flat timing across the levels, the layout figures, the IR sum and
+the scan shift simulations. The four-state run on the B0 top's synthesized netlist is open (see
+``signoff/pending``). Each figure names the run that made it. The run records are in ``runs/``,
+listed in *Runs*, and every open item stands in ``signoff/pending``.
 
 ========  =============  ===================================================================  ======
 Revision  Level          State                                                                Run
 ========  =============  ===================================================================  ======
-A0        ``oce_slice``  routed, SIGNOFF PASS                                                 R13b
-A0        ``oce_top``    build u, six routed repair rounds and a Vt swap, SIGNOFF PASS        R20u6
-                         (setup +2.4 ps at SS, hold +10.0 ps at FF)
-B0        ``oce_slice``  ECO 1 on R13b, SIGNOFF PASS                                          R17
-B0        ``oce_top``    ECO 2 on build u, one shift-hold round, SIGNOFF PASS (setup +1.6 ps  R20b0
-                         at SS, hold +9.1 ps at FF)
+A0        ``oce_slice``  routed, SIGNOFF PASS (setup +107.3 ps at SS, hold +9.6 ps at FF)     R22s
+A0        ``oce_top``    three routed repair rounds, boundary repeaters and final swaps,      R26a
+                         SIGNOFF PASS (setup +11.2 ps at SS, hold +9.8 ps at FF)
+B0        ``oce_slice``  ECO 1 on the release slice, SIGNOFF PASS (setup +109.7 ps at SS,     R26s
+                         hold +10.2 ps at FF)
+B0        ``oce_top``    ECO 2 on the release top, one hold-only round, SIGNOFF PASS (setup   R26b0
+                         +11.1 ps at SS, hold +10.0 ps at FF)
 ========  =============  ===================================================================  ======
 
 Ports and budgets
@@ -111,14 +113,14 @@ fast       116.6 ps         168.4 ps        142.5 ps
 In its own sign-off run (R13b), with a ``BUFx2`` driving its ``clk`` pin, the slice's registers see
 the clock at a mean of 271.0 ps at SS and 160.1 ps at FF, with 66 ps of skew.
 
-At the top, the sign-off run of build u after its sixth round (R20u6) read the mean clock arrival
-at the top's port registers in ``func`` as 580.6 ps at SS, 443.5 ps at TT and 365.7 ps at FF from
-the ``clk`` pin, with 91.1 ps of clock skew and every port register within 44.0 ps of the mean,
-and in ``shift`` as 646.7 ps at SS from ``scan_clk``. These figures are estimates, since the slices
-enter by their views and the status memories have only a typical view (see Timing views for what
-the slices' views miss). Flat timing of the same build with R13b's netlist and parasitics (``make
-flat-timing``) gives hold between the levels of +55.8 ps (slice to top) and +58.8 ps (top to
-slice) at SS, and +23.6 ps and +7.5 ps at FF, and setup of +461.6 ps (slice to top) and +21.3 ps
+At the top, the release run's sign-off (R26a) read the mean clock arrival at the top's port
+registers in ``func`` as 561.1 ps at SS, 428.8 ps at TT and 353.1 ps at FF from the ``clk`` pin,
+with 92.9 ps of clock skew and every port register within 46.0 ps of the mean, and in ``shift`` as
+622.6 ps at SS from ``scan_clk``. These figures are estimates, since the slices enter by their
+views and the status memories have only a typical view (see Timing views for what the slices'
+views miss). Flat timing of the same build with the slice's netlist and parasitics (``make
+flat-timing``) gives hold between the levels of +55.9 ps (slice to top) and +62.6 ps (top to
+slice) at SS, and +22.0 ps and +5.1 ps at FF, and setup of +189.6 ps (slice to top) and +19.2 ps
 (top to slice) at SS, in both modes, with no pin over its slew limit.
 
 Power
@@ -150,14 +152,14 @@ the top, sign-off draws each slice's current at its M6 pins, so the top's figure
 =========  ======  =================================  ===================================
 Level      Share   Static drop                        Run
 =========  ======  =================================  ===================================
-slice      1%      0.47% (3.28 mV)                    R13b
-top        2%      1.55% on VDD, 1.53% on VSS         R20u6 (build u)
-together   3%      1.97% on VDD, 2.00% on VSS         R20u6, with R13b's slice (``make ir-sum``)
+slice      1%      0.41% on VDD, 0.45% on VSS         R22s, R26
+top        2%      1.365% on VDD, 1.304% on VSS       R26a
+together   3%      1.78% on VDD, 1.756% on VSS        R26 (``make ir-sum``)
 =========  ======  =================================  ===================================
 
-The slice draws 39.9 mW at the typical corner in its sign-off run (R13b). Build u's run (R20u6)
-gives 200.7 mW in all, each slice counted at 39.86 mW by its own run, so the top's own cells and
-status memories draw about 41.3 mW.
+The slice draws 39.9 mW at the typical corner in its sign-off run (R22s). The top's run (R26a)
+gives 201.7 mW in all, each slice counted at 39.92 mW by its own run, so the top's own cells and
+status memories draw about 42.0 mW.
 
 Views
 -----
@@ -319,10 +321,10 @@ existing clock leaves and scan chains.
 ========  =============  ===========================================  =====================  ======
 ECO       Level          Change at the ports                          Cells                  Run
 ========  =============  ===========================================  =====================  ======
-ECO 1     ``oce_slice``  each extrinsic magnitude on ``ldpc_ext_``    128 added, 34          R17
+ECO 1     ``oce_slice``  each extrinsic magnitude on ``ldpc_ext_``    128 added, 32          R26s
                          is one step lower, floored at 0, with its    removed, 0 moved, no
                          sign unchanged                               flip-flop
-ECO 2     ``oce_top``    the write stream goes first, and recovery    70 added, 8 removed,   R20b0
+ECO 2     ``oce_top``    the write stream goes first, and recovery    68 added, 4 removed,   R26b0
                          is served once it has waited eight write     0 moved
                          turns
 ========  =============  ===========================================  =====================  ======
@@ -330,22 +332,23 @@ ECO 2     ``oce_top``    the write stream goes first, and recovery    70 added, 
 ECO 1 (offset min-sum) puts a saturating decrement on each of the slice's 32 extrinsic magnitudes in
 stage 7, ahead of the output register. It adds no cycle, so the first extrinsic beat still leaves
 10 cycles after the request and a pass still takes 256 cycles. Its cells are 64 ``AOI21x1``, 32
-``OAI21x1`` and 32 ``OR3x1``, all inside the slice's ECO 1 region, whose density goes from 3.86%
-to 4.31%. Stage 7 keeps +588.8 ps of setup at SS (R17, the flow's figure on extracted wires,
-against at least 60 ps), the B0 slice reads 46.23% utilization, and it gives SIGNOFF PASS with
-setup +69.7 ps at SS and hold +8.5 ps at FF. ECO 1 awaits the read-channel team's approval after
+``OAI21x1`` and 32 ``OR3x1``, all inside the slice's ECO 1 region, whose density goes from 3.88%
+to 4.33% on the release slice. Stage 7 kept +588.8 ps of setup at SS when ECO 1 was made on an
+earlier build of the slice (R17, the flow's figure on extracted wires, against at least 60 ps).
+The B0 slice of the release run reads 46.24% utilization, and it gives SIGNOFF PASS with
+setup +109.7 ps at SS and hold +10.2 ps at FF (R26s). ECO 1 awaits the read-channel team's approval after
 media qualification.
 
-ECO 2 replaces the stream arbiter's policy and adds a 4-bit counter. On build u's final route
-after its sixth round (R20) the ECO script added 69 cells (4 flip-flops, the gates of the new
-policy, and 10 buffers with 22 repeaters that carry the signals it reads from their drivers to the
-arbiter), removed 8 (the old flip-flop and the gates and repeaters that fed it alone) and moved
-none, and the stream arbiter's region went from 0.91% to 3.33% dense. The new flip-flops joined
-the clock leaf of the flip-flop that they replace, and its scan chain (chain 7). The script also
-gives the four slices the B0 slice's LEF. One repair round of shift's hold alone then added one
-buffer, so sign-off counts 70 cells added and none moved against build u (106 on the fifth
-round's route, R19b0). With both streams busy, a write sector takes 144 cycles and a recovery
-sector 1,152, and the recovery stream waited at most eight write turns (1,091 cycles) in B0's
-bench (``make b0-function``, and the B0 top's sign-off run). The B0 top gives SIGNOFF PASS with
-setup +1.6 ps at SS and hold +9.1 ps at FF (R20b0), and flat timing of B0 passes. ECO 2 awaits
+ECO 2 replaces the stream arbiter's policy and adds a 4-bit counter. On the release top (R26) the
+ECO script added 63 cells (4 flip-flops, the gates of the new policy, and the buffers and
+repeaters that carry the signals it reads from their drivers to the arbiter), removed 4 (the old
+flip-flop and the gates that fed it alone) and moved none, and the stream arbiter's region went
+from 0.91% to 3.33% dense. The new flip-flops joined the clock leaf of the flip-flop that they
+replace (``clknet_leaf_256_clk_root``), and its place in the scan chain from ``scan_in[1]``. The
+script also gives the four slices the B0 slice's LEF. One hold-only repair round then added an
+HB1 at a slice input and four BUFx2 for shift hold, so sign-off counts 68 cells added and none
+moved. With both streams busy, a write sector takes 144 cycles and a recovery sector 1,152, and
+the recovery stream waited at most eight write turns (1,091 cycles) in B0's bench (``make
+b0-function``, and the B0 top's sign-off run). The B0 top gives SIGNOFF PASS with setup +11.1 ps
+at SS and hold +10.0 ps at FF (R26b0), and flat timing of B0 passes. ECO 2 awaits
 firmware's write-stall budget.

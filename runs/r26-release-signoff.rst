@@ -37,23 +37,23 @@ Both levels gave SIGNOFF PASS with ``--record``, and every own script of the bas
 Flat timing now reads no pin over its slew limit in either mode at either corner: the three
 boundary wires of R25 carry their repeaters (``boundary_repeat36531`` to ``36535``, five BUFx12f).
 
-=========================  ==============  ==============
-Release build's top        R25b            R26
-=========================  ==============  ==============
-Setup WNS, func SS         +11.5 ps        +11.2 ps
-Setup WNS, func FF         +179.9 ps       +179.2 ps
-Hold WNS, func SS          +26.7 ps        +24.7 ps
-Hold WNS, func FF          +10.4 ps        +10.4 ps
-Hold WNS, shift SS         +19.0 ps        +17.0 ps
-Hold WNS, shift FF         +10.4 ps        +9.8 ps
-Port skew, func SS         46.2 ps         46.0 ps
-Static IR, VDD / VSS       1.365% / 1.304% 1.365% / 1.304%
-Cells (layout figures)     56,296          56,301 (4,620 SLVT, 8.21%)
-HB cells, final netlist    7,411           7,411
-Flat timing                FAIL (3 slews)  PASS
-Flat, top to slice hold FF +5.7 ps         +5.1 ps
-Flat, whole setup SS       +10.4 ps        +10.2 ps
-=========================  ==============  ==============
+===========================  ================  ===========================
+Release build's top          R25b              R26
+===========================  ================  ===========================
+Setup WNS, func SS           +11.5 ps          +11.2 ps
+Setup WNS, func FF           +179.9 ps         +179.2 ps
+Hold WNS, func SS            +26.7 ps          +24.7 ps
+Hold WNS, func FF            +10.4 ps          +10.4 ps
+Hold WNS, shift SS           +19.0 ps          +17.0 ps
+Hold WNS, shift FF           +10.4 ps          +9.8 ps
+Port skew, func SS           46.2 ps           46.0 ps
+Static IR, VDD / VSS         1.365% / 1.304%   1.365% / 1.304%
+Cells (layout figures)       56,296            56,301 (4,620 SLVT, 8.21%)
+HB cells, final netlist      7,411             7,411
+Flat timing                  FAIL (3 slews)    PASS
+Flat, top to slice hold FF   +5.7 ps           +5.1 ps
+Flat, whole setup SS         +10.4 ps          +10.2 ps
+===========================  ================  ===========================
 
 The slice's run repeated R22s (setup +107.3 ps at SS, hold +9.6 ps at FF), since the slice was
 not built again. The layout figures: slice 46.19% utilization, ``eco1`` 3.88%, SLVT 20.38%; top
@@ -162,23 +162,23 @@ and removes one), and the B0 checks passed::
     flat timing shift SS: setup WNS 231.4 ps, hold WNS 17.9 ps, propagated clocks: PASS
     flat timing shift FF: setup WNS 528.4 ps, hold WNS 5.3 ps, propagated clocks: PASS
 
-=========================  ==============  ==============
-Release run                A0 top          B0 top
-=========================  ==============  ==============
-Verdict                    PASS            PASS
-Setup WNS, func SS         +11.2 ps        +11.1 ps
-Setup WNS, func FF         +179.2 ps       +178.5 ps
-Hold WNS, func SS          +24.7 ps        +25.9 ps
-Hold WNS, func FF          +10.4 ps        +10.4 ps
-Hold WNS, shift SS         +17.0 ps        +18.2 ps
-Hold WNS, shift FF         +9.8 ps         +10.0 ps
-Port skew, func SS         46.0 ps         46.0 ps
-Static IR, VDD / VSS       1.365% / 1.304% 1.365% / 1.303%
-Cells (layout figures)     56,301          56,365
-HB cells, final netlist    7,411           7,412
-``stream_arbiter``         0.91%           3.33%
-Flat, top to slice hold FF +5.1 ps         +5.3 ps
-=========================  ==============  ==============
+===========================  ================  ================
+Release run                  A0 top            B0 top
+===========================  ================  ================
+Verdict                      PASS              PASS
+Setup WNS, func SS           +11.2 ps          +11.1 ps
+Setup WNS, func FF           +179.2 ps         +178.5 ps
+Hold WNS, func SS            +24.7 ps          +25.9 ps
+Hold WNS, func FF            +10.4 ps          +10.4 ps
+Hold WNS, shift SS           +17.0 ps          +18.2 ps
+Hold WNS, shift FF           +9.8 ps           +10.0 ps
+Port skew, func SS           46.0 ps           46.0 ps
+Static IR, VDD / VSS         1.365% / 1.304%   1.365% / 1.303%
+Cells (layout figures)       56,301            56,365
+HB cells, final netlist      7,411             7,412
+``stream_arbiter``           0.91%             3.33%
+Flat, top to slice hold FF   +5.1 ps           +5.3 ps
+===========================  ================  ================
 
 The B0 bench (in both B0 runs): the recovery stream waited at most 8 write turns (1,091 cycles)
 with the write stream saturated, and with both streams busy a write sector took 144 cycles and a

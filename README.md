@@ -18,19 +18,21 @@ the release top's global-route congestion map in `doc/images/oce_top_congestion.
 `make top-congestion`): the band's west arm at 60 to 100%, the spine mostly below 60%, the slices
 drawn full as blockages.
 
-**Status: A0 is signed off at both levels. B0 gives SIGNOFF PASS at both levels, with one of the project's own checks open.** The figures below come from the release run: a clean clone of commit 2658e1b,
-with `build/` empty, that `make signoff SIGNOFF_RECORD=--record` carried across sessions (R21 to
-R26), brought to each new commit by `git pull` and keeping each stage while the content of its
-inputs stayed the same (`scripts/stages.py`). Every kept stage's inputs are therefore those of
-commit ab7f2fa, from which the figures come (later commits change documents and records only). The base (A0) gives SIGNOFF PASS at both levels,
-with `--record` and with `--release` (R22s, R26), and passes flat timing, the layout figures, the
-IR sum, the scan shift simulations and the four-state runs on the RTL and on both netlists. The
-B0 slice gives SIGNOFF PASS with `--record` and with `--release` (R26). The B0 top gives SIGNOFF PASS with `--record` and with `--release` (R26b0), and
-passes its scan shift simulation, layout figures, IR sum, flat timing and the four-state run on
-the B0 RTL. The four-state run on the B0 top's synthesized netlist fails on a reset term that the
-simulator cannot resolve (see Open items), so B0 is not signed off by every project script.
-Release 1.0 is this run: both revisions' databases, views and scripts as the release folder
-built them, with that item open.
+**Status: A0 is signed off at both levels. B0 gives SIGNOFF PASS at both levels, with one of the
+project's own checks open.** The figures below come from the release run: a clean clone of commit
+2658e1b, with `build/` empty, that `make signoff SIGNOFF_RECORD=--record` carried across sessions
+(R21 to R26), brought to each new commit by `git pull` and keeping each stage while the content of
+its inputs stayed the same (`scripts/stages.py`). Every kept stage's inputs are therefore those of
+commit ab7f2fa, from which the figures come (later commits change documents and records only). The
+base (A0) gives SIGNOFF PASS at both levels, with `--record` and with `--release` (R22s, R26), and
+passes flat timing, the layout figures, the IR sum, the scan shift simulations and the four-state
+runs on the RTL and on both netlists. The B0 slice gives SIGNOFF PASS with `--record` and with
+`--release` (R26). The B0 top gives SIGNOFF PASS with `--record` and with `--release` (R26b0), and
+passes its scan shift simulation, layout figures, IR sum, flat timing and the four-state run on the
+B0 RTL. The four-state run on the B0 top's synthesized netlist fails on a reset term that the
+simulator cannot resolve (see Open items), so B0 is not signed off by every project script. Release
+1.0 is this run: both revisions' databases, views and scripts as the release folder built them, with
+that item open.
 
 RTL is frozen, and the outlines are fixed with it (see the plan, section RTL freeze). From here on
 an RTL change needs a reason from a report, a review finding or a failing test, named in its
