@@ -233,6 +233,16 @@ written::
 
 All four reports of the ``--release`` runs hold ``"release": true`` and nothing in ``not_run``.
 
+Hand-off views
+--------------
+
+``make handoff`` in the release folder (commit ab7f2fa's scripts, the folder then at b09f708)
+copied and wrote each revision's views from the databases above, 18 files each with a manifest of
+their checksums, among them the constraints of both modes written on the final layouts::
+
+    handoff a0: 18 views in .../build/handoff/a0, listed in manifest.txt
+    handoff b0: 18 views in .../build/handoff/b0, listed in manifest.txt
+
 What was not done
 -----------------
 
