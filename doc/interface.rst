@@ -158,7 +158,8 @@ Code   Mode        Meaning
 4      RECOVER     the list has ended: removals continue until the syndromes are complete
 5      SOFT        syndromes complete, failures held in LLR slots, soft passes run
 6      SOLVE       rebuilt sectors are queued or streaming on ``bm_rbd_``
-7      LOST        more failures than free slots: not recoverable until reopened or released
+7      LOST        more failures than free slots: not recoverable until reopened or released,
+                   and every sector for it is refused (reason 2)
 =====  ==========  ============================================================================
 
 Status packets
@@ -182,6 +183,7 @@ Fields that a code does not use are zero.
 Code   Name                    Sent when, and fields                                   Enable bit
 =====  ======================  ======================================================  ==========
 0x01   ``CLOSE_DONE``          the Q sector's last beat was taken on ``fmt_par_``      0
+                               (context)
 0x02   ``SYNDROMES_COMPLETE``  the context's syndromes are complete (context), ahead   1
                                of any rebuilt sector or ``RECOVERY_DONE``
 0x03   ``SLOT_ASSIGNED``       ``LIST_END`` gave a slot (context, kind, position,      2
@@ -233,11 +235,13 @@ Bits     Field
 6        syndromes complete
 7        reserved, always 0
 11..8    failures still open (data and P, not Q)
-12       Q sector failed
-18..13   slots held by the context, bit 13 + ``n`` for slot ``n`` (the bits of slots at
-         ``FAILED_SLOTS`` and above are always 0)
-29..19   sector count of the open or close command
-39..30   sectors added (write) or good sectors removed (recovery), low 10 bits
+12       Q sector listed as failed and not yet returned
+18..13   slots held by the context, bit 13 + ``n`` for slot ``n`` (0 once the slots are
+         freed, also after a release; the bits of slots at ``FAILED_SLOTS`` and above are
+         always 0)
+29..19   sector count of ``OPEN_RECOVER`` or ``CLOSE`` (0 after ``OPEN_WRITE``)
+39..30   sectors added (write) or data sectors removed (recovery), returned failures
+         included, low 10 bits
 =======  ================================================================
 
 Configuration register
@@ -303,6 +307,9 @@ sector and takes it off the failure list. If it holds a slot, the slot retires. 
 towards the good sectors of the completeness rule. A failed Q sector returned in SOFT can leave
 failures that fit the table, and the context then moves to SOLVE as below.
 
+In RECOVER, a return that leaves failures that fit the table frees the context's slots once it has
+been written, as the move to erasure solve does (reason 3).
+
 Erasure solve
 ~~~~~~~~~~~~~
 
@@ -329,8 +336,9 @@ stepping* gives the rule at each magnitude.
 
 When a retry decodes, you stream the decoded sector back on ``bm_rcv_`` as a removal. The engine
 matches its position with the slot map, retires the slot (``SLOT_RETIRED``) and removes the sector
-from Sp and Sq. There is no separate free command. As soon as the remaining failures fit the table,
-the context's remaining slots are freed and the context moves to SOLVE.
+from Sp and Sq. There is no separate free command. When a return leaves failures that fit the
+table, the context's remaining slots are freed and it moves to SOLVE once that return has been
+written. Until then it reads SOFT.
 
 Latency
 ~~~~~~~
@@ -347,7 +355,8 @@ With one stream alone, a sector is taken in 128 cycles and an emitted or rebuilt
 128 cycles, given ``ready`` and ``valid`` held high. A soft pass delivers its 256 beats in 256 cycles.
 While a pass runs it takes one parity-memory cycle in four. Accumulating streams then get three
 quarters of their own rate together, about 171 cycles a sector, while emission and solve, which
-read one word every second cycle, keep 128 cycles a sector.
+read one word every second cycle, keep 128 cycles a sector, plus at most one cycle for each pass
+that starts, restarts or is running when the sector starts.
 
 With both streams busy, A0 gives each stream every second turn, 256 cycles a sector each. B0 gives
 the write stream eight turns in nine, 144 cycles a write sector and 1,152 cycles a recovery sector.
@@ -373,7 +382,10 @@ Write and recovery streams, B0         The write stream gets every turn while fe
                                        sector for one recovery turn at most. After reset the
                                        write stream goes first.
 Emission and ``fmt_wr_`` sectors       Once a closing context holds ``count`` sectors, its
-                                       emission goes ahead of the next ``fmt_wr_`` sector.
+                                       emission goes ahead of the next ``fmt_wr_`` sector. A
+                                       sector for a context that holds its close's count is
+                                       refused with reason 5 if its status leaves before
+                                       ``CLOSE_DONE``, and with reason 2 after it.
 Close and sectors in flight            A sector is added only while the context holds fewer
                                        than ``count``, so none waiting at ``fmt_wr_`` is lost.
 Duplicate add or removal               Refused with reason 1, including a second P or Q
@@ -392,9 +404,13 @@ Removal of the pass's own target       The pass runs to its end. A target's own 
                                        removal's write of its word or after it, which one is
                                        free. The decoder has no use for either, since the
                                        sector has decoded.
-LLR transfer and pass                  ``ldpc_llr_ready`` is low while a pass runs, and
-                                       ``ldpc_req_ready`` is low while a transfer is open and
-                                       until the previous answer's last beat is taken.
+LLR transfer and pass                  ``ldpc_llr_ready`` is low while a pass runs. It can still
+                                       be high in the cycle after a request is taken, and a beat
+                                       taken then waits for the pass. ``ldpc_req_ready`` is low
+                                       from the cycle after a request or a transfer's first beat
+                                       is taken, while a transfer is open and until the previous
+                                       answer's last beat is taken. A transfer's slot is judged
+                                       when its first beat goes in, after any pass that runs.
 LLR transfer to a slot that is not     The beats are taken and dropped, with
 active                                 ``LLR_REFUSED``.
 ``LIST_END`` and the return of a       The order is free: the return is taken either before
@@ -408,8 +424,14 @@ Request for a slot freed by the move   Error beat, reason 3, until the slot is a
 to erasure solve                       also across a reopen or release of the context.
 Reopen or release of a context with    The command waits (``cmd_ready`` low) until no sector
 work in progress                       turn of that context is running. It then drops queued
-                                       emission or rebuilt sectors of the context and frees
-                                       its slots. A pass already running finishes.
+                                       emission or rebuilt sectors of the context and frees its
+                                       slots. A pass already running finishes. A sector whose
+                                       turn begins after the reopen belongs to the new instance,
+                                       so stop a context's streams before you reopen it. A
+                                       reopen or release and a completion of the syndromes that
+                                       meet take effect in either order. If the reopen or
+                                       release comes first, the completion and its statuses do
+                                       not happen.
 Reopen or release during a P sector,   The Q sector's turn follows the P sector's directly
 B0                                     unless eight write turns have started with recovery
                                        work waiting, so the command waits for the Q sector
@@ -419,9 +441,16 @@ B0                                     unless eight write turns have started wit
                                        sector is dropped as in A0.
 Parity word never written since the    Reads as zero for emission, solve and passes.
 open
-Status queue full                      Statuses are never dropped. Commands, sector starts
-                                       and requests that would report wait until there is
-                                       room, and statuses leave in the order of their events.
+A command (an open, ``CLOSE`` or       The order is free.
+``FAIL``) and a sector of its context
+taken in the same cycle
+``CONFIG`` and the event of an         The status follows the enable from before or after the
+informational status                   ``CONFIG``, which one is free.
+Status queue full                      Statuses are never dropped. Commands, sector starts and
+                                       requests that would report wait until there is room, and
+                                       statuses leave in the order of their events. A sector
+                                       that waits for room keeps its turn, so the other stream
+                                       and the commands wait with it.
 Reset in mid-transfer                  Every transfer in progress is dropped. A sector whose
                                        beats were partly taken leaves a partial sum in the
                                        parity memories, which the next open of its context

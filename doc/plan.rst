@@ -308,8 +308,8 @@ emission or solve                       128 a sector
 soft pass                               256 from the first beat to the last, the first beat 10
                                         cycles after the request
 accumulation while a pass runs          128 / (3/4) = 170.7, about 171 a sector
-emission or solve while a pass runs     128 a sector, plus one cycle when the pass starts or
-                                        restarts
+emission or solve while a pass runs     128 a sector, plus at most one cycle for each pass that
+                                        starts, restarts or is running when the sector starts
 both streams busy                       each stream gets every second turn (write-first in B0, see
                                         `B0 stepping`_)
 ======================================  ===========================================================
