@@ -74,7 +74,9 @@
       "+test=reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=commands",
       "+test=second",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=slot_map",
+      "+test=event_order"
     ]
   },
   "spec": "doc/plan.rst",

@@ -75,7 +75,9 @@
       "+test=commands",
       "+test=second",
       "+test=model_cases",
-      "+test=arbitration"
+      "+test=arbitration",
+      "+test=slot_map",
+      "+test=event_order"
     ]
   },
   "spec": "doc/plan.rst",

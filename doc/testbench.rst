@@ -43,20 +43,47 @@ Port or rule                What is checked
                             ``error`` low, or one beat with ``last`` and ``error`` set and zero
                             data. The first beat is valid at most 10 cycles after the first
                             cycle of ``ldpc_req_valid`` when ``ldpc_req_ready`` was high in that
-                            cycle, and a pass takes at most 256 cycles with ``ready`` held high.
+                            cycle, and at most 10 cycles after the cycle in which the request
+                            was taken, and a pass takes at most 256 cycles with ``ready`` held
+                            high.
 ``sts_``                    Each packet equals a pending expectation. Statuses from commands,
                             from each sector port and from the west interface arrive in the
-                            order of their events. ``STATE`` is compared field by field. A
-                            sector refused while its closing context emits carries reason 1 or
-                            5 if it leaves ahead of that context's ``CLOSE_DONE``, and reason 2
-                            if it leaves after it.
+                            order of their events. ``STATE`` is compared field by field, bit 6
+                            in every mode: 0 in LISTING and RECOVER, also during the removal
+                            that completes the syndromes, set with the move to SOFT or SOLVE,
+                            and kept after ``RECOVERY_DONE`` and ``RELEASE`` until the next
+                            open. A sector refused while its closing context emits carries
+                            reason 1 or 5 if it leaves ahead of that context's ``CLOSE_DONE``,
+                            and reason 2 if it leaves after it.
+Events and commands         ``CLOSE_DONE`` (event: the Q sector's last beat taken),
+                            ``SYNDROMES_COMPLETE`` (the last beat of the removal that completes
+                            the syndromes, or ``LIST_END`` if none is running),
+                            ``RECOVERY_DONE`` (the last rebuilt beat taken, or the completion
+                            if nothing is rebuilt) and ``SLOT_RETIRED`` (the first beat of the
+                            removal) leave ahead of the status of every command taken more than
+                            32 cycles after their event. ``STATE`` of a command taken within
+                            those 32 cycles shows the state before the event if it leaves ahead
+                            of the event's status and the state after it if it leaves behind,
+                            and so may a ``STATE`` still waiting in the status queue at the
+                            event. A command taken later sees the new state. The move to SOLVE
+                            after a return that leaves failures that fit the table may be seen
+                            from the return's first beat to 32 cycles after its last.
 Every output                A beat is held unchanged until it is taken, and ``valid`` never
                             rises with nothing pending.
-West interface              No LLR beat is taken while a pass runs, and no request while an LLR
-                            transfer is open or before the previous answer's last beat.
-Removal meets a pass        Each beat equals the value with the retiring slot or the value
-                            without it. When the removed sector is the pass's own target, each
-                            beat uses the syndrome from before or after the removal.
+West interface              No LLR beat is taken while a pass runs. ``ldpc_req_ready`` is low
+                            from the cycle after an LLR transfer's first beat is taken until its
+                            last beat is taken, and from the cycle after a request is taken
+                            until that answer's last beat is taken.
+Removal meets a pass        The slot retires at the removal's first beat: ``STATE`` no longer
+                            shows it, and a request for it is refused with reason 2. A request
+                            for another slot of the context taken from before the first beat
+                            to 16 cycles after the last is answered, beat by beat, with the
+                            value with the retiring slot (its LLRs as stored when the removal
+                            began, and Sp before the removal) or the value without it (Sp
+                            after), also when another context's ``LIST_END`` has taken the
+                            slot meanwhile. Later requests see the slot out. When the removed
+                            sector is the pass's own target, each beat uses the syndrome from
+                            before or after the removal.
 Reset                       From the third cycle after ``rst_n`` falls until it rises, every
                             ``ready`` and ``valid`` is low. Every ``ready`` is high within 8
                             cycles after ``rst_n`` rises. Where a run checks the state that
@@ -144,6 +171,32 @@ Run                       What it covers                                        
                           bench's own, then its tracks, solves and passes through the
                           engine. The scoreboard's predictions and the engine's outputs
                           are both compared with the files in ``tests/cases``.
+``+test=slot_map``        A request for slot 0 taken in each cycle from 1 cycle before
+                          the last beat of a decoded return of slot 1 to 17 cycles after
+                          it (slots 0 to 2 and the Q sector failed), and 1 to 4 cycles
+                          after it with four slots, with the P sector's slot returned,
+                          and with a return that leaves failures that fit the table. Two
+                          returns of slots 0 and 1 back to back, with ``STATE`` and a
+                          request for the returning slot during each and a ``LIST_END``
+                          of another context that needs two slots after 8 beats of the
+                          second. Requests in two consecutive cycles (passes and
+                          refusals), and a request offered during an LLR transfer
+                          that gets ``LLR_REFUSED`` and ``LLR_FRAMING`` while the status
+                          queue is full for 1,400 cycles.
+``+test=event_order``     A ``QUERY`` every 1, 2, 3 and 4 cycles through a close of two
+                          sectors, the completion of three slotted failures and the
+                          return that leaves two for the solve: the P sector's first
+                          beat and ``SYNDROMES_COMPLETE`` must come within 32 cycles of
+                          the last beat that causes them, and the first rebuilt beat
+                          within 64. Then 24 ``QUERY`` commands waiting for room in the
+                          full status queue from before the count's last sector (the P
+                          sector must still begin within 32 cycles), and across the Q
+                          sector's last beat, the last rebuilt beat and the removal that
+                          completes the syndromes, with ``sts_ready`` low for 600 cycles
+                          after it. Last, a ``QUERY`` in every cycle through the last
+                          good removal, with ``LIST_END`` before it or 20 cycles into
+                          it, into SOLVE and into SOFT, and ``STATE`` after
+                          ``RECOVERY_DONE`` and after ``RELEASE`` of a SOFT context.
 ========================  ==============================================================  ============
 
 The reset runs add ``+verilator+rand+reset+2 +verilator+seed+N`` to their arguments, which gives
@@ -172,6 +225,10 @@ root, because the model cases are read from ``tests/cases``::
         RTL_FILES fakeram_256x128.v rtl/macros/fakeram7_128x64.sv tb/oce_tb.sv
     obj_dir/oce_tb +test=review +period_ns=1.0
 
+The runs ``slot_map`` and ``event_order`` take ``+only=NAME`` to run one of their cases:
+``decode_window``, ``retire_at_first_beat`` or ``request_port``, and ``traffic``, ``full_queue`` or
+``state_bit6``. Each case ends with a reset, so that a case that fails leaves nothing to the next.
+
 The kit's ``fakeram_256x128`` model ORs a write into the stored word. Sign-off corrects this, and
 a run by hand needs a copy whose write replaces the word. ``+trace`` prints every cycle in which an
 output, a command or a request is valid.
@@ -185,7 +242,8 @@ coverage`` runs both::
     signoff run signoff/oce_top.toml --only coverage
     signoff run signoff/oce_slice.toml --only coverage
 
-In that check the eleven runs reach every line at both levels, 99.6% of the top's branches (517
+In that check, measured before the runs ``slot_map`` and ``event_order`` were added, the eleven
+runs then listed reach every line at both levels, 99.6% of the top's branches (517
 of 519) and 96.9% of the slice's (31 of 32), against 90% for each (``--only coverage`` on this
 commit, with the reset runs starting from random contents). The slice's figure counts the common
 modules that its design lists, the clock multiplexer among them. No exclusion is used. Two
@@ -251,8 +309,30 @@ Choices where the specification leaves room
 
 - A sector or request on another port that depends on a command is sent 8 cycles after the command
   was taken.
-- A request accepted within 16 cycles after the last beat of a slotted removal on its context has
-  no specified outcome, so no run places one there.
+- A request for another slot of a context taken within 16 cycles after the last beat of a slotted
+  removal on that context may still use the retiring slot for the words that the removal had not
+  written when they were read, so the bench takes either value at each beat there, as during the
+  removal. After those 16 cycles it takes only the value without the slot. No run places a request
+  for the retiring slot itself within 32 cycles of the removal's first beat.
+- The interface says that the context table's transitions (emission, completion, the move to
+  SOLVE, the return to IDLE) come as soon as their cause, and that statuses leave in the order of
+  their events, but gives no cycle count. The bench takes 32 cycles from the cause: a sector's
+  look-up is reached through the port's skid buffer and waits at most six cycles and holds the
+  status memory for three (*Becalm-OCE plan*, Sector front end), a sector's last parity write
+  follows its last beat within a few cycles, and an output read reaches its port in about nine
+  (Back-pressure), which is 22 cycles with the port stages, rounded up for the table's decision.
+  A command taken within those 32 cycles may see either state, in the order of the statuses. A
+  removal's own look-up is likewise allowed 32 cycles, so a ``STATE`` taken within 32 cycles after
+  a removal's first beat may show the counts and slots from before it. The first rebuilt beat after
+  a return that leaves failures that fit the table is allowed 64 cycles, 32 more for the solve
+  coefficients, whose inverse the GF constant unit forms as ``x^254`` with one multiplier over
+  several cycles (*Becalm-OCE plan*, Units). The engine's own figures, with a command every 4
+  cycles: the P sector 9 cycles after the count's last sector, ``SYNDROMES_COMPLETE`` 20 cycles
+  after the last good removal, and the first rebuilt beat 54 cycles after the return.
+- A ``STATE`` of a command that waits for room in the status queue is taken as decided either when
+  it was taken or after the next transition of its context, in the order of that transition's
+  status. The runs that hold the queue full query only contexts whose state no other event changes
+  meanwhile.
 - A sector sent into a closing context that holds its count is judged either while the emission
   runs or once it has returned the context to IDLE. The bench takes reason 1 or 5 if the status
   leaves ahead of the context's ``CLOSE_DONE`` and reason 2 if it leaves after it, because
@@ -281,8 +361,8 @@ Choices where the specification leaves room
 - A request for a slot freed by the move to erasure solve is refused with reason 3 until the slot
   is assigned again, also after its context is idle or reopened.
 - ``STATE`` is not compared in its count field for a context opened by ``OPEN_WRITE``, in its
-  sector count once a parity or decoded sector has been removed, nor beyond its mode and slots for
-  an idle context.
+  sector count once a parity or decoded sector has been removed, nor beyond its mode, slots and
+  bit 6 for an idle context.
 
 Known weaknesses
 ----------------

@@ -144,11 +144,14 @@ module oce_tb;
   int fail_count = 0;
   longint cyc = 0;
 
+  int fail_printed = 0;
+
   function automatic void fail(string text);
     fail_count++;
-    if (fail_count <= 40)
+    fail_printed++;
+    if (fail_printed <= 100)
       $display("BENCH FAIL cycle %0d: %s", cyc, text);
-    if (fail_count == 40)
+    if (fail_printed == 100)
       $display("BENCH FAIL cycle %0d: further failures are counted but not printed", cyc);
   endfunction
 

@@ -78,6 +78,8 @@
         || (bm_rbd_valid && bm_rbd_ready) || (sts_valid && sts_ready))
       last_activity = cyc;
     check_crossing();
+    if (!in_reset)
+      check_request_ready();
     take_inputs();
     // Judge no output while rst_n is low: a beat may still leave before the ports close
     if (!in_reset) begin
@@ -256,7 +258,8 @@
         job.started = 1;
         job.first_cycle = cyc;
         sb_recovery_sector(job);
-        release_from_sector(job);
+        if (!job.release_at_last)
+          release_from_sector(job);
       end
       recovery_beat++;
       recovery_beats_taken++;
@@ -265,6 +268,9 @@
         job.done = 1;
         job.last_cycle = cyc;
         recovery_current = null;
+        sb_recovery_end(job);
+        if (job.release_at_last)
+          release_from_sector(job);
       end
     end
 
@@ -308,6 +314,22 @@
     end
   endtask
 
+  // ldpc_req_ready is low from the cycle after an LLR transfer's first beat or a request is taken
+  // until the transfer's or the answer's last beat is taken
+  bit request_ready_failed = 0;
+
+  task automatic check_request_ready();
+    if (!answer_open && !llr_open)
+      request_ready_failed = 0;
+    if (ldpc_req_ready !== 1'b1 || request_ready_failed)
+      return;
+    if (answer_open)
+      fail("ldpc_req_ready high before the previous answer's last beat was taken");
+    else if (llr_open)
+      fail("ldpc_req_ready high while an LLR transfer is open");
+    request_ready_failed = answer_open || llr_open;
+  endtask
+
   task automatic release_from_sector(sector_job job);
     if (present(job.release_request))
       job.release_request.hold_until = cyc + job.release_offset;
@@ -336,6 +358,22 @@
       ext_current.stalled = 1;
     if (!(ldpc_ext_valid && ldpc_ext_ready))
       return;
+
+    // A pass that may also be refused (reason 3) once the context has moved to erasure solve
+    if (present(ext_current.refusal) && ext_beat == 0) begin
+      if (ldpc_ext_error === 1'b1) begin
+        note($sformatf("request for slot %0d refused as the context moved to erasure solve",
+                       ext_current.slot));
+        ext_current.error = 1;
+        ext_current.refusal.optional = 0;
+      end else begin
+        foreach (expect_sts[i])
+          if (expect_sts[i] == ext_current.refusal) begin
+            expect_sts.delete(i);
+            break;
+          end
+      end
+    end
     if (ext_current.error) begin
       if (ldpc_ext_error !== 1'b1 || ldpc_ext_last !== 1'b1 || ldpc_ext_data !== '0)
         fail($sformatf("refusal of slot %0d: beat has error %b last %b data %h, expected 1 1 0",
@@ -357,9 +395,12 @@
       alternative = "";
       if (ext_current.either)
         alternative = $sformatf(" or %0h", ext_current.without_slot.b[ext_beat]);
-      fail($sformatf("pass of slot %0d context %0d beat %0d: seen %0h expected %0h%s",
-                     ext_current.slot, ext_current.context_id, ext_beat, ldpc_ext_data,
-                     ext_current.with_slot.b[ext_beat], alternative));
+      // Report the first wrong beat of an answer, and count the rest
+      if (ext_current.beats_wrong == 0)
+        fail($sformatf("pass of slot %0d context %0d beat %0d: seen %0h expected %0h%s",
+                       ext_current.slot, ext_current.context_id, ext_beat, ldpc_ext_data,
+                       ext_current.with_slot.b[ext_beat], alternative));
+      ext_current.beats_wrong++;
     end
     if (present(ext_current.model) && ldpc_ext_data !== ext_current.model.b[ext_beat]
         && !(present(ext_current.model_alternate)
@@ -367,8 +408,12 @@
       fail($sformatf("pass of slot %0d beat %0d: seen %h, which the model's file does not give",
                      ext_current.slot, ext_beat, ldpc_ext_data));
     ext_beat++;
-    if (ext_beat == LLR_BEATS)
+    if (ext_beat == LLR_BEATS) begin
+      if (ext_current.beats_wrong > 1)
+        fail($sformatf("pass of slot %0d context %0d: %0d of its beats were wrong", ext_current.slot,
+                       ext_current.context_id, ext_current.beats_wrong));
       close_answer();
+    end
   endtask
 
   task automatic measure_latency(exp_answer answer);
@@ -385,6 +430,9 @@
     if (job.ready_at_first && latency > 10)
       fail($sformatf("request for slot %0d: first extrinsic beat %0d cycles after the request",
                      answer.slot, latency));
+    else if (cyc - job.accept_cycle > 10)
+      fail($sformatf("request for slot %0d: first extrinsic beat %0d cycles after the request was taken",
+                     answer.slot, cyc - job.accept_cycle));
   endtask
 
   task automatic close_answer();
@@ -523,6 +571,8 @@
   endtask
 
   // Status packets
+  logic [63:0] last_unexpected = '0;
+
   task automatic watch_status();
     int index;
     exp_status entry;
@@ -539,25 +589,55 @@
       ahead = !ordered || status_seen[expect_sts[i].after_code][expect_sts[i].after_context]
                            <= expect_sts[i].after_count;
       if (((sts_data & expect_sts[i].mask) === (expect_sts[i].value & expect_sts[i].mask) && ahead)
-          || (expect_sts[i].has_alternate && sts_data === expect_sts[i].alternate
+          || (expect_sts[i].has_alternate
+              && (sts_data & expect_sts[i].alternate_mask)
+                 === (expect_sts[i].alternate & expect_sts[i].alternate_mask)
               && (!ordered || !ahead))) begin
         index = i;
         break;
       end
     end
     if (index < 0) begin
-      fail($sformatf("unexpected status %h (code %h context %0d kind %0d position %0d slot %0d value %h)",
-                     sts_data, sts_data[63:56], sts_data[55:54], sts_data[53:52], sts_data[49:40],
-                     sts_data[34:32], sts_data[15:0]));
+      // Print an unexpected status once while it repeats, and count each
+      if (sts_data === last_unexpected) begin
+        fail_count++;
+      end else begin
+        fail($sformatf("unexpected status %h (code %h context %0d kind %0d position %0d slot %0d value %h)",
+                       sts_data, sts_data[63:56], sts_data[55:54], sts_data[53:52], sts_data[49:40],
+                       sts_data[34:32], sts_data[15:0]));
+        last_unexpected = sts_data;
+      end
+
+      // Take it as the first pending status of its code and context, so that one wrong field
+      // does not fail every status behind it
+      foreach (expect_sts[i])
+        if (expect_sts[i].value[63:54] === sts_data[63:54] && !expect_sts[i].optional) begin
+          note($sformatf("taken in place of %s (%h)", expect_sts[i].what, expect_sts[i].value));
+          expect_sts.delete(i);
+          status_seen[int'(sts_data[63:56])][int'(sts_data[55:54])]++;
+          break;
+        end
       return;
     end
     entry = expect_sts[index];
-    if (entry.has_alternate && sts_data === entry.alternate && sts_data !== entry.value)
+    if (entry.has_alternate && (sts_data & entry.alternate_mask) === (entry.alternate & entry.alternate_mask)
+        && (sts_data & entry.mask) !== (entry.value & entry.mask))
       note($sformatf("%s arrived in its other allowed form %h", entry.what, sts_data));
     if (entry.group != GROUP_FREE)
       for (int i = 0; i < index; i++)
         if (expect_sts[i].group == entry.group && !expect_sts[i].optional)
           fail($sformatf("status %s arrived before %s", entry.what, expect_sts[i].what));
+
+    // A command taken more than EVENT_BOUND cycles after an event leaves behind the event's status
+    if (entry.group == GROUP_COMMAND)
+      for (int i = 0; i < index; i++)
+        if (expect_sts[i].event_status && !expect_sts[i].optional && !expect_sts[i].order_failed
+            && entry.pushed_cycle > expect_sts[i].pushed_cycle + EVENT_BOUND) begin
+          fail($sformatf("status %s of a command taken %0d cycles after the event left ahead of %s",
+                         entry.what, entry.pushed_cycle - expect_sts[i].pushed_cycle,
+                         expect_sts[i].what));
+          expect_sts[i].order_failed = 1;
+        end
     expect_sts.delete(index);
     status_seen[int'(sts_data[63:56])][int'(sts_data[55:54])]++;
   endtask

@@ -393,6 +393,7 @@ package oce_tb_pkg;
     bit aborted;
     req_job release_request;
     int release_offset;
+    bit release_at_last;
   endclass
 
   class llr_job extends item_c;
@@ -409,6 +410,7 @@ package oce_tb_pkg;
   endclass
 
   typedef class exp_answer;
+  typedef class exp_status;
 
   class req_job extends item_c;
     int slot;
@@ -468,6 +470,8 @@ package oce_tb_pkg;
     longint last_cycle;
     int beats_with;
     int beats_without;
+    int beats_wrong;
+    exp_status refusal;
   endclass
 
   class exp_status extends item_c;
@@ -475,11 +479,14 @@ package oce_tb_pkg;
     logic [63:0] mask;
     bit has_alternate;
     logic [63:0] alternate;
+    logic [63:0] alternate_mask = '1;
     int after_code = -1;
     int after_context;
     int after_count;
     int group;
     bit optional;
+    bit event_status;
+    bit order_failed;
     string what;
     longint pushed_cycle;
   endclass

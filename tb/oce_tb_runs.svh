@@ -28,6 +28,8 @@
       "commands": run_commands();
       "second": run_second();
       "model_cases": run_model_cases();
+      "slot_map": run_slot_map();
+      "event_order": run_event_order();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     drain("the end of the run");

@@ -14,11 +14,16 @@
   // Cycles after a removal's last beat in which a pass may still see either syndrome word
   localparam int RACE_MARGIN = 16;
 
+  // Cycles after its cause within which a transition of the context table must take effect: a
+  // command taken later sees the new state, and its status leaves behind the transition's status
+  localparam int EVENT_BOUND = 32;
+
   // Largest count of OPEN_RECOVER and CLOSE
   localparam int COUNT_LIMIT = 1024;
 
   // STATE fields
   localparam logic [63:0] STATE_MODE = 64'hF;
+  localparam logic [63:0] STATE_COMPLETE = 64'h40;
   localparam logic [63:0] STATE_COUNT = 64'h3FF_8000_0;
   localparam logic [63:0] STATE_SECTORS = 64'hFF_C000_0000;
 
@@ -60,6 +65,22 @@
   int race_before [4];
   sector_c race_p_before [4];
   sector_job race_job [4];
+  llr_c race_llr [4];
+  bit race_loaded [4];
+
+  // Accepted removal of each context, from its first beat until the next one
+  sector_job ctx_removal [4];
+
+  // Window after a transition in which STATE may still show the state before it: until tw_until,
+  // or until EVENT_BOUND cycles after the last beat of tw_job. The state before it is ordered ahead
+  // of status tw_code, the state after it behind (tw_code -1: no status orders them).
+  longint tw_until [4];
+  sector_job tw_job [4];
+  logic [63:0] tw_old [4];
+  logic [63:0] tw_old_mask [4];
+  int tw_code [4];
+  int tw_count [4];
+  bit solve_window_opened = 0;
 
   // Expected outputs
   exp_sector expect_par [$];
@@ -94,6 +115,9 @@
       ctx_rebuild_total[c] = 0;
       ctx_last_job[c] = null;
       race_on[c] = 0;
+      ctx_removal[c] = null;
+      tw_until[c] = -1;
+      tw_job[c] = null;
       for (int p = 0; p < 1024; p++)
         ctx_added[c][p] = 0;
       if (absent(ctx_p[c])) begin
@@ -242,6 +266,9 @@
     ctx_rebuild_total[c] = 0;
     ctx_last_job[c] = null;
     race_on[c] = 0;
+    ctx_removal[c] = null;
+    tw_until[c] = -1;
+    tw_job[c] = null;
     for (int p = 0; p < 1024; p++)
       ctx_added[c][p] = 0;
     ctx_p[c].clear();
@@ -319,9 +346,11 @@
     ctx_rebuild_total[c] = data.size();
     ctx_rebuild_left[c] = data.size();
     if (data.size() == 0) begin
-      if (enabled(4))
+      if (enabled(4)) begin
         expect_status(status_word(ST_RECOVERY_DONE, c, 0, 0, 0, 0), GROUP_FREE,
                       $sformatf("RECOVERY_DONE of context %0d with nothing rebuilt", c));
+        expect_sts[$].event_status = 1;
+      end
       ctx_mode[c] = MODE_IDLE;
       return;
     end
@@ -345,12 +374,17 @@
     end
   endfunction
 
-  // Move on once the syndromes are complete
+  // Move on once the syndromes are complete, which is at the end of the removal that completes them
   function automatic void check_complete(int c);
     int good;
     bit slotted;
+    logic [63:0] old;
+    logic [63:0] old_mask;
     if (ctx_mode[c] != MODE_RECOVER || !ctx_list_ended[c])
       return;
+    if (present(ctx_removal[c]))
+      if (!ctx_removal[c].done)
+        return;
     good = ctx_count[c] - data_failures(c);
     if (ctx_sectors[c] < good)
       return;
@@ -358,27 +392,94 @@
       return;
     if (!ctx_q_in[c] && find_failure(c, NAME_Q) < 0)
       return;
+    state_value(c, old, old_mask);
     ctx_complete[c] = 1;
     slotted = slot_mask(c) != 0;
     if (slotted) begin
-      if (enabled(1))
+      if (enabled(1)) begin
         expect_status(status_word(ST_SYNDROMES_COMPLETE, c), GROUP_FREE,
                       $sformatf("SYNDROMES_COMPLETE of context %0d", c));
+        expect_sts[$].event_status = 1;
+      end
       ctx_mode[c] = MODE_SOFT;
       if (fits_table(c))
         enter_solve(c);
     end else begin
-      if (enabled(1))
+      if (enabled(1)) begin
         expect_status(status_word(ST_SYNDROMES_COMPLETE, c), GROUP_FREE,
                       $sformatf("SYNDROMES_COMPLETE of context %0d before a solve", c));
+        expect_sts[$].event_status = 1;
+      end
       enter_solve(c);
+    end
+    open_window(c, enabled(1) ? ST_SYNDROMES_COMPLETE : -1, old, old_mask, null);
+  endfunction
+
+  // A transition of context c has just been applied: for EVENT_BOUND cycles (or until that many
+  // after job's last beat) a command may still see the state before it, ordered by status code
+  function automatic void open_window(int c, int code, logic [63:0] old, logic [63:0] old_mask,
+                                      sector_job job);
+    logic [63:0] value;
+    logic [63:0] mask;
+    tw_old[c] = old;
+    tw_old_mask[c] = old_mask;
+    tw_code[c] = code;
+    tw_count[c] = (code >= 0) ? status_seen[code][c] : 0;
+    tw_job[c] = job;
+    tw_until[c] = cyc + EVENT_BOUND;
+
+    // A STATE not yet sent may be of a command that waits for room in the status queue, so it may
+    // show the new state if it leaves behind the transition's status. A transition that a status
+    // orders replaces the other form that an earlier one gave.
+    state_value(c, value, mask);
+    foreach (expect_sts[i])
+      if (int'(expect_sts[i].value[63:56]) == ST_STATE && int'(expect_sts[i].value[55:54]) == c
+          && (!expect_sts[i].has_alternate || code >= 0)) begin
+        expect_sts[i].has_alternate = 1;
+        expect_sts[i].alternate = value;
+        expect_sts[i].alternate_mask = mask & expect_sts[i].mask;
+        if (code >= 0) begin
+          expect_sts[i].after_code = code;
+          expect_sts[i].after_context = c;
+          expect_sts[i].after_count = tw_count[c];
+        end
+      end
+  endfunction
+
+  function automatic bit window_open(int c);
+    if (tw_until[c] < 0)
+      return 0;
+    if (present(tw_job[c]))
+      return !tw_job[c].done || cyc <= tw_job[c].last_cycle + EVENT_BOUND;
+    return cyc <= tw_until[c];
+  endfunction
+
+  // Answer a QUERY, in a transition's window with the state before it or after it
+  function automatic void expect_state(int c, logic [63:0] extra_mask);
+    logic [63:0] value;
+    logic [63:0] mask;
+    string what;
+    state_value(c, value, mask);
+    mask = mask & ~extra_mask;
+    what = $sformatf("STATE of context %0d (mode %0d)", c, ctx_mode[c]);
+    if (!window_open(c)) begin
+      expect_status(value, GROUP_COMMAND, what, 0, mask);
+      return;
+    end
+    expect_status(tw_old[c], GROUP_COMMAND,
+                  $sformatf("%s, or mode %0d before its transition", what, int'(tw_old[c][3:0])), 0,
+                  tw_old_mask[c] & ~extra_mask, 1, value);
+    expect_sts[$].alternate_mask = mask;
+    if (tw_code[c] >= 0) begin
+      expect_sts[$].after_code = tw_code[c];
+      expect_sts[$].after_context = c;
+      expect_sts[$].after_count = tw_count[c];
     end
   endfunction
 
-  // Answer a QUERY
-  function automatic void expect_state(int c, logic [63:0] extra_mask);
+  // The STATE status that the context table gives now, and the fields that are compared
+  function automatic void state_value(int c, output logic [63:0] value, output logic [63:0] mask);
     logic [39:0] state;
-    logic [63:0] mask;
     int slots;
     state = '0;
     state[3:0] = 4'(ctx_mode[c]);
@@ -391,17 +492,16 @@
     state[18:13] = 6'(slots);
     state[29:19] = 11'(ctx_count[c]);
     state[39:30] = 10'(ctx_sectors[c]);
-    mask = ~extra_mask;
-    // The count of OPEN_WRITE and the fields of an idle context are not given
+    mask = '1;
+    // The count of OPEN_WRITE and the fields of an idle context but bit 6 are not compared
     if (ctx_mode[c] == MODE_WRITE)
       mask = mask & ~STATE_COUNT;
     if (ctx_mode[c] == MODE_IDLE)
-      mask = STATE_MODE | (64'h3F << 13) | 64'hFF << 56 | 64'h3 << 54;
+      mask = STATE_MODE | STATE_COMPLETE | (64'h3F << 13) | 64'hFF << 56 | 64'h3 << 54;
     // Whether parity sectors and decoded sectors count as good removals is not given
     if (ctx_mode[c] >= MODE_LISTING && (ctx_p_in[c] || ctx_q_in[c] || ctx_decoded[c] > 0))
       mask = mask & ~STATE_SECTORS;
-    expect_status({8'(ST_STATE), 2'(c), 14'b0, state}, GROUP_COMMAND,
-                  $sformatf("STATE of context %0d (mode %0d)", c, ctx_mode[c]), 0, mask);
+    value = {8'(ST_STATE), 2'(c), 14'b0, state};
   endfunction
 
   logic [63:0] query_mask = '0;
@@ -587,6 +687,8 @@
     int name;
     int f;
     bit plain_return;
+    logic [63:0] pre_state;
+    logic [63:0] pre_mask;
     kind = int'(job.tag[13:12]);
     c = int'(job.tag[11:10]);
     position = int'(job.tag[9:0]);
@@ -611,6 +713,11 @@
       return;
     end
 
+    // The look-up takes effect a few cycles after the first beat: a command taken within
+    // EVENT_BOUND cycles may see the state before it, ahead of SLOT_RETIRED if the removal retires
+    state_value(c, pre_state, pre_mask);
+    solve_window_opened = 0;
+
     // Close a returned failure that holds no active slot without a retirement
     f = find_failure(c, name);
     plain_return = 0;
@@ -625,6 +732,7 @@
       f = -1;
     end
 
+    ctx_removal[c] = job;
     if (f >= 0)
       begin_retirement(c, f, job);
 
@@ -650,34 +758,60 @@
     end else if (plain_return) begin
       ctx_decoded[c]++;
       if (ctx_mode[c] == MODE_SOFT && fits_table(c))
-        enter_solve(c);
+        solve_after_return(c);
       else if (ctx_mode[c] == MODE_RECOVER && fits_table(c))
         free_for_solve(c);
     end else if (kind == KIND_DATA) begin
       ctx_sectors[c]++;
     end
-    check_complete(c);
+    if (!solve_window_opened)
+      open_window(c, (f >= 0 && enabled(3)) ? ST_SLOT_RETIRED : -1, pre_state, pre_mask, null);
+  endfunction
+
+  // A recovery sector's last beat: a removal that completes the syndromes takes effect at its end
+  function automatic void sb_recovery_end(sector_job job);
+    int c;
+    c = int'(job.tag[11:10]);
+    if (ctx_removal[c] == job)
+      check_complete(c);
+  endfunction
+
+  // A return in SOFT leaves failures that fit the table: the move to SOLVE may come at any point
+  // from its first beat to EVENT_BOUND cycles after its last, and no status orders it
+  function automatic void solve_after_return(int c);
+    logic [63:0] old;
+    logic [63:0] old_mask;
+    state_value(c, old, old_mask);
+    enter_solve(c);
+    open_window(c, -1, old, old_mask, ctx_removal[c]);
+    solve_window_opened = 1;
   endfunction
 
   // Retire a slot and note the removal that a pass may race
   function automatic void begin_retirement(int c, int f, sector_job job);
     int s;
     s = ctx_fail_slot[c][f];
-    if (race_on[c] && !(race_job[c].done && cyc > race_job[c].last_cycle + RACE_MARGIN))
-      fail($sformatf("bench: two slotted removals of context %0d overlap", c));
+    // A removal that follows the last one's last beat replaces it: no request is placed between
+    if (race_on[c])
+      if (!race_job[c].done)
+        fail($sformatf("bench: two slotted removals of context %0d overlap", c));
     race_on[c] = 1;
     race_slot[c] = s;
     race_before[c] = slot_mask(c);
     race_p_before[c] = ctx_p[c].copy();
     race_job[c] = job;
+    race_llr[c] = slot_llr[s];
+    race_loaded[c] = slot_loaded[s];
     ctx_fail_open[c][f] = 0;
     slot_state[s] = SLOT_RETIRED;
-    if (enabled(3))
+    if (enabled(3)) begin
       expect_status(status_word(ST_SLOT_RETIRED, c, name_kind(ctx_fail_name[c][f]),
                                 name_position(ctx_fail_name[c][f]), s),
                     GROUP_RECOVERY,
                     $sformatf("SLOT_RETIRED of %s in context %0d slot %0d",
                               name_text(ctx_fail_name[c][f]), c, s));
+      expect_sts[$].event_status = 1;
+    end
   endfunction
 
   function automatic void finish_retirement(int c, int f);
@@ -697,7 +831,7 @@
       answer.either = 1;
     end
     if (ctx_mode[c] == MODE_SOFT && fits_table(c))
-      enter_solve(c);
+      solve_after_return(c);
     else if (ctx_mode[c] == MODE_RECOVER && fits_table(c))
       free_for_solve(c);
   endfunction
@@ -709,30 +843,35 @@
         slot_state[k] = SLOT_SOLVED;
   endfunction
 
-  // Build an answer from a syndrome and a set of slots
-  function automatic llr_c compute_answer(sector_c syndrome, int others);
+  // Build an answer from a syndrome and a set of slots, slot kept_slot with the LLRs it held when
+  // its removal began
+  function automatic llr_c compute_answer(sector_c syndrome, int others, int kept_slot = -1,
+                                          llr_c kept_llr = null, bit kept_loaded = 0);
     llr_c result = new();
     llr_beat_t inputs [$];
     bit erase;
+    bit loaded [FAILED_SLOTS];
+    llr_c stored [FAILED_SLOTS];
     erase = 0;
-    for (int s = 0; s < FAILED_SLOTS; s++)
-      if (others[s] && !slot_loaded[s])
+    for (int s = 0; s < FAILED_SLOTS; s++) begin
+      loaded[s] = (s == kept_slot) ? kept_loaded : slot_loaded[s];
+      stored[s] = (s == kept_slot) ? kept_llr : slot_llr[s];
+      if (others[s] && !loaded[s])
         erase = 1;
+    end
     for (int m = 0; m < LLR_BEATS; m++) begin
       inputs.delete();
       for (int s = 0; s < FAILED_SLOTS; s++)
-        if (others[s] && slot_loaded[s])
-          inputs.push_back(slot_llr[s].b[m]);
+        if (others[s] && loaded[s])
+          inputs.push_back(stored[s].b[m]);
       result.b[m] = min_sum_beat(syndrome.b[m >> 1], m & 1, inputs, erase);
     end
     return result;
   endfunction
 
   // LLR transfer's first beat
+  // LLR_REFUSED comes at the first beat, LLR_FRAMING at the last
   function automatic void sb_llr(llr_job job);
-    if (job.framing != 0)
-      expect_status(status_word(ST_LLR_FRAMING, 0, 0, 0, job.slot), GROUP_WEST,
-                    $sformatf("LLR_FRAMING of slot %0d", job.slot));
     if (job.slot < FAILED_SLOTS && slot_state[job.slot] == SLOT_ACTIVE) begin
       slot_llr[job.slot] = job.data;
       slot_loaded[job.slot] = 1;
@@ -740,6 +879,9 @@
       expect_status(status_word(ST_LLR_REFUSED, 0, 0, 0, job.slot), GROUP_WEST,
                     $sformatf("LLR_REFUSED of slot %0d", job.slot));
     end
+    if (job.framing != 0)
+      expect_status(status_word(ST_LLR_FRAMING, 0, 0, 0, job.slot), GROUP_WEST,
+                    $sformatf("LLR_FRAMING of slot %0d", job.slot));
   endfunction
 
   function automatic exp_answer refuse_request(req_job job, int reason);
@@ -768,20 +910,32 @@
         race_on[k] = 0;
         continue;
       end
-      if (s < FAILED_SLOTS && race_before[k][s])
+      if (s < FAILED_SLOTS && race_before[k][s]
+          && !(slot_state[s] == SLOT_ACTIVE && slot_ctx[s] != k))
         c = k;
     end
 
-    if (c >= 0) begin
-      if (s == race_slot[c] || (race_job[c].done && cyc > race_job[c].last_cycle))
-        fail($sformatf("bench: request for slot %0d placed where its outcome is not specified", s));
+    // During a slotted removal and RACE_MARGIN cycles after its last beat, each beat of a pass of
+    // the context is the value with the retiring slot (and the syndrome before the removal) or the
+    // value without it (and the syndrome after). The retiring slot itself is refused.
+    if (c >= 0 && s == race_slot[c]) begin
+      answer = refuse_request(job, 2);
+    end else if (c >= 0) begin
       answer = new();
       answer.slot = s;
       answer.context_id = c;
       answer.others = race_before[c] & ~(1 << s);
-      answer.with_slot = compute_answer(race_p_before[c], answer.others);
+      answer.with_slot = compute_answer(race_p_before[c], answer.others, race_slot[c], race_llr[c],
+                                        race_loaded[c]);
       answer.without_slot = compute_answer(ctx_p[c], answer.others & ~(1 << race_slot[c]));
       answer.either = 1;
+
+      // The removal left failures that fit the table: the move to erasure solve may come first
+      if (ctx_mode[c] == MODE_SOLVE && slot_state[s] == SLOT_SOLVED) begin
+        expect_status(status_word(ST_PASS_REFUSED, 0, 0, 0, s, 3), GROUP_WEST,
+                      $sformatf("PASS_REFUSED of slot %0d reason 3, or a pass", s), 1);
+        answer.refusal = expect_sts[$];
+      end
     end else if (s >= FAILED_SLOTS || slot_state[s] == SLOT_FREE || slot_state[s] == SLOT_RETIRED) begin
       answer = refuse_request(job, 2);
     end else if (slot_state[s] == SLOT_SOLVED) begin
@@ -806,23 +960,35 @@
   // Output events that change the context table
   function automatic void sb_parity_done(exp_sector sector);
     int c;
+    logic [63:0] old;
+    logic [63:0] old_mask;
     c = int'(sector.tag[11:10]);
     if (!sector.closes)
       return;
-    if (enabled(0))
+    state_value(c, old, old_mask);
+    if (enabled(0)) begin
       expect_status(status_word(ST_CLOSE_DONE, c), GROUP_FREE,
                     $sformatf("CLOSE_DONE of context %0d", c));
+      expect_sts[$].event_status = 1;
+    end
     ctx_mode[c] = MODE_IDLE;
+    open_window(c, enabled(0) ? ST_CLOSE_DONE : -1, old, old_mask, null);
   endfunction
 
   function automatic void sb_rebuilt_done(exp_sector sector);
     int c;
+    logic [63:0] old;
+    logic [63:0] old_mask;
     c = int'(sector.tag[11:10]);
     ctx_rebuild_left[c]--;
     if (ctx_rebuild_left[c] == 0) begin
-      if (enabled(4))
+      state_value(c, old, old_mask);
+      if (enabled(4)) begin
         expect_status(status_word(ST_RECOVERY_DONE, c, 0, 0, 0, ctx_rebuild_total[c]), GROUP_FREE,
                       $sformatf("RECOVERY_DONE of context %0d", c));
+        expect_sts[$].event_status = 1;
+      end
       ctx_mode[c] = MODE_IDLE;
+      open_window(c, enabled(4) ? ST_RECOVERY_DONE : -1, old, old_mask, null);
     end
   endfunction

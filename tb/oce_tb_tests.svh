@@ -281,3 +281,5 @@
 
   `include "oce_tb_runs.svh"
   `include "oce_tb_stress.svh"
+  `include "oce_tb_slot_map.svh"
+  `include "oce_tb_event_order.svh"

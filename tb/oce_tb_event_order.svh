@@ -1,0 +1,252 @@
+// Transitions of the context table under command traffic, and STATE bit 6: +test=event_order
+
+  bit traffic_on = 0;
+
+  // A command that the traffic sends in its place once its hold_until has come
+  cmd_job traffic_insert;
+
+  // Offer a QUERY every gap cycles (1: in every cycle) while traffic_on is set, of context
+  // other, and of context self every fourth time
+  task automatic command_traffic(int gap, int other, int self);
+    longint next_hold;
+    int n;
+    next_hold = cyc;
+    n = 0;
+    while (traffic_on) begin
+      bit insert_now;
+      insert_now = 0;
+      if (present(traffic_insert))
+        insert_now = cyc + 2 >= traffic_insert.hold_until;
+      if (insert_now) begin
+        traffic_insert.hold_until = 0;
+        cmd_queue.push_back(traffic_insert);
+        traffic_insert = null;
+      end else if (cmd_queue.size() < 2) begin
+        cmd_job job;
+        job = queue_command(command_word(OP_QUERY, (n % 4 == 3) ? self : other));
+        job.hold_until = (next_hold > cyc) ? next_hold : cyc;
+        next_hold = job.hold_until + gap;
+        n++;
+      end else begin
+        @(negedge clk);
+      end
+    end
+  endtask
+
+  task automatic traffic_start(int gap, int other, int self);
+    traffic_on = 1;
+    fork
+      command_traffic(gap, other, self);
+    join_none
+  endtask
+
+  task automatic traffic_stop();
+    traffic_on = 0;
+    `WAIT_FOR(cmd_queue.size() == 0 && absent(cmd_current), "the command traffic to end", 2000)
+  endtask
+
+  // Cycles from a return that leaves failures that fit the table to the first rebuilt beat: the
+  // transition's EVENT_BOUND and as many again for the solve coefficients
+  localparam int SOLVE_BOUND = 2 * EVENT_BOUND;
+
+  // Wait at most bound cycles for a condition that a transition brings
+  `define WITHIN_BOUND(condition, what, bound) \
+    begin \
+      int bound_waited; \
+      bound_waited = 0; \
+      while (!(condition) && bound_waited <= (bound)) begin \
+        @(negedge clk); \
+        bound_waited++; \
+      end \
+      if (!(condition)) \
+        fail($sformatf("%s: not within %0d cycles", what, bound)); \
+      else \
+        note($sformatf("%s after %0d cycles", what, bound_waited)); \
+    end
+
+  // Emission, completion and the move to SOLVE under a command every gap cycles
+  task automatic event_order_traffic(int gap);
+    track_c written;
+    track_c recovered;
+    sector_job last;
+    int previous;
+    phase($sformatf("emission of context 1 with a QUERY every %0d cycles", gap));
+    written = new(401 + gap, 1, 2);
+    open_write(1);
+    last = write_track(1, written, 0, 1);
+    close_track(1, 2);
+    traffic_start(gap, 2, 1);
+    wait_sector(last, "the two sectors of context 1");
+    `WITHIN_BOUND(fmt_par_valid === 1'b1, "the P sector after the count's last sector", EVENT_BOUND)
+    previous = status_seen[ST_CLOSE_DONE][1];
+    wait_status(ST_CLOSE_DONE, 1, previous, "CLOSE_DONE of context 1", 3000);
+    traffic_stop();
+    drain("emission under command traffic");
+
+    phase($sformatf("completion and the move to SOLVE in context 3 with a QUERY every %0d cycles",
+                    gap));
+    recovered = new(411 + gap, 3, 6);
+    begin_recovery(3, recovered, '{1, 2, 3});
+    previous = status_seen[ST_SYNDROMES_COMPLETE][3];
+    traffic_start(gap, 0, 3);
+    last = stream_good(3, recovered, '{1, 2, 3});
+    wait_sector(last, "the good sectors of context 3");
+    `WITHIN_BOUND(status_seen[ST_SYNDROMES_COMPLETE][3] > previous,
+                  "SYNDROMES_COMPLETE after the last good removal", EVENT_BOUND)
+    tick(20);
+    last = recovery_sector(3, 1, recovered.data[1]);
+    wait_sector(last, "the decoded sector 1");
+    `WITHIN_BOUND(bm_rbd_valid === 1'b1, "the first rebuilt sector after the return that leaves a solve",
+                  SOLVE_BOUND)
+    previous = status_seen[ST_RECOVERY_DONE][3];
+    wait_status(ST_RECOVERY_DONE, 3, previous, "RECOVERY_DONE of context 3", 3000);
+    traffic_stop();
+    case_end("transitions under command traffic");
+  endtask
+
+  // 24 QUERY commands wait for room in the full status queue across an event, which must leave
+  // ahead of every command taken after it
+  task automatic queue_queries(int count, int c, int other);
+    for (int i = 0; i < count; i++)
+      void'(queue_command(command_word(OP_QUERY, (i % 2 == 0) ? c : other)));
+  endtask
+
+  task automatic event_order_full_queue();
+    track_c written;
+    track_c recovered;
+    sector_job last;
+    int previous;
+
+    phase("emission while commands wait for room in the status queue");
+    written = new(420, 0, 2);
+    open_write(0);
+    last = write_track(0, written, 0, 1);
+    close_track(0, 2);
+    force_low[PORT_STS] = 1;
+    queue_queries(24, 1, 2);
+    wait_sector(last, "the two sectors of context 0");
+    `WITHIN_BOUND(fmt_par_valid === 1'b1, "the P sector after the count's last sector", EVENT_BOUND)
+    `WAIT_FOR(ctx_mode[0] == MODE_IDLE, "the Q sector's last beat", 1000)
+    tick(600);
+    force_low[PORT_STS] = 0;
+    case_end("emission while commands wait");
+
+    phase("CLOSE_DONE while commands wait for room in the status queue");
+    written = new(421, 0, 2);
+    open_write(0);
+    void'(write_track(0, written, 0, 1));
+    close_track(0, 2);
+    `WAIT_FOR(fmt_par_valid === 1'b1, "the P sector", 1000)
+    force_low[PORT_STS] = 1;
+    queue_queries(24, 0, 1);
+    `WAIT_FOR(ctx_mode[0] == MODE_IDLE, "the Q sector's last beat", 1000)
+    tick(600);
+    force_low[PORT_STS] = 0;
+    case_end("CLOSE_DONE after a full status queue");
+
+    phase("RECOVERY_DONE while commands wait for room in the status queue");
+    recovered = new(422, 1, 5);
+    begin_recovery(1, recovered, '{2});
+    void'(stream_good(1, recovered, '{2}));
+    `WAIT_FOR(bm_rbd_valid === 1'b1, "the rebuilt sector", 2000)
+    force_low[PORT_STS] = 1;
+    queue_queries(24, 1, 0);
+    `WAIT_FOR(ctx_mode[1] == MODE_IDLE, "the last rebuilt beat", 1000)
+    tick(600);
+    force_low[PORT_STS] = 0;
+    case_end("RECOVERY_DONE after a full status queue");
+
+    phase("SYNDROMES_COMPLETE while commands wait for room in the status queue");
+    recovered = new(423, 2, 6);
+    begin_recovery(2, recovered, '{1, 2, 3});
+    last = stream_good(2, recovered, '{1, 2, 3});
+    `WAIT_FOR(last.started, "the last good removal", 3000)
+    force_low[PORT_STS] = 1;
+    queue_queries(24, 2, 3);
+    wait_sector(last, "the last good removal");
+    tick(600);
+    force_low[PORT_STS] = 0;
+    case_end("SYNDROMES_COMPLETE after a full status queue");
+  endtask
+
+  // QUERY in every cycle from a removal's first beat to 40 cycles after its last, with command
+  // insert sent offset cycles after that first beat
+  task automatic query_through(sector_job job, int c, cmd_job insert = null, int offset = 0);
+    `WAIT_FOR(recovery_current == job || job.started, "the last good removal", 4000)
+    if (present(insert)) begin
+      traffic_insert = insert;
+      insert.hold_until = cyc + 1 + offset;
+    end
+    traffic_start(1, c, c);
+    `WAIT_FOR(job.done, "the last good removal", 400)
+    tick(40);
+    traffic_stop();
+  endtask
+
+  // STATE bit 6: 0 in RECOVER, set with the move out of it, kept until the next open
+  task automatic event_order_state_bit6();
+    track_c track;
+    sector_job last;
+    cmd_job list_end;
+    int previous;
+
+    phase("STATE after RECOVERY_DONE of one data failure");
+    track = new(431, 0, 4);
+    begin_recovery(0, track, '{2});
+    previous = status_seen[ST_RECOVERY_DONE][0];
+    last = stream_good(0, track, '{2});
+    query_through(last, 0);
+    wait_status(ST_RECOVERY_DONE, 0, previous, "RECOVERY_DONE of context 0");
+    tick(4);
+    query(0);
+    case_end("STATE after RECOVERY_DONE");
+
+    phase("STATE through the last good removal into SOFT, and after RELEASE");
+    track = new(432, 1, 6);
+    begin_recovery(1, track, '{1, 2, 3});
+    previous = status_seen[ST_SYNDROMES_COMPLETE][1];
+    last = stream_good(1, track, '{1, 2, 3});
+    query_through(last, 1);
+    wait_status(ST_SYNDROMES_COMPLETE, 1, previous, "SYNDROMES_COMPLETE of context 1", 3000);
+    command(command_word(OP_RELEASE, 1));
+    query(1);
+    case_end("STATE after RELEASE of a SOFT context");
+
+    phase("LIST_END during the last good removal, one data failure");
+    track = new(433, 2, 4);
+    ctx_truth[2] = track;
+    command(command_word(OP_OPEN_RECOVER, 2, 0, 0, track.count));
+    command(fail_command(2, 2));
+    last = stream_good(2, track, '{2});
+    list_end = new();
+    list_end.word = command_word(OP_LIST_END, 2);
+    query_through(last, 2, list_end, 20);
+    drain("the solve of context 2");
+    query(2);
+    case_end("LIST_END during the last good removal");
+
+    phase("LIST_END during the last good removal, three data failures");
+    track = new(434, 3, 6);
+    ctx_truth[3] = track;
+    command(command_word(OP_OPEN_RECOVER, 3, 0, 0, track.count));
+    for (int position = 1; position <= 3; position++)
+      command(fail_command(3, position));
+    last = stream_good(3, track, '{1, 2, 3});
+    list_end = new();
+    list_end.word = command_word(OP_LIST_END, 3);
+    query_through(last, 3, list_end, 20);
+    case_end("LIST_END during the last good removal into SOFT");
+  endtask
+
+  // +only=NAME runs one case: traffic, full_queue or state_bit6
+  task automatic run_event_order();
+    start(10, 150000);
+    // Every cycle, every 2 and 3 cycles, and every 4 cycles, where the commands leave room
+    if (selected("traffic"))
+      for (int gap = 1; gap <= 4; gap++)
+        event_order_traffic(gap);
+    if (selected("full_queue"))
+      event_order_full_queue();
+    if (selected("state_bit6"))
+      event_order_state_bit6();
+  endtask

@@ -1,0 +1,205 @@
+// Slot map at a removal and the request port: +test=slot_map
+
+  // End a case: report what it still waits for, then reset, so that each case starts clean
+  task automatic case_end(string what);
+    drain(what, 20000);
+    list_missing();
+    force_low = '{0, 0, 0, 0};
+    start(10, watchdog_cycles);
+  endtask
+
+  // Remove the decoded sector of a slotted failure and place a request for another slot of the
+  // context in the cycle that offset gives: after the removal's last beat for offset > 0, or
+  // -offset cycles after its first beat otherwise
+  task automatic decode_then_request(int c, track_c track, int name, int slot, int offset);
+    sector_job job;
+    req_job racer;
+    job = make_sector(name_kind(name), c, name_position(name), track.sector_of(name));
+    racer = new();
+    racer.slot = slot;
+    racer.hold_until = FOREVER;
+    job.release_request = racer;
+    job.release_offset = (offset > 0) ? offset : -offset;
+    job.release_at_last = offset > 0;
+    req_queue.push_back(racer);
+    recovery_queue.push_back(job);
+    wait_sector(job, $sformatf("removal of decoded sector %s", name_text(name)));
+    wait_request(racer);
+    if (racer.accepted && present(racer.answer)) begin
+      exp_answer answer;
+      answer = racer.answer;
+      if (answer.error)
+        note($sformatf("request for slot %0d taken %0d cycles after the removal's last beat: refused",
+                       slot, racer.accept_cycle - job.last_cycle));
+      else
+        note($sformatf("request for slot %0d taken %0d cycles after the removal's last beat: %0d beats with the retiring slot, %0d without",
+                       slot, racer.accept_cycle - job.last_cycle, answer.beats_with,
+                       answer.beats_without));
+    end
+  endtask
+
+  // A request taken in each cycle around the end of a slotted removal on its context
+  task automatic slot_map_decode_window();
+    int offsets [$];
+    offsets = '{-127, -126, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17};
+    foreach (offsets[i]) begin
+      track_c track;
+      int c;
+      c = i % 4;
+      track = new(301 + i, c, 6);
+      phase($sformatf("decode of slot 1 (of 0, 1, 2, Q failed) in context %0d, request for slot 0 at offset %0d",
+                      c, offsets[i]));
+      soft_setup(c, track, '{1, 2, 3, NAME_Q}, '{0, 1, 2});
+      decode_then_request(c, track, 2, 0, offsets[i]);
+      case_end($sformatf("the request at offset %0d", offsets[i]));
+    end
+    for (int offset = 1; offset <= 4; offset++) begin
+      track_c track;
+      track = new(331 + offset, 1, 7);
+      phase($sformatf("decode of slot 1 of four, request for slot 0 at offset %0d", offset));
+      soft_setup(1, track, '{1, 2, 3, 4}, '{0, 1, 2, 3});
+      decode_then_request(1, track, 2, 0, offset);
+      case_end("four slots");
+
+      track = new(341 + offset, 2, 7);
+      phase($sformatf("decode of the P sector's slot 1, request for slot 0 at offset %0d", offset));
+      soft_setup(2, track, '{1, NAME_P, 3, NAME_Q}, '{0, 1, 2});
+      decode_then_request(2, track, NAME_P, 0, offset);
+      case_end("the P sector's slot");
+
+      track = new(351 + offset, 3, 7);
+      phase($sformatf("decode of slot 1 that leaves failures that fit, request for slot 0 at offset %0d",
+                      offset));
+      soft_setup(3, track, '{1, 2, NAME_P}, '{0, 1, 2});
+      decode_then_request(3, track, 2, 0, offset);
+      case_end("the return that leaves a solve");
+    end
+  endtask
+
+  // Two returns of slotted sectors back to back: each slot is free from the return's first beat
+  task automatic slot_map_retire_at_first_beat();
+    track_c held;
+    track_c listing;
+    sector_job first;
+    sector_job second;
+    req_job probe;
+    cmd_job list_end;
+    phase("returns of slots 0 and 1 while another context ends its list and needs two slots");
+    held = new(361, 0, 8);
+    listing = new(362, 1, 5);
+    soft_setup(0, held, '{1, 2, 3, 4}, '{0, 1, 2, 3});
+    ctx_truth[1] = listing;
+    command(command_word(OP_OPEN_RECOVER, 1, 0, 0, listing.count));
+    command(fail_command(1, 2));
+    command(fail_command(1, NAME_P));
+    command(fail_command(1, NAME_Q));
+    void'(stream_good(1, listing, '{2, NAME_P, NAME_Q}));
+    drain("the good sectors of context 1");
+
+    first = make_sector(KIND_DATA, 0, 1, held.data[1]);
+    second = make_sector(KIND_DATA, 0, 2, held.data[2]);
+    recovery_queue.push_back(first);
+    recovery_queue.push_back(second);
+
+    // During the first return: STATE without slot 0, and slot 0 refused with reason 2
+    `WAIT_FOR(first.started, "the first return", 4000)
+    void'(queue_command(command_word(OP_QUERY, 0)));
+    cmd_queue[$].hold_until = first.first_cycle + 40;
+    probe = queue_request(0, first.first_cycle + 40);
+    void'(queue_command(command_word(OP_QUERY, 0)));
+    cmd_queue[$].hold_until = first.first_cycle + 100;
+
+    // During the second: LIST_END of context 1 after 8 beats takes slots 0 and 1
+    `WAIT_FOR(second.started, "the second return", 4000)
+    list_end = queue_command(command_word(OP_LIST_END, 1));
+    list_end.hold_until = second.first_cycle + 8;
+    void'(queue_command(command_word(OP_QUERY, 0)));
+    cmd_queue[$].hold_until = second.first_cycle + 40;
+    probe = queue_request(1, second.first_cycle + 48);
+    void'(queue_command(command_word(OP_QUERY, 1)));
+    cmd_queue[$].hold_until = second.first_cycle + 100;
+    wait_sector(second, "the second return");
+    wait_request(probe);
+    note($sformatf("LIST_END of context 1 taken %0d cycles after the second return's first beat",
+                   list_end.cycle - second.first_cycle));
+    tick(EVENT_BOUND + 2);
+    query(0);
+    query(1);
+    request(2);
+    request(3);
+    case_end("returns of slots 0 and 1");
+  endtask
+
+  // ldpc_req_ready after a request is taken, and requests met by a full status queue
+  task automatic slot_map_request_port();
+    track_c track;
+    req_job first;
+    req_job second;
+    llr_job refused;
+    int shape [3][2];
+    phase("requests in two consecutive cycles");
+    track = new(371, 2, 6);
+    soft_setup(2, track, '{1, 2, 3}, '{0, 1, 2});
+
+    // A pass and a pass, a refusal and a pass, a pass and a refusal
+    shape = '{'{0, 1}, '{6, 2}, '{1, 5}};
+    for (int i = 0; i < 3; i++) begin
+      first = queue_request(shape[i][0]);
+      second = queue_request(shape[i][1]);
+      first.ignore_rules = 1;
+      second.ignore_rules = 1;
+      wait_request(second);
+      note($sformatf("requests for slots %0d and %0d: taken in cycles %0d and %0d, the first answer ended in %0d",
+                     shape[i][0], shape[i][1], first.accept_cycle, second.accept_cycle,
+                     first.done_cycle));
+      if (second.first_valid_cycle != first.accept_cycle + 1)
+        fail($sformatf("bench: the second request was not offered in the cycle after the first was taken"));
+      tick(4);
+    end
+
+    phase("request during an LLR transfer refused twice, with the status queue full");
+    force_low[PORT_STS] = 1;
+    for (int i = 0; i < 12; i++)
+      void'(queue_command(command_word(OP_QUERY, i % 4)));
+    `WAIT_FOR(cmd_valid === 1'b1 && cmd_ready === 1'b0, "the status queue to fill", 200)
+    tick(20);
+    refused = queue_llr(5, track, 1, 1);
+    refused.framing = 2;
+    `WAIT_FOR(refused.started, "the refused LLR transfer", 400)
+    first = queue_request(0, cyc + 100);
+    first.ignore_rules = 1;
+    wait_sector_llr(refused);
+    tick(1400);
+    force_low[PORT_STS] = 0;
+    wait_request(first);
+    if (first.accepted && present(first.answer)) begin
+      exp_answer answer;
+      answer = first.answer;
+      note($sformatf("request taken %0d cycles after the transfer's last beat, answered %0d cycles later",
+                     first.accept_cycle - refused.last_cycle,
+                     answer.first_valid_cycle - first.accept_cycle));
+    end
+    case_end("the request port");
+  endtask
+
+  task automatic wait_sector_llr(llr_job job);
+    `WAIT_FOR(job.done || job.aborted, $sformatf("LLR transfer of slot %0d", job.slot), 2000)
+  endtask
+
+  // +only=NAME runs one case: decode_window, retire_at_first_beat or request_port
+  function automatic bit selected(string name);
+    string only;
+    if (!$value$plusargs("only=%s", only))
+      return 1;
+    return only == name;
+  endfunction
+
+  task automatic run_slot_map();
+    start(10, 150000);
+    if (selected("decode_window"))
+      slot_map_decode_window();
+    if (selected("retire_at_first_beat"))
+      slot_map_retire_at_first_beat();
+    if (selected("request_port"))
+      slot_map_request_port();
+  endtask
