@@ -75,8 +75,7 @@
       "+test=commands",
       "+test=second",
       "+test=model_cases",
-      "+test=slot_map",
-      "+test=event_order"
+      "+test=ordering"
     ]
   },
   "spec": "doc/plan.rst",

@@ -75,9 +75,7 @@
       "+test=commands",
       "+test=second",
       "+test=model_cases",
-      "+test=arbitration",
-      "+test=slot_map",
-      "+test=event_order"
+      "+test=arbitration +then=ordering"
     ]
   },
   "spec": "doc/plan.rst",

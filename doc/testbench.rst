@@ -171,32 +171,35 @@ Run                       What it covers                                        
                           bench's own, then its tracks, solves and passes through the
                           engine. The scoreboard's predictions and the engine's outputs
                           are both compared with the files in ``tests/cases``.
-``+test=slot_map``        A request for slot 0 taken in each cycle from 1 cycle before
-                          the last beat of a decoded return of slot 1 to 17 cycles after
-                          it (slots 0 to 2 and the Q sector failed), and 1 to 4 cycles
-                          after it with four slots, with the P sector's slot returned,
-                          and with a return that leaves failures that fit the table. Two
-                          returns of slots 0 and 1 back to back, with ``STATE`` and a
-                          request for the returning slot during each and a ``LIST_END``
-                          of another context that needs two slots after 8 beats of the
-                          second. Requests in two consecutive cycles (passes and
-                          refusals), and a request offered during an LLR transfer
-                          that gets ``LLR_REFUSED`` and ``LLR_FRAMING`` while the status
-                          queue is full for 1,400 cycles.
-``+test=event_order``     A ``QUERY`` every 1, 2, 3 and 4 cycles through a close of two
-                          sectors, the completion of three slotted failures and the
-                          return that leaves two for the solve: the P sector's first
-                          beat and ``SYNDROMES_COMPLETE`` must come within 32 cycles of
-                          the last beat that causes them, and the first rebuilt beat
-                          within 64. Then 24 ``QUERY`` commands waiting for room in the
-                          full status queue from before the count's last sector (the P
-                          sector must still begin within 32 cycles), and across the Q
-                          sector's last beat, the last rebuilt beat and the removal that
-                          completes the syndromes, with ``sts_ready`` low for 600 cycles
-                          after it. Last, a ``QUERY`` in every cycle through the last
-                          good removal, with ``LIST_END`` before it or 20 cycles into
-                          it, into SOLVE and into SOFT, and ``STATE`` after
-                          ``RECOVERY_DONE`` and after ``RELEASE`` of a SOFT context.
+``+test=ordering``        The slot map at a removal: a request for slot 0 taken in each
+                          cycle from 1 cycle before the last beat of a decoded return of
+                          slot 1 to 17 cycles after it (slots 0 to 2 and the Q sector
+                          failed), and 1 to 4 cycles after it with four slots, with the
+                          P sector's slot returned, and with a return that leaves
+                          failures that fit the table. Two returns of slots 0 and 1 back
+                          to back, with ``STATE`` and a request for the returning slot
+                          during each and a ``LIST_END`` of another context that needs
+                          two slots after 8 beats of the second. Another context's
+                          ``LIST_END`` and ``RELEASE`` from 4 cycles before to 4 after a
+                          request. The request port: requests in two consecutive cycles
+                          (passes and refusals), and a request offered during an LLR
+                          transfer that gets ``LLR_REFUSED`` and ``LLR_FRAMING`` while
+                          the status queue is full for 1,400 cycles. Events and
+                          commands: a ``QUERY`` every 1, 2, 3 and 4 cycles through a
+                          close of two sectors, the completion of three slotted failures
+                          and the return that leaves two for the solve, in which the P
+                          sector's first beat and ``SYNDROMES_COMPLETE`` must come
+                          within 32 cycles of the last beat that causes them and the
+                          first rebuilt beat within 64. Then 24 ``QUERY`` commands
+                          waiting for room in the full status queue from before the
+                          count's last sector (the P sector must still begin within 32
+                          cycles), and across the Q sector's last beat, the last rebuilt
+                          beat and the removal that completes the syndromes, with
+                          ``sts_ready`` low for 600 cycles after it. Last, STATE bit 6:
+                          a ``QUERY`` in every cycle through the last good removal, with
+                          ``LIST_END`` before it or 20 cycles into it, into SOLVE and
+                          into SOFT, and ``STATE`` after ``RECOVERY_DONE`` and after
+                          ``RELEASE`` of a SOFT context.
 ========================  ==============================================================  ============
 
 The reset runs add ``+verilator+rand+reset+2 +verilator+seed+N`` to their arguments, which gives
@@ -225,9 +228,12 @@ root, because the model cases are read from ``tests/cases``::
         RTL_FILES fakeram_256x128.v rtl/macros/fakeram7_128x64.sv tb/oce_tb.sv
     obj_dir/oce_tb +test=review +period_ns=1.0
 
-The runs ``slot_map`` and ``event_order`` take ``+only=NAME`` to run one of their cases:
-``decode_window``, ``retire_at_first_beat`` or ``request_port``, and ``traffic``, ``full_queue`` or
+The run ``ordering`` takes ``+only=NAME`` to run one of its cases: ``decode_window``,
+``retire_at_first_beat``, ``assign_meets_decode``, ``request_port``, ``traffic``, ``full_queue`` or
 ``state_bit6``. Each case ends with a reset, so that a case that fails leaves nothing to the next.
+``+then=ordering`` runs it after the run that ``+test`` names, from a reset: sign-off takes
+at most 12 runs from a design, and ``designs/oce_top_b0.json``, which has 12, carries it in its
+``+test=arbitration`` entry.
 
 The kit's ``fakeram_256x128`` model ORs a write into the stored word. Sign-off corrects this, and
 a run by hand needs a copy whose write replaces the word. ``+trace`` prints every cycle in which an
@@ -242,7 +248,7 @@ coverage`` runs both::
     signoff run signoff/oce_top.toml --only coverage
     signoff run signoff/oce_slice.toml --only coverage
 
-In that check, measured before the runs ``slot_map`` and ``event_order`` were added, the eleven
+In that check, measured before the run ``ordering`` was added, the eleven
 runs then listed reach every line at both levels, 99.6% of the top's branches (517
 of 519) and 96.9% of the slice's (31 of 32), against 90% for each (``--only coverage`` on this
 commit, with the reset runs starting from random contents). The slice's figure counts the common

@@ -149,9 +149,9 @@ module oce_tb;
   function automatic void fail(string text);
     fail_count++;
     fail_printed++;
-    if (fail_printed <= 100)
+    if (fail_printed <= 200)
       $display("BENCH FAIL cycle %0d: %s", cyc, text);
-    if (fail_printed == 100)
+    if (fail_printed == 200)
       $display("BENCH FAIL cycle %0d: further failures are counted but not printed", cyc);
   endfunction
 

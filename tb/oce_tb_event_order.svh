@@ -1,4 +1,5 @@
-// Transitions of the context table under command traffic, and STATE bit 6: +test=event_order
+// Transitions of the context table under command traffic, and STATE bit 6, cases of
+// +test=ordering
 
   bit traffic_on = 0;
 
@@ -238,9 +239,7 @@
     case_end("LIST_END during the last good removal into SOFT");
   endtask
 
-  // +only=NAME runs one case: traffic, full_queue or state_bit6
   task automatic run_event_order();
-    start(10, 150000);
     // Every cycle, every 2 and 3 cycles, and every 4 cycles, where the commands leave room
     if (selected("traffic"))
       for (int gap = 1; gap <= 4; gap++)
@@ -249,4 +248,25 @@
       event_order_full_queue();
     if (selected("state_bit6"))
       event_order_state_bit6();
+  endtask
+
+  // The slot map at a removal, the request port, the order of events and commands, and STATE bit 6
+  task automatic run_ordering();
+    start(10, cyc + 250000);
+    run_slot_map();
+    run_event_order();
+  endtask
+
+  // +then=NAME runs NAME after the run that +test names, from a reset (one entry of the design's
+  // runs can so carry two)
+  task automatic run_then();
+    string next;
+    if (!$value$plusargs("then=%s", next))
+      return;
+    drain($sformatf("the end of run %s", test_name));
+    list_missing();
+    case (next)
+      "ordering": run_ordering();
+      default: fail($sformatf("unknown test '%s'", next));
+    endcase
   endtask

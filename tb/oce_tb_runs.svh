@@ -28,10 +28,10 @@
       "commands": run_commands();
       "second": run_second();
       "model_cases": run_model_cases();
-      "slot_map": run_slot_map();
-      "event_order": run_event_order();
+      "ordering": run_ordering();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
+    run_then();
     drain("the end of the run");
     tick(64);
     finish_run();

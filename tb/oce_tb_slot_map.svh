@@ -1,4 +1,4 @@
-// Slot map at a removal and the request port: +test=slot_map
+// Slot map at a removal and the request port, cases of +test=ordering
 
   // End a case: report what it still waits for, then reset, so that each case starts clean
   task automatic case_end(string what);
@@ -130,6 +130,40 @@
     case_end("returns of slots 0 and 1");
   endtask
 
+  // Another context's LIST_END (which assigns slots 2 and 3) and RELEASE (which frees them) taken
+  // from 4 cycles before to 4 cycles after a request of the context in SOFT (slots 0 and 1)
+  task automatic slot_map_assign_meets_decode();
+    track_c held;
+    phase("LIST_END and RELEASE of context 1 around requests of context 0");
+    held = new(381, 0, 6);
+    soft_setup(0, held, '{1, 2, NAME_Q}, '{0, 1});
+    for (int offset = -4; offset <= 4; offset++) begin
+      track_c listing;
+      req_job job;
+      cmd_job list_end;
+      cmd_job release_cmd;
+      listing = new(382 + offset, 1, 3);
+      ctx_truth[1] = listing;
+      command(command_word(OP_OPEN_RECOVER, 1, 0, 0, listing.count));
+      command(fail_command(1, 1));
+      command(fail_command(1, NAME_P));
+      command(fail_command(1, NAME_Q));
+      void'(stream_good(1, listing, '{1, NAME_P, NAME_Q}));
+      drain("the good sectors of context 1");
+      job = queue_request(0, cyc + 20);
+      list_end = queue_command(command_word(OP_LIST_END, 1));
+      list_end.hold_until = cyc + 20 + offset;
+      wait_request(job);
+      note($sformatf("LIST_END taken %0d cycles after the request", list_end.cycle - job.accept_cycle));
+      job = queue_request(1, cyc + 20);
+      release_cmd = queue_command(command_word(OP_RELEASE, 1));
+      release_cmd.hold_until = cyc + 20 + offset;
+      wait_request(job);
+      note($sformatf("RELEASE taken %0d cycles after the request", release_cmd.cycle - job.accept_cycle));
+    end
+    case_end("LIST_END and RELEASE around requests");
+  endtask
+
   // ldpc_req_ready after a request is taken, and requests met by a full status queue
   task automatic slot_map_request_port();
     track_c track;
@@ -186,7 +220,7 @@
     `WAIT_FOR(job.done || job.aborted, $sformatf("LLR transfer of slot %0d", job.slot), 2000)
   endtask
 
-  // +only=NAME runs one case: decode_window, retire_at_first_beat or request_port
+  // +only=NAME runs one case of +test=ordering
   function automatic bit selected(string name);
     string only;
     if (!$value$plusargs("only=%s", only))
@@ -195,11 +229,12 @@
   endfunction
 
   task automatic run_slot_map();
-    start(10, 150000);
     if (selected("decode_window"))
       slot_map_decode_window();
     if (selected("retire_at_first_beat"))
       slot_map_retire_at_first_beat();
+    if (selected("assign_meets_decode"))
+      slot_map_assign_meets_decode();
     if (selected("request_port"))
       slot_map_request_port();
   endtask
