@@ -162,6 +162,9 @@
     begin_recovery(2, recovered, '{1, 2, 3});
     last = stream_good(2, recovered, '{1, 2, 3});
     `WAIT_FOR(last.started, "the last good removal", 3000)
+
+    // Past its look-up, so that every command that waits sees its counts
+    tick(EVENT_BOUND + 8);
     force_low[PORT_STS] = 1;
     queue_queries(24, 2, 3);
     wait_sector(last, "the last good removal");
