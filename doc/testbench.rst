@@ -81,9 +81,10 @@ Removal meets a pass        The slot retires at the removal's first beat: ``STAT
                             value with the retiring slot (its LLRs as stored when the removal
                             began, and Sp before the removal) or the value without it (Sp
                             after), also when another context's ``LIST_END`` has taken the
-                            slot meanwhile. Later requests see the slot out. When the removed
-                            sector is the pass's own target, each beat uses the syndrome from
-                            before or after the removal.
+                            slot meanwhile, or, where the removal leaves failures that fit the
+                            table, an error beat with reason 3. Later requests see the slot
+                            out. When the removed sector is the pass's own target, each beat
+                            uses the syndrome from before or after the removal.
 Reset                       From the third cycle after ``rst_n`` falls until it rises, every
                             ``ready`` and ``valid`` is low. Every ``ready`` is high within 8
                             cycles after ``rst_n`` rises. Where a run checks the state that
@@ -248,10 +249,10 @@ coverage`` runs both::
     signoff run signoff/oce_top.toml --only coverage
     signoff run signoff/oce_slice.toml --only coverage
 
-In that check, measured before the run ``ordering`` was added, the eleven
-runs then listed reach every line at both levels, 99.6% of the top's branches (517
-of 519) and 96.9% of the slice's (31 of 32), against 90% for each (``--only coverage`` on this
-commit, with the reset runs starting from random contents). The slice's figure counts the common
+In that check, measured before the run ``ordering`` was added, the eleven runs then listed reach
+every line at both levels, 99.6% of the top's branches (517 of 519) and 96.9% of the slice's (31 of
+32), against 90% for each (``--only coverage`` on that commit, with the reset runs starting from
+random contents). The slice's figure counts the common
 modules that its design lists, the clock multiplexer among them. No exclusion is used. Two
 branches are not reached:
 
