@@ -75,7 +75,7 @@
       "+test=commands",
       "+test=second",
       "+test=model_cases",
-      "+test=arbitration"
+      "+test=arbitration +then=ordering"
     ]
   },
   "spec": "doc/plan.rst",
