@@ -9,6 +9,7 @@ module oce_status_queue #(
   input  logic        hub_request,
   input  logic [63:0] hub_packet,
   output logic        hub_grant,
+  output logic        hub_headroom,
   input  logic        sector_request,
   input  logic [63:0] sector_packet,
   output logic        sector_grant,
@@ -65,6 +66,12 @@ module oce_status_queue #(
       push_packet = held_packet[2];
     end
   end
+
+  // Keep room for a refusal
+  // The request port opens for the next cycle, and the hub decodes a request the cycle after. Two
+  // packets can enter the queue before then, one of them a transfer's LLR_FRAMING, so a refusal
+  // needs a third free entry.
+  assign hub_headroom = count <= DEPTH - 3;
 
   // Take a source's packet whenever its holding register is free or leaving
   for (genvar k = 0; k < SOURCES; k++) begin : source

@@ -91,6 +91,7 @@ module oce_top #(
   logic        hub_status_request;
   logic [63:0] hub_status_packet;
   logic        hub_status_grant;
+  logic        hub_status_headroom;
   logic        sector_status_request;
   logic [63:0] sector_status_packet;
   logic        sector_status_grant;
@@ -326,13 +327,16 @@ module oce_top #(
     );
   end
 
+  // Close the request input in the cycle after a take, because the hub sees the request only a
+  // cycle later, and while the status queue lacks room for a refusal.
   oce_skid_buffer #(
     .WIDTH (3)
   ) req_skid (
     .clk       (clk_root),
     .reset     (reset),
     .scan_en   (scan_en),
-    .open      (ldpc_llr_valid ? (port_open & req_open_beat) : (port_open & req_open_quiet)),
+    .open      (!(ldpc_req_valid & ldpc_req_ready) & hub_status_headroom
+                & (ldpc_llr_valid ? (port_open & req_open_beat) : (port_open & req_open_quiet))),
     .in_valid  (ldpc_req_valid),
     .in_ready  (ldpc_req_ready),
     .in_data   (ldpc_req_slot),
@@ -394,6 +398,7 @@ module oce_top #(
     .hub_request             (hub_status_request),
     .hub_packet              (hub_status_packet),
     .hub_grant               (hub_status_grant),
+    .hub_headroom            (hub_status_headroom),
     .sector_request          (sector_status_request),
     .sector_packet           (sector_status_packet),
     .sector_grant            (sector_status_grant),
