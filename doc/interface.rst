@@ -385,7 +385,9 @@ pass on the same context               as it was read for that beat, with the re
                                        the value with the retiring slot or the value without
                                        it, which one is free, and no pass waits for the
                                        removal. A replay after back-pressure follows the same
-                                       rule.
+                                       rule. The rule also holds for a pass decoded while the
+                                       removal runs, after its slot has retired, and after the
+                                       slot has been given to another context.
 Removal of the pass's own target       The pass runs to its end. A target's own LLRs never
                                        take part, but the removal changes Sp, so each beat is
                                        the value computed from the syndrome before the
@@ -397,6 +399,10 @@ LLR transfer and pass                  ``ldpc_llr_ready`` is low while a pass ru
                                        until the previous answer's last beat is taken.
 LLR transfer to a slot that is not     The beats are taken and dropped, with
 active                                 ``LLR_REFUSED``.
+LLR transfer to a slot that was        The first beat waits (``ldpc_llr_ready`` falls once the
+given again while the removal that     input's skid buffer is full) until the removal has
+retired it runs                        written its last word, because passes of the old
+                                       context still read the slot's LLRs until then.
 ``LIST_END`` and the return of a       The order is free: the return is taken either before
 listed failure                         the list ends (the failure is off the list when slots
                                        are given) or after it (its slot is given and then

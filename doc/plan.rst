@@ -337,9 +337,16 @@ The slice applies operations in the order in which the top issues them, so the m
 read and a removal's write in the order that the hub noted. Every beat is then either the value with
 the retiring slot or the value without it, and both are valid extrinsic LLRs. A pass latches its
 context's slot set and erase flag when its request is decoded, and only this rule changes them
-afterwards. Slots that another removal retires, or that the move to erasure solve frees, keep their
-LLRs for the running pass, because no LLR transfer is accepted while a pass runs. *Becalm-OCE
-interface, section Where requests meet* gives the outcomes at the ports.
+afterwards. A slot whose removal is still running stays in the set of a pass of its old context,
+decoded before the retire or after it, and the rule leaves it out word by word. Slots that another
+removal retires, or that the move to erasure solve frees, keep their LLRs for the running pass,
+because no LLR transfer is accepted while a pass runs.
+
+A retired slot can be assigned to another context before its removal ends. Its LLRs then stay with
+the old context until the removal has written its last word. An LLR transfer to the slot waits at
+its first beat until then, and so does the verdict of a removal that would retire the slot again, so
+that each slot follows one removal at a time. *Becalm-OCE interface, section Where requests meet*
+gives the outcomes at the ports.
 
 Back-pressure
 -------------

@@ -24,6 +24,7 @@ module oce_context_table #(
   output logic                          verdict_accept,
   output logic                          verdict_retire,
   output logic [2:0]                    verdict_retire_slot,
+  input  logic [FAILED_SLOTS-1:0]       retiring,
   output logic                          status_port_busy,
   input  logic                          fail_window,
   input  logic                          end_valid,
@@ -31,8 +32,6 @@ module oce_context_table #(
   input  logic [1:0]                    end_kind,
   input  logic [9:0]                    end_position,
   input  logic                          end_framing,
-  input  logic                          end_retire,
-  input  logic [2:0]                    end_retire_slot,
   output logic                          end_ready,
   input  logic [3:0]                    ctx_busy,
 
@@ -270,6 +269,9 @@ module oce_context_table #(
   logic [63:0]                  status_write_data;
   logic                         status_open;
   logic [FAILED_SLOTS-1:0]      retire_match;
+  logic [FAILED_SLOTS-1:0]      retire_hit;
+  logic                         retire_wait;
+  logic                         verdict_report;
   logic                         framing_sent;
   logic                         framing_due;
 
@@ -460,30 +462,41 @@ module oce_context_table #(
     end
   end
 
-  assign verdict_due = lookup_active & (lookup_step == 2'd3) & !end_valid;
-  assign verdict_valid = verdict_due & ((verdict_reason == 4'd0) | sector_status_grant);
-  assign verdict_accept = verdict_reason == 4'd0;
-
+  // Match the sector with a slot a cycle early
+  // The map cannot change while a lookup holds the controller, so the registered match is current.
   for (genvar j = 0; j < FAILED_SLOTS; j++) begin : retire_check
     assign retire_match[j] = (slot_state[j] == SLOT_ACTIVE) & (slot_ctx[j] == lookup_ctx) & (slot_is_p[j] == (lookup_kind == KIND_P)) & ((lookup_kind == KIND_P) | (slot_position[j] == lookup_position)) & (lookup_kind != KIND_Q);
+  end
+
+  always_ff @(posedge clk) begin
+    retire_hit <= retire_match;
   end
 
   always_comb begin
     verdict_retire = 1'b0;
     verdict_retire_slot = 3'd0;
     for (int j = FAILED_SLOTS - 1; j >= 0; j--) begin
-      if (retire_match[j] & lookup_is_recovery & verdict_accept) begin
+      if (retire_hit[j] & lookup_is_recovery & verdict_accept) begin
         verdict_retire = 1'b1;
         verdict_retire_slot = 3'(j);
       end
     end
   end
 
-  // Finish a sector: report its framing, then retire its slot
+  // Retire the slot at the verdict, once its status is taken
+  // A slot given to another context can still be lent to the removal that retired it before. The
+  // verdict waits until that removal has ended, so that each slot follows one removal at a time.
+  assign retire_wait = lookup_is_recovery & verdict_accept & |(retire_hit & retiring);
+  assign verdict_report = (verdict_reason != 4'd0) | (verdict_retire & event_enable[3]);
+  assign verdict_due = lookup_active & (lookup_step == 2'd3) & !end_valid;
+  assign verdict_valid = verdict_due & !retire_wait & (!verdict_report | sector_status_grant);
+  assign verdict_accept = verdict_reason == 4'd0;
+  assign retire_valid = verdict_valid & verdict_retire;
+  assign retire_slot = verdict_retire_slot;
+
+  // Finish a sector and report its framing
   assign framing_due = end_valid & end_framing & !framing_sent;
-  assign end_ready = end_valid & !framing_due & (!end_retire | !event_enable[3] | sector_status_grant);
-  assign retire_valid = end_ready & end_retire;
-  assign retire_slot = end_retire_slot;
+  assign end_ready = end_valid & !framing_due;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -498,18 +511,18 @@ module oce_context_table #(
   always_comb begin
     sector_status_packet = 64'd0;
     if (end_valid) begin
-      sector_status_request = framing_due | (end_retire & event_enable[3]);
-      sector_status_packet[63:56] = framing_due ? CODE_FRAMING : CODE_SLOT_RETIRED;
+      sector_status_request = framing_due;
+      sector_status_packet[63:56] = CODE_FRAMING;
       sector_status_packet[55:54] = end_ctx;
       sector_status_packet[53:52] = end_kind;
       sector_status_packet[49:40] = end_position;
-      sector_status_packet[34:32] = framing_due ? 3'd0 : end_retire_slot;
     end else begin
-      sector_status_request = verdict_due & (verdict_reason != 4'd0);
-      sector_status_packet[63:56] = CODE_ADD_REFUSED;
+      sector_status_request = verdict_due & !retire_wait & verdict_report;
+      sector_status_packet[63:56] = (verdict_reason != 4'd0) ? CODE_ADD_REFUSED : CODE_SLOT_RETIRED;
       sector_status_packet[55:54] = lookup_ctx;
       sector_status_packet[53:52] = lookup_kind;
       sector_status_packet[49:40] = lookup_position;
+      sector_status_packet[34:32] = verdict_retire_slot;
       sector_status_packet[3:0] = verdict_reason;
     end
   end

@@ -79,6 +79,11 @@ module oce_llr_hub #(
   } pass_state_t;
 
   logic [FAILED_SLOTS-1:0]  slot_loaded;
+  logic [FAILED_SLOTS-1:0][1:0] retire_ctx;
+  logic [FAILED_SLOTS-1:0]  retire_loaded;
+  logic [FAILED_SLOTS-1:0]  request_lent;
+  logic [FAILED_SLOTS-1:0]  pass_lent;
+  logic [FAILED_SLOTS-1:0]  written_all;
   pass_state_t              pass_state;
   pass_state_t              pass_state_next;
   logic [1:0]               pass_ctx;
@@ -121,6 +126,7 @@ module oce_llr_hub #(
   logic                     beat_accept;
   logic [2:0]               beat_slot;
   logic                     llr_allowed;
+  logic                     llr_lent;
   logic                     llr_needs_status;
 
   // Slot map
@@ -158,6 +164,17 @@ module oce_llr_hub #(
     end
   end
 
+  // Lend a retired slot's LLRs to its old context until the removal has written every word
+  // The slot can be assigned again meanwhile, so its old context and loaded flag are kept apart.
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < FAILED_SLOTS; j++) begin
+      if (retire_valid & (retire_slot == j)) begin
+        retire_ctx[j] <= slot_ctx[j];
+        retire_loaded[j] <= slot_loaded[j];
+      end
+    end
+  end
+
   // Check a request against the slot map and its context's mode
   assign request_in_range = req_slot < FAILED_SLOTS;
   assign request_state = request_in_range ? slot_state[req_slot[$clog2(FAILED_SLOTS)-1:0]] : SLOT_FREE;
@@ -176,7 +193,8 @@ module oce_llr_hub #(
   end
 
   for (genvar j = 0; j < FAILED_SLOTS; j++) begin : request_slot_part
-    assign request_part[j] = (slot_state[j] == SLOT_ACTIVE) & (slot_ctx[j] == request_ctx) & (req_slot != j);
+    assign request_lent[j] = retiring[j] & (retire_ctx[j] == request_ctx);
+    assign request_part[j] = (((slot_state[j] == SLOT_ACTIVE) & (slot_ctx[j] == request_ctx)) | request_lent[j]) & (req_slot != j);
   end
 
   // Decode a request when no LLR transfer is under way
@@ -221,7 +239,7 @@ module oce_llr_hub #(
       pass_ctx <= request_ctx;
       pass_error <= refuse_reason != 4'd0;
       pass_part <= request_part;
-      pass_loaded <= slot_loaded;
+      pass_loaded <= slot_loaded | (request_lent & retire_loaded);
       pass_index <= 8'd1;
       stage_index <= 8'd0;
       stage_read <= 1'b1;
@@ -239,22 +257,24 @@ module oce_llr_hub #(
     end
   end
 
-  // Note slots retired by a removal while the pass runs
+  // Note removals of the pass's context that have written every word
+  // The decode cycle takes the new context's view, so a removal that ends in it is not lost.
+  for (genvar j = 0; j < FAILED_SLOTS; j++) begin : retire_done
+    assign pass_lent[j] = retiring[j] & (retire_ctx[j] == pass_ctx);
+    assign written_all[j] = retire_written[j][6] & (decode ? request_lent[j] : pass_lent[j]);
+  end
+
   always_ff @(posedge clk) begin
     if (decode) begin
-      pass_retired <= '0;
+      pass_retired <= written_all;
     end else begin
-      for (int j = 0; j < FAILED_SLOTS; j++) begin
-        if (retire_valid & (retire_slot == j)) begin
-          pass_retired[j] <= 1'b1;
-        end
-      end
+      pass_retired <= pass_retired | written_all;
     end
   end
 
   // Leave a retiring slot out of a word once the removal has written that word
   for (genvar j = 0; j < FAILED_SLOTS; j++) begin : retire_rule
-    assign excluded[j] = pass_retired[j] | (retiring[j] & (retire_written[j] > {1'b0, stage_index[7:2]}));
+    assign excluded[j] = pass_retired[j] | (pass_lent[j] & (retire_written[j] > {1'b0, stage_index[7:2]}));
   end
 
   assign excluded_now = stage_read ? excluded : word_excluded;
@@ -277,13 +297,16 @@ module oce_llr_hub #(
   assign band_ext_final = stage_error | (stage_index == 8'd255);
 
   // Take LLR beats only while no pass runs
+  // A transfer to an active slot that is still lent to its old context waits at its first beat,
+  // because passes of that context read the slot for the words that the removal has not written.
   assign beat_first = hub_count == 8'd0;
   assign beat_final = hub_count == 8'd255;
   assign transfer_slot_ok = (llr_slot < FAILED_SLOTS) & (slot_state[llr_slot[$clog2(FAILED_SLOTS)-1:0]] == SLOT_ACTIVE);
   assign framing_now = llr_last != beat_final;
   assign beat_accept = beat_first ? transfer_slot_ok : transfer_accept;
   assign beat_slot = beat_first ? llr_slot : transfer_slot;
-  assign llr_allowed = llr_valid & (pass_state == PASS_IDLE) & !(req_valid & beat_first);
+  assign llr_lent = (llr_slot < FAILED_SLOTS) & retiring[llr_slot[$clog2(FAILED_SLOTS)-1:0]];
+  assign llr_allowed = llr_valid & (pass_state == PASS_IDLE) & !(req_valid & beat_first) & !(beat_first & transfer_slot_ok & llr_lent);
   assign llr_needs_status = (beat_first & !transfer_slot_ok) | (beat_final & (transfer_framing | framing_now));
   assign llr_take = llr_allowed & (!llr_needs_status | status_grant);
 

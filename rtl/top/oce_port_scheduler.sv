@@ -56,8 +56,6 @@ module oce_port_scheduler #(
   output logic [1:0]                    end_kind,
   output logic [9:0]                    end_position,
   output logic                          end_framing,
-  output logic                          end_retire,
-  output logic [2:0]                    end_retire_slot,
   input  logic                          end_ready,
   output logic [3:0]                    ctx_busy,
 
@@ -400,8 +398,6 @@ module oce_port_scheduler #(
   assign end_kind = record_kind[end_record];
   assign end_position = record_position[end_record];
   assign end_framing = record_framing[end_record];
-  assign end_retire = record_retire[end_record];
-  assign end_retire_slot = record_retire_slot[end_record];
 
   for (genvar c = 0; c < 4; c++) begin : busy_ctx
     assign ctx_busy[c] = (record_valid[0] & (record_ctx[0] == c)) | (record_valid[1] & (record_ctx[1] == c));

@@ -113,8 +113,6 @@ module oce_top #(
   logic [1:0]                    end_kind;
   logic [9:0]                    end_position;
   logic                          end_framing;
-  logic                          end_retire;
-  logic [2:0]                    end_retire_slot;
   logic                          end_ready;
   logic [3:0]                    ctx_busy;
   logic [7:0]                    fresh_addr;
@@ -427,6 +425,7 @@ module oce_top #(
     .verdict_accept         (verdict_accept),
     .verdict_retire         (verdict_retire),
     .verdict_retire_slot    (verdict_retire_slot),
+    .retiring               (retiring),
     .status_port_busy       (status_port_busy),
     .fail_window            (fail_window),
     .end_valid              (end_valid),
@@ -434,8 +433,6 @@ module oce_top #(
     .end_kind               (end_kind),
     .end_position           (end_position),
     .end_framing            (end_framing),
-    .end_retire             (end_retire),
-    .end_retire_slot        (end_retire_slot),
     .end_ready              (end_ready),
     .ctx_busy               (ctx_busy),
     .fresh_addr             (fresh_addr),
@@ -624,8 +621,6 @@ module oce_top #(
     .end_kind             (end_kind),
     .end_position         (end_position),
     .end_framing          (end_framing),
-    .end_retire           (end_retire),
-    .end_retire_slot      (end_retire_slot),
     .end_ready            (end_ready),
     .ctx_busy             (ctx_busy),
     .weight_position      (weight_position),
