@@ -269,7 +269,9 @@ module oce_context_table #(
   logic [63:0]                  status_write_data;
   logic                         status_open;
   logic [FAILED_SLOTS-1:0]      retire_match;
+  logic [2:0]                   retire_match_slot;
   logic [FAILED_SLOTS-1:0]      retire_hit;
+  logic [2:0]                   retire_hit_slot;
   logic                         retire_wait;
   logic                         verdict_report;
   logic                         framing_sent;
@@ -468,26 +470,28 @@ module oce_context_table #(
     assign retire_match[j] = (slot_state[j] == SLOT_ACTIVE) & (slot_ctx[j] == lookup_ctx) & (slot_is_p[j] == (lookup_kind == KIND_P)) & ((lookup_kind == KIND_P) | (slot_position[j] == lookup_position)) & (lookup_kind != KIND_Q);
   end
 
-  always_ff @(posedge clk) begin
-    retire_hit <= retire_match;
-  end
-
   always_comb begin
-    verdict_retire = 1'b0;
-    verdict_retire_slot = 3'd0;
+    retire_match_slot = 3'd0;
     for (int j = FAILED_SLOTS - 1; j >= 0; j--) begin
-      if (retire_hit[j] & lookup_is_recovery & verdict_accept) begin
-        verdict_retire = 1'b1;
-        verdict_retire_slot = 3'(j);
+      if (retire_match[j]) begin
+        retire_match_slot = 3'(j);
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    retire_hit <= retire_match & {FAILED_SLOTS{lookup_is_recovery}};
+    retire_hit_slot <= retire_match_slot;
+  end
+
+  assign verdict_retire = (|retire_hit) & verdict_accept;
+  assign verdict_retire_slot = verdict_retire ? retire_hit_slot : 3'd0;
+
   // Retire the slot at the verdict, once its status is taken
   // A slot given to another context can still be lent to the removal that retired it before. The
   // verdict waits until that removal has ended, so that each slot follows one removal at a time.
-  assign retire_wait = lookup_is_recovery & verdict_accept & |(retire_hit & retiring);
-  assign verdict_report = (verdict_reason != 4'd0) | (verdict_retire & event_enable[3]);
+  assign retire_wait = |(retire_hit & retiring);
+  assign verdict_report = (verdict_reason != 4'd0) | ((|retire_hit) & event_enable[3]);
   assign verdict_due = lookup_active & (lookup_step == 2'd3) & !end_valid;
   assign verdict_valid = verdict_due & !retire_wait & (!verdict_report | sector_status_grant);
   assign verdict_accept = verdict_reason == 4'd0;
