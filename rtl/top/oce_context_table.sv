@@ -183,7 +183,6 @@ module oce_context_table #(
 
   // Failure picture of the head command's context, live
   picture_t                       command_picture;
-  logic                           command_complete;
   logic [5:0]                     command_held;
   logic [ENTRY_BITS-1:0]          need;
 
@@ -199,18 +198,24 @@ module oce_context_table #(
 
   // Controller
   control_state_t                 control_state;
-  logic [1:0]                     focus;
   logic                           hold;
   logic                           settle;
+  logic                           lag;
   logic                           evaluate;
+  logic                           pick_transition;
+  logic                           pick_command;
   logic                           command_ready;
   logic                           command_status;
   logic [63:0]                    command_outcome;
   logic                           command_refused;
   logic                           command_grows;
-  transition_t                    focus_transition;
-  logic                           focus_status;
-  logic [63:0]                    focus_packet;
+  transition_t                    transition_of [4];
+  logic                           report_of [4];
+  logic                           transition_due;
+  logic [1:0]                     transition_ctx;
+  transition_t                    next_transition;
+  logic                           transition_status;
+  logic [63:0]                    transition_packet;
   logic [3:0]                     fail_reason;
   logic [1:0]                     fail_wait;
   logic [INDEX_BITS-1:0]          list_index;
@@ -243,6 +248,8 @@ module oce_context_table #(
   logic                           command_apply;
   logic                           command_done;
   logic                           transition_act;
+  logic                           command_edits;
+  logic                           command_ends_list;
   logic                           fail_access;
   logic                           fail_append;
   logic                           list_step;
@@ -387,7 +394,6 @@ module oce_context_table #(
 
   // Work out the head command's context from the context registers directly
   assign command_picture = picture_of(entry_used[command_ctx], entry_open[command_ctx], entry_is_p[command_ctx], entry_exponent[command_ctx], q_open[command_ctx]);
-  assign command_complete = ((added[command_ctx] + 11'(command_picture.data_open)) == count[command_ctx]) & (p_done[command_ctx] | command_picture.p_open) & (q_done[command_ctx] | q_open[command_ctx]);
   assign command_held = held_by(slot_state, slot_ctx, command_ctx);
   assign need = command_picture.data_open + ENTRY_BITS'(command_picture.p_open);
 
@@ -666,7 +672,7 @@ module oce_context_table #(
       command_outcome[3:0] = {1'b0, mode[command_ctx]};
       command_outcome[4] = p_done[command_ctx];
       command_outcome[5] = q_done[command_ctx];
-      command_outcome[6] = command_complete & ((mode[command_ctx] == MODE_RECOVER) | (mode[command_ctx] == MODE_SOFT) | (mode[command_ctx] == MODE_SOLVE));
+      command_outcome[6] = syndromes_sent[command_ctx];
       command_outcome[11:8] = 4'(command_picture.data_open) + 4'(command_picture.p_open);
       command_outcome[12] = q_open[command_ctx];
       command_outcome[18:13] = command_held;
@@ -675,63 +681,98 @@ module oce_context_table #(
     end
   end
 
-  // Find the focus context's next transition and its status
+  // Find each context's next transition
   always_comb begin
-    focus_transition = TR_NONE;
-    focus_status = 1'b0;
-    focus_packet = 64'd0;
-    focus_packet[55:54] = focus;
-    if (close_done_pending[focus]) begin
-      focus_status = close_done_report[focus];
-      focus_packet[63:56] = CODE_CLOSE_DONE;
-      focus_transition = TR_CLOSE_DONE;
-    end else if (recovery_done_pending[focus]) begin
-      focus_status = recovery_done_report[focus];
-      focus_packet[63:56] = CODE_RECOVERY_DONE;
-      focus_packet[15:0] = {14'd0, solve_count[focus]};
-      focus_transition = TR_RECOVERY_DONE;
-    end else if ((mode[focus] == MODE_CLOSING) & holds_count[focus] & !emit_started[focus] & !emit_busy) begin
-      focus_transition = TR_EMIT;
-    end else if ((mode[focus] == MODE_SOLVE) & solve_pending[focus] & !launch_busy & !rebuild_busy) begin
-      focus_transition = TR_LAUNCH;
-    end else if (!ctx_busy[focus] & (mode[focus] == MODE_RECOVER) & held[focus] & fits[focus]) begin
-      focus_transition = TR_FREE;
-    end else if (!ctx_busy[focus] & (mode[focus] == MODE_RECOVER) & complete[focus] & !syndromes_sent[focus]) begin
-      focus_status = event_enable[1];
-      focus_packet[63:56] = CODE_SYNDROMES_COMPLETE;
-      focus_transition = TR_SYNDROMES;
-    end else if (!ctx_busy[focus] & fits[focus] & (((mode[focus] == MODE_RECOVER) & complete[focus] & !held[focus]) | (mode[focus] == MODE_SOFT))) begin
-      focus_status = (data_open[focus] == '0) & event_enable[4];
-      focus_packet[63:56] = CODE_RECOVERY_DONE;
-      focus_transition = TR_SOLVE;
+    for (int c = 0; c < 4; c++) begin
+      transition_of[c] = TR_NONE;
+      report_of[c] = 1'b0;
+      if (close_done_pending[c]) begin
+        transition_of[c] = TR_CLOSE_DONE;
+        report_of[c] = close_done_report[c];
+      end else if (recovery_done_pending[c]) begin
+        transition_of[c] = TR_RECOVERY_DONE;
+        report_of[c] = recovery_done_report[c];
+      end else if ((mode[c] == MODE_CLOSING) & holds_count[c] & !emit_started[c] & !emit_busy) begin
+        transition_of[c] = TR_EMIT;
+      end else if ((mode[c] == MODE_SOLVE) & solve_pending[c] & !launch_busy & !rebuild_busy) begin
+        transition_of[c] = TR_LAUNCH;
+      end else if (!ctx_busy[c] & (mode[c] == MODE_RECOVER) & held[c] & fits[c]) begin
+        transition_of[c] = TR_FREE;
+      end else if (!ctx_busy[c] & (mode[c] == MODE_RECOVER) & complete[c]) begin
+        transition_of[c] = TR_SYNDROMES;
+        report_of[c] = event_enable[1];
+      end else if (!ctx_busy[c] & (mode[c] == MODE_SOFT) & fits[c]) begin
+        transition_of[c] = TR_SOLVE;
+        report_of[c] = (data_open[c] == '0) & event_enable[4];
+      end
     end
   end
 
+  // Take the lowest context with a transition due
+  always_comb begin
+    transition_ctx = 2'd0;
+    for (int c = 3; c >= 0; c--) begin
+      if (transition_of[c] != TR_NONE) begin
+        transition_ctx = 2'(c);
+      end
+    end
+  end
+
+  assign transition_due = (transition_of[0] != TR_NONE) | (transition_of[1] != TR_NONE) | (transition_of[2] != TR_NONE) | (transition_of[3] != TR_NONE);
+  assign next_transition = transition_of[transition_ctx];
+  assign transition_status = report_of[transition_ctx];
+
+  // Build the transition's status
+  always_comb begin
+    transition_packet = 64'd0;
+    transition_packet[55:54] = transition_ctx;
+    case (next_transition)
+      TR_CLOSE_DONE: begin
+        transition_packet[63:56] = CODE_CLOSE_DONE;
+      end
+      TR_RECOVERY_DONE: begin
+        transition_packet[63:56] = CODE_RECOVERY_DONE;
+        transition_packet[15:0] = {14'd0, solve_count[transition_ctx]};
+      end
+      TR_SYNDROMES: begin
+        transition_packet[63:56] = CODE_SYNDROMES_COMPLETE;
+      end
+      TR_SOLVE: begin
+        transition_packet[63:56] = CODE_RECOVERY_DONE;
+      end
+      default: begin
+      end
+    endcase
+  end
+
   // Decide one cycle ahead of the action
-  // A command is decided from the context registers directly. A transition is decided from the
-  // registered picture, and not in the cycle after a lookup or an action, while that picture still
-  // lags. The next cycle acts on the registered decision alone, and nothing else changes the
-  // context registers in between, since lookups and finished sectors hold the controller.
+  // Transitions read the registered picture, which lags the context registers by a cycle. Nothing
+  // is decided in the cycle after a change that can bring a transition due, and a due transition
+  // waits a cycle after any other change. A due transition of any context goes ahead of the head
+  // command, so that the command sees its result and its status leaves first. A decision that
+  // cannot act in the next cycle is dropped and made again.
   assign evaluate = (control_state == CTRL_READY) & !hold;
+  assign pick_transition = evaluate & !settle & !lag & transition_due;
+  assign pick_command = evaluate & !settle & !transition_due & command_ready;
 
   always_ff @(posedge clk) begin
     if (evaluate) begin
-      decision_command <= command_ready;
-      decision_ctx <= command_ready ? command_ctx : focus;
-      decision_status <= command_ready ? command_status : focus_status;
-      decision_packet <= command_ready ? command_outcome : focus_packet;
-      decision_transition <= focus_transition;
+      decision_command <= !transition_due;
+      decision_ctx <= transition_due ? transition_ctx : command_ctx;
+      decision_status <= transition_due ? transition_status : command_status;
+      decision_packet <= transition_due ? transition_packet : command_outcome;
+      decision_transition <= next_transition;
       decision_refused <= command_refused;
-      decision_grows <= command_ready & command_grows;
+      decision_grows <= !transition_due & command_grows;
       decision_fits <= command_picture.fits;
       decision_opcode <= opcode;
       decision_kind <= command_kind;
-      decision_opens <= command_ready & !command_refused & command_opens;
+      decision_opens <= !transition_due & !command_refused & command_opens;
     end
   end
 
   // Read the status word for a listed data failure straight away, inside the FAIL window
-  assign fail_access = evaluate & command_ready & !command_refused & (opcode == OP_FAIL) & (command_kind == KIND_DATA);
+  assign fail_access = pick_command & !command_refused & (opcode == OP_FAIL) & (command_kind == KIND_DATA);
 
   // Act once the status, if any, is taken
   // An open checks again that no turn of its context began since the decision.
@@ -766,6 +807,8 @@ module oce_context_table #(
   assign list_last = list_index == INDEX_BITS'(FAILED_SLOTS - 1);
   assign command_done = (command_act & !decision_grows) | ((control_state == CTRL_FAIL_CHECK) & proceed) | (list_step & list_last);
   assign command_apply = command_act & !decision_refused;
+  assign command_ends_list = command_apply & (decision_opcode == OP_LIST_END);
+  assign command_edits = command_apply & (decision_opcode != OP_QUERY) & (decision_opcode != OP_LIST_END);
   assign open_now = command_apply & decision_opens;
   assign cmd_take = command_done;
 
@@ -818,21 +861,19 @@ module oce_context_table #(
     if (reset) begin
       control_state <= CTRL_READY;
       settle <= 1'b1;
-      focus <= 2'd0;
+      lag <= 1'b0;
       fail_wait <= 2'd0;
       list_index <= '0;
     end else begin
-      settle <= hold | (control_state != CTRL_READY);
+      settle <= hold | retire_valid | transition_act | command_ends_list | list_step;
+      lag <= command_edits | fail_append;
       case (control_state)
         CTRL_READY: begin
           if (fail_access) begin
             control_state <= CTRL_FAIL_WAIT;
             fail_wait <= 2'd0;
-          end else if (evaluate & (command_ready | (!settle & (focus_transition != TR_NONE)))) begin
+          end else if (pick_transition | pick_command) begin
             control_state <= CTRL_ACT;
-          end
-          if (evaluate & !command_ready & !settle) begin
-            focus <= focus + 2'd1;
           end
         end
         CTRL_ACT: begin
@@ -1013,6 +1054,16 @@ module oce_context_table #(
               syndromes_sent[c] <= 1'b1;
               if (held[c]) begin
                 mode[c] <= MODE_SOFT;
+              end else begin
+                mode[c] <= MODE_SOLVE;
+                solve_pending[c] <= data_open[c] != '0;
+                solve_count[c] <= 2'(data_open[c]);
+              end
+
+              // Queue RECOVERY_DONE at once when nothing needs rebuilding
+              if (!held[c] & (data_open[c] == '0)) begin
+                recovery_done_pending[c] <= 1'b1;
+                recovery_done_report[c] <= event_enable[4];
               end
             end
             TR_SOLVE: begin
