@@ -74,7 +74,8 @@
       "+test=reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=commands",
       "+test=second",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=ordering"
     ]
   },
   "spec": "doc/plan.rst",
