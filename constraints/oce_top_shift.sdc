@@ -7,6 +7,8 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks scan_clk]
 }
+# Limit the clock tree's transition to 80 ps at SS, which keeps it near 55 ps at the typical corner.
+set_max_transition -clock_path 80 [get_clocks scan_clk]
 
 # Mode
 # Hold test_mode high so that the root multiplexer passes scan_clk.

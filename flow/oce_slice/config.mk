@@ -113,7 +113,9 @@ export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/post_detail_place.tcl
 # Clock tree
 # The memories' clock pins leave the clock net while the tree is built and join its register
 # leaves afterwards: on a macro tree of their own they would be clocked well ahead of the
-# flops. The SDC is read again after the tree and repair runs there, against the built
+# flops. A tree buffer beside the clock pin then takes the port's loads, and chains of tree
+# buffers feed the memories, so that every pin of the tree keeps within the constraints' limit on
+# clock-path transition. The SDC is read again after the tree and repair runs there, against the built
 # clocks. Hold is repaired 15 ps past zero: the detailed route took up to 8 ps from the memory
 # inputs' hold after repair at global route, and flat timing at the top reads hold inside the
 # slice 4 to 6 ps worse than the slice alone. The input registers keep their 6 ps as well.
