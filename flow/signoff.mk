@@ -7,9 +7,9 @@ FLAT_MODES     = func shift
 FLAT_CORNERS   = SS FF
 
 # Every step runs even when an earlier one fails, and the target fails at the end if any did.
-SIGNOFF_STEPS = signoff-build signoff-slice signoff-top flat-timing layout-figures ir-sum \
+SIGNOFF_STEPS = signoff-build signoff-slice signoff-top flat-timing layout-figures clock-slew ir-sum \
 	scan-sim-slice scan-sim-top four-state four-state-netlist \
-	b0-build b0-slice-signoff b0-slice-checks b0-top-signoff b0-top-scan b0-top-checks \
+	b0-build b0-slice-signoff b0-slice-checks b0-top-signoff b0-top-scan b0-top-checks b0-clock-slew \
 	b0-four-state b0-four-state-netlist
 
 # The build folder's stages are kept by their inputs' content first (scripts/stages.py), so that
@@ -91,6 +91,53 @@ layout-figures:
 		openroad -no_init -exit scripts/layout_figures.tcl || failed=1; \
 	exit $$failed
 
+# Read the slew at every pin of each clock tree on each level's final database, in each mode at
+# each corner, with the sign-off run's parasitics of the corner. Each reading is a session of its
+# own, since clock latencies from several loaded corners mix. Arguments: the name of the logs, the
+# database, the sign-off run and, at the top, the folder of the slice's views.
+CLOCK_SLEW_CORNERS = SS FF TT
+
+define clock_slew
+	mkdir -p $(CHECKS_BUILD)/clock_slew
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+		for corner in $(CLOCK_SLEW_CORNERS); do \
+			log=$(CHECKS_BUILD)/clock_slew/$(1)_$${mode}_$$corner.log; \
+			echo "clock slew: $(1) $$mode at $$corner, log $$log"; \
+			CLOCK_SLEW_ODB=$(2) CLOCK_SLEW_SPEF=$(3)/parasitics/$$corner.spef CLOCK_SLEW_SLICE_VIEWS=$(4) \
+			CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_WORK=$(CHECKS_BUILD)/clock_slew/$(1)_$${mode}_$$corner \
+				openroad -no_init -exit scripts/clock_slew.tcl > $$log 2>&1 || failed=1; \
+			grep -E "^clock slew( oce_[a-z]+ $$mode $$corner|: cannot run)" $$log || failed=1; \
+		done; \
+	done; \
+	exit $$failed
+endef
+
+.PHONY: clock-slew clock-slew-slice clock-slew-top b0-clock-slew b0-clock-slew-slice b0-clock-slew-top clock-slew-case
+clock-slew:
+	@failed=0; \
+	$(MAKE) --no-print-directory clock-slew-slice || failed=1; \
+	$(MAKE) --no-print-directory clock-slew-top || failed=1; \
+	exit $$failed
+
+clock-slew-slice:
+	$(call clock_slew,oce_slice,$(SLICE_RESULTS)/6_final.odb,$(SIGNOFF_SLICE),)
+
+clock-slew-top:
+	$(call clock_slew,oce_top,$(TOP_RESULTS)/6_final.odb,$(SIGNOFF_TOP),$(SLICE_RESULTS))
+
+b0-clock-slew:
+	@failed=0; \
+	$(MAKE) --no-print-directory b0-clock-slew-slice || failed=1; \
+	$(MAKE) --no-print-directory b0-clock-slew-top || failed=1; \
+	exit $$failed
+
+b0-clock-slew-slice:
+	$(call clock_slew,oce_slice_b0,$(B0_SLICE_RESULTS)/6_final.odb,$(B0_SIGNOFF_SLICE),)
+
+b0-clock-slew-top:
+	$(call clock_slew,oce_top_b0,$(B0_TOP_RESULTS)/6_final.odb,$(B0_SIGNOFF_TOP),$(B0_SLICE_RESULTS))
+
 # Add the levels' static drops rail by rail
 ir-sum:
 	python3 scripts/ir_sum.py $(SIGNOFF_SLICE)/report.json $(SIGNOFF_TOP)/report.json
@@ -121,8 +168,8 @@ LAYOUT_CASE_SLICE_ODB ?= $(SLICE_RESULTS)/3_place.odb
 LAYOUT_CASE_TOP_ODB   ?= $(TOP_RESULTS)/3_place.odb
 
 .PHONY: signoff-check-cases flat-timing-case layout-figures-cases ir-sum-cases
-signoff-check-cases: flat-timing-case layout-figures-cases ir-sum-cases
-	@echo "Flat timing, layout figures and the IR sum failed on each bad input, as they must."
+signoff-check-cases: flat-timing-case layout-figures-cases ir-sum-cases clock-slew-case
+	@echo "Flat timing, layout figures, the IR sum and clock slew failed on each bad input, as they must."
 
 flat-timing-case:
 	mkdir -p $(CASES_BUILD)
@@ -164,3 +211,17 @@ ir-sum-cases:
 	! python3 scripts/ir_sum.py tests/cases/ir_sum_slice_report.json tests/cases/ir_sum_top_share_report.json \
 		> $(CASES_BUILD)/ir_sum_share.log 2>&1
 	grep -E "^ir sum: VDD: oce_top .*share at most 2 %: FAIL" $(CASES_BUILD)/ir_sum_share.log
+
+# The routed slice with its busiest tree buffer swapped to a BUFx2, at SS in func. A database
+# without a SPEF, such as 4_cts.odb, can be given with CLOCK_SLEW_CASE_PARASITICS=CLOCK_SLEW_ESTIMATE=placement.
+CLOCK_SLEW_CASE_ODB ?= $(SLICE_RESULTS)/6_final.odb
+CLOCK_SLEW_CASE_PARASITICS ?= CLOCK_SLEW_SPEF=$(SIGNOFF_SLICE)/parasitics/SS.spef
+
+clock-slew-case:
+	mkdir -p $(CASES_BUILD)
+	CASE_ODB=$(CLOCK_SLEW_CASE_ODB) CASE_BAD_ODB=$(CASES_BUILD)/slice_weak_clock_buffer.odb \
+		openroad -no_init -exit tests/cases/clock_slew_weak_buffer.tcl
+	! CLOCK_SLEW_ODB=$(CASES_BUILD)/slice_weak_clock_buffer.odb $(CLOCK_SLEW_CASE_PARASITICS) \
+		CLOCK_SLEW_MODE=func CLOCK_SLEW_CORNER=SS CLOCK_SLEW_WORK=$(CASES_BUILD)/clock_slew \
+		openroad -no_init -exit scripts/clock_slew.tcl > $(CASES_BUILD)/clock_slew_weak_buffer.log 2>&1
+	grep -E "^clock slew oce_slice func SS: .* [1-9][0-9]* over: FAIL" $(CASES_BUILD)/clock_slew_weak_buffer.log
