@@ -261,6 +261,12 @@ at each corner alone. On R13b it picked another register at FF, and the worst po
 two registers differ by at most 0.2 ps. Times are in ps and capacitances in fF, the units of the
 kit's Liberty, so set your tool's units to match.
 
+Both modes of both levels limit the transition on clock paths to 80 ps
+(``set_max_transition -clock_path``). ``make clock-slew`` reads the slew at every pin of each clock
+tree of the final layouts at SS, FF and TT and fails where one is over. The slice's ``clk`` pin
+loads one tree buffer, and the top drives it from a tree buffer a few microns away, so drive it the
+same way if you place the slice elsewhere.
+
 The top's constraints leave out the 10% derate that stands in for a typical-only view of the slice,
 so link the slice by its slow and fast views when you time the top.
 

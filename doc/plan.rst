@@ -463,6 +463,16 @@ a transition at SS is about 1.45 times that at the typical corner (a BUFx12f dri
 53.6 ps against 36.8 ps in the kit's Liberty). A tree built to meet 80 ps at SS therefore stays near
 55 ps at the typical corner, under sign-off's 60 ps at the registers' clock pins.
 
+No clock wire is left long enough to break that limit. In the slice, the ``clk`` port drives a
+single tree buffer beside the pin, so that the driver outside sees one buffer input. Each memory
+pair of the slice, and at the top each slice and status memory, is fed from its tree node through
+a chain of tree buffers, one every 60 um, whose last buffer sits beside the clock pin. At the top,
+every net of the built tree whose loads lie more than 60 um from its driver also gets a tree buffer
+in front of the far loads. All of this is done before the top's balance, which puts its delay in
+front of each chain, so the slices keep their place against the top's registers. Where no tree
+node can clock a slice early enough through its chain, the balance moves its target later to
+match.
+
 ==========  =============  ===========  ========================================
 Mode        ``test_mode``  ``scan_en``  Use
 ==========  =============  ===========  ========================================
@@ -1033,9 +1043,10 @@ utilization       the slice's cell and memory area over its core       46% (roun
 Vt mix            share of SLVT cells in each level's final netlist    at most 28%
 outline           width over height of the slice and the top           1.2 and 1.5 (one decimal)
 channel widths    every plain channel of the top                       at most 10 um
-clock slew        not needed while the constraints set no limit on     none in the SDC
-                  clock-path transition; sign-off holds the clock
-                  pins' slew at the typical corner to 60 ps
+clock slew        the slew at every pin of each clock tree (buffers,    the constraints' limit on
+                  gates, the root multiplexer, register, memory and    clock-path transition
+                  slice clock pins) on each level's final layout, in
+                  both modes at SS, FF and TT
 IR sum            each level's static drop as sign-off reads it, and   1% slice, 2% top, 3% sum
                   their sum
 ================  ===================================================  ===========================

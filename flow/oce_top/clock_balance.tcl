@@ -9,7 +9,6 @@
 # delay scales far less between the corners than cell delay (R8: fmt_skid 90 ps early at SS and
 # 65 ps late at FF). Each branch therefore gets only the delay that keeps it on time at both.
 set ::delay_cell BUFx4_ASAP7_75t_L
-set ::hang_margin 30.0
 set ::late_tolerance {10.0 25.0}
 set ::register_tolerance 40.0
 set ::port_tolerance 15.0
@@ -292,29 +291,120 @@ proc top_buffer_is_free {inst root_net} {
   return 0
 }
 
-# Hang a macro's clock pin on the nearest free tree net that is early enough for it
-# Its own sinks then need at most a short delay chain, which the balance below adds.
-proc top_hang_macro {inst wanted candidates root_net} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+# Hang a macro's clock pin on the tree through a chain of the tree's buffers
+# The chain starts at the driver of a free tree net that is early enough for the macro and ends
+# beside the macro's clock pin, with a buffer every 60 um, so that the pin has a strong driver a
+# few microns away. Hung on the nearest such net by its wire alone, the slices' clock pins had 44
+# to 163 ps of slew at FF (R20). Nets are tried from the nearest out, and the first is kept whose
+# chain clocks the pin no later than wanted and keeps every pin of the net and the chain within
+# the clock-path slew limit. Its own sinks then need at most a short delay chain, which the
+# balance below adds in front of the chain. Where no net is early enough, the chain that clocks
+# the pin earliest is kept, and the caller moves the target later to match it.
+proc top_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set worst [expr {max($worst, [get_property [top_sta_pin $iterm] slew_max])}]
+  }
+  return $worst
+}
+
+# Build a chain from a net to the pin, and return the pin's arrival, the worst slew on the net
+# and the chain, and the chain's buffers
+proc top_feed_macro {name master net start end clock_pin} {
+  set chain [clock_feed $name $master $start $end 60.0]
+  [[lindex $chain 0] findITerm A] connect $net
+  set output_net [odb::dbNet_create [ord::get_db_block] ${name}_net_out]
+  $output_net setSigType CLOCK
+  [[lindex $chain end] findITerm Y] connect $output_net
+  $clock_pin connect $output_net
+  estimate_parasitics -placement
+  set slew [top_net_slew $net]
+  foreach buffer $chain {
+    set slew [expr {max($slew, [top_net_slew [[$buffer findITerm Y] getNet]])}]
+  }
+  return [list [get_property [top_sta_pin $clock_pin] arrival_max_rise] $slew $chain]
+}
+
+proc top_unfeed_macro {chain clock_pin} {
+  set output_net [$clock_pin getNet]
+  $clock_pin disconnect
+  odb::dbNet_destroy $output_net
+  clock_feed_remove $chain
+}
+
+proc top_hang_macro {inst wanted candidates master slew_limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set clock_pin [$inst findITerm clk]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set best_net $root_net
-  set best_distance -1
+
+  # End the chain a buffer's width outside the macro's edge nearest the pin
+  set box [$inst getBBox]
+  set gap [expr {[$master getWidth] + $dbu}]
+  set edges [list \
+    [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMin] - $gap}] $pin_y] \
+    [list [expr {[$box xMax] - $pin_x}] [expr {[$box xMax] + $gap}] $pin_y] \
+    [list [expr {$pin_y - [$box yMin]}] $pin_x [expr {[$box yMin] - $gap}]] \
+    [list [expr {[$box yMax] - $pin_y}] $pin_x [expr {[$box yMax] + $gap}]]]
+  set end [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+  lassign $end end_x end_y
+
+  # Try the nets from the nearest out, skipping those that the chain would make too late. Each
+  # buffer of the chain is taken at 20 ps until a trial measures more.
+  set near {}
   foreach candidate $candidates {
     lassign $candidate net arrival x y
-    if {$arrival > $wanted} {
+    set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+    lappend near [list $distance [expr {int(ceil($distance / (60.0 * $dbu))) + 1}] $candidate]
+  }
+  set name clkfeed_[$inst getName]
+  set step 20.0
+  set tries 0
+  set chosen ""
+  set earliest ""
+  foreach entry [lsort -integer -index 0 $near] {
+    lassign $entry distance buffers candidate
+    lassign $candidate net arrival x y
+    if {$arrival + $step * $buffers > $wanted || $tries >= 16} {
       continue
     }
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best_net $net
-      set best_distance $distance
+    incr tries
+    lassign [top_feed_macro $name $master $net [list $x $y] $end $clock_pin] pin_arrival slew chain
+    if {$pin_arrival <= $wanted && $slew <= $slew_limit} {
+      set chosen [list $net $distance $pin_arrival $slew [llength $chain]]
+      break
     }
+    puts [format "Macro %s: %s gives %.1f ps and %.1f ps of slew, passed over" [$inst getName] [$net getName] \
+      $pin_arrival $slew]
+    set step [expr {max($step, ($pin_arrival - $arrival) / [llength $chain])}]
+    top_unfeed_macro $chain $clock_pin
   }
-  $clock_pin connect $best_net
-  $best_net setSigType CLOCK
-  puts [format "Macro %s: clock from %s, %.1f um away, wanted by %.1f ps" [$inst getName] \
-    [$best_net getName] [expr {max($best_distance, 0) / double($dbu)}] $wanted]
+
+  # Failing that, try the nets that promise the earliest pin arrival, and keep the earliest
+  if {$chosen eq ""} {
+    set promised [lsort -real -index 0 [lmap entry $near {
+      list [expr {[lindex $entry 2 1] + $step * [lindex $entry 1]}] {*}$entry
+    }]]
+    foreach entry [lrange $promised 0 5] {
+      lassign $entry promise distance buffers candidate
+      lassign $candidate net arrival x y
+      lassign [top_feed_macro $name $master $net [list $x $y] $end $clock_pin] pin_arrival slew chain
+      top_unfeed_macro $chain $clock_pin
+      if {$slew <= $slew_limit && ($earliest eq "" || $pin_arrival < [lindex $earliest 2])} {
+        set earliest [list $net $distance $pin_arrival $slew $x $y]
+      }
+    }
+    if {$earliest eq ""} {
+      utl::error FLW 833 "No tree net clocks [$inst getName] within the clock slew limit."
+    }
+    lassign $earliest net distance pin_arrival slew x y
+    lassign [top_feed_macro $name $master $net [list $x $y] $end $clock_pin] pin_arrival slew chain
+    set chosen [list $net $distance $pin_arrival $slew [llength $chain]]
+  }
+  lassign $chosen net distance pin_arrival slew count
+  puts [format "Macro %s: clock from %s through %d buffers over %.1f um, at %.1f ps, wanted by %.1f ps, worst slew %.1f ps" \
+    [$inst getName] [$net getName] $count [expr {$distance / double($dbu)}] $pin_arrival $wanted $slew]
+  return $pin_arrival
 }
 
 # Set the target at each corner
@@ -374,10 +464,30 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Clock tree: [llength $candidates] free buffer nets to hang the macros on"
+source [file join [file dirname [file normalize [info script]]] .. scripts clock_feed.tcl]
+source [file join [file dirname [file normalize [info script]]] .. scripts clock_slew_limit.tcl]
+set ::clock_slew_limit [clock_slew_limit [get_full_name [all_clocks]] $::env(OBJECTS_DIR)]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set ::feed_master [$inst getMaster]
+    break
+  }
+}
 foreach macro_clock $::top_macro_clocks {
   set inst [[ord::get_db_block] findInst [lindex $macro_clock 0]]
   set offset [expr {[[$inst getMaster] getName] eq "oce_slice" ? [lindex $::slice_latency 0] : 0.0}]
-  top_hang_macro $inst [expr {[lindex $::target 0] - $offset - $::hang_margin}] $candidates $::root_net
+  set wanted [expr {[lindex $::target 0] - $offset}]
+  set arrival [top_hang_macro $inst $wanted $candidates $::feed_master $::clock_slew_limit]
+
+  # Move the target later where the macro cannot be clocked early enough, so that the balance
+  # keeps it in step with the registers. The fast target moves by the delay buffers' ratio.
+  if {$arrival > $wanted} {
+    set later [expr {$arrival - $wanted}]
+    set ::target [list [expr {[lindex $::target 0] + $later}] \
+      [expr {[lindex $::target 1] + $later * [lindex $::delay_step 1] / [lindex $::delay_step 0]}]]
+    puts [format "Clock balance target moved %.1f ps later for %s: %.1f ps slow, %.1f ps fast" $later \
+      [$inst getName] {*}$::target]
+  }
 }
 
 # Balance in three passes on fresh arrivals

@@ -138,9 +138,11 @@ export TOP_FLAT_SETUP_MARGIN = 10
 # Clock tree
 # The slices and status memories leave the root net before the tree is built and are hung back
 # on it afterwards, and the tree is then balanced to the slices' insertion delay, so the tree
-# builder builds one tree on the root net, without a macro branch. The local clock gates drive
-# their registers directly, so no tree is built below them. Port budgets follow the built tree,
-# so the SDC is read again before timing repair.
+# builder builds one tree on the root net, without a macro branch. Before the balance, the tree's
+# nets with loads beyond 60 um are split, and each macro is fed through a chain of tree buffers
+# that ends beside its clock pin, for the constraints' limit on clock-path transition. The local
+# clock gates drive their registers directly, so no tree is built below them. Port budgets follow
+# the built tree, so the SDC is read again before timing repair.
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
                                 -clk_nets clk_root

@@ -10,7 +10,8 @@ read_sdc $::env(TOP_SDC)
 # of their originals (R8: 70 loads on one buffer, 1.72 ns).
 unset_case_analysis [get_ports scan_en]
 
-# Hang the macros on the tree and balance it against the slices
+# Split the tree's long wires, then hang the macros on the tree and balance it against the slices
+source [file join [file dirname [file normalize [info script]]] clock_wires.tcl]
 source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
 report_clock_skew -digits 1
 report_clock_latency -include_internal_latency -digits 1
