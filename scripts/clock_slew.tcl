@@ -197,7 +197,7 @@ foreach clock $clocks {
     } else {
       set net [get_nets -quiet -of_objects $driver]
     }
-    if {$net eq ""} {
+    if {$net eq "" || $net eq "NULL"} {
       continue
     }
     foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
