@@ -467,11 +467,11 @@ No clock wire is left long enough to break that limit. In the slice, the ``clk``
 single tree buffer beside the pin, so that the driver outside sees one buffer input. Each memory
 pair of the slice, and at the top each slice and status memory, is fed from its tree node through
 a chain of tree buffers, one every 60 um, whose last buffer sits beside the clock pin. At the top,
-every net of the built tree whose loads lie more than 60 um from its driver also gets a tree buffer
-in front of the far loads. All of this is done before the top's balance, which puts its delay in
-front of each chain, so the slices keep their place against the top's registers. Where no tree
-node can clock a slice early enough through its chain, the balance moves its target later to
-match.
+every net of the built tree whose loads lie more than 60 um from its driver gets a tree buffer in
+front of the far loads, and every net with a pin over 90% of the limit one in front of its farther
+half. All of this is done before the top's balance, which puts its delay in front of each chain,
+so the slices keep their place against the top's registers. Where no tree node can clock a slice
+early enough through its chain, the balance moves its target later to match.
 
 ==========  =============  ===========  ========================================
 Mode        ``test_mode``  ``scan_en``  Use
