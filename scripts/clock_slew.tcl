@@ -112,7 +112,7 @@ if {$spef_file ne ""} {
   if {[catch {estimate_parasitics -$estimate} message]} {
     cannot_run "estimate_parasitics -$estimate failed: $message"
   }
-  puts "clock slew: parasitics estimated from $estimate, clock wires as M5"
+  puts "clock slew: parasitics estimated from $estimate[expr {$estimate eq "placement" ? ", clock wires as M5" : ""}]"
 }
 
 # Read the mode's constraints as sign-off reads them, with the tree built
