@@ -302,13 +302,21 @@ has been removed, and the P and Q sectors have each been removed or listed as fa
 failures that fit the table, the context sends ``SYNDROMES_COMPLETE`` and moves to SOLVE. With slots
 held it sends ``SYNDROMES_COMPLETE`` and moves to SOFT.
 
+The move out of RECOVER, with its ``SYNDROMES_COMPLETE``, is decided at least 5 and at most 48
+cycles after the last beat of the removal that completes the syndromes is taken at ``bm_rcv_``, with
+emission, rebuild, passes and back-pressure on the outputs, while ``sts_ready`` is high. A further
+sector of the context taken at ``bm_rcv_`` within that time holds the move until that sector has
+been written, and the bound then counts from its last beat. The other moves that a removal brings,
+below, follow the same bound.
+
 Returning a listed failure on ``bm_rcv_``, in LISTING, RECOVER or SOFT, removes it like any other
 sector and takes it off the failure list. If it holds a slot, the slot retires. It does not count
 towards the good sectors of the completeness rule. A failed Q sector returned in SOFT can leave
 failures that fit the table, and the context then moves to SOLVE as below.
 
 In RECOVER, a return that leaves failures that fit the table frees the context's slots once it has
-been written, as the move to erasure solve does (reason 3).
+been written, as the move to erasure solve does (reason 3), within the bound above from the
+return's last beat.
 
 Erasure solve
 ~~~~~~~~~~~~~
@@ -338,7 +346,8 @@ When a retry decodes, you stream the decoded sector back on ``bm_rcv_`` as a rem
 matches its position with the slot map, retires the slot (``SLOT_RETIRED``) and removes the sector
 from Sp and Sq. There is no separate free command. When a return leaves failures that fit the
 table, the context's remaining slots are freed and it moves to SOLVE once that return has been
-written. Until then it reads SOFT.
+written, within the bound of the move out of RECOVER from the return's last beat. Until then it
+reads SOFT.
 
 Latency
 ~~~~~~~
@@ -406,6 +415,19 @@ Removal of the pass's own target       The pass runs to its end. A target's own 
                                        removal's write of its word or after it, which one is
                                        free. The decoder has no use for either, since the
                                        sector has decoded.
+Return of a slotted sector and a       While ``sts_ready`` is high, the slot has retired at
+request or ``QUERY`` for its slot      most 5 cycles after the return's third beat is taken at
+                                       ``bm_rcv_``. ``SLOT_RETIRED`` is then queued, a request
+                                       for the slot taken from then on is refused with reason
+                                       2, and a ``QUERY`` taken in the cycle before that third
+                                       beat or later no longer shows the slot. A request for
+                                       the slot taken no later than 3 cycles after the
+                                       return's first beat gets a pass, as in the row above,
+                                       and one taken in between gets either outcome. If the
+                                       slot was given to the context while the removal that
+                                       retired it from its previous context still runs, the
+                                       retirement waits for that removal's last write, at most
+                                       8 cycles after the third beat.
 LLR transfer and pass                  ``ldpc_llr_ready`` is low while a pass runs. It can still
                                        be high in the cycle after a request is taken, and a beat
                                        taken then waits for the pass. ``ldpc_req_ready`` is low
@@ -450,13 +472,37 @@ open
 A command (an open, ``CLOSE`` or       The order is free.
 ``FAIL``) and a sector of its context
 taken in the same cycle
+A command and an event                 ``CLOSE_DONE``, and ``RECOVERY_DONE`` after a rebuild,
+                                       are exact. A command taken at ``cmd_`` in the cycle in
+                                       which the Q sector's last beat is taken on ``fmt_par_``
+                                       (the last rebuilt beat on ``bm_rbd_``) may be decided
+                                       before the event. A command taken in any later cycle is
+                                       decided after it, so its status leaves behind the
+                                       event's and its ``STATE`` shows the new mode. For the
+                                       moves that a removal brings (the move out of RECOVER,
+                                       the move out of SOFT and the freeing of slots), a
+                                       command taken up to 48 cycles after the removal's last
+                                       beat may be decided before or after the move, and one
+                                       taken later is decided after it.
+Events of different contexts           Statuses of events of different contexts leave in the
+                                       order of the events, because transitions are decided in
+                                       the order in which they become due. ``CLOSE_DONE`` and
+                                       ``RECOVERY_DONE`` after a rebuild count from the cycle of
+                                       their last beat. A move that a removal brings is decided
+                                       5 to 48 cycles after the removal's last beat, so its
+                                       order against an event of another context in that time
+                                       is free. Events in the same cycle leave in either order.
 ``CONFIG`` and the event of an         The status follows the enable from before or after the
 informational status                   ``CONFIG``, which one is free.
 Status queue full                      Statuses are never dropped. Commands, sector starts and
                                        requests that would report wait until there is room, and
                                        statuses leave in the order of their events. A sector
                                        that waits for room keeps its turn, so the other stream
-                                       and the commands wait with it.
+                                       and the commands wait with it. A command that waits for
+                                       room is decided again in every cycle until its status
+                                       is taken, so it takes effect when room comes and its
+                                       ``STATE`` shows every event whose status left ahead of
+                                       it.
 Reset in mid-transfer                  Every transfer in progress is dropped. A sector whose
                                        beats were partly taken leaves a partial sum in the
                                        parity memories, which the next open of its context
