@@ -210,6 +210,11 @@ module oce_context_table #(
   logic                           command_grows;
   transition_t                    transition_of [4];
   logic                           report_of [4];
+  logic [3:0]                     due;
+  logic [3:0]                     due_before;
+  logic [3:0]                     due_rise;
+  logic [3:0]                     older [4];
+  logic [3:0]                     oldest;
   logic                           transition_due;
   logic [1:0]                     transition_ctx;
   transition_t                    next_transition;
@@ -725,17 +730,63 @@ module oce_context_table #(
     end
   end
 
-  // Take the lowest context with a transition due
+  // Rank the contexts by the cycle in which their transitions became due
+  // A context whose transition becomes due is ranked behind every other context. Contexts that
+  // become due in the same cycle are ranked by number, lowest first.
+  for (genvar c = 0; c < 4; c++) begin : due_flag
+    assign due[c] = transition_of[c] != TR_NONE;
+  end
+
+  assign due_rise = due & ~due_before;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      due_before <= 4'd0;
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          older[i][j] <= i < j;
+        end
+      end
+    end else begin
+      due_before <= due;
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          if (i != j) begin
+            if (due_rise[i] & due_rise[j]) begin
+              older[i][j] <= i < j;
+            end else if (due_rise[i]) begin
+              older[i][j] <= 1'b0;
+            end else if (due_rise[j]) begin
+              older[i][j] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Take the context whose transition has been due longest
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      oldest[c] = due[c];
+      for (int j = 0; j < 4; j++) begin
+        if ((j != c) & due[j] & older[j][c]) begin
+          oldest[c] = 1'b0;
+        end
+      end
+    end
+  end
+
   always_comb begin
     transition_ctx = 2'd0;
     for (int c = 3; c >= 0; c--) begin
-      if (transition_of[c] != TR_NONE) begin
+      if (oldest[c]) begin
         transition_ctx = 2'(c);
       end
     end
   end
 
-  assign transition_due = (transition_of[0] != TR_NONE) | (transition_of[1] != TR_NONE) | (transition_of[2] != TR_NONE) | (transition_of[3] != TR_NONE);
+  assign transition_due = |due;
   assign next_transition = transition_of[transition_ctx];
   assign transition_status = report_of[transition_ctx];
 
