@@ -48,43 +48,53 @@ Port or rule                What is checked
                             high.
 ``sts_``                    Each packet equals a pending expectation. Statuses from commands,
                             from each sector port and from the west interface arrive in the
-                            order of their events. ``STATE`` is compared field by field, bit 6
-                            in every mode: 0 in LISTING and RECOVER, also during the removal
-                            that completes the syndromes, set with the move to SOFT or SOLVE,
-                            and kept after ``RECOVERY_DONE`` and ``RELEASE`` until the next
-                            open. A sector refused while its closing context emits carries
-                            reason 1 or 5 if it leaves ahead of that context's ``CLOSE_DONE``,
-                            and reason 2 if it leaves after it.
-Events and commands         ``CLOSE_DONE`` (event: the Q sector's last beat taken),
-                            ``SYNDROMES_COMPLETE`` (the last beat of the removal that completes
-                            the syndromes, or ``LIST_END`` if none is running),
-                            ``RECOVERY_DONE`` (the last rebuilt beat taken, or the completion
-                            if nothing is rebuilt) and ``SLOT_RETIRED`` (the first beat of the
-                            removal) leave ahead of the status of every command taken more than
-                            32 cycles after their event. ``STATE`` of a command taken within
-                            those 32 cycles shows the state before the event if it leaves ahead
-                            of the event's status and the state after it if it leaves behind,
-                            and so may a ``STATE`` still waiting in the status queue at the
-                            event. A command taken later sees the new state. The move to SOLVE
-                            after a return that leaves failures that fit the table may be seen
-                            from the return's first beat to 32 cycles after its last.
+                            order of their events. ``STATE`` is compared in every field and
+                            mode, and bit 6 is 0 in LISTING and RECOVER, also during the
+                            removal that completes the syndromes, set with the move to SOFT or
+                            SOLVE, and kept after ``RECOVERY_DONE`` and ``RELEASE`` until the
+                            next open. A sector refused while its closing context emits
+                            carries reason 1 or 5 if it leaves ahead of that context's
+                            ``CLOSE_DONE``, and reason 2 if it leaves after it.
+Events and commands         Each bound of *Becalm-OCE interface*, Where requests meet (A
+                            command and an event, Events of different contexts, Return of a
+                            slotted sector and a request or ``QUERY`` for its slot) and
+                            Recovery. A command taken after the cycle of the Q sector's last
+                            beat (``CLOSE_DONE``) or the last rebuilt beat (``RECOVERY_DONE``)
+                            sees the new mode and its status leaves behind the event's, and
+                            one taken in that cycle may see either. For the move out of
+                            RECOVER, the move from SOFT to SOLVE and the freeing of slots in
+                            RECOVER, a command taken during the removal sees the state before
+                            the move, one taken within the interface's bound after its last
+                            beat either, ordered by ``SYNDROMES_COMPLETE`` where it is sent,
+                            and a later one the state after. A ``QUERY`` taken from the cycle
+                            before a slotted return's third beat no longer shows the slot, and
+                            its status leaves behind ``SLOT_RETIRED``. ``CLOSE_DONE``, ``RECOVERY_DONE``
+                            and ``SYNDROMES_COMPLETE`` of every context leave in the order in
+                            which the interface has them decided, and in either order where
+                            their decision cycles can meet. With ``sts_ready`` low, only the
+                            order of the statuses binds, since the interface gives the other
+                            bounds while it is high.
 Every output                A beat is held unchanged until it is taken, and ``valid`` never
                             rises with nothing pending.
 West interface              No LLR beat is taken while a pass runs. ``ldpc_req_ready`` is low
                             from the cycle after an LLR transfer's first beat is taken until its
                             last beat is taken, and from the cycle after a request is taken
                             until that answer's last beat is taken.
-Removal meets a pass        The slot retires at the removal's first beat: ``STATE`` no longer
-                            shows it, and a request for it is refused with reason 2. A request
-                            for another slot of the context taken from before the first beat
-                            to 16 cycles after the last is answered, beat by beat, with the
-                            value with the retiring slot (its LLRs as stored when the removal
-                            began, and Sp before the removal) or the value without it (Sp
-                            after), also when another context's ``LIST_END`` has taken the
-                            slot meanwhile, or, where the removal leaves failures that fit the
-                            table, an error beat with reason 3. Later requests see the slot
-                            out. When the removed sector is the pass's own target, each beat
-                            uses the syndrome from before or after the removal.
+Removal meets a pass        A request for the returning slot gets a pass of its own target, in
+                            which each beat uses the syndrome from before or after the removal,
+                            until the interface's bound of the retirement, and reason 2 from
+                            then on. A request for another slot of the context taken from
+                            before the first beat to the bound of the moves after the last
+                            beat is answered, beat by beat, with the value with the retiring
+                            slot (its LLRs as stored when the removal began, and Sp before the
+                            removal) or the value without it (Sp after), also when another
+                            context's ``LIST_END`` has taken the slot meanwhile. Where the
+                            removal leaves failures that fit the table, a request taken after
+                            its last beat may instead get an error beat with reason 3, and
+                            one taken after that bound gets reason 3. Later requests see the
+                            slot out. An LLR transfer to a slot given again
+                            during the removal that retired it has at most the two beats of
+                            the input's skid buffer taken by the removal's last beat.
 Reset                       From the third cycle after ``rst_n`` falls until it rises, every
                             ``ready`` and ``valid`` is low. Every ``ready`` is high within 8
                             cycles after ``rst_n`` rises. Where a run checks the state that
@@ -196,11 +206,20 @@ Run                       What it covers                                        
                           count's last sector (the P sector must still begin within 32
                           cycles), and across the Q sector's last beat, the last rebuilt
                           beat and the removal that completes the syndromes, with
-                          ``sts_ready`` low for 600 cycles after it. Last, STATE bit 6:
-                          a ``QUERY`` in every cycle through the last good removal, with
+                          ``sts_ready`` low for 600 cycles after it. STATE bit 6: a
+                          ``QUERY`` in every cycle through the last good removal, with
                           ``LIST_END`` before it or 20 cycles into it, into SOLVE and
                           into SOFT, and ``STATE`` after ``RECOVERY_DONE`` and after
-                          ``RELEASE`` of a SOFT context.
+                          ``RELEASE`` of a SOFT context. ``CLOSE_DONE`` of context 2
+                          and then of context 0 with the status queue full, which must
+                          leave in that order. A ``QUERY`` in every cycle through a
+                          return that leaves failures that fit the table. A request for
+                          the returning slot taken in each cycle from 1 before its first
+                          beat to 8 after it. A slot given to another context by its
+                          ``LIST_END`` during the return that retired it, followed by a
+                          pass of the old context while the return runs with gaps (the
+                          pass must read some words before the removal writes them), and
+                          by an LLR transfer to the slot.
 ========================  ==============================================================  ============
 
 The reset runs add ``+verilator+rand+reset+2 +verilator+seed+N`` to their arguments, which gives
@@ -230,8 +249,9 @@ root, because the model cases are read from ``tests/cases``::
     obj_dir/oce_tb +test=review +period_ns=1.0
 
 The run ``ordering`` takes ``+only=NAME`` to run one of its cases: ``decode_window``,
-``retire_at_first_beat``, ``assign_meets_decode``, ``request_port``, ``traffic``, ``full_queue`` or
-``state_bit6``. Each case ends with a reset, so that a case that fails leaves nothing to the next.
+``retire_at_first_beat``, ``assign_meets_decode``, ``request_port``, ``own_slot``,
+``reassigned_slot``, ``traffic``, ``full_queue``, ``state_bit6``, ``cross_context`` or
+``solve_move``. Each case ends with a reset, so that a case that fails leaves nothing to the next.
 ``+then=ordering`` runs it after the run that ``+test`` names, from a reset: sign-off takes
 at most 12 runs from a design, and ``designs/oce_top_b0.json``, which has 12, carries it in its
 ``+test=arbitration`` entry.
@@ -316,60 +336,32 @@ Choices where the specification leaves room
 
 - A sector or request on another port that depends on a command is sent 8 cycles after the command
   was taken.
-- A request for another slot of a context taken within 16 cycles after the last beat of a slotted
-  removal on that context may still use the retiring slot for the words that the removal had not
-  written when they were read, so the bench takes either value at each beat there, as during the
-  removal. After those 16 cycles it takes only the value without the slot. No run places a request
-  for the retiring slot itself within 32 cycles of the removal's first beat.
-- The interface says that the context table's transitions (emission, completion, the move to
-  SOLVE, the return to IDLE) come as soon as their cause, and that statuses leave in the order of
-  their events, but gives no cycle count. The bench takes 32 cycles from the cause: a sector's
-  look-up is reached through the port's skid buffer and waits at most six cycles and holds the
-  status memory for three (*Becalm-OCE plan*, Sector front end), a sector's last parity write
-  follows its last beat within a few cycles, and an output read reaches its port in about nine
-  (Back-pressure), which is 22 cycles with the port stages, rounded up for the table's decision.
-  A command taken within those 32 cycles may see either state, in the order of the statuses. A
-  removal's own look-up is likewise allowed 32 cycles, so a ``STATE`` taken within 32 cycles after
-  a removal's first beat may show the counts and slots from before it. The first rebuilt beat after
-  a return that leaves failures that fit the table is allowed 64 cycles, 32 more for the solve
-  coefficients, whose inverse the GF constant unit forms as ``x^254`` with one multiplier over
-  several cycles (*Becalm-OCE plan*, Units). The engine's own figures, with a command every 4
-  cycles: the P sector 9 cycles after the count's last sector, ``SYNDROMES_COMPLETE`` 20 cycles
-  after the last good removal, and the first rebuilt beat 54 cycles after the return.
-- A ``STATE`` of a command that waits for room in the status queue is taken as decided either when
-  it was taken or after the next transition of its context, in the order of that transition's
-  status. The runs that hold the queue full query only contexts whose state no other event changes
-  meanwhile.
-- A sector sent into a closing context that holds its count is judged either while the emission
-  runs or once it has returned the context to IDLE. The bench takes reason 1 or 5 if the status
-  leaves ahead of the context's ``CLOSE_DONE`` and reason 2 if it leaves after it, because
-  statuses leave in the order of their events. With ``CLOSE_DONE`` disabled it accepts either.
+- The interface gives no bound for the look-up of a removal, so a ``STATE`` taken within 32 cycles
+  after a removal's first beat may show the counts and open failures from before it (the slot bits
+  of a slotted return follow the interface's bound). It gives none for the completion that
+  ``LIST_END`` brings when no removal runs, which the bench allows 48 cycles as for a removal.
+- The interface gives no cycle count for the start of emission or of a rebuild. Under command
+  traffic the bench fails a P sector that does not begin within 32 cycles after the count's last
+  sector, and a first rebuilt beat that does not come within 64 cycles after a return that leaves
+  failures that fit the table, 16 more than the bound of the move for the solve coefficients,
+  whose inverse the GF constant unit forms as ``x^254`` with one multiplier over several cycles
+  (*Becalm-OCE plan*, Units). The engine's own figures, with a command every 4 cycles: the P sector
+  9 cycles after the count's last sector, ``SYNDROMES_COMPLETE`` 20 cycles after the last good
+  removal, and the first rebuilt beat 54 cycles after the return.
+- A command waits for room only while the status queue is full, which the ports do not show. The
+  bench takes a ``STATE`` as possibly waiting, and so decided when room comes, if ``sts_ready`` was
+  low in the 8 cycles before its command was taken or more than four statuses were pending ahead
+  of it. Such a ``STATE`` may show the state after each transition of its context whose status
+  leaves ahead of it.
+- A request for another slot taken after the last beat of a return that leaves failures that fit
+  the table may be refused with reason 3, although the interface has the move decided at least 5
+  cycles after that beat.
 - To see reasons 1 and 5 in a full close, the bench holds ``fmt_par_ready`` low on the last beat
   of the Q sector, so that the context stays CLOSING, and fails if the two refusals have not
   arrived within 1,500 cycles.
-- ``SYNDROMES_COMPLETE`` is expected whenever the syndromes complete, with slots held or not, as
-  the status table states.
-- When the removed sector is the pass's own target, the pass runs to its end with its slots
-  unchanged, and each beat may use the syndrome word from before or after the removal, as for any
-  other removal.
-- A decoded sector returned before the syndromes are complete retires its slot, and if the other
-  failures then fit the coefficient table their slots are freed.
-- ``LIST_END`` and the return of a listed failure that meet take effect wholly in one order or
-  the other, and the bench accepts either. With ``LIST_END`` first, every listed failure gets a
-  slot with ``SLOT_ASSIGNED``, the return retires its own slot with ``SLOT_RETIRED``, and the
-  slots of the rest are freed if they then fit the coefficient table. With the return first,
-  ``LIST_END`` decides without it. Any other mix of these statuses fails.
 - A queued rebuilt or Q sector that ``RELEASE`` or a reopen drops is followed by no
   ``RECOVERY_DONE`` or ``CLOSE_DONE``. The runs give the other stream work, so that its turn comes
   between the running sector and the queued one.
-- A listed failed Q sector that is streamed back closes its failure and is removed from Sq, as in
-  the model's solve case 8. ``STATE`` then reports the Q sector as no longer failed, since the
-  return takes it off the failure list.
-- A request for a slot freed by the move to erasure solve is refused with reason 3 until the slot
-  is assigned again, also after its context is idle or reopened.
-- ``STATE`` is not compared in its count field for a context opened by ``OPEN_WRITE``, in its
-  sector count once a parity or decoded sector has been removed, nor beyond its mode, slots and
-  bit 6 for an idle context.
 
 Known weaknesses
 ----------------
@@ -383,6 +375,15 @@ Known weaknesses
   sectors and the review run's tracks of 4 and 6 sectors do not.
 - The rule for a pass that meets a removal accepts each beat on its own, so an answer that
   switches between the two values more than once is not caught.
+- A further sector of a context taken within the bound of a move that a removal brings holds the
+  move until it has been written (*Becalm-OCE interface*, Recovery). The scoreboard does not
+  extend the move's bounds for it, and no run sends such a sector.
+- A return of a slot that was given to its context while the removal that retired it from the
+  previous context still ran is allowed the longer bound of the retirement, but no run places a
+  request or ``QUERY`` for it in that time.
+- ``RECOVERY_DONE`` with nothing to rebuild after a return (only P and Q left failed) is not
+  ordered against commands or other events, because the bench places its decision only after the
+  return has been written.
 - Equal-weight pairs and the weights past ``alpha^254`` need tracks of over 255 sectors, which only
   ``+test=soft`` and ``+test=model_cases`` stream.
 - The reset runs start from seeds 2 and 5. With the slice's reset-phase assertions armed whenever

@@ -77,6 +77,8 @@
         || (ldpc_ext_valid && ldpc_ext_ready) || (fmt_par_valid && fmt_par_ready)
         || (bm_rbd_valid && bm_rbd_ready) || (sts_valid && sts_ready))
       last_activity = cyc;
+    if (sts_ready !== 1'b1)
+      sts_held_now();
     check_crossing();
     if (!in_reset)
       check_request_ready();
@@ -263,6 +265,10 @@
       end
       recovery_beat++;
       recovery_beats_taken++;
+      if (recovery_beat == 3) begin
+        job.third_cycle = cyc;
+        sb_third_beat(job);
+      end
       recovery_presenting = 0;
       if (recovery_beat == SECTOR_BEATS) begin
         job.done = 1;
@@ -359,11 +365,11 @@
     if (!(ldpc_ext_valid && ldpc_ext_ready))
       return;
 
-    // A pass that may also be refused (reason 3) once the context has moved to erasure solve
+    // A pass that may also be refused, as the slot retires or its context moves to erasure solve
     if (present(ext_current.refusal) && ext_beat == 0) begin
       if (ldpc_ext_error === 1'b1) begin
-        note($sformatf("request for slot %0d refused as the context moved to erasure solve",
-                       ext_current.slot));
+        note($sformatf("request for slot %0d refused with reason %0d", ext_current.slot,
+                       int'(ext_current.refusal.value[15:0])));
         ext_current.error = 1;
         ext_current.refusal.optional = 0;
       end else begin
@@ -584,7 +590,8 @@
       bit ahead;
       bit ordered;
 
-      // Take an ordered pair's first form ahead of its marker status and the other after it
+      // Take an ordered pair's first form ahead of its marker status and the other after it, up
+      // to the marker of the next later form
       ordered = expect_sts[i].after_code >= 0;
       ahead = !ordered || status_seen[expect_sts[i].after_code][expect_sts[i].after_context]
                            <= expect_sts[i].after_count;
@@ -592,10 +599,17 @@
           || (expect_sts[i].has_alternate
               && (sts_data & expect_sts[i].alternate_mask)
                  === (expect_sts[i].alternate & expect_sts[i].alternate_mask)
-              && (!ordered || !ahead))) begin
+              && (!ordered || !ahead) && !later_seen(expect_sts[i], 0))) begin
         index = i;
         break;
       end
+      foreach (expect_sts[i].later_value[k])
+        if ((sts_data & expect_sts[i].later_mask[k])
+              === (expect_sts[i].later_value[k] & expect_sts[i].later_mask[k])
+            && later_seen(expect_sts[i], k) && !later_seen(expect_sts[i], k + 1))
+          index = i;
+      if (index >= 0)
+        break;
     end
     if (index < 0) begin
       // Print an unexpected status once while it repeats, and count each
@@ -628,19 +642,51 @@
         if (expect_sts[i].group == entry.group && !expect_sts[i].optional)
           fail($sformatf("status %s arrived before %s", entry.what, expect_sts[i].what));
 
-    // A command taken more than EVENT_BOUND cycles after an event leaves behind the event's status
+    // A command taken after an event's last decision cycle leaves behind the event's status
     if (entry.group == GROUP_COMMAND)
       for (int i = 0; i < index; i++)
         if (expect_sts[i].event_status && !expect_sts[i].optional && !expect_sts[i].order_failed
-            && entry.pushed_cycle > expect_sts[i].pushed_cycle + EVENT_BOUND) begin
+            && entry.pushed_cycle > event_latest(expect_sts[i])) begin
           fail($sformatf("status %s of a command taken %0d cycles after the event left ahead of %s",
                          entry.what, entry.pushed_cycle - expect_sts[i].pushed_cycle,
                          expect_sts[i].what));
           expect_sts[i].order_failed = 1;
         end
+
+    // Transitions of every context leave in the order in which they are decided
+    if (transition_code(entry))
+      for (int i = 0; i < index; i++)
+        if (transition_code(expect_sts[i]) && !expect_sts[i].optional && !expect_sts[i].order_failed
+            && event_latest(expect_sts[i]) < entry.earliest) begin
+          fail($sformatf("status %s (event in cycle %0d) left ahead of %s (event in cycle %0d)",
+                         entry.what, entry.pushed_cycle, expect_sts[i].what,
+                         expect_sts[i].pushed_cycle));
+          expect_sts[i].order_failed = 1;
+        end
     expect_sts.delete(index);
     status_seen[int'(sts_data[63:56])][int'(sts_data[55:54])]++;
   endtask
+
+  // Whether the marker status of later form k of a STATE has left (none past the last)
+  function automatic bit later_seen(exp_status entry, int k);
+    if (k >= entry.later_code.size())
+      return 0;
+    return status_seen[entry.later_code[k]][entry.later_context[k]] > entry.later_count[k];
+  endfunction
+
+  // An event's last decision cycle, lifted where a low sts_ready lifts the bound
+  function automatic longint event_latest(exp_status entry);
+    if (entry.held_voids && sts_held_cycle >= entry.held_from)
+      return FOREVER;
+    return entry.latest;
+  endfunction
+
+  function automatic bit transition_code(exp_status entry);
+    int code;
+    code = int'(entry.value[63:56]);
+    return entry.event_status
+           && (code == ST_CLOSE_DONE || code == ST_SYNDROMES_COMPLETE || code == ST_RECOVERY_DONE);
+  endfunction
 
   // Hold every output beat until it is taken
   task automatic check_hold();

@@ -46,9 +46,10 @@
     `WAIT_FOR(cmd_queue.size() == 0 && absent(cmd_current), "the command traffic to end", 2000)
   endtask
 
-  // Cycles from a return that leaves failures that fit the table to the first rebuilt beat: the
-  // transition's EVENT_BOUND and as many again for the solve coefficients
-  localparam int SOLVE_BOUND = 2 * EVENT_BOUND;
+  // Cycles from the count's last sector to the P sector's first beat, and from a return that
+  // leaves failures that fit the table to the first rebuilt beat, which no document states
+  localparam int EMISSION_START = 32;
+  localparam int SOLVE_START = 64;
 
   // Wait at most bound cycles for a condition that a transition brings
   `define WITHIN_BOUND(condition, what, bound) \
@@ -78,7 +79,8 @@
     close_track(1, 2);
     traffic_start(gap, 2, 1);
     wait_sector(last, "the two sectors of context 1");
-    `WITHIN_BOUND(fmt_par_valid === 1'b1, "the P sector after the count's last sector", EVENT_BOUND)
+    `WITHIN_BOUND(fmt_par_valid === 1'b1, "the P sector after the count's last sector",
+                  EMISSION_START)
     previous = status_seen[ST_CLOSE_DONE][1];
     wait_status(ST_CLOSE_DONE, 1, previous, "CLOSE_DONE of context 1", 3000);
     traffic_stop();
@@ -93,12 +95,12 @@
     last = stream_good(3, recovered, '{1, 2, 3});
     wait_sector(last, "the good sectors of context 3");
     `WITHIN_BOUND(status_seen[ST_SYNDROMES_COMPLETE][3] > previous,
-                  "SYNDROMES_COMPLETE after the last good removal", EVENT_BOUND)
+                  "SYNDROMES_COMPLETE after the last good removal", MOVE_LAST + STATUS_ROOM)
     tick(20);
     last = recovery_sector(3, 1, recovered.data[1]);
     wait_sector(last, "the decoded sector 1");
     `WITHIN_BOUND(bm_rbd_valid === 1'b1, "the first rebuilt sector after the return that leaves a solve",
-                  SOLVE_BOUND)
+                  SOLVE_START)
     previous = status_seen[ST_RECOVERY_DONE][3];
     wait_status(ST_RECOVERY_DONE, 3, previous, "RECOVERY_DONE of context 3", 3000);
     traffic_stop();
@@ -126,7 +128,8 @@
     force_low[PORT_STS] = 1;
     queue_queries(24, 1, 2);
     wait_sector(last, "the two sectors of context 0");
-    `WITHIN_BOUND(fmt_par_valid === 1'b1, "the P sector after the count's last sector", EVENT_BOUND)
+    `WITHIN_BOUND(fmt_par_valid === 1'b1, "the P sector after the count's last sector",
+                  EMISSION_START)
     `WAIT_FOR(ctx_mode[0] == MODE_IDLE, "the Q sector's last beat", 1000)
     tick(600);
     force_low[PORT_STS] = 0;
@@ -164,13 +167,56 @@
     `WAIT_FOR(last.started, "the last good removal", 3000)
 
     // Past its look-up, so that every command that waits sees its counts
-    tick(EVENT_BOUND + 8);
+    tick(LOOKUP_BOUND + 8);
     force_low[PORT_STS] = 1;
     queue_queries(24, 2, 3);
     wait_sector(last, "the last good removal");
     tick(600);
     force_low[PORT_STS] = 0;
     case_end("SYNDROMES_COMPLETE after a full status queue");
+  endtask
+
+  // CLOSE_DONE of context 2 and then of context 0 while both wait for room in the status queue
+  task automatic event_order_cross_context();
+    track_c high;
+    track_c low;
+    sector_job last;
+    phase("CLOSE_DONE of context 2, then of context 0, with the status queue full");
+    high = new(441, 2, 1);
+    low = new(442, 0, 1);
+    open_write(2);
+    open_write(0);
+    close_track(2, 1);
+    close_track(0, 1);
+
+    // Fill the status queue with answers of idle contexts
+    force_low[PORT_STS] = 1;
+    queue_queries(6, 1, 3);
+    `WAIT_FOR(cmd_valid === 1'b1 && cmd_ready === 1'b0, "the status queue to fill", 200)
+
+    last = write_sector(2, 0, high.data[0]);
+    wait_sector(last, "the sector of context 2");
+    `WAIT_FOR(ctx_mode[2] == MODE_IDLE, "the Q sector's last beat of context 2", 1000)
+    tick(8);
+    last = write_sector(0, 0, low.data[0]);
+    wait_sector(last, "the sector of context 0");
+    `WAIT_FOR(ctx_mode[0] == MODE_IDLE, "the Q sector's last beat of context 0", 1000)
+    tick(40);
+    force_low[PORT_STS] = 0;
+    case_end("CLOSE_DONE of two contexts after a full status queue");
+  endtask
+
+  // STATE in every cycle through a return that leaves failures that fit the table: SOFT until the
+  // return has been written, SOLVE from then on
+  task automatic event_order_solve_move();
+    track_c track;
+    sector_job returned;
+    phase("STATE through a return in context 1 that leaves a solve");
+    track = new(443, 1, 6);
+    soft_setup(1, track, '{1, 2, NAME_P}, '{0, 1, 2});
+    returned = recovery_sector(1, 2, track.data[2]);
+    query_through(returned, 1);
+    case_end("STATE through a return that leaves a solve");
   endtask
 
   // QUERY in every cycle from a removal's first beat to 40 cycles after its last, with command
@@ -183,7 +229,7 @@
     end
     traffic_start(1, c, c);
     `WAIT_FOR(job.done, "the last good removal", 400)
-    tick(40);
+    tick(MOVE_LAST + 8);
     traffic_stop();
   endtask
 
@@ -251,6 +297,10 @@
       event_order_full_queue();
     if (selected("state_bit6"))
       event_order_state_bit6();
+    if (selected("cross_context"))
+      event_order_cross_context();
+    if (selected("solve_move"))
+      event_order_solve_move();
   endtask
 
   // The slot map at a removal, the request port, the order of events and commands, and STATE bit 6

@@ -234,7 +234,7 @@
     early = new(44, 3, 8);
     begin_recovery(3, early, '{1, 3, 6});
     void'(recovery_sector(3, 3, early.data[3]));
-    tick(RACE_MARGIN + 2);
+    tick(MOVE_LAST + 2);
     void'(stream_good(3, early, '{1, 3, 6}));
     drain("solve of context 3");
 
@@ -244,7 +244,7 @@
       early = new(45 + c, c, 5);
       begin_recovery(c, early, '{0, 2, 4});
       wait_sector(recovery_sector(c, 2, early.data[2]), "the decoded sector");
-      tick(RACE_MARGIN + 2);
+      tick(MOVE_LAST + 2);
       query(c);
       void'(stream_good(c, early, '{0, 2, 4}));
       drain($sformatf("solve of context %0d", c));

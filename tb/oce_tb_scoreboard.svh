@@ -11,21 +11,29 @@
   localparam int GROUP_RECOVERY = 3;
   localparam int GROUP_WEST = 4;
 
-  // Cycles after a removal's last beat in which a pass may still see either syndrome word
-  localparam int RACE_MARGIN = 16;
+  // Bounds of the interface while sts_ready is high. A request for a returning slot gets a pass
+  // up to PASS_LAST cycles after the return's first beat, and the slot has retired RETIRE_LAST
+  // cycles after its third beat, or RETIRE_REUSED_LAST if the removal that retired it from its
+  // previous context still runs. A move that a removal brings is decided MOVE_FIRST to MOVE_LAST
+  // cycles after its last beat.
+  localparam int PASS_LAST = 3;
+  localparam int RETIRE_LAST = 5;
+  localparam int RETIRE_REUSED_LAST = 8;
+  localparam int MOVE_FIRST = 5;
+  localparam int MOVE_LAST = 48;
 
-  // Cycles after its cause within which a transition of the context table must take effect: a
-  // command taken later sees the new state, and its status leaves behind the transition's status
-  localparam int EVENT_BOUND = 32;
+  // Cycles from a removal's first beat to its look-up, and from LIST_END to the completion that it
+  // brings, which no document states
+  localparam int LOOKUP_BOUND = 32;
+  localparam int LIST_END_MOVE_LAST = 48;
+
+  // Statuses ahead of a command, or cycles since sts_ready was last low, from which the command
+  // may have waited for room in the four-entry status queue
+  localparam int STATUS_ROOM = 4;
+  localparam int STATUS_HELD = 8;
 
   // Largest count of OPEN_RECOVER and CLOSE
   localparam int COUNT_LIMIT = 1024;
-
-  // STATE fields
-  localparam logic [63:0] STATE_MODE = 64'hF;
-  localparam logic [63:0] STATE_COMPLETE = 64'h40;
-  localparam logic [63:0] STATE_COUNT = 64'h3FF_8000_0;
-  localparam logic [63:0] STATE_SECTORS = 64'hFF_C000_0000;
 
   // Context table
   int ctx_mode [4];
@@ -67,20 +75,30 @@
   sector_job race_job [4];
   llr_c race_llr [4];
   bit race_loaded [4];
+  bit race_reused [4];
 
   // Accepted removal of each context, from its first beat until the next one
   sector_job ctx_removal [4];
 
-  // Window after a transition in which STATE may still show the state before it: until tw_until,
-  // or until EVENT_BOUND cycles after the last beat of tw_job. The state before it is ordered ahead
-  // of status tw_code, the state after it behind (tw_code -1: no status orders them).
+  // Window after a transition in which STATE may still show the state before it, until the cycle
+  // before tw_until. The state before it is ordered ahead of status tw_code, the state after it
+  // behind (tw_code -1: no status orders them).
   longint tw_until [4];
-  sector_job tw_job [4];
+  longint tw_from [4];
+  bit tw_void [4];
+  bit tw_held [4];
+  sector_job tw_slot_job [4];
   logic [63:0] tw_old [4];
   logic [63:0] tw_old_mask [4];
   int tw_code [4];
   int tw_count [4];
-  bit solve_window_opened = 0;
+
+  // Return whose write moves the context to SOLVE or frees its slots, and the state until then
+  sector_job move_job [4];
+  bit move_void [4];
+  int move_mode [4];
+  logic [63:0] move_before [4];
+  logic [63:0] move_before_mask [4];
 
   // Expected outputs
   exp_sector expect_par [$];
@@ -92,6 +110,9 @@
   // Sectors from the model's files, taken in order by the next emission or solve of a context
   sector_c model_parity [4][$];
   sector_c model_rebuilt [4][$];
+
+  // Last cycle in which sts_ready was low
+  longint sts_held_cycle = -1000;
 
   // Events seen, for the tests to wait on
   int status_seen [256][4];
@@ -117,7 +138,7 @@
       race_on[c] = 0;
       ctx_removal[c] = null;
       tw_until[c] = -1;
-      tw_job[c] = null;
+      move_job[c] = null;
       for (int p = 0; p < 1024; p++)
         ctx_added[c][p] = 0;
       if (absent(ctx_p[c])) begin
@@ -268,7 +289,7 @@
     race_on[c] = 0;
     ctx_removal[c] = null;
     tw_until[c] = -1;
-    tw_job[c] = null;
+    move_job[c] = null;
     for (int p = 0; p < 1024; p++)
       ctx_added[c][p] = 0;
     ctx_p[c].clear();
@@ -327,8 +348,21 @@
     end
   endfunction
 
+  // Mark the last expected status as an event's, decided from cycle earliest to latest: a command
+  // taken after latest leaves behind it. With sts_held, the bounds hold only while sts_ready
+  // stays high from earliest on. (latest -1: the event is not seen at a port.)
+  function automatic void mark_event(longint earliest, longint latest, bit sts_held = 0);
+    if (latest < 0)
+      return;
+    expect_sts[$].event_status = 1;
+    expect_sts[$].earliest = earliest;
+    expect_sts[$].latest = latest;
+    expect_sts[$].held_voids = sts_held;
+    expect_sts[$].held_from = earliest;
+  endfunction
+
   // Queue the rebuilt sectors of the open data failures
-  function automatic void enter_solve(int c);
+  function automatic void enter_solve(int c, longint earliest, longint latest);
     int data [$];
     bit p_open = 0;
     ctx_mode[c] = MODE_SOLVE;
@@ -349,7 +383,7 @@
       if (enabled(4)) begin
         expect_status(status_word(ST_RECOVERY_DONE, c, 0, 0, 0, 0), GROUP_FREE,
                       $sformatf("RECOVERY_DONE of context %0d with nothing rebuilt", c));
-        expect_sts[$].event_status = 1;
+        mark_event(earliest, latest, 1);
       end
       ctx_mode[c] = MODE_IDLE;
       return;
@@ -375,11 +409,14 @@
   endfunction
 
   // Move on once the syndromes are complete, which is at the end of the removal that completes them
-  function automatic void check_complete(int c);
+  // or at LIST_END
+  function automatic void check_complete(int c, bit at_list_end = 0);
     int good;
     bit slotted;
     logic [63:0] old;
     logic [63:0] old_mask;
+    longint earliest;
+    longint latest;
     if (ctx_mode[c] != MODE_RECOVER || !ctx_list_ended[c])
       return;
     if (present(ctx_removal[c]))
@@ -392,49 +429,67 @@
       return;
     if (!ctx_q_in[c] && find_failure(c, NAME_Q) < 0)
       return;
-    state_value(c, old, old_mask);
+    shown_state(c, old, old_mask);
+    move_job[c] = null;
     ctx_complete[c] = 1;
+    earliest = at_list_end ? cyc : cyc + MOVE_FIRST;
+    latest = cyc + (at_list_end ? LIST_END_MOVE_LAST : MOVE_LAST);
     slotted = slot_mask(c) != 0;
     if (slotted) begin
       if (enabled(1)) begin
         expect_status(status_word(ST_SYNDROMES_COMPLETE, c), GROUP_FREE,
                       $sformatf("SYNDROMES_COMPLETE of context %0d", c));
-        expect_sts[$].event_status = 1;
+        mark_event(earliest, latest, 1);
       end
       ctx_mode[c] = MODE_SOFT;
       if (fits_table(c))
-        enter_solve(c);
+        enter_solve(c, earliest, latest);
     end else begin
       if (enabled(1)) begin
         expect_status(status_word(ST_SYNDROMES_COMPLETE, c), GROUP_FREE,
                       $sformatf("SYNDROMES_COMPLETE of context %0d before a solve", c));
-        expect_sts[$].event_status = 1;
+        mark_event(earliest, latest, 1);
       end
-      enter_solve(c);
+      enter_solve(c, earliest, latest);
     end
-    open_window(c, enabled(1) ? ST_SYNDROMES_COMPLETE : -1, old, old_mask, null);
+    open_window(c, enabled(1) ? ST_SYNDROMES_COMPLETE : -1, old, old_mask, latest + 1 - cyc, 1);
   endfunction
 
-  // A transition of context c has just been applied: for EVENT_BOUND cycles (or until that many
-  // after job's last beat) a command may still see the state before it, ordered by status code
+  // A transition of context c has just been applied: a command taken fewer than bound cycles
+  // later may still see the state before it, ordered by status code. With sts_held, a low
+  // sts_ready within those cycles leaves the window open until the transition's status leaves.
   function automatic void open_window(int c, int code, logic [63:0] old, logic [63:0] old_mask,
-                                      sector_job job);
+                                      int bound, bit sts_held = 0);
     logic [63:0] value;
     logic [63:0] mask;
     tw_old[c] = old;
     tw_old_mask[c] = old_mask;
     tw_code[c] = code;
     tw_count[c] = (code >= 0) ? status_seen[code][c] : 0;
-    tw_job[c] = job;
-    tw_until[c] = cyc + EVENT_BOUND;
+    tw_from[c] = cyc;
+    tw_until[c] = cyc + bound;
+    tw_void[c] = 0;
+    tw_held[c] = sts_held;
+    tw_slot_job[c] = null;
 
-    // A STATE not yet sent may be of a command that waits for room in the status queue, so it may
-    // show the new state if it leaves behind the transition's status. A transition that a status
-    // orders replaces the other form that an earlier one gave.
-    state_value(c, value, mask);
+    // A STATE not yet sent may be of a command taken in this cycle, or of one that waits for room
+    // in the status queue and is decided when room comes, so it may show the new state if it
+    // leaves behind the transition's status, and the state after each later transition behind
+    // that one's status.
+    shown_state(c, value, mask);
     foreach (expect_sts[i])
       if (int'(expect_sts[i].value[63:56]) == ST_STATE && int'(expect_sts[i].value[55:54]) == c
+          && (expect_sts[i].may_wait || expect_sts[i].pushed_cycle == cyc)
           && (!expect_sts[i].has_alternate || code >= 0)) begin
+        // Keep the form after an earlier ordered transition, and add this one behind it
+        if (expect_sts[i].has_alternate && expect_sts[i].after_code >= 0) begin
+          expect_sts[i].later_value.push_back(value);
+          expect_sts[i].later_mask.push_back(mask & expect_sts[i].mask);
+          expect_sts[i].later_code.push_back(code);
+          expect_sts[i].later_context.push_back(c);
+          expect_sts[i].later_count.push_back(tw_count[c]);
+          continue;
+        end
         expect_sts[i].has_alternate = 1;
         expect_sts[i].alternate = value;
         expect_sts[i].alternate_mask = mask & expect_sts[i].mask;
@@ -449,21 +504,70 @@
   function automatic bit window_open(int c);
     if (tw_until[c] < 0)
       return 0;
-    if (present(tw_job[c]))
-      return !tw_job[c].done || cyc <= tw_job[c].last_cycle + EVENT_BOUND;
-    return cyc <= tw_until[c];
+    if (cyc < tw_until[c])
+      return 1;
+    if (!tw_void[c])
+      return 0;
+    return tw_code[c] < 0 || status_seen[tw_code[c]][c] <= tw_count[c];
+  endfunction
+
+  // Note a low sts_ready, which lifts the bounds that hold only while it is high
+  function automatic void sts_held_now();
+    sts_held_cycle = cyc;
+    for (int c = 0; c < 4; c++) begin
+      if (tw_held[c] && tw_until[c] >= 0 && cyc < tw_until[c])
+        tw_void[c] = 1;
+      if (present(move_job[c]))
+        if (!move_job[c].done || cyc <= move_job[c].last_cycle + MOVE_LAST)
+          move_void[c] = 1;
+    end
+  endfunction
+
+  // Whether the return that moves context c has not yet been written
+  function automatic bit move_pending(int c);
+    if (absent(move_job[c]))
+      return 0;
+    if (!move_job[c].done || cyc <= move_job[c].last_cycle + MOVE_LAST
+        || (move_void[c] && ctx_mode[c] == move_mode[c]))
+      return 1;
+    move_job[c] = null;
+    return 0;
+  endfunction
+
+  // The state that STATE shows once the last look-up has taken effect
+  function automatic void shown_state(int c, output logic [63:0] value, output logic [63:0] mask);
+    if (move_pending(c)) begin
+      value = move_before[c];
+      mask = move_before_mask[c];
+    end else begin
+      state_value(c, value, mask);
+    end
   endfunction
 
   // Answer a QUERY, in a transition's window with the state before it or after it
   function automatic void expect_state(int c, logic [63:0] extra_mask);
     logic [63:0] value;
     logic [63:0] mask;
+    logic [63:0] after_move;
+    logic [63:0] after_move_mask;
     string what;
-    state_value(c, value, mask);
+    shown_state(c, value, mask);
     mask = mask & ~extra_mask;
-    what = $sformatf("STATE of context %0d (mode %0d)", c, ctx_mode[c]);
+    what = $sformatf("STATE of context %0d (mode %0d)", c, int'(value[3:0]));
+
+    // From the last beat of a return that moves the context until it has been written
+    if (move_pending(c) && move_job[c].done && !window_open(c)) begin
+      state_value(c, after_move, after_move_mask);
+      expect_status(value, GROUP_COMMAND,
+                    $sformatf("%s, or mode %0d once the return has been written", what,
+                              int'(after_move[3:0])), 0, mask, 1, after_move);
+      expect_sts[$].alternate_mask = after_move_mask & ~extra_mask;
+      note_wait();
+      return;
+    end
     if (!window_open(c)) begin
       expect_status(value, GROUP_COMMAND, what, 0, mask);
+      note_wait();
       return;
     end
     expect_status(tw_old[c], GROUP_COMMAND,
@@ -475,6 +579,17 @@
       expect_sts[$].after_context = c;
       expect_sts[$].after_count = tw_count[c];
     end
+    note_wait();
+  endfunction
+
+  // A command may wait for room in the status queue only while statuses are held at the port
+  function automatic void note_wait();
+    int ahead;
+    ahead = 0;
+    foreach (expect_sts[i])
+      if (!expect_sts[i].optional)
+        ahead++;
+    expect_sts[$].may_wait = cyc - sts_held_cycle <= STATUS_HELD || ahead > STATUS_ROOM;
   endfunction
 
   // The STATE status that the context table gives now, and the fields that are compared
@@ -491,16 +606,8 @@
     slots = slot_mask(c);
     state[18:13] = 6'(slots);
     state[29:19] = 11'(ctx_count[c]);
-    state[39:30] = 10'(ctx_sectors[c]);
+    state[39:30] = 10'(ctx_sectors[c] + ctx_decoded[c]);
     mask = '1;
-    // The count of OPEN_WRITE and the fields of an idle context but bit 6 are not compared
-    if (ctx_mode[c] == MODE_WRITE)
-      mask = mask & ~STATE_COUNT;
-    if (ctx_mode[c] == MODE_IDLE)
-      mask = STATE_MODE | STATE_COMPLETE | (64'h3F << 13) | 64'hFF << 56 | 64'h3 << 54;
-    // Whether parity sectors and decoded sectors count as good removals is not given
-    if (ctx_mode[c] >= MODE_LISTING && (ctx_p_in[c] || ctx_q_in[c] || ctx_decoded[c] > 0))
-      mask = mask & ~STATE_SECTORS;
     value = {8'(ST_STATE), 2'(c), 14'b0, state};
   endfunction
 
@@ -609,7 +716,7 @@
               end
             end
           end
-          check_complete(c);
+          check_complete(c, 1);
         end
       end
       OP_RELEASE: begin
@@ -713,10 +820,9 @@
       return;
     end
 
-    // The look-up takes effect a few cycles after the first beat: a command taken within
-    // EVENT_BOUND cycles may see the state before it, ahead of SLOT_RETIRED if the removal retires
-    state_value(c, pre_state, pre_mask);
-    solve_window_opened = 0;
+    // The look-up takes effect a few cycles after the first beat: a command taken within its bound
+    // may see the state before it, ahead of SLOT_RETIRED if the removal retires
+    shown_state(c, pre_state, pre_mask);
 
     // Close a returned failure that holds no active slot without a retirement
     f = find_failure(c, name);
@@ -753,10 +859,12 @@
     end
 
     if (f >= 0) begin
-      ctx_decoded[c]++;
+      if (kind == KIND_DATA)
+        ctx_decoded[c]++;
       finish_retirement(c, f);
     end else if (plain_return) begin
-      ctx_decoded[c]++;
+      if (kind == KIND_DATA)
+        ctx_decoded[c]++;
       if (ctx_mode[c] == MODE_SOFT && fits_table(c))
         solve_after_return(c);
       else if (ctx_mode[c] == MODE_RECOVER && fits_table(c))
@@ -764,8 +872,10 @@
     end else if (kind == KIND_DATA) begin
       ctx_sectors[c]++;
     end
-    if (!solve_window_opened)
-      open_window(c, (f >= 0 && enabled(3)) ? ST_SLOT_RETIRED : -1, pre_state, pre_mask, null);
+    open_window(c, (f >= 0 && enabled(3)) ? ST_SLOT_RETIRED : -1, pre_state, pre_mask,
+                LOOKUP_BOUND);
+    if (f >= 0)
+      tw_slot_job[c] = job;
   endfunction
 
   // A recovery sector's last beat: a removal that completes the syndromes takes effect at its end
@@ -776,15 +886,55 @@
       check_complete(c);
   endfunction
 
-  // A return in SOFT leaves failures that fit the table: the move to SOLVE may come at any point
-  // from its first beat to EVENT_BOUND cycles after its last, and no status orders it
+  // A return in SOFT leaves failures that fit the table: STATE reads SOFT until the return has
+  // been written and SOLVE from then on, and no status orders the move
   function automatic void solve_after_return(int c);
-    logic [63:0] old;
-    logic [63:0] old_mask;
-    state_value(c, old, old_mask);
-    enter_solve(c);
-    open_window(c, -1, old, old_mask, ctx_removal[c]);
-    solve_window_opened = 1;
+    hold_until_written(c);
+    enter_solve(c, -1, -1);
+    move_mode[c] = ctx_mode[c];
+  endfunction
+
+  function automatic void hold_until_written(int c);
+    move_job[c] = ctx_removal[c];
+    move_void[c] = 0;
+    state_value(c, move_before[c], move_before_mask[c]);
+  endfunction
+
+  // Whether a retiring slot is refused to a request taken now: from RETIRE_LAST cycles after the
+  // return's third beat on (RETIRE_REUSED_LAST if the slot's previous removal still ran), a pass
+  // up to PASS_LAST cycles after its first beat, either in between or while sts_ready was low
+  function automatic bit retired_for_requests(int c);
+    sector_job job;
+    job = race_job[c];
+    if (cyc <= job.first_cycle + PASS_LAST)
+      return 0;
+    if (job.third_cycle == 0 || sts_held_cycle >= job.first_cycle)
+      return 0;
+    return cyc >= job.third_cycle + (race_reused[c] ? RETIRE_REUSED_LAST : RETIRE_LAST);
+  endfunction
+
+  // A return's third beat: a QUERY taken from the cycle before it on no longer shows the slot,
+  // and SLOT_RETIRED leaves ahead of its status
+  function automatic void sb_third_beat(sector_job job);
+    int c;
+    logic [63:0] slots;
+    logic [63:0] now;
+    logic [63:0] now_mask;
+    c = int'(job.tag[11:10]);
+    if (!race_on[c] || race_job[c] != job || sts_held_cycle >= job.first_cycle)
+      return;
+    slots = 64'h3F << 13;
+    foreach (expect_sts[i]) begin
+      if (int'(expect_sts[i].value[63:56]) == ST_SLOT_RETIRED && expect_sts[i].event_status
+          && int'(expect_sts[i].value[55:54]) == c && expect_sts[i].pushed_cycle == job.first_cycle)
+        expect_sts[i].latest = cyc - 2;
+      if (int'(expect_sts[i].value[63:56]) == ST_STATE && int'(expect_sts[i].value[55:54]) == c
+          && expect_sts[i].pushed_cycle >= cyc - 1 && expect_sts[i].has_alternate)
+        expect_sts[i].value = (expect_sts[i].value & ~slots) | (expect_sts[i].alternate & slots);
+    end
+    shown_state(c, now, now_mask);
+    if (tw_slot_job[c] == job)
+      tw_old[c] = (tw_old[c] & ~slots) | (now & slots);
   endfunction
 
   // Retire a slot and note the removal that a pass may race
@@ -795,6 +945,11 @@
     if (race_on[c])
       if (!race_job[c].done)
         fail($sformatf("bench: two slotted removals of context %0d overlap", c));
+    race_reused[c] = 0;
+    for (int k = 0; k < 4; k++)
+      if (k != c && race_on[k] && race_slot[k] == s)
+        if (!race_job[k].done || cyc <= race_job[k].last_cycle + MOVE_LAST)
+          race_reused[c] = 1;
     race_on[c] = 1;
     race_slot[c] = s;
     race_before[c] = slot_mask(c);
@@ -810,7 +965,7 @@
                     GROUP_RECOVERY,
                     $sformatf("SLOT_RETIRED of %s in context %0d slot %0d",
                               name_text(ctx_fail_name[c][f]), c, s));
-      expect_sts[$].event_status = 1;
+      mark_event(cyc, FOREVER, 1);
     end
   endfunction
 
@@ -836,8 +991,11 @@
       free_for_solve(c);
   endfunction
 
-  // Free a context's slots once its failures fit the table, complete or not
+  // Free a context's slots once its failures fit the table, complete or not, when the return has
+  // been written
   function automatic void free_for_solve(int c);
+    hold_until_written(c);
+    move_mode[c] = ctx_mode[c];
     for (int k = 0; k < FAILED_SLOTS; k++)
       if (slot_state[k] == SLOT_ACTIVE && slot_ctx[k] == c)
         slot_state[k] = SLOT_SOLVED;
@@ -906,7 +1064,7 @@
     for (int k = 0; k < 4; k++) begin
       if (!race_on[k])
         continue;
-      if (race_job[k].done && cyc > race_job[k].last_cycle + RACE_MARGIN) begin
+      if (race_job[k].done && cyc > race_job[k].last_cycle + MOVE_LAST) begin
         race_on[k] = 0;
         continue;
       end
@@ -915,11 +1073,25 @@
         c = k;
     end
 
-    // During a slotted removal and RACE_MARGIN cycles after its last beat, each beat of a pass of
-    // the context is the value with the retiring slot (and the syndrome before the removal) or the
-    // value without it (and the syndrome after). The retiring slot itself is refused.
+    // From a slotted removal's first beat until it has been written, each beat of a pass of the
+    // context is the value with the retiring slot (and the syndrome before the removal) or the
+    // value without it (and the syndrome after). The retiring slot itself is still a pass of its
+    // own target until the retirement has taken effect, and refused from then on.
     if (c >= 0 && s == race_slot[c]) begin
-      answer = refuse_request(job, 2);
+      if (!retired_for_requests(c)) begin
+        answer = new();
+        answer.slot = s;
+        answer.context_id = c;
+        answer.others = race_before[c] & ~(1 << s);
+        answer.with_slot = compute_answer(race_p_before[c], answer.others);
+        answer.without_slot = compute_answer(ctx_p[c], answer.others);
+        answer.either = 1;
+        expect_status(status_word(ST_PASS_REFUSED, 0, 0, 0, s, 2), GROUP_WEST,
+                      $sformatf("PASS_REFUSED of slot %0d reason 2, or a pass", s), 1);
+        answer.refusal = expect_sts[$];
+      end else begin
+        answer = refuse_request(job, 2);
+      end
     end else if (c >= 0) begin
       answer = new();
       answer.slot = s;
@@ -930,8 +1102,10 @@
       answer.without_slot = compute_answer(ctx_p[c], answer.others & ~(1 << race_slot[c]));
       answer.either = 1;
 
-      // The removal left failures that fit the table: the move to erasure solve may come first
-      if (ctx_mode[c] == MODE_SOLVE && slot_state[s] == SLOT_SOLVED) begin
+      // A removal that leaves failures that fit the table moves the context to erasure solve once
+      // it has been written, so a request taken after its last beat may meet the move
+      if (ctx_mode[c] == MODE_SOLVE && slot_state[s] == SLOT_SOLVED && race_job[c].done
+          && cyc > race_job[c].last_cycle) begin
         expect_status(status_word(ST_PASS_REFUSED, 0, 0, 0, s, 3), GROUP_WEST,
                       $sformatf("PASS_REFUSED of slot %0d reason 3, or a pass", s), 1);
         answer.refusal = expect_sts[$];
@@ -969,10 +1143,10 @@
     if (enabled(0)) begin
       expect_status(status_word(ST_CLOSE_DONE, c), GROUP_FREE,
                     $sformatf("CLOSE_DONE of context %0d", c));
-      expect_sts[$].event_status = 1;
+      mark_event(cyc, cyc);
     end
     ctx_mode[c] = MODE_IDLE;
-    open_window(c, enabled(0) ? ST_CLOSE_DONE : -1, old, old_mask, null);
+    open_window(c, enabled(0) ? ST_CLOSE_DONE : -1, old, old_mask, 0);
   endfunction
 
   function automatic void sb_rebuilt_done(exp_sector sector);
@@ -986,9 +1160,9 @@
       if (enabled(4)) begin
         expect_status(status_word(ST_RECOVERY_DONE, c, 0, 0, 0, ctx_rebuild_total[c]), GROUP_FREE,
                       $sformatf("RECOVERY_DONE of context %0d", c));
-        expect_sts[$].event_status = 1;
+        mark_event(cyc, cyc);
       end
       ctx_mode[c] = MODE_IDLE;
-      open_window(c, enabled(4) ? ST_RECOVERY_DONE : -1, old, old_mask, null);
+      open_window(c, enabled(4) ? ST_RECOVERY_DONE : -1, old, old_mask, 0);
     end
   endfunction

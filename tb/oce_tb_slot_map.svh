@@ -1,5 +1,8 @@
 // Slot map at a removal and the request port, cases of +test=ordering
 
+  // Beats of an LLR transfer that the port's two-entry skid buffer takes while the transfer waits
+  localparam int LLR_HELD_BEATS = 2;
+
   // End a case: report what it still waits for, then reset, so that each case starts clean
   task automatic case_end(string what);
     drain(what, 20000);
@@ -122,7 +125,7 @@
     wait_request(probe);
     note($sformatf("LIST_END of context 1 taken %0d cycles after the second return's first beat",
                    list_end.cycle - second.first_cycle));
-    tick(EVENT_BOUND + 2);
+    tick(MOVE_LAST + 2);
     query(0);
     query(1);
     request(2);
@@ -216,6 +219,106 @@
     case_end("the request port");
   endtask
 
+  // A request for the returning slot taken in each cycle from the return's first beat to the
+  // retirement's bound: a pass of its own target before the retirement, reason 2 from the bound on
+  task automatic slot_map_own_slot();
+    bit covered [int];
+    for (int offset = -1; offset <= 2 + RETIRE_LAST + 1; offset++) begin
+      track_c track;
+      sector_job returned;
+      req_job racer;
+      longint start_cycle;
+      int c;
+      c = (offset + 4) % 4;
+      track = new(451 + offset, c, 6);
+      phase($sformatf("request for slot 1 of context %0d placed %0d cycles after its return starts",
+                      c, offset));
+      soft_setup(c, track, '{1, 2, 3, NAME_Q}, '{0, 1, 2});
+      start_cycle = cyc + 8;
+      returned = make_sector(KIND_DATA, c, 2, track.data[2]);
+      returned.hold_until = start_cycle;
+      racer = queue_request(1, start_cycle + offset);
+      recovery_queue.push_back(returned);
+      wait_sector(returned, "the return of slot 1");
+      wait_request(racer);
+      if (racer.accepted && returned.started) begin
+        covered[int'(racer.accept_cycle - returned.first_cycle)] = 1;
+        note($sformatf("request for the returning slot taken %0d cycles after the return's first beat: %s",
+                       racer.accept_cycle - returned.first_cycle,
+                       racer.answer.error ? "refused" : "a pass"));
+      end
+      case_end("the request for the returning slot");
+    end
+    for (int d = 0; d <= 2 + RETIRE_LAST; d++)
+      if (!covered.exists(d))
+        fail($sformatf("bench: no request for the returning slot was taken %0d cycles after the return's first beat",
+                       d));
+  endtask
+
+  // A return's slot given to another context by its LIST_END while the return runs: a pass of the
+  // old context still uses the slot's old LLRs, and an LLR transfer to the slot waits for the write
+  task automatic slot_map_reassigned_slot();
+    for (int round = 0; round < 2; round++) begin
+      track_c held;
+      track_c listing;
+      sector_job returned;
+      cmd_job list_end;
+      req_job probe;
+      llr_job transfer;
+      phase((round == 0) ? "slot 1 of context 0 given to context 1 during its return, then a pass of context 0"
+                         : "slot 1 of context 0 given to context 1 during its return, then an LLR transfer to it");
+      held = new(461 + round, 0, 6);
+      listing = new(463 + round, 1, 5);
+      soft_setup(0, held, '{1, 2, 3, NAME_Q}, '{0, 1, 2});
+      ctx_truth[1] = listing;
+      command(command_word(OP_OPEN_RECOVER, 1, 0, 0, listing.count));
+      command(fail_command(1, 2));
+      command(fail_command(1, NAME_P));
+      command(fail_command(1, NAME_Q));
+      void'(stream_good(1, listing, '{2, NAME_P, NAME_Q}));
+      drain("the good sectors of context 1");
+
+      // Context 1 needs two slots and gets slots 1 and 3 once slot 1 has retired
+      returned = recovery_sector(0, 2, held.data[2]);
+      `WAIT_FOR(returned.started, "the return of slot 1", 4000)
+      list_end = queue_command(command_word(OP_LIST_END, 1));
+      list_end.hold_until = returned.first_cycle + 2 + RETIRE_LAST;
+      if (round == 0) begin
+        // Slow the return, so that the pass reads words that the removal has not yet written
+        `WAIT_FOR(list_end.done, "LIST_END of context 1", 200)
+        gap_percent = 75;
+        probe = queue_request(0, cyc + 2);
+        wait_request(probe);
+        gap_percent = 0;
+        wait_sector(returned, "the return of slot 1");
+        if (!list_end.done || !probe.accepted || probe.accept_cycle <= list_end.cycle
+            || (returned.done && probe.accept_cycle >= returned.last_cycle))
+          fail("bench: the request of context 0 was not taken between LIST_END and the return's last beat");
+        else if (present(probe.answer) && probe.answer.beats_with == 0)
+          fail("bench: the pass of context 0 read no word before the removal wrote it");
+        else if (present(probe.answer))
+          note($sformatf("pass of context 0 taken %0d cycles after LIST_END: %0d beats with slot 1, %0d without",
+                         probe.accept_cycle - list_end.cycle, probe.answer.beats_with,
+                         probe.answer.beats_without));
+      end else begin
+        transfer = queue_llr(1, listing, 2, 1);
+        transfer.hold_until = returned.first_cycle + 2 + RETIRE_LAST + 16;
+        wait_sector(returned, "the return of slot 1");
+        if (!list_end.done || !transfer.started)
+          fail("bench: the LLR transfer to slot 1 was not under way at the return's last beat");
+        else if (llr_beat > LLR_HELD_BEATS)
+          fail($sformatf("LLR transfer to slot 1, given to context 1, had %0d beats taken by the last beat of the return that retired it",
+                         llr_beat));
+        else
+          note($sformatf("LLR transfer to slot 1: %0d beats taken by the return's last beat", llr_beat));
+        wait_sector_llr(transfer);
+        request(3);
+        request(0);
+      end
+      case_end("the slot given again during its return");
+    end
+  endtask
+
   task automatic wait_sector_llr(llr_job job);
     `WAIT_FOR(job.done || job.aborted, $sformatf("LLR transfer of slot %0d", job.slot), 2000)
   endtask
@@ -237,4 +340,8 @@
       slot_map_assign_meets_decode();
     if (selected("request_port"))
       slot_map_request_port();
+    if (selected("own_slot"))
+      slot_map_own_slot();
+    if (selected("reassigned_slot"))
+      slot_map_reassigned_slot();
   endtask

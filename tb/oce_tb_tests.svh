@@ -276,7 +276,7 @@
         note($sformatf("race at offset %0d: slot %0d answer, %0d beats with the retiring slot, %0d without",
                        offset, race_slot, racer.answer.beats_with, racer.answer.beats_without));
     end
-    tick(RACE_MARGIN + 2);
+    tick(MOVE_LAST + 2);
   endtask
 
   `include "oce_tb_runs.svh"
