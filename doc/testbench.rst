@@ -68,10 +68,10 @@ Events and commands         Each bound of *Becalm-OCE interface*, Where requests
                             beat either, ordered by ``SYNDROMES_COMPLETE`` where it is sent,
                             and a later one the state after. A ``QUERY`` taken from the cycle
                             before a slotted return's third beat no longer shows the slot, and
-                            its status leaves behind ``SLOT_RETIRED``. ``CLOSE_DONE``, ``RECOVERY_DONE``
-                            and ``SYNDROMES_COMPLETE`` of every context leave in the order in
-                            which the interface has them decided, and in either order where
-                            their decision cycles can meet. With ``sts_ready`` low, only the
+                            its status leaves behind ``SLOT_RETIRED``. ``CLOSE_DONE``,
+                            ``RECOVERY_DONE`` and ``SYNDROMES_COMPLETE`` of every context
+                            leave in the order in which the interface has them decided, and
+                            in either order where their decision cycles can meet. With ``sts_ready`` low, only the
                             order of the statuses binds, since the interface gives the other
                             bounds while it is high.
 Every output                A beat is held unchanged until it is taken, and ``valid`` never
@@ -92,9 +92,9 @@ Removal meets a pass        A request for the returning slot gets a pass of its 
                             removal leaves failures that fit the table, a request taken after
                             its last beat may instead get an error beat with reason 3, and
                             one taken after that bound gets reason 3. Later requests see the
-                            slot out. An LLR transfer to a slot given again
-                            during the removal that retired it has at most the two beats of
-                            the input's skid buffer taken by the removal's last beat.
+                            slot out. An LLR transfer to a slot given again during the
+                            removal that retired it has at most the two beats of the input's
+                            skid buffer taken by the removal's last beat.
 Reset                       From the third cycle after ``rst_n`` falls until it rises, every
                             ``ready`` and ``valid`` is low. Every ``ready`` is high within 8
                             cycles after ``rst_n`` rises. Where a run checks the state that
@@ -377,13 +377,14 @@ Known weaknesses
   switches between the two values more than once is not caught.
 - A further sector of a context taken within the bound of a move that a removal brings holds the
   move until it has been written (*Becalm-OCE interface*, Recovery). The scoreboard does not
-  extend the move's bounds for it, and no run sends such a sector.
+  extend the move's bounds for it, so a run that sent one could fail on a ``STATE`` or an order
+  that the interface allows.
 - A return of a slot that was given to its context while the removal that retired it from the
   previous context still ran is allowed the longer bound of the retirement, but no run places a
   request or ``QUERY`` for it in that time.
 - ``RECOVERY_DONE`` with nothing to rebuild after a return (only P and Q left failed) is not
-  ordered against commands or other events, because the bench places its decision only after the
-  return has been written.
+  ordered against commands or other events. The bench expects it from the return's first beat and
+  gives it no decision cycles.
 - Equal-weight pairs and the weights past ``alpha^254`` need tracks of over 255 sectors, which only
   ``+test=soft`` and ``+test=model_cases`` stream.
 - The reset runs start from seeds 2 and 5. With the slice's reset-phase assertions armed whenever
