@@ -466,9 +466,12 @@ limit on port registers allow. Hold may fall short where the hold repair that fo
 delay back at the check's endpoint with setup to spare.
 
 The constraints limit the transition on clock paths to 80 ps in both levels and modes. In this kit
-a transition at SS is about 1.45 times that at the typical corner (a BUFx12f driving 46 fF gives
-53.6 ps against 36.8 ps in the kit's Liberty). A tree built to meet 80 ps at SS therefore stays near
-55 ps at the typical corner, under sign-off's 60 ps at the registers' clock pins.
+a transition at SS is about 1.45 times that at the typical corner where the cell sets it (a BUFx12f
+driving 46 fF gives 53.6 ps against 36.8 ps in the kit's Liberty), so the registers' clock pins of a
+tree built to meet 80 ps at SS stay well under sign-off's 60 ps at the typical corner. Where a
+wire's resistance sets the slew, the two corners differ less: on the routed trial slice of R27 the
+worst pins, leaf-buffer inputs of the min-sum unit, read 73.6 ps at SS and 69.6 ps at the typical
+corner, and its register clock pins 44.5 ps and 39.8 ps.
 
 No clock wire is left long enough to break that limit. In the slice, the ``clk`` port drives a
 single tree buffer beside the pin, so that the driver outside sees one buffer input. Each memory
