@@ -350,9 +350,9 @@ Choices where the specification leaves room
   removal, and the first rebuilt beat 54 cycles after the return.
 - A command waits for room only while the status queue is full, which the ports do not show. The
   bench takes a ``STATE`` as possibly waiting, and so decided when room comes, if ``sts_ready`` was
-  low in the 8 cycles before its command was taken or more than four statuses were pending ahead
-  of it. Such a ``STATE`` may show the state after each transition of its context whose status
-  leaves ahead of it.
+  low in the 8 cycles up to the one in which its command was taken, or if four or more statuses
+  were pending ahead of it. Such a ``STATE`` may show the state after each transition of its
+  context whose status leaves ahead of it.
 - A request for another slot taken after the last beat of a return that leaves failures that fit
   the table may be refused with reason 3, although the interface has the move decided at least 5
   cycles after that beat.
