@@ -302,7 +302,7 @@ has been removed, and the P and Q sectors have each been removed or listed as fa
 failures that fit the table, the context sends ``SYNDROMES_COMPLETE`` and moves to SOLVE. With slots
 held it sends ``SYNDROMES_COMPLETE`` and moves to SOFT.
 
-The move out of RECOVER, with its ``SYNDROMES_COMPLETE``, is decided at least 5 and at most 48
+The move out of RECOVER, with its ``SYNDROMES_COMPLETE``, is decided at least 6 and at most 48
 cycles after the last beat of the removal that completes the syndromes is taken at ``bm_rcv_``, with
 emission, rebuild, passes and back-pressure on the outputs, while ``sts_ready`` is high. A further
 sector of the context taken at ``bm_rcv_`` within that time holds the move until that sector has
@@ -489,7 +489,7 @@ Events of different contexts           Statuses of events of different contexts 
                                        the order in which they become due. ``CLOSE_DONE`` and
                                        ``RECOVERY_DONE`` after a rebuild count from the cycle of
                                        their last beat. A move that a removal brings is decided
-                                       5 to 48 cycles after the removal's last beat, so its
+                                       6 to 48 cycles after the removal's last beat, so its
                                        order against an event of another context in that time
                                        is free. Events in the same cycle leave in either order.
 ``CONFIG`` and the event of an         The status follows the enable from before or after the
@@ -498,11 +498,11 @@ Status queue full                      Statuses are never dropped. Commands, sec
                                        requests that would report wait until there is room, and
                                        statuses leave in the order of their events. A sector
                                        that waits for room keeps its turn, so the other stream
-                                       and the commands wait with it. A command that waits for
-                                       room is decided again in every cycle until its status
-                                       is taken, so it takes effect when room comes and its
-                                       ``STATE`` shows every event whose status left ahead of
-                                       it.
+                                       and the commands wait with it. A command whose status
+                                       waits for room is decided again in every cycle until
+                                       the status goes in, so it takes effect only then and
+                                       its ``STATE`` shows every event whose status leaves
+                                       ahead of it.
 Reset in mid-transfer                  Every transfer in progress is dropped. A sector whose
                                        beats were partly taken leaves a partial sum in the
                                        parity memories, which the next open of its context
