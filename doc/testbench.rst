@@ -354,7 +354,7 @@ Choices where the specification leaves room
   were pending ahead of it. Such a ``STATE`` may show the state after each transition of its
   context whose status leaves ahead of it.
 - A request for another slot taken after the last beat of a return that leaves failures that fit
-  the table may be refused with reason 3, although the interface has the move decided at least 5
+  the table may be refused with reason 3, although the interface has the move decided at least 6
   cycles after that beat.
 - To see reasons 1 and 5 in a full close, the bench holds ``fmt_par_ready`` low on the last beat
   of the Q sector, so that the context stays CLOSING, and fails if the two refusals have not

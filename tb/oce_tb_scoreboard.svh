@@ -19,7 +19,7 @@
   localparam int PASS_LAST = 3;
   localparam int RETIRE_LAST = 5;
   localparam int RETIRE_REUSED_LAST = 8;
-  localparam int MOVE_FIRST = 5;
+  localparam int MOVE_FIRST = 6;
   localparam int MOVE_LAST = 48;
 
   // Cycles from a removal's first beat to its look-up, and from LIST_END to the completion that it
