@@ -5,7 +5,11 @@ Before any design work, the plan was reviewed by reviewers who had no part in it
 concrete cases through it: ordinary operation, limits and mode changes, and budgets. Each fault
 below was shown with its failing case, and the plan was fixed. DR-1 to DR-12 come from that review.
 SR-1 to SR-4 come from the second review, of the plan as changed by the first, and their outcomes
-are in *Becalm-OCE interface* and *Becalm-OCE plan*.
+are in *Becalm-OCE interface* and *Becalm-OCE plan*. RR-1 to RR-9 come from a review of the rules
+that the repairs at the top brought in (a slot retired at its return's first beats and lent to its
+old context, transitions ahead of commands in the order they became due, the request port's
+closure, and the clock chains of R27). Three of them are not fixed in the RTL yet and stand in
+``signoff/pending``.
 
 A run of the testbench is named by the argument that selects it (``+test=NAME``), as in
 *Becalm-OCE testbench*, section *Runs*. A case that only a layout run can cover names the run
@@ -202,3 +206,77 @@ record that covers it so far, or says that the run has not been made.
        word as zero.
      - ``+test=second``: a close with a count of 0 after an earlier track in the same context,
        expecting two zero sectors. ``+test=solve``: solves over contexts that hold stale parity.
+   * - RR-1
+     - The status reader holds ``sts_ready`` low while two statuses are queued. The request port
+       then stays closed, so a request for an active slot, which reports nothing, waits as long as
+       the reader does, although the decoder's retry loop needs its answer within 10 cycles.
+     - high
+     - Not fixed. The interface states the closure, which lets a refusal never wait for room.
+       Giving a refusal a place of its own in the status queue would let the port stay open, and is
+       open in ``signoff/pending``.
+     - ``+test=ordering`` (``request_port``): a misframed transfer behind a full queue, answered
+       within 10 cycles of the take.
+   * - RR-2
+     - ``LIST_END`` of a context with four failures brings four ``SLOT_ASSIGNED`` and a
+       ``SYNDROMES_COMPLETE``, more than the four-entry status queue holds. If the command took
+       effect at once, it could never find room for all of them.
+     - medium
+     - The interface states that ``LIST_END`` gives its slots one at a time as each status goes in,
+       and that nothing else is decided until its last.
+     - No run holds the status queue full across a ``LIST_END``.
+   * - RR-3
+     - With the queue full, a ``RELEASE`` (which reports nothing) is taken after a removal's last
+       beat, while the move that the removal brings waits for room. One row let the release go
+       first and cancel the completion, another put any command taken 48 cycles later behind the
+       move.
+     - medium
+     - The interface states that a due transition holds every command behind it, reporting or not.
+     - ``+test=ordering`` (``full_queue``) with commands that report. No run sends ``RELEASE``
+       there.
+   * - RR-4
+     - A return's first beats retire its slot, and its stream then pauses. Another context's
+       ``LIST_END`` takes the slot, and its LLR transfer's first beat waits for the old removal's
+       last write. The transfer is open, so the request port stays closed for every context until
+       the paused stream resumes.
+     - medium
+     - Not fixed. The interface states the wait. Not counting a transfer held at its first beat as
+       open would mend it, and is open in ``signoff/pending``.
+     - ``+test=ordering`` (``reassigned_slot``) covers the wait. The closure of the request port
+       during it is not checked.
+   * - RR-5
+     - A retired slot is given to another context, whose request for it gets a pass, while the row
+       on returns said that every later request for the slot is refused with reason 2.
+     - low
+     - Reason 2 holds until the slot is assigned again.
+     - ``+test=ordering`` (``own_slot``, ``reassigned_slot``).
+   * - RR-6
+     - The plan's slot map held one context and one stored flag a slot. Once a lent slot is given
+       to another context, a pass of the old context would read the new holder's flag and return
+       every magnitude as 0.
+     - low
+     - The plan describes the retiring context and its stored flag, which the hub keeps while the
+       removal runs.
+     - ``+test=ordering`` (``reassigned_slot``): the old context's pass uses the slot's old LLRs.
+   * - RR-7
+     - The interface put a removal's move at least 5 cycles after its last beat, so a request taken
+       at the last beat must get a pass, while the bench also accepts reason 3 there.
+     - low
+     - The bound is 6 cycles, as measured. The bench's wider acceptance is listed among its choices
+       in *Becalm-OCE testbench*.
+     - ``+test=ordering`` (``solve_move``).
+   * - RR-8
+     - 80 ps at SS does not bound 60 ps at the typical corner where a wire sets the slew: the trial
+       slice's leaf-buffer inputs read 73.6 and 69.6 ps.
+     - low
+     - Sign-off holds register clock pins to 60 ps at the typical corner itself. The plan gives the
+       measured figures (register clock pins 44.5 and 39.8 ps).
+     - Sign-off's clock check on each final layout, not yet run on this RTL (R27).
+   * - RR-9
+     - With the queue full, ``CLOSE_DONE`` of one context waits in the command holding register and
+       a later ``SLOT_RETIRED`` of another context enters the sector holding register. The queue
+       takes the sector's first, against the order of events.
+     - medium
+     - Not fixed. An age order of the three holding registers would mend it, but must keep the
+       hub's precedence that the 10-cycle answer to a refusal relies on. Open in
+       ``signoff/pending``.
+     - No run yet.

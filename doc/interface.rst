@@ -415,7 +415,19 @@ Removal of the pass's own target       The pass runs to its end. A target's own 
                                        removal's write of its word or after it, which one is
                                        free. The decoder has no use for either, since the
                                        sector has decoded.
-Return of a slotted sector and a       While ``sts_ready`` is high, the slot has retired at
+Return of a slotted sector and a       While ``sts_ready`` is high, the slot has retired at most
+request or ``QUERY`` for its slot      5 cycles after the return's third beat is taken at
+                                       ``bm_rcv_``. ``SLOT_RETIRED`` is then queued, a request
+                                       for the slot taken from then on is refused with reason 2
+                                       until the slot is assigned again, and a ``QUERY`` taken
+                                       in the cycle before that third beat or later no longer
+                                       shows the slot. A request for the slot taken no later
+                                       than 3 cycles after the return's first beat gets a pass,
+                                       as in the row above, and one taken in between gets either
+                                       outcome. If the slot was given to the context while the
+                                       removal that retired it from its previous context still
+                                       runs, the retirement waits for that removal's last write,
+                                       at most 8 cycles after the third beat.
 request or ``QUERY`` for its slot      most 5 cycles after the return's third beat is taken at
                                        ``bm_rcv_``. ``SLOT_RETIRED`` is then queued, a request
                                        for the slot taken from then on is refused with reason
@@ -433,11 +445,20 @@ LLR transfer and pass                  ``ldpc_llr_ready`` is low while a pass ru
                                        taken then waits for the pass. ``ldpc_req_ready`` is low
                                        from the cycle after a request or a transfer's first beat
                                        is taken, while a transfer is open and until the previous
-                                       answer's last beat is taken. A transfer's slot is judged
-                                       when its first beat goes in, after any pass that runs.
+                                       answer's last beat is taken. It is also low while the
+                                       status queue holds two or more statuses, which happens
+                                       only while ``sts_ready`` is held low, so that a refusal
+                                       never waits for room. A transfer's slot is judged when
+                                       its first beat goes in, after any pass that runs.
 LLR transfer to a slot that is not     The beats are taken and dropped, with
 active                                 ``LLR_REFUSED``.
-LLR transfer to a slot that was        The first beat waits (``ldpc_llr_ready`` falls once the
+LLR transfer to a slot that was given  The first beat waits (``ldpc_llr_ready`` falls once the
+again while the removal that retired   input's skid buffer is full) until the removal has
+it runs                                written its last word, because passes of the old context
+                                       still read the slot's LLRs until then. The transfer is
+                                       open while it waits, so ``ldpc_req_ready`` stays low for
+                                       every context until then, also while ``bm_rcv_`` pauses
+                                       in that removal.
 given again while the removal that     input's skid buffer is full) until the removal has
 retired it runs                        written its last word, because passes of the old
                                        context still read the slot's LLRs until then.
@@ -499,10 +520,15 @@ Status queue full                      Statuses are never dropped. Commands, sec
                                        statuses leave in the order of their events. A sector
                                        that waits for room keeps its turn, so the other stream
                                        and the commands wait with it. A command whose status
-                                       waits for room is decided again in every cycle until
-                                       the status goes in, so it takes effect only then and
-                                       its ``STATE`` shows every event whose status leaves
-                                       ahead of it.
+                                       waits for room is decided again in every cycle until the
+                                       status goes in, so it takes effect only then and its
+                                       ``STATE`` shows every event whose status leaves ahead of
+                                       it. A transition that waits for room holds every command
+                                       behind it, also one that reports nothing, so a command
+                                       never overtakes a move that is due. ``LIST_END`` gives
+                                       its slots one at a time, each as its ``SLOT_ASSIGNED``
+                                       goes into the queue, and no other command or transition
+                                       is decided until its last.
 Reset in mid-transfer                  Every transfer in progress is dropped. A sector whose
                                        beats were partly taken leaves a partial sum in the
                                        parity memories, which the next open of its context

@@ -193,7 +193,10 @@ over several cycles, which is enough since coefficients are needed once per rebu
 
 The hub's slot map holds, for each slot, its state (free, active, retired by a removal, or freed by
 the move to erasure solve), its context, the failed sector's kind and position, and whether LLRs
-have been stored since it was assigned.
+have been stored since it was assigned. While the removal that retired a slot runs, the map also
+keeps the slot's retiring context and that context's stored flag, and the scheduler records how far
+the removal has written, so that a pass of the old context still finds the slot after the map has
+given it to another context.
 
 Pipelines
 ---------
