@@ -10,7 +10,7 @@ which hold the parity and LLR memories (26 SRAM macros in all).
 
 ![Routed top: four slices around the spine, the band across the middle, M7 shown](doc/images/oce_top_routed.png)
 
-The picture is the final top of the release run, after its third routed repair round, the
+The picture is the final top of the release run R26 (commit 2658e1b's RTL), after its third routed repair round, the
 boundary repeaters and the final swaps (run R26, `make top-routed-picture`): the four slices in
 their mirrored orientations, the spine between them and the band across the middle, with the M7
 straps and signal wires drawn. The routed slice is in `doc/images/oce_slice_routed.png` (R13b) and
@@ -18,21 +18,18 @@ the release top's global-route congestion map in `doc/images/oce_top_congestion.
 `make top-congestion`): the band's west arm at 60 to 100%, the spine mostly below 60%, the slices
 drawn full as blockages.
 
-**Status: A0 is signed off at both levels. B0 gives SIGNOFF PASS at both levels, with one of the
-project's own checks open.** The figures below come from the release run: a clean clone of commit
-2658e1b, with `build/` empty, that `make signoff SIGNOFF_RECORD=--record` carried across sessions
-(R21 to R26), brought to each new commit by `git pull` and keeping each stage while the content of
-its inputs stayed the same (`scripts/stages.py`). Every kept stage's inputs are therefore those of
-commit ab7f2fa, from which the figures come (later commits change documents and records only). The
-base (A0) gives SIGNOFF PASS at both levels, with `--record` and with `--release` (R22s, R26), and
-passes flat timing, the layout figures, the IR sum, the scan shift simulations and the four-state
-runs on the RTL and on both netlists. The B0 slice gives SIGNOFF PASS with `--record` and with
-`--release` (R26). The B0 top gives SIGNOFF PASS with `--record` and with `--release` (R26b0), and
-passes its scan shift simulation, layout figures, IR sum, flat timing and the four-state run on the
-B0 RTL. The four-state run on the B0 top's synthesized netlist fails on a reset term that the
-simulator cannot resolve (see Open items), so B0 is not signed off by every project script. Release
-1.0 is this run: both revisions' databases, views and scripts as the release folder built them, with
-that item open.
+**Status: not signed off at this commit.** The RTL of this commit mends five faults of the top
+that tests at its ports found (the pass set at a slot-map change, a returned slot retired only at
+the return's end, commands holding off the context table's transitions and overtaking their
+statuses, a request port that took requests it could not answer within 10 cycles, and `STATE`
+bit 6), and the constraints now limit clock-path transition to 80 ps, to which both levels' trees
+are built. Both revisions pass the bench, mutants and coverage on this RTL, but neither level of
+A0 or B0 has been laid out and signed off with these changes: a new release run is under way (R27,
+slice built, top not yet routed). The layout figures below are those of the release run R26, made
+on commit 2658e1b's RTL and clock trees. There, A0 and B0 gave SIGNOFF PASS at both levels with
+`--record` and `--release`, and passed every own script but the four-state run on the B0 top's
+netlist. They describe that earlier RTL and are kept until the new run replaces them. What is open
+is listed under Open items and in `signoff/pending`.
 
 RTL is frozen, and the outlines are fixed with it (see the plan, section RTL freeze). From here on
 an RTL change needs a reason from a report, a review finding or a failing test, named in its
@@ -45,8 +42,9 @@ commit.
 
 ## Targets and measured results
 
-Each figure is from the release run (records R22 and R24 to R26 in `runs/`, index in *Runs*),
-and `runs/signoff.csv` holds its sign-off figures. Timing is sign-off's, on extracted wires, with
+Each layout figure is from the release run R26 on commit 2658e1b's RTL and trees (records R22 and
+R24 to R26 in `runs/`, index in *Runs*), and `runs/signoff.csv` holds its sign-off figures. The
+bench figures (throughput, latency, shared rates, coverage) are this commit's. Timing is sign-off's, on extracted wires, with
 the constraints' uncertainty and 5% OCV. Earlier builds and their figures are in the run records.
 
 | Target | Limit | A0 (base) | B0 | Run |
@@ -78,6 +76,7 @@ the constraints' uncertainty and 5% OCV. Earlier builds and their figures are in
 | Detailed route | no violation | 0 (round 3: 17 passes, 1 h 04 min at 8 threads; the boundary repeaters' nets: 4 passes) | 0 (ECO 2: 4 passes, 31 min; its hold round's changed nets: 4 passes) | R25, R26 |
 | Static IR drop | 1% slice, 2% top, 3% together | slice 0.41% VDD, 0.45% VSS; top 1.365% VDD, 1.304% VSS; sum 1.78% and 1.756% | slice 0.41% VDD, 0.45% VSS; top 1.365% VDD, 1.303% VSS; sum 1.78% and 1.756% | R26 |
 | Slew, capacitance, fanout | 320 ps at most | met at both levels, and across them in flat timing | met at both levels, and across them in flat timing | R26 |
+| Clock-path slew | 80 ps at SS on every clock-tree pin (plan, section Clocks) | not set in R26's constraints; trials of this commit (R27): routed slice 73.6 ps at SS, top at global route 69.9 ps in func and 320.5 ps in shift on the scan clock's branch before the routed repair | not run | R27 |
 | DRC, LVS | clean | clean at both levels | clean at both levels | R26 |
 | Scan shift | every chain | slice 2 chains, top 8 chains flushed | slice 2 chains; top 8 chains, with ECO 2's four flip-flops in the chain from `scan_in[1]` | R26 |
 | Four-state reset run | no control output unknown after reset | RTL and both netlists pass | RTL passes; the B0 top's netlist fails (see Open items) | R26 |
@@ -101,6 +100,7 @@ Verilator, Icarus Verilog and Python 3.
 | `make handoff`, `make handoff-a0`, `make handoff-b0` | the hand-off views of A0 and B0 (GDS, LEF, Liberty, netlists, SPEF and SDC, with a manifest) in `build/handoff`, from the databases that the flow and ECO targets left |
 | `make top-congestion` | the top's global-route congestion map |
 | `make four-state`, `make four-state-netlist`, `make b0-four-state`, `make b0-four-state-netlist`, `make scan-sim-slice`, `make scan-sim-top` | the four-state reset run on the RTL and on both levels' synthesized netlists, of A0 and of B0, and the scan shift simulations |
+| `make clock-slew`, `make b0-clock-slew` | the slew at every pin of each clock tree of both levels' final layouts, in both modes at SS, FF and TT, against the constraints' clock-path limit |
 | `make four-state-cases`, `make four-state-netlist-cases`, `make scan-sim-cases`, `make signoff-check-cases` | each own check failing on its bad input (listed in `tests/cases/README.rst`) |
 | `signoff run signoff/oce_top.toml --only lock,design,bench` | the testbench on the RTL |
 | `python3 tests/test_model.py` | the reference model's self-tests |
@@ -122,26 +122,33 @@ The documents are in `doc/`:
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- The release run was one `make signoff` from a clean clone with `build/` empty, carried across
-  six sessions by its kept stages, and finished by `make signoff` with only the remaining steps
-  (`SIGNOFF_STEPS`) after ECO 2's first route was killed for memory and two B0 sign-off runs
-  were stopped by a full disk (R26). A single uninterrupted run takes longer than one session and
-  has not been made.
-- The four-state run on the B0 top's synthesized netlist (`make b0-four-state-netlist`) fails:
-  six registers of the context table (`added[0][5]` and four more of `added`, and
+- This commit's RTL and clock trees are not laid out. A new release run (`make signoff
+  SIGNOFF_RECORD=--record` from a clean clone, R27) has built the slice to GDS and its views.
+  Its first top build on the mended RTL failed global route with 59 overflowing gcells, every one
+  on the east edge of the west interface region (`ldpc_edge`), where its packed cells meet the
+  band. The region is now sized for 32% fill in place of 40%. No top of this RTL has been
+  routed, and neither level of A0 or B0 has been signed off on it, so the verdicts in the table
+  are R26's, on the earlier RTL.
+- The clock slew check (`make clock-slew`, `make b0-clock-slew`) has run only on trial builds:
+  the routed slice passes at SS, FF and TT (worst 73.6 ps at SS), and the top passes in func at
+  global route (69.9 ps) but not in shift, where the scan clock's branch into the root
+  multiplexer reads 320.5 ps until the routed repair buffers it, which no trial has reached.
+- REVIEW_PLACEHOLDER
+- The four-state run on the B0 top's synthesized netlist (`make b0-four-state-netlist`) failed on
+  R26's netlist: six registers of the context table (`added[0][5]` and four more of `added`, and
   `holds_count[0]`) keep their unknown start through reset, and `sts_valid` and
-  `fmt_par_valid` read unknown from cycle 464, after the first sector is written. The B0 RTL
-  passes, the base's netlists pass, and so does the base top's netlist with the B0 slice's. B0's
+  `fmt_par_valid` read unknown from cycle 464, after the first sector is written. B0's
   synthesis maps `added[0][5]` so that its next value is NOT(added OR NOT added) under the
   values that reset gives the other inputs, which is 0 in the hardware but unknown in Icarus, so
   the register resets in silicon and the miss is the simulator's. No check on the netlist proves
-  those resets yet, so the run stays a listed miss.
-- The run of `make signoff` that made these figures went on across sessions from kept stages and
-  ended in several `make` invocations in one folder (R21 to R26). A single uninterrupted run
-  from an empty `build/` takes longer than one session and has not been made.
+  those resets yet, and the run has not been made on this commit's B0 netlist.
+- A single uninterrupted `make signoff` from an empty `build/` takes longer than one session and
+  has not been made. R26's run went on across sessions from kept stages and ended in several
+  `make` invocations in one folder (R21 to R26).
 - The final Vt swaps mend what the last round's route leaves without a new route, and cannot add
   a cell; a repeater on a long boundary wire is added and routed before them
   (`boundary_repeat.tcl`). The shift check after the swaps (`top_vt_shift.tcl`) has been seen
   to act only with a raised margin.
 - Each routed repair round routes the whole top again, which moves slacks by 10 to 30 ps (R25).
-- Three top and six slice mutants survive, each with its reason in `signoff/pending`.
+- Two top mutants (the beat tracker's, 19 and 111 on this RTL) and six slice mutants survive,
+  each with its reason in `signoff/pending`.
