@@ -12,11 +12,17 @@ both databases are handed over.
 Status
 ------
 
-Each revision gives SIGNOFF PASS at both levels in the release run (R26), with ``--record`` and
-with ``--release``, and passes flat timing across the levels, the layout figures, the IR sum and
-the scan shift simulations. The four-state run on the B0 top's synthesized netlist is open (see
-``signoff/pending``). Each figure names the run that made it. The run records are in ``runs/``,
-listed in *Runs*, and every open item stands in ``signoff/pending``.
+The current RTL is not signed off. It mends five faults of the top's RTL that tests at the ports
+found, and its constraints limit clock-path transition to 80 ps, to which both levels' trees are
+built. Neither level of either revision has been laid out with these changes (R27), so the layout
+figures in this guide, and the databases that a hand-off of this commit would hold, are not yet
+available. The figures below come from the release run R26 on commit 2658e1b's RTL and trees, in
+which each revision gave SIGNOFF PASS at both levels, with ``--record`` and with ``--release``,
+and passed flat timing across the levels, the layout figures, the IR sum and the scan shift
+simulations. They show what the layout of this design gives, and a new release run will replace
+them. The ports, budgets and landings that this guide states did not change. Each figure names the
+run that made it. The run records are in ``runs/``, listed in *Runs*, and every open item stands
+in ``signoff/pending``.
 
 ========  =============  ===================================================================  ======
 Revision  Level          State                                                                Run
