@@ -74,6 +74,26 @@ proc top_wire_split {net loads master limit} {
   return $output_net
 }
 
+# Group far loads so that each group fits within the wire limit of its centre
+# Loads on both sides of a driver have their centre near it, so one buffer at that centre left
+# the same far loads on its own net, again and again. Halving a group across its longer side at
+# the median ends that.
+proc top_wire_groups {loads limit dbu} {
+  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {[llength $loads] < 2 || $width + $height <= $limit} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] $axis]}]]
+  set sorted [lmap entry $sorted {lindex $entry 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [top_wire_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $dbu] \
+    [top_wire_groups [lrange $sorted $half end] $limit $dbu]]
+}
+
 # Split the long nets
 set root [$block findNet clk_root]
 set pending [top_tree_nets $root]
@@ -94,9 +114,15 @@ while {[llength $pending] > 0 && $long < 2000} {
     }
   }
   if {[llength $far] > 0} {
-    lappend pending [top_wire_split $net $far $wire_master $wire_limit] $net
-    incr long
+    foreach group [top_wire_groups $far $wire_limit $dbu] {
+      lappend pending [top_wire_split $net $group $wire_master $wire_limit]
+      incr long
+    }
+    lappend pending $net
   }
+}
+if {[llength $pending] > 0} {
+  utl::error FLW 748 "Clock wires: $long tree buffers put in and [llength $pending] nets still to check."
 }
 
 # Split the crowded nets, the farther half of the loads at a time
