@@ -211,11 +211,16 @@ record that covers it so far, or says that the run has not been made.
        then stays closed, so a request for an active slot, which reports nothing, waits as long as
        the reader does, although the decoder's retry loop needs its answer within 10 cycles.
      - high
-     - Not fixed. The interface states the closure, which lets a refusal never wait for room.
-       Giving a refusal a place of its own in the status queue would let the port stay open, and is
-       open in ``signoff/pending``.
-     - ``+test=ordering`` (``request_port``): a misframed transfer behind a full queue, answered
-       within 10 cycles of the take.
+     - ``PASS_REFUSED``, ``LLR_REFUSED`` and ``LLR_FRAMING`` each have a holding place of their own
+       ahead of the status queue. The request port closes only while a ``PASS_REFUSED`` waits in its
+       place, so a refusal is decoded at once behind any backlog. A transfer's first beat waits
+       until the places for its statuses are free, so its last beat, and the decode of a request
+       taken after it, never wait for room. A transfer that follows a reporting one while
+       ``sts_ready`` is held low is held open at its first beat and keeps the request port closed,
+       as the interface states.
+     - ``+test=ordering`` (``request_port``): a transfer refused twice behind a full queue, then a
+       request, answered within 10 cycles of the take. The case ``request_backlog`` of the same run,
+       a request for an active slot behind a full queue, is not in the bench yet.
    * - RR-2
      - ``LIST_END`` of a context with four failures brings four ``SLOT_ASSIGNED`` and a
        ``SYNDROMES_COMPLETE``, more than the four-entry status queue holds. If the command took
@@ -276,7 +281,8 @@ record that covers it so far, or says that the run has not been made.
        a later ``SLOT_RETIRED`` of another context enters the sector holding register. The queue
        takes the sector's first, against the order of events.
      - medium
-     - Not fixed. An age order of the three holding registers would mend it, but must keep the
-       hub's precedence that the 10-cycle answer to a refusal relies on. Open in
-       ``signoff/pending``.
-     - No run yet.
+     - The holding places of the status queue go into it in the order in which they were loaded, and
+       places loaded in the same cycle in a fixed order. The refusal needs no precedence, because it
+       has a place of its own (RR-1).
+     - The case ``status_order`` of ``+test=ordering`` is not in the bench yet, so no run checks the
+       order of held statuses.

@@ -445,11 +445,22 @@ LLR transfer and pass                  ``ldpc_llr_ready`` is low while a pass ru
                                        taken then waits for the pass. ``ldpc_req_ready`` is low
                                        from the cycle after a request or a transfer's first beat
                                        is taken, while a transfer is open and until the previous
-                                       answer's last beat is taken. It is also low while the
-                                       status queue holds two or more statuses, which happens
-                                       only while ``sts_ready`` is held low, so that a refusal
-                                       never waits for room. A transfer's slot is judged when
-                                       its first beat goes in, after any pass that runs.
+                                       answer's last beat is taken. It is also low while a
+                                       ``PASS_REFUSED`` waits to go into the status queue, which
+                                       happens only while ``sts_ready`` is held low.
+                                       ``PASS_REFUSED``, ``LLR_REFUSED`` and ``LLR_FRAMING``
+                                       each have a holding place of their own ahead of the
+                                       queue, so a refusal never waits for room and a backlog of
+                                       other statuses does not close the request port. A
+                                       transfer's first beat waits until an earlier
+                                       ``LLR_FRAMING`` has gone into the queue, and a first beat
+                                       to a slot that is not active also until an earlier
+                                       ``LLR_REFUSED`` has, so the last beat never waits for
+                                       room. While ``sts_ready`` is held low after a transfer
+                                       that reported, the next transfer is therefore held open
+                                       at its first beat, and ``ldpc_req_ready`` stays low with
+                                       it. A transfer's slot is judged when its first beat goes
+                                       in, after any pass that runs.
 LLR transfer to a slot that is not     The beats are taken and dropped, with
 active                                 ``LLR_REFUSED``.
 LLR transfer to a slot that was given  The first beat waits (``ldpc_llr_ready`` falls once the
@@ -515,20 +526,26 @@ Events of different contexts           Statuses of events of different contexts 
                                        is free. Events in the same cycle leave in either order.
 ``CONFIG`` and the event of an         The status follows the enable from before or after the
 informational status                   ``CONFIG``, which one is free.
-Status queue full                      Statuses are never dropped. Commands, sector starts and
-                                       requests that would report wait until there is room, and
-                                       statuses leave in the order of their events. A sector
-                                       that waits for room keeps its turn, so the other stream
-                                       and the commands wait with it. A command whose status
-                                       waits for room is decided again in every cycle until the
-                                       status goes in, so it takes effect only then and its
-                                       ``STATE`` shows every event whose status leaves ahead of
-                                       it. A transition that waits for room holds every command
-                                       behind it, also one that reports nothing, so a command
-                                       never overtakes a move that is due. ``LIST_END`` gives
-                                       its slots one at a time, each as its ``SLOT_ASSIGNED``
-                                       goes into the queue, and no other command or transition
-                                       is decided until its last.
+Status queue full                      Statuses are never dropped. Each source (sector statuses,
+                                       command and transition statuses, ``PASS_REFUSED``,
+                                       ``LLR_REFUSED`` and ``LLR_FRAMING``) holds one status
+                                       ahead of the queue, and held statuses go into the queue
+                                       in the order in which they were placed, so statuses leave
+                                       in the order of their events. Statuses placed in the same
+                                       cycle go in a fixed order. Commands and sector starts
+                                       that would report wait until their place is free, and LLR
+                                       transfers and requests do as given in the row on LLR
+                                       transfer and pass. A sector that waits for room keeps its
+                                       turn, so the other stream and the commands wait with it.
+                                       A command whose status waits for room is decided again in
+                                       every cycle until the status goes in, so it takes effect
+                                       only then and its ``STATE`` shows every event whose
+                                       status leaves ahead of it. A transition that waits for
+                                       room holds every command behind it, also one that reports
+                                       nothing, so a command never overtakes a move that is due.
+                                       ``LIST_END`` gives its slots one at a time, each as its
+                                       ``SLOT_ASSIGNED`` goes into the queue, and no other
+                                       command or transition is decided until its last.
 Reset in mid-transfer                  Every transfer in progress is dropped. A sector whose
                                        beats were partly taken leaves a partial sum in the
                                        parity memories, which the next open of its context

@@ -59,9 +59,16 @@ module oce_llr_hub #(
   input  logic [7:0]                    replay_index,
   input  logic                          answer_taken,
 
-  output logic                          status_request,
-  output logic [63:0]                   status_packet,
-  input  logic                          status_grant
+  output logic                          refusal_request,
+  output logic [63:0]                   refusal_packet,
+  input  logic                          refusal_grant,
+  output logic                          refused_request,
+  output logic [63:0]                   refused_packet,
+  input  logic                          refused_grant,
+  output logic                          framing_request,
+  output logic [63:0]                   framing_packet,
+  input  logic                          framing_grant,
+  input  logic                          framing_free
 );
 
   localparam logic [1:0] SLOT_FREE = 2'd0;
@@ -127,7 +134,9 @@ module oce_llr_hub #(
   logic [2:0]               beat_slot;
   logic                     llr_allowed;
   logic                     llr_lent;
-  logic                     llr_needs_status;
+  logic                     llr_refused;
+  logic                     llr_framing;
+  logic                     llr_room;
 
   // Slot map
   always_ff @(posedge clk) begin
@@ -198,7 +207,7 @@ module oce_llr_hub #(
   end
 
   // Decode a request when no LLR transfer is under way
-  assign decode = req_valid & (pass_state == PASS_IDLE) & (hub_count == 8'd0) & ((refuse_reason == 4'd0) | status_grant);
+  assign decode = req_valid & (pass_state == PASS_IDLE) & (hub_count == 8'd0) & ((refuse_reason == 4'd0) | refusal_grant);
   assign req_take = decode;
 
   // Issue the answer's beats, replaying from the first beat not taken
@@ -299,6 +308,8 @@ module oce_llr_hub #(
   // Take LLR beats only while no pass runs
   // A transfer to an active slot that is still lent to its old context waits at its first beat,
   // because passes of that context read the slot for the words that the removal has not written.
+  // Every first beat also waits until the LLR_FRAMING place in the status queue is free, so the
+  // final beat never waits for room and a request taken after it is decoded at once.
   assign beat_first = hub_count == 8'd0;
   assign beat_final = hub_count == 8'd255;
   assign transfer_slot_ok = (llr_slot < FAILED_SLOTS) & (slot_state[llr_slot[$clog2(FAILED_SLOTS)-1:0]] == SLOT_ACTIVE);
@@ -307,8 +318,10 @@ module oce_llr_hub #(
   assign beat_slot = beat_first ? llr_slot : transfer_slot;
   assign llr_lent = (llr_slot < FAILED_SLOTS) & retiring[llr_slot[$clog2(FAILED_SLOTS)-1:0]];
   assign llr_allowed = llr_valid & (pass_state == PASS_IDLE) & !(req_valid & beat_first) & !(beat_first & transfer_slot_ok & llr_lent);
-  assign llr_needs_status = (beat_first & !transfer_slot_ok) | (beat_final & (transfer_framing | framing_now));
-  assign llr_take = llr_allowed & (!llr_needs_status | status_grant);
+  assign llr_refused = beat_first & !transfer_slot_ok;
+  assign llr_framing = beat_final & (transfer_framing | framing_now);
+  assign llr_room = beat_first ? (framing_free & (!llr_refused | refused_grant)) : (!llr_framing | framing_grant);
+  assign llr_take = llr_allowed & llr_room;
 
   assign band_llr_valid = llr_take & beat_accept;
   assign band_llr_slot = beat_slot;
@@ -376,19 +389,22 @@ module oce_llr_hub #(
   assign req_open_beat = llr_open & (llr_port_ready ? port_last : port_idle);
   assign req_open_quiet = llr_open & port_idle;
 
-  // Report refusals and misframed transfers
+  // Report refusals and misframed transfers, each through its own place in the status queue
+  assign refusal_request = req_valid & (pass_state == PASS_IDLE) & (hub_count == 8'd0) & (refuse_reason != 4'd0);
+  assign refused_request = llr_allowed & llr_refused & framing_free;
+  assign framing_request = llr_allowed & llr_framing;
+
   always_comb begin
-    status_packet = 64'd0;
-    if (req_valid & (pass_state == PASS_IDLE) & (hub_count == 8'd0)) begin
-      status_request = refuse_reason != 4'd0;
-      status_packet[63:56] = CODE_PASS_REFUSED;
-      status_packet[34:32] = req_slot;
-      status_packet[3:0] = refuse_reason;
-    end else begin
-      status_request = llr_valid & (pass_state == PASS_IDLE) & llr_needs_status;
-      status_packet[63:56] = beat_first ? CODE_LLR_REFUSED : CODE_LLR_FRAMING;
-      status_packet[34:32] = beat_slot;
-    end
+    refusal_packet = 64'd0;
+    refusal_packet[63:56] = CODE_PASS_REFUSED;
+    refusal_packet[34:32] = req_slot;
+    refusal_packet[3:0] = refuse_reason;
+    refused_packet = 64'd0;
+    refused_packet[63:56] = CODE_LLR_REFUSED;
+    refused_packet[34:32] = llr_slot;
+    framing_packet = 64'd0;
+    framing_packet[63:56] = CODE_LLR_FRAMING;
+    framing_packet[34:32] = transfer_slot;
   end
 
 endmodule

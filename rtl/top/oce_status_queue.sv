@@ -6,10 +6,17 @@ module oce_status_queue #(
   input  logic        clk,
   input  logic        reset,
   input  logic        close,
-  input  logic        hub_request,
-  input  logic [63:0] hub_packet,
-  output logic        hub_grant,
-  output logic        hub_headroom,
+  input  logic        refusal_request,
+  input  logic [63:0] refusal_packet,
+  output logic        refusal_grant,
+  output logic        refusal_free,
+  input  logic        refused_request,
+  input  logic [63:0] refused_packet,
+  output logic        refused_grant,
+  input  logic        framing_request,
+  input  logic [63:0] framing_packet,
+  output logic        framing_grant,
+  output logic        framing_free,
   input  logic        sector_request,
   input  logic [63:0] sector_packet,
   output logic        sector_grant,
@@ -22,56 +29,80 @@ module oce_status_queue #(
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
-  localparam int SOURCES = 3;
+  localparam int SOURCES = 5;
 
-  logic [63:0]             entry [DEPTH];
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS:0]   count;
-  logic                    room;
-  logic                    push;
-  logic                    pop;
-  logic [63:0]             push_packet;
-  logic [SOURCES-1:0]      request;
-  logic [SOURCES-1:0]      grant;
-  logic [SOURCES-1:0]      held_valid;
-  logic [63:0]             held_packet [SOURCES];
-  logic [SOURCES-1:0]      drain;
-  logic [SOURCES-1:0]      free;
-  logic [63:0]             packet [SOURCES];
+  logic [63:0]                     entry [DEPTH];
+  logic [POINTER_BITS-1:0]         write_pointer;
+  logic [POINTER_BITS-1:0]         read_pointer;
+  logic [POINTER_BITS:0]           count;
+  logic                            room;
+  logic                            push;
+  logic                            pop;
+  logic [63:0]                     push_packet;
+  logic [SOURCES-1:0]              request;
+  logic [SOURCES-1:0]              grant;
+  logic [SOURCES-1:0]              held_valid;
+  logic [63:0]                     held_packet [SOURCES];
+  logic [SOURCES-1:0]              drain;
+  logic [SOURCES-1:0]              free;
+  logic [SOURCES*SOURCES-1:0]      older;
+  logic [63:0]                     packet [SOURCES];
 
-  assign request = {command_request, sector_request, hub_request};
-  assign packet[0] = hub_packet;
-  assign packet[1] = sector_packet;
-  assign packet[2] = command_packet;
-  assign hub_grant = grant[0];
-  assign sector_grant = grant[1];
-  assign command_grant = grant[2];
+  assign request = {command_request, sector_request, framing_request, refused_request, refusal_request};
+  assign packet[0] = refusal_packet;
+  assign packet[1] = refused_packet;
+  assign packet[2] = framing_packet;
+  assign packet[3] = sector_packet;
+  assign packet[4] = command_packet;
+  assign refusal_grant = grant[0];
+  assign refused_grant = grant[1];
+  assign framing_grant = grant[2];
+  assign sector_grant = grant[3];
+  assign command_grant = grant[4];
+  assign refusal_free = free[0];
+  assign framing_free = free[2];
 
-  // Move one held packet a cycle into the queue, the hub first
-  // Each source owns one holding register, so a grant depends only on registers and the source's
-  // own request, never on what the other sources ask in the same cycle.
+  // Track the order in which the holding registers were loaded
+  // One register per pair i < j, set when i was loaded first. older[k*SOURCES + j] is high when j
+  // was loaded before k. Registers loaded in the same cycle are ordered by index.
+  for (genvar i = 0; i < SOURCES; i++) begin : age_row
+    for (genvar j = i + 1; j < SOURCES; j++) begin : age_column
+      logic first;
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          first <= 1'b0;
+        end else if (grant[j]) begin
+          first <= 1'b1;
+        end else if (grant[i]) begin
+          first <= 1'b0;
+        end
+      end
+
+      assign older[j*SOURCES + i] = first;
+      assign older[i*SOURCES + j] = !first;
+    end
+
+    assign older[i*SOURCES + i] = 1'b0;
+  end
+
+  // Move the oldest held packet a cycle into the queue
+  // Each source owns one holding register and the choice reads registers only, so a grant depends
+  // only on registers and the source's own request.
   assign room = count < DEPTH;
-  assign drain[0] = room & held_valid[0];
-  assign drain[1] = room & held_valid[1] & !held_valid[0];
-  assign drain[2] = room & held_valid[2] & !held_valid[0] & !held_valid[1];
+
+  for (genvar k = 0; k < SOURCES; k++) begin : oldest
+    assign drain[k] = room & held_valid[k] & !(|(held_valid & older[k*SOURCES +: SOURCES]));
+  end
+
   assign push = |held_valid & room;
 
   always_comb begin
-    if (held_valid[0]) begin
-      push_packet = held_packet[0];
-    end else if (held_valid[1]) begin
-      push_packet = held_packet[1];
-    end else begin
-      push_packet = held_packet[2];
+    push_packet = 64'd0;
+    for (int k = 0; k < SOURCES; k++) begin
+      push_packet = push_packet | ({64{drain[k]}} & held_packet[k]);
     end
   end
-
-  // Keep room for a refusal
-  // The request port opens for the next cycle, and the hub decodes a request the cycle after. Two
-  // packets can enter the queue before then, one of them a transfer's LLR_FRAMING, so a refusal
-  // needs a third free entry.
-  assign hub_headroom = count <= DEPTH - 3;
 
   // Take a source's packet whenever its holding register is free or leaving
   for (genvar k = 0; k < SOURCES; k++) begin : source

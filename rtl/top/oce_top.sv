@@ -88,10 +88,17 @@ module oce_top #(
   logic         cmd_take;
 
   // Statuses
-  logic        hub_status_request;
-  logic [63:0] hub_status_packet;
-  logic        hub_status_grant;
-  logic        hub_status_headroom;
+  logic        refusal_status_request;
+  logic [63:0] refusal_status_packet;
+  logic        refusal_status_grant;
+  logic        refusal_status_free;
+  logic        refused_status_request;
+  logic [63:0] refused_status_packet;
+  logic        refused_status_grant;
+  logic        framing_status_request;
+  logic [63:0] framing_status_packet;
+  logic        framing_status_grant;
+  logic        framing_status_free;
   logic        sector_status_request;
   logic [63:0] sector_status_packet;
   logic        sector_status_grant;
@@ -326,14 +333,14 @@ module oce_top #(
   end
 
   // Close the request input in the cycle after a take, because the hub sees the request only a
-  // cycle later, and while the status queue lacks room for a refusal.
+  // cycle later, and while the refusal's place in the status queue is in use.
   oce_skid_buffer #(
     .WIDTH (3)
   ) req_skid (
     .clk       (clk_root),
     .reset     (reset),
     .scan_en   (scan_en),
-    .open      (!(ldpc_req_valid & ldpc_req_ready) & hub_status_headroom
+    .open      (!(ldpc_req_valid & ldpc_req_ready) & refusal_status_free
                 & (ldpc_llr_valid ? (port_open & req_open_beat) : (port_open & req_open_quiet))),
     .in_valid  (ldpc_req_valid),
     .in_ready  (ldpc_req_ready),
@@ -393,10 +400,17 @@ module oce_top #(
     .clk                     (clk_root),
     .reset                   (reset),
     .close                   (close),
-    .hub_request             (hub_status_request),
-    .hub_packet              (hub_status_packet),
-    .hub_grant               (hub_status_grant),
-    .hub_headroom            (hub_status_headroom),
+    .refusal_request         (refusal_status_request),
+    .refusal_packet          (refusal_status_packet),
+    .refusal_grant           (refusal_status_grant),
+    .refusal_free            (refusal_status_free),
+    .refused_request         (refused_status_request),
+    .refused_packet          (refused_status_packet),
+    .refused_grant           (refused_status_grant),
+    .framing_request         (framing_status_request),
+    .framing_packet          (framing_status_packet),
+    .framing_grant           (framing_status_grant),
+    .framing_free            (framing_status_free),
     .sector_request          (sector_status_request),
     .sector_packet           (sector_status_packet),
     .sector_grant            (sector_status_grant),
@@ -704,9 +718,16 @@ module oce_top #(
     .replay_valid    (ext_replay_valid),
     .replay_index    (ext_replay_index),
     .answer_taken    (ext_final_taken),
-    .status_request  (hub_status_request),
-    .status_packet   (hub_status_packet),
-    .status_grant    (hub_status_grant)
+    .refusal_request (refusal_status_request),
+    .refusal_packet  (refusal_status_packet),
+    .refusal_grant   (refusal_status_grant),
+    .refused_request (refused_status_request),
+    .refused_packet  (refused_status_packet),
+    .refused_grant   (refused_status_grant),
+    .framing_request (framing_status_request),
+    .framing_packet  (framing_status_packet),
+    .framing_grant   (framing_status_grant),
+    .framing_free    (framing_status_free)
   );
 
   // Slices in lockstep, each behind its own band registers
