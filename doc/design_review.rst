@@ -218,9 +218,11 @@ record that covers it so far, or says that the run has not been made.
        taken after it, never wait for room. A transfer that follows a reporting one while
        ``sts_ready`` is held low is held open at its first beat and keeps the request port closed,
        as the interface states.
-     - ``+test=ordering`` (``request_port``): a transfer refused twice behind a full queue, then a
-       request, answered within 10 cycles of the take. The case ``request_backlog`` of the same run,
-       a request for an active slot behind a full queue, is not in the bench yet.
+     - ``+test=ordering`` (``request_backlog``): a request for an active slot with ``sts_ready``
+       held low and statuses queued, and a misframed transfer to a slot that is not active behind a
+       full queue followed by a request for a retired slot, each answered 10 cycles after its first
+       cycle of ``ldpc_req_valid``. ``request_port`` of the same run sends a transfer refused twice
+       behind a full queue, then a request.
    * - RR-2
      - ``LIST_END`` of a context with four failures brings four ``SLOT_ASSIGNED`` and a
        ``SYNDROMES_COMPLETE``, more than the four-entry status queue holds. If the command took
@@ -284,5 +286,6 @@ record that covers it so far, or says that the run has not been made.
      - The holding places of the status queue go into it in the order in which they were loaded, and
        places loaded in the same cycle in a fixed order. The refusal needs no precedence, because it
        has a place of its own (RR-1).
-     - The case ``status_order`` of ``+test=ordering`` is not in the bench yet, so no run checks the
-       order of held statuses.
+     - ``+test=ordering`` (``status_order``): ``CLOSE_DONE`` of one context held behind a full
+       queue, then ``SLOT_RETIRED`` of another context 60 cycles later, and the same with
+       ``LLR_REFUSED``, each held to the order of the events.
