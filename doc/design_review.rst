@@ -211,11 +211,18 @@ record that covers it so far, or says that the run has not been made.
        then stays closed, so a request for an active slot, which reports nothing, waits as long as
        the reader does, although the decoder's retry loop needs its answer within 10 cycles.
      - high
-     - Not fixed. The interface states the closure, which lets a refusal never wait for room.
-       Giving a refusal a place of its own in the status queue would let the port stay open, and is
-       open in ``signoff/pending``.
-     - ``+test=ordering`` (``request_port``): a misframed transfer behind a full queue, answered
-       within 10 cycles of the take.
+     - ``PASS_REFUSED``, ``LLR_REFUSED`` and ``LLR_FRAMING`` each have a holding place of their own
+       ahead of the status queue. The request port closes only while a ``PASS_REFUSED`` waits in its
+       place, so a refusal is decoded at once behind any backlog. A transfer's first beat waits
+       until the places for its statuses are free, so its last beat, and the decode of a request
+       taken after it, never wait for room. A transfer that follows a reporting one while
+       ``sts_ready`` is held low is held open at its first beat and keeps the request port closed,
+       as the interface states.
+     - ``+test=ordering`` (``request_backlog``): a request for an active slot with ``sts_ready``
+       held low and statuses queued, and a misframed transfer to a slot that is not active behind a
+       full queue followed by a request for a retired slot, each answered 10 cycles after its first
+       cycle of ``ldpc_req_valid``. ``request_port`` of the same run sends a transfer refused twice
+       behind a full queue, then a request.
    * - RR-2
      - ``LIST_END`` of a context with four failures brings four ``SLOT_ASSIGNED`` and a
        ``SYNDROMES_COMPLETE``, more than the four-entry status queue holds. If the command took
@@ -276,7 +283,9 @@ record that covers it so far, or says that the run has not been made.
        a later ``SLOT_RETIRED`` of another context enters the sector holding register. The queue
        takes the sector's first, against the order of events.
      - medium
-     - Not fixed. An age order of the three holding registers would mend it, but must keep the
-       hub's precedence that the 10-cycle answer to a refusal relies on. Open in
-       ``signoff/pending``.
-     - No run yet.
+     - The holding places of the status queue go into it in the order in which they were loaded, and
+       places loaded in the same cycle in a fixed order. The refusal needs no precedence, because it
+       has a place of its own (RR-1).
+     - ``+test=ordering`` (``status_order``): ``CLOSE_DONE`` of one context held behind a full
+       queue, then ``SLOT_RETIRED`` of another context 60 cycles later, and the same with
+       ``LLR_REFUSED``, each held to the order of the events.
