@@ -48,7 +48,13 @@ Port or rule                What is checked
                             high.
 ``sts_``                    Each packet equals a pending expectation. Statuses from commands,
                             from each sector port and from the west interface arrive in the
-                            order of their events. ``STATE`` is compared in every field and
+                            order of their events. Across these sources, a status fails if it
+                            leaves ahead of one whose event was decided more than 16 cycles
+                            before its own, where the interface fixes that cycle:
+                            ``CLOSE_DONE`` and ``RECOVERY_DONE`` at their last beat,
+                            ``SYNDROMES_COMPLETE`` by the bound of its move,
+                            ``SLOT_RETIRED`` by the bound of the retirement, and
+                            ``PASS_REFUSED`` 10 cycles after its request was taken. ``STATE`` is compared in every field and
                             mode, and bit 6 is 0 in LISTING and RECOVER, also during the
                             removal that completes the syndromes, set with the move to SOFT or
                             SOLVE, and kept after ``RECOVERY_DONE`` and ``RELEASE`` until the
@@ -79,7 +85,10 @@ Every output                A beat is held unchanged until it is taken, and ``va
 West interface              No LLR beat is taken while a pass runs. ``ldpc_req_ready`` is low
                             from the cycle after an LLR transfer's first beat is taken until its
                             last beat is taken, and from the cycle after a request is taken
-                            until that answer's last beat is taken.
+                            until that answer's last beat is taken. A transfer whose first beat
+                            waits for a slot lent to a running removal is not counted as open
+                            until 8 cycles after that removal's last beat, so a request may be
+                            taken then.
 Removal meets a pass        A request for the returning slot gets a pass of its own target, in
                             which each beat uses the syndrome from before or after the removal,
                             until the interface's bound of the retirement, and reason 2 from
@@ -219,7 +228,18 @@ Run                       What it covers                                        
                           ``LIST_END`` during the return that retired it, followed by a
                           pass of the old context while the return runs with gaps (the
                           pass must read some words before the removal writes them), and
-                          by an LLR transfer to the slot.
+                          by an LLR transfer to the slot. Requests while ``sts_ready`` is
+                          held low with statuses queued, which must be answered within 10
+                          cycles of their first cycle of ``ldpc_req_valid``: a pass of an
+                          active slot, and a refusal of a retired slot right after a
+                          misframed transfer to an inactive slot has filled the queue.
+                          A request of the old context while an LLR transfer waits for a
+                          slot lent to its paused return (600 cycles after 16 beats), with
+                          the same bound, and a pass of the new holder that uses the
+                          transfer's LLRs afterwards. With the status queue full,
+                          ``CLOSE_DONE`` followed 60 cycles later by ``SLOT_RETIRED`` of
+                          another context, and by ``LLR_REFUSED``, which must leave in that
+                          order.
 ========================  ==============================================================  ============
 
 The reset runs add ``+verilator+rand+reset+2 +verilator+seed+N`` to their arguments, which gives
@@ -250,11 +270,11 @@ root, because the model cases are read from ``tests/cases``::
 
 The run ``ordering`` takes ``+only=NAME`` to run one of its cases: ``decode_window``,
 ``retire_at_first_beat``, ``assign_meets_decode``, ``request_port``, ``own_slot``,
-``reassigned_slot``, ``traffic``, ``full_queue``, ``state_bit6``, ``cross_context`` or
-``solve_move``. Each case ends with a reset, so that a case that fails leaves nothing to the next.
-``+then=ordering`` runs it after the run that ``+test`` names, from a reset: sign-off takes
-at most 12 runs from a design, and ``designs/oce_top_b0.json``, which has 12, carries it in its
-``+test=arbitration`` entry.
+``reassigned_slot``, ``request_backlog``, ``lent_request``, ``traffic``, ``full_queue``,
+``state_bit6``, ``cross_context``, ``solve_move`` or ``status_order``. Each case ends with a
+reset, so that a case that fails leaves nothing to the next. ``+then=ordering`` runs it after
+the run that ``+test`` names, from a reset: sign-off takes at most 12 runs from a design, and
+``designs/oce_top_b0.json``, which has 12, carries it in its ``+test=arbitration`` entry.
 
 The kit's ``fakeram_256x128`` model ORs a write into the stored word. Sign-off corrects this, and
 a run by hand needs a copy whose write replaces the word. ``+trace`` prints every cycle in which an
@@ -359,6 +379,10 @@ Choices where the specification leaves room
 - To see reasons 1 and 5 in a full close, the bench holds ``fmt_par_ready`` low on the last beat
   of the Q sector, so that the context stays CLOSING, and fails if the two refusals have not
   arrived within 1,500 cycles.
+- The interface gives no cycle count from a removal's last beat to its last write. A transfer that
+  waits for a slot lent to that removal counts as open again 8 cycles after the last beat.
+- Statuses of different sources are held to the order of their events only where the events lie
+  more than 16 cycles apart, which leaves room for the sources' own pipelines.
 - A queued rebuilt or Q sector that ``RELEASE`` or a reopen drops is followed by no
   ``RECOVERY_DONE`` or ``CLOSE_DONE``. The runs give the other stream work, so that its turn comes
   between the running sector and the queued one.
@@ -373,6 +397,14 @@ Known weaknesses
   all-zero P file. Of the bench's own emitted tracks, the solve run's tracks of 3 sectors and the
   7-sector tracks of the stalls and commands runs have such a P sector, while the workload's 18
   sectors and the review run's tracks of 4 and 6 sectors do not.
+- The order across sources is judged only behind the statuses listed in Checks. A status of a
+  command that may have waited for room, ``ADD_REFUSED``, ``FRAMING``, ``LLR_REFUSED``,
+  ``LLR_FRAMING``, ``SLOT_ASSIGNED`` and ``NOT_RECOVERABLE`` are not held ahead of later events
+  of other sources, because their decision cycle is not fixed at a port.
+- With four slots, a request of a third context in SOFT cannot be placed while a transfer waits
+  for a lent slot. Each slotted context holds at least two slots, the old context keeps one
+  besides the lent slot, and the new holder needs two. The run ``ordering`` (``lent_request``)
+  therefore sends the request from the old context.
 - The rule for a pass that meets a removal accepts each beat on its own, so an answer that
   switches between the two values more than once is not caught.
 - A further sector of a context taken within the bound of a move that a removal brings holds the

@@ -304,7 +304,7 @@
       req_current.ready_at_first = ldpc_req_ready;
     if (ldpc_req_valid && ldpc_req_ready && present(req_current)) begin
       req_job job = req_current;
-      if (llr_open)
+      if (llr_open && !lent_hold())
         fail($sformatf("request for slot %0d taken while an LLR transfer is open", job.slot));
       if (answer_open)
         fail($sformatf("request for slot %0d taken before the previous answer's last beat",
@@ -325,16 +325,28 @@
   bit request_ready_failed = 0;
 
   task automatic check_request_ready();
-    if (!answer_open && !llr_open)
+    bit transfer_open;
+    transfer_open = llr_open && !lent_hold();
+    if (!answer_open && !transfer_open)
       request_ready_failed = 0;
     if (ldpc_req_ready !== 1'b1 || request_ready_failed)
       return;
     if (answer_open)
       fail("ldpc_req_ready high before the previous answer's last beat was taken");
-    else if (llr_open)
+    else if (transfer_open)
       fail("ldpc_req_ready high while an LLR transfer is open");
-    request_ready_failed = answer_open || llr_open;
+    request_ready_failed = answer_open || transfer_open;
   endtask
+
+  // Whether the open LLR transfer waits at its first beat for a slot lent to a running removal,
+  // until that removal's last write
+  function automatic bit lent_hold();
+    sector_job removal;
+    if (absent(llr_current) || !llr_current.started || absent(llr_current.lent_removal))
+      return 0;
+    removal = llr_current.lent_removal;
+    return !removal.done || cyc <= removal.last_cycle + LENT_WRITE_LAST;
+  endfunction
 
   task automatic release_from_sector(sector_job job);
     if (present(job.release_request))
@@ -663,6 +675,19 @@
                          expect_sts[i].pushed_cycle));
           expect_sts[i].order_failed = 1;
         end
+
+    // Events of different sources far enough apart leave in their order (the same source is
+    // checked above)
+    for (int i = 0; i < index; i++)
+      if ((expect_sts[i].group == GROUP_FREE || expect_sts[i].group != entry.group)
+          && !expect_sts[i].optional && !expect_sts[i].order_failed
+          && order_latest_of(expect_sts[i]) < FOREVER - ORDER_SPACING
+          && order_latest_of(expect_sts[i]) + ORDER_SPACING < entry.order_earliest) begin
+        fail($sformatf("status %s (event from cycle %0d) left ahead of %s (event by cycle %0d)",
+                       entry.what, entry.order_earliest, expect_sts[i].what,
+                       order_latest_of(expect_sts[i])));
+        expect_sts[i].order_failed = 1;
+      end
     expect_sts.delete(index);
     status_seen[int'(sts_data[63:56])][int'(sts_data[55:54])]++;
   endtask
@@ -758,7 +783,7 @@
       recovery_current = recovery_queue.pop_front();
       recovery_beat = 0;
     end
-    if (present(recovery_current) && (recovery_presenting || !gap())) begin
+    if (present(recovery_current) && (recovery_presenting || (!recovery_paused() && !gap()))) begin
       recovery_presenting = 1;
       bm_rcv_valid <= 1'b1;
       bm_rcv_data <= recovery_current.data.b[recovery_beat];
@@ -795,6 +820,17 @@
     ldpc_req_valid <= present(req_current);
     ldpc_req_slot <= (present(req_current)) ? 3'(req_current.slot) : 3'd0;
   endtask
+
+  // Hold a recovery sector's stream before its pause beat for the job's pause cycles
+  function automatic bit recovery_paused();
+    sector_job job;
+    job = recovery_current;
+    if (job.pause_beat != recovery_beat)
+      return 0;
+    if (job.pause_until < 0)
+      job.pause_until = cyc + job.pause_cycles;
+    return cyc < job.pause_until;
+  endfunction
 
   // Drive the output readies and the crossing
   task automatic drive_outputs();

@@ -206,6 +206,52 @@
     case_end("CLOSE_DONE of two contexts after a full status queue");
   endtask
 
+  // Fill the output register and the four queue entries with answers of idle contexts
+  task automatic fill_status_queue(int first, int second);
+    force_low[PORT_STS] = 1;
+    queue_queries(5, first, second);
+    `WAIT_FOR(cmd_queue.size() == 0 && absent(cmd_current), "the status queue to fill", 200)
+    tick(8);
+  endtask
+
+  // CLOSE_DONE waits in the full status queue while a later event of another source reports
+  task automatic event_order_status_order();
+    track_c written;
+    track_c held;
+    sector_job returned;
+    llr_job refused;
+
+    phase("CLOSE_DONE of context 0, then SLOT_RETIRED of context 1 60 cycles later, with the status queue full");
+    held = new(477, 1, 6);
+    soft_setup(1, held, '{1, 2, 3, NAME_Q}, '{0, 1, 2});
+    written = new(478, 0, 1);
+    open_write(0);
+    close_track(0, 1);
+    fill_status_queue(2, 3);
+    void'(write_sector(0, 0, written.data[0]));
+    `WAIT_FOR(ctx_mode[0] == MODE_IDLE, "the Q sector's last beat of context 0", 1000)
+    tick(60);
+    returned = recovery_sector(1, 3, held.data[3]);
+    tick(300);
+    force_low[PORT_STS] = 0;
+    wait_sector(returned, "the return of slot 2");
+    case_end("CLOSE_DONE and a later SLOT_RETIRED after a full status queue");
+
+    phase("CLOSE_DONE of context 3, then LLR_REFUSED of slot 6 60 cycles later, with the status queue full");
+    written = new(479, 3, 1);
+    open_write(3);
+    close_track(3, 1);
+    fill_status_queue(0, 1);
+    void'(write_sector(3, 0, written.data[0]));
+    `WAIT_FOR(ctx_mode[3] == MODE_IDLE, "the Q sector's last beat of context 3", 1000)
+    tick(60);
+    refused = queue_llr(6, written, 0, 1);
+    tick(300);
+    force_low[PORT_STS] = 0;
+    wait_sector_llr(refused);
+    case_end("CLOSE_DONE and a later LLR_REFUSED after a full status queue");
+  endtask
+
   // STATE in every cycle through a return that leaves failures that fit the table: SOFT until the
   // return has been written, SOLVE from then on
   task automatic event_order_solve_move();
@@ -301,6 +347,8 @@
       event_order_cross_context();
     if (selected("solve_move"))
       event_order_solve_move();
+    if (selected("status_order"))
+      event_order_status_order();
   endtask
 
   // The slot map at a removal, the request port, the order of events and commands, and STATE bit 6

@@ -395,6 +395,9 @@ package oce_tb_pkg;
     req_job release_request;
     int release_offset;
     bit release_at_last;
+    int pause_beat = -1;
+    int pause_cycles;
+    longint pause_until = -1;
   endclass
 
   class llr_job extends item_c;
@@ -408,6 +411,7 @@ package oce_tb_pkg;
     bit aborted;
     longint first_cycle;
     longint last_cycle;
+    sector_job lent_removal;
   endclass
 
   typedef class exp_answer;
@@ -500,6 +504,8 @@ package oce_tb_pkg;
     bit order_failed;
     string what;
     longint pushed_cycle;
+    longint order_earliest;
+    longint order_latest = 64'h7FFF_FFFF_FFFF_FFFF;
   endclass
 
 endpackage

@@ -22,6 +22,17 @@
   localparam int MOVE_FIRST = 6;
   localparam int MOVE_LAST = 48;
 
+  // Cycles from a request's first cycle of ldpc_req_valid to the first beat of its answer
+  localparam int ANSWER_LAST = 10;
+
+  // Statuses of two events at least this many cycles apart must leave in the order of the events,
+  // whichever sources report them. Closer events may still meet in the sources' own pipelines.
+  localparam int ORDER_SPACING = 16;
+
+  // Cycles from a removal's last beat to its last write, which no document states. An LLR transfer
+  // held at its first beat for a slot lent to that removal does not count as open until then.
+  localparam int LENT_WRITE_LAST = 8;
+
   // Cycles from a removal's first beat to its look-up, and from LIST_END to the completion that it
   // brings, which no document states
   localparam int LOOKUP_BOUND = 32;
@@ -176,6 +187,7 @@
     entry.optional = optional;
     entry.what = what;
     entry.pushed_cycle = cyc;
+    entry.order_earliest = cyc;
     expect_sts.push_back(entry);
   endfunction
 
@@ -359,6 +371,15 @@
     expect_sts[$].latest = latest;
     expect_sts[$].held_voids = sts_held;
     expect_sts[$].held_from = earliest;
+    expect_sts[$].order_earliest = earliest;
+    expect_sts[$].order_latest = latest;
+  endfunction
+
+  // The last cycle in which the event of a status can be decided, for the order across sources
+  function automatic longint order_latest_of(exp_status entry);
+    if (entry.held_voids && sts_held_cycle >= entry.held_from)
+      return FOREVER;
+    return entry.order_latest;
   endfunction
 
   // Queue the rebuilt sectors of the open data failures
@@ -926,8 +947,10 @@
     slots = 64'h3F << 13;
     foreach (expect_sts[i]) begin
       if (int'(expect_sts[i].value[63:56]) == ST_SLOT_RETIRED && expect_sts[i].event_status
-          && int'(expect_sts[i].value[55:54]) == c && expect_sts[i].pushed_cycle == job.first_cycle)
+          && int'(expect_sts[i].value[55:54]) == c && expect_sts[i].pushed_cycle == job.first_cycle) begin
         expect_sts[i].latest = cyc - 2;
+        expect_sts[i].order_latest = cyc + (race_reused[c] ? RETIRE_REUSED_LAST : RETIRE_LAST);
+      end
       if (int'(expect_sts[i].value[63:56]) == ST_STATE && int'(expect_sts[i].value[55:54]) == c
           && expect_sts[i].pushed_cycle >= cyc - 1 && expect_sts[i].has_alternate)
         expect_sts[i].value = (expect_sts[i].value & ~slots) | (expect_sts[i].alternate & slots);
@@ -1033,6 +1056,12 @@
     if (job.slot < FAILED_SLOTS && slot_state[job.slot] == SLOT_ACTIVE) begin
       slot_llr[job.slot] = job.data;
       slot_loaded[job.slot] = 1;
+
+      // Note a slot still lent to the removal that retired it from another context
+      for (int k = 0; k < 4; k++)
+        if (k != slot_ctx[job.slot] && race_on[k] && race_slot[k] == job.slot
+            && (!race_job[k].done || cyc <= race_job[k].last_cycle + LENT_WRITE_LAST))
+          job.lent_removal = race_job[k];
     end else begin
       expect_status(status_word(ST_LLR_REFUSED, 0, 0, 0, job.slot), GROUP_WEST,
                     $sformatf("LLR_REFUSED of slot %0d", job.slot));
@@ -1051,6 +1080,7 @@
     answer.request = job;
     expect_status(status_word(ST_PASS_REFUSED, 0, 0, 0, job.slot, reason), GROUP_WEST,
                   $sformatf("PASS_REFUSED of slot %0d reason %0d", job.slot, reason));
+    expect_sts[$].order_latest = cyc + ANSWER_LAST;
     return answer;
   endfunction
 
@@ -1088,6 +1118,7 @@
         answer.either = 1;
         expect_status(status_word(ST_PASS_REFUSED, 0, 0, 0, s, 2), GROUP_WEST,
                       $sformatf("PASS_REFUSED of slot %0d reason 2, or a pass", s), 1);
+        expect_sts[$].order_latest = cyc + ANSWER_LAST;
         answer.refusal = expect_sts[$];
       end else begin
         answer = refuse_request(job, 2);
@@ -1108,6 +1139,7 @@
           && cyc > race_job[c].last_cycle) begin
         expect_status(status_word(ST_PASS_REFUSED, 0, 0, 0, s, 3), GROUP_WEST,
                       $sformatf("PASS_REFUSED of slot %0d reason 3, or a pass", s), 1);
+        expect_sts[$].order_latest = cyc + ANSWER_LAST;
         answer.refusal = expect_sts[$];
       end
     end else if (s >= FAILED_SLOTS || slot_state[s] == SLOT_FREE || slot_state[s] == SLOT_RETIRED) begin

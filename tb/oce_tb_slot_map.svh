@@ -319,6 +319,122 @@
     end
   endtask
 
+  // A request must have its first answer beat within ANSWER_LAST cycles of its first cycle of
+  // ldpc_req_valid, whatever the status port does
+  task automatic check_answer_time(req_job job, string what);
+    longint taken;
+    longint answered;
+    if (!job.accepted || absent(job.answer) || !job.answer.started) begin
+      fail($sformatf("%s was not answered", what));
+      return;
+    end
+    taken = job.accept_cycle - job.first_valid_cycle;
+    answered = job.answer.first_valid_cycle - job.first_valid_cycle;
+    if (answered > ANSWER_LAST)
+      fail($sformatf("%s: taken %0d and answered %0d cycles after its first cycle of ldpc_req_valid, more than %0d",
+                     what, taken, answered, ANSWER_LAST));
+    else
+      note($sformatf("%s: taken %0d and answered %0d cycles after its first cycle of ldpc_req_valid",
+                     what, taken, answered));
+  endtask
+
+  // Requests while sts_ready is held low with statuses queued: a pass, and a refusal behind a
+  // misframed LLR transfer to an inactive slot
+  task automatic slot_map_request_backlog();
+    track_c track;
+    req_job job;
+    llr_job refused;
+    sector_job returned;
+    phase("request for active slot 0 of context 2 with sts_ready held low and statuses queued");
+    track = new(471, 2, 6);
+    soft_setup(2, track, '{1, 2, 3, NAME_Q}, '{0, 1, 2});
+    force_low[PORT_STS] = 1;
+    queue_queries(6, 0, 1);
+    tick(40);
+    job = queue_request(0);
+    tick(ANSWER_LAST + 30);
+    force_low[PORT_STS] = 0;
+    wait_request(job);
+    check_answer_time(job, "the request for active slot 0 behind held statuses");
+    drain("the pass behind held statuses");
+
+    phase("misframed LLR transfer to slot 5 behind a full status queue, then a request for retired slot 2");
+    returned = recovery_sector(2, 3, track.data[3]);
+    wait_sector(returned, "the return of slot 2");
+    tick(MOVE_LAST + 2);
+    force_low[PORT_STS] = 1;
+    queue_queries(6, 0, 1);
+    tick(40);
+    refused = queue_llr(5, track, 1, 1);
+    refused.framing = 2;
+    `WAIT_FOR(refused.started, "the refused LLR transfer", 400)
+
+    // Let the queue move only until the transfer's LLR_FRAMING is in, then hold it again
+    tick(LLR_BEATS + 20);
+    force_low[PORT_STS] = 0;
+    wait_sector_llr(refused);
+    force_low[PORT_STS] = 1;
+    job = queue_request(2);
+    tick(ANSWER_LAST + 30);
+    force_low[PORT_STS] = 0;
+    wait_request(job);
+    check_answer_time(job, "the request for retired slot 2 behind a full status queue");
+    case_end("requests behind held statuses");
+  endtask
+
+  // A return retires slot 1 of context 0 and pauses, context 1 takes the slot and starts an LLR
+  // transfer to it, which waits for the removal's last write. A request of context 0 meanwhile
+  // must be answered in time, and the transfer is stored once the return ends.
+  task automatic slot_map_lent_request();
+    track_c held;
+    track_c listing;
+    sector_job returned;
+    cmd_job list_end;
+    llr_job transfer;
+    req_job probe;
+    phase("request of context 0 while an LLR transfer waits for slot 1, lent to its paused return");
+    held = new(475, 0, 6);
+    listing = new(476, 1, 5);
+    soft_setup(0, held, '{1, 2, 3, NAME_Q}, '{0, 1, 2});
+    ctx_truth[1] = listing;
+    command(command_word(OP_OPEN_RECOVER, 1, 0, 0, listing.count));
+    command(fail_command(1, 2));
+    command(fail_command(1, NAME_P));
+    command(fail_command(1, NAME_Q));
+    void'(stream_good(1, listing, '{2, NAME_P, NAME_Q}));
+    drain("the good sectors of context 1");
+
+    // Pause the return after 16 beats, long enough for a whole pass
+    returned = make_sector(KIND_DATA, 0, 2, held.data[2]);
+    returned.pause_beat = 16;
+    returned.pause_cycles = 600;
+    recovery_queue.push_back(returned);
+    `WAIT_FOR(returned.started, "the return of slot 1", 4000)
+    list_end = queue_command(command_word(OP_LIST_END, 1));
+    list_end.hold_until = returned.first_cycle + 2 + RETIRE_LAST;
+    `WAIT_FOR(list_end.done, "LIST_END of context 1", 200)
+    tick(SETTLE);
+    transfer = queue_llr(1, listing, 2, 1);
+    `WAIT_FOR(transfer.started, "the LLR transfer to slot 1", 200)
+    tick(8);
+    if (returned.done)
+      fail("bench: the return of slot 1 ended before the request was offered");
+    probe = queue_request(0);
+    probe.ignore_rules = 1;
+    wait_request(probe);
+    check_answer_time(probe, "the request of context 0 while the transfer to lent slot 1 waits");
+    if (present(probe.answer))
+      note($sformatf("pass of context 0: %0d beats with slot 1, %0d without", probe.answer.beats_with,
+                     probe.answer.beats_without));
+
+    // The held transfer is stored: a pass of context 1 for slot 3 uses it
+    wait_sector(returned, "the paused return of slot 1");
+    wait_sector_llr(transfer);
+    request(3);
+    request(0);
+    case_end("the request beside a transfer held for a lent slot");
+  endtask
+
   task automatic wait_sector_llr(llr_job job);
     `WAIT_FOR(job.done || job.aborted, $sformatf("LLR transfer of slot %0d", job.slot), 2000)
   endtask
@@ -344,4 +460,8 @@
       slot_map_own_slot();
     if (selected("reassigned_slot"))
       slot_map_reassigned_slot();
+    if (selected("request_backlog"))
+      slot_map_request_backlog();
+    if (selected("lent_request"))
+      slot_map_lent_request();
   endtask
