@@ -246,8 +246,11 @@ record that covers it so far, or says that the run has not been made.
      - medium
      - Not fixed. The interface states the wait. Not counting a transfer held at its first beat as
        open would mend it, and is open in ``signoff/pending``.
-     - ``+test=ordering`` (``reassigned_slot``) covers the wait. The closure of the request port
-       during it is not checked.
+     - ``+test=ordering`` (``reassigned_slot``) covers the wait. ``+test=ordering``
+       (``lent_request``): a request of the old context while a transfer waits for the lent slot
+       and the return pauses for 600 cycles, which must be answered within 10 cycles, then the
+       transfer's LLRs in a pass of the new holder. With four slots no third context can hold
+       slots at that point, so the request comes from the old context.
    * - RR-5
      - A retired slot is given to another context, whose request for it gets a pass, while the row
        on returns said that every later request for the slot is refused with reason 2.
