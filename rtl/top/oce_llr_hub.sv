@@ -127,6 +127,8 @@ module oce_llr_hub #(
   logic [2:0]               beat_slot;
   logic                     llr_allowed;
   logic                     llr_lent;
+  logic                     lent_wait;
+  logic                     lent_waited;
   logic                     llr_needs_status;
 
   // Slot map
@@ -306,7 +308,20 @@ module oce_llr_hub #(
   assign beat_accept = beat_first ? transfer_slot_ok : transfer_accept;
   assign beat_slot = beat_first ? llr_slot : transfer_slot;
   assign llr_lent = (llr_slot < FAILED_SLOTS) & retiring[llr_slot[$clog2(FAILED_SLOTS)-1:0]];
-  assign llr_allowed = llr_valid & (pass_state == PASS_IDLE) & !(req_valid & beat_first) & !(beat_first & transfer_slot_ok & llr_lent);
+  assign lent_wait = llr_valid & beat_first & transfer_slot_ok & llr_lent;
+  assign llr_allowed = llr_valid & (pass_state == PASS_IDLE) & !(req_valid & beat_first) & !lent_wait & !(beat_first & lent_waited);
+
+  // Hold the first beat for one more cycle once its wait for a lent slot ends
+  // The request input's ready trails the wait by a cycle, and a request taken in that cycle must
+  // still find the transfer not begun.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lent_waited <= 1'b0;
+    end else begin
+      lent_waited <= lent_wait;
+    end
+  end
+
   assign llr_needs_status = (beat_first & !transfer_slot_ok) | (beat_final & (transfer_framing | framing_now));
   assign llr_take = llr_allowed & (!llr_needs_status | status_grant);
 
@@ -369,12 +384,13 @@ module oce_llr_hub #(
 
   // Close both inputs while a request waits or its answer runs
   // Ready then depends on registers and the port's own beat, not on this cycle's decode. A request
-  // opens once the transfer's last beat is in, since a decode waits for the hub to finish it.
+  // opens once the transfer's last beat is in, since a decode waits for the hub to finish it, or
+  // while the transfer's first beat waits for a lent slot, since the decode then goes first.
   // The request input's opening is given for both outcomes of the LLR port's valid, which comes
   // from the west pins late in the cycle and only selects between the two at the skid buffer.
   assign llr_open = (pass_state == PASS_IDLE) & !req_valid;
-  assign req_open_beat = llr_open & (llr_port_ready ? port_last : port_idle);
-  assign req_open_quiet = llr_open & port_idle;
+  assign req_open_beat = llr_open & ((llr_port_ready ? port_last : port_idle) | lent_wait);
+  assign req_open_quiet = llr_open & (port_idle | lent_wait);
 
   // Report refusals and misframed transfers
   always_comb begin
