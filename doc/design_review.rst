@@ -239,10 +239,15 @@ record that covers it so far, or says that the run has not been made.
        last write. The transfer is open, so the request port stays closed for every context until
        the paused stream resumes.
      - medium
-     - Not fixed. The interface states the wait. Not counting a transfer held at its first beat as
-       open would mend it, and is open in ``signoff/pending``.
-     - ``+test=ordering`` (``reassigned_slot``) covers the wait. The closure of the request port
-       during it is not checked.
+     - A transfer whose first beat waits for a lent slot does not count as open. The request port
+       opens while it waits, a request taken then is decoded ahead of it, and the first beat is
+       held for one cycle after the wait ends, so that a request taken in the last cycle of the
+       wait still goes first. Counting a slot whose removal still runs as taken at ``LIST_END``
+       was not chosen, because ``LIST_END`` refuses a list only if fewer slots are free than
+       needed, and a slot retired 8 beats into a return is given (``retire_at_first_beat``).
+     - ``+test=ordering`` (``lent_request``): a request of context 0 while the transfer to lent
+       slot 1 waits for a return paused for 600 cycles, answered within 10 cycles, and the
+       transfer stored once the return ends. ``reassigned_slot`` covers the wait itself.
    * - RR-5
      - A retired slot is given to another context, whose request for it gets a pass, while the row
        on returns said that every later request for the slot is refused with reason 2.

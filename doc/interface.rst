@@ -449,19 +449,22 @@ LLR transfer and pass                  ``ldpc_llr_ready`` is low while a pass ru
                                        status queue holds two or more statuses, which happens
                                        only while ``sts_ready`` is held low, so that a refusal
                                        never waits for room. A transfer's slot is judged when
-                                       its first beat goes in, after any pass that runs.
+                                       its first beat goes in, after any pass that runs. A
+                                       transfer whose first beat waits for a lent slot, as
+                                       below, does not count as open, so ``ldpc_req_ready`` can
+                                       be high from the second cycle after that beat is taken
+                                       until the wait ends. A request taken in that time is
+                                       decoded ahead of the transfer.
 LLR transfer to a slot that is not     The beats are taken and dropped, with
 active                                 ``LLR_REFUSED``.
 LLR transfer to a slot that was given  The first beat waits (``ldpc_llr_ready`` falls once the
 again while the removal that retired   input's skid buffer is full) until the removal has
 it runs                                written its last word, because passes of the old context
-                                       still read the slot's LLRs until then. The transfer is
-                                       open while it waits, so ``ldpc_req_ready`` stays low for
-                                       every context until then, also while ``bm_rcv_`` pauses
-                                       in that removal.
-given again while the removal that     input's skid buffer is full) until the removal has
-retired it runs                        written its last word, because passes of the old
-                                       context still read the slot's LLRs until then.
+                                       still read the slot's LLRs until then. Requests of every
+                                       context are taken while it waits, also while ``bm_rcv_``
+                                       pauses in that removal, and each pass runs to its end
+                                       before the first beat goes in. A pass of the old context
+                                       reads the slot's old LLRs.
 ``LIST_END`` and the return of a       The order is free: the return is taken either before
 listed failure                         the list ends (the failure is off the list when slots
                                        are given) or after it (its slot is given and then
