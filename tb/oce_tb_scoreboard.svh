@@ -25,7 +25,7 @@
   // Cycles from a request's first cycle of ldpc_req_valid to the first beat of its answer
   localparam int ANSWER_LAST = 10;
 
-  // Statuses of two events at least this many cycles apart must leave in the order of the events,
+  // Statuses of two events more than this many cycles apart must leave in the order of the events,
   // whichever sources report them. Closer events may still meet in the sources' own pipelines.
   localparam int ORDER_SPACING = 16;
 
@@ -947,7 +947,8 @@
     slots = 64'h3F << 13;
     foreach (expect_sts[i]) begin
       if (int'(expect_sts[i].value[63:56]) == ST_SLOT_RETIRED && expect_sts[i].event_status
-          && int'(expect_sts[i].value[55:54]) == c && expect_sts[i].pushed_cycle == job.first_cycle) begin
+          && int'(expect_sts[i].value[55:54]) == c
+          && expect_sts[i].pushed_cycle == job.first_cycle) begin
         expect_sts[i].latest = cyc - 2;
         expect_sts[i].order_latest = cyc + (race_reused[c] ? RETIRE_REUSED_LAST : RETIRE_LAST);
       end
