@@ -54,13 +54,14 @@ Port or rule                What is checked
                             ``CLOSE_DONE`` and ``RECOVERY_DONE`` at their last beat,
                             ``SYNDROMES_COMPLETE`` by the bound of its move,
                             ``SLOT_RETIRED`` by the bound of the retirement, and
-                            ``PASS_REFUSED`` 10 cycles after its request was taken. ``STATE`` is compared in every field and
-                            mode, and bit 6 is 0 in LISTING and RECOVER, also during the
-                            removal that completes the syndromes, set with the move to SOFT or
-                            SOLVE, and kept after ``RECOVERY_DONE`` and ``RELEASE`` until the
-                            next open. A sector refused while its closing context emits
-                            carries reason 1 or 5 if it leaves ahead of that context's
-                            ``CLOSE_DONE``, and reason 2 if it leaves after it.
+                            ``PASS_REFUSED`` 10 cycles after its request was taken.
+                            ``STATE`` is compared in every field and mode, and bit 6 is 0 in
+                            LISTING and RECOVER, also during the removal that completes the
+                            syndromes, set with the move to SOFT or SOLVE, and kept after
+                            ``RECOVERY_DONE`` and ``RELEASE`` until the next open. A sector
+                            refused while its closing context emits carries reason 1 or 5 if
+                            it leaves ahead of that context's ``CLOSE_DONE``, and reason 2 if
+                            it leaves after it.
 Events and commands         Each bound of *Becalm-OCE interface*, Where requests meet (A
                             command and an event, Events of different contexts, Return of a
                             slotted sector and a request or ``QUERY`` for its slot) and
@@ -228,18 +229,18 @@ Run                       What it covers                                        
                           ``LIST_END`` during the return that retired it, followed by a
                           pass of the old context while the return runs with gaps (the
                           pass must read some words before the removal writes them), and
-                          by an LLR transfer to the slot. Requests while ``sts_ready`` is
-                          held low with statuses queued, which must be answered within 10
-                          cycles of their first cycle of ``ldpc_req_valid``: a pass of an
-                          active slot, and a refusal of a retired slot right after a
-                          misframed transfer to an inactive slot has filled the queue.
-                          A request of the old context while an LLR transfer waits for a
-                          slot lent to its paused return (600 cycles after 16 beats), with
-                          the same bound, and a pass of the new holder that uses the
-                          transfer's LLRs afterwards. With the status queue full,
-                          ``CLOSE_DONE`` followed 60 cycles later by ``SLOT_RETIRED`` of
-                          another context, and by ``LLR_REFUSED``, which must leave in that
-                          order.
+                          by an LLR transfer to the slot. Requests while ``sts_ready``
+                          is held low with statuses queued, which must be answered
+                          within 10 cycles of their first cycle of ``ldpc_req_valid``: a
+                          pass of an active slot, and a refusal of a retired slot right
+                          after a misframed transfer to an inactive slot has filled the
+                          queue. A request of the old context while an LLR transfer
+                          waits for a slot lent to its paused return (600 cycles after
+                          16 beats), with the same bound, and a pass of the new holder
+                          that uses the transfer's LLRs afterwards. With the status
+                          queue full, ``CLOSE_DONE`` followed 60 cycles later by
+                          ``SLOT_RETIRED`` of another context, and by ``LLR_REFUSED``,
+                          which must leave in that order.
 ========================  ==============================================================  ============
 
 The reset runs add ``+verilator+rand+reset+2 +verilator+seed+N`` to their arguments, which gives
@@ -397,10 +398,10 @@ Known weaknesses
   all-zero P file. Of the bench's own emitted tracks, the solve run's tracks of 3 sectors and the
   7-sector tracks of the stalls and commands runs have such a P sector, while the workload's 18
   sectors and the review run's tracks of 4 and 6 sectors do not.
-- The order across sources is judged only behind the statuses listed in Checks. A status of a
-  command that may have waited for room, ``ADD_REFUSED``, ``FRAMING``, ``LLR_REFUSED``,
-  ``LLR_FRAMING``, ``SLOT_ASSIGNED`` and ``NOT_RECOVERABLE`` are not held ahead of later events
-  of other sources, because their decision cycle is not fixed at a port.
+- The order across sources is judged only behind the statuses listed in Checks. Statuses of
+  commands, ``ADD_REFUSED``, ``FRAMING``, ``LLR_REFUSED``, ``LLR_FRAMING``, ``SLOT_ASSIGNED`` and
+  ``NOT_RECOVERABLE`` are not held ahead of later events of other sources, because their decision
+  cycle is not fixed at a port.
 - With four slots, a request of a third context in SOFT cannot be placed while a transfer waits
   for a lent slot. Each slotted context holds at least two slots, the old context keeps one
   besides the lent slot, and the new holder needs two. The run ``ordering`` (``lent_request``)
