@@ -1056,7 +1056,7 @@ utilization       the slice's cell and memory area over its core       46% (roun
 Vt mix            share of SLVT cells in each level's final netlist    at most 28%
 outline           width over height of the slice and the top           1.2 and 1.5 (one decimal)
 channel widths    every plain channel of the top                       at most 10 um
-clock slew        the slew at every pin of each clock tree (buffers,    the constraints' limit on
+clock slew        the slew at every pin of each clock tree (buffers,   the constraints' limit on
                   gates, the root multiplexer, register, memory and    clock-path transition
                   slice clock pins) on each level's final layout, in
                   both modes at SS, FF and TT
