@@ -8,8 +8,8 @@ SR-1 to SR-4 come from the second review, of the plan as changed by the first, a
 are in *Becalm-OCE interface* and *Becalm-OCE plan*. RR-1 to RR-9 come from a review of the rules
 that the repairs at the top brought in (a slot retired at its return's first beats and lent to its
 old context, transitions ahead of commands in the order they became due, the request port's
-closure, and the clock chains of R27). Three of them are not fixed in the RTL yet and stand in
-``signoff/pending``.
+closure, and the clock chains of R27). RR-1, RR-4 and RR-9 were fixed in the RTL, the others in
+the documents.
 
 A run of the testbench is named by the argument that selects it (``+test=NAME``), as in
 *Becalm-OCE testbench*, section *Runs*. A case that only a layout run can cover names the run
