@@ -133,7 +133,10 @@ Every miss stands in `signoff/pending`. The main ones:
   the routed slice passes at SS, FF and TT (worst 73.6 ps at SS), and the top passes in func at
   global route (69.9 ps) but not in shift, where the scan clock's branch into the root
   multiplexer reads 320.5 ps until the routed repair buffers it, which no trial has reached.
-- REVIEW_PLACEHOLDER
+- The bench takes some outcomes that the interface leaves open in ways of its own, and checks
+  less than the interface states in a few places (for example the order of statuses across
+  sources only where their events lie more than 16 cycles apart). *Becalm-OCE testbench* lists
+  them under its choices and known weaknesses.
 - The four-state run on the B0 top's synthesized netlist (`make b0-four-state-netlist`) failed on
   R26's netlist: six registers of the context table (`added[0][5]` and four more of `added`, and
   `holds_count[0]`) keep their unknown start through reset, and `sts_valid` and
