@@ -126,8 +126,10 @@ foreach {name pattern edge} {
     utl::error FLW 812 "No cells of the $edge edge's interface."
   }
 
-  # Size the region so that its cells fill 40% of it, on whole rows and sites
-  set depth [expr {int(ceil($cell_area / 0.4 / $band_height))}]
+  # Size the region so that its cells fill 32% of it, on whole rows and sites
+  # At 40% the west region's east edge overflowed by one horizontal track in 59 gcells of the
+  # global route, all in the column where the region's packed cells meet the band (R27).
+  set depth [expr {int(ceil($cell_area / 0.32 / $band_height))}]
   if {$edge eq "west"} {
     set x_low [$core xMin]
     set x_high [expr {[$core xMin] + $depth}]
