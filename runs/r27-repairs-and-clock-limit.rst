@@ -7,7 +7,7 @@ change used the wrong slot set, a decoded return kept its slot until its end, ba
 held off the context table's own transitions and overtook their statuses, the request port took
 requests that it could not answer within 10 cycles, and ``STATE`` bit 6 was formed from the live
 counts. The plan's clock-path transition limit of 80 ps was also missing from every SDC. The
-commits of this record mend the RTL, add the bench run ``+test=ordering``, set the limit, build
+commits of this record mend the RTL, add cases to the bench run ``+test=ordering``, set the limit, build
 both trees to it and add the clock slew check. The build folder of the release run (R21 to R26)
 was lost with the machine, so a new release folder was started from a clean clone, and this record
 holds its first stages and the trial builds of the trees.
@@ -41,6 +41,11 @@ commands ahead of transitions          transitions of every context are decided 
 request port                           the skid closes in the cycle after a take and while the
                                        status queue lacks room for a refusal
 ``STATE`` bit 6                        set by the move out of RECOVER, kept until the next open
+status order across sources            the status queue's holding places go in by age (RR-9)
+request port on a status backlog       refusals and the LLR port's statuses have places of their
+                                       own, so the port no longer closes on a backlog (RR-1)
+request port beside a lent slot        a transfer held at its first beat for a lent slot leaves
+                                       the request port open (RR-4)
 =====================================  ============================================================
 
 Clock trees
@@ -87,7 +92,40 @@ where its packed cells meet the band. The demand there is one horizontal track o
 each gcell, on M2, M4 and M6. The region is now sized for 32% fill, which moves its edge to about
 50 um and thins the cells along it.
 
-TRIAL2_PLACEHOLDER
+The first top build failed the same way before the region changed, and the second, with the
+region at 32%, stopped in its tree stage::
+
+    Clock wires: 2000 tree buffers in front of loads beyond 60 um, 18 in front of loads over 72.0 ps
+    Error: cts.tcl, 90 too many nested evaluations (infinite loop?)
+
+``clock_wires.tcl`` put a buffer at the centre of a net's far loads, which for loads on both
+sides of the driver lay near the driver, so the new net had the same far loads again, 2,000 times,
+and the balance's walk down the chain then overflowed Tcl's nesting. The far loads are now halved
+across their longer side until each group fits the 60 um limit, and the step stops the flow if any
+net is left. On the same placement the tree stage then added 14 and 14 buffers (the first build:
+20 and 13), and the global route ended with no overflow::
+
+    Total         11886550       2123654           17.87%             0 /  0 /  0
+    worst slack max -4.7
+    worst slack min 15.0
+
+That build's placement read -205.3 ps of setup with ideal clocks, against -58.6 ps for the first
+build, its worst paths from ``u_band2``'s extrinsic clear to the band's data registers. The region
+was set back to 40% on that figure alone, and then to 32% again once the global route's repair,
+with the tree and its balance, read -4.7 ps. The two builds also differ in the context table's age
+order and the status queue, so the comparison is not of the region alone.
+
+=================================  ==================  ==================
+Top build (release folder)         first (40%)         second (32%)
+=================================  ==================  ==================
+Setup at placement, ideal clocks   -58.6 ps            -205.3 ps
+Tree stage                         33 wire buffers     failed, then 28
+Global route overflow              59 gcells           0
+Setup / hold after global route    -                   -4.7 / +15.0 ps
+=================================  ==================  ==================
+
+A third build, of the RTL and scripts at the end of this record, was started in the release folder
+and had not reached its tree when the session's work was landed.
 
 Not run
 -------
