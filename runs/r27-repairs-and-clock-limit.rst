@@ -92,8 +92,7 @@ where its packed cells meet the band. The demand there is one horizontal track o
 each gcell, on M2, M4 and M6. The region is now sized for 32% fill, which moves its edge to about
 50 um and thins the cells along it.
 
-The first top build failed the same way before the region changed, and the second, with the
-region at 32%, stopped in its tree stage::
+The second top build, with the region at 32% and the age order, stopped in its tree stage::
 
     Clock wires: 2000 tree buffers in front of loads beyond 60 um, 18 in front of loads over 72.0 ps
     Error: cts.tcl, 90 too many nested evaluations (infinite loop?)
