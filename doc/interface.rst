@@ -447,20 +447,18 @@ LLR transfer and pass                  ``ldpc_llr_ready`` is low while a pass ru
                                        is taken, while a transfer is open and until the previous
                                        answer's last beat is taken. It is also low while a
                                        ``PASS_REFUSED`` waits to go into the status queue, which
-                                       happens only while ``sts_ready`` is held low.
-                                       ``PASS_REFUSED``, ``LLR_REFUSED`` and ``LLR_FRAMING``
-                                       each have a holding place of their own ahead of the
-                                       queue, so a refusal never waits for room and a backlog of
-                                       other statuses does not close the request port. A
-                                       transfer's first beat waits until an earlier
-                                       ``LLR_FRAMING`` has gone into the queue, and a first beat
-                                       to a slot that is not active also until an earlier
-                                       ``LLR_REFUSED`` has, so the last beat never waits for
-                                       room. While ``sts_ready`` is held low after a transfer
-                                       that reported, the next transfer is therefore held open
-                                       at its first beat, and ``ldpc_req_ready`` stays low with
-                                       it. A transfer's slot is judged when its first beat goes
-                                       in, after any pass that runs.
+                                       happens only while ``sts_ready`` is held low. A refusal
+                                       therefore never waits for room, and a backlog of other
+                                       statuses does not close the request port. A transfer's
+                                       first beat waits until an earlier ``LLR_FRAMING`` has
+                                       gone into the queue, and a first beat to a slot that is
+                                       not active also until an earlier ``LLR_REFUSED`` has, so
+                                       the last beat never waits for room. While ``sts_ready``
+                                       is held low after a transfer that reported, the next
+                                       transfer is held open at its first beat, and
+                                       ``ldpc_req_ready`` stays low with it. A transfer's slot
+                                       is judged when its first beat goes in, after any pass
+                                       that runs.
 LLR transfer to a slot that is not     The beats are taken and dropped, with
 active                                 ``LLR_REFUSED``.
 LLR transfer to a slot that was given  The first beat waits (``ldpc_llr_ready`` falls once the
