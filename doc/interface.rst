@@ -428,18 +428,6 @@ request or ``QUERY`` for its slot      5 cycles after the return's third beat is
                                        removal that retired it from its previous context still
                                        runs, the retirement waits for that removal's last write,
                                        at most 8 cycles after the third beat.
-request or ``QUERY`` for its slot      most 5 cycles after the return's third beat is taken at
-                                       ``bm_rcv_``. ``SLOT_RETIRED`` is then queued, a request
-                                       for the slot taken from then on is refused with reason
-                                       2, and a ``QUERY`` taken in the cycle before that third
-                                       beat or later no longer shows the slot. A request for
-                                       the slot taken no later than 3 cycles after the
-                                       return's first beat gets a pass, as in the row above,
-                                       and one taken in between gets either outcome. If the
-                                       slot was given to the context while the removal that
-                                       retired it from its previous context still runs, the
-                                       retirement waits for that removal's last write, at most
-                                       8 cycles after the third beat.
 LLR transfer and pass                  ``ldpc_llr_ready`` is low while a pass runs. It can still
                                        be high in the cycle after a request is taken, and a beat
                                        taken then waits for the pass. ``ldpc_req_ready`` is low
@@ -447,24 +435,23 @@ LLR transfer and pass                  ``ldpc_llr_ready`` is low while a pass ru
                                        is taken, while a transfer is open and until the previous
                                        answer's last beat is taken. It is also low while a
                                        ``PASS_REFUSED`` waits to go into the status queue, which
-                                       happens only while ``sts_ready`` is held low.
-                                       ``PASS_REFUSED``, ``LLR_REFUSED`` and ``LLR_FRAMING``
-                                       each have a holding place of their own ahead of the
-                                       queue, so a refusal never waits for room and a backlog of
-                                       other statuses does not close the request port. A
-                                       transfer's first beat waits until an earlier
-                                       ``LLR_FRAMING`` has gone into the queue, and a first beat
-                                       to a slot that is not active also until an earlier
-                                       ``LLR_REFUSED`` has, so the last beat never waits for
-                                       room. While ``sts_ready`` is held low after a transfer
-                                       that reported, the next transfer is therefore held open
-                                       at its first beat, and ``ldpc_req_ready`` stays low with
-                                       it. A transfer's slot is judged when its first beat goes
-                                       in, after any pass that runs. A transfer whose first beat
-                                       waits for a lent slot, as below, does not count as open,
-                                       so ``ldpc_req_ready`` can be high from the second cycle
-                                       after that beat is taken until the wait ends. A request
-                                       taken in that time is decoded ahead of the transfer.
+                                       happens only while ``sts_ready`` is held low. A refusal
+                                       therefore never waits for room, and a backlog of other
+                                       statuses does not close the request port. A transfer's
+                                       first beat waits until an earlier ``LLR_FRAMING`` has
+                                       gone into the queue, and a first beat to a slot that is
+                                       not active also until an earlier ``LLR_REFUSED`` has, so
+                                       the last beat never waits for room. While ``sts_ready``
+                                       is held low after a transfer that reported, the next
+                                       transfer is held open at its first beat, and
+                                       ``ldpc_req_ready`` stays low with it. A transfer's slot
+                                       is judged when its first beat goes in, after any pass
+                                       that runs. A transfer whose first beat waits for a lent
+                                       slot, as below, does not count as open, so
+                                       ``ldpc_req_ready`` can be high from the second cycle
+                                       after that beat is taken until the wait ends, and a
+                                       request taken in that time is decoded ahead of the
+                                       transfer.
 LLR transfer to a slot that is not     The beats are taken and dropped, with
 active                                 ``LLR_REFUSED``.
 LLR transfer to a slot that was given  The first beat waits (``ldpc_llr_ready`` falls once the
