@@ -428,13 +428,15 @@ Known weaknesses
   the synchronizer and the distribution. The checks now wait for four cycles of reset, and both
   runs pass at both levels. Only the reset runs start from random contents, and no seed beyond
   these two has been run since the change.
-- Two mutants of the top survive the sign-off mutant check (19 and 111 on this RTL), also with the
-  reset runs starting from random contents, because no check written from *Becalm-OCE interface*
-  can see them. The line that follows each extrinsic beat through the slices is seven stages long,
-  and its first stage is cleared at the reset, so the 8-cycle minimum reset flushes it even where
-  the other stages miss their reset. Its error flag, taken four stages early, still matches the
-  beat, because a request is decoded only after the last beat of the previous answer is taken, and
-  every beat in flight then belongs to one answer.
+- Mutants of the beat tracker survive the sign-off mutant check, also with the reset runs starting
+  from random contents, because no check written from *Becalm-OCE interface* can see them. The line
+  that follows each extrinsic beat through the slices is seven stages long, and its first stage is
+  cleared at the reset, so the 8-cycle minimum reset flushes it even where the other stages miss
+  their reset. Its error flag, taken four stages early, still matches the beat, because a request is
+  decoded only after the last beat of the previous answer is taken, and every beat in flight then
+  belongs to one answer. A mutant of the context table's age order that holds one context's rise at
+  1 where both contexts' rises are tested also survives, because it gives the same ranks as the
+  branches after it.
 - Six mutants of the slice survive in the same way: a pass valid bit set by reset, the slice's own
   reset never asserted, the fill flag of the accumulate stage set by reset, and the output valids
   of the min-sum and solver stages stuck high. The top clears every slice command in its band
