@@ -153,5 +153,5 @@ Every miss stands in `signoff/pending`. The main ones:
   (`boundary_repeat.tcl`). The shift check after the swaps (`top_vt_shift.tcl`) has been seen
   to act only with a raised margin.
 - Each routed repair round routes the whole top again, which moves slacks by 10 to 30 ps (R25).
-- Two top mutants (the beat tracker's, 19 and 111 on this RTL) and six slice mutants survive,
-  each with its reason in `signoff/pending`.
+- Two top mutants (19, in the beat tracker, and 110, an equivalent mutant of the context table's
+  age order) and six slice mutants survive, each with its reason in `signoff/pending`.
