@@ -153,5 +153,6 @@ Every miss stands in `signoff/pending`. The main ones:
   (`boundary_repeat.tcl`). The shift check after the swaps (`top_vt_shift.tcl`) has been seen
   to act only with a raised margin.
 - Each routed repair round routes the whole top again, which moves slacks by 10 to 30 ps (R25).
-- Two top mutants (19, in the beat tracker, and 110, an equivalent mutant of the context table's
-  age order) and six slice mutants survive, each with its reason in `signoff/pending`.
+- Two top mutants survive in each revision (A0: 19, in the beat tracker, and 110, an equivalent
+  mutant of the context table's age order; B0: 19 and 112, both in the beat tracker), and six slice
+  mutants, each with its reason in `signoff/pending`.
