@@ -78,8 +78,20 @@ is the same database as the release folder's (equal checksums of ``6_final.odb``
 Release folder
 --------------
 
-The slice was built from empty to GDS and its views (4 threads): the flow's final report reads
-+143.1 ps of setup at SS and no hold violation. The first top build on the mended RTL (before the
+The slice was built from empty to GDS and its views (4 threads), and its sign-off run on this
+record's final RTL, with ``--record``, passed::
+
+    SIGNOFF PASS oce_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... power_mw=39.984 period_ns=1 setup_slack_ns=0.14311 hold_slack_ns=0.009217 ...
+
+The clock slew check on it (``make clock-slew-slice``) passed in both modes at each corner::
+
+    clock slew oce_slice func SS: 3053 pins, worst 73.6 ps at clkbuf_leaf_9_min_sum.compare_clk/A (buffer), limit 80.0000 ps, 0 over: PASS
+    clock slew oce_slice func FF: 3053 pins, worst 71.1 ps at clkbuf_leaf_9_min_sum.compare_clk/A (buffer), limit 80.0000 ps, 0 over: PASS
+    clock slew oce_slice func TT: 3053 pins, worst 69.6 ps at clkbuf_leaf_9_min_sum.compare_clk/A (buffer), limit 80.0000 ps, 0 over: PASS
+
+Shift reads the same. The record check wrote the slice's figures to the release folder's
+``runs/signoff.csv``, which is not committed, because the top's row there is still R26's. The first top build on the mended RTL (before the
 age order) went through placement (-58.6 ps, TNS -679.7 ps, before the tree) and the tree, and its
 global route failed::
 
@@ -129,6 +141,6 @@ and had not reached its tree when the session's work was landed.
 Not run
 -------
 
-No top of the mended RTL has been routed, so neither level has been signed off on it, and flat
+No top of the mended RTL has been routed, so the top has not been signed off on it, and flat
 timing, the IR sum, the scan shift simulations, the clock slew check on the top and the B0 builds
 have not run on it.
