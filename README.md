@@ -22,14 +22,16 @@ drawn full as blockages.
 that tests at its ports found (the pass set at a slot-map change, a returned slot retired only at
 the return's end, commands holding off the context table's transitions and overtaking their
 statuses, a request port that took requests it could not answer within 10 cycles, and `STATE`
-bit 6), and the constraints now limit clock-path transition to 80 ps, to which both levels' trees
-are built. Both revisions pass the bench, mutants and coverage on this RTL, but neither level of
-A0 or B0 has been laid out and signed off with these changes: a new release run is under way (R27,
-slice built, top not yet routed). The layout figures below are those of the release run R26, made
-on commit 2658e1b's RTL and clock trees. There, A0 and B0 gave SIGNOFF PASS at both levels with
-`--record` and `--release`, and passed every own script but the four-state run on the B0 top's
-netlist. They describe that earlier RTL and are kept until the new run replaces them. What is open
-is listed under Open items and in `signoff/pending`.
+bit 6) and three that a review of those mends found (RR-1, RR-4 and RR-9 in *Design review*).
+The constraints now limit clock-path transition to 80 ps, to which both levels' trees are built.
+Both revisions pass the bench, mutants and coverage on this RTL. Of the layout, only the A0 slice
+has been built and signed off with these changes (R27s: SIGNOFF PASS, and the clock slew check
+passes). The top of a new release run is not yet routed, and B0 is not built. The other layout
+figures below are those of the release run R26, made on commit 2658e1b's RTL and clock trees,
+where A0 and B0 gave SIGNOFF PASS at both levels with `--record` and `--release` and passed every
+own script but the four-state run on the B0 top's netlist. They describe that earlier RTL and are
+kept until the new run replaces them. What is open is listed under Open items and in
+`signoff/pending`.
 
 RTL is frozen, and the outlines are fixed with it (see the plan, section RTL freeze). From here on
 an RTL change needs a reason from a report, a review finding or a failing test, named in its
@@ -49,7 +51,7 @@ the constraints' uncertainty and 5% OCV. Earlier builds and their figures are in
 
 | Target | Limit | A0 (base) | B0 | Run |
 |---|---|---|---|---|
-| Verdict, slice | SIGNOFF PASS | PASS, also `--release` | PASS, also `--release` | R22s, R26 |
+| Verdict, slice | SIGNOFF PASS | PASS on this commit's RTL and tree (R27s, `--record`); R26's: PASS, also `--release` | R26's: PASS, also `--release`; not run on this commit | R27s, R26 |
 | Verdict, top | SIGNOFF PASS | PASS, also `--release` | PASS, also `--release` | R26 |
 | Clock `clk`, setup at SS | 1.0 ns | slice +107.3 ps, top +11.2 ps | slice +109.7 ps, top +11.1 ps | R22s, R26 |
 | Setup at FF | 1.0 ns | slice +446.6 ps, top +179.2 ps | slice +443.7 ps, top +178.5 ps | R22s, R26 |
@@ -63,7 +65,7 @@ the constraints' uncertainty and 5% OCV. Earlier builds and their figures are in
 | Shared rate, stream beside a pass | stated, about 171 | 168.22 cycles a sector | 168.22 | bench, `+test=review` |
 | Shared rate, both streams busy | stated | alternating by sector | write 144, recovery 1,152 cycles a sector | B0 bench, `+test=arbitration` |
 | Recovery wait (B0) | recovery served after at most 8 write turns | - | 8 turns (1,091 cycles) | B0 bench |
-| Coverage | 90% lines and branches | top 100% / 99.63%, slice 100% / 97.87% | top 100% / 99.63%, slice 100% / 97.96% | R26 |
+| Coverage | 90% lines and branches | this commit: top 99.85% / 99.46%, slice 100% / 97.87% | COVB0 | CI on this commit |
 | SLVT share | at most 28% of cells | slice 20.38% (3,337 of 16,376), top 8.21% (4,620 of 56,301) | slice 20.26% (3,337 of 16,472), top 8.21% (4,627 of 56,365) | R26 |
 | Slice utilization | 46% | 46.19% | 46.24% | R26 |
 | Die area | slice 24,590 um^2, top 168,925 um^2 at most | 24,588 um^2, 168,922 um^2 | the same (outline frozen) | R26 |
@@ -76,7 +78,7 @@ the constraints' uncertainty and 5% OCV. Earlier builds and their figures are in
 | Detailed route | no violation | 0 (round 3: 17 passes, 1 h 04 min at 8 threads; the boundary repeaters' nets: 4 passes) | 0 (ECO 2: 4 passes, 31 min; its hold round's changed nets: 4 passes) | R25, R26 |
 | Static IR drop | 1% slice, 2% top, 3% together | slice 0.41% VDD, 0.45% VSS; top 1.365% VDD, 1.304% VSS; sum 1.78% and 1.756% | slice 0.41% VDD, 0.45% VSS; top 1.365% VDD, 1.303% VSS; sum 1.78% and 1.756% | R26 |
 | Slew, capacitance, fanout | 320 ps at most | met at both levels, and across them in flat timing | met at both levels, and across them in flat timing | R26 |
-| Clock-path slew | 80 ps at SS on every clock-tree pin (plan, section Clocks) | not set in R26's constraints; trials of this commit (R27): routed slice 73.6 ps at SS, top at global route 69.9 ps in func and 320.5 ps in shift on the scan clock's branch before the routed repair | not run | R27 |
+| Clock-path slew | 80 ps at SS on every clock-tree pin (plan, section Clocks) | slice PASS, worst 73.6 ps at SS, 71.1 ps at FF, 69.6 ps at TT in both modes (R27s); top not routed, a trial at global route read 69.9 ps in func and 320.5 ps in shift on the scan clock's branch before the routed repair | not run | R27 |
 | DRC, LVS | clean | clean at both levels | clean at both levels | R26 |
 | Scan shift | every chain | slice 2 chains, top 8 chains flushed | slice 2 chains; top 8 chains, with ECO 2's four flip-flops in the chain from `scan_in[1]` | R26 |
 | Four-state reset run | no control output unknown after reset | RTL and both netlists pass | RTL passes; the B0 top's netlist fails (see Open items) | R26 |
