@@ -124,17 +124,18 @@ The documents are in `doc/`:
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- This commit's RTL and clock trees are not laid out. A new release run (`make signoff
-  SIGNOFF_RECORD=--record` from a clean clone, R27) has built the slice to GDS and its views.
-  Its first top build on the mended RTL failed global route with 59 overflowing gcells, every one
-  on the east edge of the west interface region (`ldpc_edge`), where its packed cells meet the
-  band. The region is now sized for 32% fill in place of 40%. No top of this RTL has been
-  routed, and neither level of A0 or B0 has been signed off on it, so the verdicts in the table
-  are R26's, on the earlier RTL.
-- The clock slew check (`make clock-slew`, `make b0-clock-slew`) has run only on trial builds:
-  the routed slice passes at SS, FF and TT (worst 73.6 ps at SS), and the top passes in func at
-  global route (69.9 ps) but not in shift, where the scan clock's branch into the root
-  multiplexer reads 320.5 ps until the routed repair buffers it, which no trial has reached.
+- The top of this commit is not laid out, and B0 is not built. A new release run (`make signoff
+  SIGNOFF_RECORD=--record` from a clean clone, R27) has built the slice, which gives SIGNOFF PASS
+  on this RTL. Its first top build failed global route with 59 overflowing gcells, every one on
+  the east edge of the west interface region (`ldpc_edge`), where its packed cells meet the band.
+  With the region sized for 32% fill and the clock wires' split mended, the second routed
+  globally with no overflow, at -4.7 ps of setup and +15.0 ps of hold after its repair. No top of
+  this RTL has been routed in detail or signed off, so the top and B0 verdicts in the table are
+  R26's, on the earlier RTL.
+- The clock slew check passes on the slice (`make clock-slew-slice`, worst 73.6 ps at SS) but has
+  not run on a top or B0 layout of this commit. On a trial top at global route, the scan clock's
+  branch into the root multiplexer read 320.5 ps in shift until the routed repair buffers it,
+  which no build of this commit has reached.
 - The bench takes some outcomes that the interface leaves open in ways of its own, and checks
   less than the interface states in a few places (for example the order of statuses across
   sources only where their events lie more than 16 cycles apart). *Becalm-OCE testbench* lists
