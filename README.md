@@ -65,7 +65,7 @@ the constraints' uncertainty and 5% OCV. Earlier builds and their figures are in
 | Shared rate, stream beside a pass | stated, about 171 | 168.22 cycles a sector | 168.22 | bench, `+test=review` |
 | Shared rate, both streams busy | stated | alternating by sector | write 144, recovery 1,152 cycles a sector | B0 bench, `+test=arbitration` |
 | Recovery wait (B0) | recovery served after at most 8 write turns | - | 8 turns (1,091 cycles) | B0 bench |
-| Coverage | 90% lines and branches | this commit: top 99.85% / 99.46%, slice 100% / 97.87% | COVB0 | CI on this commit |
+| Coverage | 90% lines and branches | this commit: top 99.85% / 99.46%, slice 100% / 97.87% | this commit: top 99.85% / 99.46%, slice 100% / 97.96% | CI and `make b0-coverage` on this commit |
 | SLVT share | at most 28% of cells | slice 20.38% (3,337 of 16,376), top 8.21% (4,620 of 56,301) | slice 20.26% (3,337 of 16,472), top 8.21% (4,627 of 56,365) | R26 |
 | Slice utilization | 46% | 46.19% | 46.24% | R26 |
 | Die area | slice 24,590 um^2, top 168,925 um^2 at most | 24,588 um^2, 168,922 um^2 | the same (outline frozen) | R26 |
