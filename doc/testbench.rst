@@ -290,11 +290,11 @@ coverage`` runs both::
     signoff run signoff/oce_top.toml --only coverage
     signoff run signoff/oce_slice.toml --only coverage
 
-In that check, measured before the run ``ordering`` was added, the eleven runs then listed reach
-every line at both levels, 99.6% of the top's branches (517 of 519) and 96.9% of the slice's (31 of
-32), against 90% for each (``--only coverage`` on that commit, with the reset runs starting from
-random contents). The slice's figure counts the common
-modules that its design lists, the clock multiplexer among them. No exclusion is used. Two
+In that check the twelve runs reach 99.8% of the top's lines (1,290 of 1,292) and 99.5% of its
+branches (554 of 557), and every line and 97.9% of the branches of the slice (46 of 47), against
+90% for each (``--only coverage`` on the commit that added the ordering cases for the review's
+faults, with the reset runs starting from random contents). The slice's figure counts the common
+modules that its design lists, the clock multiplexer among them. No exclusion is used. Three
 branches are not reached:
 
 =============================================  ===============================================
@@ -308,6 +308,9 @@ Branch                                         Why no run reaches it
 is neither P nor Q applied as a command        refused is checked against its status word and
                                                listed by that path, and kind 3 is refused
                                                with reason 7.
+``oce_context_table``, the move to SOLVE with  No run returns every slotted failure of a
+no failure left (``TR_SOLVE`` to IDLE)         context, which leaves nothing to rebuild after
+                                               a return and ends the recovery there.
 =============================================  ===============================================
 
 Four-state reset simulation
