@@ -135,8 +135,9 @@ Global route overflow              59 gcells           0
 Setup / hold after global route    -                   -4.7 / +15.0 ps
 =================================  ==================  ==================
 
-A third build, of the RTL and scripts at the end of this record, was started in the release folder
-and had not reached its tree when the session's work was landed.
+A third build, of the RTL and scripts at the end of this record, was started in the release folder.
+It placed with -187.1 ps of setup at SS with ideal clocks, and was in its tree stage when this
+record was written. Its stages stay in the release folder for the next run to go on from.
 
 Not run
 -------
