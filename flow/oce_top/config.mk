@@ -97,7 +97,6 @@ export PLACE_PINS_ARGS      = -min_distance 1 -min_distance_in_tracks
 
 # Placement
 export PLACE_DENSITY         = 0.55
-export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/port_buffers.tcl
 export PRE_RESIZE_TCL        = $(TOP_FLOW_DIR)/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/pre_detail_place.tcl

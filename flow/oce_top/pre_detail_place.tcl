@@ -20,23 +20,6 @@ foreach name {ldpc_edge formatter_edge} {
     odb::dbRegion_destroy $region
   }
   puts "Region $name released: [llength $members] cells"
-
-  # Remove the region's partial blockage, which served global placement alone
-  set box_property [odb::dbStringProperty_find $block "${name}_blockage"]
-  if {$box_property eq "NULL"} {
-    utl::error FLW 817 "The partial blockage of the region $name is not recorded."
-  }
-  set removed 0
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {"[$box xMin] [$box yMin] [$box xMax] [$box yMax]" eq [$box_property getValue]} {
-      odb::dbBlockage_destroy $blockage
-      incr removed
-    }
-  }
-  if {$removed != 1} {
-    utl::error FLW 818 "Found $removed partial blockages of the region $name, not one."
-  }
 }
 
 # Stream arbiter group
