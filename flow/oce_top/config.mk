@@ -96,7 +96,11 @@ export IO_PLACER_V          = M5 M7
 export PLACE_PINS_ARGS      = -min_distance 1 -min_distance_in_tracks
 
 # Placement
-export PLACE_DENSITY         = 0.55
+# The placer fills to its target density where cells are pulled together. At 0.55 it packed the
+# west interface region's east 20 um to 46 to 58% while the rest of that region held 23 to 31%, and
+# 493 gcells overflowed there, where the 1,040 LDPC wires leave the region (R28). The top's logic
+# fills about 13% of the area outside the slices, so a lower target costs little wire.
+export PLACE_DENSITY         = 0.45
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/port_buffers.tcl
 export PRE_RESIZE_TCL        = $(TOP_FLOW_DIR)/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/pre_detail_place.tcl
