@@ -88,8 +88,10 @@ record that covers it so far, or says that the run has not been made.
        context table's resets passes the same 1,584 cycles, and sign-off's gate-level runs pass on
        the final top of build u from every start (22 of 22, R19u5 and R20u6). The release run
        (R26) passes the RTL and netlist runs of the base and sign-off's gate-level runs at both
-       levels. Covered for the base. ``make b0-four-state-netlist`` fails on the B0 top's
-       netlist, where the simulator cannot resolve a reconvergent reset term (listed open).
+       levels. ``make four-state-netlist`` on the A0 top's synthesis of the current RTL (R28)
+       and ``make b0-four-state-netlist`` on the B0 top's netlist fail, where the simulator
+       cannot resolve a reconvergent reset term of ``context_table.added`` (listed open). The
+       RTL runs of both revisions pass.
    * - DR-7
      - The decoder asks before the syndromes are complete, or for a slot that a removal has just
        retired. Holding ready low blocks every other context, and accepting without an answer

@@ -743,6 +743,12 @@ and back, and held at the west pins it missed setup by 60 ps at SS after the tre
 it sits beside the hub, and its few nets reach the pins with the input and output budgets to
 spare (R23).
 
+Each edge region is sized so that its cells fill 32% of it. The placer packs a region's cells
+towards the spine up to its target density, and the strip where the 1,040 LDPC wires leave the
+west region then has the fewest free tracks of the band. The top is therefore placed at a target
+density of 45%. At 55% the region's east 20 um held 46 to 58% and the global route overflowed
+there in 493 gcells (R28). The top's cells fill about 11% of the area outside the slices at placement.
+
 The crossing's first stage is placed in a region along the spine's north edge, next to
 ``cross_in``, and its second stage in a region along the south edge, next to ``cross_out``. Each
 region is deep enough that its 552 registers fill 40% of it (about 3.5 um), and repeaters carry the
