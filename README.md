@@ -24,14 +24,16 @@ the return's end, commands holding off the context table's transitions and overt
 statuses, a request port that took requests it could not answer within 10 cycles, and `STATE`
 bit 6) and three that a review of those mends found (RR-1, RR-4 and RR-9 in *Design review*).
 The constraints now limit clock-path transition to 80 ps, to which both levels' trees are built.
-Both revisions pass the bench, mutants and coverage on this RTL. Of the layout, only the A0 slice
-has been built and signed off with these changes (R27s: SIGNOFF PASS, and the clock slew check
-passes). The top of a new release run is not yet routed, and B0 is not built. The other layout
-figures below are those of the release run R26, made on commit 2658e1b's RTL and clock trees,
-where A0 and B0 gave SIGNOFF PASS at both levels with `--record` and `--release` and passed every
-own script but the four-state run on the B0 top's netlist. They describe that earlier RTL and are
-kept until the new run replaces them. What is open is listed under Open items and in
-`signoff/pending`.
+Both revisions pass the bench, mutants and coverage on this RTL. Of the layout, the slices of
+both revisions have been built and signed off with these changes (R27s and R28s: SIGNOFF PASS with
+`--record`, and the clock slew check passes). The top of the new release run is routed globally
+with no overflow, after the placer's target density was lowered to keep the west interface
+region's cells from packing at its edge (R28), and is being routed in detail. The top and ECO 2
+have not been signed off on this RTL. The top's figures below are those of the release run R26,
+made on commit 2658e1b's RTL and clock trees, where A0 and B0 gave SIGNOFF PASS at both levels
+with `--record` and `--release` and passed every own script but the four-state run on the B0
+top's netlist. They describe that earlier RTL, are marked R26, and are kept until the new run
+replaces them. What is open is listed under Open items and in `signoff/pending`.
 
 RTL is frozen, and the outlines are fixed with it (see the plan, section RTL freeze). From here on
 an RTL change needs a reason from a report, a review finding or a failing test, named in its
@@ -44,44 +46,47 @@ commit.
 
 ## Targets and measured results
 
-Each layout figure is from the release run R26 on commit 2658e1b's RTL and trees (records R22 and
-R24 to R26 in `runs/`, index in *Runs*), and `runs/signoff.csv` holds its sign-off figures. The
-bench figures (throughput, latency, shared rates, coverage) are this commit's. Timing is sign-off's, on extracted wires, with
-the constraints' uncertainty and 5% OCV. Earlier builds and their figures are in the run records.
+The slice figures of both revisions are this commit's RTL and trees, from the release folder's
+runs R27s (A0) and R28s (B0). The top figures are still those of the release run R26, on commit
+2658e1b's RTL and trees (records R22 and R24 to R26 in `runs/`, index in *Runs*), marked R26, since
+no top of this RTL has been signed off yet. `runs/signoff.csv` holds R26's sign-off figures. The
+bench figures (throughput, latency, shared rates, coverage) are this commit's. Timing is
+sign-off's, on extracted wires, with the constraints' uncertainty and 5% OCV. Earlier builds and
+their figures are in the run records.
 
 | Target | Limit | A0 (base) | B0 | Run |
 |---|---|---|---|---|
-| Verdict, slice | SIGNOFF PASS | PASS on this commit's RTL and tree (R27s, `--record`); R26's: PASS, also `--release` | R26's: PASS, also `--release`; not run on this commit | R27s, R26 |
-| Verdict, top | SIGNOFF PASS | PASS, also `--release` | PASS, also `--release` | R26 |
-| Clock `clk`, setup at SS | 1.0 ns | slice +107.3 ps, top +11.2 ps | slice +109.7 ps, top +11.1 ps | R22s, R26 |
-| Setup at FF | 1.0 ns | slice +446.6 ps, top +179.2 ps | slice +443.7 ps, top +178.5 ps | R22s, R26 |
-| Hold, func | 0 ps, 10 ps uncertainty | top +24.7 ps SS, +10.4 ps FF; slice +32.9 ps SS, +9.6 ps FF | top +25.9 ps SS, +10.4 ps FF; slice +33.8 ps SS, +10.2 ps FF | R22s, R26 |
-| Hold, shift | 0 ps, 10 ps uncertainty | top +17.0 ps SS, +9.8 ps FF | top +18.2 ps SS, +10.0 ps FF | R26 |
-| Port skew | port registers within 50 ps of the mean | top 46.0 ps, slice 29.1 ps | top 46.0 ps, slice 29.5 ps | R26 |
-| Flat timing between the levels (DR-12) | no miss at SS or FF, no slew over 320 ps | PASS in both modes: whole design setup +10.2 ps at SS, hold +5.1 ps at FF; top to slice setup +19.2 ps at SS, hold +5.1 ps at FF; slice to top hold +22.0 ps at FF; no pin over its slew limit | PASS in both modes: whole design setup +10.1 ps at SS, hold +5.3 ps at FF; top to slice setup +18.1 ps at SS, hold +5.3 ps at FF; slice to top hold +21.4 ps at FF; no pin over its slew limit | R26 |
+| Verdict, slice | SIGNOFF PASS | PASS (`--record`) | PASS (`--record`) | R27s, R28s |
+| Verdict, top | SIGNOFF PASS | not run on this RTL; R26's: PASS, also `--release` | not run on this RTL; R26's: PASS, also `--release` | R26 |
+| Clock `clk`, setup at SS | 1.0 ns | slice +143.1 ps; top (R26) +11.2 ps | slice +143.5 ps; top (R26) +11.1 ps | R27s, R28s, R26 |
+| Setup at FF | 1.0 ns | slice +460.2 ps; top (R26) +179.2 ps | slice +449.2 ps; top (R26) +178.5 ps | R27s, R28s, R26 |
+| Hold, func | 0 ps, 10 ps uncertainty | slice +36.3 ps SS, +9.2 ps FF; top (R26) +24.7 ps SS, +10.4 ps FF | slice +35.4 ps SS, +8.8 ps FF; top (R26) +25.9 ps SS, +10.4 ps FF | R27s, R28s, R26 |
+| Hold, shift | 0 ps, 10 ps uncertainty | slice as in func; top (R26) +17.0 ps SS, +9.8 ps FF | slice as in func; top (R26) +18.2 ps SS, +10.0 ps FF | R27s, R28s, R26 |
+| Port skew | port registers within 50 ps of the mean | slice 16.4 ps; top (R26) 46.0 ps | slice 16.2 ps; top (R26) 46.0 ps | R27s, R28s, R26 |
+| Flat timing between the levels (DR-12) | no miss at SS or FF, no slew over 320 ps | not run on this RTL; R26's: PASS in both modes, whole design setup +10.2 ps at SS, hold +5.1 ps at FF; top to slice setup +19.2 ps at SS, hold +5.1 ps at FF; slice to top hold +22.0 ps at FF; no pin over its slew limit | not run on this RTL; R26's: PASS in both modes, whole design setup +10.1 ps at SS, hold +5.3 ps at FF; top to slice setup +18.1 ps at SS, hold +5.3 ps at FF; slice to top hold +21.4 ps at FF | R26 |
 | Sector throughput, one stream | 128 cycles a sector | 128 | 128 | bench, `+test=workload` |
 | Soft pass | 256 cycles a pass | 256 | 256 | bench, `+test=workload` |
 | Extrinsic latency | 10 cycles | 10 (worst over every request) | 10 | bench, `+test=workload` |
 | Shared rate, stream beside a pass | stated, about 171 | 168.22 cycles a sector | 168.22 | bench, `+test=review` |
 | Shared rate, both streams busy | stated | alternating by sector | write 144, recovery 1,152 cycles a sector | B0 bench, `+test=arbitration` |
 | Recovery wait (B0) | recovery served after at most 8 write turns | - | 8 turns (1,091 cycles) | B0 bench |
-| Coverage | 90% lines and branches | this commit: top 99.85% / 99.46%, slice 100% / 97.87% | this commit: top 99.85% / 99.46%, slice 100% / 97.96% | CI and `make b0-coverage` on this commit |
-| SLVT share | at most 28% of cells | slice 20.38% (3,337 of 16,376), top 8.21% (4,620 of 56,301) | slice 20.26% (3,337 of 16,472), top 8.21% (4,627 of 56,365) | R26 |
-| Slice utilization | 46% | 46.19% | 46.24% | R26 |
-| Die area | slice 24,590 um^2, top 168,925 um^2 at most | 24,588 um^2, 168,922 um^2 | the same (outline frozen) | R26 |
+| Coverage | 90% lines and branches | top 99.85% / 99.46%, slice 100% / 97.87% | top 99.85% / 99.46%, slice 100% / 97.96% | CI and `make b0-coverage` on this commit |
+| SLVT share | at most 28% of cells | slice 20.46% (3,337 of 16,312); top (R26) 8.21% (4,620 of 56,301) | slice 20.34% (3,337 of 16,408); top (R26) 8.21% (4,627 of 56,365) | R27s, R28s, R26 |
+| Slice utilization | 46% | 46.17% | 46.23% | R27s, R28s |
+| Die area | slice 24,590 um^2, top 168,925 um^2 at most | 24,588 um^2, 168,922 um^2 | the same (outline frozen) | R27s, R28b |
 | Top outline | about 1.5:1, channels at most 10 um | 1.49:1, channels 1.08 to 2.20 um | the same | R26 |
-| Cells, all levels | about 102,000 placed (corrected plan) | 4 x 14,458 + 44,038 = 101,870 at placement (R4); routed 4 x 16,376 + 56,301 = 121,805 (the layout figures' count, without fill) | routed 4 x 16,472 + 56,365 = 122,253 | R4, R26 |
-| Hold buffers | as few as the clocks allow | slice 1,473, top 7,411 HB cells in the final netlists | slice 1,473 (ECO 1 adds none), top 7,412 | R26 |
-| ECO regions | ECO 1 below 55%, ECO 2 below 50% | `eco1` 3.88%, `stream_arbiter` 0.91% | `eco1` 4.33%, `stream_arbiter` 3.33% | R26 |
-| ECO size | at most 400 cells added or moved | - | ECO 1: 128 added, 0 moved, 32 removed; ECO 2: 63 added, 0 moved, 4 removed by the script, and 5 added by its hold round (sign-off's count: 68 added or moved) | R22, R26 |
-| Global route | no overflow | 0 overflowing gcells (16.39% of the resources used) | - (ECO route) | R24 |
-| Detailed route | no violation | 0 (round 3: 17 passes, 1 h 04 min at 8 threads; the boundary repeaters' nets: 4 passes) | 0 (ECO 2: 4 passes, 31 min; its hold round's changed nets: 4 passes) | R25, R26 |
-| Static IR drop | 1% slice, 2% top, 3% together | slice 0.41% VDD, 0.45% VSS; top 1.365% VDD, 1.304% VSS; sum 1.78% and 1.756% | slice 0.41% VDD, 0.45% VSS; top 1.365% VDD, 1.303% VSS; sum 1.78% and 1.756% | R26 |
-| Slew, capacitance, fanout | 320 ps at most | met at both levels, and across them in flat timing | met at both levels, and across them in flat timing | R26 |
-| Clock-path slew | 80 ps at SS on every clock-tree pin (plan, section Clocks) | slice PASS, worst 73.6 ps at SS, 71.1 ps at FF, 69.6 ps at TT in both modes (R27s); top not routed, a trial at global route read 69.9 ps in func and 320.5 ps in shift on the scan clock's branch before the routed repair | not run | R27 |
-| DRC, LVS | clean | clean at both levels | clean at both levels | R26 |
-| Scan shift | every chain | slice 2 chains, top 8 chains flushed | slice 2 chains; top 8 chains, with ECO 2's four flip-flops in the chain from `scan_in[1]` | R26 |
-| Four-state reset run | no control output unknown after reset | RTL and both netlists pass | RTL passes; the B0 top's netlist fails (see Open items) | R26 |
+| Cells, all levels | about 102,000 placed (corrected plan) | 4 x 14,458 + 44,038 = 101,870 at placement (R4); routed slice 16,312 (R27s); routed top (R26) 56,301 | routed slice 16,408 (R28s); routed top (R26) 56,365 | R4, R27s, R28s, R26 |
+| Hold buffers | as few as the clocks allow | slice 1,424 HB cells in the final netlist; top (R26) 7,411 | slice 1,424 (ECO 1 adds none); top (R26) 7,412 | R27s, R28s, R26 |
+| ECO regions | ECO 1 below 55%, ECO 2 below 50% | `eco1` 3.88%; `stream_arbiter` (R26) 0.91% | `eco1` 4.33%; `stream_arbiter` (R26) 3.33% | R27s, R28s, R26 |
+| ECO size | at most 400 cells added or moved | - | ECO 1: 128 added, 0 moved, 32 removed (R28s); ECO 2 (R26): 63 added, 0 moved, 4 removed by the script, and 5 added by its hold round (sign-off's count: 68 added or moved) | R28s, R26 |
+| Global route | no overflow | top of this RTL: 0 overflowing gcells (16.08% of the resources used) | - (ECO route) | R28b |
+| Detailed route | no violation | slice 0; top (R26) 0 (round 3: 17 passes, 1 h 04 min at 8 threads) | slice 0; top (R26) 0 (ECO 2: 4 passes, 31 min) | R27s, R28s, R26 |
+| Static IR drop | 1% slice, 2% top, 3% together | slice 0.56% VDD, 0.44% VSS; top (R26) 1.365% VDD, 1.304% VSS; the sum with this slice is not run | slice 0.56% VDD, 0.44% VSS; top (R26) 1.365% VDD, 1.303% VSS | R27s, R28s, R26 |
+| Slew, capacitance, fanout | 320 ps at most | met in the slice; top (R26) met, and across the levels in flat timing | met in the slice; top (R26) met | R27s, R28s, R26 |
+| Clock-path slew | 80 ps at SS on every clock-tree pin (plan, section Clocks) | slice PASS, worst 73.6 ps at SS, 71.1 ps at FF, 69.6 ps at TT in both modes; top not measured on a final layout | slice PASS, worst 73.6 ps at SS, 71.1 ps at FF, 69.5 ps at TT; top not measured | R27s, R28s |
+| DRC, LVS | clean | slice clean; top (R26) clean | slice clean; top (R26) clean | R27s, R28s, R26 |
+| Scan shift | every chain | slice 2 chains flushed; top (R26) 8 chains | slice 2 chains; top (R26) 8 chains, with ECO 2's four flip-flops in the chain from `scan_in[1]` | R27s, R28s, R26 |
+| Four-state reset run | no control output unknown after reset | RTL passes; the top's synthesized netlist fails (see Open items) | RTL passes; R26's B0 top netlist fails | R28, R26 |
 
 ## Using the repository
 
@@ -124,30 +129,30 @@ The documents are in `doc/`:
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- The top of this commit is not laid out, and B0 is not built. A new release run (`make signoff
-  SIGNOFF_RECORD=--record` from a clean clone, R27) has built the slice, which gives SIGNOFF PASS
-  on this RTL. Its first top build failed global route with 59 overflowing gcells, every one on
-  the east edge of the west interface region (`ldpc_edge`), where its packed cells meet the band.
-  With the region sized for 32% fill and the clock wires' split mended, the second routed
-  globally with no overflow, at -4.7 ps of setup and +15.0 ps of hold after its repair. No top of
-  this RTL has been routed in detail or signed off, so the top and B0 verdicts in the table are
-  R26's, on the earlier RTL.
-- The clock slew check passes on the slice (`make clock-slew-slice`, worst 73.6 ps at SS) but has
-  not run on a top or B0 layout of this commit. On a trial top at global route, the scan clock's
-  branch into the root multiplexer read 320.5 ps in shift until the routed repair buffers it,
-  which no build of this commit has reached.
+- The top of this commit is not signed off, and ECO 2 is not built on it. A new release run
+  (`make signoff SIGNOFF_RECORD=--record` from a clean clone, R27 and R28) has built and signed
+  off the slices of A0 and B0. Its first top build failed global route with 59 overflowing
+  gcells and its third with 493, all at the east side of the west interface region
+  (`ldpc_edge`), where the placer had packed the region's cells to its target density of 55%.
+  With the target at 45%, the top routed globally with no overflow (-13.0 ps of setup and
+  +12.4 ps of hold after its repair, R28b), and its detailed route and repair rounds are the next
+  stages. The top and B0 verdicts in the table are R26's, on the earlier RTL.
+- The clock slew check passes on both slices (worst 73.6 ps at SS) but has not run on a top
+  layout of this commit. On a trial top at global route, the scan clock's branch into the root
+  multiplexer read 320.5 ps in shift until the routed repair buffers it, which no build of this
+  commit has reached.
 - The bench takes some outcomes that the interface leaves open in ways of its own, and checks
   less than the interface states in a few places (for example the order of statuses across
   sources only where their events lie more than 16 cycles apart). *Becalm-OCE testbench* lists
   them under its choices and known weaknesses.
-- The four-state run on the B0 top's synthesized netlist (`make b0-four-state-netlist`) failed on
-  R26's netlist: six registers of the context table (`added[0][5]` and four more of `added`, and
-  `holds_count[0]`) keep their unknown start through reset, and `sts_valid` and
-  `fmt_par_valid` read unknown from cycle 464, after the first sector is written. B0's
-  synthesis maps `added[0][5]` so that its next value is NOT(added OR NOT added) under the
-  values that reset gives the other inputs, which is 0 in the hardware but unknown in Icarus, so
-  the register resets in silicon and the miss is the simulator's. No check on the netlist proves
-  those resets yet, and the run has not been made on this commit's B0 netlist.
+- The four-state run on the top's synthesized netlist fails on this commit's A0 netlist
+  (`make four-state-netlist`, R28) and failed on R26's B0 netlist (`make
+  b0-four-state-netlist`). A few registers of the context table's `added` counts keep their
+  unknown start through reset, and `sts_valid` reads unknown once the track's counts are used
+  (cycle 1,026 in A0, 464 in B0). Synthesis maps `added[0][9]` (A0) and `added[0][5]` (B0) so that
+  the next value under reset is NOR(NOT Q, Q), which is 0 in the hardware but unknown in Icarus,
+  so the registers reset in silicon and the miss is the simulator's. No check on the netlist
+  proves those resets yet. The RTL runs of both revisions pass.
 - A single uninterrupted `make signoff` from an empty `build/` takes longer than one session and
   has not been made. R26's run went on across sessions from kept stages and ended in several
   `make` invocations in one folder (R21 to R26).
