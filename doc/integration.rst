@@ -12,28 +12,31 @@ both databases are handed over.
 Status
 ------
 
-The current RTL is not signed off. It mends five faults of the top's RTL that tests at the ports
-found, and its constraints limit clock-path transition to 80 ps, to which both levels' trees are
-built. Neither level of either revision has been laid out with these changes (R27), so the layout
-figures in this guide, and the databases that a hand-off of this commit would hold, are not yet
-available. The figures below come from the release run R26 on commit 2658e1b's RTL and trees, in
-which each revision gave SIGNOFF PASS at both levels, with ``--record`` and with ``--release``,
-and passed flat timing across the levels, the layout figures, the IR sum and the scan shift
-simulations. They show what the layout of this design gives, and a new release run will replace
-them. The ports, budgets and landings that this guide states did not change. Each figure names the
-run that made it. The run records are in ``runs/``, listed in *Runs*, and every open item stands
-in ``signoff/pending``.
+The current RTL is not signed off at the top. It mends five faults of the top's RTL that tests at
+the ports found, and its constraints limit clock-path transition to 80 ps, to which both levels'
+trees are built. The slices of both revisions have been laid out and signed off with these changes
+(R27s and R28s). The top has been routed globally (R28b) and not yet in detail, so its databases
+and the top's figures of this RTL are not yet available. The top's figures below come from the
+release run R26 on commit 2658e1b's RTL and trees, in which each revision gave SIGNOFF PASS at both
+levels, with ``--record`` and with ``--release``, and passed flat timing across the levels, the
+layout figures, the IR sum and the scan shift simulations. They show what the layout of this design
+gives, and the new release run will replace them. The ports, budgets and landings that this guide
+states did not change. Each figure names the run that made it. The run records are in ``runs/``,
+listed in *Runs*, and every open item stands in ``signoff/pending``.
 
 ========  =============  ===================================================================  ======
 Revision  Level          State                                                                Run
 ========  =============  ===================================================================  ======
-A0        ``oce_slice``  routed, SIGNOFF PASS (setup +107.3 ps at SS, hold +9.6 ps at FF)     R22s
-A0        ``oce_top``    three routed repair rounds, boundary repeaters and final swaps,      R26a
-                         SIGNOFF PASS (setup +11.2 ps at SS, hold +9.8 ps at FF)
-B0        ``oce_slice``  ECO 1 on the release slice, SIGNOFF PASS (setup +109.7 ps at SS,     R26s
-                         hold +10.2 ps at FF)
-B0        ``oce_top``    ECO 2 on the release top, one hold-only round, SIGNOFF PASS (setup   R26b0
-                         +11.1 ps at SS, hold +10.0 ps at FF)
+A0        ``oce_slice``  this RTL, routed, SIGNOFF PASS (setup +143.1 ps at SS, hold +9.2 ps  R27s
+                         at FF), clock slew at most 73.6 ps
+A0        ``oce_top``    this RTL: global route with no overflow, detailed route running.     R28b
+                         R26's RTL: three routed repair rounds, boundary repeaters and final  R26a
+                         swaps, SIGNOFF PASS (setup +11.2 ps at SS, hold +9.8 ps at FF)
+B0        ``oce_slice``  this RTL, ECO 1 on the release slice, SIGNOFF PASS (setup +143.5 ps  R28s
+                         at SS, hold +8.8 ps at FF), clock slew at most 73.6 ps
+B0        ``oce_top``    this RTL: not built. R26's RTL: ECO 2 on the release top, one        R26b0
+                         hold-only round, SIGNOFF PASS (setup +11.1 ps at SS, hold +10.0 ps
+                         at FF)
 ========  =============  ===================================================================  ======
 
 Ports and budgets
