@@ -92,6 +92,24 @@ Setup after its repair      -                -13.0 ps
 Hold after its repair       -                +12.4 ps
 ==========================  ===============  ===============
 
+Detailed route
+--------------
+
+The build's first detailed route ended with no violation after ten iterations (16,218, 2,478,
+1,669, 434, 213, 106, 47, 41, 41 and 0 violations), in 67 min 28 s at 8 threads with a peak of
+33.2 GB, and 1,099,035 um of wire. Flat timing of its extraction, at the start of the first
+routed repair round (func, with the slices' netlists and parasitics)::
+
+    flat timing: mode func, corner SS, clocks propagated
+    flat timing: whole design setup WNS 10.6 ps TNS 0.0 ps, hold WNS 19.4 ps TNS 0.0 ps
+    flat timing: mode func, corner FF, clocks propagated
+    flat timing: whole design setup WNS 173.2 ps TNS 0.0 ps, hold WNS -0.6 ps TNS -0.6 ps
+    flat timing: top to slice hold WNS 4.2 ps TNS 0.0 ps over 1268 endpoints, 0 negative: ok
+
+The first round's func session then found two setup endpoints and one hold endpoint to mend,
+buffered the scan clock's branch (181.8 um, 3 buffers) and the root multiplexer's long inputs,
+and added 139 cells in all, with 281 nets to route again.
+
 The B0 slice
 ------------
 
@@ -128,6 +146,6 @@ It stays listed in ``signoff/pending``.
 Not run
 -------
 
-At the time of this record the top's detailed route had started. The routed repair rounds, the
+At the time of this record the top's first routed repair round was routing. The later rounds, the
 final swaps, the top's sign-off, flat timing, the IR sum, the top's scan shift simulation and
 clock slew check, and the B0 top have not run on this build.
