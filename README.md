@@ -13,10 +13,11 @@ which hold the parity and LLR memories (26 SRAM macros in all).
 The picture is the final top of the release run R26 (commit 2658e1b's RTL), after its third routed repair round, the
 boundary repeaters and the final swaps (run R26, `make top-routed-picture`): the four slices in
 their mirrored orientations, the spine between them and the band across the middle, with the M7
-straps and signal wires drawn. The routed slice is in `doc/images/oce_slice_routed.png` (R13b) and
-the release top's global-route congestion map in `doc/images/oce_top_congestion.png` (R25,
-`make top-congestion`): the band's west arm at 60 to 100%, the spine mostly below 60%, the slices
-drawn full as blockages.
+straps and signal wires drawn. The routed slice of this RTL is in `doc/images/oce_slice_routed.png` (R27s, `make slice-picture-routed`) and
+the global-route congestion map of this RTL's top in `doc/images/oce_top_congestion.png` (R28b,
+drawn by `flow/oce_top/congestion.tcl` as `make top-congestion` runs it, scaled to 900 pixels):
+the band's west arm at 50 to 90%, highest along its edges beside the slices, the spine mostly
+below 60%, the slices drawn full as blockages.
 
 **Status: not signed off at this commit.** The RTL of this commit mends five faults of the top
 that tests at its ports found (the pass set at a slot-map change, a returned slot retired only at
