@@ -120,7 +120,10 @@ drove nothing, the same 32 names as the committed exception list. Its sign-off r
     SIGNOFF PASS oce_slice_b0: 30 passed; not applicable: antenna, levels, faults, record
     figures: ... power_mw=39.974 period_ns=1 setup_slack_ns=0.14353 hold_slack_ns=0.008825 ... eco_cells_added_or_moved=128
 
-Its clock slew check passed in both modes, worst 73.6 ps at SS, 71.1 ps at FF and 69.5 ps at TT,
+The rows of both slices in ``runs/signoff.csv`` are now R27s's and R28s's, written by the record
+check of those runs. The tops' rows are still R26's.
+
+The B0 slice's clock slew check passed in both modes, worst 73.6 ps at SS, 71.1 ps at FF and 69.5 ps at TT,
 at the same buffer as the base slice. Its scan shift simulation flushed both chains, and its
 layout figures read 46.23% utilization, 20.34% SLVT (3,337 of 16,408 cells) and 4.33% density in
 ``eco1``.

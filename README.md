@@ -50,7 +50,7 @@ commit.
 The slice figures of both revisions are this commit's RTL and trees, from the release folder's
 runs R27s (A0) and R28s (B0). The top figures are still those of the release run R26, on commit
 2658e1b's RTL and trees (records R22 and R24 to R26 in `runs/`, index in *Runs*), marked R26, since
-no top of this RTL has been signed off yet. `runs/signoff.csv` holds R26's sign-off figures. The
+no top of this RTL has been signed off yet. `runs/signoff.csv` holds the slices' figures of R27s and R28s and the tops' of R26. The
 bench figures (throughput, latency, shared rates, coverage) are this commit's. Timing is
 sign-off's, on extracted wires, with the constraints' uncertainty and 5% OCV. Earlier builds and
 their figures are in the run records.
