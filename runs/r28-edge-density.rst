@@ -110,6 +110,22 @@ The first round's func session then found two setup endpoints and one hold endpo
 buffered the scan clock's branch (181.8 um, 3 buffers) and the root multiplexer's long inputs,
 and added 139 cells in all, with 281 nets to route again.
 
+Round 1's whole route took 17 iterations to 0 violations (16,059 at the first, 5 from the eighth
+to the tenth, 1 from the fourteenth to the sixteenth), and ended about 50 min after the round
+began. Flat timing at the start of round 2 read every path between and within the levels with
+positive slack::
+
+    flat timing: mode func, corner SS, clocks propagated
+    flat timing: whole design setup WNS 7.7 ps TNS 0.0 ps, hold WNS 24.8 ps TNS 0.0 ps
+    flat timing: mode func, corner FF, clocks propagated
+    flat timing: whole design setup WNS 164.1 ps TNS 0.0 ps, hold WNS 5.0 ps TNS 0.0 ps
+    flat timing: mode shift, corner FF, clocks propagated
+    flat timing: whole design setup WNS 509.9 ps TNS 0.0 ps, hold WNS 3.1 ps TNS 0.0 ps
+
+Round 2's func session mended two setup endpoints and drove two slice inputs harder whose slew
+flat timing listed, and its shift session put 79 hold buffers on 105 endpoints that the top's own
+timing, with its repair margin, read short of hold.
+
 The B0 slice
 ------------
 
@@ -149,6 +165,6 @@ It stays listed in ``signoff/pending``.
 Not run
 -------
 
-At the time of this record the top's first routed repair round was routing. The later rounds, the
+At the time of this record the top's second routed repair round was routing. Round 3, the
 final swaps, the top's sign-off, flat timing, the IR sum, the top's scan shift simulation and
 clock slew check, and the B0 top have not run on this build.
