@@ -15,7 +15,7 @@ Status
 The current RTL is not signed off at the top. It mends five faults of the top's RTL that tests at
 the ports found, and its constraints limit clock-path transition to 80 ps, to which both levels'
 trees are built. The slices of both revisions have been laid out and signed off with these changes
-(R27s and R28s). The top has been routed globally (R28b) and not yet in detail, so its databases
+(R27s and R28s). The top has been routed and repaired in two rounds (R28r2) and not yet finished, so its databases
 and the top's figures of this RTL are not yet available. The top's figures below come from the
 release run R26 on commit 2658e1b's RTL and trees, in which each revision gave SIGNOFF PASS at both
 levels, with ``--record`` and with ``--release``, and passed flat timing across the levels, the
@@ -29,7 +29,8 @@ Revision  Level          State                                                  
 ========  =============  ===================================================================  ======
 A0        ``oce_slice``  this RTL, routed, SIGNOFF PASS (setup +143.1 ps at SS, hold +9.2 ps  R27s
                          at FF), clock slew at most 73.6 ps
-A0        ``oce_top``    this RTL: global route with no overflow, detailed route running.     R28b
+A0        ``oce_top``    this RTL: routed, two repair rounds, flat timing +13.4 ps setup at   R28r2
+                         SS and +5.7 ps hold at FF.
                          R26's RTL: three routed repair rounds, boundary repeaters and final  R26a
                          swaps, SIGNOFF PASS (setup +11.2 ps at SS, hold +9.8 ps at FF)
 B0        ``oce_slice``  this RTL, ECO 1 on the release slice, SIGNOFF PASS (setup +143.5 ps  R28s

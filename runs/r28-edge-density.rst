@@ -126,6 +126,15 @@ Round 2's func session mended two setup endpoints and drove two slice inputs har
 flat timing listed, and its shift session put 79 hold buffers on 105 endpoints that the top's own
 timing, with its repair margin, read short of hold.
 
+Round 2's whole route also ended with no violation, and flat timing at the start of round 3 read::
+
+    flat timing: mode func, corner SS, clocks propagated
+    flat timing: whole design setup WNS 13.4 ps TNS 0.0 ps, hold WNS 17.7 ps TNS 0.0 ps
+    flat timing: mode func, corner FF, clocks propagated
+    flat timing: whole design setup WNS 173.3 ps TNS 0.0 ps, hold WNS 5.7 ps TNS 0.0 ps
+    flat timing: mode shift, corner FF, clocks propagated
+    flat timing: whole design setup WNS 510.2 ps TNS 0.0 ps, hold WNS 5.7 ps TNS 0.0 ps
+
 The B0 slice
 ------------
 
@@ -165,6 +174,6 @@ It stays listed in ``signoff/pending``.
 Not run
 -------
 
-At the time of this record the top's second routed repair round was routing. Round 3, the
+At the time of this record the top's third routed repair round had started. Its end, the
 final swaps, the top's sign-off, flat timing, the IR sum, the top's scan shift simulation and
 clock slew check, and the B0 top have not run on this build.

@@ -29,7 +29,9 @@ Both revisions pass the bench, mutants and coverage on this RTL. Of the layout, 
 both revisions have been built and signed off with these changes (R27s and R28s: SIGNOFF PASS with
 `--record`, and the clock slew check passes). The top of the new release run is routed globally
 with no overflow, after the placer's target density was lowered to keep the west interface
-region's cells from packing at its edge (R28), and is being routed in detail. The top and ECO 2
+region's cells from packing at its edge (R28). Its detailed route and two routed repair rounds
+ended with no violation, and flat timing at the start of the third round read +13.4 ps of setup
+at SS and +5.7 ps of hold at FF (R28r2); the third round, the final swaps and sign-off are next. The top and ECO 2
 have not been signed off on this RTL. The top's figures below are those of the release run R26,
 made on commit 2658e1b's RTL and clock trees, where A0 and B0 gave SIGNOFF PASS at both levels
 with `--record` and `--release` and passed every own script but the four-state run on the B0
@@ -136,8 +138,10 @@ Every miss stands in `signoff/pending`. The main ones:
   gcells and its third with 493, all at the east side of the west interface region
   (`ldpc_edge`), where the placer had packed the region's cells to its target density of 55%.
   With the target at 45%, the top routed globally with no overflow (-13.0 ps of setup and
-  +12.4 ps of hold after its repair, R28b), and its detailed route and repair rounds are the next
-  stages. The top and B0 verdicts in the table are R26's, on the earlier RTL.
+  +12.4 ps of hold after its repair, R28b). Its detailed route and two repair rounds ended with no
+  violation (flat timing +13.4 ps setup at SS, +5.7 ps hold at FF, R28r2); the third round, the
+  final swaps, sign-off, flat timing, the IR sum, the top's scan and clock slew checks and ECO 2
+  are the next stages. The top and B0 verdicts in the table are R26's, on the earlier RTL.
 - The clock slew check passes on both slices (worst 73.6 ps at SS) but has not run on a top
   layout of this commit. On a trial top at global route, the scan clock's branch into the root
   multiplexer read 320.5 ps in shift until the routed repair buffers it, which no build of this
