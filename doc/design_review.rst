@@ -133,7 +133,8 @@ record that covers it so far, or says that the run has not been made.
        (R13b), and the top 1.55% on VDD and 1.53% on VSS on build u's final layout (R19u5, R20u6).
        ``make ir-sum`` adds them to 1.967% and 1.997% (at most 3%), each level within its
        share. The release run (R26): slice 0.41% and 0.45%, top 1.365% and 1.304%, sums 1.78%
-       and 1.756%. Covered.
+       and 1.756%. The release run on the current RTL (R27s, R29): slice 0.560% and 0.440%,
+       top 1.211% and 1.490%, sums 1.771% and 1.930%. Covered.
    * - DR-11
      - A stream needs one parity access a cycle and a pass one in four, 1.25 in all, so a sector
        takes about 171 cycles while a pass runs.
@@ -163,7 +164,9 @@ record that covers it so far, or says that the run has not been made.
        on such wires (R25). ``make flat-timing`` on the release run's sign-off runs (R26): PASS in
        both modes at SS and FF, top to slice setup +19.2 ps at SS and hold +5.1 ps at FF, slice to
        top hold +22.0 ps at FF, whole design setup +10.2 ps at SS, no pin over its slew limit.
-       Covered.
+       On the current RTL (R29, one slice input mended by three repeaters on its 206 um wire):
+       PASS in both modes, top to slice setup +52.8 ps at SS and hold +5.8 ps at FF, slice to
+       top hold +14.3 ps at FF, whole design setup +15.0 ps at SS. Covered.
    * - SR-1
      - A pass stalled on ``ldpc_ext_ready`` replays from the first beat not taken. Meanwhile a
        removal of a slotted sector that trails the pass has rewritten the syndrome words that the

@@ -12,32 +12,31 @@ both databases are handed over.
 Status
 ------
 
-The current RTL is not signed off at the top. It mends five faults of the top's RTL that tests at
-the ports found, and its constraints limit clock-path transition to 80 ps, to which both levels'
-trees are built. The slices of both revisions have been laid out and signed off with these changes
-(R27s and R28s). The top has been routed and repaired in two rounds (R28r2) and not yet finished, so its databases
-and the top's figures of this RTL are not yet available. The top's figures below come from the
-release run R26 on commit 2658e1b's RTL and trees, in which each revision gave SIGNOFF PASS at both
-levels, with ``--record`` and with ``--release``, and passed flat timing across the levels, the
-layout figures, the IR sum and the scan shift simulations. They show what the layout of this design
-gives, and the new release run will replace them. The ports, budgets and landings that this guide
-states did not change. Each figure names the run that made it. The run records are in ``runs/``,
-listed in *Runs*, and every open item stands in ``signoff/pending``.
+The current RTL is signed off at both levels for A0, and at the slice for B0. It mends five faults
+of the top's RTL that tests at the ports found, and its constraints limit clock-path transition to
+80 ps, to which both levels' trees are built. In the release run on this RTL the slices of both
+revisions (R27s and R28s) and the A0 top (R29) give SIGNOFF PASS with ``--record``, and A0 passes
+flat timing across the levels, the layout figures, the IR sum, the clock slew check and the scan
+shift simulations. ECO 2 has been placed on the new top but not yet routed and signed off, so the
+B0 top's figures below still come from the release run R26 on commit 2658e1b's RTL and trees, in
+which each revision gave SIGNOFF PASS at both levels, with ``--record`` and with ``--release``.
+The ports, budgets and landings that this guide states did not change. Each figure names the run
+that made it. The run records are in ``runs/``, listed in *Runs*, and every open item stands in
+``signoff/pending``.
 
 ========  =============  ===================================================================  ======
 Revision  Level          State                                                                Run
 ========  =============  ===================================================================  ======
 A0        ``oce_slice``  this RTL, routed, SIGNOFF PASS (setup +143.1 ps at SS, hold +9.2 ps  R27s
                          at FF), clock slew at most 73.6 ps
-A0        ``oce_top``    this RTL: routed, two repair rounds, flat timing +13.4 ps setup at   R28r2
-                         SS and +5.7 ps hold at FF.
-                         R26's RTL: three routed repair rounds, boundary repeaters and final  R26a
-                         swaps, SIGNOFF PASS (setup +11.2 ps at SS, hold +9.8 ps at FF)
+A0        ``oce_top``    this RTL, three routed repair rounds, a boundary repeater and final  R29
+                         swaps, SIGNOFF PASS (setup +15.0 ps at SS, hold +8.4 ps at FF),
+                         clock slew at most 69.5 ps
 B0        ``oce_slice``  this RTL, ECO 1 on the release slice, SIGNOFF PASS (setup +143.5 ps  R28s
                          at SS, hold +8.8 ps at FF), clock slew at most 73.6 ps
-B0        ``oce_top``    this RTL: not built. R26's RTL: ECO 2 on the release top, one        R26b0
-                         hold-only round, SIGNOFF PASS (setup +11.1 ps at SS, hold +10.0 ps
-                         at FF)
+B0        ``oce_top``    this RTL: ECO 2 placed on the A0 top of R29, not yet routed.         R29
+                         R26's RTL: ECO 2 on the release top, one hold-only round, SIGNOFF    R26b0
+                         PASS (setup +11.1 ps at SS, hold +10.0 ps at FF)
 ========  =============  ===================================================================  ======
 
 Ports and budgets
@@ -123,14 +122,14 @@ fast       116.6 ps         168.4 ps        142.5 ps
 In its own sign-off run (R13b), with a ``BUFx2`` driving its ``clk`` pin, the slice's registers see
 the clock at a mean of 271.0 ps at SS and 160.1 ps at FF, with 66 ps of skew.
 
-At the top, the release run's sign-off (R26a) read the mean clock arrival at the top's port
-registers in ``func`` as 561.1 ps at SS, 428.8 ps at TT and 353.1 ps at FF from the ``clk`` pin,
-with 92.9 ps of clock skew and every port register within 46.0 ps of the mean, and in ``shift`` as
-622.6 ps at SS from ``scan_clk``. These figures are estimates, since the slices enter by their
+At the top, the release run's sign-off (R29) read the mean clock arrival at the top's port
+registers in ``func`` as 594.6 ps at SS, 449.4 ps at TT and 366.7 ps at FF from the ``clk`` pin,
+with 93.0 ps of clock skew and every port register within 34.1 ps of the mean, and in ``shift`` as
+652.1 ps at SS from ``scan_clk``. These figures are estimates, since the slices enter by their
 views and the status memories have only a typical view (see Timing views for what the slices'
 views miss). Flat timing of the same build with the slice's netlist and parasitics (``make
-flat-timing``) gives hold between the levels of +55.9 ps (slice to top) and +62.6 ps (top to
-slice) at SS, and +22.0 ps and +5.1 ps at FF, and setup of +189.6 ps (slice to top) and +19.2 ps
+flat-timing``) gives hold between the levels of +33.6 ps (slice to top) and +67.9 ps (top to
+slice) at SS, and +14.3 ps and +5.8 ps at FF, and setup of +128.6 ps (slice to top) and +52.8 ps
 (top to slice) at SS, in both modes, with no pin over its slew limit.
 
 Power
@@ -162,14 +161,14 @@ the top, sign-off draws each slice's current at its M6 pins, so the top's figure
 =========  ======  =================================  ===================================
 Level      Share   Static drop                        Run
 =========  ======  =================================  ===================================
-slice      1%      0.41% on VDD, 0.45% on VSS         R22s, R26
-top        2%      1.365% on VDD, 1.304% on VSS       R26a
-together   3%      1.78% on VDD, 1.756% on VSS        R26 (``make ir-sum``)
+slice      1%      0.560% on VDD, 0.440% on VSS       R27s
+top        2%      1.211% on VDD, 1.490% on VSS       R29
+together   3%      1.771% on VDD, 1.930% on VSS       R29 (``make ir-sum``)
 =========  ======  =================================  ===================================
 
-The slice draws 39.9 mW at the typical corner in its sign-off run (R22s). The top's run (R26a)
-gives 201.7 mW in all, each slice counted at 39.92 mW by its own run, so the top's own cells and
-status memories draw about 42.0 mW.
+The slice draws 40.0 mW at the typical corner in its sign-off run (R27s). The top's run (R29)
+gives 201.8 mW in all, each slice counted at 39.98 mW by its own run, so the top's own cells and
+status memories draw about 41.9 mW.
 
 Views
 -----

@@ -41,19 +41,19 @@ oce_top,bench_ext_latency_cycles,10
 oce_top,bench_pass_cycles,256
 oce_top,bench_sector_cycles,128
 oce_top,bench_shared_sector_cycles,168.22
-oce_top,cell_area_um2,8293.4
+oce_top,cell_area_um2,8186.57
 oce_top,core_area_um2,165319
 oce_top,die_area_um2,168922
 oce_top,excepted_endpoints,4
 oce_top,exceptions,10
-oce_top,hold_slack_ns,0.00982
+oce_top,hold_slack_ns,0.008407
 oce_top,max_delays_ns,1
 oce_top,period_ns,1
-oce_top,power_mw,201.689
-oce_top,setup_slack_ns,0.011198
-oce_top,synth_cells,34726
-oce_top,timed_endpoints,46796
-oce_top,wire_length_um,1.12653e+06
+oce_top,power_mw,201.836
+oce_top,setup_slack_ns,0.01505
+oce_top,synth_cells,34672
+oce_top,timed_endpoints,46792
+oce_top,wire_length_um,1.09936e+06
 oce_top_b0,bench_both_busy_recovery_sector_cycles,1152
 oce_top_b0,bench_both_busy_write_sector_cycles,144
 oce_top_b0,bench_ext_latency_cycles,10

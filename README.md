@@ -10,33 +10,31 @@ which hold the parity and LLR memories (26 SRAM macros in all).
 
 ![Routed top: four slices around the spine, the band across the middle, M7 shown](doc/images/oce_top_routed.png)
 
-The picture is the final top of the release run R26 (commit 2658e1b's RTL), after its third routed repair round, the
-boundary repeaters and the final swaps (run R26, `make top-routed-picture`): the four slices in
-their mirrored orientations, the spine between them and the band across the middle, with the M7
-straps and signal wires drawn. The routed slice of this RTL is in `doc/images/oce_slice_routed.png` (R27s, `make slice-picture-routed`) and
-the global-route congestion map of this RTL's top in `doc/images/oce_top_congestion.png` (R28b,
-drawn by `flow/oce_top/congestion.tcl` as `make top-congestion` runs it, scaled to 900 pixels):
-the band's west arm at 50 to 90%, highest along its edges beside the slices, the spine mostly
-below 60%, the slices drawn full as blockages.
+The picture is the final top of this commit's RTL, from the release run R29, after its three
+routed repair rounds, the boundary repeaters and the final swaps (`make top-routed-picture`,
+scaled to 900 pixels): the four slices in their mirrored orientations, the spine between them and
+the band across the middle, with the M7 straps and signal wires drawn. The routed slice is in
+`doc/images/oce_slice_routed.png` (R27s, `make slice-picture-routed`) and the top's global-route
+congestion map in `doc/images/oce_top_congestion.png` (R28b, drawn by
+`flow/oce_top/congestion.tcl` as `make top-congestion` runs it, scaled to 900 pixels): the band's
+west arm at 50 to 90%, highest along its edges beside the slices, the spine mostly below 60%, the
+slices drawn full as blockages.
 
-**Status: not signed off at this commit.** The RTL of this commit mends five faults of the top
-that tests at its ports found (the pass set at a slot-map change, a returned slot retired only at
-the return's end, commands holding off the context table's transitions and overtaking their
-statuses, a request port that took requests it could not answer within 10 cycles, and `STATE`
-bit 6) and three that a review of those mends found (RR-1, RR-4 and RR-9 in *Design review*).
-The constraints now limit clock-path transition to 80 ps, to which both levels' trees are built.
-Both revisions pass the bench, mutants and coverage on this RTL. Of the layout, the slices of
-both revisions have been built and signed off with these changes (R27s and R28s: SIGNOFF PASS with
-`--record`, and the clock slew check passes). The top of the new release run is routed globally
-with no overflow, after the placer's target density was lowered to keep the west interface
-region's cells from packing at its edge (R28). Its detailed route and two routed repair rounds
-ended with no violation, and flat timing at the start of the third round read +13.4 ps of setup
-at SS and +5.7 ps of hold at FF (R28r2); the third round, the final swaps and sign-off are next. The top and ECO 2
-have not been signed off on this RTL. The top's figures below are those of the release run R26,
-made on commit 2658e1b's RTL and clock trees, where A0 and B0 gave SIGNOFF PASS at both levels
-with `--record` and `--release` and passed every own script but the four-state run on the B0
-top's netlist. They describe that earlier RTL, are marked R26, and are kept until the new run
-replaces them. What is open is listed under Open items and in `signoff/pending`.
+**Status: A0 is signed off at both levels on this commit's RTL; B0's top is not.** The RTL of
+this commit mends five faults of the top that tests at its ports found (the pass set at a
+slot-map change, a returned slot retired only at the return's end, commands holding off the
+context table's transitions and overtaking their statuses, a request port that took requests it
+could not answer within 10 cycles, and `STATE` bit 6) and three that a review of those mends
+found (RR-1, RR-4 and RR-9 in *Design review*). The constraints limit clock-path transition to
+80 ps, to which both levels' trees are built. Both revisions pass the bench, mutants and coverage
+on this RTL. In the release run on this RTL, the A0 slice (R27s) and the A0 top (R29) give SIGNOFF
+PASS with `--record`, and every own script of A0 passes (flat timing, IR sum, clock slew, scan
+shift, layout figures) but the four-state run on the top's synthesized netlist (see Open items).
+The B0 slice gives SIGNOFF PASS with `--record` (R28s). ECO 2 is placed on the new top
+(R29), and its route, repair round and the B0 top's sign-off have not run to an end, so the B0
+top's figures below are still those of the release run R26, on commit 2658e1b's RTL, marked R26.
+`signoff run --release` has not been run on this RTL. What is open is listed under Open items and
+in `signoff/pending`.
 
 RTL is frozen, and the outlines are fixed with it (see the plan, section RTL freeze). From here on
 an RTL change needs a reason from a report, a review finding or a failing test, named in its
@@ -49,24 +47,25 @@ commit.
 
 ## Targets and measured results
 
-The slice figures of both revisions are this commit's RTL and trees, from the release folder's
-runs R27s (A0) and R28s (B0). The top figures are still those of the release run R26, on commit
-2658e1b's RTL and trees (records R22 and R24 to R26 in `runs/`, index in *Runs*), marked R26, since
-no top of this RTL has been signed off yet. `runs/signoff.csv` holds the slices' figures of R27s and R28s and the tops' of R26. The
-bench figures (throughput, latency, shared rates, coverage) are this commit's. Timing is
-sign-off's, on extracted wires, with the constraints' uncertainty and 5% OCV. Earlier builds and
-their figures are in the run records.
+The slice figures of both revisions and the A0 top's are this commit's RTL and trees, from the
+release folder's runs R27s (A0 slice), R28s (B0 slice) and R29 (A0 top). The B0 top's figures are
+still those of the release run R26, on commit 2658e1b's RTL and trees (records R22 and R24 to R26
+in `runs/`, index in *Runs*), marked R26, since no B0 top of this RTL has been signed off yet.
+`runs/signoff.csv` holds the figures of R27s, R28s and R29 and the B0 top's of R26. The bench
+figures (throughput, latency, shared rates, coverage) are this commit's. Timing is sign-off's, on
+extracted wires, with the constraints' uncertainty and 5% OCV. Earlier builds and their figures
+are in the run records.
 
 | Target | Limit | A0 (base) | B0 | Run |
 |---|---|---|---|---|
 | Verdict, slice | SIGNOFF PASS | PASS (`--record`) | PASS (`--record`) | R27s, R28s |
-| Verdict, top | SIGNOFF PASS | not run on this RTL; R26's: PASS, also `--release` | not run on this RTL; R26's: PASS, also `--release` | R26 |
-| Clock `clk`, setup at SS | 1.0 ns | slice +143.1 ps; top (R26) +11.2 ps | slice +143.5 ps; top (R26) +11.1 ps | R27s, R28s, R26 |
-| Setup at FF | 1.0 ns | slice +460.2 ps; top (R26) +179.2 ps | slice +449.2 ps; top (R26) +178.5 ps | R27s, R28s, R26 |
-| Hold, func | 0 ps, 10 ps uncertainty | slice +36.3 ps SS, +9.2 ps FF; top (R26) +24.7 ps SS, +10.4 ps FF | slice +35.4 ps SS, +8.8 ps FF; top (R26) +25.9 ps SS, +10.4 ps FF | R27s, R28s, R26 |
-| Hold, shift | 0 ps, 10 ps uncertainty | slice as in func; top (R26) +17.0 ps SS, +9.8 ps FF | slice as in func; top (R26) +18.2 ps SS, +10.0 ps FF | R27s, R28s, R26 |
-| Port skew | port registers within 50 ps of the mean | slice 16.4 ps; top (R26) 46.0 ps | slice 16.2 ps; top (R26) 46.0 ps | R27s, R28s, R26 |
-| Flat timing between the levels (DR-12) | no miss at SS or FF, no slew over 320 ps | not run on this RTL; R26's: PASS in both modes, whole design setup +10.2 ps at SS, hold +5.1 ps at FF; top to slice setup +19.2 ps at SS, hold +5.1 ps at FF; slice to top hold +22.0 ps at FF; no pin over its slew limit | not run on this RTL; R26's: PASS in both modes, whole design setup +10.1 ps at SS, hold +5.3 ps at FF; top to slice setup +18.1 ps at SS, hold +5.3 ps at FF; slice to top hold +21.4 ps at FF | R26 |
+| Verdict, top | SIGNOFF PASS | PASS (`--record`) | not run on this RTL; R26's: PASS, also `--release` | R29, R26 |
+| Clock `clk`, setup at SS | 1.0 ns | slice +143.1 ps; top +15.0 ps | slice +143.5 ps; top (R26) +11.1 ps | R27s, R28s, R29, R26 |
+| Setup at FF | 1.0 ns | slice +460.2 ps; top +173.4 ps | slice +449.2 ps; top (R26) +178.5 ps | R27s, R28s, R29, R26 |
+| Hold, func | 0 ps, 10 ps uncertainty | slice +36.3 ps SS, +9.2 ps FF; top +24.7 ps SS, +8.4 ps FF | slice +35.4 ps SS, +8.8 ps FF; top (R26) +25.9 ps SS, +10.4 ps FF | R27s, R28s, R29, R26 |
+| Hold, shift | 0 ps, 10 ps uncertainty | slice as in func; top +16.2 ps SS, +8.4 ps FF | slice as in func; top (R26) +18.2 ps SS, +10.0 ps FF | R27s, R28s, R29, R26 |
+| Port skew | port registers within 50 ps of the mean | slice 16.4 ps; top 34.1 ps | slice 16.2 ps; top (R26) 46.0 ps | R27s, R28s, R29, R26 |
+| Flat timing between the levels (DR-12) | no miss at SS or FF, no slew over 320 ps | PASS in both modes, whole design setup +15.0 ps at SS, hold +5.8 ps at FF; top to slice setup +52.8 ps at SS, hold +5.8 ps at FF; slice to top hold +14.3 ps at FF; no pin over its slew limit | not run on this RTL; R26's: PASS in both modes, whole design setup +10.1 ps at SS, hold +5.3 ps at FF; top to slice setup +18.1 ps at SS, hold +5.3 ps at FF; slice to top hold +21.4 ps at FF | R29, R26 |
 | Sector throughput, one stream | 128 cycles a sector | 128 | 128 | bench, `+test=workload` |
 | Soft pass | 256 cycles a pass | 256 | 256 | bench, `+test=workload` |
 | Extrinsic latency | 10 cycles | 10 (worst over every request) | 10 | bench, `+test=workload` |
@@ -74,22 +73,22 @@ their figures are in the run records.
 | Shared rate, both streams busy | stated | alternating by sector | write 144, recovery 1,152 cycles a sector | B0 bench, `+test=arbitration` |
 | Recovery wait (B0) | recovery served after at most 8 write turns | - | 8 turns (1,091 cycles) | B0 bench |
 | Coverage | 90% lines and branches | top 99.85% / 99.46%, slice 100% / 97.87% | top 99.85% / 99.46%, slice 100% / 97.96% | CI and `make b0-coverage` on this commit |
-| SLVT share | at most 28% of cells | slice 20.46% (3,337 of 16,312); top (R26) 8.21% (4,620 of 56,301) | slice 20.34% (3,337 of 16,408); top (R26) 8.21% (4,627 of 56,365) | R27s, R28s, R26 |
+| SLVT share | at most 28% of cells | slice 20.46% (3,337 of 16,312); top 8.19% (4,537 of 55,407) | slice 20.34% (3,337 of 16,408); top (R26) 8.21% (4,627 of 56,365) | R27s, R28s, R29, R26 |
 | Slice utilization | 46% | 46.17% | 46.23% | R27s, R28s |
 | Die area | slice 24,590 um^2, top 168,925 um^2 at most | 24,588 um^2, 168,922 um^2 | the same (outline frozen) | R27s, R28b |
-| Top outline | about 1.5:1, channels at most 10 um | 1.49:1, channels 1.08 to 2.20 um | the same | R26 |
-| Cells, all levels | about 102,000 placed (corrected plan) | 4 x 14,458 + 44,038 = 101,870 at placement (R4); routed slice 16,312 (R27s); routed top (R26) 56,301 | routed slice 16,408 (R28s); routed top (R26) 56,365 | R4, R27s, R28s, R26 |
-| Hold buffers | as few as the clocks allow | slice 1,424 HB cells in the final netlist; top (R26) 7,411 | slice 1,424 (ECO 1 adds none); top (R26) 7,412 | R27s, R28s, R26 |
-| ECO regions | ECO 1 below 55%, ECO 2 below 50% | `eco1` 3.88%; `stream_arbiter` (R26) 0.91% | `eco1` 4.33%; `stream_arbiter` (R26) 3.33% | R27s, R28s, R26 |
+| Top outline | about 1.5:1, channels at most 10 um | 1.49:1, channels 1.08 to 2.20 um | the same | R29 |
+| Cells, all levels | about 102,000 placed (corrected plan) | 4 x 14,458 + 44,038 = 101,870 at placement (R4); routed slice 16,312 (R27s); routed top 55,407 (R29) | routed slice 16,408 (R28s); routed top (R26) 56,365 | R4, R27s, R28s, R29, R26 |
+| Hold buffers | as few as the clocks allow | slice 1,424 HB cells in the final netlist; top 7,092 | slice 1,424 (ECO 1 adds none); top (R26) 7,412 | R27s, R28s, R29, R26 |
+| ECO regions | ECO 1 below 55%, ECO 2 below 50% | `eco1` 3.88%; `stream_arbiter` 0.89% | `eco1` 4.33%; `stream_arbiter` (R26) 3.33% | R27s, R28s, R29, R26 |
 | ECO size | at most 400 cells added or moved | - | ECO 1: 128 added, 0 moved, 32 removed (R28s); ECO 2 (R26): 63 added, 0 moved, 4 removed by the script, and 5 added by its hold round (sign-off's count: 68 added or moved) | R28s, R26 |
 | Global route | no overflow | top of this RTL: 0 overflowing gcells (16.08% of the resources used) | - (ECO route) | R28b |
-| Detailed route | no violation | slice 0; top (R26) 0 (round 3: 17 passes, 1 h 04 min at 8 threads) | slice 0; top (R26) 0 (ECO 2: 4 passes, 31 min) | R27s, R28s, R26 |
-| Static IR drop | 1% slice, 2% top, 3% together | slice 0.56% VDD, 0.44% VSS; top (R26) 1.365% VDD, 1.304% VSS; the sum with this slice is not run | slice 0.56% VDD, 0.44% VSS; top (R26) 1.365% VDD, 1.303% VSS | R27s, R28s, R26 |
-| Slew, capacitance, fanout | 320 ps at most | met in the slice; top (R26) met, and across the levels in flat timing | met in the slice; top (R26) met | R27s, R28s, R26 |
-| Clock-path slew | 80 ps at SS on every clock-tree pin (plan, section Clocks) | slice PASS, worst 73.6 ps at SS, 71.1 ps at FF, 69.6 ps at TT in both modes; top not measured on a final layout | slice PASS, worst 73.6 ps at SS, 71.1 ps at FF, 69.5 ps at TT; top not measured | R27s, R28s |
-| DRC, LVS | clean | slice clean; top (R26) clean | slice clean; top (R26) clean | R27s, R28s, R26 |
-| Scan shift | every chain | slice 2 chains flushed; top (R26) 8 chains | slice 2 chains; top (R26) 8 chains, with ECO 2's four flip-flops in the chain from `scan_in[1]` | R27s, R28s, R26 |
-| Four-state reset run | no control output unknown after reset | RTL passes; the top's synthesized netlist fails (see Open items) | RTL passes; R26's B0 top netlist fails | R28, R26 |
+| Detailed route | no violation | slice 0; top 0 (last whole route: 10 passes, 64 min at 8 threads) | slice 0; top (R26) 0 (ECO 2: 4 passes, 31 min) | R27s, R28s, R29, R26 |
+| Static IR drop | 1% slice, 2% top, 3% together | slice 0.56% VDD, 0.44% VSS; top 1.211% VDD, 1.490% VSS; sum 1.771% VDD, 1.930% VSS | slice 0.56% VDD, 0.44% VSS; top (R26) 1.365% VDD, 1.303% VSS | R27s, R28s, R29, R26 |
+| Slew, capacitance, fanout | 320 ps at most | met in the slice and the top, and across the levels in flat timing | met in the slice; top (R26) met | R27s, R28s, R29, R26 |
+| Clock-path slew | 80 ps at SS on every clock-tree pin (plan, section Clocks) | slice PASS, worst 73.6 ps at SS, 71.1 ps at FF, 69.6 ps at TT in both modes; top PASS, worst 69.5 ps at SS, 61.8 ps at FF, 61.0 ps at TT in both modes | slice PASS, worst 73.6 ps at SS, 71.1 ps at FF, 69.5 ps at TT; top not measured | R27s, R28s, R29 |
+| DRC, LVS | clean | slice clean; top clean | slice clean; top (R26) clean | R27s, R28s, R29, R26 |
+| Scan shift | every chain | slice 2 chains flushed; top 8 chains | slice 2 chains; top (R26) 8 chains, with ECO 2's four flip-flops in the chain from `scan_in[1]` | R27s, R28s, R29, R26 |
+| Four-state reset run | no control output unknown after reset | RTL passes; the top's synthesized netlist fails (see Open items) | RTL passes; R26's B0 top netlist fails | R29, R26 |
 
 ## Using the repository
 
@@ -132,26 +131,22 @@ The documents are in `doc/`:
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- The top of this commit is not signed off, and ECO 2 is not built on it. A new release run
-  (`make signoff SIGNOFF_RECORD=--record` from a clean clone, R27 and R28) has built and signed
-  off the slices of A0 and B0. Its first top build failed global route with 59 overflowing
-  gcells and its third with 493, all at the east side of the west interface region
-  (`ldpc_edge`), where the placer had packed the region's cells to its target density of 55%.
-  With the target at 45%, the top routed globally with no overflow (-13.0 ps of setup and
-  +12.4 ps of hold after its repair, R28b). Its detailed route and two repair rounds ended with no
-  violation (flat timing +13.4 ps setup at SS, +5.7 ps hold at FF, R28r2); the third round, the
-  final swaps, sign-off, flat timing, the IR sum, the top's scan and clock slew checks and ECO 2
-  are the next stages. The top and B0 verdicts in the table are R26's, on the earlier RTL.
-- The clock slew check passes on both slices (worst 73.6 ps at SS) but has not run on a top
-  layout of this commit. On a trial top at global route, the scan clock's branch into the root
-  multiplexer read 320.5 ps in shift until the routed repair buffers it, which no build of this
-  commit has reached.
+- The B0 top of this commit is not signed off. The release run on this RTL (R27 to R29) has signed
+  off both slices and the A0 top. Its top needed the placer's target density lowered to 45% to
+  route globally with no overflow at the west interface region's east side (R28), and three
+  routed repair rounds, a boundary repeater and the final swaps to close (R29). ECO 2 is placed
+  on that top; its route, its shift-hold round, the B0 top's sign-off and clock slew check and
+  `signoff run --release` on the four configurations are the next stages. The B0 top figures in
+  the table are R26's, on the earlier RTL.
+- The clock slew check passes on both slices and on the A0 top (worst 69.5 ps at SS at the top,
+  R29), where the scan clock's branch into the root multiplexer is buffered. It has not run on a
+  B0 top of this commit.
 - The bench takes some outcomes that the interface leaves open in ways of its own, and checks
   less than the interface states in a few places (for example the order of statuses across
   sources only where their events lie more than 16 cycles apart). *Becalm-OCE testbench* lists
   them under its choices and known weaknesses.
 - The four-state run on the top's synthesized netlist fails on this commit's A0 netlist
-  (`make four-state-netlist`, R28) and failed on R26's B0 netlist (`make
+  (`make four-state-netlist`, R28 and again on R29's build) and failed on R26's B0 netlist (`make
   b0-four-state-netlist`). A few registers of the context table's `added` counts keep their
   unknown start through reset, and `sts_valid` reads unknown once the track's counts are used
   (cycle 1,026 in A0, 464 in B0). Synthesis maps `added[0][9]` (A0) and `added[0][5]` (B0) so that
