@@ -17,7 +17,7 @@ of the top's RTL that tests at the ports found, and its constraints limit clock-
 80 ps, to which both levels' trees are built. In the release run on this RTL the slices of both
 revisions (R27s and R28s) and the A0 top (R29) give SIGNOFF PASS with ``--record``, and A0 passes
 flat timing across the levels, the layout figures, the IR sum, the clock slew check and the scan
-shift simulations. ECO 2 has been placed on the new top but not yet routed and signed off, so the
+shift simulations. ECO 2 has been placed and routed on the new top but not yet repaired and signed off, so the
 B0 top's figures below still come from the release run R26 on commit 2658e1b's RTL and trees, in
 which each revision gave SIGNOFF PASS at both levels, with ``--record`` and with ``--release``.
 The ports, budgets and landings that this guide states did not change. Each figure names the run
@@ -34,9 +34,9 @@ A0        ``oce_top``    this RTL, three routed repair rounds, a boundary repeat
                          clock slew at most 69.5 ps
 B0        ``oce_slice``  this RTL, ECO 1 on the release slice, SIGNOFF PASS (setup +143.5 ps  R28s
                          at SS, hold +8.8 ps at FF), clock slew at most 73.6 ps
-B0        ``oce_top``    this RTL: ECO 2 placed on the A0 top of R29, not yet routed.         R29
-                         R26's RTL: ECO 2 on the release top, one hold-only round, SIGNOFF    R26b0
-                         PASS (setup +11.1 ps at SS, hold +10.0 ps at FF)
+B0        ``oce_top``    this RTL: ECO 2 placed and routed on the A0 top of R29, not yet      R29
+                         repaired. R26's RTL: ECO 2 on the release top, one hold-only         R26b0
+                         round, SIGNOFF PASS (setup +11.1 ps at SS, hold +10.0 ps at FF)
 ========  =============  ===================================================================  ======
 
 Ports and budgets

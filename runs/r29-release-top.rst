@@ -112,13 +112,21 @@ ECO 2 on the new top
 --------------------
 
 ``make b0-top-eco`` placed ECO 2 on this top's ``5_route.odb`` (B0 synthesis of this RTL, the
-insertion script and its global route). It wrote nine [frozen] exceptions, three gates and four
-repeaters of the base that fed ``last_recovery`` alone and the two register groups, and that list
-is now the committed ``signoff/oce_top_b0_frozen.toml``.
+insertion script and its global route)::
+
+    ECO 2: 54 cells added, 8 removed, 0 resized, 0 moved
+    ECO 2: cells added or moved: 54, limit 400
+
+The eight cells removed are ``last_recovery`` and the three gates and four repeaters of the base
+that fed it alone. The script wrote them as nine [frozen] exceptions (the gates, the repeaters and
+the two register groups), and that list is now the committed ``signoff/oce_top_b0_frozen.toml``.
+The route of the changed nets (``make b0-top-route``) reached zero in four passes (230, 56, 55,
+0; 33 minutes at 8 threads, beside the landing checks), and the B0 top's shift-hold round then
+started.
 
 Not run
 -------
 
-At the time of this record ECO 2's route had started. Its end, the B0 top's shift-hold round, its
+At the time of this record the B0 top's shift-hold round had started. Its end, the B0 top's
 sign-off, scan shift simulation, clock slew check and flat timing, and ``signoff run --release``
 on the four configurations have not run on this RTL.

@@ -30,9 +30,9 @@ found (RR-1, RR-4 and RR-9 in *Design review*). The constraints limit clock-path
 on this RTL. In the release run on this RTL, the A0 slice (R27s) and the A0 top (R29) give SIGNOFF
 PASS with `--record`, and every own script of A0 passes (flat timing, IR sum, clock slew, scan
 shift, layout figures) but the four-state run on the top's synthesized netlist (see Open items).
-The B0 slice gives SIGNOFF PASS with `--record` (R28s). ECO 2 is placed on the new top
-(R29), and its route, repair round and the B0 top's sign-off have not run to an end, so the B0
-top's figures below are still those of the release run R26, on commit 2658e1b's RTL, marked R26.
+The B0 slice gives SIGNOFF PASS with `--record` (R28s). ECO 2 is placed and routed on the new
+top (R29: 54 cells added, 8 removed, none moved), and its shift-hold round and the B0 top's
+sign-off have not run to an end, so the B0 top's figures below are still those of the release run R26, on commit 2658e1b's RTL, marked R26.
 `signoff run --release` has not been run on this RTL. What is open is listed under Open items and
 in `signoff/pending`.
 
@@ -135,7 +135,7 @@ Every miss stands in `signoff/pending`. The main ones:
   off both slices and the A0 top. Its top needed the placer's target density lowered to 45% to
   route globally with no overflow at the west interface region's east side (R28), and three
   routed repair rounds, a boundary repeater and the final swaps to close (R29). ECO 2 is placed
-  on that top; its route, its shift-hold round, the B0 top's sign-off and clock slew check and
+  and routed on that top; its shift-hold round, the B0 top's sign-off and clock slew check and
   `signoff run --release` on the four configurations are the next stages. The B0 top figures in
   the table are R26's, on the earlier RTL.
 - The clock slew check passes on both slices and on the A0 top (worst 69.5 ps at SS at the top,
