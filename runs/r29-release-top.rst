@@ -121,12 +121,14 @@ The eight cells removed are ``last_recovery`` and the three gates and four repea
 that fed it alone. The script wrote them as nine [frozen] exceptions (the gates, the repeaters and
 the two register groups), and that list is now the committed ``signoff/oce_top_b0_frozen.toml``.
 The route of the changed nets (``make b0-top-route``) reached zero in four passes (230, 56, 55,
-0; 33 minutes at 8 threads, beside the landing checks), and the B0 top's shift-hold round then
-started.
+0; 33 minutes at 8 threads, beside the landing checks). In the B0 top's shift-hold round, the
+func session changed nothing (no slice input listed by flat timing, 662 nets kept within 50 ps
+of func setup) and the shift session added two hold buffers (``BUFx2``, 4 nets to route again).
+The route of those nets had left 40 violations after its first pass when this record was written.
 
 Not run
 -------
 
-At the time of this record the B0 top's shift-hold round had started. Its end, the B0 top's
+At the time of this record the route of the B0 top's shift-hold round was running. Its end, the B0 top's
 sign-off, scan shift simulation, clock slew check and flat timing, and ``signoff run --release``
 on the four configurations have not run on this RTL.
