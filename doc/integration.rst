@@ -12,7 +12,7 @@ both databases are handed over.
 Status
 ------
 
-The current RTL is signed off at both levels for A0, and at the slice for B0. It mends five faults
+The current RTL gives SIGNOFF PASS at both levels for A0, and at the slice for B0. It is not signed off as a whole, since the B0 top has not been signed off and the four-state run on the top's synthesized netlist fails. It mends five faults
 of the top's RTL that tests at the ports found, and its constraints limit clock-path transition to
 80 ps, to which both levels' trees are built. In the release run on this RTL the slices of both
 revisions (R27s and R28s) and the A0 top (R29) give SIGNOFF PASS with ``--record``, and A0 passes

@@ -20,7 +20,7 @@ congestion map in `doc/images/oce_top_congestion.png` (R28b, drawn by
 west arm at 50 to 90%, highest along its edges beside the slices, the spine mostly below 60%, the
 slices drawn full as blockages.
 
-**Status: A0 is signed off at both levels on this commit's RTL; B0's top is not.** The RTL of
+**Status: not signed off at this commit.** A0 gives SIGNOFF PASS at both levels on this commit's RTL, and B0's top has not been signed off. The RTL of
 this commit mends five faults of the top that tests at its ports found (the pass set at a
 slot-map change, a returned slot retired only at the return's end, commands holding off the
 context table's transitions and overtaking their statuses, a request port that took requests it
