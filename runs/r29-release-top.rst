@@ -124,11 +124,12 @@ The route of the changed nets (``make b0-top-route``) reached zero in four passe
 0; 33 minutes at 8 threads, beside the landing checks). In the B0 top's shift-hold round, the
 func session changed nothing (no slice input listed by flat timing, 662 nets kept within 50 ps
 of func setup) and the shift session added two hold buffers (``BUFx2``, 4 nets to route again).
-The route of those nets had left 40 violations after its first pass when this record was written.
+The route of those nets reached zero in six passes (40, 31, 31, 1, 1, 0; 28 minutes), and the
+round's extraction was written.
 
 Not run
 -------
 
-At the time of this record the route of the B0 top's shift-hold round was running. Its end, the B0 top's
+At the time of this record the B0 top's round was being timed on its extraction. Its finish, the B0 top's
 sign-off, scan shift simulation, clock slew check and flat timing, and ``signoff run --release``
 on the four configurations have not run on this RTL.
