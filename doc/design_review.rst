@@ -89,7 +89,7 @@ record that covers it so far, or says that the run has not been made.
        the final top of build u from every start (22 of 22, R19u5 and R20u6). The release run
        (R26) passes the RTL and netlist runs of the base and sign-off's gate-level runs at both
        levels. ``make four-state-netlist`` on the A0 top's synthesis of the current RTL (R28)
-       and ``make b0-four-state-netlist`` on the B0 top's netlist fail, where the simulator
+       and ``make b0-four-state-netlist`` on the B0 top's netlist (R30) fail, where the simulator
        cannot resolve a reconvergent reset term of ``context_table.added`` (listed open). The
        RTL runs of both revisions pass.
    * - DR-7
@@ -134,7 +134,8 @@ record that covers it so far, or says that the run has not been made.
        ``make ir-sum`` adds them to 1.967% and 1.997% (at most 3%), each level within its
        share. The release run (R26): slice 0.41% and 0.45%, top 1.365% and 1.304%, sums 1.78%
        and 1.756%. The release run on the current RTL (R27s, R29): slice 0.560% and 0.440%,
-       top 1.211% and 1.490%, sums 1.771% and 1.930%. Covered.
+       top 1.211% and 1.490%, sums 1.771% and 1.930%. B0 (R28s, R30): top 1.211% and 1.489%,
+       sums 1.770% and 1.929%. Covered.
    * - DR-11
      - A stream needs one parity access a cycle and a pass one in four, 1.25 in all, so a sector
        takes about 171 cycles while a pass runs.
@@ -166,7 +167,9 @@ record that covers it so far, or says that the run has not been made.
        top hold +22.0 ps at FF, whole design setup +10.2 ps at SS, no pin over its slew limit.
        On the current RTL (R29, one slice input mended by three repeaters on its 206 um wire):
        PASS in both modes, top to slice setup +52.8 ps at SS and hold +5.8 ps at FF, slice to
-       top hold +14.3 ps at FF, whole design setup +15.0 ps at SS. Covered.
+       top hold +14.3 ps at FF, whole design setup +15.0 ps at SS. B0 (R30): PASS in both modes,
+       top to slice setup +49.2 ps at SS and hold +7.3 ps at FF, slice to top hold +14.1 ps at
+       FF, whole design setup +12.2 ps at SS. Covered.
    * - SR-1
      - A pass stalled on ``ldpc_ext_ready`` replays from the first beat not taken. Meanwhile a
        removal of a slotted sector that trails the pass has rewritten the syndrome words that the
@@ -287,7 +290,8 @@ record that covers it so far, or says that the run has not been made.
      - low
      - Sign-off holds register clock pins to 60 ps at the typical corner itself. The plan gives the
        measured figures (register clock pins 44.5 and 39.8 ps).
-     - Sign-off's clock check on each final layout, not yet run on this RTL (R27).
+     - Sign-off's clock check passes on the final layouts of this RTL at both levels of both
+       revisions (R27s, R28s, R29, R30).
    * - RR-9
      - With the queue full, ``CLOSE_DONE`` of one context waits in the command holding register and
        a later ``SLOT_RETIRED`` of another context enters the sector holding register. The queue

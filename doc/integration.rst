@@ -12,31 +12,28 @@ both databases are handed over.
 Status
 ------
 
-The current RTL gives SIGNOFF PASS at both levels for A0, and at the slice for B0. It is not signed off as a whole, since the B0 top has not been signed off and the four-state run on the top's synthesized netlist fails. It mends five faults
-of the top's RTL that tests at the ports found, and its constraints limit clock-path transition to
-80 ps, to which both levels' trees are built. In the release run on this RTL the slices of both
-revisions (R27s and R28s) and the A0 top (R29) give SIGNOFF PASS with ``--record``, and A0 passes
-flat timing across the levels, the layout figures, the IR sum, the clock slew check and the scan
-shift simulations. ECO 2 has been placed and routed on the new top but not yet repaired and signed off, so the
-B0 top's figures below still come from the release run R26 on commit 2658e1b's RTL and trees, in
-which each revision gave SIGNOFF PASS at both levels, with ``--record`` and with ``--release``.
-The ports, budgets and landings that this guide states did not change. Each figure names the run
-that made it. The run records are in ``runs/``, listed in *Runs*, and every open item stands in
-``signoff/pending``.
+Every level of both revisions gives SIGNOFF PASS on the current RTL, with ``--record`` and with
+``--release``. The design is not signed off as a whole, since the four-state run on the top's
+synthesized netlist fails in both revisions, which is the simulator's pessimism on a few registers
+of the context table (see ``signoff/pending``). The RTL mends five faults of the top's RTL that
+tests at the ports found, and its constraints limit clock-path transition to 80 ps, to which both
+levels' trees are built. Both revisions pass flat timing across the levels, the layout figures,
+the IR sum, the clock slew check and the scan shift simulations. The ports, budgets and landings
+that this guide states did not change. Each figure names the run that made it. The run records are
+in ``runs/``, listed in *Runs*, and every open item stands in ``signoff/pending``.
 
 ========  =============  ===================================================================  ======
 Revision  Level          State                                                                Run
 ========  =============  ===================================================================  ======
-A0        ``oce_slice``  this RTL, routed, SIGNOFF PASS (setup +143.1 ps at SS, hold +9.2 ps  R27s
-                         at FF), clock slew at most 73.6 ps
-A0        ``oce_top``    this RTL, three routed repair rounds, a boundary repeater and final  R29
-                         swaps, SIGNOFF PASS (setup +15.0 ps at SS, hold +8.4 ps at FF),
-                         clock slew at most 69.5 ps
-B0        ``oce_slice``  this RTL, ECO 1 on the release slice, SIGNOFF PASS (setup +143.5 ps  R28s
-                         at SS, hold +8.8 ps at FF), clock slew at most 73.6 ps
-B0        ``oce_top``    this RTL: ECO 2 placed and routed on the A0 top of R29, not yet      R29
-                         repaired. R26's RTL: ECO 2 on the release top, one hold-only         R26b0
-                         round, SIGNOFF PASS (setup +11.1 ps at SS, hold +10.0 ps at FF)
+A0        ``oce_slice``  routed, SIGNOFF PASS (setup +143.1 ps at SS, hold +9.2 ps at FF),    R27s
+                         clock slew at most 73.6 ps
+A0        ``oce_top``    three routed repair rounds, a boundary repeater and final swaps,     R29
+                         SIGNOFF PASS (setup +15.0 ps at SS, hold +8.4 ps at FF), clock
+                         slew at most 69.5 ps
+B0        ``oce_slice``  ECO 1 on the A0 slice, SIGNOFF PASS (setup +143.5 ps at SS, hold     R28s
+                         +8.8 ps at FF), clock slew at most 73.6 ps
+B0        ``oce_top``    ECO 2 on the A0 top, one shift-hold round, SIGNOFF PASS (setup       R30
+                         +13.7 ps at SS, hold +9.2 ps at FF), clock slew at most 69.5 ps
 ========  =============  ===================================================================  ======
 
 Ports and budgets
@@ -130,7 +127,9 @@ views and the status memories have only a typical view (see Timing views for wha
 views miss). Flat timing of the same build with the slice's netlist and parasitics (``make
 flat-timing``) gives hold between the levels of +33.6 ps (slice to top) and +67.9 ps (top to
 slice) at SS, and +14.3 ps and +5.8 ps at FF, and setup of +128.6 ps (slice to top) and +52.8 ps
-(top to slice) at SS, in both modes, with no pin over its slew limit.
+(top to slice) at SS, in both modes, with no pin over its slew limit. B0's top (R30) reads a mean
+arrival of 596.6 ps at SS, 451.0 ps at TT and 368.0 ps at FF in ``func`` and 654.1 ps at SS in
+``shift``, with 90.4 ps of clock skew and every port register within 33.6 ps of the mean.
 
 Power
 -----
@@ -162,8 +161,8 @@ the top, sign-off draws each slice's current at its M6 pins, so the top's figure
 Level      Share   Static drop                        Run
 =========  ======  =================================  ===================================
 slice      1%      0.560% on VDD, 0.440% on VSS       R27s
-top        2%      1.211% on VDD, 1.490% on VSS       R29
-together   3%      1.771% on VDD, 1.930% on VSS       R29 (``make ir-sum``)
+top        2%      1.211% on VDD, 1.490% on VSS       R29 (B0: 1.211% and 1.489%, R30)
+together   3%      1.771% on VDD, 1.930% on VSS       R29 (B0: 1.770% and 1.929%, R30)
 =========  ======  =================================  ===================================
 
 The slice draws 40.0 mW at the typical corner in its sign-off run (R27s). The top's run (R29)
@@ -336,10 +335,10 @@ existing clock leaves and scan chains.
 ========  =============  ===========================================  =====================  ======
 ECO       Level          Change at the ports                          Cells                  Run
 ========  =============  ===========================================  =====================  ======
-ECO 1     ``oce_slice``  each extrinsic magnitude on ``ldpc_ext_``    128 added, 32          R26s
+ECO 1     ``oce_slice``  each extrinsic magnitude on ``ldpc_ext_``    128 added, 32          R28s
                          is one step lower, floored at 0, with its    removed, 0 moved, no
                          sign unchanged                               flip-flop
-ECO 2     ``oce_top``    the write stream goes first, and recovery    68 added, 4 removed,   R26b0
+ECO 2     ``oce_top``    the write stream goes first, and recovery    56 added, 8 removed,   R30
                          is served once it has waited eight write     0 moved
                          turns
 ========  =============  ===========================================  =====================  ======
@@ -350,20 +349,20 @@ stage 7, ahead of the output register. It adds no cycle, so the first extrinsic 
 ``OAI21x1`` and 32 ``OR3x1``, all inside the slice's ECO 1 region, whose density goes from 3.88%
 to 4.33% on the release slice. Stage 7 kept +588.8 ps of setup at SS when ECO 1 was made on an
 earlier build of the slice (R17, the flow's figure on extracted wires, against at least 60 ps).
-The B0 slice of the release run reads 46.24% utilization, and it gives SIGNOFF PASS with
-setup +109.7 ps at SS and hold +10.2 ps at FF (R26s). ECO 1 awaits the read-channel team's approval after
+The B0 slice of the release run reads 46.23% utilization, and it gives SIGNOFF PASS with
+setup +143.5 ps at SS and hold +8.8 ps at FF (R28s). ECO 1 awaits the read-channel team's approval after
 media qualification.
 
-ECO 2 replaces the stream arbiter's policy and adds a 4-bit counter. On the release top (R26) the
-ECO script added 63 cells (4 flip-flops, the gates of the new policy, and the buffers and
-repeaters that carry the signals it reads from their drivers to the arbiter), removed 4 (the old
-flip-flop and the gates that fed it alone) and moved none, and the stream arbiter's region went
-from 0.91% to 3.33% dense. The new flip-flops joined the clock leaf of the flip-flop that they
-replace (``clknet_leaf_256_clk_root``), and its place in the scan chain from ``scan_in[1]``. The
-script also gives the four slices the B0 slice's LEF. One hold-only repair round then added an
-HB1 at a slice input and four BUFx2 for shift hold, so sign-off counts 68 cells added and none
-moved. With both streams busy, a write sector takes 144 cycles and a recovery sector 1,152, and
-the recovery stream waited at most eight write turns (1,091 cycles) in B0's bench (``make
-b0-function``, and the B0 top's sign-off run). The B0 top gives SIGNOFF PASS with setup +11.1 ps
-at SS and hold +10.0 ps at FF (R26b0), and flat timing of B0 passes. ECO 2 awaits
+ECO 2 replaces the stream arbiter's policy and adds a 4-bit counter. On the A0 top of the release
+run (R29) the ECO script added 54 cells (4 flip-flops, the gates of the new policy, and the buffers
+and repeaters that carry the signals it reads from their drivers to the arbiter), removed 8 (the
+old flip-flop, the gates that fed it alone and their repeaters) and moved none, and the stream
+arbiter's region went from 0.89% to 3.26% dense. The new flip-flops joined the clock leaf of the
+flip-flop that they replace (``clknet_leaf_269_clk_root``), and its place in the scan chain from
+``scan_in[5]``. The script also gives the four slices the B0 slice's LEF. One shift-hold repair
+round then added two ``BUFx2``, so sign-off counts 56 cells added and none moved (R30). With both
+streams busy, a write sector takes 144 cycles and a recovery sector 1,152, and the recovery
+stream waited at most eight write turns (1,091 cycles) in B0's bench (``make b0-function``, and
+the B0 top's sign-off run). The B0 top gives SIGNOFF PASS with setup +13.7 ps at SS and hold
++9.2 ps at FF (R30), and flat timing of B0 passes. ECO 2 awaits
 firmware's write-stall budget.

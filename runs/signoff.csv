@@ -63,17 +63,17 @@ oce_top_b0,bench_recovery_wait_turns,8
 oce_top_b0,bench_sector_cycles,128
 oce_top_b0,bench_shared_sector_cycles,168.22
 oce_top_b0,bench_write_wait_turns,1
-oce_top_b0,cell_area_um2,8300.04
+oce_top_b0,cell_area_um2,8191.66
 oce_top_b0,core_area_um2,165319
 oce_top_b0,die_area_um2,168922
-oce_top_b0,eco_cells_changed,68
+oce_top_b0,eco_cells_changed,56
 oce_top_b0,excepted_endpoints,4
 oce_top_b0,exceptions,10
-oce_top_b0,hold_slack_ns,0.009952
+oce_top_b0,hold_slack_ns,0.009198
 oce_top_b0,max_delays_ns,1
 oce_top_b0,period_ns,1
-oce_top_b0,power_mw,201.414
-oce_top_b0,setup_slack_ns,0.011075
-oce_top_b0,synth_cells,34656
-oce_top_b0,timed_endpoints,46808
-oce_top_b0,wire_length_um,1.12733e+06
+oce_top_b0,power_mw,201.584
+oce_top_b0,setup_slack_ns,0.013698
+oce_top_b0,synth_cells,34787
+oce_top_b0,timed_endpoints,46804
+oce_top_b0,wire_length_um,1.09984e+06

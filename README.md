@@ -20,21 +20,22 @@ congestion map in `doc/images/oce_top_congestion.png` (R28b, drawn by
 west arm at 50 to 90%, highest along its edges beside the slices, the spine mostly below 60%, the
 slices drawn full as blockages.
 
-**Status: not signed off at this commit.** A0 gives SIGNOFF PASS at both levels on this commit's RTL, and B0's top has not been signed off. The RTL of
-this commit mends five faults of the top that tests at its ports found (the pass set at a
-slot-map change, a returned slot retired only at the return's end, commands holding off the
-context table's transitions and overtaking their statuses, a request port that took requests it
-could not answer within 10 cycles, and `STATE` bit 6) and three that a review of those mends
-found (RR-1, RR-4 and RR-9 in *Design review*). The constraints limit clock-path transition to
-80 ps, to which both levels' trees are built. Both revisions pass the bench, mutants and coverage
-on this RTL. In the release run on this RTL, the A0 slice (R27s) and the A0 top (R29) give SIGNOFF
-PASS with `--record`, and every own script of A0 passes (flat timing, IR sum, clock slew, scan
-shift, layout figures) but the four-state run on the top's synthesized netlist (see Open items).
-The B0 slice gives SIGNOFF PASS with `--record` (R28s). ECO 2 is placed and routed on the new
-top (R29: 54 cells added, 8 removed, none moved), and its shift-hold round and the B0 top's
-sign-off have not run to an end, so the B0 top's figures below are still those of the release run R26, on commit 2658e1b's RTL, marked R26.
-`signoff run --release` has not been run on this RTL. What is open is listed under Open items and
-in `signoff/pending`.
+**Status: every level of both revisions gives SIGNOFF PASS on this commit's RTL, and the design
+is not signed off as a whole,** because the four-state run on the top's synthesized netlist fails
+in both revisions (see Open items). The RTL of this commit mends five faults of the top that tests
+at its ports found (the pass set at a slot-map change, a returned slot retired only at the
+return's end, commands holding off the context table's transitions and overtaking their statuses,
+a request port that took requests it could not answer within 10 cycles, and `STATE` bit 6) and
+three that a review of those mends found (RR-1, RR-4 and RR-9 in *Design review*). The
+constraints limit clock-path transition to 80 ps, to which both levels' trees are built. Both
+revisions pass the bench, mutants and coverage on this RTL. In the release run on this RTL the
+A0 slice (R27s), the B0 slice (R28s), the A0 top (R29) and the B0 top (R30, ECO 2 on R29's top)
+give SIGNOFF PASS with `--record`, and again with `--release` (R30). Every own script of both
+revisions passes (flat timing, IR sum, clock slew, scan shift, layout figures) but the four-state
+run on the synthesized top netlist. The layout was built anew from this RTL, so no ECO or metal
+change of an earlier layout is carried over, and the only ECO scripts in the tree are those of ECO 1
+and ECO 2, which run on this layout. What is open is listed under Open items and in
+`signoff/pending`.
 
 RTL is frozen, and the outlines are fixed with it (see the plan, section RTL freeze). From here on
 an RTL change needs a reason from a report, a review finding or a failing test, named in its
@@ -47,25 +48,23 @@ commit.
 
 ## Targets and measured results
 
-The slice figures of both revisions and the A0 top's are this commit's RTL and trees, from the
-release folder's runs R27s (A0 slice), R28s (B0 slice) and R29 (A0 top). The B0 top's figures are
-still those of the release run R26, on commit 2658e1b's RTL and trees (records R22 and R24 to R26
-in `runs/`, index in *Runs*), marked R26, since no B0 top of this RTL has been signed off yet.
-`runs/signoff.csv` holds the figures of R27s, R28s and R29 and the B0 top's of R26. The bench
+Every figure is this commit's RTL and trees, from the release folder's runs R27s (A0 slice),
+R28s (B0 slice), R29 (A0 top) and R30 (B0 top), records in `runs/` (index in *Runs*).
+`runs/signoff.csv` holds the figures of those four sign-off runs. The bench
 figures (throughput, latency, shared rates, coverage) are this commit's. Timing is sign-off's, on
 extracted wires, with the constraints' uncertainty and 5% OCV. Earlier builds and their figures
 are in the run records.
 
 | Target | Limit | A0 (base) | B0 | Run |
 |---|---|---|---|---|
-| Verdict, slice | SIGNOFF PASS | PASS (`--record`) | PASS (`--record`) | R27s, R28s |
-| Verdict, top | SIGNOFF PASS | PASS (`--record`) | not run on this RTL; R26's: PASS, also `--release` | R29, R26 |
-| Clock `clk`, setup at SS | 1.0 ns | slice +143.1 ps; top +15.0 ps | slice +143.5 ps; top (R26) +11.1 ps | R27s, R28s, R29, R26 |
-| Setup at FF | 1.0 ns | slice +460.2 ps; top +173.4 ps | slice +449.2 ps; top (R26) +178.5 ps | R27s, R28s, R29, R26 |
-| Hold, func | 0 ps, 10 ps uncertainty | slice +36.3 ps SS, +9.2 ps FF; top +24.7 ps SS, +8.4 ps FF | slice +35.4 ps SS, +8.8 ps FF; top (R26) +25.9 ps SS, +10.4 ps FF | R27s, R28s, R29, R26 |
-| Hold, shift | 0 ps, 10 ps uncertainty | slice as in func; top +16.2 ps SS, +8.4 ps FF | slice as in func; top (R26) +18.2 ps SS, +10.0 ps FF | R27s, R28s, R29, R26 |
-| Port skew | port registers within 50 ps of the mean | slice 16.4 ps; top 34.1 ps | slice 16.2 ps; top (R26) 46.0 ps | R27s, R28s, R29, R26 |
-| Flat timing between the levels (DR-12) | no miss at SS or FF, no slew over 320 ps | PASS in both modes, whole design setup +15.0 ps at SS, hold +5.8 ps at FF; top to slice setup +52.8 ps at SS, hold +5.8 ps at FF; slice to top hold +14.3 ps at FF; no pin over its slew limit | not run on this RTL; R26's: PASS in both modes, whole design setup +10.1 ps at SS, hold +5.3 ps at FF; top to slice setup +18.1 ps at SS, hold +5.3 ps at FF; slice to top hold +21.4 ps at FF | R29, R26 |
+| Verdict, slice | SIGNOFF PASS | PASS (`--record`, `--release`) | PASS (`--record`, `--release`) | R27s, R28s, R30 |
+| Verdict, top | SIGNOFF PASS | PASS (`--record`, `--release`) | PASS (`--record`, `--release`) | R29, R30 |
+| Clock `clk`, setup at SS | 1.0 ns | slice +143.1 ps; top +15.0 ps | slice +143.5 ps; top +13.7 ps | R27s, R28s, R29, R30 |
+| Setup at FF | 1.0 ns | slice +460.2 ps; top +173.4 ps | slice +449.2 ps; top +172.8 ps | R27s, R28s, R29, R30 |
+| Hold, func | 0 ps, 10 ps uncertainty | slice +36.3 ps SS, +9.2 ps FF; top +24.7 ps SS, +8.4 ps FF | slice +35.4 ps SS, +8.8 ps FF; top +24.2 ps SS, +10.4 ps FF | R27s, R28s, R29, R30 |
+| Hold, shift | 0 ps, 10 ps uncertainty | slice as in func; top +16.2 ps SS, +8.4 ps FF | slice as in func; top +15.6 ps SS, +9.2 ps FF | R27s, R28s, R29, R30 |
+| Port skew | port registers within 50 ps of the mean | slice 16.4 ps; top 34.1 ps | slice 16.2 ps; top 33.6 ps | R27s, R28s, R29, R30 |
+| Flat timing between the levels (DR-12) | no miss at SS or FF, no slew over 320 ps | PASS in both modes, whole design setup +15.0 ps at SS, hold +5.8 ps at FF; top to slice setup +52.8 ps at SS, hold +5.8 ps at FF; slice to top hold +14.3 ps at FF; no pin over its slew limit | PASS in both modes, whole design setup +12.2 ps at SS, hold +7.3 ps at FF; top to slice setup +49.2 ps at SS, hold +7.3 ps at FF; slice to top hold +14.1 ps at FF; no pin over its slew limit | R29, R30 |
 | Sector throughput, one stream | 128 cycles a sector | 128 | 128 | bench, `+test=workload` |
 | Soft pass | 256 cycles a pass | 256 | 256 | bench, `+test=workload` |
 | Extrinsic latency | 10 cycles | 10 (worst over every request) | 10 | bench, `+test=workload` |
@@ -73,22 +72,22 @@ are in the run records.
 | Shared rate, both streams busy | stated | alternating by sector | write 144, recovery 1,152 cycles a sector | B0 bench, `+test=arbitration` |
 | Recovery wait (B0) | recovery served after at most 8 write turns | - | 8 turns (1,091 cycles) | B0 bench |
 | Coverage | 90% lines and branches | top 99.85% / 99.46%, slice 100% / 97.87% | top 99.85% / 99.46%, slice 100% / 97.96% | CI and `make b0-coverage` on this commit |
-| SLVT share | at most 28% of cells | slice 20.46% (3,337 of 16,312); top 8.19% (4,537 of 55,407) | slice 20.34% (3,337 of 16,408); top (R26) 8.21% (4,627 of 56,365) | R27s, R28s, R29, R26 |
+| SLVT share | at most 28% of cells | slice 20.46% (3,337 of 16,312); top 8.19% (4,537 of 55,407) | slice 20.34% (3,337 of 16,408); top 8.20% (4,547 of 55,455) | R27s, R28s, R29, R30 |
 | Slice utilization | 46% | 46.17% | 46.23% | R27s, R28s |
 | Die area | slice 24,590 um^2, top 168,925 um^2 at most | 24,588 um^2, 168,922 um^2 | the same (outline frozen) | R27s, R28b |
 | Top outline | about 1.5:1, channels at most 10 um | 1.49:1, channels 1.08 to 2.20 um | the same | R29 |
-| Cells, all levels | about 102,000 placed (corrected plan) | 4 x 14,458 + 44,038 = 101,870 at placement (R4); routed slice 16,312 (R27s); routed top 55,407 (R29) | routed slice 16,408 (R28s); routed top (R26) 56,365 | R4, R27s, R28s, R29, R26 |
-| Hold buffers | as few as the clocks allow | slice 1,424 HB cells in the final netlist; top 7,092 | slice 1,424 (ECO 1 adds none); top (R26) 7,412 | R27s, R28s, R29, R26 |
-| ECO regions | ECO 1 below 55%, ECO 2 below 50% | `eco1` 3.88%; `stream_arbiter` 0.89% | `eco1` 4.33%; `stream_arbiter` (R26) 3.33% | R27s, R28s, R29, R26 |
-| ECO size | at most 400 cells added or moved | - | ECO 1: 128 added, 0 moved, 32 removed (R28s); ECO 2 (R26): 63 added, 0 moved, 4 removed by the script, and 5 added by its hold round (sign-off's count: 68 added or moved) | R28s, R26 |
+| Cells, all levels | about 102,000 placed (corrected plan) | 4 x 14,458 + 44,038 = 101,870 at placement (R4); routed slice 16,312 (R27s); routed top 55,407 (R29) | routed slice 16,408 (R28s); routed top 55,455 | R4, R27s, R28s, R29, R30 |
+| Hold buffers | as few as the clocks allow | slice 1,424 HB cells in the final netlist; top 7,092 | slice 1,424 (ECO 1 adds none); top 7,092 (ECO 2's round adds two `BUFx2`) | R27s, R28s, R29, R30 |
+| ECO regions | ECO 1 below 55%, ECO 2 below 50% | `eco1` 3.88%; `stream_arbiter` 0.89% | `eco1` 4.33%; `stream_arbiter` 3.26% | R27s, R28s, R29, R30 |
+| ECO size | at most 400 cells added or moved | - | ECO 1: 128 added, 0 moved, 32 removed (R28s); ECO 2: 54 added, 0 moved, 8 removed by the script, and 2 added by its hold round (sign-off's count: 56 added or moved) | R28s, R29, R30 |
 | Global route | no overflow | top of this RTL: 0 overflowing gcells (16.08% of the resources used) | - (ECO route) | R28b |
-| Detailed route | no violation | slice 0; top 0 (last whole route: 10 passes, 64 min at 8 threads) | slice 0; top (R26) 0 (ECO 2: 4 passes, 31 min) | R27s, R28s, R29, R26 |
-| Static IR drop | 1% slice, 2% top, 3% together | slice 0.56% VDD, 0.44% VSS; top 1.211% VDD, 1.490% VSS; sum 1.771% VDD, 1.930% VSS | slice 0.56% VDD, 0.44% VSS; top (R26) 1.365% VDD, 1.303% VSS | R27s, R28s, R29, R26 |
-| Slew, capacitance, fanout | 320 ps at most | met in the slice and the top, and across the levels in flat timing | met in the slice; top (R26) met | R27s, R28s, R29, R26 |
-| Clock-path slew | 80 ps at SS on every clock-tree pin (plan, section Clocks) | slice PASS, worst 73.6 ps at SS, 71.1 ps at FF, 69.6 ps at TT in both modes; top PASS, worst 69.5 ps at SS, 61.8 ps at FF, 61.0 ps at TT in both modes | slice PASS, worst 73.6 ps at SS, 71.1 ps at FF, 69.5 ps at TT; top not measured | R27s, R28s, R29 |
-| DRC, LVS | clean | slice clean; top clean | slice clean; top (R26) clean | R27s, R28s, R29, R26 |
-| Scan shift | every chain | slice 2 chains flushed; top 8 chains | slice 2 chains; top (R26) 8 chains, with ECO 2's four flip-flops in the chain from `scan_in[1]` | R27s, R28s, R29, R26 |
-| Four-state reset run | no control output unknown after reset | RTL passes; the top's synthesized netlist fails (see Open items) | RTL passes; R26's B0 top netlist fails | R29, R26 |
+| Detailed route | no violation | slice 0; top 0 (last whole route: 10 passes, 64 min at 8 threads) | slice 0; top 0 (ECO 2: 4 passes, 33 min; its round: 6 passes, 28 min) | R27s, R28s, R29, R30 |
+| Static IR drop | 1% slice, 2% top, 3% together | slice 0.56% VDD, 0.44% VSS; top 1.211% VDD, 1.490% VSS; sum 1.771% VDD, 1.930% VSS | slice 0.56% VDD, 0.44% VSS; top 1.211% VDD, 1.489% VSS; sum 1.77% VDD, 1.929% VSS | R27s, R28s, R29, R30 |
+| Slew, capacitance, fanout | 320 ps at most | met in the slice and the top, and across the levels in flat timing | met in the slice and the top, and across the levels in flat timing | R27s, R28s, R29, R30 |
+| Clock-path slew | 80 ps at SS on every clock-tree pin (plan, section Clocks) | slice PASS, worst 73.6 ps at SS, 71.1 ps at FF, 69.6 ps at TT in both modes; top PASS, worst 69.5 ps at SS, 61.8 ps at FF, 61.0 ps at TT in both modes | slice PASS, worst 73.6 ps at SS, 71.1 ps at FF, 69.5 ps at TT; top PASS, worst 69.5 ps at SS, 61.8 ps at FF, 61.0 ps at TT in both modes | R27s, R28s, R29, R30 |
+| DRC, LVS | clean | slice clean; top clean | slice clean; top clean | R27s, R28s, R29, R30 |
+| Scan shift | every chain | slice 2 chains flushed; top 8 chains | slice 2 chains; top 8 chains (all 9,839 scan flops, ECO 2's among them) | R27s, R28s, R29, R30 |
+| Four-state reset run | no control output unknown after reset | RTL passes; the top's synthesized netlist fails (see Open items) | RTL passes; the top's synthesized netlist fails | R29, R30 |
 
 ## Using the repository
 
@@ -131,31 +130,26 @@ The documents are in `doc/`:
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- The B0 top of this commit is not signed off. The release run on this RTL (R27 to R29) has signed
-  off both slices and the A0 top. Its top needed the placer's target density lowered to 45% to
-  route globally with no overflow at the west interface region's east side (R28), and three
-  routed repair rounds, a boundary repeater and the final swaps to close (R29). ECO 2 is placed
-  and routed on that top; its shift-hold round, the B0 top's sign-off and clock slew check and
-  `signoff run --release` on the four configurations are the next stages. The B0 top figures in
-  the table are R26's, on the earlier RTL.
-- The clock slew check passes on both slices and on the A0 top (worst 69.5 ps at SS at the top,
-  R29), where the scan clock's branch into the root multiplexer is buffered. It has not run on a
-  B0 top of this commit.
+- The release run on this RTL (R27 to R30) went on across sessions from kept stages in one
+  folder. Its top needed the placer's target density lowered to 45% to route globally with no
+  overflow at the west interface region's east side (R28), and three routed repair rounds, a
+  boundary repeater and the final swaps to close (R29). ECO 2 then took one shift-hold round
+  (R30).
 - The bench takes some outcomes that the interface leaves open in ways of its own, and checks
   less than the interface states in a few places (for example the order of statuses across
   sources only where their events lie more than 16 cycles apart). *Becalm-OCE testbench* lists
   them under its choices and known weaknesses.
-- The four-state run on the top's synthesized netlist fails on this commit's A0 netlist
-  (`make four-state-netlist`, R28 and again on R29's build) and failed on R26's B0 netlist (`make
-  b0-four-state-netlist`). A few registers of the context table's `added` counts keep their
-  unknown start through reset, and `sts_valid` reads unknown once the track's counts are used
-  (cycle 1,026 in A0, 464 in B0). Synthesis maps `added[0][9]` (A0) and `added[0][5]` (B0) so that
-  the next value under reset is NOR(NOT Q, Q), which is 0 in the hardware but unknown in Icarus,
-  so the registers reset in silicon and the miss is the simulator's. No check on the netlist
-  proves those resets yet. The RTL runs of both revisions pass.
+- The four-state run on the top's synthesized netlist fails on this commit's netlists of both
+  revisions (`make four-state-netlist`, R28 and R29; `make b0-four-state-netlist`, R30). A few
+  registers of the context table's `added` counts keep their unknown start through reset, and
+  `sts_valid` reads unknown once the track's counts are used (cycle 1,026 in A0, 757 in B0).
+  Synthesis maps `added[0][9]` (A0) so that its next value under reset is NOR(NOT Q, Q), and
+  `added[0][4]` (B0) so that it is QN AND NOT QN. Both are 0 in the hardware but unknown in
+  Icarus, so the logic resets these registers and the miss is the simulator's. No check on the
+  netlist proves those resets yet. The RTL runs of both revisions pass.
 - A single uninterrupted `make signoff` from an empty `build/` takes longer than one session and
-  has not been made. R26's run went on across sessions from kept stages and ended in several
-  `make` invocations in one folder (R21 to R26).
+  has not been made. The release runs R21 to R26 and R27 to R30 each went on across sessions from
+  kept stages and ended in several `make` invocations in one folder.
 - The final Vt swaps mend what the last round's route leaves without a new route, and cannot add
   a cell; a repeater on a long boundary wire is added and routed before them
   (`boundary_repeat.tcl`). The shift check after the swaps (`top_vt_shift.tcl`) has been seen
