@@ -16,6 +16,11 @@ module oce_context_table #(
   output logic                          command_status_request,
   output logic [63:0]                   command_status_packet,
   input  logic                          command_status_grant,
+  output logic                          event_status_request,
+  output logic [63:0]                   event_status_packet,
+  input  logic                          event_status_grant,
+  input  logic                          event_status_free,
+  output logic                          event_waiting,
 
   input  logic                          lookup_start,
   input  logic                          lookup_stream,
@@ -214,6 +219,7 @@ module oce_context_table #(
   logic [3:0]                     due_before;
   logic [3:0]                     due_rise;
   logic [3:0]                     older [4];
+  logic [3:0]                     older_now [4];
   logic [3:0]                     oldest;
   logic                           transition_due;
   logic [1:0]                     transition_ctx;
@@ -731,13 +737,32 @@ module oce_context_table #(
   end
 
   // Rank the contexts by the cycle in which their transitions became due
-  // A context whose transition becomes due is ranked behind every other context. Contexts that
-  // become due in the same cycle are ranked by number, lowest first.
+  // A context whose transition becomes due is ranked behind every other context from that cycle
+  // on, so that it never counts as older than a context already due. Contexts that become due in
+  // the same cycle are ranked by number, lowest first.
   for (genvar c = 0; c < 4; c++) begin : due_flag
     assign due[c] = transition_of[c] != TR_NONE;
   end
 
   assign due_rise = due & ~due_before;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (i == j) begin
+          older_now[i][j] = 1'b0;
+        end else if (due_rise[i] & due_rise[j]) begin
+          older_now[i][j] = i < j;
+        end else if (due_rise[i]) begin
+          older_now[i][j] = 1'b0;
+        end else if (due_rise[j]) begin
+          older_now[i][j] = 1'b1;
+        end else begin
+          older_now[i][j] = older[i][j];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -749,19 +774,7 @@ module oce_context_table #(
       end
     end else begin
       due_before <= due;
-      for (int i = 0; i < 4; i++) begin
-        for (int j = 0; j < 4; j++) begin
-          if (i != j) begin
-            if (due_rise[i] & due_rise[j]) begin
-              older[i][j] <= i < j;
-            end else if (due_rise[i]) begin
-              older[i][j] <= 1'b0;
-            end else if (due_rise[j]) begin
-              older[i][j] <= 1'b1;
-            end
-          end
-        end
-      end
+      older <= older_now;
     end
   end
 
@@ -770,7 +783,7 @@ module oce_context_table #(
     for (int c = 0; c < 4; c++) begin
       oldest[c] = due[c];
       for (int j = 0; j < 4; j++) begin
-        if ((j != c) & due[j] & older[j][c]) begin
+        if ((j != c) & due[j] & older_now[j][c]) begin
           oldest[c] = 1'b0;
         end
       end
@@ -851,7 +864,7 @@ module oce_context_table #(
     command_status_packet = decision_packet;
     case (control_state)
       CTRL_ACT: begin
-        command_status_request = act_enable & decision_status;
+        command_status_request = act_enable & decision_status & decision_command;
       end
       CTRL_FAIL_CHECK: begin
         command_status_request = check_reason != 4'd0;
@@ -867,7 +880,16 @@ module oce_context_table #(
     endcase
   end
 
-  assign proceed = !command_status_request | command_status_grant;
+  // Place a transition's status in a holding register of its own
+  // A transition then never waits behind a command status for room in the queue.
+  assign event_status_request = act_enable & decision_status & !decision_command;
+  assign event_status_packet = decision_packet;
+
+  // Hold sector look-ups off while a transition with a status finds its place taken
+  // A look-up would hold the controller, and its status could then leave ahead of the older event.
+  assign event_waiting = transition_due & transition_status & !event_status_free;
+
+  assign proceed = (!command_status_request | command_status_grant) & (!event_status_request | event_status_grant);
   assign command_act = act_enable & proceed & decision_command;
   assign transition_act = act_enable & proceed & !decision_command;
   assign fail_append = (control_state == CTRL_FAIL_CHECK) & (check_reason == 4'd0);

@@ -50,7 +50,10 @@ module oce_port_scheduler #(
   input  logic                          verdict_retire,
   input  logic [2:0]                    verdict_retire_slot,
   input  logic                          status_port_busy,
+  input  logic                          event_waiting,
   output logic                          fail_window,
+  input  logic                          emit_port_stalled,
+  input  logic                          rebuild_port_stalled,
   output logic                          end_valid,
   output logic [1:0]                    end_ctx,
   output logic [1:0]                    end_kind,
@@ -98,6 +101,7 @@ module oce_port_scheduler #(
   logic        turn_acc;
   logic        turn_stream;
   logic [6:0]  turn_age;
+  logic        turn_stalled;
   logic        grant_write;
   logic        grant_recovery;
   logic        write_work;
@@ -192,7 +196,7 @@ module oce_port_scheduler #(
   // Take beats while the queue has room and a record is free for a new sector
   assign queue_room = (queue_count - (write_issue ? 2'd2 : 2'd0)) < 2'd3;
   assign start_sector = (beat_count == 7'd0);
-  assign take = acc_now & head_valid & queue_room & (!start_sector | (!record_valid[next_record] & !status_port_busy & !lookup_pending));
+  assign take = acc_now & head_valid & queue_room & (!start_sector | (!record_valid[next_record] & !status_port_busy & !event_waiting & !lookup_pending));
   assign fmt_take = take & !acc_stream;
   assign rcv_take = take & acc_stream;
 
@@ -222,8 +226,19 @@ module oce_port_scheduler #(
     end
   end
 
+  // Register the stall of the output that holds the turn
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      turn_stalled <= 1'b0;
+    end else begin
+      turn_stalled <= turn_active & !turn_acc & (turn_stream ? rebuild_port_stalled : emit_port_stalled);
+    end
+  end
+
   // Leave the status port to a FAIL only well inside a turn, or when no sector waits
-  assign fail_window = turn_active ? (turn_acc ? ((beat_count != 7'd0) & (beat_count < 7'd120)) : (turn_age < 7'd100)) : (!write_work & !recovery_work);
+  // An output turn keeps the window open while its port is held, because the turn cannot end until
+  // the beats dropped behind the held one have been read again.
+  assign fail_window = turn_active ? (turn_acc ? ((beat_count != 7'd0) & (beat_count < 7'd120)) : ((turn_age < 7'd100) | turn_stalled)) : (!write_work & !recovery_work);
 
   // Count beats of the sector in the turn
   always_ff @(posedge clk) begin

@@ -23,13 +23,17 @@ module oce_status_queue #(
   input  logic        command_request,
   input  logic [63:0] command_packet,
   output logic        command_grant,
+  input  logic        event_request,
+  input  logic [63:0] event_packet,
+  output logic        event_grant,
+  output logic        event_free,
   output logic        sts_valid,
   input  logic        sts_ready,
   output logic [63:0] sts_data
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
-  localparam int SOURCES = 5;
+  localparam int SOURCES = 6;
 
   logic [63:0]                     entry [DEPTH];
   logic [POINTER_BITS-1:0]         write_pointer;
@@ -48,19 +52,22 @@ module oce_status_queue #(
   logic [SOURCES*SOURCES-1:0]      older;
   logic [63:0]                     packet [SOURCES];
 
-  assign request = {command_request, sector_request, framing_request, refused_request, refusal_request};
+  assign request = {event_request, command_request, sector_request, framing_request, refused_request, refusal_request};
   assign packet[0] = refusal_packet;
   assign packet[1] = refused_packet;
   assign packet[2] = framing_packet;
   assign packet[3] = sector_packet;
   assign packet[4] = command_packet;
+  assign packet[5] = event_packet;
   assign refusal_grant = grant[0];
   assign refused_grant = grant[1];
   assign framing_grant = grant[2];
   assign sector_grant = grant[3];
   assign command_grant = grant[4];
+  assign event_grant = grant[5];
   assign refusal_free = free[0];
   assign framing_free = free[2];
+  assign event_free = free[5];
 
   // Track the order in which the holding registers were loaded
   // One register per pair i < j, set when i was loaded first. older[k*SOURCES + j] is high when j

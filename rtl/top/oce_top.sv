@@ -105,6 +105,11 @@ module oce_top #(
   logic        command_status_request;
   logic [63:0] command_status_packet;
   logic        command_status_grant;
+  logic        event_status_request;
+  logic [63:0] event_status_packet;
+  logic        event_status_grant;
+  logic        event_status_free;
+  logic        event_waiting;
 
   // Context table and scheduler
   logic                          lookup_start;
@@ -417,6 +422,10 @@ module oce_top #(
     .command_request         (command_status_request),
     .command_packet          (command_status_packet),
     .command_grant           (command_status_grant),
+    .event_request           (event_status_request),
+    .event_packet            (event_status_packet),
+    .event_grant             (event_status_grant),
+    .event_free              (event_status_free),
     .sts_valid               (sts_valid),
     .sts_ready               (sts_ready),
     .sts_data                (sts_data)
@@ -437,6 +446,11 @@ module oce_top #(
     .command_status_request (command_status_request),
     .command_status_packet  (command_status_packet),
     .command_status_grant   (command_status_grant),
+    .event_status_request   (event_status_request),
+    .event_status_packet    (event_status_packet),
+    .event_status_grant     (event_status_grant),
+    .event_status_free      (event_status_free),
+    .event_waiting          (event_waiting),
     .lookup_start           (lookup_start),
     .lookup_stream          (lookup_stream),
     .lookup_tag             (lookup_tag),
@@ -634,7 +648,10 @@ module oce_top #(
     .verdict_retire       (verdict_retire),
     .verdict_retire_slot  (verdict_retire_slot),
     .status_port_busy     (status_port_busy),
+    .event_waiting        (event_waiting),
     .fail_window          (fail_window),
+    .emit_port_stalled    (fmt_par_valid & !fmt_par_ready),
+    .rebuild_port_stalled (bm_rbd_valid & !bm_rbd_ready),
     .end_valid            (end_valid),
     .end_ctx              (end_ctx),
     .end_kind             (end_kind),
