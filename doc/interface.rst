@@ -516,25 +516,27 @@ Events of different contexts           Statuses of events of different contexts 
 ``CONFIG`` and the event of an         The status follows the enable from before or after the
 informational status                   ``CONFIG``, which one is free.
 Status queue full                      Statuses are never dropped. Each source (sector statuses,
-                                       command and transition statuses, ``PASS_REFUSED``,
+                                       command statuses, transition statuses, ``PASS_REFUSED``,
                                        ``LLR_REFUSED`` and ``LLR_FRAMING``) holds one status
                                        ahead of the queue, and held statuses go into the queue
                                        in the order in which they were placed, so statuses leave
                                        in the order of their events. Statuses placed in the same
-                                       cycle go in a fixed order. Commands and sector starts
-                                       that would report wait until their place is free, and LLR
-                                       transfers and requests do as given in the row on LLR
-                                       transfer and pass. A sector that waits for room keeps its
-                                       turn, so the other stream and the commands wait with it.
-                                       A command whose status waits for room is decided again in
-                                       every cycle until the status goes in, so it takes effect
-                                       only then and its ``STATE`` shows every event whose
-                                       status leaves ahead of it. A transition that waits for
-                                       room holds every command behind it, also one that reports
-                                       nothing, so a command never overtakes a move that is due.
-                                       ``LIST_END`` gives its slots one at a time, each as its
-                                       ``SLOT_ASSIGNED`` goes into the queue, and no other
-                                       command or transition is decided until its last.
+                                       cycle go in a fixed order. No sector starts while the
+                                       status of a due transition waits for its place. Commands
+                                       and sector starts that would report wait until their
+                                       place is free, and LLR transfers and requests do as given
+                                       in the row on LLR transfer and pass. A sector that waits
+                                       for room keeps its turn, so the other stream and the
+                                       commands wait with it. A command whose status waits for
+                                       room is decided again in every cycle until the status
+                                       goes in, so it takes effect only then and its ``STATE``
+                                       shows every event whose status leaves ahead of it. A
+                                       transition that waits for room holds every command behind
+                                       it, also one that reports nothing, so a command never
+                                       overtakes a move that is due. ``LIST_END`` gives its
+                                       slots one at a time, each as its ``SLOT_ASSIGNED`` goes
+                                       into the queue, and no other command or transition is
+                                       decided until its last.
 Reset in mid-transfer                  Every transfer in progress is dropped. A sector whose
                                        beats were partly taken leaves a partial sum in the
                                        parity memories, which the next open of its context

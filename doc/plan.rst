@@ -263,7 +263,7 @@ Sector front end
 Each stream takes a sector's tag with its first beat and looks up the position's status entry by a
 read-modify-write of the status memory, which holds that memory for three cycles. Look-ups of the
 write stream, the recovery stream and ``FAIL`` commands are served in turn, so a look-up waits at
-most six cycles. The look-up and the weight from the GF constant unit are ready before the sector's
+most six cycles while the status queue has room. The look-up and the weight from the GF constant unit are ready before the sector's
 first parity write is due, so a stream alone loses no cycle to them. A refused sector is taken
 whole during its turn at one beat a cycle, with no parity access.
 
