@@ -240,7 +240,21 @@ Run                       What it covers                                        
                           that uses the transfer's LLRs afterwards. With the status
                           queue full, ``CLOSE_DONE`` followed 60 cycles later by
                           ``SLOT_RETIRED`` of another context, and by ``LLR_REFUSED``,
-                          which must leave in that order.
+                          which must leave in that order. ``CLOSE_DONE`` held in the
+                          full queue with two refused sectors of an idle context, the
+                          second taken about 120 cycles after the Q sector's last
+                          beat, which must leave behind ``CLOSE_DONE``. A ``FAIL`` of a
+                          listed position taken while the P sector is held at
+                          ``fmt_par_`` for 600 cycles, whose ``CMD_REFUSED`` must
+                          arrive within 16 cycles and ahead of a ``QUERY`` taken 2
+                          cycles later, and again ahead of the ``RECOVERY_DONE`` of a
+                          rebuilt sector whose held last beat is taken 20 cycles
+                          after the ``FAIL``. ``CLOSE_DONE`` of one context and
+                          ``RECOVERY_DONE`` of another, with a third context's count
+                          held behind the emission, whose last beats are taken in one
+                          cycle, with the Q sector's 1 to 4 cycles ahead, or with the
+                          rebuilt sector's 1 or 2 cycles ahead. Events 1 cycle apart
+                          must leave in the order of their last beats.
 ========================  ==============================================================  ============
 
 The reset runs add ``+verilator+rand+reset+2 +verilator+seed+N`` to their arguments, which gives
@@ -272,7 +286,8 @@ root, because the model cases are read from ``tests/cases``::
 The run ``ordering`` takes ``+only=NAME`` to run one of its cases: ``decode_window``,
 ``retire_at_first_beat``, ``assign_meets_decode``, ``request_port``, ``own_slot``,
 ``reassigned_slot``, ``request_backlog``, ``lent_request``, ``traffic``, ``full_queue``,
-``state_bit6``, ``cross_context``, ``solve_move`` or ``status_order``. Each case ends with a
+``state_bit6``, ``cross_context``, ``solve_move``, ``status_order``, ``close_behind_sector``,
+``fail_held_output`` or ``due_order``. Each case ends with a
 reset, so that a case that fails leaves nothing to the next. ``+then=ordering`` runs it after
 the run that ``+test`` names, from a reset: sign-off takes at most 12 runs from a design, and
 ``designs/oce_top_b0.json``, which has 12, carries it in its ``+test=arbitration`` entry.
@@ -404,7 +419,8 @@ Known weaknesses
 - The order across sources is judged only behind the statuses listed in Checks. Statuses of
   commands, ``ADD_REFUSED``, ``FRAMING``, ``LLR_REFUSED``, ``LLR_FRAMING``, ``SLOT_ASSIGNED`` and
   ``NOT_RECOVERABLE`` are not held ahead of later events of other sources, because their decision
-  cycle is not fixed at a port.
+  cycle is not fixed at a port. Only the ordering cases ``close_behind_sector`` and
+  ``fail_held_output`` judge such statuses, from a sector's first beat and a command's take.
 - With four slots, a request of a third context in SOFT cannot be placed while a transfer waits
   for a lent slot. Each slotted context holds at least two slots, the old context keeps one
   besides the lent slot, and the new holder needs two. The run ``ordering`` (``lent_request``)

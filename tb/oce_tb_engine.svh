@@ -591,11 +591,17 @@
   // Status packets
   logic [63:0] last_unexpected = '0;
 
+  // Every status taken and its cycle, for cases that judge an order of their own
+  logic [63:0] status_log [$];
+  longint status_log_cycle [$];
+
   task automatic watch_status();
     int index;
     exp_status entry;
     if (!(sts_valid === 1'b1 && sts_ready === 1'b1))
       return;
+    status_log.push_back(sts_data);
+    status_log_cycle.push_back(cyc);
     status_arrived[int'(sts_data[63:56])][int'(sts_data[55:54])]++;
     index = -1;
     foreach (expect_sts[i]) begin

@@ -334,6 +334,301 @@
     case_end("LIST_END during the last good removal into SOFT");
   endtask
 
+  // Status fields compared when a case looks a status up in the log
+  localparam logic [63:0] CODE_CONTEXT = 64'hFFC0_0000_0000_0000;
+  localparam logic [63:0] CODE_CONTEXT_POSITION = 64'hFFC3_FF00_0000_0000;
+
+  // Find the first status from log index from on whose masked fields equal value's, or -1
+  function automatic int logged_status(logic [63:0] value, logic [63:0] mask, int from);
+    for (int i = from; i < status_log.size(); i++)
+      if ((status_log[i] & mask) === (value & mask))
+        return i;
+    return -1;
+  endfunction
+
+  // Fail unless the status of the earlier event left ahead of the later event's. Events at most
+  // ORDER_SPACING cycles apart may leave in either order.
+  task automatic check_event_order(logic [63:0] first, logic [63:0] first_mask, longint first_event,
+                                   string first_what, logic [63:0] second,
+                                   logic [63:0] second_mask, longint second_event,
+                                   string second_what, int from, int spacing = ORDER_SPACING);
+    int first_index;
+    int second_index;
+    first_index = logged_status(first, first_mask, from);
+    second_index = logged_status(second, second_mask, from);
+    if (first_index < 0 || second_index < 0) begin
+      fail($sformatf("order of %s and %s not judged: %s never arrived", first_what, second_what,
+                     (first_index < 0) ? first_what : second_what));
+      return;
+    end
+    if (second_event - first_event <= spacing) begin
+      note($sformatf("%s (event in cycle %0d) and %s (event in cycle %0d) may leave in either order, left in cycles %0d and %0d",
+                     first_what, first_event, second_what, second_event,
+                     status_log_cycle[first_index], status_log_cycle[second_index]));
+      return;
+    end
+    if (second_index < first_index)
+      fail($sformatf("%s (event in cycle %0d) left in cycle %0d, ahead of %s (event in cycle %0d), which left in cycle %0d",
+                     second_what, second_event, status_log_cycle[second_index], first_what,
+                     first_event, status_log_cycle[first_index]));
+    else
+      note($sformatf("%s left in cycle %0d, ahead of %s in cycle %0d", first_what,
+                     status_log_cycle[first_index], second_what, status_log_cycle[second_index]));
+  endtask
+
+  // Judge a refused sector's status against CLOSE_DONE, in the order of the two events
+  task automatic check_close_against_sector(int c, longint close_cycle, sector_job job,
+                                            int from);
+    logic [63:0] close_done;
+    logic [63:0] refused;
+    string close_what;
+    string refused_what;
+    close_done = status_word(ST_CLOSE_DONE, c);
+    close_what = $sformatf("CLOSE_DONE of context %0d", c);
+    refused = status_word(ST_ADD_REFUSED, int'(job.tag[11:10]), KIND_DATA, int'(job.tag[9:0]));
+    refused_what = $sformatf("ADD_REFUSED of context %0d position %0d", int'(job.tag[11:10]),
+                             int'(job.tag[9:0]));
+    if (job.first_cycle > close_cycle)
+      check_event_order(close_done, CODE_CONTEXT, close_cycle, close_what, refused,
+                        CODE_CONTEXT_POSITION, job.first_cycle, refused_what, from);
+    else
+      check_event_order(refused, CODE_CONTEXT_POSITION, job.first_cycle, refused_what, close_done,
+                        CODE_CONTEXT, close_cycle, close_what, from);
+  endtask
+
+  // CLOSE_DONE and two refused sectors of an idle context wait for room behind QUERY answers, and
+  // must leave in the order of the Q sector's last beat and the sectors' first beats
+  task automatic event_order_close_behind_sector();
+    track_c written;
+    track_c stray;
+    exp_sector closing;
+    sector_job first;
+    sector_job second;
+    int from;
+
+    phase("CLOSE_DONE of context 1 and two refused sectors of context 2 behind a full status queue");
+    written = new(481, 1, 2);
+    stray = new(482, 2, 3);
+    from = status_log.size();
+    open_write(1);
+    void'(write_track(1, written, 0, 1));
+    close_track(1, 2);
+    `WAIT_FOR(fmt_par_valid === 1'b1, "the P sector of context 1", 2000)
+    closing = parity_log[$];
+
+    // Hold the status port from the cycle after the P sector's first beat
+    force_low[PORT_STS] = 1;
+    tick();
+    queue_queries(12, 3, 3);
+    first = write_sector(2, 1, stray.data[1]);
+    second = write_sector(2, 2, stray.data[2]);
+    `WAIT_FOR(closing.done, "the Q sector's last beat of context 1", 3000)
+    `WAIT_FOR(second.started, "the first beat of the refused sector at position 2", 3000)
+    note($sformatf("Q sector's last beat in cycle %0d, refused sectors' first beats in cycles %0d and %0d",
+                   closing.last_cycle, first.first_cycle, second.first_cycle));
+    tick(1000);
+    force_low[PORT_STS] = 0;
+    drain("the statuses behind the full queue", 20000);
+
+    check_close_against_sector(1, closing.last_cycle, first, from);
+    check_close_against_sector(1, closing.last_cycle, second, from);
+    case_end("CLOSE_DONE and refused sectors behind a full status queue");
+  endtask
+
+  // Cycles from a FAIL being taken to its CMD_REFUSED with sts_ready high. A look-up waits at most
+  // six cycles for the write and recovery streams and holds the status memory for three, and the
+  // rest covers the status queue and its output register. The engine answers in 6 when no
+  // output is held.
+  localparam int FAIL_STATUS_LAST = 16;
+
+  // Fail unless the CMD_REFUSED of FAIL job left within FAIL_STATUS_LAST cycles of its take and
+  // ahead of the first status from log index from that matches later in the mask's fields
+  task automatic check_fail_refusal(cmd_job job, int c, int from, logic [63:0] later,
+                                    logic [63:0] later_mask, string later_what);
+    int refused_index;
+    int later_index;
+    longint delay;
+    refused_index = logged_status(status_word(ST_CMD_REFUSED, c, 0, 0, 0, (OP_FAIL << 8) | 4), '1,
+                                  from);
+    later_index = logged_status(later, later_mask, from);
+    if (refused_index < 0) begin
+      fail($sformatf("CMD_REFUSED reason 4 of the FAIL of context %0d taken in cycle %0d never arrived",
+                     c, job.cycle));
+      return;
+    end
+    delay = status_log_cycle[refused_index] - job.cycle;
+    if (delay > FAIL_STATUS_LAST)
+      fail($sformatf("CMD_REFUSED of the FAIL taken in cycle %0d left in cycle %0d, %0d cycles later, over the bound of %0d",
+                     job.cycle, status_log_cycle[refused_index], delay, FAIL_STATUS_LAST));
+    else
+      note($sformatf("CMD_REFUSED of the FAIL %0d cycles after it was taken", delay));
+    if (later_index < 0)
+      fail($sformatf("%s never arrived", later_what));
+    else if (later_index < refused_index)
+      fail($sformatf("%s left in cycle %0d, ahead of the CMD_REFUSED of the FAIL taken in cycle %0d",
+                     later_what, status_log_cycle[later_index], job.cycle));
+  endtask
+
+  // A FAIL refused while the P sector is held at fmt_par_ must still be answered at once, and a
+  // QUERY taken after it answers behind it
+  task automatic event_order_fail_held_output();
+    track_c listed_track;
+    track_c written;
+    track_c recovered;
+    exp_sector rebuilt;
+    cmd_job again;
+    cmd_job state_query;
+    int from;
+
+    phase("FAIL of a listed position while the P sector of context 0 is held at fmt_par_");
+    listed_track = new(485, 1, 8);
+    written = new(486, 0, 2);
+    from = status_log.size();
+    ctx_truth[1] = listed_track;
+    command(command_word(OP_OPEN_RECOVER, 1, 0, 0, listed_track.count));
+    command(fail_command(1, 3));
+    open_write(0);
+    void'(write_track(0, written, 0, 1));
+    close_track(0, 2);
+    `WAIT_FOR(fmt_par_valid === 1'b1, "the P sector of context 0", 2000)
+    `WAIT_FOR(par_beat >= 100, "100 beats of the P sector", 400)
+
+    // Offer the FAIL in the first cycle of the hold, the QUERY two cycles after it is taken
+    force_low[PORT_PAR] = 1;
+    again = queue_command(fail_command(1, 3));
+    state_query = queue_command(command_word(OP_QUERY, 1));
+    state_query.hold_until = cyc + 3;
+    `WAIT_FOR(state_query.done, "the QUERY of context 1", 100)
+    note($sformatf("FAIL taken in cycle %0d, QUERY in cycle %0d", again.cycle, state_query.cycle));
+    tick(600);
+    force_low[PORT_PAR] = 0;
+    drain("the refusal and the emission of context 0", 20000);
+    check_fail_refusal(again, 1, from, status_word(ST_STATE, 1), CODE_CONTEXT,
+                       "STATE of context 1");
+    case_end("FAIL while fmt_par_ is held");
+
+    phase("FAIL of a listed position while the P sector of context 0 is held, then the last rebuilt beat of context 2");
+    listed_track = new(487, 1, 8);
+    written = new(488, 0, 2);
+    recovered = new(489, 2, 4);
+    from = status_log.size();
+    ctx_truth[1] = listed_track;
+    command(command_word(OP_OPEN_RECOVER, 1, 0, 0, listed_track.count));
+    command(fail_command(1, 3));
+
+    // Hold the rebuilt sector of context 2 at its last beat
+    rebuilt_last_hold = 1000000;
+    begin_recovery(2, recovered, '{0});
+    wait_sector(stream_good(2, recovered, '{0}), "the good sectors of context 2", 4000);
+    `WAIT_FOR(present(rbd_current) && rbd_beat == SECTOR_BEATS - 1,
+              "the last rebuilt beat of context 2", 3000)
+    rebuilt = rbd_current;
+
+    open_write(0);
+    void'(write_track(0, written, 0, 1));
+    close_track(0, 2);
+    `WAIT_FOR(fmt_par_valid === 1'b1, "the P sector of context 0", 2000)
+    `WAIT_FOR(par_beat >= 100, "100 beats of the P sector", 400)
+    force_low[PORT_PAR] = 1;
+    again = queue_command(fail_command(1, 3));
+    `WAIT_FOR(again.done, "the FAIL of context 1", 100)
+
+    // Take the last rebuilt beat 20 cycles after the FAIL, past the bench's order spacing
+    tick(20);
+    rebuilt_last_hold = 0;
+    `WAIT_FOR(rebuilt.done, "the last rebuilt beat of context 2", 100)
+    note($sformatf("FAIL taken in cycle %0d, last rebuilt beat in cycle %0d", again.cycle,
+                   rebuilt.last_cycle));
+    tick(600);
+    force_low[PORT_PAR] = 0;
+    drain("the refusal and the emission of context 0", 20000);
+    check_fail_refusal(again, 1, from, status_word(ST_RECOVERY_DONE, 2), CODE_CONTEXT,
+                       "RECOVERY_DONE of context 2");
+    case_end("FAIL while fmt_par_ is held, ahead of RECOVERY_DONE");
+  endtask
+
+  // CLOSE_DONE of context 0 and RECOVERY_DONE of context 1 after a rebuild, whose last beats are
+  // taken gap cycles apart (a negative gap takes the rebuilt beat first), while context 2 holds
+  // its count behind context 0's emission
+  task automatic event_order_due(int gap);
+    track_c written;
+    track_c recovered;
+    track_c waiting;
+    exp_sector closing;
+    exp_sector rebuilt;
+    sector_job filled;
+    int from;
+    logic [63:0] close_done;
+    logic [63:0] recovery_done;
+
+    phase($sformatf("CLOSE_DONE of context 0 and RECOVERY_DONE of context 1, last beats %0d cycles apart",
+                    gap));
+    written = new(490 + gap, 0, 2);
+    recovered = new(500 + gap, 1, 4);
+    waiting = new(510 + gap, 2, 2);
+    from = status_log.size();
+    hold_close_done = 1;
+    rebuilt_last_hold = 1000000;
+
+    begin_recovery(1, recovered, '{0});
+    open_write(0);
+    void'(write_track(0, written, 0, 1));
+    close_track(0, 2);
+    void'(recovery_sector(1, 2, recovered.data[2]));
+    void'(recovery_sector(1, 3, recovered.data[3]));
+    void'(recovery_sector(1, NAME_Q, recovered.q));
+    void'(recovery_sector(1, 1, recovered.data[1]));
+    void'(recovery_sector(1, NAME_P, recovered.p));
+
+    // Open, fill and close context 2 while the emission of context 0 runs
+    `WAIT_FOR(fmt_par_valid === 1'b1, "the P sector of context 0", 3000)
+    open_write(2);
+    filled = write_track(2, waiting, 0, 1);
+    close_track(2, 2);
+
+    // Hold both last beats, then take them gap cycles apart
+    `WAIT_FOR(present(par_current) && par_current.closes && int'(par_current.tag[11:10]) == 0
+              && par_beat == SECTOR_BEATS - 1 && present(rbd_current)
+              && rbd_beat == SECTOR_BEATS - 1, "the last beats of the Q and the rebuilt sector", 4000)
+    closing = par_current;
+    rebuilt = rbd_current;
+    if (!filled.done)
+      fail("bench: the sectors of context 2 were not all taken before the Q sector of context 0 was held");
+    else
+      note($sformatf("last sector of context 2 taken in cycle %0d, Q and rebuilt sector held from cycle %0d",
+                     filled.last_cycle, cyc));
+    tick(4);
+    if (gap >= 0) begin
+      hold_close_done = 0;
+      tick(gap);
+      rebuilt_last_hold = 0;
+    end else begin
+      rebuilt_last_hold = 0;
+      tick(-gap);
+      hold_close_done = 0;
+    end
+    `WAIT_FOR(closing.done && rebuilt.done, "the Q sector and the rebuilt sector", 100)
+    if (rebuilt.last_cycle - closing.last_cycle != gap)
+      fail($sformatf("bench: last beats taken in cycles %0d and %0d, not %0d apart",
+                     closing.last_cycle, rebuilt.last_cycle, gap));
+    drain("the emission of context 2", 20000);
+
+    // Events one cycle apart already count, where the bench's spacing would let them pass
+    close_done = status_word(ST_CLOSE_DONE, 0);
+    recovery_done = status_word(ST_RECOVERY_DONE, 1);
+    if (gap >= 0)
+      check_event_order(close_done, CODE_CONTEXT, closing.last_cycle, "CLOSE_DONE of context 0",
+                        recovery_done, CODE_CONTEXT, rebuilt.last_cycle,
+                        "RECOVERY_DONE of context 1", from, 0);
+    else
+      check_event_order(recovery_done, CODE_CONTEXT, rebuilt.last_cycle,
+                        "RECOVERY_DONE of context 1", close_done, CODE_CONTEXT,
+                        closing.last_cycle, "CLOSE_DONE of context 0", from, 0);
+    hold_close_done = 0;
+    rebuilt_last_hold = 0;
+    case_end($sformatf("CLOSE_DONE and RECOVERY_DONE %0d cycles apart", gap));
+  endtask
+
   task automatic run_event_order();
     // Every cycle, every 2 and 3 cycles, and every 4 cycles, where the commands leave room
     if (selected("traffic"))
@@ -349,6 +644,15 @@
       event_order_solve_move();
     if (selected("status_order"))
       event_order_status_order();
+    if (selected("close_behind_sector"))
+      event_order_close_behind_sector();
+    if (selected("fail_held_output"))
+      event_order_fail_held_output();
+
+    // Take the two last beats in the same cycle and up to four cycles apart in either order
+    if (selected("due_order"))
+      for (int gap = -2; gap <= 4; gap++)
+        event_order_due(gap);
   endtask
 
   // The slot map at a removal, the request port, the order of events and commands, and STATE bit 6
