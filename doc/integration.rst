@@ -12,12 +12,14 @@ both databases are handed over.
 Status
 ------
 
-Every level of both revisions gives SIGNOFF PASS on the current RTL, with ``--record`` and with
-``--release``. The design is not signed off as a whole, since the four-state run on the top's
-synthesized netlist fails in both revisions, which is the simulator's pessimism on a few registers
-of the context table (see ``signoff/pending``). The RTL mends five faults of the top's RTL that
-tests at the ports found, and its constraints limit clock-path transition to 80 ps, to which both
-levels' trees are built. Both revisions pass flat timing across the levels, the layout figures,
+The current RTL mends three faults of the top's status ordering and ``FAIL`` handling that tests
+at the ports found, and it has not been laid out yet, so it is not signed off. The layouts and
+figures in this guide are of commit 9b143a3's RTL, on which every level of both revisions gave
+SIGNOFF PASS, with ``--record`` and with ``--release``. That design was not signed off as a whole,
+since the four-state run on the top's synthesized netlist fails in both revisions, which is the
+simulator's pessimism on a few registers of the context table (see ``signoff/pending``). Its RTL
+mends five faults of the top's RTL that tests at the ports found, and its constraints limit
+clock-path transition to 80 ps, to which both levels' trees are built. Both revisions pass flat timing across the levels, the layout figures,
 the IR sum, the clock slew check and the scan shift simulations. The ports, budgets and landings
 that this guide states did not change. Each figure names the run that made it. The run records are
 in ``runs/``, listed in *Runs*, and every open item stands in ``signoff/pending``.

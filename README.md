@@ -10,7 +10,7 @@ which hold the parity and LLR memories (26 SRAM macros in all).
 
 ![Routed top: four slices around the spine, the band across the middle, M7 shown](doc/images/oce_top_routed.png)
 
-The picture is the final top of this commit's RTL, from the release run R29, after its three
+The picture is the final top of commit 9b143a3's RTL, from the release run R29, after its three
 routed repair rounds, the boundary repeaters and the final swaps (`make top-routed-picture`,
 scaled to 900 pixels): the four slices in their mirrored orientations, the spine between them and
 the band across the middle, with the M7 straps and signal wires drawn. The routed slice is in
@@ -20,21 +20,23 @@ congestion map in `doc/images/oce_top_congestion.png` (R28b, drawn by
 west arm at 50 to 90%, highest along its edges beside the slices, the spine mostly below 60%, the
 slices drawn full as blockages.
 
-**Status: every level of both revisions gives SIGNOFF PASS on this commit's RTL, and the design
-is not signed off as a whole,** because the four-state run on the top's synthesized netlist fails
-in both revisions (see Open items). The RTL of this commit mends five faults of the top that tests
-at its ports found (the pass set at a slot-map change, a returned slot retired only at the
-return's end, commands holding off the context table's transitions and overtaking their statuses,
-a request port that took requests it could not answer within 10 cycles, and `STATE` bit 6) and
-three that a review of those mends found (RR-1, RR-4 and RR-9 in *Design review*). The
-constraints limit clock-path transition to 80 ps, to which both levels' trees are built. Both
-revisions pass the bench, mutants and coverage on this RTL. In the release run on this RTL the
-A0 slice (R27s), the B0 slice (R28s), the A0 top (R29) and the B0 top (R30, ECO 2 on R29's top)
-give SIGNOFF PASS with `--record`, and again with `--release` (R30). Every own script of both
-revisions passes (flat timing, IR sum, clock slew, scan shift, layout figures) but the four-state
-run on the synthesized top netlist. The layout was built anew from this RTL, so no ECO or metal
-change of an earlier layout is carried over, and the only ECO scripts in the tree are those of ECO 1
-and ECO 2, which run on this layout. What is open is listed under Open items and in
+**Status: not signed off at this commit.** The RTL of this commit mends three more faults of the
+top that tests at its ports found, and it has not been laid out yet: a transition's status waited
+behind a command status in the full status queue, so a later sector's status could leave first; a
+`FAIL` or `LIST_END` taken while an output turn was held waited for the whole stall; and a context
+whose transition came due ranked ahead of one already due in its first due cycle. Both revisions
+pass the bench on this RTL. Every layout and sign-off figure below is of the RTL of commit
+9b143a3, on which every level of both revisions gave SIGNOFF PASS, with `--record` and with
+`--release` (the release run R27 to R30), and every own script passed but the four-state run on the
+synthesized top netlist (see Open items). That RTL mends five faults of the top that tests at its
+ports found (the pass set at a slot-map change, a returned slot retired only at the return's end,
+commands holding off the context table's transitions and overtaking their statuses, a request
+port that took requests it could not answer within 10 cycles, and `STATE` bit 6) and three that a
+review of those mends found (RR-1, RR-4 and RR-9 in *Design review*). The constraints limit
+clock-path transition to 80 ps, to which both levels' trees are built. The layout of commit
+9b143a3 was built anew from its RTL, so no ECO or metal change of an earlier layout is carried
+over, and the only ECO scripts in the tree are those of ECO 1 and ECO 2. The next layout is built
+from this commit's RTL in the same way. What is open is listed under Open items and in
 `signoff/pending`.
 
 RTL is frozen, and the outlines are fixed with it (see the plan, section RTL freeze). From here on
@@ -48,10 +50,10 @@ commit.
 
 ## Targets and measured results
 
-Every figure is this commit's RTL and trees, from the release folder's runs R27s (A0 slice),
-R28s (B0 slice), R29 (A0 top) and R30 (B0 top), records in `runs/` (index in *Runs*).
-`runs/signoff.csv` holds the figures of those four sign-off runs. The bench
-figures (throughput, latency, shared rates, coverage) are this commit's. Timing is sign-off's, on
+Every layout and sign-off figure is of commit 9b143a3's RTL and trees, from the release folder's
+runs R27s (A0 slice), R28s (B0 slice), R29 (A0 top) and R30 (B0 top), records in `runs/` (index
+in *Runs*). `runs/signoff.csv` holds the figures of those four sign-off runs. The bench figures
+(throughput, latency, shared rates, coverage) are this commit's. Timing is sign-off's, on
 extracted wires, with the constraints' uncertainty and 5% OCV. Earlier builds and their figures
 are in the run records.
 
@@ -80,7 +82,7 @@ are in the run records.
 | Hold buffers | as few as the clocks allow | slice 1,424 HB cells in the final netlist; top 7,092 | slice 1,424 (ECO 1 adds none); top 7,092 (ECO 2's round adds two `BUFx2`) | R27s, R28s, R29, R30 |
 | ECO regions | ECO 1 below 55%, ECO 2 below 50% | `eco1` 3.88%; `stream_arbiter` 0.89% | `eco1` 4.33%; `stream_arbiter` 3.26% | R27s, R28s, R29, R30 |
 | ECO size | at most 400 cells added or moved | - | ECO 1: 128 added, 0 moved, 32 removed (R28s); ECO 2: 54 added, 0 moved, 8 removed by the script, and 2 added by its hold round (sign-off's count: 56 added or moved) | R28s, R29, R30 |
-| Global route | no overflow | top of this RTL: 0 overflowing gcells (16.08% of the resources used) | - (ECO route) | R28b |
+| Global route | no overflow | top of commit 9b143a3's RTL: 0 overflowing gcells (16.08% of the resources used) | - (ECO route) | R28b |
 | Detailed route | no violation | slice 0; top 0 (last whole route: 10 passes, 64 min at 8 threads) | slice 0; top 0 (ECO 2: 4 passes, 33 min; its round: 6 passes, 28 min) | R27s, R28s, R29, R30 |
 | Static IR drop | 1% slice, 2% top, 3% together | slice 0.56% VDD, 0.44% VSS; top 1.211% VDD, 1.490% VSS; sum 1.771% VDD, 1.930% VSS | slice 0.56% VDD, 0.44% VSS; top 1.211% VDD, 1.489% VSS; sum 1.77% VDD, 1.929% VSS | R27s, R28s, R29, R30 |
 | Slew, capacitance, fanout | 320 ps at most | met in the slice and the top, and across the levels in flat timing | met in the slice and the top, and across the levels in flat timing | R27s, R28s, R29, R30 |
@@ -130,7 +132,9 @@ The documents are in `doc/`:
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- The release run on this RTL (R27 to R30) went on across sessions from kept stages in one
+- This commit's RTL is not laid out. The next release run builds both levels of A0 and B0 from
+  it, with ECO 2 on the new top, and signs off all four configurations again.
+- The release run on commit 9b143a3's RTL (R27 to R30) went on across sessions from kept stages in one
   folder. Its top needed the placer's target density lowered to 45% to route globally with no
   overflow at the west interface region's east side (R28), and three routed repair rounds, a
   boundary repeater and the final swaps to close (R29). ECO 2 then took one shift-hold round
@@ -139,7 +143,7 @@ Every miss stands in `signoff/pending`. The main ones:
   less than the interface states in a few places (for example the order of statuses across
   sources only where their events lie more than 16 cycles apart). *Becalm-OCE testbench* lists
   them under its choices and known weaknesses.
-- The four-state run on the top's synthesized netlist fails on this commit's netlists of both
+- The four-state run on the top's synthesized netlist fails on commit 9b143a3's netlists of both
   revisions (`make four-state-netlist`, R28 and R29; `make b0-four-state-netlist`, R30). A few
   registers of the context table's `added` counts keep their unknown start through reset, and
   `sts_valid` reads unknown once the track's counts are used (cycle 1,026 in A0, 757 in B0).
@@ -155,6 +159,5 @@ Every miss stands in `signoff/pending`. The main ones:
   (`boundary_repeat.tcl`). The shift check after the swaps (`top_vt_shift.tcl`) has been seen
   to act only with a raised margin.
 - Each routed repair round routes the whole top again, which moves slacks by 10 to 30 ps (R25).
-- Two top mutants survive in each revision (A0: 19, in the beat tracker, and 110, an equivalent
-  mutant of the context table's age order; B0: 19 and 112, both in the beat tracker), and six slice
-  mutants, each with its reason in `signoff/pending`.
+- Two top mutants survive in each revision on this commit's RTL (19 and 110, both in the beat
+  tracker), and six slice mutants, each with its reason in `signoff/pending`.
