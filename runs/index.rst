@@ -65,6 +65,7 @@ R28s   oce_slice   ECO 1, sign-off PASS   +143.5     0            +8.8      -   
 R29r   oce_top     repair round 3         +7.3       0            +5.7      0         0      501.7 x 336.7 um die
 R29t   oce_top     GDS, sign-off PASS     +15.0      0            +8.4      0         0      501.7 x 336.7 um die
 R30b0  oce_top_b0  ECO 2, sign-off PASS   +13.7      0            +9.2      0         0      501.7 x 336.7 um die
+R31    oce_top     RTL bench, mutants     -          -            -         -         -      -
 =====  ==========  =====================  =========  ===========  ========  ========  =====  =======================
 
 The records are *R1: slice trial synthesis and placement*, *R2: top trial placement*, *R3: cell
@@ -72,7 +73,7 @@ counts at the first synthesis*, *R4: top timing in the RTL*, *R5: slice first fu
 global route*, *R7: top first full pass*, *R8: top route and first sign-off run*, *R9: top power grid and IR
 drop*, *R10: the top's GDS merge and the M4 markers at the pin edges*, *R11: top clock balance at
 both corners*, *R12: routed repair of the top*, *R13: slice regions and scan order by clock
-leaf*, *R15: ECO 1 on the routed slice*, *R16: ECO 2 on the top's routed database*, *R17: ECO 1 on the re-planned slice* and *R18: top detailed route to zero, and repair on the routed estimate* and *R19: top from synthesis, with the routed repair in both modes* and *R20: flat timing at the slice inputs, mended in the routed repair* and *R21: first make signoff from a clean checkout (stopped)* and *R22: the release run goes on, and the first repair round's route stalls* and *R23: balance delay taken back from the branches that launch setup misses* and *R24: the release build's top on the new placement, routed and repaired* and *R25: the release build's last round, the final swaps and the top's sign-off* and *R26: the release run signs off the base, and B0 is built on it* and *R27: the top's repairs and the clock-path limit, first builds* and *R28: the top's placement density at the west edge, and the B0 slice* and *R29: the release build's last round, final swaps and the top's sign-off* and *R30: the B0 top of the mended RTL signed off, and the release runs*. R19u2, R19u4 and R19u5 are sign-off's whole runs on build u after two, four and five routed repair rounds (R19u4's hold figure is func's; shift misses by 0.5 ps at FF; R19u5's is shift's at FF, func's is +5.6 ps), and R19b0 is the B0 top's whole run, ECO 2 on build u after one shift-hold round, R20u6 is sign-off's whole run on build u after its sixth round and the flat-timing Vt swap, R20b0 the B0 top's whole run on that base, R21s the slice's sign-off run in the first build from a clean checkout (failed on its record check alone) and R21t that build's top, stopped at detailed placement (DPL-0036), and R19u3 is sign-off's timing checks alone after the third (its hold and DRC figures, marked f, are the flow's). R13a's sign-off failed only on the record of
+leaf*, *R15: ECO 1 on the routed slice*, *R16: ECO 2 on the top's routed database*, *R17: ECO 1 on the re-planned slice* and *R18: top detailed route to zero, and repair on the routed estimate* and *R19: top from synthesis, with the routed repair in both modes* and *R20: flat timing at the slice inputs, mended in the routed repair* and *R21: first make signoff from a clean checkout (stopped)* and *R22: the release run goes on, and the first repair round's route stalls* and *R23: balance delay taken back from the branches that launch setup misses* and *R24: the release build's top on the new placement, routed and repaired* and *R25: the release build's last round, the final swaps and the top's sign-off* and *R26: the release run signs off the base, and B0 is built on it* and *R27: the top's repairs and the clock-path limit, first builds* and *R28: the top's placement density at the west edge, and the B0 slice* and *R29: the release build's last round, final swaps and the top's sign-off* and *R30: the B0 top of the mended RTL signed off, and the release runs* and *R31: the top's status order and FAIL window, in the RTL*. R19u2, R19u4 and R19u5 are sign-off's whole runs on build u after two, four and five routed repair rounds (R19u4's hold figure is func's; shift misses by 0.5 ps at FF; R19u5's is shift's at FF, func's is +5.6 ps), and R19b0 is the B0 top's whole run, ECO 2 on build u after one shift-hold round, R20u6 is sign-off's whole run on build u after its sixth round and the flat-timing Vt swap, R20b0 the B0 top's whole run on that base, R21s the slice's sign-off run in the first build from a clean checkout (failed on its record check alone) and R21t that build's top, stopped at detailed placement (DPL-0036), and R19u3 is sign-off's timing checks alone after the third (its hold and DRC figures, marked f, are the flow's). R13a's sign-off failed only on the record of
 R5's figures, and R13b's whole run with ``--record`` passes. R17 is ECO 1 on R13b, which replaces R15 as the B0 slice. R18s's figures are the routed repair's timing of build s's extracted wires before it stopped (marked e), and R18t's are sign-off's on build t after one round of routed repair; its hold figure is func at FF, and shift misses by 2.3 ps at FF. R14q's timing is the flow's after the tree, and its DRC figure the
 detailed route's count when it was stopped. R16's figures are the flow's estimates at global route, with both corners in one
 session. R7's figures and R8g's are the flow's after the clock tree's repair, since
@@ -80,4 +81,4 @@ the top's global route repairs nothing. R8g's DRC figure is the detailed route's
 stopped, and R8i's timing is sign-off's on the routed top. R9 and R10 rebuilt only the grid or the stream of
 build i, R11's figures come from the trials' own timing at global route (build n), which reads
 build i differently from sign-off, and R12's are the resizer's estimates before its route was
-stopped (marked est. and (e)). R22s is the release build's slice sign-off with ``--record``. R22t's figures are the flow's final timing of the release build's first route, the start of its first repair round (hold is shift's at FF; func's is +3.5 ps), and its DRC figure is that route's. R23t's are the flow's timing of the release build's extracted wires after its first repair round, with the launch trim (hold is shift's at FF; func's is +6.1 ps), and its DRC figure is the round's whole route's. R24r's and R24t's are the flow's timing of the release build's second placement (the request skid placed freely) after its first detailed route and after its first repair round with the scripts of commit 87d3b2a (hold is the worse of func and shift at FF; R24t's hold at SS is -10.3 ps in func and -17.9 ps in shift), and their DRC figures are the routes' own. R24u is the same first round again with the scripts of commit 6ee4922 (hold mend, 15 ps setup margin); its hold at SS is -12.8 ps in func and -20.5 ps in shift. R25r's figures are the flow's timing of the release build's extracted wires after its third round (hold is shift's at FF; func's is +10.4 ps), and its DRC figure is the round's whole route's. R25a and R25b are sign-off's whole runs with ``--record`` on the release build's final top, before and after the clock swap of the final swaps (commit 6634da0); R25a failed on port skew alone (51.1 ps), and its hold figure is the worse mode's at FF. R26a is sign-off's whole run with ``--record`` on the release build's final top with the boundary repeaters, and its hold figure is shift's at FF (func's is +10.4 ps); the ``--release`` run on the same top gave the same figures. R26s is the B0 slice's whole run with ``--record`` on the release build (R22's ECO 1), R26e ECO 2's first route on the release top, killed by the kernel for memory, and R26b0 the B0 top's whole run with ``--record``, ECO 2 on the release top after its hold-only round (its hold figure is shift's at FF; func's is +10.4 ps). R27s is sign-off's whole run with ``--record`` on the new release folder's slice, built from empty with the clock tree to the 80 ps limit, and R27t is the first top build of the mended RTL, stopped by its global route's overflow; its timing (marked p) is placement's, before the tree. R27u is the second top build, the edge regions at 32% and the clock wires mended, with the flow's figures after its global-route repair (both corners in one session). R28a is the third top build of R27's final RTL, stopped by its global route's overflow at the west region's east side, and R28b the build with the placer's target density at 0.45, with the flow's figures after its global-route repair (both corners in one session). R28s is the B0 slice's whole run with ``--record`` on the release folder's slice (R27s). R28r is R28b's first detailed route, with flat timing's figures on its extraction at the start of the first routed repair round (func). R28r1 is the same build after its first routed repair round, flat timing's figures at the start of round 2 (hold is shift's at FF; func's is +5.0 ps). R28r2 is the same build after its second round, flat timing's figures at the start of round 3 (hold is the worse mode's at FF, equal in both). R29r is the same build after its third round, flat timing's figures on that round's extraction (hold is the worse mode's at FF, equal in both). R29t is sign-off's whole run with ``--record`` on the final top of that build, after the boundary repeater, the whole route again and the final swaps; its hold figure is the worse mode's at FF, equal in both. R30b0 is sign-off's whole run with ``--record`` on the B0 top of R29's build, ECO 2 after its shift-hold round; its hold figure is shift's at FF (func's is +10.4 ps).
+stopped (marked est. and (e)). R22s is the release build's slice sign-off with ``--record``. R22t's figures are the flow's final timing of the release build's first route, the start of its first repair round (hold is shift's at FF; func's is +3.5 ps), and its DRC figure is that route's. R23t's are the flow's timing of the release build's extracted wires after its first repair round, with the launch trim (hold is shift's at FF; func's is +6.1 ps), and its DRC figure is the round's whole route's. R24r's and R24t's are the flow's timing of the release build's second placement (the request skid placed freely) after its first detailed route and after its first repair round with the scripts of commit 87d3b2a (hold is the worse of func and shift at FF; R24t's hold at SS is -10.3 ps in func and -17.9 ps in shift), and their DRC figures are the routes' own. R24u is the same first round again with the scripts of commit 6ee4922 (hold mend, 15 ps setup margin); its hold at SS is -12.8 ps in func and -20.5 ps in shift. R25r's figures are the flow's timing of the release build's extracted wires after its third round (hold is shift's at FF; func's is +10.4 ps), and its DRC figure is the round's whole route's. R25a and R25b are sign-off's whole runs with ``--record`` on the release build's final top, before and after the clock swap of the final swaps (commit 6634da0); R25a failed on port skew alone (51.1 ps), and its hold figure is the worse mode's at FF. R26a is sign-off's whole run with ``--record`` on the release build's final top with the boundary repeaters, and its hold figure is shift's at FF (func's is +10.4 ps); the ``--release`` run on the same top gave the same figures. R26s is the B0 slice's whole run with ``--record`` on the release build (R22's ECO 1), R26e ECO 2's first route on the release top, killed by the kernel for memory, and R26b0 the B0 top's whole run with ``--record``, ECO 2 on the release top after its hold-only round (its hold figure is shift's at FF; func's is +10.4 ps). R27s is sign-off's whole run with ``--record`` on the new release folder's slice, built from empty with the clock tree to the 80 ps limit, and R27t is the first top build of the mended RTL, stopped by its global route's overflow; its timing (marked p) is placement's, before the tree. R27u is the second top build, the edge regions at 32% and the clock wires mended, with the flow's figures after its global-route repair (both corners in one session). R28a is the third top build of R27's final RTL, stopped by its global route's overflow at the west region's east side, and R28b the build with the placer's target density at 0.45, with the flow's figures after its global-route repair (both corners in one session). R28s is the B0 slice's whole run with ``--record`` on the release folder's slice (R27s). R28r is R28b's first detailed route, with flat timing's figures on its extraction at the start of the first routed repair round (func). R28r1 is the same build after its first routed repair round, flat timing's figures at the start of round 2 (hold is shift's at FF; func's is +5.0 ps). R28r2 is the same build after its second round, flat timing's figures at the start of round 3 (hold is the worse mode's at FF, equal in both). R29r is the same build after its third round, flat timing's figures on that round's extraction (hold is the worse mode's at FF, equal in both). R29t is sign-off's whole run with ``--record`` on the final top of that build, after the boundary repeater, the whole route again and the final swaps; its hold figure is the worse mode's at FF, equal in both. R30b0 is sign-off's whole run with ``--record`` on the B0 top of R29's build, ECO 2 after its shift-hold round; its hold figure is shift's at FF (func's is +10.4 ps). R31 is the RTL of the top's status order and ``FAIL`` window mends, with sign-off's bench, mutant and coverage checks of both revisions and no layout.
