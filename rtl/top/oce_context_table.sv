@@ -774,7 +774,9 @@ module oce_context_table #(
       end
     end else begin
       due_before <= due;
-      older <= older_now;
+      for (int i = 0; i < 4; i++) begin
+        older[i] <= older_now[i];
+      end
     end
   end
 
