@@ -51,6 +51,11 @@ Sign-off's bench, mutant and coverage checks on this RTL (``signoff run signoff/
             note: survivor 19 (all): rtl/top/oce_beat_tracker.sv:68: bit 2 of a constant inverted in 'ext_line_error[DEPTH-1]', ...
             note: survivor 110 (control): rtl/top/oce_beat_tracker.sv:44: reset stuck at 0 in 'ext_line_valid[k] <= ext_line_valid[k-1]', ...
 
+The landing checks' four-state run first stopped because Icarus could not compile the age
+order's whole-array copy (``error: the type of the variable 'older_now' doesn't match the context
+type``). The copy is now made row by row, and ``make four-state``, ``make four-state-cases`` and
+``make b0-four-state`` pass.
+
 B0's top check passed its 15 bench items and its mutants with the same two survivors, and B0's
 slice check as before, with the six slice survivors listed in ``signoff/pending``.
 
