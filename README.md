@@ -132,8 +132,10 @@ The documents are in `doc/`:
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- This commit's RTL is not laid out. The next release run builds both levels of A0 and B0 from
-  it, with ECO 2 on the new top, and signs off all four configurations again.
+- This commit's RTL is not laid out. Its first top build reached global route with no overflow,
+  -26.6 ps of setup and -15.9 ps of hold at `status_queue.sts_data[60]`, which the hold repair
+  left (R32g). The release run goes on from there to both levels of A0 and B0, with ECO 2 on the
+  new top, and signs off all four configurations again.
 - The release run on commit 9b143a3's RTL (R27 to R30) went on across sessions from kept stages in one
   folder. Its top needed the placer's target density lowered to 45% to route globally with no
   overflow at the west interface region's east side (R28), and three routed repair rounds, a
