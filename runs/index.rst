@@ -67,6 +67,9 @@ R29t   oce_top     GDS, sign-off PASS     +15.0      0            +8.4      0   
 R30b0  oce_top_b0  ECO 2, sign-off PASS   +13.7      0            +9.2      0         0      501.7 x 336.7 um die
 R31    oce_top     RTL bench, mutants     -          -            -         -         -      -
 R32g   oce_top     global route           -26.6      -87.2        -15.9     0         -      501.7 x 336.7 um die
+R32r   oce_top     detailed route         -46.1      -386.9       -15.7     0         0      501.7 x 336.7 um die
+R32r3  oce_top     repair round 3         +2.2       0            +8.4      0         0      501.7 x 336.7 um die
+R32s   oce_slice   sign-off PASS again    +143.1     0            +9.2      0         0      23,913 um^2 core
 =====  ==========  =====================  =========  ===========  ========  ========  =====  =======================
 
 The records are *R1: slice trial synthesis and placement*, *R2: top trial placement*, *R3: cell
@@ -82,4 +85,4 @@ the top's global route repairs nothing. R8g's DRC figure is the detailed route's
 stopped, and R8i's timing is sign-off's on the routed top. R9 and R10 rebuilt only the grid or the stream of
 build i, R11's figures come from the trials' own timing at global route (build n), which reads
 build i differently from sign-off, and R12's are the resizer's estimates before its route was
-stopped (marked est. and (e)). R22s is the release build's slice sign-off with ``--record``. R22t's figures are the flow's final timing of the release build's first route, the start of its first repair round (hold is shift's at FF; func's is +3.5 ps), and its DRC figure is that route's. R23t's are the flow's timing of the release build's extracted wires after its first repair round, with the launch trim (hold is shift's at FF; func's is +6.1 ps), and its DRC figure is the round's whole route's. R24r's and R24t's are the flow's timing of the release build's second placement (the request skid placed freely) after its first detailed route and after its first repair round with the scripts of commit 87d3b2a (hold is the worse of func and shift at FF; R24t's hold at SS is -10.3 ps in func and -17.9 ps in shift), and their DRC figures are the routes' own. R24u is the same first round again with the scripts of commit 6ee4922 (hold mend, 15 ps setup margin); its hold at SS is -12.8 ps in func and -20.5 ps in shift. R25r's figures are the flow's timing of the release build's extracted wires after its third round (hold is shift's at FF; func's is +10.4 ps), and its DRC figure is the round's whole route's. R25a and R25b are sign-off's whole runs with ``--record`` on the release build's final top, before and after the clock swap of the final swaps (commit 6634da0); R25a failed on port skew alone (51.1 ps), and its hold figure is the worse mode's at FF. R26a is sign-off's whole run with ``--record`` on the release build's final top with the boundary repeaters, and its hold figure is shift's at FF (func's is +10.4 ps); the ``--release`` run on the same top gave the same figures. R26s is the B0 slice's whole run with ``--record`` on the release build (R22's ECO 1), R26e ECO 2's first route on the release top, killed by the kernel for memory, and R26b0 the B0 top's whole run with ``--record``, ECO 2 on the release top after its hold-only round (its hold figure is shift's at FF; func's is +10.4 ps). R27s is sign-off's whole run with ``--record`` on the new release folder's slice, built from empty with the clock tree to the 80 ps limit, and R27t is the first top build of the mended RTL, stopped by its global route's overflow; its timing (marked p) is placement's, before the tree. R27u is the second top build, the edge regions at 32% and the clock wires mended, with the flow's figures after its global-route repair (both corners in one session). R28a is the third top build of R27's final RTL, stopped by its global route's overflow at the west region's east side, and R28b the build with the placer's target density at 0.45, with the flow's figures after its global-route repair (both corners in one session). R28s is the B0 slice's whole run with ``--record`` on the release folder's slice (R27s). R28r is R28b's first detailed route, with flat timing's figures on its extraction at the start of the first routed repair round (func). R28r1 is the same build after its first routed repair round, flat timing's figures at the start of round 2 (hold is shift's at FF; func's is +5.0 ps). R28r2 is the same build after its second round, flat timing's figures at the start of round 3 (hold is the worse mode's at FF, equal in both). R29r is the same build after its third round, flat timing's figures on that round's extraction (hold is the worse mode's at FF, equal in both). R29t is sign-off's whole run with ``--record`` on the final top of that build, after the boundary repeater, the whole route again and the final swaps; its hold figure is the worse mode's at FF, equal in both. R30b0 is sign-off's whole run with ``--record`` on the B0 top of R29's build, ECO 2 after its shift-hold round; its hold figure is shift's at FF (func's is +10.4 ps). R31 is the RTL of the top's status order and ``FAIL`` window mends, with sign-off's bench, mutant and coverage checks of both revisions and no layout. R32g is the first top build of R31's RTL, in a new release folder with the slice kept by its stage key, with the flow's figures after its global-route repair (both corners in one session, 0 overflowing gcells, 16.03% of the resources used); the hold repair left its worst hold at ``status_queue.sts_data[60]`` (RSZ-0064), and the build stopped there, before detailed route.
+stopped (marked est. and (e)). R22s is the release build's slice sign-off with ``--record``. R22t's figures are the flow's final timing of the release build's first route, the start of its first repair round (hold is shift's at FF; func's is +3.5 ps), and its DRC figure is that route's. R23t's are the flow's timing of the release build's extracted wires after its first repair round, with the launch trim (hold is shift's at FF; func's is +6.1 ps), and its DRC figure is the round's whole route's. R24r's and R24t's are the flow's timing of the release build's second placement (the request skid placed freely) after its first detailed route and after its first repair round with the scripts of commit 87d3b2a (hold is the worse of func and shift at FF; R24t's hold at SS is -10.3 ps in func and -17.9 ps in shift), and their DRC figures are the routes' own. R24u is the same first round again with the scripts of commit 6ee4922 (hold mend, 15 ps setup margin); its hold at SS is -12.8 ps in func and -20.5 ps in shift. R25r's figures are the flow's timing of the release build's extracted wires after its third round (hold is shift's at FF; func's is +10.4 ps), and its DRC figure is the round's whole route's. R25a and R25b are sign-off's whole runs with ``--record`` on the release build's final top, before and after the clock swap of the final swaps (commit 6634da0); R25a failed on port skew alone (51.1 ps), and its hold figure is the worse mode's at FF. R26a is sign-off's whole run with ``--record`` on the release build's final top with the boundary repeaters, and its hold figure is shift's at FF (func's is +10.4 ps); the ``--release`` run on the same top gave the same figures. R26s is the B0 slice's whole run with ``--record`` on the release build (R22's ECO 1), R26e ECO 2's first route on the release top, killed by the kernel for memory, and R26b0 the B0 top's whole run with ``--record``, ECO 2 on the release top after its hold-only round (its hold figure is shift's at FF; func's is +10.4 ps). R27s is sign-off's whole run with ``--record`` on the new release folder's slice, built from empty with the clock tree to the 80 ps limit, and R27t is the first top build of the mended RTL, stopped by its global route's overflow; its timing (marked p) is placement's, before the tree. R27u is the second top build, the edge regions at 32% and the clock wires mended, with the flow's figures after its global-route repair (both corners in one session). R28a is the third top build of R27's final RTL, stopped by its global route's overflow at the west region's east side, and R28b the build with the placer's target density at 0.45, with the flow's figures after its global-route repair (both corners in one session). R28s is the B0 slice's whole run with ``--record`` on the release folder's slice (R27s). R28r is R28b's first detailed route, with flat timing's figures on its extraction at the start of the first routed repair round (func). R28r1 is the same build after its first routed repair round, flat timing's figures at the start of round 2 (hold is shift's at FF; func's is +5.0 ps). R28r2 is the same build after its second round, flat timing's figures at the start of round 3 (hold is the worse mode's at FF, equal in both). R29r is the same build after its third round, flat timing's figures on that round's extraction (hold is the worse mode's at FF, equal in both). R29t is sign-off's whole run with ``--record`` on the final top of that build, after the boundary repeater, the whole route again and the final swaps; its hold figure is the worse mode's at FF, equal in both. R30b0 is sign-off's whole run with ``--record`` on the B0 top of R29's build, ECO 2 after its shift-hold round; its hold figure is shift's at FF (func's is +10.4 ps). R31 is the RTL of the top's status order and ``FAIL`` window mends, with sign-off's bench, mutant and coverage checks of both revisions and no layout. R32g is the first top build of R31's RTL, in a new release folder with the slice kept by its stage key, with the flow's figures after its global-route repair (both corners in one session, 0 overflowing gcells, 16.03% of the resources used); the hold repair left its worst hold at ``status_queue.sts_data[60]`` (RSZ-0064), and the build stopped there, before detailed route. R32r is that build's first detailed route, with flat timing's figures on its extraction at the start of round 1 (hold is shift's at FF), and R32r3 the same build after its third round, flat timing's figures (hold is the worse mode's at FF, equal in both; two slice scan outputs over their slew limit). R32s is the A0 slice's whole run with ``--record`` in that folder, with R27s's figures; the B0 slice's run gave R28s's. *R32: the top of R31's RTL, routed and repaired, and both slices signed off again* is their record.

@@ -132,10 +132,12 @@ The documents are in `doc/`:
 
 Every miss stands in `signoff/pending`. The main ones:
 
-- This commit's RTL is not laid out. Its first top build reached global route with no overflow,
-  -26.6 ps of setup and -15.9 ps of hold at `status_queue.sts_data[60]`, which the hold repair
-  left (R32g). The release run goes on from there to both levels of A0 and B0, with ECO 2 on the
-  new top, and signs off all four configurations again.
+- This commit's RTL is not signed off at the top. Its top is routed and through its three routed
+  repair rounds: flat timing after round 3 gives +2.2 ps of setup at SS and +8.4 ps of hold at FF,
+  with two slice scan outputs over their slew limit, which the swap stage's repeaters mend. Their
+  route and the final swaps, finish, the top's sign-off, ECO 2 on the new top and the B0 top's
+  sign-off have not run yet (R32). On this RTL the A0 slice and the B0 slice (ECO 1 built again)
+  give SIGNOFF PASS with `--record`, with the same figures as R27s and R28s (R32s).
 - The release run on commit 9b143a3's RTL (R27 to R30) went on across sessions from kept stages in one
   folder. Its top needed the placer's target density lowered to 45% to route globally with no
   overflow at the west interface region's east side (R28), and three routed repair rounds, a
@@ -146,7 +148,8 @@ Every miss stands in `signoff/pending`. The main ones:
   sources only where their events lie more than 16 cycles apart). *Becalm-OCE testbench* lists
   them under its choices and known weaknesses.
 - The four-state run on the top's synthesized netlist fails on commit 9b143a3's netlists of both
-  revisions (`make four-state-netlist`, R28 and R29; `make b0-four-state-netlist`, R30). A few
+  revisions, and on this commit's A0 netlist in the same way (R32, seven `added` registers unknown
+  after reset) (`make four-state-netlist`, R28 and R29; `make b0-four-state-netlist`, R30). A few
   registers of the context table's `added` counts keep their unknown start through reset, and
   `sts_valid` reads unknown once the track's counts are used (cycle 1,026 in A0, 757 in B0).
   Synthesis maps `added[0][9]` (A0) so that its next value under reset is NOR(NOT Q, Q), and
